@@ -14,7 +14,8 @@ export TMPDIR := /tmp
 
 PACKAGES      := rtl/pkg/hb_pkg.sv rtl/pkg/hb_regs_pkg.sv
 SHELL_SOURCES := $(sort $(wildcard rtl/shell/*.sv))
-CORE_SOURCES  := $(sort $(wildcard rtl/front/*.sv rtl/follower/*.sv)) rtl/top/hb_core.sv
+CORE_SOURCES  := $(sort $(wildcard rtl/front/*.sv rtl/follower/*.sv rtl/ccm/*.sv rtl/l2cap/*.sv rtl/trigger/*.sv)) \
+                 rtl/top/core_records.sv rtl/top/hb_core.sv
 TOP_SOURCES   := rtl/top/hb_top.sv
 SIM_MODELS    := $(sort $(wildcard sim/ecp5/*.v))
 BUILDS        := full export
@@ -23,13 +24,12 @@ LPF           := constraints/hb_top.lpf
 # Committed seed first, then the three others of a release
 SEEDS         := 1 2 3 4
 
-# Builds placed with the regions of flow/floorplan.py. The release runs use
-# none, because with regions the full build's legalisation did not finish in
-# the runs of this netlist before they were stopped (runs/pnr)
-FLOORPLANNED  :=
+# Shell placement of the full build on the committed seed, reused by both
+SHELL_PLACE   := constraints/shell_place.tsv
 
 .PHONY: test pinplan lint pytest units top-tb mutants synth synth-shell $(addprefix synth-,$(BUILDS)) \
-        pack $(addprefix pack-,$(BUILDS)) ooc pnr model per results clean
+        pack $(addprefix pack-,$(BUILDS)) iocheck $(addprefix iocheck-,$(BUILDS)) shell-place \
+        ooc full-runs rate-runs pnr model per results clean
 
 # ----------------------------------------------------------------------------
 # CI: independent checks run side by side, each target's output kept together
@@ -90,10 +90,30 @@ $(addprefix pack-,$(BUILDS)): pack-%: synth-%
 # ----------------------------------------------------------------------------
 # Full-size runs, outside CI
 # ----------------------------------------------------------------------------
+iocheck: $(addprefix iocheck-,$(BUILDS))
+
+$(addprefix iocheck-,$(BUILDS)): iocheck-%: synth-%
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(SYNTH)/hb_top_$*.json \
+	  --lpf $(LPF) --pack-only --write $(SYNTH)/packed_$*.json \
+	  > $(SYNTH)/packed_$*.log 2>&1 || { tail -20 $(SYNTH)/packed_$*.log; exit 1; }
+	$(PYTHON) flow/io_check.py $(SYNTH)/packed_$*.json
+
+# Run again only when the shell netlist changes, and commit the file. A run
+# that misses timing still places the shell, so its exit status is shown,
+# and the extraction fails if any shell cell was left unplaced.
+shell-place: pinplan synth-full
+	@mkdir -p $(BUILD_DIR)/shell_place
+	rm -f $(BUILD_DIR)/shell_place/placed.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(SYNTH)/hb_top_full.json \
+	  --lpf $(LPF) --placer static --seed $(firstword $(SEEDS)) \
+	  --write $(BUILD_DIR)/shell_place/placed.json > $(BUILD_DIR)/shell_place/nextpnr.log 2>&1 \
+	  || grep "Max frequency" $(BUILD_DIR)/shell_place/nextpnr.log | tail -6
+	$(PYTHON) flow/shell_place.py extract --placed $(BUILD_DIR)/shell_place/placed.json \
+	  --shell-netlist $(SYNTH)/shell.json --seed $(firstword $(SEEDS)) --out $(SHELL_PLACE)
+
 pnr: pinplan synth
 	$(PYTHON) flow/pnr.py --synth-dir $(SYNTH) --out-dir $(PNR) --lpf $(LPF) \
-	  --builds $(BUILDS) --seeds $(SEEDS) --jobs $(JOBS) \
-	  --pre-place flow/floorplan.py --pre-place-builds $(FLOORPLANNED)
+	  --shell-place $(SHELL_PLACE) --builds $(BUILDS) --seeds $(SEEDS) --jobs $(JOBS)
 
 model:
 	sh model/murphi/run.sh
@@ -103,6 +123,12 @@ per:
 
 ooc:
 	$(PYTHON) flow/ooc.py --out-dir $(BUILD_DIR)/ooc --seeds 1 2 --jobs $(JOBS)
+
+full-runs:
+	$(MAKE) -C tb/top PYTHON=$(PYTHON) full-runs
+
+rate-runs:
+	RATE_BUILD=$(abspath $(BUILD_DIR))/rate sh tb/rate/run.sh
 
 results: test ooc pnr model per
 

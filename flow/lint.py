@@ -15,7 +15,8 @@ PACKAGES = ["rtl/pkg/hb_pkg.sv", "rtl/pkg/hb_regs_pkg.sv"]
 
 def sources():
     files = PACKAGES[:]
-    for pattern in ("rtl/shell/*.sv", "rtl/front/*.sv", "rtl/follower/*.sv", "rtl/top/*.sv",
+    for pattern in ("rtl/shell/*.sv", "rtl/front/*.sv", "rtl/follower/*.sv", "rtl/ccm/*.sv",
+                    "rtl/l2cap/*.sv", "rtl/trigger/*.sv", "rtl/top/*.sv",
                     "sim/ecp5/*.v"):
         files += sorted(glob.glob(pattern))
     return files

@@ -15,13 +15,19 @@ PACKAGES = ["rtl/pkg/hb_pkg.sv", "rtl/pkg/hb_regs_pkg.sv"]
 
 # name: (top, sources, parameters)
 UNITS = {
-    "channelizer": ("channelizer", ["rtl/front/channelizer_dft.sv", "rtl/front/channelizer.sv"], {}),
+    "channelizer": ("channelizer", ["rtl/front/channelizer_mult.sv", "rtl/front/channelizer_dft.sv",
+                                    "rtl/front/channelizer.sv"], {}),
     "demod":       ("demod", ["rtl/front/addr_table.sv", "rtl/front/demod.sv"], {}),
     "combiner":    ("combiner", ["rtl/front/combiner_fifo.sv", "rtl/front/combiner.sv"], {}),
     "follower48":  ("follower", ["rtl/follower/follower_channel.sv", "rtl/follower/follower.sv"],
                     {"SLOTS": 48}),
     "follower96":  ("follower", ["rtl/follower/follower_channel.sv", "rtl/follower/follower.sv"],
                     {"SLOTS": 96}),
+    "l2cap48":     ("l2cap", ["rtl/l2cap/l2cap.sv"], {"BUILD": "hb_pkg::BUILD_FULL", "SLOTS": 48}),
+    "l2cap96":     ("l2cap", ["rtl/l2cap/l2cap.sv"], {"BUILD": "hb_pkg::BUILD_EXPORT", "SLOTS": 96}),
+    "trigger":     ("trigger", ["rtl/trigger/trigger_rule.sv", "rtl/trigger/trigger.sv"], {}),
+    "ccm":         ("ccm", ["rtl/ccm/aes_sbox.sv", "rtl/ccm/aes128.sv", "rtl/ccm/ccm_crypt.sv", "rtl/ccm/key_store.sv",
+                            "rtl/ccm/ccm_search.sv", "rtl/ccm/ccm.sv"], {"SLOTS": 48}),
 }
 
 # A third faster than the 88 MHz core clock, which the full device takes back
@@ -31,7 +37,9 @@ TARGET_MHZ = 117
 def synthesize(name, out):
     top, sources, parameters = UNITS[name]
     netlist = os.path.join(out, f"{name}.json")
-    script = (f"read_slang -I rtl/front {' '.join(PACKAGES + sources)} --top {top} "
+    primitives = os.path.join(subprocess.check_output(["yosys-config", "--datdir"], text=True).strip(),
+                              "ecp5", "cells_bb.v")
+    script = (f"read_slang -I rtl/front {' '.join([primitives] + PACKAGES + sources)} --top {top} "
               + " ".join(f"-G {key}={value}" for key, value in parameters.items())
               + f"; synth_ecp5 -nowidelut -abc9 -top {top}; tee -q -o {out}/{name}_stat.txt stat; "
               f"write_json {netlist}")

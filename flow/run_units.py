@@ -16,10 +16,13 @@ UNITS = {
     "channelizer": ["bash", "tb/unit/channelizer/run.sh"],
     "demod":       [sys.executable, "tb/unit/demod/run_demod.py"],
     "addr_table":  [sys.executable, "tb/unit/addr_table/run_addr_table.py"],
+    "ccm":         [sys.executable, "tb/unit/ccm/run_ccm.py"],
     "combiner":    [sys.executable, "tb/unit/combiner/run_combiner.py"],
     "follower":    ["bash", "tb/unit/follower/run.sh"],
+    "l2cap":       [sys.executable, "tb/unit/l2cap/run_l2cap.py"],
     "shell_host":  ["bash", "tb/unit/shell_host/run.sh"],
     "shell_rf":    ["bash", "tb/unit/shell_rf/run.sh"],
+    "trigger":     [sys.executable, "tb/unit/trigger/run_trigger.py"],
 }
 
 SUMMARY = re.compile(r"^\s*(?:\w+:\s*)?(\d+) passed, (\d+) failed")

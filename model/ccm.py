@@ -8,8 +8,6 @@ from . import crypto
 SEARCH_LIMIT = 4096
 SEARCH_SPACING = 500 * 88            # one new PDU per 500 us per direction
 EXHAUSTED_LIMIT = 3
-LLID_START = 2
-LLID_CONTROL = 3
 
 
 class KeyStore:
@@ -48,28 +46,30 @@ class KeyStore:
 
 # ----------------------------------------------------------------------------
 # Per-connection decryption
-#   A PDU that fails at the expected counter starts a search when it can be
-#   screened (start fragment or control PDU). Continuation fragments wait
-#   until a later screened PDU finds the counter, and then take their
-#   counters from their order.
+#   A new PDU that fails at the expected counter starts a search over the
+#   counters that the missed airtime allows. Start fragments and control PDUs
+#   are screened on their first block in the RTL, continuation fragments get
+#   the full MIC check, so every kind is searched. A match clears the
+#   direction's count of exhausted searches. A PDU that fails at the expected
+#   counter is first tried at the one before, because the follower labels a
+#   retransmission only when it can trust the SN.
 # ----------------------------------------------------------------------------
 class Direction:
-    def __init__(self):
+    def __init__(self, ts=None):
         self.next = 0
-        self.last_match = None
+        self.last_match = ts
         self.exhausted = 0
-        self.held = []
 
 
 class Session:
-    def __init__(self, sk, iv):
+    def __init__(self, sk, iv, ts=None):
         self.cipher = crypto.Ccm(sk, iv)
-        self.directions = {1: Direction(), 2: Direction()}
+        self.directions = {1: Direction(ts), 2: Direction(ts)}
         self.searches = 0
         self.found = 0
 
-    def restart(self):
-        self.directions = {1: Direction(), 2: Direction()}
+    def restart(self, ts=None):
+        self.directions = {1: Direction(ts), 2: Direction(ts)}
 
     def _try(self, counter, direction, packet):
         if counter < 0:
@@ -82,9 +82,9 @@ class Session:
             return 1
         return max(1, min(SEARCH_LIMIT, -(-(ts - state.last_match) // SEARCH_SPACING)))
 
-    def _search(self, state, direction, packet, expected):
+    def _search(self, state, direction, packet):
         self.searches += 1
-        for counter in range(expected + 1, expected + 1 + self._bound(state, packet.ts)):
+        for counter in range(state.next + 1, state.next + 1 + self._bound(state, packet.ts)):
             plain = self._try(counter, direction, packet)
             if plain is not None:
                 self.found += 1
@@ -95,54 +95,22 @@ class Session:
     def offer(self, direction, packet, retransmit):
         """Completed (packet, plaintext or None) pairs, in order."""
         state = self.directions[direction]
-        screenable = packet.pdu[0] & 3 in (LLID_START, LLID_CONTROL)
-
-        if state.held:
-            state.held.append((packet, retransmit))
-            if retransmit or not screenable:
-                return []
-            position = sum(1 for _, again in state.held[:-1] if not again)
-            expected = state.next + position
-            plain = self._try(expected, direction, packet)
-            counter = expected if plain is not None else None
-            if counter is None and state.exhausted < EXHAUSTED_LIMIT:
-                counter, plain = self._search(state, direction, packet, expected)
-            held, state.held = state.held, []
-            if counter is None:
-                return [(item, None) for item, _ in held]
-            base = counter - position
-            out = []
-            index = -1
-            for item, again in held:
-                if not again:
-                    index += 1
-                out.append((item, self._try(base + max(index, 0), direction, item)))
-            state.next = counter + 1
-            state.last_match = packet.ts
-            return out
-
         if retransmit:
             return [(packet, self._try(state.next - 1, direction, packet))]
-        plain = self._try(state.next, direction, packet)
-        if plain is not None:
-            state.next += 1
-            state.last_match = packet.ts
-            return [(packet, plain)]
-        if state.exhausted >= EXHAUSTED_LIMIT:
-            return [(packet, None)]
-        if not screenable:
-            state.held = [(packet, False)]
-            return []
-        counter, plain = self._search(state, direction, packet, state.next)
-        if counter is None:
+        counter, plain = state.next, self._try(state.next, direction, packet)
+        if plain is None:
+            # A retransmission whose SN the follower could not trust
+            again = self._try(state.next - 1, direction, packet)
+            if again is not None:
+                return [(packet, again)]
+        if plain is None and state.exhausted < EXHAUSTED_LIMIT:
+            counter, plain = self._search(state, direction, packet)
+        if plain is None:
             return [(packet, None)]
         state.next = counter + 1
         state.last_match = packet.ts
+        state.exhausted = 0
         return [(packet, plain)]
 
     def flush(self):
-        out = []
-        for state in self.directions.values():
-            out += [(item, None) for item, _ in state.held]
-            state.held = []
-        return out
+        return []

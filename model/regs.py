@@ -115,6 +115,8 @@ def unmapped(address, build, planned=False):
     """True when no unit decodes the address, so the command ends with an error."""
     if address >> 12 >= DOMAINS:
         return True
+    if BASE_L2CAP <= address < BASE_L2CAP + BLOCK_SPAN:
+        return True
     if planned:
         if build == "full":
             return BASE_TRIGGER <= address < BASE_TRIGGER + BLOCK_SPAN

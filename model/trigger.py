@@ -36,11 +36,18 @@ class Trigger:
     # ------------------------------------------------------------------------
     # Rules
     # ------------------------------------------------------------------------
+    # A rule whose enabled successor is chained to it arms that successor
+    # instead of firing, so a chain fires on its last rule
+    def _ends_chain(self, index):
+        return not any(rule["index"] == index + 1 and rule["chain"] for rule in self.rules)
+
     def match(self, packet):
         pdu = bytes(packet.pdu[:2 + packet.length])
         fired = None
         for rule in self.rules:
             index = rule["index"]
+            if self.rule_fired[index]:
+                continue
             if rule["chain"] and index > 0 and not self.rule_fired.get(index - 1, False):
                 continue
             if rule["crc"] and not packet.crc_ok:
@@ -57,7 +64,7 @@ class Trigger:
             self.matches[index] += 1
             if self.matches[index] >= rule["count"] and not self.rule_fired[index]:
                 self.rule_fired[index] = True
-                if fired is None:
+                if fired is None and self._ends_chain(index):
                     fired = index
         return fired
 

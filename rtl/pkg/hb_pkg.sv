@@ -36,7 +36,7 @@ package hb_pkg;
   localparam logic [CHAN_W-1:0] CHAN_NONE = 6'd63;
   localparam int PDU_MAX_BYTES = 260;    // header, 255 payload, CRC
   localparam int PDU_MAX_WORDS = 65;
-  localparam int RECORD_MAX_WORDS = 72;
+  localparam int RECORD_MAX_WORDS = 262;
 
   localparam logic [31:0] ADV_ACCESS_ADDRESS = 32'h8E89_BED6;
   localparam logic [23:0] ADV_CRC_INIT       = 24'h55_5555;
@@ -205,6 +205,27 @@ package hb_pkg;
     logic              aux;           // AUX_CONNECT_REQ
     logic [TS_W-1:0]   ts_end;        // timestamp of the request's last bit
   } conn_req_t;
+
+  // --------------------------------------------------------------------------
+  // Decrypted control PDU, ccm back to the follower (full build)
+  //   bytes holds the plaintext payload from the opcode on, first byte in
+  //   bits 7:0; length is the header's payload length
+  // --------------------------------------------------------------------------
+  localparam int CTRL_BYTES = 14;
+
+  typedef struct packed {
+    logic [SLOT_W-1:0]       slot;
+    logic [15:0]             event_counter;
+    direction_e              dir;
+    logic [7:0]              length;
+    logic [8*CTRL_BYTES-1:0] bytes;
+  } ctrl_pdu_t;
+
+  // Slot release, follower to ccm and l2cap, one cycle per release
+  typedef struct packed {
+    logic              valid;
+    logic [SLOT_W-1:0] slot;
+  } slot_release_t;
 
   // --------------------------------------------------------------------------
   // Record stream, clk_core to the shell's merge

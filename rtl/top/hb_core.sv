@@ -48,6 +48,9 @@ module hb_core
   logic     rst_unit_demod_b;
   logic     rst_unit_combiner;
   logic     rst_unit_follower;
+  logic     rst_unit_ccm;
+  logic     rst_unit_l2cap;
+  logic     rst_unit_trigger;
   reg_req_t reg_req_local;
 
   always_ff @(posedge clk) begin
@@ -57,6 +60,9 @@ module hb_core
     rst_unit_demod_b  <= rst;
     rst_unit_combiner <= rst;
     rst_unit_follower <= rst;
+    rst_unit_ccm      <= rst;
+    rst_unit_l2cap    <= rst;
+    rst_unit_trigger  <= rst;
     reg_req_local     <= rst ? '0 : reg_req;
   end
 
@@ -181,6 +187,20 @@ module hb_core
   // --------------------------------------------------------------------------
   // Follower
   // --------------------------------------------------------------------------
+  pkt_desc_t     follow_desc;
+  logic          follow_desc_valid;
+  logic          follow_desc_ready;
+  pay_word_t     follow_pay;
+  logic          follow_pay_valid;
+  logic          follow_pay_ready;
+  rec_word_t     follow_rec;
+  logic          follow_rec_valid;
+  logic          follow_rec_ready;
+  ctrl_pdu_t     ctrl;
+  logic          ctrl_valid;
+  logic          ctrl_ready;
+  slot_release_t slot_release;
+
   follower #(
     .SLOTS (SLOTS)
   ) u_follower (
@@ -192,22 +212,170 @@ module hb_core
     .in_pay         (comb_pay),
     .in_pay_valid   (comb_pay_valid),
     .in_pay_ready   (comb_pay_ready),
-    .out_desc       (pkt_desc),
-    .out_desc_valid (pkt_desc_valid),
-    .out_desc_ready (pkt_desc_ready),
-    .out_pay        (pay_word),
-    .out_pay_valid  (pay_valid),
-    .out_pay_ready  (pay_ready),
-    .rec, .rec_valid, .rec_ready,
+    .out_desc       (follow_desc),
+    .out_desc_valid (follow_desc_valid),
+    .out_desc_ready (follow_desc_ready),
+    .out_pay        (follow_pay),
+    .out_pay_valid  (follow_pay_valid),
+    .out_pay_ready  (follow_pay_ready),
+    .rec            (follow_rec),
+    .rec_valid      (follow_rec_valid),
+    .rec_ready      (follow_rec_ready),
+    .ctrl_in        (ctrl),
+    .ctrl_in_valid  (ctrl_valid),
+    .ctrl_in_ready  (ctrl_ready),
+    .slot_release,
     .tbl_cmd, .tbl_cmd_valid,
     .tbl_rsp        (tbl_rsp_a),
-    .reg_req       (reg_req_local),
+    .reg_req        (reg_req_local),
     .reg_rsp        (follower_rsp)
   );
 
   // --------------------------------------------------------------------------
+  // Decryption, full build only
+  // --------------------------------------------------------------------------
+  pkt_desc_t clear_desc;
+  logic      clear_desc_valid;
+  logic      clear_desc_ready;
+  pay_word_t clear_pay;
+  logic      clear_pay_valid;
+  logic      clear_pay_ready;
+  reg_rsp_t  ccm_rsp;
+
+  if (BUILD == BUILD_FULL) begin : g_ccm
+    ccm #(
+      .SLOTS (SLOTS)
+    ) u_ccm (
+      .clk,
+      .rst            (rst_unit_ccm),
+      .in_desc        (follow_desc),
+      .in_desc_valid  (follow_desc_valid),
+      .in_desc_ready  (follow_desc_ready),
+      .in_pay         (follow_pay),
+      .in_pay_valid   (follow_pay_valid),
+      .in_pay_ready   (follow_pay_ready),
+      .out_desc       (clear_desc),
+      .out_desc_valid (clear_desc_valid),
+      .out_desc_ready (clear_desc_ready),
+      .out_pay        (clear_pay),
+      .out_pay_valid  (clear_pay_valid),
+      .out_pay_ready  (clear_pay_ready),
+      .ctrl, .ctrl_valid, .ctrl_ready,
+      .slot_release,
+      .reg_req        (reg_req_local),
+      .reg_rsp        (ccm_rsp)
+    );
+  end else begin : g_no_ccm
+    assign clear_desc        = follow_desc;
+    assign clear_desc_valid  = follow_desc_valid;
+    assign follow_desc_ready = clear_desc_ready;
+    assign clear_pay         = follow_pay;
+    assign clear_pay_valid   = follow_pay_valid;
+    assign follow_pay_ready  = clear_pay_ready;
+    assign ctrl              = '0;
+    assign ctrl_valid        = 1'b0;
+    assign ccm_rsp           = REG_RSP_IDLE;
+  end
+
+  // --------------------------------------------------------------------------
+  // L2CAP reassembly and core records
+  // --------------------------------------------------------------------------
+  pkt_desc_t gate_desc;
+  logic      gate_desc_valid;
+  logic      gate_desc_ready;
+  pay_word_t gate_pay;
+  logic      gate_pay_valid;
+  logic      gate_pay_ready;
+  rec_word_t l2cap_rec;
+  logic      l2cap_rec_valid;
+  logic      l2cap_rec_ready;
+  rec_word_t gate_rec;
+  logic      gate_rec_valid;
+  logic      gate_rec_ready;
+
+  l2cap #(
+    .BUILD (BUILD),
+    .SLOTS (SLOTS)
+  ) u_l2cap (
+    .clk, .ts_now, .slot_release,
+    .rst            (rst_unit_l2cap),
+    .in_desc        (clear_desc),
+    .in_desc_valid  (clear_desc_valid),
+    .in_desc_ready  (clear_desc_ready),
+    .in_pay         (clear_pay),
+    .in_pay_valid   (clear_pay_valid),
+    .in_pay_ready   (clear_pay_ready),
+    .out_desc       (gate_desc),
+    .out_desc_valid (gate_desc_valid),
+    .out_desc_ready (gate_desc_ready),
+    .out_pay        (gate_pay),
+    .out_pay_valid  (gate_pay_valid),
+    .out_pay_ready  (gate_pay_ready),
+    .rec            (l2cap_rec),
+    .rec_valid      (l2cap_rec_valid),
+    .rec_ready      (l2cap_rec_ready)
+  );
+
+  core_records u_records (
+    .clk,
+    .rst            (rst_unit_l2cap),
+    .follower_rec   (follow_rec),
+    .follower_valid (follow_rec_valid),
+    .follower_ready (follow_rec_ready),
+    .l2cap_rec,
+    .l2cap_valid    (l2cap_rec_valid),
+    .l2cap_ready    (l2cap_rec_ready),
+    .rec            (gate_rec),
+    .rec_valid      (gate_rec_valid),
+    .rec_ready      (gate_rec_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Capture gate, export build only
+  // --------------------------------------------------------------------------
+  reg_rsp_t trigger_rsp;
+
+  if (BUILD == BUILD_EXPORT) begin : g_trigger
+    trigger u_trigger (
+      .clk, .ts_now,
+      .rst            (rst_unit_trigger),
+      .in_desc        (gate_desc),
+      .in_desc_valid  (gate_desc_valid),
+      .in_desc_ready  (gate_desc_ready),
+      .in_pay         (gate_pay),
+      .in_pay_valid   (gate_pay_valid),
+      .in_pay_ready   (gate_pay_ready),
+      .in_rec         (gate_rec),
+      .in_rec_valid   (gate_rec_valid),
+      .in_rec_ready   (gate_rec_ready),
+      .out_desc       (pkt_desc),
+      .out_desc_valid (pkt_desc_valid),
+      .out_desc_ready (pkt_desc_ready),
+      .out_pay        (pay_word),
+      .out_pay_valid  (pay_valid),
+      .out_pay_ready  (pay_ready),
+      .out_rec        (rec),
+      .out_rec_valid  (rec_valid),
+      .out_rec_ready  (rec_ready),
+      .reg_req        (reg_req_local),
+      .reg_rsp        (trigger_rsp)
+    );
+  end else begin : g_no_trigger
+    assign pkt_desc        = gate_desc;
+    assign pkt_desc_valid  = gate_desc_valid;
+    assign gate_desc_ready = pkt_desc_ready;
+    assign pay_word        = gate_pay;
+    assign pay_valid       = gate_pay_valid;
+    assign gate_pay_ready  = pay_ready;
+    assign rec             = gate_rec;
+    assign rec_valid       = gate_rec_valid;
+    assign gate_rec_ready  = rec_ready;
+    assign trigger_rsp     = REG_RSP_IDLE;
+  end
+
+  // --------------------------------------------------------------------------
   // Register responses
   // --------------------------------------------------------------------------
-  assign reg_rsp = demod_a_rsp | demod_b_rsp | combiner_rsp | follower_rsp;
+  assign reg_rsp = demod_a_rsp | demod_b_rsp | combiner_rsp | follower_rsp | ccm_rsp | trigger_rsp;
 
 endmodule

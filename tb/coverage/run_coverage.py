@@ -118,7 +118,8 @@ def report(info, cases_run, case_failures):
         compiled = set()
         problems.append(str(error))
     listed = {r[0] for r in rows}
-    for directory in ("rtl/pkg", "rtl/shell", "rtl/front", "rtl/follower", "rtl/top"):
+    for directory in ("rtl/pkg", "rtl/shell", "rtl/front", "rtl/follower", "rtl/ccm", "rtl/l2cap",
+                      "rtl/trigger", "rtl/top"):
         for name in sorted(os.listdir(os.path.join(ROOT, directory))):
             relative = os.path.join(directory, name)
             if not name.endswith(".sv") or relative in listed:
@@ -155,9 +156,9 @@ def report(info, cases_run, case_failures):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="run_coverage.py")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "coverage"))
-    parser.add_argument("--cases", default="SHORT_CASES",
-                        help="case list of tb/top/Makefile (SHORT_CASES or FULL_CASES), "
-                        "or build:name cases separated by spaces")
+    parser.add_argument("--cases", default="COVERAGE_CASES",
+                        help="case list of tb/top/Makefile (COVERAGE_CASES, SHORT_CASES or "
+                        "FULL_CASES), or build:name cases separated by spaces")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3000, help="simulation wall time per case, s")
     parser.add_argument("--report-only", nargs="*", metavar="DAT",

@@ -1,0 +1,1235 @@
+// ============================================================================
+// ccm.sv
+// AES-CCM decryption and key store
+// ============================================================================
+
+module ccm
+  import hb_pkg::*;
+  import hb_regs_pkg::*;
+#(
+  parameter int SLOTS = 48
+) (
+  input  logic          clk,
+  input  logic          rst,
+
+  input  pkt_desc_t     in_desc,
+  input  logic          in_desc_valid,
+  output logic          in_desc_ready,
+  input  pay_word_t     in_pay,
+  input  logic          in_pay_valid,
+  output logic          in_pay_ready,
+
+  output pkt_desc_t     out_desc,
+  output logic          out_desc_valid,
+  input  logic          out_desc_ready,
+  output pay_word_t     out_pay,
+  output logic          out_pay_valid,
+  input  logic          out_pay_ready,
+
+  output ctrl_pdu_t     ctrl,
+  output logic          ctrl_valid,
+  input  logic          ctrl_ready,
+
+  input  slot_release_t slot_release,
+
+  input  reg_req_t      reg_req,
+  output reg_rsp_t      reg_rsp
+);
+
+  // ==========================================================================
+  // Constants and types
+  // ==========================================================================
+  localparam int SW        = $clog2(SLOTS);
+  localparam int DW        = SW + 1;
+  localparam int DIRS      = 2 * SLOTS;
+  localparam int TW        = 36;
+  localparam int EXHAUSTED = 3;
+
+  localparam logic [7:0] LL_ENC_REQ       = 8'h03;
+  localparam logic [7:0] LL_ENC_RSP       = 8'h04;
+  localparam logic [7:0] LL_START_ENC_REQ = 8'h05;
+
+  // Slot context words
+  localparam logic [4:0] CTX_SK       = 5'd0;
+  localparam logic [4:0] CTX_CENTRAL  = 5'd7;
+  localparam logic [4:0] CTX_RAND     = 5'd11;
+
+  typedef struct packed {
+    logic [38:0]   next;
+    logic [TW-1:0] last_ts;
+    logic          last_valid;
+    logic [1:0]    exhausted;
+  } dir_state_t;
+
+  function automatic logic [DW-1:0] dir_index(logic [SW-1:0] slot, direction_e dir);
+    return {slot, dir == DIR_PERIPHERAL};
+  endfunction
+
+  function automatic logic [4:0] blocks_of(logic [7:0] length);
+    return 5'((9'(length) + 9'd11) >> 4);
+  endfunction
+
+  // PDU byte k of a word array
+  function automatic logic [7:0] pdu_byte(logic [255:0] words, int k);
+    return words[8 * k +: 8];
+  endfunction
+
+  // ==========================================================================
+  // Input: two packet banks
+  // ==========================================================================
+  logic [31:0] bank_cipher [256];
+  logic [31:0] bank_plain  [256];
+  pkt_desc_t   bank_desc   [2];
+  logic [6:0]  bank_words  [2];
+  logic [1:0]  bank_full;
+  logic        load_bank;
+  logic [6:0]  load_word;
+  logic [1:0]  bank_release;
+  logic        hold_release;
+  logic        hold_bank;
+
+  // --------------------------------------------------------------------------
+  // Input FIFO: eight descriptor words, then the payload words
+  // --------------------------------------------------------------------------
+  // The FIFO holds a burst of 37 aligned 251-byte PDUs together with the
+  // combiner's queue, so the follower loop never waits on decryption.
+  localparam int FIFO_WORDS = 2048;
+  localparam int FIFO_AW    = $clog2(FIFO_WORDS);
+  localparam int DESC_WORDS = 8;
+
+  logic [32:0]       fifo_mem [FIFO_WORDS];
+  logic [FIFO_AW:0]  fifo_write_ptr;
+  logic [FIFO_AW:0]  fifo_read_ptr;
+  logic [FIFO_AW:0]  fifo_fill;
+  logic              fifo_write;
+  logic [32:0]       fifo_wdata;
+  logic [255:0]      desc_in;
+  logic [2:0]        desc_word;
+  logic              writing_desc;
+  logic              writing_pay;
+
+  assign fifo_fill     = fifo_write_ptr - fifo_read_ptr;
+  assign in_desc_ready = !rst && !writing_desc && !writing_pay
+                         && fifo_fill <= (FIFO_AW + 1)'(FIFO_WORDS - DESC_WORDS - PDU_MAX_WORDS);
+  assign in_pay_ready  = !rst && writing_pay;
+
+  always_comb begin
+    fifo_write = 1'b0;
+    fifo_wdata = '0;
+    if (writing_desc) begin
+      fifo_write = 1'b1;
+      fifo_wdata = {1'b0, desc_in[32 * desc_word +: 32]};
+    end else if (in_pay_valid && in_pay_ready) begin
+      fifo_write = 1'b1;
+      fifo_wdata = {in_pay.last, in_pay.data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_write) begin
+      fifo_mem[fifo_write_ptr[FIFO_AW-1:0]] <= fifo_wdata;
+      fifo_write_ptr <= fifo_write_ptr + 1'b1;
+    end
+    if (in_desc_valid && in_desc_ready) begin
+      desc_in      <= 256'(in_desc);
+      desc_word    <= '0;
+      writing_desc <= 1'b1;
+    end
+    if (writing_desc) begin
+      desc_word <= desc_word + 1'b1;
+      if (desc_word == 3'(DESC_WORDS - 1)) begin
+        writing_desc <= 1'b0;
+        writing_pay  <= 1'b1;
+      end
+    end
+    if (in_pay_valid && in_pay_ready && in_pay.last) writing_pay <= 1'b0;
+    if (rst) begin
+      fifo_write_ptr <= '0;
+      writing_desc   <= 1'b0;
+      writing_pay    <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // FIFO to the banks, a word every third clock
+  // --------------------------------------------------------------------------
+  // The RAM word is registered once more in the fabric before the last flag
+  // steers the unload, because the RAM's clock-to-output is 4.3 ns.
+  logic [32:0]  fifo_rdata;
+  logic [32:0]  fifo_word;
+  logic         fifo_read;
+  logic         fifo_pending;
+  logic         fifo_valid;
+  logic [255:0] desc_out;
+  logic [3:0]   unload_word;
+  logic         unload_pay;
+
+  assign fifo_read = !rst && !fifo_pending && !fifo_valid && fifo_fill != 0
+                     && (unload_pay || !bank_full[load_bank]);
+
+  always_ff @(posedge clk) begin
+    fifo_rdata   <= fifo_mem[fifo_read_ptr[FIFO_AW-1:0]];
+    fifo_word    <= fifo_rdata;
+    fifo_pending <= fifo_read;
+    fifo_valid   <= fifo_pending;
+    if (fifo_read) fifo_read_ptr <= fifo_read_ptr + 1'b1;
+
+    if (fifo_valid) begin
+      if (!unload_pay) begin
+        desc_out[32 * unload_word[2:0] +: 32] <= fifo_word[31:0];
+        unload_word <= unload_word + 1'b1;
+        if (unload_word == 4'(DESC_WORDS - 1)) begin
+          unload_pay  <= 1'b1;
+          unload_word <= '0;
+        end
+      end else begin
+        bank_cipher[{load_bank, load_word}] <= fifo_word[31:0];
+        load_word <= load_word + 1'b1;
+        if (load_word == 0) bank_desc[load_bank] <= pkt_desc_t'(desc_out[$bits(pkt_desc_t)-1:0]);
+        if (fifo_word[32] || load_word == 7'(PDU_MAX_WORDS - 1)) begin
+          unload_pay            <= 1'b0;
+          bank_full[load_bank]  <= 1'b1;
+          bank_words[load_bank] <= load_word + 1'b1;
+          load_bank             <= !load_bank;
+        end
+      end
+    end
+    if (!unload_pay) load_word <= '0;
+
+    for (int b = 0; b < 2; b++)
+      if (bank_release[b] || (hold_release && hold_bank == 1'(b))) bank_full[b] <= 1'b0;
+    if (rst) begin
+      fifo_read_ptr <= '0;
+      fifo_pending  <= 1'b0;
+      fifo_valid    <= 1'b0;
+      unload_pay    <= 1'b0;
+      unload_word   <= '0;
+      bank_full     <= '0;
+      load_bank     <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Key store and registers
+  // ==========================================================================
+  logic [9:0]  key_addr;
+  logic [31:0] key_data;
+  logic [95:0] key_valid;
+  logic [63:0] key_pair;
+  reg_rsp_t    key_rsp;
+  reg_rsp_t    count_rsp;
+
+  key_store u_key_store (
+    .clk, .rst, .reg_req,
+    .reg_rsp     (key_rsp),
+    .read_addr   (key_addr),
+    .read_data   (key_data),
+    .entry_valid (key_valid),
+    .entry_pair  (key_pair)
+  );
+
+  logic [31:0] count_decrypted;
+  logic [31:0] count_mic_fail;
+  logic [31:0] count_no_key;
+  logic [31:0] count_held_full;
+  logic [31:0] count_searches;
+  logic [31:0] count_found;
+  logic [3:0]  held_count;
+  logic        search_running;
+
+  always_ff @(posedge clk) begin
+    count_rsp <= REG_RSP_IDLE;
+    if (reg_req.strobe && reg_req.addr[15:8] == BASE_CCM[15:8] && reg_req.addr[7:2] > 6'h08) begin
+      count_rsp.ack <= 1'b1;
+      if (reg_req.write) count_rsp.err <= 1'b1;
+      case (reg_req.addr[7:0] & 8'hFC)
+        8'h30:   count_rsp.rdata <= {23'd0, search_running, 4'd0, held_count};
+        8'h34:   count_rsp.rdata <= count_decrypted;
+        8'h38:   count_rsp.rdata <= count_mic_fail;
+        8'h3C:   count_rsp.rdata <= count_no_key;
+        8'h40:   count_rsp.rdata <= count_searches;
+        8'h44:   count_rsp.rdata <= count_found;
+        8'h48:   count_rsp.rdata <= count_held_full;
+        default: count_rsp.err   <= 1'b1;
+      endcase
+    end
+    if (rst) count_rsp <= REG_RSP_IDLE;
+  end
+
+  assign reg_rsp = key_rsp | count_rsp;
+
+  // ==========================================================================
+  // Slot and direction state
+  // ==========================================================================
+  logic [31:0]     context_mem [SLOTS * 32];
+  logic [SW+4:0]   context_addr;
+  logic [31:0]     context_data;
+  logic            context_write;
+  logic [31:0]     context_wdata;
+
+  always_ff @(posedge clk) begin
+    if (context_write) context_mem[context_addr] <= context_wdata;
+    context_data <= context_mem[context_addr];
+  end
+
+  // A second register after the RAM, whose clock-to-output is 4.3 ns
+  logic [31:0] context_q;
+
+  always_ff @(posedge clk) context_q <= context_data;
+
+  logic [SLOTS-1:0] session_valid;
+  logic [SLOTS-1:0] request_valid;
+
+  // Direction counters, written by the foreground or the search, never both
+  // for one direction because a direction with held PDUs belongs to the search
+  // Kept in distributed RAM: in block RAM the registers that follow it would
+  // be taken into the RAM, leaving its slow clock-to-output in the decisions
+  (* ram_style = "distributed" *)
+  dir_state_t     dir_mem [DIRS];
+  logic [DW-1:0]  fg_dir;
+  dir_state_t     fg_dir_read;
+  dir_state_t     fg_dir_state;
+  logic           fg_dir_write;
+  dir_state_t     fg_dir_wdata;
+  logic [DW-1:0]  fg_dir_windex;
+  logic [DW-1:0]  bg_dir;
+  dir_state_t     bg_dir_state;
+  logic           bg_dir_write;
+  dir_state_t     bg_dir_wdata;
+
+  logic           bg_dir_accept;
+
+  assign fg_dir_read   = dir_mem[fg_dir];
+  assign bg_dir_state  = dir_mem[bg_dir];
+  assign bg_dir_accept = bg_dir_write && !fg_dir_write;
+
+  always_ff @(posedge clk) begin
+    if (fg_dir_write)       dir_mem[fg_dir_windex] <= fg_dir_wdata;
+    else if (bg_dir_write)  dir_mem[bg_dir] <= bg_dir_wdata;
+  end
+
+  // ==========================================================================
+  // AES core, shared block by block
+  // ==========================================================================
+  logic         aes_start;
+  logic         aes_busy;
+  logic         aes_done;
+  logic [127:0] aes_key;
+  logic [127:0] aes_block;
+  logic [127:0] aes_result;
+  logic         aes_owner_bg;
+  logic         aes_started;
+
+  logic         fg_aes_request;
+  logic         fg_aes_same;
+  logic         crypt_aes_same;
+  logic         bg_aes_same;
+  logic [127:0] fg_aes_key;
+  logic [127:0] fg_aes_block;
+  logic         fg_hold;
+  logic         bg_aes_request;
+  logic [127:0] bg_aes_key;
+  logic [127:0] bg_aes_block;
+
+  // The search gets the core only while the foreground holds no PDU, so a
+  // foreground PDU waits at most for the one search block in flight.
+  // The core keeps the first round key of the last block. A client states
+  // that its key is unchanged since its own last block, and the key is the
+  // core's when that client also owned the last block.
+  logic aes_same_key;
+  logic aes_last_bg;
+  logic aes_last_valid;
+
+  assign aes_start    = !aes_busy && !aes_started && (fg_aes_request || (bg_aes_request && !fg_hold));
+  assign aes_key      = fg_aes_request ? fg_aes_key   : bg_aes_key;
+  assign aes_block    = fg_aes_request ? fg_aes_block : bg_aes_block;
+  assign aes_same_key = aes_last_valid && (fg_aes_request ? !aes_last_bg && fg_aes_same : aes_last_bg && bg_aes_same);
+
+  always_ff @(posedge clk) begin
+    aes_started <= aes_start;
+    if (aes_start) begin
+      aes_owner_bg   <= !fg_aes_request;
+      aes_last_bg    <= !fg_aes_request;
+      aes_last_valid <= 1'b1;
+    end
+    if (rst) begin
+      aes_started    <= 1'b0;
+      aes_last_valid <= 1'b0;
+    end
+  end
+
+  aes128 u_aes (
+    .clk, .rst,
+    .start    (aes_start),
+    .same_key (aes_same_key),
+    .key    (aes_key),
+    .block  (aes_block),
+    .busy   (aes_busy),
+    .done   (aes_done),
+    .result (aes_result)
+  );
+
+  logic fg_aes_started, fg_aes_done, bg_aes_started, bg_aes_done;
+
+  // The result register holds until the end of the next block, so done is
+  // registered once more on its long way to the two sequencers
+  assign fg_aes_started = aes_started && !aes_owner_bg;
+  assign bg_aes_started = aes_started && aes_owner_bg;
+
+  always_ff @(posedge clk) begin
+    fg_aes_done <= aes_done && !aes_owner_bg && !rst;
+    bg_aes_done <= aes_done && aes_owner_bg && !rst;
+  end
+
+  // ==========================================================================
+  // Foreground decryption
+  // ==========================================================================
+  logic         crypt_start;
+  logic         crypt_done;
+  logic         crypt_ok;
+  logic [127:0] crypt_first;
+  logic [7:0]   crypt_read_addr;
+  logic [31:0]  crypt_read_data;
+  logic         crypt_write;
+  logic [7:0]   crypt_write_addr;
+  logic [31:0]  crypt_write_data;
+  logic         crypt_aes_request;
+  logic [127:0] crypt_aes_key;
+  logic [127:0] crypt_aes_block;
+  logic [38:0]  try_counter;
+  logic         proc_bank;
+  pkt_desc_t    desc;
+  logic [127:0] session_key;
+  logic [63:0]  session_iv;
+
+  ccm_crypt #(.AW(8)) u_crypt (
+    .clk, .rst,
+    .start       (crypt_start),
+    .screen      (1'b0),
+    .key         (session_key),
+    .iv          (session_iv),
+    .counter     (try_counter),
+    .central     (desc.dir == DIR_CENTRAL),
+    .header      (desc.header[7:0]),
+    .length      (desc.length),
+    .base        ({proc_bank, 7'd0}),
+    .done        (crypt_done),
+    .mic_ok      (crypt_ok),
+    .first_plain (crypt_first),
+    .read_addr   (crypt_read_addr),
+    .read_data   (crypt_read_data),
+    .write       (crypt_write),
+    .write_addr  (crypt_write_addr),
+    .write_data  (crypt_write_data),
+    .aes_request (crypt_aes_request),
+    .aes_same    (crypt_aes_same),
+    .aes_key     (crypt_aes_key),
+    .aes_block   (crypt_aes_block),
+    .aes_started (fg_aes_started),
+    .aes_done    (fg_aes_done),
+    .aes_result  (aes_result)
+  );
+
+  always_ff @(posedge clk)
+    if (crypt_write) bank_plain[crypt_write_addr] <= crypt_write_data;
+
+  // ==========================================================================
+  // Background search
+  // ==========================================================================
+  logic          hold_free;
+  logic          hold_alloc;
+  logic          hold_tried;
+  logic          hold_write;
+  logic [6:0]    hold_word;
+  logic [31:0]   hold_data;
+  logic          hold_commit;
+  logic          searching;
+  logic          flush_valid;
+  logic [SW-1:0] flush_slot;
+  logic          release_valid;
+  pkt_desc_t     release_desc;
+  logic [6:0]    release_words;
+  logic [6:0]    release_plain_words;
+  logic          release_done;
+  logic [6:0]    release_word;
+  logic [31:0]   release_cipher;
+  logic [31:0]   release_plain;
+  logic          bg_ctrl_request;
+  ctrl_pdu_t     bg_ctrl;
+  logic          bg_ctrl_taken;
+  logic          bg_found;
+  logic          bg_search;
+  logic          bg_decrypted;
+  logic          bg_failed;
+
+  ccm_search #(.SLOTS(SLOTS)) u_search (
+    .clk, .rst,
+    .fg_dir, .hold_free, .searching, .hold_alloc, .hold_tried,
+    .hold_desc     (desc),
+    .hold_key      (session_key),
+    .hold_iv       (session_iv),
+    .hold_words    (bank_words[proc_bank]),
+    .hold_write, .hold_word, .hold_data, .hold_commit,
+    .flush_valid, .flush_slot, .slot_release,
+    .dir_index     (bg_dir),
+    .dir_state     (bg_dir_state),
+    .dir_write     (bg_dir_write),
+    .dir_accept    (bg_dir_accept),
+    .dir_wdata     (bg_dir_wdata),
+    .release_valid, .release_desc, .release_words, .release_plain_words, .release_done,
+    .release_word, .release_cipher, .release_plain,
+    .ctrl_request  (bg_ctrl_request),
+    .ctrl_pdu      (bg_ctrl),
+    .ctrl_taken    (bg_ctrl_taken),
+    .aes_request   (bg_aes_request),
+    .aes_same      (bg_aes_same),
+    .aes_key       (bg_aes_key),
+    .aes_block     (bg_aes_block),
+    .aes_started   (bg_aes_started),
+    .aes_done      (bg_aes_done),
+    .aes_result,
+    .held_count, .search_running,
+    .count_search  (bg_search),
+    .count_found   (bg_found),
+    .count_decrypted (bg_decrypted),
+    .count_failed  (bg_failed)
+  );
+
+
+  // ==========================================================================
+  // Foreground sequence
+  // ==========================================================================
+  typedef enum logic [4:0] {
+    F_IDLE, F_LOOKUP, F_DECIDE,
+    F_CREATE_READ, F_RESOLVE, F_RESOLVE_PICK, F_RESOLVE_READ, F_RESOLVE_AES, F_CREATE_WRITE,
+    F_PLAIN_READ, F_PLAIN_ACT, F_REQUEST_WRITE,
+    F_DERIVE_READ, F_LTK_NEXT, F_LTK_PICK, F_LTK_READ, F_LTK_MATCH, F_LTK_CHECK, F_LTK_KEY, F_DERIVE_AES,
+    F_DERIVE_WRITE,
+    F_SESSION_READ, F_DIR, F_TRY, F_CTRL, F_HOLD, F_FINISH
+  } fg_state_e;
+
+  fg_state_e     fg;
+  logic [SW-1:0] slot;
+  logic [6:0]    step;
+  logic [31:0]   fetched [8];
+  logic [255:0]  fetched_bytes;
+  logic [7:0]    flags;
+  logic          is_retransmit;
+  logic [1:0]    llid;
+  logic          resolve_peripheral;
+  logic          resolve_done;
+  logic [48:0]   resolve_address;
+  logic [48:0]   address_peripheral;
+  logic [48:0]   identity_central;
+  logic [48:0]   identity_peripheral;
+  logic [4:0]    irk;
+  logic [6:0]    ltk;
+  logic          ltk_by_pair;
+  logic          ltk_match;
+  logic [63:0]   skd_peripheral;
+  logic [31:0]   iv_peripheral;
+  logic [63:0]   request_rand;
+  logic [15:0]   request_ediv;
+  logic [63:0]   request_skd;
+  logic [31:0]   request_iv;
+  logic          fg_aes_misc;
+  logic [127:0]  misc_block;
+  logic [127:0]  misc_key;
+  logic          fresh_dirs;
+  logic          fresh_second;
+  logic [SW-1:0] fresh_slot;
+  logic [TW-1:0] fresh_ts;
+  logic          retried;
+  logic [1:0]    bank_queued;
+  logic [7:0]    bank_flags [2];
+  logic          queue_bank [2];
+  logic          queue_write;
+  logic          queue_write_ptr;
+  logic          queue_read_ptr;
+  logic [1:0]    queue_count;
+  logic          finished_bank;
+  logic          slot_outside;
+  logic          slot_session;
+  logic          slot_request;
+  logic          slot_released;
+  logic          irk_usable;
+  logic          ltk_usable;
+
+  always_comb
+    for (int k = 0; k < 8; k++) fetched_bytes[32 * k +: 32] = fetched[k];
+
+  assign fg_dir         = dir_index(slot, desc.dir);
+  assign fg_aes_request = fg_aes_misc || crypt_aes_request;
+  assign fg_aes_same    = !fg_aes_misc && crypt_aes_same;
+  assign fg_aes_key     = fg_aes_misc ? misc_key   : crypt_aes_key;
+  assign fg_aes_block   = fg_aes_misc ? misc_block : crypt_aes_block;
+  assign fg_hold        = fg == F_TRY || fg == F_RESOLVE_AES || fg == F_DERIVE_AES;
+
+  // --------------------------------------------------------------------------
+  // Memory reads, address from the step, data one clock later
+  // --------------------------------------------------------------------------
+  logic [7:0]  fg_read_addr;
+  logic [31:0] fg_read_data;
+
+  always_comb begin
+    fg_read_addr = {proc_bank, step};
+    if (fg == F_TRY) fg_read_addr = crypt_read_addr;
+  end
+
+  always_ff @(posedge clk) fg_read_data <= bank_cipher[fg_read_addr];
+
+  assign crypt_read_data = fg_read_data;
+
+  always_comb begin
+    key_addr = {2'b10, irk, step[2:0]};
+    if (fg == F_LTK_READ || fg == F_LTK_KEY) key_addr = {ltk, step[2:0]};
+  end
+
+  always_comb begin
+    context_addr  = {slot, step[4:0]};
+    context_write = 1'b0;
+    context_wdata = '0;
+    case (fg)
+      F_SESSION_READ: context_addr = {slot, CTX_SK + step[4:0]};
+      F_DERIVE_READ:  context_addr = {slot, CTX_CENTRAL + step[4:0]};
+      F_CREATE_WRITE: begin
+        context_addr  = {slot, CTX_CENTRAL + step[4:0]};
+        context_write = 1'b1;
+        case (step[1:0])
+          2'd0: context_wdata = identity_central[31:0];
+          2'd1: context_wdata = {15'd0, identity_central[48:32]};
+          2'd2: context_wdata = identity_peripheral[31:0];
+          2'd3: context_wdata = {15'd0, identity_peripheral[48:32]};
+        endcase
+      end
+      F_REQUEST_WRITE: begin
+        context_addr  = {slot, CTX_RAND + step[4:0]};
+        context_write = 1'b1;
+        case (step[2:0])
+          3'd0:    context_wdata = request_rand[31:0];
+          3'd1:    context_wdata = request_rand[63:32];
+          3'd2:    context_wdata = {16'd0, request_ediv};
+          3'd3:    context_wdata = request_skd[31:0];
+          3'd4:    context_wdata = request_skd[63:32];
+          default: context_wdata = request_iv;
+        endcase
+      end
+      F_DERIVE_WRITE: begin
+        context_addr  = {slot, CTX_SK + step[4:0]};
+        context_write = 1'b1;
+        case (step[2:0])
+          3'd0:    context_wdata = session_key[31:0];
+          3'd1:    context_wdata = session_key[63:32];
+          3'd2:    context_wdata = session_key[95:64];
+          3'd3:    context_wdata = session_key[127:96];
+          3'd4:    context_wdata = request_iv;
+          default: context_wdata = iv_peripheral;
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  logic [31:0] read_word;
+  logic [31:0] read_q;
+
+  always_ff @(posedge clk) read_q <= read_word;
+
+  always_comb
+    case (fg)
+      F_RESOLVE_READ, F_LTK_READ, F_LTK_KEY: read_word = key_data;
+      default:                               read_word = fg_read_data;
+    endcase
+
+  always_ff @(posedge clk)
+    if (step != 0 && fg != F_HOLD && fg != F_CREATE_WRITE && fg != F_REQUEST_WRITE && fg != F_DERIVE_WRITE)
+      if (step >= 7'd2) fetched[3'(step - 2'd2)] <= (fg == F_SESSION_READ) ? context_q : read_q;
+
+  // --------------------------------------------------------------------------
+  // Decisions
+  // --------------------------------------------------------------------------
+  logic        resolvable;
+  logic [48:0] tag_central;
+  logic [48:0] tag_peripheral;
+  logic        tag_match_legacy;
+  logic        tag_match_pair;
+  logic [7:0]  opcode;
+
+  assign resolvable       = resolve_address[48] && resolve_address[47:46] == 2'b01;
+  assign tag_central      = {fetched[5][16], fetched[5][15:0], fetched[4]};
+  assign tag_peripheral   = {fetched[7][16], fetched[7][15:0], fetched[6]};
+  assign tag_match_legacy = {fetched[5], fetched[4]} == request_rand && fetched[6][15:0] == request_ediv;
+  assign tag_match_pair   = (tag_central == identity_central && tag_peripheral == identity_peripheral)
+                         || (tag_central == identity_peripheral && tag_peripheral == identity_central);
+  assign opcode           = fetched_bytes[16 +: 8];
+
+  // Slot lookups, registered a clock ahead of the decisions
+  // A release in the lookup clock is applied here as well, so the registered
+  // bits agree with session_valid and request_valid when they are used.
+  assign slot_released = slot_release.valid && slot_release.slot == SLOT_W'(slot);
+
+  always_ff @(posedge clk) begin
+    slot_session <= session_valid[slot] && !slot_released;
+    slot_request <= request_valid[slot] && !slot_released;
+  end
+
+  always_ff @(posedge clk) begin
+    crypt_start  <= 1'b0;
+    fg_dir_write <= 1'b0;
+    hold_alloc   <= 1'b0;
+    hold_write   <= 1'b0;
+    hold_commit  <= 1'b0;
+    flush_valid  <= 1'b0;
+    queue_write  <= 1'b0;
+    hold_release <= 1'b0;
+    if (fg_aes_started) fg_aes_misc <= 1'b0;
+
+    case (fg)
+      F_IDLE: begin
+        step <= '0;
+        if (bank_full[proc_bank] && !bank_queued[proc_bank]) begin
+          desc          <= bank_desc[proc_bank];
+          slot          <= SW'(bank_desc[proc_bank].slot);
+          flags         <= bank_desc[proc_bank].flags;
+          is_retransmit <= bank_desc[proc_bank].flags[PKT_RETRANSMIT];
+          llid          <= bank_desc[proc_bank].header[1:0];
+          fg            <= F_LOOKUP;
+        end
+      end
+
+      F_LOOKUP: begin
+        slot_outside <= int'(desc.slot) >= SLOTS;
+        fg           <= F_DECIDE;
+      end
+
+      F_DECIDE: begin
+        if (slot_outside) begin
+          fg <= F_FINISH;
+        end else if (desc.flags[PKT_CREATE]) begin
+          fg <= F_CREATE_READ;
+        end else if (!desc.crc_ok || desc.dir == DIR_UNKNOWN) begin
+          fg <= F_FINISH;
+        end else if (!desc.flags[PKT_ENCRYPTED]) begin
+          fg <= (llid == 2'b11 && !is_retransmit && desc.length != 0) ? F_PLAIN_READ : F_FINISH;
+        end else if (!slot_session) begin
+          flags[PKT_MIC_FAIL] <= 1'b1;
+          fg <= F_FINISH;
+        end else begin
+          fg <= F_SESSION_READ;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // CREATE: resolve InitA, then AdvA
+      // ----------------------------------------------------------------------
+      F_CREATE_READ: begin
+        step <= step + 1'b1;
+        if (step == 7'd6) begin
+          resolve_address    <= {fetched_bytes[6], fetched_bytes[16 +: 48]};
+          address_peripheral <= {fetched_bytes[7], fetched_bytes[64 +: 48]};
+          step               <= '0;
+          irk                <= '0;
+          resolve_done       <= 1'b0;
+          resolve_peripheral <= 1'b0;
+          fg                 <= F_RESOLVE;
+        end
+      end
+
+      F_RESOLVE: begin
+        step       <= '0;
+        irk_usable <= key_valid[{2'b10, irk}];
+        fg         <= F_RESOLVE_PICK;
+      end
+
+      F_RESOLVE_PICK: begin
+        fg <= F_RESOLVE;
+        if (!resolvable || resolve_done) begin
+          if (resolve_peripheral) begin
+            identity_peripheral <= resolve_address;
+            fg                  <= F_CREATE_WRITE;
+          end else begin
+            identity_central   <= resolve_address;
+            resolve_address    <= address_peripheral;
+            resolve_peripheral <= 1'b1;
+            resolve_done       <= 1'b0;
+            irk                <= '0;
+          end
+        end else if (!irk_usable) begin
+          if (irk == 5'd31) resolve_done <= 1'b1;
+          irk <= irk + 1'b1;
+        end else begin
+          fg <= F_RESOLVE_READ;
+        end
+      end
+
+      F_RESOLVE_READ: begin
+        step <= step + 1'b1;
+        if (step == 7'd7) begin
+          misc_key    <= {fetched[3], fetched[2], fetched[1], fetched[0]};
+          misc_block  <= {104'd0, resolve_address[47:24]};
+          fg_aes_misc <= 1'b1;
+          fg          <= F_RESOLVE_AES;
+        end
+      end
+
+      F_RESOLVE_AES: if (fg_aes_done) begin
+        step <= '0;
+        fg   <= F_RESOLVE;
+        if (aes_result[23:0] == resolve_address[23:0]) begin
+          resolve_address <= {fetched[5][16], fetched[5][15:0], fetched[4]};
+          resolve_done    <= 1'b1;
+        end else begin
+          if (irk == 5'd31) resolve_done <= 1'b1;
+          irk <= irk + 1'b1;
+        end
+      end
+
+      F_CREATE_WRITE: begin
+        step <= step + 1'b1;
+        if (step == 7'd3) begin
+          session_valid[slot] <= 1'b0;
+          request_valid[slot] <= 1'b0;
+          flush_valid         <= 1'b1;
+          flush_slot          <= slot;
+          fg                  <= F_FINISH;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Plaintext control: LL_ENC_REQ, LL_ENC_RSP, LL_START_ENC_REQ
+      // ----------------------------------------------------------------------
+      F_PLAIN_READ: begin
+        step <= step + 1'b1;
+        if (step == 7'd8) begin
+          step <= '0;
+          fg   <= F_PLAIN_ACT;
+        end
+      end
+
+      F_PLAIN_ACT: begin
+        request_rand   <= fetched_bytes[24 +: 64];
+        request_ediv   <= fetched_bytes[88 +: 16];
+        request_skd    <= fetched_bytes[104 +: 64];
+        request_iv     <= fetched_bytes[168 +: 32];
+        skd_peripheral <= fetched_bytes[24 +: 64];
+        iv_peripheral  <= fetched_bytes[88 +: 32];
+        fg             <= F_FINISH;
+        if (opcode == LL_ENC_REQ && desc.dir == DIR_CENTRAL && desc.length >= 8'd23) begin
+          fg <= F_REQUEST_WRITE;
+        end else if (opcode == LL_ENC_RSP && desc.dir == DIR_PERIPHERAL && desc.length >= 8'd13
+                     && slot_request) begin
+          fg <= F_DERIVE_READ;
+        end else if (opcode == LL_START_ENC_REQ && desc.dir == DIR_PERIPHERAL) begin
+          fresh_dirs  <= 1'b1;
+          fresh_slot  <= slot;
+          fresh_ts    <= desc.ts[TW-1:0];
+          flush_valid <= 1'b1;
+          flush_slot  <= slot;
+        end
+      end
+
+      F_REQUEST_WRITE: begin
+        step <= step + 1'b1;
+        if (step == 7'd5) begin
+          request_valid[slot] <= 1'b1;
+          fg                  <= F_FINISH;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // LL_ENC_RSP: find the LTK, derive the session key
+      // ----------------------------------------------------------------------
+      F_DERIVE_READ: begin
+        step <= step + 1'b1;
+        case (step)
+          7'd2:  identity_central[31:0]     <= context_q;
+          7'd3:  identity_central[48:32]    <= context_q[16:0];
+          7'd4:  identity_peripheral[31:0]  <= context_q;
+          7'd5:  identity_peripheral[48:32] <= context_q[16:0];
+          7'd6:  request_rand[31:0]         <= context_q;
+          7'd7:  request_rand[63:32]        <= context_q;
+          7'd8:  request_ediv               <= context_q[15:0];
+          7'd9:  request_skd[31:0]          <= context_q;
+          7'd10: request_skd[63:32]         <= context_q;
+          7'd11: request_iv                 <= context_q;
+          default: ;
+        endcase
+        if (step == 7'd11) begin
+          request_valid[slot] <= 1'b0;
+          step                <= '0;
+          ltk                 <= '0;
+          ltk_by_pair         <= 1'b0;
+          fg                  <= F_LTK_NEXT;
+        end
+      end
+
+      F_LTK_NEXT: begin
+        step       <= '0;
+        ltk_usable <= key_valid[ltk] && key_pair[ltk[5:0]] == ltk_by_pair;
+        fg         <= F_LTK_PICK;
+      end
+
+      F_LTK_PICK: begin
+        fg <= F_LTK_NEXT;
+        if (!ltk_by_pair && request_rand == 0 && request_ediv == 0) begin
+          ltk_by_pair <= 1'b1;
+        end else if (ltk[6]) begin
+          if (ltk_by_pair) begin
+            session_valid[slot] <= 1'b0;
+            flush_valid         <= 1'b1;
+            flush_slot          <= slot;
+            count_no_key        <= count_no_key + 1'b1;
+            fg                  <= F_FINISH;
+          end else begin
+            ltk_by_pair <= 1'b1;
+            ltk         <= '0;
+          end
+        end else if (ltk_usable) begin
+          step <= 7'd4;
+          fg   <= F_LTK_READ;
+        end else begin
+          ltk <= ltk + 1'b1;
+        end
+      end
+
+      F_LTK_READ: begin
+        step <= step + 1'b1;
+        if (step == 7'd9) fg <= F_LTK_MATCH;
+      end
+
+      F_LTK_MATCH: begin
+        ltk_match <= ltk_by_pair ? tag_match_pair : tag_match_legacy;
+        fg        <= F_LTK_CHECK;
+      end
+
+      F_LTK_CHECK: begin
+        step <= '0;
+        if (ltk_match) begin
+          fg <= F_LTK_KEY;
+        end else begin
+          ltk <= ltk + 1'b1;
+          fg  <= F_LTK_NEXT;
+        end
+      end
+
+      F_LTK_KEY: begin
+        step <= step + 1'b1;
+        if (step == 7'd5) begin
+          misc_key    <= {read_q, fetched[2], fetched[1], fetched[0]};
+          misc_block  <= {skd_peripheral, request_skd};
+          fg_aes_misc <= 1'b1;
+          fg          <= F_DERIVE_AES;
+        end
+      end
+
+      F_DERIVE_AES: if (fg_aes_done) begin
+        session_key <= aes_result;
+        step        <= '0;
+        fg          <= F_DERIVE_WRITE;
+      end
+
+      F_DERIVE_WRITE: begin
+        step <= step + 1'b1;
+        if (step == 7'd5) begin
+          session_valid[slot] <= 1'b1;
+          fresh_dirs          <= 1'b1;
+          fresh_slot          <= slot;
+          fresh_ts            <= desc.ts[TW-1:0];
+          flush_valid         <= 1'b1;
+          flush_slot          <= slot;
+          fg                  <= F_FINISH;
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Encrypted PDU
+      // ----------------------------------------------------------------------
+      F_SESSION_READ: begin
+        step <= step + 1'b1;
+        if (step == 7'd7) begin
+          session_key  <= {fetched[3], fetched[2], fetched[1], fetched[0]};
+          session_iv   <= {context_q, fetched[4]};
+          fg_dir_state <= fg_dir_read;
+          step        <= '0;
+          fg          <= F_DIR;
+        end
+      end
+
+      F_DIR: begin
+        if (searching) begin
+          hold_tried <= 1'b0;
+          fg         <= F_HOLD;
+        end else if (is_retransmit && fg_dir_state.next == 0) begin
+          flags[PKT_MIC_FAIL] <= 1'b1;
+          fg                  <= F_FINISH;
+        end else begin
+          try_counter <= is_retransmit ? fg_dir_state.next - 1'b1 : fg_dir_state.next;
+          crypt_start <= 1'b1;
+          retried     <= 1'b0;
+          fg          <= F_TRY;
+        end
+      end
+
+      F_TRY: if (crypt_done) begin
+        if (crypt_ok) begin
+          flags[PKT_DECRYPTED] <= 1'b1;
+          if (!is_retransmit && !retried) begin
+            fg_dir_write  <= 1'b1;
+            fg_dir_windex <= fg_dir;
+            fg_dir_wdata  <= '{next: fg_dir_state.next + 1'b1, last_ts: desc.ts[TW-1:0],
+                               last_valid: 1'b1, exhausted: 2'd0};
+          end
+          fg <= (llid == 2'b11 && !is_retransmit) ? F_CTRL : F_FINISH;
+        end else if (!is_retransmit && !retried && fg_dir_state.next != 0) begin
+          // A retransmission whose SN the follower could not trust
+          try_counter <= fg_dir_state.next - 1'b1;
+          crypt_start <= 1'b1;
+          retried     <= 1'b1;
+        end else if (is_retransmit || fg_dir_state.exhausted == 2'(EXHAUSTED)) begin
+          flags[PKT_MIC_FAIL] <= 1'b1;
+          fg                  <= F_FINISH;
+        end else begin
+          hold_tried <= 1'b1;
+          fg         <= F_HOLD;
+        end
+      end
+
+      F_CTRL: if (!ctrl_valid) fg <= F_FINISH;
+
+      // ----------------------------------------------------------------------
+      // Hand the PDU to the search, or fail it when the held buffer is full
+      // ----------------------------------------------------------------------
+      F_HOLD: begin
+        if (step == 0) begin
+          if (!hold_free) begin
+            flags[PKT_MIC_FAIL] <= 1'b1;
+            count_held_full     <= count_held_full + 1'b1;
+            fg                  <= F_FINISH;
+          end else begin
+            hold_alloc <= 1'b1;
+            step       <= step + 1'b1;
+          end
+        end else begin
+          step       <= step + 1'b1;
+          hold_write <= 1'b1;
+          hold_word  <= step - 1'b1;
+          hold_data  <= fg_read_data;
+          if (step == bank_words[proc_bank]) begin
+            hold_commit  <= 1'b1;
+            hold_release <= 1'b1;
+            hold_bank    <= proc_bank;
+            proc_bank    <= !proc_bank;
+            fg          <= F_IDLE;
+          end
+        end
+      end
+
+      F_FINISH: begin
+        bank_flags[proc_bank] <= flags;
+        queue_write           <= 1'b1;
+        queue_bank[queue_write_ptr] <= proc_bank;
+        finished_bank         <= proc_bank;
+        proc_bank             <= !proc_bank;
+        if (flags[PKT_DECRYPTED]) count_decrypted <= count_decrypted + 1'b1;
+        if (flags[PKT_MIC_FAIL])  count_mic_fail  <= count_mic_fail + 1'b1;
+        fg <= F_IDLE;
+      end
+
+      default: fg <= F_IDLE;
+    endcase
+
+    // Both counters of a slot restart, one direction a clock
+    if (fresh_dirs && fg != F_TRY && fg != F_HOLD) begin
+      fg_dir_write  <= 1'b1;
+      fg_dir_windex <= {fresh_slot, fresh_second};
+      fg_dir_wdata  <= '{next: '0, last_ts: fresh_ts, last_valid: 1'b1, exhausted: 2'd0};
+      fresh_second  <= !fresh_second;
+      if (fresh_second) fresh_dirs <= 1'b0;
+    end
+
+    if (bg_decrypted) count_decrypted <= count_decrypted + 1'b1;
+    if (bg_failed)    count_mic_fail  <= count_mic_fail + 1'b1;
+
+    if (slot_release.valid && int'(slot_release.slot) < SLOTS) begin
+      session_valid[SW'(slot_release.slot)] <= 1'b0;
+      request_valid[SW'(slot_release.slot)] <= 1'b0;
+    end
+
+    if (rst) begin
+      fg              <= F_IDLE;
+      proc_bank       <= 1'b0;
+      step            <= '0;
+      fg_aes_misc     <= 1'b0;
+      session_valid   <= '0;
+      request_valid   <= '0;
+      fresh_dirs      <= 1'b0;
+      fresh_second    <= 1'b0;
+      count_decrypted <= '0;
+      count_mic_fail  <= '0;
+      count_no_key    <= '0;
+      count_held_full <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bg_search) count_searches <= count_searches + 1'b1;
+    if (bg_found)  count_found    <= count_found + 1'b1;
+    if (rst) begin
+      count_searches <= '0;
+      count_found    <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Control PDUs back to the follower
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    bg_ctrl_taken <= 1'b0;
+    if (ctrl_valid && ctrl_ready) ctrl_valid <= 1'b0;
+    if (!ctrl_valid) begin
+      if (fg == F_CTRL) begin
+        ctrl_valid         <= 1'b1;
+        ctrl.slot          <= desc.slot;
+        ctrl.event_counter <= desc.event_counter;
+        ctrl.dir           <= desc.dir;
+        ctrl.length        <= desc.length - 8'd4;
+        for (int k = 0; k < CTRL_BYTES; k++) ctrl.bytes[8 * k +: 8] <= crypt_first[127 - 8 * k -: 8];
+      end else if (bg_ctrl_request && !bg_ctrl_taken) begin
+        ctrl_valid    <= 1'b1;
+        ctrl          <= bg_ctrl;
+        bg_ctrl_taken <= 1'b1;
+      end
+    end
+    if (rst) begin
+      ctrl_valid    <= 1'b0;
+      bg_ctrl_taken <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Output: foreground packets in order, released PDUs between them
+  // ==========================================================================
+  typedef enum logic [2:0] {O_IDLE, O_DESC, O_WAIT, O_LOAD, O_HOLD} out_state_e;
+
+  out_state_e out_state;
+  logic       out_from_search;
+  logic       out_bank;
+  logic       out_plain;
+  logic [6:0] out_words;
+  logic [6:0] out_plain_words;
+  logic [6:0] fetch_word;
+  logic       last_from_search;
+  logic [31:0] out_cipher_data;
+  logic [31:0] out_plain_data;
+
+  assign release_word = fetch_word;
+
+  always_ff @(posedge clk) begin
+    out_cipher_data <= bank_cipher[{out_bank, fetch_word}];
+    out_plain_data  <= bank_plain[{out_bank, fetch_word}];
+  end
+
+  logic [31:0] out_word_data;
+  logic        queue_take;
+  logic        release_ready;
+
+  // release_valid falls a clock after release_done, so a finished release is
+  // not taken twice
+  assign release_ready = release_valid && !release_done;
+  assign queue_take    = queue_count != 0 && (!release_ready || last_from_search);
+
+  always_comb begin
+    if (out_from_search)
+      out_word_data = (out_plain && fetch_word < out_plain_words) ? release_plain : release_cipher;
+    else
+      out_word_data = (out_plain && fetch_word < out_plain_words) ? out_plain_data : out_cipher_data;
+  end
+
+  function automatic logic [6:0] plain_words_of(logic [7:0] length);
+    return (blocks_of(length) == 0) ? 7'd0 : {blocks_of(length), 2'b01};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    bank_release <= '0;
+    release_done <= 1'b0;
+    if (queue_write) queue_write_ptr <= !queue_write_ptr;
+    queue_count <= queue_count + queue_write - (out_state == O_IDLE && queue_take);
+
+    case (out_state)
+      O_IDLE: begin
+        fetch_word <= '0;
+        if (queue_take) begin
+          out_from_search  <= 1'b0;
+          last_from_search <= 1'b0;
+          queue_read_ptr   <= !queue_read_ptr;
+          out_bank         <= queue_bank[queue_read_ptr];
+          out_desc         <= bank_desc[queue_bank[queue_read_ptr]];
+          out_desc.flags   <= bank_flags[queue_bank[queue_read_ptr]];
+          out_words        <= bank_words[queue_bank[queue_read_ptr]];
+          out_plain        <= bank_flags[queue_bank[queue_read_ptr]][PKT_DECRYPTED];
+          out_plain_words  <= plain_words_of(bank_desc[queue_bank[queue_read_ptr]].length);
+          out_desc_valid   <= 1'b1;
+          out_state        <= O_DESC;
+        end else if (release_ready) begin
+          out_from_search  <= 1'b1;
+          last_from_search <= 1'b1;
+          out_desc         <= release_desc;
+          out_words        <= release_words;
+          out_plain        <= release_desc.flags[PKT_DECRYPTED];
+          out_plain_words  <= release_plain_words;
+          out_desc_valid   <= 1'b1;
+          out_state        <= O_DESC;
+        end
+      end
+
+      O_DESC: if (out_desc_ready) begin
+        out_desc_valid <= 1'b0;
+        out_state      <= O_WAIT;
+      end
+
+      O_WAIT: out_state <= O_LOAD;
+
+      O_LOAD: begin
+        out_pay_valid <= 1'b1;
+        out_pay.data  <= out_word_data;
+        out_pay.last  <= fetch_word == out_words - 1'b1;
+        fetch_word    <= fetch_word + 1'b1;
+        out_state     <= O_HOLD;
+      end
+
+      O_HOLD: if (out_pay_ready) begin
+        out_pay_valid <= 1'b0;
+        if (out_pay.last) begin
+          out_state <= O_IDLE;
+          if (out_from_search) begin
+            release_done <= 1'b1;
+          end else begin
+            bank_release[out_bank] <= 1'b1;
+          end
+        end else begin
+          out_state <= O_LOAD;
+        end
+      end
+
+      default: out_state <= O_IDLE;
+    endcase
+
+    if (rst) begin
+      out_state        <= O_IDLE;
+      out_desc_valid   <= 1'b0;
+      out_pay_valid    <= 1'b0;
+      queue_read_ptr   <= 1'b0;
+      queue_write_ptr  <= 1'b0;
+      last_from_search <= 1'b0;
+      queue_count      <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      if (bank_release[b]) bank_queued[b] <= 1'b0;
+    if (queue_write) bank_queued[finished_bank] <= 1'b1;
+    if (rst) bank_queued <= '0;
+  end
+
+endmodule

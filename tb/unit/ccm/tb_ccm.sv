@@ -1,0 +1,178 @@
+// ============================================================================
+// tb_ccm.sv
+// ccm testbench driven by a stimulus file
+// ============================================================================
+
+module tb_ccm;
+  import hb_pkg::*;
+
+  logic          clk = 1'b0;
+  logic          rst = 1'b1;
+  pkt_desc_t     in_desc = '0;
+  logic          in_desc_valid = 1'b0;
+  logic          in_desc_ready;
+  pay_word_t     in_pay = '0;
+  logic          in_pay_valid = 1'b0;
+  logic          in_pay_ready;
+  pkt_desc_t     out_desc;
+  logic          out_desc_valid;
+  logic          out_desc_ready;
+  pay_word_t     out_pay;
+  logic          out_pay_valid;
+  logic          out_pay_ready;
+  ctrl_pdu_t     ctrl;
+  logic          ctrl_valid;
+  logic          ctrl_ready;
+  slot_release_t slot_release = '0;
+  reg_req_t      reg_req = '0;
+  reg_rsp_t      reg_rsp;
+
+  ccm #(.SLOTS(48)) dut (.*);
+
+  always #5 clk = !clk;
+
+  // --------------------------------------------------------------------------
+  // Sinks: ready patterns and output log
+  // --------------------------------------------------------------------------
+  int          out_file;
+  int          stall_mode = 0;     // 0 always ready, 1 random
+  logic [15:0] lfsr = 16'hACE1;
+  longint      cycle = 0;
+  logic [15:0] last_addr;
+  longint      cycle_limit = 20_000_000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    lfsr  <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    if (stall_mode == 0) begin
+      out_desc_ready <= 1'b1;
+      out_pay_ready  <= 1'b1;
+      ctrl_ready     <= 1'b1;
+    end else begin
+      out_desc_ready <= lfsr[0] & lfsr[3];
+      out_pay_ready  <= lfsr[5] | lfsr[7];
+      ctrl_ready     <= lfsr[9];
+    end
+
+    if (in_desc_valid && in_desc_ready)
+      $fwrite(out_file, "I %0d %h\n", cycle, in_desc.ts);
+    if (out_desc_valid && out_desc_ready)
+      $fwrite(out_file, "O %0d %0d %0d %h %h %h %0d %0d\n", cycle, out_desc.slot, out_desc.dir,
+              out_desc.event_counter, out_desc.flags, out_desc.ts, out_desc.length, out_desc.crc_ok);
+    if (out_pay_valid && out_pay_ready)
+      $fwrite(out_file, "Y %h %0d\n", out_pay.data, out_pay.last);
+    if (ctrl_valid && ctrl_ready)
+      $fwrite(out_file, "C %0d %0d %h %0d %h\n", ctrl.slot, ctrl.dir, ctrl.event_counter,
+              ctrl.length, ctrl.bytes);
+    if (reg_rsp.ack)
+      $fwrite(out_file, "A %h %0d %h\n", last_addr, reg_rsp.err, reg_rsp.rdata);
+    if (cycle == cycle_limit) begin
+      $fwrite(out_file, "X %0d\n", cycle);
+      $fclose(out_file);
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+  // Inputs change at the falling edge, where the DUT's ready is stable
+  task automatic send_packet(pkt_desc_t d, logic [31:0] words [], int count);
+    @(negedge clk);
+    in_desc       = d;
+    in_desc_valid = 1'b1;
+    while (!in_desc_ready) @(negedge clk);
+    @(negedge clk);
+    in_desc_valid = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      in_pay       = '{data: words[k], last: k == count - 1};
+      in_pay_valid = 1'b1;
+      while (!in_pay_ready) @(negedge clk);
+      @(negedge clk);
+    end
+    in_pay_valid = 1'b0;
+  endtask
+
+  initial begin
+    int          in_file;
+    string       in_name, out_name, kind;
+    int          code, value, count;
+    int          slot, dir, counter, flags, header, crc_ok;
+    longint      ts, until_cycle;
+    logic [31:0] data;
+    logic [31:0] words [];
+    pkt_desc_t   d;
+
+    if (!$value$plusargs("stim=%s", in_name)) $fatal(1, "no +stim");
+    if (!$value$plusargs("out=%s", out_name)) $fatal(1, "no +out");
+    void'($value$plusargs("limit=%d", cycle_limit));
+    in_file  = $fopen(in_name, "r");
+    out_file = $fopen(out_name, "w");
+    if (in_file == 0 || out_file == 0) $fatal(1, "cannot open files");
+
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+
+    while (!$feof(in_file)) begin
+      code = $fscanf(in_file, "%s", kind);
+      if (code != 1) break;
+      case (kind)
+        "P": begin
+          code = $fscanf(in_file, "%d %d %h %h %h %h %d %d", slot, dir, counter, flags, ts,
+                         header, crc_ok, count);
+          words = new[count];
+          for (int k = 0; k < count; k++) code = $fscanf(in_file, "%h", words[k]);
+          d               = '0;
+          d.slot          = 7'(slot);
+          d.dir           = direction_e'(dir);
+          d.event_counter = 16'(counter);
+          d.flags         = 8'(flags);
+          d.ts            = ts;
+          d.header        = 16'(header);
+          d.length        = 8'(header >> 8);
+          d.crc_ok        = crc_ok[0];
+          d.crc           = 24'(ts);
+          d.aa            = 32'h5000_0000 | 32'(slot);
+          send_packet(d, words, count);
+        end
+        "T": begin
+          code = $fscanf(in_file, "%d", until_cycle);
+          while (cycle < until_cycle) @(negedge clk);
+        end
+        "N": begin
+          code = $fscanf(in_file, "%d", value);
+          repeat (value) @(negedge clk);
+        end
+        "L": begin
+          code = $fscanf(in_file, "%d", value);
+          @(negedge clk);
+          slot_release = '{valid: 1'b1, slot: 7'(value)};
+          @(negedge clk);
+          slot_release = '0;
+        end
+        "S": begin
+          code = $fscanf(in_file, "%d", value);
+          stall_mode = value;
+        end
+        "W", "R": begin
+          code = $fscanf(in_file, "%h", value);
+          if (kind == "W") code = $fscanf(in_file, "%h", data);
+          else data = '0;
+          @(negedge clk);
+          last_addr = 16'(value);
+          reg_req   = '{strobe: 1'b1, write: kind == "W", addr: 16'(value), wdata: data};
+          @(negedge clk);
+          reg_req = '0;
+          repeat (REG_ACK_CYCLES + 2) @(negedge clk);
+        end
+        default: $fatal(1, "bad stimulus line %s", kind);
+      endcase
+    end
+
+    $fwrite(out_file, "E %0d\n", cycle);
+    $fclose(out_file);
+    $finish;
+  end
+
+endmodule
