@@ -9,6 +9,17 @@ from .records import (PKT_CONTROL, PKT_CREATE, PKT_DECRYPTED, PKT_DESYNC, PKT_EN
                       PKT_MIC_FAIL, PKT_OUTSIDE, PKT_RETRANSMIT)
 
 WINDOW_BASE = 2_816                  # 32 us
+WINDOW_GUARD = 1_100                 # half the gap kept between two windows
+CHAIN_DELAY = 10 * 8 * 88 + 150 * 88  # header, CRC, T_IFS, preamble and address
+CHAIN_TOLERANCE = 264                # 3 us
+START_GAP = (150 + 2_120 + 150) * 88  # T_IFS, longest packet, T_IFS
+SHORTEST_INTERVAL = 6 * UNIT_SAMPLES
+LONGEST_UNITS = 3_200
+SEARCH_LIMIT = 4_096                 # counter candidates of one attempt
+FALSE_MATCHES = 1e-3                 # expected false matches accepted
+STARTS_KEPT = 16
+SCAN_DELAY = 16                      # hit register, issue and write back, in clocks
+RESUME_STEPS = 15                    # the first RESUME pass steps 2^15 events
 LONGEST_PDU = 187_000
 DECODE_LATENCY = 17_600              # 200 us, decode and combine
 DECISION_DELAY = LONGEST_PDU + DECODE_LATENCY
@@ -44,6 +55,7 @@ OP_OPEN = "open"
 OP_CLOSE = "close"
 OP_CREATE = "create"
 OP_CONTROL = "control"
+OP_RESUME = "resume"
 
 
 def _signed16(value):
@@ -131,6 +143,19 @@ class Slot:
         self.parity = False
         self.counted_prev = False
         self.parity_prev = False
+        self.doubt = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
+        self.chain_next = None
+
+        # re-acquisition: event starts since the first stray event, and the
+        # last anchored event before it
+        self.tracking = False
+        self.starts = []
+        self.last_packet = None
+        self.sync_point = (0, 0, self.hop)
+        self.sync = None
+        self.counter_modulo = False
+        self.closed = False
+        self.md_last = True
         self.unanchored = 0
         self.unchecked = False
         self.reacquire = False
@@ -139,6 +164,7 @@ class Slot:
         self.counter = 0
         self.sn = {DIR_CENTRAL: None, DIR_PERIPHERAL: None}
         self.enc_armed = False
+        self.readable = False
         self.enc_on = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
         self.last_encrypted = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
         self.pending = None
@@ -189,6 +215,10 @@ class Slot:
     def close_time(self):
         return self.win_hi + DECISION_DELAY
 
+    # W = WINDOW_BASE + widen stays at or below I/2 - WINDOW_GUARD
+    def widen_cap(self):
+        return max(0, (self.interval >> 1) - WINDOW_GUARD - WINDOW_BASE)
+
     def channel_of(self, counter, algorithm=None):
         """Channel of event counter by either algorithm, for tests and tools."""
         algorithm = self.algorithm if algorithm is None else algorithm
@@ -199,7 +229,7 @@ class Slot:
     # Window of the event whose predicted anchor was just written
     def move(self, op, elapsed):
         elapsed = 0 if elapsed < 0 else min(elapsed, ELAPSED_MAX)
-        widen = (elapsed * (self.ppm + 50)) >> 20
+        widen = min((elapsed * (self.ppm + 50)) >> 20, self.widen_cap())
         start = self.anchor - WINDOW_BASE - widen
         span = start - self.window_start
         self.prev_span = span if op == OP_CLOSE and 0 <= span < PREV_SPAN_LIMIT else 0
@@ -218,7 +248,8 @@ class Slot:
 # Follower
 # ----------------------------------------------------------------------------
 class Follower:
-    def __init__(self, build, keys, tables, emit, follow_aux=True, planned=False):
+    def __init__(self, build, keys, tables, emit, follow_aux=True, planned=False, recover=False,
+                 scan_phase=None):
         self.build = build
         self.slots_total = 48 if build == "full" else 96
         self.slots = {}
@@ -227,13 +258,16 @@ class Follower:
         self.emit = emit
         self.follow_aux = follow_aux
         self.planned = planned
+        self.recover = recover
+        self.scan_phase = scan_phase
         self.keystore = ccm.KeyStore(keys) if planned and build == "full" else None
         self.reassembly = l2cap.Reassembly() if planned else None
         self.chsel_cache = [None] * CHSEL_CACHE
         self.now = 0
         self.stats = {"created": 0, "released": 0, "insert_failed": 0, "no_slot": 0,
                       "missed": 0, "desync": 0, "outside": 0, "reacquire": 0, "phy_left": 0,
-                      "labelled": 0, "events": 0, "decrypted": 0, "mic_fail": 0}
+                      "labelled": 0, "events": 0, "decrypted": 0, "mic_fail": 0,
+                      "recovered": 0}
 
     # ------------------------------------------------------------------------
     # Scan, OPEN and CLOSE
@@ -241,7 +275,8 @@ class Follower:
     def advance(self, now):
         self.now = max(self.now, now)
         while True:
-            due = [(s.time_due, s.index) for s in self.slots.values() if s.time_due <= now]
+            due = [(self._scanned(s), s.index) for s in self.slots.values()]
+            due = [item for item in due if item[0] <= now]
             if not due:
                 return
             _, index = min(due)
@@ -250,6 +285,71 @@ class Follower:
                 self.close(slot)
             else:
                 self.open(slot)
+
+    # With a scan phase (the time at which the scan reads slot 0, one slot a
+    # sample), an operation takes effect when the scan reaches its slot after
+    # the due time, SCAN_DELAY later. Without one, at the due time.
+    def _scanned(self, slot):
+        if self.scan_phase is None:
+            return slot.time_due
+        wait = (slot.index - (slot.time_due - self.scan_phase)) % self.slots_total
+        return slot.time_due + wait + SCAN_DELAY
+
+    # ------------------------------------------------------------------------
+    # RESUME after a clock gap: each slot in ascending order steps 2^j events
+    # per pass, j from 15 down to 0, while the prediction stays at or before
+    # now and no pending instant is passed. A pass that reaches the instant
+    # applies it and starts again at j = 15. No step counts as a miss.
+    # ------------------------------------------------------------------------
+    def resume(self, now):
+        self.now = max(self.now, now)
+        for index in sorted(self.slots):
+            slot = self.slots[index]
+            slot.last_heard = now
+            slot.chain_next = None
+            j = RESUME_STEPS
+            while self.slots.get(index) is slot:
+                count = 1 << j
+                shift = slot.interval << j
+                pending = slot.pending
+                gap = None if pending is None else (pending["instant"] - slot.counter) & 0xFFFF
+                allowed = pending is None or gap >= count
+                step = allowed and shift < (1 << 35) and slot.anchor + shift <= now
+                count = count if step else 0
+                apply = pending is not None and _signed16(gap - count) <= 0
+                if step or apply:
+                    self._resume_step(slot, count, shift if step else 0, apply, now)
+                if apply:
+                    j = RESUME_STEPS
+                elif j == 0:
+                    break
+                else:
+                    j -= 1
+
+    def _resume_step(self, slot, count, shift, apply, now):
+        pending = slot.pending if apply else None
+        if apply:
+            slot.pending = None
+        anchor = slot.anchor + shift
+        counter = (slot.counter + count) & 0xFFFF
+        if pending is not None and pending["kind"] == PEND_PHY:
+            self.leave(slot, pending, anchor, counter, now)
+            return
+        slot.counter = counter
+        slot.unmapped = (slot.unmapped + slot.hop * count) % 37
+        slot.open = slot.anchored = slot.counted = slot.parity = False
+        slot.counted_prev = slot.parity_prev = False
+        slot.doubt = {DIR_CENTRAL: True, DIR_PERIPHERAL: True}
+        slot.closed = False
+        slot.anchor = anchor
+        if pending is not None and pending["kind"] == PEND_MAP:
+            slot.chan_map = pending["chan_map"]
+        if pending is not None and pending["kind"] == PEND_CONN:
+            slot.anchor += pending["offset"]
+            slot.window_extra = pending["size"]
+            slot.interval = pending["interval"]
+            slot.timeout = pending["timeout"]
+        slot.move(OP_RESUME, slot.anchor - slot.last_anchor)
 
     def open(self, slot):
         slot.open = True
@@ -303,7 +403,10 @@ class Follower:
             slot.interval = pending["interval"]
             slot.timeout = pending["timeout"]
 
-        # next event
+        # next event, after an exchange that closed this one when it was heard
+        if not slot.closed:
+            slot.doubt = {DIR_CENTRAL: True, DIR_PERIPHERAL: True}
+        slot.closed = False
         slot.counted_prev = slot.counted
         slot.parity_prev = slot.parity
         slot.counter = counter_next
@@ -369,6 +472,13 @@ class Follower:
             cached = self._cached(request["adv_addr"], request["adv_random"])
             algorithm = CSA_UNKNOWN if cached is None else (CSA2 if cached else CSA1)
 
+        # A connection that reuses a followed address replaces its slot
+        old = self.by_aa.get(request["aa"])
+        if old is not None:
+            self.emit(records.conn_release(old.index, old.aa, records.RELEASE_REPLACED,
+                                           old.counter, packet.ts, emit_time))
+            self.release(old)
+
         # lowest free slot, then both table copies
         free = [k for k in range(self.slots_total) if k not in self.slots]
         if not free:
@@ -405,10 +515,9 @@ class Follower:
         if slot is None:
             return [(packet, packet.pdu, [])]
         self._label(slot, packet)
+        self._control(slot, packet, packet.pdu, bool(packet.flags & (1 << PKT_ENCRYPTED)))
         if self.planned:
             return self._planned(slot, packet)
-        if packet.slot != link.SLOT_NONE:
-            self._control(slot, packet, packet.pdu, bool(packet.flags & (1 << PKT_ENCRYPTED)))
         return [(packet, packet.pdu, [])]
 
     # ------------------------------------------------------------------------
@@ -424,7 +533,7 @@ class Follower:
         gap = newer and t - slot.last_heard > EVENT_GAP
 
         # event and direction
-        first = outside = accept = reanchor = False
+        first = late_first = outside = accept = reanchor = False
         predicted = None
         direction = DIR_UNKNOWN
         counter = slot.counter
@@ -439,7 +548,7 @@ class Follower:
         elif in_previous:
             counter = (slot.counter - 1) & 0xFFFF
             predicted = slot.channel_prev
-            outside = not slot.counted_prev
+            outside = late_first = not slot.counted_prev
             direction = DIR_PERIPHERAL if slot.parity_prev else DIR_CENTRAL
             slot.counted_prev = True
             slot.parity_prev = not slot.parity_prev
@@ -457,32 +566,17 @@ class Follower:
             slot.window_extra = 0
 
         # re-acquisition re-anchors on the next event start
-        if slot.reacquire and gap:
+        if slot.reacquire and gap and not self.recover:
             reanchor = True
             counter = slot.counter
             direction = DIR_CENTRAL
             outside = False
             first = True
             predicted = None
-            slot.reacquire = False
-            slot.open = True
-            slot.anchored = True
-            slot.counted = True
-            slot.parity = True
-            slot.counted_prev = False
-            slot.anchor = t
-            slot.last_anchor = t
-            slot.window_extra = 0
-            slot.window_start = t
-            slot.window_width = 0
-            slot.prev_span = 0
-            slot.channel = slot.channel_prev = slot.channel_alt = None
-            slot.due_open = True
-            slot.time_due = t + DECISION_DELAY
+            self._reanchor(slot, t)
 
-        # Channel check, and the algorithm of an unknown advertiser. The
-        # channel of the OPEN stays the CSA #2 one after a decision, so later
-        # packets of the deciding event can still be labelled DESYNC.
+        # Channel check, and the algorithm of an unknown advertiser. A
+        # decision for CSA #1 replaces the event's CSA #2 prediction.
         desync = False
         if predicted is not None and not slot.unchecked:
             if slot.csa_known:
@@ -491,28 +585,67 @@ class Follower:
                     and (packet.chan == predicted) != (packet.chan == slot.channel_alt):
                 slot.csa_known = True
                 slot.csa2 = packet.chan == predicted
-        if first and not outside and predicted is not None and slot.csa_known:
-            slot.wrong = min(slot.wrong + 1, WRONG_LIMIT) if desync else 0
-        if not slot.reacquire and not reanchor and slot.established \
-                and (outside or (desync and slot.wrong == WRONG_LIMIT)):
+                if not slot.csa2:
+                    slot.channel = slot.channel_alt
+
+        # Stray events. A packet after the previous event closed without a
+        # first packet counts as that event's first packet.
+        stray = opens = False
+        if (first or late_first) and not reanchor and slot.established and not slot.reacquire:
+            opens = True
+            stray = outside or desync
+            slot.wrong = min(slot.wrong + 1, WRONG_LIMIT) if stray else 0
+        if stray and slot.wrong == WRONG_LIMIT:
             slot.reacquire = True
             slot.wrong = 0
             self.stats["reacquire"] += 1
+        if accept and not stray:
+            slot.sync_point = (slot.counter, t, slot.unmapped)
 
-        # sequence numbers and encryption
+        # Event starts are kept from the first stray event on, and from the
+        # third on each new start tries to recover interval and counter
+        if self.recover and self._track(slot, packet, newer, stray, opens):
+            reanchor = True
+            counter = slot.counter
+            direction = DIR_CENTRAL
+            outside = desync = False
+            first = True
+            predicted = None
+
+        # A later packet of an event that does not start T_IFS after the end
+        # of the packet heard before it shows a miss in between, in either
+        # direction
+        chained = slot.chain_next is not None and abs(t - slot.chain_next) <= CHAIN_TOLERANCE
+        if ((in_current and not first) or (in_previous and not late_first)) and not chained:
+            slot.doubt = {DIR_CENTRAL: True, DIR_PERIPHERAL: True}
+        if in_current and not reanchor:
+            md = bool(packet.pdu[0] & 0x10) or not packet.crc_ok
+            slot.closed = direction == DIR_PERIPHERAL and chained and not slot.md_last and not md
+            slot.md_last = md
+
+        # Sequence numbers and encryption. An encrypted PDU of a direction in
+        # doubt is not called a retransmission, and ccm decides it by its
+        # counter (Murphi M1).
         retransmit = encrypted = False
         if packet.crc_ok and direction != DIR_UNKNOWN:
             sn = (packet.pdu[0] >> 3) & 1
             retransmit = slot.sn[direction] == sn
+            if slot.doubt[direction] and packet.length and slot.enc_on[direction]:
+                retransmit = False
             slot.sn[direction] = sn
+            slot.doubt[direction] = False
             if packet.length:
                 if not retransmit and slot.enc_armed:
                     slot.enc_on[direction] = True
                 encrypted = slot.last_encrypted[direction] if retransmit else slot.enc_on[direction]
                 slot.last_encrypted[direction] = encrypted
+        elif direction != DIR_UNKNOWN:
+            slot.doubt[direction] = True
 
         if newer:
             slot.last_heard = t
+            slot.chain_next = t + packet.length * 8 * 88 + CHAIN_DELAY
+            slot.last_packet = (t, packet.chan, packet.length)
 
         packet.slot = slot.index
         packet.event_counter = counter
@@ -526,6 +659,125 @@ class Follower:
         self.stats["desync"] += desync
         self.stats["outside"] += outside
 
+    def _reanchor(self, slot, t):
+        slot.reacquire = False
+        slot.established = True
+        slot.open = True
+        slot.anchored = True
+        slot.counted = True
+        slot.parity = True
+        slot.counted_prev = False
+        slot.doubt = {DIR_CENTRAL: True, DIR_PERIPHERAL: True}
+        slot.anchor = t
+        slot.last_anchor = t
+        slot.sync_point = (slot.counter, t, slot.unmapped)
+        slot.window_extra = 0
+        slot.window_start = t
+        slot.window_width = 0
+        slot.prev_span = 0
+        slot.channel = slot.channel_prev = slot.channel_alt = None
+        slot.due_open = True
+        slot.time_due = t + DECISION_DELAY
+
+    # ------------------------------------------------------------------------
+    # Re-acquisition with interval and counter recovery
+    #   A packet is an event start when its channel differs from that of the
+    #   slot's previous packet, or when it follows that packet by more than
+    #   its airtime and START_GAP. Returns True when the packet becomes the
+    #   anchor of the recovered schedule.
+    # ------------------------------------------------------------------------
+    def _track(self, slot, packet, newer, stray, opens):
+        began = False
+        if stray and not slot.tracking:
+            slot.tracking = True
+            slot.starts = []
+            slot.sync = slot.sync_point
+            began = True
+        elif opens and not stray and not slot.reacquire:
+            slot.tracking = False
+            slot.starts = []
+        if not slot.tracking or not newer:
+            return False
+
+        t = packet.ts
+        start = began or slot.last_packet is None
+        if not start:
+            t_last, chan_last, length_last = slot.last_packet
+            start = packet.chan != chan_last or t - t_last > (length_last + 10) * 8 * 88 + START_GAP
+        if not start:
+            return False
+        slot.starts = (slot.starts + [(t, packet.chan)])[-STARTS_KEPT:]
+        if not slot.reacquire:
+            return False
+
+        found = self._recover(slot)
+        if found is None:
+            return False
+        units, counter = found
+        slot.interval = units * UNIT_SAMPLES
+        if counter is not None:
+            c_sync, _, unmapped_sync = slot.sync
+            slot.counter = counter & 0xFFFF
+            slot.unmapped = (unmapped_sync + (counter - c_sync) * slot.hop) % 37
+            slot.counter_modulo = not slot.csa2
+        slot.tracking = False
+        slot.starts = []
+        slot.wrong = 0
+        self.stats["recovered"] += 1
+        self._reanchor(slot, t)
+        return True
+
+    # Interval units and counter at the latest start, or None. The counter is
+    # None when the channel map is unknown, and the stepped one is kept.
+    def _recover(self, slot):
+        while len(slot.starts) >= 3:
+            units = []
+            for (t0, _), (t1, _) in zip(slot.starts, slot.starts[1:]):
+                spacing = t1 - t0
+                count = (spacing + UNIT_SAMPLES // 2) // UNIT_SAMPLES
+                widening = WINDOW_BASE + ((spacing * (slot.ppm + 50)) >> 20)
+                if count < 6 or abs(spacing - count * UNIT_SAMPLES) > 2 * widening + 88:
+                    break
+                units.append(count)
+            if len(units) < len(slot.starts) - 1:
+                slot.starts = slot.starts[len(units) + 1:]
+                continue
+            base = min(units)
+            if base > LONGEST_UNITS or any(u % base for u in units):
+                slot.starts = slot.starts[1:]
+                continue
+            break
+        else:
+            return None
+
+        offsets = [0]
+        for count in units:
+            offsets.append(offsets[-1] + count // base)
+        if slot.unchecked or not slot.csa_known:
+            return base, None
+
+        c_sync, t_sync, unmapped_sync = slot.sync
+        t_first = slot.starts[0][0]
+        used = bin(slot.chan_map).count("1")
+        channels = [chan for _, chan in slot.starts]
+        if slot.csa2:
+            span = min(SEARCH_LIMIT, 2 + (t_first - t_sync) // SHORTEST_INTERVAL)
+            matches = [c for c in range(c_sync + 1, c_sync + 1 + span)
+                       if all(link.csa2_channel((c + k) & 0xFFFF, slot.ident, slot.chan_map) == chan
+                              for k, chan in zip(offsets, channels))]
+        else:
+            # CSA #1 repeats every 37 events, so the counter is known modulo 37
+            span = 37
+            residues = [r for r in range(37)
+                        if all(csa1_mapped((unmapped_sync + (r + k) * slot.hop) % 37, slot.chan_map)
+                               == chan for k, chan in zip(offsets, channels))]
+            estimate = c_sync + round((t_first - t_sync) / (base * UNIT_SAMPLES))
+            matches = [c_sync + r + 37 * max(0, round((estimate - c_sync - r) / 37))
+                       for r in residues]
+        if len(matches) != 1 or span / used ** len(channels) >= FALSE_MATCHES:
+            return None
+        return base, matches[0] + offsets[-1]
+
     # ------------------------------------------------------------------------
     # Control PDUs
     # ------------------------------------------------------------------------
@@ -533,23 +785,37 @@ class Follower:
         if not packet.crc_ok or packet.dir == DIR_UNKNOWN or pdu[0] & 3 != link.LLID_CONTROL \
                 or packet.flags & (1 << PKT_RETRANSMIT):
             return
-        kind = control_kind(pdu, encrypted, packet.event_counter)
+        self._act(slot, control_kind(pdu, encrypted, packet.event_counter), packet.dir, packet.ts)
+
+    # A control PDU that ccm decrypted, payload from the opcode on. Once one
+    # has arrived, the slot's encrypted control PDUs are known to be read, so
+    # the length-12 rule no longer turns its channel check off.
+    def control_in(self, index, counter, direction, length, payload):
+        slot = self.slots.get(index)
+        if slot is None:
+            return
+        slot.readable = True
+        pdu = bytes([link.LLID_CONTROL, length]) + bytes(payload)
+        self._act(slot, control_kind(pdu, False, counter), direction)
+
+    def _act(self, slot, kind, direction, ts=None):
         if kind is None:
             return
         what, instant, fields = kind
-        if what == CTRL_START_ENC and packet.dir != DIR_PERIPHERAL:
+        if what == CTRL_START_ENC and direction != DIR_PERIPHERAL:
             return
         if what == CTRL_TERMINATE:
             slot.terminate = True
         elif what == CTRL_START_ENC:
             slot.enc_armed = True
+            slot.readable = False
             if slot.session is not None:
-                slot.session.restart()
+                slot.session.restart(ts)
         elif what == CTRL_PAUSE_ENC:
             slot.enc_armed = False
             slot.enc_on = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
         elif what == CTRL_MAP_UNKNOWN:
-            slot.unchecked = True
+            slot.unchecked = slot.unchecked or not slot.readable
         else:
             self._update(slot, what, instant, fields)
 
@@ -619,11 +885,9 @@ class Follower:
         llid = packet.pdu[0] & 3
         if llid == link.LLID_CONTROL:
             if readable:
-                pdu = packet.pdu[:1] + bytes([len(plain)]) + plain
                 self._session_control(slot, packet, plain)
-                self._control(slot, packet, pdu, False)
-            else:
-                self._control(slot, packet, packet.pdu, True)
+            if packet.flags & (1 << PKT_DECRYPTED):
+                self.control_in(slot.index, packet.event_counter, packet.dir, len(plain), plain[:14])
             return packet, record_pdu, []
         if failed:
             return packet, record_pdu, self.reassembly.lost(slot.index, packet.dir)
@@ -649,7 +913,7 @@ class Follower:
             slot.session = None
             if ltk is not None:
                 key = crypto.session_key(ltk, request["skd"], parsed["skd"])
-                slot.session = ccm.Session(key, crypto.session_iv(request["iv"], parsed["iv"]))
+                slot.session = ccm.Session(key, crypto.session_iv(request["iv"], parsed["iv"]), packet.ts)
 
     # ------------------------------------------------------------------------
     # End of the run

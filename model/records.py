@@ -45,6 +45,7 @@ FLAG_NAMES = ["retx", "desync", "outside", "enc", "dec", "micfail", "ctrl", "cre
 RELEASE_TIMEOUT = 0
 RELEASE_TERMINATE = 1
 RELEASE_PHY = 2
+RELEASE_REPLACED = 3
 
 FULL_REASON_SLOTS = 0
 FULL_REASON_TABLE = 1
@@ -110,7 +111,7 @@ def conn_create(slot, request, algorithm, ts, emit):
 
 
 def conn_release(slot, aa, reason, counter, ts, emit):
-    names = {0: "timeout", 1: "terminate", 2: "phy"}
+    names = {0: "timeout", 1: "terminate", 2: "phy", 3: "replaced"}
     return Record(REC_CONN_RELEASE, ts,
                   [(slot & 0x7F) | (reason << 8) | ((counter & 0xFFFF) << 16), aa],
                   f"slot {slot} aa {aa:08x} {names[reason]} ev {counter}", emit)

@@ -40,11 +40,11 @@ def data_packet(slot_request, ts, chan, sn=0, nesn=0, llid=1, payload=b"", crc=T
 
 
 class Harness:
-    def __init__(self, build="full", keys=(), slots=None, planned=False):
+    def __init__(self, build="full", keys=(), slots=None, planned=False, recover=False):
         self.records = []
         self.tables = [AddressTable(), AddressTable()]
         self.follower = Follower(build, list(keys), self.tables, self.records.append,
-                                 planned=planned)
+                                 planned=planned, recover=recover)
         if slots is not None:
             self.follower.slots_total = slots
 
@@ -75,6 +75,11 @@ class Harness:
 
     def kinds(self):
         return [r.type for r in self.records]
+
+
+def chained(packet):
+    """Sync timestamp of a packet sent T_IFS after this one."""
+    return packet.ts + (packet.length + 10) * BYTE + 150 * 88
 
 
 def first_window(fields, ts, aux=False):
@@ -157,8 +162,8 @@ def test_unknown_chsel_decided_by_unremapped_channel():
     harness.feed(reply)
     assert slot.algorithm == CSA1 and not first.flags
 
-    # The reply is still checked against the CSA #2 channel of the OPEN.
-    assert reply.flags == DESYNC
+    # The reply is checked against the decided algorithm's channel (K17).
+    assert reply.flags == 0 and slot.channel == chan
 
 
 def test_unknown_chsel_stays_open_on_a_remapped_channel():
@@ -308,31 +313,121 @@ def test_first_packet_outside_window():
     assert packet.flags & OUTSIDE and not slot.anchored and not slot.reacquire
 
 
-def test_outside_packet_re_anchors_established_slot():
+def test_three_stray_events_start_reacquisition():
     harness = Harness()
     fields = request(chsel=0)
     harness.create(fields)
     slot = harness.slot()
-    run_events(harness, fields, 2)
-    harness.follower.advance(slot.win_lo)
 
-    # the link drifted late by more than the window
-    drift = slot.win_hi - slot.pred + 20_000
-    stray = data_packet(fields, slot.pred + drift, slot.channel)
-    harness.feed(stray)
-    assert stray.flags & OUTSIDE and slot.reacquire
-    reply = data_packet(fields, stray.ts + 30_000, slot.channel, sn=1)
-    harness.feed(reply)
-    assert reply.dir == 2 and slot.reacquire
-    harness.close(slot)
-    start = data_packet(fields, stray.ts + 8 * UNIT, slot.channel_of(3), sn=1)
-    harness.feed(start)
-    assert (start.event_counter, start.dir, start.flags) == (3, 1, 0)
-    assert not slot.reacquire and slot.pred == start.ts and slot.win_lo == start.ts
-    assert slot.close_time() == start.ts + DECISION_DELAY
-    harness.close(slot)
+    # central packet lost, reply heard after the window (DR-24)
+    def lost(anchor, chan, event):
+        return data_packet(fields, anchor + 30_000, chan, sn=event & 1, nesn=1)
+
+    labelled = run_events(harness, fields, 6, extra={1: lost, 2: lost, 4: lost})
+    assert [bool(p.flags & OUTSIDE) for p in labelled[::2]] == [False, True, True, False, True,
+                                                                 False]
+    assert harness.follower.stats["reacquire"] == 0 and slot.wrong == 0
+    run_events(harness, fields, 3, extra={k: lost for k in range(3)})
+    assert harness.follower.stats["reacquire"] == 1 and slot.reacquire
+
+
+def encrypted_update_run(fields, build="export"):
+    """30 ms link, encrypted update to 60 ms with WinOffset 0 at instant 3."""
+    harness = Harness(build=build, recover=True)
+    harness.create(fields, adv_chsel=fields["chsel"])
+    slot = harness.slot()
+    start = slot.pred + 100
+    anchors = [start + k * 24 * UNIT for k in range(4)]
+    anchors += [anchors[3] + k * 48 * UNIT for k in range(1, 6)]
+    labelled = []
+    for counter, anchor in enumerate(anchors):
+        chan = slot.channel_of(counter)
+        central = data_packet(fields, anchor, chan, sn=counter & 1, nesn=counter & 1, llid=3,
+                              payload=bytes(16)) if counter == 1 else \
+            data_packet(fields, anchor, chan, sn=counter & 1, nesn=counter & 1)
+        reply_llid, reply = (3, bytes([link.LL_START_ENC_REQ])) if counter == 0 else (1, b"")
+        reply = data_packet(fields, chained(central), chan, sn=counter & 1,
+                            nesn=(counter + 1) & 1, llid=reply_llid, payload=reply)
+        for packet in (central, reply):
+            harness.feed(packet)
+        labelled.append(central)
+    return harness, slot, labelled
+
+
+def test_reacquisition_finds_interval_and_counter():
+    fields = request(aa=0x5A3C9671, interval=24, timeout=300)
+    harness, slot, labelled = encrypted_update_run(fields)
+    assert slot.algorithm == CSA2
+    assert labelled[1].flags & (1 << records.PKT_ENCRYPTED)
+    assert all(slot.channel_of(c + 1) != slot.channel_of(c + 2) for c in range(3, 8))
+
+    # Three stray events after the instant, then event 6 is the anchor of
+    # the recovered schedule, three events after the instant
+    assert [bool(p.flags & DESYNC) for p in labelled[4:7]] == [True, True, False]
+    assert harness.follower.stats["recovered"] == 1 and slot.interval == 48 * UNIT
+    assert [(p.event_counter, p.dir, p.flags) for p in labelled[6:]] == \
+        [(c, 1, 0) for c in range(6, 9)]
+
+
+def test_reacquisition_csa1_counter_modulo_37():
+    fields = request(aa=0x3B7A61C5, chsel=0, hop=7, interval=24, timeout=300)
+    harness, slot, labelled = encrypted_update_run(fields)
+    assert slot.algorithm == CSA1 and harness.follower.stats["recovered"] == 1
+    assert slot.counter_modulo and slot.interval == 48 * UNIT
+    assert [(p.event_counter, p.flags) for p in labelled[6:]] == [(6, 0), (7, 0), (8, 0)]
+
+
+def test_resume_steps_through_pending_instant():
+    harness = Harness()
+    fields = request(chsel=0, interval=6, timeout=100)
+    harness.create(fields)
+    slot = harness.slot()
+    run_events(harness, fields, 2)
+    update = lambda anchor, chan, event: data_packet(
+        fields, anchor, chan, sn=event & 1, nesn=event & 1, llid=3,
+        payload=link.ctrl_connection_update(2, 1, 24, 0, 100, 10))
+    run_events(harness, fields, 2, extra={0: update})
     harness.follower.advance(slot.win_lo)
-    assert slot.counter == 4 and slot.pred == start.ts + 8 * UNIT and slot.channel is not None
+    assert slot.counter == 4 and slot.pending is not None
+    instant_anchor = slot.pred + 6 * 6 * UNIT + UNIT
+    missed = harness.follower.stats["missed"]
+
+    # The gap ends 40.5 new intervals after the instant
+    now = instant_anchor + 40 * 24 * UNIT + 12 * UNIT
+    harness.follower.resume(now)
+    assert slot.counter == 50 and slot.pred == instant_anchor + 40 * 24 * UNIT
+    assert slot.interval == 24 * UNIT and slot.pending is None and slot.last_heard == now
+    assert harness.follower.stats["missed"] == missed
+    packet = data_packet(fields, slot.pred + 24 * UNIT, slot.channel_of(51), sn=0)
+    harness.feed(packet)
+    assert (packet.event_counter, packet.dir, packet.flags) == (51, 1, 0)
+
+
+def test_scan_latency_delays_open_and_close():
+    harness = Harness()
+    harness.follower.scan_phase = 5
+    harness.create(request(chsel=0))
+    slot = harness.slot()
+    due = slot.time_due
+    taken = due + (slot.index - (due - 5)) % 48 + 16
+    harness.follower.advance(taken - 1)
+    assert not slot.open
+    harness.follower.advance(taken)
+    assert slot.open and slot.time_due == slot.close_time()
+
+
+def test_window_half_width_capped_at_half_interval():
+    harness = Harness()
+    fields = request(chsel=0, interval=6, sca=0, timeout=3200)
+    harness.create(fields)
+    slot = harness.slot()
+    run_events(harness, fields, 2)
+    cap = 6 * UNIT // 2 - 1_100
+    run_events(harness, fields, 1_100, skip=range(1_100))
+    harness.follower.advance(slot.win_lo)
+    assert slot.pred - slot.win_lo == cap and slot.win_hi - slot.pred == cap
+    gap = (slot.pred + slot.interval - cap) - slot.win_hi
+    assert gap == 2 * 1_100 + slot.interval % 2
 
 
 def test_unanchored_slot_released_after_six_events():
@@ -489,8 +584,8 @@ def test_encryption_labels():
 
     harness.follower.advance(slot.win_lo)
     data = data_packet(fields, slot.pred, slot.channel, sn=0, nesn=0, llid=2, payload=bytes(8))
-    empty = data_packet(fields, slot.pred + 30_000, slot.channel, sn=0, nesn=1)
-    again = data_packet(fields, slot.pred + 60_000, slot.channel, sn=0, nesn=0, llid=2,
+    empty = data_packet(fields, chained(data), slot.channel, sn=0, nesn=1)
+    again = data_packet(fields, chained(empty), slot.channel, sn=0, nesn=0, llid=2,
                         payload=bytes(8))
     for packet in (data, empty, again):
         harness.feed(packet)
@@ -503,6 +598,84 @@ def test_encryption_labels():
     # Encrypted, so the pause cannot be read and encryption stays on.
     assert pause.flags == (1 << records.PKT_CONTROL) | (1 << records.PKT_ENCRYPTED)
     assert slot.enc_armed and slot.enc_on[1]
+
+
+def encrypted_slot(harness, fields):
+    """Slot after event 0, with the peripheral's LL_START_ENC_REQ heard."""
+    harness.create(fields)
+    slot = harness.slot()
+    harness.follower.advance(slot.win_lo)
+    central = data_packet(fields, slot.pred, slot.channel)
+    harness.feed(central)
+    harness.feed(data_packet(fields, chained(central), slot.channel, nesn=1, llid=3,
+                             payload=bytes([link.LL_START_ENC_REQ])))
+    harness.close(slot)
+    harness.follower.advance(slot.win_lo)
+    return slot
+
+
+def test_decrypted_controls_from_ccm():
+    harness = Harness()
+    fields = request(chsel=0)
+    slot = encrypted_slot(harness, fields)
+    follower = harness.follower
+
+    # A decrypted PDU shows that ccm reads the slot, so an encrypted
+    # length-12 control PDU no longer turns the check off
+    follower.control_in(slot.index, 1, 1, 1, bytes([link.LL_START_ENC_RSP]))
+    unreadable = data_packet(fields, slot.pred, slot.channel, sn=1, llid=3, payload=bytes(12))
+    harness.feed(unreadable)
+    assert unreadable.flags & (1 << records.PKT_ENCRYPTED) and not slot.unchecked
+    new_map = 0x00000FFFF0
+    map_pdu = link.ctrl_channel_map(new_map, 3)
+    follower.control_in(slot.index, 1, 1, len(map_pdu), map_pdu)
+    assert slot.pending["kind"] == 0 and slot.pending["instant"] == 3
+    harness.close(slot)
+    harness.follower.advance(slot.win_lo)
+    harness.close(slot)
+    harness.follower.advance(slot.win_lo)
+    assert slot.counter == 3 and slot.chan_map == new_map
+
+    # an update, then a pause and a terminate
+    update = link.ctrl_connection_update(1, 0, 16, 0, 50, 5)
+    follower.control_in(slot.index, 3, 1, len(update), update)
+    assert slot.pending["kind"] == 1 and slot.pending["interval"] == 16 * UNIT
+    follower.control_in(slot.index, 3, 1, 1, bytes([link.LL_PAUSE_ENC_REQ]))
+    assert not slot.enc_armed and not any(slot.enc_on.values())
+    follower.control_in(slot.index, 3, 1, 2, bytes([link.LL_TERMINATE_IND, 0x13]))
+    harness.close(slot)
+    assert harness.kinds()[-1] == records.REC_CONN_RELEASE and not follower.slots
+
+
+def test_sn_doubt_after_missed_transmission():
+    harness = Harness()
+    fields = request(chsel=0)
+    slot = encrypted_slot(harness, fields)
+    encrypted = 1 << records.PKT_ENCRYPTED
+
+    # event 1 closed by a heard exchange, event 2 with its reply missed
+    first = data_packet(fields, slot.pred, slot.channel, sn=1, nesn=1, llid=2, payload=bytes(8))
+    harness.feed(first)
+    harness.feed(data_packet(fields, chained(first), slot.channel, sn=1, llid=2, payload=bytes(8)))
+    harness.close(slot)
+    harness.follower.advance(slot.win_lo)
+    lone = data_packet(fields, slot.pred, slot.channel, sn=0, llid=2, payload=bytes(8))
+    harness.feed(lone)
+    harness.close(slot)
+
+    # M1: the new PDU with SN 0 of event 3 is not a retransmission
+    harness.follower.advance(slot.win_lo)
+    new = data_packet(fields, slot.pred, slot.channel, sn=0, llid=2, payload=bytes(8))
+    harness.feed(new)
+    assert lone.flags == encrypted and new.flags == encrypted
+    harness.feed(data_packet(fields, chained(new), slot.channel, sn=0, nesn=1))
+    harness.close(slot)
+
+    # after the closing exchange the SN is trusted again
+    harness.follower.advance(slot.win_lo)
+    again = data_packet(fields, slot.pred, slot.channel, sn=0, llid=2, payload=bytes(8))
+    harness.feed(again)
+    assert again.flags == encrypted | (1 << records.PKT_RETRANSMIT)
 
 
 def test_encrypted_length_12_control_turns_check_off():
@@ -520,26 +693,23 @@ def test_encrypted_length_12_control_turns_check_off():
     assert not any(p.flags & DESYNC for p in labelled)
 
 
-def test_request_with_followed_address_takes_a_new_slot():
+def test_request_with_followed_address_replaces_slot():
     harness = Harness()
     fields = request(chsel=0, timeout=20)
     harness.create(fields)
     run_events(harness, fields, 2)
     old = harness.slot(0)
-    harness.create(request(chsel=0, crc_init=0x654321), ts=old.win_lo)
-    assert harness.kinds() == [records.REC_CONN_CREATE, records.REC_CONN_CREATE]
-    new = harness.slot(1)
-    assert harness.follower.by_aa[fields["aa"]] is new and new.crc_init == 0x654321
-
-    # the old slot runs on, times out, and its removal takes the new slot's entry
-    while 0 in harness.follower.slots:
-        harness.follower.advance(new.win_lo)
-        harness.feed(data_packet(fields, new.pred, new.channel, sn=new.counter & 1))
-        harness.close(new)
-    release = [r for r in harness.records if r.type == records.REC_CONN_RELEASE]
-    assert len(release) == 1 and release[0].words[3] & 0x7F == 0
-    assert fields["aa"] not in harness.tables[0] and fields["aa"] not in harness.follower.by_aa
-    assert 1 in harness.follower.slots
+    counter = old.counter
+    packet = harness.create(request(chsel=0, crc_init=0x654321), ts=old.win_lo)
+    assert harness.kinds() == [records.REC_CONN_CREATE, records.REC_CONN_RELEASE,
+                               records.REC_CONN_CREATE]
+    release = harness.records[1]
+    assert release.words[3:] == [0 | (records.RELEASE_REPLACED << 8) | (counter << 16),
+                                 fields["aa"]]
+    assert release.ts == packet.ts and list(harness.follower.slots) == [0]
+    new = harness.slot(0)
+    assert new is not old and harness.follower.by_aa[fields["aa"]] is new
+    assert new.crc_init == 0x654321 and harness.tables[0].entries[fields["aa"]] == (0, 0x654321)
 
 
 def test_table_full_when_slots_run_out():
@@ -581,17 +751,15 @@ def test_counter_search_bounded_by_missed_airtime():
     assert session.directions[1].next == 8
 
 
-def test_continuations_wait_for_a_screened_pdu():
+def test_continuations_are_searched_and_a_match_clears_the_count():
     sk, iv = 0x00112233445566778899AABBCCDDEEFF, 0x0102030405060708
     cipher = crypto.Ccm(sk, iv)
-    session = ccm.Session(sk, iv)
+    session = ccm.Session(sk, iv, 0)
     session.offer(1, Pdu(cipher, 0, 2, b"\x09\x00\x04\x00abc", 0), False)
-    held = [Pdu(cipher, 3, 1, b"cont1", 2_000 * 88), Pdu(cipher, 4, 1, b"cont2", 2_100 * 88)]
-    assert session.offer(1, held[0], False) == [] and session.offer(1, held[1], False) == []
-    start = Pdu(cipher, 5, 2, b"\x01\x00\x04\x00x", 2_200 * 88)
-    out = session.offer(1, start, False)
-    assert [plain for _, plain in out] == [b"cont1", b"cont2", b"\x01\x00\x04\x00x"]
-    assert session.directions[1].next == 6
+    session.directions[1].exhausted = 2
+    held = Pdu(cipher, 3, 1, b"cont1", 2_000 * 88)
+    assert session.offer(1, held, False) == [(held, b"cont1")]
+    assert (session.directions[1].next, session.directions[1].exhausted) == (4, 0)
 
 
 def test_key_lookup_order():

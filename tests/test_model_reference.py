@@ -37,11 +37,32 @@ def label_errors(generated, build, planned=False):
     heard = {packet.source for packet, _ in cores[0].labelled if packet.crc_ok}
     previous = {}
     last_of = {}
+    by_event = collections.defaultdict(list)
+    by_link = collections.defaultdict(list)
     for tx in sorted(generated["transmissions"], key=lambda t: t["id"]):
         if tx["link"] >= 0 and tx["event"] >= 0:
             key = (tx["link"], tx["dir"])
             previous[tx["id"]] = last_of.get(key)
             last_of[key] = tx["id"]
+            by_event[(tx["link"], tx["event"])].append(tx)
+            by_link[tx["link"]].append(tx["id"])
+
+    def more_data(tx):
+        return bool(bytes.fromhex(tx["pdu"])[0] & 0x10)
+
+    # The follower trusts an encrypted PDU's SN only when no transmission of
+    # the link was missed since the previous one of its direction, and an
+    # event boundary only after a heard closing exchange (MD 0 both ways)
+    def sn_decidable(tx, before):
+        between = [i for i in by_link[tx["link"]] if before < i < tx["id"]]
+        if any(i not in heard for i in between):
+            return False
+        if sent[before]["event"] == tx["event"]:
+            return True
+        last = by_event[(tx["link"], tx["event"] - 1)][-2:]
+        return sent[before]["event"] == tx["event"] - 1 and len(last) == 2 \
+            and [t["dir"] for t in last] == [1, 2] and all(t["id"] in heard for t in last) \
+            and not any(more_data(t) for t in last)
     undecided = {r.words[4] for r in stream if r.type == 0x06 and (r.words[3] >> 8) & 3 == 2}
     deciding = {}
 
@@ -69,7 +90,8 @@ def label_errors(generated, build, planned=False):
             continue
         errors["event"] += packet.event_counter != tx["event"]
         errors["direction"] += packet.dir != tx["dir"]
-        if before is None or before in heard:
+        if before is None or (before in heard
+                              and (not tx["encrypted"] or sn_decidable(tx, before))):
             errors["retransmit"] += bool(packet.flags & 1) != tx["retransmit"]
         errors["encrypted"] += bool(packet.flags & 8) != tx["encrypted"]
 

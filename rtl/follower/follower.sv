@@ -33,6 +33,11 @@ module follower
   output logic        rec_valid,
   input  logic        rec_ready,
 
+  input  ctrl_pdu_t     ctrl_in,
+  input  logic          ctrl_in_valid,
+  output logic          ctrl_in_ready,
+  output slot_release_t slot_release,
+
   output tbl_cmd_t    tbl_cmd,
   output logic        tbl_cmd_valid,
   input  tbl_rsp_t    tbl_rsp,
@@ -51,6 +56,9 @@ module follower
 
   localparam int UNIT_SAMPLES       = 110_000;  // 1.25 ms
   localparam int WIDEN_BASE         = 2_816;    // 32 us
+  localparam int WINDOW_GUARD       = 1_100;    // W at most I/2 less this
+  localparam int CHAIN_DELAY        = 10 * 8 * 88 + 150 * 88;  // packet overhead and T_IFS
+  localparam int CHAIN_TOLERANCE    = 264;      // 3 us
   localparam int LONGEST_PDU        = 187_000;
   localparam int DECIDE             = LONGEST_PDU + DECODE_LATENCY;
   localparam int EVENT_GAP          = 220_000;  // T_IFS plus the longest PDU, rounded up
@@ -72,6 +80,7 @@ module follower
   localparam logic [7:0] RELEASE_TIMEOUT   = 8'd0;
   localparam logic [7:0] RELEASE_TERMINATE = 8'd1;
   localparam logic [7:0] RELEASE_PHY       = 8'd2;
+  localparam logic [7:0] RELEASE_REPLACED  = 8'd3;
 
   // ==========================================================================
   // Table entry
@@ -82,15 +91,16 @@ module follower
     PEND_PHY  = 2'd2
   } pend_kind_e;
 
-  typedef enum logic [2:0] {
-    CTRL_NONE        = 3'd0,
-    CTRL_MAP         = 3'd1,
-    CTRL_CONN        = 3'd2,
-    CTRL_PHY         = 3'd3,
-    CTRL_TERMINATE   = 3'd4,
-    CTRL_START_ENC   = 3'd5,
-    CTRL_PAUSE_ENC   = 3'd6,
-    CTRL_MAP_UNKNOWN = 3'd7
+  typedef enum logic [3:0] {
+    CTRL_NONE        = 4'd0,
+    CTRL_MAP         = 4'd1,
+    CTRL_CONN        = 4'd2,
+    CTRL_PHY         = 4'd3,
+    CTRL_TERMINATE   = 4'd4,
+    CTRL_START_ENC   = 4'd5,
+    CTRL_PAUSE_ENC   = 4'd6,
+    CTRL_MAP_UNKNOWN = 4'd7,
+    CTRL_REPLACE     = 4'd8
   } control_e;
 
   // Read at stage 1, written at stage 9
@@ -107,6 +117,10 @@ module follower
     logic        parity;
     logic        counted_prev;
     logic        parity_prev;
+    logic        doubt_central;
+    logic        doubt_peripheral;
+    logic        closed;
+    logic        md_last;
     logic [2:0]  unanchored;
     logic        unchecked;
     logic        reacquire;
@@ -118,6 +132,7 @@ module follower
     logic        sn_peripheral_valid;
     logic        sn_peripheral;
     logic        enc_armed;
+    logic        readable;
     logic        enc_central;
     logic        enc_peripheral;
     logic        last_enc_central;
@@ -133,6 +148,7 @@ module follower
     logic [TW-1:0] anchor;
     logic [TW-1:0] last_anchor;
     logic [TW-1:0] last_heard;
+    logic [TW-1:0] chain_next;
     logic [24:0]   window_extra;
   } times_t;
 
@@ -204,6 +220,7 @@ module follower
     logic [15:0]       header;
     logic              crc_ok;
     control_e          control;
+    logic              decrypted;
     logic [15:0]       instant;
 
     state_t            st;
@@ -227,6 +244,8 @@ module follower
     logic [9:0]        widen_factor;
     logic [TW-1:0]     elapsed_base;
     logic [TW-1:0]     window_start_old;
+    logic [TW-1:0]     d_chain;
+    logic [17:0]       chain_delay;
 
     // stage 5
     logic              in_current;
@@ -238,6 +257,8 @@ module follower
     logic [TW-1:0]     advance;
     logic [15:0]       count_step;
     logic [TW-1:0]     close_time;
+    logic              chained;
+    logic [TW-1:0]     chain_end;
 
     // stage 6
     logic [TW-1:0]     anchor_next;
@@ -252,15 +273,19 @@ module follower
     logic              reanchor;
     logic              accept;
     logic              first_packet;
+    logic              late_first;
     logic              outside;
     logic [5:0]        predicted;
     logic              start_reacquire;
+    logic              decided_csa1;
 
     // stage 7
     logic              apply_map;
     logic              apply_conn;
     logic              leave;
     logic              expired;
+    logic [2:0]        unanchored_next;
+    logic              unanchored_full;
 
     // stage 8
     logic              moved;
@@ -273,6 +298,7 @@ module follower
     logic [TW-1:0]     anchor_low;
     logic [TW-1:0]     span;
     logic [25:0]       extra_total;
+    logic [21:0]       widen_cap;
 
     // stages 9 to 11
     logic [27:0]       product_low;
@@ -419,6 +445,7 @@ module follower
   (* ram_style = "block", no_rw_check *) anchor_t anchor_ram [SLOTS];
   (* ram_style = "block", no_rw_check *) logic [TW-1:0] last_anchor_ram [SLOTS];
   (* ram_style = "block", no_rw_check *) logic [TW-1:0] last_heard_ram  [SLOTS];
+  (* ram_style = "block", no_rw_check *) logic [TW-1:0] chain_ram       [SLOTS];
   (* ram_style = "block", no_rw_check *) conf_t   conf_ram   [SLOTS];
   (* ram_style = "block", no_rw_check *) map_t    map_ram    [SLOTS];
   (* ram_style = "block", no_rw_check *) pend_t   pend_ram   [SLOTS];
@@ -428,7 +455,7 @@ module follower
 
   state_t  state_q;
   anchor_t anchor_q;
-  logic [TW-1:0] last_anchor_q, last_heard_q;
+  logic [TW-1:0] last_anchor_q, last_heard_q, chain_q;
   conf_t   conf_q;
   map_t    map_q;
   pend_t   pend_q;
@@ -440,6 +467,7 @@ module follower
     anchor_q      <= anchor_ram[SW'(s[1].slot)];
     last_anchor_q <= last_anchor_ram[SW'(s[1].slot)];
     last_heard_q  <= last_heard_ram[SW'(s[1].slot)];
+    chain_q       <= chain_ram[SW'(s[1].slot)];
     conf_q   <= conf_ram[SW'(s[1].slot)];
     map_q    <= map_ram[SW'(s[1].slot)];
     window_q <= window_ram[SW'(s[1].slot)];
@@ -450,6 +478,7 @@ module follower
   // Early write back, stage 8
   logic          early_state, early_conf, early_map, early_pend;
   logic          early_last_anchor, early_last_heard;
+  logic [TW-1:0] early_chain_data;
   logic [SW-1:0] early_slot;
   state_t        early_state_data;
   anchor_t       early_anchor_data;
@@ -464,7 +493,10 @@ module follower
       anchor_ram[early_slot] <= early_anchor_data;
     end
     if (early_last_anchor) last_anchor_ram[early_slot] <= early_last_anchor_data;
-    if (early_last_heard)  last_heard_ram[early_slot]  <= early_last_heard_data;
+    if (early_last_heard) begin
+      last_heard_ram[early_slot] <= early_last_heard_data;
+      chain_ram[early_slot]      <= early_chain_data;
+    end
     if (early_conf) conf_ram[early_slot] <= early_conf_data;
     if (early_map)  map_ram[early_slot]  <= early_map_data;
     if (early_pend) pend_ram[early_slot] <= early_pend_data;
@@ -642,7 +674,7 @@ module follower
     s[3]    <= s[2];
     s[3].st <= state_q;
     s[3].tm <= '{anchor: anchor_q.anchor, last_anchor: last_anchor_q, last_heard: last_heard_q,
-                 window_extra: anchor_q.window_extra};
+                 chain_next: chain_q, window_extra: anchor_q.window_extra};
     s[3].cf <= conf_q;
     s[3].wn <= window_q;
     s[3].ch <= chan_q;
@@ -710,6 +742,9 @@ module follower
     s[4].widen_factor <= widen_per_sca(s[3].cf.sca);
     s[4].elapsed_base <= s[3].tm.anchor - s[3].tm.last_anchor;
     s[4].window_start_old <= s[3].wn.window_start;
+    s[4].d_chain      <= s[3].time_packet - s[3].tm.chain_next;
+    s[4].chain_delay  <= 18'({s[3].header[15:8], 9'd0}) + 18'({s[3].header[15:8], 7'd0})
+                         + 18'({s[3].header[15:8], 6'd0}) + 18'(CHAIN_DELAY);
     if (s[3].op == OP_RESUME) begin
       s[4].st.resume_step <= step_index;
       s[4].hop_step       <= s[3].first ? hop_first_step(s[3].cf.hop) : s[3].st.resume_hop;
@@ -734,6 +769,8 @@ module follower
     s[5].newer       <= !s[4].d_heard[TW-1];
     s[5].gap         <= !s[4].d_heard[TW-1] && s[4].d_heard > TW'(EVENT_GAP);
     s[5].close_time  <= s[4].open_end + TW'(DECIDE);
+    s[5].chained     <= (s[4].d_chain + TW'(CHAIN_TOLERANCE)) <= TW'(2 * CHAIN_TOLERANCE);
+    s[5].chain_end   <= s[4].time_packet + TW'(s[4].chain_delay);
 
     // A RESUME pass steps 2^j events while that stays at or before now and
     // does not pass a pending instant
@@ -779,6 +816,7 @@ module follower
                       && $signed(l.instant_gap - l.count_step) <= 0;
 
     l.first_packet  = 1'b0;
+    l.late_first    = 1'b0;
     l.outside       = 1'b0;
     l.accept        = 1'b0;
     l.reanchor      = 1'b0;
@@ -799,6 +837,7 @@ module follower
         l.label_counter = st.counter - 16'd1;
         l.predicted     = l.ch.channel_prev;
         l.outside       = !st.counted_prev;
+        l.late_first    = !st.counted_prev;
         l.label_dir     = st.parity_prev ? DIR_PERIPHERAL : DIR_CENTRAL;
         st.counted_prev = 1'b1;
         st.parity_prev  = !st.parity_prev;
@@ -829,6 +868,8 @@ module follower
         st.counted      = 1'b1;
         st.parity       = 1'b1;
         st.counted_prev = 1'b0;
+        st.doubt_central    = 1'b1;
+        st.doubt_peripheral = 1'b1;
         tm.anchor       = l.time_packet;
         tm.window_extra = '0;
       end
@@ -836,6 +877,7 @@ module follower
 
     // Control PDUs
     if (l.op == OP_CONTROL && st.active) begin
+      if (l.decrypted) st.readable = 1'b1;
       case (l.control)
         // An instant already reached applies at once, and the open event
         // is opened again with the new parameters
@@ -848,13 +890,18 @@ module follower
           if (l.control == CTRL_MAP) st.unchecked = 1'b0;
         end
         CTRL_TERMINATE:   st.terminate = 1'b1;
-        CTRL_START_ENC:   st.enc_armed = 1'b1;
+        CTRL_START_ENC: begin
+          st.enc_armed = 1'b1;
+          st.readable  = 1'b0;
+        end
         CTRL_PAUSE_ENC: begin
           st.enc_armed      = 1'b0;
           st.enc_central    = 1'b0;
           st.enc_peripheral = 1'b0;
         end
-        CTRL_MAP_UNKNOWN: st.unchecked = 1'b1;
+        // Once ccm has returned a decrypted control PDU of this slot, it reads
+        // the slot's map updates itself
+        CTRL_MAP_UNKNOWN: if (!st.readable) st.unchecked = 1'b1;
         default: ;
       endcase
     end
@@ -871,7 +918,7 @@ module follower
   always_ff @(posedge clk) begin
     lane_t      l;
     state_t     st;
-    logic       sn, retransmit, desync, encrypted;
+    logic       sn, md, retransmit, desync, encrypted, opens, stray;
     logic [7:0] flags;
 
     l    = s[6];
@@ -882,6 +929,7 @@ module follower
     desync     = 1'b0;
     encrypted  = 1'b0;
     l.start_reacquire = 1'b0;
+    l.decided_csa1    = 1'b0;
 
     if (l.op == OP_PACKET && l.st.active) begin
       // Channel check, and the algorithm of an unknown advertiser
@@ -890,23 +938,43 @@ module follower
           desync = l.channel != l.predicted;
         end else if (l.crc_ok && l.first_packet && !l.outside
                      && (l.channel == l.predicted) != (l.channel == l.ch.channel_alt)) begin
-          st.csa_known = 1'b1;
-          st.csa2      = l.channel == l.predicted;
+          st.csa_known   = 1'b1;
+          st.csa2        = l.channel == l.predicted;
+          l.decided_csa1 = l.channel != l.predicted;
         end
       end
-      if (l.first_packet && !l.outside && l.predicted != CHAN_NONE && st.csa_known)
-        st.wrong = desync ? ((st.wrong == 2'(WRONG_LIMIT)) ? st.wrong : st.wrong + 2'd1) : 2'd0;
 
-      l.start_reacquire = !st.reacquire && !l.reanchor && st.established
-                          && (l.outside || (desync && st.wrong == 2'(WRONG_LIMIT)));
+      // Stray events, three in a row start re-acquisition
+      opens = (l.first_packet || l.late_first) && !l.reanchor && st.established && !st.reacquire;
+      stray = opens && (l.outside || desync);
+      if (opens)
+        st.wrong = stray ? ((st.wrong == 2'(WRONG_LIMIT)) ? st.wrong : st.wrong + 2'd1) : 2'd0;
+
+      l.start_reacquire = stray && st.wrong == 2'(WRONG_LIMIT);
       if (l.start_reacquire) begin
         st.reacquire = 1'b1;
         st.wrong     = 2'd0;
       end
 
-      // Sequence numbers and encryption, good CRC and known direction only
+      // A later packet of an event that does not start T_IFS after the end of
+      // the packet heard before it shows a miss in either direction
+      if (!l.chained && ((l.in_current && !l.first_packet)
+                         || (l.in_previous && !l.late_first))) begin
+        st.doubt_central    = 1'b1;
+        st.doubt_peripheral = 1'b1;
+      end
+      if (l.in_current && !l.reanchor) begin
+        md         = l.header[4] || !l.crc_ok;
+        st.closed  = l.label_dir == DIR_PERIPHERAL && l.chained && !st.md_last && !md;
+        st.md_last = md;
+      end
+
+      // Sequence numbers and encryption, good CRC and known direction only.
+      // An encrypted PDU of a direction in doubt is left to ccm's counter.
       if (l.crc_ok && l.label_dir == DIR_CENTRAL) begin
         retransmit          = st.sn_central_valid && st.sn_central == sn;
+        if (st.doubt_central && l.header[15:8] != 8'd0 && st.enc_central) retransmit = 1'b0;
+        st.doubt_central    = 1'b0;
         st.sn_central       = sn;
         st.sn_central_valid = 1'b1;
         if (l.header[15:8] != 8'd0) begin
@@ -916,6 +984,8 @@ module follower
         end
       end else if (l.crc_ok && l.label_dir == DIR_PERIPHERAL) begin
         retransmit             = st.sn_peripheral_valid && st.sn_peripheral == sn;
+        if (st.doubt_peripheral && l.header[15:8] != 8'd0 && st.enc_peripheral) retransmit = 1'b0;
+        st.doubt_peripheral    = 1'b0;
         st.sn_peripheral       = sn;
         st.sn_peripheral_valid = 1'b1;
         if (l.header[15:8] != 8'd0) begin
@@ -923,6 +993,10 @@ module follower
           encrypted              = retransmit ? st.last_enc_peripheral : st.enc_peripheral;
           st.last_enc_peripheral = encrypted;
         end
+      end else if (l.label_dir == DIR_CENTRAL) begin
+        st.doubt_central = 1'b1;
+      end else if (l.label_dir == DIR_PERIPHERAL) begin
+        st.doubt_peripheral = 1'b1;
       end
     end
 
@@ -934,13 +1008,19 @@ module follower
     flags[PKT_CONTROL]    = l.crc_ok && l.label_dir != DIR_UNKNOWN && l.header[1:0] == 2'd3;
     l.label_flags = flags;
 
+    // Supervision and unanchored count
+    l.expired         = !l.idle[TW-1] && l.idle > TW'(l.cf.timeout);
+    l.unanchored_next = st.anchored ? 3'd0
+                      : (st.unanchored == 3'd7 ? 3'd7 : st.unanchored + 3'd1);
+    l.unanchored_full = l.unanchored_next >= 3'(UNESTABLISHED);
+
     l.st = st;
     s[7] <= l;
     if (rst) s[7].valid <= 1'b0;
   end
 
   // ==========================================================================
-  // Stage 8, pending updates at the instant
+  // Stage 8, pending updates and closing decisions
   // ==========================================================================
   always_ff @(posedge clk) begin
     lane_t l;
@@ -949,11 +1029,17 @@ module follower
     l.apply_map  = l.apply && l.st.pend_kind == PEND_MAP;
     l.apply_conn = l.apply && l.st.pend_kind == PEND_CONN;
 
+    // Both directions in doubt after an event that no heard exchange closed,
+    // and after a RESUME step
+    if ((l.op == OP_CLOSE && !l.st.closed) || (l.op == OP_RESUME && (l.step || l.apply))) begin
+      l.st.doubt_central    = 1'b1;
+      l.st.doubt_peripheral = 1'b1;
+    end
+    if (l.op == OP_CLOSE || (l.op == OP_RESUME && (l.step || l.apply))) l.st.closed = 1'b0;
+
     // A PHY update leaves LE 1M unless both directions stay on it (0 is no change)
     l.leave = l.apply && l.st.pend_kind == PEND_PHY
               && (l.pe.size[2:0] > 3'd1 || l.pe.size[5:3] > 3'd1);
-
-    l.expired = !l.idle[TW-1] && l.idle > TW'(l.cf.timeout);
 
     if (l.apply) l.st.pending = 1'b0;
     if (l.apply_map) l.st.bank = !l.st.bank;
@@ -963,36 +1049,20 @@ module follower
       l.tm.window_extra = l.pe.size;
     end
 
-    s[8] <= l;
-    if (rst) s[8].valid <= 1'b0;
-  end
-
-  // ==========================================================================
-  // Stage 9, closing decisions and early write back
-  // ==========================================================================
-  always_ff @(posedge clk) begin
-    lane_t  l;
-    state_t st;
-    logic   expired;
-    l  = s[8];
-    st = l.st;
-
+    // Release and move decisions, registered for the write back of stage 9
     l.release_slot   = 1'b0;
     l.release_reason = RELEASE_TIMEOUT;
     l.moved          = 1'b0;
     l.reopen         = 1'b0;
-    l.missed         = l.op == OP_CLOSE && st.active && !st.anchored;
+    l.missed         = l.op == OP_CLOSE && l.st.active && !l.st.anchored;
 
     case (l.op)
       OP_CREATE: l.moved = 1'b1;
 
-      OP_CLOSE: if (st.active) begin
-        st.unanchored = st.anchored ? 3'd0
-                      : (st.unanchored == 3'd7 ? 3'd7 : st.unanchored + 3'd1);
-        expired = st.established ? l.expired : st.unanchored >= 3'(UNESTABLISHED);
-        if (st.terminate || expired) begin
+      OP_CLOSE: if (l.st.active) begin
+        if (l.st.terminate || (l.st.established ? l.expired : l.unanchored_full)) begin
           l.release_slot   = 1'b1;
-          l.release_reason = st.terminate ? RELEASE_TERMINATE : RELEASE_TIMEOUT;
+          l.release_reason = l.st.terminate ? RELEASE_TERMINATE : RELEASE_TIMEOUT;
           l.apply_map      = 1'b0;
           l.apply_conn     = 1'b0;
           l.leave          = 1'b0;
@@ -1001,12 +1071,15 @@ module follower
         end
       end
 
-      OP_RESUME: if (st.active) l.moved = l.step || l.apply;
+      OP_RESUME: if (l.st.active) l.moved = l.step || l.apply;
 
-      OP_CONTROL: if (st.active) begin
+      OP_CONTROL: if (l.st.active) begin
         l.moved  = l.apply_conn;
-        l.reopen = l.apply_map && st.open;
-        if (l.apply_map || l.apply_conn) st.open = 1'b0;
+        l.reopen = l.apply_map && l.st.open;
+        if (l.control == CTRL_REPLACE) begin
+          l.release_slot   = 1'b1;
+          l.release_reason = RELEASE_REPLACED;
+        end
       end
 
       default: ;
@@ -1016,6 +1089,22 @@ module follower
       l.release_slot   = 1'b1;
       l.release_reason = RELEASE_PHY;
     end
+
+    s[8] <= l;
+    if (rst) s[8].valid <= 1'b0;
+  end
+
+  // ==========================================================================
+  // Stage 9, state update and early write back
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    lane_t  l;
+    state_t st;
+    l  = s[8];
+    st = l.st;
+
+    if (l.op == OP_CLOSE && st.active) st.unanchored = l.unanchored_next;
+    if (l.op == OP_CONTROL && st.active && (l.apply_map || l.apply_conn)) st.open = 1'b0;
 
     if (l.moved && l.op == OP_CONTROL) l.tm.anchor = l.anchor_next;
     if (l.moved && (l.op == OP_CLOSE || l.op == OP_RESUME)) begin
@@ -1065,6 +1154,7 @@ module follower
   assign early_last_heard_data  = init_busy ? '0
                                 : s[9].op == OP_CREATE ? request_end
                                 : s[9].op == OP_RESUME ? now[TW-1:0] : s[9].time_packet;
+  assign early_chain_data       = (init_busy || s[9].op != OP_PACKET) ? '0 : s[9].chain_end;
   assign early_conf       = !init_busy && s[9].valid && (s[9].op == OP_CREATE || s[9].apply_conn);
   assign early_conf_data  = s[9].op == OP_CREATE ? request_conf
                           : '{aa: s[9].cf.aa, hop: s[9].cf.hop, sca: s[9].cf.sca,
@@ -1078,27 +1168,34 @@ module follower
   assign early_pend_data  = request_pend;
 
   // ==========================================================================
-  // Stages 10 to 12, window widening and bounds
+  // Stages 10 to 13, window widening and bounds
   // ==========================================================================
   always_ff @(posedge clk) begin
     logic [TW-1:0] span;
+    logic [28:0]   interval, half_less;
 
     s[10]              <= s[9];
     s[10].product_low  <= 28'(s[9].elapsed[17:0]) * 28'(s[9].widen_factor);
     s[10].product_high <= 24'(s[9].elapsed[31:18]) * 24'(s[9].widen_factor);
     s[10].span         <= s[9].span - TW'(WIDEN_BASE);
 
+    // Widening cap, W = WIDEN_BASE + widen at most I/2 - WINDOW_GUARD
+    interval  = s[9].apply_conn ? s[9].pe.interval : s[9].cf.interval;
+    half_less = 29'(interval[28:1]) - 29'(WINDOW_GUARD + WIDEN_BASE);
+    s[10].widen_cap <= half_less[28] ? '0 : (|half_less[27:22] ? '1 : half_less[21:0]);
+
     s[11]       <= s[10];
     s[11].widen <= 22'(((44'(s[10].product_high) << 18) + 44'(s[10].product_low)) >> 20);
 
-    span = s[11].span - TW'(s[11].widen);
-    s[12]              <= s[11];
-    s[12].window_start <= s[11].anchor_low - TW'(s[11].widen);
-    s[12].window_width <= 28'(s[11].widen << 1) + 28'(s[11].extra_total);
-    s[12].prev_span    <= (span[TW-1] || |span[TW-2:30]) ? '0 : span[29:0];
+    s[12]       <= s[11];
+    s[12].widen <= (s[11].widen > s[11].widen_cap) ? s[11].widen_cap : s[11].widen;
 
-    s[13]         <= s[12];
-    s[13].channel <= channel_result;
+    span = s[12].span - TW'(s[12].widen);
+    s[13]               <= s[12];
+    s[13].window_start  <= s[12].anchor_low - TW'(s[12].widen);
+    s[13].window_width  <= 28'(s[12].widen << 1) + 28'(s[12].extra_total);
+    s[13].prev_span     <= (span[TW-1] || |span[TW-2:30]) ? '0 : span[29:0];
+    s[13].channel       <= channel_result;
     s[13].channel_other <= channel_direct;
 
     if (rst) for (int k = 10; k <= 13; k++) s[k].valid <= 1'b0;
@@ -1141,6 +1238,11 @@ module follower
       late_chan_data = '{w.channel, w.ch.channel_prev, w.channel_other};
       late_next      = 1'b1;
       late_next_data = '{active: 1'b1, open: 1'b1, time_due: w.close_time[NW-1:0]};
+    end
+
+    if (w.valid && w.decided_csa1) begin
+      late_chan              = 1'b1;
+      late_chan_data.channel = w.ch.channel_alt;
     end
 
     if (w.valid && w.reanchor) begin
@@ -1255,10 +1357,15 @@ module follower
       release_job.rec_type = REC_CONN_RELEASE;
       release_job.words    = 4'd5;
       release_job.short_ts = 1'b1;
-      release_job.ts       = 64'(e.close_time);
+      release_job.ts       = 64'(e.op == OP_CONTROL ? e.time_packet : e.close_time);
       release_job.body0    = {e.st.counter, e.release_reason, 1'b0, e.slot};
       release_job.body1    = e.cf.aa;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_release.valid <= !rst && job_push;
+    slot_release.slot  <= e.slot;
   end
 
   always_ff @(posedge clk) begin
@@ -1288,10 +1395,18 @@ module follower
   // ==========================================================================
   // Packet path
   // ==========================================================================
+  // The states that request an operation share bits 4:3, and bit 2 marks
+  // those that need no list build, so that the issue logic decodes three bits
   typedef enum logic [4:0] {
-    P_IDLE, P_LOAD, P_PARSE, P_CONVERT, P_REQUEST, P_LOOKUP, P_SLOT, P_INSERT, P_INSERT_WAIT,
-    P_CREATE, P_CREATE_WAIT, P_CREATE_RECORD, P_FULL_RECORD, P_PACKET, P_PACKET_WAIT, P_CHECK,
-    P_CHECK_INSTANT, P_DECIDE, P_CONTROL_PREP, P_CONTROL, P_CONTROL_WAIT, P_EMIT, P_DRAIN
+    P_CREATE  = 5'b11_000,
+    P_CONTROL = 5'b11_001,
+    P_PACKET  = 5'b11_100,
+    P_REPLACE = 5'b11_101,
+    P_IDLE    = 5'b00_000,
+    P_LOAD, P_PARSE, P_CONVERT, P_REQUEST, P_LOOKUP, P_DUPLICATE, P_REPLACE_WAIT, P_SLOT,
+    P_INSERT, P_INSERT_WAIT, P_CREATE_WAIT, P_CREATE_RECORD, P_FULL_RECORD, P_PACKET_WAIT,
+    P_CTRL_LOAD, P_CHECK, P_CHECK_INSTANT, P_DECIDE, P_CONTROL_PREP, P_CONTROL_WAIT, P_EMIT,
+    P_DRAIN
   } path_e;
 
   path_e             path;
@@ -1299,6 +1414,7 @@ module follower
   pay_word_t         buffer [128];
   logic [6:0]        load_index, drain_index;
   logic [31:0]       head [9];
+  logic              head_clear;
   logic [287:0]      head_bytes;
   logic [SLOT_W-1:0] label_slot;
   logic [15:0]       label_counter;
@@ -1354,14 +1470,50 @@ module follower
     return addr[4:0] ^ addr[12:8] ^ addr[20:16] ^ addr[28:24] ^ addr[36:32] ^ addr[44:40];
   endfunction
 
-  // Free slot search, one slot a clock from slot 0
+  // Slot searches, one slot a clock from slot 0: the slot that follows the
+  // request's address, then the lowest free slot
   logic [SLOTS-1:0]  slot_used;
   logic [SLOT_W-1:0] search_slot, search_slot_read;
   logic              search_free;
+  logic [1:0]        search_wait;
+
+  // The address copy is compared two clocks after its read, because the RAM
+  // output has no register of its own
+  (* ram_style = "block", no_rw_check *) logic [31:0] aa_copy [SLOTS];
+  logic [31:0]       copy_aa, copy_aa_held;
+  logic [SLOT_W-1:0] copy_slot, same_slot;
+  logic              copy_used, same_used, same_aa;
 
   always_ff @(posedge clk) begin
     search_slot_read <= search_slot;
     search_free      <= !slot_used[SW'(search_slot)];
+    copy_aa          <= aa_copy[SW'(search_slot)];
+    if (path == P_CREATE && request_taken) aa_copy[SW'(req_slot)] <= request_conf.aa;
+
+    copy_aa_held <= copy_aa;
+    copy_slot    <= search_slot_read;
+    copy_used    <= !search_free;
+    same_aa      <= copy_aa_held == request_conf.aa;
+    same_slot    <= copy_slot;
+    same_used    <= copy_used;
+  end
+
+  // Decrypted control PDUs from ccm, one held until the packet path is idle
+  ctrl_pdu_t ctrl_held;
+  logic      ctrl_held_valid, ctrl_take, ctrl_accept, control_only;
+
+  assign ctrl_in_ready = !rst && ctrl_accept && !ctrl_held_valid;
+
+  always_ff @(posedge clk) begin
+    ctrl_accept <= !rst && !init_busy;
+    if (rst) begin
+      ctrl_held_valid <= 1'b0;
+    end else if (ctrl_in_valid && ctrl_in_ready) begin
+      ctrl_held       <= ctrl_in;
+      ctrl_held_valid <= 1'b1;
+    end else if (ctrl_take) begin
+      ctrl_held_valid <= 1'b0;
+    end
   end
 
   // Table command port, one command outstanding
@@ -1409,19 +1561,22 @@ module follower
   always_ff @(posedge clk)
     accept_allowed <= !rst && !init_busy && !resume && !resume_seen && !resume_running;
 
-  assign in_desc_ready = accept_allowed && !resume && path == P_IDLE;
-  assign control_hold  = path == P_PACKET || path == P_PACKET_WAIT || path == P_CHECK
-                         || path == P_CHECK_INSTANT || path == P_DECIDE || path == P_CONTROL_PREP || path == P_CONTROL
-                         || path == P_CONTROL_WAIT;
+  // A decrypted control PDU held when a gap ends is applied before RESUME
+  assign ctrl_take     = (accept_allowed || control_frozen) && !resume && path == P_IDLE
+                         && ctrl_held_valid;
+  assign in_desc_ready = accept_allowed && !resume && path == P_IDLE && !ctrl_held_valid;
+  assign control_hold  = path == P_PACKET || path == P_PACKET_WAIT || path == P_CTRL_LOAD
+                         || path == P_CHECK || path == P_CHECK_INSTANT || path == P_DECIDE
+                         || path == P_CONTROL_PREP || path == P_CONTROL || path == P_CONTROL_WAIT;
   assign control_slot  = desc.table_slot;
   assign request_slot  = desc.aa_adv ? req_slot : desc.table_slot;
 
   always_ff @(posedge clk) begin
-    if (rst || !control_hold) control_frozen <= 1'b0;
-    else if (resume)          control_frozen <= 1'b1;
+    if (rst || !(control_hold || ctrl_held_valid)) control_frozen <= 1'b0;
+    else if (resume)                               control_frozen <= 1'b1;
   end
   assign in_pay_ready  = !rst && path == P_LOAD;
-  assign request_valid = (path == P_CREATE || path == P_CONTROL) ? !build_busy : path == P_PACKET;
+  assign request_valid = path[4:3] == 2'b11 && (path[2] || !build_busy);
 
   // List builds start a clock after the CREATE issue, or after the map
   // CONTROL's early write back, into the bank that the new map will use.
@@ -1503,6 +1658,7 @@ module follower
     logic [3:0]  pdu_type;
     logic [47:0] adv_addr;
     logic [4:0]  index;
+    pkt_desc_t   control_desc;
 
     create_job_valid <= 1'b0;
 
@@ -1517,21 +1673,52 @@ module follower
       out_desc_valid      <= 1'b0;
       out_pay_valid       <= 1'b0;
       convert_run         <= 1'b0;
+      head_clear          <= 1'b0;
+      for (int k = 0; k < 9; k++) head[k] <= '0;
     end else begin
+      // The header words are cleared a clock after the packet is done with
+      // them, to keep the state decode out of their enables. A load in the
+      // same clock takes precedence.
+      head_clear <= 1'b0;
+      if (head_clear) for (int k = 0; k < 9; k++) head[k] <= '0;
+
       if (early_valid && e.release_slot) begin
         slot_used[SW'(e.slot)] <= 1'b0;
         slots_in_use           <= slots_in_use - 1'b1;
       end
 
       case (path)
-        P_IDLE: if (in_desc_ready && in_desc_valid) begin
+        // A decrypted control PDU is laid out as a plaintext one, header
+        // first, and goes straight to the control checks
+        P_IDLE: if (ctrl_take) begin
+          control_desc            = '0;
+          control_desc.ts         = now;
+          control_desc.crc_ok     = 1'b1;
+          control_desc.header     = {ctrl_held.length, 8'h03};
+          control_desc.length     = ctrl_held.length;
+          control_desc.table_hit  = 1'b1;
+          control_desc.table_slot = ctrl_held.slot;
+          control_desc.slot       = SLOT_NONE;
+          control_only    <= 1'b1;
+          desc            <= control_desc;
+          label_slot      <= ctrl_held.slot;
+          label_counter   <= ctrl_held.event_counter;
+          label_dir       <= ctrl_held.dir;
+          label_flags     <= '0;
+          head[0]         <= {ctrl_held.bytes[15:0], ctrl_held.length, 8'h03};
+          head[1]         <= ctrl_held.bytes[47:16];
+          head[2]         <= ctrl_held.bytes[79:48];
+          head[3]         <= ctrl_held.bytes[111:80];
+          for (int k = 4; k < 9; k++) head[k] <= '0;
+          path            <= P_CTRL_LOAD;
+        end else if (in_desc_ready && in_desc_valid) begin
+          control_only  <= 1'b0;
           desc          <= in_desc;
           load_index    <= '0;
           label_slot    <= SLOT_NONE;
           label_counter <= '0;
           label_dir     <= DIR_UNKNOWN;
           label_flags   <= '0;
-          for (int k = 0; k < 9; k++) head[k] <= '0;
           path          <= P_LOAD;
         end
 
@@ -1542,9 +1729,15 @@ module follower
           if (in_pay.last || load_index == 7'd127) path <= P_PARSE;
         end
 
+        // The multiplier is loaded in every case and started only for a
+        // request, which keeps the descriptor out of its enables
         P_PARSE: begin
           pdu_type = pdu_byte(0)[3:0];
           adv_addr = head_bytes[8*2 +: 48];
+          convert_index   <= 2'd0;
+          convert_bit     <= '0;
+          convert_sum     <= '0;
+          convert_shifted <= 36'(pdu_half(24));
           if (!enable) begin
             path <= P_EMIT;
           end else if (desc.aa_adv) begin
@@ -1564,10 +1757,6 @@ module follower
               req_hop         <= head_bytes[8*35 +: 5];
               req_sca         <= head_bytes[8*35+5 +: 3];
               convert_run     <= 1'b1;
-              convert_index   <= 2'd0;
-              convert_bit     <= '0;
-              convert_sum     <= '0;
-              convert_shifted <= 36'(pdu_half(24));
               path            <= P_CONVERT;
             end else begin
               if (desc.crc_ok && desc.chan >= 6'd37 && (pdu_type == 4'd0 || pdu_type == 4'd1)
@@ -1651,10 +1840,32 @@ module follower
             request_known <= 1'b0;
           end
           search_slot <= '0;
+          search_wait <= 2'd3;
+          path        <= P_DUPLICATE;
+        end
+
+        // The comparison for a slot arrives three clocks after its address
+        P_DUPLICATE: begin
+          if (search_slot != SLOT_W'(SLOTS)) search_slot <= search_slot + 1'b1;
+          if (search_wait != 2'd0) begin
+            search_wait <= search_wait - 1'b1;
+          end else if (same_used && same_aa) begin
+            req_slot  <= same_slot;
+            ctrl_kind <= CTRL_REPLACE;
+            path      <= P_REPLACE;
+          end else if (same_slot == SLOT_W'(SLOTS - 1)) begin
+            search_slot <= '0;
+            path        <= P_SLOT;
+          end
+        end
+
+        P_REPLACE: if (request_taken) path <= P_REPLACE_WAIT;
+
+        P_REPLACE_WAIT: if (result_valid) begin
+          search_slot <= '0;
           path        <= P_SLOT;
         end
 
-        // The used bit of search_slot_read arrives a clock after its address
         P_SLOT: begin
           if (search_slot != SLOT_W'(SLOTS)) search_slot <= search_slot + 1'b1;
           if (search_slot != '0 && search_free) begin
@@ -1709,22 +1920,27 @@ module follower
           path <= P_CHECK;
         end
 
+        P_CTRL_LOAD: begin
+          path <= (label_slot < SLOT_W'(SLOTS)) ? P_CHECK : P_IDLE;
+          head_clear <= label_slot >= SLOT_W'(SLOTS);
+        end
+
         P_CHECK:         path <= P_CHECK_INSTANT;
         P_CHECK_INSTANT: path <= P_DECIDE;
 
         P_DECIDE: begin
-          ctrl_kind    <= decided_kind;
-          ctrl_instant <= control_instant;
-          request_pend <= '0;
+          ctrl_kind       <= decided_kind;
+          ctrl_instant    <= control_instant;
+          request_pend    <= '0;
+          convert_index   <= 2'd0;
+          convert_bit     <= '0;
+          convert_sum     <= '0;
+          convert_shifted <= 36'(pdu_half(6));
           case (decided_kind)
-            CTRL_NONE: path <= P_EMIT;
+            CTRL_NONE: path <= control_only ? P_CONTROL : P_EMIT;
             CTRL_CONN: begin
-              convert_run     <= 1'b1;
-              convert_index   <= 2'd0;
-              convert_bit     <= '0;
-              convert_sum     <= '0;
-              convert_shifted <= 36'(pdu_half(6));
-              path            <= P_CONTROL_PREP;
+              convert_run <= 1'b1;
+              path        <= P_CONTROL_PREP;
             end
             CTRL_MAP: begin
               request_pend.interval <= head_bytes[8*3 +: 29];
@@ -1742,10 +1958,16 @@ module follower
 
         P_CONTROL: if (request_taken) path <= P_CONTROL_WAIT;
 
-        P_CONTROL_WAIT: if (result_valid) path <= P_EMIT;
+        P_CONTROL_WAIT: if (result_valid) begin
+          path <= control_only ? P_IDLE : P_EMIT;
+          head_clear <= control_only;
+        end
 
+        // The header words are cleared for the next packet, whose bytes
+        // beyond its length must read as zero
         P_EMIT: begin
           if (!out_desc_valid) begin
+            head_clear             <= 1'b1;
             out_desc_valid         <= 1'b1;
             out_desc               <= desc;
             out_desc.slot          <= label_slot;
@@ -1789,6 +2011,7 @@ module follower
     request_lane.header      = desc.header;
     request_lane.crc_ok      = desc.crc_ok;
     request_lane.control     = ctrl_kind;
+    request_lane.decrypted   = control_only;
     request_lane.instant     = ctrl_instant;
     request_lane.slot        = request_slot;
     case (path)
@@ -1796,7 +2019,7 @@ module follower
         request_lane.op          = OP_CREATE;
         request_lane.time_packet = req_window;
       end
-      P_CONTROL: request_lane.op = OP_CONTROL;
+      P_CONTROL, P_REPLACE: request_lane.op = OP_CONTROL;
       default:   request_lane.op = OP_PACKET;
     endcase
   end

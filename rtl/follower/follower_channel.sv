@@ -186,27 +186,34 @@ module follower_channel
   // --------------------------------------------------------------------------
   // Stage 6, CSA #1 residue and map test
   // --------------------------------------------------------------------------
-  logic [5:0]         r6_unmapped2, r6_remap2, r6_unmapped1, r6_remap1;
+  logic [5:0]         r6_unmapped2, r6_remap2, r6_unmapped1, r6_remap1_low;
+  logic [2:0]         r6_remap1_high;
   logic               r6_used2, r6_used1, r6_csa2;
   logic [LIST_AW-1:0] r6_base;
 
+  // The product q x used is split at bit 3. Its upper part only reaches
+  // bits 5:3 and is taken off in stage 7.
   always_ff @(posedge clk) begin
-    r6_unmapped2 <= r5_unmapped2;
-    r6_remap2    <= r5_remap2;
-    r6_unmapped1 <= r5_unmapped1;
-    r6_remap1    <= r5_unmapped1 - low_product(r5_quotient1, r5_used);
-    r6_used2     <= r5_map[r5_unmapped2];
-    r6_used1     <= r5_map[r5_unmapped1];
-    r6_csa2      <= r5_csa2;
-    r6_base      <= r5_base;
+    r6_unmapped2   <= r5_unmapped2;
+    r6_remap2      <= r5_remap2;
+    r6_unmapped1   <= r5_unmapped1;
+    r6_remap1_low  <= r5_unmapped1 - low_product(r5_quotient1, {3'b0, r5_used[2:0]});
+    r6_remap1_high <= 3'(r5_quotient1[2:0] * r5_used[5:3]);
+    r6_used2       <= r5_map[r5_unmapped2];
+    r6_used1       <= r5_map[r5_unmapped1];
+    r6_csa2        <= r5_csa2;
+    r6_base        <= r5_base;
   end
 
   // --------------------------------------------------------------------------
   // Stage 7, list address
   // --------------------------------------------------------------------------
   logic [LIST_AW-1:0] list_read_addr;
+  logic [5:0]         r6_remap1;
   logic [5:0]         r7_unmapped2, r7_unmapped1;
   logic               r7_used2, r7_used1, r7_csa2;
+
+  assign r6_remap1 = {r6_remap1_low[5:3] - r6_remap1_high, r6_remap1_low[2:0]};
 
   always_ff @(posedge clk) begin
     list_read_addr <= r6_base + LIST_AW'(r6_csa2 ? r6_remap2 : r6_remap1);

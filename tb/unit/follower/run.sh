@@ -9,7 +9,11 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/follower/tb
+
+# Each run builds in its own folder, because several checks can run this
+# script at once. A run that passes removes its folder.
+mkdir -p "$root/build/follower"
+out=${FOLLOWER_TB_OUT:-$(mktemp -d "$root/build/follower/tb.XXXXXX")}
 mkdir -p "$out"
 
 sources=(
@@ -45,4 +49,7 @@ for bench in tb_follower_channel tb_follower; do
 done
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
+[ -n "${FOLLOWER_TB_OUT:-}" ] || rm -rf "$out"

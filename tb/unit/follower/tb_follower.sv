@@ -35,6 +35,9 @@ module tb_follower;
   tbl_rsp_t    tbl_rsp = '0;
   reg_req_t    reg_req = '0;
   reg_rsp_t    reg_rsp;
+  ctrl_pdu_t     ctrl_in = '0;
+  logic          ctrl_in_valid = 1'b0, ctrl_in_ready;
+  slot_release_t slot_release;
 
   follower #(.SLOTS(SLOTS)) dut (.*);
 
@@ -383,6 +386,72 @@ module tb_follower;
     return data_pdu(llid, sn_peripheral, 0, payload);
   endfunction
 
+
+  // --------------------------------------------------------------------------
+  // Further connections and decrypted control PDUs
+  // --------------------------------------------------------------------------
+  localparam int ENC  = 1 << PKT_ENCRYPTED;
+  localparam int RETX = 1 << PKT_RETRANSMIT;
+
+  int released_slots [$];
+  always @(posedge clk) if (slot_release.valid) released_slots.push_back(int'(slot_release.slot));
+
+  task automatic connect(input logic [31:0] aa, input int interval, input int hop, input int sca,
+                         input int timeout, output int slot, output longint first);
+    pkt_desc_t d;
+    longint    request_ts;
+    request_ts = longint'(ts_now) - 40_000;
+    exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
+             connect_ind(aa, 1, 0, interval, timeout, ALL, hop, sca, 1'b0, {16'hC0DE, aa}), d);
+    slot  = int'(d.slot);
+    first = request_ts + 27_456 + UNIT;
+  endtask
+
+  // A packet of a followed connection, sent once its time has passed
+  task automatic heard(input logic [31:0] aa, input int channel, input longint ts,
+                       input bytes_t pdu, output pkt_desc_t d);
+    if (longint'(ts_now) < ts + 20_000) wait_time(ts + 20_000);
+    exchange(aa, 1'b0, channel, ts, pdu, d);
+  endtask
+
+  task automatic control_in_pdu(int slot, int counter, direction_e dir, bytes_t payload);
+    @(negedge clk);
+    ctrl_in = '0;
+    ctrl_in.slot          = SLOT_W'(slot);
+    ctrl_in.event_counter = 16'(counter);
+    ctrl_in.dir           = dir;
+    ctrl_in.length        = 8'(payload.size());
+    foreach (payload[i]) ctrl_in.bytes[8*i +: 8] = payload[i];
+    ctrl_in_valid = 1'b1;
+    do @(posedge clk); while (!ctrl_in_ready);
+    @(negedge clk);
+    ctrl_in_valid = 1'b0;
+    repeat (60) @(posedge clk);
+  endtask
+
+  // Sync timestamp of a packet sent T_IFS after one of this length
+  function automatic longint chained(longint ts, int length);
+    return ts + longint'(length + 10) * 704 + 13_200;
+  endfunction
+
+  // CSA #1 over the whole map
+  function automatic int hop_channel(int hop, int counter);
+    return (hop * (counter + 1)) % 37;
+  endfunction
+
+  function automatic int find_release(logic [31:0] aa);
+    foreach (records[i]) if (records[i][0][31:24] == REC_CONN_RELEASE && records[i][4] == aa) return i;
+    return -1;
+  endfunction
+
+  task automatic gap_end(longint target);
+    @(negedge clk);
+    ts_now = 64'(target);
+    resume = 1'b1;
+    @(negedge clk);
+    resume = 1'b0;
+  endtask
+
   initial begin
     pkt_desc_t   d;
     longint      request_ts, ts_end, pred, ws, we, anchor, interval, w_now, close_time, t;
@@ -610,6 +679,11 @@ module tb_follower;
                first_unknown, data_pdu(1, 0, 0, filler(0)), d);
       decided = d.flags == 8'd0 && d.event_counter == 16'd0;
 
+      // The reply of the deciding event is checked against CSA #1
+      exchange(aa_unknown, 1'b0, is_bad("decided_reply") ? csa2(0, aa_unknown, ALL) : 9,
+               chained(first_unknown, 0), data_pdu(1, 0, 1, filler(0)), d);
+      check("decided_event_reply", label_is(d, int'(d.slot), 0, DIR_PERIPHERAL, 0), label_text(d));
+
       wait_time(first_unknown + 8 * UNIT + 20_000);
       exchange(aa_known, 1'b0, (csa2(1, aa_known, ALL) + 1) % 37, first_known + 8 * UNIT,
                data_pdu(1, 1, 0, filler(0)), d);
@@ -705,6 +779,297 @@ module tb_follower;
               && !table_slot.exists(aa[0]),
               phy_index < 0 ? "no PHY_LEFT" : $sformatf("%p", records[phy_index]));
       end
+    end
+
+    // ------------------------------------------------------------------------
+    // Decrypted control PDUs: map, update, reached instant, pause, terminate
+    // ------------------------------------------------------------------------
+    begin
+      logic [31:0] aa_d;
+      logic [36:0] map_d;
+      int          slot_d, hop_d, chan;
+      longint      first_d, anchor_d, interval_d, pred_d;
+      aa_d       = 32'h4A2B_19C6;
+      hop_d      = 5;
+      interval_d = 8 * UNIT;
+      connect(aa_d, 8, hop_d, 7, 100, slot_d, first_d);
+
+      // Event 0 arms encryption, event 1 carries the encrypted
+      // LL_START_ENC_RSP that ccm returns
+      anchor_d = first_d + 100;
+      heard(aa_d, hop_channel(hop_d, 0), anchor_d, data_pdu(1, 0, 0, filler(0)), d);
+      heard(aa_d, hop_channel(hop_d, 0), chained(anchor_d, 0), data_pdu(3, 0, 1, '{8'h05}), d);
+      anchor_d += interval_d;
+      heard(aa_d, hop_channel(hop_d, 1), anchor_d, data_pdu(3, 1, 1, filler(5)), d);
+      if (!is_bad("readable")) control_in_pdu(slot_d, 1, DIR_CENTRAL, '{8'h06});
+
+      // Event 2: an encrypted map update, read back by ccm with instant 4.
+      // Event 3: another encrypted control PDU of length 12, then a reply
+      // on a wrong channel, which the check still flags.
+      anchor_d += interval_d;
+      heard(aa_d, hop_channel(hop_d, 2), anchor_d, data_pdu(3, 0, 0, filler(12)), d);
+      if (!is_bad("readable")) control_in_pdu(slot_d, 2, DIR_CENTRAL, map_ind(LOW10, 4));
+      anchor_d += interval_d;
+      heard(aa_d, hop_channel(hop_d, 3), anchor_d, data_pdu(3, 1, 1, filler(12)), d);
+      heard(aa_d, (hop_channel(hop_d, 3) + 1) % 37, chained(anchor_d, 12),
+            data_pdu(1, 1, 0, filler(0)), d);
+      check("length12_keeps_decrypted_map", d.event_counter == 16'd3 && d.flags == 8'(DESYNC),
+            label_text(d));
+
+      anchor_d += interval_d;
+      heard(aa_d, csa1(hop_channel(hop_d, 4), LOW10), anchor_d, data_pdu(1, 0, 0, filler(0)), d);
+      check("decrypted_map_applied", label_is(d, slot_d, 4, DIR_CENTRAL, 0), label_text(d));
+
+      // Update to 20 ms at instant 6, offset 0
+      control_in_pdu(slot_d, 4, DIR_CENTRAL, update_ind(1, 0, 16, 100, 6));
+      anchor_d += interval_d;
+      heard(aa_d, csa1(hop_channel(hop_d, 5), LOW10), anchor_d, data_pdu(1, 1, 0, filler(0)), d);
+      anchor_d += interval_d + 200;
+      heard(aa_d, csa1(hop_channel(hop_d, 6), LOW10), anchor_d, data_pdu(1, 0, 0, filler(0)), d);
+      anchor_d += is_bad("decrypted_update") ? interval_d : 2 * interval_d;
+      heard(aa_d, csa1(hop_channel(hop_d, 7), LOW10), anchor_d, data_pdu(1, 1, 0, filler(0)), d);
+      check("decrypted_update_applied", label_is(d, slot_d, 7, DIR_CENTRAL, 0), label_text(d));
+      interval_d = 16 * UNIT;
+
+      // A map update whose instant is reached when it arrives, after OPEN
+      map_d  = LOW10 & ~(37'h1 << csa1(hop_channel(hop_d, 8), LOW10));
+      pred_d = anchor_d + interval_d;
+      wait_time(pred_d - 1_000);
+      control_in_pdu(slot_d, 7, DIR_CENTRAL, map_ind(map_d, 8));
+      chan = csa1(hop_channel(hop_d, 8), is_bad("decrypted_reached") ? LOW10 : map_d);
+      heard(aa_d, chan, pred_d, data_pdu(2, 0, 0, filler(4)), d);
+      check("decrypted_instant_reached_reopens", label_is(d, slot_d, 8, DIR_CENTRAL, ENC),
+            label_text(d));
+      anchor_d = pred_d;
+
+      // LL_PAUSE_ENC_REQ, then LL_TERMINATE_IND
+      if (!is_bad("decrypted_pause")) control_in_pdu(slot_d, 8, DIR_CENTRAL, '{8'h0A});
+      anchor_d += interval_d;
+      heard(aa_d, csa1(hop_channel(hop_d, 9), map_d), anchor_d, data_pdu(2, 1, 0, filler(4)), d);
+      check("decrypted_pause", label_is(d, slot_d, 9, DIR_CENTRAL, 0), label_text(d));
+      if (!is_bad("decrypted_terminate")) control_in_pdu(slot_d, 9, DIR_CENTRAL, '{8'h02, 8'h13});
+      wait_time(anchor_d + interval_d);
+      index = find_release(aa_d);
+      check("decrypted_terminate_release", index >= 0 && records[index][3][15:8] == 8'd1
+            && !table_slot.exists(aa_d), index < 0 ? "no record" : $sformatf("%p", records[index]));
+    end
+
+    // ------------------------------------------------------------------------
+    // Window half-width capped at I/2 - 1,100 after 8 s of silence
+    // ------------------------------------------------------------------------
+    begin
+      logic [31:0] aa_e;
+      int          slot_e;
+      longint      first_e, cap, width, lead;
+      aa_e = 32'h3C5D_7E91;
+      connect(aa_e, 6, 11, 0, 3200, slot_e, first_e);
+      heard(aa_e, hop_channel(11, 0), first_e + 100, data_pdu(1, 0, 0, filler(0)), d);
+      @(negedge clk);
+      ts_now = ts_now + 64'(8 * 88_000_000);
+      repeat (250_000) @(posedge clk);
+      cap   = is_bad("cap") ? 412_500 - 1_100 : 6 * UNIT / 2 - 1_100;
+      width = longint'(dut.window_ram[slot_e].window_width);
+      lead  = longint'(dut.anchor_ram[slot_e].anchor - dut.window_ram[slot_e].window_start);
+      check("window_half_width_cap", width == 2 * cap && lead == cap,
+            $sformatf("width %0d lead %0d cap %0d", width, lead, cap));
+    end
+
+    // ------------------------------------------------------------------------
+    // Stray events: two in a row are tolerated, the third starts
+    // re-acquisition (central packet lost, reply heard after the window)
+    // ------------------------------------------------------------------------
+    begin
+      logic [31:0] aa_f, started_before, started_after;
+      int          slot_f, slot_g, hop_f, index_create;
+      longint      first_f, anchor_f;
+      aa_f  = 32'h2D4E_6F81;
+      hop_f = 9;
+      connect(aa_f, 8, hop_f, 7, 100, slot_f, first_f);
+      anchor_f = first_f + 100;
+      heard(aa_f, hop_channel(hop_f, 0), anchor_f, data_pdu(1, 0, 0, filler(0)), d);
+      heard(aa_f, hop_channel(hop_f, 0), chained(anchor_f, 0), data_pdu(1, 0, 1, filler(0)), d);
+      register_read(BASE_FOLLOWER + 16'h2C, started_before);
+      for (int k = 1; k <= 6; k++) begin
+        longint at;
+        at = anchor_f + longint'(k) * 8 * UNIT;
+        if (k == 3 && !is_bad("stray"))
+          heard(aa_f, hop_channel(hop_f, k), at, data_pdu(1, k % 2, 0, filler(0)), d);
+        else
+          heard(aa_f, hop_channel(hop_f, k), chained(at, 0), data_pdu(1, k % 2, 1, filler(0)), d);
+        if (k == 5) begin
+          register_read(BASE_FOLLOWER + 16'h2C, started_after);
+          check("two_stray_events_tolerated", started_after == started_before,
+                $sformatf("%0d started", started_after - started_before));
+        end
+      end
+      register_read(BASE_FOLLOWER + 16'h2C, started_after);
+      check("three_stray_events_reacquire", started_after == started_before + 1,
+            $sformatf("%0d started", started_after - started_before));
+
+      // The same address in a new request replaces the slot
+      released_slots = {};
+      index_create   = records.size();
+      connect(aa_f, 8, hop_f, 7, 100, slot_g, first_f);
+      repeat (40) @(posedge clk);
+      check("followed_address_replaced", records.size() == index_create + 2
+            && records[index_create][0][31:24] == REC_CONN_RELEASE
+            && records[index_create][3][15:0] == {8'd3, 1'b0, 7'(slot_f)}
+            && records[index_create][4] == aa_f
+            && records[index_create + 1][0][31:24] == REC_CONN_CREATE
+            && table_slot.exists(aa_f) && table_slot[aa_f] == slot_g
+            && released_slots.size() == 1 && released_slots[0] == slot_f,
+            $sformatf("records %0d released %p", records.size() - index_create, released_slots));
+      heard(aa_f, hop_channel(hop_f, 0), first_f + 100, data_pdu(1, 0, 0, filler(0)), d);
+      check("replacing_connection_labelled", label_is(d, slot_g, 0, DIR_CENTRAL, 0), label_text(d));
+    end
+
+    // ------------------------------------------------------------------------
+    // Murphi counterexamples and the SN rule. Connection H runs at 10 ms.
+    // ------------------------------------------------------------------------
+    begin
+      logic [31:0] aa_h, aa_fill;
+      int          slot_h, hop_h, counter_h, other;
+      longint      first_h, anchor_h, interval_h, target, pred20;
+      aa_h       = 32'h1B3C_5D7E;
+      hop_h      = 13;
+      interval_h = 8 * UNIT;
+      connect(aa_h, 8, hop_h, 7, 300, slot_h, first_h);
+
+      // Events 0 and 1 closed by heard exchanges, encryption on from event 1
+      anchor_h = first_h + 100;
+      heard(aa_h, hop_channel(hop_h, 0), anchor_h, data_pdu(1, 0, 0, filler(0)), d);
+      heard(aa_h, hop_channel(hop_h, 0), chained(anchor_h, 0), data_pdu(3, 0, 1, '{8'h05}), d);
+      anchor_h += interval_h;
+      heard(aa_h, hop_channel(hop_h, 1), anchor_h, data_pdu(2, 1, 1, filler(8)), d);
+      heard(aa_h, hop_channel(hop_h, 1), chained(anchor_h, 8), data_pdu(2, 1, 0, filler(8)), d);
+
+      // M1: event 2 has its central PDU (SN 0) heard and the rest missed,
+      // so the new SN 0 PDU of event 3 is not a retransmission
+      anchor_h += interval_h;
+      heard(aa_h, hop_channel(hop_h, 2), anchor_h, data_pdu(2, 0, 0, filler(8)), d);
+      if (is_bad("murphi_m1"))
+        heard(aa_h, hop_channel(hop_h, 2), chained(anchor_h, 8), data_pdu(1, 0, 1, filler(0)), d);
+      anchor_h += interval_h;
+      heard(aa_h, hop_channel(hop_h, 3), anchor_h, data_pdu(2, 0, 0, filler(8)), d);
+      check("murphi_m1", label_is(d, slot_h, 3, DIR_CENTRAL, ENC), label_text(d));
+      heard(aa_h, hop_channel(hop_h, 3), chained(anchor_h, 8), data_pdu(1, 0, 1, filler(0)), d);
+
+      // After an event closed by a heard exchange the SN is trusted again
+      anchor_h += interval_h;
+      heard(aa_h, hop_channel(hop_h, 4), anchor_h, data_pdu(2, 0, 0, filler(8)), d);
+      check("sn_trusted_after_closed_event", label_is(d, slot_h, 4, DIR_CENTRAL, ENC | RETX),
+            label_text(d));
+      counter_h = 4;
+
+      // P1: a gap ends while an OPEN of another slot is in flight, and a
+      // packet of H arrives in the next clock
+      while (!(dut.issue_scan && !dut.hit_open && int'(dut.hit_slot) != slot_h)) @(posedge clk);
+      counter_h += 3;
+      target = anchor_h + longint'(counter_h - 4) * interval_h;
+      gap_end(target + 3_000);
+      exchange(aa_h, 1'b0, hop_channel(hop_h, counter_h), target + 100,
+               data_pdu(1, 1, 0, filler(0)), d);
+      check("murphi_p1", label_is(d, slot_h, counter_h, DIR_CENTRAL, 0), label_text(d));
+      anchor_h = target + 100;
+
+      // P2: the gap ends while a scan hit OPEN of H waits in the hit
+      // register. H gets its RESUME first and then exactly one OPEN.
+      begin
+        int resumes, opens_before, opens_after, closes;
+        resumes = 0;
+        opens_before = 0;
+        opens_after = 0;
+        closes = 0;
+        @(negedge clk);
+        while (!(dut.hit_valid && !dut.hit_open && int'(dut.hit_slot) == slot_h)) @(negedge clk);
+        counter_h += 3;
+        target = anchor_h + longint'(3) * interval_h;
+        ts_now = 64'(target - 5_000);
+        resume = !is_bad("murphi_p2");
+        fork
+          begin
+            @(negedge clk);
+            resume = 1'b0;
+          end
+          begin
+            while (closes == 0) begin
+              @(posedge clk);
+              if (dut.issue_lane.valid && int'(dut.issue_lane.slot) == slot_h) begin
+                if (dut.issue_lane.op == OP_RESUME) resumes++;
+                if (dut.issue_lane.op == OP_OPEN && resumes == 0) opens_before++;
+                if (dut.issue_lane.op == OP_OPEN && resumes > 0) opens_after++;
+                if (dut.issue_lane.op == OP_CLOSE) closes++;
+              end
+            end
+          end
+        join
+        check("murphi_p2", resumes > 0 && opens_before == 0 && opens_after == 1,
+              $sformatf("resume %0d open before %0d after %0d", resumes, opens_before,
+                        opens_after));
+        anchor_h = target;
+        heard(aa_h, hop_channel(hop_h, counter_h + 1), anchor_h + interval_h,
+              data_pdu(1, 0, 0, filler(0)), d);
+        check("after_p2_labels", label_is(d, slot_h, counter_h + 1, DIR_CENTRAL, 0), label_text(d));
+        counter_h += 1;
+        anchor_h  += interval_h;
+      end
+
+      // M2: the encrypted update (instant the next event, 10 ms to 7.5 ms)
+      // comes back from ccm in the clock before a gap ends, more than
+      // 32,767 events long. RESUME waits for it and steps through the
+      // instant, then a second gap of 1.5 intervals follows.
+      anchor_h += interval_h;
+      heard(aa_h, hop_channel(hop_h, counter_h + 1), anchor_h, data_pdu(1, 1, 0, filler(0)), d);
+      counter_h += 1;
+      heard(aa_h, hop_channel(hop_h, counter_h), chained(anchor_h, 0),
+            data_pdu(3, 1, 1, filler(16)), d);
+      pred20 = anchor_h + interval_h;
+      if (is_bad("murphi_m2")) gap_end(pred20 + 33_000 * 6 * UNIT + 3 * UNIT);
+      @(negedge clk);
+      ctrl_in = '0;
+      ctrl_in.slot          = SLOT_W'(slot_h);
+      ctrl_in.event_counter = 16'(counter_h);
+      ctrl_in.dir           = DIR_PERIPHERAL;
+      ctrl_in.length        = 8'd12;
+      begin
+        bytes_t update;
+        update = update_ind(1, 0, 6, 300, counter_h + 1);
+        foreach (update[i]) ctrl_in.bytes[8*i +: 8] = update[i];
+      end
+      ctrl_in_valid = 1'b1;
+      do @(posedge clk); while (!ctrl_in_ready);
+      if (!is_bad("murphi_m2")) gap_end(pred20 + 33_000 * 6 * UNIT + 3 * UNIT);
+      ctrl_in_valid = 1'b0;
+      repeat (10) @(posedge clk);
+      while (dut.resume_running || dut.control_hold) @(posedge clk);
+      repeat (20) @(posedge clk);
+      gap_end(longint'(ts_now) + 9 * UNIT);
+      repeat (10) @(posedge clk);
+      while (dut.resume_running) @(posedge clk);
+      counter_h += 1 + 33_002;
+      anchor_h   = pred20 + 33_002 * 6 * UNIT;
+      heard(aa_h, hop_channel(hop_h, counter_h), anchor_h, data_pdu(1, 0, 0, filler(0)), d);
+      check("murphi_m2", label_is(d, slot_h, counter_h & 16'hFFFF, DIR_CENTRAL, 0),
+            $sformatf("%s expected ev %0d", label_text(d), counter_h & 16'hFFFF));
+
+      // P4: a full table refuses a request at the packet path, and packets
+      // of followed connections are still labelled
+      index   = -1;
+      aa_fill = 32'h6100_0000;
+      for (int k = 0; k < SLOTS + 4 && index < 0; k++) begin
+        longint first_x;
+        aa_fill += 32'h0001_0107;
+        connect(aa_fill, 6, 7, 7, 100, other, first_x);
+        if (other == 127) begin
+          repeat (40) @(posedge clk);
+          foreach (records[i]) if (records[i][0][31:24] == REC_TABLE_FULL) index = i;
+        end
+      end
+      anchor_h += 6 * UNIT;
+      heard(aa_h, hop_channel(hop_h, counter_h + 1), anchor_h, data_pdu(1, 1, 0, filler(0)), d);
+      check("murphi_p4", index >= 0 && records[index][3] == 32'd127 && records[index][4] == aa_fill
+            && label_is(d, slot_h, (counter_h + 1) & 16'hFFFF, DIR_CENTRAL, 0),
+            $sformatf("%s full %0d", label_text(d), index));
     end
 
     check("two_ops_one_slot_interlock", interlock_violations == 0 && request_waits > 0,

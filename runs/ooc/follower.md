@@ -58,3 +58,81 @@ Both sizes meet 117 MHz on both seeds. Seed 3 was run on the netlist of run j, n
 one. The EBR count is 24 to 26 against the estimate of 6, because each table entry is stored in one
 wide row of a RAM that is only 48 or 96 deep; holding an entry in 2 to 4 rows and issuing one
 operation every 2 to 4 clocks would roughly halve or quarter it.
+
+## Follower fixes, runs n to q
+
+The follower gained the decrypted control path (ctrl_in), the release of a
+slot whose address a new request reuses, the window cap, the count of stray
+events and the doubt rule of the SN. Each run below was synthesized and placed
+with ``python3 flow/ooc.py --seeds 1 2 follower48 follower96`` on the working
+tree of 21 December 2026 (build/follower/ooc*, not committed).
+
+Run n compared the address copy of every slot straight from its block RAM,
+whose output has no register, in the clock in which the packet path chose its
+next state::
+
+  48 slots, seed 2: aa_copy.0.0.DOA4 (clk-to-q 4.10 ns) through 9 LUTs to
+                    ctrl_kind, total 11.01 ns
+  96 slots, seed 1: aa_copy.0.0.DOA15 to req_slot, total 10.60 ns
+
+Run o registers the RAM output and the comparison, so a slot's result arrives
+three clocks after its address. The limits went back to the loop's own paths,
+build_busy into the issue decision, resume_slot to resume_staged, and the
+lanes of stages 9 and 10. Run p decodes the operation request of the packet
+path from two state bits (a 7-bit encoding) and sets the doubt bits at CLOSE
+in stage 8 instead of 9. It met 117 MHz at 48 slots, and at 96 slots the
+limit moved into the packet path's state decode. Run q loads the shift-and-add
+multiplier in every parsing state and starts it only for a request, which took
+the descriptor out of its enables, but the wider state register then limited
+every size. Run r returns to a 5-bit encoding in which the four request states
+share two bits. It missed only at 48 slots, seed 2, on the header words'
+enables, which the descriptor handshake reached through in_desc_valid::
+
+  48 slots, seed 2: path -> in_desc_ready -> in_desc_valid -> head[8] CE,
+                    total 8.59 ns, logic 1.48, routing 7.12
+
+Run s clears the header words when a packet is emitted instead of when the
+next descriptor is taken. It met 117 MHz except at 96 slots, seed 2, on the
+lanes of stages 9 and 10 (the limit of run m). Run t moves the count of
+unanchored CLOSEs and its comparison to stage 8, which leaves stage 9 one
+gate for the release decision.
+
+The runs are compared in the following table (routed Fmax in MHz).
+
+======  ==========================================  ======  ======  ======  ======
+Run     Change                                      48 s1   48 s2   96 s1   96 s2
+======  ==========================================  ======  ======  ======  ======
+m       previous final netlist                      127.1   121.3   117.6   124.4
+n       follower fixes                              86.9    90.8    94.4    stopped
+o       address comparison registered               111.5   111.9   108.7   stopped
+p       request decode, doubt in stage 8            124.9   118.2   112.2   stopped
+q       multiplier loads, 7-bit state               113.6   111.2   115.5   116.1
+r       5-bit state with request bits               124.0   116.4   123.6   127.3
+s       header words cleared at emit                126.8   117.8   118.5   113.4
+t       unanchored count in stage 8                 125.7   117.0   118.0   113.7
+======  ==========================================  ======  ======  ======  ======
+
+Runs n to p were stopped on 96 slots, seed 2, once the other seeds showed the
+limiting path, to keep within three placement jobs.
+
+Limiting paths of run t, which is the netlist left in the tree::
+
+  48 slots, seed 2: between lane registers (s[4] in the netlist),
+                    total 8.55 logic 2.02 routing 6.54, 116.95 MHz
+  96 slots, seed 2: between lane registers (s[4] in the netlist),
+                    total 8.80 logic 1.65 routing 7.14, 113.69 MHz
+  96 slots, seed 1: path -> head[0] enable, total 8.47, 118.01 MHz
+
+The netlist of run t has the following size (Yosys stat).
+
+| Slots | LUT4  | CCU2C | DPR16X4 | FF    | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
+|-------|-------|-------|---------|-------|-----|--------|-------------|-------------|
+| 48    | 5,712 | 1,032 | 90      | 9,560 | 26  | 4      | 125.7 MHz   | 117.0 MHz   |
+| 96    | 6,114 | 1,033 | 72      | 9,731 | 28  | 4      | 118.0 MHz   | 113.7 MHz   |
+
+The fixes cost about 550 LUT4, 740 flip-flops and two EBR (the address copy
+and the chain word) at either size. 117 MHz is not met on seed 2 at either
+size (Known Faults, K19). Runs r to t differ in small changes and move the
+worst seed between 113 and 117 MHz, so the remaining paths are placement
+dependent and a further fix has to remove a stage of logic from the stage 9
+to 10 lanes rather than from the packet path. Seed 3 was not run.
