@@ -15,6 +15,9 @@ module capture #(
   input  logic [LANES-1:0]      delay_direction,
   output logic [LANES-1:0]      delay_cflag,
 
+  // Lane one bit early: its I bit came on the previous falling edge
+  input  logic [LANES-1:0]      slip,
+
   output hb_pkg::sample_t       sample
 );
 
@@ -47,10 +50,16 @@ module capture #(
     );
   end
 
-  // Fabric register, I from the rising edge and Q from the falling edge
+  // Fabric register, I from the rising edge and Q from the falling edge,
+  // or for a slipped lane I from the last falling edge and Q from the rising
+  logic [LANES-1:0] fall_previous;
+
   always_ff @(posedge clk) begin
-    sample.i <= rise_bit;
-    sample.q <= fall_bit;
+    fall_previous <= fall_bit;
+    for (int k = 0; k < LANES; k++) begin
+      sample.i[k] <= slip[k] ? fall_previous[k] : rise_bit[k];
+      sample.q[k] <= slip[k] ? rise_bit[k]      : fall_bit[k];
+    end
   end
 
 endmodule

@@ -12,6 +12,11 @@ module clock_gen (
 
   input  logic core_clock_enable,
 
+  // Dynamic phase of the receiver clocks, stepped by the deskew logic
+  input  logic phase_direction,
+  input  logic phase_step_a,
+  input  logic phase_step_b,
+
   output logic clk_core,
   output logic clk_core_free,
   output logic clk_rxb,
@@ -25,10 +30,16 @@ module clock_gen (
   output logic lock_host
 );
 
+  logic feedback_a;
+  logic feedback_b;
+
   // ==========================================================================
   // PLL settings
   //   Loop filter attributes and the phase control ties are those ecppll
-  //   gives for these rates.
+  //   gives for these rates. The receiver PLLs clock their capture from
+  //   CLKOS, whose phase moves in steps of an eighth of the VCO period
+  //   (237 ps), and feed CLKOP back, because a step on the feedback output
+  //   would be undone by the loop.
   //   Input   CLKI_DIV  CLKFB_DIV  CLKOP_DIV  VCO      PFD     Output
   //   88 MHz  1         1          6          528 MHz  88 MHz  88 MHz
   //   25 MHz  1         5          5          625 MHz  25 MHz  125 MHz
@@ -36,8 +47,9 @@ module clock_gen (
   // ==========================================================================
 
   // Receiver A, LLC_GPLL0
-  (* FREQUENCY_PIN_CLKI = "88", FREQUENCY_PIN_CLKOP = "88", ICP_CURRENT = "12",
-     LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  (* FREQUENCY_PIN_CLKI = "88", FREQUENCY_PIN_CLKOP = "88", FREQUENCY_PIN_CLKOS = "88",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1",
+     MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
@@ -45,19 +57,25 @@ module clock_gen (
     .CLKOP_ENABLE  ("ENABLED"),
     .CLKOP_CPHASE  (2),
     .CLKOP_FPHASE  (0),
+    .CLKOS_DIV     (6),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_CPHASE  (2),
+    .CLKOS_FPHASE  (0),
+    .DPHASE_SOURCE ("ENABLED"),
     .FEEDBK_PATH   ("CLKOP")
   ) u_pll_core (
-    .CLKI (adc_a_dco), .CLKFB (clk_core_free),
-    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b1), .PHASESTEP (1'b1),
+    .CLKI (adc_a_dco), .CLKFB (feedback_a),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (phase_direction), .PHASESTEP (phase_step_a),
     .PHASELOADREG (1'b1), .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (clk_core_free), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
+    .CLKOP (feedback_a), .CLKOS (clk_core_free), .CLKOS2 (), .CLKOS3 (),
     .LOCK (lock_core), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
   // Receiver B, LRC_GPLL0
-  (* FREQUENCY_PIN_CLKI = "88", FREQUENCY_PIN_CLKOP = "88", ICP_CURRENT = "12",
-     LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  (* FREQUENCY_PIN_CLKI = "88", FREQUENCY_PIN_CLKOP = "88", FREQUENCY_PIN_CLKOS = "88",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1",
+     MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (1),
@@ -65,13 +83,18 @@ module clock_gen (
     .CLKOP_ENABLE  ("ENABLED"),
     .CLKOP_CPHASE  (2),
     .CLKOP_FPHASE  (0),
+    .CLKOS_DIV     (6),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_CPHASE  (2),
+    .CLKOS_FPHASE  (0),
+    .DPHASE_SOURCE ("ENABLED"),
     .FEEDBK_PATH   ("CLKOP")
   ) u_pll_rxb (
-    .CLKI (adc_b_dco), .CLKFB (clk_rxb),
-    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b1), .PHASESTEP (1'b1),
+    .CLKI (adc_b_dco), .CLKFB (feedback_b),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (phase_direction), .PHASESTEP (phase_step_b),
     .PHASELOADREG (1'b1), .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (clk_rxb), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
+    .CLKOP (feedback_b), .CLKOS (clk_rxb), .CLKOS2 (), .CLKOS3 (),
     .LOCK (lock_rxb), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 

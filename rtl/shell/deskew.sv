@@ -24,6 +24,12 @@ module deskew
   input  logic [LANES-1:0] delay_a_cflag,
   input  logic [LANES-1:0] delay_b_cflag,
 
+  output logic             phase_direction,
+  output logic             phase_step_a,
+  output logic             phase_step_b,
+  output logic [LANES-1:0] slip_a,
+  output logic [LANES-1:0] slip_b,
+
   input  reg_req_t         reg_req,
   output reg_rsp_t         reg_rsp
 );
@@ -42,6 +48,13 @@ module deskew
   localparam logic [5:0] REG_PATTERN0 = 6'h0C;
   localparam logic [5:0] REG_PATTERN1 = 6'h10;
   localparam logic [5:0] REG_TAPS     = 6'h14;   // 0x14, 0x18, 0x1C
+  localparam logic [5:0] REG_PHASE    = 6'h2C;
+  localparam logic [5:0] REG_SLIP     = 6'h30;
+
+  // Receiver clock phase in steps of an eighth of the VCO period, one clock
+  // period in all
+  localparam int PHASE_W     = 6;
+  localparam int PHASE_STEPS = 48;
 
   // ==========================================================================
   // Register file
@@ -82,6 +95,23 @@ module deskew
           if (hit_b) tap_target[LANES + k] <= reg_req.wdata[(k % 4) * 8 +: TAP_W];
           else       tap_target[k]         <= reg_req.wdata[(k % 4) * 8 +: TAP_W];
         end
+
+  // Phase targets and word slips are kept over a core reset with the taps
+  /* verilator lint_off PROCASSINIT */
+  logic [PHASE_W-1:0] phase_target [2] = '{default: '0};
+  logic [LANES-1:0]   slip         [2] = '{default: '0};
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (!rst && do_write) begin
+      if (offset == REG_PHASE && reg_req.wdata[PHASE_W-1:0] < PHASE_W'(PHASE_STEPS))
+        phase_target[hit_b] <= reg_req.wdata[PHASE_W-1:0];
+      if (offset == REG_SLIP)
+        slip[hit_b] <= reg_req.wdata[LANES-1:0];
+    end
+
+  assign slip_a = slip[0];
+  assign slip_b = slip[1];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -185,6 +215,54 @@ module deskew
       endcase
     end
   end
+
+  // ==========================================================================
+  // Phase engine
+  //   One PLL step at a time, A before B. PHASEDIR settles four cycles before
+  //   PHASESTEP falls, and the step is taken as PHASESTEP rises four cycles
+  //   later. A step of A moves clk_core itself, so one of its cycles is
+  //   237 ps longer or shorter. Like the taps the engine has no reset.
+  // ==========================================================================
+  /* verilator lint_off PROCASSINIT */
+  logic [PHASE_W-1:0] phase_current [2] = '{default: '0};
+  logic [3:0]         phase_count       = '0;
+  logic               phase_receiver    = 1'b0;
+  logic               phase_later       = 1'b0;
+  logic               phase_low         = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  logic [1:0] phase_moving;
+
+  assign phase_moving[0] = phase_current[0] != phase_target[0];
+  assign phase_moving[1] = phase_current[1] != phase_target[1];
+
+  always_ff @(posedge clk) begin
+    case (phase_count)
+      4'd0: begin
+        if (phase_moving != 2'b00) begin
+          phase_receiver <= !phase_moving[0];
+          phase_later    <= phase_moving[0] ? phase_target[0] > phase_current[0]
+                                            : phase_target[1] > phase_current[1];
+          phase_count    <= 4'd1;
+        end
+      end
+      4'd4: begin
+        phase_low   <= 1'b1;
+        phase_count <= 4'd5;
+      end
+      4'd8: begin
+        phase_low                     <= 1'b0;
+        phase_current[phase_receiver] <= phase_later ? phase_current[phase_receiver] + 1'b1
+                                                     : phase_current[phase_receiver] - 1'b1;
+        phase_count                   <= 4'd9;
+      end
+      default: phase_count <= phase_count + 4'd1;
+    endcase
+  end
+
+  assign phase_direction = !phase_later;
+  assign phase_step_a    = !(phase_low && !phase_receiver);
+  assign phase_step_b    = !(phase_low && phase_receiver);
 
   // ==========================================================================
   // Pattern error counters
@@ -295,8 +373,9 @@ module deskew
     read_error = 1'b0;
     case (offset)
       REG_CONTROL:  read_data = {30'd0, alternate, 1'b0};
-      REG_STATUS:   read_data = {4'd0, hit_b ? cflag_b_sync : cflag_a_sync, 13'd0,
-                                 start_b == hit_b, moving, measuring || first};
+      REG_STATUS:   read_data = {4'd0, hit_b ? cflag_b_sync : cflag_a_sync, 12'd0,
+                                 phase_moving[hit_b], start_b == hit_b, moving,
+                                 measuring || first};
       REG_SAMPLES:  read_data = {16'd0, sample_count};
       REG_PATTERN0: read_data = {8'd0, pattern0};
       REG_PATTERN1: read_data = {8'd0, pattern1};
@@ -306,6 +385,8 @@ module deskew
       6'h20:        read_data = errors_word[0];
       6'h24:        read_data = errors_word[1];
       6'h28:        read_data = errors_word[2];
+      REG_PHASE:    read_data = {26'd0, phase_target[hit_b]};
+      REG_SLIP:     read_data = {20'd0, slip[hit_b]};
       default:      read_error = 1'b1;
     endcase
   end

@@ -6,11 +6,14 @@
 module gap_control
   import hb_pkg::*;
 #(
-  parameter int HOLD_TIMEOUT   = 8,
-  parameter int APPLY_TIMEOUT  = 64,
-  parameter int WAKE_TICKS     = 4,
-  parameter int ADVANCE_OFFSET = 0,
-  parameter int UNCERTAINTY    = 16
+  parameter int HOLD_TIMEOUT     = 8,
+  parameter int APPLY_TIMEOUT    = 64,
+  parameter int WAKE_TICKS       = 4,
+  parameter int REPORT_TICKS     = 32,
+  parameter int ADVANCE_OFFSET   = 0,
+  parameter int UNCERTAINTY      = 16,
+  parameter int FAST_OFFSET      = 0,
+  parameter int FAST_UNCERTAINTY = 16
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -28,6 +31,7 @@ module gap_control
   output logic [5:0]  advance_phase,
   input  logic        hold_ack,
   input  logic        apply_ack,
+  input  logic        fast_loss,
   input  logic [63:0] ts_now,
 
   // Status
@@ -49,7 +53,8 @@ module gap_control
   localparam int DENOMINATOR = 25;
 
   // The advance starts from the fixed correction, so no adder is needed
-  localparam logic [5:0] OFFSET_PHASE = 6'(((ADVANCE_OFFSET % FRAME) + FRAME) % FRAME);
+  localparam logic [5:0] OFFSET_PHASE      = 6'(((ADVANCE_OFFSET % FRAME) + FRAME) % FRAME);
+  localparam logic [5:0] FAST_OFFSET_PHASE = 6'(((FAST_OFFSET % FRAME) + FRAME) % FRAME);
 
   typedef enum logic [2:0] {
     S_INIT,
@@ -69,12 +74,13 @@ module gap_control
   // ==========================================================================
   logic hold_acked;
   logic apply_acked;
+  logic fast_lost;
 
-  cdc_sync #(.WIDTH(2)) u_sync_ack (
+  cdc_sync #(.WIDTH(3)) u_sync_ack (
     .clk (clk),
     .rst (rst),
-    .d   ({apply_ack, hold_ack}),
-    .q   ({apply_acked, hold_acked})
+    .d   ({fast_loss, apply_ack, hold_ack}),
+    .q   ({fast_lost, apply_acked, hold_acked})
   );
 
   // ==========================================================================
@@ -97,6 +103,7 @@ module gap_control
   assign phase_sum    = {1'b0, gap_phase} + {4'd0, step};
 
   logic start_counting;
+  logic fast_start;
 
   // The fraction is carried from one gap to the next, so rounding never
   // builds up over many gaps
@@ -108,8 +115,8 @@ module gap_control
       gap_phase    <= '0;
     end else if (start_counting) begin
       gap_ticks   <= '0;
-      gap_samples <= 32'(ADVANCE_OFFSET);
-      gap_phase   <= 6'(OFFSET_PHASE);
+      gap_samples <= fast_start ? 32'(FAST_OFFSET) : 32'(ADVANCE_OFFSET);
+      gap_phase   <= fast_start ? FAST_OFFSET_PHASE : OFFSET_PHASE;
     end else if (counting) begin
       if (gap_ticks != '1) gap_ticks <= gap_ticks + 32'd1;
       if (gap_samples < 32'hFFFF_FFF0) begin
@@ -130,6 +137,7 @@ module gap_control
   logic [31:0] start_tick;
   logic        b_lost_at_start;
   logic [63:0] ts_capture;
+  logic        a_lost_seen;
   logic        send_start;
   logic        send_end;
   logic        sending;
@@ -147,10 +155,12 @@ module gap_control
       advance_phase     <= '0;
       counting          <= 1'b0;
       start_counting    <= 1'b0;
+      fast_start        <= 1'b0;
       wait_count        <= '0;
       start_tick        <= '0;
       b_lost_at_start   <= 1'b0;
       ts_capture        <= '0;
+      a_lost_seen       <= 1'b0;
       send_start        <= 1'b0;
       send_end          <= 1'b0;
       gap_count         <= '0;
@@ -160,6 +170,7 @@ module gap_control
       send_start     <= 1'b0;
       send_end       <= 1'b0;
       if (wait_count != '1) wait_count <= wait_count + 7'd1;
+      if (!a_ok) a_lost_seen <= 1'b1;
 
       case (state)
         S_INIT: begin
@@ -171,10 +182,12 @@ module gap_control
         end
 
         S_RUN: begin
-          if (!a_ok) begin
+          if (!a_ok || fast_lost) begin
             gap_hold        <= 1'b1;
             counting        <= 1'b1;
             start_counting  <= 1'b1;
+            fast_start      <= fast_lost;
+            a_lost_seen     <= !a_ok;
             start_tick      <= ctrl_ticks;
             b_lost_at_start <= !b_ok;
             wait_count      <= '0;
@@ -201,8 +214,11 @@ module gap_control
           end
         end
 
+        // After a fast loss the monitor may still report the clock good for
+        // a few ticks, so the gap waits for its report. A loss it never
+        // reports ends the gap after REPORT_TICKS.
         S_GAP: begin
-          if (a_ok && !sending) begin
+          if (a_ok && !sending && (a_lost_seen || gap_ticks >= 32'(REPORT_TICKS))) begin
             core_clock_enable <= 1'b1;
             wait_count        <= '0;
             state             <= S_WAKE;
@@ -286,8 +302,8 @@ module gap_control
       3'd1: word_data = ts_capture[31:0];
       3'd2: word_data = ts_capture[63:32];
       3'd3: word_data = sending_end ? last_gap_ticks : start_tick;
-      3'd4: word_data = sending_end ? end_advance : {30'd0, b_lost_at_start, 1'b1};
-      3'd5: word_data = 32'(UNCERTAINTY);
+      3'd4: word_data = sending_end ? end_advance : {29'd0, fast_start, b_lost_at_start, 1'b1};
+      3'd5: word_data = fast_start ? 32'(FAST_UNCERTAINTY) : 32'(UNCERTAINTY);
       default: ;
     endcase
   end

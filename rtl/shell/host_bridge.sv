@@ -22,40 +22,19 @@ module host_bridge (
 
   output logic        streaming,
 
-  // bridge chip pins
-  output logic [31:0] data_out,
-  output logic        data_enable,
-  input  logic [31:0] data_in,
-  input  logic        txe_n,
-  input  logic        rxf_n,
-  output logic        wr_n,
-  output logic        rd_n,
-  output logic        oe_n
+  // Bridge chip pins, registered outside in the I/O cells. The outputs are
+  // the values those registers take at the next edge.
+  output logic [31:0] data_next,
+  output logic        data_enable_next,
+  input  logic [31:0] data_in_q,
+  input  logic        txe_q,
+  input  logic        rxf_q,
+  output logic        wr_n_next,
+  output logic        rd_n_next,
+  output logic        oe_n_next
 );
 
-  // Strobes start inactive at configuration, ahead of the first reset edge
-  /* verilator lint_off PROCASSINIT */
-  initial begin
-    wr_n = 1'b1;
-    rd_n = 1'b1;
-    oe_n = 1'b1;
-  end
-  /* verilator lint_on PROCASSINIT */
-
   import hb_pkg::*;
-
-  // --------------------------------------------------------------------------
-  // Pin registers
-  // --------------------------------------------------------------------------
-  logic        txe_q;
-  logic        rxf_q;
-  logic [31:0] data_in_q;
-
-  always_ff @(posedge clk) begin
-    txe_q     <= txe_n;
-    rxf_q     <= rxf_n;
-    data_in_q <= data_in;
-  end
 
   // --------------------------------------------------------------------------
   // Bus sequencer
@@ -107,60 +86,48 @@ module host_bridge (
   assign word_accepted = state == WRITE_CHECK && !txe_q;
   assign read_word     = state == READ_CHECK && !rxf_q;
 
+  state_e      state_next;
+  logic        load_word;
+  logic [31:0] data_held;
+
+  always_comb begin
+    state_next = state;
+    load_word  = 1'b0;
+    case (state)
+      IDLE: begin
+        if (!rxf_q && command_room) begin
+          state_next = READ_ENABLE;
+        end else if (word_valid && !txe_q) begin
+          state_next = WRITE_DRIVE;
+          load_word  = 1'b1;
+        end
+      end
+      WRITE_DRIVE: state_next = WRITE_CHECK;
+      WRITE_CHECK: state_next = IDLE;
+      READ_ENABLE: state_next = READ_STROBE;
+      READ_STROBE: state_next = READ_CHECK;
+      READ_CHECK:  state_next = TURNAROUND;
+      TURNAROUND:  state_next = IDLE;
+      default:     state_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state       <= IDLE;
-      wr_n        <= 1'b1;
-      rd_n        <= 1'b1;
-      oe_n        <= 1'b1;
-      data_enable <= 1'b0;
-      data_out    <= '0;
+      state     <= IDLE;
+      data_held <= '0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (!rxf_q && command_room) begin
-            oe_n        <= 1'b0;
-            data_enable <= 1'b0;
-            state       <= READ_ENABLE;
-          end else if (word_valid && !txe_q) begin
-            data_out    <= word[31:0];
-            data_enable <= 1'b1;
-            wr_n        <= 1'b0;
-            state       <= WRITE_DRIVE;
-          end
-        end
-
-        WRITE_DRIVE: begin
-          wr_n  <= 1'b1;
-          state <= WRITE_CHECK;
-        end
-
-        WRITE_CHECK: begin
-          data_enable <= 1'b0;
-          state       <= IDLE;
-        end
-
-        READ_ENABLE: begin
-          rd_n  <= 1'b0;
-          state <= READ_STROBE;
-        end
-
-        READ_STROBE: begin
-          rd_n  <= 1'b1;
-          state <= READ_CHECK;
-        end
-
-        READ_CHECK: begin
-          oe_n  <= 1'b1;
-          state <= TURNAROUND;
-        end
-
-        TURNAROUND: state <= IDLE;
-
-        default: state <= IDLE;
-      endcase
+      state     <= state_next;
+      data_held <= data_next;
     end
   end
+
+  // Pin values follow the next state
+  assign wr_n_next        = state_next != WRITE_DRIVE;
+  assign rd_n_next        = state_next != READ_STROBE;
+  assign oe_n_next        = !(state_next inside {READ_ENABLE, READ_STROBE, READ_CHECK});
+  assign data_enable_next = state_next inside {WRITE_DRIVE, WRITE_CHECK};
+  assign data_next        = load_word ? word[31:0] : data_held;
 
   // --------------------------------------------------------------------------
   // Command parser

@@ -49,8 +49,9 @@ module regbus_master
   input  logic        core_alive,
   input  logic        sdram_alive,
   input  logic [7:0]  status_bits,
+  input  logic [31:0] ctrl_ticks,
   output logic [3:0]  domain_reset_request,
-  output logic [31:0] ctrl_ticks
+  output logic        ctrl_reset_start
 );
 
   typedef enum logic [2:0] {
@@ -77,17 +78,18 @@ module regbus_master
   assign command_wdata   = command_data[31:0];
 
   // A command starts only when its whole response fits, so a response is
-  // never left half written
-  logic start;
+  // never left half written. None starts once a clk_ctrl reset is pending.
+  logic       start;
+  logic [4:0] reset_active;
 
-  assign start         = state == IDLE && !rst && command_valid && response_free >= 5'd5;
+  assign start         = state == IDLE && !rst && !reset_active[4] && !ctrl_reset_start
+                         && command_valid && response_free >= 5'd5;
   assign command_ready = start;
 
   // --------------------------------------------------------------------------
   // System registers
   // --------------------------------------------------------------------------
   logic [31:0] scratch;
-  logic [3:0]  reset_active;
   logic [5:0]  reset_timer;
   logic        system_hit;
   logic [31:0] system_rdata;
@@ -104,7 +106,7 @@ module regbus_master
       REG_ID[5:0]:      system_rdata = ID_VALUE;
       REG_BUILD[5:0]:   system_rdata = {24'd0, build_code};
       REG_SCRATCH[5:0]: system_rdata = scratch;
-      REG_RESET[5:0]:   system_rdata = {28'd0, reset_active};
+      REG_RESET[5:0]:   system_rdata = {27'd0, reset_active};
       REG_STATUS[5:0]:  system_rdata = {22'd0, status_bits, sdram_alive, core_alive};
       6'h14:            system_rdata = ctrl_ticks;
       default:          system_error = 1'b1;
@@ -118,26 +120,29 @@ module regbus_master
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      scratch      <= '0;
-      reset_active <= '0;
-      reset_timer  <= '0;
-      ctrl_ticks   <= '0;
+      scratch          <= '0;
+      reset_active     <= '0;
+      reset_timer      <= '0;
+      ctrl_reset_start <= 1'b0;
     end else begin
-      ctrl_ticks <= ctrl_ticks + 32'd1;
+      ctrl_reset_start <= 1'b0;
       if (start && system_hit && aligned && command_write && command_address[5:2] == REG_SCRATCH[5:2])
         scratch <= command_wdata;
       if (start && system_hit && aligned && command_write && command_address[5:2] == REG_RESET[5:2]) begin
-        reset_active <= reset_active | command_wdata[3:0];
+        reset_active <= reset_active | command_wdata[4:0];
         reset_timer  <= 6'(RESET_CYCLES - 1);
       end else if (reset_timer != '0) begin
         reset_timer <= reset_timer - 6'd1;
       end else begin
-        reset_active <= '0;
+        // The clk_ctrl reset starts after the response has left and the
+        // other requests have ended, because it clears this register
+        ctrl_reset_start <= reset_active[4];
+        reset_active     <= '0;
       end
     end
   end
 
-  assign domain_reset_request = reset_active;
+  assign domain_reset_request = reset_active[3:0];
 
   // --------------------------------------------------------------------------
   // Command execution

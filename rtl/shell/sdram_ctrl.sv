@@ -282,17 +282,19 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Read capture
   // --------------------------------------------------------------------------
-  // Data of a READ registered at edge n is captured at edge n + CL + 1,
+  // The command and data registers above feed a second register in the I/O
+  // cell, so a READ registered at edge n reaches the pin at edge n + 1. Its
+  // data is taken by the I/O cell's input register CL + 1 edges after that,
   // because the inverted device clock moves the data window half a cycle
-  // later.
-  localparam int CAPTURE = CAS_LATENCY + 1 + CAPTURE_EXTRA;
+  // later, and arrives here as dq_in.
+  localparam int CAPTURE = CAS_LATENCY + 2 + CAPTURE_EXTRA;
 
   logic [CAPTURE:1] read_pipe;
   logic [15:0]      capture;
   logic [15:0]      low_half;
   logic             high_next;
 
-  always_ff @(posedge clk) capture <= dq_in;
+  assign capture = dq_in;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -88,12 +88,21 @@ module shell
   logic lock_host;
   logic core_clock_enable;
 
+  logic                phase_direction;
+  logic                phase_step_a;
+  logic                phase_step_b;
+  logic [SAMPLE_W-1:0] slip_a;
+  logic [SAMPLE_W-1:0] slip_b;
+
   clock_gen u_clock_gen (
     .adc_a_dco         (adc_a_dco),
     .adc_b_dco         (adc_b_dco),
     .osc_25m           (osc_25m),
     .ft_clk            (ft_clk),
     .core_clock_enable (core_clock_enable),
+    .phase_direction   (phase_direction),
+    .phase_step_a      (phase_step_a),
+    .phase_step_b      (phase_step_b),
     .clk_core          (clk_core),
     .clk_core_free     (clk_core_free),
     .clk_rxb           (clk_rxb),
@@ -113,8 +122,10 @@ module shell
   logic [3:0] clock_ok;
   logic [3:0] lock_seen;
 
+  // Receiver A is watched on its own clock, because the PLL output can run
+  // on for a while after the reference stops
   clock_monitor u_monitor_a (
-    .clk_watched (clk_core_free), .lock (lock_core),
+    .clk_watched (adc_a_dco), .lock (lock_core),
     .clk_ctrl (clk_ctrl), .rst_ctrl (rst_ctrl), .ok (clock_ok[0]), .lock_seen (lock_seen[0])
   );
 
@@ -172,21 +183,24 @@ module shell
   // Clock gaps
   // ==========================================================================
   // Gap advance correction, in samples
-  //   The apply-to-release handshake leaves the timestamp stopped for about
-  //   22 samples (4.5 clk_ctrl ticks and 6 core cycles) that the tick count
-  //   misses. At loss, 0 to 45 samples between the clock stopping and the
-  //   monitor's report are missed, depending on whether the PLL output
-  //   stops at once or runs on until LOCK falls. The offset takes the middle
-  //   of both, and the uncertainty covers the rest with a sample for the
-  //   fraction and one for the synchronizers.
-  localparam int GAP_OFFSET      = 44;
-  localparam int GAP_UNCERTAINTY = 30;
+  //   The tick count misses about 22 samples of the apply-to-release
+  //   handshake and the time from the hold to the start of the count. After
+  //   the fast detector that came to 34 to 37 samples in simulation. After
+  //   the clock monitor it is 45 to 61 samples, inside the 44 +/- 30 that
+  //   this path keeps from before the fast detector.
+  localparam int GAP_OFFSET       = 44;
+  localparam int GAP_UNCERTAINTY  = 30;
+  localparam int FAST_OFFSET      = 36;
+  localparam int FAST_UNCERTAINTY = 4;
 
   logic        gap_hold;
   logic        gap_apply;
   logic [31:0] gap_advance;
   logic [5:0]  gap_advance_phase;
   logic        core_hold;
+  logic        hold_ack;
+  logic        fast_loss;
+  logic        a_clock_lost;
   logic        apply_ack;
   logic [15:0] gap_count;
   logic [31:0] last_gap_ticks;
@@ -196,8 +210,10 @@ module shell
   logic        ctrl_rec_ready;
 
   gap_control #(
-    .ADVANCE_OFFSET (GAP_OFFSET),
-    .UNCERTAINTY    (GAP_UNCERTAINTY)
+    .ADVANCE_OFFSET   (GAP_OFFSET),
+    .UNCERTAINTY      (GAP_UNCERTAINTY),
+    .FAST_OFFSET      (FAST_OFFSET),
+    .FAST_UNCERTAINTY (FAST_UNCERTAINTY)
   ) u_gap_control (
     .clk               (clk_ctrl),
     .rst               (rst_ctrl),
@@ -210,8 +226,9 @@ module shell
     .gap_apply         (gap_apply),
     .advance           (gap_advance),
     .advance_phase     (gap_advance_phase),
-    .hold_ack          (core_hold),
+    .hold_ack          (hold_ack),
     .apply_ack         (apply_ack),
+    .fast_loss         (fast_loss),
     .ts_now            (ts_now),
     .in_gap            (in_gap),
     .gap_count         (gap_count),
@@ -228,14 +245,24 @@ module shell
   logic        gap_flush;
   logic        align_flush;
 
+  clock_loss u_clock_loss_a (
+    .reference (adc_a_dco),
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .lost      (a_clock_lost)
+  );
+
   gap_core u_gap_core (
     .clk                 (clk_core),
     .rst                 (rst_core),
     .gap_hold            (gap_hold),
     .gap_apply           (gap_apply),
+    .clock_lost          (a_clock_lost),
     .advance             (gap_advance),
     .advance_phase       (gap_advance_phase),
     .hold                (core_hold),
+    .hold_ack            (hold_ack),
+    .fast_loss           (fast_loss),
     .apply_ack           (apply_ack),
     .advance_valid       (advance_valid),
     .advance_value       (advance_value),
@@ -279,6 +306,7 @@ module shell
     .delay_move      (delay_a_move),
     .delay_direction ({SAMPLE_W{delay_direction}}),
     .delay_cflag     (delay_a_cflag),
+    .slip            (slip_a),
     .sample          (sample_a)
   );
 
@@ -305,6 +333,7 @@ module shell
     .delay_move      (delay_b_move),
     .delay_direction ({SAMPLE_W{delay_direction}}),
     .delay_cflag     (delay_b_cflag),
+    .slip            (slip_b),
     .sample          (sample_b_rxb)
   );
 
@@ -384,6 +413,11 @@ module shell
     .delay_direction (delay_direction),
     .delay_a_cflag   (delay_a_cflag),
     .delay_b_cflag   (delay_b_cflag),
+    .phase_direction (phase_direction),
+    .phase_step_a    (phase_step_a),
+    .phase_step_b    (phase_step_b),
+    .slip_a          (slip_a),
+    .slip_b          (slip_b),
     .reg_req         (shell_core_req),
     .reg_rsp         (deskew_rsp)
   );
@@ -396,6 +430,7 @@ module shell
   // ==========================================================================
   reg_req_t ctrl_reg_req;
   reg_rsp_t ctrl_reg_rsp;
+  logic     rst_ctrl_regs;
   reg_rsp_t clocks_rsp;
   reg_rsp_t adc_a_rsp;
   reg_rsp_t adc_b_rsp;
@@ -404,7 +439,7 @@ module shell
     .UNCERTAINTY (GAP_UNCERTAINTY)
   ) u_clock_status (
     .clk            (clk_ctrl),
-    .rst            (rst_ctrl),
+    .rst            (rst_ctrl_regs),
     .reg_req        (ctrl_reg_req),
     .reg_rsp        (clocks_rsp),
     .clock_ok       (clock_ok),
@@ -426,7 +461,7 @@ module shell
     .BASE (hb_regs_pkg::BASE_ADC_A)
   ) u_adc_serial_a (
     .clk         (clk_ctrl),
-    .rst         (rst_ctrl),
+    .rst         (rst_ctrl_regs),
     .reg_req     (ctrl_reg_req),
     .reg_rsp     (adc_a_rsp),
     .sclk        (adc_a_sclk),
@@ -441,7 +476,7 @@ module shell
     .BASE (hb_regs_pkg::BASE_ADC_B)
   ) u_adc_serial_b (
     .clk         (clk_ctrl),
-    .rst         (rst_ctrl),
+    .rst         (rst_ctrl_regs),
     .reg_req     (ctrl_reg_req),
     .reg_rsp     (adc_b_rsp),
     .sclk        (adc_b_sclk),
@@ -469,6 +504,7 @@ module shell
     .rst_host             (rst_host),
     .clk_ctrl             (clk_ctrl),
     .rst_ctrl             (rst_ctrl),
+    .rst_ctrl_regs        (rst_ctrl_regs),
     .core_alive           (core_alive),
     .sdram_alive          (sdram_alive),
     .domain_reset_request (domain_reset_request),

@@ -29,6 +29,7 @@ module shell_host
   input  logic        rst_host,
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
+  output logic        rst_ctrl_regs,
 
   input  logic        core_alive,
   input  logic        sdram_alive,
@@ -226,8 +227,15 @@ module shell_host
   logic [HOST_BUFFER_LOG2:0] host_side_free;
   reg_req_t             sdram_bus_req;
   reg_rsp_t             sdram_bus_rsp;
+  logic                 cs_n_d;
+  logic                 ras_n_d;
+  logic                 cas_n_d;
+  logic                 we_n_d;
+  logic [1:0]           ba_d;
+  logic [12:0]          a_d;
   logic [15:0]          dq_out;
   logic                 dq_enable;
+  logic [15:0]          dq_captured;
 
   record_merge merge (
     .clk           (clk_sdram),
@@ -274,19 +282,40 @@ module shell_host
     .reg_req       (sdram_bus_req),
     .reg_rsp       (sdram_bus_rsp),
     .sdram_cke     (sdram_cke),
-    .sdram_cs_n    (sdram_cs_n),
-    .sdram_ras_n   (sdram_ras_n),
-    .sdram_cas_n   (sdram_cas_n),
-    .sdram_we_n    (sdram_we_n),
-    .sdram_ba      (sdram_ba),
-    .sdram_a       (sdram_a),
+    .sdram_cs_n    (cs_n_d),
+    .sdram_ras_n   (ras_n_d),
+    .sdram_cas_n   (cas_n_d),
+    .sdram_we_n    (we_n_d),
+    .sdram_ba      (ba_d),
+    .sdram_a       (a_d),
     .sdram_dqm     (sdram_dqm),
     .dq_out        (dq_out),
     .dq_enable     (dq_enable),
-    .dq_in         (sdram_dq)
+    .dq_in         (dq_captured)
   );
 
-  assign sdram_dq = dq_enable ? dq_out : 'z;
+  // Command, address and data take a second register in the I/O cells, so
+  // their pad timing does not depend on placement
+  io_output #(
+    .WIDTH       (19),
+    .RESET_VALUE ({4'b1111, 15'd0})
+  ) sdram_command_pins (
+    .clk (clk_sdram),
+    .rst (rst_sdram),
+    .d   ({cs_n_d, ras_n_d, cas_n_d, we_n_d, ba_d, a_d}),
+    .pad ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a})
+  );
+
+  io_bidir #(
+    .WIDTH (16)
+  ) sdram_dq_pins (
+    .clk        (clk_sdram),
+    .rst        (rst_sdram),
+    .out_data   (dq_out),
+    .out_enable (dq_enable),
+    .in_data    (dq_captured),
+    .pad        (sdram_dq)
+  );
 
   // The forwarded clock is held low until clk_sdram leaves reset, so the
   // SDRAM never sees the PLL's output before it has locked
@@ -348,7 +377,7 @@ module shell_host
     .COMMIT     (1'b1)
   ) response_buffer (
     .wr_clk    (clk_ctrl),
-    .wr_rst    (rst_ctrl),
+    .wr_rst    (rst_ctrl_regs),
     .wr_valid  (response_valid),
     .wr_ready  (response_ready),
     .wr_data   (response_data),
@@ -371,8 +400,14 @@ module shell_host
   logic                  command_push_ready;
   logic [COMMAND_LOG2:0] command_free;
   logic                  host_streaming;
-  logic [31:0]           ft_data_out;
-  logic                  ft_data_enable;
+  logic [31:0]           ft_data_next;
+  logic                  ft_enable_next;
+  logic [31:0]           ft_data_q;
+  logic                  ft_txe_q;
+  logic                  ft_rxf_q;
+  logic                  ft_wr_n_next;
+  logic                  ft_rd_n_next;
+  logic                  ft_oe_n_next;
 
   host_bridge bridge (
     .clk            (clk_host),
@@ -386,19 +421,64 @@ module shell_host
     .command_valid  (command_push),
     .command_data   (command_word),
     .command_room   (command_free >= (COMMAND_LOG2+1)'(2)),
-    .streaming      (host_streaming),
-    .data_out       (ft_data_out),
-    .data_enable    (ft_data_enable),
-    .data_in        (ft_data),
-    .txe_n          (ft_txe_n),
-    .rxf_n          (ft_rxf_n),
-    .wr_n           (ft_wr_n),
-    .rd_n           (ft_rd_n),
-    .oe_n           (ft_oe_n)
+    .streaming        (host_streaming),
+    .data_next        (ft_data_next),
+    .data_enable_next (ft_enable_next),
+    .data_in_q        (ft_data_q),
+    .txe_q            (ft_txe_q),
+    .rxf_q            (ft_rxf_q),
+    .wr_n_next        (ft_wr_n_next),
+    .rd_n_next        (ft_rd_n_next),
+    .oe_n_next        (ft_oe_n_next)
   );
 
-  assign ft_data     = ft_data_enable ? ft_data_out : 'z;
-  assign ft_be       = ft_data_enable ? 4'hF : 'z;
+  io_output #(
+    .WIDTH       (3),
+    .RESET_VALUE (3'b111)
+  ) ft_strobe_pins (
+    .clk (clk_host),
+    .rst (rst_host),
+    .d   ({ft_wr_n_next, ft_rd_n_next, ft_oe_n_next}),
+    .pad ({ft_wr_n, ft_rd_n, ft_oe_n})
+  );
+
+  // The flags follow their pins through a reset, so the bridge can act on
+  // them in its first cycle out of reset
+  io_input #(
+    .WIDTH (2)
+  ) ft_flag_pins (
+    .clk (clk_host),
+    .rst (1'b0),
+    .pad ({ft_txe_n, ft_rxf_n}),
+    .q   ({ft_txe_q, ft_rxf_q})
+  );
+
+  io_bidir #(
+    .WIDTH (32)
+  ) ft_data_pins (
+    .clk        (clk_host),
+    .rst        (rst_host),
+    .out_data   (ft_data_next),
+    .out_enable (ft_enable_next),
+    .in_data    (ft_data_q),
+    .pad        (ft_data)
+  );
+
+  // Byte enables are driven to 1111 with the data and never read
+  logic [3:0] unused_be;
+
+  io_bidir #(
+    .WIDTH   (4),
+    .CAPTURE (1'b0)
+  ) ft_be_pins (
+    .clk        (clk_host),
+    .rst        (rst_host),
+    .out_data   (4'hF),
+    .out_enable (ft_enable_next),
+    .in_data    (unused_be),
+    .pad        (ft_be)
+  );
+
   // WAKEUP_N and GPIO are left undriven and pulled up at the pins
 
   // ==========================================================================
@@ -431,6 +511,40 @@ module shell_host
   );
 
   // ==========================================================================
+  // clk_ctrl: tick counter and register reset
+  // ==========================================================================
+  // A host reset of clk_ctrl clears the register bus master, the SYS, CLOCKS
+  // and ADC blocks and the response writer. Ticks, monitors, gap control,
+  // gap records and the register bridges keep running, because they hold
+  // the other domains.
+  localparam int CTRL_RESET_CYCLES = 32;
+
+  logic       ctrl_reset_start;
+  logic [5:0] ctrl_reset_timer;
+  logic       ctrl_reset_hold;
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) begin
+      ctrl_ticks       <= '0;
+      ctrl_reset_timer <= '0;
+      ctrl_reset_hold  <= 1'b0;
+    end else begin
+      ctrl_ticks <= ctrl_ticks + 32'd1;
+      if (ctrl_reset_start) begin
+        ctrl_reset_timer <= 6'(CTRL_RESET_CYCLES - 1);
+        ctrl_reset_hold  <= 1'b1;
+      end else if (ctrl_reset_timer != '0) begin
+        ctrl_reset_timer <= ctrl_reset_timer - 6'd1;
+      end else begin
+        ctrl_reset_hold <= 1'b0;
+      end
+    end
+  end
+
+  // Both terms are clk_ctrl flip-flops, so the release needs no synchronizer
+  assign rst_ctrl_regs = rst_ctrl || ctrl_reset_hold;
+
+  // ==========================================================================
   // clk_ctrl: register bus master
   // ==========================================================================
   logic        core_request;
@@ -455,7 +569,7 @@ module shell_host
 
   regbus_master master (
     .clk                  (clk_ctrl),
-    .rst                  (rst_ctrl),
+    .rst                  (rst_ctrl_regs),
     .command_valid        (command_valid),
     .command_data         (command_data),
     .command_ready        (command_ready),
@@ -483,8 +597,9 @@ module shell_host
     .core_alive           (core_alive),
     .sdram_alive          (sdram_alive),
     .status_bits          ({4'd0, host_status, core_status, sdram_status}),
+    .ctrl_ticks           (ctrl_ticks),
     .domain_reset_request (domain_reset_request),
-    .ctrl_ticks           (ctrl_ticks)
+    .ctrl_reset_start     (ctrl_reset_start)
   );
 
   regbus_bridge core_bridge (
@@ -562,7 +677,7 @@ module shell_host
   // Unused
   // --------------------------------------------------------------------------
   logic unused;
-  assign unused = ^{ts_now, core_buffer_ready, ctrl_buffer_ready, host_buffer_ready,
+  assign unused = ^{ts_now, unused_be, core_buffer_ready, ctrl_buffer_ready, host_buffer_ready,
                     response_ready, command_push_ready, ft_wakeup_n, ft_gpio, unused_fill_1, unused_fill_2, unused_fill_3, unused_fill_4, unused_fill_5, unused_fill_6, unused_fill_7, unused_fill_8, unused_fill_9};
 
 endmodule

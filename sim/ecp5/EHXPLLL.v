@@ -85,6 +85,18 @@ module EHXPLLL #(
   integer  edge_count;
   reg      running;
 
+  // Dynamic phase of CLKOS in steps of an eighth of the VCO period. Each
+  // PHASESTEP pulse low, with PHASESEL 00, delays CLKOS by a step when
+  // PHASEDIR is 0 and advances it when 1, taken as PHASESTEP rises. The
+  // step size and the pin behaviour are assumed, not taken from a data sheet.
+  integer os_steps;
+  integer os_burst;
+
+  // Time the VCO runs on at its last period after the reference stops, with
+  // LOCK falling at its end. Zero stops the outputs with the reference. A
+  // testbench sets it to model a PLL whose loop holds the VCO for a while.
+  realtime run_on;
+
   assign REFCLK   = CLKI;
   assign CLKINTFB = CLKOP;
 
@@ -93,6 +105,9 @@ module EHXPLLL #(
     LOCK = 1'b0; INTLOCK = 1'b0;
     last_edge = 0; period_in = 0; stable_edges = 0; edge_count = 0;
     running = 1'b0;
+    run_on = 0;
+    os_steps = 0;
+    os_burst = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -124,11 +139,12 @@ module EHXPLLL #(
     end
   end
 
-  // Loss of reference: no edge for two periods stops the outputs
+  // Loss of reference: no edge for two periods, plus the run-on, stops the
+  // outputs
   always begin
     if (running && period_in > 0) begin
       #(period_in * 2.0);
-      if (($realtime - last_edge) > period_in * 1.9) begin
+      if (($realtime - last_edge) > period_in * 1.9 + run_on) begin
         running      = 1'b0;
         stable_edges = 0;
         edge_count   = 0;
@@ -168,25 +184,80 @@ module EHXPLLL #(
     end
   endtask
 
+  reg step_armed;
+  initial step_armed = 1'b0;
+
+  always @(negedge PHASESTEP) step_armed = 1'b1;
+
+  always @(posedge PHASESTEP)
+    if (step_armed && {PHASESEL1, PHASESEL0} == 2'b00) begin
+      step_armed = 1'b0;
+      if (PHASEDIR) os_steps = os_steps - 1;
+      else          os_steps = os_steps + 1;
+    end
+
+  // A burst that an advanced one overtakes stops driving CLKOS, so an
+  // advance shortens one low half period and never makes a glitch
+  task automatic delayed_burst(input realtime delay, input realtime span, input integer cycles);
+    fork
+      begin
+        integer  id;
+        realtime half;
+        #(delay);
+        os_burst = os_burst + 1;
+        id       = os_burst;
+        half     = span / (2.0 * cycles);
+        repeat (cycles) begin
+          if (id == os_burst) CLKOS = 1'b1;
+          #(half);
+          if (id == os_burst) CLKOS = 1'b0;
+          #(half);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic bursts(input realtime span, input integer extra);
+    realtime vco_period;
+    integer  steps;
+    vco_period = span / (CLKFB_DIV * CLKOP_DIV);
+    steps      = ((os_steps % (8 * CLKOS_DIV)) + 8 * CLKOS_DIV) % (8 * CLKOS_DIV);
+    fork
+      if (CLKOP_ENABLE == "ENABLED")
+        burst(span, CLKFB_DIV + extra, 0);
+      if (CLKOS_ENABLE == "ENABLED")
+        delayed_burst(vco_period * steps / 8.0, span, CLKFB_DIV * CLKOP_DIV / CLKOS_DIV + extra);
+      if (CLKOS2_ENABLE == "ENABLED")
+        burst(span, CLKFB_DIV * CLKOP_DIV / CLKOS2_DIV + extra, 2);
+      if (CLKOS3_ENABLE == "ENABLED")
+        burst(span, CLKFB_DIV * CLKOP_DIV / CLKOS3_DIV + extra, 3);
+    join_none
+  endtask
+
+  // Bursts continue at the last period while the run-on lasts. The first
+  // one starts a tenth of a period late, so a reference edge that is merely
+  // late never meets a free-running burst.
+  task automatic run_on_bursts(input realtime edge_time, input realtime span);
+    fork
+      begin
+        #(span * 1.1);
+        while (last_edge == edge_time && $realtime - edge_time < run_on && LOCK) begin
+          bursts(span, 0);
+          #(span);
+        end
+      end
+    join_none
+  endtask
+
   always @(posedge CLKI) begin
     if (running && !RST && !STDBY) begin
       if (ref_div == 0) begin
         realtime span;
-        integer  extra;
-        span  = period_in * CLKI_DIV * 0.999;
+        span = period_in * CLKI_DIV * 0.999;
         // Before lock one extra cycle per reference period, a VCO running far
         // too fast, so a clock gate that waits for LOCK can be seen to matter
-        extra = LOCK ? 0 : 1;
-        fork
-          if (CLKOP_ENABLE == "ENABLED")
-            burst(span, CLKFB_DIV + extra, 0);
-          if (CLKOS_ENABLE == "ENABLED")
-            burst(span, CLKFB_DIV * CLKOP_DIV / CLKOS_DIV + extra, 1);
-          if (CLKOS2_ENABLE == "ENABLED")
-            burst(span, CLKFB_DIV * CLKOP_DIV / CLKOS2_DIV + extra, 2);
-          if (CLKOS3_ENABLE == "ENABLED")
-            burst(span, CLKFB_DIV * CLKOP_DIV / CLKOS3_DIV + extra, 3);
-        join_none
+        bursts(span, LOCK ? 0 : 1);
+        if (run_on > 0 && LOCK) run_on_bursts($realtime, span);
       end
       ref_div = (ref_div + 1) % CLKI_DIV;
     end

@@ -11,6 +11,7 @@ set build_value [dict get {full hb_pkg::BUILD_FULL export hb_pkg::BUILD_EXPORT} 
 
 # ECP5 primitives stay instances, so the project's own models simulate them
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+read_verilog -lib +/ecp5/cells_sim.v
 
 read_slang --no-proc -I rtl/front $primitives rtl/pkg/hb_pkg.sv rtl/pkg/hb_regs_pkg.sv \
   {*}[lsort [glob rtl/shell/*.sv]] {*}[lsort [glob rtl/front/*.sv rtl/follower/*.sv]] \

@@ -18,7 +18,9 @@ rtl="$root/rtl/pkg/hb_pkg.sv $root/rtl/pkg/hb_regs_pkg.sv
      $root/rtl/shell/cdc_fifo.sv $root/rtl/shell/record_builder.sv $root/rtl/shell/record_intake.sv
      $root/rtl/shell/record_merge.sv $root/rtl/shell/sdram_ctrl.sv $root/rtl/shell/sdram_ring.sv
      $root/rtl/shell/host_bridge.sv $root/rtl/shell/regbus_bridge.sv $root/rtl/shell/regbus_master.sv
-     $root/rtl/shell/shell_host.sv $root/sim/ecp5/ODDRX1F.v"
+     $root/rtl/shell/io_output.sv $root/rtl/shell/io_input.sv $root/rtl/shell/io_bidir.sv
+     $root/rtl/shell/shell_host.sv $root/sim/ecp5/ODDRX1F.v $root/sim/ecp5/OFS1P3DX.v
+     $root/sim/ecp5/OFS1P3BX.v $root/sim/ecp5/IFS1P3DX.v $root/sim/ecp5/BB.v"
 tb="$root/tb/unit/shell_host"
 
 build_and_run() {
@@ -44,7 +46,7 @@ fi
 if [ "${1:-}" = "--faults" ]; then
   caught=0
   missed=0
-  for fault in TRCD TRP TRAS TWR TRFC REFRESH CAPTURE CAS INIT WORD DROP_COUNT REGISTER BOUND OE RESET_PORT CDC_DATA; do
+  for fault in TRCD TRP TRAS TWR TRFC REFRESH CAPTURE CAS INIT WORD DROP_COUNT REGISTER BOUND OE RESET_PORT CTRL_RESET CDC_DATA; do
     case $fault in
       CDC_DATA) log=$(build_and_run tb_cdc +define+FAULT_$fault 2>&1 || true) ;;
       *)        log=$(build_and_run tb_shell_host +define+FAULT_$fault 2>&1 || true) ;;

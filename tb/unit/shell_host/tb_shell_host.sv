@@ -53,8 +53,17 @@ module tb_shell_host;
 `endif
 `ifdef FAULT_CAS
   localparam int P_CAS = 2;
+`elsif CAS_LATENCY_2
+  localparam int P_CAS = 2;
 `else
   localparam int P_CAS = 3;
+`endif
+
+  // The SDRAM model's own CAS latency, 2 only in the CAS_LATENCY_2 run
+`ifdef CAS_LATENCY_2
+  localparam int MODEL_CAS = 2;
+`else
+  localparam int MODEL_CAS = 3;
 `endif
 `ifdef FAULT_INIT
   localparam int P_INIT = 20_000;
@@ -173,6 +182,7 @@ module tb_shell_host;
   reg_req_t    ctrl_reg_req;
   reg_rsp_t    ctrl_reg_rsp = '0;
   logic [31:0] ctrl_ticks;
+  logic        rst_ctrl_regs;
   logic [7:0]  build_code = 8'd1;
 
   logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
@@ -200,7 +210,7 @@ module tb_shell_host;
   ) dut (.*);
 
   sdram_model #(
-    .CAS_LATENCY (3)
+    .CAS_LATENCY (MODEL_CAS)
   ) sdram (
     .clk               (sdram_clk),
     .cke               (sdram_cke),
@@ -212,7 +222,7 @@ module tb_shell_host;
     .a                 (sdram_a),
     .dqm               (sdram_dqm),
     .dq                (sdram_dq),
-    .controller_drives (dut.dq_enable)
+    .controller_drives (!dut.sdram_dq_pins.g_bit[0].released)
   );
 
   logic ft_oe_n_seen;
@@ -234,7 +244,7 @@ module tb_shell_host;
     .rd_n        (ft_rd_n),
     .oe_n        (ft_oe_n_seen),
     .reset_n     (ft_reset_n),
-    .fpga_drives (dut.ft_data_enable)
+    .fpga_drives (!dut.ft_data_pins.g_bit[0].released)
   );
 
   always @(posedge clk_core) ts_now <= ts_now + 64'd1;
@@ -262,6 +272,10 @@ module tb_shell_host;
     port_error("clk_core port");
   always @(negedge clk_ctrl) if (rst_ctrl && (ctrl_rec_ready || ctrl_reg_req.strobe))
     port_error("clk_ctrl port");
+  always @(negedge clk_ctrl) if (rst_ctrl_regs && (ctrl_reg_req.strobe || dut.command_ready ||
+                                                   dut.response_valid || dut.core_request ||
+                                                   dut.sdram_request))
+    port_error("clk_ctrl register port");
   always @(negedge clk_host) if (rst_host && (!ft_wr_n || !ft_rd_n || !ft_oe_n))
     port_error("bridge port");
 
@@ -988,6 +1002,86 @@ module tb_shell_host;
       end
     join
     check(!error && data === 32'd0, "host access at reset release");
+
+    // ------------------------------------------------------------------------
+    // clk_ctrl reset alone, in mid-traffic
+    // ------------------------------------------------------------------------
+    $display("[%0t] clk_ctrl reset alone, in mid-traffic", $time);
+    expect_write(REG_SCRATCH, 32'h0BAD_CAFE, "scratch before the clk_ctrl reset");
+    records_checked = 0;
+    status_sent     = 0;
+    generate_packets = 1;
+    generate_status  = 1;
+    #(10_000);
+    begin
+      bit          reset_error;
+      bit          id_error;
+      bit          scratch_error;
+      logic [31:0] id_data;
+      logic [31:0] scratch_data;
+      logic [31:0] ticks_before;
+      bit          other_requests;
+      bit          first_cycle;
+      bit          released;
+      realtime     unused_latency;
+
+      ticks_before   = ctrl_ticks;
+      other_requests = 0;
+      first_cycle    = 0;
+      released       = 0;
+      fork
+        begin
+          logic [31:0] unused_data;
+          host_access(1, REG_RESET, 32'h0000_0010, reset_error, unused_data, unused_latency);
+        end
+        begin
+          #(1);
+          host_access(0, REG_ID, 0, id_error, id_data, unused_latency);
+        end
+        begin
+          #(2);
+          host_access(0, REG_SCRATCH, 0, scratch_error, scratch_data, unused_latency);
+        end
+        begin
+          while (!released) begin
+            @(negedge clk_ctrl);
+            if (domain_reset_request != 4'b0000) other_requests = 1;
+          end
+        end
+        begin
+          @(posedge rst_ctrl_regs);
+          @(negedge rst_ctrl_regs);
+`ifdef FAULT_CTRL_RESET
+          // Release seen one cycle late by the register bus master
+          force dut.master.rst = 1'b1;
+          @(posedge clk_ctrl);
+          #0.5;
+          release dut.master.rst;
+`else
+          @(posedge clk_ctrl);
+          #0.5;
+`endif
+          first_cycle = dut.master.state != 0;
+          released    = 1;
+        end
+      join
+      check(!reset_error, "clk_ctrl reset write answered before the reset");
+      check(first_cycle, "ctrl command taken in the first cycle after the clk_ctrl reset");
+      check(!id_error && id_data === ID_VALUE,
+            $sformatf("ctrl access after the clk_ctrl reset (err %0d, %h)", id_error, id_data));
+      check(!scratch_error && scratch_data === 32'd0, "clk_ctrl reset clears SCRATCH");
+      check(!other_requests && !rst_core && !rst_sdram && !rst_host,
+            "clk_ctrl reset requests no other domain reset");
+      check(ctrl_ticks - ticks_before > 40, "ctrl_ticks runs through the clk_ctrl reset");
+    end
+    #(20_000);
+    stop_sources();
+    generate_status = 0;
+    wait_drained(400_000);
+    check(record_errors == 0 && records_checked > 10 && status_sent > 0 && expected[0].size() == 0
+          && expected[1].size() == 0,
+          $sformatf("records through the clk_ctrl reset (%0d records, %0d gap records, %0d errors)",
+                    records_checked, status_sent, record_errors));
 
     // ------------------------------------------------------------------------
     // Core clock stopped in mid-record

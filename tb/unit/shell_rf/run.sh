@@ -21,7 +21,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/shell/reset_sync.sv" "$root/rtl/shell/reset_control.sv" \
   "$root/rtl/shell/clock_gen.sv" "$root/rtl/shell/clock_monitor.sv" \
   "$root/rtl/shell/clock_status.sv" "$root/rtl/shell/gap_control.sv" \
-  "$root/rtl/shell/gap_core.sv" "$root/rtl/shell/timestamp.sv" \
+  "$root/rtl/shell/gap_core.sv" "$root/rtl/shell/clock_loss.sv" "$root/rtl/shell/timestamp.sv" \
   "$root/rtl/shell/capture.sv" "$root/rtl/shell/deskew.sv" \
   "$root/rtl/shell/align_fifo.sv" "$root/rtl/shell/align.sv" \
   "$root/rtl/shell/adc_serial.sv" "$root/rtl/shell/shell.sv" \
@@ -38,7 +38,8 @@ caught=0
 missed=0
 for fault in skip_deskew no_trim jump_b no_slip short_gap gap_shift wrong_domain spi_deaf \
              gate_early no_skew no_a no_b serial_swap no_adc_reset wrong_pattern phase_fault \
-             off_aperture b_dead a_dead early_access sdram_stuck skew_moved; do
+             off_aperture b_dead a_dead early_access sdram_stuck skew_moved slow_hold \
+             no_run_on; do
   result=$("$build/tb_shell_rf" +inject=$fault | grep -v '^- ')
   failures=$(echo "$result" | sed -n 's/^.* passed, \([0-9]*\) failed$/\1/p' | tail -1)
   names=$(echo "$result" | sed -n 's/^FAIL \([^ ]*\).*/\1/p' | tr '\n' ' ')

@@ -16,6 +16,7 @@ module shell_host
   input  logic        rst_host,
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
+  output logic        rst_ctrl_regs,
   input  logic        core_alive,
   input  logic        sdram_alive,
   output logic [3:0]  domain_reset_request,
@@ -92,6 +93,7 @@ module shell_host
   logic [3:0] reset_request = '0;
 
   assign domain_reset_request = reset_request;
+  assign rst_ctrl_regs        = rst_ctrl;
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl)
     if (rst_ctrl) ctrl_ticks <= '0;

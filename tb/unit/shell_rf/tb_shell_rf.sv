@@ -13,7 +13,21 @@ module tb_shell_rf;
   localparam real TAP_PS    = 25.0;
   localparam int  LANES     = SAMPLE_W;
 
+  // Largest distance of a trained sampling point from its bit centre
+  localparam real DESKEW_MARGIN_PS = 700.0;
+
   localparam real B_DELAYS [6] = '{0.0, 2500.0, 5600.0, 8700.0, 14000.0, 30000.0};
+
+  localparam real A_SKEWS [12] = '{0.0, 3500.0, 4500.0, 5600.0, 300.0, 5000.0, 3800.0, 4200.0,
+                                   500.0, 5300.0, 3600.0, 4900.0};
+  localparam real B_SKEWS [12] = '{4000.0, 4400.0, 4800.0, 5200.0, -400.0, 0.0, 400.0, 800.0,
+                                   4200.0, 4600.0, 5000.0, -200.0};
+
+  // Fast clock-loss detector: gaps run, hold bound in core cycles after the
+  // last A edge, and the uncertainty the gap records must state
+  localparam int FAST_GAPS        = 6;
+  localparam int FAST_HOLD_BOUND  = 10;
+  localparam int FAST_UNCERTAINTY = 4;
 
   // ==========================================================================
   // Fault injection
@@ -226,6 +240,15 @@ module tb_shell_rf;
     last_free_edge = $realtime;
   end
 
+  // Last rising edge of receiver A's clock, with the timestamp at that edge
+  realtime     last_dco_edge = 0;
+  logic [63:0] last_dco_ts   = '0;
+
+  always @(posedge adc_a_dco) begin
+    last_dco_edge = $realtime;
+    last_dco_ts   = ts_now;
+  end
+
   // ==========================================================================
   // Records
   // ==========================================================================
@@ -300,63 +323,184 @@ module tb_shell_rf;
     return difference[11] ? int'(difference) - 4096 : int'(difference);
   endfunction
 
-  // Sweep every lane's taps and keep the centre of the widest clean window
+  // ==========================================================================
+  // Deskew training
+  //   The receiver phase is swept first with every tap at 0 and no slip,
+  //   which gives each lane's eye centre on the phase axis. The phase is then
+  //   chosen so that every lane reaches its centre, or the centre one bit
+  //   earlier with a word slip, by a tap delay inside the tap range with the
+  //   widest margin. Last each lane's taps are swept on their own axis, and
+  //   a clean run that touches neither end of the range replaces the tap
+  //   derived from the phase.
+  // ==========================================================================
+  localparam int    PHASE_STEPS  = 48;
+  localparam int    BIT_STEPS    = 24;
+  localparam real   STEP_PS      = PERIOD_PS / 48.0;
+  localparam int    PHASE_STRIDE = 2;
+  localparam int    TAP_STRIDE   = 8;
+
+  int phase_a;
+  int phase_b;
   int centre_a [LANES];
   int centre_b [LANES];
+  bit slip_a   [LANES];
+  bit slip_b   [LANES];
+
+  task automatic measure_errors(input logic [15:0] deskew_base, output bit clean [LANES]);
+    logic [31:0] value;
+    core_write(deskew_base + 16'h00, 32'h3);
+    do core_read(deskew_base + 16'h04, value); while (value[0]);
+    for (int word = 0; word < 3; word++) begin
+      core_read(deskew_base + 16'h20 + 16'(word * 4), value);
+      for (int j = 0; j < 4; j++) clean[4 * word + j] = value[8 * j +: 8] == 0;
+    end
+  endtask
+
+  task automatic write_taps(input logic [15:0] deskew_base, input int taps [LANES]);
+    logic [31:0] value;
+    for (int word = 0; word < 3; word++)
+      core_write(deskew_base + 16'h14 + 16'(word * 4),
+                 {1'b0, 7'(taps[4*word+3]), 1'b0, 7'(taps[4*word+2]),
+                  1'b0, 7'(taps[4*word+1]), 1'b0, 7'(taps[4*word])});
+    do core_read(deskew_base + 16'h04, value); while (value[1]);
+  endtask
+
+  task automatic write_phase(input logic [15:0] deskew_base, input int phase);
+    logic [31:0] value;
+    core_write(deskew_base + 16'h2C, 32'(phase));
+    do core_read(deskew_base + 16'h04, value); while (value[3]);
+  endtask
 
   task automatic train(input logic [15:0] deskew_base, input logic [15:0] adc_base,
-                       output int centre [LANES]);
-    localparam int STEP = 4;
-    bit          good [LANES][128];
-    logic [31:0] value;
+                       output int phase, output int taps [LANES], output bit slips [LANES]);
+    bit          good [LANES][PHASE_STEPS];
+    bit          clean [LANES];
+    real         lane_centre [LANES];
+    real         best_margin;
+    int          zero [LANES];
+    int          run_first [LANES];
+    int          run_last [LANES];
     logic [7:0]  unused_read;
+    logic [31:0] slip_word;
 
     adc_transfer(adc_base, 1'b0, 13'h00D, (inject == "wrong_pattern") ? 8'h00 : 8'h04, unused_read);
     core_write(deskew_base + 16'h08, 32'd256);
+    core_write(deskew_base + 16'h30, 32'd0);
+    zero = '{default: 0};
+    write_taps(deskew_base, zero);
 
-    for (int tap = 0; tap < 128; tap += STEP) begin
-      for (int word = 0; word < 3; word++)
-        core_write(deskew_base + 16'h14 + 16'(word * 4), {4{1'b0, 7'(tap)}});
-      do core_read(deskew_base + 16'h04, value); while (value[1]);
-      core_write(deskew_base + 16'h00, 32'h3);
-      do core_read(deskew_base + 16'h04, value); while (value[0]);
-      for (int word = 0; word < 3; word++) begin
-        core_read(deskew_base + 16'h20 + 16'(word * 4), value);
-        for (int j = 0; j < 4; j++) good[4 * word + j][tap] = value[8 * j +: 8] == 0;
+    // Phase sweep
+    for (int step = 0; step < PHASE_STEPS; step += PHASE_STRIDE) begin
+      write_phase(deskew_base, step);
+      measure_errors(deskew_base, clean);
+      for (int lane = 0; lane < LANES; lane++) good[lane][step] = clean[lane];
+    end
+
+    // Eye centre of each lane, from its longest clean run on the circular
+    // axis, as a skew in steps between minus and plus one bit
+    for (int lane = 0; lane < LANES; lane++) begin
+      int best_start;
+      int best_length;
+      best_start  = 0;
+      best_length = 0;
+      for (int start = 0; start < PHASE_STEPS; start += PHASE_STRIDE) begin
+        int length;
+        length = 0;
+        while (length < PHASE_STEPS
+               && good[lane][(start + length) % PHASE_STEPS]) length += PHASE_STRIDE;
+        if (length > best_length) begin
+          best_length = length;
+          best_start  = start;
+        end
+      end
+      lane_centre[lane] = real'(best_start) + real'(best_length - PHASE_STRIDE) / 2.0;
+      if (lane_centre[lane] >= PHASE_STEPS) lane_centre[lane] -= PHASE_STEPS;
+      if (lane_centre[lane] >= BIT_STEPS)   lane_centre[lane] -= PHASE_STEPS;
+    end
+
+    // Receiver phase with the widest tap margin
+    phase       = 0;
+    best_margin = -1.0;
+    for (int candidate = 0; candidate < PHASE_STEPS; candidate++) begin
+      real margin;
+      margin = 1.0e9;
+      for (int lane = 0; lane < LANES; lane++) begin
+        real delay;
+        real lane_margin;
+        lane_margin = -1.0;
+        for (int slip = 0; slip < 2; slip++) begin
+          delay = (real'(candidate) - lane_centre[lane] - real'(slip * BIT_STEPS)) * STEP_PS;
+          if (delay >= 0.0 && delay <= 127.0 * TAP_PS) begin
+            real edge_margin;
+            edge_margin = (delay < 127.0 * TAP_PS - delay) ? delay : 127.0 * TAP_PS - delay;
+            if (edge_margin > lane_margin) lane_margin = edge_margin;
+          end
+        end
+        if (lane_margin < margin) margin = lane_margin;
+      end
+      if (margin > best_margin) begin
+        best_margin = margin;
+        phase       = candidate;
       end
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      int best_start  = 0;
-      int best_length = 0;
-      int run_start   = -1;
-      for (int tap = 0; tap <= 128; tap += STEP) begin
-        bit ok;
-        ok = tap < 128 && good[lane][tap];
-        if (ok && run_start < 0) run_start = tap;
-        if (!ok && run_start >= 0) begin
-          if (tap - run_start > best_length) begin
-            best_length = tap - run_start;
-            best_start  = run_start;
-          end
-          run_start = -1;
+      real delay;
+      slips[lane] = 1'b0;
+      taps[lane]  = 0;
+      for (int slip = 1; slip >= 0; slip--) begin
+        delay = (real'(phase) - lane_centre[lane] - real'(slip * BIT_STEPS)) * STEP_PS;
+        if (delay >= 0.0 && delay <= 127.0 * TAP_PS) begin
+          slips[lane] = slip;
+          taps[lane]  = int'(delay / TAP_PS);
         end
       end
-      centre[lane] = best_start + (best_length - STEP) / 2;
     end
 
-    if (inject != "skip_deskew")
-      for (int word = 0; word < 3; word++)
-        core_write(deskew_base + 16'h14 + 16'(word * 4),
-                   {1'b0, 7'(centre[4*word+3]), 1'b0, 7'(centre[4*word+2]),
-                    1'b0, 7'(centre[4*word+1]), 1'b0, 7'(centre[4*word])});
-    else
-      for (int word = 0; word < 3; word++)
-        core_write(deskew_base + 16'h14 + 16'(word * 4), 32'd0);
-    do core_read(deskew_base + 16'h04, value); while (value[1]);
+    slip_word = '0;
+    for (int lane = 0; lane < LANES; lane++) slip_word[lane] = slips[lane];
+    write_phase(deskew_base, phase);
+    core_write(deskew_base + 16'h30, slip_word);
+
+    // Tap sweep, every lane on its own axis
+    run_first = '{default: -1};
+    run_last  = '{default: -1};
+    for (int tap = 0; tap < 128; tap += TAP_STRIDE) begin
+      int sweep [LANES];
+      sweep = '{default: tap};
+      write_taps(deskew_base, sweep);
+      measure_errors(deskew_base, clean);
+      for (int lane = 0; lane < LANES; lane++)
+        if (clean[lane] && (run_last[lane] < 0 || run_last[lane] == tap - TAP_STRIDE)) begin
+          if (run_first[lane] < 0) run_first[lane] = tap;
+          run_last[lane] = tap;
+        end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (run_first[lane] > 0 && run_last[lane] < 128 - TAP_STRIDE)
+        taps[lane] = (run_first[lane] + run_last[lane]) / 2;
+
+    if (inject == "skip_deskew") begin
+      zero = '{default: 0};
+      write_taps(deskew_base, zero);
+      write_phase(deskew_base, 0);
+      core_write(deskew_base + 16'h30, 32'd0);
+    end else begin
+      write_taps(deskew_base, taps);
+    end
+    $display("note deskew at %04h: phase %0d, best tap margin %0.0f ps", deskew_base, phase,
+             best_margin);
 
     adc_transfer(adc_base, 1'b0, 13'h00D, 8'h00, unused_read);
   endtask
+
+  // Offset of a lane's sampling point from the centre of its bit, in ps
+  function automatic real centre_offset(input int phase, input int tap, input bit slip,
+                                        input real skew);
+    real offset;
+    offset = real'(phase) * STEP_PS - real'(tap) * TAP_PS - skew - (slip ? PERIOD_PS / 2.0 : 0.0);
+    return offset;
+  endfunction
 
   // Set B's board delay by stopping its clock, and trim to match
   task automatic set_b_delay(input real delay_ps, input int trim);
@@ -380,11 +524,12 @@ module tb_shell_rf;
     bit          framing;
     int          found;
 
-    // Lane skews, early data only, since a DELAYF can only add delay
+    // Lane skews up to one bit, wider than the tap range. Taken modulo one
+    // bit, each receiver's lane centres fit within 2.7 ns.
     if (inject != "no_skew")
       for (int k = 0; k < LANES; k++) begin
-        adc_a.skew_ps[k] = -4500.0 + 500.0 * k;
-        adc_b.skew_ps[k] = 1000.0 - 450.0 * k;
+        adc_a.skew_ps[k] = A_SKEWS[k];
+        adc_b.skew_ps[k] = B_SKEWS[k];
       end
     adc_a.running = inject != "no_a";
     adc_b.running = inject != "no_b";
@@ -445,20 +590,24 @@ module tb_shell_rf;
     check(stats_a.value_errors > 0, "deskew.a_broken_before_training",
           $sformatf("%0d bad of %0d", stats_a.value_errors, stats_a.count));
 
-    train(BASE_DESKEW_A, BASE_ADC_A, centre_a);
-    train(BASE_DESKEW_B, BASE_ADC_B, centre_b);
+    train(BASE_DESKEW_A, BASE_ADC_A, phase_a, centre_a, slip_a);
+    train(BASE_DESKEW_B, BASE_ADC_B, phase_b, centre_b, slip_b);
     if (inject == "skew_moved")
-      for (int k = 0; k < LANES; k++) adc_a.skew_ps[k] = adc_a.skew_ps[k] + PERIOD_PS / 2.0;
+      for (int k = 0; k < LANES; k++) adc_a.skew_ps[k] = adc_a.skew_ps[k] + PERIOD_PS / 4.0;
 
     for (int k = 0; k < LANES; k++) begin
-      real low;
-      real high;
-      real delay;
-      low   = -PERIOD_PS / 4.0 - adc_a.skew_ps[k];
-      high  =  PERIOD_PS / 4.0 - adc_a.skew_ps[k];
-      delay = centre_a[k] * TAP_PS;
-      check(delay > low + 200.0 && delay < high - 200.0, $sformatf("deskew.a_centre_lane%0d", k),
-            $sformatf("tap %0d window %0.0f..%0.0f ps", centre_a[k], low, high));
+      real offset_a;
+      real offset_b;
+      offset_a = centre_offset(phase_a, centre_a[k], slip_a[k], adc_a.skew_ps[k]);
+      offset_b = centre_offset(phase_b, centre_b[k], slip_b[k], adc_b.skew_ps[k]);
+      check(offset_a > -DESKEW_MARGIN_PS && offset_a < DESKEW_MARGIN_PS,
+            $sformatf("deskew.a_centre_lane%0d", k),
+            $sformatf("skew %0.0f ps, phase %0d tap %0d slip %0d, %0.0f ps from the centre",
+                      adc_a.skew_ps[k], phase_a, centre_a[k], slip_a[k], offset_a));
+      check(offset_b > -DESKEW_MARGIN_PS && offset_b < DESKEW_MARGIN_PS,
+            $sformatf("deskew.b_centre_lane%0d", k),
+            $sformatf("skew %0.0f ps, phase %0d tap %0d slip %0d, %0.0f ps from the centre",
+                      adc_b.skew_ps[k], phase_b, centre_b[k], slip_b[k], offset_b));
     end
 
     measure(2000);
@@ -500,7 +649,8 @@ module tb_shell_rf;
     // ------------------------------------------------------------------------
     // B held at the synchronizer aperture with jitter
     // ------------------------------------------------------------------------
-    set_b_delay((inject == "off_aperture") ? PERIOD_PS / 2.0 : 0.0, 0);
+    // B's clock edges on A's: the board delay cancels the phase difference
+    set_b_delay((inject == "off_aperture") ? PERIOD_PS / 2.0 : real'(phase_a - phase_b) * STEP_PS, 0);
     adc_b.jitter_ps = 40.0;
     wait_core_cycles(200);
     begin
@@ -645,6 +795,82 @@ module tb_shell_rf;
     end
 
     // ------------------------------------------------------------------------
+    // Receiver A clock gaps with the PLL running on after its reference
+    // ------------------------------------------------------------------------
+    dut.u_clock_gen.u_pll_core.run_on = (inject == "no_run_on") ? 0.0 : 500_000.0;
+    for (int gap = 0; gap < FAST_GAPS; gap++) begin
+      logic [11:0] offset_before;
+      logic [63:0] ts_held;
+      realtime     stop_time;
+      realtime     hold_time;
+      int          ctrl_mark;
+      int          stale;
+      int          hold_cycles;
+      int          error;
+      int          flushes_before;
+      logic [31:0] uncertainty;
+      logic [31:0] flags;
+
+      measure(200);
+      offset_before  = stats_a.offset;
+      flushes_before = flush_count;
+      ctrl_mark      = record_mark(1'b1);
+
+      // Stop at a different phase against clk_ctrl each time
+      #(real'(gap) * 6_700.0 + 1_300.0);
+      clear_stats(stats_a);
+      watching = 1'b1;
+      adc_a.running = 1'b0;
+      if (inject == "slow_hold") force dut.a_clock_lost = 1'b0;
+      fork
+        wait (dut.core_hold === 1'b1);
+        wait_us(3.0);
+      join_any
+      disable fork;
+      hold_time = $realtime;
+      ts_held   = ts_now;
+      wait_us(2.0);
+      watching = 1'b0;
+      release dut.a_clock_lost;
+      stop_time   = last_dco_edge;
+      hold_cycles = int'($ceil((hold_time - stop_time) / PERIOD_PS));
+      stale       = stats_a.sequence_errors;
+
+      check(hold_cycles <= FAST_HOLD_BOUND, $sformatf("fast_gap%0d.held_within_bound", gap),
+            $sformatf("core held %0d cycles after the last A edge, bound %0d", hold_cycles,
+                      FAST_HOLD_BOUND));
+      check(stale <= FAST_HOLD_BOUND, $sformatf("fast_gap%0d.stale_samples", gap),
+            $sformatf("%0d stale samples", stale));
+
+      wait_us(10.0 + 1.7 * gap);
+      found = count_records(1'b1, REC_GAP_START, ctrl_mark, at, framing);
+      flags = found == 1 ? record_word(1'b1, at + 4) : 0;
+      check(found == 1 && framing && flags[2:0] == 3'b101
+            && {record_word(1'b1, at + 2), record_word(1'b1, at + 1)} == ts_held
+            && ts_held - last_dco_ts <= 64'(FAST_HOLD_BOUND),
+            $sformatf("fast_gap%0d.start_record", gap),
+            $sformatf("%0d GAP_START, flags %0h, ts %0d samples after the last A edge", found,
+                      flags, ts_held - last_dco_ts));
+
+      adc_a.running = 1'b1;
+      wait_us(15.0);
+      found = count_records(1'b1, REC_GAP_END, ctrl_mark, at, framing);
+      uncertainty = found == 1 ? record_word(1'b1, at + 5) : 0;
+      measure(300);
+      error = offset_difference(stats_a.offset, offset_before);
+      $display("note fast gap %0d: held after %0d cycles, %0d stale, advance %0d, timestamp error %0d samples",
+               gap, hold_cycles, stale, found == 1 ? record_word(1'b1, at + 4) : 0, error);
+      check(found == 1 && framing && flush_count == flushes_before + 1 && stats_a.count > 290
+            && stats_a.value_errors == 0, $sformatf("fast_gap%0d.end_and_samples", gap),
+            $sformatf("%0d GAP_END, %0d flushes", found, flush_count - flushes_before));
+      check(uncertainty == 32'(FAST_UNCERTAINTY) && error >= -int'(uncertainty)
+            && error <= int'(uncertainty), $sformatf("fast_gap%0d.timestamp_continuous", gap),
+            $sformatf("error %0d samples, stated %0d", error, uncertainty));
+    end
+    dut.u_clock_gen.u_pll_core.run_on = 0.0;
+    wait_us(5.0);
+
+    // ------------------------------------------------------------------------
     // Domain resets, each alone in mid-traffic
     // ------------------------------------------------------------------------
     begin
@@ -673,6 +899,10 @@ module tb_shell_rf;
       check(ts_now < ts_before, "reset_core.timestamp_restarts");
       core_read(BASE_DESKEW_A + 16'h14, taps);
       check(taps[6:0] == 7'(centre_a[0]), "reset_core.taps_kept");
+      core_read(BASE_DESKEW_A + 16'h2C, taps);
+      core_read(BASE_DESKEW_A + 16'h30, value);
+      check(taps == 32'(phase_a) && value[0] == slip_a[0], "reset_core.phase_and_slip_kept",
+            $sformatf("phase %0d slip %03h", taps, value));
       wait_core_cycles(200);
       measure(500);
       check(stats_a.count > 490 && stats_a.value_errors == 0 && stats_b.count > 450

@@ -1,0 +1,19 @@
+// ============================================================================
+// BB.v
+// Behavioural model of the ECP5 bidirectional pad buffer
+// ============================================================================
+
+`timescale 1ps/1ps
+
+// T high releases the pad
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// IFS1P3DX.v
+// Behavioural model of the ECP5 input register, reset
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module IFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input      D,
+  input      SP,
+  input      SCLK,
+  input      CD,
+  output reg Q
+);
+
+  initial Q = 1'b0;
+
+  always @(posedge SCLK or posedge CD)
+    if (CD)      Q <= 1'b0;
+    else if (SP) Q <= D;
+
+endmodule
