@@ -105,7 +105,7 @@ shell-place: pinplan synth-full
 	@mkdir -p $(BUILD_DIR)/shell_place
 	rm -f $(BUILD_DIR)/shell_place/placed.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(SYNTH)/hb_top_full.json \
-	  --lpf $(LPF) --placer static --seed $(firstword $(SEEDS)) \
+	  --lpf $(LPF) --placer static --seed $(firstword $(SEEDS)) --no-route \
 	  --write $(BUILD_DIR)/shell_place/placed.json > $(BUILD_DIR)/shell_place/nextpnr.log 2>&1 \
 	  || grep "Max frequency" $(BUILD_DIR)/shell_place/nextpnr.log | tail -6
 	$(PYTHON) flow/shell_place.py extract --placed $(BUILD_DIR)/shell_place/placed.json \

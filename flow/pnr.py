@@ -15,33 +15,43 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
+def check(name, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(HERE, name)] + list(arguments),
+                            capture_output=True, text=True)
+    return result.returncode == 0, (result.stdout + result.stderr).rstrip()
+
+
 def run_one(build, seed, args, picture):
     out = os.path.join(args.out_dir, build, f"seed{seed}")
     os.makedirs(out, exist_ok=True)
     netlist = os.path.join(args.synth_dir, f"hb_top_{build}.json")
+    report = os.path.join(out, "report.json")
+    placed = os.path.join(out, "placed.json")
+    for stale in (report, placed, os.path.join(out, "hb_top.config"), os.path.join(out, "hb_top.bit")):
+        if os.path.exists(stale):
+            os.remove(stale)
+
     command = [
         "nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
         "--json", netlist, "--lpf", args.lpf,
         "--placer", "static", "--seed", str(seed),
-        "--report", os.path.join(out, "report.json"), "--detailed-timing-report",
+        "--pre-place", os.path.join(HERE, "shell_bind.py"),
+        "--report", report, "--detailed-timing-report",
         "--textcfg", os.path.join(out, "hb_top.config"),
+        "--write", placed,
     ]
-    if build in args.pre_place_builds:
-        command += ["--pre-place", args.pre_place]
-    if picture:
-        command += ["--write", os.path.join(out, "placed.json")]
+    environment = dict(os.environ, HB_SHELL_PLACE=os.path.abspath(args.shell_place))
 
     start = time.time()
     with open(os.path.join(out, "nextpnr.log"), "w") as log:
         try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.time_limit)
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=args.time_limit, env=environment)
             code = result.returncode
         except subprocess.TimeoutExpired:
             code = "time-out"
-    elapsed = time.time() - start
+    record = {"build": build, "seed": seed, "exit": code, "seconds": round(time.time() - start)}
 
-    record = {"build": build, "seed": seed, "exit": code, "seconds": round(elapsed)}
-    report = os.path.join(out, "report.json")
     if os.path.isfile(report):
         summary = subprocess.run(
             [sys.executable, os.path.join(HERE, "report.py"), "--routed", report,
@@ -55,17 +65,13 @@ def run_one(build, seed, args, picture):
         record["summary"] = "no report written"
         record["setup_met"] = False
 
-    hold = subprocess.run(
-        [sys.executable, os.path.join(HERE, "hold.py"), "--report", report],
-        capture_output=True, text=True) if os.path.isfile(report) else None
-    record["hold"] = hold.stdout.strip() if hold else "no report"
-    record["hold_met"] = bool(hold and hold.returncode == 0)
-
-    budget = subprocess.run(
-        [sys.executable, os.path.join(HERE, "io_budget.py"), "--report", report],
-        capture_output=True, text=True) if os.path.isfile(report) else None
-    record["io_budget"] = (budget.stdout + budget.stderr).strip() if budget else "no report"
-    record["io_budget_met"] = bool(budget and budget.returncode == 0)
+    have_both = os.path.isfile(report) and os.path.isfile(placed)
+    record["hold_met"], record["hold"] = check("hold.py", "--report", report) \
+        if os.path.isfile(report) else (False, "no report")
+    record["io_budget_met"], record["io_budget"] = check(
+        "io_budget.py", "--report", report, "--placed", placed) if have_both else (False, "no report")
+    record["crossings_met"], record["crossings"] = check(
+        "crossings.py", "--report", report, "--spec", args.spec) if os.path.isfile(report) else (False, "no report")
 
     bitstream = os.path.join(out, "hb_top.bit")
     if code == 0 and os.path.isfile(os.path.join(out, "hb_top.config")):
@@ -75,13 +81,17 @@ def run_one(build, seed, args, picture):
     else:
         record["bitstream"] = False
 
-    if picture and os.path.isfile(os.path.join(out, "placed.json")):
+    if picture and os.path.isfile(placed):
         subprocess.run([sys.executable, os.path.join(HERE, "placement_png.py"),
-                        os.path.join(out, "placed.json"), os.path.join(out, "placement.png")])
+                        placed, os.path.join(out, "placement.png")])
 
     with open(os.path.join(out, "record.json"), "w") as handle:
         json.dump(record, handle, indent=1)
     return record
+
+
+def met(record):
+    return record["exit"] == 0 and bool(record.get("setup_met")) and record["hold_met"]
 
 
 def main():
@@ -89,38 +99,60 @@ def main():
     parser.add_argument("--synth-dir", required=True)
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--lpf", required=True)
+    parser.add_argument("--shell-place", required=True, help="committed shell placement file")
+    parser.add_argument("--spec", default=os.path.join(os.path.dirname(HERE), "doc", "specification.rst"))
     parser.add_argument("--builds", nargs="+", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--pre-place", default=os.path.join(HERE, "floorplan.py"))
-    parser.add_argument("--pre-place-builds", nargs="*", default=[])
     parser.add_argument("--time-limit", type=int, default=3600, help="seconds for one nextpnr run")
     args = parser.parse_args()
+
+    fresh, text = check("shell_place.py", "check", "--placement", args.shell_place,
+                        "--shell-netlist", os.path.join(args.synth_dir, "shell.json"))
+    print(text)
+    if not fresh:
+        sys.exit("pnr: the shell placement does not belong to this shell netlist")
 
     jobs = [(build, seed, seed == args.seeds[0]) for build in args.builds for seed in args.seeds]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         records = list(pool.map(lambda job: run_one(job[0], job[1], args, job[2]), jobs))
 
     closed = True
+    committed = {}
     for build in args.builds:
         mine = [r for r in records if r["build"] == build]
-        committed = mine[0]
-        any_other = any(r["exit"] == 0 and r.get("setup_met") and r["hold_met"] for r in mine[1:])
-        committed_ok = (committed["exit"] == 0 and committed.get("setup_met") and committed["hold_met"]
-                        and committed["io_budget_met"])
-        closed &= committed_ok and any_other
+        committed[build] = mine[0]
+        committed_ok = (met(mine[0]) and mine[0]["io_budget_met"] and mine[0]["crossings_met"])
+        closed &= committed_ok and any(met(r) for r in mine[1:])
         for record in mine:
-            state = "met" if record["exit"] == 0 and record.get("setup_met") and record["hold_met"] else "not met"
-            print(f"== {build} seed {record['seed']}: exit {record['exit']}, "
-                  f"{record['seconds']} s, timing {state}, bitstream {record['bitstream']}")
+            print(f"== {build} seed {record['seed']}: exit {record['exit']}, {record['seconds']} s, "
+                  f"timing {'met' if met(record) else 'not met'}, bitstream {record['bitstream']}")
             print(record["summary"].rstrip())
             print("hold: " + record["hold"])
-            print("SDRAM budget:\n" + record["io_budget"])
+            print("Interface budgets:\n" + record["io_budget"])
+            print("Clock crossings:\n" + record["crossings"])
+
+        placed = os.path.join(args.out_dir, build, f"seed{args.seeds[0]}", "placed.json")
+        in_cells, text = check("io_check.py", placed) if os.path.isfile(placed) else (False, "no placed netlist")
+        print(f"== {build}: SDRAM and bridge registers in the I/O cells\n{text}")
+        closed &= in_cells
+
+    if "full" in committed and "export" in committed:
+        seed_dirs = {b: os.path.join(args.out_dir, b, f"seed{args.seeds[0]}") for b in ("full", "export")}
+        same, text = check("shell_place.py", "compare",
+                           "--full-placed", os.path.join(seed_dirs["full"], "placed.json"),
+                           "--export-placed", os.path.join(seed_dirs["export"], "placed.json"),
+                           "--full-report", os.path.join(seed_dirs["full"], "report.json"),
+                           "--export-report", os.path.join(seed_dirs["export"], "report.json"),
+                           "--placement", args.shell_place)
+        print(f"== shell placement, seed {args.seeds[0]}, full against export\n{text}")
+        closed &= same
 
     with open(os.path.join(args.out_dir, "records.json"), "w") as handle:
         json.dump(records, handle, indent=1)
     if not closed:
-        sys.exit("pnr: not every build met timing on the committed seed and on one other")
+        sys.exit("pnr: not every build met timing, the interface budgets, the crossings, the I/O "
+                 "cell check and the shell placement on the committed seed and one other")
 
 
 if __name__ == "__main__":

@@ -174,7 +174,7 @@ module channelizer
   // ==========================================================================
   // Branch filters
   // ==========================================================================
-  localparam int TAG_STAGES = 8;
+  localparam int TAG_STAGES = 10;
 
   logic [TAPS*COEFF_W-1:0] coeff_row;
   logic [TAPS*COEFF_W-1:0] coeff_hold;
@@ -224,17 +224,18 @@ module channelizer
     for (int b = 0; b < TAPS; b++)
       tap_coeff[b] = coeff_hold[COEFF_W*b +: COEFF_W];
 
-  // Stage 3, products
+  // Stages 3 and 4, products
   logic signed [SAMPLE_W+COEFF_W-1:0] product_i [TAPS];
   logic signed [SAMPLE_W+COEFF_W-1:0] product_q [TAPS];
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < TAPS; b++) begin
-      product_i[b] <= tap_i[b] * tap_coeff[b];
-      product_q[b] <= tap_q[b] * tap_coeff[b];
-    end
+  for (genvar b = 0; b < TAPS; b++) begin : g_tap
+    channelizer_mult #(.A_W(SAMPLE_W), .B_W(COEFF_W)) multiply_i (
+      .clk(clk), .a(tap_i[b]), .b(tap_coeff[b]), .product(product_i[b]));
+    channelizer_mult #(.A_W(SAMPLE_W), .B_W(COEFF_W)) multiply_q (
+      .clk(clk), .a(tap_q[b]), .b(tap_coeff[b]), .product(product_q[b]));
+  end
 
-  // Stages 4 to 6, adder tree
+  // Stages 5 to 7, adder tree
   logic signed [BRANCH_W-1:0] pair_i [4];
   logic signed [BRANCH_W-1:0] pair_q [4];
   logic signed [BRANCH_W-1:0] quad_i [2];
@@ -282,7 +283,7 @@ module channelizer
   logic [35:0] twiddle_hold;
 
   always_ff @(posedge clk) begin
-    twiddle_word <= twiddle_rom[{tag_negate[3], tag_slot[3]}];
+    twiddle_word <= twiddle_rom[{tag_negate[4], tag_slot[4]}];
     twiddle_hold <= twiddle_word;
   end
 
@@ -291,15 +292,17 @@ module channelizer
   assign u_i = branch_i[BRANCH_SHIFT +: U_W];
   assign u_q = branch_q[BRANCH_SHIFT +: U_W];
 
-  // Stage 7, products
-  always_ff @(posedge clk) begin
-    rotate_rr <= u_i * twiddle_re;
-    rotate_qi <= u_q * twiddle_im;
-    rotate_ri <= u_i * twiddle_im;
-    rotate_qr <= u_q * twiddle_re;
-  end
+  // Stages 8 and 9, products
+  channelizer_mult #(.A_W(U_W), .B_W(18)) multiply_rr (
+    .clk(clk), .a(u_i), .b(twiddle_re), .product(rotate_rr));
+  channelizer_mult #(.A_W(U_W), .B_W(18)) multiply_qi (
+    .clk(clk), .a(u_q), .b(twiddle_im), .product(rotate_qi));
+  channelizer_mult #(.A_W(U_W), .B_W(18)) multiply_ri (
+    .clk(clk), .a(u_i), .b(twiddle_im), .product(rotate_ri));
+  channelizer_mult #(.A_W(U_W), .B_W(18)) multiply_qr (
+    .clk(clk), .a(u_q), .b(twiddle_re), .product(rotate_qr));
 
-  // Stage 8, sums
+  // Stage 10, sums
   always_ff @(posedge clk) begin
     rotated_i <= (U_W+19)'(rotate_rr) - (U_W+19)'(rotate_qi) + (U_W+19)'(1 << (TWIDDLE_SHIFT - 1));
     rotated_q <= (U_W+19)'(rotate_ri) + (U_W+19)'(rotate_qr) + (U_W+19)'(1 << (TWIDDLE_SHIFT - 1));
@@ -322,9 +325,9 @@ module channelizer
   logic [3:0]              butterfly_group;
   logic [2:0]              butterfly_rotation;
 
-  assign v_valid    = tag_valid[7];
-  assign v_slot     = tag_slot[7];
-  assign v_rotation = tag_rotation[7];
+  assign v_valid    = tag_valid[TAG_STAGES-1];
+  assign v_slot     = tag_slot[TAG_STAGES-1];
+  assign v_rotation = tag_rotation[TAG_STAGES-1];
 
   // The rounding half for the final 2-bit shift rides on t0 and t1, which
   // enter every output exactly once

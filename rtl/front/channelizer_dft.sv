@@ -181,7 +181,7 @@ module channelizer_dft
   logic signed [PRE_W-1:0]   base_second;
   logic                      zero_step;
 
-  localparam int PIPE = 8;
+  localparam int PIPE = 9;
   logic [PIPE-1:0] pipe_valid;
   logic [3:0]      pipe_step     [PIPE];
   logic [1:0]      pipe_row      [PIPE];
@@ -220,20 +220,27 @@ module channelizer_dft
     end
   end
 
-  // Products
+  // Products, two clocks
   logic signed [PRE_W+CONST_W-1:0] product_a [5];
   logic signed [PRE_W+CONST_W-1:0] product_b [5];
+  logic signed [PRE_W-1:0]         base_first_0,  base_second_0;
   logic signed [PRE_W-1:0]         base_first_1,  base_second_1;
-  logic                            zero_step_1;
+  logic                            zero_step_0, zero_step_1;
+
+  for (genvar j = 0; j < 5; j++) begin : g_product
+    channelizer_mult #(.A_W(PRE_W), .B_W(CONST_W)) multiply_a (
+      .clk(clk), .a(operand_a[j]), .b(constant_a[j]), .product(product_a[j]));
+    channelizer_mult #(.A_W(PRE_W), .B_W(CONST_W)) multiply_b (
+      .clk(clk), .a(operand_b[j]), .b(constant_b[j]), .product(product_b[j]));
+  end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 5; j++) begin
-      product_a[j] <= operand_a[j] * constant_a[j];
-      product_b[j] <= operand_b[j] * constant_b[j];
-    end
-    base_first_1  <= base_first;
-    base_second_1 <= base_second;
-    zero_step_1   <= zero_step;
+    base_first_0  <= base_first;
+    base_second_0 <= base_second;
+    zero_step_0   <= zero_step;
+    base_first_1  <= base_first_0;
+    base_second_1 <= base_second_0;
+    zero_step_1   <= zero_step_0;
   end
 
   // Adder tree

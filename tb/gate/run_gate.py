@@ -20,7 +20,7 @@ TOTAL = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 # Primitives that Yosys's ECP5 cell models leave out, from the project's own set
 PROJECT_MODELS = ["sim/ecp5/DCCA.v", "sim/ecp5/DELAYF.v", "sim/ecp5/EHXPLLL.v",
-                  "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v", "tb/gate/MULT18X18D.v"]
+                  "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v", "sim/ecp5/MULT18X18D.v"]
 
 
 def run(command, log, timeout, env=None):

@@ -22,7 +22,8 @@ python3 "$ROOT/tb/unit/channelizer/check_channelizer.py" stimulus --stimulus "$W
 # simulation
 verilator --binary --timing -j 2 -Wno-fatal -O2 \
   -I"$ROOT/rtl/front" --top-module tb_channelizer -Mdir "$WORK/obj" \
-  "$ROOT/rtl/pkg/hb_pkg.sv" "$ROOT/rtl/front/channelizer_dft.sv" "$ROOT/rtl/front/channelizer.sv" \
+  "$ROOT/rtl/pkg/hb_pkg.sv" "$ROOT/sim/ecp5/MULT18X18D.v" "$ROOT/rtl/front/channelizer_mult.sv" \
+  "$ROOT/rtl/front/channelizer_dft.sv" "$ROOT/rtl/front/channelizer.sv" \
   "$ROOT/tb/unit/channelizer/tb_channelizer.sv" > "$WORK/verilator.log" 2>&1 \
   || { tail -20 "$WORK/verilator.log"; fail "verilator build failed"; }
 rm -f "$WORK/capture.txt"

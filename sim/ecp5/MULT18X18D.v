@@ -1,13 +1,13 @@
 // ============================================================================
 // MULT18X18D.v
-// Combinational ECP5 multiplier model for gate-level runs
+// Behavioural model of the ECP5 18x18 multiplier
 // ============================================================================
 
 `timescale 1ps/1ps
 
-// Only the configuration that synth_ecp5 maps to is modelled: no input,
-// pipeline or output registers and parallel A and B inputs. Any other
-// parameter value stops the run at time zero rather than simulate wrongly.
+// Input, pipeline and output registers are modelled on CLK0, CE0 and RST0
+// with a synchronous reset. Any other clock, enable or reset selection, the
+// bypass mode and the shift inputs stop the run at time zero.
 module MULT18X18D (
   input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
   input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
@@ -59,39 +59,79 @@ module MULT18X18D (
   parameter MULT_BYPASS      = "DISABLED";
   parameter RESETMODE        = "SYNC";
 
+  localparam INPUT_A  = REG_INPUTA_CLK   == "CLK0";
+  localparam INPUT_B  = REG_INPUTB_CLK   == "CLK0";
+  localparam PIPELINE = REG_PIPELINE_CLK == "CLK0";
+  localparam OUTPUT   = REG_OUTPUT_CLK   == "CLK0";
+
   // ==========================================================================
   // Supported configuration
   // ==========================================================================
   initial begin
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE"
-        || REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED") begin
-      $display("MULT18X18D %m: registered or bypass configuration is not modelled");
+    if ((REG_INPUTA_CLK != "NONE" && !INPUT_A) || (REG_INPUTB_CLK != "NONE" && !INPUT_B)
+        || (REG_PIPELINE_CLK != "NONE" && !PIPELINE) || (REG_OUTPUT_CLK != "NONE" && !OUTPUT)
+        || REG_INPUTC_CLK != "NONE" || MULT_BYPASS != "DISABLED" || RESETMODE != "SYNC"
+        || REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_PIPELINE_CE != "CE0"
+        || REG_OUTPUT_CE != "CE0" || REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0"
+        || REG_PIPELINE_RST != "RST0" || REG_OUTPUT_RST != "RST0") begin
+      $display("MULT18X18D %m: configuration is not modelled");
       $finish;
     end
   end
 
   // ==========================================================================
-  // Product
+  // Registers and product
   // ==========================================================================
   wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
   wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-  wire [35:0] a_wide = {{18{SIGNEDA & a[17]}}, a};
-  wire [35:0] b_wide = {{18{SIGNEDB & b[17]}}, b};
-  wire [35:0] product = a_wide * b_wide;
 
-  // Cascade and shift-out ports are not used by the netlist
+  reg  [17:0] a_held = 18'd0;
+  reg  [17:0] b_held = 18'd0;
+  reg         signed_a_held = 1'b0;
+  reg         signed_b_held = 1'b0;
+  reg  [35:0] pipeline_held = 36'd0;
+  reg  [35:0] output_held = 36'd0;
+
+  wire [17:0] a_used = INPUT_A ? a_held : a;
+  wire [17:0] b_used = INPUT_B ? b_held : b;
+  wire        signed_a = INPUT_A ? signed_a_held : SIGNEDA;
+  wire        signed_b = INPUT_B ? signed_b_held : SIGNEDB;
+  wire [35:0] a_wide = {{18{signed_a & a_used[17]}}, a_used};
+  wire [35:0] b_wide = {{18{signed_b & b_used[17]}}, b_used};
+  wire [35:0] product = a_wide * b_wide;
+  wire [35:0] piped = PIPELINE ? pipeline_held : product;
+  wire [35:0] result = OUTPUT ? output_held : piped;
+
+  always @(posedge CLK0)
+    if (RST0) begin
+      a_held        <= 18'd0;
+      b_held        <= 18'd0;
+      signed_a_held <= 1'b0;
+      signed_b_held <= 1'b0;
+      pipeline_held <= 36'd0;
+      output_held   <= 36'd0;
+    end else if (CE0) begin
+      a_held        <= a;
+      b_held        <= b;
+      signed_a_held <= SIGNEDA;
+      signed_b_held <= SIGNEDB;
+      pipeline_held <= product;
+      output_held   <= piped;
+    end
+
+  // Cascade and shift-out ports are not used by the project
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19,
           P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} =
-          (SOURCEA === 1'b0 && SOURCEB === 1'b0) ? product : 36'bx;
-  assign SIGNEDP = SIGNEDA | SIGNEDB;
+          (SOURCEA === 1'b0 && SOURCEB === 1'b0) ? result : 36'bx;
+  assign SIGNEDP = signed_a | signed_b;
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7,
-          SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a;
+          SROA6, SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a_used;
   assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7,
-          SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b;
+          SROB6, SROB5, SROB4, SROB3, SROB2, SROB1, SROB0} = b_used;
   assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5,
-          ROA4, ROA3, ROA2, ROA1, ROA0} = a;
+          ROA4, ROA3, ROA2, ROA1, ROA0} = a_used;
   assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5,
-          ROB4, ROB3, ROB2, ROB1, ROB0} = b;
+          ROB4, ROB3, ROB2, ROB1, ROB0} = b_used;
   assign {ROC17, ROC16, ROC15, ROC14, ROC13, ROC12, ROC11, ROC10, ROC9, ROC8, ROC7, ROC6, ROC5,
           ROC4, ROC3, ROC2, ROC1, ROC0} = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7,
           C6, C5, C4, C3, C2, C1, C0};

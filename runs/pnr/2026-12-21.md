@@ -141,3 +141,120 @@ seeds against -2.2 ns, and the read window up to 6.32 ns against 5.8 ns on two, 
 command and capture registers are fabric flip-flops placed by timing alone; I/O-cell registers
 would fix both independently of placement. Not checked: the routed delays of the clock crossings
 against their bounds, and the shell's placement reused between the builds.
+
+## Run 5: registered multipliers and the shell placed once
+
+Netlists of `make synth` on the tree of commit 207dbdf with this change's channelizer
+(rtl/front/channelizer*.sv); the other units' uncommitted work was not in them. `make
+shell-place` placed the full build on seed 1 without constraints and wrote
+constraints/shell_place.tsv (14,091 shell cells, 2 left free). `make pnr JOBS=4` then placed
+both builds on seeds 1 to 4 with that file. Every run printed
+
+```
+shell_bind: 14084 shell cells bound, 5 already on their bels, 2 left free
+```
+
+The export miss of run 3 came from channelizer B's tap registers and multipliers being placed
+far apart. Every channelizer multiplier now uses the input and output registers of its own
+MULT18X18D (channelizer_mult), which the packed netlist shows as REG_INPUTA_CLK,
+REG_INPUTB_CLK and REG_OUTPUT_CLK = CLK0 on all 60 of them, so a path into or out of a
+multiplier is one route. The latency grows by three clocks (bin 0 at 130 clocks) and
+tb/unit/channelizer and the top-level short cases pass bit-exact (56 and 1,482 checks). Out of
+context the channelizer now reaches 161.47 and 152.65 MHz on seeds 1 and 2 with 3,250 LUT4 and
+3,580 FF (`flow/ooc.py --seeds 1 2 channelizer`), against 152.04 and 151.98 MHz and 4,388 FF
+before. Its limiting paths are the transpose EBR output and the slot phase table, no longer a
+multiplier.
+
+The full build now meets every clock on all four seeds. The worst clk_core path is inside the
+combiner:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.u_combiner.peek_rec_TRELLIS_FF_Q_52.Q
+Info:    routing  1.26  1.65 Net u_core.u_combiner.peek_rec[49] (105,38) -> (113,36)
+Info:      setup  0.00  9.72 Source u_core.u_combiner.act_index_TRELLIS_FF_Q.DI
+Info: 2.48 ns logic, 7.24 ns routing
+```
+
+| Seed | clk_core  | clk_sdram | clk_host | clk_rxb | clk_ctrl | Hold   | d_clk - d_cmd  | D            | Bridge input setup | Time   |
+|------|-----------|-----------|----------|---------|----------|--------|----------------|--------------|--------------------|--------|
+| 1    | 102.86    | 164.64    | 150.47   | 250.25  | 113.92   | +0.218 | -2.08 to -0.51 | 4.23 to 5.07 | -1.85 ns FAILED    | 43 min |
+| 2    | 99.47     | 165.21    | 156.69   | 250.31  | 111.83   | +0.405 | -2.08 to -0.51 | 4.23 to 5.07 | -1.67 ns FAILED    | 42 min |
+| 3    | 100.95    | 165.54    | 158.60   | 250.31  | 113.79   | +0.218 | -2.08 to -0.51 | 4.23 to 5.07 | -1.32 ns FAILED    | 44 min |
+| 4    | 99.19     | 165.21    | 150.76   | 250.31  | 112.13   | +0.218 | -2.08 to -0.51 | 4.23 to 5.21 | -1.83 ns FAILED    | 42 min |
+
+Utilization: 39,064 LUT4 (47%), 36,490 FF, 91 EBR, 76 MULT18, 124 I/O, 4 PLLs. The bitstream
+packs on all four seeds. The SDRAM command skew is the same on every seed because the shell no
+longer moves; the read window still differs by 0.14 ns on seed 4 because the router takes other
+wires for the same placement.
+
+The bridge budget is checked on routed delays for the first time (flow/io_budget.py). With the
+capture registers in the fabric, the data pins take up to 5.35 ns from pad to register against
+the 1.5 ns assumed (a), and input setup misses by 1.3 to 1.9 ns on every seed. The same check on
+runs 3 and 4 of fe0f549 gives -1.55 and -0.63 ns. Moving these registers into the I/O cells,
+which the shell change does, removes that route. Every clock crossing that nextpnr reports is within the
+tightest bound of the specification's table (clk_core to clk_rxb 4.38 ns against 11.36 ns is the
+closest). flow/io_check.py finds 72 of the 80 SDRAM and bridge port bits without an IOLOGIC
+register on this netlist (sdram_clk is in its ODDRX1F, the mask, clock enable and byte enables
+are constant or unread), so `make pnr` fails here as intended until the shell change lands.
+
+The export build meets every clock on all four seeds as well, the committed seed included. Its
+worst clk_core path is also in the combiner (peek_rec to act_action, 9.84 ns, 7.65 ns of it
+routing).
+
+| Seed | clk_core  | clk_sdram | clk_host | clk_rxb | clk_ctrl | Hold   | d_clk - d_cmd  | D            | Bridge input setup | Time   |
+|------|-----------|-----------|----------|---------|----------|--------|----------------|--------------|--------------------|--------|
+| 1    | 101.61    | 163.53    | 150.49   | 250.31  | 111.83   | +0.218 | -2.08 to -0.51 | 4.23 to 5.10 | -2.26 ns FAILED    | 25 min |
+| 2    | 100.34    | 165.21    | 158.91   | 250.31  | 113.92   | +0.405 | -2.08 to -0.51 | 4.23 to 5.07 | -1.13 ns FAILED    | 27 min |
+| 3    | 103.54    | 165.21    | 157.98   | 250.31  | 113.79   | +0.405 | -2.08 to -0.51 | 4.23 to 5.08 | -1.71 ns FAILED    | 24 min |
+| 4    | 102.83    | 163.53    | 158.50   | 250.31  | 113.79   | +0.218 | -2.08 to -0.51 | 4.23 to 5.10 | -1.80 ns FAILED    | 22 min |
+
+Utilization: 39,354 LUT4 (47%), 36,661 FF, 93 EBR, 76 MULT18, 124 I/O, 4 PLLs. The bitstream
+packs on all four seeds. The comparison of the committed seed of both builds printed
+
+```
+Shell cells compared: 14089, on different bels: 0, in one build only: 0
+Cells off their bel in constraints/shell_place.tsv: 0
+Interface   nets         full ns       export ns             largest difference
+ADC lanes     48   1.35 ..  4.28   1.35 ..  4.28   -0.233 ns (adc_a_data[2] out)
+SDRAM         52   1.36 ..  3.13   1.36 ..  3.89   +1.051 ns (sdram_dq[0] in)
+bridge        74   0.93 ..  5.22   0.93 ..  5.19   +0.735 ns (ft_data[24] out)
+```
+
+Every shell cell now sits on the same bel in both builds, but the router still takes other wires
+for the same pads when the core around them differs, so the routed delay from sdram_dq[0] to its
+capture register differs by 1.05 ns. The registers in the I/O cells will leave only dedicated
+wires on these paths. The same comparison of runs 3 and 4 (fe0f549, shell placed separately)
+gives the before column of the following table.
+
+| Measure                                                  | Runs 3 and 4 (fe0f549)            | Run 5                          |
+|----------------------------------------------------------|-----------------------------------|--------------------------------|
+| Export clk_core, seeds 1 to 4 (MHz)                      | 82.10 FAILED, 93.00, 90.41, 95.57 | 101.61, 100.34, 103.54, 102.83 |
+| Full clk_core, seeds 1 to 4 (MHz)                        | 95.62, 85.62 FAILED, 83.34 FAILED, 97.52 | 102.86, 99.47, 100.95, 99.19 |
+| Shell cells on the same bel in both builds, seed 1       | 175 of 14,089                     | 14,089 of 14,089               |
+| Largest I/O delay difference, ADC, SDRAM, bridge, seed 1 | 1.97, 1.45, 1.24 ns               | 0.23, 1.05, 0.74 ns            |
+| SDRAM d_clk - d_cmd over all eight runs                  | -2.49 to -0.49 ns, two FAILED     | -2.08 to -0.51 ns              |
+| SDRAM read delay D over all eight runs                   | 4.23 to 6.32 ns, two FAILED       | 4.23 to 5.21 ns                |
+| Bridge input setup margin, seed 1, full and export       | -0.63, -1.55 ns                   | -1.85, -2.26 ns                |
+
+`make pnr` exits with an error on this netlist, as it must: the bridge budget and the I/O-cell
+check fail on every run. Everything else it checks is met on every seed of both builds.
+
+Partly bound clusters stop nextpnr. In trials on a small design, a LUT or carry cell bound to its
+bel while the flip-flop it feeds was free gave `Assertion failure: bel != BelId()` with the
+static placer and `dict::at()` with HeAP, and binding the whole chain with nextpnr's own carry
+cells worked with both. The flow therefore binds the carry cells that nextpnr adds to shell
+chains, by their place in the chain, and leaves free the two shell cells that share a cluster
+with a core cell (the b_present LUT and one flip-flop of the core crossing buffer).
+
+The placement pictures of the committed seed are full_run5_seed1.png and export_run5_seed1.png.
+The shell (host side gold, RF side brown) is the same in both, and each core unit now forms one
+block. On the same tree the four-state run of the full build passes its 94 checks, the short
+top-level testbench its 1,482 checks and the gate-level smoke test of the full build its 6
+checks, all with the new multiplier model (sim/ecp5/MULT18X18D.v). The export build was not run
+at gate level.
+
+Not run or not checked here: the integrated RTL (follower, ccm, l2cap, trigger and the shell
+changes were in progress and are not in these netlists), the regions of the earlier flow (removed,
+see the specification's Floorplan and Placement Reuse), the skew between the bits of a Gray
+pointer (the crossing check takes the worst delay only) and the routing of the pad nets (placed
+once, routed per build). Several engineers shared the machine, so run times are long.
