@@ -5,6 +5,7 @@
 
 import importlib
 import io
+import json
 import os
 import sys
 
@@ -12,6 +13,7 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "tb", "top"))
 import compare  # noqa: E402
+import follow_events  # noqa: E402
 import run_cases  # noqa: E402
 
 
@@ -164,3 +166,91 @@ def test_colliding_addresses_fill_the_model_table(seed):
     table = front.AddressTable()
     assert [table.insert(aa, slot, 0x555555) for slot, aa in enumerate(addresses)] \
         == [True, True, True, False, True]
+
+
+# ----------------------------------------------------------------------------
+# Event following
+# ----------------------------------------------------------------------------
+EVENT_AA = 0x5A3C_96E1
+TS0 = 20_000
+
+
+def labelled(ts, chan, slot, counter, direction=1, flags=0):
+    words = packet(ts, chan, EVENT_AA, [0x00])
+    words[3] = chan | (1 << 6) | (slot << 8) | (direction << 16) | (flags << 24)
+    words[4] = (words[4] & 0xFFFF_0000) | counter
+    return words
+
+
+def created(ts, slot):
+    return [(0x06 << 24) | 10, ts, 0, slot, EVENT_AA, 0x123456, 6, 72, 0xFFFFFFFF, 0x11F]
+
+
+def event_case(tmp_path, image, levels=(20.0, 20.0, 20.0, 12.0)):
+    starts = [100_000 + 660_000 * k for k in range(len(levels))]
+    channels = [3, 17, 29, 8]
+    transmissions = [{"link": 0, "event": k, "dir": 1, "start": start, "channel": channels[k],
+                      "aa": EVENT_AA, "snr_a": level, "snr_b": None, "phy": 1}
+                     for k, (start, level) in enumerate(zip(starts, levels))]
+    scene = {"name": "events", "transmissions": transmissions}
+    (tmp_path / "scenario.json").write_text(json.dumps(scene))
+    write_result(tmp_path / "tb_result.txt", [f"TS0_A {TS0}", f"TS0_B {TS0}"])
+    model = [created(50_000, 0)] + [labelled(TS0 + s + 3520, c, 0, k)
+                                    for k, (s, c) in enumerate(zip(starts, channels))]
+    write_stream(tmp_path / "expected.txt", model)
+    shown = [image(k, TS0 + s + 3520 + 44, c) for k, (s, c) in enumerate(zip(starts, channels))]
+    write_stream(tmp_path / "stream.txt", [created(50_000, 0)] + shown)
+    out = io.StringIO()
+    met, followed, counted = follow_events.score(str(tmp_path), "full", 15.0, 99.0, out=out)
+    return met, followed, counted, out.getvalue()
+
+
+def test_every_event_followed(tmp_path):
+    met, followed, counted, text = event_case(tmp_path, lambda k, ts, c: labelled(ts, c, 0, k))
+    assert met and (followed, counted) == (3, 3)
+    assert "1 event, below 15 dB" in text
+
+
+def test_wrong_counter_and_outside_are_misses(tmp_path):
+    def image(k, ts, chan):
+        if k == 1:
+            return labelled(ts, chan, 0, 2)
+        if k == 2:
+            return labelled(ts, chan, 0, 2, flags=0x04)
+        return labelled(ts, chan, 0, k)
+    met, followed, counted, text = event_case(tmp_path, image)
+    assert not met and (followed, counted) == (1, 3)
+    assert "MISSED connection 0 aa 5a3c96e1 counter 1 channel 17 snr 20.0 dB: counter 2" in text
+    assert "counter 2 channel 29 snr 20.0 dB: OUTSIDE (model: followed)" in text
+
+
+def test_unlabelled_and_lost_packets_are_misses(tmp_path):
+    def image(k, ts, chan):
+        return labelled(ts, chan, 127, 0, direction=0) if k == 0 else labelled(ts + 5_000, chan, 0, k)
+    met, followed, counted, text = event_case(tmp_path, image)
+    assert not met and followed == 0
+    assert "unlabelled" in text and "no PACKET record" in text
+
+
+def test_expected_records_counted_in_both_streams(tmp_path):
+    write_stream(tmp_path / "expected.txt", RECORDS)
+    write_stream(tmp_path / "stream.txt", RECORDS[:1])
+    wanted = [{"type": 1, "word": 3, "mask": "0000003f", "value": "00000026"},
+              {"type": 16, "max": 0}]
+    checks = run_cases.expect_checks(str(tmp_path / "expected.txt"), str(tmp_path / "stream.txt"),
+                                     wanted)
+    results = {name: ok for ok, name, _ in checks}
+    assert results == {"expect_PACKET_model": True, "expect_PACKET_image": False,
+                       "expect_L2CAP_SDU_model": True, "expect_L2CAP_SDU_image": True}
+
+
+def test_event_after_supervision_timeout_not_counted(tmp_path):
+    met, followed, counted, text = event_case(tmp_path, lambda k, ts, c: labelled(ts, c, 0, k))
+    released = [(0x07 << 24) | 5, TS0 + 1_000_000, 0, (6 << 16) | 0, EVENT_AA]
+    records, _ = compare.read_records(str(tmp_path / "expected.txt"))
+    kept = [r.words for r in records if not (r.kind == 1 and r.ts > TS0 + 1_000_000)]
+    write_stream(tmp_path / "expected.txt", kept + [released])
+    out = io.StringIO()
+    met, followed, counted = follow_events.score(str(tmp_path), "full", 15.0, 99.0, out=out)
+    assert met and (followed, counted) == (2, 2)
+    assert "1 event, connection past its supervision timeout" in out.getvalue()

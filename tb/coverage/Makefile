@@ -4,8 +4,8 @@
 # ============================================================================
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-CASES ?= SHORT_CASES
-JOBS  ?= 2
+CASES ?= COVERAGE_CASES
+JOBS  ?= 3
 
 .PHONY: check clean
 

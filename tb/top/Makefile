@@ -15,6 +15,8 @@ PACKAGES     := $(ROOT)/rtl/pkg/hb_pkg.sv $(ROOT)/rtl/pkg/hb_regs_pkg.sv
 PRIMITIVES   := $(wildcard $(ROOT)/sim/ecp5/*.v)
 SHELL_RTL    := $(wildcard $(ROOT)/rtl/shell/*.sv)
 CORE_RTL     ?= $(wildcard $(ROOT)/rtl/front/*.sv) $(wildcard $(ROOT)/rtl/follower/*.sv) \
+                $(wildcard $(ROOT)/rtl/ccm/*.sv) $(wildcard $(ROOT)/rtl/l2cap/*.sv) \
+                $(wildcard $(ROOT)/rtl/trigger/*.sv) $(ROOT)/rtl/top/core_records.sv \
                 $(ROOT)/rtl/top/hb_core.sv
 TOP_RTL      := $(ROOT)/rtl/top/hb_top.sv
 BENCH        := $(TB)/tb_sdram.sv $(TB)/tb_bridge.sv $(TB)/tb_adc_serial.sv $(TB)/tb_top.sv
@@ -28,30 +30,65 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top \
 
 # ============================================================================
 # Cases
-#   Short: every case on the full build and the advertising case on the
-#   export build, longest first so four runners finish together. Full adds
-#   the longer link scenarios.
+#   Short: every shell and advertising case on the full build, the
+#   advertising case on the export build and one encrypted connection on
+#   both, longest first so four runners finish together. Full adds the longer
+#   link scenarios and the cases of the review rows. Cases that fail for a
+#   unit not yet built are listed in known_misses.txt.
 # ============================================================================
-SHORT_CASES := full:adv_secondary full:addr_collide export:adv_primary full:adv_primary \
-               full:aperture full:resets full:b_loss full:gap full:host_stall \
-               full:crc_errors full:ts_delays
+SHORT_CASES := full:conn_encrypted export:conn_encrypted full:adv_secondary full:addr_collide \
+               export:adv_primary full:adv_primary full:aperture full:resets full:b_loss \
+               full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays
 FULL_CASES  := $(SHORT_CASES) full:conn_exchange export:conn_exchange full:link_features \
-               export:link_features
+               export:link_features full:l2cap_longest export:l2cap_longest full:stale_key \
+               full:enc_update export:enc_update full:l2cap_pool export:l2cap_pool \
+               full:link_short export:link_short
+MISSES      := --known-misses $(TB)/known_misses.txt
 
-.PHONY: short full build-full build-export sdram-check clean
+# Line coverage (tb/coverage): the short list and the cases that reach the
+# follower's control procedures, ccm's counter search, l2cap's page cap and
+# the export build's trigger
+COVERAGE_CASES := full:link_short full:stale_key $(SHORT_CASES) full:conn_exchange \
+                  export:conn_exchange full:l2cap_longest export:l2cap_longest
+
+.PHONY: short full full-runs build-full build-export sdram-check clean
 
 # A failed build is counted by the case runner, which fails every case
 # that has no simulator
 short:
 	-$(MAKE) -j 2 build-full build-export
 	@status=0; $(MAKE) --no-print-directory sdram-check || status=1; \
-	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) $(SHORT_CASES) || status=1; \
+	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) $(MISSES) $(SHORT_CASES) || status=1; \
 	exit $$status
 
 full:
 	-$(MAKE) -j 2 build-full build-export
 	@status=0; $(MAKE) --no-print-directory sdram-check || status=1; \
-	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(FULL_CASES) || status=1; \
+	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) \
+	  $(FULL_CASES) || status=1; \
+	exit $$status
+
+# ============================================================================
+# Full-length runs, outside CI
+#   busy48 on both builds side by side, every record against the model, then
+#   the share of connection events followed with each miss listed. Each
+#   build takes about an hour of simulation and as long again for the
+#   reference.
+# ============================================================================
+RUN_OUT    := $(ROOT)/build/toptb
+LONG_CASES := full:busy48 export:busy48
+
+full-runs:
+	-$(MAKE) -j 2 OUT=$(RUN_OUT) build-full build-export
+	@status=0; \
+	python3 $(TB)/run_cases.py --root $(ROOT) --binaries $(RUN_OUT) --jobs 2 --timeout 43200 \
+	  $(LONG_CASES) || status=1; \
+	for build in full export; do \
+	  events=$(RUN_OUT)/cases/$${build}_busy48/events.txt; \
+	  python3 $(TB)/follow_events.py $(RUN_OUT)/cases/$${build}_busy48 --build $$build \
+	    > $$events || status=1; \
+	  cat $$events; \
+	done; \
 	exit $$status
 
 # SDRAM model against command sequences that break its timing

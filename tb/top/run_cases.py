@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import io
 import json
 import os
 import random
@@ -172,6 +173,67 @@ def collide_checks(stream, addresses):
 
 
 # ----------------------------------------------------------------------------
+# Case checks on both streams
+#   A case for a review row names the records that show its condition was
+#   reached, so that a scenario which misses it cannot pass unseen.
+# ----------------------------------------------------------------------------
+def expect_checks(expected, stream, wanted):
+    checks = []
+    for item in wanted:
+        kind = compare.NAMES.get(item["type"], str(item["type"]))
+        word = item.get("word", 0)
+        mask = int(item.get("mask", "0"), 16)
+        value = int(item.get("value", "0"), 16)
+        for label, path in (("model", expected), ("image", stream)):
+            records, _ = compare.read_records(path)
+            count = sum(1 for r in records if r.kind == item["type"] and len(r.words) > word
+                        and r.words[word] & mask == value
+                        and len(r.words) >= item.get("words", 0))
+            low = item.get("min", 0 if "max" in item else 1)
+            high = item.get("max")
+            wanted = f"at least {low}" if high is None else f"{low} to {high}"
+            checks.append((count >= low and (high is None or count <= high), f"expect_{kind}_{label}",
+                           f"{count} records with word {word} & {mask:08x} = {value:08x}, "
+                           f"{wanted} wanted"))
+    return checks
+
+
+def follow_check(out, build, settings):
+    import follow_events
+    text = io.StringIO()
+    try:
+        met, followed, counted = follow_events.score(out, build, settings.get("threshold", 15.0),
+                                                     settings.get("bar", 99.0), out=text,
+                                                     first_counter=settings.get("first_counter", 0))
+    except (OSError, ValueError, KeyError) as error:
+        return [(False, "events_followed", f"not scored: {error}")]
+    with open(os.path.join(out, "events.txt"), "w") as handle:
+        handle.write(text.getvalue())
+    return [(met, "events_followed", f"{followed} of {counted}, see events.txt")]
+
+
+# ----------------------------------------------------------------------------
+# Host commands and reference time
+# ----------------------------------------------------------------------------
+def write_host_file(root, out, scene, build, planned):
+    """Commands of the scenario that the build decodes. With planned units the
+    key store (full) or the trigger (export) is written as well."""
+    sys.path.insert(0, root)
+    from model import regs
+    name = f"host_{build}{'_planned' if planned else ''}.txt"
+    with open(os.path.join(out, name), "w") as handle:
+        for when, op, address, data in scene["host"]:
+            if not regs.unmapped(address, build, planned):
+                handle.write(f"{when:08x} {op:x} {address:04x} {data:08x}\n")
+    return name
+
+
+# The bit-exact reference runs at 5,000 to 16,000 samples per second
+def reference_timeout(scene):
+    return max(3600, scene["samples"] // 1000)
+
+
+# ----------------------------------------------------------------------------
 # One case
 # ----------------------------------------------------------------------------
 def plusargs(settings, scene):
@@ -190,19 +252,20 @@ def plusargs(settings, scene):
     return args
 
 
-def run_case(root, build, name, timeout, binaries):
+def run_case(root, build, name, timeout, binaries, recompare=False):
     began = time.time()
     try:
-        return case_steps(root, build, name, timeout, binaries)
+        return case_steps(root, build, name, timeout, binaries, recompare)
     except Exception as error:  # noqa: BLE001
         return (build, name, 0, 1, f"case runner crashed: {error!r}", time.time() - began)
 
 
-def case_steps(root, build, name, timeout, binaries):
+def case_steps(root, build, name, timeout, binaries, recompare):
     out = os.path.join(binaries, "cases", f"{build}_{name}")
     os.makedirs(out, exist_ok=True)
     log = os.path.join(out, "case.log")
-    open(log, "w").close()
+    if not recompare:
+        open(log, "w").close()
     report = os.path.join(out, "compare.txt")
     began = time.time()
 
@@ -218,17 +281,33 @@ def case_steps(root, build, name, timeout, binaries):
     except (OSError, ValueError) as error:
         return failed(f"case file: {error}")
 
+    # The outputs of an earlier run compared again, after a change of the
+    # case's checks or of the compare itself
+    if recompare:
+        missing = [f for f in ("stream.txt", "expected.txt", "tb_result.txt")
+                   if not os.path.exists(os.path.join(out, f))]
+        if missing:
+            return failed(f"nothing to compare again, missing {' '.join(missing)}")
+        addresses = colliding_addresses(case.get("collide_seed", 11)) if case.get("collide") else []
+        return compare_case(out, build, name, case, [], addresses, began)
+
     simulator = os.path.join(binaries, build, "Vtb_top")
     if not os.path.exists(simulator):
         return failed(f"no simulator for the {build} build (Verilator build failed)")
 
-    # Stimulus
-    if "scenario" in case:
+    # Stimulus, with the build's own additions to the scenario (a capture
+    # trigger for the export build, say)
+    if "scenario" in case and f"model_{build}" not in case:
         model_case = os.path.join(root, case["scenario"])
     else:
+        model = case.get("model")
+        if model is None:
+            with open(os.path.join(root, case["scenario"])) as handle:
+                model = json.load(handle)
+        model = dict(model, **case.get(f"model_{build}", {}))
         model_case = os.path.join(out, "model_case.json")
         with open(model_case, "w") as handle:
-            json.dump(case["model"], handle, indent=1)
+            json.dump(model, handle, indent=1)
     code = run([sys.executable, "-m", "model.scenario", model_case, "--out", out], log, root, 600)
     if code != 0:
         return failed("model.scenario failed")
@@ -242,6 +321,8 @@ def case_steps(root, build, name, timeout, binaries):
             handle.write("colliding addresses " + " ".join(f"{a:08x}" for a in addresses) + "\n")
     with open(os.path.join(out, "scenario.json")) as handle:
         scene = json.load(handle)
+    planned = case.get("planned", True)
+    host_file = write_host_file(root, out, scene, build, planned)
 
     # Simulation
     try:
@@ -250,7 +331,7 @@ def case_steps(root, build, name, timeout, binaries):
         extra = plusargs(settings, scene)
     except ValueError as error:
         return failed(str(error))
-    command = [simulator, f"+case_dir={out}", f"+host_file=host_{build}.txt",
+    command = [simulator, f"+case_dir={out}", f"+host_file={host_file}",
                f"+samples={scene['samples']}"] + extra
     for stale in ("tb_result.txt", "stream.txt", "expected.txt"):
         if os.path.exists(os.path.join(out, stale)):
@@ -277,8 +358,9 @@ def case_steps(root, build, name, timeout, binaries):
                 continue
             path = expected if number == 0 else os.path.join(out, f"expected_{number}.txt")
             code = run([sys.executable, "-m", "model.reference", out, "--ts0-a", str(offset_a),
-                        "--ts0-b", str(offset_b), "--build", build, "--out", path],
-                       log, root, 3600)
+                        "--ts0-b", str(offset_b), "--build", build, "--out", path]
+                       + (["--planned"] if planned else []),
+                       log, root, reference_timeout(scene))
             if code != 0 and number == 0:
                 return failed("model.reference failed")
             if code != 0:
@@ -293,8 +375,17 @@ def case_steps(root, build, name, timeout, binaries):
         with open(expected, "w") as handle:
             handle.write("# no reference\n")
 
+    return compare_case(out, build, name, case, notes, addresses, began)
+
+
+def compare_case(out, build, name, case, notes, addresses, began):
+    expected = os.path.join(out, "expected.txt")
     stream = os.path.join(out, "stream.txt")
+    report = os.path.join(out, "compare.txt")
     checks = collide_checks(stream, addresses) if addresses else []
+    checks += expect_checks(expected, stream, case.get(f"expect_{build}", []))
+    if f"follow_{build}" in case:
+        checks += follow_check(out, build, case[f"follow_{build}"])
     with open(report, "w") as handle:
         passed, failures = compare.compare(expected, stream, os.path.join(out, "tb_result.txt"),
                                            out=handle, notes=notes, checks=checks)
@@ -315,6 +406,8 @@ def main(argv=None):
     parser.add_argument("--binaries", help="directory holding full/Vtb_top and export/Vtb_top, "
                         "default build/tb_top")
     parser.add_argument("--known-misses", help="file of build:name cases that fail for a listed RTL fault")
+    parser.add_argument("--recompare", action="store_true",
+                        help="compare the outputs of the last run again, without simulating")
     parser.add_argument("cases", nargs="+", help="build:name")
     args = parser.parse_args(argv)
 
@@ -340,8 +433,8 @@ def main(argv=None):
     results = []
     misses = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        binaries = args.binaries or os.path.join(args.root, "build", "tb_top")
-        futures = [pool.submit(run_case, args.root, build, name, args.timeout, binaries)
+        binaries = os.path.abspath(args.binaries or os.path.join(args.root, "build", "tb_top"))
+        futures = [pool.submit(run_case, args.root, build, name, args.timeout, binaries, args.recompare)
                    for build, name in jobs]
         for future in futures:
             build, name, passed, failures, first, seconds = future.result()

@@ -67,6 +67,12 @@ module tb_top #(
   localparam int LEAD_A [12] = '{-437, -311, -188, -62, 37, 118, 209, 286, 353, 404, -263, 161};
   localparam int LEAD_B [12] = '{-402, -276, -141, -19, 71, 143, 232, 309, 388, 443, -227, 188};
 
+  // With lanes_aligned every lane leads its DCO edge by the same amount and
+  // its tap is 0. A receiver's lanes then change in one time step and the
+  // DELAYF model starts no delay thread per edge, so the simulation runs
+  // about 2.3 times faster. Deskew is not exercised in that mode.
+  localparam int ALIGNED_LEAD_PS = 1490;
+
   // ==========================================================================
   // Ports of the image
   // ==========================================================================
@@ -171,6 +177,8 @@ module tb_top #(
   int     timeout_ms;
   int     excuse_back;
   int     seed;
+  int     lanes_aligned;
+  int     gap_fast;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -197,11 +205,13 @@ module tb_top #(
     if (!$value$plusargs("timeout_ms=%d", timeout_ms)) timeout_ms = 60;
     if (!$value$plusargs("excuse_back=%d", excuse_back)) excuse_back = 40_000;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("lanes_aligned=%d", lanes_aligned)) lanes_aligned = 0;
+    if (!$value$plusargs("gap_fast=%d", gap_fast)) gap_fast = 0;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
-      skew_ps[0][k] = int'(DCO_LEAD_PS) + LEAD_A[k];
-      skew_ps[1][k] = int'(DCO_LEAD_PS) + LEAD_B[k];
+      skew_ps[0][k] = int'(DCO_LEAD_PS) + DCO_LAG_PS - lane_lead(0, k);
+      skew_ps[1][k] = int'(DCO_LEAD_PS) + DCO_LAG_PS - lane_lead(1, k);
     end
 
     // Centre of the error-free tap window of each lane. A lane leading its
@@ -209,10 +219,11 @@ module tb_top #(
     // below L, so the window is 0 to (L - 1) / 25.
     for (int rx = 0; rx < 2; rx++)
       for (int k = 0; k < 12; k++)
-        tap_centre[rx][k] = ((lane_lead(rx, k) - 1) / TAP_PS) / 2;
+        tap_centre[rx][k] = lanes_aligned ? 0 : ((lane_lead(rx, k) - 1) / TAP_PS) / 2;
   end
 
   function automatic int lane_lead(int rx, int k);
+    if (lanes_aligned) return ALIGNED_LEAD_PS;
     return DCO_LAG_PS - (rx ? LEAD_B[k] : LEAD_A[k]);
   endfunction
 
@@ -308,6 +319,8 @@ module tb_top #(
   // ==========================================================================
   longint air_index [2];
   longint last_sent [2];
+  longint a_edge_time;
+  longint a_edge_ts;
   logic   rx_stopped [2];
   longint file_start;
   logic   preroll;
@@ -381,6 +394,10 @@ module tb_top #(
           if (order[e] == 12) begin
             if (rx == 0) adc_a_dco = (half == 0);
             else         adc_b_dco = (half == 0);
+            if (rx == 0 && half == 0) begin
+              a_edge_time = $time;
+              a_edge_ts   = longint'(dut.ts_now);
+            end
           end else begin
             if (rx == 0) adc_a_data[order[e]] = lane_bit;
             else         adc_b_data[order[e]] = lane_bit;
@@ -398,6 +415,10 @@ module tb_top #(
   //   index, and the file gives ts0 and checks capture bit for bit.
   // ==========================================================================
   localparam int CAPTURE_STAGES = 3;
+
+  // The core is held at most this many clk_core cycles after receiver A's
+  // last rising DCO edge
+  localparam int FAST_HOLD_CYCLES = 10;
 
   longint preroll_offset [2];
   longint preroll_seen [2];
@@ -454,9 +475,13 @@ module tb_top #(
     return -1;
   endfunction
 
+  longint samples_after_edge;
+
   task automatic monitor(int rx, sample_stream_t stream);
     bit [23:0] value;
     longint    ts;
+    if (rx == 0 && stream.valid && rx_stopped[0] && $time > a_edge_time + longint'(SAMPLE_PS))
+      samples_after_edge++;
     if (!stream.valid) begin
       last_valid[rx] = 1'b0;
       if (track_state[rx] == 2) begin
@@ -977,6 +1002,7 @@ module tb_top #(
   int expected_slips;
   int current_trim;
   longint gap_ts_before;
+  longint gap_edge_ts;
 
   // A trim write moves B's timestamps only, the B FIFO keeps running
   task automatic align_receivers(string label);
@@ -1042,6 +1068,64 @@ module tb_top #(
           $sformatf("%0d served, %0d wrong or late errors", served, errors_after_ok));
   endtask
 
+  // clk_ctrl reset alone. Commands sent behind the RESET write wait in the
+  // command buffer and must all be served, the first in the first clk_ctrl
+  // cycle after the release, while no other domain is reset. Records are
+  // compared through it without an excuse window.
+  task automatic reset_ctrl();
+    int          first;
+    int          last;
+    int          served;
+    int          wrong;
+    bit          released;
+    bit          first_cycle;
+    bit          others;
+    logic [31:0] ticks_before;
+    logic [31:0] ticks_after;
+    logic        error;
+    longint      start;
+
+    read_register(SYS_TICKS, ticks_before, error);
+    released = 1'b0;
+    first_cycle = 1'b0;
+    others = 1'b0;
+    fork
+      begin
+        wait (dut.u_shell.u_shell_host.rst_ctrl_regs);
+        while (dut.u_shell.u_shell_host.rst_ctrl_regs) begin
+          @(posedge dut.u_shell.u_shell_host.clk_ctrl);
+          if (dut.u_shell.rst_core || dut.u_shell.rst_sdram || dut.u_shell.rst_host
+              || dut.u_shell.rst_rxb)
+            others = 1'b1;
+        end
+        first_cycle = dut.u_shell.u_shell_host.master.start;
+        released = 1'b1;
+      end
+    join_none
+
+    start = $time;
+    issue(2'b10, SYS_RESET, 32'h10, first);
+    for (int k = 0; k < 40; k++) issue(2'b01, SYS_ID, 0, last);
+    await(last, 400);
+    served = 0;
+    wrong = 0;
+    for (int index = first + 1; index <= last; index++) begin
+      if (commands[index].done && !commands[index].error) served++;
+      if (commands[index].data != ID_VALUE) wrong++;
+    end
+    check("reset_ctrl_write_answered", commands[first].done && !commands[first].error);
+    check("reset_ctrl_seen", released, $sformatf("released %0d", released));
+    check("reset_ctrl_access_after_release", served == 40 && wrong == 0,
+          $sformatf("%0d of 40 served, %0d wrong", served, wrong));
+    check("reset_ctrl_first_cycle", first_cycle,
+          $sformatf("command start in the first clk_ctrl cycle after the release %0d", first_cycle));
+    check("reset_ctrl_alone", !others, $sformatf("other domain reset during it %0d", others));
+    expect_read("reset_ctrl_scratch_cleared", SYS_SCRATCH, 32'h0);
+    read_register(SYS_TICKS, ticks_after, error);
+    check("reset_ctrl_ticks_kept", !error && ticks_after - ticks_before >= 32'(($time - start) / 44_000),
+          $sformatf("TICKS %0d then %0d over %0d ns", ticks_before, ticks_after, ($time - start) / 1000));
+  endtask
+
   // Register commands of the scenario, timed from the start of the file
   task automatic play_host_file();
     int          handle;
@@ -1095,6 +1179,9 @@ module tb_top #(
     adc_b_data = '0;
     air_index[0] = 0;
     air_index[1] = 0;
+    a_edge_time = 0;
+    a_edge_ts = 0;
+    samples_after_edge = 0;
     last_sent[0] = -1;
     last_sent[1] = -1;
     #1;
@@ -1300,6 +1387,8 @@ module tb_top #(
         reset_domain(2, "host", SYS_SCRATCH, 32'h1234_5678, 1);
         wait_samples(44_000);
         reset_domain(3, "rxb", DESKEW_TAPS + B_OFFSET, tap_word(trained_taps, 1, 0), 0);
+        wait_samples(44_000);
+        reset_ctrl();
         note("SHELL SLIP any");
         note("SHELL RX_PRESENCE any");
         note("SHELL RING_DROP any");
@@ -1312,6 +1401,11 @@ module tb_top #(
         wait (air_index[0] >= file_start + gap_at);
         ts_before = longint'(dut.ts_now);
         gap_ts_before = ts_before;
+        // The PLL model stops its outputs with its reference unless a run-on
+        // time is set. With it the core clock runs on and only the fast
+        // detector in clk_core can hold the core in time.
+        if (gap_fast) dut.u_shell.u_clock_gen.u_pll_core.run_on = 500_000.0;
+        samples_after_edge = 0;
         if (!gap_b_only) rx_stopped[0] = 1'b1;
         rx_stopped[1] = 1'b1;
         air_before = air_index[0];
@@ -1327,8 +1421,13 @@ module tb_top #(
           check("b_loss_b_present_low", !dut.b_present);
         end
         #(longint'(gap_us) * 1_000_000 - ($time - gap_start));
+        if (!gap_b_only)
+          check("gap_samples_after_last_edge", samples_after_edge <= FAST_HOLD_CYCLES + CAPTURE_STAGES,
+                $sformatf("%0d A samples reached the core after its last DCO edge", samples_after_edge));
+        gap_edge_ts = a_edge_ts;
         rx_stopped[0] = 1'b0;
         rx_stopped[1] = 1'b0;
+        if (gap_fast) dut.u_shell.u_clock_gen.u_pll_core.run_on = 0.0;
         expected_slips++;
         if (!gap_b_only) begin
           note("SHELL GAP_START 1");
@@ -1444,19 +1543,26 @@ module tb_top #(
     end
     if (gap_at >= 0 && !gap_b_only && samples > 0) begin
       check("gap_start_body", start_words.size() == 5 && start_words[0][23:16] == 0
-            && start_words[4] == 32'h3, $sformatf("%0d words, flags and word 4 %p", start_words.size(),
-            start_words));
+            && start_words[4] == (gap_fast ? 32'h7 : 32'h3), $sformatf("%0d words, flags and word 4 %p",
+            start_words.size(), start_words));
+      if (start_words.size() == 5)
+        check("gap_hold_bound", longint'({start_words[2], start_words[1]}) - gap_edge_ts >= 0
+              && longint'({start_words[2], start_words[1]}) - gap_edge_ts <= FAST_HOLD_CYCLES,
+              $sformatf("GAP_START at ts %0d, last A edge at ts %0d", {start_words[2], start_words[1]},
+                        gap_edge_ts));
       if (end_words.size() == 6) begin
         longint advance;
         longint ticks;
         longint error;
+        longint correction;
         ticks = end_words[3];
         advance = end_words[4];
+        correction = gap_fast ? 36 : 44;
         check("gap_advance_formula",
-              advance >= (ticks * 352) / 100 + 44 - 1 && advance <= (ticks * 352) / 100 + 44 + 1,
-              $sformatf("ticks %0d advance %0d, expected ticks x 3.52 + 44", ticks, advance));
-        check("gap_uncertainty", longint'(end_words[5]) == 30,
-              $sformatf("uncertainty %0d, expected 30", end_words[5]));
+              advance >= (ticks * 352) / 100 + correction - 1 && advance <= (ticks * 352) / 100 + correction + 1,
+              $sformatf("ticks %0d advance %0d, expected ticks x 3.52 + %0d", ticks, advance, correction));
+        check("gap_uncertainty", longint'(end_words[5]) == (gap_fast ? 4 : 30),
+              $sformatf("uncertainty %0d, expected %0d", end_words[5], gap_fast ? 4 : 30));
         check("gap_length_register", longint'(last_gap_register) == ticks && gaps_register == 1,
               $sformatf("CLK_LAST_GAP %0d, CLK_GAPS %0d, GAP_END ticks %0d", last_gap_register,
                         gaps_register, ticks));
