@@ -18,7 +18,10 @@ operation, limits and mode changes, and its budgets were recomputed, before
 any design work. Rows DR-01 to DR-13 come from that review, rows DR-14 to
 DR-18 from a second pass over the fixed plan, rows DR-19 to DR-24 were found
 while the specification was written, and rows from DR-25 on were found when
-the documents were brought in line with the RTL. Every row was shown with
+the documents were brought in line with the RTL. Rows DR-28 to DR-42 come
+from the review of the re-acquisition, counter search, shell placement reuse,
+I/O-cell register and deskew designs before their RTL and flow were written.
+Every row was shown with
 its failing case. The fix column gives the fix as the RTL builds it, or the
 reason it is not built, with the known fault (K) of the hampsteader-ble Design
 Specification, Section Known Faults and Gaps, that tracks it. The last column
@@ -58,11 +61,13 @@ hampsteader-ble Verification Plan, or says that none does yet.
        read without the key. The follower keeps 30 ms windows and drops a
        link whose packets are still being received.
      - high (export), medium (full)
-     - Partly built. Packets outside their window start re-acquisition, but
-       re-acquisition only re-anchors and finds no new interval (K7). A slot
-       is released only after its supervision timeout.
-     - not yet covered in the RTL; model only:
-       tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter
+     - In the model, not in the RTL (K7). Three stray events start
+       re-acquisition, which recovers interval, anchor and counter from the
+       event starts. In the full build ccm returns the decrypted update,
+       which CONTROL applies at its instant.
+     - model: tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter,
+       test_reacquisition_csa1_counter_modulo_37; tb/unit/follower
+       decrypted_update_applied (full build); RTL recovery not covered
    * - DR-04
      - A 4.2 peripheral advertises with ChSel = 0 and a 5.0 central answers
        with ChSel = 1. The link runs CSA #1, but CREATE picks CSA #2 and 36 of
@@ -78,9 +83,9 @@ hampsteader-ble Verification Plan, or says that none does yet.
        encrypts with an LE Secure Connections key (EDIV and Rand zero). No
        address-pair tag matches.
      - high
-     - Designed, not built (ccm, K14). The key store holds IRKs with identity
-       addresses, and ccm resolves InitA and AdvA at CREATE.
-     - not yet covered; model functions only:
+     - The key store holds IRKs with identity addresses, and ccm resolves
+       InitA and AdvA at CREATE.
+     - tb/unit/ccm irk_central, ltk_by_address;
        tests/test_model_crypto.py::test_resolvable_private_address,
        tests/test_model_follower.py::test_key_lookup_order
    * - DR-06
@@ -88,12 +93,13 @@ hampsteader-ble Verification Plan, or says that none does yet.
        and one event is missed. The packet counter is four behind and every
        later PDU stays undecryptable.
      - high
-     - Designed, not built (ccm, K14). A forward search bounded by the missed
-       airtime at one new PDU per 500 us per direction, on screened PDUs, with
-       continuation fragments held.
-     - not yet covered in the RTL; model:
+     - A forward search bounded by the missed airtime at one new PDU per
+       500 us per direction, in the background, on screened PDUs and on
+       continuation fragments with a full MIC check.
+     - tb/unit/ccm missed_pdus; model:
        tests/test_model_follower.py::test_counter_search_bounded_by_missed_airtime,
-       ::test_continuations_wait_for_a_screened_pdu; model/murphi/message.m
+       ::test_continuations_are_searched_and_a_match_clears_the_count;
+       model/murphi/message.m
    * - DR-07
      - An interval update from 30 ms to 7.5 ms at instant N+6, and event N+6
        is missed. CLOSE keeps adding 30 ms and the link is lost. A 250 ms gap
@@ -148,10 +154,10 @@ hampsteader-ble Verification Plan, or says that none does yet.
      - 384 pages of 256 bytes cannot hold 192 contexts of 517-byte ATT SDUs
        (576 pages), nor 96 IPSP SDUs of 1,284 bytes.
      - medium
-     - Designed, not built (l2cap, K14). Each context is capped at 4 pages,
-       and an SDU over the cap or meeting an empty pool is passed on as
-       L2CAP_FRAG records.
-     - not yet covered in the RTL; model:
+     - Each context is capped at 4 pages, and an SDU over the cap or meeting
+       an empty pool is passed on as L2CAP_FRAG records.
+     - tb/top case l2cap_longest (cap, both builds), tb/top case l2cap_pool
+       (empty pool, export build); model:
        tests/test_model_follower.py::test_reassembly_over_cap_passes_fragments,
        ::test_reassembly_pool_empty_and_broken_sdu
    * - DR-13
@@ -202,9 +208,11 @@ hampsteader-ble Verification Plan, or says that none does yet.
        empty windows count as misses and the counter advances by two per real
        event.
      - high (export), medium (full)
-     - Partly built. Three wrong-channel first packets start re-acquisition,
-       but re-acquisition recovers neither the interval nor the counter (K7).
-     - not yet covered in the RTL; model only:
+     - In the model, not in the RTL (K7). The stray events of the new
+       schedule record event starts, and the slot is followed again at the
+       third event after the instant.
+     - tb/top case enc_update (export build, 7.5 ms to 15 ms, a listed miss
+       until the RTL has the rule); model:
        tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter
    * - DR-18
      - One connection resumes with a stale packet counter after a 1 s gap, so
@@ -212,46 +220,51 @@ hampsteader-ble Verification Plan, or says that none does yet.
        106 KB arrive against 20 KB of buffer and decryption stops for every
        other connection.
      - high
-     - Designed, not built (ccm, K14). Background searches with their own
-       bounded buffer, synchronized connections first, no further search of a
-       direction after 3 exhausted searches.
-     - not yet covered
+     - Background searches with their own bounded held buffer, synchronized
+       connections first, no further search of a direction after 3 exhausted
+       searches.
+     - tb/unit/ccm dr18_outdated_key; tb/top case stale_key (full build)
    * - DR-19
      - A 7.5 ms link with SCA 0 is unheard for 5 s. Its window half-width
        grows past half the interval, so event n+1's window opens before event
        n is decided.
      - medium
-     - Not built (K5). The half-width has no cap.
-     - not yet covered
+     - W is capped at I/2 - 1,100 samples, so neighbouring windows stay
+       2,200 samples apart.
+     - tb/unit/follower window_half_width_cap;
+       tests/test_model_follower.py::test_window_half_width_capped_at_half_interval
    * - DR-20
      - Receiver A's clock stops. The monitor at 25 MHz needs several ticks to
        declare the loss, and meanwhile clk_core comes from a PLL without
        reference and the core writes stale samples.
      - medium
-     - Not built (K3). The core is held only after the monitor's 8-tick
-       report. The gap correction of 44 samples and the uncertainty of 30
-       cover the missed time.
-     - partly: tb/top case gap and tb/unit/shell_rf gap checks (timestamp
-       after the gap); stale samples not covered
+     - Fixed. A detector in clk_core watches a divided copy of A's DCO and
+       holds the core within 10 cycles of the last edge. The monitor also
+       watches the DCO. A gap started by the detector has a correction of 36
+       and an uncertainty of 4 (K3 keeps 44 and 30 for the monitor path).
+     - tb/unit/shell_rf fast_gap checks (hold bound, stale samples, GAP_START,
+       timestamp error) with A's PLL running on, and the gap checks
    * - DR-21
      - The DELAYF range (128 taps of about 25 ps, 3.2 ns) is shorter than the
        5.68 ns bit time. A lane whose eye centre lies outside the range cannot
        be centred by delaying the data.
      - medium
-     - Not built (K4). No PLL phase step and no edge select. Training sweeps
-       the taps only.
-     - not yet covered (tb/unit/shell_rf deskew checks lanes inside the range
-       only)
+     - Fixed. The receiver clock comes from the PLL's CLKOS, stepped in
+       237 ps over a whole period, with a per-lane word slip for a lane one
+       bit early and the DELAYF taps on each lane. Training sweeps the phase,
+       then each lane's taps (K4 for the assumed phase-step pins).
+     - tb/unit/shell_rf deskew checks: lanes skewed 0 to 5.6 ns, each checked
+       for its distance from the eye centre and for clean samples
    * - DR-22
      - A 517-byte ATT SDU gives a 136-word L2CAP_SDU record, but the record
        path was sized for 72-word packet records. Under the DR-16 rule such a
        record never becomes complete and the record builder stops.
      - high
-     - Partly built. The record builder keeps a record only when it fits whole, so
-       nothing stops, but the crossing buffer and the host crossing hold 512
-       words, below the 518 words the page cap of 8 would need (K13). The
-       page cap is 4 pages, 262 words.
-     - not yet covered (l2cap not built)
+     - The record builder keeps a record only when it fits whole, so nothing
+       stops, and the page cap of 4 pages keeps every L2CAP record at or
+       below 262 words, inside the 512-word crossings (K13).
+     - tb/top case l2cap_longest (a 1,024-byte SDU in a 262-word record, both
+       builds)
    * - DR-23
      - A two-way set-associative table of 2 x 256 entries with one hash fails
        an insertion in 84% of loads of 96 random addresses.
@@ -266,9 +279,10 @@ hampsteader-ble Verification Plan, or says that none does yet.
        rule that any packet outside its window starts re-acquisition restarts
        the slot about once a second.
      - medium
-     - Not built (K6). One OUTSIDE packet of an established slot starts
-       re-acquisition.
-     - not yet covered
+     - Re-acquisition starts after three stray events in a row, and an event
+       whose first packet is inside its window resets the count.
+     - tb/unit/follower two_stray_events_tolerated, three_stray_events_reacquire;
+       tests/test_model_follower.py::test_three_stray_events_start_reacquisition
    * - DR-25
      - A CONNECT_IND reuses the access address of a followed connection (a
        central reconnecting after a lost link). The insert rewrites the table
@@ -276,9 +290,10 @@ hampsteader-ble Verification Plan, or says that none does yet.
        release later removes the new connection's entry, after which the new
        connection's packets are no longer received.
      - medium
-     - Not fixed (K8). The packet path must release the slot that follows the
-       address before it inserts it.
-     - not yet covered in the RTL; the model's replacement:
+     - The packet path releases the slot that follows the address
+       (CONN_RELEASE reason 3) before it inserts the address for the new
+       slot.
+     - tb/unit/follower followed_address_replaced, replacing_connection_labelled;
        tests/test_model_follower.py::test_request_with_followed_address_replaces_slot
    * - DR-26
      - A record longer than 512 words (an L2CAP record with a page cap above
@@ -286,9 +301,9 @@ hampsteader-ble Verification Plan, or says that none does yet.
        ring would fill the 512-word host crossing without a commit and stop
        the upstream stream.
      - high (when l2cap lands)
-     - Not fixed (K13). The page cap stays at 4 pages until the crossings are
-       enlarged.
-     - not yet covered
+     - The page cap stays at 4 pages (K13), so no record exceeds 262 words.
+     - tb/unit/l2cap longest record; tb/top case l2cap_longest; make
+       rate-runs (262-word records through the ring and the bridge)
    * - DR-27
      - The host writes ALIGN TRIM during traffic. The B timestamps move at
        once but the B phase four cycles later, so B frames in progress mix
@@ -297,6 +312,142 @@ hampsteader-ble Verification Plan, or says that none does yet.
      - Not fixed (K1). Trim is meant to be written once per board before
        capture starts.
      - not yet covered
+   * - DR-28
+     - A 30 ms link with a 251-byte central PDU and an unheard 160-byte reply:
+       the next central packet follows 3,748 us later, is taken as an event
+       start, and the slot locks at 26.25 ms and loops through
+       re-acquisition. A dense 7.5 ms link never leaves a 2.5 ms gap, so no
+       start is ever seen.
+     - high
+     - An event start is a packet on another channel than the previous heard
+       packet, or on the same channel after a gap longer than the previous
+       packet's airtime plus 150 + 2,120 + 150 us. The interval is taken from
+       two agreeing start spacings.
+     - tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter
+       (model); RTL see K7
+   * - DR-29
+     - CSA #1 channels repeat every 37 counters, so a counter search over 38
+       or more candidates (a CSA #1 link at 100 ms after 300 ms of strays)
+       never gives a unique match.
+     - high
+     - CSA #1 searches at most 37 candidates and takes the one nearest the
+       count estimated from elapsed time; the counter is then known modulo
+       37.
+     - tests/test_model_follower.py::test_reacquisition_csa1_counter_modulo_37
+       (model); RTL see K7
+   * - DR-30
+     - An encrypted update from 1 s to 7.5 ms puts the true counter about 400
+       past the last anchored one. A 64-candidate cap leaves it out, and a
+       false unique match is then taken with probability 51% to 99.9%.
+     - high
+     - No 64 cap. The second channel is tested at c + m for m intervals, and
+       starts are added until the expected number of false matches is below
+       10^-3 and while the match is ambiguous.
+     - tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter
+       (model); RTL see K7
+   * - DR-31
+     - An update from 30 ms to 60 ms with WinOffset 0: starts recorded only
+       after the third stray give recovery at event 5 after the instant, not
+       the stated 3.
+     - medium
+     - Starts are recorded from the first stray on, and the bound is stated
+       from this case.
+     - tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter
+       (model, 3 events); RTL see K7
+   * - DR-32
+     - A 10,000-byte SDU in 251-byte PDUs with PDU 10 missed: the following
+       continuation fragments fill the 8-entry held buffer, overflow counts
+       three exhausted searches, the direction is barred for the session, and
+       the held entries block every other direction.
+     - high
+     - Continuation fragments are searched with a full MIC check. Overflow is
+       not an exhausted search, a match clears the count, a direction's held
+       PDUs leave with MIC_FAIL when its search ends or it is barred, and a
+       direction holds at most 4 of the 8 entries.
+     - tb/unit/ccm missed_pdus;
+       tests/test_model_follower.py::test_continuations_are_searched_and_a_match_clears_the_count
+   * - DR-33
+     - Event e - 1 carries the central's W (SN 0). In event e its X (SN 1) is
+       lost and Y (SN 0, new) is heard. A rule that trusts the SN because the
+       previous event had a central packet labels Y RETRANSMIT, and ccm tries
+       it at W's counter.
+     - medium
+     - The SN is trusted only along a T_IFS chain inside an event, or across
+       events after a heard closing exchange with MD 0 both ways.
+     - tb/unit/follower murphi_m1, sn_trusted_after_closed_event
+   * - DR-34
+     - 37 encrypted 251-byte PDUs ending together need 162 us of AES time,
+       while ccm's input holds two packets, so about 2,520 words wait
+       upstream of ccm.
+     - medium
+     - ccm has a 2,048-word input FIFO, which with the combiner's queue holds
+       the burst.
+     - tb/unit/ccm aligned_burst
+   * - DR-35
+     - The first two encrypted PDUs of a direction are missed. With B = 1
+       before the first match each search covers one counter, and the
+       direction is barred after three PDUs.
+     - low
+     - Before the first match the search bound is taken from the time of
+       LL_ENC_RSP or LL_START_ENC_REQ.
+     - tb/unit/ccm missed_pdus
+   * - DR-36
+     - A 64-word held entry cannot hold a 63-word PDU and its descriptor.
+     - low
+     - Held entries hold 65 payload words, and their descriptors sit in the
+       entry table.
+     - tb/unit/ccm dr18_outdated_key (251-byte PDUs held)
+   * - DR-37
+     - The IDDRX1F's falling edge comes one whole bit (5.68 ns) after the
+       rising edge at 88 MHz, so a per-lane edge select only slips a word.
+       Sampling phases from 3.2 to 5.68 ns stay out of reach of the taps.
+     - high
+     - Each receiver's capture clock phase is stepped through the PLL, and each
+       lane is trimmed with DELAYF and a one-bit word slip. The lane centres
+       of a receiver, modulo one bit, must lie within 2.7 ns of each other.
+     - tb/unit/shell_rf deskew case with lanes skewed 0 to 5.6 ns
+   * - DR-38
+     - A training scale that adds half a bit per edge interleaves points one
+       bit apart, so error-free runs are cut or merged and a lane is set up
+       to 1.61 ns off its eye centre.
+     - medium
+     - Training searches the receiver phase first, then each lane's taps on
+       their own axis, and a run that touches either end of the tap range is
+       treated as truncated.
+     - tb/unit/shell_rf deskew case (distance from each eye centre checked)
+   * - DR-39
+     - A placement file that binds every shell cell fails every run, because
+       the packer has already bound the pads, their I/O logic and the clock
+       buffers, and some shell cells (nextpnr's carry cells, the global
+       buffers) do not carry the shell's prefix.
+     - high
+     - Cells already bound are checked against the file instead of bound,
+       nextpnr's carry cells are found through their chain, and the flow
+       fails on a missing, extra or stale entry.
+     - runs/pnr run 5 (every shell cell on the same bel in both builds);
+       flow/shell_place.py failure cases
+   * - DR-40
+     - A carry chain bound while the flip-flop it feeds is free crashes the
+       placer (std::out_of_range), and the simulated-annealing placer moves
+       16 of 23 bound cells.
+     - medium
+     - A cluster is bound whole or not at all. Two boundary cells that the
+       packer joins with core flip-flops are left free (K16).
+     - runs/pnr run 5; flow/shell_place.py check of bound chains
+   * - DR-41
+     - A register that drives an output enable is packed into the I/O cell
+       only with syn_useioff and with no LUT between it and the pad, while an
+       active-high enable needs an inverter.
+     - medium
+     - The tristate registers hold the tristate value and carry syn_useioff.
+     - flow/io_check.py on the packed netlists of both builds
+   * - DR-42
+     - The input register adds a cycle, so SDRAM read data captured at CL + 1
+       after the command takes every word one beat early.
+     - low
+     - The read-valid pipeline runs to CL + 2 with the pin sampled at CL + 1.
+     - tb/unit/shell_host at CL 3 and CL 2; every tb/top case against the
+       SDRAM model
 
 Not Checked
 ===========

@@ -21,11 +21,9 @@ the same shell registers and the same record format. The full build follows
 48 connections and the export build 96. The design behind the interface is
 given in the hampsteader-ble Design Specification.
 
-The AES-CCM engine with its key store, the L2CAP reassembly and the export
-build's trigger engine are not yet in the RTL. Their registers and records
-are given in the sections marked as not built, as the bit-exact model
-implements them. Until they are built, an access to their register blocks
-ends with an error response and their records are never produced.
+The AES-CCM engine and its key store are in the full build only, and the
+match-and-trigger engine in the export build only. An access to the register
+block of a unit that the build does not contain ends with an error response.
 
 Ports
 =====
@@ -58,22 +56,22 @@ Section Pins and Banks.
    osc_25m                 in      1      LVCMOS33  default              25 MHz oscillator, pin A24
    sdram_clk               out     1      LVCMOS33  DRIVE=8, FAST        SDRAM clock, 125 MHz, inverted, from an ODDRX1F
    sdram_cke               out     1      LVCMOS33  DRIVE=8, FAST        SDRAM clock enable, always high
-   sdram_cs_n              out     1      LVCMOS33  DRIVE=8, FAST        SDRAM chip select
-   sdram_ras_n             out     1      LVCMOS33  DRIVE=8, FAST        SDRAM row strobe
-   sdram_cas_n             out     1      LVCMOS33  DRIVE=8, FAST        SDRAM column strobe
-   sdram_we_n              out     1      LVCMOS33  DRIVE=8, FAST        SDRAM write enable
-   sdram_ba[1:0]           out     1      LVCMOS33  DRIVE=8, FAST        SDRAM bank address
-   sdram_a[12:0]           out     1      LVCMOS33  DRIVE=8, FAST        SDRAM address (8192 rows, 512 columns)
+   sdram_cs_n              out     1      LVCMOS33  DRIVE=8, FAST        SDRAM chip select, I/O-cell register
+   sdram_ras_n             out     1      LVCMOS33  DRIVE=8, FAST        SDRAM row strobe, I/O-cell register
+   sdram_cas_n             out     1      LVCMOS33  DRIVE=8, FAST        SDRAM column strobe, I/O-cell register
+   sdram_we_n              out     1      LVCMOS33  DRIVE=8, FAST        SDRAM write enable, I/O-cell register
+   sdram_ba[1:0]           out     1      LVCMOS33  DRIVE=8, FAST        SDRAM bank address, I/O-cell register
+   sdram_a[12:0]           out     1      LVCMOS33  DRIVE=8, FAST        SDRAM address, I/O-cell register
    sdram_dqm[1:0]          out     1      LVCMOS33  DRIVE=8, FAST        SDRAM byte masks
-   sdram_dq[15:0]          inout   1      LVCMOS33  DRIVE=8, FAST        SDRAM data
+   sdram_dq[15:0]          inout   1      LVCMOS33  DRIVE=8, FAST        SDRAM data, I/O-cell output, tristate and input
    ft_clk                  in      0      LVCMOS33  default              Bridge clock, 100 MHz, pin A2
-   ft_data[31:0]           inout   0, 7   LVCMOS33  DRIVE=8, FAST        Bridge data
-   ft_be[3:0]              inout   0, 7   LVCMOS33  DRIVE=8, FAST        Bridge byte enables, driven to 1111 with the data
-   ft_txe_n                in      0      LVCMOS33  default              Bridge can accept upstream data, active low
-   ft_rxf_n                in      0      LVCMOS33  default              Bridge holds downstream data, active low
-   ft_wr_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge write strobe
-   ft_rd_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge read strobe
-   ft_oe_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge data output enable
+   ft_data[31:0]           inout   0, 7   LVCMOS33  DRIVE=8, FAST        Bridge data, I/O-cell output, tristate and input
+   ft_be[3:0]              inout   0, 7   LVCMOS33  DRIVE=8, FAST        Bridge byte enables, 1111 with the data, I/O cell
+   ft_txe_n                in      0      LVCMOS33  default              Bridge can accept data, active low, I/O cell
+   ft_rxf_n                in      0      LVCMOS33  default              Bridge holds data, active low, I/O cell
+   ft_wr_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge write strobe, I/O-cell register
+   ft_rd_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge read strobe, I/O-cell register
+   ft_oe_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge data output enable, I/O-cell register
    ft_reset_n              out     7      LVCMOS33  default              Bridge reset, low only while clk_ctrl is in reset
    ft_wakeup_n             inout   7      LVCMOS33  default              Never driven by the image
    ft_gpio[1:0]            inout   7      LVCMOS33  default              Never driven by the image
@@ -109,8 +107,8 @@ The SDRAM is a 32 MB device of 4 banks x 8192 rows x 512 columns x 16 bits.
 Commands, addresses and write data change on the rising edge of clk_sdram,
 and sdram_clk is the inverted clock, so the SDRAM samples them half a period
 later. sdram_clk stays low while clk_sdram is in reset. Read data is captured
-by a fabric flip-flop on the clk_sdram edge CAS latency plus one cycles after
-the READ command. The timing figures used by the controller are listed in
+by the I/O cell's input register on the clk_sdram edge CAS latency plus one
+cycles after the READ command at the pin. The timing figures used by the controller are listed in
 the following table, in clk_sdram cycles of 8 ns.
 
 .. table:: SDRAM timing used by the controller
@@ -211,7 +209,7 @@ Responses and upstream stream
 The upstream stream is a sequence of whole records. Register responses do not
 pass through the SDRAM ring, so a full ring never delays or drops them. A
 response waiting at a record boundary is sent before the next ring record.
-The longest record is 71 words (262 once l2cap is built), so a response
+The longest record is 262 words (an L2CAP record), so a response
 waits at most that many upstream words behind a ring record once the host
 reads. A record's first word gives
 its length, which lets the host find the next record without knowing its
@@ -244,9 +242,9 @@ address inside it that the block's table does not list is unmapped.
    0x1140-0x117F    DEMOD_B     clk_core    demodulator B
    0x1200-0x123F    COMBINER    clk_core    diversity combiner
    0x1300-0x13FF    FOLLOWER    clk_core    connection follower
-   0x1400-0x14FF    CCM         clk_core    key store and decryption, full build, not built
-   0x1500-0x15FF    L2CAP       clk_core    reassembly, not built
-   0x1600-0x16FF    TRIG        clk_core    match and trigger, export build, not built
+   0x1400-0x14FF    CCM         clk_core    key store and decryption, full build
+   0x1500-0x15FF    L2CAP       clk_core    reassembly, no registers
+   0x1600-0x16FF    TRIG        clk_core    match and trigger, export build
    0x1700-0x173F    RECORDS     clk_core    record builder
    0x2000-0x203F    RING        clk_sdram   SDRAM ring
    ===============  ==========  ==========  =====================================================
@@ -291,6 +289,7 @@ RESET ends with an error, and so does a read of an unlisted SYS address. The reg
    \       \            1      RW      0           Request a clk_sdram reset
    \       \            2      RW      0           Request a clk_host reset
    \       \            3      RW      0           Request a clk_rxb reset
+   \       \            4      RW      0           Request a reset of the clk_ctrl register logic
    0x0010  STATUS       0      R       0           clk_core alive
    \       \            1      R       0           clk_sdram alive
    \       \            2      R       0           SDRAM initialized
@@ -306,8 +305,17 @@ together when the timer runs out. Writing zero bits does not clear a request.
 The response to the write is formed before the reset reaches its domain. A
 reset of clk_host discards the response buffer's unsent records, so the
 response to a write that requests a clk_host reset can be lost. STATUS bits
-2 to 5 are synchronized from their domains with two flip-flops. There is no
-reset request for clk_ctrl.
+2 to 5 are synchronized from their domains with two flip-flops.
+
+A write with bit 4 set is answered normally, and no further command starts
+until the clk_ctrl reset has ended. The reset starts when the 32-cycle timer
+runs out, together with the end of any other requested reset, and lasts 32
+clk_ctrl cycles. It clears the register bus master, SCRATCH and RESET, the
+CLOCKS block and both ADC blocks, whose CONTROL returns to its reset value
+and a running serial transfer is cut. TICKS keeps counting, gap records are
+kept and no other domain is reset. Commands sent meanwhile wait in the
+command buffer, and the first starts in the first clk_ctrl cycle after the
+reset ends.
 
 CLOCKS block
 ------------
@@ -424,6 +432,7 @@ DESKEW_A addresses.
    0x1044  STATUS       0      R       0         Measurement running
    \       \            1      R       0         A tap of this receiver is moving
    \       \            2      R       \-        The last measurement started was on this receiver
+   \       \            3      R       0         This receiver's clock phase is moving
    \       \            27:16  R       \-        DELAYF CFLAG of lanes 0 to 11 of this receiver
    0x1048  SAMPLES      15:0   RW      4096      Samples counted by one measurement (shared)
    0x104C  PATTERN0     23:0   RW      0x555555  Expected word 0: bits 11:0 Q, bits 23:12 I (shared)
@@ -440,6 +449,8 @@ DESKEW_A addresses.
    \       \            31:24  R       0         Lane 3
    0x1064  ERRORS1      \      R       0         Lanes 4 to 7, same layout
    0x1068  ERRORS2      \      R       0         Lanes 8 to 11, same layout
+   0x106C  PHASE        5:0    RW      0         Clock phase target, 0 to 47 steps of 237 ps, kept over a core reset
+   0x1070  SLIP         11:0   RW      0         Word slip of lanes 0 to 11, kept over a core reset
    ======  ===========  =====  ======  ========  ==========================================================
 
 A CONTROL write always writes the alternate bit, so bit 1 must be given with
@@ -454,7 +465,15 @@ every 8 clk_core cycles, visiting the 24 lanes in turn, so a write of new
 targets completes after at most 128 x 24 steps. A load (CONTROL[2]) holds
 LOADN low for 8 cycles, which sets the receiver's DELAYFs to tap 0, and the
 engine then moves them back to their targets. TAPS reads return the targets.
-There is no PLL phase step and no per-lane edge select.
+
+The phase engine steps the receiver's PLL output (CLKOS) one step of 237 ps
+at a time toward the PHASE target, every 16 clk_core cycles, receiver A
+before B. A write of a value above 47 is ignored. Each step of A moves
+clk_core itself, so one core cycle is 237 ps longer or shorter. PHASE reads
+return the target. A SLIP bit set takes that lane's I bit from the previous
+falling edge and its Q bit from the rising edge, for a lane one bit early.
+The training rule is given in the Design Specification, Section Capture and
+Deskew.
 
 DEMOD_A and DEMOD_B blocks
 --------------------------
@@ -582,14 +601,17 @@ write ends with an error. The registers are listed in the following table.
 DROPPED counts the records that a core RING_DROP reports when that RING_DROP
 is itself dropped. The ring has no flush register.
 
-CCM block (full build, not built)
----------------------------------
+CCM block (full build)
+----------------------
 
 The key store holds 64 long-term keys (LTKs) and 32 identity resolving keys
 (IRKs). A key is staged in KEY0 to KEY3 and its tag in TAG0 to TAG3, and a
-write of KEY_CMD commits both to an entry and clears KEY0 to KEY3. Keys can
-never be read back. The registers, as the model implements them, are listed
-in the following table.
+write of KEY_CMD commits both to an entry and clears KEY0 to KEY3. The tag
+registers keep their values. The LTK entries 0 to 63 are shared by kinds 0
+and 1, so a store of either kind replaces the entry. Keys can never be read
+back. The block is in clk_core and ignores address bits 1:0. A write to a
+read-only register, and any access to an address that the table does not
+list, ends with an error. The registers are listed in the following table.
 
 .. table:: CCM registers
 
@@ -607,11 +629,22 @@ in the following table.
    0x1420  KEY_CMD      5:0    W       \-     Entry index, 0 to 63 for an LTK, 0 to 31 for an IRK
    \       \            9:8    W       \-     Kind, 0 LTK by EDIV and Rand, 1 LTK by address pair, 2 IRK
    \       \            12     W       \-     0 store, 1 delete
+   0x1430  STATUS       3:0    R       0      Held PDUs
+   \       \            8      R       0      Search running
+   0x1434  DECRYPTED    31:0   R       0      PDUs passed on with DECRYPTED
+   0x1438  MIC_FAIL     31:0   R       0      PDUs passed on with MIC_FAIL
+   0x143C  NO_KEY       31:0   R       0      LL_ENC_RSPs for which no LTK matched
+   0x1440  SEARCHES     31:0   R       0      Counter searches run
+   0x1444  FOUND        31:0   R       0      Counter searches that found the counter
+   0x1448  HELD_FULL    31:0   R       0      PDUs refused by a full held buffer
    ======  ===========  =====  ======  =====  ==========================================================
 
-A KEY_CMD write of kind 3, or of an IRK index above 31, is ignored. The tag
-words depend on the kind, as the following table shows. An address type bit
-is 1 for a random address.
+A KEY_CMD write of kind 3, or of an IRK index above 31, is ignored, and KEY0
+to KEY3 are cleared all the same. The key is written into the store over the
+8 clocks after the command and is in use from the end of them. The register
+master issues one access at a time and waits for its answer across the clock
+crossing, so two commands are always more than 8 clocks apart. The tag words depend on the kind, as the following table shows. An
+address type bit is 1 for a random address.
 
 .. table:: CCM tag words
 
@@ -632,19 +665,23 @@ is 1 for a random address.
    \                    \         16      Identity address type
    ===================  ========  ======  ==========================================
 
-In the export build the CCM range is unmapped.
+A key takes effect at the next CREATE (IRKs) or LL_ENC_RSP (LTKs). In the
+export build the CCM range is unmapped.
 
-L2CAP block (not built)
------------------------
+L2CAP block
+-----------
 
-The model has no L2CAP registers. The page cap is fixed at 4 pages of 256
-bytes per context and the pool at 384 pages.
+The reassembly unit has no registers, and every address of its range is
+unmapped. The page cap is fixed at 4 pages of 256 bytes per context and the
+pool at 384 pages.
 
-TRIG block (export build, not built)
-------------------------------------
+TRIG block (export build)
+-------------------------
 
-The match-and-trigger engine has four rules. The registers, as the model
-implements them, are listed in the following table.
+The match-and-trigger engine has four rules. Its block is in clk_core and
+ignores address bits 1:0. A write to STATUS or DISCARDED ends with an error
+and changes nothing, and so does any access to an unlisted address in the
+range. The registers are listed in the following table.
 
 .. table:: TRIG registers
 
@@ -654,8 +691,12 @@ implements them, are listed in the following table.
    0x1600  CONTROL         0      W       0           Gate enable (0 passes every record)
    \       \               1      W       0           Write 1: arm
    \       \               2      W       0           Re-arm when the post-trigger time ends
+   0x1604  STATUS          1:0    R       0           State, 0 idle, 1 armed, 2 post
+   \       \               8      R       0           Pre-trigger buffer overflowed since arming
+   \       \               27:16  R       0           Words held in the pre-trigger buffer
    0x1608  PRE_TIME        31:0   W       10000       Pre-trigger time in microseconds
    0x160C  POST_TIME       31:0   W       1000000     Post-trigger time in microseconds
+   0x1610  DISCARDED       31:0   R       0           Records discarded by the gate since the previous trigger
    0x1640  R0_CONTROL      0      W       0           Rule enable
    \       \               1      W       0           Require a good CRC
    \       \               2      W       0           Count only after the previous rule has fired since arming
@@ -673,7 +714,11 @@ implements them, are listed in the following table.
    0x16A0  R3_CONTROL      \      \       \           Rule 3, as rule 0 plus 0x60
    ======  ==============  =====  ======  ==========  ==========================================================
 
-In the full build the TRIG range is unmapped.
+Writing 1 to the arm bit enters the armed state from any state and clears
+the match counts and the overflow bit. Clearing the gate enable releases the
+held records in order without a TRIGGER record. The states and the rules are
+given in the hampsteader-ble Design Specification, Section Match-and-Trigger
+Engine. In the full build the TRIG range is unmapped.
 
 Records
 =======
@@ -711,13 +756,14 @@ a type's table are zero. The record types are listed in the following table.
    0x04  SLIP          alignment           4       Core timestamp of the B FIFO restart
    0x05  RING_DROP     builder or merge    7       Timestamp of the first record dropped
    0x06  CONN_CREATE   follower            10      Sync timestamp of the connection request
-   0x07  CONN_RELEASE  follower            5       Decision time of the releasing CLOSE
+   0x07  CONN_RELEASE  follower            5       Decision time of the releasing CLOSE, or the replacing
+                                                   request's sync timestamp (reason 3)
    0x08  TABLE_FULL    follower            5       Sync timestamp of the connection request
    0x09  PHY_LEFT      follower            6       Predicted anchor of the instant event
    0x0A  RX_PRESENCE   alignment           4       Core timestamp of the change
-   0x10  L2CAP_SDU     l2cap, not built    6-262   Sync timestamp of the first fragment
-   0x11  L2CAP_FRAG    l2cap, not built    6-262   Sync timestamp of the first fragment in the record
-   0x20  TRIGGER       trigger, not built  6       Sync timestamp of the packet that fired
+   0x10  L2CAP_SDU     l2cap               6-262   Sync timestamp of the first fragment
+   0x11  L2CAP_FRAG    l2cap               6-262   Sync timestamp of the first fragment in the record
+   0x20  TRIGGER       trigger             6       Sync timestamp of the packet that fired
    0xF0  REG_RESPONSE  register master     5       Zero
    ====  ============  ==================  ======  ==================================================
 
@@ -764,14 +810,14 @@ air order. The packet flags are listed in the following table.
    1    DESYNC      First packet of its event on another channel than predicted
    2    OUTSIDE     Assigned by time only: first packet outside its window, or before it
    3    ENCRYPTED   Non-empty PDU sent after that direction's encryption start
-   4    DECRYPTED   Payload replaced by plaintext (ccm, not built, never set)
-   5    MIC_FAIL    Encrypted and not decryptable (ccm, not built, never set)
+   4    DECRYPTED   Encrypted, MIC matched, payload before the MIC replaced by plaintext (full build)
+   5    MIC_FAIL    Encrypted and no counter or key gave a matching MIC (full build)
    6    CONTROL     Good CRC, known direction, LLID 11
    7    CREATE      CONNECT_IND or AUX_CONNECT_REQ that created a slot
    ===  ==========  ======================================================================
 
 RSSI is in level units of 3/8 dB, as the Design Specification defines it. An
-ENCRYPTED PDU carries the ciphertext as received.
+ENCRYPTED PDU carries the ciphertext as received unless DECRYPTED is set.
 
 GAP_START and GAP_END
 ---------------------
@@ -788,14 +834,15 @@ are given in the following table.
    GAP_START  3     31:0    clk_ctrl tick count (SYS TICKS) when the loss was seen
    \          4     0       Receiver A lost, always 1
    \          \     1       Receiver B lost at the same time
+   \          \     2       Loss seen first by the fast detector in clk_core
    GAP_END    3     31:0    Ticks from the loss being seen to the advance being applied
    \          4     31:0    Timestamp advance in samples
-   \          5     31:0    Uncertainty of the advance in samples, 30
+   \          5     31:0    Uncertainty of the advance in samples, 4 after a fast loss, else 30
    =========  ====  ======  ===============================================================
 
-GAP_END's timestamp already includes the advance. The advance is 44 samples
-plus 3.52 samples per tick of word 3, with the fraction carried from one gap
-to the next.
+GAP_END's timestamp already includes the advance. The advance is 36 samples
+after a fast loss and 44 otherwise, plus 3.52 samples per tick of word 3,
+with the fraction carried from one gap to the next.
 
 SLIP and RX_PRESENCE
 --------------------
@@ -875,7 +922,8 @@ zero. The bodies are given in the following table.
    \             9     4:0     Channel map, channels 32 to 36
    \             \     15:8    WinSize, 1.25 ms units
    CONN_RELEASE  3     6:0     Slot
-   \             \     15:8    Reason, 0 supervision timeout, 1 LL_TERMINATE_IND, 2 PHY left LE 1M
+   \             \     15:8    Reason, 0 supervision timeout, 1 LL_TERMINATE_IND, 2 PHY left LE 1M,
+                               3 replaced by a request with the same access address
    \             \     31:16   Event counter at the release
    \             4     31:0    Access address
    TABLE_FULL    3     6:0     127
@@ -889,17 +937,23 @@ zero. The bodies are given in the following table.
    ============  ====  ======  ===============================================================
 
 A PHY_LEFT record is always followed directly by a CONN_RELEASE of the same
-slot with reason 2 and the same timestamp. A slot that never heard an anchor
+slot with reason 2 and the same timestamp. A CONN_RELEASE with reason 3
+carries the sync timestamp of the request that replaces the slot and
+precedes that request's CONN_CREATE. A slot that never heard an anchor
 is released with reason 0 after six missed events. The CONN_CREATE or
 TABLE_FULL record of a request precedes the request's own PACKET record,
 which carries the CREATE flag and the new slot, or slot 127 when refused.
 
-L2CAP records (not built)
--------------------------
+L2CAP records
+-------------
 
-The reassembly unit, as the model implements it, writes an L2CAP_SDU record
-for every SDU that it completes within its page cap, and L2CAP_FRAG records
-for data it cannot hold. The bodies are given in the following table.
+The reassembly unit writes an L2CAP_SDU record for every SDU that it
+completes within its page cap, and L2CAP_FRAG records for data it cannot
+hold. The rules are given in the hampsteader-ble Design Specification,
+Section L2CAP Reassembly. The L2CAP records of a PDU follow its PACKET record
+and precede the PACKET record of the next packet through the unit, and
+follower records can come between them. The bodies are given in the
+following table.
 
 .. table:: L2CAP record bodies
 
@@ -929,12 +983,13 @@ for data it cannot hold. The bodies are given in the following table.
 An L2CAP_SDU record has 6 + ceil(L / 4) words. The information payload
 excludes the four-byte basic header.
 
-TRIGGER (not built)
--------------------
+TRIGGER
+-------
 
-The export build's trigger engine, as the model implements it, writes a
-TRIGGER record when a rule fires, ahead of the records released from its
-pre-trigger buffer. The body is given in the following table.
+The export build's trigger engine writes a TRIGGER record when a rule fires,
+ahead of the records released from its pre-trigger buffer. The released
+records include the packet that fired. The body is given in the following
+table.
 
 .. table:: TRIGGER body
 
@@ -979,6 +1034,8 @@ rely on are:
   RING_DROP, a GAP_START or GAP_END record and a record from clk_core.
 - A RING_DROP precedes every record admitted after the drops it reports.
 - A PHY_LEFT is directly followed by the CONN_RELEASE of its slot.
+- In the full build a PDU held for a counter search leaves after packets that
+  arrived later. The packets of one direction of a slot keep their order.
 - REG_RESPONSE records are in command order.
 - Gap records and core records meet only in the merge, which takes a waiting
   gap record first at each record boundary. A GAP_START can therefore
@@ -1040,10 +1097,22 @@ order is correct and a testbench must accept both.
    Address table commands in a burst              Up to four commands are queued per copy. A fifth arriving while four wait is
                                                   lost. The follower keeps one command outstanding.
    Descriptor from each demodulator in one cycle  Both are queued. The matcher serves expiries before arrivals, A before B.
+   KEY_CMD during a key lookup of the same entry  The lookup sees the old entry, the new one, or no entry. A derived session key is
+                                                  not affected.
+   Slot release while PDUs of the slot are in     They are passed on with MIC_FAIL, held ones included, and the slot's search
+   ccm                                            ends.
+   Counter searches needed by two directions      The direction whose PDU was held first searches first. The PDUs of the other wait
+                                                  in the held buffer.
+   Foreground PDU while a search runs             The foreground PDU takes the AES core after the search block in flight, at most
+                                                  24 clocks later.
    B copy while b_present is low                  Dropped and counted in ABSENT_DROPS. An A copy is passed at once.
    ADC COMMAND write while a transfer runs        Error response. The running transfer completes unchanged.
    TAPS write while the engine moves a tap        The new target replaces the old one.
    ALIGN CONTROL write during traffic             B restarts. Partial packets in both demodulators are dropped and a SLIP with
                                                   cause 2 is written.
    DESKEW measurement started on one window       A measurement started on the other window restarts the shared counters.
+   Two L2CAP contexts needing the last free page  Packets are handled one at a time in arrival order. The first takes the page,
+                                                  and the second is passed on with reason 1.
+   Slot release and packets of the slot in l2cap  A packet already taken by l2cap is finished first. A packet still upstream is
+                                                  handled after the release, in a cleared context.
    =============================================  ==============================================================================

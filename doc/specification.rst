@@ -37,18 +37,16 @@ parameter ``BUILD`` only. The differences are listed in the following table.
    Item                             Full                 Export
    ===============================  ===================  ==========================
    Connection slots                 48                   96
-   AES-CCM engine and key store     present (not built)  absent
+   AES-CCM engine and key store     present              absent
    Encrypted payload in records     plaintext (ccm)      ciphertext as received
-   L2CAP reassembly                 present (not built)  present (not built)
-   Match-and-trigger engine         absent               present (not built)
+   L2CAP reassembly                 96 contexts          192 contexts
+   Match-and-trigger engine         absent               present
    build_code, SYS BUILD[7:0]       0                    1
    ===============================  ===================  ==========================
 
-The AES-CCM engine with its key store, the L2CAP reassembly and the trigger
-engine are not yet in the RTL. Their sections give them as designed and as
-the bit-exact model implements them. Until they are built, hb_core connects
-the follower directly to the record builder, encrypted payloads are recorded
-as received in both builds, and their register ranges are unmapped.
+In the full build ccm sits between the follower and l2cap, and in the export
+build the trigger engine sits after l2cap. The CCM range of the register map is
+unmapped in the export build and the TRIG range in the full build.
 
 The units of the RTL are listed in the following table with the figures of
 their out-of-context runs, against the estimates of the requirements. The
@@ -82,9 +80,11 @@ the version before the host side was reworked, and has not been run again
 since.
 
 A packet passes the units in this order: capture, channelizer, demodulator,
-combiner, follower, record builder, crossing buffer, merge, SDRAM ring,
-bridge. In the complete design ccm (full build), l2cap and the trigger engine
-(export build) sit between the follower and the record builder in that order.
+combiner, follower, ccm (full build), l2cap, trigger engine (export build),
+record builder, crossing buffer, merge, SDRAM ring, bridge. The follower's
+records and l2cap's records are merged at record boundaries, the follower's
+first, and a PHY_LEFT keeps the follower for its CONN_RELEASE
+(rtl/top/core_records.sv).
 
 Clocks and Resets
 =================
@@ -102,10 +102,10 @@ treated as asynchronous.
    =========  =======  ======================  ============  ===========================  ==========================================
    Clock      Freq     Source                  PLL           Divisions (CLKI/FB/OP), VCO  Contents
    =========  =======  ======================  ============  ===========================  ==========================================
-   clk_core   88 MHz   receiver A DCO, W2      LLC_GPLL0     1 / 1 / 6, 528 MHz           capture A, alignment, timestamp, deskew,
+   clk_core   88 MHz   receiver A DCO, W2      LLC_GPLL0     1 / 1 / 6, 528 MHz, CLKOS    capture A, alignment, timestamp, deskew,
                                                                                           channelizers, demodulators, combiner,
                                                                                           follower, record builder
-   clk_rxb    88 MHz   receiver B DCO, W25     LRC_GPLL0     1 / 1 / 6, 528 MHz           capture B, B FIFO write side
+   clk_rxb    88 MHz   receiver B DCO, W25     LRC_GPLL0     1 / 1 / 6, 528 MHz, CLKOS    capture B, B FIFO write side
    clk_sdram  125 MHz  oscillator, A24         URC_GPLL1     1 / 5 / 5, 625 MHz           merge, ring, SDRAM controller
    clk_host   100 MHz  bridge clock, A2        ULC_GPLL1     1 / 1 / 6, 600 MHz           bridge, upstream multiplexer, parser
    clk_ctrl   25 MHz   oscillator, A24         none (DCCA)   \-                           register bus master, SYS, CLOCKS, ADC
@@ -113,21 +113,25 @@ treated as asynchronous.
                                                                                           reset control
    =========  =======  ======================  ============  ===========================  ==========================================
 
-Every PLL uses FEEDBK_PATH CLKOP and CLKOP_CPHASE 2, and none has its dynamic
-phase shift in use. clk_core reaches the core through a DCCA whose CE is the
-gate of the gap control. It opens after receiver A's clock has been good for
-64 clk_ctrl ticks, so the core never sees the VCO before lock. The control
-domain runs from the oscillator, which keeps the register bus and the host
-link up while the RF board has no clocks.
+Every PLL uses FEEDBK_PATH CLKOP and CLKOP_CPHASE 2. The two receiver PLLs
+drive their clock from CLKOS (CLKOS_DIV 6, CLKOS_CPHASE 2), whose phase the
+deskew logic moves in steps of an eighth of the VCO period (237 ps, 48 steps
+to the clock period). CLKOP only closes the loop, because a step on the
+feedback output would be undone by the loop. clk_core reaches the core
+through a DCCA whose CE is the gate of the gap control. It opens after
+receiver A's clock has been good for 64 clk_ctrl ticks, so the core never
+sees the VCO before lock. The control domain runs from the oscillator, which
+keeps the register bus and the host link up while the RF board has no
+clocks.
 
 Resets
 ------
 
-clk_ctrl is reset for 15 of its cycles after configuration and by nothing
-else. Every other domain has its own reset, asserted asynchronously and
-released by a three-stage synchronizer in the domain. The other resets are requested from
-clk_ctrl, as the following table shows, and a request is asserted throughout
-a clk_ctrl reset.
+clk_ctrl is reset as a whole for 15 of its cycles after configuration, and
+that reset requests the reset of every other domain. Every other domain has
+its own reset, asserted asynchronously and released by a three-stage
+synchronizer in the domain. The host can also reset the register logic of
+clk_ctrl alone. The resets are requested as the following table shows.
 
 .. table:: Reset requests
 
@@ -138,6 +142,8 @@ a clk_ctrl reset.
    clk_rxb     SYS RESET[3] is set, or receiver B's clock is not good
    clk_sdram   SYS RESET[1] is set, or clk_sdram is not good
    clk_host    SYS RESET[2] is set, or clk_host is not good
+   clk_ctrl    SYS RESET[4] was written, from the end of the 32-cycle request of that write
+               for 32 clk_ctrl cycles
    ==========  ============================================================================
 
 A loss of receiver A's clock after its first lock is a gap, never a reset.
@@ -149,10 +155,10 @@ table.
    ==========  ======================================================  ==================================================
    Domain      Cleared                                                 Kept
    ==========  ======================================================  ==================================================
-   clk_core    core timestamp (restarts at 0), alignment state and     ALIGN TRIM and the tap targets and DELAYF taps of
-               counts, B FIFO read side, DESKEW measurement, SAMPLES,  both receivers, everything outside clk_core, the
-               PATTERN0/1 and alternate bit, channelizers,             records already committed to the crossing buffer
-               demodulators and their registers, both address table
+   clk_core    core timestamp (restarts at 0), alignment state and     ALIGN TRIM, the tap targets, DELAYF taps, phases
+               counts, B FIFO read side, DESKEW measurement, SAMPLES,  and slips of both receivers, everything outside
+               PATTERN0/1 and alternate bit, channelizers,             clk_core, the records already committed to the
+               demodulators and their registers, both address table    crossing buffer
                copies (512-cycle sweep), combiner, follower (48 or 96
                cycle sweep, every slot freed without CONN_RELEASE),
                ChSel cache, record builder with a record in flight
@@ -166,9 +172,15 @@ table.
    clk_host    bridge state, command parser, read sides of the ring    the ring and its read pointer, commands already in
                and response crossings (records already taken from the  the command buffer
                ring and unsent responses are lost)
-   clk_ctrl    everything in clk_ctrl, and every other domain through  the DELAYF taps, ALIGN TRIM and tap targets, the
-               its reset request                                       command buffer's contents
+   clk_ctrl    register bus master with SCRATCH and RESET, the CLOCKS  TICKS, clock monitors, gap control and its
+               block, ADC_A and ADC_B (a serial transfer is cut and    records, the register bridges with their sequence
+               CONTROL returns to its reset value, so adc_x_reset      numbers, the command buffer and every other
+               goes low), write side of the response crossing          domain
    ==========  ======================================================  ==================================================
+
+A clk_ctrl reset after configuration clears everything in clk_ctrl and
+requests every other domain's reset. It keeps the DELAYF taps, the receiver
+phases and word slips, ALIGN TRIM and the command buffer's contents.
 
 No port accepts a transfer while the logic behind it is in reset. The rules
 that give this are:
@@ -193,6 +205,12 @@ that give this are:
   out of reset.
 - The address table copies take commands into a four-entry queue during
   their 512-cycle sweep and run them after it. Probes during the sweep miss.
+- The register bus master starts no command from the SYS RESET[4] write
+  until the end of the clk_ctrl reset. It answers that write first, and the
+  reset starts only when the other requested resets have ended, so neither
+  the answer nor another domain's reset is cut. Commands wait in the command
+  buffer, and the first starts in the first clk_ctrl cycle after the reset
+  ends.
 
 A port on a divided clock gets that clock or its phase at the boundary. The
 image has no divided clocks in the fabric. The clock monitors divide each
@@ -234,8 +252,8 @@ so the last column is empty.
    12   clk_core               clk_ctrl                    hold and apply acknowledges, cdc_sync     \-            \-
    13   clk_core (ts_now)      clk_ctrl                    read only while the core is held or       120 ns        \-     
                                                            stopped for 3 ticks
-   14   every clock            clk_ctrl                    divide-by-16 toggle and PLL LOCK,         \-            \-
-                                                           cdc_sync
+   14   every clock, for A     clk_ctrl                    divide-by-16 toggle and PLL LOCK,         \-            \-
+        adc_a_dco                                          cdc_sync
    15   clk_ctrl               each domain                 reset request into reset_sync, 3 stages   \-            \-
    16   each domain            clk_ctrl                    reset state back through cdc_sync         \-            \-
    17   clk_ctrl               clk_core                    DCCA CE of the core clock gate            \-            \-
@@ -245,6 +263,13 @@ so the last column is empty.
    20   ADC SDIO pin           clk_ctrl                    sampled one tick after the ADC drives it  \-            \-
    21   clk_core, clk_sdram,   clk_ctrl                    status bits and build_code, cdc_sync      \-            \-
         clk_host
+   22   adc_a_dco              clk_core                    divide-by-4 toggle of the fast loss       \-            \-
+                                                           detector, cdc_sync
+   23   clk_core               PLL A and B phase inputs    PHASEDIR settles 4 cycles before          \-            \-
+                                                           PHASESTEP falls, PHASESTEP low 4 cycles
+   24   clk_core               clk_rxb                     SLIP bits of receiver B, held stable      \-            \-
+                                                           while B is trained
+   25   clk_core (fast loss)   clk_ctrl                    with the acknowledges of No. 12           \-            \-
    ===  =====================  ==========================  ========================================  ============  ========
 
 A dash in the bound column marks a single bit, or a bus held stable far
@@ -262,18 +287,36 @@ Clock loss and gaps
 
 When the RF board recalibrates its gain it stops both ADC clocks. The image
 marks the gap, keeps the host link up and resumes when the clocks return.
+
+A's PLL can run on for a while after its reference stops, so the loss is
+watched on the DCO itself, in two places. A fast detector in clk_core divides
+the DCO by 4 and samples the top bit through a synchronizer. While A runs the
+sampled bit stays level for one to three cycles. After four cycles without a
+change the detector holds the core by itself, which stops the timestamp and
+the sample streams. The hold comes at most 10 clk_core cycles (114 ns) after
+the last rising edge of the DCO: two edges for the divider, one cycle of
+aperture, two of synchronizer, four of silence and one register. The samples
+captured after the last edge and before the hold, at most 10, are cleared
+with the partial packets that hold them by core_flush at the end of the gap.
+The clock monitor in clk_ctrl watches a divide-by-16 toggle of the DCO and
+A's PLL lock. When A's PLL output stops with its reference, the core stops
+with it and the monitor's report starts the gap instead.
+
 The gap control in clk_ctrl runs the following sequence.
 
-1. Receiver A's clock is lost when its toggle has not changed for 8 ticks
-   or its PLL reports no lock. The gap control raises gap_hold, records the
-   tick count and whether receiver B is lost too, and starts counting ticks.
-2. The core acknowledges the hold through its synchronizer, which stops the
-   timestamp and the sample streams. After the acknowledge, or after 8 ticks
-   when the clock has already died, the gate of clk_core closes.
+1. The gap starts when the detector's hold is seen through its synchronizer,
+   or when A's toggle has not changed for 8 ticks or its PLL reports no lock,
+   whichever comes first. The gap control raises gap_hold, records the tick
+   count, whether receiver B is lost too and which of the two started the
+   gap, and starts counting ticks.
+2. The core acknowledges the hold through its synchronizer. After the
+   acknowledge, or after 8 ticks when the clock has already died, the gate
+   of clk_core closes.
 3. Three ticks later the frozen timestamp is read and GAP_START is sent.
-4. When receiver A's clock has been good for 64 ticks the gate opens with the
-   hold still on. After 4 more ticks the advance (44 samples plus 3.52 per
-   tick counted, with a fractional accumulator carried between gaps) is
+4. When the monitor has reported the loss and receiver A's clock has then
+   been good for 64 ticks, the gate opens with the hold still on. A fast loss
+   that the monitor never reports, such as a few missing edges, ends this
+   wait 32 ticks after the gap started. After 4 more ticks the advance is
    offered, and gap_apply rises one tick later. A clock lost again in this
    interval returns the sequence to step 4's wait.
 5. The core adds the advance to the timestamp, restarts the B FIFO and
@@ -284,13 +327,33 @@ The gap control in clk_ctrl runs the following sequence.
 6. An apply not acknowledged within 64 ticks closes the gate again and the
    sequence continues from step 4.
 
-The 44-sample correction takes the middle of two effects that the tick count
-misses, about 22 samples of the apply-to-release handshake and 0 to 45
-samples between the clock stopping and the loss report, depending on whether
-the PLL output stops at once or runs on until LOCK falls. GAP_END reports an
-uncertainty of 30 samples, which covers the rest with one sample for the
-fraction and one for the synchronizers. The fall time of LOCK is assumed,
-not measured.
+The advance is a correction plus 3.52 samples per tick counted, with a
+fractional accumulator carried between gaps. The correction covers the time
+that the tick count misses, about 22 samples of the apply-to-release
+handshake and the time from the hold to the start of the count. Both figures
+depend on what started the gap, as the following table shows. GAP_START
+word 4 marks the path, and GAP_END word 5 carries its uncertainty.
+
+.. table:: Gap advance correction
+
+   ==============  ==========  ===========  ======================================================
+   Started by      Correction  Uncertainty  Basis
+   ==============  ==========  ===========  ======================================================
+   Fast detector   36          4            Timestamp error of -1 to +2 samples over 12 stop
+                                            phases spread over one tick, plus one sample for the
+                                            fraction and one for the synchronizers
+   Clock monitor   44          30           The count starts 23 to 39 samples after the clock
+                                            stops (the last toggle change 0 to 4.5 ticks before
+                                            it, then 8 ticks of silence, 2 of synchronizer and 1
+                                            register), 45 to 61 samples missed in all
+   ==============  ==========  ===========  ======================================================
+
+The monitor path keeps the correction and uncertainty that it had before the
+fast detector, which cover its range with room to spare. The fast detector's
+figures come from the shell RF unit testbench with A's PLL running on for
+500 ns after its reference stops. How long the real PLL runs on, and its
+LOCK fall time, are assumed, not measured. CLOCKS UNCERTAINTY reads the
+larger figure, 30.
 
 Loss of receiver B alone does not stop the core. b_present drops, an
 RX_PRESENCE record is written, the combiner passes receiver A's packets at
@@ -306,14 +369,47 @@ Every lane passes a DELAYF and an IDDRX1F, whose rising-edge bit is I[k] and
 falling-edge bit Q[k], and one fabric register. Receiver A is captured in
 clk_core and receiver B in clk_rxb.
 
-Deskew is trained by the host with the ADC sending a test pattern. The host
-writes the pattern to PATTERN0 and PATTERN1, starts a measurement on one
-receiver, reads the shared per-lane error counts and moves the tap targets.
-The training sweeps the taps only. The image has no PLL phase step and no
-per-lane edge select, so the DELAYF range of 128 taps of about 25 ps
-(assumed), 3.2 ns, is all the adjustment there is. Taps and their targets
-are kept over gaps and over resets of clk_core and clk_rxb, because the
-DELAYFs have no reset and the board skew does not change with them.
+A lane's sampling point is set in three ways. The receiver's clock phase
+moves all 12 lanes together over the whole clock period, two bits, in 48
+steps of 237 ps. The DELAYF of each lane delays its data by up to 127 taps of
+about 25 ps (assumed), 3.2 ns, which moves the sampling point earlier in the
+data. A word slip takes a lane that is one bit early by its I bit from the
+previous falling edge and its Q bit from the rising edge, with no added
+latency. A lane one bit late cannot be slipped, and the training avoids it
+by its choice of phase.
+
+All lanes of a receiver can be centred when their eye centres, taken modulo
+one bit, lie within 2.7 ns of each other. That is the 3.2 ns tap range less
+twice the 237 ps phase step, the error of a centre found by the sweep. This
+is the board's limit on lane skew. The skews of the board are not known, so
+the limit is stated for the board's design rather than checked.
+
+Deskew is trained by the host with the ADC sending an alternating test
+pattern, which it writes to PATTERN0 and PATTERN1. The training rule is as
+follows.
+
+1. With every tap at 0 and no slip, the receiver phase is swept over its 48
+   steps (every second step is enough). Each lane is error-free over about
+   one bit of the sweep, and the middle of its longest error-free run, taken
+   as a skew between minus and plus one bit, is its eye centre.
+2. The receiver phase is chosen so that the rising edge falls on the centre
+   of every lane's I bit, or with a slip on the centre of its Q bit one bit
+   later, after a tap delay of 0 to 127 taps, and so that the smallest
+   distance of any lane's delay from the ends of the tap range is largest.
+   Each lane's slip and tap follow.
+3. At that phase every lane's taps are swept on their own axis. An
+   error-free run that touches neither end of the tap range replaces the tap
+   of step 2 by its centre. A run that touches an end is truncated, and the
+   tap of step 2, which comes from the phase sweep, is kept.
+4. ALIGN TRIM is set after both receivers are trained, because the phase
+   moves a receiver's capture by up to one sample.
+
+Taps, phases and slips are kept over gaps and over resets of clk_core and
+clk_rxb, because the DELAYFs and the PLLs have no reset and the board skew
+does not change with them. A phase step of receiver A moves clk_core itself,
+so one core cycle is 237 ps longer or shorter. The PLL's phase-step pins and
+step size are assumed from the EHXPLLL port list and are not checked against
+a data sheet.
 
 Receiver Alignment
 ==================
@@ -422,10 +518,14 @@ the run and drops the partial frame. The run restarts at the next phase-0
 sample with zero history, so the first seven frames after a restart are the
 filter's start-up transient. In reset the channelizer takes no samples,
 drops its frames in flight and holds out.valid low. Bin 0 of a frame appears
-127 clocks after the frame's phase-43 sample and bin 43 at 170 clocks. The
+130 clocks after the frame's phase-43 sample and bin 43 at 173 clocks. The
 channelizer takes 30 MULT18 (16 branch, 4 twiddle, 10 DFT) and 14 EBR
 (8 delay line banks, 3 coefficient rows of 96 bits, 1 twiddle, 1 transpose,
-1 reorder).
+1 reorder). Every multiplier registers its operands and its product inside
+its own MULT18X18D (channelizer_mult), so the paths into and out of a
+multiplier are single routes wherever the placer puts it. These registers
+add three clocks to the latency, and frame_ts travels with the data, so no
+later unit depends on the figure.
 
 Demodulator and Packet Decoder
 ==============================
@@ -654,7 +754,8 @@ table.
    PACKET    packet path, data packet with a table   assigns event and direction, checks the channel, sets the
              hit                                     anchor, judges SN and encryption, labels the packet
    CONTROL   packet path, control PDU after its      stores a pending update, terminate, encryption start or pause,
-             PACKET                                  or turns the channel check off
+             PACKET, or a control PDU that ccm       turns the channel check off, or releases a slot whose access
+             decrypted                               address a new request reuses
    CLOSE     scan, decision time reached             counts a miss, advances counter and prediction, applies an
                                                      instant, supervises and releases
    RESUME    RESUME sequencer after a gap            advances counter and prediction across the gap
@@ -707,7 +808,13 @@ after a request or an update and 0 otherwise. OPEN is due at window_start,
 and CLOSE at P + W + E + 204,600, which adds the longest PDU (187,000
 samples) and 17,600 samples (200 us) of decode and combine latency. At CLOSE
 the prediction advances by I from the event's anchor when one was heard, and
-from P otherwise, which then counts as a missed event. W has no cap.
+from P otherwise, which then counts as a missed event.
+
+W is capped at I/2 - 1,100 samples, that is, the widening at I/2 - 3,916.
+Two neighbouring windows of a slot, [P - W, P + W] and [P + I - W, P + I + W],
+then stay at least 2,200 samples (25 us) apart and never overlap
+(hampsteader-ble Design Review, DR-19). A 7.5 ms link with SCA 0 reaches the
+cap of 328,900 samples after about 7 s without an anchor.
 
 The first event after a connection request uses the transmit window. With
 ts the request's sync timestamp and ts_end = ts + 27,456 (39 bytes of header,
@@ -734,9 +841,12 @@ A packet of a followed address is assigned by its sync timestamp t:
 3. t before both: labelled OUTSIDE with counter - 1 and direction unknown.
 
 In rule 2 a packet is labelled OUTSIDE when the previous event had no first
-packet. Any OUTSIDE packet of an established slot starts re-acquisition (see
-below), and so do three first packets in a row on another channel than
-predicted.
+packet, and it then counts as that event's first packet. An event of an
+established slot is stray when its first packet is labelled OUTSIDE or
+DESYNC. Three stray events in a row start re-acquisition (see below). An
+event whose first packet lies inside its window without DESYNC resets the
+count, and an event without packets leaves it as it is, so a lost central
+packet whose reply is heard no longer restarts the slot (DR-24).
 
 Labels
 ------
@@ -747,17 +857,31 @@ without a table hit, or of a slot that is not active, stays unlabelled
 (slot 127, counter 0, direction unknown). The flag rules are:
 
 - RETRANSMIT: good CRC, known direction, and SN equal to the last SN heard
-  in that direction since CREATE.
+  in that direction since CREATE. An encrypted PDU of a direction in doubt
+  (see below) is not labelled RETRANSMIT, and ccm decides it by its counter,
+  trying the last matched counter as well (Murphi rule M1). A plaintext PDU
+  keeps the SN label.
 - DESYNC: a predicted channel (the current event open, or the previous
   event's channel for rule 2), the channel check on, the algorithm known,
   and a channel other than predicted. Any packet of the event can carry it,
-  and only first packets count toward re-acquisition.
+  and only first packets count as stray events.
 - ENCRYPTED: good CRC, known direction, length above zero, and that
   direction encrypted. LL_START_ENC_REQ from the peripheral arms encryption,
   and each direction becomes encrypted at its next new non-empty PDU. A
   retransmission repeats the label of the PDU it repeats. LL_PAUSE_ENC_REQ
   returns both directions to plaintext.
 - CONTROL: good CRC, known direction and LLID 11.
+
+A direction is in doubt when one of its transmissions can have been missed
+since its last heard packet. A packet with a good CRC clears the doubt of its
+direction, and one with a bad CRC sets it. Both directions are put in doubt:
+
+- by a packet after the first of its event that is not chained, that is,
+  whose sync timestamp is not within 264 samples (3 us) of t + (length +
+  10) x 704 + 13,200, with t and length those of the slot's previous packet,
+- at CLOSE, unless the event ended on a chained peripheral packet with MD 0
+  after a central packet with MD 0,
+- when re-acquisition re-anchors, and at RESUME.
 
 Channel selection
 -----------------
@@ -772,9 +896,10 @@ byte. At CREATE a request with ChSel 0 gives CSA #1, and a request with
 ChSel 1 gives the cached bit when the cache holds the same address and type.
 Otherwise the algorithm is undecided. OPEN then computes both channels, the
 channel check is off, and the first packet with a good CRC, inside its window,
-whose channel matches exactly one of them decides. CSA #1 (Section 4.5.8.2)
-keeps the last unmapped channel, and an advance by k events adds k x hop
-modulo 37.
+whose channel matches exactly one of them decides. A decision for CSA #1
+replaces the open event's CSA #2 prediction, so the rest of that event is
+checked against the CSA #1 channel. CSA #1 (Section 4.5.8.2) keeps the last
+unmapped channel, and an advance by k events adds k x hop modulo 37.
 
 Control procedures and instants
 -------------------------------
@@ -796,7 +921,8 @@ ignored.
    LL_START_ENC_REQ            0x05    \-      encryption armed (peripheral's PDU only)
    LL_PAUSE_ENC_REQ            0x0A    \-      both directions plaintext
    LL_PHY_UPDATE_IND           0x18    5       pending PHY update, stored only when it leaves LE 1M
-   encrypted PDU of length 12  any     12      channel check off (an unreadable channel map update)
+   encrypted PDU of length 12  any     12      channel check off (an unreadable channel map update), unless
+                                               ccm has read a control PDU of the slot (see below)
    ==========================  ======  ======  ==================================================================
 
 A pending update takes effect in the CLOSE or RESUME that brings the counter
@@ -813,16 +939,72 @@ whose instant is already reached applies at once and reopens the open event
 
 The peripheral latency is stored and reported but not used.
 
+In the full build ccm returns every control PDU it decrypts on ctrl_in, with
+the slot, the event counter and direction of its packet, the length and the
+plaintext from the opcode on. A one-entry register takes it at once, and the
+packet path handles it when idle, ahead of the next descriptor, with the
+checks and the CONTROL operation of a plaintext control PDU, so its instant
+is judged against its own event counter. Once a decrypted control PDU of a
+slot has arrived after its last LL_START_ENC_REQ, ccm holds the session key,
+and an encrypted control PDU of length 12 no longer turns the channel check
+off. A retransmitted or later encrypted PDU of that length then cannot undo a
+map that ccm has read. A decrypted control PDU held in the register when a
+clock gap ends is applied before RESUME, as one in the packet path is. One
+still inside ccm at that time arrives after RESUME. ccm must not hold its
+input while ctrl_in waits, because the packet path can then be waiting for
+ccm to take a packet.
+
 Re-acquisition
 --------------
 
-A slot in re-acquisition keeps its interval and steps its counter at every
-CLOSE as before. Its next packet that follows more than 220,000 samples
-(2.5 ms) after the slot's previous packet is taken as an event start. It
-becomes the anchor with the current counter, is labelled central, and the
-event is opened without a channel prediction. Re-acquisition does not find a
-new interval or search the counter, so it recovers a slot whose anchor drifted
-but not one whose parameters changed unseen (see Known Faults).
+A slot enters re-acquisition after three stray events in a row. It keeps
+its interval and steps its counter at every CLOSE as before, so supervision
+still runs, and labels its packets by the rules above until it recovers.
+
+From its first stray event on, the slot records event starts. A packet is an
+event start when its channel differs from that of the slot's previous packet,
+or when it follows that packet by more than the previous packet's airtime
+((length + 10) x 704 samples) and 212,960 samples (150 + 2,120 + 150 us).
+The last 16 starts are kept, and so are the counter c_sync, time t_sync and
+unmapped channel of the last event anchored inside its window before the
+first stray event. A start recorded in re-acquisition tries a recovery in
+three steps:
+
+1. Each spacing D between consecutive starts is rounded to u units of
+   110,000 samples and accepted when u is at least 6 and D lies within
+   2 W(D) + 88 samples of u x 110,000. Starts before a spacing that fails
+   are dropped. The interval U is the smallest u, and every u must be a
+   whole multiple m of it, or the oldest start is dropped. At least three
+   starts are needed.
+2. With start k at m_k intervals after the first, a counter c of the first
+   start matches when channel(c + m_k) is the channel of start k for every
+   start. CSA #2 tests c_sync + 1 to c_sync + K, with K = 2 + (t_first -
+   t_sync) / 660,000 (the shortest interval) and at most 4,096. CSA #1
+   repeats every 37 events, so its 37 residues are tested, and the candidate
+   nearest to c_sync + (t_first - t_sync) / U is taken. Its counter is then
+   known modulo 37 only, and labels can be off by a multiple of 37 until a
+   readable PDU or an instant confirms it.
+3. A unique match is taken when the expected number of false matches, K / N^s
+   with N used channels and s starts, is below 10^-3 (K = 37 for CSA #1).
+   Otherwise the slot waits for further starts.
+
+On a match the latest start becomes the anchor of event c + m_last, I becomes
+U x 110,000, E is 0, and the slot is established and leaves re-acquisition.
+Labels given before the match stay as they are. When the channel check is
+off or the algorithm is unknown, the map cannot be tested, and only the
+interval and anchor are recovered, with the stepped counter.
+
+An encrypted change from 30 ms to 60 ms with WinOffset 0, with every central
+packet heard, is followed again at the third event after the instant when
+the instant event lies inside its window, and at the second otherwise. The
+three stray events are then the first three events of the new schedule, and
+their starts give two agreeing spacings with K = 10, so K / N^3 = 2 x 10^-4
+for 37 channels.
+
+The reference model (model/follower.py, Follower with recover set) has this
+rule. The RTL does not yet: in re-acquisition it takes the next packet more
+than 220,000 samples after the slot's previous packet as an event start and
+anchor with the current counter (Known Faults, K7).
 
 RESUME
 ------
@@ -836,7 +1018,9 @@ restarts at j = 15 with the new parameters. The first pass of a slot sets its
 last packet time to the present, so supervision restarts. Events skipped by
 RESUME are not counted as misses. While RESUME runs no descriptor is taken
 from the combiner, and RESUME waits for a control PDU that the gap caught in
-the packet path (Murphi rules M2, P1 and P2).
+the packet path or in the ctrl_in register (Murphi rules M2, P1 and P2). The
+reference model has RESUME too (Follower.resume), and with a scan phase it
+takes OPEN and CLOSE when the scan reaches the slot, 16 clocks later.
 
 Creation and release
 --------------------
@@ -844,20 +1028,25 @@ Creation and release
 The packet path takes a connection request with a good CRC on the
 advertising address, PDU type 0101 and length 34. It converts interval,
 WinOffset, WinSize and timeout to samples with a shift-and-add multiplier,
-looks the advertiser up in the ChSel cache, and searches the lowest free slot
-one slot per clock. With no free slot it writes TABLE_FULL (cause 0). It then
-inserts the address into both table copies and waits for copy A's response.
-On failure it frees the slot and writes TABLE_FULL (cause 1). Otherwise it
-issues CREATE and writes CONN_CREATE, and the request's PACKET record gets
-the new slot and the CREATE flag. A full table never enters the loop
-(Murphi rule P4).
+looks the advertiser up in the ChSel cache, and walks every slot against a
+copy of its access address, one slot per clock. A slot that already follows
+the request's address is released first with CONN_RELEASE reason 3, which
+carries the request's sync timestamp, so the removal of its table entry is
+queued ahead of the insertion (DR-25). The packet path then searches the
+lowest free slot one slot per clock. With no free slot it writes TABLE_FULL
+(cause 0). It then inserts the address into both table copies and waits for
+copy A's response. On failure it frees the slot and writes TABLE_FULL
+(cause 1). Otherwise it issues CREATE and writes CONN_CREATE, and the
+request's PACKET record gets the new slot and the CREATE flag. A full table
+never enters the loop (Murphi rule P4).
 
 A slot is released at CLOSE when its supervision timeout has passed since its
 last packet (time of the decision less last packet time above the timeout),
 at the CLOSE after an LL_TERMINATE_IND, after six CLOSEs without any anchor
-when it was never established, and at a PHY instant that leaves LE 1M. The
-release writes CONN_RELEASE and queues the removal of the address from both
-table copies.
+when it was never established, at a PHY instant that leaves LE 1M, and when a
+request reuses its access address. The release writes CONN_RELEASE, queues
+the removal of the address from both table copies, and pulses slot_release
+with the slot for one clock, so that ccm and l2cap drop the slot's state.
 
 Murphi findings as built
 ------------------------
@@ -871,7 +1060,7 @@ state of the RTL.
    ====  ==============================================================  ====================================
    ID    Rule                                                            RTL
    ====  ==============================================================  ====================================
-   M1    Trust the SN only when the previous transmission in that        not followed: SN rule in every case
+   M1    Trust the SN only when the previous transmission in that        followed for encrypted PDUs (Labels)
          direction was heard, otherwise ccm decides by its counter
    M2    A CONTROL frozen by a gap is applied before RESUME              followed
    M3    A CONTROL after OPEN whose instant is reached recomputes the    followed
@@ -893,88 +1082,214 @@ leave out timestamps and windows, the direction rule, re-acquisition, slot
 release and reuse, and use 2 channel stages and a 2-clock list build instead
 of the RTL's 9 and 37.
 
-Decryption (full build, not built)
-==================================
+Decryption (full build)
+=======================
 
-The unit ccm is designed to sit between the follower and l2cap in the full
-build and to decrypt AES-CCM (Bluetooth Core Specification v5.4, Vol 6,
-Part E, Section 1) with session keys derived from keys that the host loads.
-It is not yet in the RTL. The rules below are those of model/ccm.py and
-model/follower.py, and the hardware figures are the design's.
+The unit ccm sits between the follower and l2cap in the full build. It
+derives session keys from keys that the host loads, decrypts AES-CCM
+(Bluetooth Core Specification v5.4, Vol 6, Part E, Section 1), checks the
+MIC and replaces the payload before the MIC by plaintext. Its rules are those
+of model/ccm.py, with the decryption glue of model/follower.py. The parts of
+ccm are listed in the following table.
+
+.. table:: Parts of ccm
+
+   ===================  ===============================================================  ===========
+   Part                 Function                                                         EBR
+   ===================  ===============================================================  ===========
+   Input FIFO           2,048 words, a descriptor in 8 words then the payload            4
+   Packet banks         two packets, ciphertext and plaintext                            3
+   Foreground           one packet at a time: keys, parsing, CCM at the counter          \-
+   AES-128 core         a round every other clock, S-boxes in block RAM                  10
+   Key store            64 LTKs and 32 IRKs, 8 words an entry                            2
+   Slot context         keys, identities and LL_ENC_REQ fields of 48 slots               3
+   Search               8 held PDUs of up to 65 words, one counter search at a time      5
+   ===================  ===============================================================  ===========
 
 Keys and sessions
 -----------------
 
-The key store holds 64 LTKs and 32 IRKs, written through the CCM registers
-and never readable. At CREATE, InitA and AdvA are resolved when they are
-resolvable private addresses (random, two most significant bits 01) by
-computing ah(IRK, prand) for each IRK in entry order, and the first match
-gives the identity address. At LL_ENC_REQ the LTK is looked up among the
-EDIV and Rand entries when EDIV or Rand is not zero, and otherwise, or when
-none matches, among the address-pair entries, matching the two identity
-addresses in either order. The lowest entry wins. When LL_ENC_REQ and
-LL_ENC_RSP have both been seen, the session key is derived with one AES block
-(Bluetooth Core Specification v5.4, Vol 6, Part B, Section 5.1.3.1) and both
-direction counters restart at zero. A new LL_ENC_REQ replaces the stored
-SKDm, and a derivation consumes it. Without a matching LTK every encrypted
-PDU of the connection is passed on with MIC_FAIL.
+The key store is written through the CCM registers and can never be read. At
+CREATE, InitA and AdvA of the request are resolved when they are resolvable
+private addresses (random, two most significant bits 01). ah(IRK, prand)
+(Bluetooth Core Specification v5.4, Vol 3, Part H, Section 2.2.2) is computed
+for each stored IRK in entry order, and the first match gives the identity
+address of that entry. An address that is not resolved is kept as it is.
 
-Packet counters and search
---------------------------
+ccm reads LL_ENC_REQ (central, length at least 23), LL_ENC_RSP (peripheral,
+length at least 13) and LL_START_ENC_REQ (peripheral) from the plaintext
+stream, with a good CRC and not labelled RETRANSMIT. These PDUs are sent
+unencrypted, and ccm does not look for them in decrypted payload. LL_ENC_REQ
+stores Rand, EDIV, SKDm and IVm and replaces an earlier request. At
+LL_ENC_RSP the LTK is looked up among the EDIV and Rand entries when EDIV or
+Rand is not zero, and otherwise, or when none matches, among the
+address-pair entries, whose two identity addresses match the slot's in
+either order. The lowest entry wins. The session key is derived with one AES
+block (Bluetooth Core Specification v5.4, Vol 6, Part B, Section 5.1.3.1),
+the stored request is consumed, and both direction counters restart at zero.
+Without a matching LTK the slot has no session, and every encrypted PDU of
+it is passed on with MIC_FAIL. LL_START_ENC_REQ restarts both counters
+again. Each restart sets the direction's time of last match to the timestamp
+of the PDU that caused it, so a search before the first match is bounded by
+the time since the encryption start (review finding R-8).
 
-Each direction keeps its next counter. A new encrypted PDU (non-empty, not
-labelled RETRANSMIT) is tried at the next counter, which advances on a MIC
-match. A retransmission is tried at the counter before it and advances
-nothing. Empty PDUs are never encrypted and never advance a counter. A
-decrypted PDU's payload before the MIC is replaced by plaintext and flagged
-DECRYPTED, and a control PDU goes back to the follower as a CONTROL
-operation.
+A CREATE, a derivation, a restart and a slot release end every search of the
+slot, and the PDUs held for it leave with MIC_FAIL. A release also removes
+the session at once, so a PDU of the slot still queued in ccm is passed on
+with MIC_FAIL. The follower releases a slot at a CLOSE, at least 204,600
+samples after the window of the slot's last event, while a packet stays in
+ccm for at most the burst time given below.
 
-After missed PDUs the counter is behind by an unknown amount. A direction can
-send at most one new PDU per 500 us (120 us PDU, 150 us space, 80 us empty
-reply, 150 us space). A new PDU that fails at the next counter and can be
-screened, a start fragment (LLID 10) or a control PDU (LLID 11), starts a
-search over the counters next + 1 to next + B, nearest first, with
+Packet counters
+---------------
+
+Each direction keeps its next counter, the time of its last match and a
+count of exhausted searches. Empty PDUs are never encrypted and never
+advance a counter. An encrypted PDU with a good CRC and a known direction is
+handled as follows:
+
+1. A PDU labelled RETRANSMIT is tried at the counter before next and advances
+   nothing. It fails with MIC_FAIL when that does not match.
+2. Another PDU is tried at next. A match advances next, sets the time of last
+   match and clears the count of exhausted searches.
+3. When that fails, it is tried at the counter before next, because the
+   follower labels a retransmission only when it can trust the SN (Murphi
+   rule M1). A match decrypts it and advances nothing.
+4. When that fails too and the direction has fewer than 3 exhausted searches,
+   the PDU is handed to the search. Otherwise it fails with MIC_FAIL.
+
+A decrypted PDU's payload before the MIC is replaced by plaintext and flagged
+DECRYPTED. A decrypted control PDU (LLID 11) that is not labelled RETRANSMIT
+goes back to the follower on the ctrl port with its first 14 plaintext bytes
+and its plaintext length, so encrypted updates, channel maps, LL_TERMINATE_IND
+and LL_PAUSE_ENC_REQ are applied.
+
+Counter search
+--------------
+
+A direction can send at most one new PDU per 500 us (120 us PDU, 150 us
+space, 80 us empty reply, 150 us space). The search tries the counters
+next + 1 to next + B, nearest first, with
 
    B = max(1, min(4096, ceil((ts - ts_last_match) / 44,000)))
 
-and B = 1 before the direction's first match. The first match sets the
-counter. A continuation fragment (LLID 01) that fails is held until a later
-screened PDU of the direction finds the counter, and the held PDUs are then
-decrypted with the counters given by their order. A search that exhausts its
-candidates passes its PDU, and every PDU held with it, on with MIC_FAIL.
-After 3 exhausted searches a direction is not searched again before its next
-encryption start, and each of its PDUs is still tried once at the next
-counter.
+and B = 1 when the direction has no time of last match. A start fragment
+(LLID 10) or a control PDU (LLID 11) is screened on its first keystream block
+before the full MIC check. The screen passes an LLID 10 PDU whose L2CAP
+length L is at least its payload length less 8 and whose CID is 0x0004,
+0x0005, 0x0006 or 0x0040 to 0x007F, or which carries less than 4 plaintext
+bytes, and an LLID 11 PDU whose opcode is at most 0x29 and whose plaintext
+length is that opcode's (Bluetooth Core Specification v5.4, Vol 6, Part B,
+Section 2.4.2). Every other PDU, a continuation fragment (LLID 01) above all,
+gets the full MIC check for each candidate (review finding R-5). The first
+match sets next, the time of last match and clears the count. A search
+without a match adds one to the count.
 
-Throughput as designed
-----------------------
+The search holds its PDU, and every later PDU of the same direction, in the
+held buffer of 8 entries, at most 4 of them for one direction. When the
+search ends with a match, the later PDUs are taken in arrival order and each
+is handled as a new arrival by rules 1 to 4, which can start another search.
+When it ends without a match, or the direction has 3 exhausted searches,
+they all leave with MIC_FAIL. A PDU that finds no free entry, or its
+direction's 4 entries used, leaves at once with MIC_FAIL and is not counted
+as an exhausted search. One search runs at a time, and the oldest waiting
+search goes next.
 
-One AES-128 core does one round per clock, so a block takes 11 cycles. A PDU
-of n payload bytes needs 2 ceil((n - 4) / 16) + 3 blocks, 35 for n = 251, or
-4.375 us. Searches run in the background with their own bounded buffer of
-held PDUs, and PDUs of synchronized connections take the AES core first
-(hampsteader-ble Design Review, DR-18). A screened candidate costs one block,
-so a full search of 4,096 candidates takes 45,056 cycles (512 us) of
-background time. PDUs released by a search reach the record builder after
-PDUs that arrived later, so PACKET records are then not in sync timestamp
-order.
+The RTL differs from the model in two cases, both of which need a PDU of a
+direction to arrive while that direction's search runs: a PDU that finds the
+held buffer full fails without a search, and a search without a match fails
+the PDUs held behind it. The model has no held buffer and finishes every
+search before the next PDU.
 
-L2CAP Reassembly (not built)
-============================
+Order and timing
+----------------
 
-The unit l2cap is designed to sit after ccm and to reassemble L2CAP SDUs
-(Bluetooth Core Specification v5.4, Vol 3, Part A, Section 3) per slot and
-direction. It is not yet in the RTL. The rules below are those of
-model/l2cap.py. It takes labelled data PDUs with a good CRC and readable
-payload, and skips retransmissions, empty PDUs, control PDUs and PDUs
-labelled OUTSIDE. In the export build encrypted payload is not readable, so
-encrypted connections are not reassembled. A PDU of the context lost to a
-CRC failure or MIC_FAIL breaks the open SDU.
+Packets leave in arrival order, except that held PDUs leave when their
+search and the PDUs ahead of them in their direction are done, between
+foreground packets. Each direction, and every packet that is not
+encrypted, keeps its order. PACKET records of held PDUs are therefore not in
+sync timestamp order.
+
+The AES core does a round every other clock with its S-boxes in block RAM.
+The RAMs' output registers hide their 4.3 ns clock-to-output, without which
+a round in one clock reached at most 102 MHz out of context (run record ccm,
+out of context). A block takes 21 clocks, 2 more when its key differs from
+that of the block before, and 23 to 24 with the hand-over to the next block.
+A PDU of n payload bytes needs 2 ceil((n - 4) / 16) + 3 blocks, 35 for
+n = 251, which the unit testbench decrypts in 809 clocks (9.2 us). The
+foreground holds the core for a whole PDU, and the search uses it in
+between, so a foreground PDU waits for at most one search block. A screened
+candidate takes 29 clocks and a fully checked 251-byte candidate 812, so the
+search of 2,000 candidates after a 1 s gap (DR-18) takes 58,000 clocks
+(0.66 ms) for a start fragment and 1.6 million clocks (18 ms) for a
+continuation fragment, all of it in the background. 37 data channels each
+with a 251-byte encrypted PDU every 2.25 ms need 16,400 PDUs/s x 809 clocks,
+15% of the clock.
+
+The input FIFO absorbs a burst of aligned packets (review finding R-7).
+37 PDUs of 251 bytes that end together are 37 x 72 = 2,664 words, and ccm
+decrypts about 3 of them while the burst arrives, so the FIFO's 2,048 words
+and the combiner's queue of 16 packets hold the rest. The unit testbench's
+aligned_burst case, in which each packet arrives a word a clock, has at most
+5 packets waiting upstream of ccm.
+
+The register block CCM (hampsteader-ble Interface Description) counts
+decrypted and failed PDUs, searches and matches, and PDUs refused by a full
+held buffer.
+
+Out of context ccm takes 10,051 LUT4, 27 EBR and no MULT18 against the
+estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 106.96 and
+114.64 MHz on seeds 1 and 2 against the target of 117 MHz, which it misses
+(run record ccm, out of context). The S-boxes and the input FIFO take 14 of
+the 27 EBR.
+
+L2CAP Reassembly
+================
+
+The unit l2cap sits after ccm in the full build and after the follower in the
+export build. It reassembles L2CAP SDUs (Bluetooth Core Specification v5.4,
+Vol 3, Part A, Section 3) per slot and direction, with the rules of
+model/l2cap.py. Every packet passes through it unchanged. Its L2CAP_SDU and
+L2CAP_FRAG records leave on its own record port, and core_records merges them
+with the follower's records at record boundaries.
+
+Screening
+---------
+
+Each packet is screened on its descriptor. The conditions are listed in the
+following table in the order in which they are tested, and the first that
+holds decides. A direction is known when the label gives central or
+peripheral and the slot is below SLOTS.
+
+.. table:: Screening of a packet
+
+   ============================================================  ====================================
+   Condition                                                     Action
+   ============================================================  ====================================
+   CRC failure, direction known                                  lost PDU, breaks the open SDU
+   CRC failure or direction unknown, or a control PDU (LLID 11)  none
+   MIC_FAIL                                                      lost PDU, breaks the open SDU
+   ENCRYPTED without DECRYPTED                                   none
+   RETRANSMIT, OUTSIDE, or no payload bytes                      none
+   LLID 10                                                       start fragment
+   LLID 01, or the reserved LLID 00                              continuation fragment
+   ============================================================  ====================================
+
+The payload of a decrypted PDU is its length less the 4-byte MIC. In the
+export build every ENCRYPTED PDU counts as not decrypted, so no encrypted
+payload is read. Such a PDU gives no record and leaves its context as it
+was. An SDU opened in plaintext before encryption therefore stays open until
+a CRC failure, a start fragment or the release of its slot, and a CRC failure
+of an encrypted PDU still breaks it.
+
+Rules
+-----
 
 SDU bytes are stored in a pool of 384 pages of 256 bytes, and a context holds
 at most 4 pages. Page counts use the information payload bytes after the
-4-byte basic header. The rules are:
+4-byte basic header, and a context with n stored bytes holds ceil(n / 256)
+pages. A PDU carries at most 251 payload bytes, so one fragment takes at most
+one new page. The rules are:
 
 1. A start fragment (LLID 10) breaks an open SDU of its context first. One
    shorter than 4 bytes gives an L2CAP_FRAG with reason 2 and offset 0xFFFF.
@@ -992,36 +1307,245 @@ at most 4 pages. Page counts use the information payload bytes after the
    offset 0xFFFF. A fragment that overruns L, or a lost PDU, breaks the SDU:
    its stored bytes go out as L2CAP_FRAG with reason 2.
 
-With the cap of 4 pages the longest L2CAP record is 6 + 1,024 / 4 = 262
-words. The full build's 96 contexts need at most 384 pages and never meet an
-empty pool. The export build's 192 contexts can ask for 768 and rely on not
-all being busy at once.
+The pages of a start fragment's broken SDU count as free for the start
+fragment itself. With the cap of 4 pages the longest L2CAP record is
+6 + 1,024 / 4 = 262 words. The full build's 96 contexts need at most 384
+pages and never meet an empty pool. The export build's 192 contexts can ask
+for 768 and rely on not all being busy at once.
 
-Match-and-Trigger Engine (export build, not built)
-==================================================
+Sequence
+--------
 
-The export build's trigger engine is designed to sit after l2cap and to gate
-capture. It is not yet in the RTL. The rules below are those of
-model/trigger.py. The gate holds PACKET records and the core's own records
-in their order of completion. Shell records (GAP_START, GAP_END, SLIP,
-RX_PRESENCE, RING_DROP, REG_RESPONSE) never pass through it.
+A packet is handled whole before the next descriptor is taken. The
+descriptor is passed on first. The payload words then pass through a
+two-entry skid buffer and are copied at the same time into a staging buffer,
+shifted by two bytes so that the information payload of a start fragment
+begins on a word. The context is read, its sums and compares are registered,
+and the decision selects the steps below, which run in this order:
 
-Four rules compare each packet with an access address under a mask, four PDU
-bytes at an offset under a mask (bytes beyond the PDU compare as zero), a
-channel set, a direction and optionally a good CRC. A rule fires on its Nth
-match since arming, and a chained rule counts only after the previous rule
-has fired. The states are:
+1. a store that completes an SDU,
+2. the record of stored bytes,
+3. the record of the PDU's own bytes,
+4. the return of the context's pages to the free list,
+5. any other store, taking a new page from the free list first,
+6. the context write.
 
-- Idle: held items are discarded and counted.
-- Armed: items enter the 12 KB (3,072-word) pre-trigger buffer. Items older
-  than PRE_TIME before the newest are discarded from the head, and when the
-  buffer is full the oldest are discarded and the overflow bit is set.
-- Fired: a TRIGGER record is written, the buffer is released in order, and
-  every item passes for POST_TIME. The engine then returns to idle, or to
-  armed when re-arm is set.
+A store that completes an SDU goes first because its record is read back from
+the pool. Every other store goes last, so that a start fragment can reuse the
+pages of the SDU that it broke after their bytes have been recorded. A store
+writes byte lanes, so a fragment lands at any byte offset.
 
-Times are the items' completion times, and a gate that is not enabled passes
-everything.
+A record is offered only after the descriptor of its packet has been accepted
+downstream, so its PACKET record comes first. The next descriptor is taken
+only when every word of the records has left the unit. The L2CAP records of a
+PDU therefore reach the next unit before the following packet, and follower
+records can come between them and their own PACKET record.
+
+In the unit testbench (longest scene) the worst spacing of two descriptors
+is 413 clk_core cycles (4.7 us at 88 MHz). It is met by a 251-byte continuation that completes
+a 1,024-byte SDU and is followed at once by the next packet. Packets of
+connections arrive at most once per 61 us in the worst case of the record
+budget (37 data channels, one 2,254 us event each), so the unit is busy for
+less than a tenth of the time.
+
+Releases and reset
+------------------
+
+A slot release is queued (64 entries in the full build, 128 in the export
+build) and taken between packets, ahead of the next descriptor. It clears
+both contexts of the slot and returns their pages without a record, as the
+model's release_slot does. A packet labelled before the release that is
+still between the follower and l2cap when the release is taken is handled
+after it, in a cleared context, where the model handles it before the
+release. A continuation of such a packet gives an L2CAP_FRAG with reason 2.
+
+After a clk_core reset the unit fills the free list and clears every context
+in 384 cycles, and takes no descriptor until then. Releases that arrive
+meanwhile are queued.
+
+Storage
+-------
+
+The RAMs are derived in the following table. The pool is split into 4 byte
+lanes and 6 banks of 64 pages. Each bank's output is registered before the
+bank select, because the block RAM output alone takes 4.26 ns of the clock.
+
+.. table:: l2cap storage
+
+   ================  ==============================================  ====
+   RAM               Derivation                                      EBR
+   ================  ==============================================  ====
+   Pool              384 pages x 256 bytes, 24 blocks of 4,096 x 8   48
+   Context table     179 bits x 96 or 192 contexts, 512 x 36 each    5
+   Staging buffer    128 words x 32 bits                             1
+   Free list         512 entries x 9 bits                            1
+   Total                                                             55
+   ================  ==============================================  ====
+
+The figures of the out-of-context runs (run record L2CAP, out of context)
+are listed in the following table, with the synthesis counts of yosys. The
+unit takes 55 EBR against the estimate of 48 because the pool alone fills
+the estimate.
+
+.. table:: l2cap resources and timing
+
+   =======  =====  =====  =====  ===  ======  ====================
+   Slots    LUT4   CCU2C  FF     EBR  MULT18  Fmax, seeds 1 and 2
+   =======  =====  =====  =====  ===  ======  ====================
+   48       1,968  187    2,374  55   0       152.02, 148.32 MHz
+   96       1,991  190    2,379  55   0       158.08, 132.12 MHz
+   =======  =====  =====  =====  ===  ======  ====================
+
+Match-and-Trigger Engine (export build)
+=======================================
+
+The unit trigger sits at the end of hb_core in the export build and gates
+capture. It takes the labelled packets and the core records of the follower
+and l2cap, and passes them on to the record builder. Shell records
+(GAP_START, GAP_END, SLIP, RX_PRESENCE, RING_DROP, REG_RESPONSE) go to the
+builder directly and never pass through it. The decisions are those of
+model/trigger.py, against which the unit testbench checks the record stream
+word for word.
+
+Items and order
+---------------
+
+An item is one packet (descriptor and payload words) or one core record. At
+an item boundary the unit takes a core record before a packet, as the record
+builder does. Every item is written whole into the buffer and decided before
+any of it leaves. Its completion time is ts_now in the cycle in which its last
+word is taken. Items leave in the order in which they completed, and the unit
+presents at most one item at a time to the record builder, so the builder's
+own priority cannot reorder them.
+
+A packet is stored as six descriptor words followed by its payload words,
+which is exactly the length of its PACKET record, 6 + pdu_words(length). The
+buffer's word count is therefore the model's record word count. The
+descriptor fields crc, table_slot and rssi are not stored and are zero when
+the packet leaves, because the record builder does not use them. A core
+record is stored word for word up to its last word. An item longer than 512
+words is cut to 512 words with the last flag forced on the final one.
+
+States
+------
+
+The engine has three states. An item is decided in the state that holds when
+it completes:
+
+- Idle: the item is discarded and counted.
+- Armed: the item is held. Held items whose completion time is more than
+  PRE_TIME before the new item's are discarded from the head. While more than
+  3,072 words are held, the oldest item is discarded and the overflow bit is
+  set. A packet is then matched against the rules. When a rule fires, a
+  TRIGGER record is written, every held item is released behind it in order,
+  the discard count and the overflow bit are cleared, and the engine enters
+  post.
+- Post: an item that completes no later than POST_TIME after the firing
+  packet passes. The first item after that puts the engine in armed, with the
+  match counts cleared, when re-arm is set, and in idle otherwise, and is
+  decided in that state.
+
+PRE_TIME and POST_TIME are given in microseconds of 88 samples. While the
+gate enable is clear every item passes and the state does not change.
+
+The model applies the host's register writes once, before the first item.
+The RTL applies them when they arrive, by the following rules, which the unit
+testbench applies to the model at the time of each write:
+
+- Writing 1 to the arm bit enters armed from any state, clears the match
+  counts and the overflow bit, and ends a post time. Held items stay held.
+- Clearing the gate enable releases every held item in order, without a
+  TRIGGER record.
+- The discard count is cleared only when a TRIGGER record is written.
+
+A write applies to the items decided after it. An item is decided 5 or more
+cycles after its last word, so a write in that time can still apply to it.
+
+Rules
+-----
+
+Each of the four rules counts a packet, while the engine is armed, when every
+condition of its registers holds: the access address under its mask, the
+four PDU bytes at the byte offset under their mask, the channel in the
+channel set, the direction, and a good CRC if that is asked for. PDU bytes at
+or beyond 2 + length compare as zero, so the window never reaches the CRC. A
+rule fires when its count since arming reaches its match count, and a count
+of 0 is taken as 1. A chained rule counts only after the rule before it has
+fired, on an earlier packet or on the same one. A rule whose enabled
+successor is chained to it does not fire the gate but only arms that
+successor, so a chain (rule 0 then rule 1, for example a connection request
+and then a given ATT opcode on the new link) fires the gate on its last rule.
+A rule that is not enabled never fires, so a rule chained to it never counts.
+On one packet the rules are taken in index order, and the TRIGGER record
+names the lowest rule that fired the gate.
+
+Pre-trigger buffer
+------------------
+
+The buffer is one memory of 4,096 words of 36 bits (8 EBR). It holds, in
+order, the items waiting to leave, the held items and the item entering.
+After each decision the held items take at most 3,072 words and the entering
+item at most 512, which leaves at least 512 words for items waiting to leave.
+The input therefore never waits on held items, only on the output. The
+memory's free space is taken from a register and the input stops with one
+word still free.
+
+The held items are listed oldest first in a queue of 1,024 entries (3 EBR),
+each holding bits 39:0 of the completion time and the word count. Every core
+unit writes records of 5 words or more and packets take 8 or more, so 3,072
+held words are at most 615 items. An item that would be the 1,025th is
+decided after the oldest is discarded with the overflow bit set.
+
+Ages are taken on 40 bits. PRE_TIME is below 2^32 microseconds, or
+3.78 x 10^11 samples, which is less than 2^39. After each decision every held
+item is within PRE_TIME of the newest, and a time 2^39 samples or more after
+the newest expires every held item at once. The 40-bit difference therefore
+never wraps, also not after a long timestamp advance at a clock gap.
+
+The engine also discards expired items from the head while no item
+completes, as ts_now passes. The held items are the same as when the model
+discards only at each completion, so the released items and the TRIGGER
+counts do not change. The STATUS and DISCARDED registers can show a discard
+earlier than the model makes it.
+
+The read side follows a list of segments, each of which is released words,
+skipped words (items discarded from the head while earlier items still wait
+to leave) or the TRIGGER record. Four closed segments can wait besides the
+open one at the end. A full list, or a second firing before the previous
+TRIGGER record has left, holds the engine until the read side catches up.
+
+Reset
+-----
+
+The unit is reset with clk_core, through its own registered copy of the core
+reset. A reset discards every item in the buffer, including held items and
+items waiting to leave, and returns the registers to their reset values, so
+the gate is disabled and the engine is idle. The inputs take nothing while
+the reset is asserted, and a register access in the first cycle after it is
+answered.
+
+Rates and latency
+-----------------
+
+Items enter and leave at one word per clk_core cycle. An item that passes or
+is discarded is decided 5 cycles after its last word, and a held item about
+12 cycles after it. Each discard from the head adds 6 cycles, because the
+head passes four registers after the queue memory. A packet needs 6 more
+cycles to leave as a descriptor. At the record rate of under 100 Mb/s (about
+3.1 million words/s, or 150,000 items/s of 20 words) the unit is busy for
+under a tenth of the time.
+
+The unit's figures from its out-of-context run (run record Trigger, out of
+context) are given in the following table. No separate estimate is given
+for it in the requirements.
+
+.. table:: Trigger resources
+
+   ======  =====  ===  ======  ================
+   LUT4    FF     EBR  MULT18  Fmax (seeds)
+   ======  =====  ===  ======  ================
+   3,721   2,642  11   0       122.0, 125.7
+   ======  =====  ===  ======  ================
 
 Shell Host Side
 ===============
@@ -1142,9 +1666,11 @@ Interface Timing
 
 Every figure marked (a) below is assumed from typical parts, because no data
 sheet of the board's parts is at hand, and must be confirmed against the part
-and the routed I/O delays that both builds report. The capture, SDRAM and
-bridge registers are fabric flip-flops, not I/O-cell registers, so their pad
-delays depend on the shell placement, which both builds share.
+and the routed I/O delays that both builds report. The ADC lanes are
+captured by IDDRX1F, and the SDRAM and bridge pins are launched and captured
+by registers in their I/O cells (IFS1P3DX, OFS1P3DX and OFS1P3BX, the last
+also as the tristate register), so their pad delays are fixed by the device
+and do not depend on placement.
 
 ADC lanes
 ---------
@@ -1166,18 +1692,17 @@ following table.
    ============================================  ==========  ===========
 
 The remaining 3.63 ns leaves 1.8 ns on each side of the sampling point once a
-lane is centred. The taps delay the data by 0 to 3.2 ns (a) against a fixed
-PLL phase (CLKOP_CPHASE 2), so a lane can be centred only when its eye centre
-lies within 3.2 ns after the sampling edge. Whether the board's lanes meet
-that is not known.
+lane is centred. The receiver phase, the taps and the word slip centre every
+lane whose skew lies within the limit given in Capture and Deskew.
 
 SDRAM
 -----
 
 The SDRAM runs at 125 MHz (8 ns). With t = 0 at the clk_sdram edge that
-launches a command, the SDRAM clock rises at its pin at 4 ns + d_clk, with
-d_clk the delay of the forwarded clock to the pin, and the command reaches
-the pin at d_cmd. The budget is given in the following table.
+launches a command from its I/O cell, the SDRAM clock rises at its pin at
+4 ns + d_clk, with d_clk the delay of the forwarded clock through its
+ODDRX1F to the pin, and the command reaches the pin at d_cmd. The budget is
+given in the following table.
 
 .. table:: SDRAM budget
 
@@ -1199,8 +1724,11 @@ data valid from T0 + 16 + tAC to T0 + 24 + tOH, with tAC 5.4 ns (a) and tOH
 capture flip-flop gives the window above, with D = d_clk + d_in. The capture
 edge at 32 ns (CL + 1 cycles) lies in it when D is between 1.5 ns and
 5.8 ns, and the command timing holds when the forwarded clock's pin delay is
-within -2.2 ns to +3.2 ns of the commands'. Both are checked against the
-routed I/O delays.
+within -2.2 ns to +3.2 ns of the commands'. The capture flip-flop is the I/O
+cell's input register, so d_in is a fixed delay. The controller registers
+every command once in the fabric before the I/O cell, so it takes the read
+data CL + 2 cycles after it registers the READ. Both conditions are checked
+against the routed I/O delays.
 
 Bridge
 ------
@@ -1228,7 +1756,10 @@ feedback aligns the global clock to the PLL input, so the pad delay of ft_clk,
 
 Because every transfer is followed by a check cycle and repeated when
 refused, the bridge needs no combinational path from ft_txe_n or ft_rxf_n to
-the strobes.
+the strobes. The bridge's input, output and tristate registers are in the
+I/O cells. The sequencer computes the value that each takes at the next
+edge, so the pin timing and cycle counts are those of the fabric registers
+that they replace.
 
 Limits
 ======
@@ -1284,44 +1815,33 @@ listed until its fix lands and a test covers it.
    K1    A TRIM write changes the B timestamps without a FIFO restart or     A B frame straddles the change. The timestamp
          SLIP record.                                                        and phase now move in the same cycle (tb/top
                                                                              ts_delays, phase_B).
-   K2    clk_ctrl has no host reset request.                                 Only reconfiguration resets clk_ctrl.
-   K3    No fast clock-loss detector in clk_core (DR-20): the core is held   The core keeps running on the PLL output for
-         only after the monitor's 8-tick loss report.                        up to about 0.5 us after A stops, and the gap
-                                                                             correction and uncertainty assume the LOCK
-                                                                             fall time.
-   K4    No PLL phase step and no lane edge select (DR-21).                  Deskew relies on the 3.2 ns DELAYF range.
-   K5    The follower has no cap on W (DR-19).                               After a long silence on a short interval two
-                                                                             events' windows overlap.
-   K6    One OUTSIDE packet of an established slot starts re-acquisition,    A lost central packet with its reply heard
-         not three stray events (DR-24).                                     restarts re-acquisition.
-   K7    Re-acquisition only re-anchors. It finds no new interval and no     An unreadable connection update (DR-03, DR-17)
-         counter, and an unreadable map update only turns the channel        is not recovered, and the channel check stays
-         check off with no learned map.                                      off until a readable map update.
-   K8    A request with an address that a slot already follows does not      The old slot runs on, the table entry points to
-         release that slot (the table entry is overwritten in place).        the new slot, and the old slot's later release
-                                                                             removes the new connection's entry.
-   K9    The SN rule is used in every case (Murphi M1 not followed).         A new PDU after two missed transmissions can be
-                                                                             labelled RETRANSMIT.
-   K10   LL_TERMINATE_IND and LL_PAUSE_ENC_REQ are recognized only in        On encrypted links the slot is released by
-         plaintext.                                                          supervision timeout, and a pause is not seen.
+   K3    A gap started by the clock monitor keeps the correction of 44 and   Wider than the 45 to 61 samples that this path
+         the uncertainty of 30 that it had before the fast detector          misses. The PLL run-on and LOCK fall times are
+         (DR-20).                                                            assumed.
+   K4    The PLL phase-step pins and step size are taken from the port       Deskew training is checked against the
+         list, not from a data sheet (DR-21).                                behavioural PLL model only.
+   K7    Interval and counter recovery in re-acquisition is in the model     An unreadable connection update (DR-03, DR-17)
+         only. The RTL re-anchors with the stepped counter.                  is not recovered by the RTL, and the channel
+                                                                             check stays off until a readable map update.
    K11   The address table queue loses a fifth command that arrives while    Not reachable from the follower, which keeps
          four wait.                                                          one command outstanding.
-   K12   The model does not model RESUME, and issues OPEN and CLOSE at       Labels after a clock gap and records whose
-         their due time where the RTL's scan issues them up to about 60      order depends on the scan latency are not
-         clocks later.                                                       checked against the model.
-   K13   The crossings and the ring cannot carry records above 512 words,    The page cap must stay at 4 pages (262 words)
-         while the review sized the path for 518-word L2CAP records.         or the buffers must grow before l2cap lands.
-   K14   ccm, l2cap and the trigger engine are not built.                    Encrypted payloads are recorded as received in
-                                                                             both builds and no L2CAP or TRIGGER record is
-                                                                             produced.
+   K12   The model has RESUME and the scan latency, but the top-level        Labels after a clock gap and records whose
+         reference runs each stretch between gaps on its own and uses        order depends on the scan latency are checked
+         neither.                                                            in unit and model tests only.
+   K13   The crossings and the ring cannot carry records above 512 words,    The page cap stays at 4 pages (262 words),
+         while the review sized the path for 518-word L2CAP records.         and longer SDUs pass as L2CAP_FRAG records.
    K15   The whole shell in its pin harness last missed clk_core             Not yet rerun with the reworked host side.
          (115.35 MHz on seed 1).
-   K16   The shell is not yet placed once with its placement reused by       The interface timing of the two builds can
-         both builds.                                                        still differ.
-   K17   After the first data packet decides an unknown advertiser's         The central's reply in that event can be
-         algorithm, the rest of that event keeps its CSA #2 prediction.      labelled DESYNC.
+   K16   The shell placement is reused, but the routing from the pads is     Routed pad delays differed by up to 1.05 ns
+         not, and two shell cells that nextpnr packs with a core flip-flop   between the builds (run 5) until the I/O-cell
+         (the b_present LUT and one crossing buffer flip-flop) are placed    registers land. Every shell change needs make
+         per build.                                                          shell-place before make pnr.
    K18   The top-level testbench reaches RTL line coverage of 86.5% over     Below the 90% target of a release.
          seven of its short cases.
+   K19   The follower out of context misses 117 MHz on one of two seeds      A third of margin is not shown on every seed.
+         at each size since the fixes of this release: 116.95 MHz at 48      The limits are the lanes of stages 9 and 10,
+         slots and 113.69 MHz at 96 slots (run record Follower, out of       with 75 to 85 percent routing.
+         context, run t).
    ====  =================================================================  ==============================================
 
 Pins and Banks
@@ -1358,28 +1878,71 @@ constraint file, and the flow fails if a port has no pin or I/O standard.
 Floorplan and Placement Reuse
 =============================
 
-flow/floorplan.py constrains the core units to three overlapping regions of
-the die, as the following table shows. The shell has no region, because its
-pins fix most of its placement.
+The pins, the shell and the core are placed in three steps. The pins are
+fixed by the LPF of the pin plan. The shell is placed once, in a run of the
+full build on the committed seed without constraints (make shell-place), and
+flow/shell_place.py writes the bel of every shell cell into
+constraints/shell_place.tsv, whose header records the SHA-256 of shell.json.
+Every run of make pnr then binds each listed cell to its bel at user strength
+through the pre-place script flow/shell_bind.py, and the placer places the
+core around it. Yosys numbers mapped cells from one counter per run, so the
+shell keeps its cell names only when it is synthesized alone (DR-10). The
+shell is therefore synthesized in its own Yosys run with every field at the
+export width (a 7-bit slot, for example) and linked unchanged into both
+builds. The placement file holds the cells listed in the following table
+(the file of the shell at commit 207dbdf).
 
-.. table:: Floorplan regions
+.. table:: Shell placement file
 
-   ========  ===================  ============================================
-   Region    Tiles (x, y)         Units
-   ========  ===================  ============================================
-   left      1-50, 1-94           chan_a, demod_a, near bank 6
-   right     76-125, 1-94         chan_b, demod_b, near bank 3
-   middle    34-92, 1-94          combiner, follower
-   ========  ===================  ============================================
+   ========================================  ==========================================  ======
+   Cells                                     Named in the file by                        Count
+   ========================================  ==========================================  ======
+   Cells of u_shell (LUT, FF, RAM, EBR,      their packed name                           13,301
+   PLL, DCCA)
+   Pads, IOLOGIC and pad inverters of every  their packed name                           206
+   port, promoted clock buffers
+   nextpnr's own carry cells of shell        first shell cell of the chain and the       582
+   chains                                    offset from it
+   Shell cells packed with a core            left to the placer (bel -)                  2
+   flip-flop
+   ========================================  ==========================================  ======
 
-Yosys numbers mapped cells from one counter per run, so the shell keeps its
-cell names only when it is synthesized alone (DR-10). The shell is therefore
-synthesized in its own Yosys run with every field at the export width (a
-7-bit slot, for example) and linked unchanged into both builds. Placing the
-shell once and applying that placement to both builds is not yet in the flow
-(K16). Every unit in clk_core is also placed and routed alone, out of
-context, and must reach 117 MHz there, a third above its 88 MHz clock,
-because the full device takes that margin back.
+nextpnr numbers the carry cells that it adds at the ends of a chain across
+the whole netlist, so their names differ between the builds and they are
+found through the chain. nextpnr packs a LUT or carry cell together with
+the flip-flop on its output, and a cluster bound in part stops both the
+static and the HeAP placer with an assertion. A shell cell that shares such a
+cluster with a core cell is therefore left free. Today these are the LUT of
+b_present, which feeds a combiner flip-flop, and one flip-flop of the core
+crossing buffer fed by a core LUT. Registering those two signals on the
+shell side of the boundary would remove the exception. The constant drivers
+$PACKER_GND and $PACKER_VCC serve both shell and core and are not listed.
+
+A run fails when the file was written for another shell.json, when a listed
+cell is missing from the netlist or a shell cell from the file, when a bel
+does not exist or is taken, when a shell carry chain holds a core cell, when
+the LPF puts a pad on another site than the file, and when a cell that the
+packer has already bound (a promoted clock buffer) stands on another bel
+than the file gives. After the runs, make pnr compares the
+committed seed of both builds cell by cell and reports the routed delays
+between the pads and the fabric for the ADC lanes, the SDRAM and the bridge.
+If the fixed shell keeps a build's core from closing, the shell is placed
+again with make shell-place and the reason is recorded in the run record.
+Reuse itself is never dropped. In run 5 of the place-and-route record every
+shell cell sat on the same bel in both builds, but the routed delays from
+the pads differed by up to 1.05 ns (sdram_dq[0]), because the router takes
+other wires for the same placement when the core around it differs. Only
+registers in the I/O cells make these paths independent of the build.
+
+The core units have no regions. The regions of the earlier flow were meant
+to keep each channelizer's registers beside its multipliers, and with them
+the legaliser did not finish in the runs of commits bf549b8 and fe0f549.
+Every channelizer multiplier now registers its operands and its product
+inside the MULT18X18D, so those paths no longer depend on placement, and
+the regions were removed from the flow rather than repaired. Every unit in
+clk_core is also placed and routed alone, out of context, and must reach
+117 MHz there, a third above its 88 MHz clock, because the full device
+takes that margin back.
 
 Verification
 ============

@@ -417,7 +417,7 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
    * - At least 99% of the model's events followed above 15 dB per channel,
        misses printed
      - requirements
-     - not yet covered
+     - tb/top/follow_events.py (Top Level, Connection events followed)
 
 AES-CCM Engine (not built)
 ==========================
@@ -446,10 +446,11 @@ model already covers some of them.
      - DR-06
      - tests/test_model_follower.py::test_counter_search_bounded_by_missed_airtime
        (model)
-   * - Continuation fragments held until a screened PDU finds the counter
+   * - Continuation fragments searched with the full MIC check, a match
+       clearing the count of exhausted searches
      - DR-06
-     - tests/test_model_follower.py::test_continuations_wait_for_a_screened_pdu
-       (model)
+     - tests/test_model_follower.py::test_continuations_are_searched_and_a_match_clears_the_count
+       (model); tb/unit/ccm missed_pdus
    * - Background counter search with a bounded buffer: the oldest held PDU
        leaves with MIC_FAIL when the buffer is full, and no PDU is lost
      - DR-18
@@ -478,10 +479,16 @@ model already covers some of them.
      - Decryption
      - not yet covered
 
-L2CAP Reassembly (not built)
-============================
+L2CAP Reassembly
+================
 
-The cases for l2cap when it lands are listed in the following table.
+The l2cap cases are listed in the following table. The unit testbench
+(tb/unit/l2cap) runs every scene on both builds' parameters with the model of
+model/l2cap.py fed in step. It checks that descriptors and payload pass
+unchanged, that the records match the model word for word, that each record
+is offered only after its packet's descriptor was accepted, and that the free
+page count matches the model's at set points. Outputs are stalled at random
+and input words arrive with random gaps in the random scene.
 
 .. list-table:: l2cap cases
    :header-rows: 1
@@ -492,27 +499,43 @@ The cases for l2cap when it lands are listed in the following table.
      - Covered by
    * - SDU from fragments
      - L2CAP Reassembly
-     - tests/test_model_follower.py::test_reassembly_of_fragments (model)
+     - tb/unit/l2cap fragments, and
+       tests/test_model_follower.py::test_reassembly_of_fragments (model)
    * - SDU over the page cap passed as fragments
      - DR-12
-     - tests/test_model_follower.py::test_reassembly_over_cap_passes_fragments
-       (model)
+     - tb/unit/l2cap over_cap
    * - Empty pool and broken SDU
      - DR-12
-     - tests/test_model_follower.py::test_reassembly_pool_empty_and_broken_sdu
-       (model)
-   * - Longest record passes the crossings
+     - tb/unit/l2cap pool (export build) and broken
+   * - Longest record (262 words) leaves l2cap
      - DR-22, DR-26, K13
-     - not yet covered
+     - tb/unit/l2cap longest. The crossings and the ring are not yet
+       covered with it.
    * - Two contexts needing the last free page
      - Concurrent requests
-     - not yet covered
+     - tb/unit/l2cap pool (export build)
+   * - Slot release frees the pages of both directions
+     - L2CAP Reassembly
+     - tb/unit/l2cap release and pool
+   * - Encrypted PDUs not reassembled in the export build
+     - L2CAP Reassembly
+     - tb/unit/l2cap encrypted
+   * - Reset clears contexts and pool, and no input is taken during it
+     - L2CAP Reassembly
+     - tb/unit/l2cap reset
+   * - Random traffic with releases, stalls and flags
+     - L2CAP Reassembly
+     - tb/unit/l2cap random
 
-Match-and-Trigger Engine (not built)
-====================================
+Match-and-Trigger Engine
+========================
 
-The cases for the trigger engine when it lands are listed in the following
-table.
+The trigger cases are listed in the following table. The unit testbench
+(tb/unit/trigger, one scene per case) drives the trigger and the record
+builder with packets, core records and shell records, feeds the model in the
+order and at the completion times of the RTL, and compares the builder's
+output with the model record for record. Every scene also checks that one
+item at a time is presented and that no input is taken during reset.
 
 .. list-table:: Trigger cases
    :header-rows: 1
@@ -524,19 +547,115 @@ table.
    * - Gate holds records until a rule matches, then releases them in order
      - Match-and-Trigger Engine
      - tests/test_model_follower.py::test_trigger_gates_until_match (model);
-       tests/test_model_reference.py::test_busy48_export_trigger (model)
+       tests/test_model_reference.py::test_busy48_export_trigger (model);
+       tb/unit/trigger scene fire
    * - Pre-trigger buffer overflow and PRE_TIME discard
      - Match-and-Trigger Engine
-     - not yet covered
-   * - Chained rules and match counts
+     - tb/unit/trigger scenes overflow, item_limit, pre_time and time_jump
+   * - Chained rules and match counts, a chain over several packets firing on its last rule
      - Match-and-Trigger Engine
-     - not yet covered
-   * - Shell records pass while idle
+     - tb/unit/trigger scene chain
+   * - Re-arm after the post-trigger time
      - Match-and-Trigger Engine
-     - not yet covered
+     - tb/unit/trigger scene rearm
+   * - Firings, discards and a gate clear while the record builder is stalled
+     - Match-and-Trigger Engine
+     - tb/unit/trigger scenes stalled and segments_full
+   * - Shell records pass while idle, core records discarded and counted
+     - Match-and-Trigger Engine
+     - tb/unit/trigger scene idle_records
+   * - Gate disabled passes everything, and clearing it releases held records
+     - Match-and-Trigger Engine
+     - tb/unit/trigger scenes gate_disabled and gate_toggle
+   * - Reset in mid-traffic and an access in the first cycle after it
+     - requirements
+     - tb/unit/trigger scene reset
+   * - TRIG register access, errors and acknowledge time
+     - hampsteader-ble Interface Description, TRIG block
+     - tb/unit/trigger scene registers
 
 Top Level
 =========
+
+Testbench
+---------
+
+The top-level testbench (tb/top) runs hb_top of either build in Verilator
+with models of the SDRAM, the USB FIFO bridge, both ADC serial ports and
+both receivers' LVDS lanes. The model renders each case into the ADC samples
+of both receivers and a file of timed host commands. The testbench sends the
+samples on the lanes, checks capture bit for bit, the bridge and SDRAM
+protocols and the response order, and writes the upstream record stream.
+The reference (model.reference with ``--planned``) computes the records that
+the complete design gives for the sample timestamps the testbench measured,
+with ccm, l2cap and the trigger engine as designed, and tb/top/compare.py
+matches every record against it. Host commands to those units are sent to
+every build that maps them, so an RTL without the unit answers them with
+errors.
+
+Each lane of a receiver has its own skew unless the case sets
+``lanes_aligned``. Every lane then leads its DCO edge by 1.49 ns and its
+DELAYF tap is 0, so a receiver's lanes change in one time step. The
+connection cases and the full-length runs use aligned lanes because they run
+more than twice as fast (run record Top-Level Full-Length Runs), and deskew
+is covered by the advertising cases.
+
+A case file can add the items of the following table to the record compare.
+
+.. table:: Case file additions
+
+   ====================  ==================================================================
+   Key                   Effect
+   ====================  ==================================================================
+   model_<build>         Additions to the scenario for one build, such as the export
+                         build's capture trigger
+   expect_<build>        Records that both the reference and the image stream must hold,
+                         or must not hold, so that a scenario which misses the condition
+                         of its review row cannot pass
+   follow_<build>        Share of connection events followed, with its bar and the first
+                         event counter counted
+   planned               False to compare with the reference of the units built today
+                         instead of the complete design (no case sets it)
+   testbench             Plusargs of the testbench (timing, gaps, resets, stalls, lanes)
+   ====================  ==================================================================
+
+tb/top/known_misses.txt lists the cases that fail for a unit or rule not yet
+in the RTL, each with its reason. A listed case still runs and its first
+mismatch is printed, and a listed case that passes fails the run until its
+line is removed.
+
+Connection events followed
+--------------------------
+
+tb/top/follow_events.py measures the requirement that the image follows at
+least 99% of the model's connection events above 15 dB per-channel SNR. Its
+rules are:
+
+- An event is a connection event of the scenario in which at least one
+  packet was sent. Its SNR is that of its central packet at the better
+  receiver, channel fading included.
+- An event is counted when its SNR is at least 15 dB and it is on LE 1M,
+  unless the model refused its connection for want of a slot (TABLE_FULL
+  cause 0), released the slot by supervision timeout before it (the
+  scenario generator keeps a link alive through silences that end it under
+  the Bluetooth Core Specification v5.4, Vol 6, Part B, Section 4.5.2), or,
+  in the export build with a capture trigger, discarded its record at the
+  gate.
+- An event is followed when the image's PACKET record of the central packet
+  (same access address and channel, sync timestamp within 600 samples)
+  carries the slot of the connection's CONN_CREATE, the event counter and the
+  central direction, and neither OUTSIDE nor DESYNC.
+- Every missed event is printed with its connection, counter, channel and
+  SNR, the cause in the image and the model's own result for that packet.
+
+The full-length runs (``make full-runs``, outside CI) run the busy48 scenario
+on both builds, 320 ms of air with 52 connections, compare every record with
+the reference and print the share of events followed. Their outputs stay in
+build/toptb/cases, and the results are recorded in the run record Top-Level
+Full-Length Runs.
+
+Cases
+-----
 
 The top-level cases and the release checks are listed in the following
 table.
@@ -554,12 +673,37 @@ table.
    * - Extended advertising and AUX_CONNECT_REQ
      - Channel selection
      - tb/top case adv_secondary
-   * - Connection exchange labelled as the model labels it
+   * - Encrypted connection over four events with channel hops: PDUs
+       decrypted and SDUs reassembled in the full build, ciphertext recorded
+       in the export build
+     - requirements
+     - tb/top case conn_encrypted (in CI on both builds)
+   * - Connection exchange labelled as the model labels it, triggered
+       capture in the export build
      - requirements
      - tb/top case conn_exchange
-   * - Link features: updates, encryption start, termination
+   * - Channel map and connection updates, CSA #1 with a PHY update that
+       leaves LE 1M, an undecided algorithm with a missed event and
+       termination, a lost link released by supervision timeout
+     - Control procedures and instants, Creation and release
+     - tb/top case link_short
+   * - Link features: updates, encryption start, termination, triggered
+       capture in the export build
      - requirements
      - tb/top case link_features
+   * - SDU over the page cap, longest L2CAP record through the crossings
+     - DR-12, DR-22
+     - tb/top case l2cap_longest
+   * - Empty page pool (export build), never empty with 48 slots (full build)
+     - DR-12
+     - tb/top case l2cap_pool
+   * - Encrypted interval change followed in the export build
+     - DR-17
+     - tb/top case enc_update
+   * - A connection without its key while two others decrypt (the
+       stale-counter search is not yet reached by the case)
+     - DR-18
+     - tb/top case stale_key
    * - CRC errors recorded and counted
      - Packet decoding
      - tb/top case crc_errors
@@ -569,15 +713,31 @@ table.
    * - Gap of receiver A, loss of receiver B
      - requirements
      - tb/top cases gap and b_loss
-   * - Each reset alone in mid-traffic
+   * - Each reset alone in mid-traffic, clk_ctrl included: commands queued
+       behind the clk_ctrl reset all served, the first in the first clk_ctrl
+       cycle after it, no other domain reset, records compared through it
      - requirements
      - tb/top case resets
+   * - Receiver A's clock stopped in mid-packet while its PLL runs on: the
+       fast detector holds the core within its bound after the last DCO edge,
+       GAP_START marks the fast loss, and the advance and uncertainty are
+       those of a fast loss
+     - requirements, Clock loss and gaps
+     - tb/top case gap_fast
    * - Receiver B delays and the aperture
      - requirements
      - tb/top cases ts_delays and aperture
    * - Colliding connection addresses
      - DR-11
      - tb/top case addr_collide
+   * - At least 99% of the model's connection events above 15 dB followed,
+       misses printed
+     - requirements
+     - tb/top/follow_events.py in ``make full-runs`` (busy48) and in the
+       cases that set follow_<build>
+   * - Full-length runs at the stated rates in Verilator
+     - requirements
+     - ``make full-runs``
    * - Line coverage of the RTL of 90%
      - requirements
      - tb/coverage/run_coverage.py
@@ -588,10 +748,7 @@ table.
      - requirements
      - tb/fourstate/run_fourstate.py (run record Four-state power-up run: 94 outputs known in
        each build; host resets, clock loss and traffic not exercised)
-   * - Full-length runs at the stated rates in Verilator
-     - requirements
-     - not yet covered
    * - Reference model stream comparison fails on a corrupted, missing or
-       extra record
-     - tb/top/compare.py
+       extra record, and the event count on a wrong label
+     - tb/top/compare.py, tb/top/follow_events.py
      - tests/test_tb_compare.py
