@@ -63,14 +63,14 @@ MHz. A dash marks a figure that no run gives.
    Channelizer                      2          clk_core    3,235   14    30      152.0, 152.0   6,000 / 12
    Demodulator with table copy      2          clk_core    5,962   16    6       133.9, 142.3   5,000 / 12
    Diversity combiner               1          clk_core    4,259   4     0       121.9, 126.7   1,500 / 4
-   Follower, 48 slots (full)        1          clk_core    5,164   24    4       127.1, 121.3   5,000 / 6
-   Follower, 96 slots (export)      1          clk_core    5,593   26    4       117.6, 124.4   \-
+   Follower, 48 slots (full)        1          clk_core    5,816   26    4       130.4, 126.6   5,000 / 6
+   Follower, 96 slots (export)      1          clk_core    6,206   28    4       124.2, 131.2   \-
    Shell host side                  1          all         4,954   3     0       see text       5,500 / 12
    ===============================  =========  ==========  ======  ====  ======  =============  ==================
 
 The capture figure is the per-receiver share of the whole-shell run (run
 record Shell RF side and whole shell, in a pin harness). The follower takes
-24 or 26 EBR against the estimate of 6 because each table entry is held in
+26 or 28 EBR against the estimate of 6 because each table entry is held in
 one wide row of RAMs only 48 or 96 deep (run record Follower, out of
 context). The shell host side reaches 173.8 to 178.6 MHz in clk_sdram, 154.3
 to 194.6 MHz in clk_host, 131.6 to 139.8 MHz in clk_core and 135.0 to 141.0
@@ -1004,7 +1004,11 @@ for 37 channels.
 The reference model (model/follower.py, Follower with recover set) has this
 rule. The RTL does not yet: in re-acquisition it takes the next packet more
 than 220,000 samples after the slot's previous packet as an event start and
-anchor with the current counter (Known Faults, K7).
+anchor with the current counter (Known Faults, K7). When the new interval is
+a whole multiple of the old one, as from 30 ms to 60 ms, every event of the
+new schedule lies in a window of the old one. Its first packet is then
+accepted as an anchor, which ends re-acquisition, and the counter advances by
+two per event with DESYNC on every first packet.
 
 RESUME
 ------
@@ -1100,7 +1104,7 @@ ccm are listed in the following table.
    Input FIFO           2,048 words, a descriptor in 8 words then the payload            4
    Packet banks         two packets, ciphertext and plaintext                            3
    Foreground           one packet at a time: keys, parsing, CCM at the counter          \-
-   AES-128 core         a round every other clock, S-boxes in block RAM                  10
+   AES-128 core         two blocks interleaved, a round a clock, S-boxes in block RAM    10
    Key store            64 LTKs and 32 IRKs, 8 words an entry                            2
    Slot context         keys, identities and LL_ENC_REQ fields of 48 slots               3
    Search               8 held PDUs of up to 65 words, one counter search at a time      5
@@ -1210,25 +1214,32 @@ foreground packets. Each direction, and every packet that is not
 encrypted, keeps its order. PACKET records of held PDUs are therefore not in
 sync timestamp order.
 
-The AES core does a round every other clock with its S-boxes in block RAM.
-The RAMs' output registers hide their 4.3 ns clock-to-output, without which
-a round in one clock reached at most 102 MHz out of context (run record ccm,
-out of context). A block takes 21 clocks, 2 more when its key differs from
-that of the block before, and 23 to 24 with the hand-over to the next block.
-A PDU of n payload bytes needs 2 ceil((n - 4) / 16) + 3 blocks, 35 for
-n = 251, which the unit testbench decrypts in 809 clocks (9.2 us). The
-foreground holds the core for a whole PDU, and the search uses it in
-between, so a foreground PDU waits for at most one search block. A screened
-candidate takes 29 clocks and a fully checked 251-byte candidate 812, so the
+The AES core keeps its S-boxes in block RAM. The RAMs' output registers
+hide their 4.3 ns clock-to-output, without which a round in one clock
+reached at most 102 MHz out of context (run record ccm, out of context), so
+a lookup takes two clocks. The core therefore works on two independent
+blocks (lanes) in alternate clocks, and does a round a clock while both
+lanes are busy. A block takes 21 clocks from its launch to its result, 2
+more when its key is not the one whose first round key the core holds for
+its client. The foreground and the search each send two streams of blocks,
+the CBC-MAC chain and the keystream, and the keystream runs ahead of the
+chain in the other lane. A PDU of n payload bytes needs
+2 ceil((n - 4) / 16) + 3 blocks, 35 for n = 251, and its chain of
+ceil((n - 4) / 16) + 2 blocks launches a block every 24 clocks. The unit
+testbench decrypts a 251-byte PDU in 437 clocks, and in its aligned_burst
+case such PDUs leave 452 clocks (5.1 us) apart. The foreground holds the
+core for a whole PDU, and the search uses it in between, so a foreground
+block waits at most for one search block in flight (23 clocks). A screened
+candidate takes 29 clocks and a fully checked 251-byte candidate 437, so the
 search of 2,000 candidates after a 1 s gap (DR-18) takes 58,000 clocks
-(0.66 ms) for a start fragment and 1.6 million clocks (18 ms) for a
+(0.66 ms) for a start fragment and 874,000 clocks (9.9 ms) for a
 continuation fragment, all of it in the background. 37 data channels each
-with a 251-byte encrypted PDU every 2.25 ms need 16,400 PDUs/s x 809 clocks,
-15% of the clock.
+with a 251-byte encrypted PDU every 2.25 ms need 16,400 PDUs/s x 452 clocks,
+8.4% of the clock.
 
 The input FIFO absorbs a burst of aligned packets (review finding R-7).
 37 PDUs of 251 bytes that end together are 37 x 72 = 2,664 words, and ccm
-decrypts about 3 of them while the burst arrives, so the FIFO's 2,048 words
+decrypts about 6 of them while the burst arrives, so the FIFO's 2,048 words
 and the combiner's queue of 16 packets hold the rest. The unit testbench's
 aligned_burst case, in which each packet arrives a word a clock, has at most
 5 packets waiting upstream of ccm.
@@ -1237,11 +1248,10 @@ The register block CCM (hampsteader-ble Interface Description) counts
 decrypted and failed PDUs, searches and matches, and PDUs refused by a full
 held buffer.
 
-Out of context ccm takes 10,051 LUT4, 27 EBR and no MULT18 against the
-estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 106.96 and
-114.64 MHz on seeds 1 and 2 against the target of 117 MHz, which it misses
-(run record ccm, out of context). The S-boxes and the input FIFO take 14 of
-the 27 EBR.
+Out of context ccm takes 10,105 LUT4, 27 EBR and no MULT18 against the
+estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 121.71 and
+119.89 MHz on seeds 1 and 2 against the target of 117 MHz (run record ccm,
+out of context, run n). The S-boxes and the input FIFO take 14 of the 27 EBR.
 
 L2CAP Reassembly
 ================
@@ -1821,8 +1831,10 @@ listed until its fix lands and a test covers it.
    K4    The PLL phase-step pins and step size are taken from the port       Deskew training is checked against the
          list, not from a data sheet (DR-21).                                behavioural PLL model only.
    K7    Interval and counter recovery in re-acquisition is in the model     An unreadable connection update (DR-03, DR-17)
-         only. The RTL re-anchors with the stepped counter.                  is not recovered by the RTL, and the channel
-                                                                             check stays off until a readable map update.
+         only. The RTL re-anchors with the stepped counter, and after a      is not recovered by the RTL, and the channel
+         change to a whole multiple of the interval it never leaves the      check stays off until a readable map update.
+         old schedule.                                                       After a change from 30 ms to 60 ms every later
+                                                                             label is off by a growing count.
    K11   The address table queue loses a fifth command that arrives while    Not reachable from the follower, which keeps
          four wait.                                                          one command outstanding.
    K12   The model has RESUME and the scan latency, but the top-level        Labels after a clock gap and records whose
@@ -1838,10 +1850,6 @@ listed until its fix lands and a test covers it.
          per build.                                                          shell-place before make pnr.
    K18   The top-level testbench reaches RTL line coverage of 86.5% over     Below the 90% target of a release.
          seven of its short cases.
-   K19   The follower out of context misses 117 MHz on one of two seeds      A third of margin is not shown on every seed.
-         at each size since the fixes of this release: 116.95 MHz at 48      The limits are the lanes of stages 9 and 10,
-         slots and 113.69 MHz at 96 slots (run record Follower, out of       with 75 to 85 percent routing.
-         context, run t).
    ====  =================================================================  ==============================================
 
 Pins and Banks

@@ -1,17 +1,19 @@
 // ============================================================================
 // aes128.sv
-// AES-128 encryption, a round every other clock
+// AES-128 encryption, two interleaved blocks
 // ============================================================================
 
 module aes128 (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
+  input  logic [1:0]   tag,
   input  logic         same_key,
   input  logic [127:0] key,
   input  logic [127:0] block,
-  output logic         busy,
+  output logic         ready,
   output logic         done,
+  output logic [1:0]   done_tag,
   output logic [127:0] result
 );
 
@@ -72,12 +74,16 @@ module aes128 (
     endcase
   endfunction
 
+  function automatic logic [31:0] rotated(logic [127:0] k);
+    return {k[23:0], k[31:24]};
+  endfunction
+
   // --------------------------------------------------------------------------
   // S-boxes: sixteen for the state, four for the key schedule
   // --------------------------------------------------------------------------
-  // The S-boxes are block RAMs whose address registers hold the state between
-  // rounds. A round in one clock was tried and missed 117 MHz by the RAMs'
-  // 4.3 ns clock-to-output, so their output registers are used as well.
+  // A lookup takes two clocks, the RAM's address register and a fabric
+  // register after its 4.3 ns clock-to-output. Each clock therefore serves
+  // the other of two independent blocks (lanes).
   logic [127:0] state_addr;
   logic [127:0] state_sub;
   logic [31:0]  key_addr;
@@ -103,75 +109,128 @@ module aes128 (
     );
   end
 
-  function automatic logic [31:0] rotated(logic [127:0] k);
-    return {k[23:0], k[31:24]};
-  endfunction
+  // --------------------------------------------------------------------------
+  // Launch register
+  // --------------------------------------------------------------------------
+  // start must be registered by the requester from ready of the clock before,
+  // and is never asserted on two clocks in a row. same_key states that key is
+  // the key of the client's block before.
+  logic         launch_valid;
+  logic [1:0]   launch_tag;
+  logic         launch_same;
+  logic [127:0] launch_key;
+  logic [127:0] launch_first;
 
   // --------------------------------------------------------------------------
-  // Iteration, a round every other clock
+  // Lane contexts
   // --------------------------------------------------------------------------
-  // An S-box lookup takes two clocks, the address and the output register.
-  // The addresses are taken on the clocks where phase is set, and the
-  // addresses taken in between are ignored. A block under the key of the
-  // block before (same_key) starts from the cached first round key, and a
-  // new key takes one round time more to expand it.
-  logic [127:0] round_key;
-  logic [127:0] cached_first;
-  logic         cached;
-  logic [127:0] first_state;
-  logic [3:0]   round;
-  logic         prepare;
-  logic         phase;
+  // The lane whose S-box outputs are in state_sub works in this clock (M),
+  // the other one waits for its lookups (S). The contexts swap every clock.
+  typedef struct packed {
+    logic         valid;
+    logic         prepare;
+    logic [3:0]   round;
+    logic [1:0]   tag;
+    logic [127:0] key;
+    logic [127:0] first;
+  } lane_t;
+
+  lane_t lane_m;
+  lane_t lane_s;
+  logic  phase;
+
+  // First round key of the last new key, and the client (tag[1]) it belongs
+  // to. Only the lane of the latest new key writes it, so a slower expansion
+  // of an older key cannot overwrite it.
+  logic [127:0] cache_key;
+  logic         cache_valid;
+  logic         cache_owner;
+  logic         cache_writer;
+
+  logic         launching;
   logic         hit;
+  logic         finishing;
   logic [127:0] next_key;
   logic [127:0] next_state;
 
-  assign hit        = cached && same_key;
-  assign next_key   = expand(round_key, key_sub, prepare ? 8'h01 : rcon_of(round));
-  assign next_state = mix_columns(shift_rows(state_sub)) ^ round_key;
+  assign ready      = !launch_valid || !lane_m.valid;
+  assign launching  = launch_valid && !lane_m.valid;
+  assign hit        = launch_same && cache_valid && cache_owner == launch_tag[1];
+  assign finishing  = lane_m.valid && !lane_m.prepare && lane_m.round == 4'd10;
+  assign next_key   = expand(lane_m.key, key_sub, lane_m.prepare ? 8'h01 : rcon_of(lane_m.round));
+  assign next_state = mix_columns(shift_rows(state_sub)) ^ lane_m.key;
 
   always_comb begin
     state_addr = next_state;
     key_addr   = rotated(next_key);
-    if (start && !busy) begin
-      state_addr = block ^ key;
-      key_addr   = rotated(hit ? cached_first : key);
-    end else if (prepare) begin
-      state_addr = first_state;
+    if (launching) begin
+      state_addr = launch_first;
+      key_addr   = rotated(hit ? cache_key : launch_key);
+    end else if (lane_m.prepare) begin
+      state_addr = lane_m.first;
     end
   end
 
   always_ff @(posedge clk) begin
-    done  <= 1'b0;
-    phase <= !phase;
-    if (start && !busy) begin
-      busy        <= 1'b1;
-      phase       <= 1'b0;
-      first_state <= block ^ key;
-      cached      <= 1'b1;
-      prepare     <= !hit;
-      round_key   <= hit ? cached_first : key;
-      round       <= 4'd1;
-    end else if (busy && phase) begin
-      if (prepare) begin
-        prepare      <= 1'b0;
-        round_key    <= next_key;
-        cached_first <= next_key;
-      end else begin
-        round_key <= next_key;
-        round     <= round + 1'b1;
-        if (round == 4'd10) begin
-          busy   <= 1'b0;
-          done   <= 1'b1;
-          result <= shift_rows(state_sub) ^ round_key;
-        end
+    if (start) begin
+      launch_valid <= 1'b1;
+      launch_tag   <= tag;
+      launch_same  <= same_key;
+      launch_key   <= key;
+      launch_first <= block ^ key;
+    end else if (launching) begin
+      launch_valid <= 1'b0;
+    end
+
+    done   <= 1'b0;
+    phase  <= !phase;
+    lane_m <= lane_s;
+    lane_s <= lane_m;
+
+    // New block
+    if (launching) begin
+      lane_s.valid   <= 1'b1;
+      lane_s.prepare <= !hit;
+      lane_s.round   <= 4'd1;
+      lane_s.tag     <= launch_tag;
+      lane_s.key     <= hit ? cache_key : launch_key;
+      lane_s.first   <= launch_first;
+      if (!hit) begin
+        cache_valid  <= 1'b0;
+        cache_owner  <= launch_tag[1];
+        cache_writer <= phase;
+      end
+
+    // First round key of a new key
+    end else if (lane_m.valid && lane_m.prepare) begin
+      lane_s.prepare <= 1'b0;
+      lane_s.key     <= next_key;
+      if (cache_writer == phase) begin
+        cache_key   <= next_key;
+        cache_valid <= 1'b1;
+      end
+
+    // Rounds
+    end else if (lane_m.valid) begin
+      lane_s.key   <= next_key;
+      lane_s.round <= lane_m.round + 1'b1;
+      if (finishing) begin
+        lane_s.valid <= 1'b0;
+        done         <= 1'b1;
+        done_tag     <= lane_m.tag;
+        result       <= shift_rows(state_sub) ^ lane_m.key;
       end
     end
+
     if (rst) begin
-      busy    <= 1'b0;
-      prepare <= 1'b0;
-      cached  <= 1'b0;
-      phase   <= 1'b0;
+      launch_valid   <= 1'b0;
+      lane_m.valid   <= 1'b0;
+      lane_m.prepare <= 1'b0;
+      lane_s.valid   <= 1'b0;
+      lane_s.prepare <= 1'b0;
+      cache_valid    <= 1'b0;
+      phase          <= 1'b0;
+      done           <= 1'b0;
     end
   end
 

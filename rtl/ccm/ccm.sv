@@ -309,77 +309,96 @@ module ccm
   end
 
   // ==========================================================================
-  // AES core, shared block by block
+  // AES core, two lanes shared block by block
   // ==========================================================================
+  // Each client has two request streams, the CBC-MAC chain (0) and the
+  // keystream (1), and a core tag of {client, stream}. The search gets the
+  // core only while the foreground holds no PDU, so a foreground PDU waits at
+  // most for the search blocks in flight.
+  logic [1:0]   fg_aes_request;
+  logic         fg_aes_same;
+  logic [127:0] fg_aes_key;
+  logic [127:0] fg_aes_mac_block;
+  logic [127:0] fg_aes_stream_block;
+  logic [1:0]   fg_aes_started;
+  logic [1:0]   fg_aes_done;
+  logic [127:0] fg_aes_result;
+  logic         fg_hold;
+  logic [1:0]   crypt_aes_request;
+  logic         crypt_aes_same;
+  logic [127:0] crypt_aes_mac_block;
+  logic [127:0] crypt_aes_stream_block;
+  logic [1:0]   bg_aes_request;
+  logic         bg_aes_same;
+  logic [127:0] bg_aes_key;
+  logic [127:0] bg_aes_mac_block;
+  logic [127:0] bg_aes_stream_block;
+  logic [1:0]   bg_aes_started;
+  logic [1:0]   bg_aes_done;
+  logic [127:0] bg_aes_result;
+
+  logic         aes_ready;
+  logic [3:0]   aes_want;
+  logic [3:0]   aes_pick;
+  logic [3:0]   aes_grant;
   logic         aes_start;
-  logic         aes_busy;
-  logic         aes_done;
+  logic [1:0]   aes_tag;
+  logic         aes_same_key;
   logic [127:0] aes_key;
   logic [127:0] aes_block;
+  logic         aes_done;
+  logic [1:0]   aes_done_tag;
   logic [127:0] aes_result;
-  logic         aes_owner_bg;
-  logic         aes_started;
 
-  logic         fg_aes_request;
-  logic         fg_aes_same;
-  logic         crypt_aes_same;
-  logic         bg_aes_same;
-  logic [127:0] fg_aes_key;
-  logic [127:0] fg_aes_block;
-  logic         fg_hold;
-  logic         bg_aes_request;
-  logic [127:0] bg_aes_key;
-  logic [127:0] bg_aes_block;
+  // Grant, a stream at most every other clock
+  assign aes_want = {bg_aes_request & {2{!fg_hold}}, fg_aes_request} & ~aes_grant;
 
-  // The search gets the core only while the foreground holds no PDU, so a
-  // foreground PDU waits at most for the one search block in flight.
-  // The core keeps the first round key of the last block. A client states
-  // that its key is unchanged since its own last block, and the key is the
-  // core's when that client also owned the last block.
-  logic aes_same_key;
-  logic aes_last_bg;
-  logic aes_last_valid;
-
-  assign aes_start    = !aes_busy && !aes_started && (fg_aes_request || (bg_aes_request && !fg_hold));
-  assign aes_key      = fg_aes_request ? fg_aes_key   : bg_aes_key;
-  assign aes_block    = fg_aes_request ? fg_aes_block : bg_aes_block;
-  assign aes_same_key = aes_last_valid && (fg_aes_request ? !aes_last_bg && fg_aes_same : aes_last_bg && bg_aes_same);
+  always_comb begin
+    aes_pick = '0;
+    if (aes_ready && aes_grant == 0)
+      for (int s = 3; s >= 0; s--)
+        if (aes_want[s]) aes_pick = 4'(1 << s);
+  end
 
   always_ff @(posedge clk) begin
-    aes_started <= aes_start;
-    if (aes_start) begin
-      aes_owner_bg   <= !fg_aes_request;
-      aes_last_bg    <= !fg_aes_request;
-      aes_last_valid <= 1'b1;
-    end
-    if (rst) begin
-      aes_started    <= 1'b0;
-      aes_last_valid <= 1'b0;
-    end
+    aes_grant <= aes_pick;
+    if (rst) aes_grant <= '0;
   end
+
+  assign fg_aes_started = aes_grant[1:0];
+  assign bg_aes_started = aes_grant[3:2];
+  assign aes_start      = aes_grant != 0;
+  assign aes_tag        = {aes_grant[3] || aes_grant[2], aes_grant[3] || aes_grant[1]};
+  assign aes_same_key   = aes_tag[1] ? bg_aes_same : fg_aes_same;
+  assign aes_key        = aes_tag[1] ? bg_aes_key : fg_aes_key;
+
+  always_comb
+    case (aes_grant)
+      4'b0010: aes_block = fg_aes_stream_block;
+      4'b0100: aes_block = bg_aes_mac_block;
+      4'b1000: aes_block = bg_aes_stream_block;
+      default: aes_block = fg_aes_mac_block;
+    endcase
 
   aes128 u_aes (
     .clk, .rst,
     .start    (aes_start),
+    .tag      (aes_tag),
     .same_key (aes_same_key),
-    .key    (aes_key),
-    .block  (aes_block),
-    .busy   (aes_busy),
-    .done   (aes_done),
-    .result (aes_result)
+    .key      (aes_key),
+    .block    (aes_block),
+    .ready    (aes_ready),
+    .done     (aes_done),
+    .done_tag (aes_done_tag),
+    .result   (aes_result)
   );
 
-  logic fg_aes_started, fg_aes_done, bg_aes_started, bg_aes_done;
-
-  // The result register holds until the end of the next block, so done is
-  // registered once more on its long way to the two sequencers
-  assign fg_aes_started = aes_started && !aes_owner_bg;
-  assign bg_aes_started = aes_started && aes_owner_bg;
-
-  always_ff @(posedge clk) begin
-    fg_aes_done <= aes_done && !aes_owner_bg && !rst;
-    bg_aes_done <= aes_done && aes_owner_bg && !rst;
-  end
+  // The two lanes can finish on consecutive clocks, so each client takes its
+  // result in the clock of its done
+  assign fg_aes_done   = {aes_done && aes_done_tag == 2'b01, aes_done && aes_done_tag == 2'b00};
+  assign bg_aes_done   = {aes_done && aes_done_tag == 2'b11, aes_done && aes_done_tag == 2'b10};
+  assign fg_aes_result = aes_result;
+  assign bg_aes_result = aes_result;
 
   // ==========================================================================
   // Foreground decryption
@@ -393,9 +412,7 @@ module ccm
   logic         crypt_write;
   logic [7:0]   crypt_write_addr;
   logic [31:0]  crypt_write_data;
-  logic         crypt_aes_request;
   logic [127:0] crypt_aes_key;
-  logic [127:0] crypt_aes_block;
   logic [38:0]  try_counter;
   logic         proc_bank;
   pkt_desc_t    desc;
@@ -421,13 +438,14 @@ module ccm
     .write       (crypt_write),
     .write_addr  (crypt_write_addr),
     .write_data  (crypt_write_data),
-    .aes_request (crypt_aes_request),
-    .aes_same    (crypt_aes_same),
-    .aes_key     (crypt_aes_key),
-    .aes_block   (crypt_aes_block),
-    .aes_started (fg_aes_started),
-    .aes_done    (fg_aes_done),
-    .aes_result  (aes_result)
+    .aes_request      (crypt_aes_request),
+    .aes_same         (crypt_aes_same),
+    .aes_key          (crypt_aes_key),
+    .aes_mac_block    (crypt_aes_mac_block),
+    .aes_stream_block (crypt_aes_stream_block),
+    .aes_started      (fg_aes_started),
+    .aes_done         (fg_aes_done),
+    .aes_result       (fg_aes_result)
   );
 
   always_ff @(posedge clk)
@@ -481,13 +499,14 @@ module ccm
     .ctrl_request  (bg_ctrl_request),
     .ctrl_pdu      (bg_ctrl),
     .ctrl_taken    (bg_ctrl_taken),
-    .aes_request   (bg_aes_request),
-    .aes_same      (bg_aes_same),
-    .aes_key       (bg_aes_key),
-    .aes_block     (bg_aes_block),
-    .aes_started   (bg_aes_started),
-    .aes_done      (bg_aes_done),
-    .aes_result,
+    .aes_request      (bg_aes_request),
+    .aes_same         (bg_aes_same),
+    .aes_key          (bg_aes_key),
+    .aes_mac_block    (bg_aes_mac_block),
+    .aes_stream_block (bg_aes_stream_block),
+    .aes_started      (bg_aes_started),
+    .aes_done         (bg_aes_done),
+    .aes_result       (bg_aes_result),
     .held_count, .search_running,
     .count_search  (bg_search),
     .count_found   (bg_found),
@@ -501,11 +520,11 @@ module ccm
   // ==========================================================================
   typedef enum logic [4:0] {
     F_IDLE, F_LOOKUP, F_DECIDE,
-    F_CREATE_READ, F_RESOLVE, F_RESOLVE_PICK, F_RESOLVE_READ, F_RESOLVE_AES, F_CREATE_WRITE,
+    F_CREATE_READ, F_RESOLVE, F_RESOLVE_PICK, F_RESOLVE_READ, F_RESOLVE_AES, F_RESOLVE_CHECK, F_CREATE_WRITE,
     F_PLAIN_READ, F_PLAIN_ACT, F_REQUEST_WRITE,
     F_DERIVE_READ, F_LTK_NEXT, F_LTK_PICK, F_LTK_READ, F_LTK_MATCH, F_LTK_CHECK, F_LTK_KEY, F_DERIVE_AES,
     F_DERIVE_WRITE,
-    F_SESSION_READ, F_DIR, F_TRY, F_CTRL, F_HOLD, F_FINISH
+    F_SESSION_READ, F_DIR_WAIT, F_DIR, F_TRY, F_CTRL, F_HOLD, F_FINISH
   } fg_state_e;
 
   fg_state_e     fg;
@@ -554,15 +573,21 @@ module ccm
   logic          slot_released;
   logic          irk_usable;
   logic          ltk_usable;
+  logic          dir_at_zero;
+  logic [38:0]   dir_previous;
+  logic [38:0]   dir_following;
+  logic          resolve_match;
+  logic          hold_last;
 
   always_comb
     for (int k = 0; k < 8; k++) fetched_bytes[32 * k +: 32] = fetched[k];
 
   assign fg_dir         = dir_index(slot, desc.dir);
-  assign fg_aes_request = fg_aes_misc || crypt_aes_request;
-  assign fg_aes_same    = !fg_aes_misc && crypt_aes_same;
-  assign fg_aes_key     = fg_aes_misc ? misc_key   : crypt_aes_key;
-  assign fg_aes_block   = fg_aes_misc ? misc_block : crypt_aes_block;
+  assign fg_aes_request      = {crypt_aes_request[1], fg_aes_misc || crypt_aes_request[0]};
+  assign fg_aes_same         = !fg_aes_misc && crypt_aes_same;
+  assign fg_aes_key          = fg_aes_misc ? misc_key   : crypt_aes_key;
+  assign fg_aes_mac_block    = fg_aes_misc ? misc_block : crypt_aes_mac_block;
+  assign fg_aes_stream_block = crypt_aes_stream_block;
   assign fg_hold        = fg == F_TRY || fg == F_RESOLVE_AES || fg == F_DERIVE_AES;
 
   // --------------------------------------------------------------------------
@@ -673,6 +698,19 @@ module ccm
     slot_request <= request_valid[slot] && !slot_released;
   end
 
+  always_ff @(posedge clk)
+    if (fg_aes_done[0]) resolve_match <= fg_aes_result[23:0] == resolve_address[23:0];
+
+  // Last word of a held copy, a clock ahead
+  always_ff @(posedge clk) hold_last <= step + 1'b1 == bank_words[proc_bank];
+
+  // Counters next to the direction's next, a clock after fg_dir_state
+  always_ff @(posedge clk) begin
+    dir_at_zero   <= fg_dir_state.next == 0;
+    dir_previous  <= fg_dir_state.next - 1'b1;
+    dir_following <= fg_dir_state.next + 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     crypt_start  <= 1'b0;
     fg_dir_write <= 1'b0;
@@ -682,12 +720,12 @@ module ccm
     flush_valid  <= 1'b0;
     queue_write  <= 1'b0;
     hold_release <= 1'b0;
-    if (fg_aes_started) fg_aes_misc <= 1'b0;
+    if (fg_aes_started[0]) fg_aes_misc <= 1'b0;
 
     case (fg)
       F_IDLE: begin
         step <= '0;
-        if (bank_full[proc_bank] && !bank_queued[proc_bank]) begin
+        if (bank_full[proc_bank] && !bank_queued[proc_bank] && !fresh_dirs) begin
           desc          <= bank_desc[proc_bank];
           slot          <= SW'(bank_desc[proc_bank].slot);
           flags         <= bank_desc[proc_bank].flags;
@@ -772,10 +810,12 @@ module ccm
         end
       end
 
-      F_RESOLVE_AES: if (fg_aes_done) begin
+      F_RESOLVE_AES: if (fg_aes_done[0]) fg <= F_RESOLVE_CHECK;
+
+      F_RESOLVE_CHECK: begin
         step <= '0;
         fg   <= F_RESOLVE;
-        if (aes_result[23:0] == resolve_address[23:0]) begin
+        if (resolve_match) begin
           resolve_address <= {fetched[5][16], fetched[5][15:0], fetched[4]};
           resolve_done    <= 1'b1;
         end else begin
@@ -922,8 +962,8 @@ module ccm
         end
       end
 
-      F_DERIVE_AES: if (fg_aes_done) begin
-        session_key <= aes_result;
+      F_DERIVE_AES: if (fg_aes_done[0]) begin
+        session_key <= fg_aes_result;
         step        <= '0;
         fg          <= F_DERIVE_WRITE;
       end
@@ -950,20 +990,22 @@ module ccm
           session_key  <= {fetched[3], fetched[2], fetched[1], fetched[0]};
           session_iv   <= {context_q, fetched[4]};
           fg_dir_state <= fg_dir_read;
-          step        <= '0;
-          fg          <= F_DIR;
+          step         <= '0;
+          fg           <= F_DIR_WAIT;
         end
       end
+
+      F_DIR_WAIT: fg <= F_DIR;
 
       F_DIR: begin
         if (searching) begin
           hold_tried <= 1'b0;
           fg         <= F_HOLD;
-        end else if (is_retransmit && fg_dir_state.next == 0) begin
+        end else if (is_retransmit && dir_at_zero) begin
           flags[PKT_MIC_FAIL] <= 1'b1;
           fg                  <= F_FINISH;
         end else begin
-          try_counter <= is_retransmit ? fg_dir_state.next - 1'b1 : fg_dir_state.next;
+          try_counter <= is_retransmit ? dir_previous : fg_dir_state.next;
           crypt_start <= 1'b1;
           retried     <= 1'b0;
           fg          <= F_TRY;
@@ -976,13 +1018,13 @@ module ccm
           if (!is_retransmit && !retried) begin
             fg_dir_write  <= 1'b1;
             fg_dir_windex <= fg_dir;
-            fg_dir_wdata  <= '{next: fg_dir_state.next + 1'b1, last_ts: desc.ts[TW-1:0],
+            fg_dir_wdata  <= '{next: dir_following, last_ts: desc.ts[TW-1:0],
                                last_valid: 1'b1, exhausted: 2'd0};
           end
           fg <= (llid == 2'b11 && !is_retransmit) ? F_CTRL : F_FINISH;
-        end else if (!is_retransmit && !retried && fg_dir_state.next != 0) begin
+        end else if (!is_retransmit && !retried && !dir_at_zero) begin
           // A retransmission whose SN the follower could not trust
-          try_counter <= fg_dir_state.next - 1'b1;
+          try_counter <= dir_previous;
           crypt_start <= 1'b1;
           retried     <= 1'b1;
         end else if (is_retransmit || fg_dir_state.exhausted == 2'(EXHAUSTED)) begin
@@ -1014,7 +1056,7 @@ module ccm
           hold_write <= 1'b1;
           hold_word  <= step - 1'b1;
           hold_data  <= fg_read_data;
-          if (step == bank_words[proc_bank]) begin
+          if (hold_last) begin
             hold_commit  <= 1'b1;
             hold_release <= 1'b1;
             hold_bank    <= proc_bank;
@@ -1038,8 +1080,9 @@ module ccm
       default: fg <= F_IDLE;
     endcase
 
-    // Both counters of a slot restart, one direction a clock
-    if (fresh_dirs && fg != F_TRY && fg != F_HOLD) begin
+    // Both counters of a slot restart, one direction a clock. A new packet
+    // waits for them, so they never meet a write from F_TRY.
+    if (fresh_dirs) begin
       fg_dir_write  <= 1'b1;
       fg_dir_windex <= {fresh_slot, fresh_second};
       fg_dir_wdata  <= '{next: '0, last_ts: fresh_ts, last_valid: 1'b1, exhausted: 2'd0};
@@ -1109,7 +1152,7 @@ module ccm
   // ==========================================================================
   // Output: foreground packets in order, released PDUs between them
   // ==========================================================================
-  typedef enum logic [2:0] {O_IDLE, O_DESC, O_WAIT, O_LOAD, O_HOLD} out_state_e;
+  typedef enum logic [2:0] {O_IDLE, O_DESC, O_WAIT, O_FETCH, O_LOAD, O_HOLD} out_state_e;
 
   out_state_e out_state;
   logic       out_from_search;
@@ -1130,6 +1173,7 @@ module ccm
   end
 
   logic [31:0] out_word_data;
+  logic [31:0] out_word_q;
   logic        queue_take;
   logic        release_ready;
 
@@ -1187,11 +1231,18 @@ module ccm
         out_state      <= O_WAIT;
       end
 
-      O_WAIT: out_state <= O_LOAD;
+      // The RAM word passes one register between the source mux and the port,
+      // because the RAMs' clock-to-output is 4.3 ns
+      O_WAIT: out_state <= O_FETCH;
+
+      O_FETCH: begin
+        out_word_q <= out_word_data;
+        out_state  <= O_LOAD;
+      end
 
       O_LOAD: begin
         out_pay_valid <= 1'b1;
-        out_pay.data  <= out_word_data;
+        out_pay.data  <= out_word_q;
         out_pay.last  <= fetch_word == out_words - 1'b1;
         fetch_word    <= fetch_word + 1'b1;
         out_state     <= O_HOLD;
@@ -1207,7 +1258,7 @@ module ccm
             bank_release[out_bank] <= 1'b1;
           end
         end else begin
-          out_state <= O_LOAD;
+          out_state <= O_FETCH;
         end
       end
 

@@ -50,12 +50,13 @@ module ccm_search
   output ctrl_pdu_t     ctrl_pdu,
   input  logic          ctrl_taken,
 
-  output logic          aes_request,
+  output logic [1:0]    aes_request,
   output logic          aes_same,
   output logic [127:0]  aes_key,
-  output logic [127:0]  aes_block,
-  input  logic          aes_started,
-  input  logic          aes_done,
+  output logic [127:0]  aes_mac_block,
+  output logic [127:0]  aes_stream_block,
+  input  logic [1:0]    aes_started,
+  input  logic [1:0]    aes_done,
   input  logic [127:0]  aes_result,
 
   output logic [3:0]    held_count,
@@ -98,19 +99,20 @@ module ccm_search
     endcase
   endfunction
 
-  // First plaintext block of a candidate, byte 0 in bits 127:120
-  function automatic logic screen_pass(logic [127:0] p, logic [1:0] llid, logic [7:0] length);
-    logic [7:0]  size;
+  // First plaintext block of a candidate, byte 0 in bits 127:120. The sizes
+  // come from the PDU length: size (length - 4), sdu_least (size - 4) and
+  // opcode_size (size - 1).
+  function automatic logic screen_pass(logic [127:0] p, logic [1:0] llid, logic short, logic [7:0] sdu_least,
+                                       logic [7:0] opcode_size);
     logic [15:0] sdu;
     logic [15:0] cid;
-    size = length - 8'd4;
-    sdu  = {p[119:112], p[127:120]};
-    cid  = {p[103:96], p[111:104]};
+    sdu = {p[119:112], p[127:120]};
+    cid = {p[103:96], p[111:104]};
     if (llid == 2'b10)
-      return size < 8'd4 || (sdu >= 16'(size - 8'd4)
-                             && (cid == 16'h0004 || cid == 16'h0005 || cid == 16'h0006
-                                 || (cid >= 16'h0040 && cid <= 16'h007F)));
-    return p[127:120] <= 8'h29 && size == 8'd1 + 8'(ctr_length(p[127:120]));
+      return short || (sdu >= 16'(sdu_least)
+                       && (cid == 16'h0004 || cid == 16'h0005 || cid == 16'h0006
+                           || (cid >= 16'h0040 && cid <= 16'h007F)));
+    return p[127:120] <= 8'h29 && opcode_size == 8'(ctr_length(p[127:120]));
   endfunction
 
   function automatic logic [6:0] plain_words_of(logic [7:0] length);
@@ -143,7 +145,12 @@ module ccm_search
   logic [15:0] stamp;
   logic [2:0]  copy_entry;
 
-  logic dir_held;
+  logic                dir_held;
+  logic [ENTRIES-1:0]  entry_match;
+
+  // Entries of the foreground's direction, registered before they are counted
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENTRIES; e++) entry_match[e] <= entry_dir[e] == fg_dir;
 
   always_comb begin
     any_free   = 1'b0;
@@ -155,15 +162,16 @@ module ccm_search
         any_free   = 1'b1;
         free_entry = 3'(e);
       end
-      if (entry_valid[e] && !entry_orphan[e] && entry_dir[e] == fg_dir) begin
+      if (entry_valid[e] && !entry_orphan[e] && entry_match[e]) begin
         dir_held = 1'b1;
         share    = share + 1'b1;
       end
     end
   end
 
-  // The foreground sees both a clock late. Only the foreground adds entries,
-  // so a late value can only overstate the direction's entries or understate
+  // The foreground sees both up to two clocks late, and reads them at least
+  // ten clocks after it changes fg_dir. Only the foreground adds entries, so
+  // a late value can only overstate the direction's entries or understate
   // the free ones. An entry added for a direction that has just emptied
   // becomes a trigger of its own, because the allocation uses dir_held.
   always_ff @(posedge clk) begin
@@ -220,13 +228,19 @@ module ccm_search
   logic [7:0]   work_length;
   logic         work_retransmit;
   logic [35:0]  work_ts;
+  logic         work_short;
+  logic [7:0]   work_sdu_least;
+  logic [7:0]   work_opcode_size;
 
   always_ff @(posedge clk) begin
-    work_central    <= entry_desc[work_entry].dir == DIR_CENTRAL;
-    work_header     <= entry_desc[work_entry].header[7:0];
-    work_length     <= entry_desc[work_entry].length;
-    work_retransmit <= entry_desc[work_entry].flags[PKT_RETRANSMIT];
-    work_ts         <= entry_desc[work_entry].ts[35:0];
+    work_central     <= entry_desc[work_entry].dir == DIR_CENTRAL;
+    work_header      <= entry_desc[work_entry].header[7:0];
+    work_length      <= entry_desc[work_entry].length;
+    work_retransmit  <= entry_desc[work_entry].flags[PKT_RETRANSMIT];
+    work_ts          <= entry_desc[work_entry].ts[35:0];
+    work_short       <= 8'(entry_desc[work_entry].length - 8'd4) < 8'd4;
+    work_sdu_least   <= entry_desc[work_entry].length - 8'd8;
+    work_opcode_size <= entry_desc[work_entry].length - 8'd5;
   end
 
   ccm_crypt #(.AW(10)) u_crypt (
@@ -248,7 +262,8 @@ module ccm_search
     .write       (crypt_write),
     .write_addr  (crypt_write_addr),
     .write_data  (crypt_write_data),
-    .aes_request, .aes_same, .aes_key, .aes_block, .aes_started, .aes_done, .aes_result
+    .aes_request, .aes_same, .aes_key, .aes_mac_block, .aes_stream_block, .aes_started, .aes_done,
+    .aes_result
   );
 
   // ==========================================================================
@@ -256,14 +271,17 @@ module ccm_search
   // ==========================================================================
   typedef enum logic [4:0] {
     B_IDLE, B_SCAN, B_START, B_LOAD, B_PREPARE, B_ATTEMPT, B_ATTEMPT_WAIT, B_CANDIDATE, B_CANDIDATE_WAIT,
-    B_FULL_WAIT, B_FOUND, B_MISSED, B_NEXT, B_NEXT_REST, B_REST_SCAN, B_REST_PICK, B_RELEASE, B_CTRL,
-    B_DIR_WRITE
+    B_SCREEN, B_FULL_WAIT, B_FOUND, B_MISSED, B_NEXT, B_BOUND, B_NEXT_REST, B_REST_SCAN, B_REST_PICK,
+    B_RELEASE, B_CTRL, B_DIR_WRITE
   } job_state_e;
 
   job_state_e     job;
   job_state_e     after_write;
   logic [2:0]     scan;
   logic           scan_hit;
+  logic [15:0]    scan_stamp;
+  logic           screen_ok;
+  logic           bound_ok;
   logic           job_cancel;
   logic [DW-1:0]  job_dir;
   dir_state_t     state;
@@ -286,8 +304,9 @@ module ccm_search
   assign search_running = job != B_IDLE;
   assign dir_index      = job_dir;
 
-  logic [2:0] rest_entry;
-  logic       rest_found;
+  logic [2:0]  rest_entry;
+  logic [15:0] rest_stamp;
+  logic        rest_found;
   logic       rest_waiting;
   logic [2:0] orphan_entry;
   logic       orphan_found;
@@ -305,6 +324,13 @@ module ccm_search
 
   logic is_retransmit;
   assign is_retransmit = work_retransmit;
+
+  // Screen and search bound, registered a clock before B_SCREEN and
+  // B_CANDIDATE use them
+  always_ff @(posedge clk) begin
+    screen_ok <= screen_pass(crypt_first, work_header[1:0], work_short, work_sdu_least, work_opcode_size);
+    bound_ok  <= state.last_valid && elapsed > allowance;
+  end
 
   always_ff @(posedge clk) begin
     crypt_start     <= 1'b0;
@@ -332,9 +358,10 @@ module ccm_search
       B_SCAN: begin
         scan <= scan + 1'b1;
         if (entry_valid[scan] && entry_committed[scan] && entry_trigger[scan] && !entry_orphan[scan]
-            && (!scan_hit || $signed(entry_stamp[scan] - entry_stamp[job_entry]) < 0)) begin
-          scan_hit  <= 1'b1;
-          job_entry <= scan;
+            && (!scan_hit || $signed(entry_stamp[scan] - scan_stamp) < 0)) begin
+          scan_hit   <= 1'b1;
+          scan_stamp <= entry_stamp[scan];
+          job_entry  <= scan;
         end
         if (scan == 3'(ENTRIES - 1)) job <= B_START;
       end
@@ -405,7 +432,7 @@ module ccm_search
       // ----------------------------------------------------------------------
       B_CANDIDATE: begin
         if (job_cancel || state.exhausted == 2'(EXHAUSTED) || candidate_index > 13'(LIMIT)
-            || (candidate_index != 1 && !(state.last_valid && elapsed > allowance))) begin
+            || (candidate_index != 1 && !bound_ok)) begin
           job <= B_MISSED;
         end else begin
           count_search  <= !searched;
@@ -419,16 +446,20 @@ module ccm_search
 
       B_CANDIDATE_WAIT: if (crypt_done && !crypt_start) begin
         if (crypt_screen) begin
-          if (screen_pass(crypt_first, work_header[1:0], work_length)) begin
-            crypt_screen <= 1'b0;
-            crypt_start  <= 1'b1;
-            job          <= B_FULL_WAIT;
-          end else begin
-            job <= B_NEXT;
-          end
+          job <= B_SCREEN;
         end else begin
           job <= crypt_ok ? B_FOUND : B_NEXT;
           running <= candidate + 1'b1;
+        end
+      end
+
+      B_SCREEN: begin
+        if (screen_ok) begin
+          crypt_screen <= 1'b0;
+          crypt_start  <= 1'b1;
+          job          <= B_FULL_WAIT;
+        end else begin
+          job <= B_NEXT;
         end
       end
 
@@ -441,8 +472,10 @@ module ccm_search
         candidate_index <= candidate_index + 1'b1;
         candidate       <= candidate + 1'b1;
         allowance       <= allowance + 36'(SPACING);
-        job             <= B_CANDIDATE;
+        job             <= B_BOUND;
       end
+
+      B_BOUND: job <= B_CANDIDATE;
 
       // ----------------------------------------------------------------------
       // Outcome of the trigger
@@ -530,8 +563,9 @@ module ccm_search
       if (entry_valid[scan] && entry_dir[scan] == job_dir && !entry_orphan[scan] && !entry_trigger[scan]) begin
         if (!entry_committed[scan])
           rest_waiting <= 1'b1;
-        else if (!rest_found || $signed(entry_stamp[scan] - entry_stamp[rest_entry]) < 0) begin
+        else if (!rest_found || $signed(entry_stamp[scan] - rest_stamp) < 0) begin
           rest_found <= 1'b1;
+          rest_stamp <= entry_stamp[scan];
           rest_entry <= scan;
         end
       end

@@ -678,7 +678,10 @@ def compare(name, script, outcome):
         if (final["decrypted"], final["mic_fail"]) != (decrypted, failed):
             misses.append(f"DECRYPTED and MIC_FAIL counters {final['decrypted']}, {final['mic_fail']}, "
                           f"model {decrypted}, {failed}")
-        if final["held_full"] == 0 and (final["searches"], final["found"]) != (searches, found):
+        # A PDU refused by a full held buffer, or failed behind a search
+        # without a match, gets no search of its own in the RTL, so SEARCHES
+        # can only fall short of the model. FOUND must agree.
+        if final["searches"] > searches or final["found"] != found:
             misses.append(f"SEARCHES and FOUND {final['searches']}, {final['found']}, model {searches}, {found}")
         script.note += (", " if script.note else "") + \
             f"searches {final['searches']} found {final['found']} held full {final['held_full']}"

@@ -2,9 +2,10 @@
 
 The unit ccm (48 slots) was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 117 --placer
-static` by `python3 flow/ooc.py --out-dir build/ccm/ooc_<run> --seeds 1 2 --jobs 2 ccm`, on
+static` by `python3 flow/ooc.py --out-dir build/ccm/ooc_<run> --seeds 1 2 --jobs 2 ccm` (runs a
+to j) and `python3 flow/ooc.py --out-dir build/ccm2/ooc_<run> --seeds 1 2 ccm` (runs k to n), on
 2026-12-21 on the working tree before commit. Each run fixed the limiting path of the run before
-it. The target of 117 MHz is not met: the best run reaches 106.96 and 114.64 MHz.
+it. Run n meets the target of 117 MHz on both seeds.
 
 | Run | Change                                                                    | LUT4   | EBR | Seed 1     | Seed 2     |
 |-----|---------------------------------------------------------------------------|--------|-----|------------|------------|
@@ -18,6 +19,10 @@ it. The target of 117 MHz is not met: the best run reaches 106.96 and 114.64 MHz
 | h   | S-boxes in block RAM with output registers, a round every other clock    | 10,023 | 27  | 110.14 MHz | 99.83 MHz  |
 | i   | AES done registered once more on its way to the two sequencers            | 9,943  | 27  | 110.73 MHz | 113.51 MHz |
 | j   | key store and bank reads registered twice, LTK tag compare registered     | 10,051 | 27  | 106.96 MHz | 114.64 MHz |
+| k   | slot lookups a clock ahead, FIFO word registered after the RAM            | 10,077 | 27  | 109.43 MHz | 110.49 MHz |
+| l   | screen sizes and search bound registered, scans keep the best stamp       | 10,054 | 27  | 108.57 MHz | 109.37 MHz |
+| m   | direction counter tests registered, restarts clear of F_TRY, hold count   | 10,121 | 27  | 111.92 MHz | 110.46 MHz |
+| n   | output word registered after the RAMs, CCM block count tests registered   | 10,105 | 27  | 121.71 MHz | 119.89 MHz |
 
 LUT4 is the synthesis count. Runs a and b were stopped during placement, because the placer's
 estimate (35 MHz in run b) already showed a 36-step chain in the held-buffer scan. Run e put the
@@ -29,30 +34,69 @@ the same delay in the S-box loop:
 
 S-boxes in logic (run g) removed that delay but added 6,000 LUTs, and the round then spread so
 far that routing took 8.35 ns of a 10.37 ns path. Run h therefore keeps the block RAMs, takes
-their output registers and spends two clocks a round. A block takes 21 clocks instead of 11, and a
-251-byte PDU 809 clocks instead of about 400 (15% of the clock at the design's peak load).
+their output registers and spends two clocks a round.
 
-## Final netlist (run j)
+## Runs k to n
 
-| Cells      | Count  | Estimate |
-|------------|--------|----------|
-| LUT4       | 10,051 | 6,500    |
-| CCU2C      | 808    | \-       |
-| DPR16X4    | 313    | \-       |
-| FF         | 8,672  | \-       |
-| DP16KD     | 27     | 10       |
-| MULT18X18D | 0      | 0        |
-
-nextpnr counts 14,175 TRELLIS_COMB, which includes the carry chains and the distributed RAM. The
-27 block RAMs are the input FIFO (4), the packet banks (3), the S-boxes (10), the key store (2),
-the slot context (3) and the search's held buffer and plaintext (5). The estimate of 10 RAMs did
-not foresee the S-boxes in block RAM or the 2,048-word input FIFO that the review added (R-7).
-
-The limiting paths of run j:
+Run j was limited by two paths:
 
     seed 1: desc -> ltk_match -> flags       1.94 ns logic, 7.41 ns routing (9.35 ns)
     seed 2: fifo_mem DOB5 -> unload_pay      4.98 ns logic, 3.74 ns routing (8.72 ns)
 
-Both are foreground and input paths that end in registers with many enables. What remains is to
-register the FIFO's last-word flag once more after the RAM and to split the foreground's decision
-logic, whose routing now dominates. Neither was run.
+The first is session_valid[slot], a 48-to-1 selection, feeding the MIC_FAIL flag in F_DECIDE. Run
+k added the state F_LOOKUP, which registers the slot's session and request bits a clock before
+F_DECIDE and F_PLAIN_ACT use them. A slot release in the lookup clock clears the registered bits,
+so they agree with the arrays. The IRK and LTK walks take two clocks an entry for the same
+reason. The second path is the FIFO's last-word flag straight from the RAM. The word now passes a
+fabric register before it steers the unload, and the FIFO gives a word every third clock. A
+251-byte PDU is loaded into its bank in 240 clocks, well inside its decryption time.
+
+Each later run found the next path of the same kind, a wide test on a register that decides a
+state machine's next step, with routing most of the delay:
+
+    k: u_search.work_length -> screen_pass -> job            3.41 ns logic, 5.73 ns routing
+    l: fg_dir_state.next == 0 -> retried, crypt_start        1.65 ns logic, 7.56 ns routing
+    m: u_crypt.index -> blocks - index -> index enable       2.18 ns logic, 6.76 ns routing
+
+Run l registers the screen's size limits with the held entry's fields and the screen verdict a
+clock before the new state B_SCREEN reads it, and registers the search bound in B_BOUND. The scans
+keep the best entry's stamp instead of selecting it again. Run m registers the counter tests
+(next == 0, next - 1, next + 1) in F_DIR_WAIT, the end of a held copy a clock ahead, the IRK match
+a clock after the AES block, and the foreground's entry count in the search. A new packet now
+waits for the counter restarts of LL_START_ENC_REQ and a new session, so the restarts no longer
+test the foreground state. Run n registers the tests of the last and of no CCM block in
+ccm_crypt, and the output word between the four RAM sources and the port, so a word leaves every
+third clock. Its limiting path is the screen's SDU length test:
+
+    seed 1: u_search.work_sdu_least -> u_crypt.aes_block   2.38 ns logic, 5.84 ns routing (8.22 ns)
+    seed 2: u_search.work_sdu_least -> u_crypt.aes_block   2.38 ns logic, 5.96 ns routing (8.34 ns)
+
+The limiting paths before and after are compared in the following table.
+
+| Path                                  | Run j, seed 1 | Run j, seed 2 | Run n, seed 1 | Run n, seed 2 |
+|---------------------------------------|---------------|---------------|---------------|---------------|
+| worst path                            | 9.35 ns       | 8.72 ns       | 8.22 ns       | 8.34 ns       |
+| Fmax                                  | 106.96 MHz    | 114.64 MHz    | 121.71 MHz    | 119.89 MHz    |
+
+In the aligned_burst case of the unit testbench the decrypted 251-byte PDUs leave 823 clocks
+apart, against 822 before run k, because the added states fall outside the AES blocks.
+
+## Final netlist (run n)
+
+The cells of run n are given in the following table.
+
+| Cells      | Count  | Estimate |
+|------------|--------|----------|
+| LUT4       | 10,105 | 6,500    |
+| CCU2C      | 805    | \-       |
+| DPR16X4    | 305    | \-       |
+| FF         | 8,887  | \-       |
+| DP16KD     | 27     | 10       |
+| MULT18X18D | 0      | 0        |
+
+nextpnr counts 14,173 TRELLIS_COMB, which includes the carry chains and the distributed RAM. The
+27 block RAMs are the input FIFO (4), the packet banks (3), the S-boxes (10), the key store (2),
+the slot context (3) and the search's held buffer and plaintext (5). The estimate of 10 RAMs did
+not foresee the S-boxes in block RAM or the 2,048-word input FIFO that the review added (R-7).
+
+Only seeds 1 and 2 were run, and hold time is not checked out of context.
