@@ -1248,10 +1248,11 @@ The register block CCM (hampsteader-ble Interface Description) counts
 decrypted and failed PDUs, searches and matches, and PDUs refused by a full
 held buffer.
 
-Out of context ccm takes 10,105 LUT4, 27 EBR and no MULT18 against the
-estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 121.71 and
-119.89 MHz on seeds 1 and 2 against the target of 117 MHz (run record ccm,
-out of context, run n). The S-boxes and the input FIFO take 14 of the 27 EBR.
+Out of context ccm takes 11,101 LUT4, 27 EBR and no MULT18 against the
+estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 120.08 and
+121.85 MHz on seeds 1 and 2 against the target of 117 MHz (run record ccm,
+out of context, run r). The S-boxes and the input FIFO take 14 of the 27 EBR,
+and the packet banks, key store, slot context and held buffer the other 13.
 
 L2CAP Reassembly
 ================

@@ -1410,6 +1410,12 @@ module follower
   } path_e;
 
   path_e             path;
+
+  // Copies of path == P_IDLE and P_LOAD and a one-hot load_index, held in
+  // their own flip-flops to keep the state decode off the descriptor and
+  // header word enables
+  logic              path_idle, path_load;
+  logic [8:0]        head_select;
   pkt_desc_t         desc;
   pay_word_t         buffer [128];
   logic [6:0]        load_index, drain_index;
@@ -1562,9 +1568,9 @@ module follower
     accept_allowed <= !rst && !init_busy && !resume && !resume_seen && !resume_running;
 
   // A decrypted control PDU held when a gap ends is applied before RESUME
-  assign ctrl_take     = (accept_allowed || control_frozen) && !resume && path == P_IDLE
+  assign ctrl_take     = (accept_allowed || control_frozen) && !resume && path_idle
                          && ctrl_held_valid;
-  assign in_desc_ready = accept_allowed && !resume && path == P_IDLE && !ctrl_held_valid;
+  assign in_desc_ready = accept_allowed && !resume && path_idle && !ctrl_held_valid;
   assign control_hold  = path == P_PACKET || path == P_PACKET_WAIT || path == P_CTRL_LOAD
                          || path == P_CHECK || path == P_CHECK_INSTANT || path == P_DECIDE
                          || path == P_CONTROL_PREP || path == P_CONTROL || path == P_CONTROL_WAIT;
@@ -1575,7 +1581,7 @@ module follower
     if (rst || !(control_hold || ctrl_held_valid)) control_frozen <= 1'b0;
     else if (resume)                               control_frozen <= 1'b1;
   end
-  assign in_pay_ready  = !rst && path == P_LOAD;
+  assign in_pay_ready  = !rst && path_load;
   assign request_valid = path[4:3] == 2'b11 && (path[2] || !build_busy);
 
   // List builds start a clock after the CREATE issue, or after the map
@@ -1664,6 +1670,8 @@ module follower
 
     if (rst) begin
       path                <= P_IDLE;
+      path_idle           <= 1'b1;
+      path_load           <= 1'b0;
       slot_used           <= '0;
       chsel_valid         <= '0;
       slots_in_use        <= '0;
@@ -1687,47 +1695,58 @@ module follower
         slots_in_use           <= slots_in_use - 1'b1;
       end
 
-      case (path)
-        // A decrypted control PDU is laid out as a plaintext one, header
-        // first, and goes straight to the control checks
-        P_IDLE: if (ctrl_take) begin
-          control_desc            = '0;
-          control_desc.ts         = now;
-          control_desc.crc_ok     = 1'b1;
-          control_desc.header     = {ctrl_held.length, 8'h03};
-          control_desc.length     = ctrl_held.length;
-          control_desc.table_hit  = 1'b1;
-          control_desc.table_slot = ctrl_held.slot;
-          control_desc.slot       = SLOT_NONE;
-          control_only    <= 1'b1;
-          desc            <= control_desc;
-          label_slot      <= ctrl_held.slot;
-          label_counter   <= ctrl_held.event_counter;
-          label_dir       <= ctrl_held.dir;
-          label_flags     <= '0;
-          head[0]         <= {ctrl_held.bytes[15:0], ctrl_held.length, 8'h03};
-          head[1]         <= ctrl_held.bytes[47:16];
-          head[2]         <= ctrl_held.bytes[79:48];
-          head[3]         <= ctrl_held.bytes[111:80];
-          for (int k = 4; k < 9; k++) head[k] <= '0;
-          path            <= P_CTRL_LOAD;
-        end else if (in_desc_ready && in_desc_valid) begin
-          control_only  <= 1'b0;
-          desc          <= in_desc;
-          load_index    <= '0;
-          label_slot    <= SLOT_NONE;
-          label_counter <= '0;
-          label_dir     <= DIR_UNKNOWN;
-          label_flags   <= '0;
-          path          <= P_LOAD;
-        end
+      // Descriptor take in P_IDLE. A decrypted control PDU is laid out as a
+      // plaintext one, header first, and goes straight to the control checks.
+      if (ctrl_take) begin
+        control_desc            = '0;
+        control_desc.ts         = now;
+        control_desc.crc_ok     = 1'b1;
+        control_desc.header     = {ctrl_held.length, 8'h03};
+        control_desc.length     = ctrl_held.length;
+        control_desc.table_hit  = 1'b1;
+        control_desc.table_slot = ctrl_held.slot;
+        control_desc.slot       = SLOT_NONE;
+        control_only    <= 1'b1;
+        desc            <= control_desc;
+        label_slot      <= ctrl_held.slot;
+        label_counter   <= ctrl_held.event_counter;
+        label_dir       <= ctrl_held.dir;
+        label_flags     <= '0;
+        head[0]         <= {ctrl_held.bytes[15:0], ctrl_held.length, 8'h03};
+        head[1]         <= ctrl_held.bytes[47:16];
+        head[2]         <= ctrl_held.bytes[79:48];
+        head[3]         <= ctrl_held.bytes[111:80];
+        for (int k = 4; k < 9; k++) head[k] <= '0;
+        path            <= P_CTRL_LOAD;
+        path_idle       <= 1'b0;
+      end else if (in_desc_ready && in_desc_valid) begin
+        control_only  <= 1'b0;
+        desc          <= in_desc;
+        load_index    <= '0;
+        head_select   <= 9'd1;
+        label_slot    <= SLOT_NONE;
+        label_counter <= '0;
+        label_dir     <= DIR_UNKNOWN;
+        label_flags   <= '0;
+        path          <= P_LOAD;
+        path_idle     <= 1'b0;
+        path_load     <= 1'b1;
+      end
 
-        P_LOAD: if (in_pay_valid) begin
-          buffer[load_index] <= in_pay;
-          if (load_index < 7'd9) head[load_index[3:0]] <= in_pay.data;
-          load_index <= load_index + 1'b1;
-          if (in_pay.last || load_index == 7'd127) path <= P_PARSE;
+      // Payload words of P_LOAD
+      if (path_load && in_pay_valid) begin
+        buffer[load_index] <= in_pay;
+        for (int k = 0; k < 9; k++) if (head_select[k]) head[k] <= in_pay.data;
+        head_select <= head_select << 1;
+        load_index  <= load_index + 1'b1;
+        if (in_pay.last || load_index == 7'd127) begin
+          path      <= P_PARSE;
+          path_load <= 1'b0;
         end
+      end
+
+      case (path)
+        P_IDLE, P_LOAD: ;
 
         // The multiplier is loaded in every case and started only for a
         // request, which keeps the descriptor out of its enables
@@ -1921,7 +1940,8 @@ module follower
         end
 
         P_CTRL_LOAD: begin
-          path <= (label_slot < SLOT_W'(SLOTS)) ? P_CHECK : P_IDLE;
+          path       <= (label_slot < SLOT_W'(SLOTS)) ? P_CHECK : P_IDLE;
+          path_idle  <= label_slot >= SLOT_W'(SLOTS);
           head_clear <= label_slot >= SLOT_W'(SLOTS);
         end
 
@@ -1959,7 +1979,8 @@ module follower
         P_CONTROL: if (request_taken) path <= P_CONTROL_WAIT;
 
         P_CONTROL_WAIT: if (result_valid) begin
-          path <= control_only ? P_IDLE : P_EMIT;
+          path       <= control_only ? P_IDLE : P_EMIT;
+          path_idle  <= control_only;
           head_clear <= control_only;
         end
 
@@ -1990,6 +2011,7 @@ module follower
             if (out_pay.last || drain_index == load_index) begin
               out_pay_valid <= 1'b0;
               path          <= P_IDLE;
+              path_idle     <= 1'b1;
             end else begin
               out_pay     <= buffer[drain_index];
               drain_index <= drain_index + 1'b1;
@@ -1997,7 +2019,10 @@ module follower
           end
         end
 
-        default: path <= P_IDLE;
+        default: begin
+          path      <= P_IDLE;
+          path_idle <= 1'b1;
+        end
       endcase
     end
   end

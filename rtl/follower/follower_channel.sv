@@ -198,7 +198,7 @@ module follower_channel
     r6_remap2      <= r5_remap2;
     r6_unmapped1   <= r5_unmapped1;
     r6_remap1_low  <= r5_unmapped1 - low_product(r5_quotient1, {3'b0, r5_used[2:0]});
-    r6_remap1_high <= 3'(r5_quotient1[2:0] * r5_used[5:3]);
+    r6_remap1_high <= 3'(low_product({3'b0, r5_quotient1[2:0]}, {3'b0, r5_used[5:3]}));
     r6_used2       <= r5_map[r5_unmapped2];
     r6_used1       <= r5_map[r5_unmapped1];
     r6_csa2        <= r5_csa2;

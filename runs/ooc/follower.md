@@ -132,7 +132,75 @@ The netlist of run t has the following size (Yosys stat).
 
 The fixes cost about 550 LUT4, 740 flip-flops and two EBR (the address copy
 and the chain word) at either size. 117 MHz is not met on seed 2 at either
-size (Known Faults, K19). Runs r to t differ in small changes and move the
+size. Runs r to t differ in small changes and move the
 worst seed between 113 and 117 MHz, so the remaining paths are placement
 dependent and a further fix has to remove a stage of logic from the stage 9
 to 10 lanes rather than from the packet path. Seed 3 was not run.
+
+## Follower timing, runs u to x
+
+Runs u to x were synthesized and placed with ``python3 flow/ooc.py --out-dir
+<folder> follower48 follower96 --seeds 1 2`` on the working tree of
+21 December 2026 (not committed). The netlist names the lanes in pairs, so
+``s[4]`` holds stages 8 and 9. Mapped back to the lane fields, the limit of
+run t was not between stages 9 and 10 but inside stage 9, from the
+registered ``expired`` bit through the release decision and ``moved`` to the
+``open`` bit of the state word::
+
+  48 slots, seed 2: s[8].expired -> release_slot -> moved -> s[9].st.open,
+                    10 LUTs, total 8.55 logic 2.02 routing 6.54
+
+Run u takes the supervision compare and the unanchored count to stage 7 and
+the release, move and reopen decisions to stage 8, so stage 9 only applies
+them to the state word. It moved each limit elsewhere. The CSA #1 remap
+subtracted a 6 x 6 product in stage 6 of follower_channel, and the header
+words took their enables through the packet path's state decode::
+
+  48 slots, seed 1: r5_quotient1 -> r6_remap1, 10 levels, total 8.58, 116.60 MHz
+  96 slots, seed 2: path -> in_pay_ready -> head[0] CE, total 8.91, 112.26 MHz
+
+Run v splits the product at bit 3 and takes the upper part, which reaches
+only bits 5:3, off in stage 7. It also clears the header words a clock after
+the packet has used them. The written product was mapped to a fifth
+MULT18X18D, and the descriptor's synchronous reset then limited 48 slots on
+seed 1 (107.43 MHz, path -> ctrl_take -> desc LSR, 2.70 ns on the last net).
+Run w writes the upper product as shifts and adds, and keeps a copy of
+path == P_IDLE in its own flip-flop for the descriptor take. The header
+words then limited 48 slots on seed 2 (113.65 MHz, path -> head[4] LSR).
+Run x keeps a copy of path == P_LOAD and a one-hot of the load index, and
+takes the descriptor and payload words outside the state case, so that no
+state decode reaches the header, descriptor or label enables. A testbench
+copy compared the three copies with the state register on every clock of the
+unit testbench and found no difference.
+
+The runs are compared in the following table (routed Fmax in MHz).
+
+======  ==========================================  ======  ======  ======  ======
+Run     Change                                      48 s1   48 s2   96 s1   96 s2
+======  ==========================================  ======  ======  ======  ======
+t       previous netlist                            125.7   117.0   118.0   113.7
+u       release decisions in stage 8                116.6   118.3   122.9   112.3
+v       remap product split, header clear delayed   107.4   118.4   122.8   128.3
+w       idle copy, product without a multiplier     120.4   113.7   124.3   119.6
+x       load copies, take outside the state case    130.4   126.6   124.2   131.2
+======  ==========================================  ======  ======  ======  ======
+
+Limiting paths of run x, which is the netlist left in the tree::
+
+  48 slots, seed 1: resume_slot -> resume_staged, total 7.67 logic 2.21 routing 5.45
+  48 slots, seed 2: search_slot -> path, total 7.90 logic 1.84 routing 6.07
+  96 slots, seed 1: slot_status RAM output -> reg_rsp, total 8.05 logic 4.98 routing 3.07
+  96 slots, seed 2: slot_status RAM output -> reg_rsp, total 7.62 logic 4.98 routing 2.64
+
+The 96-slot limit starts at the unregistered output of the slot status
+block RAM (4.26 ns clock to output), so it is set by the read rather than by
+placement. The netlist of run x has the following size (Yosys stat).
+
+| Slots | LUT4  | CCU2C | DPR16X4 | FF    | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
+|-------|-------|-------|---------|-------|-----|--------|-------------|-------------|
+| 48    | 5,816 | 1,029 | 90      | 9,519 | 26  | 4      | 130.4 MHz   | 126.6 MHz   |
+| 96    | 6,206 | 1,033 | 72      | 9,690 | 28  | 4      | 124.2 MHz   | 131.2 MHz   |
+
+Both sizes meet 117 MHz on seeds 1 and 2. Against run t the fixes add about
+100 LUT4 and remove 41 flip-flops at either size. The unit testbench (53 checks) and the model tests
+passed on the netlist's source. Seeds 3 and 4 were not run.
