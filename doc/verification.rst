@@ -401,7 +401,8 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
        csa2_reference, csa1_reference; tests/test_model_link.py::test_csa2_sample_all_channels
    * - Re-acquisition after an unreadable update finds interval and counter
      - DR-03, DR-17, K7
-     - model only: tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter
+     - model only: tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter,
+       test_reacquisition_csa1_counter_modulo_37; RTL not yet covered (rule not built)
    * - Stray reply of a lost central packet does not restart the slot
      - DR-24, K6
      - not yet covered (rule not built)
