@@ -29,7 +29,7 @@ SHELL_PLACE   := constraints/shell_place.tsv
 
 .PHONY: test pinplan lint pytest units top-tb mutants synth synth-shell $(addprefix synth-,$(BUILDS)) \
         pack $(addprefix pack-,$(BUILDS)) iocheck $(addprefix iocheck-,$(BUILDS)) shell-place \
-        ooc full-runs rate-runs pnr model per results clean
+        ooc full-runs rate-runs pnr sizes model per results clean
 
 # ----------------------------------------------------------------------------
 # CI: independent checks run side by side, each target's output kept together
@@ -130,7 +130,15 @@ full-runs:
 rate-runs:
 	RATE_BUILD=$(abspath $(BUILD_DIR))/rate sh tb/rate/run.sh
 
-results: test ooc pnr model per
+# Unit sizes of doc/unit_sizes.rst, from the out-of-context runs and the
+# committed seed's placed device totals
+sizes: ooc pnr
+	$(PYTHON) flow/sizes.py --ooc $(BUILD_DIR)/ooc/summary.json \
+	  --full $(PNR)/full/seed$(firstword $(SEEDS))/report.json \
+	  --export $(PNR)/export/seed$(firstword $(SEEDS))/report.json \
+	  --label "make sizes on commit $(shell git rev-parse --short HEAD 2>/dev/null)" --out doc/unit_sizes.rst
+
+results: test ooc pnr sizes model per full-runs rate-runs
 
 clean:
 	rm -rf $(BUILD_DIR)/*

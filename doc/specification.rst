@@ -1834,8 +1834,10 @@ listed until its fix lands and a test covers it.
    K7    Interval and counter recovery in re-acquisition is in the model     An unreadable connection update (DR-03, DR-17)
          only. The RTL re-anchors with the stepped counter, and after a      is not recovered by the RTL, and the channel
          change to a whole multiple of the interval it never leaves the      check stays off until a readable map update.
-         old schedule.                                                       After a change from 30 ms to 60 ms every later
-                                                                             label is off by a growing count.
+         old schedule (tb/unit/follower tb_follower_recover, a listed        After a change from 30 ms to 60 ms every later
+         miss). The model's rule needs a store of 16 event starts per slot   label is off by a growing count.
+         and a search that can hold the packet path for up to 745 us, which
+         must be capped or moved off the packet path before it is built.
    K11   The address table queue loses a fifth command that arrives while    Not reachable from the follower, which keeps
          four wait.                                                          one command outstanding.
    K12   The model has RESUME and the scan latency, but the top-level        Labels after a clock gap and records whose

@@ -92,8 +92,13 @@ for key in sorted(set(rows) - set(by_key)):
     errors.append(f"{key} of the placement file is not in the netlist")
 for name in mixed:
     errors.append(f"{name}: a core cell in a shell carry chain, which cannot be bound in part")
-for key in sorted(split ^ {key for key, bel in rows.items() if bel == "-"}):
-    errors.append(f"{key}: left free in one of the file and the netlist only")
+# A boundary cluster depends on the core netlist as well, so a cell that
+# either the file or this netlist leaves free is placed by the run. The
+# compare after routing counts such cells.
+free_in_file = {key for key, bel in rows.items() if bel == "-"}
+for key in sorted(split ^ free_in_file):
+    print(f"shell_bind: {key}: boundary cell left free in one of the file and the netlist, placed by this run")
+split |= free_in_file
 
 for key, bel in sorted(rows.items()):
     if bel == "-" or key not in by_key or key in split:

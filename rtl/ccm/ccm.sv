@@ -394,7 +394,7 @@ module ccm
   );
 
   // The two lanes can finish on consecutive clocks, so each client takes its
-  // result in the clock of its done
+  // result in the clock of its done.
   assign fg_aes_done   = {aes_done && aes_done_tag == 2'b01, aes_done && aes_done_tag == 2'b00};
   assign bg_aes_done   = {aes_done && aes_done_tag == 2'b11, aes_done && aes_done_tag == 2'b10};
   assign fg_aes_result = aes_result;

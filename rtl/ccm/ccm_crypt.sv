@@ -183,12 +183,12 @@ module ccm_crypt #(
   end
 
   // A keystream block becomes plaintext once its words are in and the MAC
-  // chain has taken the block before
+  // chain has taken the block before.
   assign plain_take = busy && keystream_valid && words_ready
                       && (screen_only || !plain_valid);
 
   // The next keystream block is requested in the clock of a done when the
-  // block just done will become plaintext in the clock after
+  // block just done will become plaintext in the clock after.
   logic       stream_idle;
   logic       stream_data_done;
   logic [4:0] stream_next;

@@ -3,9 +3,10 @@
 The unit ccm (48 slots) was synthesized alone with `synth_ecp5 -nowidelut -abc9` and placed and
 routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 117 --placer
 static` by `python3 flow/ooc.py --out-dir build/ccm/ooc_<run> --seeds 1 2 --jobs 2 ccm` (runs a
-to j) and `python3 flow/ooc.py --out-dir build/ccm2/ooc_<run> --seeds 1 2 ccm` (runs k to n), on
-2026-12-21 on the working tree before commit. Each run fixed the limiting path of the run before
-it. Run n meets the target of 117 MHz on both seeds.
+to j) and `python3 flow/ooc.py --out-dir build/ccm2/ooc_<run> --seeds 1 2 --jobs 2 ccm` (runs k
+to r, run r into build/ccm2/ooc), on 2026-12-21 on the working tree before commit. Runs o and p
+placed one seed each. Each run fixed the limiting path of the run before it. Runs n and r meet
+the target of 117 MHz on both seeds, run r with the AES core at a round a clock.
 
 | Run | Change                                                                    | LUT4   | EBR | Seed 1     | Seed 2     |
 |-----|---------------------------------------------------------------------------|--------|-----|------------|------------|
@@ -23,6 +24,10 @@ it. Run n meets the target of 117 MHz on both seeds.
 | l   | screen sizes and search bound registered, scans keep the best stamp       | 10,054 | 27  | 108.57 MHz | 109.37 MHz |
 | m   | direction counter tests registered, restarts clear of F_TRY, hold count   | 10,121 | 27  | 111.92 MHz | 110.46 MHz |
 | n   | output word registered after the RAMs, CCM block count tests registered   | 10,105 | 27  | 121.71 MHz | 119.89 MHz |
+| o   | two AES lanes, CBC-MAC chain and keystream streams (on run m)             | 11,004 | 27  | 119.60 MHz | \-         |
+| p   | as o on run n, next keystream block requested at the done                 | 11,048 | 27  | \-         | 91.47 MHz  |
+| q   | keystream count and next counter kept in registers                        | 11,101 | 27  | 120.08 MHz | 121.85 MHz |
+| r   | run q with comments edited, from the tree                                 | 11,101 | 27  | 120.08 MHz | 121.85 MHz |
 
 LUT4 is the synthesis count. Runs a and b were stopped during placement, because the placer's
 estimate (35 MHz in run b) already showed a 36-step chain in the held-buffer scan. Run e put the
@@ -81,22 +86,73 @@ The limiting paths before and after are compared in the following table.
 In the aligned_burst case of the unit testbench the decrypted 251-byte PDUs leave 823 clocks
 apart, against 822 before run k, because the added states fall outside the AES blocks.
 
-## Final netlist (run n)
+## Two lanes (runs o to r)
 
-The cells of run n are given in the following table.
+With a round every other clock the S-box RAMs and the round logic each idled half the time, and a
+251-byte PDU took 35 blocks of 21 clocks in sequence. The core now carries two independent blocks
+(lanes) whose contexts swap every clock, so each lane keeps its two-clock round and the core does
+a round a clock while both are busy. The round logic itself is unchanged. Each client sends two
+streams, the CBC-MAC chain and the keystream, and a launch register and a registered grant sit
+between the four streams and the core. The core holds the first round key of the last new key with its
+owner, and only the lane of the latest new key may write it. Run o placed this design on the
+RTL of run m and was limited by the output path that run n then registered:
+
+    o: u_search.plain_mem DOA8 -> out_word_data -> out_pay      4.64 ns logic, 3.72 ns routing
+
+Run p let a keystream block be requested in the clock of the done before it, which saves the
+chain two clocks a block. It put the done, an increment and a count compare in front of the
+enables of the 128-bit block register:
+
+    p: u_aes.done -> stream_next -> stream_next <= stream_last   2.19 ns logic, 8.74 ns routing
+
+Run q keeps the blocks left and the next counter in registers and loads only the 5-bit counter of
+the keystream block. Its limiting paths are the done on its way to the CBC-MAC block and the LTK
+walk's zero test:
+
+    q, seed 1: u_aes.done -> fg_aes_done -> u_crypt.aes_mac_block   1.58 ns logic, 6.75 ns routing (8.33 ns)
+    q, seed 2: request_rand -> F_LTK_PICK -> step                   1.48 ns logic, 6.73 ns routing (8.21 ns)
+
+The unit testbench gave the following figures before and after the lanes. Times in ccm_crypt run
+from its start to its done, and clocks a PDU is the spacing of decrypted 251-byte PDUs at the
+output in the aligned_burst case.
+
+| Figure                                  | Run n      | Run r      |
+|-----------------------------------------|------------|------------|
+| block, launch to result                 | 21 clocks  | 21 clocks  |
+| dependent block, launch to launch       | 23 to 24   | 24 clocks  |
+| 251-byte PDU in ccm_crypt               | 809 clocks | 437 clocks |
+| screened candidate in ccm_crypt         | 26 clocks  | 29 clocks  |
+| clocks a PDU                            | 823        | 452        |
+| share of the clock at the peak load     | 15.4%      | 8.4%       |
+| LUT4                                    | 10,105     | 11,101     |
+| FF                                      | 8,887      | 10,002     |
+
+The peak load is 37 data channels with a 251-byte encrypted PDU every 2.25 ms each, 16,400 PDUs
+a second. The CBC-MAC chain of 18 blocks bounds a PDU, because its keystream blocks run in the
+other lane. A screened search candidate uses one lane and takes 3 clocks more than before, for
+the launch register and the grant.
+
+## Final netlist (run r)
+
+The cells of run r are given in the following table.
 
 | Cells      | Count  | Estimate |
 |------------|--------|----------|
-| LUT4       | 10,105 | 6,500    |
-| CCU2C      | 805    | \-       |
+| LUT4       | 11,101 | 6,500    |
+| CCU2C      | 715    | \-       |
 | DPR16X4    | 305    | \-       |
-| FF         | 8,887  | \-       |
+| FF         | 10,002 | \-       |
 | DP16KD     | 27     | 10       |
 | MULT18X18D | 0      | 0        |
 
-nextpnr counts 14,173 TRELLIS_COMB, which includes the carry chains and the distributed RAM. The
-27 block RAMs are the input FIFO (4), the packet banks (3), the S-boxes (10), the key store (2),
-the slot context (3) and the search's held buffer and plaintext (5). The estimate of 10 RAMs did
-not foresee the S-boxes in block RAM or the 2,048-word input FIFO that the review added (R-7).
+nextpnr counts 14,901 TRELLIS_COMB, which includes the carry chains and the distributed RAM.
+The 27 block RAMs are the input FIFO (4), the packet banks (3, the ciphertext bank twice for its
+two read ports), the S-boxes (10), the key store (2), the slot context (3) and the search's held
+buffer (4) and plaintext (1). The estimate of 10 RAMs did not foresee the S-boxes in block RAM or
+the 2,048-word input FIFO that the review added (R-7). The second lane costs about 1,000 LUT4 and
+1,100 FF, most of them the second lane's context, the launch register and the keystream and
+plaintext buffers of ccm_crypt.
 
-Only seeds 1 and 2 were run, and hold time is not checked out of context.
+Only seeds 1 and 2 were run, and hold time is not checked out of context. The command
+`python3 flow/ooc.py --out-dir build/ccm2/ooc --seeds 1 2 ccm` stops in argparse, because
+`--seeds` also takes `ccm`. The unit name must come before the options or after another option.
