@@ -1835,9 +1835,10 @@ listed until its fix lands and a test covers it.
          only. The RTL re-anchors with the stepped counter, and after a      is not recovered by the RTL, and the channel
          change to a whole multiple of the interval it never leaves the      check stays off until a readable map update.
          old schedule (tb/unit/follower tb_follower_recover, a listed        After a change from 30 ms to 60 ms every later
-         miss). The model's rule needs a store of 16 event starts per slot   label is off by a growing count.
-         and a search that can hold the packet path for up to 745 us, which
-         must be capped or moved off the packet path before it is built.
+         miss). The model's rule needs a store of 16 event starts per        label is off by a growing count.
+         slot and a search that can hold the packet path for up to
+         745 us, which must be capped or moved off the packet path
+         before it is built.
    K11   The address table queue loses a fifth command that arrives while    Not reachable from the follower, which keeps
          four wait.                                                          one command outstanding.
    K12   The model has RESUME and the scan latency, but the top-level        Labels after a clock gap and records whose
@@ -1851,8 +1852,6 @@ listed until its fix lands and a test covers it.
          not, and two shell cells that nextpnr packs with a core flip-flop   between the builds (run 5) until the I/O-cell
          (the b_present LUT and one crossing buffer flip-flop) are placed    registers land. Every shell change needs make
          per build.                                                          shell-place before make pnr.
-   K18   The top-level testbench reaches RTL line coverage of 86.5% over     Below the 90% target of a release.
-         seven of its short cases.
    ====  =================================================================  ==============================================
 
 Pins and Banks

@@ -42,14 +42,14 @@ SHORT_CASES := full:conn_encrypted export:conn_encrypted full:adv_secondary full
 FULL_CASES  := $(SHORT_CASES) full:conn_exchange export:conn_exchange full:link_features \
                export:link_features full:l2cap_longest export:l2cap_longest full:stale_key \
                full:enc_update export:enc_update full:l2cap_pool export:l2cap_pool \
-               full:link_short export:link_short
+               full:link_short export:link_short full:counter_search full:key_paths
 MISSES      := --known-misses $(TB)/known_misses.txt
 
 # Line coverage (tb/coverage): the short list and the cases that reach the
-# follower's control procedures, ccm's counter search, l2cap's page cap and
-# the export build's trigger
-COVERAGE_CASES := full:link_short full:stale_key $(SHORT_CASES) full:conn_exchange \
-                  export:conn_exchange full:l2cap_longest export:l2cap_longest
+# follower's control procedures, ccm's counter search and key lookups,
+# l2cap's page cap and the export build's trigger
+COVERAGE_CASES := full:counter_search full:key_paths full:link_short full:stale_key $(SHORT_CASES) \
+                  full:conn_exchange export:conn_exchange full:l2cap_longest export:l2cap_longest
 
 .PHONY: short full full-runs build-full build-export sdram-check clean
 

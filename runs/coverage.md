@@ -1,5 +1,7 @@
 # Line coverage of the top-level testbench
 
+## 1 Method
+
 `make -C tb/coverage` builds the top-level testbench twice with Verilator 5.046 and
 `--coverage-line`, once for each BUILD value. Sources and flags are taken from the
 testbench's own Makefile (tb/top/Makefile, variables SOURCES and VERILATOR_FLAGS), and the
@@ -10,80 +12,124 @@ tb/top/run_cases.py with `--binaries build/coverage`, each writes its own covera
 points has a count above zero in either build. Files under sim/ and tb/ are left out, and
 the target is 90 % of the RTL's lines.
 
-## Result
+## 2 Result
 
-The RTL of this run is commit 207dbdf with the working-tree changes of 20:05 UTC on
-21 December 2026, copied to build/toptb/snap3 before the run. It is the first state with
-ccm, l2cap and the trigger engine in the RTL, the clk_ctrl reset and the fast clock-loss
-detector, so it has 5,934 lines against the 3,754 of the earlier run. The commands were
+The RTL of this run is commit d131483 with the working-tree changes to rtl/ccm and
+rtl/follower of 22:17 UTC on 21 December 2026, an earlier form of the timing work that
+was later committed. The tree was copied to build/coverage2/snap before the builds, and the
+22 cases of COVERAGE_CASES were run from there with
 
-    cd build/toptb/snap3
-    python3 tb/coverage/run_coverage.py --out build/toptb/coverage3 --jobs 3 \
-      --cases "<the 17 cases below>"
-    python3 tb/top/run_cases.py --root . --binaries build/toptb/coverage3 --jobs 3 \
-      full:stale_key export:conn_exchange export:l2cap_longest
-    python3 tb/coverage/run_coverage.py --out build/toptb/coverage3 --report-only <the 20 coverage.dat>
+    cd build/coverage2/snap
+    python3 tb/coverage/run_coverage.py --out ../cov --jobs 3 --cases "full:counter_search \
+      full:link_short full:stale_key full:key_paths full:conn_encrypted export:conn_encrypted \
+      export:l2cap_longest full:l2cap_longest full:addr_collide full:adv_primary \
+      full:adv_secondary full:conn_exchange full:gap full:gap_fast full:resets \
+      export:conn_exchange full:host_stall full:aperture full:b_loss export:adv_primary \
+      full:crc_errors full:ts_delays"
 
-and the 20 cases are those of COVERAGE_CASES. Every case passed its own checks. The
-following table compares the runs.
+which are the cases of COVERAGE_CASES, with counter_search and the longest ones started first. Every case passed its own checks
+(3,040 checks), and the run took 42 minutes on three cores.
 
-| Run                                   | Cases | Lines | Covered | Share    |
-|---------------------------------------|-------|-------|---------|----------|
-| Before, seven short cases             | 7     | 3,754 | 3,246   | 86.47 %  |
-| Short list, link_short, conn_exchange, l2cap_longest | 17 | 5,934 | 5,099 | 85.93 % |
-| COVERAGE_CASES (those and stale_key, export conn_exchange and l2cap_longest) | 20 | 5,934 | 5,268 | 88.78 % |
+    Cases run 22, of which 0 failed their own checks
+    Total line coverage 92.10% (5573 of 6051), target 90%
+    PASS  line coverage 92.10% against 90%
 
-    Total line coverage 88.78% (5268 of 5934), target 90%
-    FAIL  line coverage 88.78% against 90%
+The target is met. The following table compares the runs. The middle rows are
+`--report-only` merges of subsets of the same coverage files.
 
-The target is not met.
+| Run                                          | Cases | Lines | Covered | Share   |
+|----------------------------------------------|-------|-------|---------|---------|
+| Earlier run, 207dbdf and working tree        | 20    | 5,934 | 5,268   | 88.78 % |
+| This RTL, the same 20 cases                  | 20    | 6,051 | 5,378   | 88.88 % |
+| This RTL, with counter_search                | 21    | 6,051 | 5,551   | 91.74 % |
+| This RTL, with counter_search and key_paths  | 22    | 6,051 | 5,573   | 92.10 % |
 
-The cases added for what the earlier run left uncovered are link_short (channel map and
-connection updates, CSA #1 with a PHY update that leaves LE 1M, an undecided algorithm, a
-missed event, termination and a supervision timeout), conn_encrypted (encryption start,
-decryption and reassembly), l2cap_longest (page cap and the longest record), stale_key
-(a connection without its key while two others decrypt), export conn_exchange (the
-capture trigger), gap_fast (the fast clock-loss detector) and the clk_ctrl reset in
-resets. They raised the follower from 76.0 % to 89.4 %, gap_control from 42.4 % to
-93.8 % and record_intake from 36.7 % to 86.7 %.
+The two new cases act on ccm alone. Its files are listed in the following table, before
+and after them on the same RTL.
 
-The export conn_exchange case raised the trigger engine from 65.8 % to 92.6 %. The least
-covered files of the 20-case run are listed below.
+| File                  | Lines | 20 cases | 22 cases |
+|-----------------------|-------|----------|----------|
+| rtl/ccm/ccm_search.sv | 289   | 28.7 %   | 71.6 %   |
+| rtl/ccm/ccm.sv        | 562   | 84.9 %   | 95.6 %   |
+| rtl/ccm/ccm_crypt.sv  | 160   | 91.9 %   | 98.1 %   |
 
-    rtl/ccm/ccm_search.sv                    22.9%  202 of 262 lines missed
+The least covered files of the 22-case run are these.
+
     rtl/shell/record_merge.sv                66.7%  34 of 102 lines missed
+    rtl/ccm/ccm_search.sv                    71.6%  82 of 289 lines missed
     rtl/shell/record_builder.sv              80.3%  34 of 173 lines missed
-    rtl/ccm/ccm.sv                           83.8%  84 of 520 lines missed
     rtl/shell/deskew.sv                      84.4%  28 of 180 lines missed
+    rtl/shell/record_intake.sv               86.7%  4 of 30 lines missed
 
-ccm's counter search is the largest gap, and covering it alone would pass the target.
-stale_key was meant to reach it with a connection whose PDUs the analyzer partly misses,
-but in both versions tried the lost packets included the ones the session key needs. At
-10 to 11 dB on both devices the analyzer missed the CONNECT_IND, and at 10 dB on the
-peripheral alone it missed LL_ENC_RSP, so every encrypted PDU of that connection went out
-with MIC_FAIL without a search. The image agreed with the model in both. A case that loses
-only data PDUs after the encryption start is still needed. The lines left in record_merge
-and record_builder are those of a full ring and a full crossing buffer. The ring holds
-8,388,608 words, about 2.5 s of records at full load, so no top-level case fills it, and
-both paths are covered by tb/unit/shell_host. The 17 cases took 35 minutes on three cores,
-and the other three 16 minutes.
+## 3 Cases added
 
-## Bad input
+counter_search has one connection with legacy encryption at event 0 and a 7.5 ms
+interval. The scenario's per-channel fading (channel_fading_db 10, seed 3304) puts
+channel 34, the channel of event 1, at -29.9 dB, so both devices arrive there at about
+-5 dB and the event is lost. The CONNECT_IND (channel 38) and the events on channels 31,
+28 and 4 gain 10 to 17 dB over the devices' 24 and 25 dB, so the request, LL_ENC_REQ and
+LL_ENC_RSP are received. Event 1 carries four encrypted PDUs in each direction, and both
+packet counters fall four behind. In event 2 the central's first PDU is an encrypted
+LL_CHANNEL_MAP_IND, which the search screens as a control PDU and hands back to the
+follower, and the peripheral's first is a continuation fragment, which gets the full MIC
+check for each candidate. Both searches find next + 4. The case requires no PACKET record
+of event 1, at least 6 of event 2, at least 10 DECRYPTED and no MIC_FAIL.
 
-Coverage data cut off after 300 kB is refused, although `verilator_coverage` itself merges
-such a file without complaint.
+key_paths has two connections. The first uses LE Secure Connections between two
+resolvable private addresses whose IRKs are loaded, so CREATE resolves both through the
+IRK entries and LL_ENC_RSP finds the LTK by the identity pair. The second uses legacy
+encryption without its LTK and a private peripheral address whose IRK is not loaded, so
+resolution walks all 32 IRK entries, both LTK lookups fail and every encrypted PDU of the
+slot leaves with MIC_FAIL (NO_KEY). The case requires at least 6 DECRYPTED and no
+MIC_FAIL in slot 0, and at least 6 MIC_FAIL in slot 1.
+
+The run times of the new cases with coverage are listed in the following table. Both are
+far above the minute that the short list allows, so they are in FULL_CASES and
+COVERAGE_CASES only, and `make test` is unchanged.
+
+| Case           | Air time | Simulation | Case total |
+|----------------|----------|------------|------------|
+| counter_search | 26.5 ms  | 345 s      | 465 s      |
+| key_paths      | 20 ms    | 280 s      | 398 s      |
+
+## 4 Bad input
+
+The new checks were seen to fail on altered image streams, compared again with
+`run_cases.py --recompare`. In counter_search the six PACKET records of event 2 were
+changed from DECRYPTED to MIC_FAIL, as an image without the search would give them, and
+14 checks failed, among them
+
+    MISMATCH check expect_PACKET_image: 4 records with word 3 & 30000000 = 10000000, at least 10 wanted
+    MISMATCH check expect_PACKET_image: 6 records with word 3 & 20000000 = 20000000, 0 to 0 wanted
+
+In key_paths the same change to the eight decrypted records of slot 0 failed 18 checks.
+
+In the earlier run, coverage data cut off after 300 kB was refused, although
+`verilator_coverage` itself merges such a file without complaint.
 
     FAIL  coverage file build/coverage/bad/truncated.dat read, unparsed line 2157
     1 passed, 2 failed
 
-Before that line check was added, the same cut file passed the completeness check, because
-a file missing from the data was taken as a file without statements.
+## 5 Not covered and not checked
 
-## Not checked
+The lines left in ccm_search are those of PDUs held behind a running search, of a search
+without a match and of the exhausted count, of a search cancelled by a release, and most
+of the opcode length table. They need a PDU of a direction to arrive while that
+direction's search runs, or a session key that matches no counter. A search at the top
+level ends within microseconds, and the scenario generator has no wrong-key setting, so
+these paths are left to the ccm unit testbench, whose cases hold PDUs behind a search
+and fill the held buffer. The scenario generator also encrypts empty PDUs (a MIC alone,
+4 bytes), so the rule that an empty PDU never advances a counter is not reached at the
+top level. The lines left in record_merge and
+record_builder are those of a full ring and a full crossing buffer, covered by
+tb/unit/shell_host.
 
-An RTL file that the testbench compiles but that has no coverage point at all is listed
-with no lines (hb_pkg.sv, hb_regs_pkg.sv, clock_gen.sv, cdc_pulse.sv, io_bidir.sv,
-io_input.sv, io_output.sv, channelizer_mult.sv, hb_top.sv). This is right for packages and
-for files holding only instances, but a module that is never instantiated (cdc_pulse.sv)
-is not counted against the total either. The RTL changed after this run, and the figure
-has not been taken on the RTL as committed.
+The RTL changed again after this run (two AES lanes in ccm, follower timing), and the
+figure has not been taken on the RTL as committed. Only the two new cases were run on
+commit 6b851aa, from a copy in build/coverage2/snap2 with a full-build coverage binary in
+build/coverage2/cov2. Both passed (132 and 160 checks), and ccm_search reached the same
+71.6 % with them alone. The other 20 cases were not run on that commit.
+
+An RTL file without any coverage point is listed with no lines, which is right for
+packages and files of instances only, but a module that is never instantiated
+(cdc_pulse.sv) is not counted against the total either.
