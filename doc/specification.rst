@@ -48,36 +48,44 @@ In the full build ccm sits between the follower and l2cap, and in the export
 build the trigger engine sits after l2cap. The CCM range of the register map is
 unmapped in the export build and the TRIG range in the full build.
 
-The units of the RTL are listed in the following table with the figures of
-their out-of-context runs, against the estimates of the requirements. The
-runs are recorded with their commands in the run records under runs, and the
-Fmax figures are for seeds 1 and 2 against the out-of-context target of 117
-MHz. A dash marks a figure that no run gives.
+Every clk_core unit is timed alone out of context against 117 MHz, a third
+above its clock. The figures of flow/ooc.py on seeds 1 and 2 (run of 22:39
+UTC on 21 December 2026, RTL of commit 6b851aa) are given in the following
+table.
 
-.. table:: Units
+.. table:: Out-of-context Fmax
 
-   ===============================  =========  ==========  ======  ====  ======  =============  ==================
-   Unit                             Instances  Clock       LUT4    EBR   MULT18  Fmax (seeds)   Estimate LUT/EBR
-   ===============================  =========  ==========  ======  ====  ======  =============  ==================
-   Capture and deskew               2          core, rxb   675     0     0       \-             700 / 0
-   Channelizer                      2          clk_core    3,235   14    30      152.0, 152.0   6,000 / 12
-   Demodulator with table copy      2          clk_core    5,962   16    6       133.9, 142.3   5,000 / 12
-   Diversity combiner               1          clk_core    4,259   4     0       121.9, 126.7   1,500 / 4
-   Follower, 48 slots (full)        1          clk_core    5,816   26    4       130.4, 126.6   5,000 / 6
-   Follower, 96 slots (export)      1          clk_core    6,206   28    4       124.2, 131.2   \-
-   Shell host side                  1          all         4,954   3     0       see text       5,500 / 12
-   ===============================  =========  ==========  ======  ====  ======  =============  ==================
+   ===================================  =============  ==================
+   Unit                                 Seed 1 (MHz)   Seed 2 (MHz)
+   ===================================  =============  ==================
+   Channelizer                          161.47         152.65
+   Demodulator with table copy          142.94         140.98
+   Diversity combiner                   121.91         126.69
+   Follower, 48 slots                   130.40         126.58
+   Follower, 96 slots                   124.16         131.15
+   AES-CCM engine and key store         120.08         121.85
+   L2CAP reassembly, 96 contexts        152.02         148.32
+   L2CAP reassembly, 192 contexts       158.08         132.12
+   Match-and-trigger engine             128.55         135.65
+   ===================================  =============  ==================
 
-The capture figure is the per-receiver share of the whole-shell run (run
-record Shell RF side and whole shell, in a pin harness). The follower takes
-26 or 28 EBR against the estimate of 6 because each table entry is held in
-one wide row of RAMs only 48 or 96 deep (run record Follower, out of
-context). The shell host side reaches 173.8 to 178.6 MHz in clk_sdram, 154.3
-to 194.6 MHz in clk_host, 131.6 to 139.8 MHz in clk_core and 135.0 to 141.0
-MHz in clk_ctrl on seeds 1 to 4 (run record Shell host side, out of context).
-The whole shell in its pin harness missed clk_core at 115.35 MHz on seed 1 in
-the version before the host side was reworked, and has not been run again
-since.
+The shell's host side reaches 173.8 to 178.6 MHz in clk_sdram, 154.3 to
+194.6 MHz in clk_host, 131.6 to 139.8 MHz in clk_core and 135.0 to 141.0 MHz
+in clk_ctrl on seeds 1 to 4, in the version before its registers moved into
+the I/O cells (run record Shell host side, out of context).
+
+The units' sizes are given against the estimates of the requirements below.
+LUT4 is nextpnr's TRELLIS_COMB count after packing, which includes carry
+halves and distributed RAM. Neither build meets the LUT4 estimates: ccm takes
+2.3 times its estimate because of its two AES lanes, the counter search and
+the 2,048-word input FIFO, the follower 1.8 times because every slot's state
+is read and written whole in one pipeline pass, and the combiner 2.8 times.
+The follower takes 26 or 28 EBR against 6 because each table entry is held in
+one wide row of RAMs only 48 or 96 deep, and l2cap takes 55 EBR against 48
+for its context table, staging buffer and free list beside the 48 EBR of the
+pool.
+
+.. include:: unit_sizes.rst
 
 A packet passes the units in this order: capture, channelizer, demodulator,
 combiner, follower, ccm (full build), l2cap, trigger engine (export build),
@@ -1852,6 +1860,16 @@ listed until its fix lands and a test covers it.
          not, and two shell cells that nextpnr packs with a core flip-flop   between the builds (run 5) until the I/O-cell
          (the b_present LUT and one crossing buffer flip-flop) are placed    registers land. Every shell change needs make
          per build.                                                          shell-place before make pnr.
+   K20   With every unit in and the shell bound from its placement file,     Neither build is closed with every unit (run
+         every run of make pnr (run 7, both builds, seeds 1 to 4) failed     record Place and route, runs 6 to 8). The
+         routing on the same three shell nets (core_bridge.request_word      placer's clk_core estimate was 52.6 to 64.5
+         bits 50 and 52, merge.source_data bit 26). The placement file       MHz in the full build and 71.4 to 77.3 MHz in
+         came from a run that was placed but not routed, on an earlier       the export build, against 88 MHz.
+         core netlist.
+   K21   The scenario generator encrypts empty PDUs as a MIC alone and       Top-level and full-length runs never exercise
+         advances the packet counter on them, while the specification        the rule that empty PDUs advance no counter.
+         (Bluetooth Core Specification v5.4, Vol 6, Part E) never
+         encrypts an empty PDU.
    ====  =================================================================  ==============================================
 
 Pins and Banks

@@ -125,22 +125,53 @@ not explained by missing units and are open:
   (K9) against the model's Murphi M1 rule.
 - Full build, 40 PACKET records carry another slot number than the model's.
 
-## Second run, RTL with ccm, l2cap and the trigger engine
+## Second run, stopped
 
-A second run was started at 21:20 UTC with `make full-runs` on a copy of the
-working tree of 21:13 UTC, in which ccm, l2cap and the trigger engine are in
-the RTL (`make -C build/toptb/snap4/tb/top JOBS=1 full-runs`). Both
-simulations finished (2,885 s at 111.3 us/s for the full build, 2,759 s at
-116.4 us/s for the export build) with every testbench check passed, the key
-and trigger writes included, and the references were still running when this
-record was written. Its outputs go to
-build/toptb/snap4/build/toptb/cases/full_busy48 and export_busy48, and its
-log to build/toptb/full_runs2.log.
+A second run on a copy of the working tree of 21:13 UTC was started with `make full-runs`. Its
+simulations finished with every testbench check passing, but the run was stopped while the two
+references were still computing, and it gave no figure.
+
+## Third run, RTL of this landing
+
+The third run was made on commit b4c8334, whose RTL differs from 6b851aa in three comment lines
+of rtl/ccm only, so its figures hold for the RTL of 6b851aa. The commit was exported with `git
+archive` to build/lead_full and run there with `make full-runs` from 22:36 to 23:55 UTC on 21
+December 2026 (simulation 2,971 s, speed 112 us of air per wall second, then the references).
+
+| Build  | Records matched | Mismatches | Events counted | Followed | Share   | Bar |
+|--------|-----------------|------------|----------------|----------|---------|-----|
+| full   | 5,175           | 2          | 726            | 725      | 99.86 % | met |
+| export | 4,298           | 2          | 666            | 660      | 99.10 % | met |
+
+    busy48: 725 of 726 connection events at or above 15 dB followed, 99.86% against 99%, met
+    busy48: 660 of 666 connection events at or above 15 dB followed, 99.10% against 99%, met
+      not counted (export): 76 events, no record in the model, discarded by its capture gate
+
+The missed events are listed below, with the model's own result for the same packet.
+
+    full    connection 44 aa 9c96920b counter 13 channel 9 snr 20.1 dB: no PACKET record, slot
+            released before it (reason 1 at counter 12) (model: the same)
+    export  connection 6 aa 4e5c78f7 counter 13 channel 11 snr 31.8 dB: OUTSIDE (model: OUTSIDE)
+    export  connection 6 aa 4e5c78f7 counter 14 channel 25 snr 27.9 dB: counter 15, OUTSIDE,
+            DESYNC (model: the same)
+    export  connection 13 aa 61a3da5c counter 13 channel 33 snr 17.6 dB: OUTSIDE (model: OUTSIDE)
+    export  connection 13 aa 61a3da5c counter 16 channel 11 snr 20.0 dB: counter 19 (model: counter 19)
+    export  connection 41 aa 61521a58 counter 13 channel 6 snr 23.7 dB: OUTSIDE (model: OUTSIDE)
+    export  connection 44 aa 9c96920b counter 13 channel 9 snr 20.1 dB: no PACKET record, slot
+            released before it (reason 1 at counter 12) (model: the same)
+
+With ccm in, the full build reads the encrypted connection updates of connections 6, 13 and 41
+and follows them through their instants. The export build cannot read them, and neither the
+RTL nor the model's default rule recovers the counter (K7), so those five events stay missed in
+both. Connection 44's LL_TERMINATE_IND is resent after both have released the slot.
+
+The record compare fails on two PACKET records per build that the reference does not expect
+(full at ts 11,466,092 and 22,159,544, export at 11,466,092 and 19,234,820). Their cause was not
+analysed in this run. The 5,032 and 683 mismatches of the first run, which came from the missing
+units and the SN rule, are gone.
 
 ## Not run
 
-The follower as finished by its owner has not been run at full length, and
-the share above is therefore not yet the figure of the release. Neither has
-busy48 with skewed lanes been run, nor any full-length scenario with gaps or
-resets, which follow_events.py refuses because it scores events on one
-timestamp base.
+Busy48 with skewed lanes has not been run, nor any full-length scenario with
+gaps or resets, which follow_events.py refuses because it scores events on
+one timestamp base.

@@ -258,3 +258,52 @@ changes were in progress and are not in these netlists), the regions of the earl
 see the specification's Floorplan and Placement Reuse), the skew between the bits of a Gray
 pointer (the crossing check takes the worst delay only) and the routing of the pad nets (placed
 once, routed per build). Several engineers shared the machine, so run times are long.
+
+## Runs 6 and 7: both builds with every unit, commit 6b851aa
+
+`make synth` on the integrated RTL (ccm, l2cap, the trigger engine, the completed follower and
+the shell with its I/O-cell registers), then `make shell-place` (full build, seed 1, placed
+without routing to save time) and `make pnr JOBS=8`. The packed utilization is given in the
+following table.
+
+| Build  | LUT4 (TRELLIS_COMB) | EBR        | MULT18 |
+|--------|---------------------|------------|--------|
+| full   | 57,692 (68%)        | 175 (84%)  | 76     |
+| export | 46,693 (55%)        | 161 (77%)  | 76     |
+
+Run 6 stopped in every job before placement:
+
+```
+shell_bind: u_shell.u_gap_core.fast_loss_..._TRELLIS_FF_Q: left free in one of the file and the netlist only
+shell_bind: 1 errors against /work/main/constraints/shell_place.tsv
+```
+
+The ccm and follower sources had changed after `make shell-place`, and the new core netlist
+split one more shell cluster at the boundary. Which clusters cross the boundary depends on the
+core netlist as well as the shell's, so flow/shell_bind.py now leaves such a cell free when either
+the file or the netlist splits it, and prints it.
+
+Run 7 placed every job with 14,423 shell cells bound, 5 already on their bels and 2 left free,
+and every one of the eight jobs then failed in routing on the same shell nets:
+
+```
+Warning: Failed to find a route for arc 0 of net u_shell.u_shell_host.core_bridge.request_word[52].
+ERROR: Routing design failed.
+```
+
+(request_word[52] in three jobs, request_word[50] in one, merge.source_data[26] arc 4 in four).
+The placer's estimate of clk_core after placement was far below the clock:
+
+| Build  | Seed 1    | Seed 2    | Seed 3    | Seed 4    |
+|--------|-----------|-----------|-----------|-----------|
+| full   | 52.57 MHz | 62.73 MHz | 64.48 MHz | 61.53 MHz |
+| export | 77.28 MHz | 71.40 MHz | 72.75 MHz | 72.40 MHz |
+
+The same three nets fail on every seed of both builds, so the cause lies in the bound shell
+placement rather than in congestion. The file was extracted from a run that was placed but not
+routed, on the core netlist before the last ccm and follower changes, and nothing checks that
+the bound cells of one slice share their clock, clock enable and set/reset, which a slice
+requires. Run 5's file came from a routed run and every job routed. The fixes to make are to
+place the shell again from a routed run of the present netlists, to check slice sharing when the
+file is written and bound, and then to find the full build's clk_core paths, which the
+placer's estimate puts 25% below the clock.
