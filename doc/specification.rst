@@ -1861,11 +1861,11 @@ listed until its fix lands and a test covers it.
          (the b_present LUT and one crossing buffer flip-flop) are placed    registers land. Every shell change needs make
          per build.                                                          shell-place before make pnr.
    K20   With every unit in and the shell bound from its placement file,     Neither build is closed with every unit (run
-         every run of make pnr (run 7, both builds, seeds 1 to 4) failed     record Place and route, runs 6 to 8). The
-         routing on the same three shell nets (core_bridge.request_word      placer's clk_core estimate was 52.6 to 64.5
-         bits 50 and 52, merge.source_data bit 26). The placement file       MHz in the full build and 71.4 to 77.3 MHz in
-         came from a run that was placed but not routed, on an earlier       the export build, against 88 MHz.
-         core netlist.
+         every run of make pnr (run 7, both builds, seeds 1 to 4) failed     record Place and route, runs 6 to 8). Without
+         routing on the same three shell nets (core_bridge.request_word      the binding the export build routes and meets
+         bits 50 and 52, merge.source_data bit 26). The placement file       every clock but clk_core, 86.67 MHz against
+         came from a run that was placed but not routed, on an earlier       88 MHz, limited by the combiner's pending
+         core netlist.                                                       list read into admit_kept.
    K21   The scenario generator encrypts empty PDUs as a MIC alone and       Top-level and full-length runs never exercise
          advances the packet counter on them, while the specification        the rule that empty PDUs advance no counter.
          (Bluetooth Core Specification v5.4, Vol 6, Part E) never

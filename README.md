@@ -93,7 +93,7 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| Both builds placed and routed with every unit | not met. Run 7 (6b851aa, shell bound from its placement file): all eight jobs failed routing on the same three shell nets, and the placer's clk_core estimate was 52.6 to 64.5 MHz (full) and 71.4 to 77.3 MHz (export) against 88 MHz (K20). A run of each build without the shell binding (seed 1) gave a placer estimate of 67.5 MHz for the export build, so the shortfall lies in the integrated core, not in the binding (runs/pnr/2026-12-21.md) |
+| Both builds placed and routed with every unit | not met. Run 7 (6b851aa, shell bound from its placement file): all eight jobs failed routing on the same three shell nets, and the placer's clk_core estimate was 52.6 to 64.5 MHz (full) and 71.4 to 77.3 MHz (export) against 88 MHz (K20). Run 8 without the shell binding (seed 1, by hand): the export build routed and met every clock but clk_core, 86.67 MHz against 88 MHz, limited by the combiner's pending-list read into admit_kept; the full build's placer estimate was 71.69 MHz and its routing had not finished. So the routing failure comes from the binding and the shortfall from the core (runs/pnr/2026-12-21.md) |
 | Re-acquisition with interval and counter recovery (K7, DR-03, DR-17) | in the model only; the RTL fails its unit case tb_follower_recover (a listed miss) and enc_update on the export build (a listed miss). Two attempts: the model rule landed, the RTL did not, because the search can hold the packet path for up to 745 us |
 | Full-length busy48 records | two PACKET records per build that the reference does not expect, cause not analysed (runs/full_runs.md, third run) |
 | Unit sizes against the estimates | full build 57,692 LUT4 and 175 EBR against 44,900 and 128; export build 46,693 LUT4 and 161 EBR against 43,000 and 130; ccm 14,901 LUT4 and 27 EBR against 6,500 and 10 (doc/unit_sizes.rst) |
@@ -110,10 +110,10 @@ gives each fault with its consequence.
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
 - Neither build is yet placed and routed with every unit (specification K20). With the shell
-  bound from constraints/shell_place.tsv every run failed routing on three shell nets, and the
-  full build's clk_core estimate after placement is a quarter below 88 MHz. The shell placement
-  must be taken again from a routed run of the present netlists, with the slice sharing of the
-  bound cells checked.
+  bound from constraints/shell_place.tsv every run failed routing on three shell nets; without
+  it the export build reaches 86.67 MHz in clk_core against 88 MHz. The combiner's pending-list
+  read must be registered, and the shell placement taken again from a routed run of the present
+  netlists, with the slice sharing of the bound cells checked.
 - Re-acquisition does not recover the interval and the event counter in the RTL (K7); its unit
   case and the export build's enc_update case are listed misses.
 - The design is larger than the estimates of the requirements (doc/unit_sizes.rst). Nothing

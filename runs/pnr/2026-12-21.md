@@ -307,3 +307,43 @@ requires. Run 5's file came from a routed run and every job routed. The fixes to
 place the shell again from a routed run of the present netlists, to check slice sharing when the
 file is written and bound, and then to find the full build's clk_core paths, which the
 placer's estimate puts 25% below the clock.
+
+## Run 8: both builds without the shell binding, seed 1
+
+To separate the binding from the core, the netlists of run 7 were placed and routed by hand on
+seed 1 with the same options but without the pre-place script (`nextpnr-ecp5 ... --placer static
+--seed 1`, no `--pre-place`), outside `make pnr`. The export build routed, and every clock but
+clk_core met:
+
+```
+Info: Max frequency for clock       '$glbnet$u_shell.clk_sdram': 154.92 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock        '$glbnet$u_shell.clk_host': 109.75 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock                        'clk_core': 86.67 MHz (FAIL at 88.00 MHz)
+```
+
+So the routing failure of run 7 comes from the bound shell placement, and the clk_core shortfall
+from the core. The export build's limiting path runs from the combiner's busy flag through a
+read of its pending list (distributed RAM) and a carry-chain compare into admit_kept, across the
+die:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.u_combiner.busy_..._TRELLIS_FF_Q.Q
+Info:    routing  2.33  2.72 Net u_core.u_combiner.busy_...[1] (46,41) -> (86,41)
+Info:    routing  2.14  8.13 Net u_core.u_combiner.pending_store[0].memory.0.2_DO_LUT4_B_Z[3] (94,41) -> (61,33)
+Info:    routing  2.42 10.74 Net u_core.u_combiner.pending_store[0].memory.0.10_DO_1[3] (61,33) -> (95,43)
+Info: 1.84 ns logic, 9.70 ns routing
+```
+
+The fix is to register the pending list's read data before the compare, so that the memory, the
+compare and admit_kept no longer form one path, and then to place the shell again from a routed
+run of the present netlists. The full build's placer estimate without the binding was 71.69 MHz
+on seed 1; its routed result was not in when this record was written.
+
+| Run | Build  | Shell bound | clk_core            | Other clocks | Result            |
+|-----|--------|-------------|---------------------|--------------|-------------------|
+| 5   | full   | yes         | 102.86 MHz          | met          | met (before the units of this landing) |
+| 5   | export | yes         | 101.61 MHz          | met          | met (before the units of this landing) |
+| 7   | full   | yes         | 52.57 MHz estimate  | \-           | routing failed    |
+| 7   | export | yes         | 77.28 MHz estimate  | \-           | routing failed    |
+| 8   | full   | no          | 71.69 MHz estimate  | \-           | not finished      |
+| 8   | export | no          | 86.67 MHz           | met          | clk_core 1.5% short |
