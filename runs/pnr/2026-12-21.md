@@ -347,3 +347,7 @@ on seed 1; its routed result was not in when this record was written.
 | 7   | export | yes         | 77.28 MHz estimate  | \-           | routing failed    |
 | 8   | full   | no          | 71.69 MHz estimate  | \-           | not finished      |
 | 8   | export | no          | 86.67 MHz           | met          | clk_core 1.5% short |
+
+The placement picture of run 8's export build is export_run8_seed1.png: the combiner (purple)
+is spread between the two demodulators and the follower, which matches its limiting path. No
+picture of the full build with every unit exists yet, because none of its runs finished.
