@@ -42,9 +42,12 @@ planted input) on which its own checks must fail. For this plan, only the
 pytest files tests/test_model_follower.py, test_front.py,
 test_channelizer.py, test_model_crypto.py and test_model_link.py were run
 (86 passed), and the follower testbenches with the commands of
-tb/unit/follower/run.sh (34 checks passed). The other testbenches were not
-run for it, and a named check is listed as covering a case because it
-exercises it, not because of a recorded result.
+tb/unit/follower/run.sh (34 checks passed). The rows of the units added later
+(ccm, l2cap, the trigger engine, the follower's fixes and the shell changes)
+name checks of ``make units`` and ``make top-tb``, which passed in the CI run of
+commit 1bc0900 (617 unit checks, 1,851 top-level checks). A named check is
+otherwise listed as covering a case because it exercises it, not because of
+a recorded result.
 
 Shell, RF Side
 ==============
@@ -67,8 +70,8 @@ listed in the following table.
      - tb/unit/shell_rf deskew.a_centre_lane; tb/top case adv_primary
        (train=1)
    * - Lane whose eye lies outside the DELAYF range
-     - DR-21, K4
-     - not yet covered
+     - DR-21, DR-37, DR-38, K4
+     - tb/unit/shell_rf deskew case with lanes skewed 0 to 5.6 ns
    * - Sample phase equals timestamp modulo 44 on both streams
      - Timestamps
      - tb/unit/shell_rf stream.phase_is_ts_mod_44; tb/top phase_A, phase_B
@@ -107,7 +110,7 @@ listed in the following table.
      - not yet covered
    * - Stale samples before the hold
      - DR-20, K3
-     - not yet covered
+     - tb/unit/shell_rf fast-detector gap checks; tb/top case gap_fast
    * - clk_core reset alone in mid-traffic: timestamp restarts, taps and trim
        kept, access in the first cycle after it
      - requirements
@@ -369,13 +372,13 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
      - tb/unit/follower late_map_update_reopens_event
    * - Control PDU frozen by a gap applied before RESUME
      - M2
-     - not yet covered
+     - tb/unit/follower murphi_m2
    * - Packet for another slot in the clock after a gap ends
      - P1
-     - not yet covered
+     - tb/unit/follower murphi_p1
    * - Gap end in the clock after a scan hit
      - P2
-     - not yet covered
+     - tb/unit/follower murphi_p2
    * - Map update whose instant is reached during a list build
      - P3
      - tb/unit/follower two_ops_one_slot_interlock (interlock with builds);
@@ -384,10 +387,10 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
        labelled
      - P4
      - tests/test_model_follower.py::test_table_full_when_slots_run_out
-       (model); RTL not yet covered
+       (model); tb/unit/follower murphi_p4
    * - New PDU after two missed transmissions labelled new
-     - M1, K9
-     - not yet covered (rule not built)
+     - M1, K9, DR-33
+     - tb/unit/follower murphi_m1, sn_trusted_after_closed_event
    * - Many slots, scan hits meeting operations in flight
      - Pipeline and interlock
      - tb/unit/follower many_slots_labels, two_ops_one_slot_interlock,
@@ -402,16 +405,18 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
    * - Re-acquisition after an unreadable update finds interval and counter
      - DR-03, DR-17, K7
      - model only: tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter,
-       test_reacquisition_csa1_counter_modulo_37; RTL not yet covered (rule not built)
+       test_reacquisition_csa1_counter_modulo_37; RTL: tb/unit/follower
+       tb_follower_recover fails (a listed miss, K7)
    * - Stray reply of a lost central packet does not restart the slot
      - DR-24, K6
-     - not yet covered (rule not built)
+     - tb/unit/follower two_stray_events_tolerated, three_stray_events_reacquire
    * - Window half-width cap
      - DR-19, K5
-     - not yet covered (rule not built)
+     - tb/unit/follower window_half_width_cap
    * - Request reusing a followed address
      - DR-25, K8
-     - model only: tests/test_model_follower.py::test_request_with_followed_address_replaces_slot
+     - tb/unit/follower followed_address_replaced, replacing_connection_labelled;
+       tests/test_model_follower.py::test_request_with_followed_address_replaces_slot
    * - Protocol and pipeline rules at the smallest colliding size
      - Murphi findings
      - model/murphi/message.m, model/murphi/pipeline.m

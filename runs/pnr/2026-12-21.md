@@ -257,7 +257,7 @@ Not run or not checked here: the integrated RTL (follower, ccm, l2cap, trigger a
 changes were in progress and are not in these netlists), the regions of the earlier flow (removed,
 see the specification's Floorplan and Placement Reuse), the skew between the bits of a Gray
 pointer (the crossing check takes the worst delay only) and the routing of the pad nets (placed
-once, routed per build). Several engineers shared the machine, so run times are long.
+once, routed per build). Other runs shared the machine, so run times are long.
 
 ## Runs 6 and 7: both builds with every unit, commit 6b851aa
 
