@@ -59,7 +59,8 @@ Generated files go to build/, which is never committed; a checkout can point bui
 ## Status
 
 The figures below come from commit 6b851aa (the RTL of this landing) unless a row names another
-run; every run is recorded under runs/.
+run; every run is recorded under runs/. `.ci/run` passed on a clean clone of commit 1bc0900
+(same RTL, tests and flow for CI) with an empty HOME in 12 min 55 s.
 
 The following table lists what is met.
 
