@@ -711,6 +711,32 @@ module ccm
     dir_following <= fg_dir_state.next + 1'b1;
   end
 
+  // The AES operands of a key resolution or a session key derivation load in
+  // the last step of F_RESOLVE_READ and F_LTK_KEY. Both states advance step
+  // every clock, so the load is decided a clock ahead from the step before,
+  // and the 256 enables come from one flip-flop each instead of the sequence
+  // decode. resolve_address, skd_peripheral and request_skd do not change in
+  // either state; fetched and read_q are taken in the load clock itself.
+  logic misc_load_resolve;
+  logic misc_load_key;
+
+  always_ff @(posedge clk) begin
+    misc_load_resolve <= fg == F_RESOLVE_READ && step == 7'd6;
+    misc_load_key     <= fg == F_LTK_KEY && step == 7'd4;
+    if (misc_load_resolve) begin
+      misc_key   <= {fetched[3], fetched[2], fetched[1], fetched[0]};
+      misc_block <= {104'd0, resolve_address[47:24]};
+    end
+    if (misc_load_key) begin
+      misc_key   <= {read_q, fetched[2], fetched[1], fetched[0]};
+      misc_block <= {skd_peripheral, request_skd};
+    end
+    if (rst) begin
+      misc_load_resolve <= 1'b0;
+      misc_load_key     <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     crypt_start  <= 1'b0;
     fg_dir_write <= 1'b0;
@@ -803,8 +829,6 @@ module ccm
       F_RESOLVE_READ: begin
         step <= step + 1'b1;
         if (step == 7'd7) begin
-          misc_key    <= {fetched[3], fetched[2], fetched[1], fetched[0]};
-          misc_block  <= {104'd0, resolve_address[47:24]};
           fg_aes_misc <= 1'b1;
           fg          <= F_RESOLVE_AES;
         end
@@ -955,8 +979,6 @@ module ccm
       F_LTK_KEY: begin
         step <= step + 1'b1;
         if (step == 7'd5) begin
-          misc_key    <= {read_q, fetched[2], fetched[1], fetched[0]};
-          misc_block  <= {skd_peripheral, request_skd};
           fg_aes_misc <= 1'b1;
           fg          <= F_DERIVE_AES;
         end

@@ -187,21 +187,40 @@ module channelizer_dft
   logic [1:0]      pipe_row      [PIPE];
   logic [2:0]      pipe_rotation [PIPE];
 
+  // Constants as a function of the four step bits alone: the table row and
+  // the sign are resolved at elaboration, so each constant bit is one LUT4 of
+  // engine_step and no adder or negation lies between the step and the
+  // constant registers.
+  function automatic logic signed [CONST_W-1:0] step_cos(logic [3:0] step, int j);
+    logic signed [CONST_W-1:0] value;
+    value = '0;
+    for (int s = 0; s < 10; s++)
+      if (step == 4'(s)) value = DFT_COS[(s / 2) * 5 + j];
+    if (step == 4'd10) value = UNITY;
+    return value;
+  endfunction
+
+  function automatic logic signed [CONST_W-1:0] step_sin(logic [3:0] step, int j);
+    logic signed [CONST_W-1:0] value;
+    value = '0;
+    for (int s = 0; s < 10; s++)
+      if (step == 4'(s)) value = (s % 2 == 1) ? -DFT_SIN[(s / 2) * 5 + j] : DFT_SIN[(s / 2) * 5 + j];
+    if (step == 4'd10) value = UNITY;
+    return value;
+  endfunction
+
   always_ff @(posedge clk) begin
-    automatic logic [4:0] table_base = {engine_step[3:1], 2'b00} + 5'(engine_step[3:1]);
     automatic logic imaginary = engine_step[0];
     zero_step <= engine_step == 4'd10;
     for (int j = 0; j < 5; j++) begin
+      constant_a[j] <= step_cos(engine_step, j);
+      constant_b[j] <= step_sin(engine_step, j);
       if (engine_step == 4'd10) begin
         operand_a[j]  <= sum_i[j];
         operand_b[j]  <= sum_q[j];
-        constant_a[j] <= UNITY;
-        constant_b[j] <= UNITY;
       end else begin
         operand_a[j]  <= imaginary ? sum_q[j] : sum_i[j];
         operand_b[j]  <= imaginary ? diff_i[j] : diff_q[j];
-        constant_a[j] <= DFT_COS[table_base + 5'(j)];
-        constant_b[j] <= imaginary ? -DFT_SIN[table_base + 5'(j)] : DFT_SIN[table_base + 5'(j)];
       end
     end
 
