@@ -62,20 +62,53 @@ module channelizer
     if (rst) begin
       running      <= 1'b0;
       expect_phase <= '0;
+    end else begin
+      running      <= frame_take;
+      expect_phase <= (in.phase == 6'(BINS - 1)) ? 6'd0 : in.phase + 6'd1;
+    end
+  end
+
+  // The framing decisions and the sample are registered once before they fan
+  // out to the eight banks, the slot sequencer and the DFT, so the decision
+  // logic next to the input and its loads across the unit are two paths.
+  // Everything after this register runs one clock later, in the same order.
+  logic                  take_q;
+  logic                  start_q;
+  logic                  done_q;
+  logic                  restart_q;
+  logic [5:0]            phase_q;
+  logic [2*SAMPLE_W-1:0] sample_q;
+  logic [TS_W-1:0]       ts_q;
+
+  always_ff @(posedge clk) begin
+    take_q    <= frame_take;
+    start_q   <= frame_start;
+    done_q    <= frame_done;
+    restart_q <= frame_start && !(running && expect_phase == 6'd0);
+    phase_q   <= in.phase;
+    sample_q  <= {in.sample.i, in.sample.q};
+    ts_q      <= in.ts;
+    if (rst) begin
+      take_q    <= 1'b0;
+      start_q   <= 1'b0;
+      done_q    <= 1'b0;
+      restart_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       frame_index  <= '0;
       history      <= '0;
       negate       <= 1'b0;
     end else begin
-      running      <= frame_take;
-      expect_phase <= (in.phase == 6'(BINS - 1)) ? 6'd0 : in.phase + 6'd1;
-
       // restart
-      if (frame_start && !(running && expect_phase == 6'd0)) begin
+      if (restart_q) begin
         history <= '0;
         negate  <= 1'b0;
       end
 
-      if (frame_done) begin
+      if (done_q) begin
         frame_index <= frame_index + 4'd1;
         negate      <= ~negate;
         if (history != 3'd7)
@@ -85,8 +118,8 @@ module channelizer
   end
 
   always_ff @(posedge clk)
-    if (frame_start)
-      frame_ts <= in.ts;
+    if (start_q)
+      frame_ts <= ts_q;
 
   // ==========================================================================
   // Delay line
@@ -116,8 +149,8 @@ module channelizer
     end
 
     always_ff @(posedge clk)
-      if (frame_take && frame_index[2:0] == 3'(b))
-        memory[{frame_index[3], in.phase}] <= {in.sample.i, in.sample.q};
+      if (take_q && frame_index[2:0] == 3'(b))
+        memory[{frame_index[3], phase_q}] <= sample_q;
 
     always_ff @(posedge clk)
       read_word <= memory[{read_half, slot_phase}];
@@ -132,7 +165,7 @@ module channelizer
     if (rst) begin
       slot_active <= 1'b0;
       slot        <= '0;
-    end else if (frame_done) begin
+    end else if (done_q) begin
       slot_active <= 1'b1;
       slot        <= '0;
     end else if (slot_active) begin
@@ -142,7 +175,7 @@ module channelizer
   end
 
   always_ff @(posedge clk)
-    if (frame_done) begin
+    if (done_q) begin
       slot_rotation <= frame_index[2:0];
       slot_half     <= frame_index[3];
       slot_history  <= history;
@@ -397,7 +430,7 @@ module channelizer
   channelizer_dft dft (
     .clk            (clk),
     .rst            (rst),
-    .frame_done     (frame_done),
+    .frame_done     (done_q),
     .frame_index    (frame_index[2:0]),
     .frame_ts       (frame_ts),
     .write          (spill_valid[0]),

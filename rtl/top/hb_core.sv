@@ -375,7 +375,13 @@ module hb_core
 
   // --------------------------------------------------------------------------
   // Register responses
+  //   The combined response is registered before it leaves the core, so the
+  //   OR of the units and the shell's reply enables are two paths. With the
+  //   request register above, a unit's ack reaches the shell two clocks after
+  //   its own latency, at most REG_ACK_CYCLES + 2 = 10 of the bridge's 16.
   // --------------------------------------------------------------------------
-  assign reg_rsp = demod_a_rsp | demod_b_rsp | combiner_rsp | follower_rsp | ccm_rsp | trigger_rsp;
+  always_ff @(posedge clk)
+    reg_rsp <= rst ? REG_RSP_IDLE
+                   : demod_a_rsp | demod_b_rsp | combiner_rsp | follower_rsp | ccm_rsp | trigger_rsp;
 
 endmodule
