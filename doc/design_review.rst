@@ -532,8 +532,9 @@ hampsteader-ble Verification Plan, or says that none does yet.
        459,278. The engine holds every attempt to B = 4,608 clocks itself, by
        ending the search early when repeated multiple tests have used more
        than the usual 512 clocks.
-     - tb/unit/follower engine_attempts_within_budget (one slot at a time;
-       the case of every slot at once is not built)
+     - tb/unit/follower engine_attempts_within_budget (one slot at a time)
+       and tb_follower_recover_all (every slot at once with a stale attempt,
+       48 and 96 slots)
 
 Not Checked
 ===========

@@ -1037,9 +1037,10 @@ that writes nothing, and writes the result through RECOVER, both under the
 slot interlock and issued after RESUME and before the scan hit. RECOVER
 writes only when no start was recorded since FETCH. The engine grants the
 first requesting slot after the one it served last, and an attempt takes at
-most 4,096 + 512 clocks (52.4 us). With every slot asking at once the last
-result is written within 48 x 4,608 = 221,184 clocks in the full build and
-96 x 4,608 = 442,368 clocks in the export build. A start that can apply a
+most 4,096 + 512 clocks (52.4 us). With every slot asking at once, and one
+attempt already running for a slot that has asked again, the last result is
+written within 49 x 4,608 = 225,792 clocks in the full build and 97 x 4,608
+= 446,976 clocks in the export build. A start that can apply a
 result comes at least 459,278 clocks after the packet that completed the
 match is in the follower: one 7.5 ms interval less its half-width of 3,162
 samples, plus the airtime of an empty PDU (7,040), less the longest PDU
@@ -1058,13 +1059,8 @@ the recovery three events later.
 
 The reference model (model/follower.py, Follower with recover set) has this
 rule, with the engine's rotation and the cap, and counts a result that comes
-after the start that could apply it. The RTL does not yet: in re-acquisition
-it takes the next packet more than 220,000 samples after the slot's previous
-packet as an event start and anchor with the current counter (Known Faults,
-K7). When the new interval is a whole multiple of the old one, as from 30 ms
-to 60 ms, every event of the new schedule lies in a window of the old one.
-Its first packet is then accepted as an anchor, which ends re-acquisition,
-and the counter advances by two per event with DESYNC on every first packet.
+after the start that could apply it. The RTL's engine (follower_recover)
+follows the same rule, with the limits listed under K7 (Known Faults).
 
 RESUME
 ------

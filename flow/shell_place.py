@@ -269,7 +269,10 @@ def compare(args):
 
     delays = {"full": io_delays(args.full_report, tops["full"]),
               "export": io_delays(args.export_report, tops["export"])}
-    print(f"\n{'Interface':10s} {'nets':>5s} {'full ns':>15s} {'export ns':>15s} {'largest difference':>30s}")
+    # "in" is a net from the port's pad or I/O logic into the fabric, "out" a
+    # net from the fabric into them (for an ADC lane, its delay controls)
+    print(f"\n{'Interface':10s} {'dir':>4s} {'nets':>5s} {'full ns':>15s} {'export ns':>15s} "
+          f"{'largest difference':>30s}")
     for group, pattern in PORT_GROUPS.items():
         names = sorted(n for n in delays["full"] if pattern.match(n.split()[0]))
         if not names:
@@ -281,12 +284,16 @@ def compare(args):
             print(f"{group:10s} {len(absent)} nets missing in the export build, for example {absent[0]}")
             failed = True
             continue
-        worst = max(names, key=lambda n: abs(delays["full"][n] - delays["export"][n]))
-        full_range = (min(delays["full"][n] for n in names), max(delays["full"][n] for n in names))
-        export_range = (min(delays["export"][n] for n in names), max(delays["export"][n] for n in names))
-        difference = delays["export"][worst] - delays["full"][worst]
-        print(f"{group:10s} {len(names):5d} {full_range[0]:6.2f} .. {full_range[1]:5.2f} "
-              f"{export_range[0]:6.2f} .. {export_range[1]:5.2f} {difference:+8.3f} ns ({worst})")
+        for direction in ("in", "out"):
+            chosen = [n for n in names if n.endswith(" " + direction)]
+            if not chosen:
+                continue
+            worst = max(chosen, key=lambda n: abs(delays["full"][n] - delays["export"][n]))
+            full_range = (min(delays["full"][n] for n in chosen), max(delays["full"][n] for n in chosen))
+            export_range = (min(delays["export"][n] for n in chosen), max(delays["export"][n] for n in chosen))
+            difference = delays["export"][worst] - delays["full"][worst]
+            print(f"{group:10s} {direction:>4s} {len(chosen):5d} {full_range[0]:6.2f} .. {full_range[1]:5.2f} "
+                  f"{export_range[0]:6.2f} .. {export_range[1]:5.2f} {difference:+8.3f} ns ({worst})")
     if failed:
         sys.exit("shell_place: the shell is not placed the same in both builds")
 

@@ -80,6 +80,14 @@ module hb_core
     samples_b_local <= samples_b;
   end
 
+  // RESUME comes from the shell's gap control in the middle of the die and
+  // holds the follower's scan in the same clock, so it takes one register
+  // too. The follower's copy of ts_now is registered as well, so the two
+  // stay in step.
+  logic resume_local;
+
+  always_ff @(posedge clk) resume_local <= resume;
+
   // --------------------------------------------------------------------------
   // Channelizers
   // --------------------------------------------------------------------------
@@ -204,7 +212,8 @@ module hb_core
   follower #(
     .SLOTS (SLOTS)
   ) u_follower (
-    .clk, .ts_now, .resume,
+    .clk, .ts_now,
+    .resume         (resume_local),
     .rst            (rst_unit_follower),
     .in_desc        (comb_desc),
     .in_desc_valid  (comb_desc_valid),

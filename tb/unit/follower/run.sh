@@ -26,22 +26,29 @@ sources=(
 
 passed=0
 failed=0
-for bench in tb_follower_channel tb_follower tb_follower_recover; do
-  dir=$out/$bench
+
+# A bench written as name:slots is built for that slot count
+for entry in tb_follower_channel tb_follower tb_follower_recover \
+             tb_follower_recover_all:48 tb_follower_recover_all:96; do
+  bench=${entry%%:*}
+  run=${entry/:/_}
+  parameters=()
+  [ "$entry" = "$bench" ] || parameters=("-GSLOTS=${entry#*:}")
+  dir=$out/$run
   rm -rf "$dir"
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-       --top-module "$bench" -Mdir "$dir" -o "$bench" \
-       "${sources[@]}" "$root/tb/unit/follower/$bench.sv" > "$out/$bench.build.log" 2>&1; then
-    echo "FAIL $bench does not build (see $out/$bench.build.log)"
+       --top-module "$bench" "${parameters[@]}" -Mdir "$dir" -o "$bench" \
+       "${sources[@]}" "$root/tb/unit/follower/$bench.sv" > "$out/$run.build.log" 2>&1; then
+    echo "FAIL $run does not build (see $out/$run.build.log)"
     failed=$((failed + 1))
     continue
   fi
-  log=$out/$bench.log
+  log=$out/$run.log
   timeout 600 "$dir/$bench" "$@" > "$log" 2>&1
   grep -E '^(PASS|FAIL|  )' "$log"
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ -z "$summary" ]; then
-    echo "FAIL $bench ended without a summary (see $log)"
+    echo "FAIL $run ended without a summary (see $log)"
     failed=$((failed + 1))
     continue
   fi
