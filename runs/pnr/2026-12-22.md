@@ -220,3 +220,95 @@ and the negation start from a register, and to register ltk_match and the key-ma
 in ccm before they fan out to the context and block enables. Neither was made in this run.
 Run 11 stands as the closure of every unit without the recovery engine; the landing's RTL is
 not yet closed on its committed seed.
+
+## Run 13: channelizer constants and ccm loads a clock ahead, commit 7f3db9c
+
+Commit 7f3db9c makes both fixes named in run 12: the channelizer's DFT constants are functions
+of engine_step alone, and ccm decides its misc_key and misc_block loads a clock ahead. Both
+builds were placed and routed on seeds 1 to 4 with `make -j2 synth pinplan && make pnr JOBS=8`
+from a clean copy of the commit with the committed shell placement (53 min 44 s in all).
+Utilization: full 62,251 LUT4 (74%), 186 EBR, 78 MULT18, 124 I/O; export 51,554 LUT4, 174 EBR,
+78 MULT18, 124 I/O. The machine was later replaced and this run's build folder lost; the
+figures were read from its reports while it was on the machine.
+
+| Build  | Seed | clk_core  | Result          | Limiting path |
+|--------|------|-----------|-----------------|---------------|
+| full   | 1    | 95.07 MHz | every clock met (52 min) | core register response through deskew into the bridge's reply enable, 10.52 ns |
+| full   | 2    | 87.39 MHz | clk_core        | core RESUME into the follower's staged hit, 3.75 ns in one route |
+| full   | 3    | 92.67 MHz | every clock met (46 min) | ccm step through a LUT shared with hold_alloc's logic into fg |
+| full   | 4    | 97.14 MHz | every clock met (51 min) | demodulator A |
+| export | 1    | 99.02 MHz | every clock met (32 min) | combiner queue read pointer |
+| export | 2    | 97.06 MHz | every clock met | l2cap release count |
+| export | 3    | 98.15 MHz | every clock met | combiner record peek |
+| export | 4    | 86.60 MHz | clk_core        | channelizer B frame_take through frame_done into a slot reset, 1.58 ns logic, 9.97 ns routing |
+
+clk_sdram 156.6 to 160.7 MHz, clk_host 129.7 to 131.3 MHz and clk_ctrl 119.6 to 122.6 MHz in
+every job. Hold was met in every job (+0.218 ns the worst), and so were the SDRAM and bridge
+budgets and the routed crossings; io_check found 77 of 80 port bits in IOLOGIC in both builds.
+The shell compare of seed 1 found 15,187 shell cells on the same bel in both builds, none moved,
+37 placed by each run; the routed pad-net delays differ between the builds by at most 0.420 ns
+(ADC inputs), 1.035 ns (ADC delay controls, fabric outputs into the input delay cells), 0.385 /
+0.175 ns (SDRAM in / out) and 0.553 / 0.292 ns (bridge in / out).
+
+Fixes: commit 4074c33 registers the channelizer's framing decisions and its sample once, and the
+core's register response (acknowledge within REG_ACK_CYCLES + 2 = 10 clk_core cycles, inside the
+bridge's 16); commit 30905c3 registers RESUME in the core before the follower.
+
+## Run 14: commit 4074c33, not finished
+
+The same command on commit 4074c33 was cut off by the machine's replacement. From the jobs that
+had finished: full seeds 1 and 2 met every clock (92.61, 93.58 MHz), export seeds 2, 3 and 4 met
+every clock (100.10, 104.12, 95.52 MHz); full seeds 3 and 4 and export seed 1 were still routing.
+
+## Run 15: the landing's RTL, commit 30905c3
+
+Both builds of commit 30905c3 were placed and routed on seeds 1 to 4 with
+`make -j2 synth pinplan && make pnr JOBS=8` from a clean copy of the commit, with the committed
+shell placement (the shell netlist is unchanged). Synthesis took 16 min and P&R 54 min.
+Utilization: full 62,296 LUT4 (74%), 53,363 FF, 186 EBR (89%), 78 MULT18, 124 I/O; export 51,584
+LUT4 (62%), 46,149 FF, 174 EBR (84%), 78 MULT18, 124 I/O.
+
+| Build  | Seed | clk_core  | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result |
+|--------|------|-----------|------------|------------|------------|---------|--------|
+| full   | 1    | 98.12 MHz | 160.41 MHz | 129.85 MHz | 120.98 MHz | 60 min  | routed, then stopped by the 3,600 s job limit before its results were written: not a pass |
+| full   | 2    | 81.99 MHz | 160.93 MHz | 130.79 MHz | 120.32 MHz | 55 min  | clk_core |
+| full   | 3    | 97.60 MHz | 158.53 MHz | 128.35 MHz | 122.16 MHz | 56 min  | every clock met |
+| full   | 4    | 98.26 MHz | 159.24 MHz | 131.27 MHz | 120.13 MHz | 60 min  | routed, then stopped by the job limit: not a pass |
+| export | 1    | 96.62 MHz | 155.47 MHz | 129.99 MHz | 122.06 MHz | 40 min  | every clock met |
+| export | 2    | 83.82 MHz | 157.58 MHz | 130.79 MHz | 120.58 MHz | 38 min  | clk_core |
+| export | 3    | 98.53 MHz | 161.68 MHz | 130.55 MHz | 121.48 MHz | 26 min  | every clock met |
+| export | 4    | 92.91 MHz | 159.36 MHz | 130.91 MHz | 119.82 MHz | 34 min  | every clock met |
+
+The figures of full seeds 1 and 4 are nextpnr's own routed report; the flow's hold, budget,
+crossing and I/O cell checks did not run on them. In the six finished jobs hold was met (+0.218 ns
+the worst), the SDRAM budget (d_clk - d_cmd -0.65 to +0.10 ns), the bridge budget and the
+crossings were met. The export build meets every clock and the hold bound on the committed seed
+and on seeds 3 and 4; the full build on seed 3 only, so `make pnr` failed.
+
+The two misses:
+
+```
+full seed 2, ccm: step decode through the session lookup into fg_aes_misc
+Info:   clk-to-q  0.40  0.40 Source u_core.g_ccm.u_ccm.step_TRELLIS_FF_Q_4.Q
+Info:    routing  3.96  6.59 Net u_core.g_ccm.u_ccm.resolve_peripheral_LUT4_C_1_Z[3] (27,68) -> (99,89)
+Info:    routing  4.64 11.41 Net u_core.g_ccm.u_ccm.fg_..._LUT4_C_1_Z[2] (99,89) -> (16,68)
+Info: 1.29 ns logic, 10.90 ns routing
+export seed 2, follower: the unit's reset register far from the issue stall
+Info:   clk-to-q  0.40  0.40 Source u_core.rst_unit_follower_TRELLIS_FF_Q.Q
+Info:    routing  5.59  5.98 Net u_core.rst_unit_follower (31,9) -> (113,50)
+Info: 2.02 ns logic, 9.92 ns routing
+```
+
+The fixes, not in this landing and not yet placed and routed: fg_aes_misc and the exits of
+F_RESOLVE_READ and F_LTK_KEY taken from the registered misc_load decisions, the follower's issue
+stall from a second reset register with few loads, and a job limit of 5,400 s, since full-build
+jobs take 55 to 60 minutes with eight side by side.
+
+The placement picture of export seed 1 is export_run15_seed1.png; full seed 1 wrote no placement.
+
+| Run | Commit  | Full: seeds met | Full clk_core      | Export: seeds met | Export clk_core     |
+|-----|---------|-----------------|--------------------|-------------------|---------------------|
+| 11  | 87f9b43 | 1, 2, 4         | 86.45 to 96.67 MHz | 1, 2, 3, 4        | 91.34 to 101.88 MHz |
+| 12  | 6d305e1 | none of 3 finished | 73.39 to 76.48 MHz | 3, 4           | 73.06 to 97.75 MHz  |
+| 13  | 7f3db9c | 1, 3, 4         | 87.39 to 97.14 MHz | 1, 2, 3           | 86.60 to 99.02 MHz  |
+| 15  | 30905c3 | 3 (1 and 4 routed at 98.12 / 98.26 MHz, stopped by the job limit) | 81.99 to 98.26 MHz | 1, 3, 4 | 83.82 to 98.53 MHz |
