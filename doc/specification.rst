@@ -1911,12 +1911,13 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed per build.  change needs make shell-place before make
                                                                              pnr.
-   K20   With the recovery engine in (run 12, commit 6d305e1) the export     The landing's RTL is not closed on its
-         build meets every clock on seeds 3 and 4 only, missing clk_core on  committed seed. Without the engine (run 11)
-         seeds 1 and 2 on channelizer A's DFT constant lookup, and the full  both builds met every clock on the committed
-         build misses clk_core on every finished seed (73.39 to 76.48 MHz)   seed and at least one other. The DFT table
-         on ccm's key-match control. The engine added about 4,400 to 4,700   index must be computed a step ahead and
-         LUT4 and 11 to 13 EBR, and the placer spreads both units.           ccm's ltk_match registered.
+   K20   In run 15 (commit 30905c3) the export build meets every clock   The full build is not closed on its
+         on seeds 1, 3 and 4 and the full build on seed 3 only. Seed 2     committed seed. The fixes are to take
+         misses clk_core in both builds: ccm's step decode into             fg_aes_misc and the F_RESOLVE_READ and
+         fg_aes_misc (full, 81.99 MHz) and the follower's reset register    F_LTK_KEY exits from the registered load
+         placed far from its issue stall (export, 83.82 MHz). Full seeds    decisions, to drive the issue stall from a
+         1 and 4 routed at 98.12 and 98.26 MHz but were stopped by the      reset register of its own, and to allow
+         3,600 s job limit before the flow's checks ran.                    5,400 s a job.
    K22   The GAP_END uncertainty of 30 samples leaves out the frequency      A gap of 21.5 ms at 30 ppm gave a timestamp
          error of the 25 MHz oscillator that counts the gap ticks, which     error of 62 samples in the top-level
          grows with the gap (2.64 samples per ms at 30 ppm).                 testbench, so gaps above about 10 ms exceed

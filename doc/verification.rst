@@ -409,6 +409,10 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
      - tb/unit/follower tb_follower_recover (CSA #2 and CSA #1 links, 5 checks);
        tests/test_model_follower.py::test_reacquisition_finds_interval_and_counter,
        test_reacquisition_csa1_counter_modulo_37; tb/top case enc_update (export build)
+   * - Every slot in re-acquisition at once waits at most (SLOTS + 1) x 4,608 clocks
+     - K7
+     - tb/unit/follower tb_follower_recover_all (48 and 96 slots, one stale attempt;
+       worst waits 218,140 and 433,852 clocks, longest attempt 4,493)
    * - Stray reply of a lost central packet does not restart the slot
      - DR-24, K6
      - tb/unit/follower two_stray_events_tolerated, three_stray_events_reacquire

@@ -58,10 +58,10 @@ Generated files go to build/, which is never committed; a checkout can point bui
 
 ## Status
 
-The figures below come from commit 6d305e1 (the RTL of this landing) unless a row names another
-run; every run is recorded under runs/. `.ci/run` passed on a clean clone of commit 6d51774
-(the RTL, tests and flow of 6d305e1) with an empty HOME in 11 min 50 s; later commits change
-only documents and run records.
+The figures below come from commit 30905c3 (the RTL of this landing) where a row names it or
+run 15, and otherwise from the run or commit the row names; every run is recorded under runs/.
+`.ci/run` passed on a clean clone of commit 30905c3 with an empty HOME in 16 min; later commits
+change only documents and run records.
 
 The following table lists what is met.
 
@@ -72,10 +72,10 @@ The following table lists what is met.
 | Bit-exact model | CSA #1/#2, AES-CCM, ah, L2CAP, trigger, RESUME, re-acquisition with interval and counter recovery, rendering at 88 MS/s, reference records of both builds; Core Specification sample data in pytest (152 tests) | tests/ |
 | Packet-error rate of the front end | 0 of 400 packets lost at 15 dB per-channel SNR, 0.203 at 12 dB | runs/model_per.md |
 | Murphi models | both pass; counterexamples P1, P2, P4, M1, M2 are follower unit cases | runs/murphi-*.md |
-| Unit testbenches | 622 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 58, l2cap 114, shell_host 79, shell_rf 106, trigger 97 | `make units` in the CI run of 6d305e1 |
-| Top-level testbench, CI list | 16 cases, 2,089 checks, 0 failed, on both builds; conn_encrypted follows a connection with hops, decrypts in the full build, reassembles an SDU and records ciphertext in the export build; conn_gap checks the labels after a clock gap against the reference with RESUME | `make top-tb` in the CI run of 6d305e1 |
+| Unit testbenches | 630 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 66, l2cap 114, shell_host 79, shell_rf 106, trigger 97 | `make units` in the CI run of 30905c3 |
+| Top-level testbench, CI list | 16 cases, 2,089 checks, 0 failed, on both builds; conn_encrypted follows a connection with hops, decrypts in the full build, reassembles an SDU and records ciphertext in the export build; conn_gap checks the labels after a clock gap against the reference with RESUME | `make top-tb` in the CI run of 30905c3 |
 | Top-level connection and review cases | conn_exchange and l2cap_longest on both builds, stale_key (DR-18), enc_update on both builds (DR-17, recovery after an encrypted interval change), counter_search, key_paths, l2cap_pool (DR-12), gap_fast (clock loss within 10 cycles), gap_supervision, a clk_ctrl reset in mid-traffic | runs/coverage.md, runs/full_runs.md |
-| Re-acquisition with interval and counter recovery (K7) | in the RTL: a shared engine beside the loop, capped at 4,608 clocks an attempt, result applied at the next event start; tb_follower_recover passes on a CSA #2 and a CSA #1 link | tb/unit/follower, runs/ooc/follower.md |
+| Re-acquisition with interval and counter recovery (K7) | in the RTL: a shared engine beside the loop, capped at 4,608 clocks an attempt, result applied at the next event start; tb_follower_recover passes on a CSA #2 and a CSA #1 link; with every slot asking at once and one stale attempt the worst wait is 218,140 clocks (48 slots) and 433,852 (96), inside the stated (SLOTS + 1) x 4,608 | tb/unit/follower, runs/ooc/follower.md |
 | Planted faults | 3 of 3 caught (one in the LPF) | `make mutants` |
 | Out-of-context timing | every clk_core unit at 117 MHz or better on seeds 1 and 2: ccm 120.1 / 121.9, l2cap 132.1 to 158.1, trigger 128.6 / 135.7, combiner 124.6 / 126.7, follower 120.5 / 122.3 (48 slots) and 124.0 / 118.9 MHz (96 slots) | specification, Design; runs/ooc/ |
 | AES-CCM engine and key store (full build) | 64 LTKs and 32 IRKs, IRK resolution, session key derivation, two AES lanes (a round a clock), MIC check, background counter search with its own held buffer | tb/unit/ccm, runs/ooc/ccm.md |
@@ -86,7 +86,7 @@ The following table lists what is met.
 | Full-length busy48 | on the landing's RTL: 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export) of the connection events at or above 15 dB followed, every miss listed (the export misses are the events at an encrypted update's instant, which the model misses too); every record matched (5,150 and 4,309 checks) | runs/full_runs.md, fifth run (commit 6d305e1) |
 | link_features (400 ms) | every record matched on both builds (641 full, 239 export), on commits 5dc6d8f and b45a0f3 | runs/full_runs.md |
 | SDRAM and bridge registers in I/O cells | IFS1P3DX, OFS1P3DX and OFS1P3BX packed into IOLOGIC; 77 of 80 port bits (the rest constant or never read), both builds | flow/io_check.py in runs 11 and 12 |
-| Both builds placed and routed with every unit, shell placed once | run 11 (commit 87f9b43, every unit but the recovery engine): the full build met every clock, the hold bound, both budgets and the crossings on seeds 1, 2 and 4 (clk_core 93.92 to 96.67 MHz), the export build on all four (91.34 to 101.88 MHz); 15,190 shell cells on the same bel in both builds, pad delays within 0.35 / 0.43 / 0.50 ns (ADC, SDRAM, bridge) | runs/pnr/2026-12-22.md, run 11 |
+| Both builds placed and routed with every unit, shell placed once | run 11 (commit 87f9b43, every unit but the recovery engine): the full build met every clock, the hold bound, both budgets and the crossings on seeds 1, 2 and 4, the export build on all four; run 13 (commit 7f3db9c, every unit): full seeds 1, 3, 4 (92.67 to 97.14 MHz) and export seeds 1, 2, 3 (97.06 to 99.02 MHz); shell compare of run 13 seed 1: 15,187 shell cells on the same bel in both builds, pad-net delays within 0.420 ns (ADC in), 1.035 ns (ADC delay controls), 0.385 / 0.175 ns (SDRAM in / out), 0.553 / 0.292 ns (bridge in / out) | runs/pnr/2026-12-22.md, runs 11 and 13 |
 | Deskew over a whole bit | receiver phase step plus per-lane taps and word slip; lanes skewed 0 to 5.6 ns trained and captured without error | tb/unit/shell_rf |
 | Resets and clock loss | clk_ctrl reset alone in mid-traffic with an access in the first cycle after it; the core held within 10 cycles of receiver A's last clock edge | tb/unit/shell_rf, tb/top resets and gap_fast |
 | Four-state run and gate-level smoke test | four-state: 129 checks on both builds (RTL of 5dc6d8f and b45a0f3); gate level: 7 checks on both builds from netlists of 5dc6d8f, with a block RAM model checked against the RTL memories | runs/fourstate.md, runs/gate.md |
@@ -97,10 +97,9 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| The landing's RTL placed and routed (run 12, commit 6d305e1) | not met. The recovery engine added about 4,400 LUT4 and 11 EBR (full) and 4,700 LUT4 and 13 EBR (export); the export build met every clock on seeds 3 and 4 (91.11, 97.75 MHz) but missed clk_core on the committed seed 1 and on seed 2 (83.28, 73.06 MHz) on channelizer A's DFT constant lookup, and the full build missed clk_core on seeds 1, 2 and 4 (73.39 to 76.48 MHz) on ccm's key-match control; its seed 3 had not finished routing. Hold, budgets and crossings were met in every finished job. The fixes named in the record (the DFT table index a step ahead, ltk_match registered) were not made (K20) |
-| Full build on seed 3 | run 11's full build missed clk_core on seed 3 (86.45 MHz, channelizer A's frame control) (K20) |
-| Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered; the all-slots-at-once engine case is not built |
-| Unit sizes against the estimates | full build 62,335 LUT4 and 186 EBR against 44,900 and 128; export build 51,721 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (doc/unit_sizes.rst, run 12) |
+| The landing's RTL placed and routed (run 15, commit 30905c3) | not met for the full build. The export build met every clock, the hold bound, both budgets and the crossings on the committed seed 1 and on seeds 3 and 4 (96.62, 98.53, 92.91 MHz) and missed clk_core on seed 2 (83.82 MHz, the follower's reset register placed far from its issue stall). The full build met every clock on seed 3 (97.60 MHz) and missed clk_core on seed 2 (81.99 MHz, ccm's step decode into fg_aes_misc); seeds 1 and 4 routed at 98.12 and 98.26 MHz by nextpnr's report but were stopped by the flow's 3,600 s job limit before its checks ran, which counts as a failure. Fixes for both paths and a 5,400 s job limit are named in the run record and not in this landing (K20) |
+| Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
+| Unit sizes against the estimates | full build 62,296 LUT4 and 186 EBR against 44,900 and 128; export build 51,584 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (run 15; doc/unit_sizes.rst gives the units of run 12) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency, and a packet caught by the hold may be handled on the other side of RESUME |
 | GAP_END uncertainty (K22) | the stated 30 samples leave out the oscillator's frequency error; gaps above about 10 ms exceed it |
 | Gate level on the present RTL | the gate-level smoke test ran on netlists of 5dc6d8f; one run takes over an hour with the block RAM model |
@@ -111,10 +110,9 @@ gives each fault with its consequence.
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The landing's RTL does not yet close timing (specification K20): with the recovery engine the
-  export build meets every clock on seeds 3 and 4 but not on the committed seed, and the full
-  build on none of the three seeds that finished (run 12). Without the engine (run 11) both builds met every clock on the
-  committed seed and at least one other.
+- The landing's RTL does not yet close timing in the full build (specification K20): in run 15
+  the export build meets every clock on seeds 1, 3 and 4, the full build on seed 3 only; its
+  seeds 1 and 4 routed above 98 MHz but hit the job limit before the flow's checks.
 - Re-acquisition does not recover a link whose map has two used channels, whose ring of starts
   holds one late start, or that is updated twice during a search (specification K7, DR-45,
   DR-50, DR-51).
