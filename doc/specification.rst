@@ -1911,8 +1911,8 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed per build.  change needs make shell-place before make
                                                                              pnr.
-   K20   In run 15 (commit 30905c3) the export build meets every clock   The full build is not closed on its
-         on seeds 1, 3 and 4 and the full build on seed 3 only. Seed 2     committed seed. The fixes are to take
+   K20   In run 15 (commit 30905c3) the export build meets every clock      The full build is not closed on its
+         on seeds 1, 3 and 4 and the full build on seed 3 only. Seed 2      committed seed. The fixes are to take
          misses clk_core in both builds: ccm's step decode into             fg_aes_misc and the F_RESOLVE_READ and
          fg_aes_misc (full, 81.99 MHz) and the follower's reset register    F_LTK_KEY exits from the registered load
          placed far from its issue stall (export, 83.82 MHz). Full seeds    decisions, to drive the issue stall from a
