@@ -1890,7 +1890,7 @@ listed until its fix lands and a test covers it.
          (DR-20).                                                            assumed.
    K4    The PLL phase-step pins and step size are taken from the port       Deskew training is checked against the
          list, not from a data sheet (DR-21).                                behavioural PLL model only.
-   K7    Re-acquisition recovers the interval, anchor and counter in      A connection updated in one of these ways
+   K7    Re-acquisition recovers the interval, anchor and counter in        A connection updated in one of these ways
          the RTL (follower_recover), with three limits: a map of two used    stays in re-acquisition with its stepped
          channels needs more starts than the ring of 16 holds (DR-45),       counter until a readable update or its
          one late start wipes the ring (DR-50), and a second update during   supervision timeout.
@@ -1909,8 +1909,8 @@ listed until its fix lands and a test covers it.
          (115.35 MHz on seed 1).
    K16   The shell placement is reused, but the routing from the pads is     Routed pad delays differ by up to 0.50 ns
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
-         register slices' spare registers among them) are placed per build.  change needs make shell-place before make
-                                                                             pnr.
+         register slices' spare registers among them) are placed in each     change needs make shell-place before make
+         build.                                                              pnr.
    K20   In run 15 (commit 30905c3) the export build meets every clock      The full build is not closed on its
          on seeds 1, 3 and 4 and the full build on seed 3 only. Seed 2      committed seed. The fixes are to take
          misses clk_core in both builds: ccm's step decode into             fg_aes_misc and the F_RESOLVE_READ and
