@@ -106,7 +106,9 @@ def main():
     parser.add_argument("--builds", nargs="+", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--time-limit", type=int, default=3600, help="seconds for one nextpnr run")
+    # A full-build job routes in 52 to 57 minutes with eight jobs side by side
+    # (runs 13 and 15); the limit stops a job that hangs, it is not a target
+    parser.add_argument("--time-limit", type=int, default=5400, help="seconds for one nextpnr run")
     args = parser.parse_args()
 
     if args.free == bool(args.shell_place):

@@ -747,6 +747,9 @@ module ccm
     queue_write  <= 1'b0;
     hold_release <= 1'b0;
     if (fg_aes_started[0]) fg_aes_misc <= 1'b0;
+    // The AES request of a resolution or a derivation follows its operand load
+    // in the same clock, from the same registered decision
+    if (misc_load_resolve || misc_load_key) fg_aes_misc <= 1'b1;
 
     case (fg)
       F_IDLE: begin
@@ -826,12 +829,10 @@ module ccm
         end
       end
 
+      // misc_load_resolve is high exactly at step 7 of this state
       F_RESOLVE_READ: begin
         step <= step + 1'b1;
-        if (step == 7'd7) begin
-          fg_aes_misc <= 1'b1;
-          fg          <= F_RESOLVE_AES;
-        end
+        if (misc_load_resolve) fg <= F_RESOLVE_AES;
       end
 
       F_RESOLVE_AES: if (fg_aes_done[0]) fg <= F_RESOLVE_CHECK;
@@ -976,12 +977,10 @@ module ccm
         end
       end
 
+      // misc_load_key is high exactly at step 5 of this state
       F_LTK_KEY: begin
         step <= step + 1'b1;
-        if (step == 7'd5) begin
-          fg_aes_misc <= 1'b1;
-          fg          <= F_DERIVE_AES;
-        end
+        if (misc_load_key) fg <= F_DERIVE_AES;
       end
 
       F_DERIVE_AES: if (fg_aes_done[0]) begin

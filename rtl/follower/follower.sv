@@ -12,6 +12,7 @@ module follower
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_issue,     // rst again, from a register of its own for the issue stall
   input  logic [63:0] ts_now,
   input  logic        resume,
 
@@ -698,7 +699,9 @@ module follower
 
   assign engine_blocked  = |engine_staged;
 
-  assign issue_stall   = rst || init_busy || issue_full;
+  // rst_issue equals rst in every clock; its own register has few loads, so it
+  // sits beside this logic instead of wherever the reset's fan-out puts rst
+  assign issue_stall   = rst_issue || init_busy || issue_full;
   // Priority: RESUME, then the engine, then the scan hit, then the packet path
   assign issue_resume  = !issue_stall && !control_frozen && resume_candidate && !resume_blocked;
   assign issue_engine  = !issue_stall && !issue_resume && engine_valid && !engine_blocked;

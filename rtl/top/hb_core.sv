@@ -48,6 +48,7 @@ module hb_core
   logic     rst_unit_demod_b;
   logic     rst_unit_combiner;
   logic     rst_unit_follower;
+  logic     rst_unit_follower_issue;
   logic     rst_unit_ccm;
   logic     rst_unit_l2cap;
   logic     rst_unit_trigger;
@@ -60,6 +61,7 @@ module hb_core
     rst_unit_demod_b  <= rst;
     rst_unit_combiner <= rst;
     rst_unit_follower <= rst;
+    rst_unit_follower_issue <= rst;
     rst_unit_ccm      <= rst;
     rst_unit_l2cap    <= rst;
     rst_unit_trigger  <= rst;
@@ -215,6 +217,7 @@ module hb_core
     .clk, .ts_now,
     .resume         (resume_local),
     .rst            (rst_unit_follower),
+    .rst_issue      (rst_unit_follower_issue),
     .in_desc        (comb_desc),
     .in_desc_valid  (comb_desc_valid),
     .in_desc_ready  (comb_desc_ready),

@@ -563,7 +563,7 @@ def run_rtl(name, text, extra):
                             capture_output=True, text=True, timeout=600)
     if result.returncode != 0 or not os.path.exists(out):
         return None
-    packets, ctrls, responses, end, accepted = [], [], [], None, {}
+    packets, ctrls, responses, end, accepted, violations = [], [], [], None, {}, []
     with open(out) as handle:
         for line in handle:
             f = line.split()
@@ -582,7 +582,11 @@ def run_rtl(name, text, extra):
                 accepted[int(f[2], 16)] = int(f[1])
             elif f[0] == "X":
                 print(f"  stuck at cycle {f[1]}")
-    return packets, ctrls, responses, end, accepted
+            elif f[0] == "V":
+                violations.append(f"cycle {f[1]}: {f[2]} off its state's last step")
+            else:
+                violations.append(f"unparsed output line: {line.strip()}")
+    return packets, ctrls, responses, end, accepted, violations
 
 
 def ctrl_bytes(data):
@@ -593,9 +597,10 @@ def compare(name, script, outcome):
     misses = []
     if outcome is None:
         return ["simulation failed"]
-    packets, ctrls, responses, end, accepted = outcome
+    packets, ctrls, responses, end, accepted, violations = outcome
     if end is None:
         misses.append("no end marker")
+    misses.extend(violations)
     by_ts = {}
     for p in packets:
         by_ts.setdefault(p["ts"], []).append(p)

@@ -74,6 +74,17 @@ module tb_ccm;
   end
 
   // --------------------------------------------------------------------------
+  // ccm decides its AES operand loads and the AES request a clock ahead; the
+  // registered decisions must be high exactly in the last step of their state
+  // --------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (!rst && dut.misc_load_resolve != (dut.fg == dut.F_RESOLVE_READ && dut.step == 7'd7))
+      $fwrite(out_file, "V %0d misc_load_resolve\n", cycle);
+    if (!rst && dut.misc_load_key != (dut.fg == dut.F_LTK_KEY && dut.step == 7'd5))
+      $fwrite(out_file, "V %0d misc_load_key\n", cycle);
+  end
+
+  // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
   // Inputs change at the falling edge, where the DUT's ready is stable

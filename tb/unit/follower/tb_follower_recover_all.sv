@@ -28,6 +28,8 @@ module tb_follower_recover_all #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic rst_issue;
+  assign rst_issue = rst;   // the core drives both from one reset
   always #5 clk = ~clk;
 
   // --------------------------------------------------------------------------
