@@ -58,10 +58,11 @@ Generated files go to build/, which is never committed; a checkout can point bui
 
 ## Status
 
-The figures below come from commit 30905c3 (the RTL of this landing) where a row names it or
-run 15, and otherwise from the run or commit the row names; every run is recorded under runs/.
-`.ci/run` passed on a clean clone of commit 30905c3 with an empty HOME in 16 min; later commits
-change only documents and run records.
+The landing's RTL is commit f19c05b, which adds two timing fixes to the RTL of commit 30905c3.
+Place-and-route figures come from run 15 (commit 30905c3), which does not include them; the
+other figures come from the run or commit each row names; every run is recorded under runs/.
+`.ci/run` passed on a clean clone of commit 30905c3 with an empty HOME in 16 min, and on a clean
+clone with the content of f19c05b in 22 min (with a P&R run sharing the machine).
 
 The following table lists what is met.
 
@@ -97,7 +98,7 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| The landing's RTL placed and routed (run 15, commit 30905c3) | not met for the full build. The export build met every clock, the hold bound, both budgets and the crossings on the committed seed 1 and on seeds 3 and 4 (96.62, 98.53, 92.91 MHz) and missed clk_core on seed 2 (83.82 MHz, the follower's reset register placed far from its issue stall). The full build met every clock on seed 3 (97.60 MHz) and missed clk_core on seed 2 (81.99 MHz, ccm's step decode into fg_aes_misc); seeds 1 and 4 routed at 98.12 and 98.26 MHz by nextpnr's report but were stopped by the flow's 3,600 s job limit before its checks ran, which counts as a failure. Fixes for both paths and a 5,400 s job limit are named in the run record and not in this landing (K20) |
+| The landing's RTL placed and routed (run 15, commit 30905c3) | not met for the full build. The export build met every clock, the hold bound, both budgets and the crossings on the committed seed 1 and on seeds 3 and 4 (96.62, 98.53, 92.91 MHz) and missed clk_core on seed 2 (83.82 MHz, the follower's reset register placed far from its issue stall). The full build met every clock on seed 3 (97.60 MHz) and missed clk_core on seed 2 (81.99 MHz, ccm's step decode into fg_aes_misc); seeds 1 and 4 routed at 98.12 and 98.26 MHz by nextpnr's report but were stopped by the flow's 3,600 s job limit before its checks ran, which counts as a failure. Fixes for both paths and a 5,400 s job limit are in commit f19c05b; its units (630 checks) and top-level cases (2,089) pass, and its place and route (run 16) had not finished at this landing (K20) |
 | Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
 | Unit sizes against the estimates | full build 62,296 LUT4 and 186 EBR against 44,900 and 128; export build 51,584 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (run 15; doc/unit_sizes.rst gives the units of run 12) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency, and a packet caught by the hold may be handled on the other side of RESUME |

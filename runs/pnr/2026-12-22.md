@@ -312,3 +312,11 @@ The placement picture of export seed 1 is export_run15_seed1.png; full seed 1 wr
 | 12  | 6d305e1 | none of 3 finished | 73.39 to 76.48 MHz | 3, 4           | 73.06 to 97.75 MHz  |
 | 13  | 7f3db9c | 1, 3, 4         | 87.39 to 97.14 MHz | 1, 2, 3           | 86.60 to 99.02 MHz  |
 | 15  | 30905c3 | 3 (1 and 4 routed at 98.12 / 98.26 MHz, stopped by the job limit) | 81.99 to 98.26 MHz | 1, 3, 4 | 83.82 to 98.53 MHz |
+
+## Run 16: the fixes of run 15, started
+
+The fixes named in run 15 are in the RTL and flow of commit f19c05b (tb_ccm now checks every
+clock that misc_load_resolve and misc_load_key are high exactly in the last step of their state;
+with the resolve decision moved a step early the check failed on irk_central, cycle 511). Both
+builds of that content were started with `make -j2 synth pinplan && make pnr JOBS=8`; the run
+had not finished when this record was written, and its results are not given here.
