@@ -1911,13 +1911,11 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
-   K20   In run 15 (commit 30905c3) the export build meets every clock      The full build is not closed on its
-         on seeds 1, 3 and 4 and the full build on seed 3 only. Seed 2      committed seed in a finished run. The RTL
-         misses clk_core in both builds: ccm's step decode into             now takes fg_aes_misc and the
-         fg_aes_misc (full, 81.99 MHz) and the follower's reset register    F_RESOLVE_READ and F_LTK_KEY exits from
-         placed far from its issue stall (export, 83.82 MHz). Full seeds    the registered load decisions and the
-         1 and 4 routed at 98.12 and 98.26 MHz but were stopped by the      issue stall from its own reset register,
-         3,600 s job limit before the flow's checks ran.                    and a job gets 5,400 s; not yet placed.
+   K20   In run 16 (commit f19c05b) the full build meets every clock on     The full build's margin on its committed
+         seeds 1, 3 and 4 (90.06, 91.17, 88.84 MHz) and the export build    seed is 2.3%. The fix is to decide the
+         on all four. Full seed 2 misses clk_core (84.12 MHz) on ccm's      session and request writes a clock ahead,
+         step decode into the per-slot write enables of request_valid,      as the AES operand loads are.
+         spread over the die (10.23 ns of routing).
    K22   The GAP_END uncertainty of 30 samples leaves out the frequency      A gap of 21.5 ms at 30 ppm gave a timestamp
          error of the 25 MHz oscillator that counts the gap ticks, which     error of 62 samples in the top-level
          grows with the gap (2.64 samples per ms at 30 ppm).                 testbench, so gaps above about 10 ms exceed

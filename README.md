@@ -58,11 +58,10 @@ Generated files go to build/, which is never committed; a checkout can point bui
 
 ## Status
 
-The landing's RTL is commit f19c05b, which adds two timing fixes to the RTL of commit 30905c3.
-Place-and-route figures come from run 15 (commit 30905c3), which does not include them; the
-other figures come from the run or commit each row names; every run is recorded under runs/.
-`.ci/run` passed on a clean clone of commit 30905c3 with an empty HOME in 16 min, and on a clean
-clone with the content of f19c05b in 22 min (with a P&R run sharing the machine).
+The figures below come from commit f19c05b (the RTL of this landing) where a row names it or
+run 16, and otherwise from the run or commit the row names; every run is recorded under runs/.
+`.ci/run` passed on a clean clone with the content of f19c05b with an empty HOME in 22 min (with
+a P&R run sharing the machine); later commits change only documents and run records.
 
 The following table lists what is met.
 
@@ -87,7 +86,7 @@ The following table lists what is met.
 | Full-length busy48 | on the landing's RTL: 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export) of the connection events at or above 15 dB followed, every miss listed (the export misses are the events at an encrypted update's instant, which the model misses too); every record matched (5,150 and 4,309 checks) | runs/full_runs.md, fifth run (commit 6d305e1) |
 | link_features (400 ms) | every record matched on both builds (641 full, 239 export), on commits 5dc6d8f and b45a0f3 | runs/full_runs.md |
 | SDRAM and bridge registers in I/O cells | IFS1P3DX, OFS1P3DX and OFS1P3BX packed into IOLOGIC; 77 of 80 port bits (the rest constant or never read), both builds | flow/io_check.py in runs 11 and 12 |
-| Both builds placed and routed with every unit, shell placed once | run 11 (commit 87f9b43, every unit but the recovery engine): the full build met every clock, the hold bound, both budgets and the crossings on seeds 1, 2 and 4, the export build on all four; run 13 (commit 7f3db9c, every unit): full seeds 1, 3, 4 (92.67 to 97.14 MHz) and export seeds 1, 2, 3 (97.06 to 99.02 MHz); shell compare of run 13 seed 1: 15,187 shell cells on the same bel in both builds, pad-net delays within 0.420 ns (ADC in), 1.035 ns (ADC delay controls), 0.385 / 0.175 ns (SDRAM in / out), 0.553 / 0.292 ns (bridge in / out) | runs/pnr/2026-12-22.md, runs 11 and 13 |
+| Both builds placed and routed with every unit, shell placed once | run 16 (commit f19c05b, the landing's RTL, `make pnr` exit 0): the full build met every clock, the hold bound (+0.218 ns), both budgets, the crossings and the I/O cell check on seeds 1, 3 and 4 (clk_core 90.06, 91.17, 88.84 MHz), the export build on all four (92.38 to 102.80 MHz); 15,188 shell cells on the same bel in both builds, none moved; routed pad-net delays within 0.459 / 0.512 ns (ADC in / delay controls), 0.349 / 0.362 ns (SDRAM in / out), 0.486 / 0.207 ns (bridge in / out) | runs/pnr/2026-12-22.md, run 16 |
 | Deskew over a whole bit | receiver phase step plus per-lane taps and word slip; lanes skewed 0 to 5.6 ns trained and captured without error | tb/unit/shell_rf |
 | Resets and clock loss | clk_ctrl reset alone in mid-traffic with an access in the first cycle after it; the core held within 10 cycles of receiver A's last clock edge | tb/unit/shell_rf, tb/top resets and gap_fast |
 | Four-state run and gate-level smoke test | four-state: 129 checks on both builds (RTL of 5dc6d8f and b45a0f3); gate level: 7 checks on both builds from netlists of 5dc6d8f, with a block RAM model checked against the RTL memories | runs/fourstate.md, runs/gate.md |
@@ -98,9 +97,9 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| The landing's RTL placed and routed (run 15, commit 30905c3) | not met for the full build. The export build met every clock, the hold bound, both budgets and the crossings on the committed seed 1 and on seeds 3 and 4 (96.62, 98.53, 92.91 MHz) and missed clk_core on seed 2 (83.82 MHz, the follower's reset register placed far from its issue stall). The full build met every clock on seed 3 (97.60 MHz) and missed clk_core on seed 2 (81.99 MHz, ccm's step decode into fg_aes_misc); seeds 1 and 4 routed at 98.12 and 98.26 MHz by nextpnr's report but were stopped by the flow's 3,600 s job limit before its checks ran, which counts as a failure. Fixes for both paths and a 5,400 s job limit are in commit f19c05b; its units (630 checks) and top-level cases (2,089) pass, and its place and route (run 16) had not finished at this landing (K20) |
+| Full build on seed 2 (run 16) | clk_core 84.12 MHz, 4.4% short, on ccm's step decode into the per-slot write enables of request_valid; the fix (decide the writes a clock ahead, as for the AES loads) is not made. Full seed 1 met with 2.3% margin (90.06 MHz) (K20) |
 | Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
-| Unit sizes against the estimates | full build 62,296 LUT4 and 186 EBR against 44,900 and 128; export build 51,584 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (run 15; doc/unit_sizes.rst gives the units of run 12) |
+| Unit sizes against the estimates | full build 62,244 LUT4 and 186 EBR against 44,900 and 128; export build 51,473 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (run 16; doc/unit_sizes.rst gives the units of run 12) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency, and a packet caught by the hold may be handled on the other side of RESUME |
 | GAP_END uncertainty (K22) | the stated 30 samples leave out the oscillator's frequency error; gaps above about 10 ms exceed it |
 | Gate level on the present RTL | the gate-level smoke test ran on netlists of 5dc6d8f; one run takes over an hour with the block RAM model |
@@ -111,9 +110,8 @@ gives each fault with its consequence.
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The landing's RTL does not yet close timing in the full build (specification K20): in run 15
-  the export build meets every clock on seeds 1, 3 and 4, the full build on seed 3 only; its
-  seeds 1 and 4 routed above 98 MHz but hit the job limit before the flow's checks.
+- The full build of the landing's RTL misses clk_core on seed 2 (84.12 MHz, run 16, ccm's
+  request_valid enables) and meets it on seed 1 with 2.3% margin (specification K20).
 - Re-acquisition does not recover a link whose map has two used channels, whose ring of starts
   holds one late start, or that is updated twice during a search (specification K7, DR-45,
   DR-50, DR-51).

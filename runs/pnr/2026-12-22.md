@@ -313,10 +313,66 @@ The placement picture of export seed 1 is export_run15_seed1.png; full seed 1 wr
 | 13  | 7f3db9c | 1, 3, 4         | 87.39 to 97.14 MHz | 1, 2, 3           | 86.60 to 99.02 MHz  |
 | 15  | 30905c3 | 3 (1 and 4 routed at 98.12 / 98.26 MHz, stopped by the job limit) | 81.99 to 98.26 MHz | 1, 3, 4 | 83.82 to 98.53 MHz |
 
-## Run 16: the fixes of run 15, started
+## Run 16: the landing's RTL, commit f19c05b
 
 The fixes named in run 15 are in the RTL and flow of commit f19c05b (tb_ccm now checks every
 clock that misc_load_resolve and misc_load_key are high exactly in the last step of their state;
 with the resolve decision moved a step early the check failed on irk_central, cycle 511). Both
-builds of that content were started with `make -j2 synth pinplan && make pnr JOBS=8`; the run
-had not finished when this record was written, and its results are not given here.
+builds of that content were placed and routed on seeds 1 to 4 with
+`make -j2 synth pinplan && make pnr JOBS=8` from a clean copy, with the committed shell
+placement; `make pnr` exited 0. Synthesis took 17 min and P&R 58 min (18:16:50 end).
+Utilization: full 62,244 LUT4 (74%), 53,364 FF, 186 EBR (89%), 78 MULT18, 124 I/O; export 51,473
+LUT4 (62%), 46,150 FF, 174 EBR (84%), 78 MULT18, 124 I/O.
+
+| Build  | Seed | clk_core   | clk_sdram  | clk_host   | clk_ctrl   | Hold bound | Time   | Result |
+|--------|------|------------|------------|------------|------------|------------|--------|--------|
+| full   | 1    | 90.06 MHz  | 156.67 MHz | 127.73 MHz | 120.18 MHz | +0.218 ns  | 49 min | every clock met |
+| full   | 2    | 84.12 MHz  | 158.30 MHz | 130.84 MHz | 120.34 MHz | +0.218 ns  | 52 min | clk_core |
+| full   | 3    | 91.17 MHz  | 155.47 MHz | 130.89 MHz | 118.89 MHz | +0.218 ns  | 47 min | every clock met |
+| full   | 4    | 88.84 MHz  | 157.16 MHz | 130.46 MHz | 117.72 MHz | +0.218 ns  | 58 min | every clock met |
+| export | 1    | 100.30 MHz | 158.76 MHz | 130.70 MHz | 120.42 MHz | +0.218 ns  | 40 min | every clock met |
+| export | 2    | 101.85 MHz | 159.31 MHz | 130.92 MHz | 120.12 MHz | +0.218 ns  | 33 min | every clock met |
+| export | 3    | 102.80 MHz | 157.18 MHz | 130.43 MHz | 120.76 MHz | +0.218 ns  | 50 min | every clock met |
+| export | 4    | 92.38 MHz  | 160.88 MHz | 132.64 MHz | 121.05 MHz | +0.218 ns  | 42 min | every clock met |
+
+The SDRAM budget (d_clk - d_cmd -0.65 to +0.10 ns against -2.2 to +3.2 ns; read delay D 3.48 to
+3.91 ns against 1.5 to 5.8 ns), the bridge budget (input setup and hold margins 2.53 and 0.52 ns,
+output 4.59 and 4.04 ns) and the routed crossings were met in every job, and io_check found
+77 of 80 SDRAM and bridge port bits in IOLOGIC in both builds (sdram_cke, sdram_dqm[0] and
+sdram_dqm[1] constant). Neither path of run 15 appears in any report. The shell compare of
+seed 1, from the same command:
+
+```
+Shell cells compared: 15188, on different bels: 0, in one build only: 0, left free in a build or the file: 36
+Interface   dir  nets         full ns       export ns             largest difference
+ADC lanes    in    24   1.24 ..  5.55   1.06 ..  5.54   +0.459 ns (adc_b_data[10] in)
+ADC lanes   out    24   1.75 ..  6.09   1.62 ..  6.02   -0.512 ns (adc_a_data[3] out)
+SDRAM        in    16   2.41 ..  2.97   2.49 ..  3.01   -0.349 ns (sdram_dq[2] in)
+SDRAM       out    36   1.23 ..  3.33   1.12 ..  3.26   +0.362 ns (sdram_dq[7] out)
+bridge       in    24   1.29 ..  2.37   1.47 ..  2.40   +0.486 ns (ft_data[14] in)
+bridge      out    40   1.55 ..  7.73   1.45 ..  7.55   -0.207 ns (ft_data[5] out)
+```
+
+Both builds of the landing's RTL therefore meet every clock and the hold bound on the committed
+seed 1 and on at least one other (full: seeds 3 and 4; export: all four). The full build's
+margin is smaller than in run 15 (90.06 MHz on seed 1 against 98.12 MHz routed there). Full
+seed 2 misses clk_core by 4.4% on ccm's step decode into the write enables of request_valid,
+spread from (44,65) over (18,66) to (106,86) and back (1.65 ns logic, 10.23 ns routing; yosys
+named two shared LUTs after follower nets):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.g_ccm.u_ccm.step_TRELLIS_FF_Q_6.Q
+Info:    routing  4.79  8.42 Net u_core.g_ccm.u_ccm.hold_last_..._LUT4_D_Z[2] (18,66) -> (106,86)
+Info: 1.65 ns logic, 10.23 ns routing
+```
+
+The next fix is the one already made for the AES loads: decide F_REQUEST_WRITE's and
+F_CREATE_WRITE's session and request writes a clock ahead from the step before, so the
+per-slot enables come from a register. It was not made in this run.
+
+The placement pictures of seed 1 are full_run16_seed1.png and export_run16_seed1.png.
+
+| Run | Commit  | Full: seeds met | Full clk_core      | Export: seeds met | Export clk_core      |
+|-----|---------|-----------------|--------------------|-------------------|----------------------|
+| 15  | 30905c3 | 3               | 81.99 to 98.26 MHz | 1, 3, 4           | 83.82 to 98.53 MHz   |
+| 16  | f19c05b | 1, 3, 4         | 84.12 to 91.17 MHz | 1, 2, 3, 4        | 92.38 to 102.80 MHz  |
