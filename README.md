@@ -72,8 +72,8 @@ The following table lists what is met.
 | Bit-exact model | CSA #1/#2, AES-CCM, ah, L2CAP, trigger, RESUME, re-acquisition with interval and counter recovery, rendering at 88 MS/s, reference records of both builds; Core Specification sample data in pytest (152 tests) | tests/ |
 | Packet-error rate of the front end | 0 of 400 packets lost at 15 dB per-channel SNR, 0.203 at 12 dB | runs/model_per.md |
 | Murphi models | both pass; counterexamples P1, P2, P4, M1, M2 are follower unit cases | runs/murphi-*.md |
-| Unit testbenches | 630 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 66, l2cap 114, shell_host 79, shell_rf 106, trigger 97 | `make units` in the CI run of 30905c3 |
-| Top-level testbench, CI list | 16 cases, 2,089 checks, 0 failed, on both builds; conn_encrypted follows a connection with hops, decrypts in the full build, reassembles an SDU and records ciphertext in the export build; conn_gap checks the labels after a clock gap against the reference with RESUME | `make top-tb` in the CI run of 30905c3 |
+| Unit testbenches | 630 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 66, l2cap 114, shell_host 79, shell_rf 106, trigger 97 | `make units` in the CI run of f19c05b |
+| Top-level testbench, CI list | 16 cases, 2,089 checks, 0 failed, on both builds; conn_encrypted follows a connection with hops, decrypts in the full build, reassembles an SDU and records ciphertext in the export build; conn_gap checks the labels after a clock gap against the reference with RESUME | `make top-tb` in the CI run of f19c05b |
 | Top-level connection and review cases | conn_exchange and l2cap_longest on both builds, stale_key (DR-18), enc_update on both builds (DR-17, recovery after an encrypted interval change), counter_search, key_paths, l2cap_pool (DR-12), gap_fast (clock loss within 10 cycles), gap_supervision, a clk_ctrl reset in mid-traffic | runs/coverage.md, runs/full_runs.md |
 | Re-acquisition with interval and counter recovery (K7) | in the RTL: a shared engine beside the loop, capped at 4,608 clocks an attempt, result applied at the next event start; tb_follower_recover passes on a CSA #2 and a CSA #1 link; with every slot asking at once and one stale attempt the worst wait is 218,140 clocks (48 slots) and 433,852 (96), inside the stated (SLOTS + 1) x 4,608 | tb/unit/follower, runs/ooc/follower.md |
 | Planted faults | 3 of 3 caught (one in the LPF) | `make mutants` |
