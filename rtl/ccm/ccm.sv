@@ -265,10 +265,13 @@ module ccm
   logic [SW+4:0]   context_addr;
   logic [31:0]     context_data;
   logic            context_write;
-  logic [31:0]     context_wdata;
+  logic            context_write_q;
+  logic [SW+4:0]   context_waddr;
+  logic [31:0]     context_words [6];
 
+  // Writes land a clock after the sequence's step, from registers
   always_ff @(posedge clk) begin
-    if (context_write) context_mem[context_addr] <= context_wdata;
+    if (context_write_q) context_mem[context_waddr] <= context_words[0];
     context_data <= context_mem[context_addr];
   end
 
@@ -578,6 +581,9 @@ module ccm
   logic [38:0]   dir_following;
   logic          resolve_match;
   logic          hold_last;
+  // High in the first clock of F_HOLD, where step is zero, so that the hold
+  // decision does not share the step decode of the sequence
+  logic          hold_first;
 
   always_comb
     for (int k = 0; k < 8; k++) fetched_bytes[32 * k +: 32] = fetched[k];
@@ -613,46 +619,44 @@ module ccm
   always_comb begin
     context_addr  = {slot, step[4:0]};
     context_write = 1'b0;
-    context_wdata = '0;
     case (fg)
       F_SESSION_READ: context_addr = {slot, CTX_SK + step[4:0]};
       F_DERIVE_READ:  context_addr = {slot, CTX_CENTRAL + step[4:0]};
       F_CREATE_WRITE: begin
         context_addr  = {slot, CTX_CENTRAL + step[4:0]};
         context_write = 1'b1;
-        case (step[1:0])
-          2'd0: context_wdata = identity_central[31:0];
-          2'd1: context_wdata = {15'd0, identity_central[48:32]};
-          2'd2: context_wdata = identity_peripheral[31:0];
-          2'd3: context_wdata = {15'd0, identity_peripheral[48:32]};
-        endcase
       end
       F_REQUEST_WRITE: begin
         context_addr  = {slot, CTX_RAND + step[4:0]};
         context_write = 1'b1;
-        case (step[2:0])
-          3'd0:    context_wdata = request_rand[31:0];
-          3'd1:    context_wdata = request_rand[63:32];
-          3'd2:    context_wdata = {16'd0, request_ediv};
-          3'd3:    context_wdata = request_skd[31:0];
-          3'd4:    context_wdata = request_skd[63:32];
-          default: context_wdata = request_iv;
-        endcase
       end
       F_DERIVE_WRITE: begin
         context_addr  = {slot, CTX_SK + step[4:0]};
         context_write = 1'b1;
-        case (step[2:0])
-          3'd0:    context_wdata = session_key[31:0];
-          3'd1:    context_wdata = session_key[63:32];
-          3'd2:    context_wdata = session_key[95:64];
-          3'd3:    context_wdata = session_key[127:96];
-          3'd4:    context_wdata = request_iv;
-          default: context_wdata = iv_peripheral;
-        endcase
       end
       default: ;
     endcase
+  end
+
+  // Context words of a write state
+  // Every source is settled in the first step of its state, so the words load
+  // there and shift out one a step. The RAM's data input then comes from a
+  // register instead of a multiplexer over fifteen words.
+  always_ff @(posedge clk) begin
+    context_write_q <= context_write && !rst;
+    context_waddr   <= context_addr;
+    for (int k = 0; k < 5; k++) context_words[k] <= context_words[k + 1];
+    if (step == 0)
+      case (fg)
+        F_CREATE_WRITE: context_words <= '{identity_central[31:0], {15'd0, identity_central[48:32]},
+                                           identity_peripheral[31:0], {15'd0, identity_peripheral[48:32]},
+                                           32'd0, 32'd0};
+        F_REQUEST_WRITE: context_words <= '{request_rand[31:0], request_rand[63:32], {16'd0, request_ediv},
+                                            request_skd[31:0], request_skd[63:32], request_iv};
+        F_DERIVE_WRITE: context_words <= '{session_key[31:0], session_key[63:32], session_key[95:64],
+                                           session_key[127:96], request_iv, iv_peripheral};
+        default: ;
+      endcase
   end
 
   logic [31:0] read_word;
@@ -737,6 +741,41 @@ module ccm
     end
   end
 
+  // Session and request bits
+  // The sequence decides each write and the next clock applies it to the slot
+  // selected a clock earlier, so the per-slot enables come from flip-flops
+  // and not from the step decode. A set is dropped when the slot is released
+  // in the deciding clock, and a release in the applying clock wins. Nothing
+  // reads the bits of a slot in the clock after a write to it, because the
+  // next lookup is at least two clocks after F_FINISH.
+  logic             session_set;
+  logic             session_clear;
+  logic             request_set;
+  logic             request_clear;
+  logic [SLOTS-1:0] slot_select;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < SLOTS; k++) slot_select[k] <= slot == SW'(k);
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_select[k]) begin
+        if (session_set)   session_valid[k] <= 1'b1;
+        if (session_clear) session_valid[k] <= 1'b0;
+        if (request_set)   request_valid[k] <= 1'b1;
+        if (request_clear) request_valid[k] <= 1'b0;
+      end
+      if (slot_release.valid && slot_release.slot == SLOT_W'(k)) begin
+        session_valid[k] <= 1'b0;
+        request_valid[k] <= 1'b0;
+      end
+    end
+    if (rst) begin
+      session_valid <= '0;
+      request_valid <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     crypt_start  <= 1'b0;
     fg_dir_write <= 1'b0;
@@ -746,6 +785,11 @@ module ccm
     flush_valid  <= 1'b0;
     queue_write  <= 1'b0;
     hold_release <= 1'b0;
+    hold_first   <= 1'b0;
+    session_set   <= 1'b0;
+    session_clear <= 1'b0;
+    request_set   <= 1'b0;
+    request_clear <= 1'b0;
     if (fg_aes_started[0]) fg_aes_misc <= 1'b0;
     // The AES request of a resolution or a derivation follows its operand load
     // in the same clock, from the same registered decision
@@ -852,8 +896,8 @@ module ccm
       F_CREATE_WRITE: begin
         step <= step + 1'b1;
         if (step == 7'd3) begin
-          session_valid[slot] <= 1'b0;
-          request_valid[slot] <= 1'b0;
+          session_clear       <= 1'b1;
+          request_clear       <= 1'b1;
           flush_valid         <= 1'b1;
           flush_slot          <= slot;
           fg                  <= F_FINISH;
@@ -896,8 +940,8 @@ module ccm
       F_REQUEST_WRITE: begin
         step <= step + 1'b1;
         if (step == 7'd5) begin
-          request_valid[slot] <= 1'b1;
-          fg                  <= F_FINISH;
+          request_set <= !slot_released;
+          fg          <= F_FINISH;
         end
       end
 
@@ -920,7 +964,7 @@ module ccm
           default: ;
         endcase
         if (step == 7'd11) begin
-          request_valid[slot] <= 1'b0;
+          request_clear       <= 1'b1;
           step                <= '0;
           ltk                 <= '0;
           ltk_by_pair         <= 1'b0;
@@ -940,7 +984,7 @@ module ccm
           ltk_by_pair <= 1'b1;
         end else if (ltk[6]) begin
           if (ltk_by_pair) begin
-            session_valid[slot] <= 1'b0;
+            session_clear       <= 1'b1;
             flush_valid         <= 1'b1;
             flush_slot          <= slot;
             count_no_key        <= count_no_key + 1'b1;
@@ -992,7 +1036,7 @@ module ccm
       F_DERIVE_WRITE: begin
         step <= step + 1'b1;
         if (step == 7'd5) begin
-          session_valid[slot] <= 1'b1;
+          session_set         <= !slot_released;
           fresh_dirs          <= 1'b1;
           fresh_slot          <= slot;
           fresh_ts            <= desc.ts[TW-1:0];
@@ -1021,6 +1065,7 @@ module ccm
       F_DIR: begin
         if (searching) begin
           hold_tried <= 1'b0;
+          hold_first <= 1'b1;
           fg         <= F_HOLD;
         end else if (is_retransmit && dir_at_zero) begin
           flags[PKT_MIC_FAIL] <= 1'b1;
@@ -1053,6 +1098,7 @@ module ccm
           fg                  <= F_FINISH;
         end else begin
           hold_tried <= 1'b1;
+          hold_first <= 1'b1;
           fg         <= F_HOLD;
         end
       end
@@ -1063,7 +1109,7 @@ module ccm
       // Hand the PDU to the search, or fail it when the held buffer is full
       // ----------------------------------------------------------------------
       F_HOLD: begin
-        if (step == 0) begin
+        if (hold_first) begin
           if (!hold_free) begin
             flags[PKT_MIC_FAIL] <= 1'b1;
             count_held_full     <= count_held_full + 1'b1;
@@ -1114,18 +1160,15 @@ module ccm
     if (bg_decrypted) count_decrypted <= count_decrypted + 1'b1;
     if (bg_failed)    count_mic_fail  <= count_mic_fail + 1'b1;
 
-    if (slot_release.valid && int'(slot_release.slot) < SLOTS) begin
-      session_valid[SW'(slot_release.slot)] <= 1'b0;
-      request_valid[SW'(slot_release.slot)] <= 1'b0;
-    end
-
     if (rst) begin
       fg              <= F_IDLE;
       proc_bank       <= 1'b0;
       step            <= '0;
       fg_aes_misc     <= 1'b0;
-      session_valid   <= '0;
-      request_valid   <= '0;
+      session_set     <= 1'b0;
+      session_clear   <= 1'b0;
+      request_set     <= 1'b0;
+      request_clear   <= 1'b0;
       fresh_dirs      <= 1'b0;
       fresh_second    <= 1'b0;
       count_decrypted <= '0;

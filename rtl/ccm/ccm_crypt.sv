@@ -105,20 +105,30 @@ module ccm_crypt #(
 
   assign read_addr = fetch_addr;
 
+  // Destination enables, decoded with the address a clock before the data,
+  // because the data comes straight from a block RAM's output
+  logic [4:0] fetch_word_enable;
+  logic [1:0] fetch_mic_enable;
+
   always_ff @(posedge clk) begin
-    fetch_valid <= 1'b0;
+    fetch_valid       <= 1'b0;
+    fetch_word_enable <= '0;
+    fetch_mic_enable  <= '0;
     if (fetch_count != 0) begin
       fetch_addr  <= fetch_addr + 1'b1;
       fetch_count <= fetch_count - 1'b1;
       fetch_next  <= fetch_next + 1'b1;
       fetch_slot  <= fetch_next;
       fetch_valid <= 1'b1;
+      if (fetch_mic) fetch_mic_enable[fetch_next[0]] <= 1'b1;
+      else           fetch_word_enable[fetch_next]   <= 1'b1;
     end
+    for (int k = 0; k < 2; k++)
+      if (fetch_mic_enable[k]) mic_words[32 * k +: 32] <= read_data;
+    for (int k = 0; k < 5; k++)
+      if (fetch_word_enable[k]) words[k] <= read_data;
     if (fetch_valid) begin
-      if (fetch_mic) begin
-        mic_words[32 * fetch_slot[0] +: 32] <= read_data;
-      end else begin
-        words[fetch_slot] <= read_data;
+      if (!fetch_mic) begin
         if (fetch_slot == 3'd4) begin
           words_ready   <= 1'b1;
           words_loading <= 1'b0;
@@ -352,12 +362,15 @@ module ccm_crypt #(
         mac_state        <= M_DATA;
       end
 
+      // The next block is loaded on every result, so its 128 enables come from
+      // the result alone. No MAC request is in flight here, and the load is
+      // unused when the chain ends or waits for plaintext.
       M_DATA: if (aes_done[MAC]) begin
-        mac <= aes_result;
+        mac           <= aes_result;
+        aes_mac_block <= aes_result ^ plain_block;
         if (mac_index == blocks) begin
           mac_state <= M_CHECK;
         end else if (plain_valid) begin
-          aes_mac_block    <= aes_result ^ plain_block;
           aes_request[MAC] <= 1'b1;
           plain_valid      <= 1'b0;
           mac_index        <= mac_index + 1'b1;

@@ -583,7 +583,7 @@ def run_rtl(name, text, extra):
             elif f[0] == "X":
                 print(f"  stuck at cycle {f[1]}")
             elif f[0] == "V":
-                violations.append(f"cycle {f[1]}: {f[2]} off its state's last step")
+                violations.append(f"cycle {f[1]}: {f[2]} does not match the sequence's state and step")
             else:
                 violations.append(f"unparsed output line: {line.strip()}")
     return packets, ctrls, responses, end, accepted, violations

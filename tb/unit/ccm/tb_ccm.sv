@@ -82,6 +82,54 @@ module tb_ccm;
       $fwrite(out_file, "V %0d misc_load_resolve\n", cycle);
     if (!rst && dut.misc_load_key != (dut.fg == dut.F_LTK_KEY && dut.step == 7'd5))
       $fwrite(out_file, "V %0d misc_load_key\n", cycle);
+    if (!rst && dut.hold_first != (dut.fg == dut.F_HOLD && dut.step == 7'd0))
+      $fwrite(out_file, "V %0d hold_first\n", cycle);
+  end
+
+  // Context writes land a clock after their step, from a shift register; the
+  // word written must be the one that the step selects
+  logic [31:0] context_expected;
+  logic        context_expected_valid;
+
+  always @(posedge clk) begin
+    context_expected_valid <= 1'b0;
+    case (dut.fg)
+      dut.F_CREATE_WRITE: begin
+        context_expected_valid <= 1'b1;
+        case (dut.step[1:0])
+          2'd0: context_expected <= dut.identity_central[31:0];
+          2'd1: context_expected <= {15'd0, dut.identity_central[48:32]};
+          2'd2: context_expected <= dut.identity_peripheral[31:0];
+          2'd3: context_expected <= {15'd0, dut.identity_peripheral[48:32]};
+        endcase
+      end
+      dut.F_REQUEST_WRITE: begin
+        context_expected_valid <= 1'b1;
+        case (dut.step[2:0])
+          3'd0:    context_expected <= dut.request_rand[31:0];
+          3'd1:    context_expected <= dut.request_rand[63:32];
+          3'd2:    context_expected <= {16'd0, dut.request_ediv};
+          3'd3:    context_expected <= dut.request_skd[31:0];
+          3'd4:    context_expected <= dut.request_skd[63:32];
+          default: context_expected <= dut.request_iv;
+        endcase
+      end
+      dut.F_DERIVE_WRITE: begin
+        context_expected_valid <= 1'b1;
+        case (dut.step[2:0])
+          3'd0:    context_expected <= dut.session_key[31:0];
+          3'd1:    context_expected <= dut.session_key[63:32];
+          3'd2:    context_expected <= dut.session_key[95:64];
+          3'd3:    context_expected <= dut.session_key[127:96];
+          3'd4:    context_expected <= dut.request_iv;
+          default: context_expected <= dut.iv_peripheral;
+        endcase
+      end
+      default: ;
+    endcase
+    if (!rst && (dut.context_write_q != context_expected_valid
+                 || (dut.context_write_q && dut.context_words[0] != context_expected)))
+      $fwrite(out_file, "V %0d context_write\n", cycle);
   end
 
   // --------------------------------------------------------------------------
