@@ -2002,6 +2002,26 @@ module follower
         convert_sum     <= '0;
         convert_shifted <= 36'(path_parse ? pdu_half(24) : pdu_half(6));
       end
+
+      // Request fields are taken on every parse, from the P_PARSE copy, to
+      // keep the descriptor and header checks out of their wide enable. Only
+      // the request path reads them, and no other packet is parsed while it runs.
+      if (path_parse) begin
+        req_adv         <= head_bytes[8*8 +: 48];
+        req_chsel       <= head_bytes[5];
+        req_adv_random  <= head_bytes[7];
+        req_aux         <= desc.chan < 6'd37;
+        request_conf.aa <= head_bytes[8*14 +: 32];
+        req_crc_init    <= head_bytes[8*18 +: 24];
+        req_win_size    <= pdu_byte(21);
+        req_win_offset  <= pdu_half(22);
+        req_interval    <= pdu_half(24);
+        req_latency     <= pdu_half(26);
+        req_timeout     <= pdu_half(28);
+        req_map         <= head_bytes[8*30 +: 37];
+        req_hop         <= head_bytes[8*35 +: 5];
+        req_sca         <= head_bytes[8*35+5 +: 3];
+      end
       path_parse  <= 1'b0;
       path_decide <= 1'b0;
       if (path_load && in_pay_valid && (in_pay.last || load_full)) path_parse <= 1'b1;
@@ -2016,22 +2036,8 @@ module follower
             path <= P_EMIT;
           end else if (desc.aa_adv) begin
             if (desc.crc_ok && pdu_type == 4'd5 && desc.length == 8'(REQUEST_LENGTH)) begin
-              req_adv         <= head_bytes[8*8 +: 48];
-              req_chsel       <= head_bytes[5];
-              req_adv_random  <= head_bytes[7];
-              req_aux         <= desc.chan < 6'd37;
-              request_conf.aa <= head_bytes[8*14 +: 32];
-              req_crc_init    <= head_bytes[8*18 +: 24];
-              req_win_size    <= pdu_byte(21);
-              req_win_offset  <= pdu_half(22);
-              req_interval    <= pdu_half(24);
-              req_latency     <= pdu_half(26);
-              req_timeout     <= pdu_half(28);
-              req_map         <= head_bytes[8*30 +: 37];
-              req_hop         <= head_bytes[8*35 +: 5];
-              req_sca         <= head_bytes[8*35+5 +: 3];
-              convert_run     <= 1'b1;
-              path            <= P_CONVERT;
+              convert_run <= 1'b1;
+              path        <= P_CONVERT;
             end else begin
               if (desc_advert && (pdu_type == 4'd0 || pdu_type == 4'd1)) begin
                 index               = chsel_index(adv_addr);

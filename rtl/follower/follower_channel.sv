@@ -266,24 +266,29 @@ module follower_channel
   logic [LIST_AW-1:0] build_next;
   logic               build_setup, build_run, build_bank_held;
 
-  assign build_busy = build_setup || build_run || list_we;
-
+  // build_busy is its own register, equal to build_setup || build_run ||
+  // list_we in every clock, so that the loop's request gate does not wait on
+  // list_we, which sits beside the list RAM
   always_ff @(posedge clk) begin
-    list_we <= 1'b0;
+    list_we    <= 1'b0;
+    build_busy <= 1'b0;
     if (rst) begin
       build_setup <= 1'b0;
       build_run   <= 1'b0;
     end else if (build_start && !build_busy) begin
+      build_busy      <= 1'b1;
       build_setup     <= 1'b1;
       build_busy_slot <= build_slot;
       build_bank_held <= build_bank;
       build_bits      <= build_map;
       build_channel   <= '0;
     end else if (build_setup) begin
+      build_busy  <= 1'b1;
       build_setup <= 1'b0;
       build_run   <= 1'b1;
       build_next  <= list_base(build_busy_slot, build_bank_held);
     end else if (build_run) begin
+      build_busy <= build_bits[0] || build_channel != 6'd36;
       if (build_bits[0]) begin
         list_we    <= 1'b1;
         list_waddr <= build_next;

@@ -83,6 +83,7 @@ module follower_recover
   localparam int TAIL_CLOCKS     = 128;       // drain, counter, channel and RECOVER
   localparam int POWER_LIMIT     = 1 << 22;
   localparam int LATENCY         = 9;
+  localparam int RING            = LATENCY + 1;   // evaluator and the registered compare
   localparam int RECOVER_WAIT    = 10;
 
   localparam logic [31:0] RANGE_SATURATED = 32'((RANGE_LIMIT - 2) * RANGE_STEP);
@@ -355,11 +356,12 @@ module follower_recover
   logic [15:0]       p1_candidate, p2_candidate, p2_counter;
   logic [3:0]        p1_index, p2_index;
   logic [5:0]        p2_residue, p2_expected;
-  logic              pipe_valid     [LATENCY];
-  logic              pipe_last      [LATENCY];
-  logic [15:0]       pipe_candidate [LATENCY];
-  logic [3:0]        pipe_index     [LATENCY];
-  logic [5:0]        pipe_expected  [LATENCY];
+  logic              pipe_valid     [RING];
+  logic              pipe_last      [RING];
+  logic [15:0]       pipe_candidate [RING];
+  logic [3:0]        pipe_index     [RING];
+  logic [5:0]        pipe_expected  [RING];
+  logic              pipe_more, pipe_complete;
   logic [15:0]       next_candidate;
   logic [12:0]       candidates_left, evaluations;
   logic              candidates_more;
@@ -537,7 +539,7 @@ module follower_recover
   end
 
   always_ff @(posedge clk) begin
-    logic        match, complete, more;
+    logic        match;
     logic [4:0]  kept;
 
     attempt_done <= 1'b0;
@@ -552,7 +554,9 @@ module follower_recover
       op_slot    <= '0;
       p1_valid   <= 1'b0;
       p2_valid   <= 1'b0;
-      for (int k = 0; k < LATENCY; k++) pipe_valid[k] <= 1'b0;
+      pipe_more     <= 1'b0;
+      pipe_complete <= 1'b0;
+      for (int k = 0; k < RING; k++) pipe_valid[k] <= 1'b0;
     end else begin
       // Context ring, shifted every clock
       pipe_valid[0]     <= p2_valid;
@@ -560,13 +564,20 @@ module follower_recover
       pipe_candidate[0] <= p2_candidate;
       pipe_index[0]     <= p2_index;
       pipe_expected[0]  <= p2_expected;
-      for (int k = 1; k < LATENCY; k++) begin
+      for (int k = 1; k < RING; k++) begin
         pipe_valid[k]     <= pipe_valid[k - 1];
         pipe_last[k]      <= pipe_last[k - 1];
         pipe_candidate[k] <= pipe_candidate[k - 1];
         pipe_index[k]     <= pipe_index[k - 1];
         pipe_expected[k]  <= pipe_expected[k - 1];
       end
+
+      // The evaluator's channel is compared a clock after it arrives, to keep
+      // the compare off the many enables of the issue decision
+      match         = eval_channel == pipe_expected[LATENCY - 1];
+      pipe_more     <= pipe_valid[LATENCY - 1] && match && !pipe_last[LATENCY - 1];
+      pipe_complete <= pipe_valid[LATENCY - 1] && match && pipe_last[LATENCY - 1];
+
       p2_valid     <= p1_valid;
       p2_last      <= p1_index == last;
       p2_candidate <= p1_candidate;
@@ -785,22 +796,19 @@ module follower_recover
         // A returning context moves to its next start on a match, and takes
         // the next candidate on a mismatch or a full match
         E_SEARCH: begin
-          match    = eval_channel == pipe_expected[LATENCY - 1];
-          complete = match && pipe_last[LATENCY - 1];
-          more     = pipe_valid[LATENCY - 1] && match && !complete;
-          if (pipe_valid[LATENCY - 1] && complete) begin
+          if (pipe_complete) begin
             if (full_matches != 2'd2) full_matches <= full_matches + 1'b1;
-            if (full_matches == 2'd0) found_candidate <= pipe_candidate[LATENCY - 1];
+            if (full_matches == 2'd0) found_candidate <= pipe_candidate[RING - 1];
           end
           // Repeated multiple tests can leave less than the usual 512 clocks,
           // so the search also ends where the attempt would pass its limit
-          if ((more || (candidates_more && !capped))
+          if ((pipe_more || (candidates_more && !capped))
               && (evaluations[$clog2(EVALUATION_CAP)] || clock_limit)) begin
             capped <= 1'b1;
-          end else if (more) begin
+          end else if (pipe_more) begin
             p1_valid     <= 1'b1;
-            p1_candidate <= pipe_candidate[LATENCY - 1];
-            p1_index     <= pipe_index[LATENCY - 1] + 1'b1;
+            p1_candidate <= pipe_candidate[RING - 1];
+            p1_index     <= pipe_index[RING - 1] + 1'b1;
             evaluations  <= evaluations + 1'b1;
           end else if (candidates_more && !capped) begin
             p1_valid        <= 1'b1;
@@ -812,7 +820,7 @@ module follower_recover
             evaluations     <= evaluations + 1'b1;
           end
           if (!p1_valid && !p2_valid && !ring_busy() && (!candidates_more || capped)
-              && !pipe_valid[LATENCY - 1]) begin
+              && !pipe_valid[RING - 1]) begin
             state <= (capped || full_matches != 2'd1) ? E_DONE : E_COUNTER;
           end
         end
@@ -900,7 +908,7 @@ module follower_recover
 
   function automatic logic ring_busy();
     ring_busy = 1'b0;
-    for (int k = 0; k < LATENCY - 1; k++) ring_busy |= pipe_valid[k];
+    for (int k = 0; k < RING - 1; k++) ring_busy |= pipe_valid[k];
   endfunction
 
 endmodule
