@@ -29,7 +29,7 @@ SHELL_PLACE   := constraints/shell_place.tsv
 
 .PHONY: test pinplan lint pytest units top-tb mutants synth synth-shell $(addprefix synth-,$(BUILDS)) \
         pack $(addprefix pack-,$(BUILDS)) iocheck $(addprefix iocheck-,$(BUILDS)) shell-place \
-        ooc full-runs rate-runs pnr sizes model per results clean
+        ooc full-runs rate-runs pnr sizes model per results clean handoff
 
 # ----------------------------------------------------------------------------
 # CI: independent checks run side by side, each target's output kept together
@@ -110,7 +110,15 @@ shell-place: pinplan synth-full
 
 pnr: pinplan synth
 	$(PYTHON) flow/pnr.py --synth-dir $(SYNTH) --out-dir $(PNR) --lpf $(LPF) \
-	  --shell-place $(SHELL_PLACE) --builds $(BUILDS) --seeds $(SEEDS) --jobs $(JOBS)
+	  --shell-place $(SHELL_PLACE) --builds $(BUILDS) --seeds $(SEEDS) --jobs $(JOBS) \
+	  --again $(BUILD_DIR)/pnr_again
+
+# Tables of doc/handoff.rst from the release run and a second routing of its
+# committed seed (flow/pnr.py --again)
+handoff:
+	$(PYTHON) flow/handoff.py --pnr-dir $(PNR) --again-dir $(BUILD_DIR)/pnr_again --synth-dir $(SYNTH) \
+	  --seed $(firstword $(SEEDS)) --lpf $(LPF) --shell-place $(SHELL_PLACE) \
+	  --commit "$(shell git rev-parse --short HEAD 2>/dev/null)" --out doc/handoff.rst
 
 model:
 	sh model/murphi/run.sh

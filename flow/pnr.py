@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import subprocess
@@ -21,8 +22,8 @@ def check(name, *arguments):
     return result.returncode == 0, (result.stdout + result.stderr).rstrip()
 
 
-def run_one(build, seed, args, picture):
-    out = os.path.join(args.out_dir, build, f"seed{seed}")
+def run_one(build, seed, args, picture, out_dir=None):
+    out = os.path.join(out_dir or args.out_dir, build, f"seed{seed}")
     os.makedirs(out, exist_ok=True)
     netlist = os.path.join(args.synth_dir, f"hb_top_{build}.json")
     report = os.path.join(out, "report.json")
@@ -90,6 +91,13 @@ def run_one(build, seed, args, picture):
     return record
 
 
+def digest(path):
+    if not os.path.isfile(path):
+        return None
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
 def met(record):
     return record["exit"] == 0 and bool(record.get("setup_met")) and record["hold_met"]
 
@@ -109,10 +117,14 @@ def main():
     # A full-build job routes in 52 to 57 minutes with eight jobs side by side
     # (runs 13 and 15); the limit stops a job that hangs, it is not a target
     parser.add_argument("--time-limit", type=int, default=5400, help="seconds for one nextpnr run")
+    parser.add_argument("--again", metavar="DIR",
+                        help="route the first seed of each build a second time into DIR")
     args = parser.parse_args()
 
     if args.free == bool(args.shell_place):
         sys.exit("pnr: give either --shell-place or --free")
+    if args.again and os.path.abspath(args.again) == os.path.abspath(args.out_dir):
+        sys.exit("pnr: --again needs a folder other than --out-dir")
     if not args.free:
         fresh, text = check("shell_place.py", "check", "--placement", args.shell_place,
                             "--shell-netlist", os.path.join(args.synth_dir, "shell.json"))
@@ -120,9 +132,13 @@ def main():
         if not fresh:
             sys.exit("pnr: the shell placement does not belong to this shell netlist")
 
-    jobs = [(build, seed, seed == args.seeds[0]) for build in args.builds for seed in args.seeds]
+    jobs = [(build, seed, seed == args.seeds[0], None) for build in args.builds for seed in args.seeds]
+    count = len(jobs)
+    if args.again:
+        jobs += [(build, args.seeds[0], False, args.again) for build in args.builds]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        records = list(pool.map(lambda job: run_one(job[0], job[1], args, job[2]), jobs))
+        results = list(pool.map(lambda job: run_one(job[0], job[1], args, job[2], job[3]), jobs))
+    records, repeated = results[:count], results[count:]
 
     closed = True
     committed = {}
@@ -157,6 +173,18 @@ def main():
                            "--placement", args.shell_place)
         print(f"== shell placement, seed {args.seeds[0]}, full against export\n{text}")
         closed &= same
+
+    # A second routing of the same netlist and seed; its result does not
+    # change the closure status
+    for record in repeated:
+        bitstream = os.path.join(record["build"], f"seed{record['seed']}", "hb_top.bit")
+        first, second = (digest(os.path.join(root, bitstream)) for root in (args.out_dir, args.again))
+        state = "missing" if not (first and second) else "the same" if first == second else "different"
+        print(f"== {record['build']} seed {record['seed']} again: exit {record['exit']}, "
+              f"{record['seconds']} s, bitstream {state}")
+    if args.again:
+        with open(os.path.join(args.again, "records.json"), "w") as handle:
+            json.dump(repeated, handle, indent=1)
 
     with open(os.path.join(args.out_dir, "records.json"), "w") as handle:
         json.dump(records, handle, indent=1)
