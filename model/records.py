@@ -169,6 +169,15 @@ SLIP_RETURN = 1
 SLIP_CONTROL = 2
 SLIP_START_LEVEL = 8
 GAP_UNCERTAINTY = 30
+GAP_FAST_UNCERTAINTY = 4
+GAP_GROWTH_STEP = 12
+
+
+def gap_uncertainty(ticks, fast=False):
+    """GAP_END word 5: the path's base figure plus 12/65536 samples a tick,
+    rounded up, which covers 3.52 samples a tick at 50 ppm."""
+    base = GAP_FAST_UNCERTAINTY if fast else GAP_UNCERTAINTY
+    return base - (-ticks * GAP_GROWTH_STEP // 65536)
 
 
 def gap_start(ts, tick, b_lost, emit):
@@ -176,8 +185,8 @@ def gap_start(ts, tick, b_lost, emit):
                   f"tick {tick}", emit)
 
 
-def gap_end(ts, ticks, advance, emit):
-    return Record(REC_GAP_END, ts, [ticks, advance, GAP_UNCERTAINTY],
+def gap_end(ts, ticks, advance, emit, fast=False):
+    return Record(REC_GAP_END, ts, [ticks, advance, gap_uncertainty(ticks, fast)],
                   f"ticks {ticks} advance {advance}", emit)
 
 

@@ -1122,7 +1122,12 @@ def test_shell_record_layouts():
     assert records.slip(records.SLIP_CONTROL, 11, 4, ts, 0).words == [0x04020004, 0x10, 1, 0x00040800]
     assert records.rx_presence(True, 2, ts, 0).words == [0x0A030004, 0x10, 1, 2]
     assert records.gap_start(ts, 77, True, 0).words == [0x02000005, 0x10, 1, 77, 3]
-    assert records.gap_end(ts, 500, 1804, 0).words == [0x03000006, 0x10, 1, 500, 1804, 30]
+    assert records.gap_end(ts, 500, 1804, 0).words == [0x03000006, 0x10, 1, 500, 1804, 31]
+    assert records.gap_end(ts, 0, 44, 0).words[5] == 30
+    assert records.gap_end(ts, 250_000, 880_044, 0).words[5] == 76
+    assert records.gap_end(ts, 250_000, 880_036, 0, fast=True).words[5] == 50
+    assert records.gap_uncertainty(5461) == 31 and records.gap_uncertainty(5462) == 32
+    assert records.gap_uncertainty(0xFFFFFFFF) == 30 + 786_432
     drop = records.ring_drop(True, ts, ts + 0x1_0000_0000, 3, 1 << 33, 0)
     assert drop.words == [0x05010007, 0x10, 1, 3, 0xFFFFFFFF, 0x10, 2]
     with pytest.raises(ValueError):

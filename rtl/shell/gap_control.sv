@@ -52,6 +52,10 @@ module gap_control
   localparam int FRACTION    = 13;
   localparam int DENOMINATOR = 25;
 
+  // Uncertainty growth in 1/65536 samples a tick. 12 is the first step above
+  // 3.52 samples x 50 ppm of oscillator error, so the bound rounds upward.
+  localparam logic [16:0] GROWTH_STEP = 17'd12;
+
   // The advance starts from the fixed correction, so no adder is needed
   localparam logic [5:0] OFFSET_PHASE      = 6'(((ADVANCE_OFFSET % FRAME) + FRAME) % FRAME);
   localparam logic [5:0] FAST_OFFSET_PHASE = 6'(((FAST_OFFSET % FRAME) + FRAME) % FRAME);
@@ -102,23 +106,40 @@ module gap_control
   assign step         = 3'(WHOLE) + {2'd0, carry};
   assign phase_sum    = {1'b0, gap_phase} + {4'd0, step};
 
+  // Uncertainty growth
+  logic [19:0] growth;
+  logic [15:0] growth_fraction;
+  logic [16:0] growth_sum;
+
+  assign growth_sum = {1'b0, growth_fraction} + GROWTH_STEP;
+
   logic start_counting;
   logic fast_start;
 
-  // The fraction is carried from one gap to the next, so rounding never
-  // builds up over many gaps
+  // The advance fraction is carried from one gap to the next, so rounding
+  // never builds up over many gaps. The growth restarts with each gap and
+  // steps with the tick count, so it matches GAP_END word 3 and stops with
+  // it at 786,432, well inside its 20 bits.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      gap_ticks    <= '0;
-      gap_samples  <= '0;
-      gap_fraction <= '0;
-      gap_phase    <= '0;
+      gap_ticks       <= '0;
+      gap_samples     <= '0;
+      gap_fraction    <= '0;
+      gap_phase       <= '0;
+      growth          <= '0;
+      growth_fraction <= '0;
     end else if (start_counting) begin
-      gap_ticks   <= '0;
-      gap_samples <= fast_start ? 32'(FAST_OFFSET) : 32'(ADVANCE_OFFSET);
-      gap_phase   <= fast_start ? FAST_OFFSET_PHASE : OFFSET_PHASE;
+      gap_ticks       <= '0;
+      gap_samples     <= fast_start ? 32'(FAST_OFFSET) : 32'(ADVANCE_OFFSET);
+      gap_phase       <= fast_start ? FAST_OFFSET_PHASE : OFFSET_PHASE;
+      growth          <= '0;
+      growth_fraction <= '0;
     end else if (counting) begin
-      if (gap_ticks != '1) gap_ticks <= gap_ticks + 32'd1;
+      if (gap_ticks != '1) begin
+        gap_ticks       <= gap_ticks + 32'd1;
+        growth          <= growth + {19'd0, growth_sum[16]};
+        growth_fraction <= growth_sum[15:0];
+      end
       if (gap_samples < 32'hFFFF_FFF0) begin
         gap_samples  <= gap_samples + {29'd0, step};
         gap_fraction <= carry ? 5'(fraction_sum - 6'(DENOMINATOR)) : fraction_sum[4:0];
@@ -137,6 +158,7 @@ module gap_control
   logic [31:0] start_tick;
   logic        b_lost_at_start;
   logic [63:0] ts_capture;
+  logic [31:0] advance_bound;
   logic        a_lost_seen;
   logic        send_start;
   logic        send_end;
@@ -160,6 +182,7 @@ module gap_control
       start_tick        <= '0;
       b_lost_at_start   <= 1'b0;
       ts_capture        <= '0;
+      advance_bound     <= '0;
       a_lost_seen       <= 1'b0;
       send_start        <= 1'b0;
       send_end          <= 1'b0;
@@ -234,6 +257,8 @@ module gap_control
             advance       <= gap_samples;
             advance_ticks <= gap_ticks;
             advance_phase <= gap_phase;
+            advance_bound <= (fast_start ? 32'(FAST_UNCERTAINTY) : 32'(UNCERTAINTY))
+                             + {12'd0, growth} + {31'd0, growth_fraction != '0};
             wait_count    <= '0;
             state         <= S_APPLY;
           end
@@ -303,7 +328,7 @@ module gap_control
       3'd2: word_data = ts_capture[63:32];
       3'd3: word_data = sending_end ? last_gap_ticks : start_tick;
       3'd4: word_data = sending_end ? end_advance : {29'd0, fast_start, b_lost_at_start, 1'b1};
-      3'd5: word_data = fast_start ? 32'(FAST_UNCERTAINTY) : 32'(UNCERTAINTY);
+      3'd5: word_data = advance_bound;
       default: ;
     endcase
   end

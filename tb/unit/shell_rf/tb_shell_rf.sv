@@ -29,6 +29,12 @@ module tb_shell_rf;
   localparam int FAST_HOLD_BOUND  = 10;
   localparam int FAST_UNCERTAINTY = 4;
 
+  // Clock-monitor gaps: base uncertainty, and a gap long enough for the
+  // growth of the stated bound to pass 10 samples (54,614 ticks)
+  localparam int  MONITOR_UNCERTAINTY = 30;
+  localparam real LONG_GAP_US         = 2600.0;
+  localparam real TICK_PS             = 40000.0;
+
   // ==========================================================================
   // Fault injection
   // ==========================================================================
@@ -316,6 +322,11 @@ module tb_shell_rf;
     wait_core_cycles(cycles);
     watching = 1'b0;
   endtask
+
+  // Stated bound of a gap advance, 12/65536 samples a tick rounded up
+  function automatic longint gap_bound(input int base, input logic [31:0] ticks);
+    return longint'(base) + (longint'(ticks) * 12 + 65535) / 65536;
+  endfunction
 
   function automatic int offset_difference(input logic [11:0] a, input logic [11:0] b);
     logic [11:0] difference;
@@ -734,6 +745,7 @@ module tb_shell_rf;
       real         gap_us;
       logic [31:0] advance;
       logic [31:0] uncertainty;
+      logic [31:0] ticks;
 
       measure(200);
       offset_before  = stats_a.offset;
@@ -774,8 +786,13 @@ module tb_shell_rf;
 
       found = count_records(1'b1, REC_GAP_END, ctrl_mark, at, framing);
       check(found == 1 && framing, "gap.end_record", $sformatf("%0d GAP_END", found));
+      ticks       = found == 1 ? record_word(1'b1, at + 3) : 0;
       advance     = found == 1 ? record_word(1'b1, at + 4) : 0;
       uncertainty = found == 1 ? record_word(1'b1, at + 5) : 0;
+      check(found == 1 && longint'(uncertainty) == gap_bound(MONITOR_UNCERTAINTY, ticks),
+            "gap.uncertainty_bound",
+            $sformatf("%0d ticks, stated %0d, expected %0d", ticks, uncertainty,
+                      gap_bound(MONITOR_UNCERTAINTY, ticks)));
       check(flush_count == flushes_before + 1 && resume_count == resumes_before + 1,
             "gap.flush_and_resume",
             $sformatf("%0d flush %0d resume", flush_count - flushes_before,
@@ -809,6 +826,7 @@ module tb_shell_rf;
       int          error;
       int          flushes_before;
       logic [31:0] uncertainty;
+      logic [31:0] ticks;
       logic [31:0] flags;
 
       measure(200);
@@ -855,6 +873,7 @@ module tb_shell_rf;
       adc_a.running = 1'b1;
       wait_us(15.0);
       found = count_records(1'b1, REC_GAP_END, ctrl_mark, at, framing);
+      ticks       = found == 1 ? record_word(1'b1, at + 3) : 0;
       uncertainty = found == 1 ? record_word(1'b1, at + 5) : 0;
       measure(300);
       error = offset_difference(stats_a.offset, offset_before);
@@ -863,8 +882,12 @@ module tb_shell_rf;
       check(found == 1 && framing && flush_count == flushes_before + 1 && stats_a.count > 290
             && stats_a.value_errors == 0, $sformatf("fast_gap%0d.end_and_samples", gap),
             $sformatf("%0d GAP_END, %0d flushes", found, flush_count - flushes_before));
-      check(uncertainty == 32'(FAST_UNCERTAINTY) && error >= -int'(uncertainty)
-            && error <= int'(uncertainty), $sformatf("fast_gap%0d.timestamp_continuous", gap),
+      check(found == 1 && longint'(uncertainty) == gap_bound(FAST_UNCERTAINTY, ticks),
+            $sformatf("fast_gap%0d.uncertainty_bound", gap),
+            $sformatf("%0d ticks, stated %0d, expected %0d", ticks, uncertainty,
+                      gap_bound(FAST_UNCERTAINTY, ticks)));
+      check(uncertainty > 0 && error >= -int'(uncertainty) && error <= int'(uncertainty),
+            $sformatf("fast_gap%0d.timestamp_continuous", gap),
             $sformatf("error %0d samples, stated %0d", error, uncertainty));
     end
     dut.u_clock_gen.u_pll_core.run_on = 0.0;
@@ -945,6 +968,54 @@ module tb_shell_rf;
       end
     end
 
+    // ------------------------------------------------------------------------
+    // Long gap of both receivers
+    // ------------------------------------------------------------------------
+    begin
+      logic [11:0] offset_before;
+      realtime     stop_time;
+      int          ctrl_mark;
+      int          error;
+      longint      wall_ticks;
+      logic [31:0] ticks;
+      logic [31:0] uncertainty;
+
+      wait_us(5.0);
+      measure(200);
+      offset_before = stats_a.offset;
+      ctrl_mark     = record_mark(1'b1);
+      stop_time     = $realtime;
+      adc_a.running = 1'b0;
+      adc_b.running = 1'b0;
+      wait_us(LONG_GAP_US);
+      adc_a.running = 1'b1;
+      adc_b.running = 1'b1;
+      wall_ticks    = longint'(($realtime - stop_time) / TICK_PS);
+      wait_us(15.0);
+
+      found       = count_records(1'b1, REC_GAP_END, ctrl_mark, at, framing);
+      ticks       = found == 1 ? record_word(1'b1, at + 3) : 0;
+      uncertainty = found == 1 ? record_word(1'b1, at + 5) : 0;
+      measure(500);
+      error = offset_difference(stats_a.offset, offset_before);
+
+      // The count starts about 12 ticks after the stop and runs on through
+      // the PLL's relock (18 ticks), 64 good ticks and 4 wake ticks
+      check(found == 1 && framing && longint'(ticks) >= wall_ticks + 60
+            && longint'(ticks) <= wall_ticks + 110, "long_gap.ticks",
+            $sformatf("%0d GAP_END, %0d ticks, clocks stopped for %0d ticks", found, ticks,
+                      wall_ticks));
+      check(found == 1 && longint'(uncertainty) == gap_bound(MONITOR_UNCERTAINTY, ticks)
+            && uncertainty > 32'(MONITOR_UNCERTAINTY + 10), "long_gap.uncertainty_bound",
+            $sformatf("%0d ticks, stated %0d, expected %0d", ticks, uncertainty,
+                      gap_bound(MONITOR_UNCERTAINTY, ticks)));
+      check(stats_a.count > 450 && stats_a.value_errors == 0 && uncertainty > 0
+            && error >= -int'(uncertainty) && error <= int'(uncertainty),
+            "long_gap.timestamp_continuous",
+            $sformatf("advance %0d, error %0d samples, stated %0d",
+                      found == 1 ? record_word(1'b1, at + 4) : 0, error, uncertainty));
+    end
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -981,7 +1052,7 @@ module tb_shell_rf;
 
   // Watchdog
   initial begin
-    wait_us(4000.0);
+    wait_us(4000.0 + LONG_GAP_US);
     $display("FAIL watchdog simulation did not finish");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
