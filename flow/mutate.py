@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -42,6 +43,9 @@ CHECKS = [
     ("rtl/front/addr_table",  ["flow/run_units.py", "addr_table", "demod"]),
     ("rtl/front/combiner",    ["flow/run_units.py", "combiner"]),
     ("rtl/follower/",         ["flow/run_units.py", "follower"]),
+    ("rtl/ccm/",              ["flow/run_units.py", "ccm"]),
+    ("rtl/l2cap/",            ["flow/run_units.py", "l2cap"]),
+    ("rtl/trigger/",          ["flow/run_units.py", "trigger"]),
     ("rtl/shell/shell_host",  ["flow/run_units.py", "shell_host"]),
     ("rtl/shell/host_",       ["flow/run_units.py", "shell_host"]),
     ("rtl/shell/sdram_",      ["flow/run_units.py", "shell_host"]),
@@ -111,8 +115,15 @@ def draw(args):
 
     rtl_files = sorted(os.path.join(d, f) for d in CANDIDATE_DIRS if os.path.isdir(d)
                        for f in os.listdir(d) if f.endswith(".sv"))
+    lpf_files = ["constraints/hb_top.lpf"]
+    if args.files:
+        missing = [path for path in args.files if not os.path.isfile(path)]
+        if missing:
+            sys.exit(f"mutate: no file {' '.join(missing)}")
+        rtl_files = sorted(path for path in args.files if path.endswith(".sv"))
+        lpf_files = sorted(path for path in args.files if path.endswith(".lpf"))
     candidates = {"rtl": [], "lpf": []}
-    for path in rtl_files + ["constraints/hb_top.lpf"]:
+    for path in rtl_files + lpf_files:
         kind = "lpf" if path.endswith(".lpf") else "rtl"
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -160,60 +171,109 @@ def locate(row, files):
     return hits
 
 
+def check_copy(work_dir, label, tracked, change, command, args):
+    """The check run in a copy of the tracked files, with one line changed
+    when change is (path, number, text). Returns the exit code, None on a
+    time-out, and the lines worth printing."""
+    work = tempfile.mkdtemp(prefix=f"{label}-", dir=work_dir)
+    for name in tracked:
+        target = os.path.join(work, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(name, target)
+    if change:
+        path, number, text = change
+        with open(os.path.join(work, path)) as handle:
+            lines = handle.read().split("\n")
+        lines[number] = text
+        with open(os.path.join(work, path), "w") as handle:
+            handle.write("\n".join(lines))
+    try:
+        result = subprocess.run([sys.executable] + command, cwd=work, capture_output=True, text=True,
+                                timeout=args.time_limit)
+        code, output = result.returncode, (result.stdout + result.stderr).strip().splitlines()
+    except subprocess.TimeoutExpired:
+        code, output = None, [f"time-out after {args.time_limit} s"]
+    failures = [line.strip() for line in output if re.search(r"\bFAIL|MISMATCH|NOT caught|error", line)]
+    if not args.keep:
+        shutil.rmtree(work, ignore_errors=True)
+    return code, failures[:3] + output[-2:]
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit(f"mutate: {TABLE} has no rows")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    caught = missed = 0
+    sources = [f for f in tracked if f.endswith((".sv", ".lpf"))]
+
+    # Rows to run, and the line each one changes
+    verdicts = {}
+    planned = {}
     for row in rows:
-        if row["status"] != "active":
-            print(f"mutate {row['id']}: {row['status']} ({row['note']}), not run")
+        if row["status"] not in ("active", "missed"):
+            verdicts[row["id"]] = (None, f"{row['status']} ({row['note']}), not run", [])
             continue
-        hits = locate(row, [f for f in tracked if f.endswith((".sv", ".lpf"))])
+        hits = locate(row, sources)
         if len(hits) != 1:
-            print(f"mutate {row['id']}: line found {len(hits)} times, the row must be made to follow it")
-            missed += 1
+            verdicts[row["id"]] = (False, f"line found {len(hits)} times, the row must be made to "
+                                          f"follow it", [])
             continue
         path, number = hits[0]
         command = check_for(path)
         if command is None:
-            print(f"mutate {row['id']}: no check is mapped to {path}")
-            missed += 1
+            verdicts[row["id"]] = (False, f"no check is mapped to {path}", [])
             continue
-
-        work = tempfile.mkdtemp(prefix=f"mutant{row['id']}-", dir=args.work_dir)
-        for name in tracked:
-            target = os.path.join(work, name)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(name, target)
-        with open(os.path.join(work, path)) as handle:
-            lines = handle.read().split("\n")
-        original = lines[number]
+        with open(path) as handle:
+            original = handle.read().split("\n")[number]
         change = mutated(row["operator"], original)
         if change is None:
-            print(f"mutate {row['id']}: operator {row['operator']} no longer applies to its line")
-            missed += 1
+            verdicts[row["id"]] = (False, f"operator {row['operator']} no longer applies to its line", [])
             continue
-        lines[number] = change
-        with open(os.path.join(work, path), "w") as handle:
-            handle.write("\n".join(lines))
+        planned[row["id"]] = (row, path, number, change, command)
 
-        result = subprocess.run([sys.executable] + command, cwd=work, capture_output=True, text=True,
-                                timeout=args.time_limit)
-        tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
-        if result.returncode != 0:
-            caught += 1
-            print(f"mutate {row['id']}: caught by {' '.join(command)} ({row['operator']} at {path}:{number + 1})")
-        else:
-            missed += 1
-            print(f"mutate {row['id']}: NOT caught by {' '.join(command)} ({row['operator']} at {path}:{number + 1})")
-        for line in tail:
+    # Each check once on the unmodified copy, so that a check that fails
+    # anyway cannot count as a catch, then every mutant, side by side
+    commands = sorted({tuple(item[4]) for item in planned.values()})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        baselines = {command: pool.submit(check_copy, args.work_dir, "baseline", tracked, None,
+                                          list(command), args)
+                     for command in commands}
+        mutants = {key: pool.submit(check_copy, args.work_dir, f"mutant{key}", tracked,
+                                    (path, number, change), command, args)
+                   for key, (row, path, number, change, command) in planned.items()}
+
+        for key, (row, path, number, change, command) in planned.items():
+            where = f"{row['operator']} at {path}:{number + 1}"
+            check = " ".join(command)
+            base_code, base_lines = baselines[tuple(command)].result()
+            code, lines = mutants[key].result()
+            if base_code != 0:
+                verdicts[key] = (False, f"undecided, {check} fails on the unmodified copy ({where})",
+                                 base_lines)
+            elif code is None:
+                verdicts[key] = (False, f"undecided, {check} timed out ({where})", lines)
+            elif code != 0 and row["status"] == "active":
+                verdicts[key] = (True, f"caught by {check} ({where})", lines)
+            elif code != 0:
+                verdicts[key] = (False, f"caught by {check}, but listed as missed: make the row "
+                                        f"active ({where})", lines)
+            elif row["status"] == "missed":
+                verdicts[key] = (None, f"listed miss, not caught by {check} ({where}): "
+                                       f"{row['note']}", lines)
+            else:
+                verdicts[key] = (False, f"NOT caught by {check} ({where})", lines)
+
+    caught = failed = listed = 0
+    for row in rows:
+        ok, text, lines = verdicts[row["id"]]
+        print(f"mutate {row['id']}: {text}")
+        for line in lines:
             print("    " + line)
-        if not args.keep:
-            shutil.rmtree(work, ignore_errors=True)
-    print(f"mutants: {caught} passed, {missed} failed")
-    if missed:
+        caught += ok is True
+        failed += ok is False
+        listed += ok is None and row["status"] == "missed"
+    print(f"mutants: {caught} passed, {failed} failed, {listed} listed misses")
+    if failed:
         sys.exit(1)
 
 
@@ -224,9 +284,11 @@ def main():
     drawing.add_argument("--count", type=int, default=3)
     drawing.add_argument("--lpf", type=int, default=1, help="rows drawn from the constraints")
     drawing.add_argument("--seed", type=int, required=True)
+    drawing.add_argument("--files", nargs="+", help="draw from these files only")
     running = sub.add_parser("run")
     running.add_argument("--work-dir", default="build/mutants")
     running.add_argument("--time-limit", type=int, default=1500)
+    running.add_argument("--jobs", type=int, default=4, help="checks run side by side")
     running.add_argument("--keep", action="store_true")
     args = parser.parse_args()
     if args.command == "draw":

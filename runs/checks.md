@@ -11,6 +11,10 @@ were made in scratch copies outside the repository.
 | flow/hold.py                   | register-to-register net of 0.05 ns                     | bound -0.145 ns, exit 1                   |
 | flow/lint.py                   | `assign build_code = 9'd1;` in hb_core                  | WIDTHTRUNC, both builds FAILED, exit 1    |
 | flow/run_units.py              | follower run script with a shell syntax error           | unit counted failed (no summary), exit 1  |
+| flow/mutate.py, unmodified copy | row 13's check mapped to an unknown unit               | row undecided and failed, exit 1          |
+| flow/mutate.py, listed miss    | row 11 marked missed                                    | caught but listed as missed, exit 1       |
+| tb/top/run_cases.py            | compare.py without its optional window line             | tests/test_tb_compare.py 2 failed         |
+| tb/top/release_race.py         | reference window starting 150 samples before the release | 2 copies refused at -184, exit 1         |
 
 ```
 pinplan: adc_a_data[0]: W1 is PIO B, not the true side of a pair
@@ -23,3 +27,59 @@ The hold check is a bound, not a path analysis: nextpnr-ecp5 reports setup only,
 takes the smallest register clock-to-output of the speed grade (0.328 ns) plus the smallest routed
 delay into each same-clock endpoint, against the largest hold time of any ECP5 cell input
 (0.323 ns) and an assumed global clock skew of 0.20 ns. The skew figure is assumed, not measured.
+
+## Planted faults
+
+flow/mutate.py draws each row's line at random from the files it is given and applies one
+operator of its fixed list in a copy of the tracked files. Every check named by a row is first
+run on an unmodified copy, and a row counts as caught only when that run passed and the
+mutant's run failed. Rows 4 and up were drawn with `mutate.py draw --seed 23 --count 1 --lpf 0
+--files <unit files>`, one unit at a time, and the two equivalent rows were replaced with seed
+24. The following table gives the run of `python3 flow/mutate.py run --work-dir <scratch>` on
+a working tree of commit 92d376f that also held uncommitted RTL changes of other work, with the
+table of this record.
+
+| Row | Unit                      | Fault                                                    | Result                                      |
+|-----|---------------------------|----------------------------------------------------------|---------------------------------------------|
+| 1   | constraints               | LVCMOS25 for LVDS on adc_a_data[1]                       | caught, pinplan                             |
+| 2   | SDRAM ring                | staging write pointer stepped backwards                  | caught, shell_host 9 failed                 |
+| 3   | follower                  | central retransmit test inverted                         | caught, follower 29 failed                  |
+| 4   | capture and deskew        | phase move test inverted (deskew.sv)                     | caught, shell_rf watchdog, simulation hangs |
+| 5   | channelizer               | DFT fetch valid during reset                             | equivalent, not run                         |
+| 6   | demodulator               | search amplitude step subtracted                         | caught, demod 3 failed                      |
+| 7   | combiner                  | B read address moved during A copies                     | equivalent, not run                         |
+| 8   | follower recovery engine  | engine index starts at 2 instead of 1                    | caught, follower 4 failed                   |
+| 9   | ccm (aes128.sv)           | key cache hit on a repeated launch alone                 | caught, ccm 13 failed                       |
+| 10  | l2cap                     | bit 12 set in the offset after a pool refusal            | caught, l2cap 1 failed (export pool)        |
+| 11  | trigger engine            | match count stepped by 2                                 | caught, trigger 1 failed (chain)            |
+| 12  | record builder            | padding words of an ended source set to 1                | listed miss, shell_host 0 failed            |
+| 13  | host bridge               | command read without data or buffer room                 | caught, shell_host 38 failed                |
+| 14  | register bus master       | read data returned for a write or an error               | listed miss, shell_host 0 failed            |
+| 15  | channelizer               | DFT partial sum subtracted                               | caught, channelizer 33 failed               |
+| 16  | combiner                  | copy queue count decremented on admit                    | caught, combiner 17 failed                  |
+
+```
+mutate 4: caught by flow/run_units.py shell_rf (ne-to-eq at rtl/shell/deskew.sv:250)
+    unit shell_rf: 10 passed, 1 failed, 195 s
+mutate 12: listed miss, not caught by flow/run_units.py shell_host (const-plus-one at rtl/shell/record_builder.sv:183)
+mutants: 12 passed, 0 failed, 2 listed misses
+```
+
+The run took 9 min 12 s of wall time (32 min 55 s of CPU) with four checks side by side, on a
+15-core machine that other jobs kept at a load of 19 to 25. The three rows before took 3 min
+20 s (5 min 10 s of CPU), one at a time, at a load of 2 to 7. The follower testbench is the
+longest check (216 to 264 s in each of its three runs).
+
+Rows 5 and 7 are equivalent. In row 5 the extra fetches come only in reset and the clock
+after it, with stage_ready held low, and every row load rewrites columns 0 to 10 before the
+next stage_ready. In row 7 B's read address also moves while A is copied, but B's data is taken
+only when the tag selects B, and a read has no side effect.
+
+Rows 12 and 14 are real faults that the unit testbench misses, and they stay listed with the
+status missed. A listed miss is run every time and fails the run once it is caught. Row 12
+needs a source that ends its record before the length in its header, which the record builder
+pads with zero words. Row 14 needs a register stub that returns nonzero data with a write
+acknowledge or an error, because the Interface Description makes the response data zero for
+both. tb/unit/shell_host does neither. Whether the short top-level list catches them was not
+run. Row 4 is caught only by the testbench's watchdog, so the first failing check names no
+deskew figure.
