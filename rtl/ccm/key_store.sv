@@ -33,21 +33,29 @@ module key_store
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
+  // The request is registered here, a clock inside REG_ACK_CYCLES, because
+  // the core's register request is placed far from the key RAM
+  reg_req_t   request;
   logic       hit;
   logic [5:0] word;
   logic [5:0] index;
   logic [1:0] kind;
 
-  assign hit   = reg_req.strobe && reg_req.addr[15:8] == BASE_CCM[15:8] && reg_req.addr[7:2] <= WORD_KEY_CMD;
-  assign word  = reg_req.addr[7:2];
-  assign index = reg_req.wdata[5:0];
-  assign kind  = reg_req.wdata[9:8];
+  always_ff @(posedge clk) begin
+    request <= reg_req;
+    if (rst) request.strobe <= 1'b0;
+  end
+
+  assign hit   = request.strobe && request.addr[15:8] == BASE_CCM[15:8] && request.addr[7:2] <= WORD_KEY_CMD;
+  assign word  = request.addr[7:2];
+  assign index = request.wdata[5:0];
+  assign kind  = request.wdata[9:8];
 
   always_ff @(posedge clk) begin
     reg_rsp <= REG_RSP_IDLE;
     if (hit) reg_rsp.ack <= 1'b1;
 
-    if (hit && reg_req.write && word < WORD_KEY_CMD) staged[word[2:0]] <= reg_req.wdata;
+    if (hit && request.write && word < WORD_KEY_CMD) staged[word[2:0]] <= request.wdata;
 
     if (commit_count != 0) begin
       commit_count <= commit_count - 1'b1;
@@ -59,12 +67,12 @@ module key_store
 
     // A command copies the staged words, so the host can stage the next key
     // while the eight RAM writes run.
-    if (hit && reg_req.write && word == WORD_KEY_CMD) begin
+    if (hit && request.write && word == WORD_KEY_CMD) begin
       for (int k = 0; k < 4; k++) staged[k] <= '0;
       if (kind != 2'd3 && !(kind == 2'd2 && index[5])) begin
         commit_entry <= (kind == 2'd2) ? {2'b10, index[4:0]} : {1'b0, index};
         entry_valid[(kind == 2'd2) ? {2'b10, index[4:0]} : {1'b0, index}] <= 1'b0;
-        if (!reg_req.wdata[12]) begin
+        if (!request.wdata[12]) begin
           commit_words <= {staged[7], staged[6], staged[5], staged[4],
                            staged[3], staged[2], staged[1], staged[0]};
           commit_pair  <= kind == 2'd1;

@@ -195,6 +195,35 @@ module hb_core
   );
 
   // --------------------------------------------------------------------------
+  // Combiner to follower, registered both ways
+  // --------------------------------------------------------------------------
+  // The combiner's queue is a distributed RAM read without a register, and the
+  // follower compares the descriptor through carry chains in the clock it is
+  // offered, so the descriptor crosses one stage with a spare entry
+  pkt_desc_t slice_desc;
+  logic      slice_desc_valid;
+  logic      slice_desc_ready;
+  pkt_desc_t spare_desc;
+  logic      spare_desc_valid;
+
+  assign comb_desc_ready = !spare_desc_valid;
+
+  always_ff @(posedge clk) begin
+    if (slice_desc_ready || !slice_desc_valid) begin
+      slice_desc       <= spare_desc_valid ? spare_desc : comb_desc;
+      slice_desc_valid <= spare_desc_valid || comb_desc_valid;
+      spare_desc_valid <= 1'b0;
+    end else if (comb_desc_valid && !spare_desc_valid) begin
+      spare_desc       <= comb_desc;
+      spare_desc_valid <= 1'b1;
+    end
+    if (rst_unit_follower) begin
+      slice_desc_valid <= 1'b0;
+      spare_desc_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Follower
   // --------------------------------------------------------------------------
   pkt_desc_t     follow_desc;
@@ -218,9 +247,9 @@ module hb_core
     .resume         (resume_local),
     .rst            (rst_unit_follower),
     .rst_issue      (rst_unit_follower_issue),
-    .in_desc        (comb_desc),
-    .in_desc_valid  (comb_desc_valid),
-    .in_desc_ready  (comb_desc_ready),
+    .in_desc        (slice_desc),
+    .in_desc_valid  (slice_desc_valid),
+    .in_desc_ready  (slice_desc_ready),
     .in_pay         (comb_pay),
     .in_pay_valid   (comb_pay_valid),
     .in_pay_ready   (comb_pay_ready),
@@ -346,6 +375,9 @@ module hb_core
   // Capture gate, export build only
   // --------------------------------------------------------------------------
   reg_rsp_t trigger_rsp;
+  logic     unit_desc_valid;
+  logic     unit_pay_valid;
+  logic     unit_rec_valid;
 
   if (BUILD == BUILD_EXPORT) begin : g_trigger
     trigger u_trigger (
@@ -361,29 +393,35 @@ module hb_core
       .in_rec_valid   (gate_rec_valid),
       .in_rec_ready   (gate_rec_ready),
       .out_desc       (pkt_desc),
-      .out_desc_valid (pkt_desc_valid),
+      .out_desc_valid (unit_desc_valid),
       .out_desc_ready (pkt_desc_ready),
       .out_pay        (pay_word),
-      .out_pay_valid  (pay_valid),
+      .out_pay_valid  (unit_pay_valid),
       .out_pay_ready  (pay_ready),
       .out_rec        (rec),
-      .out_rec_valid  (rec_valid),
+      .out_rec_valid  (unit_rec_valid),
       .out_rec_ready  (rec_ready),
       .reg_req        (reg_req_local),
       .reg_rsp        (trigger_rsp)
     );
   end else begin : g_no_trigger
     assign pkt_desc        = gate_desc;
-    assign pkt_desc_valid  = gate_desc_valid;
+    assign unit_desc_valid = gate_desc_valid;
     assign gate_desc_ready = pkt_desc_ready;
     assign pay_word        = gate_pay;
-    assign pay_valid       = gate_pay_valid;
+    assign unit_pay_valid  = gate_pay_valid;
     assign gate_pay_ready  = pay_ready;
     assign rec             = gate_rec;
-    assign rec_valid       = gate_rec_valid;
+    assign unit_rec_valid  = gate_rec_valid;
     assign gate_rec_ready  = rec_ready;
     assign trigger_rsp     = REG_RSP_IDLE;
   end
+
+  // The units see the core reset a clock late through their own copies, so the
+  // streams to the shell are closed by the reset itself
+  assign pkt_desc_valid = unit_desc_valid && !rst;
+  assign pay_valid      = unit_pay_valid && !rst;
+  assign rec_valid      = unit_rec_valid && !rst;
 
   // --------------------------------------------------------------------------
   // Register responses
