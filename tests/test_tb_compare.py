@@ -97,8 +97,9 @@ def test_excuse_window(tmp_path):
 def test_optional_records(tmp_path):
     _, failed, text = run(tmp_path, RECORDS, [RECORDS[0], RECORDS[2]], optional=(1,))
     assert failed == 0 and "1 optional records absent" in text
+    assert "optional window: 1 records of 3" in text
     _, failed, text = run(tmp_path, RECORDS, RECORDS, optional=(1,))
-    assert failed == 0 and "optional" not in text
+    assert failed == 0 and "absent" not in text
 
     # present but different, or another record optional
     changed = [list(r) for r in RECORDS]
@@ -118,6 +119,22 @@ def test_optional_records(tmp_path):
     other[1] += 48
     _, failed, text = run(tmp_path, RECORDS, [RECORDS[0], other, RECORDS[2]], optional=(1,))
     assert failed == 1 and "PACKET ts 48712 unexpected" in text
+
+
+def test_case_fails_without_optional_window(tmp_path, monkeypatch):
+    write_stream(tmp_path / "expected.txt", RECORDS, optional=(1,))
+    write_stream(tmp_path / "stream.txt", RECORDS)
+    write_result(tmp_path / "tb_result.txt", ["CHECK PASS capture_A 0 errors"])
+    result = run_cases.compare_case(str(tmp_path), "full", "case", {}, [], [], 0.0)
+    assert result[3] == 0 and result[4] == "[optional 1 of 3]"
+
+    # a compare whose summary has lost the line
+    def silent(expected, actual, testbench, out, notes, checks):
+        print("9 passed, 0 failed", file=out)
+        return 9, 0
+    monkeypatch.setattr(run_cases.compare, "compare", silent)
+    result = run_cases.compare_case(str(tmp_path), "full", "case", {}, [], [], 0.0)
+    assert result[3] == 1 and "no optional window line" in result[4]
 
 
 def test_reference_stretches(tmp_path):

@@ -33,19 +33,23 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top \
 #   Short: every shell and advertising case on the full build, the
 #   advertising case on the export build, one encrypted connection and one
 #   connection across a clock gap on both, longest first so four runners
-#   finish together. Full adds the longer link scenarios and the cases of
-#   the review rows. Cases that fail for a unit not yet built are listed in
+#   finish together. Full adds the longer link scenarios, the long gaps
+#   with the oscillator 50 ppm off and the cases of the review rows. Cases that fail for a unit not yet built are listed in
 #   known_misses.txt.
 # ============================================================================
 SHORT_CASES := full:conn_encrypted export:conn_encrypted full:conn_gap export:conn_gap \
-               full:adv_secondary full:addr_collide \
+               full:adv_secondary full:addr_collide full:reset_core \
                export:adv_primary full:adv_primary full:aperture full:resets full:b_loss \
-               full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays
+               full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays \
+               full:reset_rxb full:reset_sdram full:reset_host
 FULL_CASES  := $(SHORT_CASES) full:conn_exchange export:conn_exchange full:link_features \
                export:link_features full:l2cap_longest export:l2cap_longest full:stale_key \
                full:enc_update export:enc_update full:l2cap_pool export:l2cap_pool \
                full:link_short export:link_short full:counter_search full:key_paths \
-               full:gap_supervision export:gap_supervision
+               full:gap_supervision export:gap_supervision full:gap_50ms_minus50 \
+               full:gap_50ms_plus50 full:gap_10ms_minus50 full:gap_10ms_plus50 \
+               full:gap_1ms_minus50 full:gap_1ms_plus50 export:reset_core export:reset_rxb \
+               export:reset_sdram export:reset_host
 MISSES      := --known-misses $(TB)/known_misses.txt
 
 # Line coverage (tb/coverage): the short list and the cases that reach the
@@ -74,24 +78,23 @@ full:
 
 # ============================================================================
 # Full-length runs, outside CI
-#   busy48 on both builds side by side, every record against the model, then
-#   the share of connection events followed with each miss listed. Each
-#   build takes about an hour of simulation and as long again for the
-#   reference.
+#   busy48 and busy96 on both builds side by side, every record against the
+#   model, then the share of connection events followed with each miss
+#   listed. Each case takes about an hour of simulation and as long again
+#   for the reference.
 # ============================================================================
 RUN_OUT    := $(ROOT)/build/toptb
-LONG_CASES := full:busy48 export:busy48
+LONG_CASES := full:busy48 export:busy48 full:busy96 export:busy96
 
 full-runs:
 	-$(MAKE) -j 2 OUT=$(RUN_OUT) build-full build-export
 	@status=0; \
-	python3 $(TB)/run_cases.py --root $(ROOT) --binaries $(RUN_OUT) --jobs 2 --timeout 43200 \
+	python3 $(TB)/run_cases.py --root $(ROOT) --binaries $(RUN_OUT) --jobs 4 --timeout 43200 \
 	  $(LONG_CASES) || status=1; \
-	for build in full export; do \
-	  events=$(RUN_OUT)/cases/$${build}_busy48/events.txt; \
-	  python3 $(TB)/follow_events.py $(RUN_OUT)/cases/$${build}_busy48 --build $$build \
-	    > $$events || status=1; \
-	  cat $$events; \
+	for case in $(LONG_CASES); do \
+	  build=$${case%%:*}; out=$(RUN_OUT)/cases/$${build}_$${case#*:}; \
+	  python3 $(TB)/follow_events.py $$out --build $$build > $$out/events.txt || status=1; \
+	  cat $$out/events.txt; \
 	done; \
 	exit $$status
 

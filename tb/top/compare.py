@@ -285,6 +285,8 @@ def compare(expected_path, actual_path, testbench_path=None, out=sys.stdout, not
         print(f"{excused_count} records inside reset or gap windows not compared", file=out)
     if absent_count:
         print(f"{absent_count} optional records absent", file=out)
+    optional_count = sum(1 for record in wanted if record.optional)
+    print(f"optional window: {optional_count} records of {len(wanted)}", file=out)
     print(f"{passed} passed, {failed} failed", file=out)
     return passed, failed
 

@@ -19,12 +19,19 @@ PACKET = 0x01
 CONN_CREATE = 0x06
 CONN_RELEASE = 0x07
 TABLE_FULL = 0x08
+MINIMUM_WORDS = {PACKET: 6, CONN_CREATE: 5, CONN_RELEASE: 5, TABLE_FULL: 5}
 RELEASE_TIMEOUT = 0
 SYNC_SAMPLES = 40 * 88
 SLOT_NONE = 127
 DIR_CENTRAL = 1
 FLAG_DESYNC = 1 << 1
 FLAG_OUTSIDE = 1 << 2
+FLAG_CREATE = 1 << 7
+HEADER_CRC_OK = 1 << 0
+ADV_AA = 0x8E89BED6
+REQUEST_TYPE = 0x05
+REQUEST_LENGTH = 34
+COPY_SAMPLES = 88
 
 # A packet is found within this many samples of its expected sync timestamp.
 # Packets of one event on one channel are at least 150 us apart.
@@ -37,26 +44,52 @@ MATCH_SAMPLES = 600
 class Stream:
     def __init__(self, path):
         records, problems = compare.read_records(path)
+        for record in records:
+            if len(record.words) < MINIMUM_WORDS.get(record.kind, 3):
+                problems.append(f"{path}:{record.line}: {record.name} record of "
+                                f"{len(record.words)} words")
         if problems:
-            raise ValueError(f"{path}: " + "; ".join(problems[:3]))
+            raise ValueError("; ".join(problems[:3]))
+        if not records:
+            raise ValueError(f"{path}: no records")
         self.packets = collections.defaultdict(list)
         self.created = collections.defaultdict(list)
         self.refused = {}
+        self.refusals = []
         self.released = collections.defaultdict(list)
+        self.requests = []
+        self.advertising = 0
         for record in records:
-            if record.kind == PACKET and len(record.words) >= 6:
+            if record.kind == PACKET:
                 chan = record.words[3] & 0x3F
                 self.packets[(record.words[5], chan)].append(record)
-            elif record.kind == CONN_CREATE and len(record.words) >= 5:
+                if record.words[5] == ADV_AA and not record.optional:
+                    self.advertising += 1
+                    self._request(record)
+            elif record.kind == CONN_CREATE:
                 self.created[record.words[4]].append((record.ts, record.words[3] & 0x7F))
-            elif record.kind == CONN_RELEASE and len(record.words) >= 5:
+            elif record.kind == CONN_RELEASE:
                 self.released[record.words[4]].append((record.ts, (record.words[3] >> 8) & 0xFF,
                                                        record.words[3] >> 16))
-            elif record.kind == TABLE_FULL and len(record.words) >= 5:
-                self.refused[record.words[4]] = (record.words[3] >> 8) & 1
+            elif record.kind == TABLE_FULL:
+                cause = (record.words[3] >> 8) & 1
+                self.refused[record.words[4]] = cause
+                self.refusals.append((record.ts, record.words[4], cause))
         for bucket in self.packets.values():
             bucket.sort(key=lambda r: r.ts)
         self.times = {key: [r.ts for r in bucket] for key, bucket in self.packets.items()}
+
+    # Connection requests with a good CRC, as the packet path takes them
+    def _request(self, record):
+        header = (record.words[0] >> 16) & 0xFF
+        pdu = b"".join(word.to_bytes(4, "little") for word in record.words[6:])
+        if not header & HEADER_CRC_OK or len(pdu) < 18:
+            return
+        if pdu[0] & 0x0F != REQUEST_TYPE or pdu[1] != REQUEST_LENGTH:
+            return
+        self.requests.append({"ts": record.ts, "aa": int.from_bytes(pdu[14:18], "little"),
+                              "slot": (record.words[3] >> 8) & 0x7F,
+                              "create": bool((record.words[3] >> 24) & FLAG_CREATE)})
 
     def find(self, aa, chan, ts):
         times = self.times.get((aa, chan), [])
@@ -138,6 +171,10 @@ def scenario_events(scene):
 
 def read_ts0(path):
     testbench = compare.read_testbench(path)
+    if testbench["problems"]:
+        raise ValueError(f"{path}: " + "; ".join(testbench["problems"][:3]))
+    if not testbench["end"]:
+        raise ValueError(f"{path}: no END line, the simulation did not finish")
     if testbench["segments"]:
         raise ValueError("the timestamp base changed during the file (gap or reset), "
                          "events can only be scored on one base")
@@ -145,6 +182,62 @@ def read_ts0(path):
     if ts0 < 0:
         raise ValueError("TS0_A not measured")
     return ts0
+
+
+# ----------------------------------------------------------------------------
+# Slots and refusals
+# ----------------------------------------------------------------------------
+def slot_accounting(image, model, gated, out):
+    """Prints who held a slot and who was refused, and returns the faults:
+    a CONN_CREATE or TABLE_FULL that differs from the model, a request that
+    got neither, and advertising records lost against the model."""
+    faults = []
+
+    def tally(stream):
+        causes = collections.Counter(cause for _, _, cause in stream.refusals)
+        return f"{len(stream.created)}, {causes[0]} and {causes[1]}"
+
+    print(f"  slots: connections that held a slot, requests refused with TABLE_FULL cause 0 "
+          f"and cause 1: {tally(image)} (model {tally(model)})"
+          + (", as recorded behind the capture gate" if gated else ""), file=out)
+
+    for aa in sorted(set(image.created) | set(model.created)):
+        if (aa in image.created) != (aa in model.created):
+            side = "image" if aa in image.created else "model"
+            faults.append(f"aa {aa:08x}: CONN_CREATE in the {side} only")
+    for aa in sorted(set(image.refused) | set(model.refused)):
+        if image.refused.get(aa) != model.refused.get(aa):
+            faults.append(f"aa {aa:08x}: TABLE_FULL cause {image.refused.get(aa)} in the image, "
+                          f"{model.refused.get(aa)} in the model")
+
+    # The gate can keep a request and discard the record of its outcome
+    if gated:
+        print(f"  requests: {len(image.requests)} recorded, outcome not checked behind the "
+              f"capture gate", file=out)
+    else:
+        answered = 0
+        for request in image.requests:
+            refused = [cause for ts, aa, cause in image.refusals
+                       if aa == request["aa"] and abs(ts - request["ts"]) <= COPY_SAMPLES]
+            if refused and (request["create"] or request["slot"] != SLOT_NONE):
+                faults.append(f"request aa {request['aa']:08x} at {request['ts']}: TABLE_FULL but "
+                              f"slot {request['slot']}{' and CREATE' if request['create'] else ''}")
+            elif not refused and not (request["create"] and request["slot"] != SLOT_NONE):
+                faults.append(f"request aa {request['aa']:08x} at {request['ts']}: "
+                              f"neither a slot nor TABLE_FULL")
+            else:
+                answered += 1
+        print(f"  requests: {answered} of {len(image.requests)} got a slot or TABLE_FULL "
+              f"(model {len(model.requests)} requests)", file=out)
+
+    print(f"  advertising: {image.advertising} PACKET records, model {model.advertising} "
+          f"not optional", file=out)
+    if image.advertising < model.advertising:
+        faults.append(f"{model.advertising - image.advertising} advertising records fewer "
+                      f"than the model")
+    for fault in faults:
+        print(f"  SLOT FAULT {fault}", file=out)
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -163,6 +256,7 @@ def score(case_dir, build, threshold, bar, stream_name="stream.txt", expected_na
     followed = 0
     misses = []
     skipped = collections.Counter()
+    links = collections.defaultdict(lambda: [0, 0])
     for event in scenario_events(scene):
         if event["counter"] < first_counter:
             skipped[f"before counter {first_counter}"] += 1
@@ -193,19 +287,28 @@ def score(case_dir, build, threshold, bar, stream_name="stream.txt", expected_na
             skipped["no record in the model, discarded by its capture gate"] += 1
             continue
         counted += 1
+        links[event["link"]][1] += 1
         cause = judge(image, event, ts)
         if cause is None:
             followed += 1
+            links[event["link"]][0] += 1
         else:
             misses.append((event, cause, model_cause or "followed"))
 
     share = 100.0 * followed / counted if counted else 0.0
     met = counted > 0 and share >= bar
-    print(f"{scene['name']}: {followed} of {counted} connection events at or above "
+    held = " of the connections that held a slot" if 0 in model.refused.values() else ""
+    print(f"{scene['name']}: {followed} of {counted} connection events{held} at or above "
           f"{threshold:g} dB followed, {share:.2f}% against {bar:g}%, "
           f"{'met' if met else 'NOT MET'}", file=out)
+    whole = sum(1 for done, total in links.values() if done == total)
+    print(f"  connections: {len(links)} with counted events, {whole} with every one followed",
+          file=out)
     for reason, count in sorted(skipped.items()):
         print(f"  not counted: {count} event{'s' if count != 1 else ''}, {reason}", file=out)
+    if slot_accounting(image, model, gated, out):
+        met = False
+        print(f"{scene['name']}: slots or records differ from the model, NOT MET", file=out)
     if misses:
         print(f"  {len(misses)} missed events:", file=out)
     for event, cause, model_cause in misses:

@@ -156,6 +156,20 @@ def reference_runs(stretches, gaps):
             runs[-1]["offsets"].append((offset_a, offset_b))
         else:
             runs.append({"start": start, "offsets": [(offset_a, offset_b)], "gaps": []})
+
+    # A gap whose advance was exact leaves the offsets as they were and so
+    # starts no stretch. It still goes to the run that holds it, or the
+    # reference would decode the packets sent while the receivers stopped.
+    for hold, resume in gaps:
+        if any(gap[0] == hold for run in runs for gap in run["gaps"]):
+            continue
+        owner = None
+        for run in runs:
+            if run["start"] + run["offsets"][0][0] <= hold:
+                owner = run
+        if owner is not None:
+            owner["gaps"].append((hold, resume) + owner["offsets"][-1])
+            owner["gaps"].sort()
     return runs
 
 
@@ -220,6 +234,25 @@ def expect_checks(expected, stream, wanted):
             checks.append((count >= low and (high is None or count <= high), f"expect_{kind}_{label}",
                            f"{count} records with word {word} & {mask:08x} = {value:08x}, "
                            f"{wanted} wanted"))
+    return checks
+
+
+def resume_checks(expected, stream, wanted):
+    """PACKET records after the first GAP_END of the image that carry the slot
+    of their connection's CONN_CREATE, in both streams."""
+    records, _ = compare.read_records(stream)
+    ends = [r.ts for r in records if r.kind == 0x03]
+    checks = []
+    for label, path in (("model", expected), ("image", stream)):
+        if not ends:
+            checks.append((False, f"followed_after_gap_{label}", "no GAP_END in the image stream"))
+            continue
+        found, _ = compare.read_records(path)
+        slots = {r.words[4]: r.words[3] & 0x7F for r in found if r.kind == 0x06 and len(r.words) > 4}
+        count = sum(1 for r in found if r.kind == 0x01 and len(r.words) > 5 and r.ts > ends[0]
+                    and slots.get(r.words[5]) == (r.words[3] >> 8) & 0x7F)
+        checks.append((count >= wanted, f"followed_after_gap_{label}",
+                       f"{count} labelled PACKET records after the gap, at least {wanted} wanted"))
     return checks
 
 
@@ -413,18 +446,28 @@ def compare_case(out, build, name, case, notes, addresses, began):
     report = os.path.join(out, "compare.txt")
     checks = collide_checks(stream, addresses) if addresses else []
     checks += expect_checks(expected, stream, case.get(f"expect_{build}", []))
+    if "followed_after_gap" in case:
+        checks += resume_checks(expected, stream, case["followed_after_gap"])
     if f"follow_{build}" in case:
         checks += follow_check(out, build, case[f"follow_{build}"])
     with open(report, "w") as handle:
         passed, failures = compare.compare(expected, stream, os.path.join(out, "tb_result.txt"),
                                            out=handle, notes=notes, checks=checks)
     first = ""
+    window = None
     with open(report) as handle:
         for line in handle:
-            if line.startswith("MISMATCH"):
+            if line.startswith("MISMATCH") and not first:
                 first = line.strip()[9:]
-                break
-    return (build, name, passed, failures, first, time.time() - began)
+            match = re.fullmatch(r"optional window: (\d+) records of (\d+)", line.strip())
+            if match:
+                window = f"optional {match.group(1)} of {match.group(2)}"
+
+    # A compare that does not report its optional window fails the case
+    if window is None:
+        failures += 1
+        window = "no optional window line in compare.txt"
+    return (build, name, passed, failures, f"[{window}] {first}".rstrip(), time.time() - began)
 
 
 def main(argv=None):
@@ -470,7 +513,12 @@ def main(argv=None):
             case = f"{build}:{name}"
             status = "ok  " if failures == 0 else "FAIL"
             if case in known:
-                if failures:
+                # A line may give the number of checks that its fault fails, so
+                # that another failure in the same case still fails the run
+                count, _, _ = known[case].partition(" ")
+                if failures and count.isdigit() and failures != int(count):
+                    first = f"{failures} checks failed, the known miss accounts for {count}: {first}"
+                elif failures:
                     status = "MISS"
                     misses.append((case, failures, known[case]))
                     failures = 0

@@ -39,8 +39,18 @@ module tb_top #(
   localparam logic [15:0] DESKEW_PATTERN1 = 16'h1050;
   localparam logic [15:0] DESKEW_TAPS     = 16'h1054;
   localparam logic [15:0] DESKEW_ERRORS   = 16'h1060;
+  localparam logic [15:0] DEMOD_A_ALT     = 16'h1100;
+  localparam logic [15:0] DEMOD_A_PACKETS = 16'h110C;
+  localparam logic [15:0] COMB_MATCHED    = 16'h1204;
+  localparam logic [15:0] COMB_SINGLES    = 16'h1208;
+  localparam logic [15:0] FOLLOW_STATUS   = 16'h1304;
+  localparam logic [15:0] FOLLOW_CREATED  = 16'h1310;
+  localparam logic [15:0] FOLLOW_RELEASED = 16'h1314;
+  localparam logic [15:0] RECORDS_KEPT    = 16'h1700;
   localparam logic [15:0] RING_FILL       = 16'h2000;
   localparam logic [15:0] RING_DROPPED    = 16'h2004;
+  localparam logic [15:0] RING_WRITE      = 16'h2008;
+  localparam logic [15:0] RING_READ       = 16'h200C;
   localparam logic [15:0] RING_STATUS     = 16'h2010;
   localparam logic [15:0] RING_SIZE       = 16'h2014;
   localparam logic [15:0] UNMAPPED_CTRL   = 16'h0FF0;
@@ -149,8 +159,10 @@ module tb_top #(
     .test_mode (test_mode[1]), .pattern (pattern_b)
   );
 
-  // Domain resets seen from outside the RTL, for the link and SDRAM models
-  assign link_reset    = dut.u_shell.rst_host || dut.u_shell.rst_sdram;
+  // Domain resets seen from outside the RTL, for the link and SDRAM models.
+  // Only a clk_host reset can cut an upstream record, because the bridge
+  // sends committed words only and a clk_sdram reset keeps them.
+  assign link_reset    = dut.u_shell.rst_host;
   assign sdram_restart = dut.u_shell.rst_sdram;
 
   // ==========================================================================
@@ -165,6 +177,7 @@ module tb_top #(
   int     b_wander_ps;
   int     drift_ps;
   real    osc_ppm;
+  real    osc_period_ps;
   real    ft_ppm;
   int     stall_at;
   int     stall_samples;
@@ -173,6 +186,8 @@ module tb_top #(
   int     gap_us;
   int     gap_b_only;
   int     reset_at;
+  string  reset_alone;
+  int     reset_stall_us;
   string  b_delays;
   int     timeout_ms;
   int     excuse_back;
@@ -193,6 +208,7 @@ module tb_top #(
     if (!$value$plusargs("b_wander_ps=%d", b_wander_ps)) b_wander_ps = 40;
     if (!$value$plusargs("drift_ps=%d", drift_ps)) drift_ps = 120;
     if (!$value$plusargs("osc_ppm=%f", osc_ppm)) osc_ppm = 30.0;
+    if (!$value$plusargs("osc_period_ps=%f", osc_period_ps)) osc_period_ps = 0.0;
     if (!$value$plusargs("ft_ppm=%f", ft_ppm)) ft_ppm = -25.0;
     if (!$value$plusargs("stall_at=%d", stall_at)) stall_at = -1;
     if (!$value$plusargs("stall_samples=%d", stall_samples)) stall_samples = 0;
@@ -201,6 +217,8 @@ module tb_top #(
     if (!$value$plusargs("gap_us=%d", gap_us)) gap_us = 300;
     if (!$value$plusargs("gap_b_only=%d", gap_b_only)) gap_b_only = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
+    if (!$value$plusargs("reset_alone=%s", reset_alone)) reset_alone = "";
+    if (!$value$plusargs("reset_stall_us=%d", reset_stall_us)) reset_stall_us = 0;
     if (!$value$plusargs("b_delays=%s", b_delays)) b_delays = "";
     if (!$value$plusargs("timeout_ms=%d", timeout_ms)) timeout_ms = 60;
     if (!$value$plusargs("excuse_back=%d", excuse_back)) excuse_back = 40_000;
@@ -284,8 +302,11 @@ module tb_top #(
     real period;
     osc_25m = 1'b0;
     edge_time = 3_000.0;
+    // A case that sets osc_period_ps runs the oscillator at exactly that
+    // period, without the slow wander of the default
     forever begin
-      period = 40_000.0 / (1.0 + (osc_ppm + 2.0 * $sin(edge_time / 1.0e9)) * 1.0e-6);
+      if (osc_period_ps > 0.0) period = osc_period_ps;
+      else period = 40_000.0 / (1.0 + (osc_ppm + 2.0 * $sin(edge_time / 1.0e9)) * 1.0e-6);
       #(longint'(edge_time) - $time);
       osc_25m = 1'b1;
       #(longint'(edge_time + period / 2.0) - $time);
@@ -609,6 +630,261 @@ module tb_top #(
   end
 
   // ==========================================================================
+  // Ports in reset
+  //   Every case watches each domain's ports while the logic behind them is
+  //   in reset. A transfer is taken at an edge where valid and ready are
+  //   both high before the edge.
+  // ==========================================================================
+  localparam int CORE  = 0;
+  localparam int RXB   = 1;
+  localparam int SDRAM = 2;
+  localparam int HOST  = 3;
+  localparam int CTRL  = 4;
+
+  localparam string DOMAIN_NAMES [5] = '{"core", "rxb", "sdram", "host", "ctrl"};
+
+  int     reset_cycles [5];
+  int     port_errors [5];
+  string  port_first [5];
+  int     sdram_clock_edges;
+  logic   rxb_reset_before;
+  logic [4:0] unit_reset_seen = '0;
+
+  initial begin
+    for (int d = 0; d < 5; d++) begin
+      reset_cycles[d] = 0;
+      port_errors[d] = 0;
+      port_first[d] = "";
+    end
+    sdram_clock_edges = 0;
+    rxb_reset_before = 1'b0;
+  end
+
+  function automatic void port_taken(int domain, bit taken, string port);
+    if (!taken) return;
+    port_errors[domain]++;
+    if (port_first[domain] == "") port_first[domain] = $sformatf("%s at %0t ps", port, $time);
+    if (port_errors[domain] <= 8)
+      $display("[%0t] %s port open in reset: %s", $time, DOMAIN_NAMES[domain], port);
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    if (dut.u_shell.rst_core) begin
+      reset_cycles[CORE]++;
+      port_taken(CORE, dut.samples_a.valid || dut.samples_b.valid, "sample stream valid");
+      port_taken(CORE, dut.u_shell.sample_b_valid, "B FIFO read valid");
+      port_taken(CORE, dut.pkt_desc_valid && dut.pkt_desc_ready, "descriptor into the shell");
+      port_taken(CORE, dut.pay_valid && dut.pay_ready, "payload word into the shell");
+      port_taken(CORE, dut.core_rec_valid && dut.core_rec_ready, "core record into the shell");
+      port_taken(CORE, dut.u_shell.u_shell_host.pkt_desc_valid
+                 && dut.u_shell.u_shell_host.pkt_desc_ready, "descriptor into the record builder");
+      port_taken(CORE, dut.u_shell.u_shell_host.pay_valid && dut.u_shell.u_shell_host.pay_ready,
+                 "payload word into the record builder");
+      port_taken(CORE, dut.u_shell.u_shell_host.core_rec_valid
+                 && dut.u_shell.u_shell_host.core_rec_ready, "core record into the record builder");
+      port_taken(CORE, dut.u_shell.u_shell_host.shell_rec_valid
+                 && dut.u_shell.u_shell_host.shell_rec_ready, "shell record into the record builder");
+      port_taken(CORE, dut.u_shell.u_shell_host.core_buffer.write, "crossing buffer write");
+      port_taken(CORE, dut.u_shell.u_shell_host.core_bus_req.strobe, "register request");
+    end
+
+    // Units inside hb_core reset on the clock from their own copies of the
+    // reset, so their outputs are checked from the second edge of it
+    if (unit_reset_seen[0]) port_taken(CORE, dut.u_core.bins_a.valid, "channelizer A bin-sample");
+    if (unit_reset_seen[1]) port_taken(CORE, dut.u_core.bins_b.valid, "channelizer B bin-sample");
+    if (unit_reset_seen[2]) port_taken(CORE, dut.u_core.desc_a_valid, "demodulator A descriptor");
+    if (unit_reset_seen[3]) port_taken(CORE, dut.u_core.desc_b_valid, "demodulator B descriptor");
+    if (unit_reset_seen[4] || dut.u_core.u_follower.init_busy)
+      port_taken(CORE, dut.u_core.comb_desc_valid && dut.u_core.comb_desc_ready,
+                 "follower descriptor during its slot sweep");
+    unit_reset_seen = {dut.u_core.rst_unit_follower, dut.u_core.rst_unit_demod_b, dut.u_core.rst_unit_demod_a,
+                       dut.u_core.rst_unit_chan_b, dut.u_core.rst_unit_chan_a};
+  end
+
+  // The write pointer must still be zero after every edge taken in reset
+  always @(posedge dut.u_shell.clk_rxb) begin
+    if (rxb_reset_before)
+      port_taken(RXB, dut.u_shell.u_fifo_b.write_pointer != 0, "B FIFO write pointer moved");
+    if (dut.u_shell.rst_rxb) reset_cycles[RXB]++;
+    rxb_reset_before = dut.u_shell.rst_rxb;
+  end
+
+  always @(posedge dut.u_shell.clk_sdram) begin
+    if (dut.u_shell.rst_sdram) begin
+      reset_cycles[SDRAM]++;
+      port_taken(SDRAM, dut.u_shell.u_shell_host.core_side_valid && dut.u_shell.u_shell_host.core_side_ready,
+                 "core crossing read");
+      port_taken(SDRAM, dut.u_shell.u_shell_host.ctrl_side_valid && dut.u_shell.u_shell_host.ctrl_side_ready,
+                 "clk_ctrl crossing read");
+      port_taken(SDRAM, dut.u_shell.u_shell_host.host_buffer.write, "host crossing write");
+      port_taken(SDRAM, dut.u_shell.u_shell_host.sdram_bus_req.strobe, "register request");
+      port_taken(SDRAM, !dut.u_shell.u_shell_host.sdram_dq_pins.g_bit[0].released, "SDRAM data driven");
+    end
+  end
+
+  always @(posedge sdram_clk) begin
+    if (dut.u_shell.rst_sdram) begin
+      sdram_clock_edges++;
+      port_taken(SDRAM, !sdram_cs_n, $sformatf("SDRAM command %b%b%b", sdram_ras_n, sdram_cas_n, sdram_we_n));
+    end
+  end
+
+  always @(posedge dut.u_shell.clk_host) begin
+    if (dut.u_shell.rst_host) begin
+      reset_cycles[HOST]++;
+      port_taken(HOST, dut.u_shell.u_shell_host.ring_word_valid && dut.u_shell.u_shell_host.ring_word_ready,
+                 "ring crossing read");
+      port_taken(HOST, dut.u_shell.u_shell_host.response_word_valid
+                 && dut.u_shell.u_shell_host.response_word_ready, "response crossing read");
+      port_taken(HOST, dut.u_shell.u_shell_host.command_push && dut.u_shell.u_shell_host.command_push_ready,
+                 "command buffer write");
+      port_taken(HOST, !dut.u_shell.u_shell_host.ft_data_pins.g_bit[0].released, "bridge data driven");
+    end
+  end
+
+  always @(posedge ft_clk) begin
+    if (dut.u_shell.rst_host) begin
+      port_taken(HOST, !ft_rxf_n && !ft_oe_n && !ft_rd_n, "bridge FIFO word taken");
+      port_taken(HOST, !ft_txe_n && !ft_wr_n, "upstream word sent");
+    end
+  end
+
+  always @(posedge dut.u_shell.clk_ctrl) begin
+    if (dut.u_shell.rst_ctrl_regs) begin
+      reset_cycles[CTRL]++;
+      port_taken(CTRL, dut.u_shell.u_shell_host.command_valid && dut.u_shell.u_shell_host.command_ready,
+                 "command taken");
+      port_taken(CTRL, dut.u_shell.u_shell_host.response_valid && dut.u_shell.u_shell_host.response_ready,
+                 "response crossing write");
+      port_taken(CTRL, dut.u_shell.ctrl_reg_req.strobe, "register request");
+      port_taken(CTRL, dut.u_shell.u_shell_host.core_request && dut.u_shell.u_shell_host.core_request_ready,
+                 "core bridge request");
+      port_taken(CTRL, dut.u_shell.u_shell_host.sdram_request
+                 && dut.u_shell.u_shell_host.sdram_request_ready, "sdram bridge request");
+      port_taken(CTRL, !adc_a_csb || !adc_b_csb, "ADC serial transfer");
+    end
+  end
+
+  // ==========================================================================
+  // Record tracking
+  //   Records are followed through the core crossing, into the ring and
+  //   into the host crossing, and matched with the upstream stream by their
+  //   words, so that what a reset keeps and drops can be named.
+  // ==========================================================================
+  typedef struct {
+    string  key;
+    string  prefix;
+    longint ts;
+    longint at;
+  } tracked_t;
+
+  tracked_t    core_commits [$];
+  tracked_t    ring_records [$];
+  tracked_t    host_commits [$];
+  logic [31:0] core_partial [$];
+  logic [31:0] ring_partial [$];
+  logic [31:0] host_partial [$];
+  int          received_keys [string];
+  int          received_prefixes [string];
+  longint      received_at [string];
+  int          received_types [int];
+  bit          tracking;
+
+  initial begin
+    #1;
+    tracking = reset_alone inside {"core", "rxb", "sdram", "host"};
+  end
+
+  function automatic string record_prefix(logic [31:0] words [$]);
+    return $sformatf("%08x%08x%08x", words[0], words.size() > 1 ? words[1] : 32'h0,
+                     words.size() > 2 ? words[2] : 32'h0);
+  endfunction
+
+  function automatic string record_key(logic [31:0] words [$]);
+    logic [31:0] folded;
+    folded = '0;
+    foreach (words[k]) folded = {folded[30:0], folded[31]} ^ words[k];
+    return $sformatf("%s%08x%04x", record_prefix(words), folded, words.size());
+  endfunction
+
+  function automatic tracked_t track_entry(logic [31:0] words [$]);
+    tracked_t item;
+    item.key = record_key(words);
+    item.prefix = record_prefix(words);
+    item.ts = words.size() > 2 ? longint'({words[2], words[1]}) : -1;
+    item.at = $time;
+    return item;
+  endfunction
+
+  function automatic void note_received(logic [31:0] words [$]);
+    string key;
+    string prefix;
+    key = record_key(words);
+    prefix = record_prefix(words);
+    if (!received_keys.exists(key)) received_keys[key] = 0;
+    if (!received_prefixes.exists(prefix)) received_prefixes[prefix] = 0;
+    received_keys[key]++;
+    received_prefixes[prefix]++;
+    received_at[key] = $time;
+    if (!received_types.exists(int'(words[0][31:24]))) received_types[int'(words[0][31:24])] = 0;
+    received_types[int'(words[0][31:24])]++;
+  endfunction
+
+  function automatic bit was_received(string key, longint limit = -1);
+    if (!received_keys.exists(key)) return 1'b0;
+    return limit < 0 || received_at[key] < limit;
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    if (tracking) begin
+      if (dut.u_shell.rst_core) core_partial.delete();
+      else if (dut.u_shell.u_shell_host.core_buffer.write) begin
+        core_partial.push_back(dut.u_shell.u_shell_host.core_buffer_data[31:0]);
+        if (dut.u_shell.u_shell_host.core_buffer_data[32]) begin
+          core_commits.push_back(track_entry(core_partial));
+          core_partial.delete();
+        end
+      end
+    end
+  end
+
+  always @(posedge dut.u_shell.clk_sdram) begin
+    if (tracking) begin
+      if (dut.u_shell.rst_sdram) begin
+        ring_partial.delete();
+        host_partial.delete();
+      end else begin
+        if (dut.u_shell.u_shell_host.merged_valid && dut.u_shell.u_shell_host.merged_ready) begin
+          ring_partial.push_back(dut.u_shell.u_shell_host.merged_data);
+          if (ring_partial.size() == int'(ring_partial[0][15:0])) begin
+            ring_records.push_back(track_entry(ring_partial));
+            ring_partial.delete();
+          end
+        end
+        if (dut.u_shell.u_shell_host.host_buffer.write) begin
+          host_partial.push_back(dut.u_shell.u_shell_host.host_side_data[31:0]);
+          if (dut.u_shell.u_shell_host.host_side_data[32]) begin
+            host_commits.push_back(track_entry(host_partial));
+            host_partial.delete();
+          end
+        end
+      end
+    end
+  end
+
+  // Host commands through the command buffer, by tag
+  logic [7:0] commands_pushed [$];
+  logic [7:0] commands_started [$];
+
+  always @(posedge dut.u_shell.clk_host)
+    if (tracking && dut.u_shell.u_shell_host.command_push && dut.u_shell.u_shell_host.command_push_ready)
+      commands_pushed.push_back(dut.u_shell.u_shell_host.command_word[55:48]);
+
+  always @(posedge dut.u_shell.clk_ctrl)
+    if (tracking && dut.u_shell.u_shell_host.command_valid && dut.u_shell.u_shell_host.command_ready)
+      commands_started.push_back(dut.u_shell.u_shell_host.command_data[55:48]);
+
+  // ==========================================================================
   // Host link
   // ==========================================================================
   typedef struct {
@@ -791,8 +1067,8 @@ module tb_top #(
 
   // Upstream parser
   //   Records are framed by the length in their first word. A reset of
-  //   clk_host or clk_sdram may cut the record in progress, so framing
-  //   restarts at the first word sent after it.
+  //   clk_host may cut the record in progress, so framing restarts at the
+  //   first word sent after it.
   initial begin
     int          position;
     int          mark_index;
@@ -817,6 +1093,7 @@ module tb_top #(
           record_count++;
           if (words[0][31:24] == 8'hF0) response(words);
           else begin
+            note_received(words);
             $fdisplay(stream_file, "# %s %0d", name, {words[2], words[1]});
             foreach (words[k]) $fdisplay(stream_file, "%08x", words[k]);
             if (words[0][31:24] inside {8'h02, 8'h03, 8'h04, 8'h05, 8'h0A}) begin
@@ -1036,7 +1313,7 @@ module tb_top #(
 
   // Domain reset with back-to-back accesses queued behind it
   task automatic reset_domain(int bit_index, string name, logic [15:0] probe, logic [31:0] want,
-                              bit responses_lost);
+                              bit responses_lost, bit excuse_window = 1'b1);
     int          first;
     int          count;
     int          last;
@@ -1044,7 +1321,8 @@ module tb_top #(
     int          served;
     int          index;
     bit          seen_ok;
-    note($sformatf("EXCUSE %0d %0d", longint'(dut.ts_now) - excuse_back, longint'(dut.ts_now) + 8_800));
+    if (excuse_window)
+      note($sformatf("EXCUSE %0d %0d", longint'(dut.ts_now) - excuse_back, longint'(dut.ts_now) + 8_800));
     issue(2'b10, SYS_RESET, 32'(1) << bit_index, first);
     count = 40;
     for (int k = 0; k < count; k++) begin
@@ -1126,6 +1404,412 @@ module tb_top #(
           $sformatf("TICKS %0d then %0d over %0d ns", ticks_before, ticks_after, ($time - start) / 1000));
   endtask
 
+  // ==========================================================================
+  // Domain resets alone
+  //   Each task requests one domain's reset through SYS RESET in mid-traffic,
+  //   checks the registers and records that the reset clears and keeps, and
+  //   sends an access that the domain meets in its first cycle out of reset.
+  // ==========================================================================
+  longint      reset_start;
+  longint      reset_end;
+  int          core_held_from;
+  int          core_commits_at_start;
+  logic [31:0] core_in_flight [$];
+  int          ring_at_start;
+  int          host_at_start;
+  logic [7:0]  commands_pending [$];
+  int          started_at_start;
+  bit          hooks_done;
+
+  // Settling time of the commit crossings after a release
+  localparam longint SETTLE_PS = 2_000_000;
+
+  // Core and sdram accesses are gated by the master's alive flags, which
+  // follow the reset by a few clk_ctrl cycles. To reach the first cycle the
+  // flag is forced high during the reset, so the master forwards the next
+  // probe into the domain while it is still in reset.
+  task automatic release_alive(int domain);
+    if (domain == CORE) begin
+      wait (!dut.u_shell.u_reset_control.core_in_reset);
+      repeat (4) @(posedge dut.u_shell.clk_ctrl);
+      release dut.u_shell.core_alive;
+    end else begin
+      wait (!dut.u_shell.u_reset_control.sdram_in_reset);
+      repeat (4) @(posedge dut.u_shell.clk_ctrl);
+      release dut.u_shell.sdram_alive;
+    end
+  endtask
+
+  task automatic first_probe_check(string name, int index, bit strobe, logic [15:0] address,
+                                   logic [15:0] probe, logic [31:0] want);
+    check({"reset_", name, "_first_cycle_access"}, strobe && address == probe && commands[index].done
+          && !commands[index].error && commands[index].data == want,
+          $sformatf("strobe %0d address %04x in the first cycle, response error %0d data %08x, want %08x",
+                    strobe, address, commands[index].error, commands[index].data, want));
+  endtask
+
+  // Host stall so that the ring and the host crossing hold records when the
+  // reset lands, with the bridge streaming again
+  task automatic stall_before_reset();
+    if (reset_stall_us <= 0) return;
+    stall = 1'b1;
+    #(longint'(reset_stall_us) * 1_000_000);
+    stall = 1'b0;
+    @(negedge ft_txe_n);
+  endtask
+
+  // clk_core alone. The core crossing's read side is held so that records
+  // committed before the reset are still unread when it lands, and its write
+  // side once a record is part written, so that the reset meets a record in
+  // flight. Both holds are plain handshake stalls.
+  task automatic reset_core_alone();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] kept_before;
+    logic [31:0] counts_before;
+    int          first;
+    bit          strobe;
+    logic [15:0] address;
+    longint      ts_after;
+    longint      start;
+
+    // Registers that the reset returns to their reset values
+    expect_write("core_reset_set_samples", DESKEW_SAMPLES, 32'd1024);
+    expect_write("core_reset_set_pattern0", DESKEW_PATTERN0, 32'h0012_3456);
+    expect_write("core_reset_set_pattern1", DESKEW_PATTERN1, 32'h0065_4321);
+    expect_write("core_reset_set_alternate", DESKEW_CONTROL, 32'h0);
+    expect_read("core_reset_samples_set", DESKEW_SAMPLES, 32'd1024);
+    expect_read("core_reset_pattern0_set", DESKEW_PATTERN0, 32'h0012_3456);
+    expect_read("core_reset_pattern1_set", DESKEW_PATTERN1, 32'h0065_4321);
+    expect_read("core_reset_alternate_set", DESKEW_CONTROL, 32'h0, 32'h2);
+    read_register(FOLLOW_STATUS, data, error);
+    check("core_reset_slot_in_use", !error && data[7:0] >= 1, $sformatf("FOLLOWER STATUS %08x", data));
+    read_register(RECORDS_KEPT, kept_before, error);
+    read_register(ALIGN_COUNTS, counts_before, error);
+
+    // Records committed and one in flight
+    force dut.u_shell.u_shell_host.core_side_valid = 1'b0;
+    core_held_from = core_commits.size();
+    start = $time;
+    while (!(core_commits.size() > core_held_from && core_partial.size() >= 3)
+           && $time - start < 64'd2_000_000_000)
+      @(negedge dut.clk_core);
+    force dut.u_shell.u_shell_host.core_buffer_ready = 1'b0;
+
+    hooks_done = 1'b0;
+    fork
+      begin
+        wait (dut.u_shell.rst_core);
+        reset_start = $time;
+        core_commits_at_start = core_commits.size();
+        core_in_flight = core_partial;
+        force dut.u_shell.core_alive = 1'b1;
+        release dut.u_shell.u_shell_host.core_buffer_ready;
+        wait (!dut.u_shell.rst_core);
+        reset_end = $time;
+        @(posedge dut.clk_core);
+        #1;
+        strobe = dut.u_shell.u_shell_host.core_bus_req.strobe;
+        address = dut.u_shell.u_shell_host.core_bus_req.addr;
+        ts_after = longint'(dut.ts_now);
+        release_alive(CORE);
+        #(SETTLE_PS);
+        release dut.u_shell.u_shell_host.core_side_valid;
+        hooks_done = 1'b1;
+      end
+    join_none
+    first = commands.size();
+    reset_domain(0, "core", DEMOD_A_ALT, 32'd256, 0);
+    wait (hooks_done);
+
+    // Counters that restart, read before any packet can end after the reset
+    expect_read("core_reset_demod_packets_cleared", DEMOD_A_PACKETS, 32'h0);
+    expect_read("core_reset_combiner_matched_cleared", COMB_MATCHED, 32'h0);
+    expect_read("core_reset_combiner_singles_cleared", COMB_SINGLES, 32'h0);
+    first_probe_check("core", first + 1, strobe, address, DEMOD_A_ALT, 32'd256);
+    check("core_reset_timestamp_restart", ts_after <= 2, $sformatf("ts_now %0d in the first cycle", ts_after));
+    note("EXCUSE 0 8800");
+
+    // Cleared and kept
+    expect_read("core_reset_samples_default", DESKEW_SAMPLES, 32'd4096);
+    expect_read("core_reset_pattern0_default", DESKEW_PATTERN0, 32'h0055_5555);
+    expect_read("core_reset_pattern1_default", DESKEW_PATTERN1, 32'h00AA_AAAA);
+    expect_read("core_reset_alternate_default", DESKEW_CONTROL, 32'h2, 32'h2);
+    expect_read("core_reset_follower_slots_freed", FOLLOW_STATUS, 32'h0, 32'hFF);
+    expect_read("core_reset_follower_created_cleared", FOLLOW_CREATED, 32'h0);
+    expect_read("core_reset_follower_released_cleared", FOLLOW_RELEASED, 32'h0);
+    read_register(RECORDS_KEPT, data, error);
+    check("core_reset_records_kept_cleared", !error && data <= 4 && kept_before > 4,
+          $sformatf("KEPT %0d before, %0d after", kept_before, data));
+    read_register(ALIGN_COUNTS, data, error);
+    check("core_reset_align_counts_cleared", !error && data[31:16] == 0 && data[15:0] < counts_before[15:0],
+          $sformatf("COUNTS %08x before, %08x after", counts_before, data));
+    expect_read("core_reset_kept_trim", ALIGN_TRIM, 32'(current_trim));
+    for (int rx = 0; rx < 2; rx++)
+      for (int w = 0; w < 3; w++)
+        expect_read($sformatf("core_reset_kept_taps_rx%0d_word%0d", rx, w),
+                    DESKEW_TAPS + 16'(rx) * B_OFFSET + 16'(4 * w), tap_word(trained_taps, rx, w));
+    note("SHELL SLIP 0");
+    note("SHELL RX_PRESENCE 1");
+  endtask
+
+  // clk_rxb alone: receiver B leaves and returns, A and the core run on
+  task automatic reset_rxb_alone();
+    logic [31:0] counts_before;
+    logic [31:0] data;
+    logic        error;
+    bit          streaming;
+    bit          dropped;
+    bit          back;
+    bit          first_write;
+
+    read_register(ALIGN_COUNTS, counts_before, error);
+    hooks_done = 1'b0;
+    fork
+      begin
+        wait (dut.u_shell.rst_rxb);
+        reset_start = $time;
+        streaming = dut.samples_b.valid;
+        wait (!dut.u_shell.rst_rxb);
+        reset_end = $time;
+        @(posedge dut.u_shell.clk_rxb);
+        #1;
+        first_write = dut.u_shell.u_fifo_b.write_pointer == 1;
+        hooks_done = 1'b1;
+      end
+      begin
+        longint start;
+        start = $time;
+        while (dut.b_present && $time - start < 64'd50_000_000) @(posedge dut.clk_core);
+        dropped = !dut.b_present;
+        start = $time;
+        while (!dut.b_present && $time - start < 64'd1_000_000_000) @(posedge dut.clk_core);
+        back = dut.b_present;
+      end
+    join_none
+    expected_slips++;
+    reset_domain(3, "rxb", DESKEW_TAPS + B_OFFSET, tap_word(trained_taps, 1, 0), 0);
+    wait (hooks_done);
+    wait_samples(88_000);
+
+    check("rxb_reset_mid_traffic", streaming, "B samples valid when the reset landed");
+    check("rxb_reset_first_cycle_write", first_write, "B FIFO write pointer 1 after the first clk_rxb edge");
+    check("rxb_reset_b_present", dropped && back, $sformatf("dropped %0d, back %0d", dropped, back));
+    read_register(ALIGN_COUNTS, data, error);
+    check("rxb_reset_align_counts", !error && data[15:0] == counts_before[15:0] + 16'd1
+          && data[31:16] == counts_before[31:16] + 16'd1,
+          $sformatf("COUNTS %08x before, %08x after", counts_before, data));
+    note("SHELL RX_PRESENCE 2");
+  endtask
+
+  // clk_sdram alone: the ring and the unread crossing words are lost, the
+  // controller initializes again without the power-up pause
+  task automatic reset_sdram_alone();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] write_before;
+    int          first;
+    int          inits_before;
+    longint      init_time;
+    bit          strobe;
+    logic [15:0] address;
+
+    stall_before_reset();
+    read_register(RING_WRITE, write_before, error);
+    hooks_done = 1'b0;
+    fork
+      begin
+        wait (dut.u_shell.rst_sdram);
+        reset_start = $time;
+        ring_at_start = ring_records.size();
+        host_at_start = host_commits.size();
+        force dut.u_shell.sdram_alive = 1'b1;
+        wait (!dut.u_shell.rst_sdram);
+        reset_end = $time;
+        inits_before = u_sdram.inits;
+        @(posedge dut.u_shell.clk_sdram);
+        #1;
+        strobe = dut.u_shell.u_shell_host.sdram_bus_req.strobe;
+        address = dut.u_shell.u_shell_host.sdram_bus_req.addr;
+        fork
+          release_alive(SDRAM);
+        join_none
+        init_time = -1;
+        while (u_sdram.inits == inits_before && $time - reset_end < 64'd200_000_000)
+          @(posedge dut.u_shell.clk_sdram);
+        if (u_sdram.inits > inits_before) init_time = $time - reset_end;
+        hooks_done = 1'b1;
+      end
+    join_none
+    first = commands.size();
+    reset_domain(1, "sdram", RING_SIZE, RING_WORDS, 0, 0);
+    wait (hooks_done);
+
+    first_probe_check("sdram", first + 1, strobe, address, RING_SIZE, RING_WORDS);
+    check("sdram_reset_initialized_again", init_time >= 0 && init_time < 64'd20_000_000,
+          $sformatf("mode register loaded %0d ns after the release", init_time / 1000));
+    read_register(RING_WRITE, data, error);
+    check("sdram_reset_ring_pointers_cleared", !error && data < write_before && write_before > 0,
+          $sformatf("RING WRITE %0d before, %0d after", write_before, data));
+    expect_read("sdram_reset_ring_status", RING_STATUS, 32'h1);
+  endtask
+
+  // clk_host alone: the host crossings' unread words are lost, the ring and
+  // the command buffer keep theirs
+  task automatic reset_host_alone();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] read_before;
+    bit          room;
+    bit          first_read;
+
+    read_register(RING_READ, read_before, error);
+    stall_before_reset();
+    hooks_done = 1'b0;
+    fork
+      begin
+        wait (dut.u_shell.rst_host);
+        reset_start = $time;
+        ring_at_start = ring_records.size();
+        host_at_start = host_commits.size();
+        started_at_start = commands_started.size();
+        commands_pending = commands_pushed[commands_started.size():$];
+        wait (!dut.u_shell.rst_host);
+        reset_end = $time;
+        room = dut.u_shell.u_shell_host.command_free >= 2 && !dut.u_shell.u_shell_host.ft_rxf_q;
+        @(posedge dut.u_shell.clk_host);
+        #1;
+        first_read = !ft_oe_n;
+        hooks_done = 1'b1;
+      end
+    join_none
+    reset_domain(2, "host", SYS_SCRATCH, 32'h1234_5678, 1, 0);
+    wait (hooks_done);
+
+    check("host_reset_first_cycle_access", room && first_read,
+          $sformatf("command room and a word waiting %0d, ft_oe_n low after the first clk_host edge %0d",
+                    room, first_read));
+    begin
+      int kept;
+      kept = 0;
+      foreach (commands_pending[k])
+        for (int j = started_at_start; j < commands_started.size(); j++)
+          if (commands_started[j] == commands_pending[k]) begin
+            kept++;
+            break;
+          end
+      check("host_reset_commands_kept", commands_pending.size() > 0 && kept == commands_pending.size(),
+            $sformatf("%0d of %0d commands in the buffer at the reset executed after it", kept,
+                      commands_pending.size()));
+    end
+    read_register(RING_READ, data, error);
+    check("host_reset_ring_pointer_kept", !error && data > read_before,
+          $sformatf("RING READ %0d before, %0d after", read_before, data));
+  endtask
+
+  // Records against what each reset keeps and drops, once the ring has
+  // drained. Records that a reset may drop are excused one by one.
+  task automatic check_reset_records();
+    int lost;
+    int kept;
+    int held;
+    int late;
+    int twice;
+    foreach (received_keys[key]) if (received_keys[key] > 1) twice++;
+
+    case (reset_alone)
+      "core": begin
+        string missing;
+        held = core_commits_at_start - core_held_from;
+        kept = 0;
+        missing = "none";
+        for (int k = core_held_from; k < core_commits_at_start; k++)
+          if (was_received(core_commits[k].key)) kept++;
+          else if (missing == "none") missing = $sformatf("%s committed at %0t ps", core_commits[k].prefix,
+                                                          core_commits[k].at);
+        check("core_reset_committed_kept", held > 0 && kept == held,
+              $sformatf("%0d of %0d records committed and unread at the reset received, first missing %s",
+                        kept, held, missing));
+        check("core_reset_record_in_flight_dropped", core_in_flight.size() >= 3
+              && !received_prefixes.exists(record_prefix(core_in_flight)),
+              $sformatf("%0d words in flight, header %08x", core_in_flight.size(),
+                        core_in_flight.size() > 0 ? core_in_flight[0] : 32'h0));
+        check("core_reset_no_release", !received_types.exists(8'h07),
+              "no CONN_RELEASE for the slots that the reset freed");
+      end
+
+      "sdram": begin
+        int ordered;
+        ordered = 1;
+        for (int k = 0; k < host_at_start; k++)
+          if (k >= ring_at_start || ring_records[k].key != host_commits[k].key) ordered = 0;
+        check("sdram_reset_ring_order", ordered, "host crossing took the ring's records in order");
+        kept = 0;
+        held = 0;
+        for (int k = 0; k < host_at_start; k++) begin
+          if (was_received(host_commits[k].key)) kept++;
+          if (!was_received(host_commits[k].key, reset_start)) held++;
+        end
+        check("sdram_reset_host_crossing_kept", held > 0 && kept == host_at_start,
+              $sformatf("%0d of %0d records committed to the host crossing received, %0d unsent at the reset",
+                        kept, host_at_start, held));
+        lost = 0;
+        for (int k = host_at_start; k < ring_at_start; k++) begin
+          if (!was_received(ring_records[k].key)) lost++;
+          note($sformatf("EXCUSE %0d %0d", ring_records[k].ts, ring_records[k].ts));
+        end
+        check("sdram_reset_ring_cleared", ring_at_start > host_at_start && lost == ring_at_start - host_at_start,
+              $sformatf("%0d of %0d records in the ring at the reset lost", lost, ring_at_start - host_at_start));
+        kept = 0;
+        late = 0;
+        foreach (core_commits[k]) begin
+          if (core_commits[k].at > reset_end + SETTLE_PS) begin
+            late++;
+            if (was_received(core_commits[k].key)) kept++;
+          end else if (core_commits[k].at > reset_start - SETTLE_PS && !was_received(core_commits[k].key))
+            note($sformatf("EXCUSE %0d %0d", core_commits[k].ts, core_commits[k].ts));
+        end
+        check("sdram_reset_records_after", late > 0 && kept == late,
+              $sformatf("%0d of %0d records committed after the reset received", kept, late));
+        check("sdram_reset_no_record_twice", twice == 0, $sformatf("%0d records received twice", twice));
+      end
+
+      "host": begin
+        lost = 0;
+        held = 0;
+        for (int k = 0; k < host_at_start; k++)
+          if (!was_received(host_commits[k].key, reset_start)) begin
+            held++;
+            if (!was_received(host_commits[k].key)) lost++;
+            note($sformatf("EXCUSE %0d %0d", host_commits[k].ts, host_commits[k].ts));
+          end
+        check("host_reset_crossing_cleared", held > 0 && lost == held,
+              $sformatf("%0d of %0d records unsent in the host crossing at the reset lost", lost, held));
+        kept = 0;
+        late = 0;
+        held = 0;
+        foreach (host_commits[k]) begin
+          if (host_commits[k].at > reset_end + SETTLE_PS) begin
+            late++;
+            if (was_received(host_commits[k].key)) kept++;
+            for (int j = 0; j < ring_at_start; j++)
+              if (ring_records[j].key == host_commits[k].key) begin
+                held++;
+                break;
+              end
+          end else if (host_commits[k].at >= reset_start && !was_received(host_commits[k].key))
+            note($sformatf("EXCUSE %0d %0d", host_commits[k].ts, host_commits[k].ts));
+        end
+        check("host_reset_ring_kept", held > 0 && kept == late,
+              $sformatf("%0d of %0d records sent to the host crossing after the reset received, %0d were in the ring",
+                        kept, late, held));
+        check("host_reset_no_record_twice", twice == 0, $sformatf("%0d records received twice", twice));
+      end
+
+      default: ;
+    endcase
+  endtask
+
   // Register commands of the scenario, timed from the start of the file
   task automatic play_host_file();
     int          handle;
@@ -1156,6 +1840,13 @@ module tb_top #(
   // Main sequence
   // ==========================================================================
   int trained_taps [2][12];
+
+  // A core reset restarts the timestamp and the alignment counts
+  bit core_reset;
+  initial begin
+    #1;
+    core_reset = reset_at >= 0 && reset_alone inside {"", "core"};
+  end
 
   initial begin
     logic [31:0] data;
@@ -1340,6 +2031,9 @@ module tb_top #(
       note("SHELL RX_PRESENCE any");
     end
 
+    // A realign before the file, so that a core reset has counts to clear
+    if (reset_alone == "core") realign_check("core_reset_setup");
+
     // Play the file
     read_register(ALIGN_COUNTS, data, error);
     slips_before = data[15:0];
@@ -1371,7 +2065,16 @@ module tb_top #(
         expect_read("stall_no_drop", RING_DROPPED, 0);
       end
 
-      if (reset_at >= 0) begin
+      if (reset_at >= 0 && reset_alone != "") begin
+        wait (air_index[0] >= file_start + reset_at);
+        case (reset_alone)
+          "core":  reset_core_alone();
+          "rxb":   reset_rxb_alone();
+          "sdram": reset_sdram_alone();
+          "host":  reset_host_alone();
+          default: check("reset_alone_known", 0, reset_alone);
+        endcase
+      end else if (reset_at >= 0) begin
         wait (air_index[0] >= file_start + reset_at);
         reset_domain(0, "core", ALIGN_TRIM, 32'(current_trim), 0);
         check("core_reset_timestamp_restart", longint'(dut.ts_now) < 88_000,
@@ -1456,11 +2159,12 @@ module tb_top #(
     read_register(CLK_GAPS, gaps_register, error);
 
     read_register(ALIGN_COUNTS, data, error);
-    if (reset_at < 0)
+    if (!core_reset) begin
       check("align_slips", !error && int'(16'(data[15:0] - 16'(slips_before))) == expected_slips,
             $sformatf("%0d realignments during the file, %0d expected",
                       int'(16'(data[15:0] - 16'(slips_before))), expected_slips));
-    if (reset_at < 0) note($sformatf("SHELL SLIP %0d", expected_slips));
+      note($sformatf("SHELL SLIP %0d", expected_slips));
+    end
     finish_case();
   end
 
@@ -1468,6 +2172,8 @@ module tb_top #(
   // End of case
   // ==========================================================================
   task automatic finish_case();
+    longint stopped_samples;
+    stopped_samples = (gap_at >= 0) ? longint'(gap_us) * 88 : 0;
     for (int rx = 0; rx < 2; rx++) begin
       string label;
       label = rx ? "B" : "A";
@@ -1478,7 +2184,7 @@ module tb_top #(
                  stale_samples[rx]);
       if (samples > 0) begin
         check({"ts0_found_", label}, ts0[rx] >= 0);
-        check({"capture_", label}, capture_errors[rx] == 0 && tracked[rx] > samples / 2,
+        check({"capture_", label}, capture_errors[rx] == 0 && tracked[rx] > (samples - stopped_samples) / 2,
               $sformatf("%0d errors in %0d samples, first %s", capture_errors[rx], tracked[rx],
                         capture_first[rx]));
       end
@@ -1513,8 +2219,15 @@ module tb_top #(
     check("record_lengths", length_errors == 0, $sformatf("%0d, first %s", length_errors, length_first));
     if (samples > 0)
       check("a_timestamps_kept", ts0[0] >= 0 && segment_count[0] == ((gap_at >= 0 && !gap_b_only) ? 1 : 0)
-                                 + ((reset_at >= 0) ? 1 : 0),
+                                 + (core_reset ? 1 : 0),
             $sformatf("%0d changes of the A timestamp offset during the file", segment_count[0]));
+    for (int d = 0; d < 5; d++)
+      check({"port_closed_", DOMAIN_NAMES[d]}, reset_cycles[d] > 0 && port_errors[d] == 0,
+            $sformatf("%0d transfers in %0d cycles of reset, first %s", port_errors[d], reset_cycles[d],
+                      port_first[d]));
+    check("sdram_clock_low_in_reset", sdram_clock_edges == 0,
+          $sformatf("%0d sdram_clk rising edges while clk_sdram was in reset", sdram_clock_edges));
+    check_reset_records();
     check_shell_records();
     note($sformatf("TB %0d passed, %0d failed, %0d records received", passes, failures, record_count));
     note("END");
@@ -1555,14 +2268,16 @@ module tb_top #(
         longint ticks;
         longint error;
         longint correction;
+        longint bound;
         ticks = end_words[3];
         advance = end_words[4];
         correction = gap_fast ? 36 : 44;
         check("gap_advance_formula",
               advance >= (ticks * 352) / 100 + correction - 1 && advance <= (ticks * 352) / 100 + correction + 1,
               $sformatf("ticks %0d advance %0d, expected ticks x 3.52 + %0d", ticks, advance, correction));
-        check("gap_uncertainty", longint'(end_words[5]) == (gap_fast ? 4 : 30),
-              $sformatf("uncertainty %0d, expected %0d", end_words[5], gap_fast ? 4 : 30));
+        bound = (gap_fast ? 4 : 30) + (ticks * 12 + 65535) / 65536;
+        check("gap_uncertainty", longint'(end_words[5]) == bound,
+              $sformatf("ticks %0d uncertainty %0d, expected %0d", ticks, end_words[5], bound));
         check("gap_length_register", longint'(last_gap_register) == ticks && gaps_register == 1,
               $sformatf("CLK_LAST_GAP %0d, CLK_GAPS %0d, GAP_END ticks %0d", last_gap_register,
                         gaps_register, ticks));
