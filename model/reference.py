@@ -12,7 +12,7 @@ import time
 
 from . import packet_path, records, regs
 from .follower import Follower
-from .link import ADV_AA, bin_to_channel
+from .link import ADV_AA, bin_to_channel, channel_to_bin
 from .trigger import Trigger
 
 CHUNK = 44 * 1000
@@ -24,6 +24,14 @@ FRAME = 44
 # optional when either copy can lie there, hence the copy window on each side.
 RELEASE_RACE_BEFORE = 256
 RELEASE_RACE_AFTER = 128
+
+
+# Clocks from a packet's end frame to its last word at the trigger, less the
+# common latency. The channelizer puts out bin b of a frame b clocks after
+# bin 0, and the packet then enters one word a clock. Queueing in the
+# combiner and the follower is not modelled.
+def packet_lag(packet, record):
+    return channel_to_bin(packet.chan) + len(record.words) - 1
 
 
 # ----------------------------------------------------------------------------
@@ -100,7 +108,12 @@ class Core:
     def emit(self, record, packet=None):
         if record.type == records.REC_CONN_RELEASE:
             self.released[record.words[4]] = record.emit
-        released = [record] if self.trigger is None else self.trigger.offer(record, packet)
+        if self.trigger is None:
+            released = [record]
+        elif packet is None:
+            released = self.trigger.offer(record)
+        else:
+            released = self.trigger.offer(record, packet, packet_lag(packet, record))
         for item in released:
             self.out_record(item)
 

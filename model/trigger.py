@@ -27,6 +27,8 @@ class Trigger:
         self.discarded = 0
         self.fired = 0
         self.post_end = 0
+        self.post_lag = 0
+        self.lags = {}
         self._arm()
 
     def _arm(self):
@@ -73,12 +75,22 @@ class Trigger:
     #   Records arrive in the order the core completes them, and the times
     #   are their emission times in samples.
     # ------------------------------------------------------------------------
-    def offer(self, record, packet=None):
+    def _discard_head(self):
+        record = self.buffer.popleft()
+        self.lags.pop(id(record), None)
+        self.words -= len(record.words)
+        self.discarded += 1
+
+    # Packet emission times lie on the frame grid, so two items can tie at
+    # the POST_TIME or PRE_TIME boundary. The lag (clocks after the emission
+    # time) then decides, as the completion times do in the RTL. It changes
+    # no decision between emission times that differ.
+    def offer(self, record, packet=None, lag=0):
         if not self.gate:
             return [record]
         now = record.emit
         if self.state == "post":
-            if now <= self.post_end:
+            if (now, lag) <= (self.post_end, self.post_lag):
                 return [record]
             self.state = "armed" if self.rearm else "idle"
             if self.rearm:
@@ -89,12 +101,15 @@ class Trigger:
 
         self.buffer.append(record)
         self.words += len(record.words)
-        while self.buffer and self.buffer[0].emit < now - self.pre:
-            self.words -= len(self.buffer.popleft().words)
-            self.discarded += 1
+        if lag:
+            self.lags[id(record)] = lag
+        while self.buffer:
+            head = self.buffer[0]
+            if (head.emit, self.lags.get(id(head), 0)) >= (now - self.pre, lag):
+                break
+            self._discard_head()
         while self.words > PRE_BUFFER_WORDS:
-            self.words -= len(self.buffer.popleft().words)
-            self.discarded += 1
+            self._discard_head()
             self.full = True
         if packet is None:
             return []
@@ -105,9 +120,11 @@ class Trigger:
         out = [records.trigger(rule, self.full, len(self.buffer), self.discarded, packet.ts, now)]
         out += list(self.buffer)
         self.buffer.clear()
+        self.lags.clear()
         self.words = 0
         self.full = False
         self.discarded = 0
         self.state = "post"
         self.post_end = now + self.post
+        self.post_lag = lag
         return out
