@@ -115,8 +115,10 @@ def main():
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--jobs", type=int, default=8)
     # A full-build job routes in 52 to 57 minutes with eight jobs side by side
-    # (runs 13 and 15); the limit stops a job that hangs, it is not a target
-    parser.add_argument("--time-limit", type=int, default=5400, help="seconds for one nextpnr run")
+    # (runs 13 and 15), and took 86 minutes with simulations sharing the
+    # machine (run 17, seed 3), where two others were stopped at 90 minutes.
+    # The limit stops a job that hangs; it is not a target.
+    parser.add_argument("--time-limit", type=int, default=9000, help="seconds for one nextpnr run")
     parser.add_argument("--again", metavar="DIR",
                         help="route the first seed of each build a second time into DIR")
     args = parser.parse_args()
