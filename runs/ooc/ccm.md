@@ -156,3 +156,29 @@ plaintext buffers of ccm_crypt.
 Only seeds 1 and 2 were run, and hold time is not checked out of context. The command
 `python3 flow/ooc.py --out-dir build/ccm2/ooc --seeds 1 2 ccm` stops in argparse, because
 `--seeds` also takes `ccm`. The unit name must come before the options or after another option.
+
+## Release runs, 22 December 2026
+
+`python3 flow/ooc.py --seeds ... ccm` on the committed RTL of 92d376f (run s, part of a whole
+`make ooc`) and on the working tree of each fix before its commit (runs t to w).
+
+| Run | RTL                                                                     | LUT4   | EBR | Seed 1     | Seed 2     | Seed 3     |
+|-----|-------------------------------------------------------------------------|--------|-----|------------|------------|------------|
+| s   | commit 92d376f                                                          | 14,824 | 27  | 113.60 MHz | 108.52 MHz | -          |
+| t   | session and request bits written a clock after the decision             | 14,669 | 27  | 126.28 MHz | 100.47 MHz | -          |
+| u   | t, context words from a shift register, next MAC block on every result  | 14,834 | 27  | 104.64 MHz | 130.89 MHz | 115.92 MHz |
+| v   | u, hold decision from its own first-clock flag, fetch enables early     | 14,653 | 27  | 118.06 MHz | 130.91 MHz | 126.81 MHz |
+| w   | v, key store request registered (commit 0116499)                        | 14,701 | 27  | 127.13 MHz | 126.20 MHz | -          |
+
+Run s missed on the CBC-MAC block's load enable from the AES done (seed 1) and on the context
+write data multiplexer (seed 2). Run t's seed 2 and run u's seed 1 missed on the step decode
+through hold_alloc's reset term into the step enable, 1.48 ns of logic and 8.1 to 8.5 ns of
+routing, which yosys shared between the hold decision and the sequence; run u's seed 3 on the
+held buffer's block RAM output (4.26 ns clock-to-output) through the fetch slot decode. Run v
+fixes both, and run w adds the key store's registered request found in the full device (run 17,
+seed 2).
+
+```
+run s seed 1: u_aes.done -> fg_aes_done -> u_crypt ... -> aes_mac_block LSR, 1.76 ns logic, 7.04 ns routing
+run u seed 1: step -> ... -> hold_alloc LSR -> ... -> step CE, 1.48 ns logic, 8.08 ns routing
+```

@@ -291,3 +291,24 @@ the source of run y4, takes 1,856 LUT4, 567 CCU2C, 2,074 flip-flops, 5 EBR
 and 2 MULT18. The margin is smallest at 96 slots, seed 2 (1.9 MHz), and the
 limits of the last runs moved between unrelated paths, so a further change
 of the follower is likely to need another round. Seeds 3 and 4 were not run.
+
+## Release runs, 22 December 2026
+
+`python3 flow/ooc.py --seeds 1 2 follower48 follower96` on the committed RTL of 92d376f and on
+the fixed RTL of commit 73f45e1.
+
+| RTL     | follower48 seed 1 | seed 2     | follower96 seed 1 | seed 2     | LUT4 (48 / 96)  |
+|---------|-------------------|------------|-------------------|------------|-----------------|
+| 92d376f | 112.71 MHz        | 110.57 MHz | 112.63 MHz        | 111.86 MHz | 13,198 / 13,835 |
+| 73f45e1 | 120.95 MHz        | 118.13 MHz | 124.56 MHz        | 124.08 MHz | 13,218 / 13,855 |
+
+The misses of 92d376f were the recovery engine's evaluation compare into the evaluation
+counter's reset (48 slots), follower_channel's build_busy through request_taken into the
+request path (96 slots, seed 1), and the descriptor checks into the request fields' wide enable
+(96 slots, seed 2). The compare is registered (pipe_more, pipe_complete), which adds a clock to
+each evaluation round trip; the longest attempt is 4,494 clocks against the bound of 4,608.
+build_busy has its own register loaded from the next-state values, and the request fields load
+on every parse under the path_parse flip-flop. Seeds 3 and 4, run for information, gave
+120.28 / 121.34 MHz (48 slots) and 120.25 / 122.84 MHz (96 slots). follower48 seed 2 keeps
+1.1 MHz of margin; its path runs from stage 2 of the lane through the OP_CREATE override and a
+carry chain into stage 3 (2.3 ns logic, 6.0 to 6.2 ns routing).
