@@ -341,7 +341,7 @@ following table.
    \       \            11:8   R       0      PLL LOCK of A, B, SDRAM and host, synchronized
    0x0044  GAPS         15:0   R       0      Gaps started
    0x0048  LAST_GAP     31:0   R       0      Length of the last gap in clk_ctrl ticks (GAP_END word 3)
-   0x004C  UNCERTAINTY  31:0   R       30     Uncertainty of a gap advance in samples
+   0x004C  UNCERTAINTY  31:0   R       30     Base uncertainty of a gap advance in samples (no growth)
    ======  ===========  =====  ======  =====  ==========================================================
 
 A clock is good when its PLL reports lock and its divide-by-16 toggle has
@@ -837,12 +837,17 @@ are given in the following table.
    \          \     2       Loss seen first by the fast detector in clk_core
    GAP_END    3     31:0    Ticks from the loss being seen to the advance being applied
    \          4     31:0    Timestamp advance in samples
-   \          5     31:0    Uncertainty of the advance in samples, 4 after a fast loss, else 30
+   \          5     31:0    Uncertainty of the advance in samples, base plus growth
    =========  ====  ======  ===============================================================
 
 GAP_END's timestamp already includes the advance. The advance is 36 samples
 after a fast loss and 44 otherwise, plus 3.52 samples per tick of word 3,
 with the fraction carried from one gap to the next.
+
+Word 5 is the base, 4 after a fast loss and 30 otherwise, plus the growth
+ceil(12 x word 3 / 65536) for the oscillator's frequency error, as the
+Design Specification derives it under Clock loss and gaps. CLOCKS
+UNCERTAINTY reads the base of the monitor path, 30, without the growth.
 
 SLIP and RX_PRESENCE
 --------------------

@@ -49,21 +49,26 @@ build the trigger engine sits after l2cap. The CCM range of the register map is
 unmapped in the export build and the TRIG range in the full build.
 
 Every clk_core unit is timed alone out of context against 117 MHz, a third
-above its clock. The figures of flow/ooc.py on seeds 1 and 2 (run of 22:39
-UTC on 21 December 2026, RTL of commit 6b851aa) are given in the following
-table.
+above its clock. The figures of flow/ooc.py on seeds 1 and 2 are given in the
+following table. ccm comes from the run of the RTL of commit 0116499, the
+follower from the RTL of commit 73f45e1, and the other units from the run of
+commit 92d376f, whose RTL they still have. At 92d376f ccm reached 113.60 and
+108.52 MHz and the follower 112.71 and 110.57 MHz (48 slots), 112.63 and
+111.86 MHz (96 slots). Registered context and slot writes in ccm, and a
+registered compare in the recovery engine with two earlier decisions in the
+follower, brought them back (run record ccm and follower, out of context).
 
 .. table:: Out-of-context Fmax
 
    ===================================  =============  ==================
    Unit                                 Seed 1 (MHz)   Seed 2 (MHz)
    ===================================  =============  ==================
-   Channelizer                          161.47         152.65
+   Channelizer                          160.69         168.35
    Demodulator with table copy          142.94         140.98
-   Diversity combiner                   121.91         126.69
-   Follower, 48 slots                   130.40         126.58
-   Follower, 96 slots                   124.16         131.15
-   AES-CCM engine and key store         120.08         121.85
+   Diversity combiner                   124.56         126.73
+   Follower, 48 slots                   120.95         118.13
+   Follower, 96 slots                   124.56         124.08
+   AES-CCM engine and key store         127.13         126.20
    L2CAP reassembly, 96 contexts        152.02         148.32
    L2CAP reassembly, 192 contexts       158.08         132.12
    Match-and-trigger engine             128.55         135.65
@@ -76,16 +81,151 @@ the I/O cells (run record Shell host side, out of context).
 
 The units' sizes are given against the estimates of the requirements below.
 LUT4 is nextpnr's TRELLIS_COMB count after packing, which includes carry
-halves and distributed RAM. Neither build meets the LUT4 estimates: ccm takes
-2.3 times its estimate because of its two AES lanes, the counter search and
-the 2,048-word input FIFO, the follower 1.8 times because every slot's state
-is read and written whole in one pipeline pass, and the combiner 2.8 times.
-The follower takes 26 or 28 EBR against 6 because each table entry is held in
-one wide row of RAMs only 48 or 96 deep, and l2cap takes 55 EBR against 48
-for its context table, staging buffer and free list beside the 48 EBR of the
-pool.
+halves and distributed RAM. Neither build meets the LUT4 estimates. The
+causes, read from each unit's synthesized netlist, are given in the section
+Causes of the Unit Sizes that follows the table.
 
 .. include:: unit_sizes.rst
+
+Causes of the Unit Sizes
+------------------------
+
+The figures in this section come from flow/size_causes.py on the RTL of commit
+92d376f. The script synthesizes each unit alone with the hierarchy kept
+(read_slang --best-effort-hierarchy, synth_ecp5 -nowidelut -abc9 -noflatten)
+and counts every cell per instance. LUT4eq is LUT4 plus two per CCU2C and four
+per TRELLIS_DPR16X4. The hierarchical totals lie within 4% of the flat
+synthesis of flow/ooc.py, and nextpnr's TRELLIS_COMB count after packing is a
+further 8 to 16% higher, a residual that the netlist does not attribute.
+
+Four units exceed 1.5 times an estimate of the requirements, as the following
+table shows. The shell, the demodulator, the channelizer and l2cap stay below
+1.5 times in LUT4eq and EBR.
+
+.. table:: Units above 1.5 times their estimate
+
+   ===================  ======  ===  ======  =============  ============  ==========
+   Unit                 LUT4eq  EBR  MULT18  Estimate LUT4  Estimate EBR  Ratio
+   ===================  ======  ===  ======  =============  ============  ==========
+   ccm                  14,176  27   0       6,500          10            2.2 / 2.7
+   Follower, 48 slots   12,257  37   6       5,000          6             2.5 / 6.2
+   Follower, 96 slots   12,915  41   6       5,000          6             2.6 / 6.8
+   Combiner             3,671   4    0       1,500          4             2.4 / 1.0
+   ===================  ======  ===  ======  =============  ============  ==========
+
+AES-CCM engine
+~~~~~~~~~~~~~~
+
+The engine's size is spread over its parts as the following table shows.
+
+.. table:: ccm by instance
+
+   ====================  ======  ======  ===  ==============================================
+   Instance              LUT4eq  FF      EBR  Main structures
+   ====================  ======  ======  ===  ==============================================
+   ccm, own logic        6,797   3,964   10   descriptor copies, key and IRK matching, banks
+   u_aes                 1,508   1,219   10   20 S-box lookups a clock, two lanes
+   u_crypt               1,706   1,469   0    foreground CCM datapath
+   u_search              1,871   1,163   5    held buffer, candidate stepping
+   u_search/u_crypt      1,727   1,475   0    second CCM datapath for the search
+   u_key_store           567     761     2    64 LTKs and 32 IRKs
+   ====================  ======  ======  ===  ==============================================
+
+The ten S-box blocks hold one 256 x 8 table each, 11% of their bits, because a
+round a clock needs 20 read ports. The search carries its own ccm_crypt, a
+second copy of the foreground datapath (1,727 LUT4eq). The 226-bit descriptor
+is registered in five places and in two bank entries held in flip-flops (1,582
+FF), and the direction table (96 x 78, two read ports) takes 192 distributed
+RAMs (768 LUT4eq). The held buffer takes 4 EBR at 44% of their bits and the
+cipher bank 2 EBR at 22%, both because of a second read port.
+
+The budget of the section Order and timing needs 8.4% of the clock for 37
+channels of 251-byte PDUs, so a round a clock is more throughput than the
+foreground needs. It serves the background search, whose worst case (DR-18,
+continuation fragment) takes 9.9 ms.
+
+Connection follower
+~~~~~~~~~~~~~~~~~~~
+
+The follower's size is spread over its parts as the following table shows.
+
+.. table:: Follower by instance, 48 slots
+
+   ======================  ======  ======  ===  ======  ==========================================
+   Instance                LUT4eq  FF      EBR  MULT18  Main structures
+   ======================  ======  ======  ===  ======  ==========================================
+   follower, own logic     8,226   9,615   30   2       13-stage lane with the whole slot row
+   u_channel               673     689     2    2       CSA #2 channel pipeline
+   u_recover               2,719   1,758   4    0       start ring, spacing and counter search
+   u_recover/u_evaluator   639     644     1    2       copy of the channel pipeline
+   ======================  ======  ======  ===  ======  ==========================================
+
+The slot table is split over 14 RAMs of 48 or 96 words and 967 bits a slot.
+A 512 x 36 block is bound by its width, so they take 29 EBR at 5 to 9% of
+their bits with 48 slots and 11 to 19% with 96. The pipeline lane (s[1] to
+s[13]) carries every field of the row through the stages, and 5,428 flip-flops
+and about 2,650 LUT4eq of its update and select logic remain after synthesis.
+The recovery engine's evaluator repeats follower_channel and takes the two
+MULT18 that exceed the estimate. 1,653 CCU2C (3,306 LUT4eq) do the 36-bit
+wrapping time arithmetic. With 96 slots the tables, the used-channel lists
+(7,104 x 6, 3 EBR) and the start ring (1,536 x 58, 6 EBR) grow, and the logic
+stays within 5%.
+
+The loop issues one operation a clock, while packets and events of 48
+connections need fewer than 0.5 million operations a second, below 1% of the
+issue slots.
+
+Diversity combiner
+~~~~~~~~~~~~~~~~~~
+
+The combiner keeps its four EBR of the estimate for the payload FIFO (2,048 x
+33, 92% of the bits) and takes its LUTs in the 160-bit reception record. The
+record is held in two 16-entry input FIFOs (320 LUT4eq), two 4-entry pending
+stores that fill 25% of their distributed RAMs (320 LUT4eq), the 16-entry
+output queue (180 LUT4eq) and 640 flip-flops of register stages across the
+die. The choice of the kept copy among the arriving record and the two pending
+reads (emit_kept) takes about 865 LUT4eq, the four-entry copy compare 350 and
+five 32-bit counters 325.
+
+Fixes that keep every function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes in the following table keep every function of the units. Savings
+are estimated from the netlist groups above, and no fix has been synthesized.
+
+.. table:: Size fixes
+
+   ====  ==========================================  =================  =======  ============
+   Fix   Change                                      Saving             Timing   Architecture
+   ====  ==========================================  =================  =======  ============
+   C1    one ccm_crypt for foreground and search     1,700 LUT4eq       medium   schedule
+   C2    AES half round a clock                      5 EBR, 300 LUT4eq  low      schedule
+   C3    descriptor kept in the packet bank RAM      300 LUT4eq         low      no
+   C4    held buffer read through the write port     2 EBR              low      no
+   F1    lane carries only the fields in use         1,000 LUT4eq       low      no
+   F2    four words a slot, issue every 4th clock    21 EBR             medium   schedule
+   F3    recovery evaluations in the loop            640 LUT4eq, 1 EBR  low      issue slots
+   B1    kept record read by side and index          600 LUT4eq         medium   no
+   B2    one pending store for both sides            160 LUT4eq         low      no
+   ====  ==========================================  =================  =======  ============
+
+C2 doubles the block time, so the load of 37 channels rises to about 16% of
+the clock and the DR-18 search to about 19 ms, and the input FIFO margin for
+aligned bursts must be derived again. F1 and F2 change the stages at which the
+tables are read and written, so the Murphi model of the loop must be run
+again. F3 changes the attempt bound of 4,608 clocks and the worst waits of the
+recovery engine. Together the fixes take the full build to about 57,500 LUT4
+and 157 EBR and the export build to about 49,100 LUT4 and 152 EBR, so neither
+build reaches its estimate. The rest is function that the estimates do not
+cover, above all ccm's background search and the follower's recovery engine.
+
+None of these fixes is in this release. The release was closed on timing
+first, and each fix above moves the limiting paths of a unit that had just
+been brought back to 117 MHz out of context, so each needs its own timing
+runs. C1, C2, F2 and F3 also change a schedule and need a review of the
+changed design before their RTL is written. The fixes stay listed in the
+known-faults table (K23) until they are made.
+
 
 A packet passes the units in this order: capture, channelizer, demodulator,
 combiner, follower, ccm (full build), l2cap, trigger engine (export build),
@@ -338,14 +478,14 @@ The gap control in clk_ctrl runs the following sequence.
 The advance is a correction plus 3.52 samples per tick counted, with a
 fractional accumulator carried between gaps. The correction covers the time
 that the tick count misses, about 22 samples of the apply-to-release
-handshake and the time from the hold to the start of the count. Both figures
-depend on what started the gap, as the following table shows. GAP_START
-word 4 marks the path, and GAP_END word 5 carries its uncertainty.
+handshake and the time from the hold to the start of the count. The
+correction and the base uncertainty depend on what started the gap, as the
+following table shows. GAP_START word 4 marks the path.
 
 .. table:: Gap advance correction
 
    ==============  ==========  ===========  ======================================================
-   Started by      Correction  Uncertainty  Basis
+   Started by      Correction  Base         Basis
    ==============  ==========  ===========  ======================================================
    Fast detector   36          4            Timestamp error of -1 to +2 samples over 12 stop
                                             phases spread over one tick, plus one sample for the
@@ -360,8 +500,20 @@ The monitor path keeps the correction and uncertainty that it had before the
 fast detector, which cover its range with room to spare. The fast detector's
 figures come from the shell RF unit testbench with A's PLL running on for
 500 ns after its reference stops. How long the real PLL runs on, and its
-LOCK fall time, are assumed, not measured. CLOCKS UNCERTAINTY reads the
-larger figure, 30.
+LOCK fall time, are assumed, not measured.
+
+The tick count carries the frequency error of the 25 MHz oscillator, which
+is within +/-50 ppm of the sample clock (a). The count can therefore be off
+by 3.52 x 50e-6 = 1.76e-4 samples per tick, 4.4 samples per ms. GAP_END word 5
+gives the uncertainty of the advance as the path's base figure plus a growth
+term. A growth accumulator adds 12/65536 = 1.83e-4 samples per tick counted,
+which rounds the error rate up, and the growth term is its whole part plus 1
+whenever it holds a fraction. The growth is 4.58 samples per ms of gap, so a
+gap of 10 ms (250,000 ticks) gives 46 samples and a word 5 of 76 on the
+monitor path. The accumulator starts at zero with each gap, unlike the
+advance fraction. It steps with the tick count and stops with it at
+2^32 - 1 ticks (786,432 samples), so it never wraps. CLOCKS UNCERTAINTY
+reads the larger base figure, 30, without the growth.
 
 Loss of receiver B alone does not stop the core. b_present drops, an
 RX_PRESENCE record is written, the combiner passes receiver A's packets at
@@ -1905,8 +2057,13 @@ listed until its fix lands and a test covers it.
                                                                              only.
    K13   The crossings and the ring cannot carry records above 512 words,    The page cap stays at 4 pages (262 words),
          while the review sized the path for 518-word L2CAP records.         and longer SDUs pass as L2CAP_FRAG records.
-   K15   The whole shell in its pin harness last missed clk_core             Not yet rerun with the reworked host side.
-         (115.35 MHz on seed 1).
+   K15   In the pin harness with the reworked host side                     Both clocks meet their own frequencies (100
+         (flow/shell_alone.py, commit 92d376f with uncommitted rtl/shell    and 125 MHz) but not the margin of a third,
+         changes, seeds 1 to 4), clk_core meets 117 MHz on every seed       and K15 stays open. clk_host is limited by the
+         (119.56 to 125.57 MHz). clk_host reaches 100.50 to 112.92 MHz      bridge's next-state decode into the data and
+         against 133 MHz and clk_sdram 157.48 to 164.58 MHz against 166.5   byte-enable I/O-cell registers (1.76 ns of
+         MHz. Neither meets its margin on any seed.                         logic, 7.10 to 8.20 ns of routing) and keeps
+                                                                            0.5% at 100 MHz on seed 1.
    K16   The shell placement is reused, but the routing from the pads is     Routed pad delays differ by up to 0.50 ns
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
@@ -1916,10 +2073,22 @@ listed until its fix lands and a test covers it.
          on all four. Full seed 2 misses clk_core (84.12 MHz) on ccm's      session and request writes a clock ahead,
          step decode into the per-slot write enables of request_valid,      as the AES operand loads are.
          spread over the die (10.23 ns of routing).
-   K22   The GAP_END uncertainty of 30 samples leaves out the frequency      A gap of 21.5 ms at 30 ppm gave a timestamp
-         error of the 25 MHz oscillator that counts the gap ticks, which     error of 62 samples in the top-level
-         grows with the gap (2.64 samples per ms at 30 ppm).                 testbench, so gaps above about 10 ms exceed
-                                                                             the stated figure.
+   K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on the full build: the top-level cases
+         samples per ms for the oscillator's error of up to 50 ppm (a).     gap_1ms, gap_10ms and gap_50ms at -50 and
+         The oscillator's tolerance is assumed. The follower's first        +50 ppm keep the true error (up to 221
+         window after a gap is widened by the elapsed time at the           samples at 50 ms) inside word 5 (233) and
+         links' sleep clock accuracy plus 50 ppm, which covers the gap's    follow the connection after the gap. The
+         error only while the sample clock's own error leaves room in       export build's gap cases were not run.
+         those 50 ppm.
+   K23   The size fixes of the section Causes of the Unit Sizes are not     ccm, the follower and the combiner stay
+         made. Each moves the limiting paths of a unit that has only just   above 1.5 times their estimates.
+         come back to 117 MHz out of context, and C1, C2, F2 and F3 change
+         a schedule.
+   K24   The ODDRX1F that forwards sdram_clk has its reset tied low, so     COMMAND INHIBIT is on the pins at that edge,
+         one rising edge follows the assertion of a clk_sdram reset         so the SDRAM sees no command. The top-level
+         before the pin stays low.                                          reset cases list the check as a known miss.
+                                                                            The fix (RST from rst_sdram) changes the
+                                                                            shell and waits for its next placement.
    ====  =================================================================  ==============================================
 
 Pins and Banks
@@ -2022,12 +2191,22 @@ from the pads differed by up to 0.35 ns (ADC lanes), 0.43 ns (SDRAM) and
 placement when the core around it differs. The SDRAM and bridge registers
 sit in the I/O cells, so their budgets do not depend on these delays.
 
-The core units have no regions. The regions of the earlier flow were meant
-to keep each channelizer's registers beside its multipliers, and with them
-the legaliser did not finish in the runs of commits bf549b8 and fe0f549.
-Every channelizer multiplier now registers its operands and its product
-inside the MULT18X18D, so those paths no longer depend on placement, and
-the regions were removed from the flow rather than repaired. Every unit in
+The core units have no regions in the release flow. The regions of an
+earlier flow were meant to keep each channelizer's registers beside its
+multipliers, and the legaliser did not finish with them (commits bf549b8 and
+fe0f549). Every channelizer multiplier now registers its operands and its
+product inside the MULT18X18D, so those paths no longer depend on placement.
+Regions were tried again for ccm and the follower, whose block RAMs spread
+their logic while nearly every block RAM is taken. Each cell of a unit was
+constrained to a rectangle by a pre-place script, and both trials legalised
+with the static placer. With ccm in (20, 50) to (85, 93) and the follower in
+(85, 4) to (124, 93), seed 1 with the shell free met every clock (clk_core
+93.65 MHz), and its limiting path moved to channelizer B's framing (run
+record, Floorplan trial). The trial covered one seed with the shell free,
+while the release flow binds the shell, so the regions are not used in the
+release. They are the next step if a seed misses on a path spread by its
+RAMs.
+Every unit in
 clk_core is also placed and routed alone, out of context, and must reach
 117 MHz there, a third above its 88 MHz clock, because the full device
 takes that margin back.

@@ -102,9 +102,14 @@ listed in the following table.
      - requirements, Clock loss and gaps
      - tb/unit/shell_rf gap.core_frozen, gap.end_record, gap.samples_after;
        tb/top case gap (gap_sys_id, gap_clk_status, gap_core_read_error)
-   * - Gap advance within its uncertainty of the true gap
-     - Clock loss and gaps
-     - tb/top case gap (GAP note compared by tb/top/compare.py)
+   * - Gap advance within its uncertainty of the true gap, and GAP_END word 5
+       equal to the base plus ceil(12 x word 3 / 65536)
+     - Clock loss and gaps, K22
+     - tb/unit/shell_rf gap.uncertainty_bound, fast_gap<n>.uncertainty_bound,
+       long_gap.ticks, long_gap.uncertainty_bound and
+       long_gap.timestamp_continuous (2.6 ms, 65,085 ticks);
+       tb/top cases gap and gap_fast (gap_uncertainty,
+       gap_timestamps_continuous)
    * - Clock lost again while the gate reopens, and apply timeout
      - Clock loss and gaps, steps 4 and 6
      - not yet covered
@@ -177,7 +182,8 @@ the bridge and the register bus are listed in the following table.
    * - No port accepts a transfer in reset
      - Resets
      - tb/unit/shell_host ports closed during power-up reset, ports closed in
-       reset
+       reset; tb/top port_closed_core, _rxb, _sdram, _host, _ctrl and
+       sdram_clock_low_in_reset in every case
    * - Response order and word 3 bits 31:24 zero
      - Interface Description, REG_RESPONSE
      - tb/top response_order, response_word3_top_zero
@@ -412,7 +418,7 @@ tb/unit/follower drive the follower alone with descriptors and payloads.
    * - Every slot in re-acquisition at once waits at most (SLOTS + 1) x 4,608 clocks
      - K7
      - tb/unit/follower tb_follower_recover_all (48 and 96 slots, one stale attempt;
-       worst waits 218,140 and 433,852 clocks, longest attempt 4,493)
+       worst waits 218,207 and 433,967 clocks, longest attempt 4,494, RTL of commit 73f45e1)
    * - Stray reply of a lost central packet does not restart the slot
      - DR-24, K6
      - tb/unit/follower two_stray_events_tolerated, three_stray_events_reacquire
@@ -603,7 +609,11 @@ the complete design gives for the sample timestamps the testbench measured,
 with ccm, l2cap and the trigger engine as designed, and tb/top/compare.py
 matches every record against it. The reference marks a packet optional when
 its sync falls in the release race of the Interface Description (Concurrent
-Requests), and the compare accepts it present or absent. Host commands to those units are sent to
+Requests), and the compare accepts it present or absent. Each compare ends with the
+count of such records (``optional window: N records of M``), the case runner prints it in the
+case's result line, and a case whose compare lacks the line fails. The window was measured in
+hb_top of both builds with tb/top/release_race.py, outside CI (run record Release race of the
+address table). Host commands to those units are sent to
 every build that maps them, so an RTL without the unit answers them with
 errors.
 
@@ -628,6 +638,8 @@ A case file can add the items of the following table to the record compare.
                          of its review row cannot pass
    follow_<build>        Share of connection events followed, with its bar and the first
                          event counter counted
+   followed_after_gap    Least number of PACKET records after the first GAP_END that carry
+                         the slot of their connection's CONN_CREATE, in both streams
    planned               False to compare with the reference of the units built today
                          instead of the complete design (no case sets it)
    testbench             Plusargs of the testbench (timing, gaps, resets, stalls, lanes)
@@ -661,10 +673,24 @@ rules are:
   central direction, and neither OUTSIDE nor DESYNC.
 - Every missed event is printed with its connection, counter, channel and
   SNR, the cause in the image and the model's own result for that packet.
+- The connections that held a slot and the requests refused with TABLE_FULL
+  (by cause) are counted in both streams and must name the same access
+  addresses. Without a capture gate every connection request with a good CRC
+  in the image must have a slot and the CREATE flag, or a TABLE_FULL record
+  with slot 127 in its PACKET record. The image must hold no fewer
+  advertising PACKET records than the model's records that are not optional.
+- A stream or testbench result that does not parse, a record too short for
+  its type, an empty stream and a simulation without its END line fail the
+  count.
 
-The full-length runs (``make full-runs``, outside CI) run the busy48 scenario
-on both builds, 320 ms of air with 52 connections, compare every record with
-the reference and print the share of events followed. Their outputs stay in
+The full-length runs (``make full-runs``, outside CI) run two scenarios on
+both builds, compare every record with the reference and print the share of
+events followed. busy48 has 320 ms of air with 52 connections, 48 at once.
+busy96 has 320 ms of air with 101 connection requests. The export build holds
+96 at once, refuses one request with TABLE_FULL while its table is full, and
+gives four later requests the slots of links that were terminated or lost.
+The full build follows the first 48 and refuses the other requests of the
+first 120 ms with TABLE_FULL. Their outputs stay in
 build/toptb/cases, and the results are recorded in the run record Top-Level
 Full-Length Runs.
 
@@ -732,6 +758,43 @@ table.
        cycle after it, no other domain reset, records compared through it
      - requirements
      - tb/top case resets
+   * - clk_core reset alone through SYS RESET with a committed record unread
+       and a record in flight in the core crossing: committed records
+       delivered, the record in flight dropped, timestamp restarted, DESKEW
+       measurement settings, counters and follower slots cleared without
+       CONN_RELEASE, TRIM and taps kept, a DEMOD access in the first cycle
+       after the reset served
+     - Resets, table Reset of one domain alone
+     - tb/top case reset_core (core_reset_*, reset_core_first_cycle_access)
+   * - clk_rxb reset alone in mid-packet: b_present drops and returns, two
+       RX_PRESENCE and one SLIP record, ALIGN COUNTS up by one restart and
+       one loss, A and the core timestamps undisturbed, the B FIFO written in
+       the first cycle after the reset
+     - Resets, table Reset of one domain alone
+     - tb/top case reset_rxb (rxb_reset_*)
+   * - clk_sdram reset alone after a host stall, with records in the ring and
+       in the host crossing: ring contents lost, committed host crossing
+       words delivered, records after it delivered once, mode register loaded
+       without the power-up pause, ring pointers cleared, a RING access in
+       the first cycle after the reset served
+     - Resets, table Reset of one domain alone
+     - tb/top case reset_sdram (sdram_reset_*, reset_sdram_first_cycle_access)
+   * - clk_host reset alone while the bridge streams after a host stall: the
+       host crossing's unsent records lost, the ring and its read pointer
+       kept, commands in the command buffer executed, a bridge read in the
+       first clk_host cycle after the reset
+     - Resets, table Reset of one domain alone
+     - tb/top case reset_host (host_reset_*)
+   * - Gaps of 1, 10 and 50 ms with the 25 MHz oscillator exactly 50 ppm slow
+       and fast against the sample clock, in a connection: GAP_END word 5 by
+       its rule, the timestamp error after the gap within word 5, and the
+       follower labelling the same connection after the gap (the 50 ms gaps
+       started by the fast detector, the others by the clock monitor)
+     - Clock loss and gaps
+     - tb/top cases gap_1ms_minus50, gap_1ms_plus50, gap_10ms_minus50,
+       gap_10ms_plus50, gap_50ms_minus50 and gap_50ms_plus50
+       (gap_uncertainty, gap_timestamps_continuous, followed_after_gap_model
+       and _image)
    * - Receiver A's clock stopped in mid-packet while its PLL runs on: the
        fast detector holds the core within its bound after the last DCO edge,
        GAP_START marks the fast loss, and the advance and uncertainty are
@@ -749,6 +812,13 @@ table.
      - requirements
      - tb/top/follow_events.py in ``make full-runs`` (busy48) and in the
        cases that set follow_<build>
+   * - 96 connections at once through hb_top of the export build, with CSA
+       #1 and #2, encryption, fragmented L2CAP, missed events, an encrypted
+       connection update, lost links, slot reuse and a capture trigger that
+       fires. The full build follows 48 of them, refuses the rest with
+       TABLE_FULL and loses no record
+     - requirements, Creation and release
+     - ``make full-runs`` (busy96), tb/top/follow_events.py
    * - Full-length runs at the stated rates in Verilator
      - requirements
      - ``make full-runs``
@@ -769,3 +839,85 @@ table.
        extra record, and the event count on a wrong label
      - tb/top/compare.py, tb/top/follow_events.py
      - tests/test_tb_compare.py
+   * - A copy that syncs more than 256 samples before the decision time of
+       its slot's releasing CLOSE is taken, and one 128 samples or more
+       after it is refused
+     - hampsteader-ble Interface Description, Concurrent Requests
+     - tb/top/release_race.py on both builds (run record Release race of
+       the address table)
+
+Planted Faults
+==============
+
+flow/mutate.py plants each row of flow/mutations.tsv in a copy of the
+design and runs the check mapped to its file, after the same check has
+passed on an unmodified copy (``make mutants``, in CI). The rows and their
+results are listed in the following table, from the run recorded in the
+run record Flow checks seen to fail.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - Row
+     - Unit and file
+     - Fault
+     - Caught by
+   * - 1
+     - constraints, hb_top.lpf
+     - LVCMOS25 for LVDS on one ADC lane
+     - flow/pinplan.py
+   * - 2
+     - SDRAM ring, sdram_ring.sv
+     - staging write pointer stepped backwards
+     - tb/unit/shell_host
+   * - 3
+     - follower, follower.sv
+     - central retransmit test inverted
+     - tb/unit/follower
+   * - 4
+     - capture and deskew, deskew.sv
+     - phase move test inverted
+     - tb/unit/shell_rf (watchdog)
+   * - 5, 15
+     - channelizer, channelizer_dft.sv
+     - 5 is equivalent, 15 subtracts a DFT partial sum
+     - tb/unit/channelizer (15)
+   * - 6
+     - demodulator, demod.sv
+     - search amplitude step subtracted
+     - tb/unit/demod
+   * - 7, 16
+     - combiner, combiner.sv
+     - 7 is equivalent, 16 decrements the copy queue count on admit
+     - tb/unit/combiner (16)
+   * - 8
+     - follower recovery engine, follower_recover.sv
+     - engine index starts at 2
+     - tb/unit/follower
+   * - 9
+     - ccm, aes128.sv
+     - key cache hit on a repeated launch alone
+     - tb/unit/ccm
+   * - 10
+     - l2cap, l2cap.sv
+     - bit 12 set in the offset after a pool refusal
+     - tb/unit/l2cap
+   * - 11
+     - trigger engine, trigger_rule.sv
+     - match count stepped by 2
+     - tb/unit/trigger
+   * - 12
+     - record builder, record_builder.sv
+     - padding of an ended source set to 1
+     - not caught. tb/unit/shell_host should end a source before its
+       record length
+   * - 13
+     - host bridge, host_bridge.sv
+     - command read without data or buffer room
+     - tb/unit/shell_host
+   * - 14
+     - register bus, regbus_master.sv
+     - read data returned for a write or an error
+     - not caught. tb/unit/shell_host should answer a write or an error
+       with nonzero data

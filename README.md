@@ -11,7 +11,7 @@ match-and-trigger engine), selected by the top-level parameter `BUILD`.
 
 The design is described in doc/specification.rst, its ports, registers and records in
 doc/interface.rst, the review findings in doc/design_review.rst and the test plan in
-doc/verification.rst.
+doc/verification.rst. The hand-off to the board and firmware teams is doc/handoff.rst.
 
 ## Build and test
 
@@ -27,7 +27,7 @@ and Python 3 with numpy and pytest. `.ci/run` installs the Debian packages it ne
 | `make pnr`     | Both builds placed and routed with that shell placement on the committed seed (1) and three others (2, 3, 4): timing, hold bound, SDRAM and bridge budgets, routed clock crossings, I/O-cell registers, shell sites compared between builds, placement picture and bitstream packing |
 | `make ooc`     | Each clk_core unit timed alone out of context against 117 MHz               |
 | `make sizes`   | doc/unit_sizes.rst, each unit's LUT4, EBR and MULT18 beside the estimates   |
-| `make full-runs` | busy48 (320 ms, 52 connections) through the real top level of both builds, with the followed-event share and every miss |
+| `make full-runs` | busy48 (320 ms, 52 connections) and busy96 (320 ms, 101 connection requests, 96 at once in the export build) through the real top level of both builds, with the followed-event share, the slots and TABLE_FULL refusals, and every miss |
 | `make rate-runs` | Records at 99 Mb/s through the shell's host side with the full SDRAM ring, and a 2.6 s host stall |
 | `make model`   | The Murphi models of the link messages and of the follower loop (needs Debian's rumur) |
 | `make per`     | The packet-error table of the bit-exact front end (doc/per_table.rst)       |
@@ -76,7 +76,7 @@ The following table lists what is met.
 | Top-level testbench, CI list | 16 cases, 2,089 checks, 0 failed, on both builds; conn_encrypted follows a connection with hops, decrypts in the full build, reassembles an SDU and records ciphertext in the export build; conn_gap checks the labels after a clock gap against the reference with RESUME | `make top-tb` in the CI run of f19c05b |
 | Top-level connection and review cases | conn_exchange and l2cap_longest on both builds, stale_key (DR-18), enc_update on both builds (DR-17, recovery after an encrypted interval change), counter_search, key_paths, l2cap_pool (DR-12), gap_fast (clock loss within 10 cycles), gap_supervision, a clk_ctrl reset in mid-traffic | runs/coverage.md, runs/full_runs.md |
 | Re-acquisition with interval and counter recovery (K7) | in the RTL: a shared engine beside the loop, capped at 4,608 clocks an attempt, result applied at the next event start; tb_follower_recover passes on a CSA #2 and a CSA #1 link; with every slot asking at once and one stale attempt the worst wait is 218,140 clocks (48 slots) and 433,852 (96), inside the stated (SLOTS + 1) x 4,608 | tb/unit/follower, runs/ooc/follower.md |
-| Planted faults | 3 of 3 caught (one in the LPF) | `make mutants` |
+| Planted faults | 16 rows, one or more in every unit: 12 caught (one in the LPF), 2 equivalent, 2 listed misses; 9 min 12 s with four checks side by side | runs/checks.md, Planted faults |
 | Out-of-context timing | every clk_core unit at 117 MHz or better on seeds 1 and 2: ccm 120.1 / 121.9, l2cap 132.1 to 158.1, trigger 128.6 / 135.7, combiner 124.6 / 126.7, follower 120.5 / 122.3 (48 slots) and 124.0 / 118.9 MHz (96 slots) | specification, Design; runs/ooc/ |
 | AES-CCM engine and key store (full build) | 64 LTKs and 32 IRKs, IRK resolution, session key derivation, two AES lanes (a round a clock), MIC check, background counter search with its own held buffer | tb/unit/ccm, runs/ooc/ccm.md |
 | L2CAP reassembly (both builds) | 384 pages of 256 bytes, cap of 4 pages, every rule of the specification; 262-word records through the crossings | tb/unit/l2cap, runs/ooc/l2cap.md |
@@ -101,9 +101,10 @@ gives each fault with its consequence.
 | Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
 | Unit sizes against the estimates | full build 62,244 LUT4 and 186 EBR against 44,900 and 128; export build 51,473 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (run 16; doc/unit_sizes.rst gives the units of run 12) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency, and a packet caught by the hold may be handled on the other side of RESUME |
-| GAP_END uncertainty (K22) | the stated 30 samples leave out the oscillator's frequency error; gaps above about 10 ms exceed it |
+| GAP_END uncertainty (K22) | word 5 now grows by 4.58 samples per ms of gap for the oscillator's error (50 ppm, assumed), checked in tb/unit/shell_rf up to 65,085 ticks. The top-level cases of long gaps with a drifting oscillator have not passed yet |
 | Gate level on the present RTL | the gate-level smoke test ran on netlists of 5dc6d8f; one run takes over an hour with the block RAM model |
 | Per-connection statistics | for the following release, not started |
+| Full-length busy96 (RTL of 92d376f) | full build: 715 of 718 events (99.58%) followed, 49 requests refused with TABLE_FULL as in the model, 5,732 checks passed. Export build: 96 slots held at once and four reused, but 1,222 of 1,243 events (98.31%) followed, under the 99% bar, because seven connections with an encrypted update lose 21 events in the image and the model alike (K7). One TRIGGER count differs from the model by one record (runs/full_runs.md, busy96) |
 
 
 ## Known issues
@@ -124,8 +125,17 @@ gives each fault with its consequence.
   0.20 ns in flow/hold.py is assumed.
 - The SDRAM, bridge and ADC timing figures marked (a) in the specification are assumed from
   typical parts, and the PLL phase-step behaviour is taken from the port list (K4).
-- The GAP_END uncertainty leaves out the oscillator's frequency error (K22).
+- The export build follows 98.31% of busy96's events, under the 99% bar, because it cannot
+  read encrypted connection updates and re-acquisition takes at least three events (K7).
+- The GAP_END uncertainty assumes the 25 MHz oscillator within 50 ppm of the sample clock, and
+  its long-gap top-level cases have not passed yet (K22).
 - The top-level testbench is two-state (Verilator); bus contention is not visible in it. The
   long cases run with aligned ADC lanes for speed; the deskew checks stay on the advertising
   cases. Packets that race a slot's release near the scan are optional in the compare, within
-  a window estimated from the RTL's latencies (interface, Concurrent Requests).
+  a window estimated from the RTL's latencies (interface, Concurrent Requests). Measured in
+  hb_top, the outcome changes between 189 and 148 samples before the decision time in the full
+  build and between 184 and 101 in the export build, inside the estimate of -256 to +128
+  (runs/release_race.md). Every compare prints how many records fell in that window.
+- Two planted faults are missed by tb/unit/shell_host and listed as such: zero padding of a
+  record whose source ends early (record builder) and zero response data for a write or an
+  error (register bus master) (runs/checks.md, Planted faults).

@@ -401,3 +401,99 @@ in two CONN_RELEASE timestamps, expected 25 and 117 samples later than the image
 (22,605,792 and 34,941,207). The likely cause is that copy's window widening, rounded up
 (widen_factor), which the simulated RTL does not have. It was not traced further. The case has no
 follow setting, so the share of events followed was not scored.
+
+## busy96 on both builds
+
+busy96 puts 320 ms of air (28,160,000 samples per receiver) with 101 connection requests through
+hb_top. 96 links are set up in the first 120 ms, one more request comes at 110 ms while the
+export build's table is full, and four come between 200 and 260 ms, after links have been
+terminated or lost. The mix of CSA #1 and #2, encryption, fragmented L2CAP, missed events,
+encrypted connection updates and the capture trigger is that of busy48. The full build follows
+the first 48 requests and refuses the rest of the first 120 ms with TABLE_FULL.
+
+The run was made on the RTL and testbench of commit 92d376f, exported with `git archive` to a
+folder of its own with the busy96 case files, tb/top/follow_events.py and the full-runs section
+of tb/top/Makefile added. The working tree held uncommitted RTL changes at the time, which the
+run does not contain. The SHA-256 of the RTL sources (rtl/\*\*/\*.sv, sorted by path and
+concatenated) was a0829ed4034e7e6f316553ae5ad3a00eced9ac24e52de4361048adc42834709c. Both builds
+ran side by side through the steps of `make full-runs` (LONG_CASES set to the two busy96 cases)
+from 20:43 to 22:03 UTC on 22 December 2026, on a machine loaded to 15 to 27 on 15 cores.
+
+| Build  | Rendering | Simulation | Air per wall second | Reference | Testbench checks | Compare                |
+|--------|-----------|------------|---------------------|-----------|------------------|------------------------|
+| full   | 347 s     | 2,835 s    | 113.2 us            | 1,334 s   | 933 of 933       | 5,732 passed, 0 failed |
+| export | 348 s     | 2,686 s    | 119.5 us            | 1,355 s   | 97 of 97         | 7,844 passed, 2 failed |
+
+The shares of events followed are given in the following table.
+
+| Build  | Events counted | Followed | Share   | Bar     | Held a slot | TABLE_FULL cause 0 |
+|--------|----------------|----------|---------|---------|-------------|--------------------|
+| full   | 718            | 715      | 99.58 % | met     | 52          | 49                 |
+| export | 1,243          | 1,222    | 98.31 % | not met | 100         | 1                  |
+
+    busy96: 715 of 718 connection events of the connections that held a slot at or above 15 dB followed, 99.58% against 99%, met
+      slots: connections that held a slot, requests refused with TABLE_FULL cause 0 and cause 1: 52, 49 and 0 (model 52, 49 and 0)
+      requests: 101 of 101 got a slot or TABLE_FULL (model 101 requests)
+      advertising: 273 PACKET records, model 273 not optional
+    busy96: 1222 of 1243 connection events of the connections that held a slot at or above 15 dB followed, 98.31% against 99%, NOT MET
+      not counted: 40 events, no record in the model, discarded by its capture gate
+
+In the full build the image and the model refused the same 49 requests, and the four late
+requests took slots 3, 9, 15 and 25. In the export build the request at 121 ms was refused with
+TABLE_FULL cause 0 in both, so all 96 slots were held then, and the four late requests took slots
+9, 26, 40 and 47. The export figure of 100 slot holders comes from the model. The export stream
+holds 76 CONN_CREATE records, because the capture gate discards the rest in both streams.
+
+Every missed event of either build has the same label in the model. The full build misses three
+events of connection 49, whose key is not loaded, at and after its encrypted connection update.
+The export build cannot read any encrypted update, and misses 21 events of the seven connections
+that receive one (7, 42, 49, 56, 63, 84 and 98). Busy48 has three such connections in 674
+counted events. Re-acquisition starts after three stray events and can take several more before
+the counter is recovered (K7), so the export build misses the 99% bar on this scenario, and so
+does the model.
+
+    MISSED connection 56 aa 548237df counter 13 channel 32 snr 28.2 dB: OUTSIDE (model: OUTSIDE)
+    MISSED connection 56 aa 548237df counter 14 channel 32 snr 28.2 dB: counter 15, OUTSIDE (model: counter 15, OUTSIDE)
+    MISSED connection 56 aa 548237df counter 16 channel 19 snr 26.1 dB: counter 19, OUTSIDE (model: counter 19, OUTSIDE)
+    MISSED connection 56 aa 548237df counter 17 channel 7 snr 25.7 dB: counter 22 (model: counter 22)
+    MISSED connection 56 aa 548237df counter 18 channel 6 snr 24.0 dB: counter 23 (model: counter 23)
+
+The two export mismatches are one TRIGGER record, whose count of released records is 40 in the
+image and 39 in the model. The 40 records that the image released all match records of the
+model. The model judges the end of the previous post-trigger time by its estimate of each
+record's emission time, so one record near that end most likely passed the model's gate
+directly while the RTL held it in the pre-trigger buffer. This was not traced in the RTL.
+
+    MISMATCH TRIGGER ts 21608972 missing, closest TRIGGER ts 21608972 (line 83005): w4 expected 00000027 got 00000028
+    MISMATCH TRIGGER ts 21608972 unexpected (line 83005)
+
+### Not checked
+
+The outcome of each connection request is checked only in the full build, since the capture
+gate can discard a request's CONN_CREATE or TABLE_FULL. The follow_events.py of the run printed
+the same figures as the one of the working tree, which differs only in its error messages.
+busy96 was not run on the RTL changes that were uncommitted at the time, nor with skewed lanes.
+
+The TRIGGER mismatch was traced afterwards to the model. The engine dates an item by ts_now when
+its last word enters, so a packet of bin 40 finishes about 29 clocks later in its frame than one
+of bin 5, and the extra packet (PACKET 21526912, channel 36, ends exactly POST_TIME after the
+previous firing packet's frame end) lies past POST_TIME in the RTL. The model compared frame end
+times only and let it through. Commit 4ab4278 breaks such ties by the packet's place in its frame
+(bin plus words less one clocks); the reference regenerated from the same samples differs from
+the old one in that record's word 4 only, and the compare of this run against it passes (7,845
+checks, 0 failed). The full-length run itself was not repeated on that commit here.
+
+## busy48 on the RTL of commit 774183b
+
+`make full-runs` with the LONG_CASES of busy48 was run from a clean copy of the RTL of commit
+774183b (ccm's registered writes, the follower's out-of-context fixes and the GAP_END growth) from
+20:45 to 22:35 UTC on 22 December 2026, on a machine loaded to 15 to 24.
+
+| Build  | Simulation | Reference | Testbench and compare checks | Events followed | Share    |
+|--------|------------|-----------|------------------------------|-----------------|----------|
+| full   | 6,019 s    | 1,830 s   | 5,150 passed, 0 failed       | 731 of 731      | 100.00 % |
+| export | 5,890 s    | -         | 4,309 passed, 0 failed       | 670 of 674      | 99.41 %  |
+
+The figures equal those of commit 6d305e1, and the four export misses are again the events at an
+encrypted update's instant, which the model misses too. The RTL changed after this run (commit
+0116499), so it is not the release run.
