@@ -1224,8 +1224,9 @@ prediction after the step stays at or before the present and the step does
 not pass a pending instant. A pass that reaches the instant applies it and
 restarts at j = 15 with the new parameters. The first pass of a slot sets its
 last packet time to the present, so supervision restarts. Events skipped by
-RESUME are not counted as misses. While RESUME runs no descriptor is taken
-from the combiner, and RESUME waits for a control PDU that the gap caught in
+RESUME are not counted as misses. While RESUME runs the follower takes no
+descriptor (the register stage between the combiner and the follower in
+hb_core holds at most two), and RESUME waits for a control PDU that the gap caught in
 the packet path or in the ctrl_in register (Murphi rules M2, P1 and P2). The
 reference model has RESUME too (Follower.resume), and with a scan phase it
 takes OPEN and CLOSE when the scan reaches the slot, 16 clocks later.

@@ -695,7 +695,7 @@ module tb_top #(
     if (unit_reset_seen[2]) port_taken(CORE, dut.u_core.desc_a_valid, "demodulator A descriptor");
     if (unit_reset_seen[3]) port_taken(CORE, dut.u_core.desc_b_valid, "demodulator B descriptor");
     if (unit_reset_seen[4] || dut.u_core.u_follower.init_busy)
-      port_taken(CORE, dut.u_core.comb_desc_valid && dut.u_core.comb_desc_ready,
+      port_taken(CORE, dut.u_core.slice_desc_valid && dut.u_core.slice_desc_ready,
                  "follower descriptor during its slot sweep");
     unit_reset_seen = {dut.u_core.rst_unit_follower, dut.u_core.rst_unit_demod_b, dut.u_core.rst_unit_demod_a,
                        dut.u_core.rst_unit_chan_b, dut.u_core.rst_unit_chan_a};
