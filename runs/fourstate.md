@@ -7,7 +7,9 @@ section 4 come from the run of 22 December 2026, 02:22 to 02:28 UTC
 the shell's I/O-cell registers included) with the testbench files of this record. Both builds
 passed 129 checks and the script exited with status 0. The same files passed again on the RTL of
 commit b45a0f3 (shell register slices, deskew and combiner changes) from 03:29 to 03:32 UTC
-(run 11).
+(run 11). On the release RTL (commit 0116499, unchanged since) `make -C tb/fourstate` passed
+129 checks on each build (258 in all, exit 0) on 22 December 2026 between 22:47 and 23:00 UTC;
+the RTL of commit 774183b passed the same 258 checks earlier that evening.
 
 ## 1. Testbench
 

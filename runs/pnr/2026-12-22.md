@@ -376,3 +376,61 @@ The placement pictures of seed 1 are full_run16_seed1.png and export_run16_seed1
 |-----|---------|-----------------|--------------------|-------------------|----------------------|
 | 15  | 30905c3 | 3               | 81.99 to 98.26 MHz | 1, 3, 4           | 83.82 to 98.53 MHz   |
 | 16  | f19c05b | 1, 3, 4         | 84.12 to 91.17 MHz | 1, 2, 3, 4        | 92.38 to 102.80 MHz  |
+
+## Run 17: shell placed again for the GAP_END growth, commit 774183b
+
+The GAP_END uncertainty now grows with the gap (gap_control in clk_ctrl), so the shell netlist
+changed and `make shell-place` placed the full build with the shell free on seeds 1 to 4, from a
+clean copy of the RTL of commit 774183b (ccm's registered session, request and context writes,
+the follower's three out-of-context fixes and the gap change). Synthesis took about 20 min.
+Simulations and other runs kept the machine's load at 15 to 24 on its 15 cores, and the jobs
+took far longer than in run 16.
+
+| Seed | clk_core  | clk_sdram  | clk_host   | clk_ctrl   | Time     | Result |
+|------|-----------|------------|------------|------------|----------|--------|
+| 1    | -         | -          | -          | -          | 5,400 s  | still routing at the job limit: not a pass |
+| 2    | 74.65 MHz | 150.17 MHz | 117.14 MHz | 109.13 MHz | 4,371 s  | clk_core |
+| 3    | 98.94 MHz | 148.48 MHz | 111.87 MHz | 105.25 MHz | 5,185 s  | every clock met, hold bound +0.218 ns, budgets and crossings met |
+| 4    | -         | -          | -          | -          | 5,400 s  | still routing at the job limit: not a pass |
+
+flow/shell_place.py took seed 3 (15,407 shell cells, 34 left free) and wrote
+constraints/shell_place.tsv (commit 0208ac1).
+
+Seed 2 misses on the core's register request through the key store's address decode and
+commit logic, which yosys merged with the follower's register response:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_core.reg_req_local_TRELLIS_FF_Q_10.Q
+Info:    routing  3.59 10.06 Net u_core.g_ccm.u_ccm.u_key_store.hit_LUT4_D_Z_LUT4_D_1_Z[1] (59,64) -> (16,33)
+Info:      setup  0.00 13.40 Source u_core.g_ccm.u_ccm.u_key_store.commit_count_TRELLIS_FF_Q_1.DI
+Info: 2.38 ns logic, 11.02 ns routing
+```
+
+Seed 3 met every clock; its limiting path runs from the combiner's queue, a distributed RAM read
+without a register, through the follower's descriptor compares (carry chains) into desc_advert
+(3.22 ns logic, 6.89 ns routing). Both are fixed in commit 0116499: key_store registers its
+request, and hb_core passes the descriptor through a valid-ready stage with a spare entry. The
+same commit gates the core's stream valids to the shell with the core reset, which the new
+top-level reset_core case found.
+
+The job limit of 5,400 s stopped seeds 1 and 4 while they routed, so it is raised to 9,000 s
+(commit 0208ac1). It stops a hung job and is not a target.
+
+## Floorplan trial: regions for ccm and the follower
+
+With the same netlist as run 17 and the shell free, seed 1 was placed and routed twice more with
+a pre-place script that constrains every cell of a unit to a rectangle
+(ctx.createRectangularRegion and ctx.constrainCellToRegion), to test whether keeping each unit
+together shortens its paths now that its block RAMs no longer pull it across the die.
+
+| Trial | Regions (x0, y0 to x1, y1)                                   | Result |
+|-------|--------------------------------------------------------------|--------|
+| A     | ccm (30, 50 to 100, 93)                                      | stopped while routing after 53 min, to free the machine for run 18 |
+| B     | ccm (20, 50 to 85, 93), follower (85, 4 to 124, 93)          | every clock met: clk_core 93.65 MHz, clk_sdram 132.29, clk_host 114.89, clk_ctrl 107.96 MHz; routed in 3,215 s |
+
+Both placements legalised with the static placer; the earlier failures of the legaliser came
+with regions over the channelizers' clusters. Trial B's limiting path is no longer in ccm or the
+follower but in channelizer B's framing (slot into slot_phase, 1.83 ns logic, 8.85 ns routing).
+Run 17's seed 1 without regions was still routing after 90 minutes. One seed with the shell free
+is not enough to adopt the regions in the release flow, which binds the shell, so the release
+run 18 has no regions; see the specification's floorplan section.
