@@ -143,7 +143,7 @@ sizes: ooc pnr
 	  --export $(PNR)/export/seed$(firstword $(SEEDS))/report.json \
 	  --label "make sizes on commit $(shell git rev-parse --short HEAD 2>/dev/null)" --out doc/unit_sizes.rst
 
-results: test ooc pnr sizes model per full-runs rate-runs
+results: test ooc pnr sizes handoff model per full-runs rate-runs
 
 clean:
 	rm -rf $(BUILD_DIR)/*

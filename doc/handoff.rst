@@ -28,18 +28,16 @@ the place-and-route run given in the following table.
 
 .. table:: Run of the generated tables
 
-   ==============  =================================================
+   ==============  =================================================================================================================
    Item            Value
-   ==============  =================================================
-   Run             make pnr, full build, seed 1 only, commit 92d376f
-   Builds          full
+   ==============  =================================================================================================================
+   Run             run 18: make pnr on the RTL of commit 0116499 with the flow and shell placement of commit 0208ac1, commit 0208ac1
+   Builds          full, export
    Seed            1, the committed seed
-   Full build      nextpnr exit 0 in 2123 s, setup met, hold met
-   Second routing  not made
-   ==============  =================================================
-
-The export build was not in this run, so the tables below have no column for
-it.
+   Full build      nextpnr exit 0 in 5795 s, setup met, hold met
+   Export build    nextpnr exit 0 in 4099 s, setup met, hold met
+   Second routing  compared in Rebuilding the Bitstreams
+   ==============  =================================================================================================================
 
 .. handoff.py end run
 
@@ -272,16 +270,16 @@ one period.
 
 .. table:: Achieved clock frequencies
 
-   =========  =====================================================  =======  ==========  ==================
-   Clock      Source                                                 Nominal  Full Fmax   Margin
-   =========  =====================================================  =======  ==========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   90.06 MHz   +2.3%, +0.26 ns
-   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   166.11 MHz  +88.8%, +5.34 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  156.67 MHz  +25.3%, +1.62 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  127.73 MHz  +27.7%, +2.17 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   120.18 MHz  +380.7%, +31.68 ns
-   adc_a_dco  pin adc_a_dco                                          88 MHz   733.14 MHz  +733.1%, +10.00 ns
-   =========  =====================================================  =======  ==========  ==================
+   =========  =====================================================  =======  ==========  ==================  ===========  ==================
+   Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
+   =========  =====================================================  =======  ==========  ==================  ===========  ==================
+   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   100.43 MHz  +14.1%, +1.41 ns    94.85 MHz    +7.8%, +0.82 ns
+   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   185.19 MHz  +110.4%, +5.96 ns   185.80 MHz   +111.1%, +5.98 ns
+   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  147.34 MHz  +17.9%, +1.21 ns    147.34 MHz   +17.9%, +1.21 ns
+   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  112.57 MHz  +12.6%, +1.12 ns    112.89 MHz   +12.9%, +1.14 ns
+   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   105.41 MHz  +321.6%, +30.51 ns  106.07 MHz   +324.3%, +30.57 ns
+   adc_a_dco  pin adc_a_dco                                          88 MHz   737.46 MHz  +738.0%, +10.01 ns  740.74 MHz   +741.7%, +10.01 ns
+   =========  =====================================================  =======  ==========  ==================  ===========  ==================
 
 .. handoff.py end clocks
 
@@ -293,11 +291,12 @@ run is given in the following table.
 
 .. table:: Hold bound
 
-   =====  =========  ===========  ==========  ============  ===========  ======
-   Build  Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
-   =====  =========  ===========  ==========  ============  ===========  ======
-   full   95205      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
-   =====  =========  ===========  ==========  ============  ===========  ======
+   ======  =========  ===========  ==========  ============  ===========  ======
+   Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
+   ======  =========  ===========  ==========  ============  ===========  ======
+   full    96614      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
+   export  83646      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
+   ======  =========  ===========  ==========  ============  ===========  ======
 
 .. handoff.py end hold
 
@@ -356,48 +355,48 @@ either direction.
 
 .. table:: Crossings and routed delays
 
-   ===  ======================  ======================  ========================================  =============  ==========
-   No.  From                    To                      Cell and rule                             Bound          Full worst
-   ===  ======================  ======================  ========================================  =============  ==========
-   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          6.19 ns
+   ===  ======================  ======================  ========================================  =============  ==========  ============
+   No.  From                    To                      Cell and rule                             Bound          Full worst  Export worst
+   ===  ======================  ======================  ========================================  =============  ==========  ============
+   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          4.54 ns     4.54 ns
                                                         least 5 core cycles before it is read
-   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  6.19 ns
+   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  4.54 ns     4.54 ns
         pointer)                                                                                  + delay
-   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           1.02 ns
+   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           1.13 ns     1.13 ns
                                                         handshake, read pointer Gray
-   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.62 ns
-   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          1.19 ns
-   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.74 ns
-   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.74 ns
+   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.61 ns     3.64 ns
+   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          1.13 ns     1.13 ns
+   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.75 ns     2.75 ns
+   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.75 ns     2.75 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.39 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.36 ns     3.20 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
-   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.62 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.39 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.39 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.39 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.39 ns
+   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.61 ns     3.64 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.36 ns     3.20 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.36 ns     3.20 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.36 ns     3.20 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.36 ns     3.20 ns
                                                         stopped for 3 ticks
-   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.62 ns
+   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.61 ns     3.64 ns
         adc_a_dco                                       cdc_sync
-   15   clk_ctrl                each domain             reset request into reset_sync, 3 stages   \-             3.62 ns
-   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.62 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.39 ns
-   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          6.19 ns
+   15   clk_ctrl                each domain             reset request into reset_sync, 3 stages   \-             3.61 ns     3.64 ns
+   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.61 ns     3.64 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.36 ns     3.20 ns
+   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          4.54 ns     4.54 ns
                                                         DIRECTION settles 4 cycles before MOVE
-   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             6.19 ns
-   20   ADC SDIO pin            clk_ctrl                sampled one tick after the ADC drives it  \-             no path
-   21   clk_core, clk_sdram,    clk_ctrl                status bits and build_code, cdc_sync      \-             3.62 ns
+   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             4.54 ns     4.54 ns
+   20   ADC SDIO pin            clk_ctrl                sampled one tick after the ADC drives it  \-             no path     no path
+   21   clk_core, clk_sdram,    clk_ctrl                status bits and build_code, cdc_sync      \-             3.61 ns     3.64 ns
         clk_host
-   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.78 ns
+   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             1.22 ns     1.22 ns
                                                         detector, cdc_sync
-   23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path
+   23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path     no path
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
-   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             6.19 ns
+   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             4.54 ns     4.54 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.39 ns
-   ===  ======================  ======================  ========================================  =============  ==========
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.36 ns     3.20 ns
+   ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
 
@@ -416,26 +415,26 @@ following table.
 
 .. table:: Routed clock pairs
 
-   =========  =========  ========  ===============================  ===========  =================
-   From       To         Bound     Rows                             Full routed  Result
-   =========  =========  ========  ===============================  ===========  =================
-   adc_a_dco  clk_core   \-        22                               0.78 ns      synchronizer only
-   adc_a_dco  clk_ctrl   \-        14 15 16                         0.92 ns      synchronizer only
-   clk_host   clk_sdram  10.00 ns  5                                1.17 ns      met
-   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  2.74 ns      met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.24 ns      met
-   clk_rxb    clk_ctrl   \-        14 15 16                         0.97 ns      synchronizer only
-   clk_sdram  clk_host   10.00 ns  5                                1.19 ns      met
-   clk_sdram  clk_core   8.00 ns   3                                1.02 ns      met
-   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.62 ns      met
-   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     6.19 ns      met
-   clk_core   clk_sdram  8.00 ns   3                                0.94 ns      met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.39 ns      met
-   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  1.35 ns      met
-   clk_ctrl   clk_rxb    \-        14 15 16                         1.15 ns      synchronizer only
-   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  1.59 ns      met
-   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.58 ns      met
-   =========  =========  ========  ===============================  ===========  =================
+   =========  =========  ========  ===============================  ===========  =================  =============  =================
+   From       To         Bound     Rows                             Full routed  Result             Export routed  Result
+   =========  =========  ========  ===============================  ===========  =================  =============  =================
+   adc_a_dco  clk_core   \-        22                               1.22 ns      synchronizer only  1.22 ns        synchronizer only
+   adc_a_dco  clk_ctrl   \-        14 15 16                         1.20 ns      synchronizer only  1.20 ns        synchronizer only
+   clk_host   clk_sdram  10.00 ns  5                                1.12 ns      met                1.12 ns        met
+   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  2.75 ns      met                2.75 ns        met
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.33 ns      met                1.41 ns        met
+   clk_rxb    clk_ctrl   \-        14 15 16                         1.11 ns      synchronizer only  1.11 ns        synchronizer only
+   clk_sdram  clk_host   10.00 ns  5                                1.13 ns      met                1.13 ns        met
+   clk_sdram  clk_core   8.00 ns   3                                1.13 ns      met                1.13 ns        met
+   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.61 ns      met                3.64 ns        met
+   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     4.54 ns      met                4.54 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                1.11 ns      met                1.12 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.36 ns      met                3.20 ns        met
+   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  1.20 ns      met                1.20 ns        met
+   clk_ctrl   clk_rxb    \-        14 15 16                         1.35 ns      synchronizer only  1.37 ns        synchronizer only
+   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  1.56 ns      met                1.56 ns        met
+   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.85 ns      met                1.81 ns        met
+   =========  =========  ========  ===============================  ===========  =================  =============  =================
 
 .. handoff.py end pairs
 
@@ -461,14 +460,14 @@ Timing, SDRAM) from the assumed part and board figures and a CAS latency of
 
 .. table:: SDRAM budget from the routed run
 
-   ======================================  ===================  ================  ============
-   Item                                    Limit                Full              Least margin
-   ======================================  ===================  ================  ============
-   Forwarded clock, launch to pin (d_clk)  \-                   2.56 to 2.94 ns   \-
-   Command, launch to pin (d_cmd)          \-                   2.84 to 3.21 ns   \-
-   Clock less command (d_clk - d_cmd)      -2.2 to +3.2 ns (a)  -0.65 to 0.10 ns  +1.55 ns
-   Read delay D = d_clk + d_in             +1.5 to +5.8 ns (a)  3.48 to 3.91 ns   +1.89 ns
-   ======================================  ===================  ================  ============
+   ======================================  ===================  ================  ================  ============
+   Item                                    Limit                Full              Export            Least margin
+   ======================================  ===================  ================  ================  ============
+   Forwarded clock, launch to pin (d_clk)  \-                   2.56 to 2.94 ns   2.56 to 2.94 ns   \-
+   Command, launch to pin (d_cmd)          \-                   2.84 to 3.21 ns   2.84 to 3.21 ns   \-
+   Clock less command (d_clk - d_cmd)      -2.2 to +3.2 ns (a)  -0.65 to 0.10 ns  -0.65 to 0.10 ns  +1.55 ns
+   Read delay D = d_clk + d_in             +1.5 to +5.8 ns (a)  3.48 to 3.91 ns   3.48 to 3.91 ns   +1.89 ns
+   ======================================  ===================  ================  ================  ============
 
 .. handoff.py end sdram
 
@@ -482,18 +481,21 @@ from the routed delays and the figures of the second table.
 
 .. table:: Bridge budget from the routed run
 
-   ==============================  ===============  ======
-   Item                            Full             Result
-   ==============================  ===============  ======
-   Pin to capture register (d_in)  0.92 to 0.97 ns  \-
-   Clock to pin (d_out)            2.84 to 3.21 ns  \-
-   Input setup margin              2.53 ns          met
-   Input hold margin               0.52 ns          met
-   Output setup margin             4.59 ns          met
-   Output hold margin              4.04 ns          met
-   ==============================  ===============  ======
+   ==============================  ===============  ===============  ======
+   Item                            Full             Export           Result
+   ==============================  ===============  ===============  ======
+   Pin to capture register (d_in)  0.92 to 0.97 ns  0.92 to 0.97 ns  \-
+   Clock to pin (d_out)            2.84 to 3.21 ns  2.84 to 3.21 ns  \-
+   Input setup margin              2.53 ns          2.53 ns          met
+   Input hold margin               0.52 ns          0.52 ns          met
+   Output setup margin             4.59 ns          4.59 ns          met
+   Output hold margin              4.04 ns          4.04 ns          met
+   ==============================  ===============  ===============  ======
 
 The full build leaves ft_be[0], ft_be[1], ft_be[2], ft_be[3] out of the
+budget, because they are never read.
+
+The export build leaves ft_be[0], ft_be[1], ft_be[2], ft_be[3] out of the
 budget, because they are never read.
 
 .. handoff.py end bridge
@@ -563,40 +565,69 @@ following table.
 
 .. handoff.py begin floorplan
 
-.. table:: Shell placement file (shell.json 512045520002)
+.. table:: Shell placement file (shell.json 5e6fc18a3b7d)
 
    ===================================  =====
    Cells                                Count
    ===================================  =====
-   LUT and RAM write cells              7993
-   flip-flops                           6354
-   nextpnr carry cells of shell chains  606
+   LUT and RAM write cells              8104
+   flip-flops                           6410
+   nextpnr carry cells of shell chains  622
    EBR                                  3
    I/O logic                            101
    pads                                 124
    PLLs                                 4
    clock buffers                        5
    left to the placer                   34
-   Total                                15224
+   Total                                15407
    ===================================  =====
 
-The two builds were not compared, because this run holds only the full build.
+The compare of the committed seed of both builds gave the figures in the
+following table.
+
+.. table:: Shell placement in both builds
+
+   ==========================================  ======
+   Item                                        Result
+   ==========================================  ======
+   Shell cells on the same bel in both builds  15371
+   Shell cells on different bels               0
+   Shell cells in one build only               0
+   Cells off their bel in the placement file   0
+   Cells placed by each run                    36
+   ==========================================  ======
+
+The routed delays of the pad nets, which each build routes itself, are given
+in the following table.
+
+.. table:: Pad-net delays
+
+   =========  ===  ====  ===============  ===============  =============================
+   Interface  Dir  Nets  Full             Export           Largest difference
+   =========  ===  ====  ===============  ===============  =============================
+   ADC lanes  in   24    1.59 to 5.40 ns  1.29 to 5.38 ns  -0.516 ns (adc_b_data[7] in)
+   ADC lanes  out  24    3.11 to 4.44 ns  3.11 to 4.44 ns  +0.189 ns (adc_a_data[1] out)
+   SDRAM      in   16    2.38 to 2.97 ns  2.41 to 3.09 ns  +0.363 ns (sdram_dq[4] in)
+   SDRAM      out  36    1.60 to 4.12 ns  1.55 to 4.25 ns  +0.328 ns (sdram_dq[9] out)
+   bridge     in   24    1.24 to 3.14 ns  1.23 to 3.14 ns  -0.394 ns (ft_data[18] in)
+   bridge     out  40    1.24 to 8.78 ns  1.40 to 8.76 ns  +0.242 ns (ft_data[14] out)
+   =========  ===  ====  ===============  ===============  =============================
 
 The resources used by each build are given in the following table.
 
 .. table:: Resources
 
-   =============  ============  =========
-   Resource       Full          Available
-   =============  ============  =========
-   LUT4           62,244 (74%)  83,640
-   flip-flops     53,364 (64%)  83,640
-   EBR            186 (89%)     208
-   MULT18         78 (50%)      156
-   I/O pads       124 (34%)     365
-   PLLs           4 (100%)      4
-   clock buffers  6 (11%)       56
-   =============  ============  =========
+   =============  ============  ============  =========
+   Resource       Full          Export        Available
+   =============  ============  ============  =========
+   LUT4           62,325 (75%)  51,848 (62%)  83,640
+   flip-flops     54,136 (65%)  46,539 (56%)  83,640
+   EBR            186 (89%)     174 (84%)     208
+   MULT18         78 (50%)      78 (50%)      156
+   I/O pads       124 (34%)     124 (34%)     365
+   PLLs           4 (100%)      4 (100%)      4
+   clock buffers  6 (11%)       6 (11%)       56
+   =============  ============  ============  =========
 
 .. handoff.py end floorplan
 
@@ -657,11 +688,12 @@ The bitstream of each build and its SHA-256 are given in the following table.
 
 .. table:: Bitstreams
 
-   =====  =========  ================================================================  ==============
-   Build  Bytes      SHA-256                                                           Second routing
-   =====  =========  ================================================================  ==============
-   full   2,358,873  0bc7fe19077c2955887bca3ad41d373abe940fc56168fc8e66d974b65e6f8181  not made
-   =====  =========  ================================================================  ==============
+   ======  =========  ================================================================  ==============
+   Build   Bytes      SHA-256                                                           Second routing
+   ======  =========  ================================================================  ==============
+   full    2,358,873  1df0fee588a6aaab613b670cc87179cf5fc0a687778422a11632379b6c3cb3ef  the same
+   export  2,331,057  503bd47a1866a3d95eb1603551116b16df5003202cc39aa6d8bfd00b3423b669  the same
+   ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the
 Yosys version. nextpnr and ecppack record none, so their versions are those

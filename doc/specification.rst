@@ -2069,11 +2069,12 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
-   K20   In run 16 (commit f19c05b) the full build meets every clock on     The full build's margin on its committed
-         seeds 1, 3 and 4 (90.06, 91.17, 88.84 MHz) and the export build    seed is 2.3%. The fix is to decide the
-         on all four. Full seed 2 misses clk_core (84.12 MHz) on ccm's      session and request writes a clock ahead,
-         step decode into the per-slot write enables of request_valid,      as the AES operand loads are.
-         spread over the die (10.23 ns of routing).
+   K20   In run 18 (RTL of commit 0116499) the full build meets every       The export margin on its committed seed is
+         clock on seeds 1, 3 and 4 (100.43, 100.28, 98.17 MHz), with ccm's  7.8%. The fix is a register stage between
+         request_valid path of run 16 gone. The export build meets on       the follower's payload output and l2cap.
+         seeds 1, 3 and 4 (94.85 to 98.50 MHz) and misses on seed 2
+         (85.40 MHz) on l2cap's payload ready into the follower's
+         payload buffer read.
    K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on the full build: the top-level cases
          samples per ms for the oscillator's error of up to 50 ppm (a).     gap_1ms, gap_10ms and gap_50ms at -50 and
          The oscillator's tolerance is assumed. The follower's first        +50 ppm keep the true error (up to 221

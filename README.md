@@ -24,7 +24,9 @@ and Python 3 with numpy and pytest. `.ci/run` installs the Debian packages it ne
 |----------------|-----------------------------------------------------------------------------|
 | `make test`    | The CI test command: pin plan check, Verilator lint of both builds, pytest, unit testbenches, the short top-level testbench on both builds, synthesis of both builds with the shell synthesized alone and linked unchanged, nextpnr packing for the device, and the planted-fault run |
 | `make shell-place` | The shell placed once (full build, committed seed) and its placement written to constraints/shell_place.tsv |
-| `make pnr`     | Both builds placed and routed with that shell placement on the committed seed (1) and three others (2, 3, 4): timing, hold bound, SDRAM and bridge budgets, routed clock crossings, I/O-cell registers, shell sites compared between builds, placement picture and bitstream packing |
+| `make pnr`     | Both builds placed and routed with that shell placement on the committed seed (1) and three others (2, 3, 4): timing, hold bound, SDRAM and bridge budgets, routed clock crossings, I/O-cell registers, shell sites compared between builds, placement picture, bitstream packing, and a second routing of the committed seed to show that the bitstream reproduces |
+| `make handoff` | The generated tables of doc/handoff.rst from the release run and its second routing |
+| `python3 flow/shell_alone.py` | The shell alone in its pin harness with a register stub for the core, each clock a third above its frequency |
 | `make ooc`     | Each clk_core unit timed alone out of context against 117 MHz               |
 | `make sizes`   | doc/unit_sizes.rst, each unit's LUT4, EBR and MULT18 beside the estimates   |
 | `make full-runs` | busy48 (320 ms, 52 connections) and busy96 (320 ms, 101 connection requests, 96 at once in the export build) through the real top level of both builds, with the followed-event share, the slots and TABLE_FULL refusals, and every miss |
@@ -58,84 +60,82 @@ Generated files go to build/, which is never committed; a checkout can point bui
 
 ## Status
 
-The figures below come from commit f19c05b (the RTL of this landing) where a row names it or
-run 16, and otherwise from the run or commit the row names; every run is recorded under runs/.
-`.ci/run` passed on a clean clone with the content of f19c05b with an empty HOME in 22 min (with
-a P&R run sharing the machine); later commits change only documents and run records.
+Release 1.0 is not declared: the gate-level run, line coverage and the full-length runs of
+busy48 and busy96 on the release candidate had not finished. The RTL of commit 0116499
+(unchanged in later commits) is the release candidate. Run 18 placed and routed both builds of
+it, and both meet every clock on the committed seed and on two of the other three seeds. The
+figures below name that run or the run or commit given in the row, and every run is recorded
+under runs/. `.ci/run` passed on a clean clone of commit f2d6311 with an empty HOME (exit 0,
+1,949 s, with run 18 and simulations loading the machine to 20 to 30 on its 15 cores); later
+commits change only documents, run records and the Makefile's results target.
 
 The following table lists what is met.
 
 | Item | Result | Run |
 |------|--------|-----|
-| Specification, interface, review table and verification plan | every unit of both builds described as built; review rows DR-01 to DR-52 with fixes and covering tests | doc/ |
+| Specification, interface, review table, verification plan and hand-off | every unit of both builds described as built; review rows DR-01 to DR-52; a review of the five timing changes of this release worked concrete cases through each and found no fault; doc/handoff.rst for the board and firmware teams | doc/ |
 | Pin plan | 124 ports on 150 pins, every pin, bank, pair side and I/O standard checked against the Trellis database | `make pinplan` |
-| Bit-exact model | CSA #1/#2, AES-CCM, ah, L2CAP, trigger, RESUME, re-acquisition with interval and counter recovery, rendering at 88 MS/s, reference records of both builds; Core Specification sample data in pytest (152 tests) | tests/ |
+| Bit-exact model | CSA #1/#2, AES-CCM, ah, L2CAP, trigger (ties at POST_TIME broken by a packet's place in its frame), RESUME, re-acquisition, GAP_END growth, reference records of both builds; Core Specification sample data in pytest (153 tests) | tests/ |
 | Packet-error rate of the front end | 0 of 400 packets lost at 15 dB per-channel SNR, 0.203 at 12 dB | runs/model_per.md |
 | Murphi models | both pass; counterexamples P1, P2, P4, M1, M2 are follower unit cases | runs/murphi-*.md |
-| Unit testbenches | 630 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 66, l2cap 114, shell_host 79, shell_rf 106, trigger 97 | `make units` in the CI run of f19c05b |
-| Top-level testbench, CI list | 16 cases, 2,089 checks, 0 failed, on both builds; conn_encrypted follows a connection with hops, decrypts in the full build, reassembles an SDU and records ciphertext in the export build; conn_gap checks the labels after a clock gap against the reference with RESUME | `make top-tb` in the CI run of f19c05b |
-| Top-level connection and review cases | conn_exchange and l2cap_longest on both builds, stale_key (DR-18), enc_update on both builds (DR-17, recovery after an encrypted interval change), counter_search, key_paths, l2cap_pool (DR-12), gap_fast (clock loss within 10 cycles), gap_supervision, a clk_ctrl reset in mid-traffic | runs/coverage.md, runs/full_runs.md |
-| Re-acquisition with interval and counter recovery (K7) | in the RTL: a shared engine beside the loop, capped at 4,608 clocks an attempt, result applied at the next event start; tb_follower_recover passes on a CSA #2 and a CSA #1 link; with every slot asking at once and one stale attempt the worst wait is 218,140 clocks (48 slots) and 433,852 (96), inside the stated (SLOTS + 1) x 4,608 | tb/unit/follower, runs/ooc/follower.md |
-| Planted faults | 16 rows, one or more in every unit: 12 caught (one in the LPF), 2 equivalent, 2 listed misses; 9 min 12 s with four checks side by side | runs/checks.md, Planted faults |
-| Out-of-context timing | every clk_core unit at 117 MHz or better on seeds 1 and 2: ccm 120.1 / 121.9, l2cap 132.1 to 158.1, trigger 128.6 / 135.7, combiner 124.6 / 126.7, follower 120.5 / 122.3 (48 slots) and 124.0 / 118.9 MHz (96 slots) | specification, Design; runs/ooc/ |
-| AES-CCM engine and key store (full build) | 64 LTKs and 32 IRKs, IRK resolution, session key derivation, two AES lanes (a round a clock), MIC check, background counter search with its own held buffer | tb/unit/ccm, runs/ooc/ccm.md |
-| L2CAP reassembly (both builds) | 384 pages of 256 bytes, cap of 4 pages, every rule of the specification; 262-word records through the crossings | tb/unit/l2cap, runs/ooc/l2cap.md |
-| Match-and-trigger engine (export build) | four rules, chains that fire on their last rule, counts, 3,072-word pre-trigger buffer, PRE_TIME, POST_TIME, re-arm | tb/unit/trigger, runs/trigger_tb.md |
-| Follower fixes | window cap (K5), three stray events (K6), replaced slot (K8), SN trust along a T_IFS chain (K9, M1), decrypted control PDUs (K10), no stale CSA #2 prediction (K17), widening rounded up (DR-44) | tb/unit/follower |
-| Record rate and host stall | 99 Mb/s through the full 8,388,608-word ring and the bridge with no loss; a 2.6 s host stall ridden out at 95.9% peak fill with no loss (shell-level run) | runs/rate.md, `make rate-runs` |
-| Full-length busy48 | on the landing's RTL: 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export) of the connection events at or above 15 dB followed, every miss listed (the export misses are the events at an encrypted update's instant, which the model misses too); every record matched (5,150 and 4,309 checks) | runs/full_runs.md, fifth run (commit 6d305e1) |
-| link_features (400 ms) | every record matched on both builds (641 full, 239 export), on commits 5dc6d8f and b45a0f3 | runs/full_runs.md |
-| SDRAM and bridge registers in I/O cells | IFS1P3DX, OFS1P3DX and OFS1P3BX packed into IOLOGIC; 77 of 80 port bits (the rest constant or never read), both builds | flow/io_check.py in runs 11 and 12 |
-| Both builds placed and routed with every unit, shell placed once | run 16 (commit f19c05b, the landing's RTL, `make pnr` exit 0): the full build met every clock, the hold bound (+0.218 ns), both budgets, the crossings and the I/O cell check on seeds 1, 3 and 4 (clk_core 90.06, 91.17, 88.84 MHz), the export build on all four (92.38 to 102.80 MHz); 15,188 shell cells on the same bel in both builds, none moved; routed pad-net delays within 0.459 / 0.512 ns (ADC in / delay controls), 0.349 / 0.362 ns (SDRAM in / out), 0.486 / 0.207 ns (bridge in / out) | runs/pnr/2026-12-22.md, run 16 |
-| Deskew over a whole bit | receiver phase step plus per-lane taps and word slip; lanes skewed 0 to 5.6 ns trained and captured without error | tb/unit/shell_rf |
-| Resets and clock loss | clk_ctrl reset alone in mid-traffic with an access in the first cycle after it; the core held within 10 cycles of receiver A's last clock edge | tb/unit/shell_rf, tb/top resets and gap_fast |
-| Four-state run and gate-level smoke test | four-state: 129 checks on both builds (RTL of 5dc6d8f and b45a0f3); gate level: 7 checks on both builds from netlists of 5dc6d8f, with a block RAM model checked against the RTL memories | runs/fourstate.md, runs/gate.md |
-| Line coverage | 92.68% of 6,711 RTL lines over 25 cases, the recovery engine at 92.7% | runs/coverage.md, section 6 (commit 6d305e1) |
+| Unit testbenches | 640 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 66, l2cap 114, shell_host 79, shell_rf 116, trigger 97 | `make units`, CI run of f2d6311 |
+| Top-level testbench, CI list | 20 cases, 2,913 checks, 0 failed, on both builds; every domain's reset alone (reset_core, reset_rxb, reset_sdram, reset_host, resets) with an access in the first cycle after it and no port taking a transfer in reset; two reset cases list one check each as known miss K24 | `make top-tb`, CI run of f2d6311 |
+| Gap timestamp bound (K22) | GAP_END word 5 grows by 4.58 samples per ms of gap; gaps of 1, 10 and 50 ms with the oscillator at -50 and +50 ppm keep the true error (at most 221 samples at 50 ms) inside word 5 (233) and follow the connection after the gap (full build) | tb/top gap_*ms_*50, working tree of commit 774183b's RTL |
+| Compare's slack | every compare prints how many records fell in the optional window (0 in every CI case); the window measured in hb_top (-189 to -148 samples full, -184 to -101 export) lies inside the estimate of -256 to +128 | runs/release_race.md |
+| Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | `make mutants`, CI run of f2d6311 (12 caught, 2 listed misses) |
+| Out-of-context timing | every clk_core unit at 117 MHz or better on seeds 1 and 2: ccm 127.13 / 126.20, follower 120.95 / 118.13 (48 slots) and 124.56 / 124.08 (96 slots), combiner 124.56 / 126.73, trigger 128.55 / 135.65, l2cap 132.12 to 158.08 MHz | specification, Design; runs/ooc/ |
+| Shell alone in its pin harness (K15) | clk_core 119.56 to 125.57 MHz against 117 on four seeds; clk_sdram and clk_host miss their margins (K15 stays open) | runs/ooc/shell_rf.md |
+| Both builds placed and routed, shell placed once | run 18 (RTL of 0116499, `make pnr`): export met every clock, the hold bound, both budgets and the crossings on seeds 1, 3 and 4 (clk_core 94.85, 98.50, 98.36 MHz), seed 2 missed (85.40 MHz); the full build on seeds 1, 3 and 4 (100.43, 100.28, 98.17 MHz), seed 2 still routing when recorded; I/O cell check 77 of 80 port bits in both builds; 15,371 shell cells on the same bel in both builds, none moved; the second routing of seed 1 reproduced both bitstreams | runs/pnr/2026-12-22.md, run 18 |
+| Floorplan trial | regions for ccm and the follower legalise and route; with both, seed 1 met every clock (93.65 MHz) with the shell free; not in the release flow | runs/pnr/2026-12-22.md, Floorplan trial |
+| Causes of the unit sizes | every unit above 1.5 times its estimate traced in its synthesized netlist (flow/size_causes.py) | specification, Causes of the Unit Sizes |
+| Full-length busy48 | 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export) events at or above 15 dB followed, every record matched, on the RTL of 774183b | runs/full_runs.md |
+| Full-length busy96 (RTL of 92d376f) | full build 715 of 718 (99.58%) of the connections that held a slot, 49 refused with TABLE_FULL as in the model; export build 96 slots held at once and four reused | runs/full_runs.md, busy96 |
+| Four-state run | 258 checks, 0 failed, on the release candidate's RTL | runs/fourstate.md |
+| Record rate and host stall | 99 Mb/s through the full ring and the bridge with no loss; a 2.6 s host stall at 95.9% peak fill with no loss | runs/rate.md |
+| AES-CCM, L2CAP, trigger, follower fixes, deskew, clock loss | as in the specification; unit testbenches above | tb/unit |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| Full build on seed 2 (run 16) | clk_core 84.12 MHz, 4.4% short, on ccm's step decode into the per-slot write enables of request_valid; the fix (decide the writes a clock ahead, as for the AES loads) is not made. Full seed 1 met with 2.3% margin (90.06 MHz) (K20) |
+| Margins of run 18 | export seed 2 misses clk_core (85.40 MHz) and export seed 1 keeps 7.8% on l2cap's payload ready into the follower's payload buffer read; the fix (a register stage between them) is not made. `make pnr` had not returned when this landing was made, because full seed 2 was still routing |
+| Unit sizes (K23) | full build 62,325 LUT4 and 186 EBR against 44,900 and 128, export 51,848 and 174 against 43,000 and 130 (run 18); the causes are traced and nine fixes listed, none made |
+| busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike; no fix tried. busy48 and busy96 on the release candidate's RTL were started but had not finished at this landing |
+| Release records | gate-level smoke test and line coverage on the release candidate were started late in the session and had not finished at this landing; the last gate-level run is of commit 5dc6d8f and the last coverage of 6d305e1 (92.68%) |
+| Shell alone (K15) | clk_sdram 157.48 to 164.58 MHz against a margin target of 166.5, clk_host 100.50 to 112.92 against 133 (bridge next-state decode into the I/O-cell output registers) |
+| sdram_clk edge after a clk_sdram reset (K24) | one edge follows the reset's assertion, with COMMAND INHIBIT on the pins; the fix changes the shell |
 | Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
-| Unit sizes against the estimates | full build 62,244 LUT4 and 186 EBR against 44,900 and 128; export build 51,473 LUT4 and 174 EBR against 43,000 and 130; the follower with its recovery engine is 13,196 LUT4 (48 slots) against an estimate of 5,000, and its engine came out near three times its design estimate of 1,560 (run 16; doc/unit_sizes.rst gives the units of run 12) |
-| Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency, and a packet caught by the hold may be handled on the other side of RESUME |
-| GAP_END uncertainty (K22) | word 5 now grows by 4.58 samples per ms of gap for the oscillator's error (50 ppm, assumed), checked in tb/unit/shell_rf up to 65,085 ticks. The top-level cases of long gaps with a drifting oscillator have not passed yet |
-| Gate level on the present RTL | the gate-level smoke test ran on netlists of 5dc6d8f; one run takes over an hour with the block RAM model |
+| Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 | Per-connection statistics | for the following release, not started |
-| Full-length busy96 (RTL of 92d376f) | full build: 715 of 718 events (99.58%) followed, 49 requests refused with TABLE_FULL as in the model, 5,732 checks passed. Export build: 96 slots held at once and four reused, but 1,222 of 1,243 events (98.31%) followed, under the 99% bar, because seven connections with an encrypted update lose 21 events in the image and the model alike (K7). One TRIGGER count differs from the model by one record (runs/full_runs.md, busy96) |
-
 
 ## Known issues
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The full build of the landing's RTL misses clk_core on seed 2 (84.12 MHz, run 16, ccm's
-  request_valid enables) and meets it on seed 1 with 2.3% margin (specification K20).
+- The export build's clk_core margin on its committed seed is 7.8% (94.85 MHz, run 18), limited by
+  l2cap's payload ready into the follower's payload buffer read, and seed 2 misses (85.40 MHz).
 - Re-acquisition does not recover a link whose map has two used channels, whose ring of starts
   holds one late start, or that is updated twice during a search (specification K7, DR-45,
-  DR-50, DR-51).
-- The design is larger than the estimates of the requirements (doc/unit_sizes.rst). Nothing
-  was padded or cut to meet them.
+  DR-50, DR-51). The export build cannot read encrypted connection updates, so busy96 with
+  seven such links stays under the 99% bar (98.31%).
+- The design is larger than the estimates of the requirements (specification, Causes of the
+  Unit Sizes, and K23). Nothing was padded or cut to meet them.
 - Which shell flip-flop the packer pairs with a LUT depends on the whole netlist; the bind
   script feeds a bound flip-flop through M when the pairs differ from the placement file, and
   34 boundary cells are placed per build (specification, Floorplan and Placement Reuse).
 - The hold check is a bound: nextpnr-ecp5 reports setup only, and the global clock skew of
   0.20 ns in flow/hold.py is assumed.
 - The SDRAM, bridge and ADC timing figures marked (a) in the specification are assumed from
-  typical parts, and the PLL phase-step behaviour is taken from the port list (K4).
-- The export build follows 98.31% of busy96's events, under the 99% bar, because it cannot
-  read encrypted connection updates and re-acquisition takes at least three events (K7).
-- The GAP_END uncertainty assumes the 25 MHz oscillator within 50 ppm of the sample clock, and
-  its long-gap top-level cases have not passed yet (K22).
+  typical parts, and the PLL phase-step behaviour is taken from the port list (K4). The 25 MHz
+  oscillator's tolerance of 50 ppm against the sample clock is assumed (K22).
+- One sdram_clk edge follows the assertion of a clk_sdram reset (K24).
 - The top-level testbench is two-state (Verilator); bus contention is not visible in it. The
-  long cases run with aligned ADC lanes for speed; the deskew checks stay on the advertising
-  cases. Packets that race a slot's release near the scan are optional in the compare, within
-  a window estimated from the RTL's latencies (interface, Concurrent Requests). Measured in
-  hb_top, the outcome changes between 189 and 148 samples before the decision time in the full
-  build and between 184 and 101 in the export build, inside the estimate of -256 to +128
-  (runs/release_race.md). Every compare prints how many records fell in that window.
+  long cases run with aligned ADC lanes for speed. Packets that race a slot's release near the
+  scan are optional in the compare, within a window that the hb_top measurement shows is wider
+  than needed after the decision time (runs/release_race.md).
 - Two planted faults are missed by tb/unit/shell_host and listed as such: zero padding of a
   record whose source ends early (record builder) and zero response data for a write or an
   error (register bus master) (runs/checks.md, Planted faults).
+- CI took 32 min with P&R and simulations sharing the machine; its time alone with the four new
+  reset cases and sixteen planted faults was not measured.

@@ -434,3 +434,70 @@ follower but in channelizer B's framing (slot into slot_phase, 1.83 ns logic, 8.
 Run 17's seed 1 without regions was still routing after 90 minutes. One seed with the shell free
 is not enough to adopt the regions in the release flow, which binds the shell, so the release
 run 18 has no regions; see the specification's floorplan section.
+
+## Run 18: the release candidate, RTL of commit 0116499
+
+Both builds of the RTL of commit 0116499 (with the shell placement of run 17 and flow of commit
+0208ac1) were placed and routed on seeds 1 to 4 with `make -j2 synth pinplan && make pnr JOBS=10`
+from a clean copy; the shell synthesis of run 17 was reused because its inputs were unchanged.
+`make pnr` now also routes the committed seed of each build a second time into build/pnr_again.
+P&R started at 22:45 UTC; simulations, CI and the floorplan trial kept the load at 20 to 33 on
+the 15 cores. Utilization: full 62,325 LUT4 (75%), 54,136 FF, 186 EBR (89%), 78 MULT18, 124 I/O;
+export 51,848 LUT4 (62%), 46,539 FF, 174 EBR (84%), 78 MULT18, 124 I/O.
+
+| Build  | Seed | clk_core   | Margin  | clk_sdram  | clk_host   | clk_ctrl   | Time     | Result |
+|--------|------|------------|---------|------------|------------|------------|----------|--------|
+| full   | 1    | 100.43 MHz | +14.1%  | 147.34 MHz | 112.57 MHz | 105.41 MHz | 5,795 s  | every clock met |
+| full   | 2    | -          | -       | -          | -          | -          | -        | still routing when this record was written (00:30 UTC, 6,300 overused wires) |
+| full   | 3    | 100.28 MHz | +14.0%  | 146.33 MHz | 111.21 MHz | 106.38 MHz | 4,823 s  | every clock met |
+| full   | 4    | 98.17 MHz  | +11.6%  | 148.28 MHz | 112.28 MHz | 104.13 MHz | 4,522 s  | every clock met |
+| export | 1    | 94.85 MHz  | +7.8%   | 147.34 MHz | 112.89 MHz | 106.07 MHz | 4,099 s  | every clock met |
+| export | 2    | 85.40 MHz  | -3.0%   | 147.04 MHz | 111.50 MHz | 107.10 MHz | 3,273 s  | clk_core |
+| export | 3    | 98.50 MHz  | +11.9%  | 149.93 MHz | 111.48 MHz | 104.44 MHz | 3,015 s  | every clock met |
+| export | 4    | 98.36 MHz  | +11.8%  | 147.71 MHz | 113.42 MHz | 103.99 MHz | 3,395 s  | every clock met |
+
+In every finished job the hold bound was met (+0.218 ns), and so were the SDRAM budget (d_clk -
+d_cmd -0.65 to +0.10 ns against -2.2 to +3.2 ns; D 3.48 to 3.91 ns against 1.5 to 5.8 ns), the
+bridge budget (input setup and hold margins 2.53 and 0.52 ns, output 4.59 and 4.04 ns) and the
+routed crossings. clk_host reaches 111 to 113 MHz against 100, lower than run 16's 128 to 133
+because the shell was placed again in run 17.
+
+Because make pnr had not returned when this record was written, the I/O cell check and the shell
+compare of seed 1 were run by hand with the same scripts: flow/io_check.py found 77 of 80 SDRAM
+and bridge port bits in IOLOGIC in both builds (sdram_cke, sdram_dqm[0] and sdram_dqm[1]
+constant), and flow/handoff.py's compare (flow/shell_place.py) found 15,371 shell cells on the
+same bel in both builds, none on different bels, 36 placed by each run. The pad-net delays of
+both builds are in the hand-off document.
+
+The second routing of seed 1 gave the same bitstream in both builds: full
+1df0fee588a6aaab613b670cc87179cf5fc0a687778422a11632379b6c3cb3ef, export
+503bd47a1866a3d95eb1603551116b16df5003202cc39aa6d8bfd00b3423b669.
+
+Limiting paths of clk_core:
+
+```
+export seed 1 (94.85 MHz): l2cap fifo_count -> rec_valid, pay_main_valid -> follower out_pay_valid
+  -> the payload buffer's read address (carry chain) -> buffer output register, 2.19 ns logic, 8.35 ns routing
+export seed 2 (85.40 MHz, miss): l2cap release_count -> pay_main_valid -> follower out_pay_valid
+  -> buffer read address -> buffer output register, 2.19 ns logic, 9.51 ns routing
+full seeds 1, 3 and 4 (100.43, 100.28, 98.17 MHz): from ccm's fifo_read_ptr, 2.83 to 3.07 ns logic, 7.1 ns routing
+```
+
+The export build's limiting path is the ready of l2cap's payload input, decided from its own
+counters, going straight into the follower's payload buffer read. The next fix is a register
+stage between the follower's payload output and l2cap in the export build, as the descriptor
+stage added in this release between the combiner and the follower. It is not made here.
+
+The placement pictures of seed 1 are export_run18_seed1.png and full_run18_seed1.png.
+
+| Run | Commit  | Full: seeds met | Full clk_core        | Export: seeds met | Export clk_core      |
+|-----|---------|-----------------|----------------------|-------------------|----------------------|
+| 16  | f19c05b | 1, 3, 4         | 84.12 to 91.17 MHz   | 1, 2, 3, 4        | 92.38 to 102.80 MHz  |
+| 18  | 0116499 | 1, 3, 4       | 98.17 to 100.43 MHz          | 1, 3, 4           | 85.40 to 98.50 MHz   |
+
+Both builds therefore meet every clock, the hold bound, both budgets, the crossings and the I/O
+cell check on the committed seed 1 and on two of the other three seeds (full: 3 and 4, seed 2
+not finished; export: 3 and 4, seed 2 missed), with one committed shell placement. Against run
+16 the full build's committed-seed margin rose from 2.3% to 14.1%, and the K20 path (ccm's
+request_valid enables) no longer appears in any report; the export build's committed-seed margin
+fell from 14.0% to 7.8% on the new l2cap-to-follower payload path.
