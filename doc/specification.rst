@@ -2070,7 +2070,7 @@ listed until its fix lands and a test covers it.
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
    K20   In run 18 (RTL of commit 0116499) the full build meets every       The export margin on its committed seed is
-         clock on seeds 1, 3 and 4 (100.43, 100.28, 98.17 MHz), with ccm's  7.8%. The fix is a register stage between
+         clock on all four seeds (96.89 to 100.43 MHz), with ccm's          7.8%. The fix is a register stage between
          request_valid path of run 16 gone. The export build meets on       the follower's payload output and l2cap.
          seeds 1, 3 and 4 (94.85 to 98.50 MHz) and misses on seed 2
          (85.40 MHz) on l2cap's payload ready into the follower's

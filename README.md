@@ -63,7 +63,8 @@ Generated files go to build/, which is never committed; a checkout can point bui
 Release 1.0 is not declared: the gate-level run, line coverage and the full-length runs of
 busy48 and busy96 on the release candidate had not finished. The RTL of commit 0116499
 (unchanged in later commits) is the release candidate. Run 18 placed and routed both builds of
-it, and both meet every clock on the committed seed and on two of the other three seeds. The
+it (`make pnr` exit 0): the full build meets every clock on all four seeds and the export
+build on the committed seed and two others. The
 figures below name that run or the run or commit given in the row, and every run is recorded
 under runs/. `.ci/run` passed on a clean clone of commit f2d6311 with an empty HOME (exit 0,
 1,949 s, with run 18 and simulations loading the machine to 20 to 30 on its 15 cores); later
@@ -85,7 +86,7 @@ The following table lists what is met.
 | Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | `make mutants`, CI run of f2d6311 (12 caught, 2 listed misses) |
 | Out-of-context timing | every clk_core unit at 117 MHz or better on seeds 1 and 2: ccm 127.13 / 126.20, follower 120.95 / 118.13 (48 slots) and 124.56 / 124.08 (96 slots), combiner 124.56 / 126.73, trigger 128.55 / 135.65, l2cap 132.12 to 158.08 MHz | specification, Design; runs/ooc/ |
 | Shell alone in its pin harness (K15) | clk_core 119.56 to 125.57 MHz against 117 on four seeds; clk_sdram and clk_host miss their margins (K15 stays open) | runs/ooc/shell_rf.md |
-| Both builds placed and routed, shell placed once | run 18 (RTL of 0116499, `make pnr`): export met every clock, the hold bound, both budgets and the crossings on seeds 1, 3 and 4 (clk_core 94.85, 98.50, 98.36 MHz), seed 2 missed (85.40 MHz); the full build on seeds 1, 3 and 4 (100.43, 100.28, 98.17 MHz), seed 2 still routing when recorded; I/O cell check 77 of 80 port bits in both builds; 15,371 shell cells on the same bel in both builds, none moved; the second routing of seed 1 reproduced both bitstreams | runs/pnr/2026-12-22.md, run 18 |
+| Both builds placed and routed, shell placed once | run 18 (RTL of 0116499, `make pnr`): export met every clock, the hold bound, both budgets and the crossings on seeds 1, 3 and 4 (clk_core 94.85, 98.50, 98.36 MHz), seed 2 missed (85.40 MHz); the full build on all four seeds (100.43, 96.89, 100.28, 98.17 MHz); I/O cell check 77 of 80 port bits in both builds; 15,371 shell cells on the same bel in both builds, none moved; the second routing of seed 1 reproduced both bitstreams | runs/pnr/2026-12-22.md, run 18 |
 | Floorplan trial | regions for ccm and the follower legalise and route; with both, seed 1 met every clock (93.65 MHz) with the shell free; not in the release flow | runs/pnr/2026-12-22.md, Floorplan trial |
 | Causes of the unit sizes | every unit above 1.5 times its estimate traced in its synthesized netlist (flow/size_causes.py) | specification, Causes of the Unit Sizes |
 | Full-length busy48 | 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export) events at or above 15 dB followed, every record matched, on the RTL of 774183b | runs/full_runs.md |
@@ -99,7 +100,7 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| Margins of run 18 | export seed 2 misses clk_core (85.40 MHz) and export seed 1 keeps 7.8% on l2cap's payload ready into the follower's payload buffer read; the fix (a register stage between them) is not made. `make pnr` had not returned when this landing was made, because full seed 2 was still routing |
+| Margins of run 18 | export seed 2 misses clk_core (85.40 MHz) and export seed 1 keeps 7.8% on l2cap's payload ready into the follower's payload buffer read; the fix (a register stage between them) is not made |
 | Unit sizes (K23) | full build 62,325 LUT4 and 186 EBR against 44,900 and 128, export 51,848 and 174 against 43,000 and 130 (run 18); the causes are traced and nine fixes listed, none made |
 | busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike; no fix tried. busy48 and busy96 on the release candidate's RTL were started but had not finished at this landing |
 | Release records | gate-level smoke test and line coverage on the release candidate were started late in the session and had not finished at this landing; the last gate-level run is of commit 5dc6d8f and the last coverage of 6d305e1 (92.68%) |

@@ -448,7 +448,7 @@ export 51,848 LUT4 (62%), 46,539 FF, 174 EBR (84%), 78 MULT18, 124 I/O.
 | Build  | Seed | clk_core   | Margin  | clk_sdram  | clk_host   | clk_ctrl   | Time     | Result |
 |--------|------|------------|---------|------------|------------|------------|----------|--------|
 | full   | 1    | 100.43 MHz | +14.1%  | 147.34 MHz | 112.57 MHz | 105.41 MHz | 5,795 s  | every clock met |
-| full   | 2    | -          | -       | -          | -          | -          | -        | still routing when this record was written (00:30 UTC, 6,300 overused wires) |
+| full   | 2    | 96.89 MHz  | +10.1%  | 151.13 MHz | 111.28 MHz | 102.11 MHz | 6,344 s  | every clock met |
 | full   | 3    | 100.28 MHz | +14.0%  | 146.33 MHz | 111.21 MHz | 106.38 MHz | 4,823 s  | every clock met |
 | full   | 4    | 98.17 MHz  | +11.6%  | 148.28 MHz | 112.28 MHz | 104.13 MHz | 4,522 s  | every clock met |
 | export | 1    | 94.85 MHz  | +7.8%   | 147.34 MHz | 112.89 MHz | 106.07 MHz | 4,099 s  | every clock met |
@@ -462,12 +462,18 @@ bridge budget (input setup and hold margins 2.53 and 0.52 ns, output 4.59 and 4.
 routed crossings. clk_host reaches 111 to 113 MHz against 100, lower than run 16's 128 to 133
 because the shell was placed again in run 17.
 
-Because make pnr had not returned when this record was written, the I/O cell check and the shell
-compare of seed 1 were run by hand with the same scripts: flow/io_check.py found 77 of 80 SDRAM
-and bridge port bits in IOLOGIC in both builds (sdram_cke, sdram_dqm[0] and sdram_dqm[1]
-constant), and flow/handoff.py's compare (flow/shell_place.py) found 15,371 shell cells on the
-same bel in both builds, none on different bels, 36 placed by each run. The pad-net delays of
-both builds are in the hand-off document.
+`make pnr` exited 0 at 00:35 UTC. flow/io_check.py found 77 of 80 SDRAM and bridge port bits in
+IOLOGIC in both builds (sdram_cke, sdram_dqm[0] and sdram_dqm[1] constant). The shell compare of
+seed 1 found 15,371 shell cells on the same bel in both builds, none on different bels, 36 placed
+by each run; the pad-net delays of both builds are in the hand-off document.
+
+```
+== full seed 2: exit 0, 6344 s, timing met, bitstream True
+== export seed 2: exit 1, 3273 s, timing not met, bitstream False
+Shell cells compared: 15371, on different bels: 0, in one build only: 0, left free in a build or the file: 36
+== full seed 1 again: exit 0, 5857 s, bitstream the same
+== export seed 1 again: exit 0, 4104 s, bitstream the same
+```
 
 The second routing of seed 1 gave the same bitstream in both builds: full
 1df0fee588a6aaab613b670cc87179cf5fc0a687778422a11632379b6c3cb3ef, export
@@ -480,7 +486,7 @@ export seed 1 (94.85 MHz): l2cap fifo_count -> rec_valid, pay_main_valid -> foll
   -> the payload buffer's read address (carry chain) -> buffer output register, 2.19 ns logic, 8.35 ns routing
 export seed 2 (85.40 MHz, miss): l2cap release_count -> pay_main_valid -> follower out_pay_valid
   -> buffer read address -> buffer output register, 2.19 ns logic, 9.51 ns routing
-full seeds 1, 3 and 4 (100.43, 100.28, 98.17 MHz): from ccm's fifo_read_ptr, 2.83 to 3.07 ns logic, 7.1 ns routing
+full seeds 1 to 4 (100.43, 96.89, 100.28, 98.17 MHz): from ccm's fifo_read_ptr, 2.83 to 3.07 ns logic, 7.1 to 7.3 ns routing
 ```
 
 The export build's limiting path is the ready of l2cap's payload input, decided from its own
@@ -496,8 +502,8 @@ The placement pictures of seed 1 are export_run18_seed1.png and full_run18_seed1
 | 18  | 0116499 | 1, 3, 4       | 98.17 to 100.43 MHz          | 1, 3, 4           | 85.40 to 98.50 MHz   |
 
 Both builds therefore meet every clock, the hold bound, both budgets, the crossings and the I/O
-cell check on the committed seed 1 and on two of the other three seeds (full: 3 and 4, seed 2
-not finished; export: 3 and 4, seed 2 missed), with one committed shell placement. Against run
+cell check on the committed seed 1 and on at least three of the four seeds (full: all four;
+export: 1, 3 and 4, seed 2 missed), with one committed shell placement. Against run
 16 the full build's committed-seed margin rose from 2.3% to 14.1%, and the K20 path (ccm's
 request_valid enables) no longer appears in any report; the export build's committed-seed margin
 fell from 14.0% to 7.8% on the new l2cap-to-follower payload path.
