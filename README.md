@@ -60,8 +60,8 @@ Generated files go to build/, which is never committed; a checkout can point bui
 
 ## Status
 
-Release 1.0 is not declared: the gate-level run, line coverage and the full-length runs of
-busy48 and busy96 on the release candidate had not finished. The RTL of commit 0116499
+Release 1.0 is not declared: the gate-level run and line coverage on the release candidate
+had not finished, and the export build follows 98.31% of busy96's events, under the 99% bar. The RTL of commit 0116499
 (unchanged in later commits) is the release candidate. Run 18 placed and routed both builds of
 it (`make pnr` exit 0): the full build meets every clock on all four seeds and the export
 build on the committed seed and two others. The
@@ -89,8 +89,7 @@ The following table lists what is met.
 | Both builds placed and routed, shell placed once | run 18 (RTL of 0116499, `make pnr`): export met every clock, the hold bound, both budgets and the crossings on seeds 1, 3 and 4 (clk_core 94.85, 98.50, 98.36 MHz), seed 2 missed (85.40 MHz); the full build on all four seeds (100.43, 96.89, 100.28, 98.17 MHz); I/O cell check 77 of 80 port bits in both builds; 15,371 shell cells on the same bel in both builds, none moved; the second routing of seed 1 reproduced both bitstreams | runs/pnr/2026-12-22.md, run 18 |
 | Floorplan trial | regions for ccm and the follower legalise and route; with both, seed 1 met every clock (93.65 MHz) with the shell free; not in the release flow | runs/pnr/2026-12-22.md, Floorplan trial |
 | Causes of the unit sizes | every unit above 1.5 times its estimate traced in its synthesized netlist (flow/size_causes.py) | specification, Causes of the Unit Sizes |
-| Full-length busy48 | 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export) events at or above 15 dB followed, every record matched, on the RTL of 774183b | runs/full_runs.md |
-| Full-length busy96 (RTL of 92d376f) | full build 715 of 718 (99.58%) of the connections that held a slot, 49 refused with TABLE_FULL as in the model; export build 96 slots held at once and four reused | runs/full_runs.md, busy96 |
+| Full-length busy48 and busy96 on the release candidate | every record matched on both builds; busy48 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export); busy96 715 of 718 (99.58%, full, of the connections that held a slot, 49 refused with TABLE_FULL as in the model); every miss printed and labelled as in the model | runs/full_runs.md, RTL of 0116499 |
 | Four-state run | 258 checks, 0 failed, on the release candidate's RTL | runs/fourstate.md |
 | Record rate and host stall | 99 Mb/s through the full ring and the bridge with no loss; a 2.6 s host stall at 95.9% peak fill with no loss | runs/rate.md |
 | AES-CCM, L2CAP, trigger, follower fixes, deskew, clock loss | as in the specification; unit testbenches above | tb/unit |
@@ -102,7 +101,7 @@ gives each fault with its consequence.
 |------|-------|
 | Margins of run 18 | export seed 2 misses clk_core (85.40 MHz) and export seed 1 keeps 7.8% on l2cap's payload ready into the follower's payload buffer read; the fix (a register stage between them) is not made |
 | Unit sizes (K23) | full build 62,325 LUT4 and 186 EBR against 44,900 and 128, export 51,848 and 174 against 43,000 and 130 (run 18); the causes are traced and nine fixes listed, none made |
-| busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike; no fix tried. busy48 and busy96 on the release candidate's RTL were started but had not finished at this landing |
+| busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%, RTL of 0116499), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike; no fix tried |
 | Release records | gate-level smoke test and line coverage on the release candidate were started late in the session and had not finished at this landing; the last gate-level run is of commit 5dc6d8f and the last coverage of 6d305e1 (92.68%) |
 | Shell alone (K15) | clk_sdram 157.48 to 164.58 MHz against a margin target of 166.5, clk_host 100.50 to 112.92 against 133 (bridge next-state decode into the I/O-cell output registers) |
 | sdram_clk edge after a clk_sdram reset (K24) | one edge follows the reset's assertion, with COMMAND INHIBIT on the pins; the fix changes the shell |

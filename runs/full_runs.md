@@ -497,3 +497,25 @@ checks, 0 failed). The full-length run itself was not repeated on that commit he
 The figures equal those of commit 6d305e1, and the four export misses are again the events at an
 encrypted update's instant, which the model misses too. The RTL changed after this run (commit
 0116499), so it is not the release run.
+
+## busy48 and busy96 on the release candidate, RTL of commit 0116499
+
+`make full-runs` (all four cases, four at a time) from a clean copy of commit 5ee8a45, whose RTL
+is that of 0116499, ran from 22:37 to 00:51 UTC on 22 and 23 December 2026 with P&R and CI
+sharing the machine. make exited 2 because export busy96 is under the 99% bar; every record
+compared.
+
+| Build  | Case   | Simulation and reference | Checks passed / failed | Optional window | Events followed | Share    | Bar     |
+|--------|--------|--------------------------|------------------------|-----------------|-----------------|----------|---------|
+| full   | busy48 | 7,269 s                  | 5,156 / 0              | 1 of 4,635      | 731 of 731      | 100.00 % | met     |
+| export | busy48 | 7,248 s                  | 4,315 / 0              | 1 of 4,207      | 670 of 674      | 99.41 %  | met     |
+| full   | busy96 | 7,314 s                  | 5,738 / 0              | 0 of 4,794      | 715 of 718      | 99.58 %  | met     |
+| export | busy96 | 7,132 s                  | 7,851 / 0              | 0 of 7,743      | 1,222 of 1,243  | 98.31 %  | not met |
+
+In the full build busy96's 101 requests all got a slot or TABLE_FULL (52 slots held, 49 refused,
+as in the model) and all 273 advertising records are present. The export build's TRIGGER record
+now matches the model (commit 4ab4278). Every missed event has the same label in the model: the
+four export busy48 misses and the 21 export busy96 misses are the events at encrypted connection
+updates, which the export build cannot read (K7), and the three full busy96 misses are those of
+connection 49, whose key is not loaded. No fix for the export build's encrypted updates was
+tried in this release.
