@@ -48,8 +48,14 @@ FULL_CASES  := $(SHORT_CASES) full:conn_exchange export:conn_exchange full:link_
                full:link_short export:link_short full:counter_search full:key_paths \
                full:gap_supervision export:gap_supervision full:gap_50ms_minus50 \
                full:gap_50ms_plus50 full:gap_10ms_minus50 full:gap_10ms_plus50 \
-               full:gap_1ms_minus50 full:gap_1ms_plus50 export:reset_core export:reset_rxb \
+               full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
+               export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \
+               export:gap_1ms_minus50 export:gap_1ms_plus50 export:reset_core export:reset_rxb \
                export:reset_sdram export:reset_host
+GAP_CASES   := full:gap_50ms_minus50 full:gap_50ms_plus50 full:gap_10ms_minus50 full:gap_10ms_plus50 \
+               full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
+               export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \
+               export:gap_1ms_minus50 export:gap_1ms_plus50
 MISSES      := --known-misses $(TB)/known_misses.txt
 
 # Line coverage (tb/coverage): the short list and the cases that reach the
@@ -59,7 +65,7 @@ COVERAGE_CASES := full:counter_search full:key_paths full:link_short full:stale_
                   full:conn_exchange export:conn_exchange full:l2cap_longest export:l2cap_longest \
                   export:enc_update
 
-.PHONY: short full full-runs build-full build-export sdram-check clean
+.PHONY: short full gap full-runs build-full build-export sdram-check clean
 
 # A failed build is counted by the case runner, which fails every case
 # that has no simulator
@@ -75,6 +81,11 @@ full:
 	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) \
 	  $(FULL_CASES) || status=1; \
 	exit $$status
+
+# Gaps of 1, 10 and 50 ms with the oscillator 50 ppm off, both builds
+gap:
+	-$(MAKE) -j 2 build-full build-export
+	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) $(GAP_CASES)
 
 # ============================================================================
 # Full-length runs, outside CI
