@@ -249,12 +249,12 @@ module combiner
   // --------------------------------------------------------------------------
   // Matcher
   // --------------------------------------------------------------------------
-  // Pending copies sit in distributed RAM, one per side, read at one address
-  // per clock. Only the fields that decide a copy are held in flip-flops.
+  // Pending copies of both sides share one distributed RAM at {side, index},
+  // read at one address per clock. Only the fields that decide a copy are held
+  // in flip-flops.
   key_t                 pending_key [2][PENDING];
-  reception_t           pending_read [2];
-  logic [1:0]           pending_addr [2];
-  logic [1:0]           pending_write;
+  reception_t           pending_read;
+  logic                 pending_write;
   logic [PENDING-1:0]   pending_ok  [2];
   logic [9:0]           pending_age [2][PENDING];
 
@@ -387,10 +387,11 @@ module combiner
 
   emit_e      emit_kind;
   logic       emit_side;
-  logic [1:0] emit_index;
   reception_t emit_rec;
-  reception_t a_copy, b_copy, lone;
-  logic       keep_b;
+  reception_t kept;
+  logic [7:0] a_rssi, b_rssi;
+  logic       a_crc_ok, b_crc_ok;
+  logic       keep_b, keep_pending;
   logic       emit;
   kept_t      emit_kept;
 
@@ -400,50 +401,50 @@ module combiner
     if (busy && act_action == ACT_SINGLE)    emit_kind <= EMIT_SINGLE;
     if (!busy && !comparing && expire_any)   emit_kind <= EMIT_EXPIRY;
     emit_side  <= busy ? peek_side : expire_side;
-    emit_index <= busy ? act_index : expire_index;
     emit_rec   <= peek_rec;
     if (rst) emit_kind <= EMIT_NONE;
   end
 
+  // kept copy and diversity fields
   always_comb begin
-    a_copy = emit_side ? pending_read[0] : emit_rec;
-    b_copy = emit_side ? emit_rec : pending_read[1];
-    keep_b = (a_copy.crc_ok != b_copy.crc_ok) ? b_copy.crc_ok : b_copy.rssi > a_copy.rssi;
-    lone   = (emit_kind == EMIT_EXPIRY) ? pending_read[emit_side] : emit_rec;
+    a_rssi       = emit_side ? pending_read.rssi : emit_rec.rssi;
+    b_rssi       = emit_side ? emit_rec.rssi : pending_read.rssi;
+    a_crc_ok     = emit_side ? pending_read.crc_ok : emit_rec.crc_ok;
+    b_crc_ok     = emit_side ? emit_rec.crc_ok : pending_read.crc_ok;
+    keep_b       = (a_crc_ok != b_crc_ok) ? b_crc_ok : b_rssi > a_rssi;
+    keep_pending = (emit_kind == EMIT_MATCH) ? keep_b != emit_side : emit_kind == EMIT_EXPIRY;
+    kept         = keep_pending ? pending_read : emit_rec;
 
-    emit      = emit_kind != EMIT_NONE;
-    emit_kept = '0;
+    emit          = emit_kind != EMIT_NONE;
+    emit_kept.rec = kept;
     if (emit_kind == EMIT_MATCH) begin
-      emit_kept.rec    = keep_b ? b_copy : a_copy;
       emit_kept.rx     = keep_b;
       emit_kept.seen   = 2'b11;
-      emit_kept.rssi_a = a_copy.rssi;
-      emit_kept.rssi_b = b_copy.rssi;
+      emit_kept.rssi_a = a_rssi;
+      emit_kept.rssi_b = b_rssi;
     end else begin
-      emit_kept.rec    = lone;
       emit_kept.rx     = emit_side;
       emit_kept.seen   = emit_side ? 2'b10 : 2'b01;
-      emit_kept.rssi_a = emit_side ? 8'd0 : lone.rssi;
-      emit_kept.rssi_b = emit_side ? lone.rssi : 8'd0;
+      emit_kept.rssi_a = emit_side ? 8'd0 : kept.rssi;
+      emit_kept.rssi_b = emit_side ? kept.rssi : 8'd0;
     end
   end
 
-  assign pending_write[0] = busy && act_action == ACT_INSERT && !peek_side;
-  assign pending_write[1] = busy && act_action == ACT_INSERT && peek_side;
+  // The read is registered in the clock of the act or expiry, so the
+  // distributed RAM, the copy compare and admit_kept are not one path. An act
+  // reads the other side's entry, which only a match uses, and an expiry reads
+  // its own. An insertion emits nothing, so the read in the clock of a write
+  // goes unused.
+  reception_t pending_memory [2 * PENDING];
+  logic [2:0] pending_write_addr, pending_read_addr;
 
-  // The read is registered with emit_index, at the address that emit_index
-  // takes, so the distributed RAM, the copy compare and admit_kept are not one
-  // path. The clock of the read never writes: a write is an insertion, which
-  // emits nothing.
-  for (genvar side = 0; side < 2; side++) begin : pending_store
-    reception_t memory [PENDING];
+  assign pending_write      = busy && act_action == ACT_INSERT;
+  assign pending_write_addr = {peek_side, act_index};
+  assign pending_read_addr  = busy ? {!peek_side, act_index} : {expire_side, expire_index};
 
-    assign pending_addr[side] = busy ? act_index : expire_index;
-
-    always_ff @(posedge clk) begin
-      if (pending_write[side]) memory[act_index] <= peek_rec;
-      pending_read[side] <= memory[pending_addr[side]];
-    end
+  always_ff @(posedge clk) begin
+    if (pending_write) pending_memory[pending_write_addr] <= peek_rec;
+    pending_read <= pending_memory[pending_read_addr];
   end
 
   assign inc_matched      = emit_kind == EMIT_MATCH;
@@ -472,7 +473,7 @@ module combiner
   logic [RESERVED_W-1:0] admit_words;
   logic [7:0]            emit_length;
 
-  assign emit_length = (emit_kind == EMIT_EXPIRY) ? pending_read[emit_side].header[15:8]
+  assign emit_length = (emit_kind == EMIT_EXPIRY) ? pending_read.header[15:8]
                                                   : emit_rec.header[15:8];
 
   always_ff @(posedge clk) begin

@@ -17,7 +17,7 @@ sys.path.insert(0, ROOT)
 
 from model import front  # noqa: E402
 
-BUILD = os.path.join(ROOT, "build", "front", "tb_combiner")
+BUILD = os.environ.get("COMBINER_TB_OUT", os.path.join(ROOT, "build", "front", "tb_combiner"))
 SOURCES = ["rtl/pkg/hb_pkg.sv", "rtl/pkg/hb_regs_pkg.sv", "rtl/front/combiner_fifo.sv",
            "rtl/front/combiner.sv", "tb/unit/combiner/tb_combiner.sv"]
 STAGES = 2
@@ -184,8 +184,30 @@ def scene_full(rng, script):
     script.stall(0)
 
 
+def scene_short(rng, script):
+    """Short windows, so that expiries of one side meet takes of the other."""
+    base = 6 << 40
+    for window in (1, 2, 3, 5, 8, 20):
+        script.window(10 if script.bad else window)
+        for k in range(40):
+            ts = base + 44 * (3000 * (40 * window + k))
+            p = packet(rng, ts, bin_index=2 + k, length=int(rng.integers(0, 24)))
+            q = replace(p, ts=ts + 44 * int(rng.integers(-2, 3)), rssi=int(rng.integers(0, 256)),
+                        crc_ok=int(rng.integers(0, 2)), crc=int(rng.integers(0, 1 << 24)))
+            first = int(rng.integers(0, 2))
+            pair = {first: p, 1 - first: q}
+            script.send(first, pair[first], random_words(rng, p.length))
+            if rng.integers(0, 4):
+                gap = int(rng.integers(0, 2 * window + 8))
+                if gap:
+                    script.advance(gap)
+                script.send(1 - first, pair[1 - first], random_words(rng, p.length))
+            script.advance(int(rng.integers(1, 12)))
+        script.advance(600)
+
+
 SCENES = [("copies", scene_copies), ("singles", scene_singles), ("absent", scene_absent),
-          ("burst", scene_burst), ("full", scene_full)]
+          ("burst", scene_burst), ("full", scene_full), ("short", scene_short)]
 
 
 # ----------------------------------------------------------------------------
