@@ -229,7 +229,12 @@ known-faults table (K23) until they are made.
 
 A packet passes the units in this order: capture, channelizer, demodulator,
 combiner, follower, ccm (full build), l2cap, trigger engine (export build),
-record builder, crossing buffer, merge, SDRAM ring, bridge. The follower's
+record builder, crossing buffer, merge, SDRAM ring, bridge. Two register
+stages with a spare entry sit between units in hb_core: the descriptor
+between the combiner and the follower, and in the export build the payload
+words between the follower and l2cap, where ccm's own registers are missing
+and l2cap's ready would otherwise reach the follower's payload buffer read
+in one clock. The follower's
 records and l2cap's records are merged at record boundaries, the follower's
 first, and a PHY_LEFT keeps the follower for its CONN_RELEASE
 (rtl/top/core_records.sv).

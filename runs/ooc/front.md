@@ -21,3 +21,37 @@ All three reach the 117 MHz out-of-context target. The combiner is nearly three 
 estimate: its input and pending lists are distributed-RAM FIFOs (209 TRELLIS_DPR16X4) with wide
 descriptor multiplexers behind them. The combiner's 121.9 MHz on seed 1 is the thinnest margin
 of the front end. Hold was not analysed out of context.
+
+## Combiner with one pending store (size fix B2)
+
+The two 4-entry pending stores of the 160-bit reception record became one 8-entry distributed
+RAM addressed by {side, index}. Each emit needs the record of one side only, and that side is
+known in the clock of the read, so the store has one write port and one read port. The kept
+copy became a 2:1 select between the pending read and the arriving record, which removed most of
+the three-way choice as well. The design was reviewed before its RTL was written, with no fault
+shown. The following table compares `python3 flow/ooc.py combiner --seeds 1 2` on the RTL of
+commit 0116499 (before) and commit f69a67f (after), run on 23 December 2026.
+
+| Figure          | Before     | After      |
+|-----------------|------------|------------|
+| LUT4            | 4,255      | 3,393      |
+| FF              | 3,017      | 2,857      |
+| EBR             | 4          | 4          |
+| TRELLIS_DPR16X4 | 209        | 169        |
+| Fmax seed 1     | 124.56 MHz | 133.85 MHz |
+| Fmax seed 2     | 126.73 MHz | 125.96 MHz |
+
+```
+Info: Max frequency for clock 'clk': 133.85 MHz (PASS at 117.00 MHz)
+Info: Max frequency for clock 'clk': 125.96 MHz (PASS at 117.00 MHz)
+```
+
+Seed 1 is limited by the copy compare into act_index, as before. Seed 2 is limited by emit_side
+through the RSSI compare and the 160-bit select into admit_kept (7.94 ns, 2.33 ns of logic). The
+unit testbench passed 22 of 22 checks before and 26 of 26 after, with a new scene of short
+windows in which expiries of one side meet arrivals of the other. The old and new RTL were also
+run side by side outside the repository on 6 x 1,000,000 clocks of random traffic with resets,
+absences of receiver B and stalls, with no output mismatch, and three faults planted in the read
+address and the select were caught by the unit testbench. B1 (the kept record read by side and
+index) was not made: after B2 it could save at most about 200 LUT4, and it would move the keep
+decision into the compare clock, which holds seed 1's limiting path.
