@@ -307,12 +307,33 @@ module hb_core
       .reg_rsp        (ccm_rsp)
     );
   end else begin : g_no_ccm
+    pay_word_t spare_pay;
+    logic      spare_pay_valid;
+
     assign clear_desc        = follow_desc;
     assign clear_desc_valid  = follow_desc_valid;
     assign follow_desc_ready = clear_desc_ready;
-    assign clear_pay         = follow_pay;
-    assign clear_pay_valid   = follow_pay_valid;
-    assign follow_pay_ready  = clear_pay_ready;
+
+    // Without ccm, l2cap's payload ready would reach the follower's payload
+    // buffer read in the same clock, so the words cross one stage with a
+    // spare entry
+    assign follow_pay_ready = !spare_pay_valid;
+
+    always_ff @(posedge clk) begin
+      if (clear_pay_ready || !clear_pay_valid) begin
+        clear_pay       <= spare_pay_valid ? spare_pay : follow_pay;
+        clear_pay_valid <= spare_pay_valid || follow_pay_valid;
+        spare_pay_valid <= 1'b0;
+      end else if (follow_pay_valid && !spare_pay_valid) begin
+        spare_pay       <= follow_pay;
+        spare_pay_valid <= 1'b1;
+      end
+      if (rst_unit_l2cap) begin
+        clear_pay_valid <= 1'b0;
+        spare_pay_valid <= 1'b0;
+      end
+    end
+
     assign ctrl              = '0;
     assign ctrl_valid        = 1'b0;
     assign ccm_rsp           = REG_RSP_IDLE;
