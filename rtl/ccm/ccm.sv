@@ -77,9 +77,10 @@ module ccm
   // ==========================================================================
   // Input: two packet banks
   // ==========================================================================
-  logic [31:0] bank_cipher [256];
+  // The unload writes only a bank that is not full and every reader uses full
+  // banks, so a read that meets a write is never used
+  (* no_rw_check *) logic [31:0] bank_cipher [256];
   logic [31:0] bank_plain  [256];
-  pkt_desc_t   bank_desc   [2];
   logic [6:0]  bank_words  [2];
   logic [1:0]  bank_full;
   logic        load_bank;
@@ -96,6 +97,11 @@ module ccm
   localparam int FIFO_WORDS = 2048;
   localparam int FIFO_AW    = $clog2(FIFO_WORDS);
   localparam int DESC_WORDS = 8;
+
+  // Each bank keeps its packet's descriptor in its last eight rows, above
+  // the 65 payload rows
+  localparam logic [6:0] DESC_ROW = 7'd120;
+  localparam logic [6:0] DESC_END = DESC_ROW + 7'(DESC_WORDS - 1);
 
   logic [32:0]       fifo_mem [FIFO_WORDS];
   logic [FIFO_AW:0]  fifo_write_ptr;
@@ -160,12 +166,14 @@ module ccm
   logic         fifo_read;
   logic         fifo_pending;
   logic         fifo_valid;
-  logic [255:0] desc_out;
   logic [3:0]   unload_word;
   logic         unload_pay;
+  logic [7:0]   bank_write_addr;
 
   assign fifo_read = !rst && !fifo_pending && !fifo_valid && fifo_fill != 0
                      && (unload_pay || !bank_full[load_bank]);
+
+  assign bank_write_addr = unload_pay ? {load_bank, load_word} : {load_bank, DESC_ROW[6:3], unload_word[2:0]};
 
   always_ff @(posedge clk) begin
     fifo_rdata   <= fifo_mem[fifo_read_ptr[FIFO_AW-1:0]];
@@ -175,17 +183,15 @@ module ccm
     if (fifo_read) fifo_read_ptr <= fifo_read_ptr + 1'b1;
 
     if (fifo_valid) begin
+      bank_cipher[bank_write_addr] <= fifo_word[31:0];
       if (!unload_pay) begin
-        desc_out[32 * unload_word[2:0] +: 32] <= fifo_word[31:0];
         unload_word <= unload_word + 1'b1;
         if (unload_word == 4'(DESC_WORDS - 1)) begin
           unload_pay  <= 1'b1;
           unload_word <= '0;
         end
       end else begin
-        bank_cipher[{load_bank, load_word}] <= fifo_word[31:0];
         load_word <= load_word + 1'b1;
-        if (load_word == 0) bank_desc[load_bank] <= pkt_desc_t'(desc_out[$bits(pkt_desc_t)-1:0]);
         if (fifo_word[32] || load_word == 7'(PDU_MAX_WORDS - 1)) begin
           unload_pay            <= 1'b0;
           bank_full[load_bank]  <= 1'b1;
@@ -474,6 +480,7 @@ module ccm
   logic          release_done;
   logic [6:0]    release_word;
   logic [31:0]   release_cipher;
+  logic          release_cipher_valid;
   logic [31:0]   release_plain;
   logic          bg_ctrl_request;
   ctrl_pdu_t     bg_ctrl;
@@ -498,7 +505,7 @@ module ccm
     .dir_accept    (bg_dir_accept),
     .dir_wdata     (bg_dir_wdata),
     .release_valid, .release_desc, .release_words, .release_plain_words, .release_done,
-    .release_word, .release_cipher, .release_plain,
+    .release_word, .release_cipher, .release_cipher_valid, .release_plain,
     .ctrl_request  (bg_ctrl_request),
     .ctrl_pdu      (bg_ctrl),
     .ctrl_taken    (bg_ctrl_taken),
@@ -522,7 +529,7 @@ module ccm
   // Foreground sequence
   // ==========================================================================
   typedef enum logic [4:0] {
-    F_IDLE, F_LOOKUP, F_DECIDE,
+    F_IDLE, F_DESC, F_DESC_SET, F_LOOKUP, F_DECIDE,
     F_CREATE_READ, F_RESOLVE, F_RESOLVE_PICK, F_RESOLVE_READ, F_RESOLVE_AES, F_RESOLVE_CHECK, F_CREATE_WRITE,
     F_PLAIN_READ, F_PLAIN_ACT, F_REQUEST_WRITE,
     F_DERIVE_READ, F_LTK_NEXT, F_LTK_PICK, F_LTK_READ, F_LTK_MATCH, F_LTK_CHECK, F_LTK_KEY, F_DERIVE_AES,
@@ -608,6 +615,15 @@ module ccm
   end
 
   always_ff @(posedge clk) fg_read_data <= bank_cipher[fg_read_addr];
+
+  // Descriptor words, a clock after their row address
+  logic [DESC_WORDS-1:0] desc_load;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DESC_WORDS; k++) desc_load[k] <= fg == F_DESC && step[2:0] == 3'(k) && !rst;
+    for (int i = 0; i < $bits(pkt_desc_t); i++)
+      if (desc_load[i / 32]) desc[i] <= fg_read_data[i % 32];
+  end
 
   assign crypt_read_data = fg_read_data;
 
@@ -799,13 +815,25 @@ module ccm
       F_IDLE: begin
         step <= '0;
         if (bank_full[proc_bank] && !bank_queued[proc_bank] && !fresh_dirs) begin
-          desc          <= bank_desc[proc_bank];
-          slot          <= SW'(bank_desc[proc_bank].slot);
-          flags         <= bank_desc[proc_bank].flags;
-          is_retransmit <= bank_desc[proc_bank].flags[PKT_RETRANSMIT];
-          llid          <= bank_desc[proc_bank].header[1:0];
-          fg            <= F_LOOKUP;
+          step <= DESC_ROW;
+          fg   <= F_DESC;
         end
+      end
+
+      // Descriptor rows, read at the step
+      F_DESC: begin
+        step <= step + 1'b1;
+        if (step == DESC_END) fg <= F_DESC_SET;
+      end
+
+      // Word 7 lands in this clock. The fields taken here lie in words 0 to 2.
+      F_DESC_SET: begin
+        step          <= '0;
+        slot          <= SW'(desc.slot);
+        flags         <= desc.flags;
+        is_retransmit <= desc.flags[PKT_RETRANSMIT];
+        llid          <= desc.header[1:0];
+        fg            <= F_LOOKUP;
       end
 
       F_LOOKUP: begin
@@ -1216,7 +1244,7 @@ module ccm
   // ==========================================================================
   // Output: foreground packets in order, released PDUs between them
   // ==========================================================================
-  typedef enum logic [2:0] {O_IDLE, O_DESC, O_WAIT, O_FETCH, O_LOAD, O_HOLD} out_state_e;
+  typedef enum logic [2:0] {O_IDLE, O_DESC_READ, O_DESC_SET, O_DESC, O_WAIT, O_FETCH, O_LOAD, O_HOLD} out_state_e;
 
   out_state_e out_state;
   logic       out_from_search;
@@ -1228,6 +1256,7 @@ module ccm
   logic       last_from_search;
   logic [31:0] out_cipher_data;
   logic [31:0] out_plain_data;
+  logic [DESC_WORDS-1:0] out_desc_load;
 
   assign release_word = fetch_word;
 
@@ -1261,6 +1290,13 @@ module ccm
     bank_release <= '0;
     release_done <= 1'b0;
     if (queue_write) queue_write_ptr <= !queue_write_ptr;
+
+    // Descriptor words, a clock after their row address
+    for (int k = 0; k < DESC_WORDS; k++)
+      out_desc_load[k] <= out_state == O_DESC_READ && fetch_word[2:0] == 3'(k) && !rst;
+    for (int i = 0; i < $bits(pkt_desc_t); i++)
+      if (out_desc_load[i / 32]) out_desc[i] <= out_cipher_data[i % 32];
+
     queue_count <= queue_count + queue_write - (out_state == O_IDLE && queue_take);
 
     case (out_state)
@@ -1271,13 +1307,10 @@ module ccm
           last_from_search <= 1'b0;
           queue_read_ptr   <= !queue_read_ptr;
           out_bank         <= queue_bank[queue_read_ptr];
-          out_desc         <= bank_desc[queue_bank[queue_read_ptr]];
-          out_desc.flags   <= bank_flags[queue_bank[queue_read_ptr]];
           out_words        <= bank_words[queue_bank[queue_read_ptr]];
           out_plain        <= bank_flags[queue_bank[queue_read_ptr]][PKT_DECRYPTED];
-          out_plain_words  <= plain_words_of(bank_desc[queue_bank[queue_read_ptr]].length);
-          out_desc_valid   <= 1'b1;
-          out_state        <= O_DESC;
+          fetch_word       <= DESC_ROW;
+          out_state        <= O_DESC_READ;
         end else if (release_ready) begin
           out_from_search  <= 1'b1;
           last_from_search <= 1'b1;
@@ -1290,6 +1323,19 @@ module ccm
         end
       end
 
+      // fetch_word runs on from the last descriptor row to payload row 0
+      O_DESC_READ: begin
+        fetch_word <= fetch_word + 1'b1;
+        if (fetch_word == DESC_END) out_state <= O_DESC_SET;
+      end
+
+      O_DESC_SET: begin
+        out_desc.flags  <= bank_flags[out_bank];
+        out_plain_words <= plain_words_of(out_desc.length);
+        out_desc_valid  <= 1'b1;
+        out_state       <= O_DESC;
+      end
+
       O_DESC: if (out_desc_ready) begin
         out_desc_valid <= 1'b0;
         out_state      <= O_WAIT;
@@ -1299,7 +1345,8 @@ module ccm
       // because the RAMs' clock-to-output is 4.3 ns
       O_WAIT: out_state <= O_FETCH;
 
-      O_FETCH: begin
+      // A released word waits while the held buffer's shared port is written
+      O_FETCH: if (!out_from_search || release_cipher_valid) begin
         out_word_q <= out_word_data;
         out_state  <= O_LOAD;
       end

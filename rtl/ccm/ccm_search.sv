@@ -44,6 +44,7 @@ module ccm_search
   input  logic          release_done,
   input  logic [6:0]    release_word,
   output logic [31:0]   release_cipher,
+  output logic          release_cipher_valid,
   output logic [31:0]   release_plain,
 
   output logic          ctrl_request,
@@ -136,7 +137,9 @@ module ccm_search
   logic [63:0]        entry_iv    [ENTRIES];
   logic [6:0]         entry_words [ENTRIES];
 
-  logic [31:0] held_mem  [ENTRIES * 128];
+  // Writes go to a free entry and both readers use valid entries only, so no
+  // word is used from the clock in which it is written
+  (* no_rw_check *) logic [31:0] held_mem [ENTRIES * 128];
   logic [31:0] plain_mem [128];
 
   logic [2:0]  free_entry;
@@ -189,7 +192,7 @@ module ccm_search
   assign held_count = valid_count;
 
   // --------------------------------------------------------------------------
-  // Held RAM, one port for the search and one for the output
+  // Held RAM, one port for the search and one shared by the copy and the output
   // --------------------------------------------------------------------------
   logic [9:0]  crypt_read_addr;
   logic [31:0] crypt_read_data;
@@ -197,11 +200,17 @@ module ccm_search
   logic [9:0]  crypt_write_addr;
   logic [31:0] crypt_write_data;
   logic [2:0]  release_entry;
+  logic [9:0]  held_addr;
 
+  assign held_addr = hold_write ? {copy_entry, hold_word} : {release_entry, release_word};
+
+  // The copy takes the shared port for its whole PDU, and release_cipher_valid
+  // tells the output which clocks read its word
   always_ff @(posedge clk) begin
-    if (hold_write) held_mem[{copy_entry, hold_word}] <= hold_data;
-    crypt_read_data <= held_mem[crypt_read_addr];
-    release_cipher  <= held_mem[{release_entry, release_word}];
+    if (hold_write) held_mem[held_addr] <= hold_data;
+    else            release_cipher      <= held_mem[held_addr];
+    release_cipher_valid <= !hold_write;
+    crypt_read_data      <= held_mem[crypt_read_addr];
   end
 
   always_ff @(posedge clk) begin
@@ -518,9 +527,6 @@ module ccm_search
         if (!release_valid) begin
           release_valid       <= 1'b1;
           release_entry       <= work_entry;
-          release_desc        <= entry_desc[work_entry];
-          release_desc.flags  <= entry_desc[work_entry].flags
-                                 | (release_ok ? 8'(1 << PKT_DECRYPTED) : 8'(1 << PKT_MIC_FAIL));
           release_words       <= entry_words[work_entry];
           release_plain_words <= plain_words_of(entry_desc[work_entry].length);
         end else if (release_done) begin
@@ -605,6 +611,14 @@ module ccm_search
   // ==========================================================================
   // Entry bookkeeping
   // ==========================================================================
+  // Released descriptor, read from the entry while it leaves. work_entry and
+  // release_ok hold from the rise of release_valid until release_done.
+  always_comb begin
+    release_desc       = entry_desc[work_entry];
+    release_desc.flags = entry_desc[work_entry].flags
+                         | (release_ok ? 8'(1 << PKT_DECRYPTED) : 8'(1 << PKT_MIC_FAIL));
+  end
+
   logic freeing;
 
   assign freeing = job == B_RELEASE && release_valid && release_done;

@@ -180,6 +180,7 @@ class Script:
         self.note = ""
         self.drain = DRAIN_CYCLES
         self.good_slots = set()
+        self.overlap_needed = False
         self.keys(keys)
 
     def keys(self, keys):
@@ -484,6 +485,30 @@ def case_dr18(rng):
     return s
 
 
+def case_held_copy(rng):
+    """Long PDUs are copied to the held buffer while failed ones leave it."""
+    ltk = 0x6B6B6B6B6B6B6B6B6B6B6B6B6B6B6B6B
+    keys = [{"kind": "ltk_legacy", "key": ltk, "rand": LEGACY_RAND, "ediv": LEGACY_EDIV}]
+    s = Script(keys)
+    c = Connection(s, 25, PUBLIC_C, PUBLIC_P, rng)
+    c.create(10_000)
+    c.start_encryption(100_000, ltk, LEGACY_RAND, LEGACY_EDIV, 31, 32, 33, 34)
+    c.send(DIR_CENTRAL, 200_000, link.LLID_START, l2cap_start(rng, 27), True)
+    c.send(DIR_PERIPHERAL, 210_000, link.LLID_START, l2cap_start(rng, 27), True)
+    # Each central PDU follows a missed one and is found, while every
+    # peripheral counter lies beyond the bound, so its PDU leaves the held
+    # buffer as ciphertext
+    ts = 300_000
+    for k in range(3):
+        c.counter[DIR_PERIPHERAL] += 100
+        c.send(DIR_PERIPHERAL, ts, link.LLID_START, l2cap_start(rng, 247), True)
+        c.counter[DIR_CENTRAL] += 1
+        c.send(DIR_CENTRAL, ts + 1000, link.LLID_START, l2cap_start(rng, 247), True)
+        ts += 100_000
+    s.overlap_needed = True
+    return s
+
+
 def case_aligned_burst(rng):
     """37 links whose 251-byte PDUs end together."""
     ltk = 0x3C3C3C3C3C3C3C3C3C3C3C3C3C3C3C3C
@@ -527,6 +552,7 @@ CASES = {
     "pause_restart": case_pause_restart,
     "missed_pdus": case_missed_pdus,
     "dr18_outdated_key": case_dr18,
+    "held_copy": case_held_copy,
     "aligned_burst": case_aligned_burst,
     "registers": case_registers,
 }
@@ -563,30 +589,35 @@ def run_rtl(name, text, extra):
                             capture_output=True, text=True, timeout=600)
     if result.returncode != 0 or not os.path.exists(out):
         return None
-    packets, ctrls, responses, end, accepted, violations = [], [], [], None, {}, []
+    packets, ctrls, responses, end, accepted, violations, overlap = [], [], [], None, {}, [], (0, 0)
     with open(out) as handle:
         for line in handle:
             f = line.split()
             if f[0] == "O":
                 packets.append({"slot": int(f[2]), "dir": int(f[3]), "counter": int(f[4], 16),
-                                "flags": int(f[5], 16), "ts": int(f[6], 16), "length": int(f[7]), "words": []})
+                                "flags": int(f[5], 16), "ts": int(f[6], 16), "length": int(f[7]),
+                                "crc_ok": int(f[8]), "header": int(f[9], 16), "words": []})
             elif f[0] == "Y":
                 packets[-1]["words"].append((int(f[1], 16), int(f[2])))
             elif f[0] == "C":
                 ctrls.append((int(f[1]), int(f[2]), int(f[3], 16), int(f[4]), int(f[5], 16)))
             elif f[0] == "A":
                 responses.append((int(f[1], 16), int(f[2]), int(f[3], 16)))
+            elif f[0] == "K":
+                overlap = (int(f[1]), int(f[2]))
             elif f[0] == "E":
                 end = int(f[1])
             elif f[0] == "I":
                 accepted[int(f[2], 16)] = int(f[1])
             elif f[0] == "X":
                 print(f"  stuck at cycle {f[1]}")
+            elif f[0] == "D":
+                violations.append(f"cycle {f[1]}: descriptor of ts {int(f[2], 16)} changed in fields ccm passes on")
             elif f[0] == "V":
                 violations.append(f"cycle {f[1]}: {f[2]} does not match the sequence's state and step")
             else:
                 violations.append(f"unparsed output line: {line.strip()}")
-    return packets, ctrls, responses, end, accepted, violations
+    return packets, ctrls, responses, end, accepted, violations, overlap
 
 
 def ctrl_bytes(data):
@@ -597,9 +628,13 @@ def compare(name, script, outcome):
     misses = []
     if outcome is None:
         return ["simulation failed"]
-    packets, ctrls, responses, end, accepted, violations = outcome
+    packets, ctrls, responses, end, accepted, violations, overlap = outcome
     if end is None:
         misses.append("no end marker")
+    if script.overlap_needed:
+        script.note = f"{overlap[0]} clocks of held copy during a release, {overlap[1]} ciphertext clocks waited"
+        if 0 in overlap:
+            misses.append("no held buffer write made a released PDU wait")
     misses.extend(violations)
     by_ts = {}
     for p in packets:
@@ -630,6 +665,8 @@ def compare(name, script, outcome):
         if (got["slot"], got["dir"], got["counter"], got["length"]) != (sent.slot, sent.dir, sent.event_counter,
                                                                           sent.length):
             misses.append(f"packet {sent.id}: labels changed")
+        if (got["header"], got["crc_ok"]) != (sent.pdu[0] | (sent.pdu[1] << 8), int(sent.crc_ok)):
+            misses.append(f"packet {sent.id}: header or CRC flag changed")
 
     # Held PDUs leave late, but each direction and the plaintext keep their
     # order. A PDU refused by a full held buffer leaves at once with MIC_FAIL.

@@ -32,6 +32,29 @@ module tb_ccm;
   always #5 clk = !clk;
 
   // --------------------------------------------------------------------------
+  // Descriptor filler
+  // --------------------------------------------------------------------------
+  // Fields that ccm passes on unread get values from a hash of ts, so that
+  // each output descriptor can be checked whole against its own timestamp
+  function automatic pkt_desc_t with_filler(pkt_desc_t d);
+    logic [63:0] h;
+    h            = d.ts * 64'h9E37_79B9_7F4A_7C15;
+    d.rx         = h[63];
+    d.bin        = h[62:57];
+    d.chan       = h[56:51];
+    d.aa_adv     = h[50];
+    d.table_hit  = h[49];
+    d.table_slot = h[48:42];
+    d.rssi       = h[41:34];
+    d.rx_seen    = h[33:32];
+    d.rssi_a     = h[31:24];
+    d.rssi_b     = h[23:16];
+    d.crc        = 24'(d.ts);
+    d.aa         = 32'h5000_0000 | 32'(d.slot);
+    return d;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Sinks: ready patterns and output log
   // --------------------------------------------------------------------------
   int          out_file;
@@ -56,9 +79,13 @@ module tb_ccm;
 
     if (in_desc_valid && in_desc_ready)
       $fwrite(out_file, "I %0d %h\n", cycle, in_desc.ts);
-    if (out_desc_valid && out_desc_ready)
-      $fwrite(out_file, "O %0d %0d %0d %h %h %h %0d %0d\n", cycle, out_desc.slot, out_desc.dir,
-              out_desc.event_counter, out_desc.flags, out_desc.ts, out_desc.length, out_desc.crc_ok);
+    if (out_desc_valid && out_desc_ready) begin
+      $fwrite(out_file, "O %0d %0d %0d %h %h %h %0d %0d %h\n", cycle, out_desc.slot, out_desc.dir,
+              out_desc.event_counter, out_desc.flags, out_desc.ts, out_desc.length, out_desc.crc_ok,
+              out_desc.header);
+      if (out_desc != with_filler(out_desc))
+        $fwrite(out_file, "D %0d %h\n", cycle, out_desc.ts);
+    end
     if (out_pay_valid && out_pay_ready)
       $fwrite(out_file, "Y %h %0d\n", out_pay.data, out_pay.last);
     if (ctrl_valid && ctrl_ready)
@@ -71,6 +98,20 @@ module tb_ccm;
       $fclose(out_file);
       $finish;
     end
+  end
+
+  // Clocks in which the held buffer is written while a released PDU leaves,
+  // and clocks in which a released ciphertext word waits for the buffer's
+  // shared port
+  longint held_overlap = 0;
+  longint held_waits   = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.hold_write && dut.out_from_search && dut.out_state != dut.O_IDLE)
+      held_overlap <= held_overlap + 1;
+    if (!rst && dut.out_state == dut.O_FETCH && dut.out_from_search && !dut.release_cipher_valid
+        && !(dut.out_plain && dut.fetch_word < dut.out_plain_words))
+      held_waits <= held_waits + 1;
   end
 
   // --------------------------------------------------------------------------
@@ -191,9 +232,7 @@ module tb_ccm;
           d.header        = 16'(header);
           d.length        = 8'(header >> 8);
           d.crc_ok        = crc_ok[0];
-          d.crc           = 24'(ts);
-          d.aa            = 32'h5000_0000 | 32'(slot);
-          send_packet(d, words, count);
+          send_packet(with_filler(d), words, count);
         end
         "T": begin
           code = $fscanf(in_file, "%d", until_cycle);
@@ -229,6 +268,7 @@ module tb_ccm;
       endcase
     end
 
+    $fwrite(out_file, "K %0d %0d\n", held_overlap, held_waits);
     $fwrite(out_file, "E %0d\n", cycle);
     $fclose(out_file);
     $finish;
