@@ -22,7 +22,8 @@ the documents were brought in line with the RTL. Rows DR-28 to DR-42 come
 from the review of the re-acquisition, counter search, shell placement reuse,
 I/O-cell register and deskew designs before their RTL and flow were written.
 Rows DR-43 to DR-52 come from the review of the re-acquisition engine's RTL
-design.
+design, and row DR-53 from the review of the size fixes of ccm, the follower
+and the combiner before their RTL was written.
 Every row was shown with
 its failing case. The fix column gives the fix as the RTL builds it, or the
 reason it is not built, with the known fault (K) of the hampsteader-ble Design
@@ -535,6 +536,18 @@ hampsteader-ble Verification Plan, or says that none does yet.
      - tb/unit/follower engine_attempts_within_budget (one slot at a time)
        and tb_follower_recover_all (every slot at once with a stale attempt,
        48 and 96 slots)
+   * - DR-53
+     - 100 unencrypted empty PDUs back to back with the output always ready.
+       With the descriptor read from the bank, a bank's cycle is 63 clocks
+       (30 of unload for 10 FIFO words, 13 of foreground, 2 of queue, 18 of
+       output), so a packet leaves every 31.5 clocks, not every 28 as the
+       design of the fix stated (30 before the fix).
+     - low
+     - The rate is stated as 31.5 clocks. No budget of the section Order and
+       timing depends on it, and the 251-byte aligned burst, which does,
+       takes 461 clocks a packet (8.6% of the clock).
+     - tb/unit/ccm aligned_burst; the empty-PDU rate itself is measured by no
+       committed test
 
 Not Checked
 ===========

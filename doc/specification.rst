@@ -139,7 +139,7 @@ FF), and the direction table (96 x 78, two read ports) takes 192 distributed
 RAMs (768 LUT4eq). The held buffer takes 4 EBR at 44% of their bits and the
 cipher bank 2 EBR at 22%, both because of a second read port.
 
-The budget of the section Order and timing needs 8.4% of the clock for 37
+The budget of the section Order and timing needs 8.6% of the clock for 37
 channels of 251-byte PDUs, so a round a clock is more throughput than the
 foreground needs. It serves the background search, whose worst case (DR-18,
 continuation fragment) takes 9.9 ms.
@@ -1438,16 +1438,18 @@ the CBC-MAC chain and the keystream, and the keystream runs ahead of the
 chain in the other lane. A PDU of n payload bytes needs
 2 ceil((n - 4) / 16) + 3 blocks, 35 for n = 251, and its chain of
 ceil((n - 4) / 16) + 2 blocks launches a block every 24 clocks. The unit
-testbench decrypts a 251-byte PDU in 437 clocks, and in its aligned_burst
-case such PDUs leave 452 clocks (5.1 us) apart. The foreground holds the
+testbench decrypts a 251-byte PDU in 437 clocks after the 9 clocks in which
+the foreground reads the descriptor from its bank, and in its aligned_burst
+case such PDUs leave 461 clocks (5.2 us) apart. Empty PDUs back to back leave
+every 31.5 clocks (DR-53). The foreground holds the
 core for a whole PDU, and the search uses it in between, so a foreground
 block waits at most for one search block in flight (23 clocks). A screened
 candidate takes 29 clocks and a fully checked 251-byte candidate 437, so the
 search of 2,000 candidates after a 1 s gap (DR-18) takes 58,000 clocks
 (0.66 ms) for a start fragment and 874,000 clocks (9.9 ms) for a
 continuation fragment, all of it in the background. 37 data channels each
-with a 251-byte encrypted PDU every 2.25 ms need 16,400 PDUs/s x 452 clocks,
-8.4% of the clock.
+with a 251-byte encrypted PDU every 2.25 ms need 16,400 PDUs/s x 461 clocks,
+8.6% of the clock.
 
 The input FIFO absorbs a burst of aligned packets (review finding R-7).
 37 PDUs of 251 bytes that end together are 37 x 72 = 2,664 words, and ccm
@@ -1460,11 +1462,12 @@ The register block CCM (hampsteader-ble Interface Description) counts
 decrypted and failed PDUs, searches and matches, and PDUs refused by a full
 held buffer.
 
-Out of context ccm takes 11,101 LUT4, 27 EBR and no MULT18 against the
-estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 120.08 and
-121.85 MHz on seeds 1 and 2 against the target of 117 MHz (run record ccm,
-out of context, run r). The S-boxes and the input FIFO take 14 of the 27 EBR,
-and the packet banks, key store, slot context and held buffer the other 13.
+Out of context ccm takes 14,192 LUT4, 25 EBR and no MULT18 against the
+estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 124.21 and
+129.47 MHz on seeds 1 and 2 against the target of 117 MHz (run record ccm,
+out of context, size fixes C3 and C4). The S-boxes and the input FIFO take 14
+of the 25 EBR, and the packet banks, key store, slot context and held buffer
+the other 11.
 
 L2CAP Reassembly
 ================

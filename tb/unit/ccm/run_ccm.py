@@ -615,6 +615,8 @@ def run_rtl(name, text, extra):
                 violations.append(f"cycle {f[1]}: descriptor of ts {int(f[2], 16)} changed in fields ccm passes on")
             elif f[0] == "V":
                 violations.append(f"cycle {f[1]}: {f[2]} does not match the sequence's state and step")
+            elif f[0] == "M":
+                violations.append(f"cycle {f[1]}: {f[2]} word taken by {f[3]} was written in its read clock")
             else:
                 violations.append(f"unparsed output line: {line.strip()}")
     return packets, ctrls, responses, end, accepted, violations, overlap

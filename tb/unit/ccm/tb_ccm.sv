@@ -174,6 +174,68 @@ module tb_ccm;
   end
 
   // --------------------------------------------------------------------------
+  // Read and write of one word in one clock, for the no_rw_check RAMs
+  // --------------------------------------------------------------------------
+  // A hit flag is set when the word addressed in a clock is also written in
+  // that clock. It is checked only against the registers that take the read
+  // data a clock later, or two clocks later through read_q, because reads
+  // whose data is dropped may collide freely.
+  logic bank_foreground_hit = 1'b0;
+  logic bank_fetched_hit    = 1'b0;
+  logic bank_output_hit     = 1'b0;
+  logic held_search_hit     = 1'b0;
+  logic held_release_hit    = 1'b0;
+  logic foreground_key_read;
+  logic output_plain_word;
+  logic foreground_crypt_take;
+  logic search_crypt_take;
+
+  assign foreground_key_read   = dut.fg == dut.F_RESOLVE_READ || dut.fg == dut.F_LTK_READ
+                                 || dut.fg == dut.F_LTK_KEY;
+  assign output_plain_word     = dut.out_plain && dut.fetch_word < dut.out_plain_words;
+  assign foreground_crypt_take = dut.u_crypt.fetch_word_enable != 0 || dut.u_crypt.fetch_mic_enable != 0;
+  assign search_crypt_take     = dut.u_search.u_crypt.fetch_word_enable != 0
+                                 || dut.u_search.u_crypt.fetch_mic_enable != 0;
+
+  always @(posedge clk) begin
+    // Hits in the address clock
+    bank_foreground_hit <= !rst && dut.fifo_valid && dut.bank_write_addr == dut.fg_read_addr;
+    bank_fetched_hit    <= !rst && bank_foreground_hit && !foreground_key_read;
+    bank_output_hit     <= !rst && dut.fifo_valid && dut.bank_write_addr == {dut.out_bank, dut.fetch_word};
+    held_search_hit     <= !rst && dut.u_search.hold_write
+                           && dut.u_search.held_addr == dut.u_search.crypt_read_addr;
+    // Port A carries the copy's address while hold_write is high, so a read
+    // taken in that clock is of the word being written
+    held_release_hit    <= !rst && dut.u_search.hold_write;
+
+    // bank_cipher, foreground
+    if (!rst && bank_foreground_hit && dut.desc_load != 0)
+      $fwrite(out_file, "M %0d bank_cipher desc\n", cycle);
+    if (!rst && bank_foreground_hit && foreground_crypt_take)
+      $fwrite(out_file, "M %0d bank_cipher u_crypt\n", cycle);
+    if (!rst && bank_foreground_hit && dut.fg == dut.F_HOLD && !dut.hold_first)
+      $fwrite(out_file, "M %0d bank_cipher hold_data\n", cycle);
+    // Bank words pass into fetched in other states as well, but only those
+    // loaded in F_CREATE_READ and F_PLAIN_READ are used before being replaced
+    if (!rst && bank_fetched_hit && (dut.fg == dut.F_CREATE_READ || dut.fg == dut.F_PLAIN_READ)
+        && dut.step >= 7'd2)
+      $fwrite(out_file, "M %0d bank_cipher fetched\n", cycle);
+
+    // bank_cipher, output
+    if (!rst && bank_output_hit && dut.out_desc_load != 0)
+      $fwrite(out_file, "M %0d bank_cipher out_desc\n", cycle);
+    if (!rst && bank_output_hit && dut.out_state == dut.O_FETCH && !dut.out_from_search && !output_plain_word)
+      $fwrite(out_file, "M %0d bank_cipher out_word_q\n", cycle);
+
+    // held_mem
+    if (!rst && held_search_hit && search_crypt_take)
+      $fwrite(out_file, "M %0d held_mem u_search.u_crypt\n", cycle);
+    if (!rst && held_release_hit && dut.out_state == dut.O_FETCH && dut.out_from_search
+        && dut.release_cipher_valid && !output_plain_word)
+      $fwrite(out_file, "M %0d held_mem out_word_q\n", cycle);
+  end
+
+  // --------------------------------------------------------------------------
   // Stimulus
   // --------------------------------------------------------------------------
   // Inputs change at the falling edge, where the DUT's ready is stable

@@ -182,3 +182,36 @@ seed 2).
 run s seed 1: u_aes.done -> fg_aes_done -> u_crypt ... -> aes_mac_block LSR, 1.76 ns logic, 7.04 ns routing
 run u seed 1: step -> ... -> hold_alloc LSR -> ... -> step CE, 1.48 ns logic, 8.08 ns routing
 ```
+
+## Size fixes C3 and C4, 23 December 2026
+
+The descriptor of each packet bank moved from flip-flops into rows 120 to 127 of the bank's own
+cipher RAM. The FIFO unload writes the eight descriptor words there, and the foreground
+(F_DESC, F_DESC_SET) and the output (O_DESC_READ, O_DESC_SET) read them back by word enables,
+without a multiplexer in front of desc and out_desc. The released descriptor is read from the
+search's entry RAM instead of a 226-bit register. The held buffer's release read shares the
+write port, so it fits 2 EBR, and O_FETCH waits while a copy holds the port. The cipher bank was
+left with its two read ports, because a DP16KD port is 18 bits wide when both ports are used and
+a 32-bit bank with a shared port takes two blocks as now. The design was reviewed before its RTL
+was written. The review showed one fault, the empty-PDU rate of the design note (DR-53).
+
+The following table compares `python3 flow/ooc.py ccm --seeds 1 2` on commit 0116499
+(before) and commit de23857 (after).
+
+| Figure      | Before     | After      |
+|-------------|------------|------------|
+| LUT4        | 14,701     | 14,192     |
+| FF          | 10,323     | 9,320      |
+| EBR         | 27         | 25         |
+| Fmax seed 1 | 127.13 MHz | 124.21 MHz |
+| Fmax seed 2 | 126.20 MHz | 129.47 MHz |
+
+The first RTL of the fix reached 121.45 and 121.08 MHz with the new descriptor load as the
+limiting path on both seeds. Word enables in place of the load multiplexer, and the
+no_rw_check attribute on the cipher bank (which removed a 32-LUT read-during-write bypass),
+moved the limit back into logic the fixes do not touch: entry_valid through free_entry into
+entry_committed on seed 1 and request_rand into the step enable on seed 2, both mostly routing.
+The unit testbench passed 15 of 15 checks before and 17 of 17 after. Every descriptor field that
+the reference does not compare is now driven from a hash of the timestamp and checked at the
+output, and the new held_copy case makes the output wait on the held buffer (254 clocks, 221
+with stalls). Hold was not checked out of context.
