@@ -292,7 +292,6 @@ module follower
     logic [15:0]       count_step;
     logic [TW-1:0]     close_time;
     logic              chained;
-    logic [TW-1:0]     chain_end;
 
     // stage 6
     logic [TW-1:0]     anchor_next;
@@ -342,6 +341,7 @@ module follower
     logic [TW-1:0]     anchor_low;
     logic [TW-1:0]     span;
     logic [25:0]       extra_total;
+    logic [TW-1:0]     chain_end;
     logic [21:0]       widen_cap;
 
     // stages 9 to 11
@@ -530,6 +530,7 @@ module follower
 
   // Early write back, stage 8
   logic          early_state, early_conf, early_map, early_pend, early_sync, early_schedule;
+  sync_t         early_sync_data;
   schedule_t     early_schedule_data;
   logic          early_last_anchor, early_last_heard;
   logic [TW-1:0] early_chain_data;
@@ -554,7 +555,7 @@ module follower
     if (early_conf) conf_ram[early_slot] <= early_conf_data;
     if (early_map)  map_ram[early_slot]  <= early_map_data;
     if (early_pend) pend_ram[early_slot] <= early_pend_data;
-    if (early_sync) sync_ram[early_slot] <= s[9].sy;
+    if (early_sync) sync_ram[early_slot] <= early_sync_data;
     if (early_schedule) schedule_ram[early_slot] <= early_schedule_data;
   end
 
@@ -752,6 +753,9 @@ module follower
     s[3].ch <= chan_q;
     s[3].sy <= sync_q;
     s[3].rs <= schedule_q;
+
+    // A CREATE loads only the fields that its first window needs. The rest of
+    // its row is written at stage 9 from request_conf and request_end.
     if (s[2].op == OP_CREATE) begin
       s[3].st              <= '0;
       s[3].st.active       <= 1'b1;
@@ -759,12 +763,11 @@ module follower
       s[3].st.csa2         <= request_csa2;
       s[3].st.csa_known    <= request_known;
       s[3].st.unmapped     <= 6'(request_conf.hop);
-      s[3].tm              <= '0;
       s[3].tm.anchor       <= s[2].time_packet;
       s[3].tm.last_anchor  <= request_end;
-      s[3].tm.last_heard   <= request_end;
       s[3].tm.window_extra <= request_extra;
-      s[3].cf              <= request_conf;
+      s[3].cf.sca          <= request_conf.sca;
+      s[3].cf.interval     <= request_conf.interval;
       s[3].wn              <= '0;
       s[3].ch              <= '{CHAN_NONE, CHAN_NONE, CHAN_NONE};
     end
@@ -917,7 +920,6 @@ module follower
                         && (!s[4].rs.counter_valid || s[4].channel == s[4].rs.channel);
     s[5].close_time  <= s[4].open_end + TW'(DECIDE);
     s[5].chained     <= (s[4].d_chain + TW'(CHAIN_TOLERANCE)) <= TW'(2 * CHAIN_TOLERANCE);
-    s[5].chain_end   <= s[4].time_packet + TW'(s[4].chain_delay);
 
     // A RESUME pass steps 2^j events while that stays at or before now and
     // does not pass a pending instant
@@ -1020,7 +1022,6 @@ module follower
           st.modulo   = l.rs.modulo;
         end
         l.cf.interval   = l.rs.interval;
-        l.cf.timeout    = 32'(TRACKING_TIMEOUT);
         st.reacquire    = 1'b0;
         st.tracking     = 1'b0;
         st.start_count  = '0;
@@ -1238,9 +1239,6 @@ module follower
       end
       if (l.newer) l.st.prev_channel = l.channel;
     end
-    l.sy = (l.op == OP_CREATE) ? '{counter: 16'd0, anchor: '0, unmapped: 6'(l.cf.hop)}
-         : '{counter: l.st.counter, anchor: l.time_packet, unmapped: l.st.unmapped};
-
     if (l.op == OP_CLOSE && l.st.active && !l.st.anchored) l.st.confirmed = 1'b0;
 
     // A clock gap ends the window of a waiting result
@@ -1366,6 +1364,11 @@ module follower
     l.anchor_low  = l.anchor_next - TW'(WIDEN_BASE);
     l.span        = l.anchor_next - l.window_start_old;
     l.extra_total = 26'(l.tm.window_extra) + 26'(2 * WIDEN_BASE);
+    l.chain_end   = l.time_packet + TW'(l.chain_delay);
+
+    // A new slot's sync point has time 0, and a CREATE reads no packet time
+    // from here on
+    if (l.op == OP_CREATE) l.time_packet = '0;
 
     l.st = st;
     s[9] <= l;
@@ -1390,10 +1393,14 @@ module follower
   assign early_conf       = !init_busy && s[9].valid
                             && (s[9].op == OP_CREATE || s[9].apply_conn || s[9].recovered);
   assign early_conf_data  = s[9].op == OP_CREATE ? request_conf
-                          : s[9].recovered ? s[9].cf
+                          : s[9].recovered ? '{aa: s[9].cf.aa, hop: s[9].cf.hop, sca: s[9].cf.sca,
+                                               timeout: 32'(TRACKING_TIMEOUT),
+                                               interval: s[9].cf.interval}
                           : '{aa: s[9].cf.aa, hop: s[9].cf.hop, sca: s[9].cf.sca,
                               timeout: s[9].pe.timeout, interval: s[9].pe.interval};
   assign early_sync       = !init_busy && s[9].valid && (s[9].op == OP_CREATE || s[9].sync_write);
+  assign early_sync_data  = '{counter: s[9].st.counter, anchor: s[9].time_packet,
+                              unmapped: s[9].st.unmapped};
   assign early_schedule   = !init_busy && s[9].valid && s[9].recover_write;
   assign early_map        = !init_busy && s[9].valid && (s[9].op == OP_CREATE || s[9].apply_map);
   assign early_map_data   = s[9].op == OP_CREATE ? request_map
@@ -1657,6 +1664,10 @@ module follower
   logic [6:0]        load_index, drain_index;
   logic              load_full;
 
+  // The drain's end is decided when each word is taken from the buffer, so
+  // that out_pay_ready meets a flip-flop instead of the index compare
+  logic              drain_end;
+
   // A primary advertising PDU long enough for the ChSel cache, decided when
   // the descriptor is taken to keep its compares off the cache write enable
   logic              desc_advert;
@@ -1902,13 +1913,20 @@ module follower
   job_t        create_job;
   logic [31:0] create_body [5];
 
+  // Counts step a clock after their states, so that the state decode does not
+  // drive the counters' enables
+  logic        step_created, step_insert_failed, step_no_slot;
+
   always_ff @(posedge clk) begin
     logic [3:0]  pdu_type;
     logic [47:0] adv_addr;
     logic [4:0]  index;
     pkt_desc_t   control_desc;
 
-    create_job_valid <= 1'b0;
+    create_job_valid   <= 1'b0;
+    step_created       <= 1'b0;
+    step_insert_failed <= 1'b0;
+    step_no_slot       <= 1'b0;
 
     if (rst) begin
       path                <= P_IDLE;
@@ -1933,6 +1951,10 @@ module follower
       // same clock takes precedence.
       head_clear <= 1'b0;
       if (head_clear) for (int k = 0; k < 9; k++) head[k] <= '0;
+
+      if (step_created)       count_created       <= count_created + 1'b1;
+      if (step_insert_failed) count_insert_failed <= count_insert_failed + 1'b1;
+      if (step_no_slot)       count_no_slot       <= count_no_slot + 1'b1;
 
       if (early_valid && e.release_slot) begin
         slot_used[SW'(e.slot)] <= 1'b0;
@@ -2162,7 +2184,7 @@ module follower
             path                             <= P_INSERT;
           end else if (search_started && search_read_last) begin
             req_cause     <= 1'b0;
-            count_no_slot <= count_no_slot + 1'b1;
+            step_no_slot  <= 1'b1;
             path          <= P_FULL_RECORD;
           end
         end
@@ -2175,7 +2197,7 @@ module follower
           end else begin
             slot_used[SW'(req_slot)] <= 1'b0;
             req_cause                <= 1'b1;
-            count_insert_failed      <= count_insert_failed + 1'b1;
+            step_insert_failed       <= 1'b1;
             path                     <= P_FULL_RECORD;
           end
         end
@@ -2186,7 +2208,7 @@ module follower
           label_slot    <= req_slot;
           label_flags   <= 8'(1) << PKT_CREATE;
           slots_in_use  <= slots_in_use + 1'b1;
-          count_created <= count_created + 1'b1;
+          step_created  <= 1'b1;
           path          <= P_CREATE_RECORD;
         end
 
@@ -2275,14 +2297,16 @@ module follower
             out_pay_valid <= 1'b1;
             out_pay       <= buffer[drain_index];
             drain_index   <= drain_index + 1'b1;
+            drain_end     <= buffer[drain_index].last || drain_index + 1'b1 == load_index;
           end else if (out_pay_ready) begin
-            if (out_pay.last || drain_index == load_index) begin
+            if (drain_end) begin
               out_pay_valid <= 1'b0;
               path          <= P_IDLE;
               path_idle     <= 1'b1;
             end else begin
               out_pay     <= buffer[drain_index];
               drain_index <= drain_index + 1'b1;
+              drain_end   <= buffer[drain_index].last || drain_index + 1'b1 == load_index;
             end
           end
         end

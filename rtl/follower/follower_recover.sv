@@ -265,24 +265,33 @@ module follower_recover
   // ==========================================================================
   // Multiplier, shift and add, two bits a clock
   // ==========================================================================
-  logic        mul_load, mul_busy;
-  logic [28:0] mul_load_a;
-  logic [11:0] mul_load_b;
+  logic        mul_load, mul_load_chain, mul_chain, mul_start, mul_busy;
+  logic [28:0] mul_load_a, mul_start_a;
+  logic [11:0] mul_load_b, mul_load_chain_b, mul_chain_b;
   logic [2:0]  mul_load_steps;
   logic [39:0] mul_acc, mul_a, mul_triple;
   logic [11:0] mul_b;
   logic [2:0]  mul_steps;
 
+  // The interval product is widened by a second product that the multiplier
+  // starts itself when the first ends, in the clock that E_WIDEN would. This
+  // keeps the state and wait decode out of the multiplier's load.
+  assign mul_start   = mul_load || (mul_chain && !mul_busy);
+  assign mul_start_a = mul_load ? mul_load_a : 29'(mul_acc);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mul_busy <= 1'b0;
-    end else if (mul_load) begin
-      mul_acc    <= '0;
-      mul_a      <= 40'(mul_load_a);
-      mul_triple <= (40'(mul_load_a) << 1) + 40'(mul_load_a);
-      mul_b      <= mul_load_b;
-      mul_steps  <= mul_load_steps;
-      mul_busy   <= 1'b1;
+      mul_busy  <= 1'b0;
+      mul_chain <= 1'b0;
+    end else if (mul_start) begin
+      mul_acc     <= '0;
+      mul_a       <= 40'(mul_start_a);
+      mul_triple  <= (40'(mul_start_a) << 1) + 40'(mul_start_a);
+      mul_b       <= mul_load ? mul_load_b : mul_chain_b;
+      mul_steps   <= mul_load ? mul_load_steps : 3'd5;
+      mul_busy    <= 1'b1;
+      mul_chain   <= mul_load_chain;
+      mul_chain_b <= mul_load_chain_b;
     end else if (mul_busy) begin
       case (mul_b[1:0])
         2'd1:    mul_acc <= mul_acc + mul_a;
@@ -476,6 +485,8 @@ module follower_recover
     div_load_divisor = 20'd37;
     div_load_steps   = 3'd6;
     mul_load         = 1'b0;
+    mul_load_chain   = 1'b0;
+    mul_load_chain_b = '0;
     mul_load_a       = '0;
     mul_load_b       = '0;
     mul_load_steps   = 3'd5;
@@ -507,15 +518,12 @@ module follower_recover
         div_load_steps   = 3'd3;
       end
       E_INTERVAL: begin
-        mul_load       = 1'b1;
-        mul_load_a     = 29'(UNIT_SAMPLES);
-        mul_load_b     = unit_min;
-        mul_load_steps = 3'd6;
-      end
-      E_WIDEN: if (!mul_busy && wait_count == 4'd0) begin
-        mul_load   = 1'b1;
-        mul_load_a = 29'(mul_acc);
-        mul_load_b = 12'(factor);
+        mul_load         = 1'b1;
+        mul_load_chain   = 1'b1;
+        mul_load_chain_b = 12'(factor);
+        mul_load_a       = 29'(UNIT_SAMPLES);
+        mul_load_b       = unit_min;
+        mul_load_steps   = 3'd6;
       end
       E_RANGE: begin
         div_load         = 1'b1;
