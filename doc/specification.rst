@@ -123,21 +123,24 @@ The engine's size is spread over its parts as the following table shows.
    ====================  ======  ======  ===  ==============================================
    Instance              LUT4eq  FF      EBR  Main structures
    ====================  ======  ======  ===  ==============================================
-   ccm, own logic        6,797   3,964   10   descriptor copies, key and IRK matching, banks
+   ccm, own logic        6,118   3,520   10   key and IRK matching, banks, slot context
    u_aes                 1,508   1,219   10   20 S-box lookups a clock, two lanes
-   u_crypt               1,706   1,469   0    foreground CCM datapath
-   u_search              1,871   1,163   5    held buffer, candidate stepping
-   u_search/u_crypt      1,727   1,475   0    second CCM datapath for the search
-   u_key_store           567     761     2    64 LTKs and 32 IRKs
+   u_crypt               1,655   1,476   0    foreground CCM datapath
+   u_search              1,801   861     3    held buffer, candidate stepping
+   u_search/u_crypt      1,657   1,482   0    second CCM datapath for the search
+   u_key_store           568     809     2    64 LTKs and 32 IRKs
    ====================  ======  ======  ===  ==============================================
 
 The ten S-box blocks hold one 256 x 8 table each, 11% of their bits, because a
 round a clock needs 20 read ports. The search carries its own ccm_crypt, a
-second copy of the foreground datapath (1,727 LUT4eq). The 226-bit descriptor
-is registered in five places and in two bank entries held in flip-flops (1,582
-FF), and the direction table (96 x 78, two read ports) takes 192 distributed
-RAMs (768 LUT4eq). The held buffer takes 4 EBR at 44% of their bits and the
-cipher bank 2 EBR at 22%, both because of a second read port.
+second copy of the foreground datapath (1,657 LUT4eq). The 226-bit descriptor
+is registered at the input, in the foreground and at the output, and kept in
+rows 120 to 127 of its packet bank (size fix C3). The direction table (96 x
+78, two read ports) takes 192 distributed RAMs (768 LUT4eq). The held buffer
+takes 2 EBR at 89% of their bits since its release read shares the write port
+(C4). The cipher bank keeps 2 EBR at 22% of their bits for its second read
+port, because a DP16KD port that both reads and writes is at most 18 bits
+wide, so a 32-bit bank with a shared port takes two blocks as well.
 
 The budget of the section Order and timing needs 8.6% of the clock for 37
 channels of 251-byte PDUs, so a round a clock is more throughput than the
@@ -180,52 +183,61 @@ Diversity combiner
 
 The combiner keeps its four EBR of the estimate for the payload FIFO (2,048 x
 33, 92% of the bits) and takes its LUTs in the 160-bit reception record. The
-record is held in two 16-entry input FIFOs (320 LUT4eq), two 4-entry pending
-stores that fill 25% of their distributed RAMs (320 LUT4eq), the 16-entry
-output queue (180 LUT4eq) and 640 flip-flops of register stages across the
-die. The choice of the kept copy among the arriving record and the two pending
-reads (emit_kept) takes about 865 LUT4eq, the four-entry copy compare 350 and
-five 32-bit counters 325.
+record is held in two 16-entry input FIFOs (320 LUT4eq), one 8-entry pending
+store for both sides at 50% of its distributed RAMs (160 LUT4eq, size fix B2),
+the 16-entry output queue (180 LUT4eq) and 640 flip-flops of input registers
+across the die. The pending copies' keys take 496 flip-flops, because all eight
+are compared with each arrival in one clock. Since B2 the kept copy is a 2:1
+choice between the pending read and the arriving record.
 
 Fixes that keep every function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fixes in the following table keep every function of the units. Savings
-are estimated from the netlist groups above, and no fix has been synthesized.
+The fixes in the following table keep every function of the units. The
+estimates come from the netlist groups above, and the measured figures are
+nextpnr's counts out of context (flow/ooc.py) before and after the fix.
 
 .. table:: Size fixes
 
-   ====  ==========================================  =================  =======  ============
-   Fix   Change                                      Saving             Timing   Architecture
-   ====  ==========================================  =================  =======  ============
-   C1    one ccm_crypt for foreground and search     1,700 LUT4eq       medium   schedule
-   C2    AES half round a clock                      5 EBR, 300 LUT4eq  low      schedule
-   C3    descriptor kept in the packet bank RAM      300 LUT4eq         low      no
-   C4    held buffer read through the write port     2 EBR              low      no
-   F1    lane carries only the fields in use         1,000 LUT4eq       low      no
-   F2    four words a slot, issue every 4th clock    21 EBR             medium   schedule
-   F3    recovery evaluations in the loop            640 LUT4eq, 1 EBR  low      issue slots
-   B1    kept record read by side and index          600 LUT4eq         medium   no
-   B2    one pending store for both sides            160 LUT4eq         low      no
-   ====  ==========================================  =================  =======  ============
+   ====  ========================================  =================  ============  ==================================
+   Fix   Change                                    Estimate           State         Measured out of context
+   ====  ========================================  =================  ============  ==================================
+   C1    one ccm_crypt for foreground and search   1,700 LUT4eq       not made      schedule change
+   C2    AES half round a clock                    5 EBR, 300 LUT4eq  not made      schedule change
+   C3    descriptor kept in the packet bank RAM    300 LUT4eq         made          with C4: 14,701 to 14,192 LUT4,
+                                                                                    10,323 to 9,320 FF
+   C4    held buffer read through the write port   2 EBR              made          27 to 25 EBR
+   F1    lane carries only the fields in use       1,000 LUT4eq       made in part  13,218 to 13,044 LUT4 (48 slots),
+                                                                                    12,475 to 12,206 FF
+   F2    four words a slot, issue every 4th clock  21 EBR             not made      schedule change
+   F3    recovery evaluations in the loop          640 LUT4eq, 1 EBR  not made      issue slots change
+   B1    kept record read by side and index        600 LUT4eq         not made      at most 200 LUT4 after B2
+   B2    one pending store for both sides          160 LUT4eq         made          4,255 to 3,393 LUT4,
+                                                                                    3,017 to 2,857 FF
+   ====  ========================================  =================  ============  ==================================
 
-C2 doubles the block time, so the load of 37 channels rises to about 16% of
-the clock and the DR-18 search to about 19 ms, and the input FIFO margin for
-aligned bursts must be derived again. F1 and F2 change the stages at which the
-tables are read and written, so the Murphi model of the loop must be run
-again. F3 changes the attempt bound of 4,608 clocks and the worst waits of the
-recovery engine. Together the fixes take the full build to about 57,500 LUT4
-and 157 EBR and the export build to about 49,100 LUT4 and 152 EBR, so neither
-build reaches its estimate. The rest is function that the estimates do not
-cover, above all ccm's background search and the follower's recovery engine.
+Each fix made was reviewed before its RTL was written, with concrete cases
+worked through the old and new design (DR-53 is the one fault shown). C3 reads
+the descriptor back in 9 clocks in the foreground and 9 at the output, which
+raises the aligned-burst load of the section Order and timing from 8.4% to
+8.6% of the clock. B2 saved far more than estimated, because the single
+pending read also removed most of the three-way choice of the kept copy. F1
+saved far less, because Yosys already removes lane flip-flops that no later
+stage reads, and a flip-flop that only passes a field on takes no LUT. Only
+the part of F1 that keeps every table read and write at its stage was made,
+so the loop's schedule and its Murphi model are unchanged. The follower's
+timing moved with each netlist change, and three paths that the change
+exposed were registered (run record Follower, out of context).
 
-None of these fixes is in this release. The release was closed on timing
-first, and each fix above moves the limiting paths of a unit that had just
-been brought back to 117 MHz out of context, so each needs its own timing
-runs. C1, C2, F2 and F3 also change a schedule and need a review of the
-changed design before their RTL is written. The fixes stay listed in the
-known-faults table (K23) until they are made.
-
+C2 would double the block time, so the load of 37 channels would rise to
+about 16% of the clock and the DR-18 search to about 19 ms. F2 changes the
+stages at which the tables are read and written and F3 the attempt bound of
+4,608 clocks. C1, C2, F2 and F3 change a schedule and are left for a later
+release, each with a review of its changed design before its RTL. B1 after B2
+would move the keep decision into the compare clock, which holds the
+combiner's limiting path on seed 1, for at most 200 LUT4. The rest of the
+overshoot is function that the estimates do not cover, above all ccm's
+background search and the follower's recovery engine.
 
 A packet passes the units in this order: capture, channelizer, demodulator,
 combiner, follower, ccm (full build), l2cap, trigger engine (export build),
@@ -2090,10 +2102,10 @@ listed until its fix lands and a test covers it.
          links' sleep clock accuracy plus 50 ppm, which covers the gap's    follow the connection after the gap. The
          error only while the sample clock's own error leaves room in       export build's gap cases were not run.
          those 50 ppm.
-   K23   The size fixes of the section Causes of the Unit Sizes are not     ccm, the follower and the combiner stay
-         made. Each moves the limiting paths of a unit that has only just   above 1.5 times their estimates.
-         come back to 117 MHz out of context, and C1, C2, F2 and F3 change
-         a schedule.
+   K23   Of the size fixes of the section Causes of the Unit Sizes, C3,     ccm, the follower and the combiner stay
+         C4 and B2 are made and F1 in part. C1, C2, F2 and F3 change a      above 1.5 times their estimates.
+         schedule and are not made, and B1 would save at most 200 LUT4
+         after B2.
    K24   The ODDRX1F that forwards sdram_clk has its reset tied low, so     COMMAND INHIBIT is on the pins at that edge,
          one rising edge follows the assertion of a clk_sdram reset         so the SDRAM sees no command. The top-level
          before the pin stays low.                                          reset cases list the check as a known miss.

@@ -15,6 +15,8 @@ were made in scratch copies outside the repository.
 | flow/mutate.py, listed miss    | row 11 marked missed                                    | caught but listed as missed, exit 1       |
 | tb/top/run_cases.py            | compare.py without its optional window line             | tests/test_tb_compare.py 2 failed         |
 | tb/top/release_race.py         | reference window starting 150 samples before the release | 2 copies refused at -184, exit 1         |
+| tb/unit/ccm read-during-write checks | bank_full gate dropped from the FIFO unload; held buffer port A read while a copy writes | 15 and 2 of 17 cases failed, each on its RAM word taken by a reader |
+| tb/unit/combiner short scene   | `--bad` mode of run_combiner.py                         | 0 of 26 checks passed                    |
 
 ```
 pinplan: adc_a_data[0]: W1 is PIO B, not the true side of a pair

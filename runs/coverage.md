@@ -147,3 +147,18 @@ Every case passed its own checks and the run passed its 54 checks. Line coverage
 444 of 479 lines covered (92.7 %), and rtl/follower/follower.sv 1,117 of 1,196 (93.4 %). The
 files with the lowest figures are record_merge (66.7 %), ccm_search (71.6 %) and
 record_builder (80.3 %), for the reasons of section 5.
+
+## 7 Run on the release candidate of 0116499
+
+The 29 cases of COVERAGE_CASES were run on the RTL of commit 0116499 from a `git archive` copy
+of commit e3dd231, 01:08 to 02:40 UTC on 23 December 2026, three at a time beside the gate-level
+run (5,481 s):
+
+    make -C tb/coverage JOBS=3
+
+Line coverage is 93.18 % (6,335 of 6,799 lines) against 90 %, and the run passed its 62 checks.
+The cases resets and reset_sdram each failed their check sdram_clock_low_in_reset, the known
+miss K24, which the coverage run counts as a case failure without a known-miss list. The files
+below 80 % are record_merge (66.7 %) and ccm_search (71.6 %), for the reasons of section 5; the
+next are record_builder (82.7 %) and deskew (84.7 %). The RTL changed after this run, so the run
+on the release RTL follows.

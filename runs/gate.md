@@ -126,3 +126,21 @@ or OE_N as a violation (run 2). The DP16KD model covers the widths, write modes 
 that Yosys uses, without output registers, and stops the run on any other configuration. Its
 layout of the 1, 2 and 4-bit widths is not compared with Yosys's INITVAL packing, so an
 INITVAL at those widths also stops the run.
+
+## 7. Runs on the release candidates
+
+Run 3 took the netlists of run 18 (RTL of commit 0116499) from a `git archive` copy of commit
+e3dd231, 01:08 to 02:37 UTC on 23 December 2026, beside the coverage run:
+
+    make -C tb/gate SYNTH_DIR=<run 18>/build/synth OUT_DIR=<copy>/build/gate
+
+| Step | Full build | Export build |
+|---|---|---|
+| checks | 7 passed, 0 failed | 7 passed, 0 failed |
+| Yosys conversion | 82 s | 67 s |
+| `iverilog` | 3,605 s | 2,588 s |
+| `vvp`, 101.5 us simulated | 1,622 s | 1,432 s |
+
+The DP16KD model check passed 6 of 6, and the run ended with 20 passed, 0 failed. The RTL
+changed after this run (size fixes and the export payload stage), so the run on the release RTL
+follows.

@@ -312,3 +312,40 @@ on every parse under the path_parse flip-flop. Seeds 3 and 4, run for informatio
 120.28 / 121.34 MHz (48 slots) and 120.25 / 122.84 MHz (96 slots). follower48 seed 2 keeps
 1.1 MHz of margin; its path runs from stage 2 of the lane through the OP_CREATE override and a
 carry chain into stage 3 (2.3 ns logic, 6.0 to 6.2 ns routing).
+
+## Size fix F1 and three paths on the way, 23 December 2026
+
+Yosys already removes every lane flip-flop that no later stage reads, and a flip-flop that
+only passes a field on takes no LUT, so the lane's real saving was far below the 1,000 LUT4eq of
+the size-fix table. Only the part that keeps every table read and write at its stage was made:
+the recovered timeout is not carried past stage 6, the sync word is formed at its s[9] write,
+the lane carries the 18-bit chain delay in place of the 36-bit chain end, and a CREATE no longer
+loads fields at stage 3 that it never reads. The design was reviewed before its RTL was written,
+with no fault shown, and the loop's schedule and the Murphi model are unchanged.
+
+Each netlist change moved the limiting path into logic that had not changed. The following
+table gives `python3 flow/ooc.py follower48 follower96 --seeds 1 2` for each step.
+
+| Run | RTL                                                         | 48 seed 1  | 48 seed 2  | 96 seed 1  | 96 seed 2  | LUT4 (48 / 96)  |
+|-----|-------------------------------------------------------------|------------|------------|------------|------------|-----------------|
+| 0   | commit 0116499                                              | 120.95 MHz | 118.13 MHz | 124.56 MHz | 124.08 MHz | 13,218 / 13,855 |
+| 1   | lane fields dropped                                         | 122.96 MHz | 120.48 MHz | 112.27 MHz | 123.98 MHz | 13,036 / 13,687 |
+| 2   | 1, slot counters from registered pulses                     | 124.60 MHz | 115.79 MHz | 126.21 MHz | 126.06 MHz | 13,035 / 13,682 |
+| 3   | 2, widening multiply started by itself                      | 120.76 MHz | 115.14 MHz | 120.19 MHz | 122.35 MHz | 13,053 / 13,690 |
+| 4   | 3, drain end from a flip-flop (commit 45b5a7b)              | 122.67 MHz | 129.85 MHz | 120.58 MHz | 129.15 MHz | 13,044 / 13,665 |
+
+Run 1 missed on the packet path's next-state logic, one LUT of which also drove the 32 enables of
+count_insert_failed 20 columns away. count_created, count_insert_failed and count_no_slot now
+step from registered pulses, a clock later than before. Run 2 missed on wait_count through the
+E_WIDEN load into the multiplier's enables in follower_recover; the widening multiply now
+starts itself in the clock in which E_WIDEN loaded it, so every attempt takes the same clocks as
+before. Run 3 missed on the drain's end compare through out_pay_ready into path (2.94 ns of
+routing); the drain's end is now decided in a flip-flop (drain_end) as each word leaves the
+buffer. The flip-flops fell from 12,475 to 12,206 (48 slots) and 12,696 to 12,427 (96 slots), and
+the EBR stayed at 37 and 41.
+
+The unit testbench passed 66 of 66 checks before and after. Every table write, release job and
+label of the old and new RTL was logged outside the repository under tb_follower,
+tb_follower_recover and tb_follower_recover_all (48 slots), and the logs are identical; the
+96-slot bench was compared before the drain_end change only. The packet path's state logic is
+still 8 to 10 LUT levels deep, and the figures move by about 5 MHz with each placement.
