@@ -91,11 +91,11 @@ Causes of the Unit Sizes
 ------------------------
 
 The figures in this section come from flow/size_causes.py on the RTL of commit
-92d376f. The script synthesizes each unit alone with the hierarchy kept
+45b5a7b. The script synthesizes each unit alone with the hierarchy kept
 (read_slang --best-effort-hierarchy, synth_ecp5 -nowidelut -abc9 -noflatten)
 and counts every cell per instance. LUT4eq is LUT4 plus two per CCU2C and four
-per TRELLIS_DPR16X4. The hierarchical totals lie within 4% of the flat
-synthesis of flow/ooc.py, and nextpnr's TRELLIS_COMB count after packing is a
+per TRELLIS_DPR16X4. At commit 92d376f the hierarchical totals lay within 4%
+of the flat synthesis of flow/ooc.py, and nextpnr's TRELLIS_COMB count after packing is a
 further 8 to 16% higher, a residual that the netlist does not attribute.
 
 Four units exceed 1.5 times an estimate of the requirements, as the following
@@ -107,10 +107,10 @@ table shows. The shell, the demodulator, the channelizer and l2cap stay below
    ===================  ======  ===  ======  =============  ============  ==========
    Unit                 LUT4eq  EBR  MULT18  Estimate LUT4  Estimate EBR  Ratio
    ===================  ======  ===  ======  =============  ============  ==========
-   ccm                  14,176  27   0       6,500          10            2.2 / 2.7
-   Follower, 48 slots   12,257  37   6       5,000          6             2.5 / 6.2
-   Follower, 96 slots   12,915  41   6       5,000          6             2.6 / 6.8
-   Combiner             3,671   4    0       1,500          4             2.4 / 1.0
+   ccm                  13,307  25   0       6,500          10            2.0 / 2.5
+   Follower, 48 slots   12,056  37   6       5,000          6             2.4 / 6.2
+   Follower, 96 slots   12,747  41   6       5,000          6             2.5 / 6.8
+   Combiner             2,888   4    0       1,500          4             1.9 / 1.0
    ===================  ======  ===  ======  =============  ============  ==========
 
 AES-CCM engine
@@ -157,17 +157,19 @@ The follower's size is spread over its parts as the following table shows.
    ======================  ======  ======  ===  ======  ==========================================
    Instance                LUT4eq  FF      EBR  MULT18  Main structures
    ======================  ======  ======  ===  ======  ==========================================
-   follower, own logic     8,226   9,615   30   2       13-stage lane with the whole slot row
-   u_channel               673     689     2    2       CSA #2 channel pipeline
-   u_recover               2,719   1,758   4    0       start ring, spacing and counter search
-   u_recover/u_evaluator   639     644     1    2       copy of the channel pipeline
+   follower, own logic     8,045   9,335   30   2       13-stage lane with the slot row
+   u_channel               675     690     2    2       CSA #2 channel pipeline
+   u_recover               2,698   1,792   4    0       start ring, spacing and counter search
+   u_recover/u_evaluator   638     645     1    2       copy of the channel pipeline
    ======================  ======  ======  ===  ======  ==========================================
 
 The slot table is split over 14 RAMs of 48 or 96 words and 967 bits a slot.
 A 512 x 36 block is bound by its width, so they take 29 EBR at 5 to 9% of
 their bits with 48 slots and 11 to 19% with 96. The pipeline lane (s[1] to
-s[13]) carries every field of the row through the stages, and 5,428 flip-flops
-and about 2,650 LUT4eq of its update and select logic remain after synthesis.
+s[13]) carries each field of the row from its table read to its last use or
+write back. Yosys removes every lane flip-flop that no later stage reads, and
+a flip-flop that only passes a field on takes no LUT, so the lane's LUT4eq are
+the loop's arithmetic and updates, not the carrying.
 The recovery engine's evaluator repeats follower_channel and takes the two
 MULT18 that exceed the estimate. 1,653 CCU2C (3,306 LUT4eq) do the 36-bit
 wrapping time arithmetic. With 96 slots the tables, the used-channel lists
