@@ -499,7 +499,7 @@ The placement pictures of seed 1 are export_run18_seed1.png and full_run18_seed1
 | Run | Commit  | Full: seeds met | Full clk_core        | Export: seeds met | Export clk_core      |
 |-----|---------|-----------------|----------------------|-------------------|----------------------|
 | 16  | f19c05b | 1, 3, 4         | 84.12 to 91.17 MHz   | 1, 2, 3, 4        | 92.38 to 102.80 MHz  |
-| 18  | 0116499 | 1, 3, 4       | 98.17 to 100.43 MHz          | 1, 3, 4           | 85.40 to 98.50 MHz   |
+| 18  | 0116499 | 1, 2, 3, 4      | 96.89 to 100.43 MHz  | 1, 3, 4           | 85.40 to 98.50 MHz   |
 
 Both builds therefore meet every clock, the hold bound, both budgets, the crossings and the I/O
 cell check on the committed seed 1 and on at least three of the four seeds (full: all four;

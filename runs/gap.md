@@ -1,0 +1,36 @@
+# Gap Timestamp Bound at the Top Level
+
+A gain recalibration stops both receivers' sample clocks, and the timestamp counts the gap in
+ticks of the 25 MHz oscillator. GAP_END word 5 gives the uncertainty of the timestamp after the
+gap: the path's base plus 4.58 samples per ms of gap for an oscillator error of up to 50 ppm
+(specification, K22). The top-level cases gap_1ms, gap_10ms and gap_50ms run the testbench's
+oscillator 50 ppm slow (minus50) and 50 ppm fast (plus50) against the sample clock. Each case
+checks that the recorded uncertainty equals the bound computed from the ticks counted
+(gap_uncertainty), that the timestamp after the gap lies within word 5 of the true sample count
+(gap_timestamps_continuous), and that the connection is followed again after the gap, with
+every record compared with the reference.
+
+## 1. Export build on the RTL of 0116499
+
+The six export cases were run with the Verilator binaries of the release-candidate simulations
+(RTL of commit 0116499), 01:08 to 01:27 UTC on 23 December 2026, three at a time:
+
+    python3 tb/top/run_cases.py --root <copy> --binaries <copy>/build/toptb --jobs 3 \
+      export:gap_1ms_minus50 ... export:gap_50ms_plus50
+
+| Case             | Checks        | True error   | Word 5      | Wall time |
+|------------------|---------------|--------------|-------------|-----------|
+| gap_1ms_minus50  | 134, 0 failed | 0 samples    | 35 samples  | 327 s     |
+| gap_1ms_plus50   | 134, 0 failed | 10 samples   | 35 samples  | 334 s     |
+| gap_10ms_minus50 | 134, 0 failed | -40 samples  | 76 samples  | 371 s     |
+| gap_10ms_plus50  | 134, 0 failed | 50 samples   | 76 samples  | 362 s     |
+| gap_50ms_minus50 | 125, 0 failed | -221 samples | 233 samples | 780 s     |
+| gap_50ms_plus50  | 125, 0 failed | 219 samples  | 233 samples | 717 s     |
+
+```
+CHECK PASS gap_uncertainty ticks 1250147 uncertainty 233, expected 233
+CHECK PASS gap_timestamps_continuous timestamp error 219 samples, uncertainty 233
+```
+
+Every record of each case matched the reference, none in the optional window. The RTL changed
+after this run, so the run of both builds on the release RTL follows.
