@@ -153,3 +153,19 @@ between 0.75 and 1.11 ms a second, so the stall run took 44 to 64 minutes. The s
   100 Mb/s is not probed to its limit.
 - Verilator is two-state, and the I/O-cell primitives are zero-delay models, so the pin timing
   rests on the SDRAM model's fixed data window.
+
+## 6. Run on the release RTL
+
+`make rate-runs` was run again from a `git archive` copy of commit 45b5a7b, whose shell RTL is
+that of the release, 03:06 to 04:14 UTC on 23 December 2026, beside the place-and-route run and
+the full-length simulations (load 20 to 40 on 15 cores). Both runs passed with every figure of
+section 3 unchanged: the short run offered 98.989 Mb/s, 45,964 records, all received in order
+and word for word, peak fill 262 words; the stall run offered 98.994 Mb/s with a 2,600 ms stall,
+peak fill 8,043,030 words (95.9% of the ring), catch-up 265.950 ms, no record lost and no
+RING_DROP. The SDRAM model found 0 errors in 298,283,611 and 854,593,009 checks, the bridge model
+0 in 112,394,025 and 322,416,397. The wall times were 1,831 s and 4,072 s.
+
+    FIGURE peak fill in stall          8043030 words, 95.9 % of the ring
+    FIGURE catch-up time               265.950 ms
+    PASS no record lost (0 lost, next index 132023)
+    rate runs passed
