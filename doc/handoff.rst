@@ -28,16 +28,16 @@ the place-and-route run given in the following table.
 
 .. table:: Run of the generated tables
 
-   ==============  =================================================================================================================
+   ==============  ===================================================================
    Item            Value
-   ==============  =================================================================================================================
-   Run             run 18: make pnr on the RTL of commit 0116499 with the flow and shell placement of commit 0208ac1, commit 0208ac1
+   ==============  ===================================================================
+   Run             run 19: make pnr with the shell placement of run 17, commit 45b5a7b
    Builds          full, export
    Seed            1, the committed seed
-   Full build      nextpnr exit 0 in 5795 s, setup met, hold met
-   Export build    nextpnr exit 0 in 4099 s, setup met, hold met
+   Full build      nextpnr exit 0 in 3666 s, setup met, hold met
+   Export build    nextpnr exit 0 in 2631 s, setup met, hold met
    Second routing  compared in Rebuilding the Bitstreams
-   ==============  =================================================================================================================
+   ==============  ===================================================================
 
 .. handoff.py end run
 
@@ -273,12 +273,12 @@ one period.
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
    Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   100.43 MHz  +14.1%, +1.41 ns    94.85 MHz    +7.8%, +0.82 ns
-   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   185.19 MHz  +110.4%, +5.96 ns   185.80 MHz   +111.1%, +5.98 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  147.34 MHz  +17.9%, +1.21 ns    147.34 MHz   +17.9%, +1.21 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  112.57 MHz  +12.6%, +1.12 ns    112.89 MHz   +12.9%, +1.14 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   105.41 MHz  +321.6%, +30.51 ns  106.07 MHz   +324.3%, +30.57 ns
-   adc_a_dco  pin adc_a_dco                                          88 MHz   737.46 MHz  +738.0%, +10.01 ns  740.74 MHz   +741.7%, +10.01 ns
+   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   99.67 MHz   +13.3%, +1.33 ns    103.34 MHz   +17.4%, +1.69 ns
+   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   185.19 MHz  +110.4%, +5.96 ns   183.79 MHz   +108.8%, +5.92 ns
+   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  147.71 MHz  +18.2%, +1.23 ns    148.54 MHz   +18.8%, +1.27 ns
+   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  113.37 MHz  +13.4%, +1.18 ns    112.32 MHz   +12.3%, +1.10 ns
+   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   106.16 MHz  +324.6%, +30.58 ns  107.62 MHz   +330.5%, +30.71 ns
+   adc_a_dco  pin adc_a_dco                                          88 MHz   737.46 MHz  +738.0%, +10.01 ns  737.46 MHz   +738.0%, +10.01 ns
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
 
 .. handoff.py end clocks
@@ -294,8 +294,8 @@ run is given in the following table.
    ======  =========  ===========  ==========  ============  ===========  ======
    Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
    ======  =========  ===========  ==========  ============  ===========  ======
-   full    96614      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
-   export  83646      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
+   full    94440      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
+   export  83348      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
    ======  =========  ===========  ==========  ============  ===========  ======
 
 .. handoff.py end hold
@@ -365,24 +365,24 @@ either direction.
    3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           1.13 ns     1.13 ns
                                                         handshake, read pointer Gray
    4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.61 ns     3.64 ns
-   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          1.13 ns     1.13 ns
+   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          1.13 ns     1.12 ns
    6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.75 ns     2.75 ns
    7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.75 ns     2.75 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.36 ns     3.20 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.21 ns     3.17 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
    9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.61 ns     3.64 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.36 ns     3.20 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.36 ns     3.20 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.36 ns     3.20 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.36 ns     3.20 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.21 ns     3.17 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.21 ns     3.17 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.21 ns     3.17 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.21 ns     3.17 ns
                                                         stopped for 3 ticks
    14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.61 ns     3.64 ns
         adc_a_dco                                       cdc_sync
    15   clk_ctrl                each domain             reset request into reset_sync, 3 stages   \-             3.61 ns     3.64 ns
    16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.61 ns     3.64 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.36 ns     3.20 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.21 ns     3.17 ns
    18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          4.54 ns     4.54 ns
                                                         DIRECTION settles 4 cycles before MOVE
    19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             4.54 ns     4.54 ns
@@ -395,7 +395,7 @@ either direction.
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
    24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             4.54 ns     4.54 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.36 ns     3.20 ns
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.21 ns     3.17 ns
    ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
@@ -422,18 +422,18 @@ following table.
    adc_a_dco  clk_ctrl   \-        14 15 16                         1.20 ns      synchronizer only  1.20 ns        synchronizer only
    clk_host   clk_sdram  10.00 ns  5                                1.12 ns      met                1.12 ns        met
    clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  2.75 ns      met                2.75 ns        met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.33 ns      met                1.41 ns        met
-   clk_rxb    clk_ctrl   \-        14 15 16                         1.11 ns      synchronizer only  1.11 ns        synchronizer only
-   clk_sdram  clk_host   10.00 ns  5                                1.13 ns      met                1.13 ns        met
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.34 ns      met                1.33 ns        met
+   clk_rxb    clk_ctrl   \-        14 15 16                         1.12 ns      synchronizer only  1.12 ns        synchronizer only
+   clk_sdram  clk_host   10.00 ns  5                                1.13 ns      met                1.12 ns        met
    clk_sdram  clk_core   8.00 ns   3                                1.13 ns      met                1.13 ns        met
    clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.61 ns      met                3.64 ns        met
    clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     4.54 ns      met                4.54 ns        met
-   clk_core   clk_sdram  8.00 ns   3                                1.11 ns      met                1.12 ns        met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.36 ns      met                3.20 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                1.11 ns      met                1.11 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.21 ns      met                3.17 ns        met
    clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  1.20 ns      met                1.20 ns        met
    clk_ctrl   clk_rxb    \-        14 15 16                         1.35 ns      synchronizer only  1.37 ns        synchronizer only
    clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  1.56 ns      met                1.56 ns        met
-   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.85 ns      met                1.81 ns        met
+   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.79 ns      met                1.79 ns        met
    =========  =========  ========  ===============================  ===========  =================  =============  =================
 
 .. handoff.py end pairs
@@ -590,11 +590,11 @@ following table.
    ==========================================  ======
    Item                                        Result
    ==========================================  ======
-   Shell cells on the same bel in both builds  15371
+   Shell cells on the same bel in both builds  15372
    Shell cells on different bels               0
    Shell cells in one build only               0
    Cells off their bel in the placement file   0
-   Cells placed by each run                    36
+   Cells placed by each run                    35
    ==========================================  ======
 
 The routed delays of the pad nets, which each build routes itself, are given
@@ -602,16 +602,16 @@ in the following table.
 
 .. table:: Pad-net delays
 
-   =========  ===  ====  ===============  ===============  =============================
+   =========  ===  ====  ===============  ===============  ==============================
    Interface  Dir  Nets  Full             Export           Largest difference
-   =========  ===  ====  ===============  ===============  =============================
-   ADC lanes  in   24    1.59 to 5.40 ns  1.29 to 5.38 ns  -0.516 ns (adc_b_data[7] in)
-   ADC lanes  out  24    3.11 to 4.44 ns  3.11 to 4.44 ns  +0.189 ns (adc_a_data[1] out)
-   SDRAM      in   16    2.38 to 2.97 ns  2.41 to 3.09 ns  +0.363 ns (sdram_dq[4] in)
-   SDRAM      out  36    1.60 to 4.12 ns  1.55 to 4.25 ns  +0.328 ns (sdram_dq[9] out)
-   bridge     in   24    1.24 to 3.14 ns  1.23 to 3.14 ns  -0.394 ns (ft_data[18] in)
-   bridge     out  40    1.24 to 8.78 ns  1.40 to 8.76 ns  +0.242 ns (ft_data[14] out)
-   =========  ===  ====  ===============  ===============  =============================
+   =========  ===  ====  ===============  ===============  ==============================
+   ADC lanes  in   24    1.58 to 5.40 ns  1.58 to 5.44 ns  -0.308 ns (adc_a_data[9] in)
+   ADC lanes  out  24    3.30 to 4.44 ns  3.24 to 4.44 ns  +0.482 ns (adc_a_data[10] out)
+   SDRAM      in   16    2.42 to 2.95 ns  2.37 to 2.92 ns  +0.241 ns (sdram_dq[4] in)
+   SDRAM      out  36    1.55 to 4.11 ns  1.60 to 4.11 ns  -0.354 ns (sdram_dq[15] out)
+   bridge     in   24    1.26 to 3.14 ns  1.28 to 3.14 ns  -0.318 ns (ft_data[20] in)
+   bridge     out  40    1.33 to 8.72 ns  1.24 to 8.80 ns  +0.265 ns (ft_wr_n out)
+   =========  ===  ====  ===============  ===============  ==============================
 
 The resources used by each build are given in the following table.
 
@@ -620,9 +620,9 @@ The resources used by each build are given in the following table.
    =============  ============  ============  =========
    Resource       Full          Export        Available
    =============  ============  ============  =========
-   LUT4           62,325 (75%)  51,848 (62%)  83,640
-   flip-flops     54,136 (65%)  46,539 (56%)  83,640
-   EBR            186 (89%)     174 (84%)     208
+   LUT4           60,860 (73%)  51,060 (61%)  83,640
+   flip-flops     52,908 (63%)  46,202 (55%)  83,640
+   EBR            184 (88%)     174 (84%)     208
    MULT18         78 (50%)      78 (50%)      156
    I/O pads       124 (34%)     124 (34%)     365
    PLLs           4 (100%)      4 (100%)      4
@@ -691,8 +691,8 @@ The bitstream of each build and its SHA-256 are given in the following table.
    ======  =========  ================================================================  ==============
    Build   Bytes      SHA-256                                                           Second routing
    ======  =========  ================================================================  ==============
-   full    2,358,873  1df0fee588a6aaab613b670cc87179cf5fc0a687778422a11632379b6c3cb3ef  the same
-   export  2,331,057  503bd47a1866a3d95eb1603551116b16df5003202cc39aa6d8bfd00b3423b669  the same
+   full    2,354,237  f59907db73b0aa8dd44d9c96c85f630bde46b1ba4b7d69ec4e82cc1e93ec8f60  the same
+   export  2,331,057  77eada624d0b8e7bdb9355dea5013d5b16f226b46de71a3aecf3385362af8b95  the same
    ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the

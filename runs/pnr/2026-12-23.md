@@ -1,0 +1,82 @@
+# Place and Route, 23 December 2026
+
+## Run 19, the release RTL
+
+Both builds of commit 45b5a7b were placed and routed on seeds 1 to 4 with the committed shell
+placement of run 17, from a `git archive` copy:
+
+    make -j2 synth pinplan && make pnr JOBS=10
+
+The shell synthesis of run 18 was reused because its inputs were unchanged, and the cores were
+synthesized again. The RTL differs from run 18 in the size fixes C3, C4, B2 and F1 (in part),
+three follower paths registered on the way, and the export build's payload stage between the
+follower and l2cap. Synthesis ran from 03:05 to 03:24 UTC and P&R from 03:24 to 04:28 UTC, with
+the full-length simulations, coverage, gate-level conversion, the rate runs and CI loading the
+machine to 20 to 42 on its 15 cores. `make pnr` exited 0. Utilization: full 60,860 LUT4 (73%),
+52,908 FF, 184 EBR (88%), 78 MULT18, 124 I/O; export 51,060 LUT4 (61%), 46,202 FF, 174 EBR
+(84%), 78 MULT18, 124 I/O.
+
+| Build  | Seed | clk_core   | Margin  | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result          |
+|--------|------|------------|---------|------------|------------|------------|---------|-----------------|
+| full   | 1    | 99.67 MHz  | +13.3%  | 147.71 MHz | 113.37 MHz | 106.16 MHz | 3,666 s | every clock met |
+| full   | 2    | 98.29 MHz  | +11.7%  | 144.07 MHz | 113.12 MHz | 106.96 MHz | 3,623 s | every clock met |
+| full   | 3    | 103.06 MHz | +17.1%  | 144.30 MHz | 113.13 MHz | 105.19 MHz | 3,465 s | every clock met |
+| full   | 4    | 99.73 MHz  | +13.3%  | 147.71 MHz | 110.72 MHz | 107.32 MHz | 3,094 s | every clock met |
+| export | 1    | 103.34 MHz | +17.4%  | 148.54 MHz | 112.32 MHz | 107.62 MHz | 2,631 s | every clock met |
+| export | 2    | 95.20 MHz  | +8.2%   | 147.19 MHz | 111.46 MHz | 105.26 MHz | 2,881 s | every clock met |
+| export | 3    | 97.45 MHz  | +10.7%  | 146.01 MHz | 110.19 MHz | 104.50 MHz | 3,814 s | every clock met |
+| export | 4    | 90.98 MHz  | +3.4%   | 148.92 MHz | 115.17 MHz | 106.72 MHz | 3,430 s | every clock met |
+
+clk_rxb reached 183.8 to 185.8 MHz against 88 MHz in every job. In every job the hold bound was
+met (+0.218 to +0.405 ns), and so were the SDRAM budget (d_clk - d_cmd -0.65 to +0.10 ns against
+-2.2 to +3.2 ns; D 3.48 to 3.91 ns against 1.5 to 5.8 ns), the bridge budget (input setup and
+hold margins 2.53 and 0.52 ns, output 4.59 and 4.04 ns) and every routed crossing.
+flow/io_check.py found 77 of 80 SDRAM and bridge port bits in IOLOGIC in both builds
+(sdram_cke, sdram_dqm[0] and sdram_dqm[1] constant).
+
+```
+== full seed 1: exit 0, 3666 s, timing met, bitstream True
+clk_core                                                        88.00 MHz    99.67 MHz met
+== export seed 1: exit 0, 2631 s, timing met, bitstream True
+clk_core                                                        88.00 MHz   103.34 MHz met
+Shell cells compared: 15372, on different bels: 0, in one build only: 0, left free in a build or the file: 35
+== full seed 1 again: exit 0, 3590 s, bitstream the same
+== export seed 1 again: exit 0, 2611 s, bitstream the same
+```
+
+The second routing of seed 1 gave the same bitstream in both builds: full
+f59907db73b0aa8dd44d9c96c85f630bde46b1ba4b7d69ec4e82cc1e93ec8f60, export
+77eada624d0b8e7bdb9355dea5013d5b16f226b46de71a3aecf3385362af8b95.
+
+The limiting paths of clk_core are listed below.
+
+```
+full seed 1 (99.67 MHz):   combiner emit_side -> kept-copy select -> admit_kept, 2.45 ns logic, 7.58 ns routing
+full seeds 2 to 4:         follower control_frozen -> resume_candidate -> path, hit_staged, request_staged,
+                           1.84 to 2.02 ns logic, 7.69 to 8.34 ns routing
+export seed 1 (103.34 MHz): trigger post_active -> settle (reset term), 2.48 ns logic, 7.20 ns routing
+export seeds 2 and 4:      combiner emit_side -> kept-copy select -> admit_kept, 2.33 to 2.45 ns logic,
+                           8.05 to 8.67 ns routing
+export seed 3:             combiner peek_rec -> other_ok -> act_action, 2.19 ns logic, 8.07 ns routing
+```
+
+The l2cap payload path of run 18 no longer appears in any report. The combiner's 2:1 choice of
+the kept copy (size fix B2), which limited its seed 2 out of context at 125.96 MHz, now limits
+the full build's committed seed and three export seeds. Export seed 4 keeps 3.4%, its route
+from emit_side crossing 8.67 ns of the die. Registering emit_side's decode of the kept side is
+the next fix if a later change takes this margin. The placement pictures of seed 1 are
+full_run19_seed1.png and export_run19_seed1.png.
+
+The following table compares the release run with runs 16 and 18.
+
+| Run | Commit  | Full: seeds met | Full clk_core        | Export: seeds met | Export clk_core      | Full LUT4 / EBR | Export LUT4 / EBR |
+|-----|---------|-----------------|----------------------|-------------------|----------------------|-----------------|-------------------|
+| 16  | f19c05b | 1, 3, 4         | 84.12 to 91.17 MHz   | 1, 2, 3, 4        | 92.38 to 102.80 MHz  | 62,244 / 186    | 51,473 / 174      |
+| 18  | 0116499 | 1, 2, 3, 4      | 96.89 to 100.43 MHz  | 1, 3, 4           | 85.40 to 98.50 MHz   | 62,325 / 186    | 51,848 / 174      |
+| 19  | 45b5a7b | 1, 2, 3, 4      | 98.29 to 103.06 MHz  | 1, 2, 3, 4        | 90.98 to 103.34 MHz  | 60,860 / 184    | 51,060 / 174      |
+
+Both builds therefore meet every clock, the hold bound, both budgets, the crossings and the I/O
+cell check on all four seeds, with one committed shell placement and no allow-fail option. The
+committed seed's margin is 13.3% in the full build (14.1% in run 18, 2.3% in run 16) and 17.4%
+in the export build (7.8% in run 18). The size fixes took 1,465 LUT4 and 2 EBR from the full
+build and 788 LUT4 from the export build.
