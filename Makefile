@@ -29,7 +29,7 @@ SHELL_PLACE   := constraints/shell_place.tsv
 
 .PHONY: test pinplan lint pytest units top-tb mutants synth synth-shell $(addprefix synth-,$(BUILDS)) \
         pack $(addprefix pack-,$(BUILDS)) iocheck $(addprefix iocheck-,$(BUILDS)) shell-place \
-        ooc full-runs rate-runs pnr sizes model per results clean handoff
+        ooc full-runs rate-runs pnr sizes model per results clean handoff gap fourstate coverage gate
 
 # ----------------------------------------------------------------------------
 # CI: independent checks run side by side, each target's output kept together
@@ -135,6 +135,19 @@ full-runs:
 rate-runs:
 	RATE_BUILD=$(abspath $(BUILD_DIR))/rate sh tb/rate/run.sh
 
+# Release checks of the RTL and its netlists, outside CI
+gap:
+	$(MAKE) -C tb/top PYTHON=$(PYTHON) gap
+
+fourstate:
+	$(MAKE) -C tb/fourstate OUT_DIR=$(abspath $(BUILD_DIR))/fourstate
+
+coverage:
+	$(MAKE) -C tb/coverage
+
+gate: synth
+	$(MAKE) -C tb/gate SYNTH_DIR=$(abspath $(SYNTH)) OUT_DIR=$(abspath $(BUILD_DIR))/gate
+
 # Unit sizes of doc/unit_sizes.rst, from the out-of-context runs and the
 # committed seed's placed device totals
 sizes: ooc pnr
@@ -143,7 +156,7 @@ sizes: ooc pnr
 	  --export $(PNR)/export/seed$(firstword $(SEEDS))/report.json \
 	  --label "make sizes on commit $(shell git rev-parse --short HEAD 2>/dev/null)" --out doc/unit_sizes.rst
 
-results: test ooc pnr sizes handoff model per full-runs rate-runs
+results: test ooc pnr sizes handoff model per full-runs rate-runs gap fourstate coverage gate
 
 clean:
 	rm -rf $(BUILD_DIR)/*
