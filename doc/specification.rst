@@ -2091,12 +2091,11 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
-   K20   In run 18 (RTL of commit 0116499) the full build meets every       The export margin on its committed seed is
-         clock on all four seeds (96.89 to 100.43 MHz), with ccm's          7.8%. The fix is a register stage between
-         request_valid path of run 16 gone. The export build meets on       the follower's payload output and l2cap.
-         seeds 1, 3 and 4 (94.85 to 98.50 MHz) and misses on seed 2
-         (85.40 MHz) on l2cap's payload ready into the follower's
-         payload buffer read.
+   K20   In run 19 (RTL of commit 45b5a7b) both builds meet every           Closed. The export seed 4 margin is 3.4%,
+         clock on all four seeds: full 98.29 to 103.06 MHz, export 90.98    on emit_side into the combiner's kept-copy
+         to 103.34 MHz. The export payload stage removed run 18's l2cap     choice (8.67 ns of routing), the next path
+         path. The limiting paths are the combiner's kept-copy choice and   to register if the margin is taken.
+         the follower's resume_candidate decode.
    K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on the full build: the top-level cases
          samples per ms for the oscillator's error of up to 50 ppm (a).     gap_1ms, gap_10ms and gap_50ms at -50 and
          The oscillator's tolerance is assumed. The follower's first        +50 ppm keep the true error (up to 221
@@ -2229,7 +2228,10 @@ with the static placer. With ccm in (20, 50) to (85, 93) and the follower in
 record, Floorplan trial). The trial covered one seed with the shell free,
 while the release flow binds the shell, so the regions are not used in the
 release. They are the next step if a seed misses on a path spread by its
-RAMs.
+RAMs. In the release run (run 19) both builds met every clock on all four
+seeds without regions, and no limiting path was spread by a unit's RAMs or
+multipliers. The placement pictures of its committed seed are in the
+place-and-route record of that run.
 Every unit in
 clk_core is also placed and routed alone, out of context, and must reach
 117 MHz there, a third above its 88 MHz clock, because the full device

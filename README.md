@@ -30,7 +30,11 @@ and Python 3 with numpy and pytest. `.ci/run` installs the Debian packages it ne
 | `make ooc`     | Each clk_core unit timed alone out of context against 117 MHz               |
 | `make sizes`   | doc/unit_sizes.rst, each unit's LUT4, EBR and MULT18 beside the estimates   |
 | `make full-runs` | busy48 (320 ms, 52 connections) and busy96 (320 ms, 101 connection requests, 96 at once in the export build) through the real top level of both builds, with the followed-event share, the slots and TABLE_FULL refusals, and every miss |
+| `make gap`     | Gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast, both builds |
 | `make rate-runs` | Records at 99 Mb/s through the shell's host side with the full SDRAM ring, and a 2.6 s host stall |
+| `make fourstate` | The four-state (Icarus) power-up run of both builds                      |
+| `make coverage` | Line coverage of the RTL over the top-level cases                          |
+| `make gate`    | The gate-level smoke test of both builds' linked netlists                   |
 | `make model`   | The Murphi models of the link messages and of the follower loop (needs Debian's rumur) |
 | `make per`     | The packet-error table of the bit-exact front end (doc/per_table.rst)       |
 | `make results` | Every result above from committed files                                     |
