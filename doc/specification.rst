@@ -49,14 +49,12 @@ build the trigger engine sits after l2cap. The CCM range of the register map is
 unmapped in the export build and the TRIG range in the full build.
 
 Every clk_core unit is timed alone out of context against 117 MHz, a third
-above its clock. The figures of flow/ooc.py on seeds 1 and 2 are given in the
-following table. ccm comes from the run of the RTL of commit 0116499, the
-follower from the RTL of commit 73f45e1, and the other units from the run of
-commit 92d376f, whose RTL they still have. At 92d376f ccm reached 113.60 and
-108.52 MHz and the follower 112.71 and 110.57 MHz (48 slots), 112.63 and
-111.86 MHz (96 slots). Registered context and slot writes in ccm, and a
-registered compare in the recovery engine with two earlier decisions in the
-follower, brought them back (run record ccm and follower, out of context).
+above its clock. The figures of make ooc (flow/ooc.py, seeds 1 and 2) on the
+RTL of commit 45b5a7b are given in the following table. At 92d376f ccm had
+fallen to 113.60 and 108.52 MHz and the follower to 112.71 and 110.57 MHz (48
+slots). Registered context and slot writes in ccm, a registered compare in
+the recovery engine and the registers added with the size fixes brought them
+back (run records ccm and follower, out of context).
 
 .. table:: Out-of-context Fmax
 
@@ -65,10 +63,10 @@ follower, brought them back (run record ccm and follower, out of context).
    ===================================  =============  ==================
    Channelizer                          160.69         168.35
    Demodulator with table copy          142.94         140.98
-   Diversity combiner                   124.56         126.73
-   Follower, 48 slots                   120.95         118.13
-   Follower, 96 slots                   124.56         124.08
-   AES-CCM engine and key store         127.13         126.20
+   Diversity combiner                   133.85         125.96
+   Follower, 48 slots                   122.67         129.85
+   Follower, 96 slots                   120.58         129.15
+   AES-CCM engine and key store         124.21         129.47
    L2CAP reassembly, 96 contexts        152.02         148.32
    L2CAP reassembly, 192 contexts       158.08         132.12
    Match-and-trigger engine             128.55         135.65

@@ -1,24 +1,43 @@
 # Out-of-context timing of the clk_core units
 
-Run: `make ooc` (flow/ooc.py) on commit 5d48b84: each unit synthesized alone with
-`synth_ecp5 -nowidelut -abc9` and placed and routed with nextpnr-ecp5 `--85k --package CABGA554
---speed 8 --out-of-context --freq 117 --placer static`, seeds 1 and 2 side by side. The target is
-117 MHz, a third above the 88 MHz core clock, because the full device takes that margin back.
+Run: `make ooc` (flow/ooc.py) on commit 45b5a7b, the release RTL, 04:15 to 04:44 UTC on 23
+December 2026, two jobs at a time: each unit synthesized alone with `synth_ecp5 -nowidelut
+-abc9` and placed and routed with nextpnr-ecp5 `--85k --package CABGA554 --speed 8
+--out-of-context --freq 117 --placer static`, seeds 1 and 2. The target is 117 MHz, a third
+above the 88 MHz core clock, because the full device takes that margin back.
 
-| Unit        | Seed | Fmax       | LUT4  | FF    | EBR | MULT18 |
-|-------------|------|------------|-------|-------|-----|--------|
-| channelizer | 1    | 152.04 MHz | 3,235 | 4,388 | 14  | 30     |
-| channelizer | 2    | 151.98 MHz | 3,235 | 4,388 | 14  | 30     |
-| demod       | 1    | 142.94 MHz | 6,399 | 6,071 | 16  | 6      |
-| demod       | 2    | 140.98 MHz | 6,399 | 6,071 | 16  | 6      |
-| combiner    | 1    | 121.91 MHz | 4,259 | 2,699 | 4   | 0      |
-| combiner    | 2    | 126.69 MHz | 4,259 | 2,699 | 4   | 0      |
-| follower 48 | 1    | 127.13 MHz | 7,912 | 8,824 | 24  | 4      |
-| follower 48 | 2    | 121.29 MHz | 7,912 | 8,824 | 24  | 4      |
-| follower 96 | 1    | 117.61 MHz | 8,241 | 8,995 | 26  | 4      |
-| follower 96 | 2    | 124.35 MHz | 8,241 | 8,995 | 26  | 4      |
+| Unit        | Seed | Fmax       | LUT4   | FF     | EBR | MULT18 |
+|-------------|------|------------|--------|--------|-----|--------|
+| channelizer | 1    | 160.69 MHz |  3,187 |  3,618 | 14  | 30     |
+| channelizer | 2    | 168.35 MHz |  3,187 |  3,618 | 14  | 30     |
+| demod       | 1    | 142.94 MHz |  6,399 |  6,071 | 16  | 6      |
+| demod       | 2    | 140.98 MHz |  6,399 |  6,071 | 16  | 6      |
+| combiner    | 1    | 133.85 MHz |  3,393 |  2,857 | 4   | 0      |
+| combiner    | 2    | 125.96 MHz |  3,393 |  2,857 | 4   | 0      |
+| follower48  | 1    | 122.67 MHz | 13,044 | 12,206 | 37  | 6      |
+| follower48  | 2    | 129.85 MHz | 13,044 | 12,206 | 37  | 6      |
+| follower96  | 1    | 120.58 MHz | 13,665 | 12,427 | 41  | 6      |
+| follower96  | 2    | 129.15 MHz | 13,665 | 12,427 | 41  | 6      |
+| l2cap48     | 1    | 152.02 MHz |  2,606 |  2,374 | 55  | 0      |
+| l2cap48     | 2    | 148.32 MHz |  2,606 |  2,374 | 55  | 0      |
+| l2cap96     | 1    | 158.08 MHz |  2,683 |  2,379 | 55  | 0      |
+| l2cap96     | 2    | 132.12 MHz |  2,683 |  2,379 | 55  | 0      |
+| trigger     | 1    | 128.55 MHz |  3,769 |  2,646 | 11  | 0      |
+| trigger     | 2    | 135.65 MHz |  3,769 |  2,646 | 11  | 0      |
+| ccm         | 1    | 124.21 MHz | 14,192 |  9,320 | 25  | 0      |
+| ccm         | 2    | 129.47 MHz | 14,192 |  9,320 | 25  | 0      |
 
-Every unit meets 117 MHz on both seeds. The follower at 96 slots has the least margin (117.61 MHz
-on seed 1): its limiting path runs between the lane registers of stages 9 and 10, 8.50 ns of which
-7.06 ns is routing. LUT4 is nextpnr's TRELLIS_COMB count, which includes the carry chains'
-halves and distributed RAM; the shell's host side is timed in runs/ooc/shell_host.md.
+```
+trigger         1    128.55   3769  2646   11     0  met
+trigger         2    135.65   3769  2646   11     0  met
+ccm             1    124.21  14192  9320   25     0  met
+ccm             2    129.47  14192  9320   25     0  met
+```
+
+Every unit meets 117 MHz on both seeds. The follower at 96 slots on seed 1 has the least margin
+(120.58 MHz), then follower48 seed 1 (122.67 MHz) and ccm seed 1 (124.21 MHz). The combiner,
+ccm and the follower changed in this release with the size fixes, and their steps are in the
+unit records (front.md, ccm.md, follower.md). The channelizer, demodulator, l2cap and trigger
+RTL is that of the earlier runs, and their figures repeat them exactly. LUT4 is nextpnr's
+TRELLIS_COMB count, which includes the carry chains' halves and distributed RAM. Hold was not
+analysed out of context, and the shell's host side is timed in shell_host.md.
