@@ -162,3 +162,38 @@ miss K24, which the coverage run counts as a case failure without a known-miss l
 below 80 % are record_merge (66.7 %) and ccm_search (71.6 %), for the reasons of section 5; the
 next are record_builder (82.7 %) and deskew (84.7 %). The RTL changed after this run, so the run
 on the release RTL follows.
+
+## 8 Run on the release RTL
+
+The 29 cases of COVERAGE_CASES were run on commit 45b5a7b from a `git archive` copy, 03:05 to
+05:01 UTC on 23 December 2026, three at a time beside P&R and the full-length runs (6,939 s).
+Line coverage is 93.22 % (6,377 of 6,841 lines) against 90 %, and the run passed its 62 checks.
+The cases resets and reset_sdram failed their check sdram_clock_low_in_reset (K24) as in
+section 7. The following table gives the line coverage of each unit.
+
+| Unit                              | Lines | Covered | Coverage |
+|-----------------------------------|-------|---------|----------|
+| capture and deskew                | 424   | 392     | 92.5 %   |
+| channelizer                       | 360   | 358     | 99.4 %   |
+| demodulator and address table     | 543   | 523     | 96.3 %   |
+| combiner                          | 301   | 286     | 95.0 %   |
+| follower and recovery engine      | 1,818 | 1,701   | 93.6 %   |
+| ccm and key store                 | 1,240 | 1,113   | 89.8 %   |
+| l2cap                             | 466   | 443     | 95.1 %   |
+| trigger engine                    | 489   | 455     | 93.0 %   |
+| record builder and merge          | 324   | 256     | 79.0 %   |
+| SDRAM ring                        | 228   | 226     | 99.1 %   |
+| bridge and register bus           | 227   | 214     | 94.3 %   |
+| clocks, resets, timestamps, gaps  | 262   | 253     | 96.6 %   |
+| crossings and glue                | 159   | 157     | 98.7 %   |
+
+The units group the files as follows: capture and deskew (capture, adc_serial, deskew, align,
+align_fifo, io_input), record builder and merge (record_builder, record_intake, record_merge,
+core_records), bridge and register bus (host_bridge, regbus_bridge, regbus_master, io_bidir,
+io_output), clocks to gaps (clock_*, reset_*, timestamp, gap_*), crossings and glue (cdc_*,
+register_slice, shell, shell_host, hb_core, hb_top). The record builder and merge unit is under
+80 %. Its 68 lines not reached are the paths of a full SDRAM ring and a full crossing buffer in
+record_merge (34 of 102 lines) and record_builder (30 of 173), and four in record_intake, for
+the reasons of section 5. The top-level cases never fill the 32 MB ring, and
+tb/unit/shell_host drives those paths instead. ccm_search keeps
+71.9 % for the held-buffer paths of section 5.

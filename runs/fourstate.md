@@ -145,3 +145,15 @@ state that an `if` or `case` masks (section 2) does not reach them. Case tables 
 turn into ROMs stay multiplexers (`proc -norom`). `read_slang` warns that the asynchronous load
 value of two variables declared inside an `always_ff` of deskew.sv (`wrong`, `second`) is
 missing. Their outputs stayed known in these runs.
+
+## 7. Run on the release RTL
+
+`make fourstate` was run on commit 45b5a7b from a `git archive` copy, 05:01 to 05:04 UTC on 23
+December 2026, after the coverage run in the same copy. Both builds passed every check, 258 in
+all, with every domain's reset released as in the earlier runs (ctrl 0.620 us, host 3.485 us,
+rxb 3.486 us, core 3.529 us, sdram 5.364 us). The full build took 216 s and the export build
+200 s.
+
+    full: 129 passed, 0 failed
+    export: 129 passed, 0 failed
+    258 passed, 0 failed

@@ -519,3 +519,37 @@ four export busy48 misses and the 21 export busy96 misses are the events at encr
 updates, which the export build cannot read (K7), and the three full busy96 misses are those of
 connection 49, whose key is not loaded. No fix for the export build's encrypted updates was
 tried in this release.
+
+## busy48 and busy96 on the release RTL, commit 45b5a7b
+
+`make full-runs` (all four cases, four at a time) ran from a `git archive` copy of commit
+45b5a7b, the release, from 03:05 to 05:04 UTC on 23 December 2026, with P&R, coverage, the
+gate-level run and CI sharing the machine. make exited 2 because export busy96 is under the 99%
+bar. Every record compared, and every figure is the same as on 0116499.
+
+| Build  | Case   | Simulation and reference | Checks passed / failed | Optional window | Events followed | Share    | Bar     |
+|--------|--------|--------------------------|------------------------|-----------------|-----------------|----------|---------|
+| full   | busy48 | 6,575 s                  | 5,156 / 0              | 1 of 4,635      | 731 of 731      | 100.00 % | met     |
+| export | busy48 | 6,529 s                  | 4,315 / 0              | 1 of 4,207      | 670 of 674      | 99.41 %  | met     |
+| full   | busy96 | 6,631 s                  | 5,738 / 0              | 0 of 4,794      | 715 of 718      | 99.58 %  | met     |
+| export | busy96 | 6,483 s                  | 7,851 / 0              | 0 of 7,743      | 1,222 of 1,243  | 98.31 %  | not met |
+
+```
+busy96: 1222 of 1243 connection events of the connections that held a slot at or above 15 dB followed, 98.31% against 99%, NOT MET
+  MISSED connection 84 aa e8578270 counter 13 channel 25 snr 28.9 dB: OUTSIDE (model: OUTSIDE)
+  MISSED connection 84 aa e8578270 counter 15 channel 18 snr 28.9 dB: counter 17, OUTSIDE, DESYNC (model: counter 17, OUTSIDE, DESYNC)
+```
+
+In the full build busy96's 101 requests all got a slot or TABLE_FULL (52 slots held, 49
+refused, as in the model), and all 273 advertising records are present. Every one of the 28
+missed events is printed with the image's label and has the same label in the model. The four
+export busy48 misses and the 21 export busy96 misses are the events at and after encrypted
+connection updates, which the export build cannot read (K7), and the three full busy96 misses
+are those of connection 49, whose key is not loaded.
+
+The export build re-acquires each encrypted update through its recovery engine, which needs
+three stray events of the new schedule: two agreeing spacings bound a false match to K / N^3 =
+2 x 10^-4 for 37 channels (specification, re-acquisition). Seven such updates therefore cost
+about 21 events, while 99% of 1,243 allows 12. A match on two stray events would raise the false
+match bound to K / N^2, about 0.7%, and was not tried. No other fix was tried in this release,
+so the export build stays under the bar on busy96, listed in the known faults (K7).

@@ -144,3 +144,19 @@ e3dd231, 01:08 to 02:37 UTC on 23 December 2026, beside the coverage run:
 The DP16KD model check passed 6 of 6, and the run ended with 20 passed, 0 failed. The RTL
 changed after this run (size fixes and the export payload stage), so the run on the release RTL
 follows.
+
+Run 4 took the netlists of run 19 (RTL of commit 45b5a7b, the release) from a `git archive`
+copy of that commit, 03:25 to 05:01 UTC on 23 December 2026, while the full-length runs, the
+coverage run and P&R loaded the machine:
+
+    make -C tb/gate SYNTH_DIR=<run 19>/build/synth OUT_DIR=<copy>/build/gate
+
+| Step | Full build | Export build |
+|---|---|---|
+| checks | 7 passed, 0 failed | 7 passed, 0 failed |
+| Yosys conversion | 230 s | 201 s |
+| `iverilog` | 3,795 s | 3,315 s |
+| `vvp`, 101.5 us simulated | 1,655 s | 1,348 s |
+
+The DP16KD model check passed 6 of 6, and the run ended with 20 passed, 0 failed. `make gate`
+runs the same check on the netlists of `make synth`.
