@@ -45,7 +45,9 @@ test_channelizer.py, test_model_crypto.py and test_model_link.py were run
 tb/unit/follower/run.sh (34 checks passed). The rows of the units added later
 (ccm, l2cap, the trigger engine, the follower's fixes and the shell changes)
 name checks of ``make units`` and ``make top-tb``, which passed in the CI run of
-commit 1bc0900 (617 unit checks, 1,851 top-level checks). A named check is
+commit 1bc0900 (617 unit checks, 1,851 top-level checks) and again in the CI
+run of the release RTL, commit 45b5a7b (646 unit checks, 2,913 top-level
+checks). A named check is
 otherwise listed as covering a case because it exercises it, not because of
 a recorded result.
 

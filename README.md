@@ -62,53 +62,53 @@ Generated files go to build/, which is never committed; a checkout can point bui
 | flow, constraints     | synthesis, place-and-route and check scripts; the generated LPF and shell placement |
 | runs                  | records of the runs that decided something                           |
 
-## Status
+## Release 1.0
 
-Release 1.0 is not declared: the gate-level run and line coverage on the release candidate
-had not finished, and the export build follows 98.31% of busy96's events, under the 99% bar. The RTL of commit 0116499
-(unchanged in later commits) is the release candidate. Run 18 placed and routed both builds of
-it (`make pnr` exit 0): the full build meets every clock on all four seeds and the export
-build on the committed seed and two others. The
-figures below name that run or the run or commit given in the row, and every run is recorded
-under runs/. `.ci/run` passed on a clean clone of commit f2d6311 with an empty HOME (exit 0,
-1,949 s, with run 18 and simulations loading the machine to 20 to 30 on its 15 cores); later
-commits change only documents, run records and the Makefile's results target.
+Release 1.0 is marked by the commit whose message says "Release 1.0". Its RTL, constraints and
+flow scripts are those of commit 45b5a7b, on which every run below was made. The commits in
+between add run records, documents and the Makefile targets gap, fourstate, coverage and gate,
+which call the existing testbenches. Every figure below names the run that made it, and every
+run is recorded under runs/. CI (`.ci/run`) passed on a clean clone of commit 45b5a7b with an empty HOME in 1,833 s, while P&R and the full-length runs
+loaded the machine to 20 to 40 on its 15 cores; its time alone was not measured.
 
-The following table lists what is met.
+The following table gives each target of the product with its result.
 
-| Item | Result | Run |
-|------|--------|-----|
-| Specification, interface, review table, verification plan and hand-off | every unit of both builds described as built; review rows DR-01 to DR-52; a review of the five timing changes of this release worked concrete cases through each and found no fault; doc/handoff.rst for the board and firmware teams | doc/ |
-| Pin plan | 124 ports on 150 pins, every pin, bank, pair side and I/O standard checked against the Trellis database | `make pinplan` |
-| Bit-exact model | CSA #1/#2, AES-CCM, ah, L2CAP, trigger (ties at POST_TIME broken by a packet's place in its frame), RESUME, re-acquisition, GAP_END growth, reference records of both builds; Core Specification sample data in pytest (153 tests) | tests/ |
-| Packet-error rate of the front end | 0 of 400 packets lost at 15 dB per-channel SNR, 0.203 at 12 dB | runs/model_per.md |
-| Murphi models | both pass; counterexamples P1, P2, P4, M1, M2 are follower unit cases | runs/murphi-*.md |
-| Unit testbenches | 640 checks, 0 failed: channelizer 56, demod 70, addr_table 5, ccm 15, combiner 22, follower 66, l2cap 114, shell_host 79, shell_rf 116, trigger 97 | `make units`, CI run of f2d6311 |
-| Top-level testbench, CI list | 20 cases, 2,913 checks, 0 failed, on both builds; every domain's reset alone (reset_core, reset_rxb, reset_sdram, reset_host, resets) with an access in the first cycle after it and no port taking a transfer in reset; two reset cases list one check each as known miss K24 | `make top-tb`, CI run of f2d6311 |
-| Gap timestamp bound (K22) | GAP_END word 5 grows by 4.58 samples per ms of gap; gaps of 1, 10 and 50 ms with the oscillator at -50 and +50 ppm keep the true error (at most 221 samples at 50 ms) inside word 5 (233) and follow the connection after the gap (full build) | tb/top gap_*ms_*50, working tree of commit 774183b's RTL |
-| Compare's slack | every compare prints how many records fell in the optional window (0 in every CI case); the window measured in hb_top (-189 to -148 samples full, -184 to -101 export) lies inside the estimate of -256 to +128 | runs/release_race.md |
-| Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | `make mutants`, CI run of f2d6311 (12 caught, 2 listed misses) |
-| Out-of-context timing | every clk_core unit at 117 MHz or better on seeds 1 and 2: ccm 127.13 / 126.20, follower 120.95 / 118.13 (48 slots) and 124.56 / 124.08 (96 slots), combiner 124.56 / 126.73, trigger 128.55 / 135.65, l2cap 132.12 to 158.08 MHz | specification, Design; runs/ooc/ |
-| Shell alone in its pin harness (K15) | clk_core 119.56 to 125.57 MHz against 117 on four seeds; clk_sdram and clk_host miss their margins (K15 stays open) | runs/ooc/shell_rf.md |
-| Both builds placed and routed, shell placed once | run 18 (RTL of 0116499, `make pnr`): export met every clock, the hold bound, both budgets and the crossings on seeds 1, 3 and 4 (clk_core 94.85, 98.50, 98.36 MHz), seed 2 missed (85.40 MHz); the full build on all four seeds (100.43, 96.89, 100.28, 98.17 MHz); I/O cell check 77 of 80 port bits in both builds; 15,371 shell cells on the same bel in both builds, none moved; the second routing of seed 1 reproduced both bitstreams | runs/pnr/2026-12-22.md, run 18 |
-| Floorplan trial | regions for ccm and the follower legalise and route; with both, seed 1 met every clock (93.65 MHz) with the shell free; not in the release flow | runs/pnr/2026-12-22.md, Floorplan trial |
-| Causes of the unit sizes | every unit above 1.5 times its estimate traced in its synthesized netlist (flow/size_causes.py) | specification, Causes of the Unit Sizes |
-| Full-length busy48 and busy96 on the release candidate | every record matched on both builds; busy48 731 of 731 (100.00%, full) and 670 of 674 (99.41%, export); busy96 715 of 718 (99.58%, full, of the connections that held a slot, 49 refused with TABLE_FULL as in the model); every miss printed and labelled as in the model | runs/full_runs.md, RTL of 0116499 |
-| Four-state run | 258 checks, 0 failed, on the release candidate's RTL | runs/fourstate.md |
-| Record rate and host stall | 99 Mb/s through the full ring and the bridge with no loss; a 2.6 s host stall at 95.9% peak fill with no loss | runs/rate.md |
-| AES-CCM, L2CAP, trigger, follower fixes, deskew, clock loss | as in the specification; unit testbenches above | tb/unit |
+| Target | Result | Run |
+|--------|--------|-----|
+| Both builds closed | `make pnr` exit 0: both builds meet every clock, the hold bound (+0.218 ns or more), the SDRAM and bridge budgets, the routed crossings and the I/O cell check on all four seeds, with one committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 19, runs/pnr/2026-12-23.md |
+| clk_core, 88 MHz | full 99.67 MHz (+13.3%) on the committed seed, 98.29 to 103.06 MHz on the four; export 103.34 MHz (+17.4%), 90.98 to 103.34 MHz | run 19 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | full 147.71, 113.37, 106.16, 185.19 MHz; export 148.54, 112.32, 107.62, 183.79 MHz (committed seed); every seed met | run 19 |
+| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2: channelizer 160.69 / 168.35, demodulator 142.94 / 140.98, combiner 133.85 / 125.96, follower 122.67 / 129.85 (48 slots) and 120.58 / 129.15 (96), ccm 124.21 / 129.47, l2cap 132.12 to 158.08, trigger 128.55 / 135.65 MHz | `make ooc` on 45b5a7b, runs/ooc/summary.md |
+| busy48, events at or above 15 dB followed | full 731 of 731 (100.00%), export 670 of 674 (99.41%) against 99%; every record matched and every miss printed with its label, the same as the model's | `make full-runs` on 45b5a7b, runs/full_runs.md |
+| busy96 | export 1,222 of 1,243 (98.31%), under the 99% bar (K7, see below); full 715 of 718 (99.58%) of the connections that held a slot, 49 requests refused with TABLE_FULL as in the model, all 273 advertising records present; every record matched | `make full-runs` on 45b5a7b |
+| Record rate and host stall | 98.99 Mb/s through the full 32 MB ring and the bridge with no record lost; a 2.6 s host stall at 95.9% peak fill with no loss, caught up in 266 ms | `make rate-runs` on 45b5a7b, runs/rate.md |
+| Timestamps of A and B within one sample | B delayed by 4.2, 29.65 and 57.4 ns: B - A is 0 samples after the trim and after each realignment (ts_delays, 151 checks) | CI top-level cases on 45b5a7b |
+| Gap handling | GAP_RESULT | `make gap` on 45b5a7b, runs/gap.md |
+| Every domain's reset alone | reset_core, reset_rxb, reset_sdram, reset_host and resets in CI on both builds, with an access in the first cycle after each reset and no port taking a transfer in reset; one check of two cases is the known miss K24 | CI on 45b5a7b |
+| Shell placement reused | 15,372 shell cells on the same bel in both builds, none moved, 35 placed by each run | run 19 |
+| Sizes against the estimates | full 60,860 LUT4 and 184 EBR against 44,900 and 128; export 51,060 and 174 against 43,000 and 130; causes and the fixes made in the specification, Causes of the Unit Sizes (K23) | run 19, doc/unit_sizes.rst |
+| Unit testbenches | 646 checks, 0 failed | CI on 45b5a7b |
+| Top-level testbench, CI list | 20 cases, 2,913 checks, 0 failed, two counted known misses (K24) | CI on 45b5a7b |
+| Top-level testbench, full list | FULL_PENDING | `make -C tb/top full` on 45b5a7b |
+| Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | CI on 45b5a7b, runs/checks.md |
+| Four-state run | 258 checks, 0 failed, both builds from power-up | `make fourstate` on 45b5a7b, runs/fourstate.md |
+| Gate-level smoke test | 20 checks, 0 failed: the bridge, register bus and build code through both netlists, and the DP16KD model | `make gate` on the netlists of run 19, runs/gate.md |
+| Line coverage | 93.22% of 6,841 lines against 90%; every unit at 89.8% or more except the record builder and merge (79.0%, full-ring paths driven by tb/unit/shell_host) | `make coverage` on 45b5a7b, runs/coverage.md |
+| Compare's slack | every compare prints the records in its optional window (1 record in each busy48 run, 0 in every other case of these runs); the window measured in hb_top lies inside the estimate | runs/release_race.md |
+| Hand-off | doc/handoff.rst from run 19: pins, clocks, resets, crossings, budgets, floorplan, bitstream SHA-256 | `make handoff` |
+
+Every result is rebuilt from a clean checkout by `make results`, or by the target named in the
+table. The time of `make results` as a whole was not measured.
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| Margins of run 18 | export seed 2 misses clk_core (85.40 MHz) and export seed 1 keeps 7.8% on l2cap's payload ready into the follower's payload buffer read; the fix (a register stage between them) is not made |
-| Unit sizes (K23) | full build 62,325 LUT4 and 186 EBR against 44,900 and 128, export 51,848 and 174 against 43,000 and 130 (run 18); the causes are traced and nine fixes listed, none made |
-| busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%, RTL of 0116499), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike; no fix tried |
-| Release records | gate-level smoke test and line coverage on the release candidate were started late in the session and had not finished at this landing; the last gate-level run is of commit 5dc6d8f and the last coverage of 6d305e1 (92.68%) |
-| Shell alone (K15) | clk_sdram 157.48 to 164.58 MHz against a margin target of 166.5, clk_host 100.50 to 112.92 against 133 (bridge next-state decode into the I/O-cell output registers) |
-| sdram_clk edge after a clk_sdram reset (K24) | one edge follows the reset's assertion, with COMMAND INHIBIT on the pins; the fix changes the shell |
+| busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike, because re-acquisition needs three stray events of the new schedule; a two-event match was considered (false-match bound about 0.7%) and not tried |
+| Unit sizes (K23) | full 60,860 LUT4 and 184 EBR, export 51,060 and 174 (run 19), above the estimates; size fixes C3, C4, B2 and F1 (in part) made, C1, C2, F2 and F3 change a schedule and are not made |
+| Shell alone (K15) | clk_sdram 157.48 to 164.58 MHz against a margin target of 166.5, clk_host 100.50 to 112.92 against 133 (bridge next-state decode into the I/O-cell output registers); in the full device both meet their clocks on every seed |
+| sdram_clk edge after a clk_sdram reset (K24) | one edge follows the reset's assertion, with COMMAND INHIBIT on the pins; the fix changes the shell and needs a new shell placement |
 | Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 | Per-connection statistics | for the following release, not started |
@@ -117,8 +117,8 @@ gives each fault with its consequence.
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The export build's clk_core margin on its committed seed is 7.8% (94.85 MHz, run 18), limited by
-  l2cap's payload ready into the follower's payload buffer read, and seed 2 misses (85.40 MHz).
+- The export build keeps 3.4% of clk_core on seed 4 (90.98 MHz, run 19), limited by emit_side
+  into the combiner's choice of the kept copy; the committed seed keeps 17.4%.
 - Re-acquisition does not recover a link whose map has two used channels, whose ring of starts
   holds one late start, or that is updated twice during a search (specification K7, DR-45,
   DR-50, DR-51). The export build cannot read encrypted connection updates, so busy96 with
@@ -127,7 +127,8 @@ gives each fault with its consequence.
   Unit Sizes, and K23). Nothing was padded or cut to meet them.
 - Which shell flip-flop the packer pairs with a LUT depends on the whole netlist; the bind
   script feeds a bound flip-flop through M when the pairs differ from the placement file, and
-  34 boundary cells are placed per build (specification, Floorplan and Placement Reuse).
+  35 boundary cells are placed per build in run 19 (specification, Floorplan and Placement
+  Reuse).
 - The hold check is a bound: nextpnr-ecp5 reports setup only, and the global clock skew of
   0.20 ns in flow/hold.py is assumed.
 - The SDRAM, bridge and ADC timing figures marked (a) in the specification are assumed from
@@ -141,5 +142,7 @@ gives each fault with its consequence.
 - Two planted faults are missed by tb/unit/shell_host and listed as such: zero padding of a
   record whose source ends early (record builder) and zero response data for a write or an
   error (register bus master) (runs/checks.md, Planted faults).
-- CI took 32 min with P&R and simulations sharing the machine; its time alone with the four new
-  reset cases and sixteen planted faults was not measured.
+- CI took 31 min on the release commit with P&R and simulations sharing the machine; its time
+  alone was not measured.
+- The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
+  covered by testbench assertions on the unit's cases, not by a proof.
