@@ -85,3 +85,14 @@ acknowledge or an error, because the Interface Description makes the response da
 both. tb/unit/shell_host does neither. Whether the short top-level list catches them was not
 run. Row 4 is caught only by the testbench's watchdog, so the first failing check names no
 deskew figure.
+
+The rows were run again by CI on a clean clone of the release commit 45b5a7b (`make test`,
+03:05 to 03:36 UTC on 23 December 2026). The size fixes left every row's line in place, and the
+result is the same: 12 caught, 2 equivalent, 2 listed misses. Rows 3 and 8 (follower), 9 (ccm)
+and 16 (combiner) were each caught by their unit testbench as before.
+
+```
+mutate 3: caught by flow/run_units.py follower (eq-to-ne at rtl/follower/follower.sv:1152)
+mutate 16: caught by flow/run_units.py combiner (plus-to-minus at rtl/front/combiner.sv:505)
+mutants: 12 passed, 0 failed, 2 listed misses
+```
