@@ -2110,6 +2110,11 @@ listed until its fix lands and a test covers it.
          before the pin stays low.                                          reset cases list the check as a known miss.
                                                                             The fix (RST from rst_sdram) changes the
                                                                             shell and waits for its next placement.
+   K25   The export build cannot read an encrypted connection update and    Each encrypted update costs the export build
+         re-acquires the link after three stray events of the new           three to five events, as in the model. A
+         schedule, so busy96, with seven such updates, follows 1,222 of     match on two stray events would raise the
+         1,243 events (98.31%) in the export build against the bar of 99%   false-match bound to K / N^2, about 0.7%, and
+         (runs on commit 45b5a7b).                                          was not tried.
    ====  =================================================================  ==============================================
 
 Pins and Banks
