@@ -80,7 +80,7 @@ The following table gives each target of the product with its result.
 | clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | full 147.71, 113.37, 106.16, 185.19 MHz; export 148.54, 112.32, 107.62, 183.79 MHz (committed seed); every seed met | run 19 |
 | Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2: channelizer 160.69 / 168.35, demodulator 142.94 / 140.98, combiner 133.85 / 125.96, follower 122.67 / 129.85 (48 slots) and 120.58 / 129.15 (96), ccm 124.21 / 129.47, l2cap 132.12 to 158.08, trigger 128.55 / 135.65 MHz | `make ooc` on 45b5a7b, runs/ooc/summary.md |
 | busy48, events at or above 15 dB followed | full 731 of 731 (100.00%), export 670 of 674 (99.41%) against 99%; every record matched and every miss printed with its label, the same as the model's | `make full-runs` on 45b5a7b, runs/full_runs.md |
-| busy96 | export 1,222 of 1,243 (98.31%), under the 99% bar (K7, see below); full 715 of 718 (99.58%) of the connections that held a slot, 49 requests refused with TABLE_FULL as in the model, all 273 advertising records present; every record matched | `make full-runs` on 45b5a7b |
+| busy96 | export 1,222 of 1,243 (98.31%), under the 99% bar (K25, see below); full 715 of 718 (99.58%) of the connections that held a slot, 49 requests refused with TABLE_FULL as in the model, all 273 advertising records present; every record matched | `make full-runs` on 45b5a7b |
 | Record rate and host stall | 98.99 Mb/s through the full 32 MB ring and the bridge with no record lost; a 2.6 s host stall at 95.9% peak fill with no loss, caught up in 266 ms | `make rate-runs` on 45b5a7b, runs/rate.md |
 | Timestamps of A and B within one sample | B delayed by 4.2, 29.65 and 57.4 ns: B - A is 0 samples after the trim and after each realignment (ts_delays, 151 checks) | CI top-level cases on 45b5a7b |
 | Gap handling | GAP_RESULT | `make gap` on 45b5a7b, runs/gap.md |
@@ -105,7 +105,7 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| busy96 on the export build (K7) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike, because re-acquisition needs three stray events of the new schedule; a two-event match was considered (false-match bound about 0.7%) and not tried |
+| busy96 on the export build (K25) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike, because re-acquisition needs three stray events of the new schedule; a two-event match was considered (false-match bound about 0.7%) and not tried |
 | Unit sizes (K23) | full 60,860 LUT4 and 184 EBR, export 51,060 and 174 (run 19), above the estimates; size fixes C3, C4, B2 and F1 (in part) made, C1, C2, F2 and F3 change a schedule and are not made |
 | Shell alone (K15) | clk_sdram 157.48 to 164.58 MHz against a margin target of 166.5, clk_host 100.50 to 112.92 against 133 (bridge next-state decode into the I/O-cell output registers); in the full device both meet their clocks on every seed |
 | sdram_clk edge after a clk_sdram reset (K24) | one edge follows the reset's assertion, with COMMAND INHIBIT on the pins; the fix changes the shell and needs a new shell placement |

@@ -552,4 +552,4 @@ three stray events of the new schedule: two agreeing spacings bound a false matc
 2 x 10^-4 for 37 channels (specification, re-acquisition). Seven such updates therefore cost
 about 21 events, while 99% of 1,243 allows 12. A match on two stray events would raise the false
 match bound to K / N^2, about 0.7%, and was not tried. No other fix was tried in this release,
-so the export build stays under the bar on busy96, listed in the known faults (K7).
+so the export build stays under the bar on busy96, listed in the known faults (K25).
