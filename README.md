@@ -68,8 +68,10 @@ Release 1.0 is marked by the commit whose message says "Release 1.0". Its RTL, c
 flow scripts are those of commit 45b5a7b, on which every run below was made. The commits in
 between add run records, documents and the Makefile targets gap, fourstate, coverage and gate,
 which call the existing testbenches. Every figure below names the run that made it, and every
-run is recorded under runs/. CI (`.ci/run`) passed on a clean clone of commit 45b5a7b with an empty HOME in 1,833 s, while P&R and the full-length runs
-loaded the machine to 20 to 40 on its 15 cores; its time alone was not measured.
+run is recorded under runs/. CI (`.ci/run`) passed with an empty HOME on a clean clone of
+commit 45b5a7b in 1,833 s, while P&R and the full-length runs loaded the machine to 20 to 40 on
+its 15 cores, and on a clean clone of commit 0570c70 (the release checks' Makefile targets
+added) in 1,111 s at a load of 7 to 22. Its time on an idle machine was not measured.
 
 The following table gives each target of the product with its result.
 
@@ -142,7 +144,7 @@ gives each fault with its consequence.
 - Two planted faults are missed by tb/unit/shell_host and listed as such: zero padding of a
   record whose source ends early (record builder) and zero response data for a write or an
   error (register bus master) (runs/checks.md, Planted faults).
-- CI took 31 min on the release commit with P&R and simulations sharing the machine; its time
-  alone was not measured.
+- CI took 31 min on the release RTL with P&R and simulations sharing the machine and 19 min
+  at a lower load; its time on an idle machine was not measured.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.
