@@ -2094,12 +2094,12 @@ listed until its fix lands and a test covers it.
          to 103.34 MHz. The export payload stage removed run 18's l2cap     choice (8.67 ns of routing), the next path
          path. The limiting paths are the combiner's kept-copy choice and   to register if the margin is taken.
          the follower's resume_candidate decode.
-   K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on the full build: the top-level cases
-         samples per ms for the oscillator's error of up to 50 ppm (a).     gap_1ms, gap_10ms and gap_50ms at -50 and
-         The oscillator's tolerance is assumed. The follower's first        +50 ppm keep the true error (up to 221
-         window after a gap is widened by the elapsed time at the           samples at 50 ms) inside word 5 (233) and
-         links' sleep clock accuracy plus 50 ppm, which covers the gap's    follow the connection after the gap. The
-         error only while the sample clock's own error leaves room in       export build's gap cases were not run.
+   K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on both builds (commit 45b5a7b): the
+         samples per ms for the oscillator's error of up to 50 ppm (a).     top-level cases gap_1ms, gap_10ms and
+         The oscillator's tolerance is assumed. The follower's first        gap_50ms at -50 and +50 ppm keep the true
+         window after a gap is widened by the elapsed time at the           error (up to 221 samples at 50 ms) inside
+         links' sleep clock accuracy plus 50 ppm, which covers the gap's    word 5 (233) and follow the connection
+         error only while the sample clock's own error leaves room in       after the gap.
          those 50 ppm.
    K23   Of the size fixes of the section Causes of the Unit Sizes, C3,     ccm, the follower and the combiner stay
          C4 and B2 are made and F1 in part. C1, C2, F2 and F3 change a      above 1.5 times their estimates.

@@ -85,7 +85,7 @@ The following table gives each target of the product with its result.
 | busy96 | export 1,222 of 1,243 (98.31%), under the 99% bar (K25, see below); full 715 of 718 (99.58%) of the connections that held a slot, 49 requests refused with TABLE_FULL as in the model, all 273 advertising records present; every record matched | `make full-runs` on 45b5a7b |
 | Record rate and host stall | 98.99 Mb/s through the full 32 MB ring and the bridge with no record lost; a 2.6 s host stall at 95.9% peak fill with no loss, caught up in 266 ms | `make rate-runs` on 45b5a7b, runs/rate.md |
 | Timestamps of A and B within one sample | B delayed by 4.2, 29.65 and 57.4 ns: B - A is 0 samples after the trim and after each realignment (ts_delays, 151 checks) | CI top-level cases on 45b5a7b |
-| Gap handling | GAP_RESULT | `make gap` on 45b5a7b, runs/gap.md |
+| Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples at 50 ms) lies inside GAP_END word 5 (35, 76 and 233 samples), and the connection is followed after each gap; 1,572 checks, 0 failed | `make gap` on 45b5a7b, runs/gap.md |
 | Every domain's reset alone | reset_core, reset_rxb, reset_sdram, reset_host and resets in CI on both builds, with an access in the first cycle after each reset and no port taking a transfer in reset; one check of two cases is the known miss K24 | CI on 45b5a7b |
 | Shell placement reused | 15,372 shell cells on the same bel in both builds, none moved, 35 placed by each run | run 19 |
 | Sizes against the estimates | full 60,860 LUT4 and 184 EBR against 44,900 and 128; export 51,060 and 174 against 43,000 and 130; causes and the fixes made in the specification, Causes of the Unit Sizes (K23) | run 19, doc/unit_sizes.rst |

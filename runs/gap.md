@@ -34,3 +34,22 @@ CHECK PASS gap_timestamps_continuous timestamp error 219 samples, uncertainty 23
 
 Every record of each case matched the reference, none in the optional window. The RTL changed
 after this run, so the run of both builds on the release RTL follows.
+
+## 2. Both builds on the release RTL
+
+`make -C tb/top gap JOBS=3` ran the twelve cases on commit 45b5a7b from a `git archive` copy,
+05:04 to 05:43 UTC on 23 December 2026, after the coverage and four-state runs in the same copy.
+Every case passed, 1,572 checks in all, and each build gave the same errors and bounds as the
+export build on 0116499.
+
+| Case              | Full checks   | Export checks | True error   | Word 5      |
+|-------------------|---------------|---------------|--------------|-------------|
+| gap_1ms_minus50   | 134, 0 failed | 134, 0 failed | 0 samples    | 35 samples  |
+| gap_1ms_plus50    | 134, 0 failed | 134, 0 failed | 10 samples   | 35 samples  |
+| gap_10ms_minus50  | 134, 0 failed | 134, 0 failed | -40 samples  | 76 samples  |
+| gap_10ms_plus50   | 134, 0 failed | 134, 0 failed | 50 samples   | 76 samples  |
+| gap_50ms_minus50  | 125, 0 failed | 125, 0 failed | -221 samples | 233 samples |
+| gap_50ms_plus50   | 125, 0 failed | 125, 0 failed | 219 samples  | 233 samples |
+
+The connection was followed after every gap, with every record matched and none in the optional
+window. The largest true error, 221 samples at 50 ms, uses 95% of word 5.
