@@ -124,7 +124,7 @@ gives each fault with its consequence.
 - Re-acquisition does not recover a link whose map has two used channels, whose ring of starts
   holds one late start, or that is updated twice during a search (specification K7, DR-45,
   DR-50, DR-51). The export build cannot read encrypted connection updates, so busy96 with
-  seven such links stays under the 99% bar (98.31%).
+  seven such links stays under the 99% bar (98.31%, K25).
 - The design is larger than the estimates of the requirements (specification, Causes of the
   Unit Sizes, and K23). Nothing was padded or cut to meet them.
 - Which shell flip-flop the packer pairs with a LUT depends on the whole netlist; the bind
@@ -148,3 +148,7 @@ gives each fault with its consequence.
   at a lower load; its time on an idle machine was not measured.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.
+- The size fixes were compared with the RTL before them by traces of every output or table
+  write on random and unit traffic, run outside the repository; in the repository they are
+  covered by the unit testbenches and the top-level runs only. The follower's out-of-context
+  figures move by about 5 MHz with each netlist change.
