@@ -91,7 +91,7 @@ The following table gives each target of the product with its result.
 | Sizes against the estimates | full 60,860 LUT4 and 184 EBR against 44,900 and 128; export 51,060 and 174 against 43,000 and 130; causes and the fixes made in the specification, Causes of the Unit Sizes (K23) | run 19, doc/unit_sizes.rst |
 | Unit testbenches | 646 checks, 0 failed | CI on 45b5a7b |
 | Top-level testbench, CI list | 20 cases, 2,913 checks, 0 failed, two counted known misses (K24) | CI on 45b5a7b |
-| Top-level testbench, full list | FULL_PENDING | `make -C tb/top full` on 45b5a7b |
+| Top-level testbench, full list | 48 of the 53 cases passed on 45b5a7b (three known misses K24); link_features and l2cap_pool on both builds and export link_short had not finished when the release landed | `make -C tb/top full`, `make gap` and the coverage run on 45b5a7b, runs/full_runs.md |
 | Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | CI on 45b5a7b, runs/checks.md |
 | Four-state run | 258 checks, 0 failed, both builds from power-up | `make fourstate` on 45b5a7b, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed: the bridge, register bus and build code through both netlists, and the DP16KD model | `make gate` on the netlists of run 19, runs/gate.md |

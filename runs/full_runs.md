@@ -553,3 +553,32 @@ three stray events of the new schedule: two agreeing spacings bound a false matc
 about 21 events, while 99% of 1,243 allows 12. A match on two stray events would raise the false
 match bound to K / N^2, about 0.7%, and was not tried. No other fix was tried in this release,
 so the export build stays under the bar on busy96, listed in the known faults (K25).
+
+## Full top-level list on the release RTL, commit 45b5a7b
+
+The 53 cases of `make -C tb/top full` (FULL_CASES) were started on commit 45b5a7b from a
+`git archive` copy at 04:37 UTC on 23 December 2026, four at a time. The twelve gap cases ran
+on their own with `make gap` (runs/gap.md), and the export reset and gap_supervision cases and
+l2cap_pool in a third copy from 05:49, with the Verilator binaries of the gap run. The results
+at 06:20 UTC, when this release landed, are given in the following table. A miss is a counted
+known miss (K24).
+
+| Cases                                                                              | Run        | Result                              |
+|------------------------------------------------------------------------------------|------------|-------------------------------------|
+| the 20 cases of the CI list                                                        | full list  | all passed, 2 known misses (K24)    |
+| conn_exchange, l2cap_longest and enc_update on both builds, full stale_key         | full list  | all passed (118 to 229 checks each) |
+| gap_1ms, gap_10ms, gap_50ms at -50 and +50 ppm, both builds                        | make gap   | all passed, 1,572 checks            |
+| export reset_core, reset_rxb, reset_sdram, reset_host; gap_supervision, both builds | third copy | all passed, 1 known miss (K24)      |
+| full counter_search, key_paths, link_short                                         | coverage   | passed their own checks (141, 171, 200) |
+| link_features and l2cap_pool on both builds, export link_short                     | -          | not finished at landing             |
+
+```
+full:enc_update 152 passed, 0 failed
+export:enc_update 141 passed, 0 failed
+ok   export reset_core       217 passed    0 failed    176 s  [optional 0 of 88]
+ok   export gap_supervision   119 passed    0 failed    542 s  [optional 0 of 8]
+```
+
+link_features, l2cap_pool and export link_short were still simulating when the release
+landed, so they have no result on the release RTL. Their last results are those of earlier
+commits in this record and in runs/coverage.md.
