@@ -97,7 +97,7 @@ The following table gives each target of the product with its result.
 | Gate-level smoke test | 20 checks, 0 failed: the bridge, register bus and build code through both netlists, and the DP16KD model | `make gate` on the netlists of run 19, runs/gate.md |
 | Line coverage | 93.22% of 6,841 lines against 90%; every unit at 89.8% or more except the record builder and merge (79.0%, full-ring paths driven by tb/unit/shell_host) | `make coverage` on 45b5a7b, runs/coverage.md |
 | Compare's slack | every compare prints the records in its optional window (1 record in each busy48 run, 0 in every other case of these runs); the window measured in hb_top lies inside the estimate | runs/release_race.md |
-| Hand-off | doc/handoff.rst from run 19: pins, clocks, resets, crossings, budgets, floorplan, bitstream SHA-256 | `make handoff` |
+| Hand-off | doc/handoff.rst from run 19: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full f59907db…3ec8f60, export 77eada62…62af8b95, both reproduced by a second routing) | `make handoff` |
 
 Every result is rebuilt from a clean checkout by `make results`, or by the target named in the
 table. The time of `make results` as a whole was not measured.
