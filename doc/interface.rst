@@ -524,8 +524,8 @@ FOLLOWER block
 --------------
 
 The connection follower block is in clk_core. It decodes address bits 7:0
-exactly. A write to any address other than CONTROL and SLOT_SELECT ends with
-an error. The registers are listed in the following table.
+exactly. A write to any address other than CONTROL, SLOT_SELECT, STATS_PERIOD
+and STATS_REQUEST ends with an error. The registers are listed in the following table.
 
 .. table:: FOLLOWER registers
 
@@ -556,10 +556,22 @@ an error. The registers are listed in the following table.
    0x132C  REACQUIRE      31:0   R       0      Re-acquisitions started
    0x1330  PHY_LEFT       31:0   R       0      Slots released at a PHY instant that leaves LE 1M
    0x1334  LABELLED       31:0   R       0      Packets labelled with an active slot
+   0x1338  STATS_PERIOD   15:0   RW      256    Closed events per periodic CONN_STATS, 0 for none
+   0x133C  STATS_REQUEST  6:0    W       0      Slot whose CONN_STATS is requested
+   0x1340  STATS_LATE     31:0   R       0      Statistics updates of a released connection
+   0x1344  STATS_LOST     31:0   R       0      Statistics updates lost to a full queue
+   0x1348  STATS_REPORTS  31:0   R       0      CONN_STATS records written
    ======  =============  =====  ======  =====  ==========================================================
 
 SLOT_STATUS shows the state that the last operation on the selected slot
 wrote back. A slot number at or above the slot count reads as zero.
+
+A write to STATS_PERIOD of 1 to 15 stores 16. A write to STATS_REQUEST is
+acknowledged at once and its report is issued when the block is free, also
+during the row sweep after a clk_core reset. A write naming a slot at or
+above the slot count, or made while an earlier request still waits, ends with
+an error and has no effect. STATS_LOST counts updates that found their queue
+full, which the queue depths of the Design Specification rule out.
 
 RECORDS block
 -------------
@@ -761,6 +773,7 @@ a type's table are zero. The record types are listed in the following table.
    0x08  TABLE_FULL    follower            5       Sync timestamp of the connection request
    0x09  PHY_LEFT      follower            6       Predicted anchor of the instant event
    0x0A  RX_PRESENCE   alignment           4       Core timestamp of the change
+   0x0B  CONN_STATS    follower            17      Core timestamp of the report's row read
    0x10  L2CAP_SDU     l2cap               6-262   Sync timestamp of the first fragment
    0x11  L2CAP_FRAG    l2cap               6-262   Sync timestamp of the first fragment in the record
    0x20  TRIGGER       trigger             6       Sync timestamp of the packet that fired
@@ -949,6 +962,75 @@ is released with reason 0 after six missed events. The CONN_CREATE or
 TABLE_FULL record of a request precedes the request's own PACKET record,
 which carries the CREATE flag and the new slot, or slot 127 when refused.
 
+CONN_STATS
+----------
+
+The follower writes a CONN_STATS record when it reports a slot's statistics
+row, and clears the row in the same read. Its flags are zero. The counts
+cover the updates that reached the row since its previous report. Counts
+stop at their largest value, and a report is issued when any count other
+than the two runs of missed events reaches half its range, so no count stops
+between reports in normal operation. The body is given in the following
+table.
+
+.. table:: CONN_STATS body
+
+   ====  ======  ===============================================================
+   Word  Bits    Content
+   ====  ======  ===============================================================
+   3     6:0     Slot
+   \     10:8    Reason, 0 period, 1 half range, 2 request, 3 release, 4 request for a free slot
+   \     14:12   Generation of the slot
+   \     31:16   Event counter of the slot's last closed event
+   4     31:0    Access address
+   5     15:0    Events closed
+   \     31:16   Events missed (closed without an anchor)
+   6     15:0    Events skipped across clock gaps
+   \     23:16   Re-acquisitions started
+   7     11:0    Longest run of missed events
+   \     27:16   Current run of missed events
+   8     15:0    Packets labelled central
+   \     31:16   Packets labelled peripheral
+   9     15:0    Packets with a bad CRC
+   \     31:16   Packets labelled RETRANSMIT
+   10    15:0    Packets labelled DESYNC
+   \     31:16   Packets labelled OUTSIDE
+   11    15:0    Good packets seen by receiver A
+   \     31:16   Good packets seen by receiver B
+   12    15:0    Good packets seen by both receivers
+   \     31:16   Packets whose kept copy is receiver B's
+   13    23:0    Sum of RSSI A over good packets seen by A
+   \     31:24   Least RSSI A over good packets seen by A, 255 when none
+   14    23:0    Sum of RSSI B over good packets seen by B
+   \     31:24   Least RSSI B over good packets seen by B, 255 when none
+   15    7:0     Greatest RSSI A over good packets seen by A, 0 when none
+   \     15:8    Greatest RSSI B over good packets seen by B, 0 when none
+   16    15:0    PDUs with MIC_FAIL (full build)
+   \     31:16   PDUs with DECRYPTED (full build)
+   ====  ======  ===============================================================
+
+A packet is counted when its PACKET record carries the slot without the
+CREATE flag, and a good packet is one with a good CRC. The mean RSSI of a
+receiver is its sum divided by its count of good packets. The current run of
+missed events is kept across reports, and the longest run restarts at zero
+with each report. A report with reason 4 has a zero access address, counter
+and counts, with the least RSSI at 255. The generation changes when a slot
+is created and when its release report is written, so the reports of one
+connection carry one generation. The report reasons are listed in the
+following table.
+
+.. table:: CONN_STATS reasons
+
+   ======  ============  ===================================================================
+   Reason  Name          Issued
+   ======  ============  ===================================================================
+   0       period        by the closed event that brings events closed to STATS_PERIOD
+   1       half range    by the update that brings a count to half its range
+   2       request       on a STATS_REQUEST write naming an active slot
+   3       release       when the slot is released, ahead of its PHY_LEFT and CONN_RELEASE
+   4       free          on a STATS_REQUEST write naming a free slot
+   ======  ============  ===================================================================
+
 L2CAP records
 -------------
 
@@ -1039,6 +1121,11 @@ rely on are:
   RING_DROP, a GAP_START or GAP_END record and a record from clk_core.
 - A RING_DROP precedes every record admitted after the drops it reports.
 - A PHY_LEFT is directly followed by the CONN_RELEASE of its slot.
+- The release report (CONN_STATS with reason 3) of a slot precedes its
+  PHY_LEFT and CONN_RELEASE.
+- In the export build CONN_STATS records pass beside the trigger engine's
+  capture gate, as the shell's records do, so a discarded pre-trigger buffer
+  never holds one.
 - In the full build a PDU held for a counter search leaves after packets that
   arrived later. The packets of one direction of a slot keep their order.
 - REG_RESPONSE records are in command order.
@@ -1091,6 +1178,12 @@ order is correct and a testbench must accept both.
                                                   stage, and until a used-channel list build on the slot has ended.
    Follower sources ready in one cycle            Issue priority is RESUME, scan hit, packet path. A blocked scan hit is found
                                                   again on a later sweep.
+   Statistics report and update of one slot in    The report takes the row as it was before the update, and the update lands in
+   one cycle                                      the next report. No update is lost or counted twice.
+   Release report and a later update of the       The update is counted in STATS_LATE, never in the row of the slot's next
+   released connection                            connection.
+   STATS_REQUEST during the row sweep after a     Acknowledged at once and served when the sweep ends, also in the first cycle
+   clk_core reset                                 after the reset ends.
    Packet and clock gap end                       No descriptor is taken from the combiner while RESUME runs, and RESUME waits
                                                   for a control PDU that the gap caught in the packet path.
    Connection request with no free slot           Refused with TABLE_FULL cause 0, and the request's PACKET record carries slot
