@@ -404,8 +404,20 @@ nextpnr reports one worst path for each ordered pair of clocks, so a row's
 figure is the worst path between its domains and need not pass through the
 row's own cell. A row whose domains have no reported path shows no path. A
 dash as bound marks a single bit, or a bus held far longer than its
-sampling, that needs only the two-flip-flop synchronizer. Skew between the
-bits of a Gray pointer is not measured.
+sampling, that needs only the two-flip-flop synchronizer.
+
+A Gray pointer keeps its one-bit change at the synchronizer only while the
+routed delays of its bits differ by less than the time between two of its
+steps. The flow takes the routed delay of every pointer bit from its source
+flip-flop to its first synchronizer flip-flop, and checks the spread (latest
+less earliest) against the shorter of the source and destination periods,
+and the latest arrival against the destination period. A pointer bit that is
+not found, or that reaches its synchronizer through logic, fails the check.
+The following table gives each pointer's spread and latest arrival on the
+committed seed of both builds.
+
+.. handoff.py begin gray
+.. handoff.py end gray
 
 The flow checks each reported pair against the tightest bound of the rows
 that join its two domains in either direction, with the result given in the

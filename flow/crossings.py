@@ -9,7 +9,17 @@
 # of the rows of the "Clock crossings" table that join its two domains. A
 # row joins its domains in both directions, because every FIFO pointer and
 # handshake has a return path, so the bound is taken whichever way the pair
-# runs. Skew between the bits of a Gray pointer is not measured.
+# runs.
+#
+# Every Gray pointer is then measured bit by bit from the detailed net
+# timings, which give the arrival at each bit's first synchronizer flip-flop
+# from the launching clock edge. The spread over the bits (latest arrival
+# less earliest) must be below the shorter of the two clock periods, and
+# the latest arrival below the destination period. The destination period
+# is the rule of the specification. The source period is added because a
+# pointer can step on successive source edges, and only a spread below it
+# keeps two steps in order at the synchronizer. A pointer with a bit that
+# is missing, or that reaches its synchronizer through logic, fails.
 
 import argparse
 import json
@@ -22,6 +32,25 @@ DOMAINS = ("clk_core", "clk_rxb", "clk_sdram", "clk_host", "clk_ctrl", "adc_a_dc
 # PLL output of receiver A feeds only the clock monitor ahead of the clk_core
 # gate, so it counts as clk_core.
 ALIASES = {"clk_core_free": "clk_core", "adc_a_dco$TRELLIS_IO_IN": "adc_a_dco"}
+
+# Gray pointers: specification row, pointer register, its synchronizer, bits
+GRAY_POINTERS = [
+    ("2", "u_shell.u_fifo_b.write_gray", "u_shell.u_fifo_b.u_sync_pointer", 5),
+    ("3", "u_shell.u_shell_host.core_buffer.read_gray",
+          "u_shell.u_shell_host.core_buffer.sync_read_pointer", 10),
+    ("4", "u_shell.u_shell_host.ctrl_buffer.read_gray",
+          "u_shell.u_shell_host.ctrl_buffer.sync_read_pointer", 6),
+    ("5", "u_shell.u_shell_host.host_buffer.read_gray",
+          "u_shell.u_shell_host.host_buffer.sync_read_pointer", 10),
+    ("6", "u_shell.u_shell_host.response_buffer.read_gray",
+          "u_shell.u_shell_host.response_buffer.sync_read_pointer", 5),
+    ("7", "u_shell.u_shell_host.command_buffer.g_gray.write_gray",
+          "u_shell.u_shell_host.command_buffer.g_gray.sync_write_pointer", 3),
+    ("7", "u_shell.u_shell_host.command_buffer.read_gray",
+          "u_shell.u_shell_host.command_buffer.sync_read_pointer", 3),
+]
+
+DATA_PORTS = ("DI", "M")
 
 
 def short(clock):
@@ -75,6 +104,95 @@ def read_table(path):
     return table
 
 
+def periods(report):
+    """Constrained period in ns of each domain, from the fmax section."""
+    result = {}
+    for clock, figures in (report.get("fmax") or {}).items():
+        name = domain(clock)
+        if name and figures.get("constraint"):
+            result[name] = 1000.0 / figures["constraint"]
+    return result
+
+
+def pointer_bits(timings, register, synchronizer):
+    """Each bit of a pointer register that drives its synchronizer: the net,
+    the launch and capture clocks, the data port and the arrival [min, max]
+    at the first synchronizer flip-flop."""
+    bits = []
+    for net in timings:
+        if not (net["net"].startswith(register + "[") or net["driver"].startswith(register + "_")):
+            continue
+        for endpoint in net["endpoints"]:
+            if endpoint["cell"].startswith(synchronizer + "."):
+                bits.append({"net": net["net"], "port": net["port"], "sink_port": endpoint["port"],
+                             "from": net["event"], "to": endpoint["event"],
+                             "delay": [float(value) for value in endpoint["delay"]]})
+    return bits
+
+
+def gray_check(report, table):
+    """Prints the Gray pointer table and returns True when every pointer
+    passes."""
+    timings = report.get("detailed_net_timings")
+    if timings is None:
+        print("crossings: the report has no detailed_net_timings (nextpnr --detailed-timing-report), "
+              "so no Gray pointer is measured")
+        return False
+    period = periods(report)
+    rows = {number: (froms, tos) for number, froms, tos, _ in table}
+    measured = set()
+    ok = True
+
+    print("Gray pointers")
+    print(f"{'Pointer':56s} {'Row':>3s} {'Bits':>5s}  {'From':9s} {'To':9s} {'Earliest':>8s} {'Latest':>8s} "
+          f"{'Spread':>8s} {'Bound':>8s}  State")
+    for row, register, synchronizer, width in GRAY_POINTERS:
+        bits = pointer_bits(timings, register, synchronizer)
+        measured |= {bit["net"] for bit in bits}
+        sources = {domain(bit["from"]) for bit in bits}
+        sinks = {domain(bit["to"]) for bit in bits}
+        source, sink = next(iter(sources), None), next(iter(sinks), None)
+        froms, tos = rows.get(row, (set(), set()))
+
+        problems = []
+        if len({bit["net"] for bit in bits}) != width or len(bits) != width:
+            problems.append(f"{len(bits)} of {width} bits found")
+        if any(bit["port"] != "Q" or bit["sink_port"] not in DATA_PORTS for bit in bits):
+            problems.append("a bit does not run from a flip-flop to a synchronizer data input")
+        if len(sources) > 1 or len(sinks) > 1 or None in sources | sinks or sources == sinks:
+            problems.append(f"clocks {sorted(map(str, sources))} to {sorted(map(str, sinks))}")
+        elif not ((source in froms and sink in tos) or (sink in froms and source in tos)):
+            problems.append(f"row {row} does not join {source} and {sink}")
+        elif source not in period or sink not in period:
+            problems.append(f"no constrained period for {source if source not in period else sink}")
+        if problems:
+            ok = False
+            print(f"{register:56s} {row:>3s} {len(bits):2d}/{width:<2d}  FAILED: {'; '.join(problems)}")
+            continue
+
+        earliest = min(bit["delay"][0] for bit in bits)
+        latest = max(bit["delay"][1] for bit in bits)
+        spread = latest - earliest
+        bound = min(period[source], period[sink])
+        met = spread < bound and latest < period[sink]
+        ok &= met
+        print(f"{register:56s} {row:>3s} {len(bits):2d}/{width:<2d}  {source:9s} {sink:9s} "
+              f"{earliest:5.2f} ns {latest:5.2f} ns {spread:5.2f} ns {bound:5.2f} ns  "
+              f"{'met' if met else 'NOT MET'}")
+        for bit in sorted(bits, key=lambda bit: bit["net"]):
+            print(f"    {bit['net']:62s} {bit['delay'][0]:5.2f} to {bit['delay'][1]:5.2f} ns")
+
+    # A Gray register that the list does not name is a crossing left unmeasured
+    for net in timings:
+        if "gray" not in net["net"].lower() or net["net"] in measured:
+            continue
+        for endpoint in net["endpoints"]:
+            if domain(net["event"]) != domain(endpoint["event"]):
+                ok = False
+                print(f"{net['net']} -> {endpoint['cell']}: Gray crossing NOT LISTED")
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="nextpnr --report of a routed run")
@@ -83,7 +201,8 @@ def main():
 
     table = read_table(args.spec)
     with open(args.report) as handle:
-        paths = json.load(handle).get("critical_paths")
+        report = json.load(handle)
+    paths = report.get("critical_paths")
     if paths is None:
         sys.exit("crossings: the report has no critical_paths section")
 
@@ -116,6 +235,9 @@ def main():
     if checked == 0:
         print("crossings: no cross-domain path in the report")
         failed = True
+
+    print()
+    failed |= not gray_check(report, table)
     if failed:
         sys.exit(1)
 

@@ -242,6 +242,7 @@ def read_run(run_dir, build, seed):
         "hold": read_hold(record["hold"], folder),
         "budget": read_budget(record["io_budget"], folder),
         "pairs": read_pairs(record["crossings"], folder),
+        "gray": read_gray(record["crossings"], folder),
         "bitstream": sha256(bitstream, f"{build} seed {seed} bitstream"),
         "bitstream_size": os.path.getsize(bitstream),
         "part": read_part(bitstream),
@@ -293,8 +294,34 @@ def read_budget(text, folder):
     return figures
 
 
+def read_gray(text, folder):
+    gray = {}
+    parts = text.split("\n\nGray pointers\n")
+    if len(parts) != 2:
+        fail(f"{folder}/record.json: crossings section has no Gray pointer table")
+    lines = parts[1].splitlines()
+    if not lines or not lines[0].split()[:3] == ["Pointer", "Row", "Bits"]:
+        fail(f"{folder}/record.json: Gray pointer table has no header")
+    for line in lines[1:]:
+        if not line.strip() or re.fullmatch(r"\s+\S+\[\d+\]\s+\d+\.\d+ to\s+\d+\.\d+ ns", line):
+            continue
+        match = re.fullmatch(r"(\S+)\s+(\d+)\s+(\d+)/(\d+)\s+(\S+)\s+(\S+)\s+(\d+\.\d+) ns\s+"
+                             r"(\d+\.\d+) ns\s+(\d+\.\d+) ns\s+(\d+\.\d+) ns\s+(met|NOT MET|NOT LISTED)", line)
+        if not match:
+            fail(f"{folder}/record.json: Gray pointer line not understood: {line.strip()}")
+        gray[match.group(1)] = {"row": match.group(2), "bits": int(match.group(4)),
+                                "found": int(match.group(3)), "source": match.group(5),
+                                "sink": match.group(6), "latest": float(match.group(8)),
+                                "spread": float(match.group(9)), "bound": float(match.group(10)),
+                                "state": match.group(11)}
+    if not gray:
+        fail(f"{folder}/record.json: Gray pointer table lists no pointer")
+    return gray
+
+
 def read_pairs(text, folder):
     pairs = {}
+    text = text.split("\n\nGray pointers\n")[0]
     lines = text.splitlines()
     if not lines or not re.fullmatch(r"From\s+To\s+Routed\s+Bound\s+Rows", lines[0].strip()):
         fail(f"{folder}/record.json: crossings section has no header")
@@ -543,6 +570,34 @@ def crossing_block(spec, runs):
         body.append(row)
     header = ["No.", "From", "To", "Cell and rule", "Bound"] + [f"{b.capitalize()} worst" for b in runs]
     return table("Crossings and routed delays", header, body, wrap={1: 22, 2: 22, 3: 40, 4: 13})
+
+
+def gray_block(runs):
+    keys = []
+    for run in runs.values():
+        keys += [key for key in run["gray"] if key not in keys]
+    header = ["Pointer", "Row", "Bits", "From", "To", "Bound"]
+    for build in runs:
+        header += [f"{build.capitalize()} spread", f"{build.capitalize()} latest"]
+    header.append("Result")
+    body = []
+    for key in keys:
+        known = [run["gray"][key] for run in runs.values() if key in run["gray"]]
+        first = known[0]
+        row = [key.replace("u_shell.", "").replace("u_shell_host.", ""), first["row"], str(first["bits"]),
+               first["source"], first["sink"], ns(min(g["bound"] for g in known))]
+        states = []
+        for run in runs.values():
+            pointer = run["gray"].get(key)
+            if pointer is None:
+                row += ["not reported", "\\-"]
+                states.append("not reported")
+            else:
+                row += [ns(pointer["spread"]), ns(pointer["latest"])]
+                states.append(pointer["state"])
+        row.append("met" if all(state == "met" for state in states) else "NOT MET")
+        body.append(row)
+    return table("Gray pointer bits at their first synchronizer", header, body)
 
 
 def pair_block(runs):
@@ -810,6 +865,7 @@ def main():
         "clocks": timing_block(plls, buffers, frequency, runs, args.clock_gen),
         "crossings": crossing_block(args.spec, runs),
         "pairs": pair_block(runs),
+        "gray": gray_block(runs),
         "sdram": sdram_block(runs),
         "bridge": bridge_block(runs),
         "assumed": assumed_block(),
@@ -840,6 +896,10 @@ def main():
             open_items.append(f"{build}: the bitstream of the second routing differs")
     if compare and not compare["passed"]:
         open_items.append("the shell is not placed the same in both builds")
+    for build, run in runs.items():
+        for pointer, figures in run["gray"].items():
+            if figures["state"] != "met":
+                open_items.append(f"{build}: Gray pointer {pointer} {figures['state']}")
     for item in open_items:
         print(f"handoff: open: {item}")
     if open_items:

@@ -388,12 +388,30 @@ module combiner
   emit_e      emit_kind;
   logic       emit_side;
   reception_t emit_rec;
+  logic       emit_keep_pending, emit_keep_b;
   reception_t kept;
   logic [7:0] a_rssi, b_rssi;
-  logic       a_crc_ok, b_crc_ok;
-  logic       keep_b, keep_pending;
   logic       emit;
   kept_t      emit_kept;
+
+  // Copy choice in the clock of the act, from the rank of the pending copy.
+  // Registering it keeps the RSSI compare off the 160-bit select.
+  typedef struct packed {
+    logic       crc_ok;
+    logic [7:0] rssi;
+  } rank_t;
+
+  rank_t own_rank, other_rank;
+  logic  other_wins;
+
+  // Equal RSSI keeps receiver A's copy, which is the pending one when B's
+  // copy arrives, hence the two compares.
+  always_comb begin
+    own_rank   = '{crc_ok: peek_rec.crc_ok, rssi: peek_rec.rssi};
+    other_wins = (own_rank.crc_ok != other_rank.crc_ok) ? other_rank.crc_ok
+               : peek_side ? other_rank.rssi >= own_rank.rssi
+               : other_rank.rssi > own_rank.rssi;
+  end
 
   always_ff @(posedge clk) begin
     emit_kind  <= EMIT_NONE;
@@ -402,23 +420,22 @@ module combiner
     if (!busy && !comparing && expire_any)   emit_kind <= EMIT_EXPIRY;
     emit_side  <= busy ? peek_side : expire_side;
     emit_rec   <= peek_rec;
+
+    emit_keep_pending <= busy ? act_action == ACT_MATCH && other_wins : !comparing && expire_any;
+    emit_keep_b       <= other_wins != peek_side;
     if (rst) emit_kind <= EMIT_NONE;
   end
 
   // kept copy and diversity fields
   always_comb begin
-    a_rssi       = emit_side ? pending_read.rssi : emit_rec.rssi;
-    b_rssi       = emit_side ? emit_rec.rssi : pending_read.rssi;
-    a_crc_ok     = emit_side ? pending_read.crc_ok : emit_rec.crc_ok;
-    b_crc_ok     = emit_side ? emit_rec.crc_ok : pending_read.crc_ok;
-    keep_b       = (a_crc_ok != b_crc_ok) ? b_crc_ok : b_rssi > a_rssi;
-    keep_pending = (emit_kind == EMIT_MATCH) ? keep_b != emit_side : emit_kind == EMIT_EXPIRY;
-    kept         = keep_pending ? pending_read : emit_rec;
+    a_rssi = emit_side ? pending_read.rssi : emit_rec.rssi;
+    b_rssi = emit_side ? emit_rec.rssi : pending_read.rssi;
+    kept   = emit_keep_pending ? pending_read : emit_rec;
 
     emit          = emit_kind != EMIT_NONE;
     emit_kept.rec = kept;
     if (emit_kind == EMIT_MATCH) begin
-      emit_kept.rx     = keep_b;
+      emit_kept.rx     = emit_keep_b;
       emit_kept.seen   = 2'b11;
       emit_kept.rssi_a = a_rssi;
       emit_kept.rssi_b = b_rssi;
@@ -434,16 +451,22 @@ module combiner
   // distributed RAM, the copy compare and admit_kept are not one path. An act
   // reads the other side's entry, which only a match uses, and an expiry reads
   // its own. An insertion emits nothing, so the read in the clock of a write
-  // goes unused.
+  // goes unused. The ranks are a second, narrow RAM read at the act's own
+  // address, so that the address select stays out of the copy choice.
   reception_t pending_memory [2 * PENDING];
+  rank_t      rank_memory    [2 * PENDING];
   logic [2:0] pending_write_addr, pending_read_addr;
 
   assign pending_write      = busy && act_action == ACT_INSERT;
   assign pending_write_addr = {peek_side, act_index};
   assign pending_read_addr  = busy ? {!peek_side, act_index} : {expire_side, expire_index};
+  assign other_rank         = rank_memory[{!peek_side, act_index}];
 
   always_ff @(posedge clk) begin
-    if (pending_write) pending_memory[pending_write_addr] <= peek_rec;
+    if (pending_write) begin
+      pending_memory[pending_write_addr] <= peek_rec;
+      rank_memory[pending_write_addr]    <= own_rank;
+    end
     pending_read <= pending_memory[pending_read_addr];
   end
 

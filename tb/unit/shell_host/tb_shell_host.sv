@@ -293,17 +293,29 @@ module tb_shell_host;
     return 32'hC0DE_0000 | 32'(address);
   endfunction
 
+  // Each stub rejects one address. Write acknowledges and rejections carry
+  // nonzero data, which the REG_RESPONSE must not pass on to the host.
+  localparam logic [15:0] CTRL_REJECTED = 16'h00FC;
+  localparam logic [15:0] CORE_REJECTED = 16'h16FC;
+
+  function automatic logic [31:0] write_echo(logic [15:0] address);
+    return 32'hE0E0_0000 | 32'(address);
+  endfunction
+
   // Testbench processes sample on the falling edge and drive just after the
   // rising edge, so they never race the design's own registers.
   always @(negedge clk_ctrl) begin
     reg_req_t request;
-    request = ctrl_reg_req;
+    bit       rejected;
+    request  = ctrl_reg_req;
+    rejected = request.addr == CTRL_REJECTED;
     if (request.strobe && request.addr >= 16'h0040 && request.addr < 16'h0100) begin
       repeat (2) @(posedge clk_ctrl);
       #0.1;
-      if (request.write) ctrl_registers[int'(request.addr)] = request.wdata;
+      if (request.write && !rejected) ctrl_registers[int'(request.addr)] = request.wdata;
       ctrl_reg_rsp.ack   = 1'b1;
-      ctrl_reg_rsp.rdata = request.write ? 32'd0 :
+      ctrl_reg_rsp.err   = rejected;
+      ctrl_reg_rsp.rdata = request.write ? write_echo(request.addr) :
                            (ctrl_registers.exists(int'(request.addr)) ?
                             ctrl_registers[int'(request.addr)] : ctrl_default(request.addr));
       @(posedge clk_ctrl);
@@ -314,13 +326,16 @@ module tb_shell_host;
 
   always @(negedge clk_core) begin
     reg_req_t request;
-    request = core_reg_req;
+    bit       rejected;
+    request  = core_reg_req;
+    rejected = request.addr == CORE_REJECTED;
     if (request.strobe && request.addr >= 16'h1000 && request.addr < 16'h1700) begin
       repeat ($urandom_range(1, 5)) @(posedge clk_core);
       #0.1;
-      if (request.write) core_registers[int'(request.addr)] = request.wdata;
+      if (request.write && !rejected) core_registers[int'(request.addr)] = request.wdata;
       core_reg_rsp.ack   = 1'b1;
-      core_reg_rsp.rdata = request.write ? 32'd0 :
+      core_reg_rsp.err   = rejected;
+      core_reg_rsp.rdata = request.write ? write_echo(request.addr) :
                            (core_registers.exists(int'(request.addr)) ?
                             core_registers[int'(request.addr)] : core_default(request.addr));
       @(posedge clk_core);
@@ -334,6 +349,10 @@ module tb_shell_host;
   // ==========================================================================
   // stream 0: clk_core records, stream 1: clk_ctrl records
   logic [31:0] expected [2][$];
+
+  // Records whose source length differs from the header are expected by
+  // their sending task, in the form that reaches the host.
+  bit          shaped_records = 0;
 
   function automatic logic [31:0] packet_word(pkt_desc_t d, int i);
     logic [15:0] words;
@@ -349,7 +368,7 @@ module tb_shell_host;
   endfunction
 
   always @(negedge clk_core) begin
-    if (!rst_core) begin
+    if (!rst_core && !shaped_records) begin
       if (pkt_desc_valid && pkt_desc_ready)
         for (int i = 0; i < 6; i++) expected[0].push_back(packet_word(pkt_desc, i));
       if (pay_valid && pay_ready)             expected[0].push_back(pay_word.data);
@@ -481,6 +500,82 @@ module tb_shell_host;
       #0.1;
     end
   end
+
+  // ==========================================================================
+  // Records with a body shorter or longer than the header length
+  // ==========================================================================
+  // The header gives header_words, the source ends its record after
+  // sent_words (last set). Missing words are expected as zeros and extra
+  // words not at all. A header below three words expects no record.
+  task automatic send_shaped_record(bit shell, int header_words, int sent_words,
+                                    output logic [63:0] timestamp);
+    logic [31:0] words [$];
+    @(posedge clk_core); #0.1;
+    timestamp = ts_now;
+    for (int i = 0; i < sent_words; i++) begin
+      case (i)
+        0:       words.push_back({shell ? 8'h04 : 8'h06, 8'h00, 16'(header_words)});
+        1:       words.push_back(timestamp[31:0]);
+        2:       words.push_back(timestamp[63:32]);
+        default: words.push_back($urandom);
+      endcase
+    end
+    if (header_words >= 3)
+      for (int i = 0; i < header_words; i++)
+        expected[0].push_back(i < sent_words ? words[i] : 32'd0);
+
+    foreach (words[i]) begin
+      rec_word_t w;
+      w.data = words[i];
+      w.last = (i == sent_words - 1);
+      if (shell) begin
+        shell_rec = w; shell_rec_valid = 1;
+        do @(negedge clk_core); while (!(shell_rec_ready && !rst_core));
+        @(posedge clk_core); #0.1;
+        shell_rec_valid = 0;
+      end else begin
+        core_rec = w; core_rec_valid = 1;
+        do @(negedge clk_core); while (!(core_rec_ready && !rst_core));
+        @(posedge clk_core); #0.1;
+        core_rec_valid = 0;
+      end
+    end
+  endtask
+
+  task automatic send_shaped_packet(logic [7:0] length, int sent_words);
+    pkt_desc_t   d;
+    int          body_words;
+    logic [31:0] payload [$];
+    @(posedge clk_core); #0.1;
+    d = '0;
+    d.chan          = 6'($urandom_range(39));
+    d.aa            = $urandom;
+    d.ts            = ts_now;
+    d.length        = length;
+    d.crc_ok        = 1'b1;
+    d.rx_seen       = 2'b01;
+    d.rssi_a        = 8'($urandom);
+    d.event_counter = 16'($urandom);
+    body_words      = (int'(length) + 8) / 4;
+    for (int i = 0; i < sent_words; i++) payload.push_back($urandom);
+    for (int i = 0; i < 6; i++) expected[0].push_back(packet_word(d, i));
+    for (int i = 0; i < body_words; i++) expected[0].push_back(i < sent_words ? payload[i] : 32'd0);
+
+    pkt_desc       = d;
+    pkt_desc_valid = 1;
+    do @(negedge clk_core); while (!(pkt_desc_ready && !rst_core));
+    @(posedge clk_core); #0.1;
+    pkt_desc_valid = 0;
+
+    foreach (payload[i]) begin
+      pay_word.data = payload[i];
+      pay_word.last = (i == sent_words - 1);
+      pay_valid     = 1;
+      do @(negedge clk_core); while (!(pay_ready && !rst_core));
+      @(posedge clk_core); #0.1;
+      pay_valid = 0;
+    end
+  endtask
 
   // ==========================================================================
   // Host side: record parser and checker
@@ -699,7 +794,7 @@ module tb_shell_host;
   task automatic expect_write(logic [15:0] address, logic [31:0] value, string name);
     bit error; logic [31:0] data; realtime latency;
     host_access(1, address, value, error, data, latency);
-    check(!error, $sformatf("%s: write %h err %0d", name, address, error));
+    check(!error && data === 32'd0, $sformatf("%s: write %h err %0d data %h", name, address, error, data));
   endtask
 
   // An error must arrive lost_here the bound, from the command's arrival
@@ -729,6 +824,16 @@ module tb_shell_host;
         break;
     end
     #(5_000);
+  endtask
+
+  // A mismatch leaves its words queued, and they are cleared so that the
+  // next record is judged alone.
+  task automatic check_delivered(longint errors_before, string name);
+    wait_drained(50_000);
+    check(record_errors == errors_before && expected[0].size() == 0,
+          $sformatf("%s (%0d errors, %0d words left)", name, record_errors - errors_before,
+                    expected[0].size()));
+    expected[0].delete();
   endtask
 
   task automatic stop_sources();
@@ -774,11 +879,16 @@ module tb_shell_host;
     expect_write(16'h0048, 32'h1122_3344, "ctrl bus write");
     expect_read (16'h0048, 32'h1122_3344, "ctrl bus read back");
     expect_error(0, 16'h0100, "ctrl bus unmapped");
+    expect_error(0, CTRL_REJECTED, "ctrl bus read rejected");
+    expect_error(1, CTRL_REJECTED, "ctrl bus write rejected");
+    expect_error(0, REG_ID + 16'h0001, "unaligned system read");
     expect_read (16'h1104, core_default(16'h1104), "core bus read");
     expect_write(16'h1300, 32'hCAFE_F00D, "core bus write");
     expect_read (16'h1300, 32'hCAFE_F00D, "core bus read back");
     expect_read (16'h1704, 32'd0, "records dropped register");
     expect_error(0, 16'h1800, "core bus unmapped");
+    expect_error(0, CORE_REJECTED, "core bus read rejected");
+    expect_error(1, CORE_REJECTED, "core bus write rejected");
     expect_read (16'h2014, 32'(1 << RING_LOG2), "ring size");
     expect_read (16'h2000, 32'd0, "ring fill");
     expect_error(0, 16'h2040, "sdram bus unmapped");
@@ -1108,6 +1218,71 @@ module tb_shell_host;
     wait_drained(400_000);
     check(record_errors == 0 && expected[0].size() == 0 && expected[1].size() == 0,
           "stopped record completed after the clock returned");
+
+    // ------------------------------------------------------------------------
+    // Record bodies forced to the header length
+    // ------------------------------------------------------------------------
+    $display("[%0t] Record bodies forced to the header length", $time);
+    begin
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      logic [63:0] timestamp;
+      longint      errors_before;
+      int          drops_before;
+      int          drop_errors_before;
+
+      host_access(0, 16'h1704, 0, error, dropped_before, latency);
+      shaped_records = 1;
+
+      // short bodies padded with zeros
+      errors_before = record_errors;
+      send_shaped_record(0, 8, 5, timestamp);
+      check_delivered(errors_before, "core record ending 3 words early padded with zeros");
+      errors_before = record_errors;
+      send_shaped_record(1, 6, 4, timestamp);
+      check_delivered(errors_before, "shell record ending 2 words early padded with zeros");
+      errors_before = record_errors;
+      send_shaped_record(1, 5, 1, timestamp);
+      check_delivered(errors_before, "shell record ending at its first word padded with zeros");
+      errors_before = record_errors;
+      send_shaped_packet(8'd40, 5);
+      check_delivered(errors_before, "packet with 5 of 12 payload words padded with zeros");
+
+      // long bodies cut at the header length
+      errors_before = record_errors;
+      send_shaped_record(0, 4, 9, timestamp);
+      check_delivered(errors_before, "core record 5 words long cut to its header length");
+      errors_before = record_errors;
+      send_shaped_packet(8'd0, 5);
+      check_delivered(errors_before, "packet with 5 payload words for 2 cut to its header length");
+
+      // headers below three words
+      drop_errors_before = drop_errors;
+      errors_before      = record_errors;
+      drops_before       = drops_core;
+      send_shaped_record(0, 2, 4, timestamp);
+      missing.push_back(timestamp);
+      check_delivered(errors_before, "core record with a 2-word header not delivered");
+      check(drops_core == drops_before + 1, "RING_DROP after the 2-word header");
+      errors_before = record_errors;
+      drops_before  = drops_core;
+      send_shaped_record(1, 0, 3, timestamp);
+      missing.push_back(timestamp);
+      check_delivered(errors_before, "shell record with a 0-word header not delivered");
+      check(drops_core == drops_before + 1, "RING_DROP after the 0-word header");
+      settle_drops();
+      check(drop_errors == drop_errors_before,
+            "RING_DROP records name the records with short headers");
+      host_access(0, 16'h1704, 0, error, dropped_after, latency);
+      check(!error && dropped_after - dropped_before == 32'd2,
+            $sformatf("RECORDS DROPPED counts the short headers (%0d to %0d)", dropped_before, dropped_after));
+
+      // framing kept after the drops
+      errors_before = record_errors;
+      send_shaped_record(0, 6, 6, timestamp);
+      check_delivered(errors_before, "record after the dropped ones");
+      shaped_records = 0;
+    end
 
     // ------------------------------------------------------------------------
     // Summary
