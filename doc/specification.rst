@@ -444,8 +444,20 @@ acknowledge returns, and the destination samples it two cycles after the
 request, so its bound is one destination period. A COMMIT crossing moves its
 write pointer only at record ends, and that pointer crosses in a handshake,
 so the reader sees whole records only, even when the write clock stops in
-the middle of one. A Gray pointer needs its skew and delay below one
-destination period, which gives the bounds of crossings 2 to 7.
+the middle of one. A Gray pointer needs its delay below one destination
+period, which gives the bounds of crossings 2 to 7.
+
+A Gray pointer keeps its one-bit change at the synchronizer only while its
+bits arrive in the order in which they changed. The spread of the routed
+delays of its bits to their first synchronizer flip-flops (latest less
+earliest) must stay below the shorter of the source and destination periods,
+because a cdc_fifo's read pointer can step on successive source edges, and
+every bit must run from its pointer flip-flop straight to the synchronizer.
+The flow's crossing report (flow/crossings.py) measures every pointer bit
+from nextpnr's detailed net timings, and fails a pointer that breaks either
+rule, lacks a bit or reaches its synchronizer through logic. The routed
+figures are given in the hampsteader-ble Hand-off Datasheet, Section Clock
+Crossings.
 
 Clock loss and gaps
 -------------------
