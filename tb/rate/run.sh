@@ -45,7 +45,7 @@ for name in short stall; do
   [ "$name" = stall ] && [ -n "${RATE_ONLY_SHORT:-}" ] && continue
   echo "== $name run"
   grep -E "^(FIGURE|FAIL|PASS)|lost|expected|RING_DROP|sdram_model:|bridge_model:|wall time" "$log" || true
-  figures="offered rate|ring write rate|host read rate|ring peak fill"
+  figures="offered rate|packet and L2CAP rate|CONN_STATS records|CONN_STATS rate|ring write rate|host read rate|ring peak fill"
   [ "$name" = stall ] && figures="$figures|host stall|peak fill in stall|catch-up time"
   missing=$(echo "$figures" | tr '|' '\n' | while read -r figure; do
     grep -q "^FIGURE $figure " "$log" || echo "$figure"

@@ -13,13 +13,17 @@ module tb_rate;
   parameter  int       RING_LOG2     = 23;
   localparam longint   RING_WORDS    = 64'd1 << RING_LOG2;
   localparam int       L2CAP_WORDS   = 262;
+  localparam int       STATS_WORDS   = 17;
+  localparam logic [7:0] STATS_TYPE  = 8'h0B;
+  localparam logic [10:0] STATS_TAG  = 11'h0B;
   localparam int       TS_STEP_LOG2  = 11;
   localparam longint   CAUGHT_UP     = 1_024;
 
   // ==========================================================================
   // Run settings
   // ==========================================================================
-  real    rate_mbps   = 99.0;
+  real    rate_mbps   = 98.5;
+  real    stats_per_s = 800.0;
   real    load_ms     = 10.0;
   real    stall_ms    = 0.0;
   real    stall_at_ms = 1.0;
@@ -27,9 +31,11 @@ module tb_rate;
   int     l2cap_every = 8;
   longint plant_drop  = -1;
   longint plant_flip  = -1;
+  longint plant_stats = -1;
 
   initial begin
     void'($value$plusargs("rate_mbps=%f", rate_mbps));
+    void'($value$plusargs("stats_per_s=%f", stats_per_s));
     void'($value$plusargs("load_ms=%f", load_ms));
     void'($value$plusargs("stall_ms=%f", stall_ms));
     void'($value$plusargs("stall_at_ms=%f", stall_at_ms));
@@ -37,6 +43,7 @@ module tb_rate;
     void'($value$plusargs("l2cap_every=%d", l2cap_every));
     void'($value$plusargs("plant_drop=%d", plant_drop));
     void'($value$plusargs("plant_flip=%d", plant_flip));
+    void'($value$plusargs("plant_stats=%d", plant_stats));
   end
 
   // ==========================================================================
@@ -238,25 +245,57 @@ module tb_rate;
     return is_l2cap(index) ? l2cap_word(index, word) : packet_word(index, word);
   endfunction
 
+  // CONN_STATS keep their own index. The tag in the low timestamp bits keeps
+  // a record whose type is corrupted from passing as a packet or an SDU.
+  function automatic logic [63:0] stats_ts(longint index);
+    return (64'(index) << TS_STEP_LOG2) | 64'(STATS_TAG);
+  endfunction
+
+  function automatic logic [31:0] stats_word(longint index, int word);
+    logic [63:0] ts;
+    ts = stats_ts(index);
+    case (word)
+      0:       return {STATS_TYPE, 8'h00, 16'(STATS_WORDS)};
+      1:       return ts[31:0];
+      2:       return ts[63:32];
+      default: return mix(index, 1_024 + word);
+    endcase
+  endfunction
+
   // ==========================================================================
   // Record source in clk_core
   // ==========================================================================
   // Pacing works in milli-bits: every clk_core cycle earns rate x period,
-  // and a record may start once the credit is not negative.
+  // and a record may start once the credit is not negative. CONN_STATS are
+  // paced apart in 10^-12 records and go first when both are due.
+  localparam longint STATS_COST = 64'd1_000_000_000_000;
+
   bit     load_on        = 0;
   longint credit         = 0;
   longint credit_step;
+  longint stats_credit   = 0;
+  longint stats_step;
   longint offer_index    = 0;
+  longint stats_index    = 0;
   longint offered_words  = 0;
   longint offered_count  = 0;
   longint offered_l2cap  = 0;
+  longint offered_stats  = 0;
+  longint stats_words    = 0;
   int     word_index     = 0;
   int     word_total     = 0;
   bit     source_busy    = 0;
   bit     source_l2cap   = 0;
+  bit     source_stats   = 0;
+
+  // A planted error inverts bit 0 of word 9 of one CONN_STATS record
+  function automatic logic [31:0] offered_stats_word(longint index, int word);
+    return stats_word(index, word) ^ 32'(index == plant_stats && word == 9);
+  endfunction
 
   always @(posedge clk_core) begin
     if (load_on) credit <= credit + credit_step;
+    if (load_on && stats_step > 0) stats_credit <= stats_credit + stats_step;
 
     if (source_busy) begin
       if (pkt_desc_valid && pkt_desc_ready) begin
@@ -268,21 +307,38 @@ module tb_rate;
         pay_word.last  <= word_total == 7;
       end else if ((pay_valid && pay_ready) || (core_rec_valid && core_rec_ready)) begin
         offered_words <= offered_words + 1;
+        stats_words   <= stats_words + (source_stats ? 1 : 0);
         if (word_index == word_total - 1) begin
           pay_valid      <= 1'b0;
           core_rec_valid <= 1'b0;
           source_busy    <= 1'b0;
           offered_count  <= offered_count + 1;
-          offered_l2cap  <= offered_l2cap + (source_l2cap ? 1 : 0);
-          offer_index    <= offer_index + 1;
+          if (source_stats) begin
+            offered_stats <= offered_stats + 1;
+            stats_index   <= stats_index + 1;
+          end else begin
+            offered_l2cap <= offered_l2cap + (source_l2cap ? 1 : 0);
+            offer_index   <= offer_index + 1;
+          end
         end else begin
           word_index    <= word_index + 1;
           pay_word.data <= mix(offer_index, word_index + 1);
           pay_word.last <= word_index + 2 == word_total;
-          core_rec.data <= l2cap_word(offer_index, word_index + 1);
+          core_rec.data <= source_stats ? offered_stats_word(stats_index, word_index + 1)
+                                        : l2cap_word(offer_index, word_index + 1);
           core_rec.last <= word_index + 2 == word_total;
         end
       end
+    end else if (load_on && stats_step > 0 && stats_credit >= 0) begin
+      word_total     <= STATS_WORDS;
+      word_index     <= 0;
+      source_busy    <= 1'b1;
+      source_stats   <= 1'b1;
+      source_l2cap   <= 1'b0;
+      stats_credit   <= stats_credit + stats_step - STATS_COST;
+      core_rec_valid <= 1'b1;
+      core_rec.data  <= offered_stats_word(stats_index, 0);
+      core_rec.last  <= 1'b0;
     end else if (load_on && credit >= 0) begin
       longint index;
       int     words;
@@ -299,6 +355,7 @@ module tb_rate;
       word_total   <= words;
       word_index   <= 0;
       source_busy  <= 1'b1;
+      source_stats <= 1'b0;
       source_l2cap <= is_l2cap(index);
       credit       <= credit + credit_step - longint'(words) * 32_000;
       if (is_l2cap(index)) begin
@@ -345,15 +402,35 @@ module tb_rate;
   longint      ring_drops       = 0;
   longint      unknown_records  = 0;
   longint      current_index    = 0;
+  longint      stats_received   = 0;
+  longint      stats_expect     = 0;
+  longint      stats_lost       = 0;
+  longint      stats_mismatched = 0;
+  bit          current_stats    = 0;
   int          position         = 0;
   int          length           = 0;
   logic [31:0] header_words [3];
 
   task automatic mismatch(string what, logic [31:0] seen, logic [31:0] wanted);
     mismatched_words++;
+    if (current_stats) stats_mismatched++;
     if (mismatched_words <= 5)
-      $display("[%0t] %s: %h, expected %h (record %0d, word %0d)", $time, what, seen, wanted,
-               current_index, position);
+      $display("[%0t] %s: %h, expected %h (%srecord %0d, word %0d)", $time, what, seen, wanted,
+               current_stats ? "CONN_STATS " : "", current_index, position);
+  endtask
+
+  task automatic take_stats_header(logic [63:0] ts);
+    current_stats = 1;
+    current_index = longint'(ts >> TS_STEP_LOG2);
+    stats_received++;
+    if (current_index != stats_expect) begin
+      if (stats_lost == 0)
+        $display("[%0t] CONN_STATS records %0d to %0d lost", $time, stats_expect, current_index - 1);
+      stats_lost += current_index - stats_expect;
+    end
+    stats_expect = current_index + 1;
+    if (header_words[0] !== stats_word(current_index, 0))
+      mismatch("header", header_words[0], stats_word(current_index, 0));
   endtask
 
   task automatic take_word(logic [31:0] word);
@@ -367,12 +444,16 @@ module tb_rate;
       if (header_words[0][31:24] == REC_RING_DROP) begin
         ring_drops++;
         if (ring_drops <= 5) $display("[%0t] RING_DROP %h", $time, header_words[0]);
+      end else if (header_words[0][31:24] == STATS_TYPE && ts[TS_STEP_LOG2-1:0] == STATS_TAG &&
+                   (ts >> TS_STEP_LOG2) >= 64'(stats_expect)) begin
+        take_stats_header(ts);
       end else if (ts[TS_STEP_LOG2-1:0] != '0 || (ts >> TS_STEP_LOG2) < 64'(expect_index)) begin
         unknown_records++;
         if (unknown_records <= 5)
           $display("[%0t] record out of order: %h %h %h after record %0d", $time,
                    header_words[0], header_words[1], header_words[2], expect_index - 1);
       end else begin
+        current_stats = 0;
         current_index = longint'(ts >> TS_STEP_LOG2);
         if (current_index != expect_index) begin
           if (lost_records == 0)
@@ -384,8 +465,10 @@ module tb_rate;
           mismatch("header", header_words[0], expected_word(current_index, 0));
       end
     end else if (position > 2 && header_words[0][31:24] != REC_RING_DROP) begin
-      if (word !== expected_word(current_index, position))
-        mismatch("word", word, expected_word(current_index, position));
+      logic [31:0] wanted;
+      wanted = current_stats ? stats_word(current_index, position)
+                             : expected_word(current_index, position);
+      if (word !== wanted) mismatch("word", word, wanted);
     end
 
     if (position == length - 1 || length < 3) begin
@@ -416,6 +499,13 @@ module tb_rate;
     realtime caught_up;
     realtime drained;
     longint  offered_at_start;
+    longint  stats_at_start;
+    longint  stats_words_at_start;
+    longint  stats_in_load;
+    longint  stats_words_in_load;
+    real     stats_rate;
+    real     stats_mbps;
+    real     mix_mbps;
     longint  written_at_start;
     longint  host_at_start;
     longint  offered_in_load;
@@ -442,14 +532,20 @@ module tb_rate;
     else
       $display("[%0t] ring initialized, load %0.1f Mb/s for %0.1f ms, L2CAP every %0d",
                $time, rate_mbps, load_ms, l2cap_every);
+    $display("[%0t] CONN_STATS %0.1f records/s, %0.3f Mb/s", $time, stats_per_s,
+             stats_per_s * STATS_WORDS * 32.0 / 1.0e6);
     $fflush();
 
     // Load, with the optional host stall. The credit starts one longest
     // record short, so no window from the start runs above the set rate.
     credit_step      = longint'(rate_mbps * CORE_PERIOD);
     credit           = -longint'(L2CAP_WORDS) * 32_000;
+    stats_step       = longint'(stats_per_s * CORE_PERIOD * 1.0e3);
+    stats_credit     = 0;
     load_start       = $realtime;
     offered_at_start = offered_words;
+    stats_at_start       = offered_stats;
+    stats_words_at_start = stats_words;
     written_at_start = ring_words_written;
     host_at_start    = host_words;
     load_on          = 1;
@@ -487,6 +583,8 @@ module tb_rate;
     offered_in_load = offered_words - offered_at_start;
     written_in_load = ring_words_written - written_at_start;
     host_in_load    = host_words - host_at_start;
+    stats_in_load       = offered_stats - stats_at_start;
+    stats_words_in_load = stats_words - stats_words_at_start;
     while (source_busy) @(posedge clk_core);
 
     // Drain
@@ -498,12 +596,20 @@ module tb_rate;
     offered_mbps = rate(offered_in_load, load_end - load_start);
     written_mbps = rate(written_in_load, load_end - load_start);
     host_mbps    = rate(host_in_load, load_end - load_start);
+    stats_mbps   = rate(stats_words_in_load, load_end - load_start);
+    mix_mbps     = rate(offered_in_load - stats_words_in_load, load_end - load_start);
+    stats_rate   = real'(stats_in_load) / (load_end - load_start) * 1.0e9;
     $display("FIGURE simulated time         %12.3f ms", $realtime / 1.0e6);
     $display("FIGURE load time              %12.3f ms", (load_end - load_start) / 1.0e6);
     $display("FIGURE records offered        %12d", offered_count);
     $display("FIGURE records received       %12d", host_records);
     $display("FIGURE L2CAP records offered  %12d", offered_l2cap);
+    $display("FIGURE CONN_STATS records     %12d offered, %0d received", offered_stats,
+             stats_received);
     $display("FIGURE offered rate           %12.3f Mb/s", offered_mbps);
+    $display("FIGURE packet and L2CAP rate  %12.3f Mb/s", mix_mbps);
+    $display("FIGURE CONN_STATS rate        %12.3f Mb/s, %0.1f records/s", stats_mbps,
+             stats_rate);
     $display("FIGURE ring write rate        %12.3f Mb/s", written_mbps);
     $display("FIGURE host read rate         %12.3f Mb/s", host_mbps);
     $display("FIGURE ring peak fill         %12d words of %0d", ring_fill_peak, RING_WORDS);
@@ -522,11 +628,16 @@ module tb_rate;
     check(offered_count > 0 && host_records == offered_count,
           $sformatf("every offered record received (%0d offered, %0d received)",
                     offered_count, host_records));
-    check(expect_index == offered_count && lost_records == 0,
+    check(expect_index == offered_count - offered_stats && lost_records == 0,
           $sformatf("no record lost (%0d lost, next index %0d)", lost_records, expect_index));
     check(mismatched_words == 0 && unknown_records == 0,
           $sformatf("records in order and word for word (%0d words differ, %0d out of order)",
                     mismatched_words, unknown_records));
+    if (stats_per_s > 0.0)
+      check(offered_stats > 0 && stats_received == offered_stats &&
+            stats_expect == offered_stats && stats_lost == 0 && stats_mismatched == 0,
+            $sformatf("CONN_STATS whole and in order (%0d offered, %0d received, %0d lost, %0d words differ)",
+                      offered_stats, stats_received, stats_lost, stats_mismatched));
     check(ring_drops == 0 && dut.ring_dropped == 0 && !dut.core_drop_seen,
           $sformatf("no RING_DROP (%0d received, ring count %0d, builder dropped %0d)",
                     ring_drops, dut.ring_dropped, dut.core_drop_seen));
