@@ -20,6 +20,7 @@ module cdc_fifo #(
   input  logic                  rd_clk,
   input  logic                  rd_rst,
   output logic                  rd_valid,
+  output logic                  rd_waiting,
   input  logic                  rd_ready,
   output logic [WIDTH-1:0]      rd_data,
   output logic [DEPTH_LOG2:0]   rd_fill
@@ -51,6 +52,8 @@ module cdc_fifo #(
 
   logic [A:0] write_pointer  = '0;
   logic [A:0] commit_pointer = '0;
+  logic [A:0] write_step     = (A+1)'(1);
+  logic [A:0] commit_step    = (A+1)'(1);
   logic [A:0] read_seen      = '0;
   logic [A:0] read_gray_sync;
 
@@ -59,6 +62,7 @@ module cdc_fifo #(
   logic [A:0] read_released  = '0;
   logic [A:0] read_gray      = '0;
   logic [A:0] commit_seen    = '0;
+  logic [A:0] commit_next;
 
   logic write;
   logic fetch;
@@ -75,9 +79,14 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       write_pointer <= commit_pointer;
+      write_step    <= commit_step;
     end else if (write) begin
-      write_pointer <= write_pointer + 1'b1;
-      if (!COMMIT || wr_commit) commit_pointer <= write_pointer + 1'b1;
+      write_pointer <= write_step;
+      write_step    <= write_step + 1'b1;
+      if (!COMMIT || wr_commit) begin
+        commit_pointer <= write_step;
+        commit_step    <= write_step + 1'b1;
+      end
     end
     read_seen <= from_gray(read_gray_sync);
   end
@@ -90,17 +99,23 @@ module cdc_fifo #(
   );
 
   // Fill counts uncommitted words and lags reads by a few cycles. Both
-  // outcomes of a write are prepared ahead, so the write strobe only
-  // selects between them.
-  logic [A:0] fill_base;
+  // outcomes of a write are prepared ahead as one carry chain each, so the
+  // write strobe only selects between them. The pointers keep their
+  // successors in registers for this. Free space is read_seen + DEPTH -
+  // base, and x + ~base is x - base - 1.
+  logic [A:0] base;
+  logic [A:0] base_step;
+  logic [A:0] read_limit;
   logic [A:0] fill_q = '0;
   logic [A:0] free_q = (A+1)'(DEPTH);
 
-  assign fill_base = (wr_rst ? commit_pointer : write_pointer) - read_seen;
+  assign base       = wr_rst ? commit_pointer : write_pointer;
+  assign base_step  = wr_rst ? commit_step : write_step;
+  assign read_limit = {!read_seen[A], read_seen[A-1:0]};
 
   always_ff @(posedge wr_clk) begin
-    fill_q <= write ? fill_base + 1'b1 : fill_base;
-    free_q <= write ? (A+1)'(DEPTH - 1) - fill_base : (A+1)'(DEPTH) - fill_base;
+    fill_q <= write ? base_step - read_seen : base - read_seen;
+    free_q <= write ? read_limit + ~base : read_limit - base;
   end
 
   assign wr_fill  = fill_q;
@@ -140,9 +155,7 @@ module cdc_fifo #(
         .dst_data   (arrived_pointer)
       );
 
-      always_ff @(posedge rd_clk) begin
-        if (arrived) commit_seen <= arrived_pointer;
-      end
+      assign commit_next = arrived ? arrived_pointer : commit_seen;
 
       logic unused;
       assign unused = sent;
@@ -159,7 +172,7 @@ module cdc_fifo #(
         .q   (write_gray_sync)
       );
 
-      always_ff @(posedge rd_clk) commit_seen <= from_gray(write_gray_sync);
+      assign commit_next = from_gray(write_gray_sync);
     end
   endgenerate
 
@@ -174,8 +187,32 @@ module cdc_fifo #(
   logic [WIDTH-1:0] output_data;
   logic             move;
 
-  assign move  = stage_valid && (!output_valid || rd_ready);
-  assign fetch = (commit_seen != read_pointer) && (!stage_valid || move) && !rd_rst;
+  // Whether a word waits behind the read pointer is compared a clock ahead
+  // for each way the pointer can move, and the registered fetch and reset
+  // pick the answer. The comparators then stay off the ready path. A fetch
+  // in reset only loads stage_data, which the reset marks empty, so fetch
+  // leaves the reset out.
+  logic       waiting;
+  logic       waiting_stay  = 1'b0;
+  logic       waiting_step  = 1'b0;
+  logic       waiting_reset = 1'b0;
+  logic       fetched       = 1'b0;
+  logic       resetting     = 1'b0;
+  logic [A:0] read_step;
+
+  assign read_step = read_pointer + 1'b1;
+  assign waiting   = resetting ? waiting_reset : fetched ? waiting_step : waiting_stay;
+  assign move      = stage_valid && (!output_valid || rd_ready);
+  assign fetch     = waiting && (!stage_valid || move);
+
+  always_ff @(posedge rd_clk) begin
+    commit_seen   <= commit_next;
+    waiting_stay  <= commit_next != read_pointer;
+    waiting_step  <= commit_next != read_step;
+    waiting_reset <= commit_next != commit_seen;
+    fetched       <= fetch;
+    resetting     <= rd_rst;
+  end
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
@@ -184,7 +221,7 @@ module cdc_fifo #(
       stage_valid  <= 1'b0;
       output_valid <= 1'b0;
     end else begin
-      if (fetch)                     read_pointer <= read_pointer + 1'b1;
+      if (fetch)                     read_pointer <= read_step;
       if (output_valid && rd_ready)  consumed     <= consumed + 1'b1;
       stage_valid  <= fetch || (stage_valid && !move);
       output_valid <= move || (output_valid && !rd_ready);
@@ -207,7 +244,10 @@ module cdc_fifo #(
     read_gray <= to_gray(read_released);
   end
 
-  assign rd_valid = output_valid && !rd_rst;
+  // rd_waiting leaves out the reset, for a reader whose registers are all
+  // held by rd_rst and which therefore takes nothing in reset anyway
+  assign rd_valid   = output_valid && !rd_rst;
+  assign rd_waiting = output_valid;
   assign rd_data  = output_data;
   assign rd_fill  = commit_seen - consumed;
 

@@ -25,7 +25,7 @@ module host_bridge (
   // Bridge chip pins, registered outside in the I/O cells. The outputs are
   // the values those registers take at the next edge.
   output logic [31:0] data_next,
-  output logic        data_enable_next,
+  output logic [35:0] drive_next,
   input  logic [31:0] data_in_q,
   input  logic        txe_q,
   input  logic        rxf_q,
@@ -53,7 +53,13 @@ module host_bridge (
   } state_e;
 
   state_e state;
+  state_e state_next;
   logic   read_word;
+
+  // Registered decodes of the state for the pin logic
+  logic   idle_q;
+  logic   read_enable_q;
+  logic   reading_q;
 
   // --------------------------------------------------------------------------
   // Upstream record mux
@@ -66,7 +72,7 @@ module host_bridge (
   logic        word_accepted;
 
   // The source is held from the first word driven until the record ends
-  assign select_response = (in_record || state != IDLE) ? from_response : response_valid;
+  assign select_response = (in_record || !idle_q) ? from_response : response_valid;
   assign word_valid      = select_response ? response_valid : ring_valid;
   assign word            = select_response ? response_data  : ring_data;
   assign response_ready  = word_accepted && select_response;
@@ -77,30 +83,49 @@ module host_bridge (
       in_record     <= 1'b0;
       from_response <= 1'b0;
     end else begin
-      if (state == IDLE)  from_response <= select_response;
+      if (idle_q)        from_response <= select_response;
       if (word_accepted) in_record     <= !word[32];
     end
   end
 
-
   assign word_accepted = state == WRITE_CHECK && !txe_q;
   assign read_word     = state == READ_CHECK && !rxf_q;
 
-  state_e      state_next;
-  logic        load_word;
-  logic [31:0] data_held;
+  // --------------------------------------------------------------------------
+  // Start of an access
+  // --------------------------------------------------------------------------
+  // Only IDLE looks at the flags, so these terms carry the flags into the
+  // pins and the state. Every other input of them is a register. The pins
+  // take word_valid as it is in IDLE, which leaves idle_q out of their path.
+  logic read_go;
+  logic write_possible;
+  logic write_possible_idle;
+  logic word_valid_idle;
+  logic write_go;
+
+  assign word_valid_idle = in_record ? (from_response ? response_valid : ring_valid)
+                                     : (response_valid || ring_valid);
+
+  always_comb begin
+    read_go             = 1'b0;
+    write_possible      = 1'b0;
+    write_possible_idle = 1'b0;
+    if (!rxf_q && command_room) begin
+      read_go = idle_q;
+    end else if (!txe_q) begin
+      write_possible      = word_valid;
+      write_possible_idle = word_valid_idle;
+    end
+  end
+
+  assign write_go = idle_q && write_possible;
 
   always_comb begin
     state_next = state;
-    load_word  = 1'b0;
     case (state)
       IDLE: begin
-        if (!rxf_q && command_room) begin
-          state_next = READ_ENABLE;
-        end else if (word_valid && !txe_q) begin
-          state_next = WRITE_DRIVE;
-          load_word  = 1'b1;
-        end
+        if (read_go)       state_next = READ_ENABLE;
+        else if (write_go) state_next = WRITE_DRIVE;
       end
       WRITE_DRIVE: state_next = WRITE_CHECK;
       WRITE_CHECK: state_next = IDLE;
@@ -112,22 +137,62 @@ module host_bridge (
     endcase
   end
 
+  // Kept, so that idle_q is not merged with the copy for the pins below
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state     <= IDLE;
-      data_held <= '0;
+      state         <= IDLE;
+      idle_q        <= 1'b1;
+      read_enable_q <= 1'b0;
+      reading_q     <= 1'b0;
     end else begin
-      state     <= state_next;
-      data_held <= data_next;
+      state         <= state_next;
+      idle_q        <= state_next == IDLE;
+      read_enable_q <= state_next == READ_ENABLE;
+      reading_q     <= state_next inside {READ_ENABLE, READ_STROBE};
     end
   end
 
-  // Pin values follow the next state
-  assign wr_n_next        = state_next != WRITE_DRIVE;
-  assign rd_n_next        = state_next != READ_STROBE;
-  assign oe_n_next        = !(state_next inside {READ_ENABLE, READ_STROBE, READ_CHECK});
-  assign data_enable_next = state_next inside {WRITE_DRIVE, WRITE_CHECK};
-  assign data_next        = load_word ? word[31:0] : data_held;
+  // --------------------------------------------------------------------------
+  // Pin values at the next edge
+  // --------------------------------------------------------------------------
+  // The data registers load the selected word in every cycle. Their value
+  // reaches the pins only while the tristate registers drive, from the edge
+  // that starts a write to the end of its check cycle, and the selected
+  // word does not change in that time. This keeps the data registers free
+  // of the flags and the state.
+  assign wr_n_next = !write_go;
+  assign rd_n_next = !read_enable_q;
+  assign oe_n_next = !(read_go || reading_q);
+  assign data_next = word[31:0];
+
+  // Tristate values {byte enables, data}. The 36 pins span two banks, so
+  // each takes its own gate and its own copy of the WRITE_DRIVE bit, kept
+  // apart in synthesis, and both are placed beside the pin. The write start
+  // for the pins comes from a copy of idle_q, so that the placer can leave
+  // the sequencer's own write start beside the state register.
+  logic idle_pins_q;
+  logic write_go_pins;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) idle_pins_q <= 1'b1;
+    else     idle_pins_q <= state_next == IDLE;
+  end
+
+  assign write_go_pins = idle_pins_q && write_possible_idle;
+
+  for (genvar pin = 0; pin < 36; pin++) begin : g_drive
+    logic drive_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) drive_copy <= 1'b0;
+      else     drive_copy <= write_go_pins;
+    end
+
+    assign drive_next[pin] = drive_copy || write_go_pins;
+  end
 
   // --------------------------------------------------------------------------
   // Command parser

@@ -10,7 +10,7 @@ module io_bidir #(
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] out_data,
-  input  logic             out_enable,
+  input  logic [WIDTH-1:0] out_enable,
   output logic [WIDTH-1:0] in_data,
   inout  wire  [WIDTH-1:0] pad
 );
@@ -28,7 +28,7 @@ module io_bidir #(
     );
 
     OFS1P3BX u_tristate (
-      .D (!out_enable), .SP (1'b1), .SCLK (clk), .PD (rst), .Q (released)
+      .D (!out_enable[k]), .SP (1'b1), .SCLK (clk), .PD (rst), .Q (released)
     );
 
     BB u_buffer (

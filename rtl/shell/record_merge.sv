@@ -91,33 +91,40 @@ module record_merge
   assign source_valid = from_ctrl ? ctrl_valid : core_valid;
   assign source_data  = from_ctrl ? ctrl_data  : core_data;
 
-  always_comb begin
-    case (index)
-      3'd0:    drop_word = {REC_RING_DROP, 8'h00, DROP_WORDS};
-      3'd1:    drop_word = drop_first_ts[31:0];
-      3'd2:    drop_word = drop_first_ts[63:32];
-      3'd3:    drop_word = drop_records;
-      3'd4:    drop_word = drop_words;
-      3'd5:    drop_word = drop_last_ts[31:0];
-      default: drop_word = drop_last_ts[63:32];
-    endcase
-  end
+  // The drop record's words are picked by an indexed table, which maps to
+  // a balanced mux, and the word goes out under a flag of its own. Data
+  // outside PASS and DROP_RECORD is never taken.
+  logic [31:0] drop_fields [8];
+  logic        sending_drop;
+
+  assign drop_fields[0] = {REC_RING_DROP, 8'h00, DROP_WORDS};
+  assign drop_fields[1] = drop_first_ts[31:0];
+  assign drop_fields[2] = drop_first_ts[63:32];
+  assign drop_fields[3] = drop_records;
+  assign drop_fields[4] = drop_words;
+  assign drop_fields[5] = drop_last_ts[31:0];
+  assign drop_fields[6] = drop_last_ts[63:32];
+  assign drop_fields[7] = drop_last_ts[63:32];
+  assign drop_word      = drop_fields[index];
 
   always_comb begin
     take      = 1'b0;
     out_valid = 1'b0;
-    out_data  = source_data[31:0];
+    out_data  = sending_drop ? drop_word : source_data[31:0];
     if (state == PASS) begin
       out_valid = source_valid && keep;
       take      = source_valid && (out_ready || !keep);
     end else if (state == DROP_RECORD) begin
       out_valid = 1'b1;
-      out_data  = drop_word;
     end
   end
 
-  assign ctrl_ready = take && from_ctrl;
-  assign core_ready = take && !from_ctrl;
+  // Each ready takes only its own source's valid
+  logic pass_open;
+
+  assign pass_open  = state == PASS && (out_ready || !keep);
+  assign ctrl_ready = pass_open && from_ctrl && ctrl_valid;
+  assign core_ready = pass_open && !from_ctrl && core_valid;
 
   // --------------------------------------------------------------------------
   // Record state
@@ -145,13 +152,15 @@ module record_merge
       record_margin <= '0;
       words_ok      <= 1'b0;
       folding       <= 1'b0;
+      sending_drop  <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           index    <= '0;
           position <= '0;
           if (start_drop) begin
-            state <= DROP_RECORD;
+            state        <= DROP_RECORD;
+            sending_drop <= 1'b1;
           end else if (start_record) begin
             from_ctrl     <= ctrl_valid;
             record_words  <= head_words;
@@ -175,7 +184,10 @@ module record_merge
         DROP_RECORD: begin
           if (out_ready) begin
             index <= index + 3'd1;
-            if (index == 3'd6) state <= IDLE;
+            if (index == 3'd6) begin
+              state        <= IDLE;
+              sending_drop <= 1'b0;
+            end
           end
         end
 

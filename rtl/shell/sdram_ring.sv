@@ -189,6 +189,11 @@ module sdram_ring
   end
 
   assign accept    = request_valid && request_ready;
+
+  // The sums start from registers, so accept only selects among them
+  logic [HOST_LOG2+1:0] inflight_read;
+
+  assign inflight_read = inflight + (HOST_LOG2+2)'(request_words);
   assign staged    = reserved - written;
   assign available = written - read;
 
@@ -212,8 +217,12 @@ module sdram_ring
       if (accept && request_write)  written <= written + P'(request_words);
       if (accept && !request_write) read    <= read + P'(request_words);
 
-      inflight <= inflight + ((accept && !request_write) ? (HOST_LOG2+2)'(request_words) : '0)
-                           - (read_valid ? (HOST_LOG2+2)'(1) : '0);
+      case ({accept && !request_write, read_valid})
+        2'b00:   inflight <= inflight;
+        2'b01:   inflight <= inflight - 1'b1;
+        2'b10:   inflight <= inflight_read;
+        default: inflight <= inflight_read - 1'b1;
+      endcase
 
       write_block_left <= 5'd16 - 5'(written[3:0]);
       read_block_left  <= 5'd16 - 5'(read[3:0]);

@@ -102,6 +102,7 @@ module shell_host
   logic [RESPONSE_LOG2:0] unused_fill_7;
   logic [COMMAND_LOG2:0] unused_fill_8;
   logic [COMMAND_LOG2:0] unused_fill_9;
+  logic                  unused_waiting;
 
   // ==========================================================================
   // clk_core: record builder
@@ -146,6 +147,7 @@ module shell_host
   // Crossings into clk_sdram
   // ==========================================================================
   logic        core_side_valid;
+  logic        core_side_waiting;
   logic [32:0] core_side_data;
   logic        core_side_ready;
 
@@ -165,6 +167,7 @@ module shell_host
     .rd_clk    (clk_sdram),
     .rd_rst    (rst_sdram),
     .rd_valid  (core_side_valid),
+    .rd_waiting (core_side_waiting),
     .rd_ready  (core_side_ready),
     .rd_data   (core_side_data),
     .rd_fill   (unused_fill_1)
@@ -175,6 +178,7 @@ module shell_host
   logic                      ctrl_buffer_ready;
   logic [CTRL_BUFFER_LOG2:0] ctrl_buffer_free;
   logic                      ctrl_side_valid;
+  logic                      ctrl_side_waiting;
   logic [32:0]               ctrl_side_data;
   logic                      ctrl_side_ready;
 
@@ -207,6 +211,7 @@ module shell_host
     .rd_clk    (clk_sdram),
     .rd_rst    (rst_sdram),
     .rd_valid  (ctrl_side_valid),
+    .rd_waiting (ctrl_side_waiting),
     .rd_ready  (ctrl_side_ready),
     .rd_data   (ctrl_side_data),
     .rd_fill   (unused_fill_3)
@@ -237,13 +242,15 @@ module shell_host
   logic                 dq_enable;
   logic [15:0]          dq_captured;
 
+  // As the bridge below, the merge is held whole by rst_sdram and takes the
+  // valids without the reset term
   record_merge merge (
     .clk           (clk_sdram),
     .rst           (rst_sdram),
-    .core_valid    (core_side_valid),
+    .core_valid    (core_side_waiting),
     .core_data     (core_side_data),
     .core_ready    (core_side_ready),
-    .ctrl_valid    (ctrl_side_valid),
+    .ctrl_valid    (ctrl_side_waiting),
     .ctrl_data     (ctrl_side_data),
     .ctrl_ready    (ctrl_side_ready),
     .ring_space    (ring_space),
@@ -312,13 +319,15 @@ module shell_host
     .clk        (clk_sdram),
     .rst        (rst_sdram),
     .out_data   (dq_out),
-    .out_enable (dq_enable),
+    .out_enable ({16{dq_enable}}),
     .in_data    (dq_captured),
     .pad        (sdram_dq)
   );
 
   // The forwarded clock is held low until clk_sdram leaves reset, so the
-  // SDRAM never sees the PLL's output before it has locked
+  // SDRAM never sees the PLL's output before it has locked. The reset also
+  // clears the ODDRX1F at once, because its second half is loaded a half
+  // period ahead and would otherwise give one more rising edge.
   logic sdram_clock_on;
 
   always_ff @(posedge clk_sdram or posedge rst_sdram)
@@ -330,7 +339,7 @@ module shell_host
     .D0   (1'b0),
     .D1   (sdram_clock_on),
     .SCLK (clk_sdram),
-    .RST  (1'b0),
+    .RST  (rst_sdram),
     .Q    (sdram_clk)
   );
 
@@ -338,6 +347,7 @@ module shell_host
   // Crossings into clk_host
   // ==========================================================================
   logic        ring_word_valid;
+  logic        ring_word_waiting;
   logic [32:0] ring_word;
   logic        ring_word_ready;
   logic        host_buffer_ready;
@@ -358,6 +368,7 @@ module shell_host
     .rd_clk    (clk_host),
     .rd_rst    (rst_host),
     .rd_valid  (ring_word_valid),
+    .rd_waiting (ring_word_waiting),
     .rd_ready  (ring_word_ready),
     .rd_data   (ring_word),
     .rd_fill   (unused_fill_5)
@@ -368,6 +379,7 @@ module shell_host
   logic                   response_ready;
   logic [RESPONSE_LOG2:0] response_free;
   logic                   response_word_valid;
+  logic                   response_word_waiting;
   logic [32:0]            response_word;
   logic                   response_word_ready;
 
@@ -387,6 +399,7 @@ module shell_host
     .rd_clk    (clk_host),
     .rd_rst    (rst_host),
     .rd_valid  (response_word_valid),
+    .rd_waiting (response_word_waiting),
     .rd_ready  (response_word_ready),
     .rd_data   (response_word),
     .rd_fill   (unused_fill_7)
@@ -401,7 +414,7 @@ module shell_host
   logic [COMMAND_LOG2:0] command_free;
   logic                  host_streaming;
   logic [31:0]           ft_data_next;
-  logic                  ft_enable_next;
+  logic [35:0]           ft_drive_next;
   logic [31:0]           ft_data_q;
   logic                  ft_txe_q;
   logic                  ft_rxf_q;
@@ -409,13 +422,16 @@ module shell_host
   logic                  ft_rd_n_next;
   logic                  ft_oe_n_next;
 
+  // The bridge takes the valids without the reset term, because all its
+  // registers are held by rst_host and it can take no word in reset. This
+  // keeps the reset's large net out of the pin logic.
   host_bridge bridge (
     .clk            (clk_host),
     .rst            (rst_host),
-    .response_valid (response_word_valid),
+    .response_valid (response_word_waiting),
     .response_data  (response_word),
     .response_ready (response_word_ready),
-    .ring_valid     (ring_word_valid),
+    .ring_valid     (ring_word_waiting),
     .ring_data      (ring_word),
     .ring_ready     (ring_word_ready),
     .command_valid  (command_push),
@@ -423,7 +439,7 @@ module shell_host
     .command_room   (command_free >= (COMMAND_LOG2+1)'(2)),
     .streaming        (host_streaming),
     .data_next        (ft_data_next),
-    .data_enable_next (ft_enable_next),
+    .drive_next       (ft_drive_next),
     .data_in_q        (ft_data_q),
     .txe_q            (ft_txe_q),
     .rxf_q            (ft_rxf_q),
@@ -459,7 +475,7 @@ module shell_host
     .clk        (clk_host),
     .rst        (rst_host),
     .out_data   (ft_data_next),
-    .out_enable (ft_enable_next),
+    .out_enable (ft_drive_next[31:0]),
     .in_data    (ft_data_q),
     .pad        (ft_data)
   );
@@ -474,7 +490,7 @@ module shell_host
     .clk        (clk_host),
     .rst        (rst_host),
     .out_data   (4'hF),
-    .out_enable (ft_enable_next),
+    .out_enable (ft_drive_next[35:32]),
     .in_data    (unused_be),
     .pad        (ft_be)
   );
@@ -505,6 +521,7 @@ module shell_host
     .rd_clk    (clk_ctrl),
     .rd_rst    (1'b0),
     .rd_valid  (command_valid),
+    .rd_waiting (unused_waiting),
     .rd_ready  (command_ready),
     .rd_data   (command_data),
     .rd_fill   (unused_fill_9)
@@ -677,7 +694,8 @@ module shell_host
   // Unused
   // --------------------------------------------------------------------------
   logic unused;
-  assign unused = ^{ts_now, unused_be, core_buffer_ready, ctrl_buffer_ready, host_buffer_ready,
+  assign unused = ^{ts_now, unused_be, unused_waiting, ring_word_valid, response_word_valid,
+                    core_side_valid, ctrl_side_valid, core_buffer_ready, ctrl_buffer_ready, host_buffer_ready,
                     response_ready, command_push_ready, ft_wakeup_n, ft_gpio, unused_fill_1, unused_fill_2, unused_fill_3, unused_fill_4, unused_fill_5, unused_fill_6, unused_fill_7, unused_fill_8, unused_fill_9};
 
 endmodule
