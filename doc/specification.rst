@@ -2090,13 +2090,13 @@ listed until its fix lands and a test covers it.
                                                                              only.
    K13   The crossings and the ring cannot carry records above 512 words,    The page cap stays at 4 pages (262 words),
          while the review sized the path for 518-word L2CAP records.         and longer SDUs pass as L2CAP_FRAG records.
-   K15   In the pin harness with the reworked host side                     Both clocks meet their own frequencies (100
-         (flow/shell_alone.py, commit 92d376f with uncommitted rtl/shell    and 125 MHz) but not the margin of a third,
-         changes, seeds 1 to 4), clk_core meets 117 MHz on every seed       and K15 stays open. clk_host is limited by the
-         (119.56 to 125.57 MHz). clk_host reaches 100.50 to 112.92 MHz      bridge's next-state decode into the data and
-         against 133 MHz and clk_sdram 157.48 to 164.58 MHz against 166.5   byte-enable I/O-cell registers (1.76 ns of
-         MHz. Neither meets its margin on any seed.                         logic, 7.10 to 8.20 ns of routing) and keeps
-                                                                            0.5% at 100 MHz on seed 1.
+   K15   In the pin harness (flow/shell_alone.py, shell of commit fc24b26,  clk_host misses its margin on seeds 1 and 4
+         seeds 1 to 4), clk_sdram reaches 167.00, 163.67, 171.26 and        and clk_sdram on seed 2. The limits are the
+         166.89 MHz against 166.5 MHz, and clk_host 129.43, 140.57, 138.50  flag's route to 36 tristate registers in two
+         and 132.50 MHz against 133 MHz, with clk_core met. Seed 3 meets    banks (6.4 to 6.6 ns of routing), which the
+         both. The bridge's pin decode is registered with a tristate gate   protocol cannot take a clock earlier, and
+         per pin, and only the start of an access reads the flags.          rst_sdram into request_ready. In the full
+                                                                            device both clocks meet on every seed.
    K16   The shell placement is reused, but the routing from the pads is     Routed pad delays differ by up to 0.50 ns
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
@@ -2117,11 +2117,9 @@ listed until its fix lands and a test covers it.
          C4 and B2 are made and F1 in part. C1, C2, F2 and F3 change a      above 1.5 times their estimates.
          schedule and are not made, and B1 would save at most 200 LUT4
          after B2.
-   K24   The ODDRX1F that forwards sdram_clk has its reset tied low, so     COMMAND INHIBIT is on the pins at that edge,
-         one rising edge follows the assertion of a clk_sdram reset         so the SDRAM sees no command. The top-level
-         before the pin stays low.                                          reset cases list the check as a known miss.
-                                                                            The fix (RST from rst_sdram) changes the
-                                                                            shell and waits for its next placement.
+   K24   The ODDRX1F that forwarded sdram_clk had its reset tied low, so    Closed. RST comes from rst_sdram, and the
+         one rising edge followed the assertion of a clk_sdram reset.       reset cases pass every check on both builds
+                                                                            (commit fc24b26).
    K25   The export build cannot read an encrypted connection update and    Each encrypted update costs the export build
          re-acquires the link after three stray events of the new           three to five events, as in the model. A
          schedule, so busy96, with seven such updates, follows 1,222 of     match on two stray events would raise the
