@@ -981,7 +981,7 @@ table.
    3     6:0     Slot
    \     10:8    Reason, 0 period, 1 half range, 2 request, 3 release, 4 request for a free slot
    \     14:12   Generation of the slot
-   \     31:16   Event counter of the slot's last closed event
+   \     31:16   Event counter of the slot's last closed or skipped event
    4     31:0    Access address
    5     15:0    Events closed
    \     31:16   Events missed (closed without an anchor)
@@ -1015,20 +1015,25 @@ receiver is its sum divided by its count of good packets. The current run of
 missed events is kept across reports, and the longest run restarts at zero
 with each report. A report with reason 4 has a zero access address, counter
 and counts, with the least RSSI at 255. The generation changes when a slot
-is created and when its release report is written, so the reports of one
-connection carry one generation. The report reasons are listed in the
-following table.
+is created and when it is released, so the reports of one connection carry
+one generation. The release report holds the event that released the slot,
+the final miss of a supervision timeout among them. Periodic reports keep
+their own count of closed events, so a request or a half-range report between
+them does not move them. The report reasons are listed in the following
+table.
 
 .. table:: CONN_STATS reasons
 
    ======  ============  ===================================================================
    Reason  Name          Issued
    ======  ============  ===================================================================
-   0       period        by the closed event that brings events closed to STATS_PERIOD
+   0       period        by the closed event that completes STATS_PERIOD events since the
+                         slot's creation or its previous periodic report
    1       half range    by the update that brings a count to half its range
    2       request       on a STATS_REQUEST write naming an active slot
    3       release       when the slot is released, ahead of its PHY_LEFT and CONN_RELEASE
-   4       free          on a STATS_REQUEST write naming a free slot
+   4       free          on a STATS_REQUEST write naming a free slot, or a slot whose CREATE has
+                         not yet reached the block
    ======  ============  ===================================================================
 
 L2CAP records
@@ -1178,10 +1183,12 @@ order is correct and a testbench must accept both.
                                                   stage, and until a used-channel list build on the slot has ended.
    Follower sources ready in one cycle            Issue priority is RESUME, scan hit, packet path. A blocked scan hit is found
                                                   again on a later sweep.
-   Statistics report and update of one slot in    The report takes the row as it was before the update, and the update lands in
-   one cycle                                      the next report. No update is lost or counted twice.
-   Release report and a later update of the       The update is counted in STATS_LATE, never in the row of the slot's next
-   released connection                            connection.
+   Periodic report and packet or MIC update of    The event counts of a periodic report are those up to its CLOSE. A packet or MIC
+   its slot                                       update that reaches the block after that CLOSE and before the report's row
+                                                  read can land in either report. No update is lost or counted twice.
+   Release of a slot and a packet or MIC update   An update that reaches the block in the clock of the release or before is
+   of it                                          counted in the release report. A later one is counted in STATS_LATE, never in
+                                                  the row of the slot's next connection.
    STATS_REQUEST during the row sweep after a     Acknowledged at once and served when the sweep ends, also in the first cycle
    clk_core reset                                 after the reset ends.
    Packet and clock gap end                       No descriptor is taken from the combiner while RESUME runs, and RESUME waits
