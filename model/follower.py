@@ -18,6 +18,14 @@ RANGE_STEP = 659_600                 # 7.5 ms at 550 ppm fast
 SEARCH_LIMIT = 4_096                 # K, the events counted from the sync point
 TRACKING_TIMEOUT = 32 * 88_000_000   # 32 s, the longest supervision timeout
 FALSE_MATCH_INVERSE = 1_000          # K / N^s must stay below 1 / 1,000
+UPDATE_MATCH_INVERSE = 256           # K x D / N^2 of two starts after an unread update
+UPDATE_SPAN = 36                     # longest counter range searched after an unread update
+UPDATE_SLACK = WINDOW_BASE + 88      # old interval less this and I / 1,024 reaches c_sync + 1
+UPDATE_LENGTH = 16                   # LL_CONNECTION_UPDATE_IND and its MIC
+DIVISORS = 4                         # interval divisors tried on two to four starts
+PROVISIONAL_LEAD = 6 * UNIT_SAMPLES - 6_600  # 7.5 ms less its widening at 550 ppm
+PROVISIONAL_ENTRIES = 4              # events after a provisional counter that may apply
+PASS_OVERHEAD = 128                  # clocks of a further divisor pass
 EVALUATION_CAP = 4_096               # channel evaluations of one attempt
 ATTEMPT_OVERHEAD = 512               # clocks of an attempt besides its evaluations
 STARTS_KEPT = 16
@@ -53,6 +61,7 @@ CTRL_TERMINATE = "terminate"
 CTRL_START_ENC = "start_enc"
 CTRL_PAUSE_ENC = "pause_enc"
 CTRL_MAP_UNKNOWN = "map_unknown"
+CTRL_CONN_UNKNOWN = "conn_unknown"
 
 OP_OPEN = "open"
 OP_CLOSE = "close"
@@ -92,6 +101,8 @@ def csa1_mapped(unmapped, chan_map):
 def control_kind(pdu, encrypted, counter):
     length = pdu[1]
     if encrypted:
+        if length == UPDATE_LENGTH:
+            return (CTRL_CONN_UNKNOWN, None, None)
         return (CTRL_MAP_UNKNOWN, None, None) if length == 12 else None
 
     def byte(k):
@@ -172,6 +183,9 @@ class Slot:
         self.unanchored = 0
         self.unchecked = False
         self.reacquire = False
+        self.update = False
+        self.update_next = False
+        self.provisional = False
         self.wrong = 0
         self.unmapped = self.hop
         self.counter = 0
@@ -280,13 +294,15 @@ class Follower:
         self.stats = {"created": 0, "released": 0, "insert_failed": 0, "no_slot": 0,
                       "missed": 0, "desync": 0, "outside": 0, "reacquire": 0, "phy_left": 0,
                       "labelled": 0, "events": 0, "decrypted": 0, "mic_fail": 0,
-                      "recovered": 0, "attempts": 0, "capped": 0, "late": 0}
+                      "recovered": 0, "attempts": 0, "capped": 0, "late": 0,
+                      "provisional": 0}
 
         # recovery engine, with each waiting slot's request time, request and clocks
         self.engine_queue = {}
         self.engine_free = 0
         self.engine_last = -1
         self.engine_grants = []
+        self.attempt_passes = 1
 
     # ------------------------------------------------------------------------
     # Scan, OPEN and CLOSE
@@ -562,7 +578,7 @@ class Follower:
         # A recovered schedule applies from the slot's next event start, and
         # only when that start fits it
         applied = self.recover and slot.armed is not None and newer \
-            and self._is_start(slot, packet) and self._apply(slot, packet)
+            and self._is_start(slot, packet) and self._apply(slot, packet, in_window)
 
         # event and direction
         first = late_first = outside = accept = reanchor = False
@@ -625,7 +641,7 @@ class Follower:
 
         # With recovery, a new schedule that falls into the old windows must
         # not end re-acquisition, so only an anchor without DESYNC does
-        if accept and not desync:
+        if accept and not desync and not slot.provisional:
             slot.reacquire = False
 
         # Stray events. A packet after the previous event closed without a
@@ -635,7 +651,7 @@ class Follower:
             opens = True
             stray = outside or desync
             slot.wrong = min(slot.wrong + 1, WRONG_LIMIT) if stray else 0
-        if stray and slot.wrong == WRONG_LIMIT:
+        if stray and (slot.wrong == WRONG_LIMIT or (slot.update and self.recover)):
             slot.reacquire = True
             slot.wrong = 0
             self.stats["reacquire"] += 1
@@ -746,6 +762,8 @@ class Follower:
             slot.tracking = False
             slot.starts = []
             slot.armed = None
+            slot.update = slot.update or slot.update_next
+            slot.update_next = False
         if not slot.tracking or not newer:
             return
         if not began and not self._is_start(slot, packet):
@@ -757,23 +775,46 @@ class Follower:
         if slot.reacquire:
             self._request(slot)
 
-    def _apply(self, slot, packet):
+    def _apply(self, slot, packet, in_window):
         self._engine(self.now)
         result, slot.armed = slot.armed, None
         offset = packet.ts - result["window_start"]
-        if not 0 <= offset <= result["window_width"]:
+        provisional = result["units"] is None
+        if offset < 0 or (not provisional and offset > result["window_width"]):
             return False
-        if result["counter"] is not None and packet.chan != result["channel"]:
+        entry = 0
+        if provisional:
+            entry = next((k for k, chan in enumerate(result["channels"])
+                          if chan is not None and chan == packet.chan), None)
+            if entry is None:
+                return False
+        elif result["channel"] is not None and packet.chan != result["channel"]:
             return False
         if result["ready"] is None or result["ready"] > self.now:
             self.stats["late"] += 1
             return False
+        if result["counter"] is not None:
+            slot.counter = (result["counter"] + entry) & 0xFFFF
+            slot.unmapped = result["unmapped"] if not provisional else result["unmapped_list"][entry]
+            slot.counter_modulo = result["modulo"]
+
+        # A provisional counter keeps the slot in re-acquisition on its old
+        # interval, and the start it applied at gives the interval next
+        if provisional:
+            kept = slot.reacquire, slot.sync_point, slot.confirmed
+            self._reanchor(slot, packet.ts)
+            slot.reacquire, slot.sync_point, slot.confirmed = kept
+            slot.provisional = True
+            self.stats["provisional"] += 1
+            return True
+
+        # An update heard during the search waits for the next schedule
+        changed = result["changed"] or not in_window
+        slot.update = slot.update_next or (slot.update and not changed)
+        slot.update_next = False
+        slot.provisional = False
         slot.interval = result["units"] * UNIT_SAMPLES
         slot.timeout = TRACKING_TIMEOUT
-        if result["counter"] is not None:
-            slot.counter = result["counter"]
-            slot.unmapped = result["unmapped"]
-            slot.counter_modulo = result["modulo"]
         slot.tracking = False
         slot.starts = []
         slot.wrong = 0
@@ -796,7 +837,8 @@ class Follower:
         slot.request += 1
         waiting = self.engine_queue.get(slot.index)
         since = self.now if waiting is None else waiting[0]
-        clocks = ATTEMPT_OVERHEAD + min(evaluations, EVALUATION_CAP)
+        passes = self.attempt_passes
+        clocks = ATTEMPT_OVERHEAD + min(evaluations, EVALUATION_CAP) + (passes - 1) * PASS_OVERHEAD
         self.engine_queue[slot.index] = (since, slot.request, clocks)
         if result is not None:
             result["request"] = slot.request
@@ -825,8 +867,11 @@ class Follower:
     # the stepped one is then kept.
     def _attempt(self, slot):
         self.stats["attempts"] += 1
+        self.attempt_passes = 1
         starts = list(slot.starts)
-        while len(starts) >= 3:
+        least = 1 if slot.update else 3
+        units = []
+        while len(starts) >= least:
             units = []
             for (t0, _, _), (t1, _, _) in zip(starts, starts[1:]):
                 spacing = t1 - t0
@@ -839,7 +884,7 @@ class Follower:
             if len(units) < len(starts) - 1:
                 starts = starts[len(units) + 1:]
                 continue
-            base = min(units)
+            base = min(units, default=0)
             if any(u % base for u in units):
                 starts = starts[1:]
                 continue
@@ -854,62 +899,119 @@ class Follower:
         widening = WINDOW_BASE + ((interval * slot.widen_factor) >> 20)
         result = {"units": base, "counter": None, "channel": None, "unmapped": None,
                   "modulo": False, "window_start": starts[-1][0] + interval - widening,
-                  "window_width": 2 * widening}
-        if slot.unchecked or not slot.csa_known:
-            return result, 0
-
+                  "window_width": 2 * widening, "changed": interval != slot.interval}
         c_sync, t_sync, unmapped_sync = slot.sync
         t_first, _, c_step = starts[0]
+        if slot.unchecked or not slot.csa_known:
+            if len(starts) < 3:
+                return None, 0
+            # After an unread update the first start is the instant event when
+            # it was labelled c_sync + 1 and the interval did not shrink
+            if slot.update and c_step == (c_sync + 1) & 0xFFFF and interval >= slot.interval:
+                following = (c_step + offsets[-1] + 1) & 0xFFFF
+                result.update(counter=following, unmapped=(unmapped_sync + (
+                    (following - c_sync) & 0xFFFF) * slot.hop) % 37)
+            return result, 0
+
         used = bin(slot.chan_map).count("1")
         channels = [chan for _, chan, _ in starts]
+        # c_sync itself is a candidate, for a sync point moved one event
+        # ahead by two chance matches in a row. After an unread update the
+        # old schedule holds up to event c_sync + 1, which lies at least the
+        # old interval less its widening after the sync point.
+        span = min(SEARCH_LIMIT, 2 + (t_first - t_sync) // RANGE_STEP)
+        if slot.update:
+            lead = slot.interval - (slot.interval >> 10) - UPDATE_SLACK
+            span = min(SEARCH_LIMIT, 1 + max(0, t_first - t_sync - lead) // RANGE_STEP)
+        ranged = slot.update and span <= UPDATE_SPAN
+        if len(starts) < 3 and not ranged:
+            return None, 0
         if slot.csa2:
-            # c_sync itself is a candidate, for a sync point moved one event
-            # ahead by two chance matches in a row
-            span = min(SEARCH_LIMIT, 2 + (t_first - t_sync) // RANGE_STEP)
-            candidates = range(c_sync, c_sync + 1 + span)
+            candidates = range(c_sync + ranged, c_sync + 1 + span)
 
             def channel(c, k):
                 return link.csa2_channel((c + k) & 0xFFFF, slot.ident, slot.chan_map)
         else:
-            # CSA #1 repeats every 37 events, so the counter is known modulo 37
-            candidates = range(37)
+            # CSA #1 repeats every 37 events, so the counter is known modulo
+            # 37, except within a range of at most 37 events
+            candidates = range(1, 1 + span) if ranged else range(37)
 
             def channel(r, k):
                 return csa1_mapped((unmapped_sync + (r + k) * slot.hop) % 37, slot.chan_map)
 
-        if FALSE_MATCH_INVERSE * len(candidates) >= used ** len(channels):
+        # One start is a hint that a second start must confirm among four
+        # entries. Two to four starts also try the interval divisors when
+        # their bound allows.
+        def bounded(hypotheses):
+            if len(starts) == 1:
+                return UPDATE_MATCH_INVERSE * PROVISIONAL_ENTRIES * hypotheses < used ** 2
+            if len(starts) == 2:
+                return UPDATE_MATCH_INVERSE * hypotheses < used ** 2
+            return FALSE_MATCH_INVERSE * hypotheses < used ** len(channels)
+
+        divisors = [1]
+        if ranged and 2 <= len(starts) <= DIVISORS:
+            divisors = [d for d in range(1, DIVISORS + 1) if base % d == 0 and base >= 6 * d]
+            if not bounded(len(candidates) * len(divisors)):
+                divisors = [1]
+        if not bounded(len(candidates) * len(divisors)):
             return None, 0
 
         # Each candidate is tested from the oldest start on until its first
-        # mismatch, so the count does not depend on the order of candidates
+        # mismatch, so the count does not depend on the order of candidates.
+        # Every divisor is tried, and one match over all of them is needed.
         evaluations = 0
         found = []
-        for c in candidates:
-            for k, chan in zip(offsets, channels):
-                evaluations += 1
-                if channel(c, k) != chan:
-                    break
-            else:
-                found.append(c)
+        for divisor in divisors:
+            for c in candidates:
+                for k, chan in zip(offsets, channels):
+                    evaluations += 1
+                    if channel(c, k * divisor) != chan:
+                        break
+                else:
+                    found.append((c, divisor))
+        self.attempt_passes = len(divisors)
         if evaluations > EVALUATION_CAP:
             self.stats["capped"] += 1
             return None, evaluations
         if len(found) != 1:
             return None, evaluations
+        found, divisor = found[0]
+        if divisor != 1:
+            offsets = [k * divisor for k in offsets]
+            interval = base // divisor * UNIT_SAMPLES
+            widening = WINDOW_BASE + ((interval * slot.widen_factor) >> 20)
+            result.update(units=base // divisor, window_start=starts[-1][0] + interval - widening,
+                          window_width=2 * widening, changed=interval != slot.interval)
 
         if slot.csa2:
-            counter = found[0] + offsets[-1]
+            counter = found + offsets[-1]
+        elif ranged:
+            counter = c_sync + found + offsets[-1]
         else:
             # The counter of the first start that is nearest to its stepped
             # counter among those with the residue found
-            distance = (((c_step - c_sync) & 0xFFFF) - found[0]) % 37
+            distance = (((c_step - c_sync) & 0xFFFF) - found) % 37
             first = c_step - distance if distance <= 18 else c_step + 37 - distance
             counter = first + offsets[-1]
+
+        def unmapped_of(c):
+            return (unmapped_sync + ((c - c_sync) & 0xFFFF) * slot.hop) % 37
+
         following = (counter + 1) & 0xFFFF
-        unmapped = (unmapped_sync + ((following - c_sync) & 0xFFFF) * slot.hop) % 37
-        result.update(counter=following, unmapped=unmapped, modulo=not slot.csa2,
-                      channel=link.csa2_channel(following, slot.ident, slot.chan_map)
-                      if slot.csa2 else csa1_mapped(unmapped, slot.chan_map))
+        result.update(counter=following, unmapped=unmapped_of(following),
+                      modulo=not slot.csa2 and not ranged,
+                      channel=channel(found, offsets[-1] + 1))
+
+        # One start: the counters of the next four events, each applied at the
+        # first start on its channel
+        if len(starts) == 1:
+            ahead = [channel(found, k) for k in range(1, PROVISIONAL_ENTRIES + 1)]
+            ahead = [chan if ahead.count(chan) == 1 else None for chan in ahead]
+            result.update(units=None, window_start=t_first + PROVISIONAL_LEAD, window_width=None,
+                          channel=ahead[0], channels=ahead,
+                          unmapped_list=[unmapped_of(following + k)
+                                         for k in range(PROVISIONAL_ENTRIES)])
         return result, evaluations
 
     # ------------------------------------------------------------------------
@@ -950,6 +1052,10 @@ class Follower:
             slot.enc_on = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
         elif what == CTRL_MAP_UNKNOWN:
             slot.unchecked = slot.unchecked or not slot.readable
+        elif what == CTRL_CONN_UNKNOWN:
+            if direction == DIR_CENTRAL and not slot.readable:
+                slot.update_next = slot.update_next or slot.tracking
+                slot.update = slot.update or not slot.tracking
         else:
             self._update(slot, what, instant, fields)
 
@@ -957,6 +1063,8 @@ class Follower:
         kind = {CTRL_MAP: PEND_MAP, CTRL_CONN: PEND_CONN, CTRL_PHY: PEND_PHY}[what]
         if kind == PEND_MAP:
             slot.unchecked = False
+        if kind == PEND_CONN:
+            slot.update = slot.update_next = False
         update = dict(fields, kind=kind, instant=instant)
         if _signed16(instant - slot.counter) > 0:
             slot.pending = update

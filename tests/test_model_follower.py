@@ -332,8 +332,10 @@ def test_three_stray_events_start_reacquisition():
     assert harness.follower.stats["reacquire"] == 1 and slot.reacquire
 
 
-def encrypted_update_run(fields, build="export"):
-    """30 ms link, encrypted update to 60 ms with WinOffset 0 at instant 3."""
+def encrypted_update_run(fields, build="export", length=16):
+    """30 ms link, encrypted update to 60 ms with WinOffset 0 at instant 3.
+    An encrypted control PDU of another length than 16 is not taken for an
+    update, and the slot keeps the rule of three stray events."""
     harness = Harness(build=build, recover=True)
     harness.create(fields, adv_chsel=fields["chsel"])
     slot = harness.slot()
@@ -344,7 +346,7 @@ def encrypted_update_run(fields, build="export"):
     for counter, anchor in enumerate(anchors):
         chan = slot.channel_of(counter)
         central = data_packet(fields, anchor, chan, sn=counter & 1, nesn=counter & 1, llid=3,
-                              payload=bytes(16)) if counter == 1 else \
+                              payload=bytes(length)) if counter == 1 else \
             data_packet(fields, anchor, chan, sn=counter & 1, nesn=counter & 1)
         reply_llid, reply = (3, bytes([link.LL_START_ENC_REQ])) if counter == 0 else (1, b"")
         reply = data_packet(fields, chained(central), chan, sn=counter & 1,
@@ -357,7 +359,7 @@ def encrypted_update_run(fields, build="export"):
 
 def test_reacquisition_finds_interval_and_counter():
     fields = request(aa=0x5A3C9671, interval=24, timeout=300)
-    harness, slot, labelled = encrypted_update_run(fields)
+    harness, slot, labelled = encrypted_update_run(fields, length=17)
     assert slot.algorithm == CSA2
     assert labelled[1].flags & (1 << records.PKT_ENCRYPTED)
     assert all(slot.channel_of(c + 1) != slot.channel_of(c + 2) for c in range(3, 8))
@@ -375,7 +377,7 @@ def test_reacquisition_finds_interval_and_counter():
 
 def test_reacquisition_csa1_counter_modulo_37():
     fields = request(aa=0x3B7A61C5, chsel=0, hop=7, interval=24, timeout=300)
-    harness, slot, labelled = encrypted_update_run(fields)
+    harness, slot, labelled = encrypted_update_run(fields, length=17)
     assert slot.algorithm == CSA1 and harness.follower.stats["recovered"] == 1
     assert slot.counter_modulo and slot.interval == 48 * UNIT
     assert [(p.event_counter, p.flags) for p in labelled[6:]] == [(9, DESYNC), (7, 0), (8, 0)]
@@ -385,7 +387,7 @@ def test_reacquisition_after_a_chance_channel_match():
     # The first event at 60 ms meets the channel of the old schedule. Its
     # counter is wrong, and the sync point must not move to it.
     fields = request(aa=0x9F767C45, interval=24, timeout=300)
-    harness, slot, labelled = encrypted_update_run(fields)
+    harness, slot, labelled = encrypted_update_run(fields, length=17)
     assert [(p.event_counter, p.flags) for p in labelled[4:8]] == [(5, 0), (7, DESYNC),
                                                                     (9, DESYNC), (11, DESYNC)]
     assert harness.follower.stats["recovered"] == 1

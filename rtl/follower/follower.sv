@@ -102,7 +102,8 @@ module follower
     CTRL_START_ENC   = 4'd5,
     CTRL_PAUSE_ENC   = 4'd6,
     CTRL_MAP_UNKNOWN = 4'd7,
-    CTRL_REPLACE     = 4'd8
+    CTRL_REPLACE     = 4'd8,
+    CTRL_CONN_UNKNOWN = 4'd9
   } control_e;
 
   // Read at stage 1, written at stage 9
@@ -126,6 +127,9 @@ module follower
     logic [2:0]  unanchored;
     logic        unchecked;
     logic        reacquire;
+    logic        update;
+    logic        update_next;
+    logic        provisional;
     logic [1:0]  wrong;
     logic [5:0]  unmapped;
     logic [15:0] counter;
@@ -171,6 +175,8 @@ module follower
     logic [28:0]   interval;
     logic          counter_valid;
     logic          modulo;
+    logic          provisional;
+    logic          changed;
   } schedule_t;
 
   typedef struct packed {
@@ -287,6 +293,8 @@ module follower
     logic              newer;
     logic              start_test;
     logic              fits;
+    logic [15:0]       fit_counter;
+    logic [5:0]        fit_unmapped;
     logic              step;
     logic [TW-1:0]     advance;
     logic [15:0]       count_step;
@@ -670,7 +678,13 @@ module follower
   logic [1:0]        engine_staged;
   logic [SLOT_W-1:0] resume_slot_next, request_slot;
 
-  assign resume_slot_next = (resume_slot == SLOT_W'(SLOTS - 1)) ? '0 : resume_slot + 1'b1;
+  // The slot after resume_slot, kept in a flip-flop of its own so that the
+  // interlock compare of the next RESUME candidate starts from a register
+  always_ff @(posedge clk) begin
+    if (rst)                                         resume_slot_next <= SLOT_W'(1);
+    else if (resume_slot_next == SLOT_W'(SLOTS - 1)) resume_slot_next <= '0;
+    else                                             resume_slot_next <= resume_slot_next + 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     resume_candidate       <= resume_todo[SW'(resume_slot_next)]
@@ -823,6 +837,8 @@ module follower
     .fetch_seen           (s[3].valid && s[3].op == OP_ENGINE && !s[3].engine_write),
     .fetch_active         (s[3].st.active),
     .fetch_reacquire      (s[3].st.reacquire),
+    .fetch_update         (s[3].st.update),
+    .fetch_interval       (s[3].cf.interval),
     .fetch_csa2           (s[3].st.csa2),
     .fetch_checked        (s[3].st.csa_known && !s[3].st.unchecked),
     .fetch_sequence       (s[3].st.start_sequence),
@@ -844,6 +860,8 @@ module follower
     .result_interval      (recover_result.interval),
     .result_counter_valid (recover_result.counter_valid),
     .result_modulo        (recover_result.modulo),
+    .result_provisional   (recover_result.provisional),
+    .result_changed       (recover_result.changed),
     .result_sequence      (recover_sequence),
     .attempt_done         (),
     .attempt_clocks       (),
@@ -907,8 +925,16 @@ module follower
   always_ff @(posedge clk) begin
     logic [TW-1:0] previous_sum;
     logic          step, allowed;
+    logic [3:0]    hit;
+    logic [1:0]    entry;
     s[5] <= s[4];
     previous_sum = s[4].d_start + TW'(s[4].wn.prev_span);
+
+    // A provisional result has no end and four entries, the first equal one
+    // taken. CHAN_NONE as a full result's channel takes any channel.
+    hit   = {s[4].channel == s[4].rs.interval[17:12], s[4].channel == s[4].rs.interval[11:6],
+             s[4].channel == s[4].rs.interval[5:0], s[4].channel == s[4].rs.channel};
+    entry = (hit[0] || !s[4].rs.provisional) ? 2'd0 : hit[1] ? 2'd1 : hit[2] ? 2'd2 : 2'd3;
 
     s[5].in_current  <= !s[4].d_start[TW-1];
     s[5].in_window   <= !s[4].d_start[TW-1] && s[4].d_start <= TW'(s[4].wn.window_width);
@@ -916,8 +942,16 @@ module follower
     s[5].newer       <= !s[4].d_heard[TW-1];
     s[5].start_test  <= s[4].channel != s[4].st.prev_channel
                         || (!s[4].d_chain[TW-1] && s[4].d_chain > TW'(START_LIMIT));
-    s[5].fits        <= !s[4].d_apply[TW-1] && s[4].d_apply <= TW'(s[4].rs.window_width)
-                        && (!s[4].rs.counter_valid || s[4].channel == s[4].rs.channel);
+    s[5].fits        <= !s[4].d_apply[TW-1]
+                        && (s[4].rs.provisional || s[4].d_apply <= TW'(s[4].rs.window_width))
+                        && (!s[4].rs.counter_valid
+                            || (s[4].rs.provisional ? |hit
+                                : hit[0] || s[4].rs.channel == CHAN_NONE));
+    s[5].fit_counter  <= s[4].rs.counter + 16'(entry);
+    s[5].fit_unmapped <= entry == 2'd0 ? s[4].rs.unmapped
+                       : entry == 2'd1 ? s[4].rs.window_width[5:0]
+                       : entry == 2'd2 ? s[4].rs.window_width[11:6]
+                       : s[4].rs.window_width[17:12];
     s[5].close_time  <= s[4].open_end + TW'(DECIDE);
     s[5].chained     <= (s[4].d_chain + TW'(CHAIN_TOLERANCE)) <= TW'(2 * CHAIN_TOLERANCE);
 
@@ -1011,22 +1045,33 @@ module follower
       if (l.recovered) begin
         l.reanchor      = 1'b1;
         l.accept        = 1'b0;
-        l.label_counter = l.rs.counter_valid ? l.rs.counter : st.counter;
+        l.label_counter = l.rs.counter_valid ? l.fit_counter : st.counter;
         l.label_dir     = DIR_CENTRAL;
         l.outside       = 1'b0;
         l.first_packet  = 1'b1;
         l.predicted     = CHAN_NONE;
         if (l.rs.counter_valid) begin
-          st.counter  = l.rs.counter;
-          st.unmapped = l.rs.unmapped;
+          st.counter  = l.fit_counter;
+          st.unmapped = l.fit_unmapped;
           st.modulo   = l.rs.modulo;
         end
-        l.cf.interval   = l.rs.interval;
-        st.reacquire    = 1'b0;
-        st.tracking     = 1'b0;
-        st.start_count  = '0;
-        st.wrong        = 2'd0;
-        st.confirmed    = 1'b1;
+
+        // A provisional counter keeps the search and the old interval. A
+        // full result keeps an unread update only while the schedule is the
+        // old one.
+        if (l.rs.provisional) begin
+          st.provisional = 1'b1;
+        end else begin
+          l.cf.interval   = l.rs.interval;
+          st.reacquire    = 1'b0;
+          st.tracking     = 1'b0;
+          st.start_count  = '0;
+          st.wrong        = 2'd0;
+          st.confirmed    = 1'b1;
+          st.update       = st.update_next || (st.update && !l.rs.changed && l.in_window);
+          st.update_next  = 1'b0;
+          st.provisional  = 1'b0;
+        end
         st.established  = 1'b1;
         st.open         = 1'b1;
         st.anchored     = 1'b1;
@@ -1050,9 +1095,13 @@ module follower
           st.pend_kind    = l.control == CTRL_MAP  ? PEND_MAP
                           : l.control == CTRL_CONN ? PEND_CONN : PEND_PHY;
           st.pend_instant = l.instant;
-          l.apply         = $signed(l.instant - st.counter) <= 0;
+          l.apply         = $signed(l.instant - l.st.counter) <= 0;
           st.pending      = !l.apply;
           if (l.control == CTRL_MAP) st.unchecked = 1'b0;
+          if (l.control == CTRL_CONN) begin
+            st.update      = 1'b0;
+            st.update_next = 1'b0;
+          end
         end
         CTRL_TERMINATE:   st.terminate = 1'b1;
         CTRL_START_ENC: begin
@@ -1067,6 +1116,11 @@ module follower
         // Once ccm has returned a decrypted control PDU of this slot, it reads
         // the slot's map updates itself
         CTRL_MAP_UNKNOWN: if (!st.readable) st.unchecked = 1'b1;
+        // An update heard while tracking waits for the end of the search
+        CTRL_CONN_UNKNOWN: if (!st.readable) begin
+          if (st.tracking) st.update_next = 1'b1;
+          else             st.update      = 1'b1;
+        end
         default: ;
       endcase
     end
@@ -1115,7 +1169,7 @@ module follower
 
       // Only an anchor without DESYNC ends re-acquisition, so that a new
       // schedule falling into the old windows does not
-      if (l.accept && !desync) st.reacquire = 1'b0;
+      if (l.accept && !desync && !st.provisional) st.reacquire = 1'b0;
 
       // Stray events, three in a row start re-acquisition
       opens = (l.first_packet || l.late_first) && !l.reanchor && st.established && !st.reacquire;
@@ -1123,7 +1177,7 @@ module follower
       if (opens)
         st.wrong = stray ? ((st.wrong == 2'(WRONG_LIMIT)) ? st.wrong : st.wrong + 2'd1) : 2'd0;
 
-      l.start_reacquire = stray && st.wrong == 2'(WRONG_LIMIT);
+      l.start_reacquire = stray && (st.wrong == 2'(WRONG_LIMIT) || st.update);
       if (l.start_reacquire) begin
         st.reacquire = 1'b1;
         st.wrong     = 2'd0;
@@ -1210,7 +1264,7 @@ module follower
     // re-acquisition each one asks the engine for an attempt
     l.record         = 1'b0;
     l.engine_request = 1'b0;
-    l.sync_write     = l.recovered;
+    l.sync_write     = l.recovered && !l.rs.provisional;
     l.recover_write  = 1'b0;
     l.ring_pointer   = l.st.start_pointer;
     if (l.op == OP_PACKET && l.st.active) begin
@@ -1222,6 +1276,8 @@ module follower
         l.st.tracking    = 1'b0;
         l.st.start_count = '0;
         l.st.armed       = 1'b0;
+        l.st.update      = l.st.update || l.st.update_next;
+        l.st.update_next = 1'b0;
       end
       l.record = l.st.tracking && l.newer && (began || l.start_test);
       if (l.record) begin
@@ -1391,7 +1447,8 @@ module follower
                                 : s[9].op == OP_RESUME ? now[TW-1:0] : s[9].time_packet;
   assign early_chain_data       = (init_busy || s[9].op != OP_PACKET) ? '0 : s[9].chain_end;
   assign early_conf       = !init_busy && s[9].valid
-                            && (s[9].op == OP_CREATE || s[9].apply_conn || s[9].recovered);
+                            && (s[9].op == OP_CREATE || s[9].apply_conn
+                                || (s[9].recovered && !s[9].rs.provisional));
   assign early_conf_data  = s[9].op == OP_CREATE ? request_conf
                           : s[9].recovered ? '{aa: s[9].cf.aa, hop: s[9].cf.hop, sca: s[9].cf.sca,
                                                timeout: 32'(TRACKING_TIMEOUT),
@@ -1862,7 +1919,7 @@ module follower
   logic [7:0]   control_opcode;
   logic [15:0]  control_instant, control_delta;
   logic         control_ready, control_encrypted, control_instant_ok, control_phy_leaves;
-  logic [13:0]  control_length;             // bit k: length at least k
+  logic [17:0]  control_length;             // bit k: length at least k
   logic [5:0]   control_map_used;
   chsel_entry_t cached_entry;
   logic         cached_valid;
@@ -1876,6 +1933,8 @@ module follower
     if (control_ready) begin
       if (control_encrypted) begin
         if (control_length[12] && !control_length[13]) decided_kind <= CTRL_MAP_UNKNOWN;
+        if (control_length[16] && !control_length[17] && label_dir == DIR_CENTRAL)
+          decided_kind <= CTRL_CONN_UNKNOWN;
       end else begin
         case (control_opcode)
           8'h00: if (control_length[12] && control_instant_ok) decided_kind <= CTRL_CONN;
@@ -1903,7 +1962,7 @@ module follower
     control_ready      <= label_slot != SLOT_NONE && desc.crc_ok && label_dir != DIR_UNKNOWN
                           && desc.header[1:0] == 2'd3 && !label_flags[PKT_RETRANSMIT];
     control_encrypted  <= label_flags[PKT_ENCRYPTED];
-    for (int k = 0; k < 14; k++) control_length[k] <= desc.length >= 8'(k);
+    for (int k = 0; k < 18; k++) control_length[k] <= desc.length >= 8'(k);
     control_map_used   <= popcount37(head_bytes[8*3 +: 37]);
     control_phy_leaves <= pdu_byte(3) > 8'd1 || pdu_byte(4) > 8'd1;
   end

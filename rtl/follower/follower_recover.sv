@@ -35,6 +35,8 @@ module follower_recover
   input  logic              fetch_seen,
   input  logic              fetch_active,
   input  logic              fetch_reacquire,
+  input  logic              fetch_update,
+  input  logic [28:0]       fetch_interval,
   input  logic              fetch_csa2,
   input  logic              fetch_checked,
   input  logic [3:0]        fetch_sequence,
@@ -58,6 +60,8 @@ module follower_recover
   output logic [28:0]       result_interval,
   output logic              result_counter_valid,
   output logic              result_modulo,
+  output logic              result_provisional,
+  output logic              result_changed,
   output logic [3:0]        result_sequence,
 
   // Attempt figures
@@ -85,8 +89,19 @@ module follower_recover
   localparam int LATENCY         = 9;
   localparam int RING            = LATENCY + 1;   // evaluator and the registered compare
   localparam int RECOVER_WAIT    = 10;
+  localparam int UPDATE_SLACK    = WIDEN_BASE + RESIDUE_SLACK;
+  localparam int UPDATE_SPAN     = 36;
+  localparam int PROVISIONAL_LEAD = 6 * UNIT_SAMPLES - 6_600;  // 7.5 ms less its widening
 
-  localparam logic [31:0] RANGE_SATURATED = 32'((RANGE_LIMIT - 2) * RANGE_STEP);
+  localparam logic [31:0] RANGE_SATURATED  = 32'((RANGE_LIMIT - 2) * RANGE_STEP);
+  localparam logic [31:0] UPDATE_SATURATED = 32'((RANGE_LIMIT - 1) * RANGE_STEP);
+
+  // Sum of the base-4 digits of a unit count, which has its remainder
+  // modulo 3 (4 = 1 mod 3)
+  function automatic logic [4:0] digit_sum(logic [11:0] value);
+    digit_sum = '0;
+    for (int k = 0; k < 6; k++) digit_sum += 5'(value[2*k +: 2]);
+  endfunction
 
   function automatic logic [5:0] add37(logic [5:0] a, logic [5:0] b);
     logic [6:0] sum;
@@ -107,6 +122,8 @@ module follower_recover
   logic [15:0]       ring_counter_q;
 
   logic              fetch_seen_q, fetch_active_q, fetch_reacquire_q, fetch_csa2_q;
+  logic              fetch_update_q;
+  logic [28:0]       fetch_interval_q;
   logic              fetch_checked_q;
   logic [3:0]        fetch_sequence_q, fetch_pointer_q;
   logic [4:0]        fetch_count_q;
@@ -132,6 +149,8 @@ module follower_recover
     fetch_seen_q          <= !rst && fetch_seen;
     fetch_active_q        <= fetch_active;
     fetch_reacquire_q     <= fetch_reacquire;
+    fetch_update_q        <= fetch_update;
+    fetch_interval_q      <= fetch_interval;
     fetch_csa2_q          <= fetch_csa2;
     fetch_checked_q       <= fetch_checked;
     fetch_sequence_q      <= fetch_sequence;
@@ -169,12 +188,13 @@ module follower_recover
   // ==========================================================================
   // Requests and rotation
   // ==========================================================================
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     E_IDLE, E_GRANT, E_FETCH, E_FETCH_WAIT, E_READ, E_SPACING_START, E_SPACING_LOAD,
     E_SPACING_WAIT, E_SPACING_TEST, E_SPACING_CHECK, E_DROP, E_MINIMUM, E_MULTIPLE_LOAD,
     E_MULTIPLE_WAIT, E_MULTIPLE_TEST, E_MODULO_WAIT, E_INTERVAL, E_WIDEN, E_RANGE,
-    E_RANGE_WAIT, E_BOUND, E_SEARCH, E_COUNTER, E_COUNTER_WAIT, E_COUNTER_ADD, E_NEXT,
-    E_NEXT_LOAD, E_NEXT_WAIT, E_CHANNEL, E_RECOVER, E_RECOVER_WAIT, E_DONE
+    E_RANGE_WAIT, E_RANGE_COUNT, E_BOUND, E_SEARCH, E_DIVISOR_LOAD, E_DIVISOR_WAIT,
+    E_RESTORE, E_COUNTER, E_COUNTER_WAIT, E_COUNTER_ADD, E_NEXT, E_NEXT_LOAD, E_NEXT_WAIT,
+    E_CHANNEL, E_RECOVER, E_RECOVER_WAIT, E_DONE
   } engine_e;
 
   // One-hot, so that the many enables of the sequencer decode a single bit
@@ -311,7 +331,8 @@ module follower_recover
   // Attempt data
   // ==========================================================================
   logic [SLOT_W-1:0] slot;
-  logic              csa2, checked;
+  logic              csa2, checked, update;
+  logic [28:0]       old_interval;
   logic [15:0]       ident;
   logic [4:0]        hop;
   logic [9:0]        factor;
@@ -343,8 +364,8 @@ module follower_recover
   logic [20:0]       spacing_tolerance;
   logic              spacing_range;
   logic [12:0]       candidates;
-  logic [22:0]       bound_limit, bound_power;
-  logic              tables_ready, too_few;
+  logic [22:0]       bound_power;
+  logic              tables_ready, too_few, few, single, pair, divided;
   logic [3:0]        wait_count;
 
   // Unmapped channel of counter c_sync + z, for z below 37
@@ -378,6 +399,26 @@ module follower_recover
   logic [15:0]       found_candidate;
   logic              capped, clock_limit, recover_issued;
 
+  // Attempts after an unread update: the range from the old schedule, the
+  // interval divisors and the provisional entries
+  logic [35:0]       range_time, update_lead;
+  logic [12:0]       span;
+  logic              ranged, trial, instant_first;
+  logic [11:0]       unit_base;
+  logic [2:0]        divisor, divisor_next;
+  logic              valid2, valid3, valid4;
+  logic [4:0]        unit_digits;
+  logic [14:0]       trial_hypotheses;
+  logic [23:0]       trial_limit, plain_limit, single_limit;
+  logic              trial_go, plain_go;
+  logic [15:0]       found_offset;
+  logic [28:0]       found_interval;
+  logic [19:0]       found_widening;
+  logic [1:0]        ahead;
+  logic [5:0]        entry_channel  [4];
+  logic [5:0]        entry_unmapped [4];
+  logic              unchecked_counter;
+
   logic [15:0]       match_counter, following, step_counter, step_since_sync, next_distance;
   logic [16:0]       distance;
   logic [5:0]        next_residue;
@@ -394,7 +435,44 @@ module follower_recover
     lead       <= interval - 29'(widening);
     tables_ready <= !power_run && !table_run && !list_busy && !list_start;
     clock_limit  <= attempt_clocks >= 16'(ATTEMPT_LIMIT - TAIL_CLOCKS - 1);
-    too_few      <= 5'(last) < 5'(first) + 5'd2;
+    few          <= 5'(last) < 5'(first) + 5'd2;
+    too_few      <= !update && 5'(last) < 5'(first) + 5'd2;
+    single       <= last == first;
+    pair         <= 5'(last) == 5'(first) + 5'd1;
+
+    // After an unread update the old schedule reaches c_sync + 1 no earlier
+    // than this after the sync point
+    update_lead <= 36'(29'(old_interval - (old_interval >> 10) - 29'(UPDATE_SLACK)));
+    range_time  <= !update ? since_sync
+                 : (since_sync > update_lead) ? since_sync - update_lead : '0;
+
+    // K x D and the limits of one start, two starts and more
+    case (2'(valid2) + 2'(valid3) + 2'(valid4))
+      2'd0:    trial_hypotheses <= 15'(candidates);
+      2'd1:    trial_hypotheses <= 15'(candidates) << 1;
+      2'd2:    trial_hypotheses <= (15'(candidates) << 1) + 15'(candidates);
+      default: trial_hypotheses <= 15'(candidates) << 2;
+    endcase
+    trial_limit  <= pair ? 24'(trial_hypotheses) << 8
+                  : (24'(trial_hypotheses) << 10) - (24'(trial_hypotheses) << 4)
+                    - (24'(trial_hypotheses) << 3);
+    plain_limit  <= pair ? 24'(candidates) << 8
+                  : (24'(candidates) << 10) - (24'(candidates) << 4) - (24'(candidates) << 3);
+    single_limit <= 24'(candidates) << 10;
+    instant_first <= step_counter == sync_counter + 16'd1;
+
+    // Divisors of U that leave at least 6 units, settled long before E_BOUND
+    unit_digits <= digit_sum(unit_base);
+    valid2      <= !unit_base[0] && unit_base >= 12'd12;
+    valid3      <= unit_digits % 5'd3 == 5'd0 && unit_base >= 12'd18;
+    valid4      <= unit_base[1:0] == 2'd0 && unit_base >= 12'd24;
+
+    // The search decision, registered a clock after its limits
+    trial_go <= ranged && !single && 5'(last) - 5'(first) < 5'd4 && (valid2 || valid3 || valid4)
+                && trial_limit < 24'(bound_power);
+    plain_go <= single ? ranged && single_limit < 24'(bound_power)
+              : pair   ? ranged && plain_limit < 24'(bound_power)
+              : plain_limit < 24'(bound_power);
 
     // Counter operands, settled long before the search ends. The distance
     // c_step - c_sync - r + 37 places the CSA #1 counter modulo 37.
@@ -476,6 +554,17 @@ module follower_recover
   // ==========================================================================
   // Sequencer
   // ==========================================================================
+  assign divisor_next = (divisor < 3'd2 && valid2) ? 3'd2
+                      : (divisor < 3'd3 && valid3) ? 3'd3
+                      : (divisor < 3'd4 && valid4) ? 3'd4 : 3'd0;
+
+  function automatic logic [5:0] entry_alone(int k);
+    logic repeated;
+    repeated = 1'b0;
+    for (int j = 0; j < 4; j++) if (j != k && entry_channel[j] == entry_channel[k]) repeated = 1'b1;
+    return repeated ? CHAN_NONE : entry_channel[k];
+  endfunction
+
   always_comb begin
     ring_read_addr = {SW'(slot), 4'(ring_base + read_index)};
 
@@ -527,9 +616,15 @@ module follower_recover
       end
       E_RANGE: begin
         div_load         = 1'b1;
-        div_load_high    = 20'(since_sync >> 12);
-        div_load_low     = {since_sync[11:0], 2'b0};
+        div_load_high    = 20'(range_time >> 12);
+        div_load_low     = {range_time[11:0], 2'b0};
         div_load_divisor = 20'(RANGE_STEP);
+      end
+      // U / d for the next interval divisor
+      E_DIVISOR_LOAD: begin
+        div_load         = 1'b1;
+        div_load_low     = {unit_base, 2'b0};
+        div_load_divisor = 20'(divisor_next);
       end
       // (c_step - c_sync - r) mod 37 for CSA #1, then (c1 - c_sync) mod 37
       E_COUNTER: begin
@@ -628,6 +723,11 @@ module follower_recover
           sync_counter    <= fetch_sync_counter_q;
           sync_time       <= fetch_sync_time_q;
           sync_unmapped   <= fetch_sync_unmapped_q;
+          update          <= fetch_update_q;
+          ranged          <= 1'b0;
+          old_interval    <= fetch_interval_q;
+          divided         <= 1'b0;
+          unchecked_counter <= 1'b0;
           read_index      <= '0;
           read_more       <= 1'b1;
           read_back       <= 1'b0;
@@ -635,7 +735,8 @@ module follower_recover
           first           <= '0;
           index           <= 5'd1;
           spacing_index   <= 4'd1;
-          if (!fetch_active_q || !fetch_reacquire_q || fetch_count_q < 5'd3 || aborted) begin
+          if (!fetch_active_q || !fetch_reacquire_q || aborted
+              || fetch_count_q < (fetch_update_q ? 5'd1 : 5'd3)) begin
             state <= E_DONE;
           end else begin
             list_start <= 1'b1;
@@ -656,7 +757,7 @@ module follower_recover
             start_time[read_slot]    <= ring_q.time_start;
             start_channel[read_slot] <= ring_q.channel;
             start_counter[read_slot] <= ring_q.counter;
-            if (read_final) state <= E_SPACING_START;
+            if (read_final) state <= (last == 4'd0) ? E_DROP : E_SPACING_START;
           end
         end
 
@@ -712,8 +813,27 @@ module follower_recover
             offset37_run    <= '0;
             offset[first]   <= '0;
             offset37[first] <= '0;
-            state           <= E_MULTIPLE_LOAD;
+            unit_base       <= unit_min;
+            divisor         <= 3'd1;
+            state           <= (first == last) ? E_INTERVAL : E_MULTIPLE_LOAD;
           end
+        end
+
+        // A further divisor pass repeats the multiple test with U / d
+        E_DIVISOR_LOAD: begin
+          divisor <= divisor_next;
+          divided <= 1'b1;
+          state   <= E_DIVISOR_WAIT;
+        end
+
+        E_DIVISOR_WAIT: if (!div_busy) begin
+          unit_min        <= 12'(div_quotient);
+          index           <= 5'(first) + 5'd1;
+          offset_run      <= '0;
+          offset37_run    <= '0;
+          offset[first]   <= '0;
+          offset37[first] <= '0;
+          state           <= E_MULTIPLE_LOAD;
         end
 
         E_MULTIPLE_LOAD: state <= E_MULTIPLE_WAIT;
@@ -762,11 +882,16 @@ module follower_recover
             wait_count <= wait_count - 1'b1;
           end else if (!mul_busy) begin
             widening <= 20'(WIDEN_BASE) + 20'(mul_acc >> 20);
+            // With the map unknown after an unread update, the first start's
+            // label is taken only for the instant event
             if (!checked) begin
-              state <= E_RECOVER;
-            end else if (!csa2) begin
+              unchecked_counter <= update && instant_first && interval >= old_interval;
+              state <= few ? E_DONE
+                     : (update && instant_first && interval >= old_interval) ? E_COUNTER
+                     : E_RECOVER;
+            end else if (!csa2 && !update) begin
               candidates <= 13'd37;
-              wait_count <= 4'd1;
+              wait_count <= 4'd2;
               state      <= E_BOUND;
             end else begin
               state <= E_RANGE_WAIT;
@@ -775,25 +900,39 @@ module follower_recover
         end
 
         E_RANGE_WAIT: if (!div_busy) begin
-          candidates <= (since_sync >= 36'(RANGE_SATURATED))
-                        ? 13'(RANGE_LIMIT + 1) : 13'(div_quotient) + 13'd3;
-          wait_count <= 4'd1;
+          if (update) span <= (range_time >= 36'(UPDATE_SATURATED))
+                              ? 13'(RANGE_LIMIT) : 13'(div_quotient) + 13'd1;
+          else        span <= (range_time >= 36'(RANGE_SATURATED))
+                              ? 13'(RANGE_LIMIT) : 13'(div_quotient) + 13'd2;
+          state <= E_RANGE_COUNT;
+        end
+
+        // A ranged search starts at c_sync + 1, and a ranged CSA #1 search
+        // tests the residues 1 to span, which name its counter exactly
+        E_RANGE_COUNT: begin
+          ranged     <= update && span <= 13'(UPDATE_SPAN);
+          candidates <= (update && span <= 13'(UPDATE_SPAN)) ? span
+                      : !csa2 ? 13'd37 : span + 13'd1;
+          wait_count <= 4'd4;
           state      <= E_BOUND;
         end
 
         // The expected number of false matches, candidates / N^s, below 1 / 1,000
+        // One and two starts are held to N^2, with four entries for one
         E_BOUND: begin
           kept        = 5'(last) - 5'(first) + 5'd1;
-          bound_limit <= (23'(candidates) << 10) - (23'(candidates) << 4) - (23'(candidates) << 3);
-          bound_power <= power[kept];
+          bound_power <= power[(single || pair) ? 5'd2 : kept];
           if (wait_count == 4'd0 && tables_ready) begin
-            if (bound_limit < bound_power) begin
-              next_candidate  <= csa2 ? sync_counter : '0;
+            if (divided || trial_go || plain_go) begin
+              next_candidate  <= csa2 ? sync_counter + 16'(ranged) : 16'(ranged);
               candidates_left <= candidates;
               candidates_more <= 1'b1;
-              full_matches    <= '0;
               capped          <= 1'b0;
-              state           <= E_SEARCH;
+              if (!divided) begin
+                full_matches <= '0;
+                trial        <= trial_go;
+              end
+              state <= E_SEARCH;
             end else begin
               state <= E_DONE;
             end
@@ -806,7 +945,12 @@ module follower_recover
         E_SEARCH: begin
           if (pipe_complete) begin
             if (full_matches != 2'd2) full_matches <= full_matches + 1'b1;
-            if (full_matches == 2'd0) found_candidate <= pipe_candidate[RING - 1];
+            if (full_matches == 2'd0) begin
+              found_candidate <= pipe_candidate[RING - 1];
+              found_offset    <= offset[last];
+              found_interval  <= interval;
+              found_widening  <= widening;
+            end
           end
           // Repeated multiple tests can leave less than the usual 512 clocks,
           // so the search also ends where the attempt would pass its limit
@@ -829,13 +973,27 @@ module follower_recover
           end
           if (!p1_valid && !p2_valid && !ring_busy() && (!candidates_more || capped)
               && !pipe_valid[RING - 1]) begin
-            state <= (capped || full_matches != 2'd1) ? E_DONE : E_COUNTER;
+            // Every divisor is tried, and one match over all of them is needed
+            if (trial && !capped && divisor_next != 3'd0) state <= E_DIVISOR_LOAD;
+            else if (capped || full_matches != 2'd1)       state <= E_DONE;
+            else                                           state <= trial ? E_RESTORE : E_COUNTER;
           end
         end
 
+        // The pass of the match gives the last offset, interval and widening
+        E_RESTORE: begin
+          interval     <= found_interval;
+          widening     <= found_widening;
+          state        <= E_COUNTER;
+        end
+
         E_COUNTER: begin
-          match_counter <= csa2 ? found_candidate + offset[last] : match_counter;
-          state         <= csa2 ? E_NEXT : E_COUNTER_WAIT;
+          if (!checked)    match_counter <= step_counter + offset[last];
+          else if (csa2)   match_counter <= found_candidate + (trial ? found_offset : offset[last]);
+          else if (ranged) match_counter <= sync_counter + found_candidate
+                                            + (trial ? found_offset : offset[last]);
+          ahead <= '0;
+          state <= (csa2 || ranged || !checked) ? E_NEXT : E_COUNTER_WAIT;
         end
 
         // The CSA #1 counter nearest to the stepped one of the first start
@@ -861,22 +1019,41 @@ module follower_recover
           state      <= E_CHANNEL;
         end
 
+        // One start evaluates the next four counters as provisional entries
         E_CHANNEL: begin
           if (wait_count != 4'd0) wait_count <= wait_count - 1'b1;
           else begin
-            result_channel       <= eval_channel;
-            result_unmapped      <= unmapped_table[next_residue];
-            result_counter       <= following;
-            result_counter_valid <= 1'b1;
-            state                <= E_RECOVER;
+            if (ahead == 2'd0) begin
+              result_channel       <= checked ? eval_channel : CHAN_NONE;
+              result_unmapped      <= unmapped_table[next_residue];
+              result_counter       <= following;
+              result_counter_valid <= 1'b1;
+            end
+            entry_channel[ahead]  <= eval_channel;
+            entry_unmapped[ahead] <= unmapped_table[next_residue];
+            if (single && ahead != 2'd3) begin
+              ahead         <= ahead + 1'b1;
+              match_counter <= match_counter + 16'd1;
+              state         <= E_NEXT;
+            end else begin
+              state <= E_RECOVER;
+            end
           end
         end
 
+        // A provisional result keeps its entries in the interval and width
+        // fields, and a channel that repeats in them is none
         E_RECOVER: begin
-          if (!checked) result_counter_valid <= 1'b0;
-          result_window_width <= 19'(widening << 1);
-          result_interval     <= interval;
-          result_modulo       <= !csa2;
+          if (!checked && !unchecked_counter) result_counter_valid <= 1'b0;
+          result_window_width <= single ? {1'b0, entry_unmapped[3], entry_unmapped[2],
+                                           entry_unmapped[1]}
+                                        : 19'(widening << 1);
+          result_interval     <= single ? {11'd0, entry_alone(3), entry_alone(2), entry_alone(1)}
+                                        : interval;
+          if (single) result_channel <= entry_alone(0);
+          result_modulo       <= !csa2 && !ranged && checked;
+          result_provisional  <= single;
+          result_changed      <= interval != old_interval;
           if (aborted) begin
             state <= E_DONE;
           end else begin
@@ -892,7 +1069,8 @@ module follower_recover
         // RECOVER reaches stage 9 at least ten clocks after its request
         E_RECOVER_WAIT: begin
           if (!recover_issued) begin
-            if (wait_count == 4'(RECOVER_WAIT)) result_window_start <= start_time[last] + 36'(lead);
+            if (wait_count == 4'(RECOVER_WAIT))
+              result_window_start <= start_time[last] + (single ? 36'(PROVISIONAL_LEAD) : 36'(lead));
             if (op_taken_q) recover_issued <= 1'b1;
           end else if (wait_count == 4'd0) begin
             state <= E_DONE;

@@ -478,12 +478,16 @@ module tb_follower_recover;
   // --------------------------------------------------------------------------
   // Encrypted update from 30 ms to 60 ms with WinOffset 0 at instant 3
   // --------------------------------------------------------------------------
-  // Labels of events 4 to 8 in the reference model, for either algorithm
+  // Labels of events 4 to 8 in the reference model, for either algorithm. An
+  // encrypted control PDU of length 17 is not taken for an update, and one
+  // of length 16 arms re-acquisition at the first stray event.
   localparam int EXPECTED_COUNTER [9] = '{0, 1, 2, 3, 5, 7, 9, 7, 8};
   localparam int EXPECTED_FLAGS   [9] = '{0, 0, 0, 0, DESYNC, DESYNC, DESYNC, 0, 0};
+  localparam int SEEN_COUNTER     [9] = '{0, 1, 2, 3, 5, 7, 6, 7, 8};
+  localparam int SEEN_FLAGS       [9] = '{0, 0, 0, 0, DESYNC, DESYNC, 0, 0, 0};
 
   task automatic update_run(input string name, input logic [31:0] aa, input bit csa2_link,
-                            input int hop);
+                            input int hop, input int length = 17);
     pkt_desc_t   d;
     longint      request_ts, start, anchor;
     longint      anchors [9];
@@ -511,13 +515,13 @@ module tb_follower_recover;
       anchor = anchors[counter];
       chan   = csa2_link ? csa2(counter, aa, ALL) : hop_channel(hop, counter);
       payload = {};
-      if (counter == 1) for (int i = 0; i < 16; i++) payload.push_back(8'h00);
+      if (counter == 1) for (int i = 0; i < length; i++) payload.push_back(8'h00);
       heard(aa, chan, anchor,
             data_pdu(counter == 1 ? 3 : 1, counter & 1, counter & 1, payload), d);
       centrals[counter] = d;
       payload = {};
       if (counter == 0) payload.push_back(8'h05);
-      heard(aa, chan, chained(anchor, counter == 1 ? 16 : 0),
+      heard(aa, chan, chained(anchor, counter == 1 ? length : 0),
             data_pdu(counter == 0 ? 3 : 1, counter & 1, (counter + 1) & 1, payload), d);
     end
 
@@ -527,8 +531,9 @@ module tb_follower_recover;
       $display("  %s event %0d: %s", name, counter, label_text(centrals[counter]));
     errors = 0;
     for (int counter = 4; counter < 9; counter++)
-      if (!label_is(centrals[counter], slot, EXPECTED_COUNTER[counter], DIR_CENTRAL,
-                    EXPECTED_FLAGS[counter]))
+      if (!label_is(centrals[counter], slot,
+                    length == 16 ? SEEN_COUNTER[counter] : EXPECTED_COUNTER[counter], DIR_CENTRAL,
+                    length == 16 ? SEEN_FLAGS[counter] : EXPECTED_FLAGS[counter]))
         errors++;
     check(name, errors == 0, $sformatf("%0d of 5 events differ", errors));
   endtask
@@ -599,6 +604,77 @@ module tb_follower_recover;
     check(name, errors == 0, $sformatf("%0d differ or released", errors));
   endtask
 
+  // --------------------------------------------------------------------------
+  // Encrypted update heard, then a new schedule
+  // --------------------------------------------------------------------------
+  // Events on old_units up to the instant, then new_units from shift samples
+  // after the instant's old anchor. Encryption starts at event 0, the
+  // encrypted update (length 16) is sent at event 1, and an encrypted map
+  // update (length 12) at map_at. Events in skipped are not sent (-1 for none). From
+  // applied on every central packet must carry its own counter and no flag,
+  // and no earlier packet may carry another counter without OUTSIDE or DESYNC.
+  localparam logic [36:0] MAP9 = 37'h08_8844_4222;
+
+  function automatic bit listed(int value, int values [$]);
+    foreach (values[i]) if (values[i] == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic seen_run(input string name, input logic [31:0] aa, input bit csa2_link,
+                          input int hop, input logic [36:0] map, input int old_units,
+                          input int new_units, input int instant, input longint shift,
+                          input int skipped [$], input int map_at, input int events,
+                          input int applied);
+    pkt_desc_t   d;
+    longint      request_ts, start, first, anchor;
+    int          chan, slot, errors, length;
+    logic [47:0] adv_addr;
+    bytes_t      payload;
+    pkt_desc_t   centrals [int];
+
+    adv_addr = {16'hC0DE, aa};
+    if (csa2_link)
+      exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, longint'(ts_now) - 60_000,
+               adv_ind(adv_addr, 1'b1, 1'b1), d);
+    request_ts = longint'(ts_now) - 40_000;
+    exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
+             connect_ind(aa, 1, 0, old_units, 300, map, hop, 7, csa2_link, adv_addr, 1'b1), d);
+    slot  = int'(d.slot);
+    start = request_ts + 27_456 + UNIT + 100;
+    first = start + longint'(instant) * old_units * UNIT + shift;
+
+    for (int counter = 0; counter < instant + events; counter++) begin
+      if (listed(counter, skipped)) continue;
+      anchor = counter < instant ? start + longint'(counter) * old_units * UNIT
+                                 : first + longint'(counter - instant) * new_units * UNIT;
+      skip_to(slot, anchor);
+      chan   = csa2_link ? csa2(counter, aa, map) : csa1(hop_channel(hop, counter), map);
+      length = counter == 1 ? 16 : counter == map_at ? 12 : 0;
+      payload = {};
+      for (int i = 0; i < length; i++) payload.push_back(8'h00);
+      heard(aa, chan, anchor, data_pdu(length != 0 ? 3 : 1, counter & 1, counter & 1, payload),
+            d);
+      centrals[counter] = d;
+      payload = {};
+      if (counter == 0) payload.push_back(8'h05);
+      heard(aa, chan, chained(anchor, length),
+            data_pdu(counter == 0 ? 3 : 1, counter & 1, (counter + 1) & 1, payload), d);
+    end
+
+    errors = find_release(aa) == -1 ? 0 : 1;
+    foreach (centrals[counter]) begin
+      if (counter < instant) continue;
+      $display("  %s event %0d: %s", name, counter, label_text(centrals[counter]));
+      if (counter >= applied) begin
+        if (!label_is(centrals[counter], slot, counter, DIR_CENTRAL, 0)) errors++;
+      end else if (centrals[counter].event_counter != 16'(counter)
+                   && (centrals[counter].flags & 8'(DESYNC | OUTSDE)) == 8'd0) begin
+        errors++;
+      end
+    end
+    check(name, errors == 0, $sformatf("%0d differ or released", errors));
+  endtask
+
   initial begin
     if (!$value$plusargs("bad=%s", bad)) bad = "";
     repeat (5) @(negedge clk);
@@ -607,6 +683,25 @@ module tb_follower_recover;
 
     update_run("reacquire_interval_and_counter", 32'h5A3C_9671, 1'b1, 9);
     update_run("reacquire_csa1_counter_modulo_37", 32'h3B7A_61C5, 1'b0, 7);
+    update_run("update_seen_csa2", 32'h5A3C_9671, 1'b1, 9, 16);
+    update_run("update_seen_csa1", 32'h3B7A_61C5, 1'b0, 7, 16);
+
+    // 30 ms to 60 ms 1.25 ms after instant 5, provisional from event 6
+    seen_run("update_next_event_csa2", 32'h71D3_A5C9, 1'b1, 7, ALL, 24, 48, 5, UNIT, '{-1}, -1,
+             6, 6);
+    seen_run("update_next_event_csa1", 32'h36A9_1E5D, 1'b0, 7, ALL, 24, 48, 5, UNIT, '{-1}, -1,
+             6, 6);
+    // Events 6 and 7 skipped, the provisional result applies as entry 3
+    seen_run("update_entry_after_skipped", 32'h47C2_8B19, 1'b0, 13, ALL, 12, 24, 5,
+             UNIT + 30_000, '{6, 7}, -1, 8, 8);
+    // Events 6 to 9 skipped, none of the entries, three starts from the sync point
+    seen_run("update_not_applied", 32'h2B5E_9C47, 1'b1, 9, ALL, 12, 24, 5, UNIT,
+             '{6, 7, 8, 9}, -1, 9, 12);
+    // Channel check off: the instant event's label gives the counter
+    seen_run("update_map_unknown", 32'h58E1_3D6A, 1'b0, 7, ALL, 16, 32, 6, UNIT + 20_000, '{-1}, 2,
+             7, 9);
+    // Nine channels: four starts, and no wrong label without a flag
+    seen_run("update_small_map", 32'h62B4_D91F, 1'b1, 9, MAP9, 24, 48, 13, UNIT, '{-1}, -1, 8, 17);
 
     // 7.5 ms with a 2 s timeout to 4 s, three stray starts 8 s apart
     change_run("tracking_outlives_old_timeout", 32'h4C2B_7D19, 1'b1, 9, 6, 200, 3_200, 4, 4, 5,
