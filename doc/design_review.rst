@@ -22,8 +22,10 @@ the documents were brought in line with the RTL. Rows DR-28 to DR-42 come
 from the review of the re-acquisition, counter search, shell placement reuse,
 I/O-cell register and deskew designs before their RTL and flow were written.
 Rows DR-43 to DR-52 come from the review of the re-acquisition engine's RTL
-design, and row DR-53 from the review of the size fixes of ccm, the follower
-and the combiner before their RTL was written.
+design, row DR-53 from the review of the size fixes of ccm, the follower and
+the combiner before their RTL was written, and rows DR-54 to DR-59 from the
+review of the re-acquisition after an unread connection update before its
+RTL was written.
 Every row was shown with
 its failing case. The fix column gives the fix as the RTL builds it, or the
 reason it is not built, with the known fault (K) of the hampsteader-ble Design
@@ -548,6 +550,74 @@ hampsteader-ble Verification Plan, or says that none does yet.
        takes 461 clocks a packet (8.6% of the clock).
      - tb/unit/ccm aligned_burst; the empty-PDU rate itself is measured by no
        committed test
+
+   * - DR-54
+     - Export build, CSA #2, 37 channels. An encrypted map update is lost at
+       both receivers, so the slot's map is wrong. One start with K = 7 gives
+       a unique wrong match in about 16% of the attempts, and the next start
+       labels a wrong counter without flags in about 1.4%. A one-start result
+       had no false-match bound.
+     - high
+     - A one-start result is a provisional hint only, allowed when 256 x 4 x
+       K < N^2. It writes no sync point, and its apply keeps the slot in
+       re-acquisition until a two-start result.
+     - tests/test_model_reacquire.py test_one_start_needs_the_combined_bound
+       and test_false_matches_over_random_links (map lost, other algorithm,
+       second update); tb/unit/follower update_map_unknown
+   * - DR-55
+     - A provisional result that writes the sync point makes every later
+       attempt start from it with K = 1, so the two-start check can never
+       fail, and a wrong hint that does not apply stalls recovery for 16
+       starts.
+     - high
+     - No sync write from a provisional result. Later attempts run from the
+       old sync point with the bounds of the table Attempts after an unread
+       update.
+     - test_provisional_result_not_applied; tb/unit/follower
+       update_not_applied
+   * - DR-56
+     - 9 used channels, 30 ms to 60 ms, WinOffset 1. After a provisional
+       apply the slot steps the old interval, event 15 lies inside the window
+       of counter 16, and a chance channel match (1 in 9) ends re-acquisition
+       with a wrong counter and no flags.
+     - medium
+     - State bit PROVISIONAL, set by a provisional apply and cleared by a full
+       one. While it is set, an anchor inside the old window does not end
+       re-acquisition.
+     - test_small_map_waits_for_four_starts; tb/unit/follower
+       update_small_map
+   * - DR-57
+     - Channel check off, encrypted update from 30 to 60 ms with instant 13,
+       and the central skips event 13. Event 14 is labelled 15, OUTSIDE, and
+       the counter taken from the first start's label is one too high for the
+       rest of the connection.
+     - medium
+     - The label of the first start is taken only when it is c_sync + 1 and
+       the recovered interval is not shorter than the old one. Otherwise the
+       stepped counter is kept.
+     - test_result_without_channels_keeps_the_stepped_counter_off_the_instant
+       (model only)
+   * - DR-58
+     - A second encrypted update heard before the first one's result is
+       cleared by that result, and an update that keeps the interval leaves
+       the slot armed for its whole life.
+     - medium
+     - An update heard while starts are recorded sets UPDATE_NEXT, merged when
+       the recording ends. A full result clears UPDATE only when the interval
+       changes or its start lies outside the old window. An update that keeps
+       interval and phase stays set, within the stated bounds (K7).
+     - test_update_heard_during_a_search_is_kept,
+       test_update_that_keeps_the_schedule_leaves_the_flag_set
+   * - DR-59
+     - The model wrote the provisional sync point at the grant, an attempt
+       earlier than the RTL could, and the no-channel code served both as a
+       wildcard and as an empty provisional entry.
+     - low
+     - No sync write from a provisional result in either. The no-channel code
+       is a wildcard only for a full result, and a provisional entry without
+       a channel never fits.
+     - test_provisional_entry_none_fits_no_start (model only); tb/unit/follower
+       update_entry_none is not written
 
 Not Checked
 ===========

@@ -1149,13 +1149,15 @@ ccm to take a packet.
 Re-acquisition
 --------------
 
-A slot enters re-acquisition after three stray events in a row. It keeps
+A slot enters re-acquisition after three stray events in a row, or at its
+first stray event while an unread update is pending (see below). It keeps
 its interval and steps its counter at every CLOSE as before, so supervision
 still runs, and labels its packets by the rules above until it recovers.
-Re-acquisition ends at the recovery, at release, or at a first packet
-anchored inside its window without DESYNC. An anchor with DESYNC does not end
-it, because a new interval that is a whole multiple of the old one puts every
-event of the new schedule into a window of the old one.
+Re-acquisition ends at a full recovery, at release, or at a first packet
+anchored inside its window without DESYNC while no provisional counter is
+held. An anchor with DESYNC does not end it, because a new interval that is
+a whole multiple of the old one puts every event of the new schedule into a
+window of the old one.
 
 From its first stray event on, the slot records event starts. A packet is an
 event start when its channel differs from that of the slot's previous packet,
@@ -1177,16 +1179,16 @@ holds the packet path. An attempt has three steps:
    2 W(D) + 88 samples of u x 110,000. Starts before a spacing that fails
    are dropped. The interval U is the smallest u, and every u must be a
    whole multiple m of it, or the oldest start is dropped. At least three
-   starts are needed. The drops hold for the attempt only.
+   starts are needed, one with an unread update. The drops hold for the
+   attempt only.
 2. With start k at m_k intervals after the first, a counter c of the first
    start matches when channel(c + m_k) is the channel of start k for every
-   start. CSA #2 tests c_sync + 1 to c_sync + K, with K = 2 + (t_first -
-   t_sync) / 660,000 (the shortest interval) and at most 4,096. CSA #1
-   repeats every 37 events, so its 37 residues are tested, and the
-   candidate nearest to c_sync + (t_first - t_sync) / (U x 110,000),
-   rounded half up, is taken. Its counter is then known modulo 37 only, and
-   labels can be off by a multiple of 37 until a readable PDU or an instant
-   confirms it.
+   start. CSA #2 tests c_sync to c_sync + K, with K = 2 + (t_first - t_sync)
+   / 659,600 (7.5 ms at 550 ppm fast) and at most 4,096. CSA #1 repeats
+   every 37 events, so its 37 residues are tested, and the candidate nearest
+   to the stepped counter of the first start is taken. Its counter is then
+   known modulo 37 only, and labels can be off by a multiple of 37 until a
+   readable PDU or an instant confirms it.
 3. The search is made only when the expected number of false matches K /
    N^s, with N used channels and s starts, is below 10^-3, tested as 1,000 x
    K < N^s (K = 37 for CSA #1). A unique match gives a result. Otherwise the
@@ -1211,6 +1213,75 @@ schedule, and labels given before the apply stay as they are. When the
 channel check is off or the algorithm is unknown, the map cannot be tested,
 and only the interval and anchor are recovered, with the stepped counter.
 
+Unread connection update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An encrypted control PDU of length 16 from the central can only be an
+LL_CONNECTION_UPDATE_IND (12 bytes and the MIC), because no other control PDU
+has a 12-byte payload. When the slot is not readable (as for the length-12
+rule), its CONTROL sets the state bit UPDATE, or UPDATE_NEXT while the slot is
+recording starts. UPDATE_NEXT becomes UPDATE when the recording ends. A
+readable LL_CONNECTION_UPDATE_IND, plaintext or returned by ccm, clears both.
+While UPDATE is set, the attempt rules change as follows.
+
+The old schedule holds up to the instant, which comes after c_sync, and each
+later anchor lies at least 7.5 ms after the one before. The counter of the
+first start is therefore one of c_sync + 1 to c_sync + K with
+
+   K = 1 + max(0, t_first - t_sync - L) / 659,600,  L = I - I / 1,024 - 2,904
+
+where I is the slot's interval (I / 1,024 + 2,904 exceeds the widening of I
+at any SCA). An attempt with K up to 36 is ranged. It tests these K
+counters for either algorithm, and a CSA #1 counter found so is exact. An
+attempt that is not ranged follows the rules above. A ranged attempt is
+made on fewer starts, with the limits given in the following table, in which
+D is the number of interval divisors d = 1 to 4 with U mod d = 0 and U >= 6d.
+
+.. table:: Attempts after an unread update
+
+   ======  ========================  ==================================================
+   Starts  Search when               Result
+   ======  ========================  ==================================================
+   1       256 x 4 x K < N^2         provisional: counters c + 1 to c + 4
+   2       256 x K x D < N^2, else   full, each divisor tried as U / d, one match over
+           256 x K < N^2 with D = 1  all of them
+   3, 4    1,000 x K x D < N^s, else full, as for two starts
+           1,000 x K < N^s
+   5-16    1,000 x K < N^s           full
+   ======  ========================  ==================================================
+
+A provisional result holds the counters and channels of the four events
+after the start c. A channel that occurs twice among them is dropped from
+both entries. It applies at the slot's next start that comes 653,400 samples
+(7.5 ms less its widening) or more after the start c, at any later time, on
+the channel of an entry. That start is labelled central with the entry's
+counter and no flags and becomes the anchor, but the slot keeps its interval
+and timeout, stays in re-acquisition and recording, writes no sync point, and
+sets the state bit PROVISIONAL, which keeps an anchor inside the old window
+from ending re-acquisition. The start is recorded, and its attempt (two
+starts) gives the full result, with the interval divisor that the
+provisional counter implied. A start on no entry discards the result and is
+recorded.
+
+A full result clears PROVISIONAL. It sets UPDATE from UPDATE_NEXT when its
+interval differs from the slot's or its start lies outside the slot's window,
+and otherwise keeps UPDATE as well.
+
+When the channel check is off or the algorithm is unknown, three starts are
+needed as before. The counter of the first start is then its label, when that
+label is c_sync + 1 and the recovered interval is not shorter than the slot's,
+because only the instant event itself can carry that label. The result
+carries no channel and applies on any channel. Otherwise the stepped counter
+is kept.
+
+Every wrong result needs a start that is not of the schedule that the slot
+knows (a lost map update, a wrong algorithm or a wrong sync point), and is
+then bounded by the search limit of its row: one in 256 for one and two
+starts, one in 1,000 for more. The model's random links
+(tests/test_model_reacquire.py) applied 2,241 recovered schedules after
+2,000 updates with no wrong counter, and 278 after 1,000 updates with a lost
+map update with 2 wrong counters in 13,907 attempts.
+
 The engine has its own channel evaluator, a copy of the datapath of
 follower_channel with its own used-channel list, so the search takes no
 issue slot of the loop. It reads the slot through FETCH, a loop operation
@@ -1221,27 +1292,28 @@ first requesting slot after the one it served last, and an attempt takes at
 most 4,096 + 512 clocks (52.4 us). With every slot asking at once, and one
 attempt already running for a slot that has asked again, the last result is
 written within 49 x 4,608 = 225,792 clocks in the full build and 97 x 4,608
-= 446,976 clocks in the export build. A start that can apply a
-result comes at least 459,278 clocks after the packet that completed the
-match is in the follower: one 7.5 ms interval less its half-width of 3,162
-samples, plus the airtime of an empty PDU (7,040), less the longest PDU
-(187,000) and the decode latency (17,600). A result is therefore in the slot
+= 446,976 clocks in the export build. A start that can apply a full result
+comes at least 459,278 clocks after the packet that completed the match is
+in the follower: one 7.5 ms interval less its half-width of 3,162 samples,
+plus the airtime of an empty PDU (7,040), less the longest PDU (187,000) and
+the decode latency (17,600). For a provisional result it is 653,400 + 7,040
+- 187,000 - 17,600 = 455,840 clocks. A result is therefore in the slot
 before the start that can apply it, whatever the load of the engine.
 
-An encrypted change from 30 ms to 60 ms with WinOffset 0, with every central
-packet heard, is followed again at the fourth event after the instant when
-the instant event lies inside its window, and at the third otherwise. The
-three stray events are then the first three events of the new schedule.
-Their starts give two agreeing spacings with K = 10, so K / N^3 = 2 x 10^-4
-for 37 channels. The third stray event completes the match and keeps its
-DESYNC label, and the result applies at the next event. An event of the new
-schedule that meets the old channel by chance restarts the count and puts
-the recovery three events later.
+An encrypted change from 30 ms to 60 ms with WinOffset 1, with every central
+packet heard, is followed again from the second event of the new schedule.
+The instant event is stray and gives the provisional counter, the second
+event takes it, and its attempt gives the interval for the third. When the
+central skips up to three events after the instant, the first event heard
+takes the entry of its counter. With WinOffset 0 the instant event lies in
+its old window and the new schedule is taken from the first event after it
+that is stray.
 
-The reference model (model/follower.py, Follower with recover set) has this
-rule, with the engine's rotation and the cap, and counts a result that comes
-after the start that could apply it. The RTL's engine (follower_recover)
-follows the same rule, with the limits listed under K7 (Known Faults).
+The reference model (model/follower.py, Follower with recover set) has these
+rules, with the engine's rotation and the cap, and counts a result that
+comes after the start that could apply it. The RTL's engine
+(follower_recover) follows the same rules, with the limits listed under K7
+(Known Faults).
 
 RESUME
 ------
@@ -2075,11 +2147,15 @@ listed until its fix lands and a test covers it.
          (DR-20).                                                            assumed.
    K4    The PLL phase-step pins and step size are taken from the port       Deskew training is checked against the
          list, not from a data sheet (DR-21).                                behavioural PLL model only.
-   K7    Re-acquisition recovers the interval, anchor and counter in        A connection updated in one of these ways
-         the RTL (follower_recover), with three limits: a map of two used    stays in re-acquisition with its stepped
-         channels needs more starts than the ring of 16 holds (DR-45),       counter until a readable update or its
-         one late start wipes the ring (DR-50), and a second update during   supervision timeout.
-         a search leaves no match for 16 starts (DR-51).
+   K7    Re-acquisition recovers the interval, anchor and counter in the    A connection updated in one of these ways
+         RTL (follower_recover), with three limits: a map of two used       stays in re-acquisition with its stepped
+         channels needs more starts than the ring of 16 holds, unless an    counter until a readable update or its
+         unread update gives a range with K x D up to 65 (DR-45), one late  supervision timeout. An update that keeps
+         start wipes the ring, after which an unread update needs one or    interval and phase leaves UPDATE set, and
+         two new starts and other slots three (DR-50), and a second update  later stray events of the slot arm at once
+         during a search leaves no match for 16 starts (DR-51). With the    under the limits of one in 256 and one in
+         channel check off after an unread update, the counter is known     1,000.
+         only when the instant event is heard first.
    K11   The address table queue loses a fifth command that arrives while    Not reachable from the follower, which keeps
          four wait.                                                          one command outstanding.
    K12   The top-level reference runs RESUME at the GAP_END timestamp, but   Labels after a gap are checked (tb/top
