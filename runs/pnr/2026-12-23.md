@@ -80,3 +80,39 @@ cell check on all four seeds, with one committed shell placement and no allow-fa
 committed seed's margin is 13.3% in the full build (14.1% in run 18, 2.3% in run 16) and 17.4%
 in the export build (7.8% in run 18). The size fixes took 1,465 LUT4 and 2 EBR from the full
 build and 788 LUT4 from the export build.
+
+## Shell placed again for the reworked shell
+
+The shell of commit fc24b26 (sdram_clk reset, registered bridge pin decode, FIFO fill and
+in-flight sums from registers) changes the shell netlist, so the committed placement no longer
+applies (K16). `make shell-place JOBS=4` ran on a `git archive` copy of fc24b26 from 09:01 to
+10:20 UTC, the full build placed freely on seeds 1 to 4 at a machine load of 5 to 12.
+
+| Seed | clk_core   | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result                                   |
+|------|------------|------------|------------|------------|---------|------------------------------------------|
+| 1    | 94.94 MHz  | 128.58 MHz | 139.12 MHz | 102.74 MHz | 4,297 s | every clock met, hold +0.218 ns          |
+| 2    | \-         | \-         | \-         | \-         | stopped | 53,734 wires overused after 3,804 s      |
+| 3    | \-         | \-         | \-         | \-         | stopped | 127,083 wires overused after 3,662 s     |
+| 4    | \-         | \-         | \-         | \-         | stopped | 44,925 wires overused after 3,670 s      |
+
+flow/shell_place.py takes the lowest seed that meets every clock, so seed 1 was taken whatever
+the others gave, and seeds 2 to 4 were stopped once it had finished. It wrote 15,792 shell cells
+to constraints/shell_place.tsv with 35 left free (commit 7fcb3cc). Seed 1 used 61,146 LUT4, 53,009
+FF and 184 EBR. The three stopped seeds were still far from a legal routing. The cause was not looked into.
+
+clk_sdram met 125 MHz with 2.9%, against 144 to 149 MHz in run 19. Its limiting path in the
+full device is no longer the one the shell alone shows:
+
+```
+clk-to-q  0.40  u_shell.rst_sdram
+routing   1.22  u_shell.rst_sdram (92,4) -> (114,4)
+logic     0.18  merge.state ... fits
+routing   1.07  -> core_buffer.output_valid (114,17)
+routing   1.47  -> core_buffer.move (82,17)
+routing   3.37  core_buffer.move (82,17) -> (9,19)  output_data CE
+          0.94 ns logic, 7.13 ns routing
+```
+
+(export seed 4 of run 20, the same path at 123.98 MHz). The crossing buffer's output registers
+were placed at the left edge of the die, 73 columns from their enable. A registered move, or the
+output registers kept beside the merge, is the fix, and it needs another shell placement.
