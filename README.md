@@ -102,29 +102,49 @@ The following table gives each target of the product with its result.
 Every result is rebuilt from a clean checkout by `make results`, or by the target named in the
 table. The time of `make results` as a whole was not measured.
 
+## After release 1.0
+
+Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made: the
+per-connection statistics block, whose record and registers are already given in
+doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet, and the closing run of
+these changes had not finished when they landed.
+
+| Change | Result | Run |
+|--------|--------|-----|
+| Re-acquisition after an unread connection update (specification, Re-acquisition; design review DR-54 to DR-59) | busy96 export 1,232 of 1,243 events (99.12%, bar 1,231), 11 misses printed, 7,851 records matched; model packet path: busy48 export 671 of 674, full 731 of 731, busy96 full 717 of 718 | top level on the follower RTL before the last timing edits of 7fcb3cc (same function), and the model; runs of 7fcb3cc not finished |
+| False matches of the new rule | 2,241 schedules applied after 2,000 random updates with no wrong counter; 2 wrong counters in 13,907 attempts with a lost map update, against a bound of one in 256 | tests/test_model_reacquire.py, seed 25 |
+| Follower out of context | 48 slots 121.04 / 123.98 MHz, 96 slots 118.13 / 119.06 MHz (seeds 1 / 2); 14,204 and 14,847 LUT4, +1,160 and +1,182 over release 1.0 | flow/ooc.py on the follower of 7fcb3cc |
+| Shell alone (K15) | seed 3 meets both margins; clk_host misses on seeds 1 and 4 (the flag's route to 36 tristate registers in two banks), clk_sdram on seed 2 (rst_sdram into request_ready) |
+| Shell placed again | seed 1 of the free full build met every clock (clk_core 94.94 MHz, clk_sdram 128.58 MHz); seeds 2 to 4 stopped unrouted | `make shell-place` on fc24b26, runs/pnr/2026-12-23.md |
+| Combiner kept-copy choice registered | out of context 129.55 / 127.67 MHz, outputs equal to the old RTL on 6,000,000 random clocks | flow/ooc.py |
+| Gray pointer bits | spread 0.21 to 0.56 ns against 8 to 11.36 ns on all eight run 19 jobs; the check fails on a doctored delay, a missing bit or a missing table | flow/crossings.py on run 19's routed reports |
+| Planted faults 12 and 14 | caught by tb/unit/shell_host (4 checks each), rows 17 (combiner) and 18 (recovery engine) added and caught | hand-applied rows in copies; CI's mutate run on the landing commit |
+| Record rate with CONN_STATS | 98.90 Mb/s offered with 800 CONN_STATS a second (STATS_PERIOD 16, 96 links), no record lost, 2.6 s stall at 95.8% peak fill | tb/rate on the shell of the working tree of 07:48 UTC (before fc24b26) |
+
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| busy96 on the export build (K25) | 1,222 of 1,243 events (98.31%), under the 99% bar: seven connections with an encrypted update lose 21 events in the image and the model alike, because re-acquisition needs three stray events of the new schedule; a two-event match was considered (false-match bound about 0.7%) and not tried |
+| busy96 on the export build (K25) | 99.12% on the new re-acquisition at the top level (see above), one event over the bar; the run on 7fcb3cc had not finished at landing |
 | Unit sizes (K23) | full 60,860 LUT4 and 184 EBR, export 51,060 and 174 (run 19), above the estimates; size fixes C3, C4, B2 and F1 (in part) made, C1, C2, F2 and F3 change a schedule and are not made |
-| Shell alone (K15) | clk_sdram 157.48 to 164.58 MHz against a margin target of 166.5, clk_host 100.50 to 112.92 against 133 (bridge next-state decode into the I/O-cell output registers); in the full device both meet their clocks on every seed |
-| sdram_clk edge after a clk_sdram reset (K24) | one edge follows the reset's assertion, with COMMAND INHIBIT on the pins; the fix changes the shell and needs a new shell placement |
-| Re-acquisition limits (K7) | a map of two used channels (DR-45), one late start that wipes the ring (DR-50) and a second update during a search (DR-51) are not recovered |
+| Shell alone (K15) | seed 3 meets both margins; clk_host misses on seeds 1 and 4 (the flag's route to 36 tristate registers in two banks), clk_sdram on seed 2 (rst_sdram into request_ready) |
+| Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
+| Closing run of 7fcb3cc (run 20) | not finished at landing; export seed 2 met every clock, export seed 4 missed clk_sdram by 0.8% (123.98 MHz, the crossing buffer's output enable routed across the die) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
-| Per-connection statistics | for the following release, not started |
+| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL: its first version was 2,011 LUT4 over the follower against a bound of 1,300, 95 to 112 MHz out of context, and failed 34 of 158 checks of its unit testbench |
 
 ## Known issues
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The export build keeps 3.4% of clk_core on seed 4 (90.98 MHz, run 19), limited by emit_side
-  into the combiner's choice of the kept copy; the committed seed keeps 17.4%.
-- Re-acquisition does not recover a link whose map has two used channels, whose ring of starts
-  holds one late start, or that is updated twice during a search (specification K7, DR-45,
-  DR-50, DR-51). The export build cannot read encrypted connection updates, so busy96 with
-  seven such links stays under the 99% bar (98.31%, K25).
+- The export build kept 3.4% of clk_core on seed 4 in run 19 on emit_side into the combiner's
+  kept-copy choice, which is now registered; its margin in the full device was not measured
+  again before landing.
+- Re-acquisition does not recover a link that is updated twice during a search, and recovers a
+  two-channel map or a ring with a late start only after an unread update (specification K7,
+  DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that
+  event in the export build (K25).
 - The design is larger than the estimates of the requirements (specification, Causes of the
   Unit Sizes, and K23). Nothing was padded or cut to meet them.
 - Which shell flip-flop the packer pairs with a LUT depends on the whole netlist; the bind
@@ -136,14 +156,17 @@ gives each fault with its consequence.
 - The SDRAM, bridge and ADC timing figures marked (a) in the specification are assumed from
   typical parts, and the PLL phase-step behaviour is taken from the port list (K4). The 25 MHz
   oscillator's tolerance of 50 ppm against the sample clock is assumed (K22).
-- One sdram_clk edge follows the assertion of a clk_sdram reset (K24).
 - The top-level testbench is two-state (Verilator); bus contention is not visible in it. The
   long cases run with aligned ADC lanes for speed. Packets that race a slot's release near the
   scan are optional in the compare, within a window that the hb_top measurement shows is wider
   than needed after the decision time (runs/release_race.md).
-- Two planted faults are missed by tb/unit/shell_host and listed as such: zero padding of a
-  record whose source ends early (record builder) and zero response data for a write or an
-  error (register bus master) (runs/checks.md, Planted faults).
+- In the full device clk_sdram reaches 123.98 to 128.58 MHz against 125 MHz with the new shell
+  placement (export seed 4 of run 20 misses it by 0.8%), because the crossing buffer's output
+  registers were placed at the far edge of the die from their enable; release 1.0 kept 15%.
+- The recovery engine judges an interval change against the interval it read at FETCH, so the
+  RTL and the model can differ when a readable update applies between FETCH and the apply. No
+  case covers it.
+- The follower grew by about 1,160 LUT4 with the new re-acquisition rule, twice its estimate.
 - CI took 31 min on the release RTL with P&R and simulations sharing the machine and 19 min
   at a lower load; its time on an idle machine was not measured.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
