@@ -118,7 +118,8 @@ these changes had not finished when they landed.
 | Shell placed again | seed 1 of the free full build met every clock (clk_core 94.94 MHz, clk_sdram 128.58 MHz); seeds 2 to 4 stopped unrouted | `make shell-place` on fc24b26, runs/pnr/2026-12-23.md |
 | Combiner kept-copy choice registered | out of context 129.55 / 127.67 MHz, outputs equal to the old RTL on 6,000,000 random clocks | flow/ooc.py |
 | Gray pointer bits | spread 0.21 to 0.56 ns against 8 to 11.36 ns on all eight run 19 jobs; the check fails on a doctored delay, a missing bit or a missing table | flow/crossings.py on run 19's routed reports |
-| Planted faults 12 and 14 | caught by tb/unit/shell_host (4 checks each), rows 17 (combiner) and 18 (recovery engine) added and caught | hand-applied rows in copies; CI's mutate run on the landing commit |
+| Planted faults 12 and 14 | caught by tb/unit/shell_host (4 checks each); rows 17 (combiner) and 18 (recovery engine) added and caught; 16 of 18 caught, 2 equivalent | CI on a clean clone of b9620f9 (RTL of 7fcb3cc), runs/checks.md |
+| CI | passed with an empty HOME on a clean clone of b9620f9 in 2,395 s at a load of about 22: 672 unit checks, 2,915 top-level checks | `.ci/run` |
 | Record rate with CONN_STATS | 98.90 Mb/s offered with 800 CONN_STATS a second (STATS_PERIOD 16, 96 links), no record lost, 2.6 s stall at 95.8% peak fill | tb/rate on the shell of the working tree of 07:48 UTC (before fc24b26) |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
@@ -130,7 +131,7 @@ gives each fault with its consequence.
 | Unit sizes (K23) | full 60,860 LUT4 and 184 EBR, export 51,060 and 174 (run 19), above the estimates; size fixes C3, C4, B2 and F1 (in part) made, C1, C2, F2 and F3 change a schedule and are not made |
 | Shell alone (K15) | seed 3 meets both margins; clk_host misses on seeds 1 and 4 (the flag's route to 36 tristate registers in two banks), clk_sdram on seed 2 (rst_sdram into request_ready) |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
-| Closing run of 7fcb3cc (run 20) | not finished at landing; export seed 2 met every clock, export seed 4 missed clk_sdram by 0.8% (123.98 MHz, the crossing buffer's output enable routed across the die) |
+| Closing run of 7fcb3cc (run 20) | not closed: full seed 2 and export seed 2 met every clock; full seed 1 missed clk_core (84.85 MHz), export seeds 3 and 4 clk_sdram (124.41, 123.98 MHz), three jobs timed out in routing (runs/pnr/2026-12-23.md) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL: its first version was 2,011 LUT4 over the follower against a bound of 1,300, 95 to 112 MHz out of context, and failed 34 of 158 checks of its unit testbench |
 

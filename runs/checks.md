@@ -32,6 +32,14 @@ delay into each same-clock endpoint, against the largest hold time of any ECP5 c
 
 ## Planted faults
 
+CI (`.ci/run`, empty HOME) passed on a clean clone of commit b9620f9 (the RTL of 7fcb3cc) from
+11:56 to 12:36 UTC at a load of about 22: 672 unit checks, 2,915 top-level checks in the CI
+list, and 16 of 18 planted faults caught, 2 equivalent, no listed miss. Rows 12 and 14 are
+caught since tb/unit/shell_host gained short and long records and register stubs that return
+nonzero data with write acknowledges and errors. Rows 17 and 18 were drawn (seeds 25 and 26)
+from the lines of the combiner's registered choice and the recovery engine's new search rule.
+The rows below 17 keep the results of the earlier run described next.
+
 flow/mutate.py draws each row's line at random from the files it is given and applies one
 operator of its fixed list in a copy of the tracked files. Every check named by a row is first
 run on an unmodified copy, and a row counts as caught only when that run passed and the
@@ -54,11 +62,13 @@ table of this record.
 | 9   | ccm (aes128.sv)           | key cache hit on a repeated launch alone                 | caught, ccm 13 failed                       |
 | 10  | l2cap                     | bit 12 set in the offset after a pool refusal            | caught, l2cap 1 failed (export pool)        |
 | 11  | trigger engine            | match count stepped by 2                                 | caught, trigger 1 failed (chain)            |
-| 12  | record builder            | padding words of an ended source set to 1                | listed miss, shell_host 0 failed            |
+| 12  | record builder            | padding words of an ended source set to 1                | caught, shell_host 4 failed (CI of b9620f9) |
 | 13  | host bridge               | command read without data or buffer room                 | caught, shell_host 38 failed                |
-| 14  | register bus master       | read data returned for a write or an error               | listed miss, shell_host 0 failed            |
+| 14  | register bus master       | read data returned for a write or an error               | caught, shell_host 4 failed (CI of b9620f9) |
 | 15  | channelizer               | DFT partial sum subtracted                               | caught, channelizer 33 failed               |
 | 16  | combiner                  | copy queue count decremented on admit                    | caught, combiner 17 failed                  |
+| 17  | combiner                  | kept-copy choice registered with an OR for an AND        | caught, combiner 5 failed (CI of b9620f9)   |
+| 18  | follower recovery engine  | search decision with an OR for an AND                    | caught, follower 15 failed (CI of b9620f9)  |
 
 ```
 mutate 4: caught by flow/run_units.py shell_rf (ne-to-eq at rtl/shell/deskew.sv:250)

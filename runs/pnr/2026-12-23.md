@@ -116,3 +116,31 @@ routing   3.37  core_buffer.move (82,17) -> (9,19)  output_data CE
 (export seed 4 of run 20, the same path at 123.98 MHz). The crossing buffer's output registers
 were placed at the left edge of the die, 73 columns from their enable. A registered move, or the
 output registers kept beside the merge, is the fix, and it needs another shell placement.
+
+## Run 20, commit 7fcb3cc, not closed
+
+Both builds of 7fcb3cc (new re-acquisition rule, reworked shell, the new shell placement) were
+placed and routed on seeds 1 to 4 with `make pnr JOBS=9` from 10:43 to 14:02 UTC, while the
+full-length runs, the full top-level list, coverage and CI loaded the machine to about 22.
+`make pnr` exited 2.
+
+| Build  | Seed | clk_core   | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result                    |
+|--------|------|------------|------------|------------|------------|---------|---------------------------|
+| full   | 1    | 84.85 MHz  | 125.88 MHz | 140.79 MHz | 104.24 MHz | 7,468 s | clk_core missed           |
+| full   | 2    | 88.51 MHz  | 128.92 MHz | 140.73 MHz | 104.96 MHz | 7,358 s | every clock met, +0.6%    |
+| full   | 3    | \-         | \-         | \-         | \-         | 9,000 s | routing time-out          |
+| full   | 4    | \-         | \-         | \-         | \-         | 9,000 s | routing time-out          |
+| export | 1    | \-         | \-         | \-         | \-         | 9,000 s | routing time-out          |
+| export | 2    | 100.54 MHz | 126.39 MHz | 139.86 MHz | 105.74 MHz | 2,880 s | every clock met           |
+| export | 3    | 102.83 MHz | 124.41 MHz | 140.39 MHz | 101.96 MHz | 6,622 s | clk_sdram missed          |
+| export | 4    | 97.86 MHz  | 123.98 MHz | 140.79 MHz | 102.11 MHz | 3,038 s | clk_sdram missed          |
+
+Hold, the SDRAM and bridge budgets and the routed crossings were met in every job that routed.
+Against run 19 (every job met, routing 2,600 to 3,800 s) three things went wrong. The routing
+took twice as long or timed out, as seeds 2 to 4 of the shell placement run did. clk_sdram lost
+15% in every job, on the crossing buffer's output enable routed across the die (see the section
+above). The full build's clk_core fell from 98 to 103 MHz to 85 to 89 MHz. The limiting paths of
+the full build were not read before landing, and the follower's new logic (1,160 LUT4 over run
+19) and the denser routing are the suspects. The fix that follows is a shell placement with the
+crossing buffer's output registers kept beside the merge, a look at the congestion of the free
+placement, and then the full build's clk_core paths. No bitstream of this run is a release.
