@@ -107,11 +107,11 @@ table. The time of `make results` as a whole was not measured.
 Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made: the
 per-connection statistics block, whose record and registers are already given in
 doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet, and the closing run of
-these changes had not finished when they landed.
+these changes (run 20) did not close both builds.
 
 | Change | Result | Run |
 |--------|--------|-----|
-| Re-acquisition after an unread connection update (specification, Re-acquisition; design review DR-54 to DR-59) | busy96 export 1,232 of 1,243 events (99.12%, bar 1,231), 11 misses printed, 7,851 records matched; model packet path: busy48 export 671 of 674, full 731 of 731, busy96 full 717 of 718 | top level on the follower RTL before the last timing edits of 7fcb3cc (same function), and the model; runs of 7fcb3cc not finished |
+| Re-acquisition after an unread connection update (specification, Re-acquisition; design review DR-54 to DR-59) | busy96 export 1,232 of 1,243 events (99.12%, bar 1,231), 11 misses printed, 7,851 records matched; model packet path: busy48 export 671 of 674, full 731 of 731, busy96 full 717 of 718 | top level on the follower RTL before the last timing edits of 7fcb3cc (same function), and the model; the full-length runs of 7fcb3cc did not finish |
 | False matches of the new rule | 2,241 schedules applied after 2,000 random updates with no wrong counter; 2 wrong counters in 13,907 attempts with a lost map update, against a bound of one in 256 | tests/test_model_reacquire.py, seed 25 |
 | Follower out of context | 48 slots 121.04 / 123.98 MHz, 96 slots 118.13 / 119.06 MHz (seeds 1 / 2); 14,204 and 14,847 LUT4, +1,160 and +1,182 over release 1.0 | flow/ooc.py on the follower of 7fcb3cc |
 | Shell alone (K15) | seed 3 meets both margins; clk_host misses on seeds 1 and 4 (the flag's route to 36 tristate registers in two banks), clk_sdram on seed 2 (rst_sdram into request_ready) |
