@@ -99,7 +99,6 @@ module host_bridge (
   // take word_valid as it is in IDLE, which leaves idle_q out of their path.
   logic read_go;
   logic write_possible;
-  logic write_possible_idle;
   logic word_valid_idle;
   logic write_go;
 
@@ -107,14 +106,12 @@ module host_bridge (
                                      : (response_valid || ring_valid);
 
   always_comb begin
-    read_go             = 1'b0;
-    write_possible      = 1'b0;
-    write_possible_idle = 1'b0;
+    read_go        = 1'b0;
+    write_possible = 1'b0;
     if (!rxf_q && command_room) begin
       read_go = idle_q;
     end else if (!txe_q) begin
-      write_possible      = word_valid;
-      write_possible_idle = word_valid_idle;
+      write_possible = word_valid;
     end
   end
 
@@ -166,21 +163,38 @@ module host_bridge (
   assign oe_n_next = !(read_go || reading_q);
   assign data_next = word[31:0];
 
-  // Tristate values {byte enables, data}. The 36 pins span two banks, so
-  // each takes its own gate and its own copy of the WRITE_DRIVE bit, kept
-  // apart in synthesis, and both are placed beside the pin. The write start
-  // for the pins comes from a copy of idle_q, so that the placer can leave
-  // the sequencer's own write start beside the state register.
-  logic idle_pins_q;
-  logic write_go_pins;
+  // Tristate values {byte enables, data}. The 36 pins lie in three groups
+  // far apart: data 0 to 14 at the left of bank 0, data 15 to 23 and BE 0
+  // and 1 beside the flags, and data 24 to 31 and BE 2 and 3 in bank 7.
+  // Each group takes its own idle copy and its own flag decode, kept apart
+  // in synthesis, so that the placer can put the decode beside the group's
+  // pins. A shared decode sits between the groups and its route from the
+  // flags misses the clock. Each pin has its own gate and its own copy of
+  // the WRITE_DRIVE bit.
+  function automatic int unsigned pin_group(int unsigned pin);
+    if (pin < 15) return 0;
+    if (pin < 24 || pin == 32 || pin == 33) return 1;
+    return 2;
+  endfunction
 
-  (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) idle_pins_q <= 1'b1;
-    else     idle_pins_q <= state_next == IDLE;
+  logic [2:0] write_go_pins;
+
+  for (genvar group = 0; group < 3; group++) begin : g_group
+    logic idle_copy;
+    (* keep *) logic word_ready;
+    (* keep *) logic go;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) idle_copy <= 1'b1;
+      else     idle_copy <= state_next == IDLE;
+    end
+
+    assign word_ready = idle_copy && word_valid_idle;
+    assign go         = word_ready && !txe_q && (rxf_q || !command_room);
+
+    assign write_go_pins[group] = go;
   end
-
-  assign write_go_pins = idle_pins_q && write_possible_idle;
 
   for (genvar pin = 0; pin < 36; pin++) begin : g_drive
     logic drive_copy;
@@ -188,10 +202,10 @@ module host_bridge (
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) drive_copy <= 1'b0;
-      else     drive_copy <= write_go_pins;
+      else     drive_copy <= write_go_pins[pin_group(pin)];
     end
 
-    assign drive_next[pin] = drive_copy || write_go_pins;
+    assign drive_next[pin] = drive_copy || write_go_pins[pin_group(pin)];
   end
 
   // --------------------------------------------------------------------------

@@ -116,8 +116,9 @@ module sdram_ctrl #(
   logic [3:0]              ras_count;
 
   // Halfword address = 2 x word address: column in the low 9 bits, then
-  // bank, then row, so a 16-word block never crosses a row.
-  assign request_ready = state == IDLE && !refresh_due && !rst;
+  // bank, then row, so a 16-word block never crosses a row. The reset puts
+  // the state in RESTART at once, so request_ready needs no reset term.
+  assign request_ready = state == IDLE && !refresh_due;
 
   // --------------------------------------------------------------------------
   // Command sequencer

@@ -242,17 +242,53 @@ module shell_host
   logic                 dq_enable;
   logic [15:0]          dq_captured;
 
-  // As the bridge below, the merge is held whole by rst_sdram and takes the
-  // valids without the reset term
+  // Both crossings reach the merge through a register slice. The merge's
+  // ready then never reaches a crossing's output register enable, which the
+  // placer may put beside the block RAM, far from the merge. As the bridge
+  // below, the slices and the merge are held whole by rst_sdram and take the
+  // valids without the reset term.
+  logic        core_slice_valid;
+  logic [32:0] core_slice_data;
+  logic        core_slice_ready;
+  logic        ctrl_slice_valid;
+  logic [32:0] ctrl_slice_data;
+  logic        ctrl_slice_ready;
+
+  register_slice #(
+    .WIDTH (33)
+  ) core_slice (
+    .clk       (clk_sdram),
+    .rst       (rst_sdram),
+    .in_data   (core_side_data),
+    .in_valid  (core_side_waiting),
+    .in_ready  (core_side_ready),
+    .out_data  (core_slice_data),
+    .out_valid (core_slice_valid),
+    .out_ready (core_slice_ready)
+  );
+
+  register_slice #(
+    .WIDTH (33)
+  ) ctrl_slice (
+    .clk       (clk_sdram),
+    .rst       (rst_sdram),
+    .in_data   (ctrl_side_data),
+    .in_valid  (ctrl_side_waiting),
+    .in_ready  (ctrl_side_ready),
+    .out_data  (ctrl_slice_data),
+    .out_valid (ctrl_slice_valid),
+    .out_ready (ctrl_slice_ready)
+  );
+
   record_merge merge (
     .clk           (clk_sdram),
     .rst           (rst_sdram),
-    .core_valid    (core_side_waiting),
-    .core_data     (core_side_data),
-    .core_ready    (core_side_ready),
-    .ctrl_valid    (ctrl_side_waiting),
-    .ctrl_data     (ctrl_side_data),
-    .ctrl_ready    (ctrl_side_ready),
+    .core_valid    (core_slice_valid),
+    .core_data     (core_slice_data),
+    .core_ready    (core_slice_ready),
+    .ctrl_valid    (ctrl_slice_valid),
+    .ctrl_data     (ctrl_slice_data),
+    .ctrl_ready    (ctrl_slice_ready),
     .ring_space    (ring_space),
     .out_valid     (merged_valid),
     .out_data      (merged_data),

@@ -16,7 +16,7 @@ mkdir -p "$build"
 rtl="$root/rtl/pkg/hb_pkg.sv $root/rtl/pkg/hb_regs_pkg.sv
      $root/rtl/shell/cdc_sync.sv $root/rtl/shell/cdc_pulse.sv $root/rtl/shell/cdc_handshake.sv
      $root/rtl/shell/cdc_fifo.sv $root/rtl/shell/record_builder.sv $root/rtl/shell/record_intake.sv
-     $root/rtl/shell/record_merge.sv $root/rtl/shell/sdram_ctrl.sv $root/rtl/shell/sdram_ring.sv
+     $root/rtl/shell/record_merge.sv $root/rtl/shell/register_slice.sv $root/rtl/shell/sdram_ctrl.sv $root/rtl/shell/sdram_ring.sv
      $root/rtl/shell/host_bridge.sv $root/rtl/shell/regbus_bridge.sv $root/rtl/shell/regbus_master.sv
      $root/rtl/shell/io_output.sv $root/rtl/shell/io_input.sv $root/rtl/shell/io_bidir.sv
      $root/rtl/shell/shell_host.sv $root/sim/ecp5/ODDRX1F.v $root/sim/ecp5/OFS1P3DX.v
