@@ -1239,16 +1239,16 @@ D is the number of interval divisors d = 1 to 4 with U mod d = 0 and U >= 6d.
 
 .. table:: Attempts after an unread update
 
-   ======  ========================  ==================================================
-   Starts  Search when               Result
-   ======  ========================  ==================================================
-   1       256 x 4 x K < N^2         provisional: counters c + 1 to c + 4
-   2       256 x K x D < N^2, else   full, each divisor tried as U / d, one match over
-           256 x K < N^2 with D = 1  all of them
-   3, 4    1,000 x K x D < N^s, else full, as for two starts
+   ======  ==========================  ==================================================
+   Starts  Search when                 Result
+   ======  ==========================  ==================================================
+   1       256 x 4 x K < N^2           provisional: counters c + 1 to c + 4
+   2       256 x K x D < N^2, else     full, each divisor tried as U / d, one match over
+           256 x K < N^2 with D = 1    all of them
+   3, 4    1,000 x K x D < N^s, else   full, as for two starts
            1,000 x K < N^s
-   5-16    1,000 x K < N^s           full
-   ======  ========================  ==================================================
+   5-16    1,000 x K < N^s             full
+   ======  ==========================  ==================================================
 
 A provisional result holds the counters and channels of the four events
 after the start c. A channel that occurs twice among them is dropped from
@@ -2166,13 +2166,12 @@ listed until its fix lands and a test covers it.
                                                                              only.
    K13   The crossings and the ring cannot carry records above 512 words,    The page cap stays at 4 pages (262 words),
          while the review sized the path for 518-word L2CAP records.         and longer SDUs pass as L2CAP_FRAG records.
-   K15   In the pin harness (flow/shell_alone.py, shell of commit fc24b26,  clk_host misses its margin on seeds 1 and 4
-         seeds 1 to 4), clk_sdram reaches 167.00, 163.67, 171.26 and        and clk_sdram on seed 2. The limits are the
-         166.89 MHz against 166.5 MHz, and clk_host 129.43, 140.57, 138.50  flag's route to 36 tristate registers in two
-         and 132.50 MHz against 133 MHz, with clk_core met. Seed 3 meets    banks (6.4 to 6.6 ns of routing), which the
-         both. The bridge's pin decode is registered with a tristate gate   protocol cannot take a clock earlier, and
-         per pin, and only the start of an access reads the flags.          rst_sdram into request_ready. In the full
-                                                                            device both clocks meet on every seed.
+   K15   In the pin harness (flow/shell_alone.py, seeds 1 to 4) the shell   Closed. The write start is decoded once per
+         of commit fc24b26 missed clk_host on seeds 1 and 4 (129.43,        pin group and request_ready has no reset term
+         132.50 MHz) and clk_sdram on seed 2 (163.67 MHz). The limits were  (commit 0fe7ef2). The harness then meets
+         the flag's route to one write start shared by 36 tristate          clk_sdram at 170.44 to 176.18 MHz against
+         registers in three pin groups, and rst_sdram into request_ready.   166.5 and clk_host at 141.52 to 148.61 MHz
+                                                                            against 133 on every seed.
    K16   The shell placement is reused, but the routing from the pads is     Routed pad delays differ by up to 0.50 ns
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
@@ -2196,11 +2195,12 @@ listed until its fix lands and a test covers it.
    K24   The ODDRX1F that forwarded sdram_clk had its reset tied low, so    Closed. RST comes from rst_sdram, and the
          one rising edge followed the assertion of a clk_sdram reset.       reset cases pass every check on both builds
                                                                             (commit fc24b26).
-   K25   The export build cannot read an encrypted connection update and    Each encrypted update costs the export build
-         re-acquires the link after three stray events of the new           three to five events, as in the model. A
-         schedule, so busy96, with seven such updates, follows 1,222 of     match on two stray events would raise the
-         1,243 events (98.31%) in the export build against the bar of 99%   false-match bound to K / N^2, about 0.7%, and
-         (runs on commit 45b5a7b).                                          was not tried.
+   K25   The export build cannot read an encrypted connection update. On    Closed. The slot is armed by the encrypted
+         release 1.0 it re-acquired the link after three stray events of    control PDU and the new schedule is found from
+         the new schedule, so busy96, with seven such updates, followed     two starts (Re-acquisition). On commit 7fcb3cc
+         1,222 of 1,243 events (98.31%) in the export build against the     export busy96 follows 1,232 of 1,243 events
+         bar of 99%.                                                        (99.12%), with 11 misses printed, and busy48
+                                                                            keeps 99.55% (export) and 100% (full).
    ====  =================================================================  ==============================================
 
 Pins and Banks

@@ -157,3 +157,13 @@ rxb 3.486 us, core 3.529 us, sdram 5.364 us). The full build took 216 s and the 
     full: 129 passed, 0 failed
     export: 129 passed, 0 failed
     258 passed, 0 failed
+
+## 8. Run on commit 7fcb3cc
+
+`make -C tb/fourstate` was run on commit 7fcb3cc from a `git archive` copy, 11:58 to 12:10 UTC
+on 23 December 2026, beside place-and-route and the full-length runs. Both builds passed every
+check, 258 in all, with the core reset released at 3.529 us as before.
+
+    full: 129 passed, 0 failed
+    export: 129 passed, 0 failed
+    258 passed, 0 failed

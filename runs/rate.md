@@ -17,21 +17,32 @@ low and lets the host empty its 64-word buffer at one word per 100 MHz cycle, or
 while it is stalled. The clocks are fixed at 88 MHz (clk_core, 11.364 ns), 125 MHz, 100 MHz
 and 25 MHz.
 
-A generator in clk_core offers records on the record builder's own ports at 99 Mb/s. Seven
-PACKET records, each given through `pkt_desc` and `pay_word`, are followed by one L2CAP_SDU of
-262 words on `core_rec`, the longest record of the full design. The PACKET lengths are drawn
-from 0 to 255 bytes, so the records run from 8 to 71 words. Each record carries the header and
-body layout of the Interface Description, with a timestamp of 2,048 samples times its index
-and a body that is a hash of index and word position. A record is started once a credit,
-earning 99 Mb/s times the clk_core period each cycle, is not negative.
+A generator in clk_core offers records on the record builder's own ports at 98.935 Mb/s in
+two streams. The first carries 98.5 Mb/s of packet traffic. Seven PACKET records, each given
+through `pkt_desc` and `pay_word`, are followed by one L2CAP_SDU of 262 words on `core_rec`,
+the longest record of the full design. The PACKET lengths are drawn from 0 to 255 bytes, so
+the records run from 8 to 71 words. The second stream is 800 CONN_STATS records a second on
+`core_rec`, 17 words each (0.435 Mb/s), which is the follower's output at the shortest
+STATS_PERIOD of 16 with 96 connections at a 7.5 ms interval. Every record carries the header
+layout of the Interface Description and a body that is a hash of index and word position.
+The packet stream has a timestamp of 2,048 samples times its index. CONN_STATS are numbered
+apart, with their index in the same place and 0x0B in the low eleven timestamp bits, so a
+CONN_STATS record whose type is corrupted is never taken for a packet. Each stream starts a
+record once its own credit is not negative, and a CONN_STATS record goes first when both are
+due. The packet credit earns 98.5 Mb/s times the clk_core period each cycle and starts one
+longest record short. The split keeps the total within 0.1 Mb/s of the 99 Mb/s of the earlier
+runs, so their peak fill and catch-up figures stay comparable, and leaves the same margin
+under the 100 Mb/s budget. The CONN_STATS rate is set with `+stats_per_s` (800 by default,
+0 for none).
 
 The host side recomputes every record from the index in its timestamp, so nothing offered is
-stored. A jump in the index counts the records between as lost, and every word is compared
-with the recomputed one. The run passes when the offered rate lies between 95 and 100 Mb/s,
-every offered record arrives whole and in order, no RING_DROP arrives and neither drop
-counter moves, the ring keeps room for a 262-word record, and neither model reports an error.
-The stall run also needs a stall of at least 2.5 s. `run.sh` fails when a log lacks its
-summary line or any of its figures.
+stored. A jump in either index counts the records between as lost, and every word is compared
+with the recomputed one. The run passes when the total offered rate lies between 95 and
+100 Mb/s, every offered record of both streams arrives whole and in order, no RING_DROP
+arrives and neither drop counter moves, the ring keeps room for a 262-word record, and neither
+model reports an error. The stall run also needs a stall of at least 2.5 s. `run.sh` fails
+when a log lacks its summary line or any of its figures, among them the CONN_STATS count and
+rate and the packet rate beside them.
 
 ## 2. Runs
 
@@ -154,7 +165,7 @@ between 0.75 and 1.11 ms a second, so the stall run took 44 to 64 minutes. The s
 - Verilator is two-state, and the I/O-cell primitives are zero-delay models, so the pin timing
   rests on the SDRAM model's fixed data window.
 
-## 6. Run on the release RTL
+## 9. Run on the release RTL
 
 `make rate-runs` was run again from a `git archive` copy of commit 45b5a7b, whose shell RTL is
 that of the release, 03:06 to 04:14 UTC on 23 December 2026, beside the place-and-route run and
@@ -169,3 +180,22 @@ RING_DROP. The SDRAM model found 0 errors in 298,283,611 and 854,593,009 checks,
     FIGURE catch-up time               265.950 ms
     PASS no record lost (0 lost, next index 132023)
     rate runs passed
+
+## 10. Run with CONN_STATS, commit 7fcb3cc
+
+`RATE_BUILD=... sh tb/rate/run.sh` was run from a `git archive` copy of commit 7fcb3cc (the
+reworked shell and the CONN_STATS stream of section 1) from 12:56 to 13:41 UTC on 23 December
+2026, beside place-and-route and simulations. Both runs passed. 800 CONN_STATS records a
+second, the rate of the shortest STATS_PERIOD with 96 connections, crossed whole and in order
+beside 98.467 Mb/s of packet traffic, and the offered total of 98.902 Mb/s stayed under the
+record budget of 100 Mb/s. The wall times were 916 s and 2,681 s.
+
+    FIGURE CONN_STATS records             2295 offered, 2295 received
+    FIGURE offered rate                 98.902 Mb/s
+    FIGURE peak fill in stall          8035487 words, 95.8 % of the ring
+    FIGURE catch-up time               265.670 ms
+    PASS CONN_STATS whole and in order (2295 offered, 2295 received, 0 lost, 0 words differ)
+    PASS no record lost (0 lost, next index 131312)
+    rate runs passed
+
+The shell of commit 0fe7ef2 (register slices ahead of the merge) was not run here.
