@@ -46,16 +46,35 @@ module key_store
     if (rst) request.strobe <= 1'b0;
   end
 
-  assign hit   = request.strobe && request.addr[15:8] == BASE_CCM[15:8] && request.addr[7:2] <= WORD_KEY_CMD;
-  assign word  = request.addr[7:2];
-  assign index = request.wdata[5:0];
-  assign kind  = request.wdata[9:8];
+  assign hit  = request.strobe && request.addr[15:8] == BASE_CCM[15:8] && request.addr[7:2] <= WORD_KEY_CMD;
+  assign word = request.addr[7:2];
+
+  // A write is decoded a clock before it acts, because the staging and
+  // commit registers sit beside the key RAM, far from the request
+  logic        stage_write;
+  logic        command_write;
+  logic [2:0]  write_word;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk) begin
+    stage_write   <= hit && request.write && word < WORD_KEY_CMD;
+    command_write <= hit && request.write && word == WORD_KEY_CMD;
+    write_word    <= word[2:0];
+    write_data    <= request.wdata;
+    if (rst) begin
+      stage_write   <= 1'b0;
+      command_write <= 1'b0;
+    end
+  end
+
+  assign index = write_data[5:0];
+  assign kind  = write_data[9:8];
 
   always_ff @(posedge clk) begin
     reg_rsp <= REG_RSP_IDLE;
     if (hit) reg_rsp.ack <= 1'b1;
 
-    if (hit && request.write && word < WORD_KEY_CMD) staged[word[2:0]] <= request.wdata;
+    if (stage_write) staged[write_word] <= write_data;
 
     if (commit_count != 0) begin
       commit_count <= commit_count - 1'b1;
@@ -67,12 +86,12 @@ module key_store
 
     // A command copies the staged words, so the host can stage the next key
     // while the eight RAM writes run.
-    if (hit && request.write && word == WORD_KEY_CMD) begin
+    if (command_write) begin
       for (int k = 0; k < 4; k++) staged[k] <= '0;
       if (kind != 2'd3 && !(kind == 2'd2 && index[5])) begin
         commit_entry <= (kind == 2'd2) ? {2'b10, index[4:0]} : {1'b0, index};
         entry_valid[(kind == 2'd2) ? {2'b10, index[4:0]} : {1'b0, index}] <= 1'b0;
-        if (!request.wdata[12]) begin
+        if (!write_data[12]) begin
           commit_words <= {staged[7], staged[6], staged[5], staged[4],
                            staged[3], staged[2], staged[1], staged[0]};
           commit_pair  <= kind == 2'd1;
