@@ -2296,7 +2296,14 @@ committed seed of both builds cell by cell and reports the routed delays
 between the pads and the fabric for the ADC lanes, the SDRAM and the bridge.
 If the fixed shell keeps a build's core from closing, the shell is placed
 again with make shell-place and the reason is recorded in the run record.
-Reuse itself is never dropped. In run 11 of the place-and-route record
+Reuse itself is never dropped. The current file was taken from seed 1 of
+the shell of commit 0fe7ef2 (15,981 cells). The shell was placed again
+because that commit changed its netlist, which invalidates any placement
+(K16). The change puts a register slice between each clk_sdram crossing and
+the merge, because the placement of the previous shell (commit fc24b26) put
+the core crossing's output registers 73 columns from their enable and cost
+clk_sdram 15% in every build. It also decodes the bridge's write start once
+per pin group (K15). In run 11 of the place-and-route record
 15,190 shell cells sat on the same bel in both builds, and the routed delays
 from the pads differed by up to 0.35 ns (ADC lanes), 0.43 ns (SDRAM) and
 0.50 ns (bridge), because the router takes other wires for the same

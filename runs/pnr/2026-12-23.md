@@ -144,3 +144,71 @@ the full build were not read before landing, and the follower's new logic (1,160
 19) and the denser routing are the suspects. The fix that follows is a shell placement with the
 crossing buffer's output registers kept beside the merge, a look at the congestion of the free
 placement, and then the full build's clk_core paths. No bitstream of this run is a release.
+
+## Shell of 0fe7ef2 in its pin harness (K15)
+
+Three changes in commit 0fe7ef2 follow the limiting paths of the shell alone and of run 20. Each
+clk_sdram crossing reaches the merge through a register slice, so the merge's ready drives only
+the slice and never the crossing buffer's output enable, which run 20 routed across the die
+(7.13 ns). The bridge decodes its write start once for each of the three pin groups (data 0 to
+14 at the left of bank 0, data 15 to 23 and BE 0 and 1 beside the flags, data 24 to 31 and BE 2
+and 3 in bank 7), each from its own idle copy, where one shared decode had sat between the
+groups. request_ready in sdram_ctrl loses its reset term, which the RESTART state already gives.
+
+`python3 flow/shell_alone.py` ran on a `git archive` copy of 0fe7ef2 from 15:44 to 15:47 UTC and
+met every target on every seed.
+
+| Seed | clk_core   | clk_sdram  | clk_host   | clk_ctrl   |
+|------|------------|------------|------------|------------|
+| 1    | 122.62 MHz | 170.44 MHz | 148.61 MHz | 111.01 MHz |
+| 2    | 125.72 MHz | 172.89 MHz | 141.52 MHz | 113.60 MHz |
+| 3    | 120.34 MHz | 176.18 MHz | 145.62 MHz | 115.47 MHz |
+| 4    | 120.76 MHz | 170.88 MHz | 147.58 MHz | 108.38 MHz |
+| Target | 117    | 166.5      | 133        | 33.3       |
+
+Against fc24b26, clk_host rose from 129.43 to 132.50 MHz on seeds 1 and 4 to 141.52 MHz or more,
+and clk_sdram from 163.67 MHz on seed 2 to 170.44 MHz or more. The clk_host paths now end at the
+far group (a flag into data 25, 1.14 ns logic and 5.64 to 5.73 ns routing) or start at the
+crossing buffer's output (seeds 1 and 2). shell_host passed 97 checks and shell_rf 116, and the
+20 cases of the CI list passed on both builds of 746b1a7 (2,915 checks).
+
+## Shell placed again for 0fe7ef2
+
+The new shell netlist needs a new placement (K16). `make shell-place JOBS=4` ran on a `git
+archive` copy of 0fe7ef2 from 15:44 to 17:38 UTC, at a load of 8 to 15.
+
+| Seed | clk_core  | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result                                   |
+|------|-----------|------------|------------|------------|---------|------------------------------------------|
+| 1    | 89.23 MHz | 153.14 MHz | 124.66 MHz | 99.54 MHz  | 5,700 s | every clock met, hold +0.218 ns          |
+| 2    | 98.65 MHz | 159.74 MHz | 155.88 MHz | 102.91 MHz | 2,652 s | every clock met                          |
+| 3    | \-        | \-         | \-         | \-         | stopped | 29,031 arcs left to route after 5,107 s  |
+| 4    | 92.56 MHz | 156.54 MHz | 150.56 MHz | 109.53 MHz | 4,337 s | every clock met                          |
+
+flow/shell_place.py takes the lowest seed that meets every clock, so seed 1 was taken, and seed
+3 was stopped once seed 1 had finished. It wrote 15,981 shell cells with 34 left free (commit
+b7dcf7d). clk_sdram is back to 153 to 160 MHz from 128.58 MHz, because the crossing's output
+enable is no longer on the merge's path. Seed 1's clk_core path lies in demodulator B (s1_pq to
+s2_iq, 3.46 ns logic, 7.75 ns routing) and seed 2's in the key store, which commit 746b1a7
+registers (see run 20's full build below).
+
+With the same netlist, seed 1 was also routed with nextpnr's router2 in place of router1, to
+see whether the other router ends the long routings of run 20. Its overuse fell from 95,269
+wires to 19,024 in the first seven iterations and then rose at every iteration to 41,379 at
+the twentieth, so the trial was stopped after about 80 minutes. The flow keeps router1.
+
+## Run 20's full build: the key store
+
+Both routed full jobs of run 20 ended in the key store. Its hit compare, beside the register
+request, fed the staging and commit registers beside the key RAM, 35 to 49 columns away:
+
+```
+routing  3.24  6.71 Net u_core.g_ccm.u_ccm.u_key_store.hit_LUT4_D_Z[1] (60,71) -> (25,35)
+routing  1.10  7.99 Net ...hit_LUT4_D_Z_LUT4_D_Z[1] (25,35) -> (25,20)
+setup    0.00 11.78 Source u_core.g_ccm.u_ccm.u_key_store.commit_count_TRELLIS_FF_Q.DI
+2.02 ns logic, 9.77 ns routing
+```
+
+Commit 746b1a7 decodes each key write into a register a clock before it acts, so the compare
+ends at a flip-flop of its own. Every write moves by the same clock, so the order of writes
+stays, and the acknowledge keeps its time. The ccm unit passed 17 checks, and full key_paths
+(171), stale_key (229) and counter_search (141) passed at the top level.
