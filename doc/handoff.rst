@@ -28,16 +28,16 @@ the place-and-route run given in the following table.
 
 .. table:: Run of the generated tables
 
-   ==============  ===================================================================
+   ==============  ===============================================================================
    Item            Value
-   ==============  ===================================================================
-   Run             run 19: make pnr with the shell placement of run 17, commit 45b5a7b
+   ==============  ===============================================================================
+   Run             run 21: make pnr with the shell placed again for commit 0fe7ef2, commit b7dcf7d
    Builds          full, export
    Seed            1, the committed seed
-   Full build      nextpnr exit 0 in 3666 s, setup met, hold met
-   Export build    nextpnr exit 0 in 2631 s, setup met, hold met
+   Full build      nextpnr exit 0 in 4413 s, setup met, hold met
+   Export build    nextpnr exit 0 in 2655 s, setup met, hold met
    Second routing  compared in Rebuilding the Bitstreams
-   ==============  ===================================================================
+   ==============  ===============================================================================
 
 .. handoff.py end run
 
@@ -273,12 +273,12 @@ one period.
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
    Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   99.67 MHz   +13.3%, +1.33 ns    103.34 MHz   +17.4%, +1.69 ns
-   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   185.19 MHz  +110.4%, +5.96 ns   183.79 MHz   +108.8%, +5.92 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  147.71 MHz  +18.2%, +1.23 ns    148.54 MHz   +18.8%, +1.27 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  113.37 MHz  +13.4%, +1.18 ns    112.32 MHz   +12.3%, +1.10 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   106.16 MHz  +324.6%, +30.58 ns  107.62 MHz   +330.5%, +30.71 ns
-   adc_a_dco  pin adc_a_dco                                          88 MHz   737.46 MHz  +738.0%, +10.01 ns  737.46 MHz   +738.0%, +10.01 ns
+   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   97.57 MHz   +10.9%, +1.11 ns    93.89 MHz    +6.7%, +0.71 ns
+   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   192.05 MHz  +118.2%, +6.16 ns   191.42 MHz   +117.5%, +6.14 ns
+   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  158.35 MHz  +26.7%, +1.68 ns    153.33 MHz   +22.7%, +1.48 ns
+   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  127.31 MHz  +27.3%, +2.15 ns    126.52 MHz   +26.5%, +2.10 ns
+   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   98.71 MHz   +294.8%, +29.87 ns  98.93 MHz    +295.7%, +29.89 ns
+   adc_a_dco  pin adc_a_dco                                          88 MHz   623.44 MHz  +608.4%, +9.76 ns   648.51 MHz   +636.9%, +9.82 ns
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
 
 .. handoff.py end clocks
@@ -294,8 +294,8 @@ run is given in the following table.
    ======  =========  ===========  ==========  ============  ===========  ======
    Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
    ======  =========  ===========  ==========  ============  ===========  ======
-   full    94440      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
-   export  83348      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
+   full    95541      +0.218 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
+   export  84412      +0.405 ns    0.328 ns    0.323 ns      0.20 ns (a)  met
    ======  =========  ===========  ==========  ============  ===========  ======
 
 .. handoff.py end hold
@@ -358,44 +358,44 @@ either direction.
    ===  ======================  ======================  ========================================  =============  ==========  ============
    No.  From                    To                      Cell and rule                             Bound          Full worst  Export worst
    ===  ======================  ======================  ========================================  =============  ==========  ============
-   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          4.54 ns     4.54 ns
+   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          5.26 ns     5.09 ns
                                                         least 5 core cycles before it is read
-   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  4.54 ns     4.54 ns
+   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  5.26 ns     5.09 ns
         pointer)                                                                                  + delay
-   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           1.13 ns     1.13 ns
+   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           3.70 ns     3.68 ns
                                                         handshake, read pointer Gray
-   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.61 ns     3.64 ns
-   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          1.13 ns     1.12 ns
-   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.75 ns     2.75 ns
-   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.75 ns     2.75 ns
+   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.60 ns     3.61 ns
+   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          3.55 ns     3.55 ns
+   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.53 ns     2.53 ns
+   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.53 ns     2.53 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.21 ns     3.17 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.28 ns     3.42 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
-   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.61 ns     3.64 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.21 ns     3.17 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.21 ns     3.17 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.21 ns     3.17 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.21 ns     3.17 ns
+   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.60 ns     3.61 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.28 ns     3.42 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.28 ns     3.42 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.28 ns     3.42 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.28 ns     3.42 ns
                                                         stopped for 3 ticks
-   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.61 ns     3.64 ns
+   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.60 ns     3.61 ns
         adc_a_dco                                       cdc_sync
-   15   clk_ctrl                each domain             reset request into reset_sync, 3 stages   \-             3.61 ns     3.64 ns
-   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.61 ns     3.64 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.21 ns     3.17 ns
-   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          4.54 ns     4.54 ns
+   15   clk_ctrl                each domain             reset request into reset_sync, 3 stages   \-             3.60 ns     3.61 ns
+   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.60 ns     3.61 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.28 ns     3.42 ns
+   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          5.26 ns     5.09 ns
                                                         DIRECTION settles 4 cycles before MOVE
-   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             4.54 ns     4.54 ns
+   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             5.26 ns     5.09 ns
    20   ADC SDIO pin            clk_ctrl                sampled one tick after the ADC drives it  \-             no path     no path
-   21   clk_core, clk_sdram,    clk_ctrl                status bits and build_code, cdc_sync      \-             3.61 ns     3.64 ns
+   21   clk_core, clk_sdram,    clk_ctrl                status bits and build_code, cdc_sync      \-             3.60 ns     3.61 ns
         clk_host
-   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             1.22 ns     1.22 ns
+   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.91 ns     0.91 ns
                                                         detector, cdc_sync
    23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path     no path
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
-   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             4.54 ns     4.54 ns
+   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             5.26 ns     5.09 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.21 ns     3.17 ns
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.28 ns     3.42 ns
    ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
@@ -417,6 +417,21 @@ The following table gives each pointer's spread and latest arrival on the
 committed seed of both builds.
 
 .. handoff.py begin gray
+
+.. table:: Gray pointer bits at their first synchronizer
+
+   ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
+   Pointer                           Row  Bits  From       To         Bound     Full spread  Full latest  Export spread  Export latest  Result
+   ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
+   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.25 ns      0.96 ns      0.21 ns        0.92 ns        met
+   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.42 ns      1.13 ns      0.42 ns        1.13 ns        met
+   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.50 ns      1.22 ns      0.37 ns        1.22 ns        met
+   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.26 ns      0.96 ns      0.26 ns        0.96 ns        met
+   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.39 ns      1.10 ns      0.39 ns        1.10 ns        met
+   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.18 ns      1.02 ns      0.18 ns        1.02 ns        met
+   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.13 ns      0.92 ns      0.13 ns        0.92 ns        met
+   ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
+
 .. handoff.py end gray
 
 The flow checks each reported pair against the tightest bound of the rows
@@ -430,22 +445,22 @@ following table.
    =========  =========  ========  ===============================  ===========  =================  =============  =================
    From       To         Bound     Rows                             Full routed  Result             Export routed  Result
    =========  =========  ========  ===============================  ===========  =================  =============  =================
-   adc_a_dco  clk_core   \-        22                               1.22 ns      synchronizer only  1.22 ns        synchronizer only
-   adc_a_dco  clk_ctrl   \-        14 15 16                         1.20 ns      synchronizer only  1.20 ns        synchronizer only
-   clk_host   clk_sdram  10.00 ns  5                                1.12 ns      met                1.12 ns        met
-   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  2.75 ns      met                2.75 ns        met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.34 ns      met                1.33 ns        met
-   clk_rxb    clk_ctrl   \-        14 15 16                         1.12 ns      synchronizer only  1.12 ns        synchronizer only
-   clk_sdram  clk_host   10.00 ns  5                                1.13 ns      met                1.12 ns        met
+   adc_a_dco  clk_core   \-        22                               0.91 ns      synchronizer only  0.91 ns        synchronizer only
+   adc_a_dco  clk_ctrl   \-        14 15 16                         0.94 ns      synchronizer only  0.94 ns        synchronizer only
+   clk_host   clk_sdram  10.00 ns  5                                0.96 ns      met                0.96 ns        met
+   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  2.43 ns      met                2.46 ns        met
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.24 ns      met                1.24 ns        met
+   clk_rxb    clk_ctrl   \-        14 15 16                         0.96 ns      synchronizer only  1.10 ns        synchronizer only
+   clk_sdram  clk_host   10.00 ns  5                                3.55 ns      met                3.55 ns        met
    clk_sdram  clk_core   8.00 ns   3                                1.13 ns      met                1.13 ns        met
-   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.61 ns      met                3.64 ns        met
-   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     4.54 ns      met                4.54 ns        met
-   clk_core   clk_sdram  8.00 ns   3                                1.11 ns      met                1.11 ns        met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.21 ns      met                3.17 ns        met
-   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  1.20 ns      met                1.20 ns        met
-   clk_ctrl   clk_rxb    \-        14 15 16                         1.35 ns      synchronizer only  1.37 ns        synchronizer only
-   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  1.56 ns      met                1.56 ns        met
-   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.79 ns      met                1.79 ns        met
+   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.60 ns      met                3.61 ns        met
+   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     5.26 ns      met                5.09 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                3.70 ns      met                3.68 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.28 ns      met                3.42 ns        met
+   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  2.53 ns      met                2.53 ns        met
+   clk_ctrl   clk_rxb    \-        14 15 16                         1.24 ns      synchronizer only  1.24 ns        synchronizer only
+   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.24 ns      met                3.24 ns        met
+   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.76 ns      met                1.71 ns        met
    =========  =========  ========  ===============================  ===========  =================  =============  =================
 
 .. handoff.py end pairs
@@ -577,21 +592,21 @@ following table.
 
 .. handoff.py begin floorplan
 
-.. table:: Shell placement file (shell.json 5e6fc18a3b7d)
+.. table:: Shell placement file (shell.json 7d5261c2b4d9)
 
    ===================================  =====
    Cells                                Count
    ===================================  =====
-   LUT and RAM write cells              8104
-   flip-flops                           6410
-   nextpnr carry cells of shell chains  622
+   LUT and RAM write cells              8429
+   flip-flops                           6647
+   nextpnr carry cells of shell chains  634
    EBR                                  3
    I/O logic                            101
    pads                                 124
    PLLs                                 4
    clock buffers                        5
    left to the placer                   34
-   Total                                15407
+   Total                                15981
    ===================================  =====
 
 The compare of the committed seed of both builds gave the figures in the
@@ -602,11 +617,11 @@ following table.
    ==========================================  ======
    Item                                        Result
    ==========================================  ======
-   Shell cells on the same bel in both builds  15372
+   Shell cells on the same bel in both builds  15947
    Shell cells on different bels               0
    Shell cells in one build only               0
    Cells off their bel in the placement file   0
-   Cells placed by each run                    35
+   Cells placed by each run                    34
    ==========================================  ======
 
 The routed delays of the pad nets, which each build routes itself, are given
@@ -617,12 +632,12 @@ in the following table.
    =========  ===  ====  ===============  ===============  ==============================
    Interface  Dir  Nets  Full             Export           Largest difference
    =========  ===  ====  ===============  ===============  ==============================
-   ADC lanes  in   24    1.58 to 5.40 ns  1.58 to 5.44 ns  -0.308 ns (adc_a_data[9] in)
-   ADC lanes  out  24    3.30 to 4.44 ns  3.24 to 4.44 ns  +0.482 ns (adc_a_data[10] out)
-   SDRAM      in   16    2.42 to 2.95 ns  2.37 to 2.92 ns  +0.241 ns (sdram_dq[4] in)
-   SDRAM      out  36    1.55 to 4.11 ns  1.60 to 4.11 ns  -0.354 ns (sdram_dq[15] out)
-   bridge     in   24    1.26 to 3.14 ns  1.28 to 3.14 ns  -0.318 ns (ft_data[20] in)
-   bridge     out  40    1.33 to 8.72 ns  1.24 to 8.80 ns  +0.265 ns (ft_wr_n out)
+   ADC lanes  in   24    1.28 to 4.73 ns  1.28 to 4.73 ns  +0.138 ns (adc_a_data[4] in)
+   ADC lanes  out  24    2.65 to 5.16 ns  2.49 to 4.99 ns  -0.294 ns (adc_a_data[10] out)
+   SDRAM      in   16    2.65 to 3.35 ns  2.65 to 3.35 ns  +0.329 ns (sdram_dq[2] in)
+   SDRAM      out  36    2.09 to 3.72 ns  2.09 to 3.78 ns  +0.371 ns (sdram_a[2] out)
+   bridge     in   24    1.24 to 2.94 ns  1.24 to 2.68 ns  +0.405 ns (ft_data[18] in)
+   bridge     out  40    1.34 to 7.76 ns  1.16 to 7.80 ns  -0.379 ns (ft_data[24] out)
    =========  ===  ====  ===============  ===============  ==============================
 
 The resources used by each build are given in the following table.
@@ -632,9 +647,9 @@ The resources used by each build are given in the following table.
    =============  ============  ============  =========
    Resource       Full          Export        Available
    =============  ============  ============  =========
-   LUT4           60,860 (73%)  51,060 (61%)  83,640
-   flip-flops     52,908 (63%)  46,202 (55%)  83,640
-   EBR            184 (88%)     174 (84%)     208
+   LUT4           62,395 (75%)  52,556 (63%)  83,640
+   flip-flops     53,544 (64%)  46,801 (56%)  83,640
+   EBR            185 (89%)     175 (84%)     208
    MULT18         78 (50%)      78 (50%)      156
    I/O pads       124 (34%)     124 (34%)     365
    PLLs           4 (100%)      4 (100%)      4
@@ -643,19 +658,19 @@ The resources used by each build are given in the following table.
 
 .. handoff.py end floorplan
 
-The placement pictures of the committed seed of run 16 are shown below.
+The placement pictures of the committed seed of run 21 are shown below.
 They are kept with the place-and-route run record. The shell host side is
 gold and the RF side brown, the channelizers are red and orange, the
 demodulators dark and light blue, the combiner purple, the follower green
 and the other core units grey.
 
-.. figure:: ../runs/pnr/full_run16_seed1.png
+.. figure:: ../runs/pnr/full_run21_seed1.png
 
-   Full build, run 16, seed 1
+   Full build, run 21, seed 1
 
-.. figure:: ../runs/pnr/export_run16_seed1.png
+.. figure:: ../runs/pnr/export_run21_seed1.png
 
-   Export build, run 16, seed 1
+   Export build, run 21, seed 1
 
 Registers and Records
 =====================
@@ -703,8 +718,8 @@ The bitstream of each build and its SHA-256 are given in the following table.
    ======  =========  ================================================================  ==============
    Build   Bytes      SHA-256                                                           Second routing
    ======  =========  ================================================================  ==============
-   full    2,354,237  f59907db73b0aa8dd44d9c96c85f630bde46b1ba4b7d69ec4e82cc1e93ec8f60  the same
-   export  2,331,057  77eada624d0b8e7bdb9355dea5013d5b16f226b46de71a3aecf3385362af8b95  the same
+   full    2,356,555  004d9c4b7af80dfa19708f900f6231dd1b1aa174f9df322f34753265baef07cb  the same
+   export  2,333,375  11510ac6a6ae60a05a99a57ad4686b430adbd9bd4107d624f12bd9c94ad684ca  the same
    ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the

@@ -2176,11 +2176,12 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
-   K20   In run 19 (RTL of commit 45b5a7b) both builds meet every           Closed. The export seed 4 margin is 3.4%,
-         clock on all four seeds: full 98.29 to 103.06 MHz, export 90.98    on emit_side into the combiner's kept-copy
-         to 103.34 MHz. The export payload stage removed run 18's l2cap     choice (8.67 ns of routing), the next path
-         path. The limiting paths are the combiner's kept-copy choice and   to register if the margin is taken.
-         the follower's resume_candidate decode.
+   K20   In run 21 (commit b7dcf7d) each build meets every clock on three   The committed seed keeps 10.9% (full) and 6.7%
+         of the four seeds: full 94.83 to 98.88 MHz on seeds 1, 2 and 4,    (export). Registering the demodulator's
+         export 93.89 to 100.78 MHz on seeds 1 to 3. Full seed 3 misses     multiplier operands inside the MULT18X18D and
+         clk_core at 87.02 MHz on demodulator A's unregistered multiplier   a register slice on the payload handshake are
+         operands, and export seed 4 at 87.51 MHz on l2cap's payload valid  the next fixes.
+         into the follower's drain index.
    K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on both builds (commit 45b5a7b): the
          samples per ms for the oscillator's error of up to 50 ppm (a).     top-level cases gap_1ms, gap_10ms and
          The oscillator's tolerance is assumed. The follower's first        gap_50ms at -50 and +50 ppm keep the true

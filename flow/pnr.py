@@ -102,6 +102,15 @@ def met(record):
     return record["exit"] == 0 and bool(record.get("setup_met")) and record["hold_met"]
 
 
+# A build is closed when its committed seed (the first) meets every check and
+# all but one of the other seeds meet timing
+def build_closed(records):
+    first = records[0]
+    committed_ok = met(first) and first["io_budget_met"] and first["crossings_met"]
+    others = sum(1 for record in records[1:] if met(record))
+    return committed_ok and others >= max(len(records) - 2, 1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth-dir", required=True)
@@ -147,8 +156,7 @@ def main():
     for build in args.builds:
         mine = [r for r in records if r["build"] == build]
         committed[build] = mine[0]
-        committed_ok = (met(mine[0]) and mine[0]["io_budget_met"] and mine[0]["crossings_met"])
-        closed &= committed_ok and any(met(r) for r in mine[1:])
+        closed &= build_closed(mine)
         for record in mine:
             print(f"== {build} seed {record['seed']}: exit {record['exit']}, {record['seconds']} s, "
                   f"timing {'met' if met(record) else 'not met'}, bitstream {record['bitstream']}")
@@ -192,7 +200,8 @@ def main():
         json.dump(records, handle, indent=1)
     if not closed:
         sys.exit("pnr: not every build met timing, the interface budgets, the crossings, the I/O "
-                 "cell check and the shell placement on the committed seed and one other")
+                 "cell check and the shell placement on the committed seed, and timing on all but "
+                 "one of the others")
 
 
 if __name__ == "__main__":

@@ -104,44 +104,50 @@ table. The time of `make results` as a whole was not measured.
 
 ## After release 1.0
 
-Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made: the
-per-connection statistics block, whose record and registers are already given in
-doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet, and the closing run of
-these changes (run 20) did not close both builds.
+Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made,
+because the per-connection statistics block, whose record and registers are already given in
+doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The figures of the
+simulations come from commit 7fcb3cc, whose core RTL differs from the current one only in the
+key store's registered write decode (746b1a7), and the place-and-route figures from run 21 on
+commit b7dcf7d, the RTL of the current main.
 
 | Change | Result | Run |
 |--------|--------|-----|
-| Re-acquisition after an unread connection update (specification, Re-acquisition; design review DR-54 to DR-59) | busy96 export 1,232 of 1,243 events (99.12%, bar 1,231), 11 misses printed, 7,851 records matched; model packet path: busy48 export 671 of 674, full 731 of 731, busy96 full 717 of 718 | top level on the follower RTL before the last timing edits of 7fcb3cc (same function), and the model; the full-length runs of 7fcb3cc did not finish |
+| Both builds closed again | `make pnr` exit 0 on b7dcf7d: each build meets every clock on the committed seed and on three of the four seeds (full 1, 2, 4; export 1, 2, 3), with the hold bound, both budgets, the routed crossings and the I/O cell check on the committed seed; the second routing reproduced both bitstreams | run 21, runs/pnr/2026-12-23.md |
+| clk_core, 88 MHz | full 97.57 MHz (+10.9%) on the committed seed, 94.83 to 98.88 MHz on the three that met; export 93.89 MHz (+6.7%), 93.89 to 100.78 MHz | run 21 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | full 158.35, 127.31, 98.71, 192.05 MHz; export 153.33, 126.52, 98.93, 191.42 MHz (committed seed) | run 21 |
+| Shell alone (K15) | every target met on all four seeds: clk_sdram 170.44 to 176.18 MHz against 166.5, clk_host 141.52 to 148.61 MHz against 133 | `python3 flow/shell_alone.py` on 0fe7ef2 |
+| Shell placed again | seed 1 of the free full build taken (every clock met, clk_sdram 153.14 MHz against 128.58 before); seeds 2 and 4 met too; 15,947 shell cells on the same bel in both builds of run 21 | `make shell-place` on 0fe7ef2 |
+| Re-acquisition after an unread connection update (K25, specification Re-acquisition, design review DR-54 to DR-59) | export busy96 1,232 of 1,243 events (99.12%) against 99%, 11 misses printed with their labels, the same as the model's; every record matched | `make full-runs` on 7fcb3cc, runs/full_runs.md |
+| busy48 and busy96, both builds | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) | `make full-runs` on 7fcb3cc |
+| Full top-level list | all 53 cases finished and passed, 9,501 checks, none failed, no known-miss lines left | `make -C tb/top full` on 7fcb3cc, runs/full_runs.md |
+| CI list on the reworked shell and key store | 20 cases, 2,915 checks, none failed; full key_paths, stale_key, counter_search and export link_short passed | tb/top on 746b1a7 |
 | False matches of the new rule | 2,241 schedules applied after 2,000 random updates with no wrong counter; 2 wrong counters in 13,907 attempts with a lost map update, against a bound of one in 256 | tests/test_model_reacquire.py, seed 25 |
-| Follower out of context | 48 slots 121.04 / 123.98 MHz, 96 slots 118.13 / 119.06 MHz (seeds 1 / 2); 14,204 and 14,847 LUT4, +1,160 and +1,182 over release 1.0 | flow/ooc.py on the follower of 7fcb3cc |
-| Shell alone (K15) | seed 3 meets both margins; clk_host misses on seeds 1 and 4 (the flag's route to 36 tristate registers in two banks), clk_sdram on seed 2 (rst_sdram into request_ready) |
-| Shell placed again | seed 1 of the free full build met every clock (clk_core 94.94 MHz, clk_sdram 128.58 MHz); seeds 2 to 4 stopped unrouted | `make shell-place` on fc24b26, runs/pnr/2026-12-23.md |
-| Combiner kept-copy choice registered | out of context 129.55 / 127.67 MHz, outputs equal to the old RTL on 6,000,000 random clocks | flow/ooc.py |
-| Gray pointer bits | spread 0.21 to 0.56 ns against 8 to 11.36 ns on all eight run 19 jobs; the check fails on a doctored delay, a missing bit or a missing table | flow/crossings.py on run 19's routed reports |
-| Planted faults 12 and 14 | caught by tb/unit/shell_host (4 checks each); rows 17 (combiner) and 18 (recovery engine) added and caught; 16 of 18 caught, 2 equivalent | CI on a clean clone of b9620f9 (RTL of 7fcb3cc), runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of b9620f9 in 2,395 s at a load of about 22: 672 unit checks, 2,915 top-level checks | `.ci/run` |
-| Record rate with CONN_STATS | 98.90 Mb/s offered with 800 CONN_STATS a second (STATS_PERIOD 16, 96 links), no record lost, 2.6 s stall at 95.8% peak fill | tb/rate on the shell of the working tree of 07:48 UTC (before fc24b26) |
+| Units out of context | follower 123.12 / 120.88 MHz (48 slots) and 123.49 / 119.80 (96), combiner 129.55 / 127.67 MHz, every other unit as in release 1.0 or better | `make ooc` on 7fcb3cc |
+| Four-state run | 258 checks, 0 failed | `make fourstate` on 7fcb3cc, runs/fourstate.md |
+| Record rate with CONN_STATS | 98.90 Mb/s offered with 800 CONN_STATS a second (STATS_PERIOD 16, 96 links), no record lost, 2.6 s stall at 95.8% peak fill | tb/rate on 7fcb3cc, runs/rate.md |
+| Gray pointer bits | spread 0.13 to 0.50 ns against 8 to 11.36 ns in run 21; the check fails on a doctored delay, a missing bit or a missing table | flow/crossings.py, doc/handoff.rst |
+| Planted faults 12 and 14 | caught by tb/unit/shell_host; rows 17 (combiner) and 18 (recovery engine) added; 16 of 18 caught, 2 equivalent | CI on b9620f9, runs/checks.md |
+| Hand-off | doc/handoff.rst from run 21 with its placement pictures: full 004d9c4b…65baef07cb, export 11510ac6…94ad684ca, both reproduced by a second routing | `make handoff` |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| busy96 on the export build (K25) | 99.12% on the new re-acquisition at the top level (see above), one event over the bar; the run on 7fcb3cc had not finished at landing |
-| Unit sizes (K23) | full 60,860 LUT4 and 184 EBR, export 51,060 and 174 (run 19), above the estimates; size fixes C3, C4, B2 and F1 (in part) made, C1, C2, F2 and F3 change a schedule and are not made |
-| Shell alone (K15) | seed 3 meets both margins; clk_host misses on seeds 1 and 4 (the flag's route to 36 tristate registers in two banks), clk_sdram on seed 2 (rst_sdram into request_ready) |
+| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL of main. Its second version is 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, EBR within bound, 117.16 to 119.03 MHz out of context; its unit testbench passes 342 of 342 on that version |
+| Seeds that missed in run 21 | full seed 3 (87.02 MHz, demodulator A's multiplier operands) and export seed 4 (87.51 MHz, l2cap's payload valid into the follower) |
+| Line coverage and gate level on the current RTL | not run: the coverage run of 7fcb3cc was stopped, and the gate-level compile of the full build timed out at a load of 22 |
+| Unit sizes (K23) | full 62,395 LUT4 and 185 EBR, export 52,556 and 175 (run 21), above the estimates; doc/unit_sizes.rst is still that of run 19 |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
-| Closing run of 7fcb3cc (run 20) | not closed: full seed 2 and export seed 2 met every clock; full seed 1 missed clk_core (84.85 MHz), export seeds 3 and 4 clk_sdram (124.41, 123.98 MHz), three jobs timed out in routing (runs/pnr/2026-12-23.md) |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
-| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL: its first version was 2,011 LUT4 over the follower against a bound of 1,300, 95 to 112 MHz out of context, and failed 34 of 158 checks of its unit testbench |
 
 ## Known issues
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The export build kept 3.4% of clk_core on seed 4 in run 19 on emit_side into the combiner's
-  kept-copy choice, which is now registered; its margin in the full device was not measured
-  again before landing.
+- Each build misses clk_core on one of the four seeds of run 21 (full seed 3 by 1.1%, export
+  seed 4 by 0.6%), on paths that no other job shows (specification K20).
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that
@@ -161,9 +167,6 @@ gives each fault with its consequence.
   long cases run with aligned ADC lanes for speed. Packets that race a slot's release near the
   scan are optional in the compare, within a window that the hb_top measurement shows is wider
   than needed after the decision time (runs/release_race.md).
-- In the full device clk_sdram reaches 123.98 to 128.58 MHz against 125 MHz with the new shell
-  placement (export seed 4 of run 20 misses it by 0.8%), because the crossing buffer's output
-  registers were placed at the far edge of the die from their enable; release 1.0 kept 15%.
 - The recovery engine judges an interval change against the interval it read at FETCH, so the
   RTL and the model can differ when a readable update applies between FETCH and the apply. No
   case covers it.

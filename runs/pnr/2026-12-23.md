@@ -212,3 +212,63 @@ Commit 746b1a7 decodes each key write into a register a clock before it acts, so
 ends at a flip-flop of its own. Every write moves by the same clock, so the order of writes
 stays, and the acknowledge keeps its time. The ccm unit passed 17 checks, and full key_paths
 (171), stale_key (229) and counter_search (141) passed at the top level.
+
+## Run 21, commit b7dcf7d, closed
+
+Both builds of commit b7dcf7d (run 20's RTL with the shell of 0fe7ef2, the key store of 746b1a7
+and the new shell placement) were placed and routed on seeds 1 to 4 with `make pnr JOBS=10`
+from 17:42 to 19:08 UTC, with the second routing of seed 1 beside them, at a load of 8 to 16.
+`make pnr` exited 0.
+
+| Build  | Seed | clk_core   | clk_sdram  | clk_host   | clk_ctrl   | clk_rxb    | Time    | Result                  |
+|--------|------|------------|------------|------------|------------|------------|---------|-------------------------|
+| full   | 1    | 97.57 MHz  | 158.35 MHz | 127.31 MHz | 98.71 MHz  | 192.05 MHz | 4,413 s | every check met, +10.9% |
+| full   | 2    | 98.88 MHz  | 158.23 MHz | 126.94 MHz | 98.19 MHz  | 191.42 MHz | 4,398 s | every clock met         |
+| full   | 3    | 87.02 MHz  | 158.48 MHz | 127.58 MHz | 98.71 MHz  | 191.42 MHz | 5,129 s | clk_core missed, 1.1%   |
+| full   | 4    | 94.83 MHz  | 158.30 MHz | 128.06 MHz | 98.55 MHz  | 191.42 MHz | 4,570 s | every clock met         |
+| export | 1    | 93.89 MHz  | 153.33 MHz | 126.52 MHz | 98.93 MHz  | 191.42 MHz | 2,655 s | every check met, +6.7%  |
+| export | 2    | 97.39 MHz  | 153.16 MHz | 124.95 MHz | 96.79 MHz  | 191.42 MHz | 2,143 s | every clock met         |
+| export | 3    | 100.78 MHz | 155.21 MHz | 127.53 MHz | 98.74 MHz  | 191.42 MHz | 2,391 s | every clock met         |
+| export | 4    | 87.51 MHz  | 158.53 MHz | 127.31 MHz | 99.28 MHz  | 191.42 MHz | 2,596 s | clk_core missed, 0.6%   |
+
+On the committed seed both builds meet every clock, the hold bound (full +0.218 ns, export
++0.405 ns), the SDRAM and bridge budgets, the routed crossings and the I/O cell check (80 port
+bits, 77 in IOLOGIC, 3 constant or never read). Each build meets every clock on three of the
+four seeds. The shell compare found 15,947 shell cells on the same bel in both builds, none
+moved, and 34 placed by each build. The second routing of seed 1 reproduced both bitstreams
+(full 004d9c4b7af8…65baef07cb, export 11510ac6a6ae…94ad684ca).
+Full used 62,395 LUT4, 53,544 FF and 185 EBR, export 52,556 LUT4, 46,801 FF and 175 EBR.
+
+The committed seed's limiting paths are the combiner's peek record into its action (full, 2.02
+ns logic and 8.23 ns routing) and the follower's descriptor into request_staged (export, 1.84 ns
+logic, 8.82 ns routing, desc routed from (23,24) to (111,11)). The two missed seeds end on paths
+that no other job shows:
+
+```
+full seed 3    routing 4.73  5.12 Net u_core.u_demod_a.s1_pq[7] (14,61) -> (114,58)
+               routing 3.30 11.49 Net u_core.u_demod_a.s1_pq_MULT18X18D_B9_1_P9[15] (114,58) -> (50,57)
+               3.46 ns logic, 8.03 ns routing
+export seed 4  routing 3.50  5.25 Net u_core.u_l2cap.pay_main_valid_LUT4_B_Z[3] (124,17) -> (59,30)
+               routing 3.02  8.45 Net u_core.u_l2cap.pay_main_valid_LUT4_B_Z_LUT4_D_Z (59,30) -> (82,69)
+               1.84 ns logic, 9.59 ns routing
+```
+
+Demodulator A's multiplier was placed 100 columns from its operands, which pass into it
+unregistered, and l2cap's payload valid reaches the follower's drain index through logic on
+both sides. Registering the demodulator's multiplier operands inside the MULT18X18D, as in the
+channelizer, and a register slice on the payload handshake are the next fixes. Neither was
+made in this run.
+
+The following table compares run 21 with runs 19 and 20.
+
+| Run | Commit  | Full: seeds met | Full clk_core      | Export: seeds met | Export clk_core      | Full clk_sdram       | Routing time-outs |
+|-----|---------|-----------------|--------------------|-------------------|----------------------|----------------------|-------------------|
+| 19  | 45b5a7b | 1, 2, 3, 4      | 98.29 to 103.06 MHz| 1, 2, 3, 4        | 90.98 to 103.34 MHz  | 144 to 149 MHz       | 0                 |
+| 20  | 7fcb3cc | 2               | 84.85 to 88.51 MHz | 2                 | 97.86 to 102.83 MHz  | 125.88 to 128.92 MHz | 3                 |
+| 21  | b7dcf7d | 1, 2, 4         | 87.02 to 98.88 MHz | 1, 2, 3           | 87.51 to 100.78 MHz  | 158.23 to 158.48 MHz | 0                 |
+
+flow/pnr.py's closure rule asked only for the committed seed and one other. From this run on it
+asks for the committed seed and all but one of the others (three of four), which run 21 meets
+and which tests/test_pnr_closure.py checks on passing and failing records. The placement
+pictures of seed 1 are full_run21_seed1.png and export_run21_seed1.png, and doc/handoff.rst is
+written from this run.
