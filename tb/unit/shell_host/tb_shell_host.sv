@@ -913,6 +913,14 @@ module tb_shell_host;
       check(led[1] == core_alive && led[2] == 1'b0, "status LEDs");
     end
 
+    begin
+      logic [31:0] ticks_start;
+      @(negedge clk_ctrl);
+      ticks_start = ctrl_ticks;
+      repeat (1000) @(negedge clk_ctrl);
+      check(ctrl_ticks - ticks_start == 32'd1000, "ctrl_ticks counts one a clk_ctrl cycle");
+    end
+
     // ------------------------------------------------------------------------
     // Record stream with short host stalls and refused words
     // ------------------------------------------------------------------------

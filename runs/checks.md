@@ -38,7 +38,12 @@ list, and 16 of 18 planted faults caught, 2 equivalent, no listed miss. Rows 12 
 caught since tb/unit/shell_host gained short and long records and register stubs that return
 nonzero data with write acknowledges and errors. Rows 17 and 18 were drawn (seeds 25 and 26)
 from the lines of the combiner's registered choice and the recovery engine's new search rule.
-The rows below 17 keep the results of the earlier run described next.
+The rows below 17 keep the results of the earlier run described next. Rows 19 and 20 were
+drawn with seed 20261223 from the key store and shell_host, which the shell and key store
+changes after 7fcb3cc touched. Each mutant was made by hand in a `git archive` copy and run
+with its unit testbench. Row 20 was missed by shell_host's check that ctrl_ticks moved by more
+than 100, which a counter running backwards also passes, so the testbench now counts 1,000
+clk_ctrl cycles and expects exactly that step.
 
 flow/mutate.py draws each row's line at random from the files it is given and applies one
 operator of its fixed list in a copy of the tracked files. Every check named by a row is first
@@ -69,6 +74,8 @@ table of this record.
 | 16  | combiner                  | copy queue count decremented on admit                    | caught, combiner 17 failed                  |
 | 17  | combiner                  | kept-copy choice registered with an OR for an AND        | caught, combiner 5 failed (CI of b9620f9)   |
 | 18  | follower recovery engine  | search decision with an OR for an AND                    | caught, follower 15 failed (CI of b9620f9)  |
+| 19  | key store                 | LTK pair flag taken for IRK commands                     | caught, ccm 4 failed (local run, 746b1a7)   |
+| 20  | shell host side           | ctrl_ticks counted down                                  | caught, shell_host 1 failed (local run)     |
 
 ```
 mutate 4: caught by flow/run_units.py shell_rf (ne-to-eq at rtl/shell/deskew.sv:250)
