@@ -135,7 +135,7 @@ gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL of main. Its second version is 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, EBR within bound, 117.16 to 119.03 MHz out of context; its unit testbench passes 342 of 342 on that version |
+| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL of main, whose runs above it would change. Its second version (branch statistics) is 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts; EBR within bound; 117.16 to 119.03 MHz out of context, on placements whose worst paths lie in the follower. Its unit testbench passes 171 of 171 at each slot count on its own seeds, and loses packets at 96 slots on two other seeds when a connection's first packets follow its CREATE behind a backlog, which the queue depths of the statistics design do not cover. At the top level the 20 CI cases and new cases for ST-1, ST-3, ST-4 and ST-5 pass with CONN_STATS compared, on the statistics RTL's first version |
 | Seeds that missed in run 21 | full seed 3 (87.02 MHz, demodulator A's multiplier operands) and export seed 4 (87.51 MHz, l2cap's payload valid into the follower) |
 | Line coverage and gate level on the current RTL | not run: the coverage run of 7fcb3cc was stopped, and the gate-level compile of the full build timed out at a load of 22 |
 | Unit sizes (K23) | full 62,395 LUT4 and 185 EBR, export 52,556 and 175 (run 21), above the estimates; doc/unit_sizes.rst is still that of run 19 |
