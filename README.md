@@ -127,7 +127,8 @@ commit b7dcf7d, the RTL of the current main.
 | Four-state run | 258 checks, 0 failed | `make fourstate` on 7fcb3cc, runs/fourstate.md |
 | Record rate with CONN_STATS | 98.90 Mb/s offered with 800 CONN_STATS a second (STATS_PERIOD 16, 96 links), no record lost, 2.6 s stall at 95.8% peak fill | tb/rate on 7fcb3cc, runs/rate.md |
 | Gray pointer bits | spread 0.13 to 0.50 ns against 8 to 11.36 ns in run 21; the check fails on a doctored delay, a missing bit or a missing table | flow/crossings.py, doc/handoff.rst |
-| Planted faults | rows 12 and 14 caught by tb/unit/shell_host; rows 17 (combiner) and 18 (recovery engine) added, 16 of 18 caught and 2 equivalent in CI of b9620f9; rows 19 (key store) and 20 (shell_host) added and caught in local runs | CI of b9620f9 and of the landing commit, runs/checks.md |
+| Planted faults | rows 12 and 14 caught by tb/unit/shell_host; rows 17 (combiner), 18 (recovery engine), 19 (key store) and 20 (shell_host) added; 18 of 20 caught, 2 equivalent, no listed miss | CI of 8615b9a, runs/checks.md |
+| CI | passed with an empty HOME on a clean clone of 8615b9a in 994 s at a load of about 10: 673 unit checks, 2,915 top-level checks in 20 cases | `.ci/run` |
 | Hand-off | doc/handoff.rst from run 21 with its placement pictures: full 004d9c4b…65baef07cb, export 11510ac6…94ad684ca, both reproduced by a second routing | `make handoff` |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section

@@ -43,7 +43,8 @@ drawn with seed 20261223 from the key store and shell_host, which the shell and 
 changes after 7fcb3cc touched. Each mutant was made by hand in a `git archive` copy and run
 with its unit testbench. Row 20 was missed by shell_host's check that ctrl_ticks moved by more
 than 100, which a counter running backwards also passes, so the testbench now counts 1,000
-clk_ctrl cycles and expects exactly that step.
+clk_ctrl cycles and expects exactly that step. CI on a clean clone of commit 8615b9a (19:23 to
+19:40 UTC, empty HOME) then caught 18 of the 20 rows, with 2 equivalent and no listed miss.
 
 flow/mutate.py draws each row's line at random from the files it is given and applies one
 operator of its fixed list in a copy of the tracked files. Every check named by a row is first
@@ -74,8 +75,8 @@ table of this record.
 | 16  | combiner                  | copy queue count decremented on admit                    | caught, combiner 17 failed                  |
 | 17  | combiner                  | kept-copy choice registered with an OR for an AND        | caught, combiner 5 failed (CI of b9620f9)   |
 | 18  | follower recovery engine  | search decision with an OR for an AND                    | caught, follower 15 failed (CI of b9620f9)  |
-| 19  | key store                 | LTK pair flag taken for IRK commands                     | caught, ccm 4 failed (local run, 746b1a7)   |
-| 20  | shell host side           | ctrl_ticks counted down                                  | caught, shell_host 1 failed (local run)     |
+| 19  | key store                 | LTK pair flag taken for IRK commands                     | caught, ccm 4 failed (CI of 8615b9a)        |
+| 20  | shell host side           | ctrl_ticks counted down                                  | caught, shell_host 1 failed (CI of 8615b9a) |
 
 ```
 mutate 4: caught by flow/run_units.py shell_rf (ne-to-eq at rtl/shell/deskew.sv:250)
