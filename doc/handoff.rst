@@ -319,8 +319,10 @@ specification (Clocks and Resets, Resets).
    ==========  ===============================  ======================================================
    clk_ctrl    configuration, SYS RESET[4]      Register bus master, CLOCKS block and both ADC blocks
                                                 restart. A serial transfer is cut and adc_a_reset and
-                                                adc_b_reset go low. ft_reset_n is low during it. The
-                                                tick counter, gap control and command buffer are kept.
+                                                adc_b_reset go low. ft_reset_n is low during the
+                                                configuration reset and stays high in a SYS RESET[4]
+                                                reset. The tick counter, gap control and command
+                                                buffer are kept.
    clk_core    SYS RESET[0], receiver A clock   The core timestamp restarts at 0, and the alignment,
                not yet good once                channelizers, demodulators, combiner, follower and
                                                 record builder restart. A record in flight is lost

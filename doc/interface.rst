@@ -72,7 +72,8 @@ Section Pins and Banks.
    ft_wr_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge write strobe, I/O-cell register
    ft_rd_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge read strobe, I/O-cell register
    ft_oe_n                 out     0      LVCMOS33  DRIVE=8, FAST        Bridge data output enable, I/O-cell register
-   ft_reset_n              out     7      LVCMOS33  default              Bridge reset, low only while clk_ctrl is in reset
+   ft_reset_n              out     7      LVCMOS33  default              Bridge reset, low only during the configuration
+                                                                         reset of clk_ctrl
    ft_wakeup_n             inout   7      LVCMOS33  default              Never driven by the image
    ft_gpio[1:0]            inout   7      LVCMOS33  default              Never driven by the image
    led[3:0]                out     2      LVCMOS33  default              Status LEDs, active high
@@ -138,9 +139,10 @@ word takes three cycles. A downstream word moves at an edge where ft_oe_n,
 ft_rd_n and ft_rxf_n are low. The image drives ft_oe_n low one cycle before
 ft_rd_n and high again one cycle after it, with a turnaround cycle before
 the next access, so one downstream word takes five cycles. The image drives
-ft_data and ft_be only while it writes, never while ft_oe_n is low. Reads
-take priority over writes whenever ft_rxf_n is low and the command buffer
-has two free entries. ft_be is ignored on downstream words.
+ft_data and ft_be only while it writes, never while ft_oe_n is low. The
+image reads a downstream word only while the command buffer has two or more
+free entries, and a read then takes priority over a write whenever ft_rxf_n
+is low. ft_be is ignored on downstream words.
 
 LEDs
 ----
@@ -184,9 +186,9 @@ The word after a write command is taken as its data whatever it holds, and
 the parser waits for it without a time limit. Every read and write command
 gets exactly one REG_RESPONSE. Commands are executed one at a time in the
 order received, and responses leave in the same order. A command starts only
-when its whole response fits in the response buffer (16 words), so the host
-that stops reading responses stops command execution after three commands,
-and the four-entry command buffer then stops the bridge reads.
+when its whole response fits in the response buffer (16 words). A host that
+reads no responses therefore has three commands executed, and six taken,
+before the bridge stops reading.
 
 A command ends with an error response and no effect in these cases:
 
@@ -312,10 +314,11 @@ until the clk_ctrl reset has ended. The reset starts when the 32-cycle timer
 runs out, together with the end of any other requested reset, and lasts 32
 clk_ctrl cycles. It clears the register bus master, SCRATCH and RESET, the
 CLOCKS block and both ADC blocks, whose CONTROL returns to its reset value
-and a running serial transfer is cut. TICKS keeps counting, gap records are
-kept and no other domain is reset. Commands sent meanwhile wait in the
-command buffer, and the first starts in the first clk_ctrl cycle after the
-reset ends.
+and a running serial transfer is cut. TICKS keeps counting, and CLOCKS GAPS
+and LAST_GAP keep their values, as do the gap records. ft_reset_n stays high
+and no other domain is reset. Commands sent meanwhile wait in the command
+buffer, and the first starts in the first clk_ctrl cycle after the reset
+ends.
 
 CLOCKS block
 ------------
@@ -415,11 +418,11 @@ DESKEW_A and DESKEW_B blocks
 The deskew logic is one unit in clk_core with two address windows, DESKEW_A
 at 0x1040 and DESKEW_B at 0x1080. The window selects the receiver whose taps
 a TAPS access reaches, whose STATUS is read and which a measurement started
-by a CONTROL write checks. SAMPLES, PATTERN0, PATTERN1 and ERRORS are one set
-shared by both windows. The block decodes offsets exactly. A write to STATUS
-or ERRORS is acknowledged without error and has no effect, and every write
-reads back zero. The registers are listed in the following table with their
-DESKEW_A addresses.
+by a CONTROL write checks. SAMPLES, PATTERN0, PATTERN1, ERRORS and the
+alternate bit are one set shared by both windows. The block decodes offsets
+exactly. A write to STATUS or ERRORS is acknowledged without error and has
+no effect, and every write reads back zero. The registers are listed in the
+following table with their DESKEW_A addresses.
 
 .. table:: DESKEW registers
 
@@ -427,7 +430,7 @@ DESKEW_A addresses.
    Addr    Register     Bits   Access  Reset     Description
    ======  ===========  =====  ======  ========  ==========================================================
    0x1040  CONTROL      0      W       0         Write 1: start a measurement on this window's receiver
-   \       \            1      RW      1         Alternate mode, expected word toggles every sample
+   \       \            1      RW      1         Alternate mode, expected word toggles each sample (shared)
    \       \            2      W       0         Write 1: load tap 0 into every DELAYF of this receiver
    0x1044  STATUS       0      R       0         Measurement running
    \       \            1      R       0         A tap of this receiver is moving
@@ -846,12 +849,16 @@ are given in the following table.
    =========  ====  ======  ===============================================================
    GAP_START  3     31:0    clk_ctrl tick count (SYS TICKS) when the loss was seen
    \          4     0       Receiver A lost, always 1
-   \          \     1       Receiver B lost at the same time
+   \          \     1       Receiver B clock not good (CLOCKS STATUS[1]) as the gap starts
    \          \     2       Loss seen first by the fast detector in clk_core
    GAP_END    3     31:0    Ticks from the loss being seen to the advance being applied
    \          4     31:0    Timestamp advance in samples
    \          5     31:0    Uncertainty of the advance in samples, base plus growth
    =========  ====  ======  ===============================================================
+
+GAP_START word 4 bit 1 is taken at the clk_ctrl tick at which the gap
+starts, so a B clock that stops together with A's can be reported either
+way. The absence of receiver B is reported by RX_PRESENCE.
 
 GAP_END's timestamp already includes the advance. The advance is 36 samples
 after a fast loss and 44 otherwise, plus 3.52 samples per tick of word 3,
@@ -942,7 +949,9 @@ zero. The bodies are given in the following table.
    CONN_RELEASE  3     6:0     Slot
    \             \     15:8    Reason, 0 supervision timeout, 1 LL_TERMINATE_IND, 2 PHY left LE 1M,
                                3 replaced by a request with the same access address
-   \             \     31:16   Event counter at the release
+   \             \     31:16   Event counter of the event that the releasing CLOSE closes
+                               (reasons 0 and 1), the instant of PHY_LEFT word 4 (reason 2),
+                               or the slot's counter when the request arrives (reason 3)
    \             4     31:0    Access address
    TABLE_FULL    3     6:0     127
    \             \     8       Cause, 0 no free slot, 1 address table insertion failed
@@ -1195,8 +1204,8 @@ order is correct and a testbench must accept both.
                                                   for a control PDU that the gap caught in the packet path.
    Connection request with no free slot           Refused with TABLE_FULL cause 0, and the request's PACKET record carries slot
                                                   127 and no CREATE flag.
-   Connection request with a followed address     The address table entry is rewritten to the new slot and the old slot is not
-                                                  released (see the known faults of the Design Specification).
+   Connection request with a followed address     The old slot is released first with CONN_RELEASE reason 3, which carries the
+                                                  request's sync timestamp, and a slot is then created for the request.
    Address table command during a probe           The probe of that cycle sees the old or the new entry, or misses. A hit always
                                                   names the probed address.
    Packet of a slot whose releasing CLOSE comes   Passed on unlabelled. A receiver's copy whose sync timestamp lies more than 256

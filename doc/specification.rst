@@ -823,9 +823,11 @@ frames), and an entry is live for 4 frames after its last update. On the
 bin's third sample after sync, the sync is dropped when a live entry with the
 same address is stronger by at least ALIAS_THRESHOLD (80 units, 30.1 dB, by
 default, 0 disables), and ALIAS_REJECTS counts it. A dropped sync was already
-counted in SYNCS. The channelizer's 54.5 dB rejection leaves every alias more
-than 24 dB below its source. Two advertisers on different channels with the
-same address and a level difference above 30 dB lose the weaker packet.
+counted in SYNCS. A weaker sync decided before the stronger one of the same
+address is not dropped and gives a PACKET record, usually with a bad CRC.
+The channelizer's 54.5 dB rejection leaves every alias more than 24 dB below
+its source. Two advertisers on different channels with the same address and
+a level difference above 30 dB lose the weaker packet.
 
 Flush and payload buffer service
 --------------------------------
@@ -1168,7 +1170,8 @@ unmapped channel) is that of the last event anchored inside its window
 without DESYNC, taken only when the event before it was anchored in the same
 way with no miss in between. An event of the new schedule that meets the old
 channel by chance (1 in 37) would otherwise move c_sync ahead of the true
-counter and out of every later search.
+counter and out of every later search. Until two events in a row have been
+anchored so, the sync point is counter 0 at time 0, written by CREATE.
 
 Each start recorded in re-acquisition asks the recovery engine for an
 attempt. The engine works beside the loop on one slot at a time and never
@@ -1627,7 +1630,9 @@ one new page. The rules are:
    offset, and the rest of that SDU follows as L2CAP_FRAG records.
 5. A continuation without an open SDU gives an L2CAP_FRAG with reason 2 and
    offset 0xFFFF. A fragment that overruns L, or a lost PDU, breaks the SDU:
-   its stored bytes go out as L2CAP_FRAG with reason 2.
+   its stored bytes go out as L2CAP_FRAG with reason 2. The bytes of a
+   fragment that overruns L get no L2CAP record and stay in the fragment's
+   own PACKET record.
 
 The pages of a start fragment's broken SDU count as free for the start
 fragment itself. With the cap of 4 pages the longest L2CAP record is
@@ -1774,14 +1779,22 @@ The model applies the host's register writes once, before the first item.
 The RTL applies them when they arrive, by the following rules, which the unit
 testbench applies to the model at the time of each write:
 
+- The gate enable and PRE_TIME apply to the items decided after the write.
+  POST_TIME is taken when a rule fires, and a post time already running
+  keeps its end.
 - Writing 1 to the arm bit enters armed from any state, clears the match
   counts and the overflow bit, and ends a post time. Held items stay held.
 - Clearing the gate enable releases every held item in order, without a
   TRIGGER record.
+- An arm, and the release of held items after a gate clear, take effect
+  when the engine is next between items. STATUS shows them from then.
 - The discard count is cleared only when a TRIGGER record is written.
 
-A write applies to the items decided after it. An item is decided 5 or more
-cycles after its last word, so a write in that time can still apply to it.
+A write applies to every item whose last word is taken after the write. An
+item whose last word was taken before it may be decided under either
+setting. The byte offset of a rule is the exception. Because the PDU window
+is caught as the payload enters, an offset write applies to the packets
+whose descriptor is taken after it.
 
 Rules
 -----
@@ -1791,12 +1804,15 @@ condition of its registers holds: the access address under its mask, the
 four PDU bytes at the byte offset under their mask, the channel in the
 channel set, the direction, and a good CRC if that is asked for. PDU bytes at
 or beyond 2 + length compare as zero, so the window never reaches the CRC. A
-rule fires when its count since arming reaches its match count, and a count
-of 0 is taken as 1. A chained rule counts only after the rule before it has
-fired, on an earlier packet or on the same one. A rule whose enabled
-successor is chained to it does not fire the gate but only arms that
-successor, so a chain (rule 0 then rule 1, for example a connection request
-and then a given ATT opcode on the new link) fires the gate on its last rule.
+rule fires once per arming, at the first counted match at which its count
+since arming is at or above its match count, and a match count of 0 is taken
+as 1. A chained rule counts only after the rule before it has fired, on an
+earlier packet or on the same one. The chain bit of rule 0 is ignored. A
+rule whose enabled successor is chained to it does not fire the gate but
+only arms that successor, so a chain (rule 0 then rule 1, for example a
+connection request and then a given ATT opcode on the new link) fires the
+gate on its last rule. Whether a rule fires the gate or arms its successor
+follows the successor's registers at the match on which it fires.
 A rule that is not enabled never fires, so a rule chained to it never counts.
 On one packet the rules are taken in index order, and the TRIGGER record
 names the lowest rule that fired the gate.
@@ -1825,10 +1841,12 @@ the newest expires every held item at once. The 40-bit difference therefore
 never wraps, also not after a long timestamp advance at a clock gap.
 
 The engine also discards expired items from the head while no item
-completes, as ts_now passes. The held items are the same as when the model
-discards only at each completion, so the released items and the TRIGGER
-counts do not change. The STATUS and DISCARDED registers can show a discard
-earlier than the model makes it.
+completes, as ts_now passes. An item that has expired under the PRE_TIME in
+force is discarded, and a larger PRE_TIME written later does not bring it
+back. While PRE_TIME and the gate are not written between completions, the
+held items are the same as when the model discards only at each completion,
+so the released items and the TRIGGER counts do not change. The STATUS and
+DISCARDED registers can show a discard earlier than the model makes it.
 
 The read side follows a list of segments, each of which is released words,
 skipped words (items discarded from the head while earlier items still wait
@@ -1849,13 +1867,14 @@ answered.
 Rates and latency
 -----------------
 
-Items enter and leave at one word per clk_core cycle. An item that passes or
-is discarded is decided 5 cycles after its last word, and a held item about
-12 cycles after it. Each discard from the head adds 6 cycles, because the
-head passes four registers after the queue memory. A packet needs 6 more
-cycles to leave as a descriptor. At the record rate of under 100 Mb/s (about
-3.1 million words/s, or 150,000 items/s of 20 words) the unit is busy for
-under a tenth of the time.
+Within an item the words enter and leave at one per clk_core cycle, and the
+input takes the next item only once the previous one is decided. An item
+that passes or is discarded is decided 5 cycles after its last word, and a
+held item about 12 cycles after it. Each discard from the head adds 6
+cycles, because the head passes four registers after the queue memory. A
+packet needs 6 more cycles to leave as a descriptor. At the record rate of
+under 100 Mb/s (about 3.1 million words/s, or 150,000 items/s of 20 words)
+the unit is busy for under a tenth of the time.
 
 The unit's figures from its out-of-context run (run record Trigger, out of
 context) are given in the following table. No separate estimate is given
@@ -1934,13 +1953,16 @@ command parser forms {write, tag, address, data} and pushes it into the
 The register bus master in clk_ctrl executes one command at a time. The SYS
 registers are decoded in the master itself. Other domain 0 addresses go to
 the clk_ctrl bus as a one-cycle strobe with a 16-cycle timeout. Domains 1 and
-2 are reached through a regbus_bridge each. The master forwards only while
-the domain is alive, cancels after 64 cycles or when the domain stops being
-alive, and the far side ends an access that no unit acknowledges within 16
-of its own cycles with an error. Every request carries a 4-bit sequence
-number, and a reply with a stale number is discarded. The REG_RESPONSE record
-goes into the 16-word response crossing to clk_host, and a command starts
-only when its 5 words fit.
+2 are reached through a regbus_bridge each. A unit sees a request as a
+one-cycle strobe with write, address and data, and answers with a one-cycle
+acknowledge that carries the error flag and the read data. A unit that does
+not decode the address drives zero, and the answers of all units are ORed.
+The master forwards only while the domain is alive, cancels after 64 cycles
+or when the domain stops being alive, and the far side ends an access that
+no unit acknowledges within 16 of its own cycles with an error. Every
+request carries a 4-bit sequence number, and a reply with a stale number is
+discarded. The REG_RESPONSE record goes into the 16-word response crossing
+to clk_host, and a command starts only when its 5 words fit.
 
 ADC serial control
 ------------------
