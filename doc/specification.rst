@@ -1767,10 +1767,12 @@ it completes:
   TRIGGER record is written, every held item is released behind it in order,
   the discard count and the overflow bit are cleared, and the engine enters
   post.
-- Post: an item that completes no later than POST_TIME after the firing
-  packet passes. The first item after that puts the engine in armed, with the
-  match counts cleared, when re-arm is set, and in idle otherwise, and is
-  decided in that state.
+- Post: an item passes when it completes no later than POST_TIME after the
+  firing packet completed, with the POST_TIME in force when the item is
+  decided. A POST_TIME write during the post time therefore moves its end,
+  earlier or later. The first item after that puts the engine in armed,
+  with the match counts cleared, when re-arm is set, and in idle otherwise,
+  and is decided in that state.
 
 PRE_TIME and POST_TIME are given in microseconds of 88 samples. While the
 gate enable is clear every item passes and the state does not change.
@@ -1779,9 +1781,8 @@ The model applies the host's register writes once, before the first item.
 The RTL applies them when they arrive, by the following rules, which the unit
 testbench applies to the model at the time of each write:
 
-- The gate enable and PRE_TIME apply to the items decided after the write.
-  POST_TIME is taken when a rule fires, and a post time already running
-  keeps its end.
+- The gate enable, PRE_TIME and POST_TIME apply to the items decided after
+  the write.
 - Writing 1 to the arm bit enters armed from any state, clears the match
   counts and the overflow bit, and ends a post time. Held items stay held.
 - Clearing the gate enable releases every held item in order, without a
@@ -1838,7 +1839,9 @@ Ages are taken on 40 bits. PRE_TIME is below 2^32 microseconds, or
 3.78 x 10^11 samples, which is less than 2^39. After each decision every held
 item is within PRE_TIME of the newest, and a time 2^39 samples or more after
 the newest expires every held item at once. The 40-bit difference therefore
-never wraps, also not after a long timestamp advance at a clock gap.
+never wraps, also not after a long timestamp advance at a clock gap. The
+time since the firing packet is taken on all 64 bits of the timestamp, so a
+post time ends correctly after any quiet period.
 
 The engine also discards expired items from the head while no item
 completes, as ts_now passes. An item that has expired under the PRE_TIME in

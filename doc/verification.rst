@@ -696,6 +696,48 @@ first 120 ms with TABLE_FULL. Their outputs stay in
 build/toptb/cases, and the results are recorded in the run record Top-Level
 Full-Length Runs.
 
+Hold bound
+----------
+
+nextpnr-ecp5 times setup only. flow/hold.py therefore bounds hold in every
+routed run of ``make pnr``, from nextpnr's detailed net timings and the
+routed netlist of the same run. Every endpoint captured on the clock that
+launched its net gets the bound
+
+   bound = t_CO + d_net - t_H - t_skew
+
+in which t_CO is the smallest clock-to-output of the register cell types in
+the design, d_net the smallest routed delay of the net into the endpoint,
+t_H the largest hold time of any cell input in the Trellis speed-8 timing
+database and t_skew the assumed global clock skew. Every path to the
+endpoint leaves a register and crosses that net, so the true hold slack is
+never below the bound, which must be zero or more. The figures are given in
+the following table.
+
+.. table:: Terms of the hold bound
+
+   =======  ===================================================  ===========
+   Term     Source                                               Value
+   =======  ===================================================  ===========
+   t_CO     SLOGICB CLK to Q (IOLOGIC CLK to RXDATA of IDDRX1F   0.328 ns
+            when the design has I/O-cell registers)              (0.281 ns)
+   t_H      DP16KD WEB                                           0.323 ns
+   t_skew   assumed (a)                                          0.20 ns
+   =======  ===================================================  ===========
+
+The register inputs are read from the database and not listed in the
+script. An input is bounded when its pin, without the bit number, has a
+setup-hold entry on a timing cell of its packed cell type. TRELLIS_FF takes
+SLOGICB, SCCU2C and SDPRAME, TRELLIS_COMB takes SDPRAME (the distributed RAM
+inputs WAD, WD and WRE), SIOLOGIC takes IOLOGIC, and DP16KD, MULT18X18D and
+IOLOGIC take their own entries, among them WEA, WEB, CEA, CEB, OCEA and
+OCEB of the block RAM and TXDATA and TSDATA of the I/O cell. The check fails on a clocked endpoint
+whose pin matches no entry, on an endpoint cell that is missing from the
+routed netlist, on a report without detailed net timings and on a bound
+below zero. Endpoints captured on another clock are covered by the crossing
+check, and unclocked endpoints (output pads) by the interface budgets.
+``hold.py --list`` prints the endpoints and the worst bound of each input.
+
 Cases
 -----
 
@@ -832,6 +874,10 @@ table.
        DP16KD model is compared with the RTL memories
      - requirements
      - tb/gate/run_gate.py (run record Gate-level smoke test)
+   * - Hold bound on every same-clock register input that has a
+       setup-hold entry in the timing database, in both builds
+     - requirements
+     - flow/hold.py in ``make pnr``, tests/test_hold.py
    * - No unknown control output after reset in a four-state run: 94 output
        pins and 35 bits of the core's unit handshakes known in each build
        (host resets, clock loss and traffic not exercised)

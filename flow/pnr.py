@@ -67,8 +67,8 @@ def run_one(build, seed, args, picture, out_dir=None):
         record["setup_met"] = False
 
     have_both = os.path.isfile(report) and os.path.isfile(placed)
-    record["hold_met"], record["hold"] = check("hold.py", "--report", report) \
-        if os.path.isfile(report) else (False, "no report")
+    record["hold_met"], record["hold"] = check("hold.py", "--report", report, "--placed", placed) \
+        if have_both else (False, "no report")
     record["io_budget_met"], record["io_budget"] = check(
         "io_budget.py", "--report", report, "--placed", placed) if have_both else (False, "no report")
     record["crossings_met"], record["crossings"] = check(

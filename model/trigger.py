@@ -26,8 +26,8 @@ class Trigger:
         self.full = False
         self.discarded = 0
         self.fired = 0
-        self.post_end = 0
-        self.post_lag = 0
+        self.fire_time = 0
+        self.fire_lag = 0
         self.lags = {}
         self._arm()
 
@@ -90,7 +90,7 @@ class Trigger:
             return [record]
         now = record.emit
         if self.state == "post":
-            if (now, lag) <= (self.post_end, self.post_lag):
+            if (now, lag) <= (self.fire_time + self.post, self.fire_lag):
                 return [record]
             self.state = "armed" if self.rearm else "idle"
             if self.rearm:
@@ -125,6 +125,6 @@ class Trigger:
         self.full = False
         self.discarded = 0
         self.state = "post"
-        self.post_end = now + self.post
-        self.post_lag = lag
+        self.fire_time = now
+        self.fire_lag = lag
         return out

@@ -470,20 +470,27 @@ module trigger
   // Ages are taken on 40 bits. Every held item is within PRE_TIME of the
   // newest after each decision, and a step of 2^39 samples or more past the
   // newest expires everything, so the 40-bit difference never wraps.
+  // The time since the firing is kept on 64 bits, because the next item can
+  // come hours later, and is compared with the POST_TIME in force so that a
+  // write during the post time moves its end. POST_TIME is below 2^39 samples.
   logic              expired_now;
   logic              expired_item;
   logic              held_over;
   logic              gap_now;
   logic              gap_item;
   logic              post_active;
-  logic [63:0]       post_end;
+  logic [63:0]       fire_time;
   logic [63:0]       since_now;
   logic [63:0]       since_item;
+  logic [63:0]       since_fire;
+  logic [38:0]       fire_age;
+  logic              fire_far;
   logic [TIME_W-1:0] age_now;
   logic [TIME_W-1:0] age_item;
 
   assign since_now  = ts_now - newest;
   assign since_item = item_time - newest;
+  assign since_fire = item_time - fire_time;
 
   always_ff @(posedge clk) begin
     age_now      <= ts_now[TIME_W-1:0] - head_time;
@@ -493,7 +500,9 @@ module trigger
     held_over    <= held_words > (AW+1)'(HOLD_WORDS);
     gap_now      <= since_now[63:39] != '0;
     gap_item     <= since_item[63:39] != '0;
-    post_active  <= item_time <= post_end;
+    fire_age     <= since_fire[38:0];
+    fire_far     <= since_fire[63:39] != '0;
+    post_active  <= !fire_far && fire_age <= post_samples;
   end
 
   // ==========================================================================
@@ -769,7 +778,7 @@ module trigger
           discarded  <= '0;
           overflowed <= 1'b0;
           mode       <= MODE_POST;
-          post_end   <= item_time + 64'(post_samples);
+          fire_time  <= item_time;
           engine     <= E_DONE;
         end
 
@@ -790,7 +799,7 @@ module trigger
       overflowed   <= 1'b0;
       held_words   <= '0;
       discarded    <= '0;
-      post_end     <= '0;
+      fire_time    <= '0;
       trigger_busy <= 1'b0;
     end
   end

@@ -493,7 +493,7 @@ class Reference:
     def offer(self, item, emit):
         kind, content = item
         m = self.model
-        armed = m.state == "armed" or (m.state == "post" and emit > m.post_end and m.rearm)
+        armed = m.state == "armed" or (m.state == "post" and emit > m.fire_time + m.post and m.rearm)
         if m.gate and armed and len(m.buffer) == HELD_ITEMS:
             m.words -= len(m.buffer.popleft().words)
             m.discarded += 1
