@@ -34,6 +34,12 @@ TIMING_CELLS = {
     "SIOLOGIC":     ("IOLOGIC",),
 }
 
+# The DELAYF controls enter through the I/O cell, and nextpnr times them
+# against its register clock. The delay line has no clock and the database no
+# setup-hold entry for them, so they are counted and left unbounded. The tap
+# engine holds DIRECTION for a cycle before and after each MOVE pulse.
+DELAY_CONTROLS = {"IOLOGIC": ("LOADN", "MOVE", "DIRECTION")}
+
 
 def trellis_timing(speed):
     for root in (os.environ.get("TRELLIS_DB", ""), "/usr/local/share/trellis/database",
@@ -103,6 +109,7 @@ def main():
     kinds = collections.Counter()
     worst_of_kind = {}
     unknown = collections.Counter()
+    delay_controls = collections.Counter()
     missing = set()
     crossing = 0
     unclocked = 0
@@ -118,6 +125,9 @@ def main():
                 continue
             cell_type = types[endpoint["cell"]]
             kind = kind_of(endpoint["port"])
+            if kind in DELAY_CONTROLS.get(cell_type, ()):
+                delay_controls[kind] += 1
+                continue
             if not any(kind in holds.get(name, {}) for name in TIMING_CELLS.get(cell_type, (cell_type,))):
                 unknown[f"{cell_type}.{kind}"] += 1
                 continue
@@ -147,6 +157,9 @@ def main():
             own = max(holds.get(name, {}).get(kind, 0.0) for name in TIMING_CELLS.get(cell_type, (cell_type,)))
             print(f"{cell_type:14s} {kind:8s} {count:9d} {own:7.3f} ns {worst_of_kind[(cell_type, kind)]:+9.3f} ns")
         print(f"{crossing} clocked endpoints of another clock and {unclocked} unclocked endpoints not bounded")
+        if delay_controls:
+            listed = ", ".join(f"{kind} {count}" for kind, count in sorted(delay_controls.items()))
+            print(f"DELAYF controls not bounded (no clock in the delay line): {listed}")
 
     if unknown:
         listed = ", ".join(f"{name} ({count})" for name, count in sorted(unknown.items()))

@@ -93,6 +93,18 @@ def test_port_of_another_cell_type_fails(tmp_path):
     assert "TRELLIS_FF.WEB (1)" in result.stderr
 
 
+def test_delay_controls_are_counted_on_the_io_cell_only(tmp_path):
+    controls = [endpoint("out", "MOVE", 2.0), endpoint("out", "DIRECTION", 2.0), endpoint("out", "LOADN", 2.0)]
+    result = run(tmp_path, good_endpoints() + controls, listing=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.splitlines()[0].startswith("hold: 5 endpoints")
+    assert "DIRECTION 1, LOADN 1, MOVE 1" in result.stdout
+
+    result = run(tmp_path, good_endpoints() + [endpoint("ff", "MOVE", 2.0)])
+    assert result.returncode != 0
+    assert "TRELLIS_FF.MOVE (1)" in result.stderr
+
+
 def test_report_without_net_timings_fails(tmp_path):
     result = run(tmp_path, [], report_extra={"detailed_net_timings": []})
     assert result.returncode != 0
