@@ -305,12 +305,12 @@ Resets
 
 clk_ctrl is reset for 15 of its cycles after configuration, and that reset
 requests the reset of every other domain. Every domain has its own reset,
-asserted asynchronously and released by a three-stage synchronizer in the
-domain. The host requests a domain's reset through SYS RESET, and the
-resets of clk_rxb, clk_sdram and clk_host are also held while their clock is
-not good. What each reset does when it occurs alone is summarized in the
-following table. The full lists of what is cleared and kept are in the
-specification (Clocks and Resets, Resets).
+asserted and released on the domain's clock through a two-stage synchronizer
+and a three-stage release chain. The host requests a domain's reset through
+SYS RESET, and the resets of clk_rxb, clk_sdram and clk_host are also held
+while their clock is not good. What each reset does when it occurs alone is
+summarized in the following table. The full lists of what is cleared and
+kept are in the specification (Clocks and Resets, Resets).
 
 .. table:: Resets
 
@@ -333,7 +333,8 @@ specification (Clocks and Resets, Resets).
                                                 a SLIP record.
    clk_sdram   SYS RESET[1], clk_sdram not      The ring is emptied, so every unread record is lost,
                good                             and the SDRAM is initialized again without the
-                                                power-up pause. The core drops whole records while its
+                                                power-up pause. Records in the crossing buffers are
+                                                kept, and the core drops whole records while its
                                                 crossing buffer is full.
    clk_host    SYS RESET[2], clk_host not good  The bridge and command parser restart. Records already
                                                 taken from the ring and unsent responses are lost.

@@ -1183,9 +1183,10 @@ order is correct and a testbench must accept both.
                                                   finished first.
    Gap record and core record ready together      The gap record is merged first.
    Record builder sources ready together          RING_DROP, shell record, follower record, packet.
-   Full crossing buffer (clk_sdram stopped)       Records are dropped whole at the record builder and counted. A RING_DROP with
-                                                  flag 1 is written when 8 words are free, and records offered before that are
-                                                  dropped with it.
+   Full crossing buffer (clk_sdram stopped or     Records are dropped whole at the record builder and counted. A RING_DROP with
+   in reset)                                      flag 1 is written when 8 words are free, and records offered before that are
+                                                  dropped with it. Records already in the buffer are kept, and a record that
+                                                  the merge had begun is delivered again from its first word.
    Full ring while the host reads                 Records are dropped whole and counted until 256 words are free. The RING_DROP
                                                   with flag 0 is then written first. A record being read is never affected.
    Two operations on one follower slot            The later one waits at issue until the earlier one has left the write-back

@@ -294,16 +294,26 @@ Resets
 
 clk_ctrl is reset as a whole for 15 of its cycles after configuration, and
 that reset requests the reset of every other domain. Every other domain has
-its own reset, asserted asynchronously and released by a three-stage
-synchronizer in the domain. The host can also reset the register logic of
-clk_ctrl alone. The resets are requested as the following table shows.
+its own reset, which reset_sync asserts and releases on that domain's clock.
+The request passes a two-stage synchronizer and then a three-stage release
+chain, so every register of the domain sees the reset change just after its
+own clock edge. The crossing pointers take the reset as a synchronous input,
+and every other register uses it as an asynchronous clear. A reset requested
+while the domain's clock is stopped takes effect when the clock returns, and
+each request is held until then. A clock-loss request is held while the
+clock is not good, and a returning clock is reported good only after 64
+clk_ctrl ticks. A SYS RESET[0] request is held until the core's reset is
+seen in clk_ctrl, because the core clock is gated during a gap. The host can
+also reset the register logic of clk_ctrl alone. The resets are requested as
+the following table shows.
 
 .. table:: Reset requests
 
    ==========  ============================================================================
    Domain      Requested while
    ==========  ============================================================================
-   clk_core    SYS RESET[0] is set, or receiver A's clock has not yet been good once
+   clk_core    SYS RESET[0] is set and until the core has taken that reset, or receiver A's
+               clock has not yet been good once
    clk_rxb     SYS RESET[3] is set, or receiver B's clock is not good
    clk_sdram   SYS RESET[1] is set, or clk_sdram is not good
    clk_host    SYS RESET[2] is set, or clk_host is not good
@@ -330,10 +340,12 @@ table.
    clk_rxb     capture B pipeline and the B FIFO write pointer         receiver A and the whole core. b_present drops,
                                                                        RX_PRESENCE is written, and on return the FIFO
                                                                        restarts with SLIP cause 1 and core_flush
-   clk_sdram   merge, ring pointers (every unread record is lost),     every other domain. The core side keeps filling
-               SDRAM controller (initialization without the 200 us     the crossing buffer and drops records when it is
-               pause), RING registers, read sides of both crossings    full
-               into clk_sdram, uncommitted words of the host crossing
+   clk_sdram   merge, ring pointers (every unread record is lost),     every other domain, and every record in both
+               SDRAM controller (initialization without the 200 us     crossings into clk_sdram that the merge has not
+               pause), RING registers, read sides of both crossings    taken whole. A record that the merge had begun is
+               into clk_sdram, uncommitted words of the host crossing  delivered again from its first word. The core side
+                                                                       keeps filling the crossing buffer and drops
+                                                                       records when it is full
    clk_host    bridge state, command parser, read sides of the ring    the ring and its read pointer, commands already in
                and response crossings (records already taken from the  the command buffer
                ring and unsent responses are lost)
@@ -352,9 +364,13 @@ that give this are:
 
 - A crossing FIFO's write side is not ready while its writer is in reset,
   and its read side is not valid while its reader is in reset. A write-side
-  reset drops the words after the last commit, and a read-side reset drops
-  every committed word not yet read. Pointers are never reset, only
-  realigned, so a reset of one side alone leaves the crossing consistent.
+  reset drops the words after the last commit. In the two crossings into
+  clk_sdram the words of a record are released to the writer only when the
+  merge has taken the record's last word, and a read-side reset returns to
+  the first record not taken whole. The other crossings release each word
+  as it is read, and a read-side reset there drops every committed word not
+  yet read. Pointers are never reset, only realigned, so a reset of one side
+  alone leaves the crossing consistent.
 - The register bus master forwards a request to clk_core or clk_sdram only
   while that domain is alive in clk_ctrl, which means that its clock is good,
   no reset is requested, its reset release has been seen through a
@@ -419,7 +435,8 @@ so the last column is empty.
                                                            stopped for 3 ticks
    14   every clock, for A     clk_ctrl                    divide-by-16 toggle and PLL LOCK,         \-            \-
         adc_a_dco                                          cdc_sync
-   15   clk_ctrl               each domain                 reset request into reset_sync, 3 stages   \-            \-
+   15   clk_ctrl               each domain                 reset request into reset_sync, 2 stages,  \-            \-
+                                                           then the 3-stage release chain
    16   each domain            clk_ctrl                    reset state back through cdc_sync         \-            \-
    17   clk_ctrl               clk_core                    DCCA CE of the core clock gate            \-            \-
    18   clk_core               B I/O cells                 DELAYF MOVE, LOADN and DIRECTION;         34 ns         \-     

@@ -4,9 +4,10 @@
 // ============================================================================
 
 module cdc_fifo #(
-  parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4,
-  parameter bit COMMIT     = 1'b0
+  parameter int WIDTH              = 32,
+  parameter int DEPTH_LOG2         = 4,
+  parameter bit COMMIT             = 1'b0,
+  parameter bit KEEP_ON_READ_RESET = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -23,7 +24,9 @@ module cdc_fifo #(
   output logic                  rd_waiting,
   input  logic                  rd_ready,
   output logic [WIDTH-1:0]      rd_data,
-  output logic [DEPTH_LOG2:0]   rd_fill
+  output logic [DEPTH_LOG2:0]   rd_fill,
+  input  logic                  rd_taken,
+  input  logic                  rd_taken_last
 );
 
   // Power-up values stand in for a reset where resetting one side alone
@@ -47,7 +50,8 @@ module cdc_fifo #(
 
   // Pointers are never reset, only realigned: a reset of one side alone
   // drops that side's own state and leaves the crossing consistent. They
-  // start from their power-up value of zero.
+  // start from their power-up value of zero. With KEEP_ON_READ_RESET a
+  // read-side reset goes back to the first record not yet taken whole.
   logic [WIDTH-1:0] memory [DEPTH];
 
   logic [A:0] write_pointer  = '0;
@@ -59,13 +63,17 @@ module cdc_fifo #(
 
   logic [A:0] read_pointer   = '0;
   logic [A:0] consumed       = '0;
+  logic [A:0] record_start   = '0;
   logic [A:0] read_released  = '0;
   logic [A:0] read_gray      = '0;
   logic [A:0] commit_seen    = '0;
   logic [A:0] commit_next;
 
-  logic write;
-  logic fetch;
+  logic [A:0] restart;
+  logic [A:0] released;
+  logic       take;
+  logic       write;
+  logic       fetch;
 
   // --------------------------------------------------------------------------
   // Write side
@@ -187,6 +195,14 @@ module cdc_fifo #(
   logic [WIDTH-1:0] output_data;
   logic             move;
 
+  // With KEEP_ON_READ_RESET a word counts as taken when the reader's final
+  // consumer takes it, not when it leaves the output register, because the
+  // words in between are lost in the reader's reset. Slots are then released
+  // a whole record at a time.
+  assign take     = KEEP_ON_READ_RESET ? rd_taken : output_valid && rd_ready;
+  assign restart  = KEEP_ON_READ_RESET ? record_start : commit_seen;
+  assign released = KEEP_ON_READ_RESET ? record_start : consumed;
+
   // Whether a word waits behind the read pointer is compared a clock ahead
   // for each way the pointer can move, and the registered fetch and reset
   // pick the answer. The comparators then stay off the ready path. A fetch
@@ -209,20 +225,21 @@ module cdc_fifo #(
     commit_seen   <= commit_next;
     waiting_stay  <= commit_next != read_pointer;
     waiting_step  <= commit_next != read_step;
-    waiting_reset <= commit_next != commit_seen;
+    waiting_reset <= commit_next != restart;
     fetched       <= fetch;
     resetting     <= rd_rst;
   end
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
-      read_pointer <= commit_seen;
-      consumed     <= commit_seen;
+      read_pointer <= restart;
+      consumed     <= restart;
       stage_valid  <= 1'b0;
       output_valid <= 1'b0;
     end else begin
-      if (fetch)                     read_pointer <= read_step;
-      if (output_valid && rd_ready)  consumed     <= consumed + 1'b1;
+      if (fetch)                  read_pointer <= read_step;
+      if (take)                   consumed     <= consumed + 1'b1;
+      if (take && rd_taken_last)  record_start <= consumed + 1'b1;
       stage_valid  <= fetch || (stage_valid && !move);
       output_valid <= move || (output_valid && !rd_ready);
     end
@@ -236,11 +253,11 @@ module cdc_fifo #(
     if (move) output_data <= stage_data;
   end
 
-  // A word's slot is released when the word leaves the output register. A
-  // flush moves the consumed count by many words, so the released pointer
-  // follows it one step a cycle to keep its gray code single-bit.
+  // A flush or a whole record moves the released count by many words, so
+  // the released pointer follows it one step a cycle to keep its gray code
+  // single-bit.
   always_ff @(posedge rd_clk) begin
-    if (read_released != consumed) read_released <= read_released + 1'b1;
+    if (read_released != released) read_released <= read_released + 1'b1;
     read_gray <= to_gray(read_released);
   end
 

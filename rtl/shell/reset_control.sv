@@ -47,15 +47,23 @@ module reset_control (
   logic request_rxb;
   logic request_sdram;
   logic request_host;
+  logic core_reset_pending;
+  logic core_in_reset;
 
+  // A host reset of clk_core is held until the reset is seen, because the
+  // core clock is gated during a gap and reset_sync takes the request only
+  // on a clock edge. The other domains' requests outlast any clock stop
+  // that their monitors do not report.
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
-      request_core  <= 1'b1;
-      request_rxb   <= 1'b1;
-      request_sdram <= 1'b1;
-      request_host  <= 1'b1;
+      request_core       <= 1'b1;
+      request_rxb        <= 1'b1;
+      request_sdram      <= 1'b1;
+      request_host       <= 1'b1;
+      core_reset_pending <= 1'b0;
     end else begin
-      request_core  <= domain_reset_request[0] || !core_started;
+      core_reset_pending <= domain_reset_request[0] || (core_reset_pending && !core_in_reset);
+      request_core  <= domain_reset_request[0] || !core_started || core_reset_pending;
       request_sdram <= domain_reset_request[1] || !sdram_ok;
       request_host  <= domain_reset_request[2] || !host_ok;
       request_rxb   <= domain_reset_request[3] || !b_ok;
@@ -73,7 +81,6 @@ module reset_control (
   // ==========================================================================
   // Domain states seen from clk_ctrl
   // ==========================================================================
-  logic core_in_reset;
   logic rxb_in_reset;
   logic sdram_in_reset;
 
@@ -90,7 +97,8 @@ module reset_control (
       sdram_alive      <= 1'b0;
       b_ready          <= 1'b0;
     end else begin
-      core_alive       <= core_running && !domain_reset_request[0] && !core_in_reset;
+      core_alive       <= core_running && !domain_reset_request[0] && !core_reset_pending &&
+                          !core_in_reset;
       sdram_alive      <= sdram_ok && !domain_reset_request[1] && !sdram_in_reset;
       b_ready          <= b_ok && !domain_reset_request[3] && !rxb_in_reset;
     end

@@ -3,8 +3,9 @@
 // Record path, SDRAM ring, host bridge and register bus
 // ============================================================================
 
-// Resets are used both ways on purpose: crossing pointers realign on a
-// synchronous reset, every other register clears asynchronously.
+// Resets are used both ways on purpose. Each domain reset is asserted and
+// released on its own clock, which lets the crossing pointers realign on it
+// synchronously while every other register clears asynchronously.
 /* verilator lint_off SYNCASYNCNET */
 module shell_host
   import hb_pkg::*;
@@ -150,11 +151,18 @@ module shell_host
   logic        core_side_waiting;
   logic [32:0] core_side_data;
   logic        core_side_ready;
+  logic        core_slice_valid;
+  logic [32:0] core_slice_data;
+  logic        core_slice_ready;
+  logic        ctrl_slice_valid;
+  logic [32:0] ctrl_slice_data;
+  logic        ctrl_slice_ready;
 
   cdc_fifo #(
-    .WIDTH      (33),
-    .DEPTH_LOG2 (CORE_BUFFER_LOG2),
-    .COMMIT     (1'b1)
+    .WIDTH              (33),
+    .DEPTH_LOG2         (CORE_BUFFER_LOG2),
+    .COMMIT             (1'b1),
+    .KEEP_ON_READ_RESET (1'b1)
   ) core_buffer (
     .wr_clk    (clk_core),
     .wr_rst    (rst_core),
@@ -170,7 +178,9 @@ module shell_host
     .rd_waiting (core_side_waiting),
     .rd_ready  (core_side_ready),
     .rd_data   (core_side_data),
-    .rd_fill   (unused_fill_1)
+    .rd_fill   (unused_fill_1),
+    .rd_taken      (core_slice_ready),
+    .rd_taken_last (core_slice_data[32])
   );
 
   logic                      ctrl_buffer_valid;
@@ -196,9 +206,10 @@ module shell_host
   );
 
   cdc_fifo #(
-    .WIDTH      (33),
-    .DEPTH_LOG2 (CTRL_BUFFER_LOG2),
-    .COMMIT     (1'b1)
+    .WIDTH              (33),
+    .DEPTH_LOG2         (CTRL_BUFFER_LOG2),
+    .COMMIT             (1'b1),
+    .KEEP_ON_READ_RESET (1'b1)
   ) ctrl_buffer (
     .wr_clk    (clk_ctrl),
     .wr_rst    (rst_ctrl),
@@ -214,7 +225,9 @@ module shell_host
     .rd_waiting (ctrl_side_waiting),
     .rd_ready  (ctrl_side_ready),
     .rd_data   (ctrl_side_data),
-    .rd_fill   (unused_fill_3)
+    .rd_fill   (unused_fill_3),
+    .rd_taken      (ctrl_slice_ready),
+    .rd_taken_last (ctrl_slice_data[32])
   );
 
   // ==========================================================================
@@ -247,13 +260,6 @@ module shell_host
   // placer may put beside the block RAM, far from the merge. As the bridge
   // below, the slices and the merge are held whole by rst_sdram and take the
   // valids without the reset term.
-  logic        core_slice_valid;
-  logic [32:0] core_slice_data;
-  logic        core_slice_ready;
-  logic        ctrl_slice_valid;
-  logic [32:0] ctrl_slice_data;
-  logic        ctrl_slice_ready;
-
   register_slice #(
     .WIDTH (33)
   ) core_slice (
@@ -407,7 +413,9 @@ module shell_host
     .rd_waiting (ring_word_waiting),
     .rd_ready  (ring_word_ready),
     .rd_data   (ring_word),
-    .rd_fill   (unused_fill_5)
+    .rd_fill   (unused_fill_5),
+    .rd_taken      (1'b0),
+    .rd_taken_last (1'b0)
   );
 
   logic                   response_valid;
@@ -438,7 +446,9 @@ module shell_host
     .rd_waiting (response_word_waiting),
     .rd_ready  (response_word_ready),
     .rd_data   (response_word),
-    .rd_fill   (unused_fill_7)
+    .rd_fill   (unused_fill_7),
+    .rd_taken      (1'b0),
+    .rd_taken_last (1'b0)
   );
 
   // ==========================================================================
@@ -560,7 +570,9 @@ module shell_host
     .rd_waiting (unused_waiting),
     .rd_ready  (command_ready),
     .rd_data   (command_data),
-    .rd_fill   (unused_fill_9)
+    .rd_fill   (unused_fill_9),
+    .rd_taken      (1'b0),
+    .rd_taken_last (1'b0)
   );
 
   // ==========================================================================

@@ -15,7 +15,8 @@ mkdir -p "$build"
 
 rtl="$root/rtl/pkg/hb_pkg.sv $root/rtl/pkg/hb_regs_pkg.sv
      $root/rtl/shell/cdc_sync.sv $root/rtl/shell/cdc_pulse.sv $root/rtl/shell/cdc_handshake.sv
-     $root/rtl/shell/cdc_fifo.sv $root/rtl/shell/record_builder.sv $root/rtl/shell/record_intake.sv
+     $root/rtl/shell/cdc_fifo.sv $root/rtl/shell/reset_sync.sv $root/rtl/shell/reset_control.sv
+     $root/rtl/shell/record_builder.sv $root/rtl/shell/record_intake.sv
      $root/rtl/shell/record_merge.sv $root/rtl/shell/register_slice.sv $root/rtl/shell/sdram_ctrl.sv $root/rtl/shell/sdram_ring.sv
      $root/rtl/shell/host_bridge.sv $root/rtl/shell/regbus_bridge.sv $root/rtl/shell/regbus_master.sv
      $root/rtl/shell/io_output.sv $root/rtl/shell/io_input.sv $root/rtl/shell/io_bidir.sv
@@ -66,7 +67,7 @@ fi
 
 total_passed=$((1 - lint_failed))
 total_failed=$lint_failed
-for bench in tb_cdc tb_shell_host; do
+for bench in tb_cdc tb_reset_edges tb_shell_host; do
   build_and_run $bench > "$build/$bench.log" 2>&1 || true
   grep -v "^- " "$build/$bench.log"
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$build/$bench.log" | tail -1 || true)

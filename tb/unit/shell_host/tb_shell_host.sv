@@ -598,6 +598,9 @@ module tb_shell_host;
   int          drops_ring       = 0;
   int          drops_core       = 0;
   int          unknown_records  = 0;
+  longint      core_records_got = 0;
+  longint      core_words_got   = 0;
+  bit          delivered [logic [63:0]];
 
   // Received records must be the expected ones in order, with gaps. Every
   // gap must be announced by drop records, checked by settle_drops.
@@ -644,6 +647,11 @@ module tb_shell_host;
       repeat (int'(expected[stream][0][15:0])) void'(expected[stream].pop_front());
     end
     repeat (record.size()) void'(expected[stream].pop_front());
+    if (stream == 0) begin
+      core_records_got++;
+      core_words_got += record.size();
+      delivered[{record[2], record[1]}] = 1;
+    end
   endtask
 
   // Records still expected after a full drain were dropped at the end
@@ -835,6 +843,25 @@ module tb_shell_host;
                     expected[0].size()));
     expected[0].delete();
   endtask
+
+  // Core record that the merge is taking, counted in words taken
+  int          merge_position = 0;
+  int          merge_length   = 0;
+  logic [63:0] merge_ts       = '0;
+
+  always @(negedge clk_sdram) begin
+    if (rst_sdram) begin
+      merge_position = 0;
+    end else if (dut.merge.core_valid && dut.merge.core_ready) begin
+      case (merge_position)
+        0:       merge_length = int'(dut.merge.core_data[15:0]);
+        1:       merge_ts[31:0]  = dut.merge.core_data[31:0];
+        2:       merge_ts[63:32] = dut.merge.core_data[31:0];
+        default: ;
+      endcase
+      merge_position = dut.merge.core_data[32] ? 0 : merge_position + 1;
+    end
+  end
 
   task automatic stop_sources();
     generate_packets = 0;
@@ -1290,6 +1317,112 @@ module tb_shell_host;
       send_shaped_record(0, 6, 6, timestamp);
       check_delivered(errors_before, "record after the dropped ones");
       shaped_records = 0;
+    end
+
+    // ------------------------------------------------------------------------
+    // clk_sdram held in reset while records arrive
+    // ------------------------------------------------------------------------
+    $display("[%0t] clk_sdram held in reset while records arrive", $time);
+    begin
+      logic [31:0] kept_before;
+      logic [31:0] kept_after;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      longint      records_before;
+      longint      words_before;
+      longint      errors_before;
+      longint      counted_before;
+      int          core_drops_before;
+      int          ring_drops_before;
+      int          drop_errors_before;
+
+      host_access(0, 16'h1700, 0, error, kept_before, latency);
+      host_access(0, 16'h1704, 0, error, dropped_before, latency);
+      wait_drained(100_000);
+      records_before     = core_records_got;
+      words_before       = core_words_got;
+      errors_before      = record_errors;
+      counted_before     = dropped_checked;
+      core_drops_before  = drops_core;
+      ring_drops_before  = drops_ring;
+      drop_errors_before = drop_errors;
+      status_sent        = 0;
+
+      // The 512-word crossing buffer fills within a few microseconds, and the
+      // gap source blocks once the 32-word buffer is full.
+      rst_sdram = 1;
+      packet_gap = 2;
+      generate_packets = 1;
+      generate_status  = 1;
+      #(40_000);
+      stop_sources();
+      #(5_000);
+      release_sdram();
+      packet_gap = 400;
+      while (!(dut.ring_initialized)) #(1);
+      wait_drained(400_000);
+      check(record_errors == errors_before && expected[1].size() == 0 && status_sent > 2,
+            $sformatf("gap records kept over the clk_sdram reset (%0d sent, %0d words lost, %0d errors)",
+                      status_sent, expected[1].size(), record_errors - errors_before));
+      check(core_words_got - words_before >= 512 - 80,
+            $sformatf("crossing buffer contents delivered after the reset (%0d records, %0d words)",
+                      core_records_got - records_before, core_words_got - words_before));
+      settle_drops();
+      // Space left after the first drop can take a RING_DROP and more records
+      // in the reset, so the builder may write more than one.
+      check(drops_core > core_drops_before && drops_ring == ring_drops_before,
+            $sformatf("RING_DROP with flag 1 only (%0d core, %0d ring)",
+                      drops_core - core_drops_before, drops_ring - ring_drops_before));
+      check(drop_errors == drop_errors_before && dropped_checked > counted_before,
+            $sformatf("records that did not fit dropped whole and announced (%0d records, %0d errors)",
+                      dropped_checked - counted_before, drop_errors - drop_errors_before));
+      host_access(0, 16'h1700, 0, error, kept_after, latency);
+      host_access(0, 16'h1704, 0, error, dropped_after, latency);
+      check(kept_after - kept_before == 32'(core_records_got - records_before),
+            $sformatf("RECORDS KEPT counts the records delivered (%0d to %0d, %0d delivered)",
+                      kept_before, kept_after, core_records_got - records_before));
+      check(dropped_after - dropped_before == 32'(dropped_checked - counted_before),
+            $sformatf("RECORDS DROPPED counts the dropped records (%0d to %0d)",
+                      dropped_before, dropped_after));
+      expected[1].delete();
+    end
+
+    // ------------------------------------------------------------------------
+    // clk_sdram reset while the merge takes a core record
+    // ------------------------------------------------------------------------
+    $display("[%0t] clk_sdram reset while the merge takes a core record", $time);
+    begin
+      logic [63:0] cut_ts;
+      int          cut_position;
+      int          cut_length;
+      longint      errors_before;
+      int          unknown_before;
+
+      errors_before  = record_errors;
+      unknown_before = unknown_records;
+      generate_packets = 1;
+      do @(posedge clk_sdram); while (!(merge_position >= 4 && merge_length - merge_position >= 4));
+      #(1.3);
+      rst_sdram    = 1;
+      cut_ts       = merge_ts;
+      cut_position = merge_position;
+      cut_length   = merge_length;
+      stop_sources();
+      #(2_000);
+      release_sdram();
+      while (!(dut.ring_initialized)) #(1);
+      wait_drained(400_000);
+      check(delivered.exists(cut_ts),
+            $sformatf("record cut after %0d of %0d words delivered whole after the reset (%h)",
+                      cut_position, cut_length, cut_ts));
+      check(record_errors == errors_before && unknown_records == unknown_before,
+            $sformatf("no record delivered from its middle (%0d errors, %0d unknown)",
+                      record_errors - errors_before, unknown_records - unknown_before));
+      // Records in the ring at the reset are lost without a RING_DROP
+      expected[0].delete();
+      expected[1].delete();
+      missing.delete();
+      announced.delete();
     end
 
     // ------------------------------------------------------------------------

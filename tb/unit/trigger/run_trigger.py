@@ -436,12 +436,42 @@ def scene_registers(s):
     s.read(STATUS)
 
 
+def scene_post_write(s):
+    """A POST_TIME write during the post time shortens or lengthens it."""
+    s.write(PRE_TIME, 100)
+    s.write(POST_TIME, 1000)
+    s.rule(0, rule_control(), aa=0, aa_mask=0)
+    s.write(CONTROL, GATE | ARM)
+    s.packet()
+    s.expect_trigger += 1
+    s.quiet()
+    s.write(POST_TIME, 1)
+    s.wait(240)
+    s.record(records.REC_CONN_RELEASE)
+    s.quiet()
+    s.read(STATUS, (1, 0, MODES["idle"]))
+    s.read(DISCARDED, (1, 0, 1))
+
+    # 88 samples at the firing, 880 from the write on
+    s.write(CONTROL, GATE | ARM)
+    s.packet()
+    s.expect_trigger += 1
+    s.quiet()
+    s.write(POST_TIME, 10)
+    s.wait(240)
+    s.record(records.REC_CONN_RELEASE)
+    s.quiet()
+    s.read(STATUS, (1, 0, MODES["post"]))
+    s.read(DISCARDED, (1, 0, 0))
+
+
 SCENES = [("gate_disabled", scene_gate_disabled), ("idle_records", scene_idle_records),
           ("fire", scene_fire), ("pre_time", scene_pre_time), ("overflow", scene_overflow),
           ("chain", scene_chain), ("rearm", scene_rearm), ("stalled", scene_stalled),
           ("segments_full", scene_segments_full),
           ("gate_toggle", scene_gate_toggle), ("item_limit", scene_item_limit),
-          ("time_jump", scene_time_jump), ("reset", scene_reset), ("registers", scene_registers)]
+          ("time_jump", scene_time_jump), ("reset", scene_reset), ("registers", scene_registers),
+          ("post_write", scene_post_write)]
 
 
 # ----------------------------------------------------------------------------
