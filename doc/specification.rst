@@ -350,9 +350,10 @@ table.
                and response crossings (records already taken from the  the command buffer
                ring and unsent responses are lost)
    clk_ctrl    register bus master with SCRATCH and RESET, the CLOCKS  TICKS, clock monitors, gap control and its
-               block, ADC_A and ADC_B (a serial transfer is cut and    records, the register bridges with their sequence
-               CONTROL returns to its reset value, so adc_x_reset      numbers, the command buffer and every other
-               goes low), write side of the response crossing          domain
+               block but GAPS and LAST_GAP, ADC_A and ADC_B (a serial  records with CLOCKS GAPS and LAST_GAP, the
+               transfer is cut and CONTROL returns to its reset        register bridges with their sequence numbers,
+               value, so adc_x_reset goes low), write side of the      the command buffer and every other domain
+               response crossing
    ==========  ======================================================  ==================================================
 
 A clk_ctrl reset after configuration clears everything in clk_ctrl and
