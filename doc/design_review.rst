@@ -315,8 +315,9 @@ hampsteader-ble Verification Plan, or says that none does yet.
        once but the B phase four cycles later, so B frames in progress mix
        samples of two timings, and no SLIP marks the change.
      - low
-     - Not fixed (K1). Trim is meant to be written once per board before
-       capture starts.
+     - Fixed (K1 closed). A TRIM write restarts the B FIFO as an ALIGN
+       CONTROL write does, once the new offset reaches the B samples, with
+       the flush and a SLIP record of cause 2.
      - not yet covered
    * - DR-28
      - A 30 ms link with a 251-byte central PDU and an unheard 160-byte reply:

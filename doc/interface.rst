@@ -94,12 +94,14 @@ A serial transfer is 24 bits long, most significant bit first, while
 adc_x_csb is low: a read bit (COMMAND[15]), two zero bits, the 13-bit
 address (COMMAND[12:0]) and eight data bits (COMMAND[23:16], zero for a
 read). The image changes adc_x_sdio while adc_x_sclk is low and the ADC
-samples it on the rising edge. For a read, the image releases adc_x_sdio
-after the sixteenth bit and samples the data bits on the following rising
-edges, one clk_ctrl cycle after the pin. adc_x_sclk idles low with a half
-period of (CONTROL[15:8] + 1) clk_ctrl cycles, 6.25 MHz after reset. The
-frame format is the one assumed for the ADC and is not checked against a
-data sheet.
+samples it on the rising edge. adc_x_sclk idles low with a half period of
+(CONTROL[15:8] + 1) clk_ctrl cycles, 6.25 MHz after reset. For a read, the
+image releases adc_x_sdio after the sixteenth bit, and the ADC drives each
+data bit from a falling edge. The image samples the pin at the clk_ctrl edge
+that raises adc_x_sclk, one half period after that falling edge, so the ADC
+must drive the bit within one half period less the pin delays (40 ns at
+CONTROL[15:8] = 0). The frame format is the one assumed for the ADC and is
+not checked against a data sheet.
 
 SDRAM
 -----
@@ -390,7 +392,8 @@ effect. The registers are listed in the following table.
    ======  ===========  =====  ======  =====  ==========================================================
    Addr    Register     Bits   Access  Reset  Description
    ======  ===========  =====  ======  =====  ==========================================================
-   0x1000  TRIM         7:0    RW      0      B trim in whole samples, two's complement, kept over a core reset
+   0x1000  TRIM         7:0    RW      0      B trim in whole samples, two's complement, kept over a core
+                                              reset. A write restarts the B FIFO (SLIP cause 2)
    \       \            31:8   R       \-     Sign extension of bit 7
    0x1004  CONTROL      0      W       0      Write 1: restart the B FIFO (SLIP cause 2)
    0x1008  STATUS       0      R       0      b_present
@@ -406,11 +409,13 @@ effect. The registers are listed in the following table.
 
 Receiver A's sample carries the timestamp ts_now - 3 and receiver B's sample
 ts_now - 15 - TRIM, where ts_now is the core timestamp of the cycle in which
-the sample leaves the alignment logic. A TRIM write changes the B timestamps
-from the next cycle and the B phase four cycles later. It does not restart
-the B FIFO and writes no SLIP record (see the known faults of the Design
-Specification). TRIM is held in a register without reset, so it is zero only
-after configuration.
+the sample leaves the alignment logic. A TRIM write restarts the B FIFO as a
+CONTROL write does, with a SLIP record of cause 2 and the flush of the
+partial packets in both demodulators. The restart is made two clk_core
+cycles later than that of a CONTROL write, so that every B sample before it
+carries the old timestamp and phase and every B sample after it the new
+ones. TRIM is held in a register without reset, so it is zero only after
+configuration.
 
 DESKEW_A and DESKEW_B blocks
 ----------------------------
@@ -873,10 +878,11 @@ SLIP and RX_PRESENCE
 --------------------
 
 The alignment logic writes a SLIP record whenever it restarts the B FIFO
-after a fill change, a receiver B return or a CONTROL write, and an
-RX_PRESENCE record whenever its synchronized view of receiver B readiness
-changes. A core reset with receiver B present therefore gives an RX_PRESENCE
-record with flag 0 set. The bodies are given in the following table.
+after a fill change, a receiver B return or an ALIGN CONTROL or TRIM write,
+and an RX_PRESENCE record whenever its synchronized view of receiver B
+readiness changes. A core reset with receiver B present therefore gives an
+RX_PRESENCE record with flag 0 set. The bodies are given in the following
+table.
 
 .. table:: SLIP and RX_PRESENCE bodies
 
@@ -884,7 +890,7 @@ record with flag 0 set. The bodies are given in the following table.
    Type         Word   Bits    Content
    ===========  =====  ======  ===============================================================
    SLIP         flags  1:0     Cause, 0 fill off by 2 or more for 64 cycles, 1 receiver B back
-                               after a loss, 2 ALIGN CONTROL write
+                               after a loss, 2 ALIGN CONTROL or TRIM write
    \            3      4:0     B FIFO fill before the restart (cause 0), else 0
    \            \      12:8    Start level, 8
    \            \      31:16   Restarts counted so far, this one included (ALIGN COUNTS[15:0])
@@ -1228,7 +1234,7 @@ order is correct and a testbench must accept both.
    B copy while b_present is low                  Dropped and counted in ABSENT_DROPS. An A copy is passed at once.
    ADC COMMAND write while a transfer runs        Error response. The running transfer completes unchanged.
    TAPS write while the engine moves a tap        The new target replaces the old one.
-   ALIGN CONTROL write during traffic             B restarts. Partial packets in both demodulators are dropped and a SLIP with
+   ALIGN CONTROL or TRIM write during traffic     B restarts. Partial packets in both demodulators are dropped and a SLIP with
                                                   cause 2 is written.
    DESKEW measurement started on one window       A measurement started on the other window restarts the shared counters.
    Two L2CAP contexts needing the last free page  Packets are handled one at a time in arrival order. The first takes the page,

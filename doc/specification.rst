@@ -443,9 +443,10 @@ so the last column is empty.
    18   clk_core               B I/O cells                 DELAYF MOVE, LOADN and DIRECTION;         34 ns         \-     
                                                            DIRECTION settles 4 cycles before MOVE
    19   B I/O cells            clk_core                    DELAYF CFLAG, cdc_sync                    \-            \-
-   20   ADC SDIO pin           clk_ctrl                    sampled one tick after the ADC drives it  \-            \-
-   21   clk_core, clk_sdram,   clk_ctrl                    status bits and build_code, cdc_sync      \-            \-
-        clk_host
+   20   ADC SDIO pin           clk_ctrl                    sampled where adc_x_sclk rises, a half    \-            \-
+                                                           period after the ADC drives it
+   21   clk_core, clk_sdram,   clk_ctrl                    status flip-flops and build_code,         \-            \-
+        clk_host                                           cdc_sync
    22   adc_a_dco              clk_core                    divide-by-4 toggle of the fast loss       \-            \-
                                                            detector, cdc_sync
    23   clk_core               PLL A and B phase inputs    PHASEDIR settles 4 cycles before          \-            \-
@@ -457,13 +458,16 @@ so the last column is empty.
 
 A dash in the bound column marks a single bit, or a bus held stable far
 longer than its sampling, whose only requirement is the two-flip-flop
-synchronizer. A cdc_handshake holds its data from the request until the
-acknowledge returns, and the destination samples it two cycles after the
-request, so its bound is one destination period. A COMMIT crossing moves its
-write pointer only at record ends, and that pointer crosses in a handshake,
-so the reader sees whole records only, even when the write clock stops in
-the middle of one. A Gray pointer needs its delay below one destination
-period, which gives the bounds of crossings 2 to 7.
+synchronizer. A cdc_sync input is a flip-flop of the source domain, a
+hard-cell output (LOCK, CFLAG) or a constant, because logic ahead of the
+synchronizer can pass a transient value that it catches. A cdc_handshake
+holds its data from the request until the acknowledge returns, and the
+destination samples it two cycles after the request, so its bound is one
+destination period. A COMMIT crossing moves its write pointer only at record
+ends, and that pointer crosses in a handshake, so the reader sees whole
+records only, even when the write clock stops in the middle of one. A Gray
+pointer needs its delay below one destination period, which gives the bounds
+of crossings 2 to 7.
 
 A Gray pointer keeps its one-bit change at the synchronizer only while its
 bits arrive in the order in which they changed. The spread of the routed
@@ -646,8 +650,9 @@ start the read pointer is set so that the fill seen in clk_core is 8, and
 the latency is fixed from then on. The write pointer passes a two-flip-flop
 synchronizer, so the start is ambiguous by one cycle, which is the one-sample
 tolerance above. The FIFO starts after every clk_core reset once receiver B
-is ready, after a return of receiver B, after an ALIGN CONTROL write and at
-the end of a gap.
+is ready, after a return of receiver B, after an ALIGN CONTROL or TRIM write
+and at the end of a gap. The start that follows a TRIM write waits until the
+new offset reaches the B samples, so that no B frame mixes two timings.
 
 After the start the fill may flip between two neighbouring values when B's
 clock edge falls in the synchronizer's aperture, and that is ignored. A slip
@@ -2182,9 +2187,9 @@ listed until its fix lands and a test covers it.
    ====  =================================================================  ==============================================
    No.   Fault or gap                                                       Consequence
    ====  =================================================================  ==============================================
-   K1    A TRIM write changes the B timestamps without a FIFO restart or     A B frame straddles the change. The timestamp
-         SLIP record.                                                        and phase now move in the same cycle (tb/top
-                                                                             ts_delays, phase_B).
+   K1    A TRIM write changed the B timestamps without a FIFO restart or     Closed. A TRIM write restarts the B FIFO as an
+         SLIP record, so a B frame straddled the change.                     ALIGN CONTROL write does, with the flush and a
+                                                                             SLIP record of cause 2.
    K3    A gap started by the clock monitor keeps the correction of 44 and   Wider than the 45 to 61 samples that this path
          the uncertainty of 30 that it had before the fast detector          misses. The PLL run-on and LOCK fall times are
          (DR-20).                                                            assumed.

@@ -132,6 +132,11 @@ listed in the following table.
      - Interface Description, ADC blocks
      - tb/unit/shell_rf serial.*; tb/top adc_serial protocol check; busy
        error not yet covered
+   * - ADC read at CONTROL[15:8] = 0, and COMMAND bits not listed read as
+       zero on both ports
+     - Interface Description, ADC lanes and serial port
+     - tb/unit/shell_rf serial.read_fastest_clock,
+       serial.command_unlisted_bits
 
 Shell, Host Side
 ================
@@ -199,6 +204,24 @@ the bridge and the register bus are listed in the following table.
    * - Record shorter than 3 words, or with a short or long body
      - Records
      - not yet covered
+   * - clk_sdram held in reset while records arrive: the crossing buffer's
+       records and the waiting gap records delivered after it, the rest
+       dropped whole, counted and announced by RING_DROP flag 1
+     - Resets, Concurrent Requests
+     - tb/unit/shell_host clk_sdram held in reset while records arrive
+   * - clk_sdram reset while the merge takes a core record: the record is
+       delivered whole after the reset
+     - Resets
+     - tb/unit/shell_host clk_sdram reset while the merge takes a core record
+   * - Reset input of each crossing buffer side changes only in a time step
+       with a rising edge of that side's clock, with SYS RESET written at
+       drifting clk_ctrl phases through reset_control
+     - Resets
+     - tb/unit/shell_host tb_reset_edges
+   * - Every synchronizer input in shell_host driven by a flip-flop in the
+       synthesized shell (build_code excepted)
+     - Clock crossings, No. 21
+     - tests/test_sync_inputs.py::test_every_synchronizer_input_is_a_flip_flop
 
 Channelizer
 ===========
@@ -578,6 +601,9 @@ item at a time is presented and that no input is taken during reset.
    * - Re-arm after the post-trigger time
      - Match-and-Trigger Engine
      - tb/unit/trigger scene rearm
+   * - POST_TIME written during the post time, shorter and then longer
+     - Match-and-Trigger Engine
+     - tb/unit/trigger scene post_write
    * - Firings, discards and a gate clear while the record builder is stalled
      - Match-and-Trigger Engine
      - tb/unit/trigger scenes stalled and segments_full
@@ -735,7 +761,11 @@ OCEB of the block RAM and TXDATA and TSDATA of the I/O cell. The check fails on 
 whose pin matches no entry, on an endpoint cell that is missing from the
 routed netlist, on a report without detailed net timings and on a bound
 below zero. Endpoints captured on another clock are covered by the crossing
-check, and unclocked endpoints (output pads) by the interface budgets.
+check, and unclocked endpoints (output pads) by the interface budgets. The
+DELAYF controls LOADN, MOVE and DIRECTION enter through the I/O cell, and
+nextpnr times them against its register clock. They are counted and not
+bounded, because the delay line has no clock and the database gives them no
+setup-hold entry.
 ``hold.py --list`` prints the endpoints and the worst bound of each input.
 
 Cases

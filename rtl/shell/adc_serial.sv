@@ -69,7 +69,7 @@ module adc_serial
             if (reg_req.write && busy) begin
               reg_rsp.err <= 1'b1;
             end else if (reg_req.write) begin
-              command <= reg_req.wdata[23:0];
+              command <= {reg_req.wdata[23:15], 2'b00, reg_req.wdata[12:0]};
               start   <= 1'b1;
             end
             reg_rsp.rdata <= {8'd0, command};
@@ -94,6 +94,7 @@ module adc_serial
   logic        reading;
   logic        closing;
   logic        sdio_sampled;
+  logic        capture;
 
   assign half_tick = divider == half_period;
 
@@ -111,9 +112,16 @@ module adc_serial
       closing      <= 1'b0;
       read_data    <= '0;
       sdio_sampled <= 1'b0;
+      capture      <= 1'b0;
     end else begin
       sdio_sampled <= sdio_in;
       divider      <= (half_tick || !busy) ? 8'd0 : divider + 8'd1;
+
+      // A data bit is shifted in from the pin as sampled at the edge that
+      // raises SCLK. The sample of one cycle earlier would be taken at the
+      // falling edge itself when the half period is one cycle.
+      capture <= 1'b0;
+      if (capture) read_data <= {read_data[6:0], sdio_sampled};
 
       if (!busy) begin
         if (start) begin
@@ -133,9 +141,8 @@ module adc_serial
           busy    <= 1'b0;
           closing <= 1'b0;
         end else if (!sclk) begin
-          sclk <= 1'b1;
-          if (reading && bit_index >= 5'(INSTRUCTION_BITS))
-            read_data <= {read_data[6:0], sdio_sampled};
+          sclk    <= 1'b1;
+          capture <= reading && bit_index >= 5'(INSTRUCTION_BITS);
         end else begin
           sclk <= 1'b0;
           if (bit_index == 5'(FRAME_BITS - 1)) begin

@@ -80,6 +80,8 @@ module align
   logic signed [7:0] trim = '0;
   /* verilator lint_on PROCASSINIT */
   logic              host_realign;
+  logic [2:0]        trim_restart;
+  logic              host_restart;
   logic [15:0]       slip_count;
   logic [15:0]       loss_count;
 
@@ -95,9 +97,11 @@ module align
     if (rst) begin
       reg_rsp      <= REG_RSP_IDLE;
       host_realign <= 1'b0;
+      trim_restart <= '0;
     end else begin
       reg_rsp      <= REG_RSP_IDLE;
       host_realign <= 1'b0;
+      trim_restart <= {trim_restart[1:0], block_hit && reg_req.write && reg_req.addr == REG_TRIM};
       if (block_hit) begin
         reg_rsp.ack <= 1'b1;
         case (reg_req.addr)
@@ -112,6 +116,11 @@ module align
       end
     end
   end
+
+  // A TRIM write restarts B as a CONTROL write does, two cycles later, so that
+  // the first sample after the restart is the first with the new offset and
+  // no B frame mixes two timings
+  assign host_restart = host_realign || trim_restart[2];
 
   // ==========================================================================
   // B offset, latency plus trim, and its value mod 44
@@ -192,7 +201,7 @@ module align
 
   assign slip      = fifo_running && settle == 0 && !hold && persist == 7'(SLIP_PERSIST - 1) && fill_off;
   assign start_any = warmup == '1 && b_clock_ok
-                  && (!b_clock_ok_prev || realign || host_realign || slip || (!fifo_running && !b_lost));
+                  && (!b_clock_ok_prev || realign || host_restart || slip || (!fifo_running && !b_lost));
 
   assign fifo_start = start_any;
   assign fifo_stop  = !b_clock_ok && fifo_running;
@@ -250,8 +259,8 @@ module align
   logic [1:0]  slip_event_cause;
 
   assign presence_event   = b_clock_ok != b_clock_ok_prev;
-  assign slip_event       = start_any && (slip || host_realign || (b_lost && b_clock_ok));
-  assign slip_event_cause = slip ? CAUSE_FILL : host_realign ? CAUSE_HOST : CAUSE_LOSS;
+  assign slip_event       = start_any && (slip || host_restart || (b_lost && b_clock_ok));
+  assign slip_event_cause = slip ? CAUSE_FILL : host_restart ? CAUSE_HOST : CAUSE_LOSS;
 
   // The fields of an event are taken in its clock and kept in the next, when
   // flush is its registered copy. slip_event is the end of a long gate chain

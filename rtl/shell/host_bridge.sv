@@ -249,6 +249,11 @@ module host_bridge (
     else if (activity != '0) activity <= activity - 20'd1;
   end
 
-  assign streaming = activity != '0;
+  // Registered because it feeds a synchronizer into clk_ctrl. The decode of
+  // the counter can glitch through zero while its bits settle.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) streaming <= 1'b0;
+    else     streaming <= activity != '0;
+  end
 
 endmodule

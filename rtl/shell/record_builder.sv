@@ -326,6 +326,7 @@ module record_builder
       drop_last_ts  <= '0;
       total_records <= '0;
       total_dropped <= '0;
+      drop_seen     <= 1'b0;
     end else begin
       done_q    <= record_done;
       dropped_q <= record_done && !keep;
@@ -336,6 +337,7 @@ module record_builder
         drop_records  <= saturate(drop_records, 32'd1);
         drop_words    <= saturate(drop_words, 32'(record_words));
         total_dropped <= saturate(total_dropped, 32'd1);
+        drop_seen     <= 1'b1;
       end else if (done_q) begin
         total_records <= total_records + 32'd1;
       end
@@ -346,8 +348,6 @@ module record_builder
       end
     end
   end
-
-  assign drop_seen = total_dropped != '0;
 
   // --------------------------------------------------------------------------
   // Records block registers

@@ -16,6 +16,9 @@ module tb_shell_rf;
   // Largest distance of a trained sampling point from its bit centre
   localparam real DESKEW_MARGIN_PS = 700.0;
 
+  localparam logic [7:0]  FAST_READ_VALUES [2] = '{8'h80, 8'hA5};
+  localparam logic [15:0] ADC_BASES [2]        = '{BASE_ADC_A, BASE_ADC_B};
+
   localparam real B_DELAYS [6] = '{0.0, 2500.0, 5600.0, 8700.0, 14000.0, 30000.0};
 
   localparam real A_SKEWS [12] = '{0.0, 3500.0, 4500.0, 5600.0, 300.0, 5000.0, 3800.0, 4200.0,
@@ -593,6 +596,27 @@ module tb_shell_rf;
       adc_transfer(BASE_ADC_B, 1'b1, 13'h014, 8'h00, byte_read);
     end
     check(byte_read == 8'h00, "serial.reset_clears", $sformatf("read %02h", byte_read));
+
+    // Fastest serial clock, half a period of one clk_ctrl cycle
+    ctrl_write(BASE_ADC_A, 32'h0000_0000);
+    foreach (FAST_READ_VALUES[k]) begin
+      adc_a.registers[8'h54] = FAST_READ_VALUES[k];
+      adc_transfer(BASE_ADC_A, 1'b1, 13'h154, 8'h00, byte_read);
+      check(byte_read == FAST_READ_VALUES[k], "serial.read_fastest_clock",
+            $sformatf("ADC drives %02h, read %02h", FAST_READ_VALUES[k], byte_read));
+    end
+    ctrl_write(BASE_ADC_A, 32'h0000_0100);
+
+    // COMMAND bits 14:13 and 31:24 are not listed
+    foreach (ADC_BASES[k]) begin
+      logic [31:0] command;
+      logic [31:0] status;
+      ctrl_write(ADC_BASES[k] + 16'h04, 32'hFFFF_6ABC);
+      do ctrl_read(ADC_BASES[k] + 16'h08, status); while (status[0]);
+      ctrl_read(ADC_BASES[k] + 16'h04, command);
+      check(access_result[33:32] == 2'b10 && command == 32'h00FF_0ABC, "serial.command_unlisted_bits",
+            $sformatf("%04h read %08h", ADC_BASES[k] + 16'h04, command));
+    end
 
     // ------------------------------------------------------------------------
     // Deskew
