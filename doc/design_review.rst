@@ -387,8 +387,8 @@ hampsteader-ble Verification Plan, or says that none does yet.
        while ccm's input holds two packets, so about 2,520 words wait
        upstream of ccm.
      - medium
-     - ccm has a 2,048-word input FIFO, which with the combiner's queue holds
-       the burst.
+     - ccm has a 2,048-word input FIFO. The combiner holds the burst ahead of
+       the follower and admits a packet as the follower takes one.
      - tb/unit/ccm aligned_burst
    * - DR-35
      - The first two encrypted PDUs of a direction are missed. With B = 1

@@ -521,7 +521,7 @@ registers are listed in the following table.
    0x1200  WINDOW        9:0    RW      256    clk_core cycles a copy waits for its partner (0 gives 1023)
    0x1204  MATCHED       31:0   RC      0      Packets combined from two copies
    0x1208  SINGLES       31:0   RC      0      Packets passed with one copy
-   0x120C  QUEUE_DROPS   31:0   RC      0      Packets dropped at a full output queue or payload buffer
+   0x120C  QUEUE_DROPS   31:0   RC      0      Packets not admitted within 5,120 clocks of their arrival
    0x1210  INPUT_DROPS   31:0   RC      0      Descriptors dropped at a full input FIFO, both sides
    0x1214  ABSENT_DROPS  31:0   RC      0      B descriptors dropped while b_present was low
    ======  ============  =====  ======  =====  ==========================================================

@@ -181,14 +181,19 @@ issue slots.
 Diversity combiner
 ~~~~~~~~~~~~~~~~~~
 
-The combiner keeps its four EBR of the estimate for the payload FIFO (2,048 x
-33, 92% of the bits) and takes its LUTs in the 160-bit reception record. The
-record is held in two 16-entry input FIFOs (320 LUT4eq), one 8-entry pending
-store for both sides at 50% of its distributed RAMs (160 LUT4eq, size fix B2),
-the 16-entry output queue (180 LUT4eq) and 640 flip-flops of input registers
-across the die. The pending copies' keys take 496 flip-flops, because all eight
-are compared with each arrival in one clock. Since B2 the kept copy is a 2:1
-choice between the pending read and the arriving record.
+The combiner takes 14 EBR, 3.5 times the estimate. Four hold the payload
+FIFO (2,048 x 33, 92% of the bits), and five each hold an input FIFO of 64
+records of 176 bits (the 160-bit reception record and its 16-bit arrival
+clock). The input FIFOs' registered heads and spares take 704 flip-flops.
+The LUTs go to the reception record: one 8-entry pending store for both
+sides at 50% of its distributed RAMs (160 LUT4eq, size fix B2), the 16-entry
+output queue (180 LUT4eq) and 640 flip-flops of input registers across the
+die. The pending copies' keys take 496 flip-flops, because all eight are
+compared with each arrival in one clock. Since B2 the kept copy is a 2:1
+choice between the pending read and the arriving record. Out of context the
+combiner takes 3,566 LUT4, 3,589 flip-flops and 14 EBR and reaches 133.99
+and 134.75 MHz on seeds 1 and 2 (run record Demodulator, address table and
+combiner, out of context).
 
 Fixes that keep every function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -859,9 +864,9 @@ core_flush clears the contexts of the next 88 bin-samples (two frames) and
 the alias list, so no partial packet is passed on. There is no overrun check
 on the payload buffer. A bin's buffer is next written 72 symbols after its
 previous packet ends at the earliest (preamble 8, address 32, header 16 and
-16 payload bits), which is 6,336 clocks. The combiner reads the kept copy
-within WINDOW + 96 + 16 x 66 clocks of the descriptor (at most 2,175 clocks
-with WINDOW at its largest), so the read always precedes the next write.
+16 payload bits), which is 6,336 clocks. The combiner reads the first word
+of the kept copy at most 6,141 clocks after the packet ends, or drops the
+packet, so the read always precedes the next write.
 
 Packet-error rate
 -----------------
@@ -919,16 +924,34 @@ Diversity Combiner
 ==================
 
 The combiner sits at the centre of the die. Descriptors from both
-demodulators reach it through two register stages each and enter a 16-entry
-input FIFO per side. The matcher acts on one item at a time in this order:
-expiry of a pending A copy, expiry of a pending B copy, the head of the A
-input, the head of the B input. Taking an input costs three clocks. Two
-descriptors are copies when they have the same bin, access address and
-length and their sync timestamps differ by at most 88 samples. An arriving
-descriptor that matches a pending copy of the other side is combined at
-once. Otherwise it enters its side's pending list (4 entries) and is passed
-on alone WINDOW clocks later. With its pending list full it is passed on at
-once.
+demodulators reach it through two register stages each and enter an input
+FIFO per side, which notes the clock of each write. Each FIFO holds 64
+descriptors in 5 EBR and two more in its output registers, and shows a
+descriptor at its head 3 clocks after the write. The matcher acts on
+one item at a time in this order: expiry of a pending A copy, expiry of a
+pending B copy, the head of an input. When both inputs hold descriptors, the
+heads are taken from A and B in turn. Taking an input costs three clocks. Two
+descriptors are copies when they have the same bin, access address and length
+and their sync timestamps differ by at most 88 samples. An arriving descriptor
+that matches a pending copy of the other side is combined at once. Otherwise
+it enters its side's pending list (4 entries) and is passed on alone WINDOW
+clocks later. A pending copy whose WINDOW has passed is not expired while the
+other input holds descriptors, because its partner can be among them.
+
+A head that matches nothing and was taken WINDOW clocks or more after its
+FIFO write is passed on alone at once while the other input is empty. A head
+that finds its pending list full and matches nothing stays in its FIFO and
+is taken again later, until it is WINDOW clocks old, and is then passed on
+alone. A full list therefore delays a packet instead of recording it twice.
+
+A packet is still recorded twice in two cases. In the first, both lists are
+full of copies whose partners wait behind the other input's head, and both
+heads pass alone when they are WINDOW clocks old. The demodulators issue the
+descriptors of a frame in bin order, and copies end at most two frames
+apart, so this needs more than four packets that end a frame earlier at A
+than at B and more than four that end a frame earlier at B, in one burst.
+Four each way are combined. In the second, a partner arrives more than
+WINDOW clocks after its copy while the other input stays empty.
 
 Of two copies, the one with a good CRC is kept, of two good or two bad the
 one with the higher RSSI, and of equal RSSI receiver A's. The combiner fills
@@ -938,10 +961,52 @@ descriptors are dropped (ABSENT_DROPS) and A's pass at once.
 The kept descriptor enters a 16-entry output queue, and its payload is
 copied from its demodulator's buffer (read latency 2 cycles plus two pipeline
 stages each way) into a 2,048-word payload FIFO, whose space is reserved at
-admission. A packet that finds the queue or the payload space full is
-dropped whole and counted (QUEUE_DROPS), and the copy never waits for the
-follower. An immediate single leaves the combiner 8 clocks after the
-demodulator's descriptor.
+admission. Up to four of the matcher's decisions can be on their way to
+admission, so the matcher expires and takes only while the queue has 4 free
+entries and the payload FIFO 4 x 65 = 260 free words. Otherwise packets wait
+in the input FIFOs and pending lists. A packet admitted 5,120 clocks
+(LIFETIME) or more after its FIFO write is dropped whole and counted
+(QUEUE_DROPS), because its payload may have been rewritten. An immediate
+single leaves the combiner 10 clocks after the demodulator's descriptor.
+
+The payload is read in time because a descriptor is written into the input
+FIFO 26 clocks after the bin-sample of its last CRC bit. A packet admitted
+younger than LIFETIME waits for at most 15 copies of 66 clocks, and its first
+word is read 6 clocks after its copy starts. The first word is therefore read
+at most 26 + 5,119 + 990 + 6 = 6,141 clocks after the packet ends, within the
+6,336 clocks for which the demodulator keeps it.
+
+The sizes follow from an aligned burst of 37 PDUs of 251 bytes that end
+together on the 37 data channels. The figures for one receiver and for both
+are given in the following table.
+
+.. table:: Aligned burst of 37 PDUs of 251 bytes
+
+   ==============================  =============================================  ==================================
+   Item                            Derivation                                     Result
+   ==============================  =============================================  ==================================
+   Descriptors per side            one per bin, in bin order, within one frame    37 in 44 clocks, at most 44
+   Matcher rate                    one take per 3 clocks, A and B in turn         a side every 3 or 6 clocks
+   Input FIFO, A alone             4 enter the list, the fifth waits WINDOW       33 wait, 40 for all 44 bins
+   Input FIFO, both receivers      37 less about 7 takes in the first 44 clocks   about 30 wait on each side
+   Payload words                   37 x 64                                        2,368, of which 2,048 are held
+   Packets admitted before         13 in the queue, then one for each             16 without a follower take
+   the follower takes one          follower take, 3 more in the follower's path
+   Follower time per packet        1 + 64 load + 4 parse and emit + 65 drain      about 134 clocks
+   Last admission, both            (37 - 16) x 134                                about 2,814 clocks
+   Last admission, A alone         WINDOW + (37 - 16) x 134                       at most 3,838 clocks
+   ==============================  =============================================  ==================================
+
+With A alone the copies are passed on only after WINDOW, and the follower
+waits meanwhile. The last packet of the burst is therefore admitted at most
+3,838 clocks after its descriptor, inside LIFETIME. The whole burst is kept
+while the follower takes a packet at least every (LIFETIME - WINDOW) / 21
+clocks, 231 at the reset WINDOW of 256 and 195 at the largest. Beyond that
+the last packets of the burst are dropped and counted in QUEUE_DROPS, and an
+input FIFO that overflows counts INPUT_DROPS.
+
+The arrival clocks wrap after 65,536 clocks. A descriptor held longer than
+that behind a stopped follower can therefore be taken for a young one.
 
 Connection Follower
 ===================
@@ -1574,11 +1639,14 @@ with a 251-byte encrypted PDU every 2.25 ms need 16,400 PDUs/s x 461 clocks,
 8.6% of the clock.
 
 The input FIFO absorbs a burst of aligned packets (review finding R-7).
-37 PDUs of 251 bytes that end together are 37 x 72 = 2,664 words, and ccm
-decrypts about 6 of them while the burst arrives, so the FIFO's 2,048 words
-and the combiner's queue of 16 packets hold the rest. The unit testbench's
-aligned_burst case, in which each packet arrives a word a clock, has at most
-5 packets waiting upstream of ccm.
+37 PDUs of 251 bytes that end together are 37 x 72 = 2,664 words. The
+combiner holds the burst first and passes it to the follower one packet at a
+time (Diversity Combiner). The follower passes a packet on in about 134
+clocks, so the burst reaches ccm over about 4,960 clocks, in which ccm
+decrypts 10 of them at 461 clocks each. At most 27 x 72 = 1,944 words then
+wait in the FIFO's 2,048. The unit testbench's aligned_burst case, in which
+each packet arrives a word a clock, has at most 5 packets waiting upstream
+of ccm.
 
 The register block CCM (hampsteader-ble Interface Description) counts
 decrypted and failed PDUs, searches and matches, and PDUs refused by a full
@@ -2013,7 +2081,7 @@ The main rates, sizes and margins are derived in the following table.
    Channelizer multipliers      704 / 44 + 176 / 44 + 400 / 44, rounded up      30 MULT18
    Longest PDU                  (1 + 4 + 2 + 255 + 3) bytes x 8 us              2.12 ms, 187,000 samples
    Payload buffer reuse         72 symbols x 88 clocks                          6,336 clocks
-   Combiner payload read        WINDOW + 96 + 16 x 66, WINDOW at most 1,023     at most 2,175 clocks
+   Combiner payload read        26 + (LIFETIME - 1) + 15 x 66 + 6               at most 6,141 clocks
    Record rate as built         40 channels x 8 words per 230 us                44.5 Mb/s
    Record rate, full design     37 x 1.973 + 3 x 1.113 Mb/s                     76.4 Mb/s
    SDRAM block                  32 columns in 39 cycles of 8 ns                 1.64 Gb/s, 82% of 2 Gb/s
@@ -2153,11 +2221,13 @@ table.
    Address table insertion failure                The request is refused with TABLE_FULL cause 1.
    ChSel cache of 32 entries, direct mapped       An advertiser whose entry was overwritten gives an undecided
                                                   algorithm, decided by the first packets.
-   Payload buffer of one packet per bin           Not reachable: the combiner reads more than 4,000 clocks before
-                                                  the next write.
-   Combiner input FIFO of 16 per side             Further descriptors are dropped and counted (INPUT_DROPS).
-   Combiner queue of 16 and 2,048 payload words   A packet that does not fit is dropped whole (QUEUE_DROPS).
-   Combiner pending list of 4 per side            A further copy is passed on alone at once.
+   Payload buffer of one packet per bin           Not reachable: the combiner reads the first word 195 clocks or
+                                                  more before the next write, or drops the packet.
+   Combiner input FIFO of 66 per side             Further descriptors are dropped and counted (INPUT_DROPS).
+   Combiner queue of 16 and 2,048 payload words   The matcher waits. A packet not admitted within LIFETIME of its
+                                                  arrival is dropped whole (QUEUE_DROPS).
+   Combiner pending list of 4 per side            A further copy waits in the input FIFO for up to WINDOW clocks
+                                                  after its arrival, then is passed on alone.
    Crossing buffer of 512 words                   Records are dropped whole, then RING_DROP with flag 1.
    Ring of 8,388,608 words                        Records are dropped whole, then RING_DROP with flag 0.
    Records longer than 512 words                  Can never be kept: the crossing buffer and the host crossing hold

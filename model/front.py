@@ -45,7 +45,7 @@ TABLE_CHAIN = 8
 COMBINE_WINDOW_DEFAULT = 256      # clk_core cycles
 COMBINE_TS_SPAN = 88              # samples, 2 bin-samples
 COMBINE_PENDING = 4
-COMBINE_INPUT_DEPTH = 16
+COMBINE_INPUT_DEPTH = 66
 
 SEARCH, RX, DROP, CAND = 0, 1, 2, 3
 
@@ -589,6 +589,7 @@ class Combiner:
         self.cycle = 0
         self.out = []
         self.absent_drops = 0
+        self.last_side = 1
 
     def push(self, side, pkt, cycle):
         self.incoming[side].append((cycle, pkt))
@@ -612,6 +613,8 @@ class Combiner:
     def _act(self):
         side, pkt, action, index = self.busy
         self.busy = None
+        if action != "wait":
+            self.inputs[side].pop(0)
         if action == "match":
             other = self.pending[side ^ 1][index][1]
             self.pending[side ^ 1][index] = None
@@ -620,7 +623,7 @@ class Combiner:
             self.pending[side][index] = (self.cycle, pkt)
         elif action == "single":
             self._emit(side, pkt)
-        else:
+        elif action == "drop":
             self.absent_drops += 1
 
     def _step(self, b_present):
@@ -632,30 +635,42 @@ class Combiner:
                 self._act()
             return
         for side in range(2):
+            if self.inputs[side ^ 1]:
+                continue
             for k, entry in enumerate(self.pending[side]):
                 if entry is not None and now - entry[0] >= self.window:
                     self.pending[side][k] = None
                     self._emit(side, entry[1])
                     return
-        for side in range(2):
-            queue = self.inputs[side]
-            if not queue:
-                continue
-            _, pkt = queue.pop(0)
-            self.busy_wait = 1
-            if not b_present:
-                self.busy = (side, pkt, "single" if side == 0 else "drop", 0)
+        ready = [bool(q) and q[0][0] <= now - 3 for q in self.inputs]
+        if not ready[0] and not ready[1]:
+            return
+        if not ready[0]:
+            side = 1
+        elif not ready[1]:
+            side = 0
+        else:
+            side = 1 - self.last_side
+        self.last_side = side
+        arrived, pkt = self.inputs[side][0]
+        young = now - arrived <= (self.window - 1) % 1024
+        self.busy_wait = 1
+        if not b_present:
+            self.busy = (side, pkt, "single" if side == 0 else "drop", 0)
+            return
+        lonely = not self.inputs[side ^ 1]
+        for k, entry in enumerate(self.pending[side ^ 1]):
+            if entry is not None and is_copy(pkt, entry[1]):
+                self.busy = (side, pkt, "match", k)
                 return
-            for k, entry in enumerate(self.pending[side ^ 1]):
-                if entry is not None and is_copy(pkt, entry[1]):
-                    self.busy = (side, pkt, "match", k)
-                    return
-            for k, entry in enumerate(self.pending[side]):
-                if entry is None:
-                    self.busy = (side, pkt, "insert", k)
-                    return
+        if not young and lonely:
             self.busy = (side, pkt, "single", 0)
             return
+        for k, entry in enumerate(self.pending[side]):
+            if entry is None:
+                self.busy = (side, pkt, "insert", k)
+                return
+        self.busy = (side, pkt, "wait" if young else "single", 0)
 
     def run(self, until, b_present=True):
         """Advance to cycle until; return the descriptors emitted meanwhile."""

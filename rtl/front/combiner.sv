@@ -37,12 +37,14 @@ module combiner
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int INPUT_DEPTH   = 16;
+  localparam int INPUT_DEPTH   = 64;
   localparam int PENDING       = 4;
   localparam int QUEUE_DEPTH   = 16;
   localparam int PAYLOAD_DEPTH = 2048;
   localparam int TS_SPAN       = 88;
   localparam int READ_LATENCY  = 2 * STAGES + 2;
+  localparam int IN_FLIGHT     = 4;
+  localparam int LIFETIME      = 5120;
 
   localparam logic [9:0] WINDOW_RESET = 10'd256;
 
@@ -80,11 +82,17 @@ module combiner
     logic [7:0]       length;
   } copy_t;
 
-  typedef enum logic [1:0] {
-    ACT_SINGLE = 2'd0,
-    ACT_MATCH  = 2'd1,
-    ACT_INSERT = 2'd2,
-    ACT_DROP   = 2'd3
+  typedef struct packed {
+    reception_t  rec;
+    logic [15:0] stamp;
+  } input_t;
+
+  typedef enum logic [2:0] {
+    ACT_SINGLE = 3'd0,
+    ACT_MATCH  = 3'd1,
+    ACT_INSERT = 3'd2,
+    ACT_DROP   = 3'd3,
+    ACT_WAIT   = 3'd4
   } action_e;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -207,41 +215,31 @@ module combiner
         in_valid[side][k] <= rst ? 1'b0 : in_valid[side][k - 1];
       end
 
-  // input FIFOs
-  localparam int INPUT_COUNT_W = $clog2(INPUT_DEPTH) + 1;
+  // input FIFOs, in block RAM with a registered head
+  logic [1:0]  input_pop, input_push, input_valid, input_full, input_empty;
+  input_t      input_in [2], input_head [2];
+  logic [15:0] now;
 
-  logic [INPUT_COUNT_W-1:0]   input_count [2];
-  logic [$clog2(INPUT_DEPTH)-1:0] input_write_ptr [2], input_read_ptr [2];
-  logic [1:0]                 input_pop, input_push;
-  reception_t                 input_head [2];
-
-  always_comb
-    for (int side = 0; side < 2; side++)
-      input_push[side] = in_valid[side][STAGES] && input_count[side] != INPUT_COUNT_W'(INPUT_DEPTH);
-
-  // one memory per side, so that each maps to distributed RAM
   for (genvar side = 0; side < 2; side++) begin : input_fifo
-    reception_t memory [INPUT_DEPTH];
+    assign input_push[side] = in_valid[side][STAGES] && !input_full[side];
+    assign input_in[side]   = '{rec: in_rec[side][STAGES], stamp: now};
 
-    always_ff @(posedge clk)
-      if (input_push[side]) memory[input_write_ptr[side]] <= in_rec[side][STAGES];
-
-    assign input_head[side] = memory[input_read_ptr[side]];
+    combiner_fifo #(.WIDTH($bits(input_t)), .DEPTH(INPUT_DEPTH)) queue (
+      .clk        (clk),
+      .rst        (rst),
+      .write      (input_push[side]),
+      .write_data (input_in[side]),
+      .full       (input_full[side]),
+      .empty      (input_empty[side]),
+      .out_valid  (input_valid[side]),
+      .out_data   (input_head[side]),
+      .out_ready  (input_pop[side])
+    );
   end
 
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      if (input_push[side]) input_write_ptr[side] <= input_write_ptr[side] + 1'b1;
-      if (input_pop[side]) input_read_ptr[side] <= input_read_ptr[side] + 1'b1;
-      input_count[side] <= input_count[side] + INPUT_COUNT_W'(input_push[side])
-                           - INPUT_COUNT_W'(input_pop[side]);
-      if (rst) begin
-        input_write_ptr[side] <= '0;
-        input_read_ptr[side]  <= '0;
-        input_count[side]     <= '0;
-      end
-    end
-  end
+  // Arrival stamps wrap after 65,536 clocks, so a descriptor held longer
+  // than that behind a stopped follower reads as young again.
+  always_ff @(posedge clk) now <= rst ? '0 : now + 1'b1;
 
   assign inc_input_drops = {in_valid[1][STAGES] && !input_push[1],
                             in_valid[0][STAGES] && !input_push[0]};
@@ -263,9 +261,18 @@ module combiner
   logic [1:0]           act_index;
   logic                 peek_side;
   logic                 peek_present;
+  logic                 peek_young;
+  logic                 peek_lonely;
   key_t                 other_key [PENDING];
   logic [PENDING-1:0]   other_ok, own_ok;
   reception_t           peek_rec;
+  logic [15:0]          peek_stamp;
+  logic                 last_side;
+  logic                 room;
+  logic                 expire_now;
+  logic [15:0]          head_age [2];
+  logic [1:0]           head_young;
+  logic [9:0]           window_last;
 
   logic [PENDING-1:0]   due [2];
   logic [PENDING-1:0]   ok_next [2];
@@ -279,24 +286,33 @@ module combiner
 
   // An input head is taken in one clock, compared with the pending copies of
   // the other side in the next and acted on in the third. Nothing else acts
-  // in between, so the compare sees the pending state of the take.
+  // in between, so the compare sees the pending state of the take. The head
+  // leaves its FIFO at the act, unless it waits there for a free entry.
+  // A copy whose window has passed still waits while the other input holds
+  // descriptors, because its partner can be among them after a stall.
   always_comb begin
     expire_any   = 1'b0;
     expire_side  = 1'b0;
     expire_index = '0;
     for (int side = 1; side >= 0; side--)
       for (int k = PENDING - 1; k >= 0; k--)
-        if (due[side][k]) begin
+        if (due[side][k] && input_empty[1 - side]) begin
           expire_any   = 1'b1;
           expire_side  = 1'(side);
           expire_index = 2'(k);
         end
 
-    arrive_any   = !busy && !comparing && !expire_any
-                   && (input_count[0] != '0 || input_count[1] != '0);
-    arrive_side  = input_count[0] == '0;
-    input_pop[0] = arrive_any && !arrive_side;
-    input_pop[1] = arrive_any && arrive_side;
+    expire_now   = room && !busy && !comparing && expire_any;
+    arrive_any   = room && !busy && !comparing && !expire_any && input_valid != '0;
+    arrive_side  = !input_valid[0] || (input_valid[1] && !last_side);
+    input_pop[0] = busy && act_action != ACT_WAIT && !peek_side;
+    input_pop[1] = busy && act_action != ACT_WAIT && peek_side;
+
+    window_last  = window - 1'b1;
+    for (int side = 0; side < 2; side++) begin
+      head_age[side]   = now - input_head[side].stamp;
+      head_young[side] = head_age[side] <= 16'(window_last);
+    end
 
     for (int k = 0; k < PENDING; k++) begin
       match_vector[k] = other_ok[k] && is_copy(peek_rec, other_key[k]);
@@ -310,9 +326,13 @@ module combiner
     end else if (match_vector != 0) begin
       action = ACT_MATCH;
       for (int k = PENDING - 1; k >= 0; k--) if (match_vector[k]) action_index = 2'(k);
+    end else if (!peek_young && peek_lonely) begin
+      action = ACT_SINGLE;
     end else if (free_vector != 0) begin
       action = ACT_INSERT;
       for (int k = PENDING - 1; k >= 0; k--) if (free_vector[k]) action_index = 2'(k);
+    end else if (peek_young) begin
+      action = ACT_WAIT;
     end
   end
 
@@ -328,7 +348,7 @@ module combiner
     end else if (busy && act_action == ACT_INSERT) begin
       ok_next[peek_side][act_index]  = 1'b1;
       age_next[peek_side][act_index] = window - 1'b1;
-    end else if (!busy && !comparing && expire_any) begin
+    end else if (expire_now) begin
       ok_next[expire_side][expire_index] = 1'b0;
     end
   end
@@ -360,12 +380,17 @@ module combiner
       comparing    <= 1'b1;
       peek_side    <= arrive_side;
       peek_present <= b_present;
-      peek_rec     <= input_head[arrive_side];
+      peek_young   <= head_young[arrive_side];
+      peek_lonely  <= input_empty[!arrive_side];
+      peek_rec     <= input_head[arrive_side].rec;
+      peek_stamp   <= input_head[arrive_side].stamp;
+      last_side    <= arrive_side;
     end
 
     if (rst) begin
       busy          <= 1'b0;
       comparing     <= 1'b0;
+      last_side     <= 1'b1;
       pending_ok[0] <= '0;
       pending_ok[1] <= '0;
       due[0]        <= '0;
@@ -385,14 +410,15 @@ module combiner
     EMIT_EXPIRY = 2'd3
   } emit_e;
 
-  emit_e      emit_kind;
-  logic       emit_side;
-  reception_t emit_rec;
-  logic       emit_keep_pending, emit_keep_b;
-  reception_t kept;
-  logic [7:0] a_rssi, b_rssi;
-  logic       emit;
-  kept_t      emit_kept;
+  emit_e       emit_kind;
+  logic        emit_side;
+  reception_t  emit_rec;
+  logic [15:0] emit_stamp;
+  logic        emit_keep_pending, emit_keep_b;
+  reception_t  kept;
+  logic [7:0]  a_rssi, b_rssi;
+  logic        emit;
+  kept_t       emit_kept;
 
   // Copy choice in the clock of the act, from the rank of the pending copy.
   // Registering it keeps the RSSI compare off the 160-bit select.
@@ -417,11 +443,12 @@ module combiner
     emit_kind  <= EMIT_NONE;
     if (busy && act_action == ACT_MATCH)     emit_kind <= EMIT_MATCH;
     if (busy && act_action == ACT_SINGLE)    emit_kind <= EMIT_SINGLE;
-    if (!busy && !comparing && expire_any)   emit_kind <= EMIT_EXPIRY;
+    if (expire_now)                          emit_kind <= EMIT_EXPIRY;
     emit_side  <= busy ? peek_side : expire_side;
     emit_rec   <= peek_rec;
+    emit_stamp <= peek_stamp;
 
-    emit_keep_pending <= busy ? act_action == ACT_MATCH && other_wins : !comparing && expire_any;
+    emit_keep_pending <= busy ? act_action == ACT_MATCH && other_wins : expire_now;
     emit_keep_b       <= other_wins != peek_side;
     if (rst) emit_kind <= EMIT_NONE;
   end
@@ -453,9 +480,11 @@ module combiner
   // its own. An insertion emits nothing, so the read in the clock of a write
   // goes unused. The ranks are a second, narrow RAM read at the act's own
   // address, so that the address select stays out of the copy choice.
-  reception_t pending_memory [2 * PENDING];
-  rank_t      rank_memory    [2 * PENDING];
-  logic [2:0] pending_write_addr, pending_read_addr;
+  reception_t  pending_memory [2 * PENDING];
+  rank_t       rank_memory    [2 * PENDING];
+  logic [15:0] stamp_memory   [2 * PENDING];
+  logic [15:0] pending_stamp;
+  logic [2:0]  pending_write_addr, pending_read_addr;
 
   assign pending_write      = busy && act_action == ACT_INSERT;
   assign pending_write_addr = {peek_side, act_index};
@@ -466,8 +495,10 @@ module combiner
     if (pending_write) begin
       pending_memory[pending_write_addr] <= peek_rec;
       rank_memory[pending_write_addr]    <= own_rank;
+      stamp_memory[pending_write_addr]   <= peek_stamp;
     end
-    pending_read <= pending_memory[pending_read_addr];
+    pending_read  <= pending_memory[pending_read_addr];
+    pending_stamp <= stamp_memory[pending_read_addr];
   end
 
   assign inc_matched      = emit_kind == EMIT_MATCH;
@@ -494,21 +525,33 @@ module combiner
   logic                  admit_valid;
   kept_t                 admit_kept;
   logic [RESERVED_W-1:0] admit_words;
+  logic                  admit_stale;
   logic [7:0]            emit_length;
+  logic [15:0]           stored_age, emit_age;
 
   assign emit_length = (emit_kind == EMIT_EXPIRY) ? pending_read.header[15:8]
                                                   : emit_rec.header[15:8];
+  assign stored_age  = now - pending_stamp;
+  assign emit_age    = now - emit_stamp;
 
+  // The demodulator rewrites a payload 6,336 clocks after its packet ended at
+  // the earliest, so a kept copy older than LIFETIME is dropped here.
   always_ff @(posedge clk) begin
     admit_valid <= emit && !rst;
     admit_kept  <= emit_kept;
     admit_words <= RESERVED_W'(pdu_words(emit_length));
+    admit_stale <= emit_keep_pending ? stored_age >= 16'(LIFETIME) : emit_age >= 16'(LIFETIME);
   end
 
-  assign admit = admit_valid && queue_count != QUEUE_COUNT_W'(QUEUE_DEPTH)
-                 && copy_count != QUEUE_COUNT_W'(QUEUE_DEPTH) && admit_words <= payload_free;
+  // The matcher decides only while the queue and the payload space have room
+  // for every decision not yet admitted, so a packet waits upstream instead.
+  always_ff @(posedge clk)
+    room <= !rst && queue_count <= QUEUE_COUNT_W'(QUEUE_DEPTH - IN_FLIGHT)
+            && copy_count <= QUEUE_COUNT_W'(QUEUE_DEPTH - IN_FLIGHT)
+            && payload_free >= RESERVED_W'(IN_FLIGHT * PDU_MAX_WORDS);
 
-  assign inc_queue_drops = admit_valid && !admit;
+  assign admit           = admit_valid && !admit_stale;
+  assign inc_queue_drops = admit_valid && admit_stale;
 
   always_ff @(posedge clk) begin
     if (admit) begin
@@ -612,6 +655,8 @@ module combiner
     .rst        (rst),
     .write      (payload_write),
     .write_data (payload_in),
+    .full       (),
+    .empty      (),
     .out_valid  (pay_valid),
     .out_data   (pay_word),
     .out_ready  (pay_ready)

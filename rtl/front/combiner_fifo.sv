@@ -12,6 +12,8 @@ module combiner_fifo #(
 
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
+  output logic             full,
+  output logic             empty,
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -20,9 +22,12 @@ module combiner_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // A read of the address being written is never used, because a read is
+  // issued only from a stored word
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
   logic [AW-1:0]    write_ptr, read_ptr;
   logic [AW:0]      stored;
+  logic [AW+1:0]    held, held_next;
   logic             issue, landing;
   logic [WIDTH-1:0] read_data;
 
@@ -36,6 +41,8 @@ module combiner_fifo #(
   assign out_valid = head_valid;
   assign out_data  = head;
   assign queued    = 3'(head_valid) + 3'(spare_valid) + 3'(landing) - 3'(pop);
+  assign full      = stored == (AW+1)'(DEPTH);
+  assign held_next = held + (AW+2)'(write) - (AW+2)'(pop);
 
   // a read is issued only when its word will have a place to land
   assign issue = stored != 0 && queued < 3'd2;
@@ -50,6 +57,8 @@ module combiner_fifo #(
     if (issue) read_ptr  <= read_ptr + 1'b1;
     stored  <= stored + (AW+1)'(write) - (AW+1)'(issue);
     landing <= issue;
+    held    <= held_next;
+    empty   <= held_next == 0;
 
     // queue shifts on pop, then the landing word fills the first empty place
     if (pop) begin
@@ -79,6 +88,8 @@ module combiner_fifo #(
       write_ptr   <= '0;
       read_ptr    <= '0;
       stored      <= '0;
+      held        <= '0;
+      empty       <= 1'b1;
       landing     <= 1'b0;
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;

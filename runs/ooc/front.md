@@ -55,3 +55,49 @@ absences of receiver B and stalls, with no output mismatch, and three faults pla
 address and the select were caught by the unit testbench. B1 (the kept record read by side and
 index) was not made: after B2 it could save at most about 200 LUT4, and it would move the keep
 decision into the compare clock, which holds seed 1's limiting path.
+
+## Combiner that waits instead of dropping or doubling
+
+Two causes were mended in the combiner. The matcher drained input A before it
+took any B copy, so with more than four packets ending together the fifth A
+copy found its pending list full and was passed on alone, and its B copy
+became a second record. And an aligned burst of 37 PDUs of 251 bytes
+overflowed the 16-entry input FIFOs, while a packet that found the output
+queue or the payload space full was dropped at once, although its payload
+stays in the demodulator for 6,336 clocks. The matcher now takes A and B in
+turn, a head that finds its list full waits in its FIFO for up to WINDOW
+clocks, and the matcher decides only while the queue has room for every
+decision not yet admitted. A packet is dropped only when it reaches admission
+5,120 clocks after its arrival. The rules and the sizing are in the Design
+Specification, Diversity Combiner.
+
+The input FIFOs were first made 48 entries deep in distributed RAM. That
+took 5,466 LUT4 and reached 110.82 MHz on seed 1, limited by the arrival
+clock read through the FIFO's output multiplexer into the age compare. They
+were then built on combiner_fifo, 64 entries in block RAM with a registered
+head, and the FIFO's empty flag was registered, which took the expiry choice
+off the limiting path. The following table compares `python3 flow/ooc.py
+--seeds 1 2 --jobs 2 combiner` on the RTL of 618d26d (before) and on the
+final RTL (after), run on 24 December 2026.
+
+| Figure          | Before     | 48 in DPR  | After      |
+|-----------------|------------|------------|------------|
+| LUT4            | 3,407      | 5,466      | 3,566      |
+| FF              | 2,859      | 2,939      | 3,589      |
+| EBR             | 4          | 4          | 14         |
+| TRELLIS_DPR16X4 | 172        | 360        | 96         |
+| Fmax seed 1     | 129.55 MHz | 110.82 MHz | 133.99 MHz |
+| Fmax seed 2     | 127.67 MHz | 117.12 MHz | 134.75 MHz |
+
+```
+Info: Max frequency for clock 'clk': 133.99 MHz (PASS at 117.00 MHz)
+Info: Max frequency for clock 'clk': 134.75 MHz (PASS at 117.00 MHz)
+```
+
+The combiner keeps the 117 MHz target with more margin than before, at the
+cost of 10 EBR. Against the model of 618d26d the unit testbench passes 20 of
+26 checks. Its burst and short scenes fail because that model still takes A
+first and passes a copy on at a full list (in the burst scene it expects 55
+records for 36 packets, the RTL gives 36). With a model that follows the new
+rules it passes 26 of 26. The full build was not placed with the new
+combiner, and hold was not analysed out of context.
