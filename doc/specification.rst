@@ -1066,9 +1066,9 @@ window, channel and next-event words at stage 13. The rules are:
   their table removals, so the 16-entry release queues never overflow with
   the 13 operations in flight.
 
-Each slot has two used-channel lists for CSA #2. A CREATE or a channel map
-CONTROL builds the inactive list, 37 clocks, one entry per clock, and the
-operation that reaches the instant switches the lists.
+Each slot has two used-channel lists. A CREATE or a channel map CONTROL
+builds the inactive list, 37 clocks, one entry per clock, and the operation
+that reaches the instant switches the lists.
 
 Event timing
 ------------
@@ -1100,9 +1100,12 @@ cap of 328,900 samples after about 7 s without an anchor.
 
 The first event after a connection request uses the transmit window. With
 ts the request's sync timestamp and ts_end = ts + 27,456 (39 bytes of header,
-payload and CRC), P = ts_end + D + WinOffset x 110,000 with D = 110,000 for
-CONNECT_IND and 220,000 for AUX_CONNECT_REQ, E = WinSize x 110,000, and W is
-computed from ts_end.
+payload and CRC), P = ts_end + D + WinOffset x 110,000 + 3,520 with D =
+110,000 for CONNECT_IND and 220,000 for AUX_CONNECT_REQ, E = WinSize x
+110,000, and W is computed from ts_end. The transmit window bounds the start
+of the central's first packet, and the 3,520 samples (preamble and access
+address) move P to that packet's sync timestamp. Every first packet that
+starts inside the transmit window therefore lies inside [P - W, P + W + E].
 
 Packet assignment
 -----------------
@@ -1151,7 +1154,10 @@ without a table hit, or of a slot that is not active, stays unlabelled
   direction encrypted. LL_START_ENC_REQ from the peripheral arms encryption,
   and each direction becomes encrypted at its next new non-empty PDU. A
   retransmission repeats the label of the PDU it repeats. LL_PAUSE_ENC_REQ
-  returns both directions to plaintext.
+  returns the central's direction to plaintext. The peripheral answers with
+  an encrypted LL_PAUSE_ENC_RSP, and its direction returns to plaintext at the
+  first LL_PAUSE_ENC_RSP that the follower reads, either the central's
+  plaintext one or the peripheral's once ccm has decrypted it.
 - CONTROL: good CRC, known direction and LLID 11.
 
 A direction is in doubt when one of its transmissions can have been missed
@@ -1178,10 +1184,15 @@ byte. At CREATE a request with ChSel 0 gives CSA #1, and a request with
 ChSel 1 gives the cached bit when the cache holds the same address and type.
 Otherwise the algorithm is undecided. OPEN then computes both channels, the
 channel check is off, and the first packet with a good CRC, inside its window,
-whose channel matches exactly one of them decides. A decision for CSA #1
-replaces the open event's CSA #2 prediction, so the rest of that event is
-checked against the CSA #1 channel. CSA #1 (Section 4.5.8.2) keeps the last
-unmapped channel, and an advance by k events adds k x hop modulo 37.
+whose channel matches exactly one of them decides. A packet on a channel that
+both algorithms give decides nothing, and the decision waits for a later
+event. A decision for CSA #1 replaces the open event's CSA #2 prediction, so
+the rest of that event is checked against the CSA #1 channel. CSA #1 (Section
+4.5.8.2) keeps the last unmapped channel, and an advance by k events adds k x
+hop modulo 37. When the unmapped channel is unused, the CSA #1 channel is
+usedChannels[unmapped mod numUsed]. The used-channel list has a second read
+port for this entry, because an undecided slot reads its CSA #2 entry in the
+same clock.
 
 Control procedures and instants
 -------------------------------
@@ -1201,7 +1212,8 @@ ignored.
    LL_CHANNEL_MAP_IND          0x01    8       pending channel map, channel check back on, list build started
    LL_TERMINATE_IND            0x02    2       release at the next CLOSE
    LL_START_ENC_REQ            0x05    \-      encryption armed (peripheral's PDU only)
-   LL_PAUSE_ENC_REQ            0x0A    \-      both directions plaintext
+   LL_PAUSE_ENC_REQ            0x0A    \-      central's direction plaintext
+   LL_PAUSE_ENC_RSP            0x0B    \-      peripheral's direction plaintext
    LL_PHY_UPDATE_IND           0x18    5       pending PHY update, stored only when it leaves LE 1M
    encrypted PDU of length 12  any     12      channel check off (an unreadable channel map update), unless
                                                ccm has read a control PDU of the slot (see below)
@@ -1564,8 +1576,8 @@ direction is handled as follows:
 A decrypted PDU's payload before the MIC is replaced by plaintext and flagged
 DECRYPTED. A decrypted control PDU (LLID 11) that is not labelled RETRANSMIT
 goes back to the follower on the ctrl port with its first 14 plaintext bytes
-and its plaintext length, so encrypted updates, channel maps, LL_TERMINATE_IND
-and LL_PAUSE_ENC_REQ are applied.
+and its plaintext length, so encrypted updates, channel maps, LL_TERMINATE_IND,
+LL_PAUSE_ENC_REQ and the peripheral's LL_PAUSE_ENC_RSP are applied.
 
 Counter search
 --------------

@@ -74,6 +74,10 @@ module follower
   // request ends (header, payload and CRC) byte times after it
   localparam int REQUEST_AIRTIME    = (2 + REQUEST_LENGTH + 3) * 8 * 88;
 
+  // The transmit window bounds the first packet's start, and its sync
+  // timestamp comes a preamble and access address later
+  localparam int FIRST_SYNC         = REQUEST_AIRTIME + (1 + 4) * 8 * 88;
+
   localparam int QUEUE_DEPTH        = 16;
   localparam int QUEUE_LIMIT        = QUEUE_DEPTH - STAGES - 1;
 
@@ -103,7 +107,8 @@ module follower
     CTRL_PAUSE_ENC   = 4'd6,
     CTRL_MAP_UNKNOWN = 4'd7,
     CTRL_REPLACE     = 4'd8,
-    CTRL_CONN_UNKNOWN = 4'd9
+    CTRL_CONN_UNKNOWN = 4'd9,
+    CTRL_PAUSE_RSP   = 4'd10
   } control_e;
 
   // Read at stage 1, written at stage 9
@@ -1108,7 +1113,13 @@ module follower
           st.enc_armed = 1'b1;
           st.readable  = 1'b0;
         end
+        // The peripheral answers LL_PAUSE_ENC_REQ encrypted, so its direction
+        // stays encrypted until an LL_PAUSE_ENC_RSP of either side is seen
         CTRL_PAUSE_ENC: begin
+          st.enc_armed   = 1'b0;
+          st.enc_central = 1'b0;
+        end
+        CTRL_PAUSE_RSP: begin
           st.enc_armed      = 1'b0;
           st.enc_central    = 1'b0;
           st.enc_peripheral = 1'b0;
@@ -1921,6 +1932,7 @@ module follower
   logic         control_ready, control_encrypted, control_instant_ok, control_phy_leaves;
   logic [17:0]  control_length;             // bit k: length at least k
   logic [5:0]   control_map_used;
+  logic [4:0]   control_map_low, control_map_high;
   chsel_entry_t cached_entry;
   logic         cached_valid;
   control_e     decided_kind;
@@ -1942,6 +1954,7 @@ module follower
           8'h02: if (control_length[2])                        decided_kind <= CTRL_TERMINATE;
           8'h05: if (label_dir == DIR_PERIPHERAL)              decided_kind <= CTRL_START_ENC;
           8'h0A:                                               decided_kind <= CTRL_PAUSE_ENC;
+          8'h0B:                                               decided_kind <= CTRL_PAUSE_RSP;
           8'h18: if (control_length[5] && control_instant_ok && control_phy_leaves)
                    decided_kind <= CTRL_PHY;
           default: ;
@@ -1963,7 +1976,11 @@ module follower
                           && desc.header[1:0] == 2'd3 && !label_flags[PKT_RETRANSMIT];
     control_encrypted  <= label_flags[PKT_ENCRYPTED];
     for (int k = 0; k < 18; k++) control_length[k] <= desc.length >= 8'(k);
-    control_map_used   <= popcount37(head_bytes[8*3 +: 37]);
+    // A map's used count is summed from two halves a clock later, to keep the
+    // popcount short. P_DECIDE reads it four or more clocks after the header.
+    control_map_low    <= 5'(popcount37(37'(head_bytes[8*3 +: 19])));
+    control_map_high   <= 5'(popcount37(37'(head_bytes[8*3+19 +: 18])));
+    control_map_used   <= 6'(control_map_low) + 6'(control_map_high);
     control_phy_leaves <= pdu_byte(3) > 8'd1 || pdu_byte(4) > 8'd1;
   end
 
@@ -2175,8 +2192,8 @@ module follower
           request_extra         <= 25'(converted[2]);
           request_end           <= desc.ts[TW-1:0] + TW'(REQUEST_AIRTIME);
           req_window            <= desc.ts[TW-1:0]
-                                   + (req_aux ? TW'(REQUEST_AIRTIME + AUX_DELAY)
-                                              : TW'(REQUEST_AIRTIME + LEGACY_DELAY));
+                                   + (req_aux ? TW'(FIRST_SYNC + AUX_DELAY)
+                                              : TW'(FIRST_SYNC + LEGACY_DELAY));
           index        = chsel_index(req_adv);
           cached_entry <= chsel_cache[index];
           cached_valid <= chsel_valid[index];

@@ -23,7 +23,7 @@ module follower_channel
 
   // result, LATENCY clocks later
   output logic [5:0]        out_channel,     // by in_csa2
-  output logic [5:0]        out_csa1_direct, // CSA #1 channel when unmapped is used, else 63
+  output logic [5:0]        out_csa1_direct, // CSA #1 channel, 63 if remapped with in_csa2 clear
 
   // used-channel list builder
   input  logic              build_start,
@@ -208,7 +208,7 @@ module follower_channel
   // --------------------------------------------------------------------------
   // Stage 7, list address
   // --------------------------------------------------------------------------
-  logic [LIST_AW-1:0] list_read_addr;
+  logic [LIST_AW-1:0] list_read_addr, list_alt_addr;
   logic [5:0]         r6_remap1;
   logic [5:0]         r7_unmapped2, r7_unmapped1;
   logic               r7_used2, r7_used1, r7_csa2;
@@ -217,6 +217,7 @@ module follower_channel
 
   always_ff @(posedge clk) begin
     list_read_addr <= r6_base + LIST_AW'(r6_csa2 ? r6_remap2 : r6_remap1);
+    list_alt_addr  <= r6_base + LIST_AW'(r6_remap1);
     r7_unmapped2   <= r6_unmapped2;
     r7_unmapped1   <= r6_unmapped1;
     r7_used2       <= r6_used2;
@@ -227,15 +228,18 @@ module follower_channel
   // --------------------------------------------------------------------------
   // Used-channel list
   // --------------------------------------------------------------------------
+  // A CSA #2 request of an undecided slot needs its CSA #1 channel as well,
+  // so the list has a second read port for the CSA #1 remapping
   (* ram_style = "block", no_rw_check *) logic [5:0] list_ram [LIST_DEPTH];
-  logic [5:0]         list_q;
+  logic [5:0]         list_q, list_alt_q;
   logic               list_we;
   logic [LIST_AW-1:0] list_waddr;
   logic [5:0]         list_wdata;
 
   always_ff @(posedge clk) begin
     if (list_we) list_ram[list_waddr] <= list_wdata;
-    list_q <= list_ram[list_read_addr];
+    list_q     <= list_ram[list_read_addr];
+    list_alt_q <= list_ram[list_alt_addr];
   end
 
   // --------------------------------------------------------------------------
@@ -253,7 +257,7 @@ module follower_channel
 
     if (r8_csa2) out_channel <= r8_used2 ? r8_unmapped2 : list_q;
     else         out_channel <= r8_used1 ? r8_unmapped1 : list_q;
-    out_csa1_direct <= r8_used1 ? r8_unmapped1 : CHAN_NONE;
+    out_csa1_direct <= r8_used1 ? r8_unmapped1 : r8_csa2 ? list_alt_q : CHAN_NONE;
   end
 
   // --------------------------------------------------------------------------

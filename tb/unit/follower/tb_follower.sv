@@ -408,7 +408,7 @@ module tb_follower;
     exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
              connect_ind(aa, 1, 0, interval, timeout, ALL, hop, sca, 1'b0, {16'hC0DE, aa}), d);
     slot  = int'(d.slot);
-    first = request_ts + 27_456 + UNIT;
+    first = request_ts + 27_456 + 3_520 + UNIT;
   endtask
 
   // A packet of a followed connection, sent once its time has passed
@@ -490,7 +490,7 @@ module tb_follower;
     check("create_table_insert", table_slot.exists(AA_A) && table_slot[AA_A] == 0);
 
     ts_end   = request_ts + (2 + 34 + 3) * 704;
-    pred     = ts_end + UNIT + 2 * UNIT;
+    pred     = ts_end + 3_520 + UNIT + 2 * UNIT;
     interval = 24 * UNIT;
     w_now    = widening(pred - ts_end, PPM_A);
     ws       = pred - w_now;
@@ -664,11 +664,11 @@ module tb_follower;
       request_ts   = longint'(ts_now) - 40_000;
       exchange(ADV_ACCESS_ADDRESS, 1'b1, 39, request_ts,
                connect_ind(aa_known, 1, 0, 8, 100, ALL, 9, 7, 1'b1, 48'hA1A2A3A4A5A6, 1'b1), d);
-      first_known = request_ts + 27_456 + UNIT;
+      first_known = request_ts + 27_456 + 3_520 + UNIT;
       request_ts  = longint'(ts_now) - 40_000;
       exchange(ADV_ACCESS_ADDRESS, 1'b1, 39, request_ts,
                connect_ind(aa_unknown, 1, 0, 8, 100, ALL, 9, 7, 1'b1, 48'hB1B2B3B4B5B6), d);
-      first_unknown = request_ts + 27_456 + UNIT;
+      first_unknown = request_ts + 27_456 + 3_520 + UNIT;
       repeat (40) @(posedge clk);
       check("chsel_cache_algorithm", records.size() == record_count + 2
             && records[record_count][3][9:8] == 2'd1 && records[record_count + 1][3][9:8] == 2'd2,
@@ -735,7 +735,7 @@ module tb_follower;
         request_ts = longint'(ts_now) - 40_000;
         exchange(ADV_ACCESS_ADDRESS, 1'b1, 38, request_ts,
                  connect_ind(aa[c], 1, 0, 6, 50, ALL, 5 + c % 11, 7, 1'b0, 48'(c + 1)), d);
-        first_anchor[c] = request_ts + 27_456 + UNIT;
+        first_anchor[c] = request_ts + 27_456 + 3_520 + UNIT;
       end
       good = 0;
       for (int round = 0; round < 12; round++) begin

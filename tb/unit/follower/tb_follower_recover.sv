@@ -427,7 +427,7 @@ module tb_follower_recover;
     exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
              connect_ind(aa, 1, 0, interval, timeout, ALL, hop, sca, 1'b0, {16'hC0DE, aa}), d);
     slot  = int'(d.slot);
-    first = request_ts + 27_456 + UNIT;
+    first = request_ts + 27_456 + 3_520 + UNIT;
   endtask
 
   // A packet of a followed connection, sent once its time has passed
@@ -504,7 +504,7 @@ module tb_follower_recover;
     exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
              connect_ind(aa, 1, 0, 24, 300, ALL, hop, 7, csa2_link, adv_addr, 1'b1), d);
     slot  = int'(d.slot);
-    start = request_ts + 27_456 + UNIT + 100;
+    start = request_ts + 27_456 + 3_520 + UNIT + 100;
     for (int k = 0; k < 4; k++) anchors[k] = start + longint'(k) * 24 * UNIT;
     for (int k = 4; k < 9; k++) anchors[k] = anchors[3] + longint'(k - 3) * 48 * UNIT;
 
@@ -581,7 +581,7 @@ module tb_follower_recover;
     exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
              connect_ind(aa, 1, 0, old_units, timeout, ALL, hop, 7, csa2_link, adv_addr, 1'b1), d);
     slot  = int'(d.slot);
-    start = request_ts + 27_456 + UNIT + 100;
+    start = request_ts + 27_456 + 3_520 + UNIT + 100;
     first = start + longint'(instant) * old_units * UNIT + UNIT;
 
     for (int counter = 0; counter < instant + events; counter++) begin
@@ -640,7 +640,7 @@ module tb_follower_recover;
     exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
              connect_ind(aa, 1, 0, old_units, 300, map, hop, 7, csa2_link, adv_addr, 1'b1), d);
     slot  = int'(d.slot);
-    start = request_ts + 27_456 + UNIT + 100;
+    start = request_ts + 27_456 + 3_520 + UNIT + 100;
     first = start + longint'(instant) * old_units * UNIT + shift;
 
     for (int counter = 0; counter < instant + events; counter++) begin

@@ -446,7 +446,7 @@ module tb_follower_recover_all #(
       exchange(ADV_ACCESS_ADDRESS, 1'b1, 37, request_ts,
                connect_ind(aa_of[k], {16'hC0DE, aa_of[k]}), d);
       slot_of[k]   = int'(d.slot);
-      anchor_of[k] = request_ts + 27_456 + UNIT + 100;
+      anchor_of[k] = request_ts + 27_456 + 3_520 + UNIT + 100;
       if (slot_of[k] != k) wrong_slots++;
     end
     @(negedge clk);
