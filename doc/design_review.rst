@@ -318,7 +318,7 @@ hampsteader-ble Verification Plan, or says that none does yet.
      - Fixed (K1 closed). A TRIM write restarts the B FIFO as an ALIGN
        CONTROL write does, once the new offset reaches the B samples, with
        the flush and a SLIP record of cause 2.
-     - not yet covered
+     - tb/top case trim_traffic
    * - DR-28
      - A 30 ms link with a 251-byte central PDU and an unheard 160-byte reply:
        the next central packet follows 3,748 us later, is taken as an event

@@ -92,9 +92,10 @@ listed in the following table.
      - slip rule
      - tb/top case ts_delays (delay_<ps>_<n>_realign_agreement, three
        realigns per delay)
-   * - TRIM written during traffic
-     - DR-27, K1
-     - not yet covered
+   * - TRIM written during traffic: B restarted with SLIP cause 2, the
+       packet on the air recorded at most once
+     - DR-27, ALIGN block
+     - tb/top case trim_traffic (in CI on the full build)
    * - Receiver B lost and back: b_present, RX_PRESENCE twice, SLIP cause 1
      - Clock loss and gaps
      - tb/unit/shell_rf slip.b_absent_during_loss, slip.b_back,
@@ -356,6 +357,13 @@ The combiner cases are listed in the following table.
        packet intact
      - Limits
      - tb/unit/combiner full scene
+   * - Six packets ending together on both receivers, one record each
+     - Diversity Combiner
+     - tb/top case combine_six (in CI on the full build)
+   * - Aligned burst of 37 PDUs of 251 bytes, receiver A alone and both
+       receivers, every packet recorded
+     - Diversity Combiner; Decryption, Order and timing
+     - tb/top cases burst_a and burst_ab (in CI on the full build)
 
 Connection Follower
 ===================
@@ -801,6 +809,23 @@ table.
        termination, a lost link released by supervision timeout
      - Control procedures and instants, Creation and release
      - tb/top case link_short
+   * - First packet of a connection 1,247 us into a 1.25 ms transmit window
+       anchors the first event
+     - Event timing
+     - tb/top case first_window (in CI on the full build)
+   * - Undecided slot of a CSA #1 link: decided by a remapped CSA #1
+       channel, and not by a channel that both algorithms give
+     - Channel selection
+     - tb/top cases csa1_remap (in CI on the full build) and csa1_agree
+   * - Encryption paused: the peripheral's LL_PAUSE_ENC_RSP decrypted, the
+       central's recorded as plaintext
+     - Labels
+     - tb/top case enc_pause (full build)
+   * - clk_sdram held in reset for 800 us during traffic: records kept in
+       the crossing buffer, the rest dropped whole with RING_DROP flag 1,
+       RX_PRESENCE of configuration delivered
+     - Reset of one domain alone, Concurrent Requests
+     - tb/top case sdram_hold (in CI on the full build)
    * - Link features: updates, encryption start, termination, triggered
        capture in the export build
      - requirements

@@ -36,6 +36,7 @@ DECODE_LATENCY = 17_600              # 200 us, decode and combine
 DECISION_DELAY = LONGEST_PDU + DECODE_LATENCY
 EVENT_GAP = 220_000
 REQUEST_AIRTIME = (2 + 34 + 3) * 8 * 88
+SYNC_OFFSET = (1 + 4) * 8 * 88       # preamble and access address
 TIMEOUT_UNIT = 8 * UNIT_SAMPLES      # 10 ms
 CHSEL_CACHE = 32
 WRONG_LIMIT = 3
@@ -60,6 +61,7 @@ CTRL_PHY = "phy"
 CTRL_TERMINATE = "terminate"
 CTRL_START_ENC = "start_enc"
 CTRL_PAUSE_ENC = "pause_enc"
+CTRL_PAUSE_RSP = "pause_rsp"
 CTRL_MAP_UNKNOWN = "map_unknown"
 CTRL_CONN_UNKNOWN = "conn_unknown"
 
@@ -129,6 +131,8 @@ def control_kind(pdu, encrypted, counter):
         return (CTRL_START_ENC, None, None)
     if opcode == link.LL_PAUSE_ENC_REQ:
         return (CTRL_PAUSE_ENC, None, None)
+    if opcode == link.LL_PAUSE_ENC_RSP:
+        return (CTRL_PAUSE_RSP, None, None)
     if opcode == link.LL_PHY_UPDATE_IND and length >= 5 and instant_ok \
             and (byte(3) > 1 or byte(4) > 1):
         return (CTRL_PHY, instant, {"phy_c_to_p": byte(3) & 7, "phy_p_to_c": byte(4) & 7})
@@ -196,10 +200,11 @@ class Slot:
         self.last_encrypted = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
         self.pending = None
 
-        # first event from the transmit window
+        # First event from the transmit window. The window bounds the start of
+        # the central's packet, so its sync timestamp lies SYNC_OFFSET later.
         delay = (2 if request["aux"] else 1) * UNIT_SAMPLES
         request_end = ts + REQUEST_AIRTIME
-        self.anchor = request_end + delay + request["win_offset"] * UNIT_SAMPLES
+        self.anchor = request_end + delay + request["win_offset"] * UNIT_SAMPLES + SYNC_OFFSET
         self.last_anchor = request_end
         self.last_heard = request_end
         self.window_extra = request["win_size"] * UNIT_SAMPLES
@@ -395,7 +400,7 @@ class Follower:
             slot.channel = link.csa2_channel(slot.counter, slot.ident, slot.chan_map)
         else:
             slot.channel = csa1_mapped(slot.unmapped, slot.chan_map)
-        slot.channel_alt = slot.unmapped if (slot.chan_map >> slot.unmapped) & 1 else None
+        slot.channel_alt = csa1_mapped(slot.unmapped, slot.chan_map)
         slot.due_open = True
         slot.time_due = slot.close_time()
 
@@ -1049,7 +1054,13 @@ class Follower:
                 slot.session.restart(ts)
         elif what == CTRL_PAUSE_ENC:
             slot.enc_armed = False
-            slot.enc_on = {DIR_CENTRAL: False, DIR_PERIPHERAL: False}
+            slot.enc_on[DIR_CENTRAL] = False
+
+        # The peripheral's LL_PAUSE_ENC_RSP is itself encrypted, so its
+        # direction turns plaintext only after it
+        elif what == CTRL_PAUSE_RSP:
+            if direction != DIR_UNKNOWN:
+                slot.enc_on[direction] = False
         elif what == CTRL_MAP_UNKNOWN:
             slot.unchecked = slot.unchecked or not slot.readable
         elif what == CTRL_CONN_UNKNOWN:

@@ -178,6 +178,97 @@ class Core:
 
 
 # ----------------------------------------------------------------------------
+# Host writes that the shell acts on
+#   Host times count from receiver A's first file sample. A write lands in
+#   its domain up to WRITE_LATENCY after its time, and a record is committed
+#   up to RECORD_LATENCY after its emit time, so records near either edge of
+#   a reset or a restart are optional.
+# ----------------------------------------------------------------------------
+SYS_RESET = 0x000C
+ALIGN_TRIM = 0x1000
+ALIGN_CONTROL = 0x1004
+RESET_SDRAM = 1 << 1
+RESET_HOLD = 113                    # 32 clk_ctrl cycles
+WRITE_LATENCY = 440                 # 5 us
+RECORD_LATENCY = 3_520              # 40 us
+SDRAM_SETTLE = 5_280                # initialization and drain after the release, 60 us
+CROSSING_WORDS = 512
+CROSSING_SLACK = 32                 # a record half read when the reset came
+SYNC_OFFSET = 3_520                 # preamble and access address
+FLUSH_SPAN = 2 * FRAME
+
+
+def host_time(ts0, when_ns):
+    return ts0 + when_ns * 88 // 1000
+
+
+def sdram_resets(host, ts0):
+    """Spans of a clk_sdram reset held by SYS RESET writes closer together
+    than the reset hold."""
+    spans = []
+    for when, op, address, data in host:
+        if op != regs.HOST_WRITE or address != SYS_RESET or not data & RESET_SDRAM:
+            continue
+        at = host_time(ts0, when)
+        if spans and at <= spans[-1][1]:
+            spans[-1][1] = at + RESET_HOLD
+        else:
+            spans.append([at, at + RESET_HOLD])
+    return spans
+
+
+def b_restarts(host, ts0):
+    """Times of TRIM and CONTROL writes, each of which restarts the B FIFO and
+    flushes both demodulators."""
+    return [host_time(ts0, when) for when, op, address, data in host
+            if op == regs.HOST_WRITE and (address == ALIGN_TRIM
+                                          or (address == ALIGN_CONTROL and data & 1))]
+
+
+def optional(record):
+    if not record.text.endswith(" optional"):
+        record.text += " optional"
+
+
+def shell_effects(stream, host, ts0):
+    """Records as the host receives them after the shell's own events. A
+    packet in the air at a B restart may lose either copy or both. Records
+    committed while clk_sdram is in reset wait in the crossing buffer, and
+    once one does not fit, every later one is dropped until the reset ends."""
+    core = [r for r in stream if r.type != records.REC_REG_RESPONSE]
+    for restart in b_restarts(host, ts0):
+        for record in core:
+            if record.type == records.REC_PACKET and record.ts - SYNC_OFFSET \
+                    <= restart + WRITE_LATENCY + FLUSH_SPAN and record.emit >= restart:
+                optional(record)
+
+    dropped = set()
+    for low, high in sdram_resets(host, ts0):
+        held = []
+        for record in core:
+            if low - RECORD_LATENCY <= record.emit <= low + WRITE_LATENCY:
+                optional(record)
+            elif high - RECORD_LATENCY <= record.emit <= high + WRITE_LATENCY + SDRAM_SETTLE:
+                optional(record)
+            elif low + WRITE_LATENCY < record.emit < high - RECORD_LATENCY:
+                held.append(record)
+        early = CROSSING_SLACK + sum(len(r.words) for r in core
+                                     if low - RECORD_LATENCY <= r.emit <= low + WRITE_LATENCY)
+        late = 0
+        fits_early = fits_late = True
+        for record in held:
+            early += len(record.words)
+            late += len(record.words)
+            fits_early = fits_early and early <= CROSSING_WORDS
+            fits_late = fits_late and late <= CROSSING_WORDS
+            if not fits_late:
+                dropped.add(id(record))
+            elif not fits_early:
+                optional(record)
+    return [r for r in stream if id(r) not in dropped]
+
+
+# ----------------------------------------------------------------------------
 # Packet-level path
 # ----------------------------------------------------------------------------
 def run_packet_level(scenario, ts0_a, ts0_b, build, core_out=None, planned=False):
@@ -188,7 +279,7 @@ def run_packet_level(scenario, ts0_a, ts0_b, build, core_out=None, planned=False
         core.packet(packet)
     if core_out is not None:
         core_out.append(core)
-    return core.finish(ts0_a + scenario["samples"])
+    return shell_effects(core.finish(ts0_a + scenario["samples"]), scenario["host"], ts0_a)
 
 
 # ----------------------------------------------------------------------------
@@ -319,7 +410,7 @@ def run_bit_exact(directory, scenario, ts0_a, ts0_b, build, chunk=CHUNK, planned
     stuck = [len(queue) for queue in getattr(combiner, "incoming", [])]
     if any(stuck):
         raise RuntimeError(f"combiner left descriptors unread: {stuck}")
-    return core.finish(pieces[0][-1][2] + total)
+    return shell_effects(core.finish(pieces[0][-1][2] + total), scenario["host"], ts0_a)
 
 
 # ----------------------------------------------------------------------------

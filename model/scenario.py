@@ -124,6 +124,8 @@ class Peer:
                 counter = self.counter
                 body = ccm.encrypt(counter, 1 if self.direction == DIR_CENTRAL else 0, llid, payload)
                 self.counter += 1
+            if llid == LLID_CONTROL and payload[0] == link.LL_PAUSE_ENC_RSP:
+                self.tx_encrypted = False
             self.unacked = {"llid": llid, "payload": payload, "body": body, "counter": counter,
                             "retransmit": False}
         else:
@@ -151,6 +153,8 @@ class Connection:
         self.adv_cached = spec.get("adv_cached", True)
         self.csa = 2 if self.setup == "aux" or (self.adv_chsel and self.req_chsel) else 1
         self.aa = random_access_address(rng)
+        if "aa" in spec:
+            self.aa = int(spec["aa"], 16)
         self.crc_init = int(rng.integers(0, 1 << 24))
         self.interval = spec.get("interval", int(rng.choice(spec.get("intervals", [6, 8, 12, 16, 24, 40]))))
         self.latency = spec.get("latency", 0)
@@ -312,6 +316,8 @@ class Connection:
         window_start = request_end + delay + self.win_offset * UNIT_SAMPLES
         slack = max(1, self.win_size * UNIT_SAMPLES // 2)
         self.anchor = float(window_start + int(self.rng.integers(0, slack)))
+        if "first_offset_us" in self.spec:
+            self.anchor = float(window_start + int(self.spec["first_offset_us"] * US))
         self.counter = 0
         self.unmapped = 0
 
@@ -367,6 +373,10 @@ class Connection:
                 self.rand, self.ediv, self.skd_central, self.iv_central))
             self.central_peer.paused = True
             self.peripheral_peer.paused = True
+        if self.encryption and counter == self.spec.get("pause_at"):
+            self.central_peer.control.append(bytes([link.LL_PAUSE_ENC_REQ]))
+            self.central_peer.paused = True
+            self.peripheral_peer.paused = True
         for direction, size in self.sdu_plan.get(counter, []):
             self.queue_sdu(self.central_peer if direction == "c" else self.peripheral_peer, size)
 
@@ -389,6 +399,16 @@ class Connection:
             receiver.paused = False
         elif opcode == link.LL_START_ENC_RSP and receiver is self.central_peer:
             receiver.paused = False
+
+        # Pause: only the central's LL_PAUSE_ENC_RSP goes out in plaintext
+        elif opcode == link.LL_PAUSE_ENC_REQ and receiver is self.peripheral_peer:
+            receiver.control.append(bytes([link.LL_PAUSE_ENC_RSP]))
+        elif opcode == link.LL_PAUSE_ENC_RSP and receiver is self.central_peer:
+            receiver.tx_encrypted = False
+            receiver.control.append(bytes([link.LL_PAUSE_ENC_RSP]))
+        elif opcode == link.LL_PAUSE_ENC_RSP and receiver is self.peripheral_peer:
+            receiver.paused = False
+            self.central_peer.paused = False
         elif opcode == link.LL_TERMINATE_IND:
             self.stopped_after_event = True
 
@@ -432,6 +452,10 @@ class Connection:
             return None
         channel = self.channel(counter)
         start = int(round(self.anchor))
+
+        # A case can move the peripheral's replies of an event to another
+        # channel, so that a label shows which channel the follower predicts
+        reply_channel = self.spec.get("reply_channels", {}).get(str(counter), channel)
         self._schedule_control(counter)
         self.truth["events"] += 1
 
@@ -452,7 +476,7 @@ class Connection:
                     break
                 t = end + T_IFS
                 end, pdu, md_p = self._send(air, self.peripheral, self.peripheral_peer,
-                                            self.central_peer, t, channel, counter)
+                                            self.central_peer, t, reply_channel, counter)
                 if not self._receive(self.central_peer, self.peripheral_peer, pdu):
                     break
                 t = end + T_IFS
@@ -508,7 +532,14 @@ def add_advertisers(air, rng, case):
                 t += 100 * US
             for k, channel in enumerate(channels):
                 start = t + k * int(spec.get("spacing_us", 400) * US)
-                if kind == "ext":
+                if kind == "ext_long":
+                    fields = {"adv_a": link.addr_bytes(device["address"])}
+                    header = link.extended_pdu(link.ADV_EXT_IND, 0, fields, tx_add=device["random"])
+                    body = bytes(int(v) for v in rng.integers(0, 256, length + 2 - len(header)))
+                    pdu = link.extended_pdu(link.ADV_EXT_IND, 0, fields, tx_add=device["random"],
+                                            data=body)
+                    air.add(device, channel, ADV_AA, ADV_CRC_INIT, pdu, start, meta=meta)
+                elif kind == "ext":
                     aux_channel = int(rng.integers(0, 37))
                     adi = int(rng.integers(0, 1 << 16)).to_bytes(2, "little")
                     pdu = link.extended_pdu(link.ADV_EXT_IND, 0,
@@ -575,6 +606,27 @@ def expand_connections(case, rng):
 
 
 # ----------------------------------------------------------------------------
+# Timed register writes of a case
+#   A write repeats every every_us from start_us to until_us, or lands
+#   offset_us after the start of the first packet on a channel.
+# ----------------------------------------------------------------------------
+def timed_writes(specs, transmissions):
+    writes = []
+    for spec in specs:
+        address = int(spec["address"], 16)
+        data = int(spec["data"], 16)
+        if "channel" in spec:
+            starts = sorted(t["start"] for t in transmissions if t["channel"] == spec["channel"])
+            times = [starts[spec.get("packet", 0)] / US + spec.get("offset_us", 0.0)]
+        else:
+            count = int(round((spec.get("until_us", spec["start_us"]) - spec["start_us"])
+                              / spec.get("every_us", 1.0))) + 1
+            times = [spec["start_us"] + k * spec.get("every_us", 1.0) for k in range(count)]
+        writes += [(int(round(when * 1000)), regs.HOST_WRITE, address, data) for when in times]
+    return writes
+
+
+# ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
 def generate(case):
@@ -614,7 +666,8 @@ def generate(case):
         "clock_offsets_ppm": {f"link{c.index}": c.ppm for c in connections},
         "connections": [c.summary() for c in connections],
         "keys": [dict(k, key=f"{k['key']:032x}") for k in keys],
-        "host": regs.host_commands(keys, case.get("trigger")),
+        "host": sorted(regs.host_commands(keys, case.get("trigger"))
+                       + timed_writes(case.get("host_writes", []), air.transmissions)),
         "trigger": case.get("trigger"),
         "transmissions": transmissions,
     }

@@ -255,6 +255,27 @@ def test_combiner_single_after_window():
     assert sorted((p.rx, p.rx_seen) for p in out) == [(0, 1), (1, 2)]
 
 
+def test_combiner_six_pairs_ending_together():
+    comb = front.Combiner()
+    for k in range(6):
+        b = 2 + 3 * k
+        comb.push(0, packet(bin=b, chan=front.bin_to_channel(b), rssi=120), k)
+        comb.push(1, packet(bin=b, chan=front.bin_to_channel(b), rssi=110), k)
+    out = comb.run(2000)
+    assert sorted((p.chan, p.rx_seen) for p in out) \
+        == sorted((front.bin_to_channel(2 + 3 * k), 3) for k in range(6))
+
+
+def test_combiner_keeps_a_burst_of_37():
+    for hears_b in (False, True):
+        comb = front.Combiner()
+        for b in range(2, 39):
+            for side in (0, 1) if hears_b else (0,):
+                comb.push(side, packet(bin=b, chan=front.bin_to_channel(b), length=251), b)
+        out = comb.run(20_000)
+        assert len(out) == 37 and {p.rx_seen for p in out} == {3 if hears_b else 1}
+
+
 def test_combiner_b_absent():
     comb = front.Combiner()
     comb.push(0, packet(), 0)

@@ -83,9 +83,11 @@ def chained(packet):
     return packet.ts + (packet.length + 10) * BYTE + 150 * 88
 
 
+# The transmit window bounds the central's packet start, and its sync
+# timestamp lies 5 bytes (preamble and access address) later
 def first_window(fields, ts, aux=False):
     ts_end = ts + 39 * BYTE
-    pred = ts_end + (2 if aux else 1) * UNIT + fields["win_offset"] * UNIT
+    pred = ts_end + (2 if aux else 1) * UNIT + fields["win_offset"] * UNIT + 5 * BYTE
     widening = 2816 + (((pred - ts_end) * follower_model.widen_factor(20)) >> 20)
     return pred, pred - widening, pred + fields["win_size"] * UNIT + widening
 
@@ -167,16 +169,37 @@ def test_unknown_chsel_decided_by_unremapped_channel():
     assert reply.flags == 0 and slot.channel == chan
 
 
-def test_unknown_chsel_stays_open_on_a_remapped_channel():
+def test_unknown_chsel_decided_by_remapped_channel():
     harness = Harness()
     fields = request(chan_map=((1 << 37) - 1) & ~(1 << 9))
     harness.create(fields)
     slot = harness.slot()
     harness.follower.advance(slot.win_lo + 1)
     chan = link.csa1_channel(0, fields["hop"], fields["chan_map"])
-    assert chan != 9 and chan != slot.channel and slot.channel_alt is None
-    harness.feed(data_packet(fields, slot.pred + 10, chan))
-    assert slot.algorithm == CSA_UNKNOWN
+    assert chan != 9 and chan != slot.channel and slot.channel_alt == chan
+    first = data_packet(fields, slot.pred + 10, chan)
+    harness.feed(first)
+    assert slot.algorithm == CSA1 and slot.channel == chan and not first.flags
+
+
+def test_unknown_chsel_waits_while_both_channels_agree():
+    # Both algorithms give channel 16 at event 0, CSA #1 gives 12 and CSA #2
+    # 32 at event 1
+    harness = Harness()
+    fields = request(aa=0x48F44574, chan_map=0x0100011400, hop=6)
+    harness.create(fields)
+    slot = harness.slot()
+    decided = []
+    for counter in range(2):
+        harness.follower.advance(slot.win_lo)
+        chan = slot.channel_of(counter, CSA1)
+        assert chan == (16, 12)[counter] and slot.channel_of(counter, CSA2) == (16, 32)[counter]
+        first = data_packet(fields, slot.pred + 100, chan, sn=counter & 1, nesn=counter & 1)
+        harness.feed(first)
+        decided.append(slot.algorithm)
+        assert not first.flags
+        harness.close(slot)
+    assert decided == [CSA_UNKNOWN, CSA1]
 
 
 # ----------------------------------------------------------------------------

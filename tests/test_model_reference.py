@@ -11,7 +11,8 @@ import sys
 
 import pytest
 
-from model import reference, render, scenario
+from model import records, reference, regs, render, scenario
+from model.packet_path import Packet
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -349,3 +350,44 @@ def test_register_responses_follow_the_build():
             assert record.words[3] == address | ((tag & 0xFF) << 16)
             error = (record.words[0] >> 16) & 1
             assert error == (address >> 8 in missing)
+
+
+# ----------------------------------------------------------------------------
+# Shell events from host writes
+# ----------------------------------------------------------------------------
+def adv_record(end, payload=37):
+    pdu = bytes([0x00, payload]) + bytes(payload)
+    packet = Packet(rx=0, chan=5, aa=0x8E89BED6, aa_adv=True, ts=end - (payload + 5) * 8 * 88,
+                    pdu=pdu, crc_ok=True, rssi=100)
+    packet.rx_seen = 1
+    return records.packet(packet, pdu, end)
+
+
+def test_sdram_reset_fills_the_crossing_buffer():
+    # 60 records of 16 words, one every 20 us, with clk_sdram held in reset
+    # from 300 us to 1,100 us by writes every microsecond
+    host = [(when * 1000, regs.HOST_WRITE, reference.SYS_RESET, 2) for when in range(300, 1101)]
+    stream = [adv_record(TS0_A + 88 * 20 * k) for k in range(80)]
+    kept = reference.shell_effects(list(stream), host, TS0_A)
+    assert all(len(r.words) == 16 for r in stream)
+    dropped = [k for k, r in enumerate(stream) if r not in kept]
+    optional = [k for k, r in enumerate(kept) if r.text.endswith("optional")]
+    held = [k for k in range(80) if 300 < 20 * k < 1100 - 40 and stream[k] in kept
+            and not stream[k].text.endswith("optional")]
+    assert 27 <= len(held) <= reference.CROSSING_WORDS // 16
+    assert dropped and min(dropped) > max(held) and max(dropped) * 20 < 1100
+    assert optional and len(kept) + len(dropped) == 80
+
+
+def test_writes_elsewhere_leave_the_stream_alone():
+    host = [(when * 1000, regs.HOST_WRITE, 0x0008, 2) for when in range(300, 1101)]
+    stream = [adv_record(TS0_A + 88 * 20 * k) for k in range(80)]
+    kept = reference.shell_effects(list(stream), host, TS0_A)
+    assert kept == stream and not any(r.text.endswith("optional") for r in kept)
+
+
+def test_trim_write_makes_packets_in_the_air_optional():
+    host = [(1_000_000, regs.HOST_WRITE, reference.ALIGN_TRIM, 1)]
+    stream = [adv_record(TS0_A + 88 * us) for us in (900, 1100, 1500)]
+    kept = reference.shell_effects(list(stream), host, TS0_A)
+    assert [r.text.endswith("optional") for r in kept] == [False, True, False]

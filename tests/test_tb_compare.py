@@ -129,7 +129,7 @@ def test_case_fails_without_optional_window(tmp_path, monkeypatch):
     assert result[3] == 0 and result[4] == "[optional 1 of 3]"
 
     # a compare whose summary has lost the line
-    def silent(expected, actual, testbench, out, notes, checks):
+    def silent(expected, actual, testbench, out, notes, checks, shell):
         print("9 passed, 0 failed", file=out)
         return 9, 0
     monkeypatch.setattr(run_cases.compare, "compare", silent)
@@ -165,6 +165,27 @@ def test_shell_record_counts(tmp_path):
     assert failed == 0
     _, failed, _ = run(tmp_path, RECORDS, [slip(10)] + RECORDS, mark_before=1)
     assert failed == 0
+
+
+def test_shell_counts_of_the_case(tmp_path):
+    actual = RECORDS + [slip(50000)]
+    out = io.StringIO()
+    run(tmp_path, RECORDS, actual)
+    paths = [str(tmp_path / name) for name in ("expected.txt", "stream.txt", "tb_result.txt")]
+    _, failed = compare.compare(*paths, out=out, shell={"SLIP": 1})
+    assert failed == 0
+    _, failed = compare.compare(*paths, out=out, shell={"SLIP": 2})
+    assert failed == 1
+
+
+def test_image_checks_before_and_after_the_mark(tmp_path):
+    write_stream(tmp_path / "stream.txt", [slip(10)] + RECORDS + [slip(50000)], mark_before=1)
+    wanted = [{"type": 4, "before_mark": True, "min": 1, "max": 1},
+              {"type": 4, "mask": "00030000", "value": "00020000", "min": 1, "max": 1},
+              {"type": 5, "min": 1}]
+    checks = run_cases.image_checks(str(tmp_path / "stream.txt"), wanted)
+    assert [ok for ok, _, _ in checks] == [True, True, False]
+    assert checks[0][1] == "image_SLIP_before_mark" and checks[2][1] == "image_RING_DROP"
 
 
 def test_failed_check_and_missing_end(tmp_path):

@@ -36,13 +36,21 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top \
 #   finish together. Full adds the longer link scenarios, the long gaps
 #   with the oscillator 50 ppm off and the cases of the review rows. Cases that fail for a unit not yet built are listed in
 #   known_misses.txt.
+#   The cases of single rules (first window, undecided CSA #1, combiner
+#   bursts, TRIM in traffic, clk_sdram held in reset) run on the full build
+#   in the short list, except the two that need more than one connection
+#   event, and on the export build in the full list.
 # ============================================================================
 SHORT_CASES := full:conn_encrypted export:conn_encrypted full:conn_gap export:conn_gap \
                full:adv_secondary full:addr_collide full:reset_core \
                export:adv_primary full:adv_primary full:aperture full:resets full:b_loss \
                full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays \
-               full:reset_rxb full:reset_sdram full:reset_host
-FULL_CASES  := $(SHORT_CASES) full:conn_exchange export:conn_exchange full:link_features \
+               full:reset_rxb full:reset_sdram full:reset_host full:sdram_hold full:trim_traffic \
+               full:combine_six full:burst_a full:burst_ab full:first_window full:csa1_remap
+FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree export:sdram_hold \
+               export:trim_traffic export:combine_six export:burst_a export:burst_ab \
+               export:first_window export:csa1_remap \
+               full:conn_exchange export:conn_exchange full:link_features \
                export:link_features full:l2cap_longest export:l2cap_longest full:stale_key \
                full:enc_update export:enc_update full:l2cap_pool export:l2cap_pool \
                full:link_short export:link_short full:counter_search full:key_paths \

@@ -170,7 +170,8 @@ def excused(ts, windows):
     return any(low <= ts <= high for low, high in windows)
 
 
-def compare(expected_path, actual_path, testbench_path=None, out=sys.stdout, notes=(), checks=()):
+def compare(expected_path, actual_path, testbench_path=None, out=sys.stdout, notes=(), checks=(),
+            shell=None):
     passed = 0
     failed = 0
 
@@ -191,6 +192,11 @@ def compare(expected_path, actual_path, testbench_path=None, out=sys.stdout, not
         fail(f"host stream: {text}")
 
     testbench = read_testbench(testbench_path) if testbench_path else None
+
+    # Shell records that the case's own host writes cause, which the
+    # testbench does not count
+    if testbench is not None and shell:
+        testbench["shell"].update(shell)
     windows = testbench["excuse"] if testbench else []
     wanted = [record for record in expected if record.kind != RESPONSE]
 

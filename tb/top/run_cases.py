@@ -237,6 +237,28 @@ def expect_checks(expected, stream, wanted):
     return checks
 
 
+# Shell records are not in the reference, so a case names the ones that its
+# host writes must give in the image stream, before or after the mark
+def image_checks(stream, wanted):
+    records, _ = compare.read_records(stream)
+    checks = []
+    for item in wanted:
+        kind = compare.NAMES.get(item["type"], str(item["type"]))
+        word = item.get("word", 0)
+        mask = int(item.get("mask", "0"), 16)
+        value = int(item.get("value", "0"), 16)
+        before = item.get("before_mark", False)
+        count = sum(1 for r in records if r.kind == item["type"] and r.after_mark != before
+                    and len(r.words) > word and r.words[word] & mask == value)
+        low = item.get("min", 0 if "max" in item else 1)
+        high = item.get("max")
+        wanted_text = f"at least {low}" if high is None else f"{low} to {high}"
+        checks.append((count >= low and (high is None or count <= high),
+                       f"image_{kind}{'_before_mark' if before else ''}",
+                       f"{count} records with word {word} & {mask:08x} = {value:08x}, {wanted_text} wanted"))
+    return checks
+
+
 def resume_checks(expected, stream, wanted):
     """PACKET records after the first GAP_END of the image that carry the slot
     of their connection's CONN_CREATE, in both streams."""
@@ -446,13 +468,15 @@ def compare_case(out, build, name, case, notes, addresses, began):
     report = os.path.join(out, "compare.txt")
     checks = collide_checks(stream, addresses) if addresses else []
     checks += expect_checks(expected, stream, case.get(f"expect_{build}", []))
+    checks += image_checks(stream, case.get(f"image_{build}", []))
     if "followed_after_gap" in case:
         checks += resume_checks(expected, stream, case["followed_after_gap"])
     if f"follow_{build}" in case:
         checks += follow_check(out, build, case[f"follow_{build}"])
     with open(report, "w") as handle:
         passed, failures = compare.compare(expected, stream, os.path.join(out, "tb_result.txt"),
-                                           out=handle, notes=notes, checks=checks)
+                                           out=handle, notes=notes, checks=checks,
+                                           shell=case.get(f"shell_{build}", {}))
     first = ""
     window = None
     with open(report) as handle:

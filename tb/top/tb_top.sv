@@ -1281,7 +1281,7 @@ module tb_top #(
   longint gap_ts_before;
   longint gap_edge_ts;
 
-  // A trim write moves B's timestamps only, the B FIFO keeps running
+  // A trim write moves B's timestamps and restarts the B FIFO
   task automatic align_receivers(string label);
     longint difference;
     bit     valid;
@@ -1832,6 +1832,10 @@ module tb_top #(
       await(index);
       check("host_file_command", commands[index].done && !commands[index].error,
             $sformatf("op %0d address %04x", op, address));
+
+      // A TRIM write restarts the B FIFO as a CONTROL write does
+      if (op[1:0] == 2'b10 && (address[15:0] == ALIGN_TRIM || (address[15:0] == ALIGN_CONTROL && data[0])))
+        expected_slips++;
     end
     $fclose(handle);
   endtask
