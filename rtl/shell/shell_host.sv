@@ -158,6 +158,23 @@ module shell_host
   logic [32:0] ctrl_slice_data;
   logic        ctrl_slice_ready;
 
+  // The merge's takes reach the two crossings a clock late, which keeps its
+  // ready off their enables. A take in the clock before a read reset is then
+  // lost, so that record is delivered again, as the reset empties the ring.
+  /* verilator lint_off PROCASSINIT */
+  logic core_taken      = 1'b0;
+  logic core_taken_last = 1'b0;
+  logic ctrl_taken      = 1'b0;
+  logic ctrl_taken_last = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_sdram) begin
+    core_taken      <= core_slice_valid && core_slice_ready;
+    core_taken_last <= core_slice_data[32];
+    ctrl_taken      <= ctrl_slice_valid && ctrl_slice_ready;
+    ctrl_taken_last <= ctrl_slice_data[32];
+  end
+
   cdc_fifo #(
     .WIDTH              (33),
     .DEPTH_LOG2         (CORE_BUFFER_LOG2),
@@ -179,8 +196,8 @@ module shell_host
     .rd_ready  (core_side_ready),
     .rd_data   (core_side_data),
     .rd_fill   (unused_fill_1),
-    .rd_taken      (core_slice_ready),
-    .rd_taken_last (core_slice_data[32])
+    .rd_taken      (core_taken),
+    .rd_taken_last (core_taken_last)
   );
 
   logic                      ctrl_buffer_valid;
@@ -226,8 +243,8 @@ module shell_host
     .rd_ready  (ctrl_side_ready),
     .rd_data   (ctrl_side_data),
     .rd_fill   (unused_fill_3),
-    .rd_taken      (ctrl_slice_ready),
-    .rd_taken_last (ctrl_slice_data[32])
+    .rd_taken      (ctrl_taken),
+    .rd_taken_last (ctrl_taken_last)
   );
 
   // ==========================================================================
