@@ -17,6 +17,10 @@ were made in scratch copies outside the repository.
 | tb/top/release_race.py         | reference window starting 150 samples before the release | 2 copies refused at -184, exit 1         |
 | tb/unit/ccm read-during-write checks | bank_full gate dropped from the FIFO unload; held buffer port A read while a copy writes | 15 and 2 of 17 cases failed, each on its RAM word taken by a reader |
 | tb/unit/combiner short scene   | `--bad` mode of run_combiner.py                         | 0 of 26 checks passed                    |
+| flow/hold.py, database ports   | endpoint pin with no setup-hold entry, cell missing from the netlist, report without net timings, path below the bound | tests/test_hold.py: each case exits 1; all 8 first cases fail against the script of 618d26d |
+| flow/hold.py on a real netlist | shell alone in its pin harness, seed 2 of commit 7204ad5 | 72 IOLOGIC DIRECTION, LOADN and MOVE endpoints unmatched, exit 1 |
+| tests/test_sync_inputs.py      | shell of 618d26d                                        | sync_core_status and sync_host_status fed by a LUT4, 2 failed |
+| tb/unit/shell_host tb_reset_edges | reset_sync and cdc_fifo of 618d26d                   | 7 of 12 failed, reset edges outside the side's clock edge |
 
 ```
 pinplan: adc_a_data[0]: W1 is PIO B, not the true side of a pair
@@ -26,9 +30,12 @@ hold: 1 endpoints, worst bound -0.145 ns at b.DI (net n); clock-to-Q 0.328 ns, h
 ```
 
 The hold check is a bound, not a path analysis: nextpnr-ecp5 reports setup only, so flow/hold.py
-takes the smallest register clock-to-output of the speed grade (0.328 ns) plus the smallest routed
-delay into each same-clock endpoint, against the largest hold time of any ECP5 cell input
-(0.323 ns) and an assumed global clock skew of 0.20 ns. The skew figure is assumed, not measured.
+takes the smallest clock-to-output among the register cell types of the routed design (0.281 ns
+with I/O-cell registers, 0.328 ns without) plus the smallest routed delay into each same-clock
+endpoint, against the largest hold time in the speed-8 database (0.323 ns, DP16KD WEB) and an
+assumed global clock skew of 0.20 ns. The inputs bounded are those with a setup-hold entry in
+the database for the endpoint's packed cell type (Verification Plan, Hold bound). The skew
+figure is assumed, not measured.
 
 ## Planted faults
 
@@ -44,7 +51,10 @@ changes after 7fcb3cc touched. Each mutant was made by hand in a `git archive` c
 with its unit testbench. Row 20 was missed by shell_host's check that ctrl_ticks moved by more
 than 100, which a counter running backwards also passes, so the testbench now counts 1,000
 clk_ctrl cycles and expects exactly that step. CI on a clean clone of commit 8615b9a (19:23 to
-19:40 UTC, empty HOME) then caught 18 of the 20 rows, with 2 equivalent and no listed miss.
+19:40 UTC, empty HOME) then caught 18 of the 20 rows, with 2 equivalent and no listed miss. Row 17's
+line was rewritten with the combiner's expiry rule, and the row follows the new line. CI on a
+clean clone of commit 0c5f0a1 (17:23 to 17:43 UTC on 24 December 2026, empty HOME, 1,226 s at
+a load of 12 to 17) caught the same 18 rows, with 2 equivalent and no listed miss.
 
 flow/mutate.py draws each row's line at random from the files it is given and applies one
 operator of its fixed list in a copy of the tracked files. Every check named by a row is first

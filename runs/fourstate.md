@@ -9,7 +9,11 @@ passed 129 checks and the script exited with status 0. The same files passed aga
 commit b45a0f3 (shell register slices, deskew and combiner changes) from 03:29 to 03:32 UTC
 (run 11). On the release RTL (commit 0116499, unchanged since) `make -C tb/fourstate` passed
 129 checks on each build (258 in all, exit 0) on 22 December 2026 between 22:47 and 23:00 UTC;
-the RTL of commit 774183b passed the same 258 checks earlier that evening.
+the RTL of commit 774183b passed the same 258 checks earlier that evening. On 24 December 2026
+the RTL of commit a2bdd7f (crossings that keep records over a clk_sdram reset, resets asserted
+on their own clocks, combiner, follower and trigger mends) passed the same 258 checks, 129 on
+each build, from 17:23 to 17:29 UTC (full 341 s, export 287 s, exit 0). The RTL of 2dd7fe9,
+without the registered take signals of shell_host, passed them from 16:32 to 16:36 UTC.
 
 ## 1. Testbench
 
