@@ -41,3 +41,24 @@ unit records (front.md, ccm.md, follower.md). The channelizer, demodulator, l2ca
 RTL is that of the earlier runs, and their figures repeat them exactly. LUT4 is nextpnr's
 TRELLIS_COMB count, which includes the carry chains' halves and distributed RAM. Hold was not
 analysed out of context, and the shell's host side is timed in shell_host.md.
+
+## Commit a2bdd7f
+
+`make ooc JOBS=3` on commit a2bdd7f from a `git archive` copy, 18:11 to 18:32 UTC on 24
+December 2026, beside the shell placement, the gate-level compile and the coverage run. Every
+unit meets 117 MHz on both seeds. The following table lists the units whose RTL changed
+against the release, with the release figures for comparison.
+
+| Unit       | Seed 1 (release) | Seed 2 (release) | LUT4 (release)  | FF (release)    | EBR (release) |
+|------------|------------------|------------------|-----------------|-----------------|---------------|
+| combiner   | 133.99 (133.85)  | 134.75 (125.96)  | 3,566 (3,393)   | 3,589 (2,857)   | 14 (4)        |
+| follower48 | 128.35 (122.67)  | 117.91 (129.85)  | 14,267 (13,044) | 12,588 (12,206) | 40 (37)       |
+| follower96 | 122.71 (120.58)  | 120.42 (129.15)  | 14,884 (13,665) | 12,810 (12,427) | 45 (41)       |
+| trigger    | 135.83 (128.55)  | 133.14 (135.65)  | 3,744 (3,769)   | 2,686 (2,646)   | 11 (11)       |
+| ccm        | 121.37 (124.21)  | 123.62 (129.47)  | 14,101 (14,192) | 9,357 (9,320)   | 25 (25)       |
+
+The channelizer, demodulator and l2cap repeat the release figures exactly. The follower at 48
+slots on seed 2 has the least margin (117.91 MHz, 0.8% above the target). The combiner's input
+FIFOs moved to block RAM (front.md). The follower's EBR grew by one with the re-acquisition
+rule of 7fcb3cc and by 2 (48 slots) and 3 (96 slots) with the second read port of its
+used-channel lists. ccm's RTL changed after the release only in the key store's write decode (746b1a7).
