@@ -197,3 +197,27 @@ record_merge (34 of 102 lines) and record_builder (30 of 173), and four in recor
 the reasons of section 5. The top-level cases never fill the 32 MB ring, and
 tb/unit/shell_host drives those paths instead. ccm_search keeps
 71.9 % for the held-buffer paths of section 5.
+
+## 9 Run on commit a2bdd7f
+
+The cases of COVERAGE_CASES, which now include the seven new CI cases (sdram_hold,
+trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap), were run on commit
+a2bdd7f from a `git archive` copy, 17:44 to 19:15 UTC on 24 December 2026, three at a time
+beside P&R, the gate-level run and the out-of-context runs (5,480 s). Line coverage is 93.69 %
+(6,622 of 7,068 lines) against 90 %, every case passed, and the run passed its 76 checks (K24
+is closed, so no known miss is left). The files under 90 % are the following.
+
+```
+  rtl/shell/record_merge.sv                68.8%  30 of 96 lines missed
+  rtl/ccm/ccm_search.sv                    71.9%  82 of 292 lines missed
+  rtl/shell/deskew.sv                      84.7%  28 of 183 lines missed
+  rtl/shell/record_intake.sv               86.7%  4 of 30 lines missed
+  rtl/shell/regbus_bridge.sv               87.7%  7 of 57 lines missed
+  rtl/ccm/aes128.sv                        89.8%  10 of 98 lines missed
+Total line coverage 93.69% (6622 of 7068), target 90%
+```
+
+cdc_fifo, with its record-keeping read side, and reset_sync and reset_control are at 100 %. The
+record builder rises to 96.6 % (82.7 % in section 7), because sdram_hold fills the crossing
+buffer and drops records whole. record_merge keeps its full-ring paths unreached for the reasons
+of section 5.

@@ -160,3 +160,22 @@ coverage run and P&R loaded the machine:
 
 The DP16KD model check passed 6 of 6, and the run ended with 20 passed, 0 failed. `make gate`
 runs the same check on the netlists of `make synth`.
+
+## 5. Run on commit a2bdd7f
+
+`make gate` ran on the netlists of commit a2bdd7f, synthesized from a `git archive` copy by
+`make synth` (17:23 to 17:48 UTC on 24 December 2026), from 17:48 to 19:07 UTC with both builds
+side by side, beside P&R and the coverage run. The full build took 4,707 s (convert 91 s,
+compile 3,220 s, simulate 1,396 s) and the export build 3,747 s. Both builds passed their 7
+checks and the DP16KD model its 6 (20 passed, 0 failed), and every control pin was known at the
+end:
+
+```
+   PASS control_known    111110000000000000000011110100101010
+   full: 7 passed, 0 failed
+   export: 7 passed, 0 failed
+20 passed, 0 failed
+```
+
+A run on the netlists of 2dd7fe9 was stopped during compilation when the take path of
+shell_host was registered (a2bdd7f).
