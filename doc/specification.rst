@@ -2306,12 +2306,15 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
-   K20   In run 21 (commit b7dcf7d) each build meets every clock on three   The committed seed keeps 10.9% (full) and 6.7%
-         of the four seeds: full 94.83 to 98.88 MHz on seeds 1, 2 and 4,    (export). Registering the demodulator's
-         export 93.89 to 100.78 MHz on seeds 1 to 3. Full seed 3 misses     multiplier operands inside the MULT18X18D and
-         clk_core at 87.02 MHz on demodulator A's unregistered multiplier   a register slice on the payload handshake are
-         operands, and export seed 4 at 87.51 MHz on l2cap's payload valid  the next fixes.
-         into the follower's drain index.
+   K20   In run 24 (commit 49c5533, RTL of a2bdd7f) the export build meets  Open. Both builds are closed on seed 3, from
+         every clock on all four seeds (95.96 to 98.67 MHz), and the full   which the hand-off is written. Registering
+         build on seeds 3 and 4 only (93.76 and 91.87 MHz). Full seeds 1    ccm's ready to the follower takes the fill
+         (the committed seed) and 2 miss clk_core at 85.77 and 79.92 MHz    compare off the drain path, and it needs no
+         on one path: ccm's input FIFO fill compare (fifo_read_ptr,         new shell placement.
+         fifo_pending) into the follower's drain_end and drain_index and
+         its payload buffer register, 3.24 ns of logic and 8.41 ns of
+         routing on seed 1. The same drain handshake limited export seed 4
+         of run 21.
    K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on both builds (commit 45b5a7b): the
          samples per ms for the oscillator's error of up to 50 ppm (a).     top-level cases gap_1ms, gap_10ms and
          The oscillator's tolerance is assumed. The follower's first        gap_50ms at -50 and +50 ppm keep the true
@@ -2332,6 +2335,19 @@ listed until its fix lands and a test covers it.
          1,222 of 1,243 events (98.31%) in the export build against the     export busy96 follows 1,232 of 1,243 events
          bar of 99%.                                                        (99.12%), with 11 misses printed, and busy48
                                                                             keeps 99.55% (export) and 100% (full).
+   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. In run 24 clk_sdram meets 125 MHz in
+         of commit a2bdd7f misses clk_sdram (164.61 and 159.85 MHz against  every job, at 149.88 MHz or more. A copy of
+         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     the reset for the synchronous users would
+         limiting path starts at rst_sdram or rst_core, a register of the   shorten the net.
+         domain's clock that also drives the crossings' pointer logic,
+         with 4.8 to 6.3 ns of routing on the reset net. Commit 0fe7ef2
+         met every target on four seeds.
+   K27   The export build cannot read the central's encrypted               Open. The full build reads the request after
+         LL_PAUSE_ENC_REQ, so its direction stays labelled ENCRYPTED after  decryption.
+         the pause and the link never returns to plaintext.
+   K28   The recovery engine takes CSA #2 for a slot whose algorithm is     Open. A slot is undecided only until its first
+         not yet decided.                                                   packet on a channel that one algorithm alone
+                                                                            gives.
    ====  =================================================================  ==============================================
 
 Pins and Banks

@@ -400,9 +400,13 @@ def shell_compare(runs, placement):
 # Tables
 # ----------------------------------------------------------------------------
 
+# First of the Makefile's SEEDS
+COMMITTED_SEED = 1
+
 def run_block(args, runs, again):
     rows = [("Run", f"{args.run}, commit {args.commit}"), ("Builds", ", ".join(runs)),
-            ("Seed", f"{args.seed}, the committed seed")]
+            ("Seed", f"{args.seed}, the committed seed" if args.seed == COMMITTED_SEED
+                     else f"{args.seed}, not the committed seed {COMMITTED_SEED}")]
     for build, run in runs.items():
         rows.append((f"{build.capitalize()} build", f"nextpnr exit 0 in {run['record']['seconds']} s, "
                      f"setup {'met' if run['record']['setup_met'] else 'NOT MET'}, "
