@@ -106,49 +106,82 @@ table. The time of `make results` as a whole was not measured.
 
 Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made,
 because the per-connection statistics block, whose record and registers are already given in
-doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The figures of the
-simulations come from commit 7fcb3cc, whose core RTL differs from the current one only in the
-key store's registered write decode (746b1a7), and the place-and-route figures from run 21 on
-commit b7dcf7d, the RTL of the current main.
+doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL of main is that
+of commit a2bdd7f, and its shell placement that of commit 49c5533. Every figure of the first
+table comes from these commits unless its row names another.
 
-| Change | Result | Run |
+The RTL of a2bdd7f mends the following faults of the earlier main (618d26d):
+
+- Records made while clk_sdram is in reset wait in the crossing buffers, and those that do not
+  fit are dropped whole, counted and announced by RING_DROP flag 1. They were released at once
+  and counted as kept. A record that the merge had begun is delivered again from its first word.
+- Every domain reset is asserted and released on its own clock, so no crossing pointer takes a
+  reset edge inside its setup window.
+- The first event's anchor includes the 3,520 samples from a packet's start to its sync
+  timestamp, so a first packet late in the transmit window is anchored.
+- An undecided slot computes the remapped CSA #1 channel when the unmapped channel is unused,
+  and a packet on a channel that both algorithms give decides nothing.
+- The peripheral's encrypted LL_PAUSE_ENC_RSP is decrypted.
+- The combiner takes A and B in turn and waits instead of passing a copy alone when its pending
+  list is full, so packets ending together are not recorded twice, and an aligned burst of 37
+  PDUs of 251 bytes is kept whole.
+- A POST_TIME write during the post time moves its end.
+- The ADC register read works at CONTROL[15:8] = 0, COMMAND keeps only its listed bits, and the
+  status synchronizers are fed by flip-flops.
+- An ALIGN TRIM write restarts receiver B's stream with SLIP cause 2 (K1 closed).
+- The hold bound covers every register input that has a setup-hold entry in the timing
+  database, block RAM enables, I/O-cell registers and distributed RAM writes among them.
+
+| Target | Result | Run |
 |--------|--------|-----|
-| Both builds closed again | `make pnr` exit 0 on b7dcf7d: each build meets every clock on the committed seed and on three of the four seeds (full 1, 2, 4; export 1, 2, 3), with the hold bound, both budgets, the routed crossings and the I/O cell check on the committed seed; the second routing reproduced both bitstreams | run 21, runs/pnr/2026-12-23.md |
-| clk_core, 88 MHz | full 97.57 MHz (+10.9%) on the committed seed, 94.83 to 98.88 MHz on the three that met; export 93.89 MHz (+6.7%), 93.89 to 100.78 MHz | run 21 |
-| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | full 158.35, 127.31, 98.71, 192.05 MHz; export 153.33, 126.52, 98.93, 191.42 MHz (committed seed) | run 21 |
-| Shell alone (K15) | every target met on all four seeds: clk_sdram 170.44 to 176.18 MHz against 166.5, clk_host 141.52 to 148.61 MHz against 133 | `python3 flow/shell_alone.py` on 0fe7ef2 |
-| Shell placed again | seed 1 of the free full build taken (every clock met, clk_sdram 153.14 MHz against 128.58 before); seeds 2 and 4 met too; 15,947 shell cells on the same bel in both builds of run 21 | `make shell-place` on 0fe7ef2 |
-| Re-acquisition after an unread connection update (K25, specification Re-acquisition, design review DR-54 to DR-59) | export busy96 1,232 of 1,243 events (99.12%) against 99%, 11 misses printed with their labels, the same as the model's; every record matched | `make full-runs` on 7fcb3cc, runs/full_runs.md |
-| busy48 and busy96, both builds | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) | `make full-runs` on 7fcb3cc |
-| Full top-level list | all 53 cases finished and passed, 9,501 checks, none failed, no known-miss lines left | `make -C tb/top full` on 7fcb3cc, runs/full_runs.md |
-| CI list on the reworked shell and key store | 20 cases, 2,915 checks, none failed; full key_paths, stale_key, counter_search and export link_short passed | tb/top on 746b1a7 |
-| False matches of the new rule | 2,241 schedules applied after 2,000 random updates with no wrong counter; 2 wrong counters in 13,907 attempts with a lost map update, against a bound of one in 256 | tests/test_model_reacquire.py, seed 25 |
-| Units out of context | follower 123.12 / 120.88 MHz (48 slots) and 123.49 / 119.80 (96), combiner 129.55 / 127.67 MHz, every other unit as in release 1.0 or better | `make ooc` on 7fcb3cc |
-| Four-state run | 258 checks, 0 failed | `make fourstate` on 7fcb3cc, runs/fourstate.md |
-| Record rate with CONN_STATS | 98.90 Mb/s offered with 800 CONN_STATS a second (STATS_PERIOD 16, 96 links), no record lost, 2.6 s stall at 95.8% peak fill | tb/rate on 7fcb3cc, runs/rate.md |
-| Gray pointer bits | spread 0.13 to 0.50 ns against 8 to 11.36 ns in run 21; the check fails on a doctored delay, a missing bit or a missing table | flow/crossings.py, doc/handoff.rst |
-| Planted faults | rows 12 and 14 caught by tb/unit/shell_host; rows 17 (combiner), 18 (recovery engine), 19 (key store) and 20 (shell_host) added; 18 of 20 caught, 2 equivalent, no listed miss | CI of 8615b9a, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of 8615b9a in 994 s at a load of about 10: 673 unit checks, 2,915 top-level checks in 20 cases | `.ci/run` |
-| Hand-off | doc/handoff.rst from run 21 with its placement pictures: full 004d9c4b…65baef07cb, export 11510ac6…94ad684ca, both reproduced by a second routing | `make handoff` |
+| Export build closed | `make pnr`: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds; clk_core 95.96 MHz (+9.0%) on the committed seed, 95.96 to 98.67 MHz on the four; the second routing of seed 1 reproduced its bitstream | run 24 on 49c5533, runs/pnr/2026-12-24.md |
+| Full build not closed (K20) | every clock met on seeds 3 and 4 (clk_core 93.76 and 91.87 MHz) but missed on the committed seed 1 (85.77 MHz) and seed 2 (79.92 MHz), on ccm's FIFO fill compare into the follower's drain index; `make pnr` exited 2 | run 24 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 149.88 to 155.96 MHz, clk_host 144.57 to 148.41, clk_ctrl 93.70 to 96.26, clk_rxb 164.72 to 165.62 | run 24 |
+| Hold bound from the timing database | met in every job: full 115,023 endpoints, export 96,776, worst +0.171 ns (DP16KD address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 24, flow/hold.py |
+| Sizes against the estimates (K23) | seed 3: full 62,663 LUT4 and 197 EBR (95% of the device) against 44,900 and 128; export 52,764 and 188 against 43,000 and 130. The combiner's input FIFOs in block RAM (+10 EBR) and the follower's second list read port (+2 / +3 EBR) added 12 and 13 EBR | run 24 |
+| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 133.99 / 134.75 MHz with 14 EBR (4 before), follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96) | `make ooc` on a2bdd7f, runs/ooc/summary.md |
+| Shell placed again | seed 3 of the free full build taken (every clock met, clk_sdram 151.70 MHz); seed 2 missed clk_sdram, seeds 1 and 4 stopped in routing | `make shell-place` on a2bdd7f (extract on seeds 2 and 3), run 23 |
+| Shell alone (K26) | clk_sdram 164.61 and 159.85 MHz against 166.5 on seeds 1 and 2, clk_core 116.14 MHz against 117 on seed 2; missed, from the domain reset registers' nets | `python3 flow/shell_alone.py --seeds 1 2` on a2bdd7f, runs/pnr/2026-12-24.md |
+| Unit testbenches | 704 checks, 0 failed, with new checks for every mended fault of the shell and trigger (each seen failing on 618d26d) | CI of 3a9123f |
+| Top-level testbench, CI list | 27 cases, 4,733 checks, 0 failed; seven new cases (sdram_hold, trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap) each failed on 618d26d | CI of 3a9123f |
+| Four-state run | 258 checks, 0 failed | `make fourstate` on a2bdd7f, runs/fourstate.md |
+| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on a2bdd7f, runs/gate.md |
+| Line coverage | 93.69% of 7,068 lines against 90%, every case passed; record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on a2bdd7f, runs/coverage.md |
+| Planted faults | 18 of 20 caught, 2 equivalent, no listed miss | CI of 3a9123f, runs/checks.md |
+| CI | passed with an empty HOME on a clean clone of 3a9123f in 960 s at a load of about 10, beside P&R; the commits after it change documents, run records and the hand-off generator's seed line | `.ci/run` |
+| Hand-off | doc/handoff.rst from seed 3 of run 24, on which both builds meet every clock: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full ee1da098…3dc16970, export 1834184f…9a013153); no second routing of seed 3 was made | `make handoff` |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
 
 | Item | State |
 |------|-------|
-| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed and reviewed but not in the RTL of main, whose runs above it would change. Its second version (branch statistics) is 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts; EBR within bound; 117.16 to 119.03 MHz out of context, on placements whose worst paths lie in the follower. Its unit testbench passes 171 of 171 at each slot count on its own seeds, and loses packets at 96 slots on two other seeds when a connection's first packets follow its CREATE behind a backlog, which the queue depths of the statistics design do not cover. At the top level the 20 CI cases and new cases for ST-1, ST-3, ST-4 and ST-5 pass with CONN_STATS compared, on the statistics RTL's first version |
-| Seeds that missed in run 21 | full seed 3 (87.02 MHz, demodulator A's multiplier operands) and export seed 4 (87.51 MHz, l2cap's payload valid into the follower) |
-| Line coverage and gate level on the current RTL | not run: the coverage run of 7fcb3cc was stopped, and the gate-level compile of the full build timed out at a load of 22 |
-| Unit sizes (K23) | full 62,395 LUT4 and 185 EBR, export 52,556 and 175 (run 21), above the estimates; doc/unit_sizes.rst is still that of run 19 |
+| Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
+| Full build on the committed seed (K20) | clk_core 85.77 MHz on seed 1 and 79.92 MHz on seed 2 of run 24; registering ccm's ready to the follower is the proposed fix, needing no new shell placement |
+| Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one; a copy of each domain reset for the crossings' synchronous logic is the proposed fix and needs another shell placement |
+| Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
+| Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
+| Full-length runs | busy48, busy96, the gap runs, the rate runs and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated |
+| Unit sizes (K23) | full 62,663 LUT4 and 197 EBR, export 52,764 and 188 (run 24 seed 3), above the estimates; doc/unit_sizes.rst is still that of run 19 |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
+
+The scripts below are outside the build and CI. They ran at the commit given.
+
+| Script | What it does | Commit |
+|--------|--------------|--------|
+| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
+| flow/size_causes.py | per-submodule sizes for the specification's Causes of the Unit Sizes | 45b5a7b |
 
 ## Known issues
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- Each build misses clk_core on one of the four seeds of run 21 (full seed 3 by 1.1%, export
-  seed 4 by 0.6%), on paths that no other job shows (specification K20).
+- The full build misses clk_core on the committed seed of run 24 (85.77 MHz) and on seed 2,
+  on ccm's FIFO fill into the follower's drain index, and meets every clock on seeds 3 and 4;
+  the export build meets every clock on all four seeds (specification K20).
+- The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on both
+  seeds run since resets are asserted on their own clocks (specification K26).
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that
@@ -160,7 +193,18 @@ gives each fault with its consequence.
   35 boundary cells are placed per build in run 19 (specification, Floorplan and Placement
   Reuse).
 - The hold check is a bound: nextpnr-ecp5 reports setup only, and the global clock skew of
-  0.20 ns in flow/hold.py is assumed.
+  0.20 ns in flow/hold.py is assumed. The DELAYF controls, which the database gives no hold
+  time, are counted and not bounded.
+- A domain reset requested while its clock is stopped takes effect when the clock returns, so a
+  bridge or SDRAM controller runs for about two cycles before its reset.
+- More than about five gaps during one long clk_sdram reset fill the 32-word gap-record
+  crossing, and the gap control then waits to send, which delays the gap's end.
+- The combiner keeps an aligned burst of 37 long PDUs only while the follower takes a packet
+  at least every 195 to 231 clocks; its time per packet (about 134 clocks) was counted from its
+  states, not measured. The combiner's 16-bit arrival clocks wrap after 65,536 clocks, so a
+  descriptor held longer behind a stopped follower can be taken for a young one.
+- The ADC serial read at CONTROL[15:8] = 0 leaves the ADC 40 ns from SCLK falling to data,
+  assumed, not checked against a data sheet.
 - The SDRAM, bridge and ADC timing figures marked (a) in the specification are assumed from
   typical parts, and the PLL phase-step behaviour is taken from the port list (K4). The 25 MHz
   oscillator's tolerance of 50 ppm against the sample clock is assumed (K22).
@@ -172,8 +216,8 @@ gives each fault with its consequence.
   RTL and the model can differ when a readable update applies between FETCH and the apply. No
   case covers it.
 - The follower grew by about 1,160 LUT4 with the new re-acquisition rule, twice its estimate.
-- CI took 31 min on the release RTL with P&R and simulations sharing the machine and 19 min
-  at a lower load; its time on an idle machine was not measured.
+- CI took 31 min on the release RTL with P&R and simulations sharing the machine, and 16 to
+  20 min on the current RTL at loads of 10 to 17; its time on an idle machine was not measured.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.
 - The size fixes were compared with the RTL before them by traces of every output or table

@@ -158,8 +158,8 @@ setup     11.65 u_core.u_follower.buffer DOA0 output register DI
 ccm's input FIFO fill, compared from its read pointer, decides whether the follower may drain
 its payload buffer, and the follower's drain index then selects the buffer word, so one clock
 spans ccm's FIFO and the follower's buffer 55 columns apart. The combiner's larger EBR count (14
-against 4) and the follower's two new EBR filled the block RAM columns to 95%, which spreads
-these units further. Registering ccm's ready toward the follower is the fix; it changes the
+against 4) and the follower's two new EBR filled the block RAM columns to 95%, which may spread
+these units further (not measured). Registering ccm's ready toward the follower is the fix; it changes the
 core only and needs no shell placement, and it was not made in this session.
 
 The hand-off (doc/handoff.rst) is written from seed 3, on which both builds meet every clock,
