@@ -162,7 +162,7 @@ gives each fault with its consequence.
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
 | Full-length runs | busy48, busy96, the gap runs, the rate runs and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated |
-| Unit sizes (K23) | full 62,663 LUT4 and 197 EBR, export 52,764 and 188 (run 24 seed 3), above the estimates; doc/unit_sizes.rst is still that of run 19 |
+| Unit sizes (K23) | full 62,663 LUT4 and 197 EBR, export 52,764 and 188 (run 24), above the estimates; doc/unit_sizes.rst from run 24 and the out-of-context runs of a2bdd7f |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 
