@@ -114,10 +114,22 @@ module ccm
   logic              writing_desc;
   logic              writing_pay;
 
+  // The descriptor ready is a flip-flop, so that the follower's drain index
+  // (and the payload buffer address behind it) does not wait on the fill
+  // compare. It is decided from the clock before: a clock that takes a
+  // descriptor, or writes a word, clears it, and with no write the fill can
+  // only fall, so the stale compare is never too generous.
+  logic desc_room;
+
   assign fifo_fill     = fifo_write_ptr - fifo_read_ptr;
-  assign in_desc_ready = !rst && !writing_desc && !writing_pay
-                         && fifo_fill <= (FIFO_AW + 1)'(FIFO_WORDS - DESC_WORDS - PDU_MAX_WORDS);
+  assign in_desc_ready = !rst && desc_room;
   assign in_pay_ready  = !rst && writing_pay;
+
+  always_ff @(posedge clk) begin
+    desc_room <= !(in_desc_valid && in_desc_ready) && !writing_desc && !writing_pay
+                 && fifo_fill <= (FIFO_AW + 1)'(FIFO_WORDS - DESC_WORDS - PDU_MAX_WORDS);
+    if (rst) desc_room <= 1'b0;
+  end
 
   always_comb begin
     fifo_write = 1'b0;

@@ -26,6 +26,9 @@ PKT_RETRANSMIT, PKT_ENCRYPTED, PKT_DECRYPTED, PKT_MIC_FAIL, PKT_CONTROL, PKT_CRE
 SLOTS = 48
 DRAIN_CYCLES = 400_000
 COMBINER_QUEUE = 16
+# ccm's input FIFO admits a descriptor while its fill is at most 2,048 words
+# less the eight descriptor words and the 65 words of a 251-byte PDU
+FIFO_ADMIT_LIMIT = 2048 - 8 - 65
 COUNTERS = {"decrypted": 0x1434, "mic_fail": 0x1438, "searches": 0x1440, "found": 0x1444, "held_full": 0x1448}
 
 # ----------------------------------------------------------------------------
@@ -590,6 +593,7 @@ def run_rtl(name, text, extra):
     if result.returncode != 0 or not os.path.exists(out):
         return None
     packets, ctrls, responses, end, accepted, violations, overlap = [], [], [], None, {}, [], (0, 0)
+    peak = None
     with open(out) as handle:
         for line in handle:
             f = line.split()
@@ -605,6 +609,8 @@ def run_rtl(name, text, extra):
                 responses.append((int(f[1], 16), int(f[2]), int(f[3], 16)))
             elif f[0] == "K":
                 overlap = (int(f[1]), int(f[2]))
+            elif f[0] == "F":
+                peak = int(f[1])
             elif f[0] == "E":
                 end = int(f[1])
             elif f[0] == "I":
@@ -615,11 +621,13 @@ def run_rtl(name, text, extra):
                 violations.append(f"cycle {f[1]}: descriptor of ts {int(f[2], 16)} changed in fields ccm passes on")
             elif f[0] == "V":
                 violations.append(f"cycle {f[1]}: {f[2]} does not match the sequence's state and step")
+            elif f[0] == "Q":
+                violations.append(f"cycle {f[1]}: input FIFO rule broken: {f[2]}")
             elif f[0] == "M":
                 violations.append(f"cycle {f[1]}: {f[2]} word taken by {f[3]} was written in its read clock")
             else:
                 violations.append(f"unparsed output line: {line.strip()}")
-    return packets, ctrls, responses, end, accepted, violations, overlap
+    return packets, ctrls, responses, end, accepted, violations, overlap, peak
 
 
 def ctrl_bytes(data):
@@ -630,9 +638,11 @@ def compare(name, script, outcome):
     misses = []
     if outcome is None:
         return ["simulation failed"]
-    packets, ctrls, responses, end, accepted, violations, overlap = outcome
+    packets, ctrls, responses, end, accepted, violations, overlap, peak = outcome
     if end is None:
         misses.append("no end marker")
+    if peak is None:
+        misses.append("no input FIFO peak line")
     if script.overlap_needed:
         script.note = f"{overlap[0]} clocks of held copy during a release, {overlap[1]} ciphertext clocks waited"
         if 0 in overlap:
@@ -705,9 +715,14 @@ def compare(name, script, outcome):
             at += (len(p.pdu) + 3) // 4 + 1
         taken = [accepted.get(p.ts, 1 << 40) for p in burst]
         waiting = max(sum(a <= t for a in arrival) - sum(k <= t for k in taken) for t in arrival + taken)
-        script.note = f"burst of {len(burst)}, at most {waiting} waiting upstream"
+        script.note = f"burst of {len(burst)}, at most {waiting} waiting upstream, input FIFO peak {peak} words"
         if waiting > COMBINER_QUEUE:
             misses.append(f"burst: {waiting} packets wait upstream, the combiner queues {COMBINER_QUEUE}")
+        # The burst must reach the descriptor admission limit, or the limit
+        # and its registered ready go untested
+        if peak is not None and peak <= FIFO_ADMIT_LIMIT:
+            misses.append(f"burst: input FIFO peak {peak} words never passed the admission limit "
+                          f"{FIFO_ADMIT_LIMIT}")
 
     # Counters read after the drain
     final = {name: [r[2] for r in responses if r[0] == address][-1:] for name, address in COUNTERS.items()}

@@ -127,6 +127,22 @@ module tb_ccm;
       $fwrite(out_file, "V %0d hold_first\n", cycle);
   end
 
+  // The input FIFO takes no word when full, and the registered descriptor
+  // ready admits a descriptor only with room for a whole PDU behind it and
+  // never while a packet is being written
+  longint fifo_peak = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.fifo_fill > fifo_peak) fifo_peak <= dut.fifo_fill;
+    if (!rst && dut.fifo_write && dut.fifo_fill == (dut.FIFO_AW + 1)'(dut.FIFO_WORDS))
+      $fwrite(out_file, "Q %0d fifo_overflow\n", cycle);
+    if (!rst && in_desc_ready && (dut.writing_desc || dut.writing_pay))
+      $fwrite(out_file, "Q %0d desc_ready_while_writing\n", cycle);
+    if (!rst && in_desc_valid && in_desc_ready
+        && dut.fifo_fill > (dut.FIFO_AW + 1)'(dut.FIFO_WORDS - dut.DESC_WORDS - PDU_MAX_WORDS))
+      $fwrite(out_file, "Q %0d desc_without_room\n", cycle);
+  end
+
   // Context writes land a clock after their step, from a shift register; the
   // word written must be the one that the step selects
   logic [31:0] context_expected;
@@ -331,6 +347,7 @@ module tb_ccm;
     end
 
     $fwrite(out_file, "K %0d %0d\n", held_overlap, held_waits);
+    $fwrite(out_file, "F %0d\n", fifo_peak);
     $fwrite(out_file, "E %0d\n", cycle);
     $fclose(out_file);
     $finish;
