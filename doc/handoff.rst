@@ -28,16 +28,16 @@ the place-and-route run given in the following table.
 
 .. table:: Run of the generated tables
 
-   ==============  ===============================================================================
+   ==============  ====================================================================
    Item            Value
-   ==============  ===============================================================================
-   Run             run 24: make pnr with the shell placed again for commit a2bdd7f, commit 49c5533
+   ==============  ====================================================================
+   Run             run 25: make pnr with the shell placement of 49c5533, commit f95a7ff
    Builds          full, export
-   Seed            3, not the committed seed 1
-   Full build      nextpnr exit 0 in 3285 s, setup met, hold met
-   Export build    nextpnr exit 0 in 1696 s, setup met, hold met
-   Second routing  not made
-   ==============  ===============================================================================
+   Seed            1, the committed seed
+   Full build      nextpnr exit 0 in 5953 s, setup met, hold met
+   Export build    nextpnr exit 0 in 2273 s, setup met, hold met
+   Second routing  compared in Rebuilding the Bitstreams
+   ==============  ====================================================================
 
 .. handoff.py end run
 
@@ -273,11 +273,11 @@ one period.
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
    Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   93.76 MHz   +6.5%, +0.70 ns     96.18 MHz    +9.3%, +0.97 ns
+   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   94.35 MHz   +7.2%, +0.76 ns     95.96 MHz    +9.0%, +0.94 ns
    clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   165.62 MHz  +88.2%, +5.32 ns    165.62 MHz   +88.2%, +5.32 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  155.96 MHz  +24.8%, +1.59 ns    152.39 MHz   +21.9%, +1.44 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  147.89 MHz  +47.9%, +3.24 ns    147.82 MHz   +47.8%, +3.23 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   93.70 MHz   +274.8%, +29.33 ns  96.26 MHz    +285.1%, +29.61 ns
+   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  151.77 MHz  +21.4%, +1.41 ns    151.77 MHz   +21.4%, +1.41 ns
+   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  147.82 MHz  +47.8%, +3.23 ns    148.41 MHz   +48.4%, +3.26 ns
+   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   96.01 MHz   +284.0%, +29.58 ns  95.17 MHz    +280.7%, +29.49 ns
    adc_a_dco  pin adc_a_dco                                          88 MHz   703.73 MHz  +699.6%, +9.94 ns   703.73 MHz   +699.6%, +9.94 ns
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
 
@@ -294,7 +294,7 @@ run is given in the following table.
    ======  =========  ===========  ==========  ============  ===========  ======
    Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
    ======  =========  ===========  ==========  ============  ===========  ======
-   full    115023     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   full    115025     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
    export  96776      +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
    ======  =========  ===========  ==========  ============  ===========  ======
 
@@ -361,46 +361,46 @@ either direction.
    ===  ======================  ======================  ========================================  =============  ==========  ============
    No.  From                    To                      Cell and rule                             Bound          Full worst  Export worst
    ===  ======================  ======================  ========================================  =============  ==========  ============
-   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          5.39 ns     5.48 ns
+   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          5.39 ns     5.39 ns
                                                         least 5 core cycles before it is read
-   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  5.39 ns     5.48 ns
+   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  5.39 ns     5.39 ns
         pointer)                                                                                  + delay
-   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           3.88 ns     4.12 ns
+   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           3.98 ns     4.08 ns
                                                         handshake, read pointer Gray
-   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           4.56 ns     4.72 ns
+   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           4.57 ns     4.57 ns
    5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          3.95 ns     3.95 ns
-   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.75 ns     2.61 ns
-   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.75 ns     2.61 ns
+   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.74 ns     2.85 ns
+   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.74 ns     2.85 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       4.01 ns     4.18 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       4.17 ns     4.01 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
-   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           4.56 ns     4.72 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             4.01 ns     4.18 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          4.01 ns     4.18 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             4.01 ns     4.18 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         4.01 ns     4.18 ns
+   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           4.57 ns     4.57 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             4.17 ns     4.01 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          4.17 ns     4.01 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             4.17 ns     4.01 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         4.17 ns     4.01 ns
                                                         stopped for 3 ticks
-   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             4.56 ns     4.72 ns
+   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             4.57 ns     4.57 ns
         adc_a_dco                                       cdc_sync
-   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             4.56 ns     4.72 ns
+   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             4.57 ns     4.57 ns
                                                         then the 3-stage release chain
-   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             4.56 ns     4.72 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             4.01 ns     4.18 ns
-   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          5.39 ns     5.48 ns
+   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             4.57 ns     4.57 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             4.17 ns     4.01 ns
+   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          5.39 ns     5.39 ns
                                                         DIRECTION settles 4 cycles before MOVE
-   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             5.39 ns     5.48 ns
+   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             5.39 ns     5.39 ns
    20   ADC SDIO pin            clk_ctrl                sampled where adc_x_sclk rises, a half    \-             no path     no path
                                                         period after the ADC drives it
-   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             4.56 ns     4.72 ns
+   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             4.57 ns     4.57 ns
         clk_host                                        cdc_sync
-   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             1.13 ns     0.96 ns
+   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.96 ns     0.96 ns
                                                         detector, cdc_sync
    23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path     no path
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
-   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             5.39 ns     5.48 ns
+   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             5.39 ns     5.39 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             4.01 ns     4.18 ns
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             4.17 ns     4.01 ns
    ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
@@ -428,9 +428,9 @@ committed seed of both builds.
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
    Pointer                           Row  Bits  From       To         Bound     Full spread  Full latest  Export spread  Export latest  Result
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
-   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.32 ns      1.19 ns      0.26 ns        1.14 ns        met
+   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.27 ns      1.14 ns      0.27 ns        1.14 ns        met
    core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.08 ns      0.92 ns      0.08 ns        0.92 ns        met
-   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.30 ns      1.35 ns      0.48 ns        1.32 ns        met
+   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.48 ns      1.33 ns      0.37 ns        1.32 ns        met
    host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.41 ns      1.12 ns      0.41 ns        1.12 ns        met
    response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.24 ns      0.94 ns      0.24 ns        0.94 ns        met
    command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.12 ns      0.97 ns      0.12 ns        0.97 ns        met
@@ -450,21 +450,21 @@ following table.
    =========  =========  ========  ===============================  ===========  =================  =============  =================
    From       To         Bound     Rows                             Full routed  Result             Export routed  Result
    =========  =========  ========  ===============================  ===========  =================  =============  =================
-   adc_a_dco  clk_core   \-        22                               1.13 ns      synchronizer only  0.96 ns        synchronizer only
+   adc_a_dco  clk_core   \-        22                               0.96 ns      synchronizer only  0.96 ns        synchronizer only
    adc_a_dco  clk_ctrl   \-        14 15 16                         0.97 ns      synchronizer only  0.97 ns        synchronizer only
    clk_host   clk_sdram  10.00 ns  5                                1.12 ns      met                1.12 ns        met
    clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  0.97 ns      met                0.97 ns        met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.56 ns      met                1.78 ns        met
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.51 ns      met                1.51 ns        met
    clk_rxb    clk_ctrl   \-        14 15 16                         1.19 ns      synchronizer only  1.19 ns        synchronizer only
    clk_sdram  clk_host   10.00 ns  5                                3.95 ns      met                3.95 ns        met
    clk_sdram  clk_core   8.00 ns   3                                0.92 ns      met                0.92 ns        met
-   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  4.56 ns      met                4.72 ns        met
-   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     5.39 ns      met                5.48 ns        met
-   clk_core   clk_sdram  8.00 ns   3                                3.88 ns      met                4.12 ns        met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  4.01 ns      met                4.18 ns        met
-   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  2.75 ns      met                2.61 ns        met
+   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  4.57 ns      met                4.57 ns        met
+   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     5.39 ns      met                5.39 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                3.98 ns      met                4.08 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  4.17 ns      met                4.01 ns        met
+   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  2.74 ns      met                2.85 ns        met
    clk_ctrl   clk_rxb    \-        14 15 16                         0.93 ns      synchronizer only  0.93 ns        synchronizer only
-   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.17 ns      met                3.25 ns        met
+   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.19 ns      met                3.18 ns        met
    clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.56 ns      met                1.58 ns        met
    =========  =========  ========  ===============================  ===========  =================  =============  =================
 
@@ -637,12 +637,12 @@ in the following table.
    =========  ===  ====  ===============  ===============  =============================
    Interface  Dir  Nets  Full             Export           Largest difference
    =========  ===  ====  ===============  ===============  =============================
-   ADC lanes  in   24    1.27 to 5.80 ns  1.27 to 5.80 ns  -0.480 ns (adc_b_data[6] in)
-   ADC lanes  out  24    1.81 to 5.29 ns  1.80 to 5.38 ns  -0.234 ns (adc_a_data[2] out)
-   SDRAM      in   16    3.47 to 4.08 ns  3.36 to 4.04 ns  -0.413 ns (sdram_dq[11] in)
-   SDRAM      out  36    2.18 to 3.09 ns  2.18 to 3.19 ns  -0.379 ns (sdram_a[2] out)
-   bridge     in   24    1.70 to 2.89 ns  1.62 to 2.89 ns  +0.575 ns (ft_data[22] in)
-   bridge     out  40    1.40 to 6.66 ns  1.37 to 6.66 ns  -0.383 ns (ft_data[18] out)
+   ADC lanes  in   24    1.25 to 5.79 ns  1.25 to 5.80 ns  -0.409 ns (adc_b_data[5] in)
+   ADC lanes  out  24    1.80 to 5.29 ns  1.63 to 5.29 ns  +0.316 ns (adc_a_data[1] out)
+   SDRAM      in   16    3.35 to 3.99 ns  3.47 to 4.14 ns  +0.373 ns (sdram_dq[3] in)
+   SDRAM      out  36    2.18 to 3.08 ns  2.19 to 3.08 ns  -0.303 ns (sdram_a[8] out)
+   bridge     in   24    1.72 to 2.93 ns  1.51 to 2.93 ns  -0.544 ns (ft_data[17] in)
+   bridge     out  40    1.51 to 6.66 ns  1.37 to 6.64 ns  -0.414 ns (ft_data[7] out)
    =========  ===  ====  ===============  ===============  =============================
 
 The resources used by each build are given in the following table.
@@ -652,8 +652,8 @@ The resources used by each build are given in the following table.
    =============  ============  ============  =========
    Resource       Full          Export        Available
    =============  ============  ============  =========
-   LUT4           62,663 (75%)  52,764 (63%)  83,640
-   flip-flops     54,328 (65%)  47,586 (57%)  83,640
+   LUT4           62,659 (75%)  52,764 (63%)  83,640
+   flip-flops     54,329 (65%)  47,586 (57%)  83,640
    EBR            197 (95%)     188 (90%)     208
    MULT18         78 (50%)      78 (50%)      156
    I/O pads       124 (34%)     124 (34%)     365
@@ -663,19 +663,19 @@ The resources used by each build are given in the following table.
 
 .. handoff.py end floorplan
 
-The placement pictures of seed 3 of run 24 are shown below.
+The placement pictures of seed 1 of run 25 are shown below.
 They are kept with the place-and-route run record. The shell host side is
 gold and the RF side brown, the channelizers are red and orange, the
 demodulators dark and light blue, the combiner purple, the follower green
 and the other core units grey.
 
-.. figure:: ../runs/pnr/full_run24_seed3.png
+.. figure:: ../runs/pnr/full_run25_seed1.png
 
-   Full build, run 24, seed 3
+   Full build, run 25, seed 1
 
-.. figure:: ../runs/pnr/export_run24_seed3.png
+.. figure:: ../runs/pnr/export_run25_seed1.png
 
-   Export build, run 24, seed 3
+   Export build, run 25, seed 1
 
 Registers and Records
 =====================
@@ -723,8 +723,8 @@ The bitstream of each build and its SHA-256 are given in the following table.
    ======  =========  ================================================================  ==============
    Build   Bytes      SHA-256                                                           Second routing
    ======  =========  ================================================================  ==============
-   full    2,384,371  ee1da098531707475b0b256563b5a7b1d0cbada384ede22584c13cc03dc16970  not made
-   export  2,363,509  1834184f414e8ed81baaa81030dea491acadaede8d8dc2a5df51c7889a013153  not made
+   full    2,384,371  e13892cd1203efe91ab94649f4c31989667b7a64a312d0720873802a41bd3f3e  the same
+   export  2,363,509  e01962fc6bee45265dea4f391223926a014db744e0c1724e861a727aee15f9d3  the same
    ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the

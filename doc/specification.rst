@@ -1658,16 +1658,24 @@ clocks, so the burst reaches ccm over about 4,960 clocks, in which ccm
 decrypts 10 of them at 461 clocks each. At most 27 x 72 = 1,944 words then
 wait in the FIFO's 2,048. The unit testbench's aligned_burst case, in which
 each packet arrives a word a clock, has at most 5 packets waiting upstream
-of ccm.
+of ccm, and the FIFO reaches 2,023 words.
+
+A descriptor is admitted while the FIFO holds at most 1,975 words, which
+leaves room for its eight descriptor words and a 251-byte PDU. The ready
+toward the follower is a flip-flop, because it meets the follower's drain
+index and payload buffer address in the same clock. It is decided from the
+clock before and is low in the clock after a descriptor is taken or a word
+written. Without a write the fill can only fall, so the late compare never
+admits a descriptor without room, and each packet costs one more clock.
 
 The register block CCM (hampsteader-ble Interface Description) counts
 decrypted and failed PDUs, searches and matches, and PDUs refused by a full
 held buffer.
 
-Out of context ccm takes 14,192 LUT4, 25 EBR and no MULT18 against the
-estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 124.21 and
-129.47 MHz on seeds 1 and 2 against the target of 117 MHz (run record ccm,
-out of context, size fixes C3 and C4). The S-boxes and the input FIFO take 14
+Out of context ccm takes 14,095 LUT4, 25 EBR and no MULT18 against the
+estimate of 6,500 LUTs, 10 RAMs and no multipliers, and reaches 133.90 and
+130.63 MHz on seeds 1 and 2 against the target of 117 MHz (run record
+out-of-context timing of the clk_core units, commit f95a7ff). The S-boxes and the input FIFO take 14
 of the 25 EBR, and the packet banks, key store, slot context and held buffer
 the other 11.
 
@@ -2306,15 +2314,11 @@ listed until its fix lands and a test covers it.
          not, and 34 shell cells that nextpnr packs with a core cell (the    between the builds (run 11). Every shell
          register slices' spare registers among them) are placed in each     change needs make shell-place before make
          build.                                                              pnr.
-   K20   In run 24 (commit 49c5533, RTL of a2bdd7f) the export build meets  Open. Both builds are closed on seed 3, from
-         every clock on all four seeds (95.96 to 98.67 MHz), and the full   which the hand-off is written. Registering
-         build on seeds 3 and 4 only (93.76 and 91.87 MHz). Full seeds 1    ccm's ready to the follower takes the fill
-         (the committed seed) and 2 miss clk_core at 85.77 and 79.92 MHz    compare off the drain path, and it needs no
-         on one path: ccm's input FIFO fill compare (fifo_read_ptr,         new shell placement.
-         fifo_pending) into the follower's drain_end and drain_index and
-         its payload buffer register, 3.24 ns of logic and 8.41 ns of
-         routing on seed 1. The same drain handshake limited export seed 4
-         of run 21.
+   K20   In run 24 (commit 49c5533, RTL of a2bdd7f) the full build missed   Closed. ccm's descriptor ready is a flip-flop
+         clk_core on seeds 1 (the committed seed) and 2 at 85.77 and 79.92  (commit f95a7ff), and run 25 meets every clock
+         MHz on one path: ccm's input FIFO fill compare into the            of both builds on all four seeds, the full
+         follower's drain_end and drain_index and its payload buffer        build's clk_core at 93.74 to 97.60 MHz (94.35
+         register, 3.24 ns of logic and 8.41 ns of routing on seed 1.       MHz on the committed seed).
    K22   GAP_END word 5 adds to the base uncertainty a growth of 4.58       Met on both builds (commit 45b5a7b): the
          samples per ms for the oscillator's error of up to 50 ppm (a).     top-level cases gap_1ms, gap_10ms and
          The oscillator's tolerance is assumed. The follower's first        gap_50ms at -50 and +50 ppm keep the true
@@ -2335,12 +2339,12 @@ listed until its fix lands and a test covers it.
          1,222 of 1,243 events (98.31%) in the export build against the     export busy96 follows 1,232 of 1,243 events
          bar of 99%.                                                        (99.12%), with 11 misses printed, and busy48
                                                                             keeps 99.55% (export) and 100% (full).
-   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. In run 24 clk_sdram meets 125 MHz in
-         of commit a2bdd7f misses clk_sdram (164.61 and 159.85 MHz against  every job, at 149.88 MHz or more. A copy of
-         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     the reset for the synchronous users would
-         limiting path starts at rst_sdram or rst_core, a register of the   shorten the net.
-         domain's clock that also drives the crossings' pointer logic,
-         with 4.8 to 6.3 ns of routing on the reset net. Commit 0fe7ef2
+   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. Run 25 meets every clock, but every full
+         of commit a2bdd7f misses clk_sdram (164.61 and 159.85 MHz against  seed and export seed 1 are limited by rst_core
+         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     into core_buffer's write commit (2.35 ns of
+         limiting path starts at rst_sdram or rst_core, a register of the   logic, 8.25 ns of routing, full seed 1). A
+         domain's clock that also drives the crossings' pointer logic,      copy of the reset for the synchronous users
+         with 4.8 to 6.3 ns of routing on the reset net. Commit 0fe7ef2     would shorten the net.
          met every target on four seeds.
    K27   The export build cannot read the central's encrypted               Open. The full build reads the request after
          LL_PAUSE_ENC_REQ, so its direction stays labelled ENCRYPTED after  decryption.
@@ -2474,11 +2478,11 @@ release. They are the next step if a seed misses on a path spread by its
 RAMs. In the release run (run 19) both builds met every clock on all four
 seeds without regions, and no limiting path was spread by a unit's RAMs or
 multipliers. The placement pictures of its committed seed are in the
-place-and-route record of that run.
-Every unit in
-clk_core is also placed and routed alone, out of context, and must reach
-117 MHz there, a third above its 88 MHz clock, because the full device
-takes that margin back.
+place-and-route record of that run. Run 25 (commit f95a7ff) again met every
+clock of both builds on all four seeds, limited by the clk_core reset net
+into the record crossing (K26). Every unit in clk_core is also placed and
+routed alone, out of context, and must reach 117 MHz there, a third above
+its 88 MHz clock, because the full device takes that margin back.
 
 Verification
 ============

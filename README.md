@@ -107,10 +107,10 @@ table. The time of `make results` as a whole was not measured.
 Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made,
 because the per-connection statistics block, whose record and registers are already given in
 doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL of main is that
-of commit a2bdd7f, and its shell placement that of commit 49c5533. Every figure of the first
-table comes from these commits unless its row names another.
+of commit f95a7ff, and its shell placement that of commit 49c5533. Every figure of the first
+table comes from commit f95a7ff unless its row names another.
 
-The RTL of a2bdd7f mends the following faults of the earlier main (618d26d):
+The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
 
 - Records made while clk_sdram is in reset wait in the crossing buffers, and those that do not
   fit are dropped whole, counted and announced by RING_DROP flag 1. They were released at once
@@ -131,25 +131,28 @@ The RTL of a2bdd7f mends the following faults of the earlier main (618d26d):
 - An ALIGN TRIM write restarts receiver B's stream with SLIP cause 2 (K1 closed).
 - The hold bound covers every register input that has a setup-hold entry in the timing
   database, block RAM enables, I/O-cell registers and distributed RAM writes among them.
+- ccm's descriptor ready toward the follower is a flip-flop, which took the full build's
+  limiting path of run 24 off the committed seed (K20 closed).
 
 | Target | Result | Run |
 |--------|--------|-----|
-| Export build closed | `make pnr`: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds; clk_core 95.96 MHz (+9.0%) on the committed seed, 95.96 to 98.67 MHz on the four; the second routing of seed 1 reproduced its bitstream | run 24 on 49c5533, runs/pnr/2026-12-24.md |
-| Full build not closed (K20) | every clock met on seeds 3 and 4 (clk_core 93.76 and 91.87 MHz) but missed on the committed seed 1 (85.77 MHz) and seed 2 (79.92 MHz), on ccm's FIFO fill compare into the follower's drain index; `make pnr` exited 2 | run 24 |
-| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 149.88 to 155.96 MHz, clk_host 144.57 to 148.41, clk_ctrl 93.70 to 96.26, clk_rxb 164.72 to 165.62 | run 24 |
-| Hold bound from the timing database | met in every job: full 115,023 endpoints, export 96,776, worst +0.171 ns (DP16KD address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 24, flow/hold.py |
-| Sizes against the estimates (K23) | seed 3: full 62,663 LUT4 and 197 EBR (95% of the device) against 44,900 and 128; export 52,764 and 188 against 43,000 and 130. The combiner's input FIFOs in block RAM (+10 EBR) and the follower's second list read port (+2 / +3 EBR) added 12 and 13 EBR | run 24 |
-| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 133.99 / 134.75 MHz with 14 EBR (4 before), follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96) | `make ooc` on a2bdd7f, runs/ooc/summary.md |
+| Both builds closed | `make pnr` exit 0: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds of both builds with the committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 25 on f95a7ff, runs/pnr/2026-12-24.md |
+| clk_core, 88 MHz | full 94.35 MHz (+7.2%) on the committed seed, 93.74 to 97.60 MHz on the four; export 95.96 MHz (+9.0%), 95.96 to 98.67 MHz. Every full seed is limited by rst_core into the record crossing's write commit (K26) | run 25 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 151.65 to 152.39 MHz, clk_host 144.74 to 148.41, clk_ctrl 94.68 to 96.26, clk_rxb 164.72 to 165.62 | run 25 |
+| Hold bound from the timing database | met in every job: full 115,025 endpoints, export 96,776, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 25, flow/hold.py |
+| Sizes against the estimates (K23) | full 62,659 LUT4 and 197 EBR (95% of the device) against 44,900 and 128; export 52,764 and 188 against 43,000 and 130. The combiner's input FIFOs in block RAM (+10 EBR) and the follower's second list read port (+2 / +3 EBR) added 12 and 13 EBR after the release | run 25, doc/unit_sizes.rst |
+| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 133.99 / 134.75 MHz with 14 EBR (4 before), follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | `make ooc` on a2bdd7f, ccm on f95a7ff, runs/ooc/summary.md |
 | Shell placed again | seed 3 of the free full build taken (every clock met, clk_sdram 151.70 MHz); seed 2 missed clk_sdram, seeds 1 and 4 stopped in routing | `make shell-place` on a2bdd7f (extract on seeds 2 and 3), run 23 |
 | Shell alone (K26) | clk_sdram 164.61 and 159.85 MHz against 166.5 on seeds 1 and 2, clk_core 116.14 MHz against 117 on seed 2; missed, from the domain reset registers' nets | `python3 flow/shell_alone.py --seeds 1 2` on a2bdd7f, runs/pnr/2026-12-24.md |
-| Unit testbenches | 704 checks, 0 failed, with new checks for every mended fault of the shell and trigger (each seen failing on 618d26d) | CI of 3a9123f |
-| Top-level testbench, CI list | 27 cases, 4,733 checks, 0 failed; seven new cases (sdram_hold, trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap) each failed on 618d26d | CI of 3a9123f |
-| Four-state run | 258 checks, 0 failed | `make fourstate` on a2bdd7f, runs/fourstate.md |
-| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on a2bdd7f, runs/gate.md |
-| Line coverage | 93.69% of 7,068 lines against 90%, every case passed; record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on a2bdd7f, runs/coverage.md |
+| Unit testbenches | 704 checks, 0 failed, with new checks for every mended fault of the shell and trigger (each seen failing on 618d26d), and ccm's input FIFO rules checked every clock | units on f95a7ff |
+| Top-level testbench, CI list | 27 cases, 4,733 checks, 0 failed; seven new cases (sdram_hold, trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap) each failed on 618d26d | `make -C tb/top short` on f95a7ff |
+| Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on f95a7ff, runs/rate.md |
+| Four-state run | 258 checks, 0 failed | `make fourstate` on f95a7ff, runs/fourstate.md |
+| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on f95a7ff, runs/gate.md |
+| Line coverage | 93.69% of 7,072 lines against 90%, every case passed; record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on f95a7ff, runs/coverage.md |
 | Planted faults | 18 of 20 caught, 2 equivalent, no listed miss | CI of 3a9123f, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of 3a9123f in 960 s at a load of about 10, beside P&R; the commits after it change documents, run records and the hand-off generator's seed line | `.ci/run` |
-| Hand-off | doc/handoff.rst from seed 3 of run 24, on which both builds meet every clock: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full ee1da098…3dc16970, export 1834184f…9a013153); no second routing of seed 3 was made | `make handoff` |
+| Hand-off | doc/handoff.rst from the committed seed 1 of run 25: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full e13892cd…41bd3f3e, export e01962fc…ee15f9d3, both reproduced by a second routing) | `make handoff` on run 25 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
@@ -157,12 +160,11 @@ gives each fault with its consequence.
 | Item | State |
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
-| Full build on the committed seed (K20) | clk_core 85.77 MHz on seed 1 and 79.92 MHz on seed 2 of run 24; registering ccm's ready to the follower is the proposed fix, needing no new shell placement |
-| Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one; a copy of each domain reset for the crossings' synchronous logic is the proposed fix and needs another shell placement |
+| Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one, and the same reset net limits clk_core in every full job of run 25; a copy of each domain reset for the crossings' synchronous logic is the proposed fix and needs another shell placement |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
-| Full-length runs | busy48, busy96, the gap runs, the rate runs and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated |
-| Unit sizes (K23) | full 62,663 LUT4 and 197 EBR, export 52,764 and 188 (run 24), above the estimates; doc/unit_sizes.rst from run 24 and the out-of-context runs of a2bdd7f |
+| Full-length runs | busy48, busy96, the gap runs and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated. The rate runs were repeated on f95a7ff |
+| Unit sizes (K23) | full 62,659 LUT4 and 197 EBR, export 52,764 and 188 (run 25), above the estimates; doc/unit_sizes.rst from run 25 and the out-of-context runs of a2bdd7f with ccm of f95a7ff |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 
@@ -177,11 +179,10 @@ The scripts below are outside the build and CI. They ran at the commit given.
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The full build misses clk_core on the committed seed of run 24 (85.77 MHz) and on seed 2,
-  on ccm's FIFO fill into the follower's drain index, and meets every clock on seeds 3 and 4;
-  the export build meets every clock on all four seeds (specification K20).
 - The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on both
-  seeds run since resets are asserted on their own clocks (specification K26).
+  seeds run since resets are asserted on their own clocks, and the clk_core reset's net into
+  the record crossing limits every full seed of run 25 (94.35 MHz on the committed seed)
+  (specification K26).
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that

@@ -221,3 +221,11 @@ cdc_fifo, with its record-keeping read side, and reset_sync and reset_control ar
 record builder rises to 96.6 % (82.7 % in section 7), because sdram_hold fills the crossing
 buffer and drops records whole. record_merge keeps its full-ring paths unreached for the reasons
 of section 5.
+
+## 10 Run on commit f95a7ff
+
+The same cases were run on commit f95a7ff (ccm's registered descriptor ready) from a
+`git archive` copy, 22:03 to 23:41 UTC on 24 December 2026, three at a time beside P&R, the
+rate runs and the gate-level compile (5,893 s). Line coverage is 93.69 % (6,626 of 7,072 lines),
+every case passed, and the run passed its 76 checks. ccm.sv is at 95.7 % (580 of 606 lines),
+and the files under 90 % are those of section 9 with the same counts.

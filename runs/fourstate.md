@@ -13,7 +13,9 @@ the RTL of commit 774183b passed the same 258 checks earlier that evening. On 24
 the RTL of commit a2bdd7f (crossings that keep records over a clk_sdram reset, resets asserted
 on their own clocks, combiner, follower and trigger mends) passed the same 258 checks, 129 on
 each build, from 17:23 to 17:29 UTC (full 341 s, export 287 s, exit 0). The RTL of 2dd7fe9,
-without the registered take signals of shell_host, passed them from 16:32 to 16:36 UTC.
+without the registered take signals of shell_host, passed them from 16:32 to 16:36 UTC. The RTL of
+commit f95a7ff (ccm's registered descriptor ready) passed the same 258 checks from 22:03 to
+22:07 UTC on 24 December 2026 (exit 0).
 
 ## 1. Testbench
 

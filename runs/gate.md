@@ -161,7 +161,7 @@ coverage run and P&R loaded the machine:
 The DP16KD model check passed 6 of 6, and the run ended with 20 passed, 0 failed. `make gate`
 runs the same check on the netlists of `make synth`.
 
-## 5. Run on commit a2bdd7f
+## 8. Run on commit a2bdd7f
 
 `make gate` ran on the netlists of commit a2bdd7f, synthesized from a `git archive` copy by
 `make synth` (17:23 to 17:48 UTC on 24 December 2026), from 17:48 to 19:07 UTC with both builds
@@ -179,3 +179,17 @@ end:
 
 A run on the netlists of 2dd7fe9 was stopped during compilation when the take path of
 shell_host was registered (a2bdd7f).
+
+## 9. Run on commit f95a7ff
+
+`make gate` ran on the netlists of commit f95a7ff (the full build's core synthesized again for
+ccm's registered descriptor ready, the shell and export netlists kept unchanged), from 22:18
+to 23:43 UTC on 24 December 2026 beside P&R, the coverage run and the rate runs. Both builds
+passed their 7 checks and the DP16KD model its 6, with the same control pins known at the end.
+
+```
+   PASS control_known    111110000000000000000011110100101010
+   full: 7 passed, 0 failed
+   export: 7 passed, 0 failed
+20 passed, 0 failed
+```

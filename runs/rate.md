@@ -199,3 +199,21 @@ record budget of 100 Mb/s. The wall times were 916 s and 2,681 s.
     rate runs passed
 
 The shell of commit 0fe7ef2 (register slices ahead of the merge) was not run here.
+
+## 11. Run on commit f95a7ff
+
+`make rate-runs` was run from a `git archive` copy of commit f95a7ff, whose shell is that of
+a2bdd7f (crossings that keep whole records over a clk_sdram reset, the take registered before
+the crossings), from 22:11 to 23:06 UTC on 24 December 2026, beside place-and-route, the
+coverage run and the gate-level compile. Both runs passed with the figures of section 10. The
+wall times were 1,134 s and 3,262 s.
+
+    FIGURE records offered              133607
+    FIGURE records received             133607
+    FIGURE offered rate                 98.902 Mb/s
+    FIGURE peak fill in stall          8035487 words, 95.8 % of the ring
+    FIGURE catch-up time               265.670 ms
+    PASS no record lost (0 lost, next index 131312)
+    PASS SDRAM model: 0 errors in 854394137 checks
+    PASS bridge model: 0 errors in 322351869 checks
+    rate runs passed

@@ -62,3 +62,16 @@ slots on seed 2 has the least margin (117.91 MHz, 0.8% above the target). The co
 FIFOs moved to block RAM (front.md). The follower's EBR grew by one with the re-acquisition
 rule of 7fcb3cc and by 2 (48 slots) and 3 (96 slots) with the second read port of its
 used-channel lists. ccm's RTL changed after the release only in the key store's write decode (746b1a7).
+
+## Commit f95a7ff
+
+`python3 flow/ooc.py ccm --out-dir build/ooc_k20 --seeds 1 2 --jobs 2` ran on the working tree
+of f95a7ff before its commit, at 21:48 UTC on 24 December 2026, beside the unit and top-level
+testbenches. Only ccm changed against a2bdd7f, where its descriptor ready toward the follower
+became a flip-flop (K20).
+
+| Unit | Seed 1 (a2bdd7f) | Seed 2 (a2bdd7f) | LUT4 (a2bdd7f)  | FF (a2bdd7f)    | EBR (a2bdd7f) |
+|------|------------------|------------------|-----------------|-----------------|---------------|
+| ccm  | 133.90 (121.37)  | 130.63 (123.62)  | 14,095 (14,101) | 9,358 (9,357)   | 25 (25)       |
+
+The other units were not run again, because their RTL is that of a2bdd7f.

@@ -171,3 +171,52 @@ export_run24_seed3.png.
 |-----|---------|-----------------|----------------------|-------------------|----------------------|-----------------|-------------------|
 | 21  | b7dcf7d | 1, 2, 4         | 87.02 to 98.88 MHz   | 1, 2, 3           | 87.51 to 100.78 MHz  | 62,395 / 185    | 52,556 / 175      |
 | 24  | 49c5533 | 3, 4            | 79.92 to 93.76 MHz   | 1, 2, 3, 4        | 95.96 to 98.67 MHz   | 62,663 / 197    | 52,764 / 188      |
+
+## Run 25, commit f95a7ff, both builds closed
+
+Commit f95a7ff makes ccm's descriptor ready toward the follower a flip-flop (K20). It changes
+the core only, so `make pnr JOBS=10` ran with the shell placement of 49c5533 on a `git archive`
+copy, synthesis from 21:58 and place-and-route from 22:13 to 23:55 UTC, beside the coverage
+run, the rate runs, the gate-level compile and, from 23:25, a free shell placement. The export
+netlist came out the same as in run 24, and so did its results. `make pnr` exited 0: every
+clock, the hold bound, both budgets, the routed crossings and the I/O cell check were met on
+all four seeds of both builds, and the second routing of seed 1 reproduced both bitstreams.
+
+| Seed | Full clk_core | Full clk_sdram | Export clk_core | Export clk_sdram | Full time |
+|------|---------------|----------------|-----------------|------------------|-----------|
+| 1    | 94.35 MHz     | 151.77 MHz     | 95.96 MHz       | 151.77 MHz       | 5,953 s   |
+| 2    | 93.74 MHz     | 152.39 MHz     | 96.55 MHz       | 151.93 MHz       | 5,291 s   |
+| 3    | 95.00 MHz     | 151.68 MHz     | 96.18 MHz       | 152.39 MHz       | 5,427 s   |
+| 4    | 97.60 MHz     | 151.65 MHz     | 98.67 MHz       | 152.04 MHz       | 5,156 s   |
+
+```
+== full seed 1: exit 0, 5953 s, timing met, bitstream True
+clk_core                                                        88.00 MHz    94.35 MHz met
+hold: 115025 endpoints, worst bound +0.171 ns at u_core.g_ccm.u_ccm.context_mem.0.2.ADA6
+io_check: 80 SDRAM and bridge port bits, 77 in IOLOGIC, 3 constant or never read, 0 errors
+== full seed 1 again: exit 0, 6056 s, bitstream the same
+== export seed 1 again: exit 0, 2254 s, bitstream the same
+```
+
+The path of K20 is gone. Every full seed and export seed 1 are now limited by the same path,
+from the domain reset rst_core into core_buffer's write commit carry in the shell:
+
+```
+clk-to-q  0.40  u_shell.rst_core
+          ...   core_buffer.write, wr_commit logic and carry
+setup     10.60 core_buffer.wr_data ... TRELLIS_FF.DI
+          2.35 ns logic, 8.25 ns routing (full seed 1); 2.38 / 8.04 ns (export seed 1)
+```
+
+This is the path of K26 in the pin harness. The full build has 6.5 to 10.9% of margin over
+88 MHz (94.35 MHz on the committed seed), the export build 9.0 to 12.1%. Clock rates of the
+other domains: clk_sdram 151.65 to 152.39 MHz, clk_host 144.74 to 148.41, clk_ctrl 94.68 to
+96.26, clk_rxb 164.72 to 165.62. The full build takes 62,659 LUT4, 54,329 flip-flops and
+197 EBR, the export build 52,764, 47,586 and 188. The placement pictures of seed 1 are
+full_run25_seed1.png and export_run25_seed1.png, and doc/handoff.rst is written from seed 1
+by `make handoff`'s command with `--seed 1 --commit f95a7ff`.
+
+| Run | Commit  | Full: seeds met | Full clk_core      | Export: seeds met | Export clk_core     | Full LUT4 / EBR | Export LUT4 / EBR |
+|-----|---------|-----------------|--------------------|-------------------|---------------------|-----------------|-------------------|
+| 24  | 49c5533 | 3, 4            | 79.92 to 93.76 MHz | 1, 2, 3, 4        | 95.96 to 98.67 MHz  | 62,663 / 197    | 52,764 / 188      |
+| 25  | f95a7ff | 1, 2, 3, 4      | 93.74 to 97.60 MHz | 1, 2, 3, 4        | 95.96 to 98.67 MHz  | 62,659 / 197    | 52,764 / 188      |
