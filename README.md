@@ -147,11 +147,12 @@ The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
 | Unit testbenches | 704 checks, 0 failed, with new checks for every mended fault of the shell and trigger (each seen failing on 618d26d), and ccm's input FIFO rules checked every clock | units on f95a7ff |
 | Top-level testbench, CI list | 27 cases, 4,733 checks, 0 failed; seven new cases (sdram_hold, trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap) each failed on 618d26d | `make -C tb/top short` on f95a7ff |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on f95a7ff, runs/rate.md |
+| Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,596 checks, 0 failed | `make gap` on f95a7ff, runs/gap.md |
 | Four-state run | 258 checks, 0 failed | `make fourstate` on f95a7ff, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on f95a7ff, runs/gate.md |
 | Line coverage | 93.69% of 7,072 lines against 90%, every case passed; record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on f95a7ff, runs/coverage.md |
 | Planted faults | 18 of 20 caught, 2 equivalent, no listed miss | CI of 3a9123f, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of 3a9123f in 960 s at a load of about 10, beside P&R; the commits after it change documents, run records and the hand-off generator's seed line | `.ci/run` |
+| CI | passed with an empty HOME on a clean clone of af22099 in 1,538 s at a load of 15 to 19, beside a shell placement, the full-length runs and a coverage run; 960 s on 3a9123f at a load of about 10 | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 25: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full e13892cd…41bd3f3e, export e01962fc…ee15f9d3, both reproduced by a second routing) | `make handoff` on run 25 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
@@ -163,7 +164,7 @@ gives each fault with its consequence.
 | Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one, and the same reset net limits clk_core in every full job of run 25; a copy of each domain reset for the crossings' synchronous logic is the proposed fix and needs another shell placement |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
-| Full-length runs | busy48, busy96, the gap runs and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated. The rate runs were repeated on f95a7ff |
+| Full-length runs | busy48, busy96 and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated. The rate and gap runs were repeated on f95a7ff |
 | Unit sizes (K23) | full 62,659 LUT4 and 197 EBR, export 52,764 and 188 (run 25), above the estimates; doc/unit_sizes.rst from run 25 and the out-of-context runs of a2bdd7f with ccm of f95a7ff |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |

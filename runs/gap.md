@@ -53,3 +53,22 @@ export build on 0116499.
 
 The connection was followed after every gap, with every record matched and none in the optional
 window. The largest true error, 221 samples at 50 ms, uses 95% of word 5.
+
+## 3. Both builds on commit f95a7ff
+
+`make gap` ran the twelve cases on commit f95a7ff from a `git archive` copy, 23:53 UTC on 24
+December 2026 to 00:24 UTC on 25 December, beside P&R, the coverage run and the full-length
+runs. Every case passed, 1,596 checks in all. Each case holds two checks more than in
+section 2 (136 and 127), and both builds gave the errors and bounds of section 2.
+
+| Case              | Full checks   | Export checks | True error   | Word 5      |
+|-------------------|---------------|---------------|--------------|-------------|
+| gap_1ms_minus50   | 136, 0 failed | 136, 0 failed | 0 samples    | 35 samples  |
+| gap_1ms_plus50    | 136, 0 failed | 136, 0 failed | 10 samples   | 35 samples  |
+| gap_10ms_minus50  | 136, 0 failed | 136, 0 failed | -40 samples  | 76 samples  |
+| gap_10ms_plus50   | 136, 0 failed | 136, 0 failed | 50 samples   | 76 samples  |
+| gap_50ms_minus50  | 127, 0 failed | 127, 0 failed | -221 samples | 233 samples |
+| gap_50ms_plus50   | 127, 0 failed | 127, 0 failed | 219 samples  | 233 samples |
+
+The connection was followed after every gap, every record matched and none was in the optional
+window.
