@@ -85,6 +85,7 @@ The following table gives each target of the product with its result.
 | busy96 | export 1,222 of 1,243 (98.31%), under the 99% bar (K25, see below); full 715 of 718 (99.58%) of the connections that held a slot, 49 requests refused with TABLE_FULL as in the model, all 273 advertising records present; every record matched | `make full-runs` on 45b5a7b |
 | Record rate and host stall | 98.99 Mb/s through the full 32 MB ring and the bridge with no record lost; a 2.6 s host stall at 95.9% peak fill with no loss, caught up in 266 ms | `make rate-runs` on 45b5a7b, runs/rate.md |
 | Timestamps of A and B within one sample | B delayed by 4.2, 29.65 and 57.4 ns: B - A is 0 samples after the trim and after each realignment (ts_delays, 151 checks) | CI top-level cases on 45b5a7b |
+| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched and every miss printed with its label, the same as the model's | `make full-runs` on f95a7ff, runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples at 50 ms) lies inside GAP_END word 5 (35, 76 and 233 samples), and the connection is followed after each gap; 1,572 checks, 0 failed | `make gap` on 45b5a7b, runs/gap.md |
 | Every domain's reset alone | reset_core, reset_rxb, reset_sdram, reset_host and resets in CI on both builds, with an access in the first cycle after each reset and no port taking a transfer in reset; one check of two cases is the known miss K24 | CI on 45b5a7b |
 | Shell placement reused | 15,372 shell cells on the same bel in both builds, none moved, 35 placed by each run | run 19 |
@@ -147,6 +148,7 @@ The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
 | Unit testbenches | 704 checks, 0 failed, with new checks for every mended fault of the shell and trigger (each seen failing on 618d26d), and ccm's input FIFO rules checked every clock | units on f95a7ff |
 | Top-level testbench, CI list | 27 cases, 4,733 checks, 0 failed; seven new cases (sdram_hold, trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap) each failed on 618d26d | `make -C tb/top short` on f95a7ff |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on f95a7ff, runs/rate.md |
+| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched and every miss printed with its label, the same as the model's | `make full-runs` on f95a7ff, runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,596 checks, 0 failed | `make gap` on f95a7ff, runs/gap.md |
 | Four-state run | 258 checks, 0 failed | `make fourstate` on f95a7ff, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on f95a7ff, runs/gate.md |
@@ -164,7 +166,7 @@ gives each fault with its consequence.
 | Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one, and the same reset net limits clk_core in every full job of run 25; a copy of each domain reset for the crossings' synchronous logic is the proposed fix and needs another shell placement |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
-| Full-length runs | busy48, busy96 and the full top-level list were last run on 7fcb3cc (release 1.0 table and runs/full_runs.md); the RTL has changed since and they were not repeated. The rate and gap runs were repeated on f95a7ff |
+| Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the gap and the rate runs ran on f95a7ff |
 | Unit sizes (K23) | full 62,659 LUT4 and 197 EBR, export 52,764 and 188 (run 25), above the estimates; doc/unit_sizes.rst from run 25 and the out-of-context runs of a2bdd7f with ccm of f95a7ff |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |

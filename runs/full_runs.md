@@ -610,6 +610,33 @@ connections 56, 63 and 84, and their packets carry a wrong counter (printed afte
 for example counter 15 for event 14), so each is counted as a miss. The figures are those of the top-level run on the follower RTL before the timing
 edits of 7fcb3cc, so those edits changed no result.
 
+## busy48 and busy96 on commit f95a7ff
+
+`make full-runs` ran from a `git archive` copy of commit f95a7ff (the thirteen mends of the
+shell, combiner, follower and trigger, and ccm's registered descriptor ready) from 23:42 UTC
+on 24 December to 01:30 UTC on 25 December 2026, beside place-and-route, a shell placement, the
+coverage and gap runs and CI, at a load of 15 to 20. All four cases passed every check, and
+every share is the one of 7fcb3cc.
+
+| Build  | Case   | Simulation and reference | Checks passed / failed | Optional window | Events followed | Share    | Bar |
+|--------|--------|--------------------------|------------------------|-----------------|-----------------|----------|-----|
+| full   | busy48 | 6,081 s                  | 5,148 / 0              | 1 of 4,625      | 731 of 731      | 100.00 % | met |
+| export | busy48 | 5,990 s                  | 4,307 / 0              | 1 of 4,197      | 671 of 674      | 99.55 %  | met |
+| full   | busy96 | 6,121 s                  | 5,710 / 0              | 0 of 4,764      | 717 of 718      | 99.86 %  | met |
+| export | busy96 | 5,999 s                  | 7,844 / 0              | 0 of 7,734      | 1,232 of 1,243  | 99.12 %  | met |
+
+```
+busy96: 1232 of 1243 connection events of the connections that held a slot at or above 15 dB followed, 99.12% against 99%, met
+  slots: connections that held a slot, requests refused with TABLE_FULL cause 0 and cause 1: 76, 1 and 0 (model 76, 1 and 0), as recorded behind the capture gate
+  11 missed events:
+```
+
+The misses are the eleven of 7fcb3cc in export busy96, the three of export busy48 and the one
+of full busy96, each with the same label in the image and the model. The check counts are 7 to
+28 lower than on 7fcb3cc in each case and the record counts in the compare 9 to 30 lower. The
+cause of these differences was not looked into. The full top-level list was not run on
+f95a7ff.
+
 ## Full top-level list on commit 7fcb3cc
 
 `make -C tb/top full JOBS=4` ran the whole list from a `git archive` copy of commit 7fcb3cc
