@@ -2339,13 +2339,14 @@ listed until its fix lands and a test covers it.
          1,222 of 1,243 events (98.31%) in the export build against the     export busy96 follows 1,232 of 1,243 events
          bar of 99%.                                                        (99.12%), with 11 misses printed, and busy48
                                                                             keeps 99.55% (export) and 100% (full).
-   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. Run 25 meets every clock, but every full
-         of commit a2bdd7f misses clk_sdram (164.61 and 159.85 MHz against  seed and export seed 1 are limited by rst_core
-         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     into core_buffer's write commit (2.35 ns of
-         limiting path starts at rst_sdram or rst_core, a register of the   logic, 8.25 ns of routing, full seed 1). A
-         domain's clock that also drives the crossings' pointer logic,      copy of the reset for the synchronous users
-         with 4.8 to 6.3 ns of routing on the reset net. Commit 0fe7ef2     would shorten the net.
-         met every target on four seeds.
+   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. Copies of the two resets for the record
+         of commit a2bdd7f misses clk_sdram (164.61 and 159.85 MHz against  path and no reset term on the ring's in_ready
+         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     (runs/patches/reset_copies.patch) meet every
+         limiting path starts at rst_sdram or rst_core, a register of the   target in the harness (clk_sdram 177.21 and
+         domain's clock that also drives the crossings' pointer logic,      173.64 MHz), but with the shell placed again
+         with 4.8 to 6.3 ns of routing on the reset net. In run 25 the      (run 26) the full build missed clk_core on the
+         same net limits every full seed (2.35 ns of logic, 8.25 ns of      committed seed (run 27, 83.26 MHz, in the
+         routing, full seed 1).                                             follower), so the patch is not applied.
    K27   The export build cannot read the central's encrypted               Open. The full build reads the request after
          LL_PAUSE_ENC_REQ, so its direction stays labelled ENCRYPTED after  decryption.
          the pause and the link never returns to plaintext.

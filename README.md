@@ -163,7 +163,7 @@ gives each fault with its consequence.
 | Item | State |
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
-| Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one, and the same reset net limits clk_core in every full job of run 25; a copy of each domain reset for the crossings' synchronous logic is the proposed fix and needs another shell placement |
+| Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one, and the same reset net limits clk_core in every full job of run 25. Reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) meet every harness target, but with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27, 83.26 MHz, a follower path), so they are not in the RTL |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
 | Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the gap and the rate runs ran on f95a7ff |
@@ -171,12 +171,13 @@ gives each fault with its consequence.
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 
-The scripts below are outside the build and CI. They ran at the commit given.
+The scripts and patches below are outside the build and CI. They ran at the commit given.
 
 | Script | What it does | Commit |
 |--------|--------------|--------|
 | flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
 | flow/size_causes.py | per-submodule sizes for the specification's Causes of the Unit Sizes | 45b5a7b |
+| runs/patches/reset_copies.patch | reset copies for the record path (K26), with its test; applied by `git apply`, then `make shell-place` and `make pnr` | f95a7ff (runs 26 and 27); applies to 644cc3c |
 
 ## Known issues
 
@@ -185,7 +186,8 @@ The scripts below are outside the build and CI. They ran at the commit given.
 - The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on both
   seeds run since resets are asserted on their own clocks, and the clk_core reset's net into
   the record crossing limits every full seed of run 25 (94.35 MHz on the committed seed)
-  (specification K26).
+  (specification K26). The patch with reset copies meets the harness targets, but its layout
+  (runs 26 and 27) did not close the full build on the committed seed.
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that

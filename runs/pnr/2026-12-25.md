@@ -1,0 +1,99 @@
+# Place and Route, 25 December 2026
+
+## Shell alone with copies of the domain resets
+
+Run 25 left the clk_core reset's net into the record crossing as the limiting path of every
+full seed, the path that also misses the shell's targets in its pin harness (K26). The change
+is kept as runs/patches/reset_copies.patch, which applies to commit 644cc3c with `git apply`
+and is not in the RTL of main (run 27 below). The last stage of the clk_core and clk_sdram
+release chains in reset_sync is built once per user group, each copy a kept flip-flop with the domain reset's own next state, so that every copy
+asserts and releases in the same clock. The record builder, the core crossing, the read sides
+of both record crossings, their register slices and the merge take the copies
+(rst_core_records, rst_sdram_records), and every other register keeps the domain reset. A
+`(* keep *)` on one two-bit register was not enough, because synthesis merged the bits, so each
+copy is a one-bit register in its own generate block. tests/test_reset_copies.py synthesizes
+the shell (in the patch) and fails when a copy is missing, is merged into the domain reset or has other
+inputs. It failed on the shell of f95a7ff (no copies) and on the form with one two-bit
+register, and passes on the new one.
+
+`python3 flow/shell_alone.py --seeds 1 2 --jobs 2` gave the following figures (MHz against
+the targets a third above each clock).
+
+| Run                     | Seed | clk_core (117) | clk_sdram (166.5) | clk_host (133) | clk_ctrl (33.3) |
+|-------------------------|------|----------------|-------------------|----------------|-----------------|
+| f95a7ff                 | 1    | 125.19         | 164.61, missed    | 149.08         | 112.44          |
+| f95a7ff                 | 2    | 116.14, missed | 159.85, missed    | 142.27         | 122.68          |
+| copies only             | 1    | 123.93         | 177.24            | 141.88         | 106.32          |
+| copies only             | 2    | 123.08         | 165.15, missed    | 142.80         | 122.85          |
+| copies, ring in_ready   | 1    | 120.96         | 177.21            | 143.10         | 108.21          |
+| copies, ring in_ready   | 2    | 132.77         | 173.64            | 146.61         | 112.63          |
+
+The run of f95a7ff repeated the figures and paths of a2bdd7f exactly. With the copies alone,
+seed 2 still missed clk_sdram on rst_sdram through the ring's in_ready into the merge (5 cells,
+1.3 ns of logic, 4.76 ns of routing). in_ready had a reset term that the ring's stage_room
+already carries, because the reset clears stage_room at once and holds it low until the edge
+after its release, so the term was removed. No limiting path then starts at a reset register:
+clk_sdram ends in the merge's saturating drop counters (2.18 to 2.29 ns of logic, 3.47 ns of
+routing), clk_core in the core register bridge into the deskew write decode, and clk_host in
+the bridge's data and byte-enable pins. Units (shell_host 118, shell_rf 120), lint (136 and
+129 style warnings as before) and the top-level short list (27 cases, 4,733 checks, the SDRAM
+check 6) passed on the change, and four-state 258 of 258.
+
+## Run 26, shell placement with the reset copies
+
+`make shell-place JOBS=4` ran on a `git archive` copy of f95a7ff with the reset copies, from
+23:25 UTC on 24 December (synthesis) to 00:54 UTC on 25 December, beside run 25, the coverage,
+gap and full-length runs and CI, at a load of 12 to 20. flow/shell_place.py took seed 1, the
+lowest that met every clock, and wrote 16,004 shell cells with 34 left free. The hold bound
+(+0.171 ns) held on every seed.
+
+| Seed | clk_core   | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result              |
+|------|------------|------------|------------|------------|---------|---------------------|
+| 1    | 98.29 MHz  | 141.38 MHz | 141.16 MHz | 97.01 MHz  | 4,134 s | every clock met     |
+| 2    | 99.81 MHz  | 115.15 MHz | 153.02 MHz | 106.91 MHz | 4,084 s | clk_sdram missed    |
+| 3    | 94.22 MHz  | 156.57 MHz | 147.34 MHz | 106.55 MHz | 3,728 s | every clock met     |
+| 4    | 105.35 MHz | 162.71 MHz | 155.33 MHz | 105.98 MHz | 4,910 s | every clock met     |
+
+Seed 2 missed clk_sdram on the ring's stage_waiting_next carry (1.63 ns of logic, 7.06 ns of
+routing), the path of seed 2 in run 23. On seed 1 clk_core ends at core_buffer's memory input
+from its write enable register (1.83 ns of logic, 8.34 ns of routing), and clk_sdram in the
+merge's drop counter carry (2.14 and 4.93 ns). No limiting path starts at a reset register.
+
+## Run 27, both builds with the shell placement of run 26, full not closed
+
+`make pnr JOBS=10` ran on the same copy with the shell placement of run 26, from 01:01 to
+02:42 UTC, beside the gate-level compile of the same netlists and the coverage run. The export
+build met every clock on all four seeds. The full build missed clk_core on the committed seed
+1 and met it on seeds 3 and 4 with less margin than in run 25. Seed 2 was still routing (23,668
+wires overused at 4,584 s) when the result of seed 1 had decided the run, and the run was
+stopped with the gate-level compile, so the hold, budget, crossing and I/O cell checks and the
+second routing were not made.
+
+| Seed | Full clk_core      | Full clk_sdram | Export clk_core | Export clk_sdram |
+|------|--------------------|----------------|-----------------|------------------|
+| 1    | 83.26 MHz, missed  | 144.01 MHz     | 98.74 MHz       | 143.31 MHz       |
+| 2    | stopped            | \-             | 97.73 MHz       | 146.95 MHz       |
+| 3    | 89.81 MHz          | 142.11 MHz     | 92.56 MHz       | 147.51 MHz       |
+| 4    | 90.78 MHz          | 147.30 MHz     | 95.71 MHz       | 144.22 MHz       |
+
+```
+clk-to-q  0.40  u_core.u_follower.control_frozen
+          ...   resume_candidate, issue_full, hit_valid, request_taken (5 LUTs)
+setup     12.01 u_core.u_follower.s[0] LSR
+          1.58 ns logic, 10.43 ns routing (full seed 1)
+```
+
+The reset copies did what they were for. No limiting path of a full seed starts at a domain
+reset, and export seed 1 gains 2.8 MHz (98.74 against 95.96 in run 25), limited by the
+clk_core copy into core_buffer's write data (2.46 ns of logic, 7.67 ns of routing). The full
+build's committed seed is now limited in the core. The follower's packet path takes its
+frozen-control decision to the pipeline register's reset input across 10.43 ns of routing, and
+seeds 3 and 4 end in the combiner's peek register and ccm's search state, 8.0 to 9.2 ns of
+routing each. The new shell placement moves the core's logic, and with 197 of 208 EBR taken
+the follower and ccm spread over the block RAM columns. The RTL and constraints of main stay
+those of run 25 (f95a7ff and the shell placement of 49c5533). The four-state run (258 checks)
+and the coverage run (93.70 % of 7,076 lines, every case passed) passed on the patched RTL, and
+CI passed on a clone of af22099 with the patch, the new test and the shell placement of run 26
+applied (1,710 s).
+
+The placement picture of full seed 1 is full_run27_seed1.png.
