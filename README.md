@@ -154,7 +154,7 @@ The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on f95a7ff, runs/gate.md |
 | Line coverage | 93.69% of 7,072 lines against 90%, every case passed; record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on f95a7ff, runs/coverage.md |
 | Planted faults | 18 of 20 caught, 2 equivalent, no listed miss | CI of 3a9123f, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of af22099 in 1,538 s at a load of 15 to 19, beside a shell placement, the full-length runs and a coverage run; 960 s on 3a9123f at a load of about 10 | `.ci/run` |
+| CI | passed with an empty HOME on a clean clone of c8b99e1 in 936 s with little else running, and of af22099 in 1,538 s at a load of 15 to 19 beside a shell placement, the full-length runs and a coverage run; the commit after c8b99e1 changes README lines on CI only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 25: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full e13892cd…41bd3f3e, export e01962fc…ee15f9d3, both reproduced by a second routing) | `make handoff` on run 25 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
@@ -222,8 +222,8 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   RTL and the model can differ when a readable update applies between FETCH and the apply. No
   case covers it.
 - The follower grew by about 1,160 LUT4 with the new re-acquisition rule, twice its estimate.
-- CI took 31 min on the release RTL with P&R and simulations sharing the machine, and 16 to
-  20 min on the current RTL at loads of 10 to 17; its time on an idle machine was not measured.
+- CI took 31 min on the release RTL with P&R and simulations sharing the machine, 16 to 26 min
+  on the current RTL at loads of 10 to 19, and 15.6 min on c8b99e1 with little else running.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.
 - The size fixes were compared with the RTL before them by traces of every output or table
