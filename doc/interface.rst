@@ -518,7 +518,7 @@ registers are listed in the following table.
    ======  ============  =====  ======  =====  ==========================================================
    Addr    Register      Bits   Access  Reset  Description
    ======  ============  =====  ======  =====  ==========================================================
-   0x1200  WINDOW        9:0    RW      256    clk_core cycles a copy waits for its partner (0 gives 1023)
+   0x1200  WINDOW        9:0    RW      256    clk_core cycles a copy waits for its partner (0 gives 1024)
    0x1204  MATCHED       31:0   RC      0      Packets combined from two copies
    0x1208  SINGLES       31:0   RC      0      Packets passed with one copy
    0x120C  QUEUE_DROPS   31:0   RC      0      Packets not admitted within 5,120 clocks of their arrival

@@ -181,19 +181,18 @@ issue slots.
 Diversity combiner
 ~~~~~~~~~~~~~~~~~~
 
-The combiner takes 14 EBR, 3.5 times the estimate. Four hold the payload
-FIFO (2,048 x 33, 92% of the bits), and five each hold an input FIFO of 64
+The combiner takes 18 EBR, 4.5 times the estimate. Four hold the payload
+FIFO (2,048 x 33, 92% of the bits), five each hold an input FIFO of 64
 records of 176 bits (the 160-bit reception record and its 16-bit arrival
-clock). The input FIFOs' registered heads and spares take 704 flip-flops.
-The LUTs go to the reception record: one 8-entry pending store for both
-sides at 50% of its distributed RAMs (160 LUT4eq, size fix B2), the 16-entry
-output queue (180 LUT4eq) and 640 flip-flops of input registers across the
-die. The pending copies' keys take 496 flip-flops, because all eight are
-compared with each arrival in one clock. Since B2 the kept copy is a 2:1
-choice between the pending read and the arriving record. Out of context the
-combiner takes 3,566 LUT4, 3,589 flip-flops and 14 EBR and reaches 133.99
-and 134.75 MHz on seeds 1 and 2 (run record Demodulator, address table and
-combiner, out of context).
+clock), and four hold the pending copies, one per bin and side (88 of 143
+bits). The input FIFOs' registered heads and spares take 704 flip-flops.
+The fields that the take, the copy choice and the admission read at once
+(key, rank, arrival and insert clocks) sit in distributed RAM, 48 deep per
+side, about 230 RAM blocks of 16 x 4 with their read multiplexers. The
+16-entry output queue takes 180 LUT4eq and the input registers across the
+die 640 flip-flops. Out of context the combiner takes 4,826 LUT4, 2,939
+flip-flops and 18 EBR and reaches 131.10 and 137.82 MHz on seeds 1 and 2
+(run record Combiner with one pending copy per bin).
 
 Fixes that keep every function
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -932,26 +931,32 @@ one item at a time in this order: expiry of a pending A copy, expiry of a
 pending B copy, the head of an input. When both inputs hold descriptors, the
 heads are taken from A and B in turn. Taking an input costs three clocks. Two
 descriptors are copies when they have the same bin, access address and length
-and their sync timestamps differ by at most 88 samples. An arriving descriptor
-that matches a pending copy of the other side is combined at once. Otherwise
-it enters its side's pending list (4 entries) and is passed on alone WINDOW
-clocks later. A pending copy whose WINDOW has passed is not expired while the
-other input holds descriptors, because its partner can be among them.
+and their sync timestamps differ by at most 88 samples.
 
-A head that matches nothing and was taken WINDOW clocks or more after its
-FIFO write is passed on alone at once while the other input is empty. A head
-that finds its pending list full and matches nothing stays in its FIFO and
-is taken again later, until it is WINDOW clocks old, and is then passed on
-alone. A full list therefore delays a packet instead of recording it twice.
+Each side keeps one pending copy per bin. An arriving descriptor that
+matches the other side's pending copy in its bin is combined at once.
+Otherwise it becomes its side's pending copy of the bin. A demodulator
+issues the next descriptor of a bin at least 6,336 clocks after the last
+(Flush and payload buffer service), so a burst on every bin fits and no
+head waits for room. A head whose bin still holds an older copy of its own
+side first passes that copy on alone and is taken again. That copy is older
+than LIFETIME, so the admission drops it and counts it in QUEUE_DROPS.
 
-A packet is still recorded twice in two cases. In the first, both lists are
-full of copies whose partners wait behind the other input's head, and both
-heads pass alone when they are WINDOW clocks old. The demodulators issue the
-descriptors of a frame in bin order, and copies end at most two frames
-apart, so this needs more than four packets that end a frame earlier at A
-than at B and more than four that end a frame earlier at B, in one burst.
-Four each way are combined. In the second, a partner arrives more than
-WINDOW clocks after its copy while the other input stays empty.
+Each side's expiry scan looks at one bin a clock and holds the first copy
+that has been pending for WINDOW clocks or more until the matcher passes it
+on alone. A copy therefore leaves between WINDOW and WINDOW + 44 clocks
+after it entered, later while the matcher is busy. A held copy is not
+expired while the other input holds descriptors, because its partner can be
+among them. A head that matches nothing and was taken WINDOW clocks or more
+after its FIFO write is passed on alone at once while the other input is
+empty.
+
+A packet is recorded twice only when a partner arrives after its copy has
+been passed on alone, which needs the other input to have been empty for
+WINDOW clocks. A copy keeps the WINDOW in force when it entered, and a
+WINDOW of 0 gives 1024 clocks. The deadlines are 16 bits wide, so a copy
+held more than 32,768 clocks past its window behind a busy other input is
+taken for a young one until it is found again.
 
 Of two copies, the one with a good CRC is kept, of two good or two bad the
 one with the higher RSSI, and of equal RSSI receiver A's. The combiner fills
@@ -987,21 +992,22 @@ are given in the following table.
    ==============================  =============================================  ==================================
    Descriptors per side            one per bin, in bin order, within one frame    37 in 44 clocks, at most 44
    Matcher rate                    one take per 3 clocks, A and B in turn         a side every 3 or 6 clocks
-   Input FIFO, A alone             4 enter the list, the fifth waits WINDOW       33 wait, 40 for all 44 bins
+   Input FIFO, A alone             one take per 3 clocks                          about 23 wait, 30 for all 44 bins
    Input FIFO, both receivers      37 less about 7 takes in the first 44 clocks   about 30 wait on each side
    Payload words                   37 x 64                                        2,368, of which 2,048 are held
    Packets admitted before         13 in the queue, then one for each             16 without a follower take
    the follower takes one          follower take, 3 more in the follower's path
    Follower time per packet        1 + 64 load + 4 parse and emit + 65 drain      about 134 clocks
    Last admission, both            (37 - 16) x 134                                about 2,814 clocks
-   Last admission, A alone         WINDOW + (37 - 16) x 134                       at most 3,838 clocks
+   Last admission, A alone         WINDOW + 44 + (37 - 16) x 134                  at most 3,882 clocks
    ==============================  =============================================  ==================================
 
-With A alone the copies are passed on only after WINDOW, and the follower
-waits meanwhile. The last packet of the burst is therefore admitted at most
-3,838 clocks after its descriptor, inside LIFETIME. The whole burst is kept
-while the follower takes a packet at least every (LIFETIME - WINDOW) / 21
-clocks, 231 at the reset WINDOW of 256 and 195 at the largest. Beyond that
+With A alone the copies are passed on only after WINDOW and the scan, and
+the follower waits meanwhile. The last packet of the burst is therefore
+admitted at most 3,882 clocks after its descriptor, inside LIFETIME. The
+whole burst is kept while the follower takes a packet at least every
+(LIFETIME - WINDOW - 44) / 21 clocks, 229 at the reset WINDOW of 256 and 192
+at the largest. Beyond that
 the last packets of the burst are dropped and counted in QUEUE_DROPS, and an
 input FIFO that overflows counts INPUT_DROPS.
 

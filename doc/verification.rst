@@ -331,7 +331,10 @@ The address table cases are listed in the following table.
 Diversity Combiner
 ==================
 
-The combiner cases are listed in the following table.
+The cycle model mirrors the RTL, so the scenes added with the per-bin
+pending copies also check each documented rule against the stimulus itself,
+with input and output clocks taken from the testbench log. The combiner
+cases are listed in the following table.
 
 .. list-table:: Combiner cases
    :header-rows: 1
@@ -360,10 +363,37 @@ The combiner cases are listed in the following table.
    * - Six packets ending together on both receivers, one record each
      - Diversity Combiner
      - tb/top case combine_six (in CI on the full build)
+   * - Ten packets ending together, five a frame later at B and five a frame
+       earlier, the halves swapped in every second burst, one record each
+       seen by both receivers
+     - Diversity Combiner
+     - tb/top case combine_skew (in CI on the full build);
+       tests/test_tb_compare.py::test_combined_once
    * - Aligned burst of 37 PDUs of 251 bytes, receiver A alone and both
        receivers, every packet recorded
      - Diversity Combiner; Decryption, Order and timing
      - tb/top cases burst_a and burst_ab (in CI on the full build)
+   * - Bursts with packets a frame early at A on N bins and a frame early
+       at B on M others (N = M = 5, N = M = 20, all 44 bins half each way):
+       every pair combined once, no single, no drop
+     - Diversity Combiner
+     - tb/unit/combiner skew_5, skew_20 and skew_44 scenes
+   * - New descriptor on a bin that holds an older copy of its own side: the
+       older copy passed alone first, or dropped in QUEUE_DROPS when older
+       than LIFETIME, and the new one taken again
+     - Diversity Combiner; Interface Description, COMBINER block
+     - tb/unit/combiner same_bin_young and same_bin_old scenes
+   * - Single leaves WINDOW to WINDOW + 44 clocks after it entered, at WINDOW
+       1, 4, 256, 1023 and 0
+     - Diversity Combiner; Interface Description, COMBINER block
+     - tb/unit/combiner expiry_bound scene (fails at WINDOW 0)
+   * - WINDOW write applies only to copies that enter afterwards
+     - Interface Description, COMBINER block
+     - tb/unit/combiner window_write scene (fails)
+   * - Partner taken just before or after the copy's window passes: combined
+       while the copy is pending, two singles after it has left
+     - Diversity Combiner
+     - tb/unit/combiner partner_near_expiry scene
 
 Connection Follower
 ===================
@@ -674,12 +704,23 @@ A case file can add the items of the following table to the record compare.
                          of its review row cannot pass
    follow_<build>        Share of connection events followed, with its bar and the first
                          event counter counted
+   expect_combined       Every packet of the scenario that both receivers hear gives one
+                         PACKET record seen by both, and the combiner's MATCHED and
+                         SINGLES equal the packets heard by both and by one receiver
    followed_after_gap    Least number of PACKET records after the first GAP_END that carry
                          the slot of their connection's CONN_CREATE, in both streams
    planned               False to compare with the reference of the units built today
                          instead of the complete design (no case sets it)
    testbench             Plusargs of the testbench (timing, gaps, resets, stalls, lanes)
    ====================  ==================================================================
+
+The checks of expect_combined take the packets from the scenario, not from
+the reference, because the reference's combiner follows the RTL cycle by
+cycle and predicts a doubled record too. A PACKET record is counted for the
+packet on its channel, with its access address and length, whose sync lies
+nearest, within 100 us. The counters are read by the testbench after the
+drain. An advertiser of the scenario can reach receiver B ``b_skew`` samples
+later than the case's B delay, and a list of values is taken burst by burst.
 
 tb/top/known_misses.txt lists the cases that fail for a unit or rule not yet
 in the RTL, each with its reason. A listed case still runs and its first

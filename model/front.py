@@ -44,7 +44,6 @@ TABLE_CHAIN = 8
 
 COMBINE_WINDOW_DEFAULT = 256      # clk_core cycles
 COMBINE_TS_SPAN = 88              # samples, 2 bin-samples
-COMBINE_PENDING = 4
 COMBINE_INPUT_DEPTH = 66
 
 SEARCH, RX, DROP, CAND = 0, 1, 2, 3
@@ -570,9 +569,11 @@ def keep_first(a, b):
 class Combiner:
     """Cycle model of the matcher. Arrival cycles are the input FIFO write cycles.
 
-    Every clock the matcher takes one action, in this order: the lowest expired
-    entry of A, of B, the head of input A, of B. An input head is taken in one
-    clock, compared in the next and acted on in the third.
+    Every clock the matcher takes one action, in this order: the copy of A
+    that the expiry scan holds, that of B, the head of input A, of B. An input
+    head is taken in one clock, compared in the next and acted on in the third.
+    Each side keeps one pending copy per bin, and each side's scan looks at
+    one bin a clock for a copy whose window has passed.
     """
 
     def __init__(self):
@@ -583,7 +584,9 @@ class Combiner:
         self.incoming = [[], []]
         self.inputs = [[], []]
         self.input_drops = 0
-        self.pending = [[None] * COMBINE_PENDING for _ in range(2)]
+        self.pending = [{}, {}]             # bin -> (last cycle of the window, descriptor)
+        self.scan = [0, 0]
+        self.found = [None, None]           # bin held by each side's scan
         self.busy = None
         self.busy_wait = 0
         self.cycle = 0
@@ -611,40 +614,43 @@ class Combiner:
         self.out.append(kept)
 
     def _act(self):
-        side, pkt, action, index = self.busy
+        """Act on the taken head; return the entry (side, bin) it changed."""
+        side, pkt, action = self.busy
         self.busy = None
-        if action != "wait":
+        if action != "evict":
             self.inputs[side].pop(0)
         if action == "match":
-            other = self.pending[side ^ 1][index][1]
-            self.pending[side ^ 1][index] = None
+            other = self.pending[side ^ 1].pop(pkt.bin)[1]
             self._emit(side, pkt, other)
-        elif action == "insert":
-            self.pending[side][index] = (self.cycle, pkt)
-        elif action == "single":
+            return (side ^ 1, pkt.bin)
+        if action == "insert":
+            self.pending[side][pkt.bin] = ((self.cycle + (self.window - 1) % 1024) % 65536, pkt)
+            return (side, pkt.bin)
+        if action == "evict":
+            self._emit(side, self.pending[side].pop(pkt.bin)[1])
+            return (side, pkt.bin)
+        if action == "single":
             self._emit(side, pkt)
         elif action == "drop":
             self.absent_drops += 1
+        return None
 
-    def _step(self, b_present):
+    def _match(self, b_present):
+        """One matcher clock; return the entry changed and the side expired."""
         now = self.cycle
         if self.busy is not None:
             if self.busy_wait:
                 self.busy_wait -= 1
-            else:
-                self._act()
-            return
+                return None, None
+            return self._act(), None
         for side in range(2):
-            if self.inputs[side ^ 1]:
-                continue
-            for k, entry in enumerate(self.pending[side]):
-                if entry is not None and now - entry[0] >= self.window:
-                    self.pending[side][k] = None
-                    self._emit(side, entry[1])
-                    return
+            if self.found[side] is not None and not self.inputs[side ^ 1]:
+                entry = self.pending[side].pop(self.found[side])
+                self._emit(side, entry[1])
+                return None, side
         ready = [bool(q) and q[0][0] <= now - 3 for q in self.inputs]
         if not ready[0] and not ready[1]:
-            return
+            return None, None
         if not ready[0]:
             side = 1
         elif not ready[1]:
@@ -656,21 +662,35 @@ class Combiner:
         young = now - arrived <= (self.window - 1) % 1024
         self.busy_wait = 1
         if not b_present:
-            self.busy = (side, pkt, "single" if side == 0 else "drop", 0)
-            return
+            self.busy = (side, pkt, "single" if side == 0 else "drop")
+            return None, None
         lonely = not self.inputs[side ^ 1]
-        for k, entry in enumerate(self.pending[side ^ 1]):
-            if entry is not None and is_copy(pkt, entry[1]):
-                self.busy = (side, pkt, "match", k)
-                return
-        if not young and lonely:
-            self.busy = (side, pkt, "single", 0)
-            return
-        for k, entry in enumerate(self.pending[side]):
-            if entry is None:
-                self.busy = (side, pkt, "insert", k)
-                return
-        self.busy = (side, pkt, "wait" if young else "single", 0)
+        other = self.pending[side ^ 1].get(pkt.bin)
+        if other is not None and is_copy(pkt, other[1]):
+            action = "match"
+        elif not young and lonely:
+            action = "single"
+        elif pkt.bin not in self.pending[side]:
+            action = "insert"
+        else:
+            action = "evict"
+        self.busy = (side, pkt, action)
+        return None, None
+
+    def _step(self, b_present):
+        now = self.cycle
+        due = []
+        for side in range(2):
+            entry = self.pending[side].get(self.scan[side])
+            due.append(entry is not None and (now - entry[0] - 1) % 65536 < 32768)
+        touched, expired = self._match(b_present)
+        for side in range(2):
+            if self.found[side] is None:
+                if due[side] and touched != (side, self.scan[side]):
+                    self.found[side] = self.scan[side]
+                self.scan[side] = (self.scan[side] + 1) % BINS
+            elif touched == (side, self.found[side]) or expired == side:
+                self.found[side] = None
 
     def run(self, until, b_present=True):
         """Advance to cycle until; return the descriptors emitted meanwhile."""

@@ -146,6 +146,8 @@ def candidates(scenario, ts0_a, ts0_b, error_rate=None):
                 received[position // 8] ^= 1 << (position % 8)
             ok = crc24_bytes(bytes(received[:-3]), tx["crc_init"]) == bytes(received[-3:])
             start = tx["start"] + delays[rx]
+            if rx == "b" and "b_skew" in tx:
+                start += tx["b_skew"]
             out[rx].append(Packet(rx=0 if rx == "a" else 1, chan=tx["channel"], aa=tx["aa"],
                                   aa_adv=tx["aa"] == ADV_AA,
                                   ts=sync_timestamp(ts0[rx], start), pdu=bytes(received),

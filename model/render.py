@@ -35,7 +35,10 @@ class Renderer:
         self.transmissions = sorted(scenario["transmissions"], key=lambda t: t["start"])
         self.starts = np.array([t["start"] for t in self.transmissions], dtype=np.float64)
         longest = max((t["samples"] for t in self.transmissions), default=0)
-        self.lookback = longest + 1000
+        skews = [t.get("b_skew", 0) for t in self.transmissions] if receiver == "b" else []
+        self.late = max(skews + [0])
+        self.early = -min(skews + [0])
+        self.lookback = longest + 1000 + self.late
         self.cache = {}
 
     def _waveform(self, tx):
@@ -51,8 +54,10 @@ class Renderer:
                            tx.get("phy", 1), tx.get("corrupt_crc", False))
         offset = (channel_mhz(tx["channel"]) - LO_MHZ) * 1e6 + tx["freq_offset"]
         phase = (_seed(self.seed, "phase", tx["id"], self.receiver) % 6283) / 1000.0
-        wave, origin = modulate(bits, tx["start"] + self.delay, offset, amplitude, phase,
-                                tx.get("phy", 1))
+        start = tx["start"] + self.delay
+        if self.receiver == "b" and "b_skew" in tx:
+            start += tx["b_skew"]
+        wave, origin = modulate(bits, start, offset, amplitude, phase, tx.get("phy", 1))
         self.cache[key] = (wave, origin)
         return self.cache[key]
 
@@ -71,7 +76,7 @@ class Renderer:
         signal = self._noise(start, count)
         end = start + count
         low = np.searchsorted(self.starts, start - self.lookback - self.delay, side="left")
-        high = np.searchsorted(self.starts, end - self.delay + 1, side="right")
+        high = np.searchsorted(self.starts, end - self.delay + self.early + 1, side="right")
         live = set()
         for index in range(low, high):
             tx = self.transmissions[index]

@@ -524,9 +524,15 @@ def add_advertisers(air, rng, case):
         channels = spec.get("channels", [37, 38, 39])
         kind = spec.get("kind", "adv_ind")
         corrupt = spec.get("corrupt_crc", [])
-        meta = {"link": -1, "dir": 0, "event": -1, "advertiser": index}
+        skews = spec.get("b_skew")
+        if skews is not None and not isinstance(skews, list):
+            skews = [skews]
         sent = 0
         for event in range(count):
+            # Receiver B's extra delay, taken event by event from the list
+            meta = {"link": -1, "dir": 0, "event": -1, "advertiser": index}
+            if skews:
+                meta["b_skew"] = skews[event % len(skews)]
             span = (len(channels) * spec.get("spacing_us", 400) + 1600) * US
             while not all(air.free(c, t, t + span) for c in channels):
                 t += 100 * US

@@ -94,3 +94,18 @@ def test_noise_and_signal_levels():
 def test_clipping_at_full_scale():
     i, q = render.Renderer(scenario(60.0), "a").chunk(0, 40_000)
     assert i.max() == 2047 and i.min() == -2047 and q.max() == 2047 and q.min() == -2047
+
+
+def test_b_skew_moves_receiver_b_alone():
+    scene = scenario(30.0)
+    tx = scene["transmissions"][0]
+    tx["b_skew"] = -400
+    wave_a, origin_a = render.Renderer(scene, "a")._waveform(tx)
+    wave_b, origin_b = render.Renderer(scene, "b")._waveform(tx)
+    assert origin_b == origin_a - 400
+    assert np.allclose(np.abs(wave_b), np.abs(wave_a))
+
+    # a chunk that ends before A's copy starts still holds B's early one
+    whole = render.Renderer(scene, "b").chunk(0, 40_000)
+    piece = render.Renderer(scene, "b").chunk(0, 900)
+    assert np.array_equal(piece[0], whole[0][:900]) and np.array_equal(piece[1], whole[1][:900])

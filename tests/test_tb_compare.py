@@ -320,3 +320,48 @@ def test_event_after_supervision_timeout_not_counted(tmp_path):
     met, followed, counted = follow_events.score(str(tmp_path), "full", 15.0, 99.0, out=out)
     assert met and (followed, counted) == (2, 2)
     assert "1 event, connection past its supervision timeout" in out.getvalue()
+
+
+# ----------------------------------------------------------------------------
+# Combined copies
+# ----------------------------------------------------------------------------
+def copy_record(ts, chan, seen):
+    words = packet(ts, chan, 0x8E89BED6, range(5))
+    words[3] = (words[3] & ~(3 << 6)) | (seen << 6)
+    return words
+
+
+def combined_case(tmp_path, image, counters="2 0 0 0", extra=()):
+    pdu = bytes([0x00, 5]) + bytes(range(5))
+    transmissions = [{"id": k, "start": 8800, "channel": 12 + k, "aa": 0x8E89BED6, "pdu": pdu.hex(),
+                      "snr_a": 24.4, "snr_b": 23.5} for k in range(2)]
+    (tmp_path / "scenario.json").write_text(json.dumps({"transmissions": transmissions}))
+    lines = [f"TS0_A {TS0}", f"TS0_B {TS0}"] + list(extra)
+    write_result(tmp_path / "tb_result.txt", lines + ([f"COMBINER {counters}"] if counters else []))
+    write_stream(tmp_path / "stream.txt", image)
+    testbench = compare.read_testbench(str(tmp_path / "tb_result.txt"))
+    assert not testbench["problems"]
+    checks = run_cases.combined_checks(str(tmp_path), str(tmp_path / "stream.txt"), testbench)
+    return [(name, ok) for ok, name, _ in checks], checks
+
+
+def test_combined_once(tmp_path):
+    sync = TS0 + 8800 + 3520 + 132
+    results, _ = combined_case(tmp_path, [copy_record(sync, 12, 3), copy_record(sync, 13, 3)])
+    assert results == [("combined_once", True), ("combined_once", True),
+                       ("combiner_matched", True), ("combiner_singles", True)]
+
+    # one packet passed twice, by A alone and by B alone
+    doubled = [copy_record(sync, 12, 3), copy_record(sync, 13, 1), copy_record(sync + 44, 13, 2)]
+    results, checks = combined_case(tmp_path, doubled, "1 2 0 0")
+    assert results == [("combined_once", True), ("combined_once", False),
+                       ("combiner_matched", False), ("combiner_singles", False)]
+    assert "2 PACKET records, rx_seen A B" in checks[1][2]
+
+    # a packet lost, the counters unread, the timestamp base moved
+    results, _ = combined_case(tmp_path, [copy_record(sync, 12, 3)])
+    assert results[1] == ("combined_once", False)
+    results, _ = combined_case(tmp_path, [copy_record(sync, 12, 3), copy_record(sync, 13, 3)], None)
+    assert results[-1] == ("combiner_counters", False)
+    results, _ = combined_case(tmp_path, [], extra=["SEGMENT B 5000 20002"])
+    assert results == [("combined_once", False)]

@@ -38,7 +38,7 @@ module combiner
   // Sizes
   // --------------------------------------------------------------------------
   localparam int INPUT_DEPTH   = 64;
-  localparam int PENDING       = 4;
+  localparam int ENTRIES       = 2 ** BIN_W;
   localparam int QUEUE_DEPTH   = 16;
   localparam int PAYLOAD_DEPTH = 2048;
   localparam int TS_SPAN       = 88;
@@ -70,11 +70,30 @@ module combiner
   } kept_t;
 
   typedef struct packed {
-    logic [BIN_W-1:0] bin;
-    logic [31:0]      aa;
-    logic [7:0]       length;
-    logic [15:0]      ts;
+    logic [31:0] aa;
+    logic [7:0]  length;
+    logic [15:0] ts;
   } key_t;
+
+  // A pending copy is split by how it is read. The fields that the copy
+  // choice and the admission need at once sit in distributed RAM, the rest
+  // in block RAM.
+  typedef struct packed {
+    logic [31:0]       aa;
+    logic [SLOT_W-1:0] slot;
+    logic [TS_W-1:0]   ts;
+    logic [15:0]       header;
+    logic [23:0]       crc;
+  } stored_t;
+
+  typedef struct packed {
+    logic        adv;
+    logic        hit;
+    logic        crc_ok;
+    logic [7:0]  rssi;
+    logic [7:0]  length;
+    logic [15:0] stamp;
+  } aside_t;
 
   typedef struct packed {
     logic             side;
@@ -92,7 +111,7 @@ module combiner
     ACT_MATCH  = 3'd1,
     ACT_INSERT = 3'd2,
     ACT_DROP   = 3'd3,
-    ACT_WAIT   = 3'd4
+    ACT_EVICT  = 3'd4
   } action_e;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -117,8 +136,7 @@ module combiner
   function automatic logic is_copy(reception_t x, key_t y);
     logic [15:0] offset;
     offset = x.ts[15:0] - y.ts;
-    return x.bin == y.bin && x.aa == y.aa && x.header[15:8] == y.length
-           && offset <= 16'(2 * TS_SPAN);
+    return x.aa == y.aa && x.header[15:8] == y.length && offset <= 16'(2 * TS_SPAN);
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -247,26 +265,38 @@ module combiner
   // --------------------------------------------------------------------------
   // Matcher
   // --------------------------------------------------------------------------
-  // Pending copies of both sides share one distributed RAM at {side, index},
-  // read at one address per clock. Only the fields that decide a copy are held
-  // in flip-flops.
-  key_t                 pending_key [2][PENDING];
+  // Each side keeps one pending copy per bin. A demodulator issues the next
+  // descriptor of a bin at least 6,336 clocks after the last, so a burst on
+  // every bin fits and a head never waits for room.
+  typedef struct packed {
+    logic       crc_ok;
+    logic [7:0] rssi;
+  } rank_t;
+
+  logic [BINS-1:0]      pending_ok [2];
   reception_t           pending_read;
   logic                 pending_write;
-  logic [PENDING-1:0]   pending_ok  [2];
-  logic [9:0]           pending_age [2][PENDING];
+  key_t                 key_at_head [2];      // at the other side's head
+  rank_t                rank_at_peek [2];
+  aside_t               aside_at_read [2];
+  logic [15:0]          inserted_at_scan [2];   // last clock of the copy's window
+  logic [15:0]          deadline;
+  logic [15:0]          overdue [2];
+  rank_t                own_rank;
+  logic [BIN_W-1:0]     read_bin;
+  logic                 read_side;
 
   logic                 busy, comparing;
   action_e              act_action;
-  logic [1:0]           act_index;
   logic                 peek_side;
   logic                 peek_present;
   logic                 peek_young;
   logic                 peek_lonely;
-  key_t                 other_key [PENDING];
-  logic [PENDING-1:0]   other_ok, own_ok;
+  logic                 other_ok, own_ok;
+  key_t                 other_key;
   reception_t           peek_rec;
   logic [15:0]          peek_stamp;
+  logic [1:0]           other_ok_at_head, own_ok_at_head;
   logic                 last_side;
   logic                 room;
   logic                 expire_now;
@@ -274,109 +304,86 @@ module combiner
   logic [1:0]           head_young;
   logic [9:0]           window_last;
 
-  logic [PENDING-1:0]   due [2];
-  logic [PENDING-1:0]   ok_next [2];
-  logic [9:0]           age_next [2][PENDING];
+  logic [BIN_W-1:0]     scan_bin [2];
+  logic [BIN_W-1:0]     scan_next [2];
+  logic [1:0]           found;
+  logic [BIN_W-1:0]     found_bin [2];
+  logic [1:0]           due, touched_scan, touched_found;
   logic                 expire_any, expire_side;
-  logic [1:0]           expire_index;
+  logic [BIN_W-1:0]     expire_bin;
   logic                 arrive_any, arrive_side;
-  logic [PENDING-1:0]   match_vector, free_vector;
+  logic                 match;
   action_e              action;
-  logic [1:0]           action_index;
 
-  // An input head is taken in one clock, compared with the pending copies of
-  // the other side in the next and acted on in the third. Nothing else acts
-  // in between, so the compare sees the pending state of the take. The head
-  // leaves its FIFO at the act, unless it waits there for a free entry.
-  // A copy whose window has passed still waits while the other input holds
-  // descriptors, because its partner can be among them after a stall.
+  // An input head is taken in one clock, compared with the pending copy of
+  // the other side in its bin in the next and acted on in the third. Nothing
+  // else acts in between, so the compare sees the pending state of the take.
+  // The head leaves its FIFO at the act, unless an older copy of its own
+  // side holds the bin. That copy is passed on first and the head is taken
+  // again. A copy whose window has passed still waits while the other input
+  // holds descriptors, because its partner can be among them after a stall.
   always_comb begin
-    expire_any   = 1'b0;
-    expire_side  = 1'b0;
-    expire_index = '0;
-    for (int side = 1; side >= 0; side--)
-      for (int k = PENDING - 1; k >= 0; k--)
-        if (due[side][k] && input_empty[1 - side]) begin
-          expire_any   = 1'b1;
-          expire_side  = 1'(side);
-          expire_index = 2'(k);
-        end
+    expire_any  = 1'b0;
+    expire_side = 1'b0;
+    expire_bin  = found_bin[0];
+    if (found[0] && input_empty[1]) begin
+      expire_any = 1'b1;
+    end else if (found[1] && input_empty[0]) begin
+      expire_any  = 1'b1;
+      expire_side = 1'b1;
+      expire_bin  = found_bin[1];
+    end
 
     expire_now   = room && !busy && !comparing && expire_any;
     arrive_any   = room && !busy && !comparing && !expire_any && input_valid != '0;
     arrive_side  = !input_valid[0] || (input_valid[1] && !last_side);
-    input_pop[0] = busy && act_action != ACT_WAIT && !peek_side;
-    input_pop[1] = busy && act_action != ACT_WAIT && peek_side;
+    input_pop[0] = busy && act_action != ACT_EVICT && !peek_side;
+    input_pop[1] = busy && act_action != ACT_EVICT && peek_side;
 
     window_last  = window - 1'b1;
     for (int side = 0; side < 2; side++) begin
-      head_age[side]   = now - input_head[side].stamp;
-      head_young[side] = head_age[side] <= 16'(window_last);
+      head_age[side]         = now - input_head[side].stamp;
+      head_young[side]       = head_age[side] <= 16'(window_last);
+      other_ok_at_head[side] = pending_ok[1 - side][input_head[side].rec.bin];
+      own_ok_at_head[side]   = pending_ok[side][input_head[side].rec.bin];
     end
 
-    for (int k = 0; k < PENDING; k++) begin
-      match_vector[k] = other_ok[k] && is_copy(peek_rec, other_key[k]);
-      free_vector[k]  = !own_ok[k];
-    end
+    match = other_ok && is_copy(peek_rec, other_key);
 
-    action       = ACT_SINGLE;
-    action_index = '0;
+    action = ACT_SINGLE;
     if (!peek_present) begin
       action = peek_side ? ACT_DROP : ACT_SINGLE;
-    end else if (match_vector != 0) begin
+    end else if (match) begin
       action = ACT_MATCH;
-      for (int k = PENDING - 1; k >= 0; k--) if (match_vector[k]) action_index = 2'(k);
     end else if (!peek_young && peek_lonely) begin
       action = ACT_SINGLE;
-    end else if (free_vector != 0) begin
+    end else if (!own_ok) begin
       action = ACT_INSERT;
-      for (int k = PENDING - 1; k >= 0; k--) if (free_vector[k]) action_index = 2'(k);
-    end else if (peek_young) begin
-      action = ACT_WAIT;
-    end
-  end
-
-  // pending state after this clock
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      ok_next[side] = pending_ok[side];
-      for (int k = 0; k < PENDING; k++)
-        age_next[side][k] = (pending_age[side][k] != 0) ? pending_age[side][k] - 1'b1 : '0;
-    end
-    if (busy && act_action == ACT_MATCH) begin
-      ok_next[!peek_side][act_index] = 1'b0;
-    end else if (busy && act_action == ACT_INSERT) begin
-      ok_next[peek_side][act_index]  = 1'b1;
-      age_next[peek_side][act_index] = window - 1'b1;
-    end else if (expire_now) begin
-      ok_next[expire_side][expire_index] = 1'b0;
+    end else begin
+      action = ACT_EVICT;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int side = 0; side < 2; side++) begin
-      pending_ok[side] <= ok_next[side];
-      for (int k = 0; k < PENDING; k++) begin
-        pending_age[side][k] <= age_next[side][k];
-        due[side][k]         <= ok_next[side][k] && age_next[side][k] == '0;
-      end
-    end
+    if (busy && act_action == ACT_MATCH)
+      pending_ok[!peek_side][peek_rec.bin] <= 1'b0;
+    else if (busy && act_action == ACT_INSERT)
+      pending_ok[peek_side][peek_rec.bin] <= 1'b1;
+    else if (busy && act_action == ACT_EVICT)
+      pending_ok[peek_side][peek_rec.bin] <= 1'b0;
+    else if (expire_now)
+      pending_ok[expire_side][expire_bin] <= 1'b0;
 
     if (comparing) begin
       comparing  <= 1'b0;
       busy       <= 1'b1;
       act_action <= action;
-      act_index  <= action_index;
     end else if (busy) begin
       busy <= 1'b0;
-      if (act_action == ACT_INSERT)
-        pending_key[peek_side][act_index] <= '{bin: peek_rec.bin, aa: peek_rec.aa,
-                                               length: peek_rec.header[15:8],
-                                               ts: peek_rec.ts[15:0] - 16'(TS_SPAN)};
     end else if (arrive_any) begin
-      other_key    <= pending_key[!arrive_side];
-      other_ok     <= pending_ok[!arrive_side];
-      own_ok       <= pending_ok[arrive_side];
+      other_ok     <= other_ok_at_head[arrive_side];
+      own_ok       <= own_ok_at_head[arrive_side];
+      other_key    <= key_at_head[!arrive_side];
       comparing    <= 1'b1;
       peek_side    <= arrive_side;
       peek_present <= b_present;
@@ -393,10 +400,75 @@ module combiner
       last_side     <= 1'b1;
       pending_ok[0] <= '0;
       pending_ok[1] <= '0;
-      due[0]        <= '0;
-      due[1]        <= '0;
     end
   end
+
+  // Pending stores
+  // Each side's key is read at the other side's head in the clock of the
+  // take, the rank at the taken head's bin for the copy choice, the rest at
+  // the bin that the act or expiry passes on, and the deadline at the scan.
+  // Reading at both heads keeps the take's side choice off the RAM address.
+  assign own_rank = '{crc_ok: peek_rec.crc_ok, rssi: peek_rec.rssi};
+
+  // A copy keeps the WINDOW of its insertion, and 0 gives 1024. It is due
+  // once now - deadline - 1 is not negative, which holds for 32,768 clocks.
+  assign deadline = now + 16'(window_last);
+
+  for (genvar side = 0; side < 2; side++) begin : g_pending
+    key_t        key    [BINS];
+    rank_t       rank   [BINS];
+    aside_t      aside  [BINS];
+    logic [15:0] insert [BINS];
+
+    always_ff @(posedge clk)
+      if (pending_write && peek_side == 1'(side)) begin
+        key[peek_rec.bin]    <= '{aa: peek_rec.aa, length: peek_rec.header[15:8],
+                                  ts: peek_rec.ts[15:0] - 16'(TS_SPAN)};
+        rank[peek_rec.bin]   <= own_rank;
+        aside[peek_rec.bin]  <= '{adv: peek_rec.adv, hit: peek_rec.hit, crc_ok: peek_rec.crc_ok,
+                                  rssi: peek_rec.rssi, length: peek_rec.header[15:8],
+                                  stamp: peek_stamp};
+        insert[peek_rec.bin] <= deadline;
+      end
+
+    assign key_at_head[side]      = key[input_head[1 - side].rec.bin];
+    assign rank_at_peek[side]     = rank[peek_rec.bin];
+    assign aside_at_read[side]    = aside[read_bin];
+    assign inserted_at_scan[side] = insert[scan_bin[side]];
+  end
+
+  // Expiry scan
+  // Each side looks at one bin a clock and holds the first copy it finds
+  // due until that copy is passed on. An act on the held bin, or on the bin
+  // being looked at, changes the copy, so the find is dropped.
+  always_comb
+    for (int side = 0; side < 2; side++) begin
+      overdue[side] = now + ~inserted_at_scan[side];
+      due[side]     = pending_ok[side][scan_bin[side]] && !overdue[side][15];
+      scan_next[side] = (scan_bin[side] == BIN_W'(BINS - 1)) ? '0 : scan_bin[side] + 1'b1;
+      touched_scan[side]  = busy && act_action != ACT_SINGLE && act_action != ACT_DROP
+                            && ((act_action == ACT_MATCH) != (peek_side == 1'(side)))
+                            && peek_rec.bin == scan_bin[side];
+      touched_found[side] = busy && act_action != ACT_SINGLE && act_action != ACT_DROP
+                            && ((act_action == ACT_MATCH) != (peek_side == 1'(side)))
+                            && peek_rec.bin == found_bin[side];
+    end
+
+  always_ff @(posedge clk)
+    for (int side = 0; side < 2; side++) begin
+      if (!found[side]) begin
+        found[side]     <= due[side] && !touched_scan[side];
+        found_bin[side] <= scan_bin[side];
+        scan_bin[side]  <= scan_next[side];
+      end else if (touched_found[side] || (expire_now && expire_side == 1'(side))) begin
+        found[side] <= 1'b0;
+      end
+
+      if (rst) begin
+        found[side]    <= 1'b0;
+        scan_bin[side] <= '0;
+      end
+    end
 
   // --------------------------------------------------------------------------
   // Emission, one clock after the action
@@ -422,18 +494,14 @@ module combiner
 
   // Copy choice in the clock of the act, from the rank of the pending copy.
   // Registering it keeps the RSSI compare off the 160-bit select.
-  typedef struct packed {
-    logic       crc_ok;
-    logic [7:0] rssi;
-  } rank_t;
-
-  rank_t own_rank, other_rank;
+  rank_t other_rank;
   logic  other_wins;
+  logic [15:0] pending_stamp;
+  logic [7:0]  pending_length;
 
   // Equal RSSI keeps receiver A's copy, which is the pending one when B's
   // copy arrives, hence the two compares.
   always_comb begin
-    own_rank   = '{crc_ok: peek_rec.crc_ok, rssi: peek_rec.rssi};
     other_wins = (own_rank.crc_ok != other_rank.crc_ok) ? other_rank.crc_ok
                : peek_side ? other_rank.rssi >= own_rank.rssi
                : other_rank.rssi > own_rank.rssi;
@@ -443,12 +511,14 @@ module combiner
     emit_kind  <= EMIT_NONE;
     if (busy && act_action == ACT_MATCH)     emit_kind <= EMIT_MATCH;
     if (busy && act_action == ACT_SINGLE)    emit_kind <= EMIT_SINGLE;
+    if (busy && act_action == ACT_EVICT)     emit_kind <= EMIT_EXPIRY;
     if (expire_now)                          emit_kind <= EMIT_EXPIRY;
     emit_side  <= busy ? peek_side : expire_side;
     emit_rec   <= peek_rec;
     emit_stamp <= peek_stamp;
 
-    emit_keep_pending <= busy ? act_action == ACT_MATCH && other_wins : expire_now;
+    emit_keep_pending <= busy ? (act_action == ACT_MATCH && other_wins) || act_action == ACT_EVICT
+                              : expire_now;
     emit_keep_b       <= other_wins != peek_side;
     if (rst) emit_kind <= EMIT_NONE;
   end
@@ -475,30 +545,44 @@ module combiner
   end
 
   // The read is registered in the clock of the act or expiry, so the
-  // distributed RAM, the copy compare and admit_kept are not one path. An act
-  // reads the other side's entry, which only a match uses, and an expiry reads
-  // its own. An insertion emits nothing, so the read in the clock of a write
-  // goes unused. The ranks are a second, narrow RAM read at the act's own
-  // address, so that the address select stays out of the copy choice.
-  reception_t  pending_memory [2 * PENDING];
-  rank_t       rank_memory    [2 * PENDING];
-  logic [15:0] stamp_memory   [2 * PENDING];
-  logic [15:0] pending_stamp;
-  logic [2:0]  pending_write_addr, pending_read_addr;
+  // block RAM, the copy compare and admit_kept are not one path. A match
+  // reads the other side's copy, an eviction and an expiry their own. An
+  // insertion emits nothing, so the read in the clock of a write goes
+  // unused.
+  (* ram_style = "block" *)
+  stored_t            stored_memory [2 * ENTRIES];
+  stored_t            stored_read;
+  aside_t             aside_read;
+  logic [BIN_W-1:0]   read_bin_q;
 
-  assign pending_write      = busy && act_action == ACT_INSERT;
-  assign pending_write_addr = {peek_side, act_index};
-  assign pending_read_addr  = busy ? {!peek_side, act_index} : {expire_side, expire_index};
-  assign other_rank         = rank_memory[{!peek_side, act_index}];
+  assign pending_write = busy && act_action == ACT_INSERT;
+  assign read_side     = busy ? ((act_action == ACT_MATCH) ? !peek_side : peek_side) : expire_side;
+  assign read_bin      = busy ? peek_rec.bin : expire_bin;
+  assign other_rank    = rank_at_peek[!peek_side];
 
   always_ff @(posedge clk) begin
-    if (pending_write) begin
-      pending_memory[pending_write_addr] <= peek_rec;
-      rank_memory[pending_write_addr]    <= own_rank;
-      stamp_memory[pending_write_addr]   <= peek_stamp;
-    end
-    pending_read  <= pending_memory[pending_read_addr];
-    pending_stamp <= stamp_memory[pending_read_addr];
+    if (pending_write)
+      stored_memory[{peek_side, peek_rec.bin}] <= '{aa: peek_rec.aa, slot: peek_rec.slot,
+                                                    ts: peek_rec.ts, header: peek_rec.header,
+                                                    crc: peek_rec.crc};
+    stored_read <= stored_memory[{read_side, read_bin}];
+    aside_read  <= aside_at_read[read_side];
+    read_bin_q  <= read_bin;
+  end
+
+  always_comb begin
+    pending_read.bin    = read_bin_q;
+    pending_read.aa     = stored_read.aa;
+    pending_read.adv    = aside_read.adv;
+    pending_read.hit    = aside_read.hit;
+    pending_read.slot   = stored_read.slot;
+    pending_read.ts     = stored_read.ts;
+    pending_read.header = stored_read.header;
+    pending_read.crc    = stored_read.crc;
+    pending_read.crc_ok = aside_read.crc_ok;
+    pending_read.rssi   = aside_read.rssi;
+    pending_stamp       = aside_read.stamp;
+    pending_length      = aside_read.length;
   end
 
   assign inc_matched      = emit_kind == EMIT_MATCH;
@@ -529,8 +613,7 @@ module combiner
   logic [7:0]            emit_length;
   logic [15:0]           stored_age, emit_age;
 
-  assign emit_length = (emit_kind == EMIT_EXPIRY) ? pending_read.header[15:8]
-                                                  : emit_rec.header[15:8];
+  assign emit_length = (emit_kind == EMIT_EXPIRY) ? pending_length : emit_rec.header[15:8];
   assign stored_age  = now - pending_stamp;
   assign emit_age    = now - emit_stamp;
 

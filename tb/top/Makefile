@@ -46,10 +46,11 @@ SHORT_CASES := full:conn_encrypted export:conn_encrypted full:conn_gap export:co
                export:adv_primary full:adv_primary full:aperture full:resets full:b_loss \
                full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays \
                full:reset_rxb full:reset_sdram full:reset_host full:sdram_hold full:trim_traffic \
-               full:combine_six full:burst_a full:burst_ab full:first_window full:csa1_remap
+               full:combine_six full:combine_skew full:burst_a full:burst_ab full:first_window \
+               full:csa1_remap
 FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree export:sdram_hold \
-               export:trim_traffic export:combine_six export:burst_a export:burst_ab \
-               export:first_window export:csa1_remap \
+               export:trim_traffic export:combine_six export:combine_skew export:burst_a \
+               export:burst_ab export:first_window export:csa1_remap \
                full:conn_exchange export:conn_exchange full:link_features \
                export:link_features full:l2cap_longest export:l2cap_longest full:stale_key \
                full:enc_update export:enc_update full:l2cap_pool export:l2cap_pool \

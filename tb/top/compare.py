@@ -17,6 +17,7 @@ SHELL_TYPES = {0x02, 0x03, 0x04, 0x05, 0x0A}
 RESPONSE = 0xF0
 WORD_NAMES = {0x01: ["header", "ts_lo", "ts_hi", "chan/seen/slot/flags", "counter/rssi", "aa"]}
 COPY_SPAN = 88
+COMBINER_COUNTERS = ("MATCHED", "SINGLES", "QUEUE_DROPS", "INPUT_DROPS")
 
 
 class Record:
@@ -91,7 +92,7 @@ def read_records(path):
 
 def read_testbench(path):
     result = {"checks": [], "shell": {}, "excuse": [], "segments": [], "ts0": {}, "end": False,
-              "problems": []}
+              "combiner": None, "problems": []}
     try:
         handle = open(path)
     except OSError as error:
@@ -113,6 +114,9 @@ def read_testbench(path):
                 result["segments"].append((fields[1], int(fields[2]), int(fields[3])))
             elif key in ("TS0_A", "TS0_B") and len(fields) == 2:
                 result["ts0"][key] = int(fields[1])
+            elif key == "COMBINER" and len(fields) == 1 + len(COMBINER_COUNTERS):
+                result["combiner"] = {name: None if value == "error" else int(value)
+                                      for name, value in zip(COMBINER_COUNTERS, fields[1:])}
             elif key == "END":
                 result["end"] = True
             elif key in ("TB", "GAP"):

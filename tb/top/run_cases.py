@@ -278,6 +278,67 @@ def resume_checks(expected, stream, wanted):
     return checks
 
 
+# ----------------------------------------------------------------------------
+# Combined copies
+#   Taken from the scenario and not from the reference, whose combiner
+#   mirrors the RTL cycle by cycle and so predicts its doubled records too.
+#   A record belongs to the transmission on its channel with its access
+#   address and length whose sync lies nearest, within RECORD_SPAN.
+# ----------------------------------------------------------------------------
+SYNC_SAMPLES = 40 * SAMPLES_PER_US
+RECORD_SPAN = 100 * SAMPLES_PER_US
+
+
+def combined_checks(out, stream, testbench):
+    """Every packet heard by both receivers gives one PACKET record seen by
+    both, and the combiner counts each packet once."""
+    with open(os.path.join(out, "scenario.json")) as handle:
+        scene = json.load(handle)
+    ts0 = testbench["ts0"].get("TS0_A", -1)
+    if ts0 < 0 or testbench["segments"]:
+        return [(False, "combined_once", "receiver A's timestamp offset is not constant over the file")]
+    use_b = scene.get("receiver_b", True)
+    sent = scene["transmissions"]
+    heard = {t["id"]: (t["snr_a"] is not None) + (use_b and t["snr_b"] is not None) for t in sent}
+    both = [t for t in sent if heard[t["id"]] == 2]
+    if not both:
+        return [(False, "combined_once", "no packet of the scenario is heard by both receivers")]
+
+    found = {t["id"]: [] for t in sent}
+    records, _ = compare.read_records(stream)
+    for record in records:
+        if record.kind != 0x01 or len(record.words) < 7:
+            continue
+        chan = record.words[3] & 0x3F
+        length = (record.words[6] >> 8) & 0xFF
+        near = [(abs(record.ts - ts0 - t["start"] - SYNC_SAMPLES), t["id"]) for t in sent
+                if t["channel"] == chan and t["aa"] == record.words[5]
+                and bytes.fromhex(t["pdu"])[1] == length]
+        if near and min(near)[0] <= RECORD_SPAN:
+            found[min(near)[1]].append(record)
+
+    checks = []
+    for t in both:
+        copies = found[t["id"]]
+        seen = [("A" if r.words[3] >> 6 & 1 else "") + ("B" if r.words[3] >> 7 & 1 else "") or "none"
+                for r in copies]
+        checks.append((seen == ["AB"], "combined_once",
+                       f"transmission {t['id']} on channel {t['channel']} at file sample {t['start']}: "
+                       f"{len(copies)} PACKET records, rx_seen {' '.join(seen) or '-'}, "
+                       f"one seen by A and B wanted"))
+
+    counts = testbench["combiner"]
+    if counts is None:
+        return checks + [(False, "combiner_counters", "no COMBINER line in the testbench result")]
+    drops = f"QUEUE_DROPS {counts['QUEUE_DROPS']}, INPUT_DROPS {counts['INPUT_DROPS']}"
+    singles = sum(1 for count in heard.values() if count == 1)
+    checks.append((counts["MATCHED"] == len(both), "combiner_matched",
+                   f"MATCHED {counts['MATCHED']}, {len(both)} wanted ({drops})"))
+    checks.append((counts["SINGLES"] == singles, "combiner_singles",
+                   f"SINGLES {counts['SINGLES']}, {singles} wanted ({drops})"))
+    return checks
+
+
 def follow_check(out, build, settings):
     import follow_events
     text = io.StringIO()
@@ -473,6 +534,8 @@ def compare_case(out, build, name, case, notes, addresses, began):
         checks += resume_checks(expected, stream, case["followed_after_gap"])
     if f"follow_{build}" in case:
         checks += follow_check(out, build, case[f"follow_{build}"])
+    if case.get("expect_combined"):
+        checks += combined_checks(out, stream, compare.read_testbench(os.path.join(out, "tb_result.txt")))
     with open(report, "w") as handle:
         passed, failures = compare.compare(expected, stream, os.path.join(out, "tb_result.txt"),
                                            out=handle, notes=notes, checks=checks,

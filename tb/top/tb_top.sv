@@ -43,6 +43,8 @@ module tb_top #(
   localparam logic [15:0] DEMOD_A_PACKETS = 16'h110C;
   localparam logic [15:0] COMB_MATCHED    = 16'h1204;
   localparam logic [15:0] COMB_SINGLES    = 16'h1208;
+  localparam logic [15:0] COMB_QUEUE_DROP = 16'h120C;
+  localparam logic [15:0] COMB_INPUT_DROP = 16'h1210;
   localparam logic [15:0] FOLLOW_STATUS   = 16'h1304;
   localparam logic [15:0] FOLLOW_CREATED  = 16'h1310;
   localparam logic [15:0] FOLLOW_RELEASED = 16'h1314;
@@ -2161,6 +2163,19 @@ module tb_top #(
     #20_000_000;
     read_register(CLK_LAST_GAP, last_gap_register, error);
     read_register(CLK_GAPS, gaps_register, error);
+
+    // Combiner counters, for the case runner
+    begin
+      logic [15:0] counters [4];
+      string       line;
+      counters = '{COMB_MATCHED, COMB_SINGLES, COMB_QUEUE_DROP, COMB_INPUT_DROP};
+      line = "COMBINER";
+      foreach (counters[k]) begin
+        read_register(counters[k], data, error);
+        line = error ? {line, " error"} : {line, $sformatf(" %0d", data)};
+      end
+      note(line);
+    end
 
     read_register(ALIGN_COUNTS, data, error);
     if (!core_reset) begin

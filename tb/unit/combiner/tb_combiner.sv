@@ -57,12 +57,16 @@ module tb_combiner;
       default: begin pkt_desc_ready <= 1'b0; pay_ready <= 1'b0; end
     endcase
 
+    if (desc_a_valid)
+      $fwrite(out_file, "I 0 %0d %h %0d\n", desc_a.bin, desc_a.ts, cycle);
+    if (desc_b_valid)
+      $fwrite(out_file, "I 1 %0d %h %0d\n", desc_b.bin, desc_b.ts, cycle);
     if (pkt_desc_valid && pkt_desc_ready)
-      $fwrite(out_file, "O %0d %0d %0d %h %0d %0d %0d %h %h %0d %h %0d %0d %0d %0d %0d\n",
+      $fwrite(out_file, "O %0d %0d %0d %h %0d %0d %0d %h %h %0d %h %0d %0d %0d %0d %0d %0d\n",
               pkt_desc.rx, pkt_desc.bin, pkt_desc.chan, pkt_desc.aa, pkt_desc.aa_adv,
               pkt_desc.table_hit, pkt_desc.table_slot, pkt_desc.ts, pkt_desc.header,
               pkt_desc.length, pkt_desc.crc, pkt_desc.crc_ok, pkt_desc.rssi,
-              pkt_desc.rx_seen, pkt_desc.rssi_a, pkt_desc.rssi_b);
+              pkt_desc.rx_seen, pkt_desc.rssi_a, pkt_desc.rssi_b, cycle);
     if (pay_valid && pay_ready)
       $fwrite(out_file, "Y %h %0d\n", pay_word.data, pay_word.last);
     if (reg_rsp.ack)
