@@ -101,3 +101,39 @@ first and passes a copy on at a full list (in the burst scene it expects 55
 records for 36 packets, the RTL gives 36). With a model that follows the new
 rules it passes 26 of 26. The full build was not placed with the new
 combiner, and hold was not analysed out of context.
+
+## Combiner with one pending copy per bin
+
+Ten PDUs on neighbouring bins, five reaching B a frame after A and five a frame before,
+filled both 4-entry pending lists with copies whose partners waited behind the other input's
+head, and both heads passed alone at WINDOW (two packets of 40 recorded twice). Each side
+now keeps one pending copy per bin, with an expiry scan of one bin a clock. The following
+table gives `python3 flow/ooc.py --seeds 1 2 --jobs 2 combiner` on 25 December 2026 for the
+combiner of fb7ffea and for three forms of the new one, the last being that of e38eab8.
+
+| Figure          | fb7ffea    | 128 deep, one RAM | 44 deep per side | e38eab8    |
+|-----------------|------------|-------------------|------------------|------------|
+| LUT4            | 3,566      | 6,977             | 4,739            | 4,811      |
+| FF              | 3,589      | 4,953             | 2,927            | 2,939      |
+| EBR             | 14         | 18                | 18               | 18         |
+| TRELLIS_DPR16X4 | 96         | 233               | 229              | 229        |
+| Fmax seed 1     | 133.99 MHz | 94.07 MHz         | 116.50 MHz       | 129.79 MHz |
+| Fmax seed 2     | 134.75 MHz | 88.24 MHz         | 122.19 MHz       | 132.15 MHz |
+
+In the first form the two-dimensional insert-clock array was built in flip-flops with 64-way
+read multiplexers, and the limiting path ran from the expiry choice through the rank read
+into the copy choice (found, input_empty, pending_read_addr, aside RAM, RSSI compare). The
+second form gave each side its own RAMs, 44 deep, and read the rank at the taken head's bin.
+Its seed 1 missed on the take's side choice feeding the 44-way pending-flag select (8.58 ns).
+The last form reads each side's key and flags at the other side's head before the side is
+chosen, and stores each copy's deadline, so a copy keeps the WINDOW of its insertion. Its
+limiting paths run from the input FIFO's empty flag through the expiry choice into the
+registered read of the aside RAM (7.70 and 7.57 ns).
+
+```
+Info: Max frequency for clock 'clk': 129.79 MHz (PASS at 117.00 MHz)
+Info: Max frequency for clock 'clk': 132.15 MHz (PASS at 117.00 MHz)
+```
+
+The combiner costs 1,245 LUT4 and 4 EBR more than before and 650 fewer flip-flops. Hold was
+not analysed out of context.
