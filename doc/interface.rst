@@ -217,7 +217,9 @@ The longest record is 262 words (an L2CAP record), so a response
 waits at most that many upstream words behind a ring record once the host
 reads. A record's first word gives
 its length, which lets the host find the next record without knowing its
-type.
+type. A reset of clk_host neither cuts nor repeats a record. The bridge
+finishes the access on its pins before the reset and goes on with the record
+in progress after it.
 
 Register Bus
 ============
@@ -307,9 +309,9 @@ A write of RESET sets the written one bits, which request the resets of
 their domains, and restarts a timer of 32 clk_ctrl cycles. The bits clear
 together when the timer runs out. Writing zero bits does not clear a request.
 The response to the write is formed before the reset reaches its domain. A
-reset of clk_host discards the response buffer's unsent records, so the
-response to a write that requests a clk_host reset can be lost. STATUS bits
-2 to 5 are synchronized from their domains with two flip-flops.
+reset of clk_host keeps the response buffer's unsent records, so the
+response to a write that requests a clk_host reset is sent after it. STATUS
+bits 2 to 5 are synchronized from their domains with two flip-flops.
 
 A write with bit 4 set is answered normally, and no further command starts
 until the clk_ctrl reset has ended. The reset starts when the 32-cycle timer
@@ -1182,7 +1184,8 @@ order is correct and a testbench must accept both.
    field in one cycle                             cycle of the clearing write is lost.
    RESET write while a request is active          The new bits are added and the 32-cycle timer restarts for all of them.
    Two host commands and a clk_host reset         The command buffer keeps complete commands. A write command whose data word
-                                                  had not arrived is lost, and responses not yet sent are discarded.
+                                                  had not arrived is lost. Responses and records not yet sent are kept, and
+                                                  a record in progress goes on from the first word the chip refused.
    Commands queued across a clk_ctrl reset        Kept and executed after the reset (the command buffer's read side has no
                                                   reset).
    Response and ring record ready together        The response is sent first at a record boundary, and a record in progress is

@@ -350,9 +350,10 @@ table.
                into clk_sdram, uncommitted words of the host crossing  delivered again from its first word. The core side
                                                                        keeps filling the crossing buffer and drops
                                                                        records when it is full
-   clk_host    bridge state, command parser, read sides of the ring    the ring and its read pointer, commands already in
-               and response crossings (records already taken from the  the command buffer
-               ring and unsent responses are lost)
+   clk_host    bridge sequencer and pins once the access in progress   the ring and its read pointer, every word of the
+               has ended, command parser, read sides of the ring and   ring and response crossings that the chip has not
+               response crossings                                      taken, the record in progress, commands already in
+                                                                       the command buffer
    clk_ctrl    register bus master with SCRATCH and RESET, the CLOCKS  TICKS, clock monitors, gap control and its
                block but GAPS and LAST_GAP, ADC_A and ADC_B (a serial  records with CLOCKS GAPS and LAST_GAP, the
                transfer is cut and CONTROL returns to its reset        register bridges with their sequence numbers,
@@ -372,10 +373,18 @@ that give this are:
   reset drops the words after the last commit. In the two crossings into
   clk_sdram the words of a record are released to the writer only when the
   merge has taken the record's last word, and a read-side reset returns to
-  the first record not taken whole. The other crossings release each word
-  as it is read, and a read-side reset there drops every committed word not
-  yet read. Pointers are never reset, only realigned, so a reset of one side
-  alone leaves the crossing consistent.
+  the first record not taken whole. In the two crossings into clk_host a
+  word is released when the bridge chip has taken it, and a read-side reset
+  returns to the first word not taken. The command crossing's read side is
+  never reset. Pointers are never reset, only realigned, so a reset of one
+  side alone leaves the crossing consistent.
+- The bridge's own reset waits for the access on its pins to end, because
+  a word that the chip took at the edge of the reset would otherwise be sent
+  again. It starts at most four clk_host cycles after rst_host and ends one
+  cycle after it, and a request shorter than the access is held until it is
+  served. The bridge keeps the record in progress through the reset and goes
+  on from the first word the chip refused, so the host receives whole
+  records only.
 - The register bus master forwards a request to clk_core or clk_sdram only
   while that domain is alive in clk_ctrl, which means that its clock is good,
   no reset is requested, its reset release has been seen through a

@@ -190,8 +190,13 @@ the bridge and the register bus are listed in the following table.
    * - No port accepts a transfer in reset
      - Resets
      - tb/unit/shell_host ports closed during power-up reset, ports closed in
-       reset; tb/top port_closed_core, _rxb, _sdram, _host, _ctrl and
-       sdram_clock_low_in_reset in every case
+       reset; tb/top port_closed_core, _rxb, _sdram, _host (on the bridge's
+       own reset), _ctrl, host_link_reset_bounds and sdram_clock_low_in_reset
+       in every case
+   * - The upstream words frame into whole records by their lengths from the
+       first word, across every clk_host reset
+     - Interface Description, Responses and upstream stream
+     - tb/top whole_records_framing and stream_framing in every case
    * - Response order and word 3 bits 31:24 zero
      - Interface Description, REG_RESPONSE
      - tb/top response_order, response_word3_top_zero
@@ -711,7 +716,8 @@ A case file can add the items of the following table to the record compare.
                          the slot of their connection's CONN_CREATE, in both streams
    planned               False to compare with the reference of the units built today
                          instead of the complete design (no case sets it)
-   testbench             Plusargs of the testbench (timing, gaps, resets, stalls, lanes)
+   testbench             Plusargs of the testbench (timing, gaps, resets, stalls, lanes,
+                         host bursts, bridge clock stop)
    ====================  ==================================================================
 
 The checks of expect_combined take the packets from the scenario, not from
@@ -920,11 +926,24 @@ table.
      - Resets, table Reset of one domain alone
      - tb/top case reset_sdram (sdram_reset_*, reset_sdram_first_cycle_access)
    * - clk_host reset alone while the bridge streams after a host stall: the
-       host crossing's unsent records lost, the ring and its read pointer
-       kept, commands in the command buffer executed, a bridge read in the
-       first clk_host cycle after the reset
+       host crossing's unsent records and the record in progress delivered
+       whole and once, the ring and its read pointer kept, commands in the
+       command buffer executed, a bridge read in the first clk_host cycle
+       after the bridge's own reset, which starts at most four cycles after
+       rst_host and ends one cycle after it
      - Resets, table Reset of one domain alone
      - tb/top case reset_host (host_reset_*)
+   * - ft_clk stopped for 30 us inside an 11-word PACKET record, after the
+       bridge took four of its words and refused the fifth, with a packet
+       every 4 us and the host reading in bursts (busy 300 and ready 60
+       cycles on average): the upstream words frame into whole records from
+       the first word across the clk_host reset, the cut record arrives whole
+       and once, no record arrives twice, and none waiting in the host
+       crossing at the reset is lost
+     - Interface Description, Responses and upstream stream; Resets, table
+       Reset of one domain alone
+     - tb/top case host_clock_stop (clock_stop_*, host_bursts,
+       whole_records_framing)
    * - Gaps of 1, 10 and 50 ms with the 25 MHz oscillator exactly 50 ppm slow
        and fast against the sample clock, in a connection: GAP_END word 5 by
        its rule, the timestamp error after the gap within word 5, and the

@@ -124,6 +124,7 @@ def test_optional_records(tmp_path):
 def test_case_fails_without_optional_window(tmp_path, monkeypatch):
     write_stream(tmp_path / "expected.txt", RECORDS, optional=(1,))
     write_stream(tmp_path / "stream.txt", RECORDS)
+    write_upstream(tmp_path / "upstream.txt", RECORDS, -1)
     write_result(tmp_path / "tb_result.txt", ["CHECK PASS capture_A 0 errors"])
     result = run_cases.compare_case(str(tmp_path), "full", "case", {}, [], [], 0.0)
     assert result[3] == 0 and result[4] == "[optional 1 of 3]"
@@ -186,6 +187,40 @@ def test_image_checks_before_and_after_the_mark(tmp_path):
     checks = run_cases.image_checks(str(tmp_path / "stream.txt"), wanted)
     assert [ok for ok, _, _ in checks] == [True, True, False]
     assert checks[0][1] == "image_SLIP_before_mark" and checks[2][1] == "image_RING_DROP"
+
+
+def write_upstream(path, records, reset_at):
+    words = [word for record in records for word in record]
+    with open(path, "w") as handle:
+        for index, word in enumerate(words):
+            if index == reset_at:
+                handle.write("# RESET\n")
+            handle.write(f"{word:08x}\n")
+
+
+def test_whole_records_across_a_reset(tmp_path):
+    path = tmp_path / "upstream.txt"
+    write_upstream(path, RECORDS, len(RECORDS[0]))
+    checks = run_cases.whole_record_checks(str(path))
+    assert checks == [(True, "whole_records_framing", "3 records in 37 words, 1 clk_host resets")]
+
+
+def test_record_cut_by_a_reset_fails(tmp_path):
+    path = tmp_path / "upstream.txt"
+    cut = packet(20000, 12, 0x8E89BED6, range(12))[:4]
+    write_upstream(path, [RECORDS[0], cut] + RECORDS[1:], len(RECORDS[0]) + 4)
+    (ok, name, detail), = run_cases.whole_record_checks(str(path))
+    assert not ok and name == "whole_records_framing"
+    assert "the 11-word PACKET record at word 17 spans the clk_host reset at word 21" in detail
+    assert "0103000b 00004e20 00000000 00007f4c | reset | 0103000b 0000bdec" in detail
+
+
+def test_whole_records_without_a_stream_fail(tmp_path):
+    (ok, _, detail), = run_cases.whole_record_checks(str(tmp_path / "upstream.txt"))
+    assert not ok and "not read" in detail
+    write_upstream(tmp_path / "upstream.txt", [RECORDS[0][:-1]], -1)
+    (ok, _, detail), = run_cases.whole_record_checks(str(tmp_path / "upstream.txt"))
+    assert not ok and "past the end" in detail
 
 
 def test_failed_check_and_missing_end(tmp_path):

@@ -6,6 +6,7 @@
 module host_bridge (
   input  logic        clk,
   input  logic        rst,
+  output logic        link_rst,
 
   // upstream record sources, whole records only
   input  logic        response_valid,
@@ -78,15 +79,21 @@ module host_bridge (
   assign response_ready  = word_accepted && select_response;
   assign ring_ready      = word_accepted && !select_response;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      in_record     <= 1'b0;
-      from_response <= 1'b0;
-    end else begin
-      if (idle_q)        from_response <= select_response;
-      if (word_accepted) in_record     <= !word[32];
-    end
+  // The record in progress is kept through a reset, and the crossings keep
+  // every word the chip has not taken, so the record goes on from the word
+  // it refused once the reset ends. Power-up values stand in for a reset.
+  /* verilator lint_off PROCASSINIT */
+  logic in_record_q     = 1'b0;
+  logic from_response_q = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (idle_q)        from_response_q <= select_response;
+    if (word_accepted) in_record_q     <= !word[32];
   end
+
+  assign in_record     = in_record_q;
+  assign from_response = from_response_q;
 
   assign word_accepted = state == WRITE_CHECK && !txe_q;
   assign read_word     = state == READ_CHECK && !rxf_q;
@@ -136,8 +143,8 @@ module host_bridge (
 
   // Kept, so that idle_q is not merged with the copy for the pins below
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) begin
       state         <= IDLE;
       idle_q        <= 1'b1;
       read_enable_q <= 1'b0;
@@ -149,6 +156,28 @@ module host_bridge (
       reading_q     <= state_next inside {READ_ENABLE, READ_STROBE};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Link reset
+  // --------------------------------------------------------------------------
+  // A requested reset waits for the access on the pins to end, because a
+  // word that the chip took at the edge of the reset would otherwise be sent
+  // again. A request shorter than the access is held until it is served.
+  // link_rst clears the sequencer, its pins and the clk_host sides of the
+  // crossings, and ends one cycle after rst.
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off SYNCASYNCNET */
+  logic link_rst_q    = 1'b1;
+  logic reset_pending = 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    reset_pending <= (rst || reset_pending) && !link_rst_q;
+    link_rst_q    <= (rst || reset_pending) && (link_rst_q || state_next == IDLE);
+  end
+
+  assign link_rst = link_rst_q;
 
   // --------------------------------------------------------------------------
   // Pin values at the next edge
@@ -185,8 +214,8 @@ module host_bridge (
     (* keep *) logic go;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) idle_copy <= 1'b1;
+    always_ff @(posedge clk or posedge link_rst) begin
+      if (link_rst) idle_copy <= 1'b1;
       else     idle_copy <= state_next == IDLE;
     end
 
@@ -200,8 +229,8 @@ module host_bridge (
     logic drive_copy;
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) drive_copy <= 1'b0;
+    always_ff @(posedge clk or posedge link_rst) begin
+      if (link_rst) drive_copy <= 1'b0;
       else     drive_copy <= write_go_pins[pin_group(pin)];
     end
 
@@ -214,8 +243,8 @@ module host_bridge (
   logic        expect_data;
   logic [23:0] pending;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) begin
       expect_data   <= 1'b0;
       pending       <= '0;
       command_valid <= 1'b0;
@@ -243,16 +272,16 @@ module host_bridge (
   // --------------------------------------------------------------------------
   logic [19:0] activity;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)                activity <= '0;
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst)           activity <= '0;
     else if (word_accepted) activity <= '1;
     else if (activity != '0) activity <= activity - 20'd1;
   end
 
   // Registered because it feeds a synchronizer into clk_ctrl. The decode of
   // the counter can glitch through zero while its bits settle.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) streaming <= 1'b0;
+  always_ff @(posedge clk or posedge link_rst) begin
+    if (link_rst) streaming <= 1'b0;
     else     streaming <= activity != '0;
   end
 

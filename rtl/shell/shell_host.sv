@@ -411,10 +411,17 @@ module shell_host
   logic        ring_word_ready;
   logic        host_buffer_ready;
 
+  // The clk_host sides of the crossings into clk_host take the link reset,
+  // which waits for the access on the pins to end. A word counts as taken
+  // when the chip has taken it, so the reset keeps the rest of a record that
+  // the bridge has begun.
+  logic link_rst;
+
   cdc_fifo #(
-    .WIDTH      (33),
-    .DEPTH_LOG2 (HOST_BUFFER_LOG2),
-    .COMMIT     (1'b1)
+    .WIDTH              (33),
+    .DEPTH_LOG2         (HOST_BUFFER_LOG2),
+    .COMMIT             (1'b1),
+    .KEEP_ON_READ_RESET (1'b1)
   ) host_buffer (
     .wr_clk    (clk_sdram),
     .wr_rst    (rst_sdram),
@@ -425,14 +432,14 @@ module shell_host
     .wr_fill   (unused_fill_4),
     .wr_free   (host_side_free),
     .rd_clk    (clk_host),
-    .rd_rst    (rst_host),
+    .rd_rst    (link_rst),
     .rd_valid  (ring_word_valid),
     .rd_waiting (ring_word_waiting),
     .rd_ready  (ring_word_ready),
     .rd_data   (ring_word),
     .rd_fill   (unused_fill_5),
-    .rd_taken      (1'b0),
-    .rd_taken_last (1'b0)
+    .rd_taken      (ring_word_ready),
+    .rd_taken_last (1'b1)
   );
 
   logic                   response_valid;
@@ -445,9 +452,10 @@ module shell_host
   logic                   response_word_ready;
 
   cdc_fifo #(
-    .WIDTH      (33),
-    .DEPTH_LOG2 (RESPONSE_LOG2),
-    .COMMIT     (1'b1)
+    .WIDTH              (33),
+    .DEPTH_LOG2         (RESPONSE_LOG2),
+    .COMMIT             (1'b1),
+    .KEEP_ON_READ_RESET (1'b1)
   ) response_buffer (
     .wr_clk    (clk_ctrl),
     .wr_rst    (rst_ctrl_regs),
@@ -458,14 +466,14 @@ module shell_host
     .wr_fill   (unused_fill_6),
     .wr_free   (response_free),
     .rd_clk    (clk_host),
-    .rd_rst    (rst_host),
+    .rd_rst    (link_rst),
     .rd_valid  (response_word_valid),
     .rd_waiting (response_word_waiting),
     .rd_ready  (response_word_ready),
     .rd_data   (response_word),
     .rd_fill   (unused_fill_7),
-    .rd_taken      (1'b0),
-    .rd_taken_last (1'b0)
+    .rd_taken      (response_word_ready),
+    .rd_taken_last (1'b1)
   );
 
   // ==========================================================================
@@ -485,12 +493,13 @@ module shell_host
   logic                  ft_rd_n_next;
   logic                  ft_oe_n_next;
 
-  // The bridge takes the valids without the reset term, because all its
-  // registers are held by rst_host and it can take no word in reset. This
+  // The bridge takes the valids without the reset term, because its
+  // sequencer is held by link_rst and it can take no word in reset. This
   // keeps the reset's large net out of the pin logic.
   host_bridge bridge (
     .clk            (clk_host),
     .rst            (rst_host),
+    .link_rst       (link_rst),
     .response_valid (response_word_waiting),
     .response_data  (response_word),
     .response_ready (response_word_ready),
@@ -516,7 +525,7 @@ module shell_host
     .RESET_VALUE (3'b111)
   ) ft_strobe_pins (
     .clk (clk_host),
-    .rst (rst_host),
+    .rst (link_rst),
     .d   ({ft_wr_n_next, ft_rd_n_next, ft_oe_n_next}),
     .pad ({ft_wr_n, ft_rd_n, ft_oe_n})
   );
@@ -536,7 +545,7 @@ module shell_host
     .WIDTH (32)
   ) ft_data_pins (
     .clk        (clk_host),
-    .rst        (rst_host),
+    .rst        (link_rst),
     .out_data   (ft_data_next),
     .out_enable (ft_drive_next[31:0]),
     .in_data    (ft_data_q),
@@ -551,7 +560,7 @@ module shell_host
     .CAPTURE (1'b0)
   ) ft_be_pins (
     .clk        (clk_host),
-    .rst        (rst_host),
+    .rst        (link_rst),
     .out_data   (4'hF),
     .out_enable (ft_drive_next[35:32]),
     .in_data    (unused_be),
@@ -574,7 +583,7 @@ module shell_host
     .COMMIT     (1'b0)
   ) command_buffer (
     .wr_clk    (clk_host),
-    .wr_rst    (rst_host),
+    .wr_rst    (link_rst),
     .wr_valid  (command_push),
     .wr_ready  (command_push_ready),
     .wr_data   (command_word),

@@ -45,9 +45,9 @@ SHORT_CASES := full:conn_encrypted export:conn_encrypted full:conn_gap export:co
                full:adv_secondary full:addr_collide full:reset_core \
                export:adv_primary full:adv_primary full:aperture full:resets full:b_loss \
                full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays \
-               full:reset_rxb full:reset_sdram full:reset_host full:sdram_hold full:trim_traffic \
-               full:combine_six full:combine_skew full:burst_a full:burst_ab full:first_window \
-               full:csa1_remap
+               full:reset_rxb full:reset_sdram full:reset_host full:host_clock_stop full:sdram_hold \
+               full:trim_traffic full:combine_six full:combine_skew full:burst_a full:burst_ab \
+               full:first_window full:csa1_remap
 FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree export:sdram_hold \
                export:trim_traffic export:combine_six export:combine_skew export:burst_a \
                export:burst_ab export:first_window export:csa1_remap \
@@ -60,7 +60,7 @@ FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree e
                full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
                export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \
                export:gap_1ms_minus50 export:gap_1ms_plus50 export:reset_core export:reset_rxb \
-               export:reset_sdram export:reset_host
+               export:reset_sdram export:reset_host export:host_clock_stop
 GAP_CASES   := full:gap_50ms_minus50 full:gap_50ms_plus50 full:gap_10ms_minus50 full:gap_10ms_plus50 \
                full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
                export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \

@@ -14,6 +14,14 @@ NAMES = {
     0xF0: "REG_RESPONSE",
 }
 SHELL_TYPES = {0x02, 0x03, 0x04, 0x05, 0x0A}
+
+# Least and most words of each record type, header included (Interface
+# Description, Record types)
+RECORD_WORDS = {
+    0x01: (8, 71), 0x02: (5, 5), 0x03: (6, 6), 0x04: (4, 4), 0x05: (7, 7), 0x06: (10, 10),
+    0x07: (5, 5), 0x08: (5, 5), 0x09: (6, 6), 0x0A: (4, 4), 0x0B: (17, 17), 0x10: (6, 262),
+    0x11: (6, 262), 0x20: (6, 6), 0xF0: (5, 5),
+}
 RESPONSE = 0xF0
 WORD_NAMES = {0x01: ["header", "ts_lo", "ts_hi", "chan/seen/slot/flags", "counter/rssi", "aa"]}
 COPY_SPAN = 88
@@ -43,6 +51,11 @@ class Record:
 # ----------------------------------------------------------------------------
 # Parsing
 # ----------------------------------------------------------------------------
+def header_valid(word):
+    limits = RECORD_WORDS.get(word >> 24)
+    return limits is not None and limits[0] <= word & 0xFFFF <= limits[1]
+
+
 def read_records(path):
     """Records of a stream file: 8-digit words, framed by the header length.
     A reference record whose comment line ends in "optional" may be absent,

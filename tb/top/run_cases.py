@@ -339,6 +339,67 @@ def combined_checks(out, stream, testbench):
     return checks
 
 
+# ----------------------------------------------------------------------------
+# Whole records
+#   The host finds each record from the length in the one before it,
+#   starting at the first word it received. The raw upstream words must
+#   frame that way into records with valid headers and end at a boundary,
+#   across every clk_host reset.
+# ----------------------------------------------------------------------------
+def read_upstream(path):
+    words = []
+    resets = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text == "# RESET":
+                resets.append(len(words))
+            elif text:
+                words.append(int(text, 16))
+    return words, resets
+
+
+def around(words, first, last, resets):
+    text = []
+    for k in range(max(0, first), min(len(words), last)):
+        if k in resets:
+            text.append("| reset |")
+        text.append(f"{words[k]:08x}")
+    return " ".join(text)
+
+
+def whole_record_checks(path):
+    name = "whole_records_framing"
+    try:
+        words, resets = read_upstream(path)
+    except (OSError, ValueError) as error:
+        return [(False, name, f"upstream words not read: {error}")]
+    if not words:
+        return [(False, name, "no upstream words")]
+
+    position = 0
+    records = 0
+    spanning = []
+    while position < len(words) and compare.header_valid(words[position]):
+        length = words[position] & 0xFFFF
+        spanning += [(position, reset) for reset in resets if position < reset < position + length]
+        position += length
+        records += 1
+    if position == len(words):
+        return [(True, name, f"{records} records in {len(words)} words, {len(resets)} clk_host resets")]
+
+    if position > len(words):
+        detail = f"{records} records framed, the last ends {position - len(words)} words past the end"
+    else:
+        detail = (f"{records} records framed, then word {position} ({words[position]:08x}) "
+                  f"is no valid header: {around(words, position - 4, position + 4, resets)}")
+    for start, reset in spanning:
+        kind = compare.NAMES.get(words[start] >> 24, f"type 0x{words[start] >> 24:02x}")
+        detail += (f"; the {words[start] & 0xFFFF}-word {kind} record at word {start} spans the clk_host "
+                   f"reset at word {reset}: {around(words, start, reset + 8, resets)}")
+    return [(False, name, detail)]
+
+
 def follow_check(out, build, settings):
     import follow_events
     text = io.StringIO()
@@ -474,7 +535,7 @@ def case_steps(root, build, name, timeout, binaries, recompare):
         return failed(str(error))
     command = [simulator, f"+case_dir={out}", f"+host_file={host_file}",
                f"+samples={scene['samples']}"] + extra
-    for stale in ("tb_result.txt", "stream.txt", "expected.txt"):
+    for stale in ("tb_result.txt", "stream.txt", "expected.txt", "upstream.txt"):
         if os.path.exists(os.path.join(out, stale)):
             os.remove(os.path.join(out, stale))
     code = run(command, os.path.join(out, "sim.log"), out, timeout)
@@ -536,6 +597,7 @@ def compare_case(out, build, name, case, notes, addresses, began):
         checks += follow_check(out, build, case[f"follow_{build}"])
     if case.get("expect_combined"):
         checks += combined_checks(out, stream, compare.read_testbench(os.path.join(out, "tb_result.txt")))
+    checks += whole_record_checks(os.path.join(out, "upstream.txt"))
     with open(report, "w") as handle:
         passed, failures = compare.compare(expected, stream, os.path.join(out, "tb_result.txt"),
                                            out=handle, notes=notes, checks=checks,

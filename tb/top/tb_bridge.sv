@@ -20,7 +20,10 @@ module tb_bridge #(
   input  logic        ft_oe_n,
   input  logic        ft_reset_n,
   input  logic        stall,
-  input  logic        link_reset
+  input  logic        link_reset,
+  input  int          busy_cycles,
+  input  int          ready_cycles,
+  input  int          burst_seed
 );
 
   // ==========================================================================
@@ -40,6 +43,23 @@ module tb_bridge #(
   logic [35:0] head;
   logic        rxf_state;
 
+  // Refusal of one chosen word, set and cleared by the testbench
+  typedef enum {REFUSE_IDLE, REFUSE_READY, REFUSE_WAIT, REFUSE_HELD} refuse_e;
+  refuse_e     refuse_state;
+  int          refuse_word;
+  int          refused_word;
+  logic [31:0] refused_data;
+  int          refuse_cycles;
+  int          refuse_misses;
+
+  // Ready bursts
+  logic [31:0] burst_state;
+  logic        burst_busy;
+  int          burst_left;
+  longint      burst_cycles;
+  longint      busy_count;
+  int          refusals;
+
   assign ft_data = bus_drive ? head[31:0]  : 32'hzzzz_zzzz;
   assign ft_be   = bus_drive ? head[35:32] : 4'hz;
 
@@ -54,6 +74,20 @@ module tb_bridge #(
     first_violation = "";
     reset_released = -1;
     reset_seen_low = 1'b0;
+    refuse_state = REFUSE_IDLE;
+    refuse_word = -1;
+    refused_word = -1;
+    refused_data = '0;
+    refuse_cycles = 0;
+    refuse_misses = 0;
+    burst_busy = 1'b0;
+    burst_left = 0;
+    burst_cycles = 0;
+    busy_count = 0;
+    refusals = 0;
+    #1;
+    burst_state = 32'h2545_F491 ^ burst_seed;
+    if (burst_state == 0) burst_state = 32'h2545_F491;
   end
 
   function automatic void violation(string text);
@@ -92,11 +126,28 @@ module tb_bridge #(
   end
 
   // ==========================================================================
+  // Host reading in bursts
+  //   With both means set, the chip is not ready for a number of cycles
+  //   drawn evenly from 1 to twice busy_cycles, then ready for a number
+  //   drawn the same way from ready_cycles. The bridge keeps its own
+  //   xorshift generator, so a case repeats exactly in any simulator.
+  // ==========================================================================
+  function automatic int burst_length(int mean);
+    burst_state ^= burst_state << 13;
+    burst_state ^= burst_state >> 17;
+    burst_state ^= burst_state << 5;
+    return 1 + int'(burst_state % 32'(2 * mean - 1));
+  endfunction
+
+  // ==========================================================================
   // Transfers, sampled on the rising edge of ft_clk
   // ==========================================================================
   always @(posedge ft_clk) begin
     logic chip_ready;
+    logic sent;
+    logic ready;
     chip_ready = ft_reset_n === 1'b1 && reset_released >= 0;
+    sent = 1'b0;
 
     // Downstream word taken
     if (!ft_rxf_n && !ft_oe_n && !ft_rd_n) begin
@@ -114,11 +165,53 @@ module tb_bridge #(
       if (!ft_oe_n) violation("upstream write with ft_oe_n low");
       upstream.push_back(ft_data);
       upstream_time.push_back($time);
+      sent = 1'b1;
     end
+    if (ft_txe_n && !ft_wr_n) refusals++;
+
+    // Ready bursts
+    if (busy_cycles > 0 && ready_cycles > 0) begin
+      if (burst_left <= 1) begin
+        burst_busy = !burst_busy;
+        burst_left = burst_length(burst_busy ? busy_cycles : ready_cycles);
+      end else burst_left--;
+      burst_cycles++;
+      if (burst_busy) busy_count++;
+    end else burst_busy = 1'b0;
+
+    // Refusal of word refuse_word
+    //   The chip stays ready for the cycle after it takes the word before,
+    //   so that the image starts the chosen word, and is busy from the next
+    //   cycle until the testbench clears refuse_word. A write that does not
+    //   come within three cycles is counted as a miss.
+    case (refuse_state)
+      REFUSE_IDLE:
+        if (refuse_word >= 0 && sent && upstream.size() == refuse_word) refuse_state = REFUSE_READY;
+      REFUSE_READY: begin
+        refuse_state = REFUSE_WAIT;
+        refuse_cycles = 0;
+      end
+      REFUSE_WAIT:
+        if (!ft_wr_n) begin
+          refused_word = upstream.size();
+          refused_data = ft_data;
+          refuse_state = REFUSE_HELD;
+        end else if (++refuse_cycles >= 3) begin
+          refuse_misses++;
+          refuse_state = REFUSE_IDLE;
+        end
+      default: ;
+    endcase
+    if (refuse_word < 0 && refuse_state != REFUSE_IDLE) refuse_state = REFUSE_IDLE;
 
     // Outputs for the next cycle
+    case (refuse_state)
+      REFUSE_IDLE:  ready = !stall && !burst_busy;
+      REFUSE_READY: ready = 1'b1;
+      default:      ready = 1'b0;
+    endcase
     ft_rxf_n <= #(T_CO) !(chip_ready && downstream.size() > 0);
-    ft_txe_n <= #(T_CO) !(chip_ready && !stall);
+    ft_txe_n <= #(T_CO) !(chip_ready && ready);
     head     <= #(T_CO) (downstream.size() > 0) ? downstream[0] : 36'h0;
   end
 

@@ -135,6 +135,8 @@ module tb_top #(
   logic stall;
   logic link_reset;
   logic sdram_restart;
+  int   busy_now;
+  int   ready_now;
 
   tb_sdram u_sdram (
     .clk (sdram_clk), .cke (sdram_cke), .cs_n (sdram_cs_n), .ras_n (sdram_ras_n),
@@ -144,7 +146,8 @@ module tb_top #(
 
   tb_bridge u_bridge (
     .ft_clk, .ft_data, .ft_be, .ft_txe_n, .ft_rxf_n, .ft_wr_n, .ft_rd_n, .ft_oe_n,
-    .ft_reset_n, .stall, .link_reset
+    .ft_reset_n, .stall, .link_reset,
+    .busy_cycles (busy_now), .ready_cycles (ready_now), .burst_seed (seed)
   );
 
   logic        test_mode [2];
@@ -196,6 +199,12 @@ module tb_top #(
   int     seed;
   int     lanes_aligned;
   int     gap_fast;
+  int     host_busy_cycles;
+  int     host_ready_cycles;
+  int     clock_stop_at;
+  int     clock_stop_us;
+  int     clock_stop_words;
+  int     clock_stop_taken;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -227,6 +236,12 @@ module tb_top #(
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("lanes_aligned=%d", lanes_aligned)) lanes_aligned = 0;
     if (!$value$plusargs("gap_fast=%d", gap_fast)) gap_fast = 0;
+    if (!$value$plusargs("host_busy_cycles=%d", host_busy_cycles)) host_busy_cycles = 0;
+    if (!$value$plusargs("host_ready_cycles=%d", host_ready_cycles)) host_ready_cycles = 0;
+    if (!$value$plusargs("clock_stop_at=%d", clock_stop_at)) clock_stop_at = -1;
+    if (!$value$plusargs("clock_stop_us=%d", clock_stop_us)) clock_stop_us = 30;
+    if (!$value$plusargs("clock_stop_words=%d", clock_stop_words)) clock_stop_words = 8;
+    if (!$value$plusargs("clock_stop_taken=%d", clock_stop_taken)) clock_stop_taken = 4;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
@@ -317,6 +332,9 @@ module tb_top #(
     end
   end
 
+  // A stop of the bridge clock drops rising edges and keeps the phase
+  logic ft_stopped = 1'b0;
+
   initial begin
     real edge_time;
     real period;
@@ -325,7 +343,7 @@ module tb_top #(
     period = 10_000.0 / (1.0 + ft_ppm * 1.0e-6);
     forever begin
       #(longint'(edge_time) - $time);
-      ft_clk = 1'b1;
+      if (!ft_stopped) ft_clk = 1'b1;
       #(longint'(edge_time + period / 2.0) - $time);
       ft_clk = 1'b0;
       edge_time = edge_time + period;
@@ -731,8 +749,22 @@ module tb_top #(
     end
   end
 
+  // The bridge's ports close with its own reset, which waits for the access
+  // on the pins to end
+  int link_wait = 0;
+  int link_tail = 0;
+  int link_wait_max = 0;
+  int link_tail_max = 0;
+
   always @(posedge dut.u_shell.clk_host) begin
-    if (dut.u_shell.rst_host) begin
+    link_wait = (dut.u_shell.rst_host && !dut.u_shell.u_shell_host.link_rst) ? link_wait + 1 : 0;
+    link_tail = (!dut.u_shell.rst_host && dut.u_shell.u_shell_host.link_rst) ? link_tail + 1 : 0;
+    if (link_wait > link_wait_max) link_wait_max = link_wait;
+    if (link_tail > link_tail_max) link_tail_max = link_tail;
+  end
+
+  always @(posedge dut.u_shell.clk_host) begin
+    if (dut.u_shell.u_shell_host.link_rst) begin
       reset_cycles[HOST]++;
       port_taken(HOST, dut.u_shell.u_shell_host.ring_word_valid && dut.u_shell.u_shell_host.ring_word_ready,
                  "ring crossing read");
@@ -745,7 +777,7 @@ module tb_top #(
   end
 
   always @(posedge ft_clk) begin
-    if (dut.u_shell.rst_host) begin
+    if (dut.u_shell.u_shell_host.link_rst) begin
       port_taken(HOST, !ft_rxf_n && !ft_oe_n && !ft_rd_n, "bridge FIFO word taken");
       port_taken(HOST, !ft_txe_n && !ft_wr_n, "upstream word sent");
     end
@@ -794,7 +826,7 @@ module tb_top #(
 
   initial begin
     #1;
-    tracking = reset_alone inside {"core", "rxb", "sdram", "host"};
+    tracking = reset_alone inside {"core", "rxb", "sdram", "host"} || clock_stop_at >= 0;
   end
 
   function automatic string record_prefix(logic [31:0] words [$]);
@@ -1068,25 +1100,15 @@ module tb_top #(
   endfunction
 
   // Upstream parser
-  //   Records are framed by the length in their first word. A reset of
-  //   clk_host may cut the record in progress, so framing restarts at the
-  //   first word sent after it.
+  //   Records are framed by the length in their first word, from the first
+  //   word on and across every clk_host reset, as the host frames them.
   initial begin
     int          position;
-    int          mark_index;
     logic [31:0] words [$];
     position = 0;
-    mark_index = 0;
     forever begin
       @(posedge ft_clk);
       while (position < u_bridge.upstream.size()) begin
-        if (mark_index < u_bridge.reset_marks.size()
-            && position >= u_bridge.reset_marks[mark_index]) begin
-          if (words.size() > 0)
-            $fdisplay(stream_file, "# CUT %0d words", words.size());
-          words.delete();
-          mark_index++;
-        end
         words.push_back(u_bridge.upstream[position]);
         position++;
         if (words.size() >= 3 && words.size() == int'(words[0][15:0])) begin
@@ -1678,6 +1700,7 @@ module tb_top #(
         commands_pending = commands_pushed[commands_started.size():$];
         wait (!dut.u_shell.rst_host);
         reset_end = $time;
+        wait (!dut.u_shell.u_shell_host.link_rst);
         room = dut.u_shell.u_shell_host.command_free >= 2 && !dut.u_shell.u_shell_host.ft_rxf_q;
         @(posedge dut.u_shell.clk_host);
         #1;
@@ -1689,7 +1712,7 @@ module tb_top #(
     wait (hooks_done);
 
     check("host_reset_first_cycle_access", room && first_read,
-          $sformatf("command room and a word waiting %0d, ft_oe_n low after the first clk_host edge %0d",
+          $sformatf("command room and a word waiting %0d, ft_oe_n low after the bridge's first edge out of reset %0d",
                     room, first_read));
     begin
       int kept;
@@ -1783,9 +1806,8 @@ module tb_top #(
           if (!was_received(host_commits[k].key, reset_start)) begin
             held++;
             if (!was_received(host_commits[k].key)) lost++;
-            note($sformatf("EXCUSE %0d %0d", host_commits[k].ts, host_commits[k].ts));
           end
-        check("host_reset_crossing_cleared", held > 0 && lost == held,
+        check("host_reset_crossing_kept", held > 0 && lost == 0,
               $sformatf("%0d of %0d records unsent in the host crossing at the reset lost", lost, held));
         kept = 0;
         late = 0;
@@ -1799,8 +1821,7 @@ module tb_top #(
                 held++;
                 break;
               end
-          end else if (host_commits[k].at >= reset_start && !was_received(host_commits[k].key))
-            note($sformatf("EXCUSE %0d %0d", host_commits[k].ts, host_commits[k].ts));
+          end
         end
         check("host_reset_ring_kept", held > 0 && kept == late,
               $sformatf("%0d of %0d records sent to the host crossing after the reset received, %0d were in the ring",
@@ -1810,6 +1831,135 @@ module tb_top #(
 
       default: ;
     endcase
+  endtask
+
+  // ==========================================================================
+  // Bridge clock stop inside a record
+  //   ft_clk stops once the chip has taken the first clock_stop_taken words
+  //   of a PACKET record of at least clock_stop_words words and refused the
+  //   next one, and runs again after clock_stop_us. The clock monitor then
+  //   holds clk_host in reset until the clock has been good for 64 ticks.
+  // ==========================================================================
+  int          stop_header;
+  logic [31:0] stop_words [$];
+  longint      stop_time;
+
+  function automatic int header_words(logic [31:0] header);
+    return header[15:0] > 0 ? int'(header[15:0]) : 1;
+  endfunction
+
+  task automatic stop_host_clock();
+    int     start;
+    int     misses;
+    longint restart;
+    wait (air_index[0] >= file_start + clock_stop_at);
+    start = 0;
+    stop_header = -1;
+
+    // Records framed from the first upstream word. A record qualifies when
+    // its header is the newest word taken.
+    for (int attempt = 0; attempt < 16 && stop_header < 0; attempt++) begin
+      bit found;
+      found = 1'b0;
+      while (!found) begin
+        int size;
+        @(posedge ft_clk);
+        #1;
+        size = u_bridge.upstream.size();
+        if (size == 0) continue;
+        while (start + header_words(u_bridge.upstream[start]) < size)
+          start += header_words(u_bridge.upstream[start]);
+        found = start == size - 1 && u_bridge.upstream[start][31:24] == 8'h01
+                && int'(u_bridge.upstream[start][15:0]) >= clock_stop_words;
+      end
+      misses = u_bridge.refuse_misses;
+      u_bridge.refuse_word = start + clock_stop_taken;
+      wait (u_bridge.refused_word >= 0 || u_bridge.refuse_misses > misses);
+      if (u_bridge.refused_word >= 0) stop_header = start;
+      else u_bridge.refuse_word = -1;
+    end
+    if (stop_header < 0) begin
+      check("clock_stop_in_record", 0, "no refusal inside a record in 16 attempts");
+      return;
+    end
+
+    // Stop before the next rising edge
+    ft_stopped = 1'b1;
+    stop_time = $time;
+    stop_words = u_bridge.upstream[stop_header:$];
+    check("clock_stop_in_record", stop_words.size() == clock_stop_taken
+          && u_bridge.refused_word == stop_header + clock_stop_taken,
+          $sformatf("%0d-word record %08x at upstream word %0d, %0d words taken, word %0d (%08x) refused",
+                    stop_words[0][15:0], stop_words[0], stop_header, stop_words.size(),
+                    u_bridge.refused_word, u_bridge.refused_data));
+    reset_start = -1;
+    reset_end = -1;
+    fork
+      begin
+        wait (link_reset);
+        reset_start = $time;
+        host_at_start = host_commits.size();
+        wait (!link_reset);
+        reset_end = $time;
+      end
+    join_none
+    #(longint'(clock_stop_us) * 1_000_000);
+    ft_stopped = 1'b0;
+    restart = $time;
+
+    // The chip stays busy until the reset has reached the bridge
+    while (reset_start < 0 && $time - restart < 64'd20_000_000) @(posedge ft_clk);
+    u_bridge.refuse_word = -1;
+    while (reset_end < 0 && $time - restart < 64'd100_000_000) @(posedge ft_clk);
+    check("clock_stop_host_reset", reset_start > stop_time && reset_end > reset_start,
+          $sformatf("clk_host reset from %0d ns to %0d ns after the clock returned",
+                    reset_start < 0 ? -1 : (reset_start - restart) / 1000,
+                    reset_end < 0 ? -1 : (reset_end - restart) / 1000));
+  endtask
+
+  // Records taken from the ring against the clk_host reset that the stop
+  // caused. The records that wait in the host crossing when the reset starts
+  // may be lost whole. The record that the stop cut must arrive whole, and
+  // no record may arrive twice.
+  task automatic check_stop_records();
+    string target;
+    int    held;
+    int    lost;
+    int    late;
+    int    kept;
+    int    twice;
+    if (clock_stop_at < 0 || stop_header < 0) return;
+    target = "";
+    foreach (host_commits[k])
+      if (host_commits[k].prefix == record_prefix(stop_words)) target = host_commits[k].key;
+    check("clock_stop_record_whole",
+          target != "" && received_keys.exists(target) && received_keys[target] == 1,
+          $sformatf("record %s received whole %0d times", record_prefix(stop_words),
+                    target != "" && received_keys.exists(target) ? received_keys[target] : 0));
+
+    held = 0;
+    lost = 0;
+    late = 0;
+    kept = 0;
+    twice = 0;
+    foreach (host_commits[k]) begin
+      if (host_commits[k].key == target) continue;
+      if (k < host_at_start) begin
+        if (!was_received(host_commits[k].key, stop_time)) begin
+          held++;
+          if (!was_received(host_commits[k].key)) lost++;
+        end
+      end else if (host_commits[k].at > reset_end + SETTLE_PS) begin
+        late++;
+        if (was_received(host_commits[k].key)) kept++;
+      end
+    end
+    foreach (received_keys[key]) if (received_keys[key] > 1) twice++;
+    check("clock_stop_records_after", late > 0 && kept == late,
+          $sformatf("%0d of %0d records sent to the host crossing after the reset received", kept, late));
+    check("clock_stop_no_record_twice", twice == 0, $sformatf("%0d records received twice", twice));
+    check("clock_stop_crossing_kept", held > 0 && lost == 0,
+          $sformatf("%0d of %0d records waiting in the host crossing at the reset lost", lost, held));
   endtask
 
   // Register commands of the scenario, timed from the start of the file
@@ -1864,6 +2014,8 @@ module tb_top #(
     passes = 0;
     failures = 0;
     stall = 1'b0;
+    busy_now = 0;
+    ready_now = 0;
     rx_stopped[0] = 1'b0;
     rx_stopped[1] = 1'b0;
     file_start = -1;
@@ -2046,6 +2198,8 @@ module tb_top #(
     #20_000_000;
     marked = 1'b1;
     $fdisplay(stream_file, "# MARK");
+    busy_now = host_busy_cycles;
+    ready_now = host_ready_cycles;
     expected_slips = 0;
     file_start = air_index[0] + 3_000;
     fork
@@ -2102,6 +2256,8 @@ module tb_top #(
         note("SHELL RX_PRESENCE any");
         note("SHELL RING_DROP any");
       end
+
+      if (clock_stop_at >= 0) stop_host_clock();
 
       if (gap_at >= 0) begin
         longint ts_before;
@@ -2236,6 +2392,10 @@ module tb_top #(
     check("stream_framing", framing_errors == 0,
           $sformatf("%0d, first %s", framing_errors, framing_first));
     check("record_lengths", length_errors == 0, $sformatf("%0d, first %s", length_errors, length_first));
+    if (host_busy_cycles > 0)
+      check("host_bursts", u_bridge.refusals >= 20,
+            $sformatf("%0d words refused, busy %0d of %0d cycles", u_bridge.refusals, u_bridge.busy_count,
+                      u_bridge.burst_cycles));
     if (samples > 0)
       check("a_timestamps_kept", ts0[0] >= 0 && segment_count[0] == ((gap_at >= 0 && !gap_b_only) ? 1 : 0)
                                  + (core_reset ? 1 : 0),
@@ -2244,10 +2404,15 @@ module tb_top #(
       check({"port_closed_", DOMAIN_NAMES[d]}, reset_cycles[d] > 0 && port_errors[d] == 0,
             $sformatf("%0d transfers in %0d cycles of reset, first %s", port_errors[d], reset_cycles[d],
                       port_first[d]));
+    check("host_link_reset_bounds", link_wait_max <= 4 && link_tail_max <= 1,
+          $sformatf("bridge reset began %0d cycles after rst_host at most, ended %0d after it",
+                    link_wait_max, link_tail_max));
     check("sdram_clock_low_in_reset", sdram_clock_edges == 0,
           $sformatf("%0d sdram_clk rising edges while clk_sdram was in reset", sdram_clock_edges));
     check_reset_records();
+    check_stop_records();
     check_shell_records();
+    write_upstream();
     note($sformatf("TB %0d passed, %0d failed, %0d records received", passes, failures, record_count));
     note("END");
     $fclose(result_file);
@@ -2257,6 +2422,22 @@ module tb_top #(
 
   logic [31:0] last_gap_register;
   logic [31:0] gaps_register;
+
+  // Every upstream word the chip took, with the clk_host resets marked
+  task automatic write_upstream();
+    int handle;
+    int mark;
+    handle = $fopen({case_dir, "/upstream.txt"}, "w");
+    mark = 0;
+    foreach (u_bridge.upstream[k]) begin
+      while (mark < u_bridge.reset_marks.size() && u_bridge.reset_marks[mark] == k) begin
+        $fdisplay(handle, "# RESET");
+        mark++;
+      end
+      $fdisplay(handle, "%08x", u_bridge.upstream[k]);
+    end
+    $fclose(handle);
+  endtask
 
   // Shell record bodies against what the receivers did
   task automatic check_shell_records();

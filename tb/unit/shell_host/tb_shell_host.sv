@@ -1141,7 +1141,7 @@ module tb_shell_host;
       begin
         #(1_000);
         release_host();
-        @(posedge clk_host);
+        repeat (2) @(posedge clk_host);
         #0.5;
         check(!ft_oe_n, "host bridge reads in the first cycles after reset");
       end
