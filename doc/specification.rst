@@ -2261,8 +2261,9 @@ table.
    Combiner input FIFO of 66 per side             Further descriptors are dropped and counted (INPUT_DROPS).
    Combiner queue of 16 and 2,048 payload words   The matcher waits. A packet not admitted within LIFETIME of its
                                                   arrival is dropped whole (QUEUE_DROPS).
-   Combiner pending list of 4 per side            A further copy waits in the input FIFO for up to WINDOW clocks
-                                                  after its arrival, then is passed on alone.
+   Combiner pending copy of one per bin and side  Not reachable: a demodulator issues the next descriptor of a bin
+                                                  6,336 clocks or more after the last. An older copy of the bin
+                                                  is passed on first and dropped as older than LIFETIME.
    Crossing buffer of 512 words                   Records are dropped whole, then RING_DROP with flag 1.
    Ring of 8,388,608 words                        Records are dropped whole, then RING_DROP with flag 0.
    Records longer than 512 words                  Can never be kept: the crossing buffer and the host crossing hold

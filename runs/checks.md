@@ -21,6 +21,9 @@ were made in scratch copies outside the repository.
 | flow/hold.py on a real netlist | shell alone in its pin harness, seed 2 of commit 7204ad5 | 72 IOLOGIC DIRECTION, LOADN and MOVE endpoints unmatched, exit 1 |
 | tests/test_sync_inputs.py      | shell of 618d26d                                        | sync_core_status and sync_host_status fed by a LUT4, 2 failed |
 | tb/unit/shell_host tb_reset_edges | reset_sync and cdc_fifo of 618d26d                   | 7 of 12 failed, reset edges outside the side's clock edge |
+| tb/top combine_skew (combined_once, combiner_matched, combiner_singles) | combiner of fb7ffea | 4 of 184 failed on both builds: two packets recorded twice, MATCHED 38, SINGLES 4 |
+| tb/unit/combiner scenes from the specification | combiner of fb7ffea through run_combiner.py --rtl | 39 of 120 failed; skew_5 gave MATCHED 24, SINGLES 12 for 30 pairs |
+| tb/top host_clock_stop and whole_records_framing | host bridge and shell_host of fb7ffea (link_rst tied to rst_host so the testbench builds) | host_clock_stop 18 of 367 failed, reset_host 37 of 194 failed (a 17-word record cut after 8 words) |
 
 ```
 pinplan: adc_a_data[0]: W1 is PIO B, not the true side of a pair
