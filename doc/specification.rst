@@ -380,11 +380,12 @@ that give this are:
   side alone leaves the crossing consistent.
 - The bridge's own reset waits for the access on its pins to end, because
   a word that the chip took at the edge of the reset would otherwise be sent
-  again. It starts at most four clk_host cycles after rst_host and ends one
-  cycle after it, and a request shorter than the access is held until it is
-  served. The bridge keeps the record in progress through the reset and goes
-  on from the first word the chip refused, so the host receives whole
-  records only.
+  again. It starts at most five clk_host cycles after rst_host, when a read
+  of four cycles has just begun, and ends one cycle after rst_host. A
+  request that ends no later than the access is held, and the bridge's
+  reset then lasts two cycles. The bridge keeps the record in progress
+  through the reset and goes on from the first word the chip refused, so the
+  host receives whole records only.
 - The register bus master forwards a request to clk_core or clk_sdram only
   while that domain is alive in clk_ctrl, which means that its clock is good,
   no reset is requested, its reset release has been seen through a

@@ -219,6 +219,22 @@ the bridge and the register bus are listed in the following table.
        delivered whole after the reset
      - Resets
      - tb/unit/shell_host clk_sdram reset while the merge takes a core record
+   * - clk_host reset first seen at each edge of an upstream write and of a
+       downstream read, with the upstream word taken or refused, for 1, 3 and 40
+       cycles: whole records with no word repeated or lost, responses in
+       flight kept, a write command lost exactly when its data word follows
+       the bridge reset
+     - Resets, Concurrent Requests
+     - tb/unit/shell_host clk_host reset at each phase of an upstream write,
+       clk_host reset at each phase of a downstream read
+   * - Response to a RESET write with bit 2 set, waiting while the host stops
+       reading, sent after the clk_host reset
+     - SYS block
+     - tb/unit/shell_host response to a clk_host reset request
+   * - Bridge reset asserted within five clk_host cycles of rst_host, ended
+       one cycle after it, and no word moved by the chip while it is asserted
+     - Resets
+     - tb/unit/shell_host bounds of the bridge reset
    * - Reset input of each crossing buffer side changes only in a time step
        with a rising edge of that side's clock, with SYS RESET written at
        drifting clk_ctrl phases through reset_control
@@ -929,8 +945,9 @@ table.
        host crossing's unsent records and the record in progress delivered
        whole and once, the ring and its read pointer kept, commands in the
        command buffer executed, a bridge read in the first clk_host cycle
-       after the bridge's own reset, which starts at most four cycles after
-       rst_host and ends one cycle after it
+       after the bridge's own reset, which starts at most five cycles after
+       rst_host and ends one cycle after it, two cycles after its start for
+       a held request
      - Resets, table Reset of one domain alone
      - tb/top case reset_host (host_reset_*)
    * - ft_clk stopped for 30 us inside an 11-word PACKET record, after the

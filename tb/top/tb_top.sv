@@ -751,16 +751,22 @@ module tb_top #(
 
   // The bridge's ports close with its own reset, which waits for the access
   // on the pins to end
+  // A request that ends no later than the access is held, and its reset
+  // lasts two cycles
   int link_wait = 0;
   int link_tail = 0;
   int link_wait_max = 0;
-  int link_tail_max = 0;
+  int link_tail_errors = 0;
+  bit link_held = 0;
+  bit link_before = 0;
 
   always @(posedge dut.u_shell.clk_host) begin
+    if (dut.u_shell.u_shell_host.link_rst && !link_before) link_held = !dut.u_shell.rst_host;
     link_wait = (dut.u_shell.rst_host && !dut.u_shell.u_shell_host.link_rst) ? link_wait + 1 : 0;
     link_tail = (!dut.u_shell.rst_host && dut.u_shell.u_shell_host.link_rst) ? link_tail + 1 : 0;
     if (link_wait > link_wait_max) link_wait_max = link_wait;
-    if (link_tail > link_tail_max) link_tail_max = link_tail;
+    if (link_tail > (link_held ? 2 : 1)) link_tail_errors++;
+    link_before = dut.u_shell.u_shell_host.link_rst;
   end
 
   always @(posedge dut.u_shell.clk_host) begin
@@ -2404,9 +2410,9 @@ module tb_top #(
       check({"port_closed_", DOMAIN_NAMES[d]}, reset_cycles[d] > 0 && port_errors[d] == 0,
             $sformatf("%0d transfers in %0d cycles of reset, first %s", port_errors[d], reset_cycles[d],
                       port_first[d]));
-    check("host_link_reset_bounds", link_wait_max <= 4 && link_tail_max <= 1,
-          $sformatf("bridge reset began %0d cycles after rst_host at most, ended %0d after it",
-                    link_wait_max, link_tail_max));
+    check("host_link_reset_bounds", link_wait_max <= 5 && link_tail_errors == 0,
+          $sformatf("bridge reset began %0d cycles after rst_host at most, ended late %0d times",
+                    link_wait_max, link_tail_errors));
     check("sdram_clock_low_in_reset", sdram_clock_edges == 0,
           $sformatf("%0d sdram_clk rising edges while clk_sdram was in reset", sdram_clock_edges));
     check_reset_records();

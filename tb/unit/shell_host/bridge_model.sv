@@ -26,6 +26,8 @@ module bridge_model #(
   // --------------------------------------------------------------------------
   bit          stall       = 0;     // host stops reading upstream
   int          glitch_rate = 0;     // per mille of cycles with TXE_N pulsed high
+  bit          refuse_once = 0;     // TXE_N high at the edge after next, then cleared
+  bit          accept_once = 0;     // no glitch at the edge after next, then cleared
   logic [31:0] received [$];        // upstream words in arrival order
   logic [31:0] downstream [$];      // host command words waiting
   longint      words_up    = 0;
@@ -83,8 +85,10 @@ module bridge_model #(
     // host side drains the chip's buffer
     if (!stall && buffered > 0) buffered--;
 
-    refused = stall || buffered >= BUFFER_WORDS - 2 || !reset_n ||
-              ($urandom_range(999) < glitch_rate);
+    refused = stall || buffered >= BUFFER_WORDS - 2 || !reset_n || refuse_once ||
+              ($urandom_range(999) < glitch_rate && !accept_once);
+    refuse_once = 0;
+    accept_once = 0;
 
     fork
       begin

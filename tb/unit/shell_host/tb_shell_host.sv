@@ -251,6 +251,24 @@ module tb_shell_host;
 
 
   // ==========================================================================
+  // Bridge reset
+  // ==========================================================================
+  // The pins and the clk_host sides of the crossings are held by the
+  // bridge's own reset. The earlier bridge had none and was held by rst_host.
+  logic bridge_reset;
+
+`ifdef PREVIOUS_BRIDGE
+  assign bridge_reset = rst_host;
+`elsif FAULT_LINK_LATE
+  // Bridge reset seen five cycles late
+  logic [4:0] link_delay = '1;
+  always @(posedge clk_host) link_delay <= {link_delay[3:0], dut.link_rst};
+  assign bridge_reset = link_delay[4];
+`else
+  assign bridge_reset = dut.link_rst;
+`endif
+
+  // ==========================================================================
   // Ports closed while in reset
   // ==========================================================================
   int reset_port_errors = 0;
@@ -276,8 +294,100 @@ module tb_shell_host;
                                                    dut.response_valid || dut.core_request ||
                                                    dut.sdram_request))
     port_error("clk_ctrl register port");
-  always @(negedge clk_host) if (rst_host && (!ft_wr_n || !ft_rd_n || !ft_oe_n))
+  always @(negedge clk_host) if (bridge_reset && (!ft_wr_n || !ft_rd_n || !ft_oe_n))
     port_error("bridge port");
+
+  // ==========================================================================
+  // Bounds of the bridge reset
+  // ==========================================================================
+  // Sampled at the rising edge of clk_host, where bridge_reset still holds
+  // its value from the edge before. A request counts the edges that have
+  // seen it, rst_host high or not, until the bridge reset is seen. The end
+  // is bounded only where the bridge reset was asserted before the last edge
+  // that saw rst_host, because a shorter request is held and served later.
+  int     link_requests     = 0;
+  int     link_worst_start  = 0;
+  int     link_start_errors = 0;
+  int     link_end_errors   = 0;
+  int     link_ends_checked = 0;
+  int     link_word_errors  = 0;
+  longint link_words_down   = 0;
+  bit     request_open      = 0;
+  int     request_edges     = 0;
+  bit     host_reset_before = 0;
+  bit     link_before       = 0;
+  bit     end_due           = 0;
+
+  task automatic link_error(string message);
+    if (link_start_errors + link_end_errors + link_word_errors <= 5)
+      $display("[%0t] bridge reset: %s", $time, message);
+  endtask
+
+  always @(posedge clk_host) begin
+    bit link_now;
+    link_now = bridge_reset;
+
+    // end
+    if (end_due) begin
+      end_due = 0;
+      if (link_now) begin
+        link_end_errors++;
+        link_error("still asserted two cycles after rst_host");
+      end
+    end
+    if (host_reset_before && !rst_host && link_before) begin
+      link_ends_checked++;
+      if (link_now) end_due = 1;
+      else begin
+        link_end_errors++;
+        link_error("ended with rst_host");
+      end
+    end
+
+    // start
+    if (link_now && !link_before) link_words_down = bridge.words_down;
+    if (request_open) begin
+      if (link_now) begin
+        request_open = 0;
+        if (request_edges > link_worst_start) link_worst_start = request_edges;
+        if (request_edges > 5) begin
+          link_start_errors++;
+          link_error($sformatf("asserted %0d cycles after rst_host", request_edges));
+        end
+      end else if (request_edges >= 12) begin
+        request_open = 0;
+        link_start_errors++;
+        link_error("not asserted 12 cycles after rst_host");
+      end
+    end
+    if (rst_host && !host_reset_before && !link_now) begin
+      request_open  = 1;
+      request_edges = 0;
+      link_requests++;
+    end
+    if (request_open) request_edges++;
+
+    // words moved in reset
+    if (link_now && ((!ft_wr_n && !ft_txe_n) || (!ft_oe_n_seen && !ft_rd_n && !ft_rxf_n))) begin
+      link_word_errors++;
+      link_error("chip moved a word");
+    end
+
+    link_before       = link_now;
+    host_reset_before = rst_host;
+  end
+
+  // Position of the next upstream word in its record, from the words the
+  // chip has taken
+  int upstream_position = 0;
+  int upstream_length   = 0;
+
+  always @(posedge clk_host) begin
+    if (!ft_wr_n && !ft_txe_n) begin
+      if (upstream_position == 0) upstream_length = int'(ft_data[15:0]);
+      upstream_position = upstream_position + 1 >= upstream_length ? 0 : upstream_position + 1;
+    end
+  end
 
   // ==========================================================================
   // Register responders of the clk_ctrl and clk_core buses
@@ -588,6 +698,8 @@ module tb_shell_host;
     realtime     arrival;
   } response_t;
 
+  localparam int LONGEST_RECORD = 262;
+
   response_t   responses [int];
   longint      records_checked  = 0;
   longint      record_errors    = 0;
@@ -717,41 +829,49 @@ module tb_shell_host;
     record.delete();
     record.push_back(bridge.received.pop_front());
     words = int'(record[0][15:0]);
-    while (record.size() < words) begin
-      while (bridge.received.size() == 0) @(posedge clk_host);
-      record.push_back(bridge.received.pop_front());
-    end
+
+    // A length beyond the longest record means that the framing is lost. The
+    // word is counted as a broken record, and the next one is read as a header.
+    if (words > LONGEST_RECORD) begin
+      record_errors++;
+      if (record_errors <= 5) $display("[%0t] record length %0d in %h", $time, words, record[0]);
+    end else begin
+      while (record.size() < words) begin
+        while (bridge.received.size() == 0) @(posedge clk_host);
+        record.push_back(bridge.received.pop_front());
+      end
 `ifdef FAULT_WORD
-    if (records_checked == 100) record[words - 1] ^= 32'h1;
+      if (records_checked == 100) record[words - 1] ^= 32'h1;
 `endif
-    case (record[0][31:24])
-      8'hF0: begin
-        response_t r;
-        r.seen    = 1;
-        r.error   = record[0][16];
-        r.address = record[3][15:0];
-        r.data    = record[4];
-        r.arrival = $realtime;
-        responses[int'(record[3][23:16])] = r;
-      end
-      8'h05: begin
-        announcement_t a;
-        drop_records++;
-        if (record[0][16]) drops_core++; else drops_ring++;
-        a.count     = int'(record[3]);
+      case (record[0][31:24])
+        8'hF0: begin
+          response_t r;
+          r.seen    = 1;
+          r.error   = record[0][16];
+          r.address = record[3][15:0];
+          r.data    = record[4];
+          r.arrival = $realtime;
+          responses[int'(record[3][23:16])] = r;
+        end
+        8'h05: begin
+          announcement_t a;
+          drop_records++;
+          if (record[0][16]) drops_core++; else drops_ring++;
+          a.count     = int'(record[3]);
 `ifdef FAULT_DROP_COUNT
-        a.count     = a.count + 1;
+          a.count     = a.count + 1;
 `endif
-        a.core_side = record[0][16];
-        a.first_ts  = {record[2], record[1]};
-        a.last_ts   = {record[6], record[5]};
-        announced.push_back(a);
-        records_checked++;
-      end
-      8'h02, 8'h03:        match_record(1);
-      8'h01, 8'h04, 8'h06: match_record(0);
-      default:             unknown_records++;
-    endcase
+          a.core_side = record[0][16];
+          a.first_ts  = {record[2], record[1]};
+          a.last_ts   = {record[6], record[5]};
+          announced.push_back(a);
+          records_checked++;
+        end
+        8'h02, 8'h03:        match_record(1);
+        8'h01, 8'h04, 8'h06: match_record(0);
+        default:             unknown_records++;
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -868,6 +988,61 @@ module tb_shell_host;
     generate_status  = 0;
     while (!(packet_busy == 0)) #(1);
     #(2_000);
+  endtask
+
+  // Command words go straight to the chip, and the response is looked up
+  // later by its tag
+  task automatic queue_command(bit write, logic [15:0] address, logic [31:0] wdata, output int tag);
+    tag = tag_next;
+    tag_next = (tag_next + 1) % 256;
+    responses.delete(tag);
+    bridge.downstream.push_back({write ? 2'b10 : 2'b01, 6'd0, 8'(tag), address});
+    if (write) bridge.downstream.push_back(wdata);
+  endtask
+
+  // rst_host is asserted between edges, so the first edge to see it is
+  // phase cycles after the one that registers the access, and is held for
+  // the given number of edges
+  task automatic pulse_host_reset(int phase, int cycles);
+    repeat (phase) @(negedge clk_host);
+    #0.1 rst_host = 1;
+    repeat (cycles) @(posedge clk_host);
+    #0.1 rst_host = 0;
+    do @(negedge clk_host); while (request_open || bridge_reset);
+  endtask
+
+  // Upstream write of a word at a place in its record (0 first, 1 middle,
+  // 2 last), which the chip takes or refuses. Phase 0 is the edge that
+  // registers the strobe, 1 the chip's edge, 2 the end of the check cycle
+  // and 3 the idle cycle after it.
+  task automatic reset_at_write(int phase, bit refuse, int place, int cycles, output bit aimed);
+    realtime start;
+    int      next_place;
+    start = $realtime;
+    forever begin
+      @(negedge clk_host);
+      next_place = upstream_position == 0 ? 0 : upstream_position == upstream_length - 1 ? 2 : 1;
+      aimed      = next_place == place;
+      if (dut.ft_wr_n_next === 1'b0 && ft_wr_n && !bridge_reset && (aimed || $realtime - start > 20_000.0))
+        break;
+    end
+    if (refuse) bridge.refuse_once = 1;
+    else        bridge.accept_once = 1;
+    pulse_host_reset(phase, cycles);
+  endtask
+
+  // Downstream read of the word at the given index from base. Phase 0 is
+  // the edge that registers the read, 1 drives RD_N, 2 is the chip's edge,
+  // 3 ends the check cycle, 4 the turnaround and 5 the idle cycle after it.
+  task automatic reset_at_read(int phase, longint base, int index, int cycles, output bit aimed);
+    realtime start;
+    start = $realtime;
+    do begin
+      @(negedge clk_host);
+      aimed = bridge.words_down - base == index;
+    end while (!(dut.ft_oe_n_next === 1'b0 && ft_oe_n && !bridge_reset &&
+                 (aimed || $realtime - start > 20_000.0)));
+    pulse_host_reset(phase, cycles);
   endtask
 
   // ==========================================================================
@@ -1424,6 +1599,254 @@ module tb_shell_host;
       missing.delete();
       announced.delete();
     end
+
+    // ------------------------------------------------------------------------
+    // clk_host reset at each phase of an upstream write
+    // ------------------------------------------------------------------------
+    $display("[%0t] clk_host reset at each phase of an upstream write", $time);
+    begin
+      int          pulse_cycles [3] = '{1, 3, 40};
+      string       place_names  [3] = '{"first", "middle", "last"};
+      int          tags [$];
+      longint      errors_before;
+      int          unknown_before;
+      int          drops_before;
+      int          unanswered;
+
+      wait_drained(100_000);
+      errors_before  = record_errors;
+      unknown_before = unknown_records;
+      drops_before   = drop_records;
+      records_checked = 0;
+      bridge.glitch_rate = 50;
+      generate_packets = 1;
+      generate_status  = 1;
+      #(5_000);
+
+      foreach (pulse_cycles[p]) begin
+        int broken;
+        int missed;
+        broken = 0;
+        missed = 0;
+        for (int phase = 0; phase < 4; phase++)
+          for (int refuse = 0; refuse < 2; refuse++)
+            for (int place = 0; place < 3; place++) begin
+              longint case_errors;
+              int     case_unknown;
+              int     case_missing;
+              int     tag;
+              bit     aimed;
+              string  outcome;
+              case_errors  = record_errors;
+              case_unknown = unknown_records;
+              case_missing = missing.size();
+              queue_command(0, REG_ID, 0, tag);
+              tags.push_back(tag);
+              reset_at_write(phase, refuse, place, pulse_cycles[p], aimed);
+              if (!aimed) missed++;
+              if (refuse) outcome = "refused";
+              else        outcome = "taken";
+              #(2_000);
+              if (record_errors != case_errors || unknown_records != case_unknown ||
+                  missing.size() != case_missing) begin
+                broken++;
+                $display("[%0t] write phase %0d, %s word %s, %0d-cycle reset: %0d records broken, %0d unknown, %0d skipped",
+                         $time, phase, place_names[place], outcome, pulse_cycles[p],
+                         record_errors - case_errors, unknown_records - case_unknown,
+                         missing.size() - case_missing);
+              end
+            end
+        check(broken == 0 && missed == 0,
+              $sformatf("records whole across %0d-cycle clk_host resets at each write phase (24 cases, %0d broken, %0d not at the word aimed at)",
+                        pulse_cycles[p], broken, missed));
+      end
+
+      // bridge idle
+      stop_sources();
+      wait_drained(400_000);
+      foreach (pulse_cycles[p]) begin
+        pulse_host_reset(0, pulse_cycles[p]);
+        #(1_000);
+      end
+      expect_read(REG_ID, ID_VALUE, "host read after clk_host resets with the bridge idle");
+
+      unanswered = 0;
+      foreach (tags[i]) begin
+        if (!responses.exists(tags[i])) unanswered++;
+        else if (responses[tags[i]].error || responses[tags[i]].data !== ID_VALUE) unanswered++;
+      end
+      check(unanswered == 0,
+            $sformatf("responses in flight across the write-phase resets (%0d reads, %0d not answered)",
+                      tags.size(), unanswered));
+      check(record_errors == errors_before && unknown_records == unknown_before &&
+            drop_records == drops_before && missing.size() == 0 &&
+            expected[0].size() == 0 && expected[1].size() == 0 && records_checked > 20,
+            $sformatf("every record delivered once across the write-phase resets (%0d records, %0d errors, %0d words left)",
+                      records_checked, record_errors - errors_before, expected[0].size() + expected[1].size()));
+    end
+
+    // ------------------------------------------------------------------------
+    // clk_host reset at each phase of a downstream read
+    // ------------------------------------------------------------------------
+    // Each case queues a write, a read, a write and a read of SCRATCH and
+    // resets the bridge on the read of word 0 (a write command), word 1 (its
+    // data) or word 2 (a read command). Data words have bits 31:30 clear,
+    // so one that follows the reset is parsed as a command and discarded.
+    $display("[%0t] clk_host reset at each phase of a downstream read", $time);
+    begin
+      int          pulse_cycles [3] = '{1, 3, 40};
+      logic [31:0] scratch;
+      longint      errors_before;
+      int          unknown_before;
+
+      scratch = 32'h1357_9BDF;
+      expect_write(REG_SCRATCH, scratch, "scratch before the read-phase resets");
+      errors_before  = record_errors;
+      unknown_before = unknown_records;
+      generate_packets = 1;
+      #(5_000);
+
+      foreach (pulse_cycles[p]) begin
+        int broken;
+        int lost;
+        int missed;
+        broken = 0;
+        lost   = 0;
+        missed = 0;
+        for (int phase = 0; phase < 6; phase++)
+          for (int target = 0; target < 3; target++) begin
+            logic [31:0] values      [2];
+            int          tags        [4];
+            int          first_words [4] = '{0, 2, 3, 5};
+            longint      base;
+            realtime     start;
+            int          faults;
+            int          lost_here;
+            bit          aimed;
+            string       notes;
+
+            responses.delete();
+            base = bridge.words_down;
+            values[0] = {2'b00, 30'($urandom)};
+            values[1] = {2'b00, 30'($urandom)};
+            queue_command(1, REG_SCRATCH, values[0], tags[0]);
+            queue_command(0, REG_SCRATCH, 0, tags[1]);
+            queue_command(1, REG_SCRATCH, values[1], tags[2]);
+            queue_command(0, REG_SCRATCH, 0, tags[3]);
+            reset_at_read(phase, base, target, pulse_cycles[p], aimed);
+            if (!aimed) missed++;
+            start = $realtime;
+            while (!responses.exists(tags[3]) && $realtime - start < 40_000.0) #(20);
+            #(1_000);
+
+            // A write is lost exactly when its command word left the chip
+            // before the bridge reset and its data word after it. Entries
+            // are read only where they exist, because a read of a missing
+            // one adds it.
+            faults    = 0;
+            lost_here = 0;
+            notes     = "";
+            for (int command = 0; command < 4; command++) begin
+              response_t answer;
+              bit        answered;
+              answered = responses.exists(tags[command]);
+              answer   = '{default: '0};
+              if (answered) answer = responses[tags[command]];
+              if (command % 2 == 0) begin
+                bit split;
+                split = base + first_words[command] + 1 <= link_words_down &&
+                        base + first_words[command] + 2 > link_words_down;
+                if (split) lost_here++;
+                if (answered == split || answer.error) begin
+                  faults++;
+                  if (answered) notes = {notes, $sformatf(" write %0d executed", command / 2)};
+                  else          notes = {notes, $sformatf(" write %0d lost", command / 2)};
+                end
+                if (answered) scratch = values[command / 2];
+              end else if (!answered || answer.error || answer.data !== scratch) begin
+                faults++;
+                if (answered) notes = {notes, $sformatf(" read %0d %h", command / 2, answer.data)};
+                else          notes = {notes, $sformatf(" read %0d lost", command / 2)};
+              end
+            end
+            lost += lost_here;
+            if (responses.size() != 4 - lost_here) begin
+              faults++;
+              notes = {notes, $sformatf(" %0d responses", responses.size())};
+            end
+            if (faults > 0) begin
+              broken++;
+              $display("[%0t] read phase %0d, word %0d, %0d-cycle reset:%s", $time, phase, target,
+                       pulse_cycles[p], notes);
+            end
+          end
+        check(broken == 0 && missed == 0 && lost > 0,
+              $sformatf("host commands across %0d-cycle clk_host resets at each read phase (18 cases, %0d broken, %0d not at the word aimed at, %0d writes lost with their data after the reset)",
+                        pulse_cycles[p], broken, missed, lost));
+      end
+      stop_sources();
+      wait_drained(400_000);
+      check(record_errors == errors_before && unknown_records == unknown_before && missing.size() == 0 &&
+            expected[0].size() == 0,
+            $sformatf("records and responses whole across the read-phase resets (%0d errors, %0d unknown)",
+                      record_errors - errors_before, unknown_records - unknown_before));
+    end
+
+    // ------------------------------------------------------------------------
+    // Response to a clk_host reset request
+    // ------------------------------------------------------------------------
+    // rst_host follows RESET[2] as reset_control would, through a register
+    // in clk_ctrl and the synchronizer in clk_host. The host stops reading,
+    // so the response and the ring records wait in the crossings.
+    $display("[%0t] Response to a clk_host reset request", $time);
+    begin
+      int      tag;
+      int      requests_before;
+      realtime released;
+      longint  errors_before;
+
+      errors_before   = record_errors;
+      requests_before = link_requests;
+      bridge.stall    = 1;
+      generate_packets = 1;
+      #(5_000);
+      queue_command(1, REG_RESET, 32'h0000_0004, tag);
+      while (!domain_reset_request[2]) @(negedge clk_ctrl);
+      @(posedge clk_ctrl);
+      repeat (3) @(posedge clk_host);
+      #0.1 rst_host = 1;
+      while (domain_reset_request[2]) @(negedge clk_ctrl);
+      @(posedge clk_ctrl);
+      repeat (5) @(posedge clk_host);
+      #0.1 rst_host = 0;
+      released = $realtime;
+      stop_sources();
+      bridge.stall = 0;
+      while (!responses.exists(tag) && $realtime - released < 100_000.0) #(20);
+      if (responses.exists(tag))
+        check(!responses[tag].error && responses[tag].arrival > released && link_requests > requests_before,
+              $sformatf("response to the clk_host reset write received after the reset (error %0d at %0.0f ns)",
+                        responses[tag].error, responses[tag].arrival));
+      else
+        check(0, "response to the clk_host reset write received after the reset (none)");
+      wait_drained(400_000);
+      check(record_errors == errors_before && expected[0].size() == 0,
+            $sformatf("ring records waiting across the reset delivered (%0d errors, %0d words left)",
+                      record_errors - errors_before, expected[0].size()));
+    end
+
+    // ------------------------------------------------------------------------
+    // Bounds of the bridge reset
+    // ------------------------------------------------------------------------
+    $display("[%0t] Bounds of the bridge reset", $time);
+    check(link_start_errors == 0,
+          $sformatf("bridge reset asserted within five clk_host cycles of rst_host (%0d requests, worst %0d, %0d late)",
+                    link_requests, link_worst_start, link_start_errors));
+    check(link_end_errors == 0,
+          $sformatf("bridge reset ends one cycle after rst_host (%0d ends checked, %0d errors)",
+                    link_ends_checked, link_end_errors));
+    check(link_word_errors == 0,
+          $sformatf("no word moved by the chip in the bridge reset (%0d words)", link_word_errors));
 
     // ------------------------------------------------------------------------
     // Summary
