@@ -31,11 +31,11 @@ the place-and-route run given in the following table.
    ==============  ====================================================================
    Item            Value
    ==============  ====================================================================
-   Run             run 25: make pnr with the shell placement of 49c5533, commit f95a7ff
+   Run             run 29: make pnr with the shell placement of 61d9f83, commit 61d9f83
    Builds          full, export
    Seed            1, the committed seed
-   Full build      nextpnr exit 0 in 5953 s, setup met, hold met
-   Export build    nextpnr exit 0 in 2273 s, setup met, hold met
+   Full build      nextpnr exit 0 in 4936 s, setup met, hold met
+   Export build    nextpnr exit 0 in 2561 s, setup met, hold met
    Second routing  compared in Rebuilding the Bitstreams
    ==============  ====================================================================
 
@@ -273,12 +273,12 @@ one period.
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
    Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   94.35 MHz   +7.2%, +0.76 ns     95.96 MHz    +9.0%, +0.94 ns
-   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   165.62 MHz  +88.2%, +5.32 ns    165.62 MHz   +88.2%, +5.32 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  151.77 MHz  +21.4%, +1.41 ns    151.77 MHz   +21.4%, +1.41 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  147.82 MHz  +47.8%, +3.23 ns    148.41 MHz   +48.4%, +3.26 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   96.01 MHz   +284.0%, +29.58 ns  95.17 MHz    +280.7%, +29.49 ns
-   adc_a_dco  pin adc_a_dco                                          88 MHz   703.73 MHz  +699.6%, +9.94 ns   703.73 MHz   +699.6%, +9.94 ns
+   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   101.83 MHz  +15.7%, +1.54 ns    93.51 MHz    +6.3%, +0.67 ns
+   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   178.57 MHz  +102.9%, +5.76 ns   178.57 MHz   +102.9%, +5.76 ns
+   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  147.49 MHz  +18.0%, +1.22 ns    148.32 MHz   +18.7%, +1.26 ns
+   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  146.24 MHz  +46.2%, +3.16 ns    145.45 MHz   +45.5%, +3.12 ns
+   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   109.72 MHz  +338.9%, +30.89 ns  110.07 MHz   +340.3%, +30.92 ns
+   adc_a_dco  pin adc_a_dco                                          88 MHz   662.69 MHz  +653.0%, +9.85 ns   662.69 MHz   +653.0%, +9.85 ns
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
 
 .. handoff.py end clocks
@@ -294,8 +294,8 @@ run is given in the following table.
    ======  =========  ===========  ==========  ============  ===========  ======
    Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
    ======  =========  ===========  ==========  ============  ===========  ======
-   full    115025     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
-   export  96776      +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   full    117475     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   export  99550      +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
    ======  =========  ===========  ==========  ============  ===========  ======
 
 .. handoff.py end hold
@@ -364,46 +364,46 @@ either direction.
    ===  ======================  ======================  ========================================  =============  ==========  ============
    No.  From                    To                      Cell and rule                             Bound          Full worst  Export worst
    ===  ======================  ======================  ========================================  =============  ==========  ============
-   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          5.39 ns     5.39 ns
+   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          4.44 ns     4.44 ns
                                                         least 5 core cycles before it is read
-   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  5.39 ns     5.39 ns
+   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  4.44 ns     4.44 ns
         pointer)                                                                                  + delay
-   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           3.98 ns     4.08 ns
+   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           4.09 ns     4.03 ns
                                                         handshake, read pointer Gray
-   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           4.57 ns     4.57 ns
-   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          3.95 ns     3.95 ns
-   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          2.74 ns     2.85 ns
-   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          2.74 ns     2.85 ns
+   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.83 ns     3.78 ns
+   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          3.84 ns     3.84 ns
+   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          3.07 ns     3.12 ns
+   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          3.07 ns     3.12 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       4.17 ns     4.01 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.51 ns     3.48 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
-   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           4.57 ns     4.57 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             4.17 ns     4.01 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          4.17 ns     4.01 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             4.17 ns     4.01 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         4.17 ns     4.01 ns
+   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.83 ns     3.78 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.51 ns     3.48 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.51 ns     3.48 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.51 ns     3.48 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.51 ns     3.48 ns
                                                         stopped for 3 ticks
-   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             4.57 ns     4.57 ns
+   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.83 ns     3.78 ns
         adc_a_dco                                       cdc_sync
-   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             4.57 ns     4.57 ns
+   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             3.83 ns     3.78 ns
                                                         then the 3-stage release chain
-   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             4.57 ns     4.57 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             4.17 ns     4.01 ns
-   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          5.39 ns     5.39 ns
+   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.83 ns     3.78 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.51 ns     3.48 ns
+   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          4.44 ns     4.44 ns
                                                         DIRECTION settles 4 cycles before MOVE
-   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             5.39 ns     5.39 ns
+   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             4.44 ns     4.44 ns
    20   ADC SDIO pin            clk_ctrl                sampled where adc_x_sclk rises, a half    \-             no path     no path
                                                         period after the ADC drives it
-   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             4.57 ns     4.57 ns
+   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             3.83 ns     3.78 ns
         clk_host                                        cdc_sync
-   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.96 ns     0.96 ns
+   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             1.61 ns     1.61 ns
                                                         detector, cdc_sync
    23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path     no path
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
-   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             5.39 ns     5.39 ns
+   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             4.44 ns     4.44 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             4.17 ns     4.01 ns
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.51 ns     3.48 ns
    ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
@@ -431,13 +431,13 @@ committed seed of both builds.
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
    Pointer                           Row  Bits  From       To         Bound     Full spread  Full latest  Export spread  Export latest  Result
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
-   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.27 ns      1.14 ns      0.27 ns        1.14 ns        met
-   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.08 ns      0.92 ns      0.08 ns        0.92 ns        met
-   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.48 ns      1.33 ns      0.37 ns        1.32 ns        met
-   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.41 ns      1.12 ns      0.41 ns        1.12 ns        met
-   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.24 ns      0.94 ns      0.24 ns        0.94 ns        met
-   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.12 ns      0.97 ns      0.12 ns        0.97 ns        met
-   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.26 ns      1.11 ns      0.26 ns        1.11 ns        met
+   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.30 ns      1.17 ns      0.24 ns        1.11 ns        met
+   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.25 ns      0.96 ns      0.25 ns        0.96 ns        met
+   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.47 ns      1.32 ns      0.49 ns        1.33 ns        met
+   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.27 ns      0.97 ns      0.27 ns        0.97 ns        met
+   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.21 ns      0.92 ns      0.24 ns        0.96 ns        met
+   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.20 ns      0.92 ns      0.20 ns        0.92 ns        met
+   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.46 ns      1.36 ns      0.46 ns        1.36 ns        met
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
 
 .. handoff.py end gray
@@ -453,22 +453,22 @@ following table.
    =========  =========  ========  ===============================  ===========  =================  =============  =================
    From       To         Bound     Rows                             Full routed  Result             Export routed  Result
    =========  =========  ========  ===============================  ===========  =================  =============  =================
-   adc_a_dco  clk_core   \-        22                               0.96 ns      synchronizer only  0.96 ns        synchronizer only
-   adc_a_dco  clk_ctrl   \-        14 15 16                         0.97 ns      synchronizer only  0.97 ns        synchronizer only
-   clk_host   clk_sdram  10.00 ns  5                                1.12 ns      met                1.12 ns        met
-   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  0.97 ns      met                0.97 ns        met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.51 ns      met                1.51 ns        met
-   clk_rxb    clk_ctrl   \-        14 15 16                         1.19 ns      synchronizer only  1.19 ns        synchronizer only
-   clk_sdram  clk_host   10.00 ns  5                                3.95 ns      met                3.95 ns        met
-   clk_sdram  clk_core   8.00 ns   3                                0.92 ns      met                0.92 ns        met
-   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  4.57 ns      met                4.57 ns        met
-   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     5.39 ns      met                5.39 ns        met
-   clk_core   clk_sdram  8.00 ns   3                                3.98 ns      met                4.08 ns        met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  4.17 ns      met                4.01 ns        met
-   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  2.74 ns      met                2.85 ns        met
-   clk_ctrl   clk_rxb    \-        14 15 16                         0.93 ns      synchronizer only  0.93 ns        synchronizer only
-   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.19 ns      met                3.18 ns        met
-   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.56 ns      met                1.58 ns        met
+   adc_a_dco  clk_core   \-        22                               1.61 ns      synchronizer only  1.61 ns        synchronizer only
+   adc_a_dco  clk_ctrl   \-        14 15 16                         0.92 ns      synchronizer only  0.92 ns        synchronizer only
+   clk_host   clk_sdram  10.00 ns  5                                0.97 ns      met                0.97 ns        met
+   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  1.18 ns      met                1.18 ns        met
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.27 ns      met                1.27 ns        met
+   clk_rxb    clk_ctrl   \-        14 15 16                         1.11 ns      synchronizer only  0.97 ns        synchronizer only
+   clk_sdram  clk_host   10.00 ns  5                                3.84 ns      met                3.84 ns        met
+   clk_sdram  clk_core   8.00 ns   3                                0.96 ns      met                0.96 ns        met
+   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.83 ns      met                3.78 ns        met
+   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     4.44 ns      met                4.44 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                4.09 ns      met                4.03 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.51 ns      met                3.48 ns        met
+   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  3.07 ns      met                3.12 ns        met
+   clk_ctrl   clk_rxb    \-        14 15 16                         0.92 ns      synchronizer only  0.92 ns        synchronizer only
+   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.31 ns      met                3.31 ns        met
+   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.64 ns      met                1.54 ns        met
    =========  =========  ========  ===============================  ===========  =================  =============  =================
 
 .. handoff.py end pairs
@@ -600,21 +600,21 @@ following table.
 
 .. handoff.py begin floorplan
 
-.. table:: Shell placement file (shell.json 86c960682000)
+.. table:: Shell placement file (shell.json 2e47c82555d9)
 
    ===================================  =====
    Cells                                Count
    ===================================  =====
    LUT and RAM write cells              8427
-   flip-flops                           6679
-   nextpnr carry cells of shell chains  642
+   flip-flops                           6696
+   nextpnr carry cells of shell chains  638
    EBR                                  3
    I/O logic                            101
    pads                                 124
    PLLs                                 4
    clock buffers                        5
    left to the placer                   34
-   Total                                16019
+   Total                                16032
    ===================================  =====
 
 The compare of the committed seed of both builds gave the figures in the
@@ -625,11 +625,11 @@ following table.
    ==========================================  ======
    Item                                        Result
    ==========================================  ======
-   Shell cells on the same bel in both builds  15983
+   Shell cells on the same bel in both builds  15997
    Shell cells on different bels               0
    Shell cells in one build only               0
    Cells off their bel in the placement file   0
-   Cells placed by each run                    36
+   Cells placed by each run                    35
    ==========================================  ======
 
 The routed delays of the pad nets, which each build routes itself, are given
@@ -640,12 +640,12 @@ in the following table.
    =========  ===  ====  ===============  ===============  =============================
    Interface  Dir  Nets  Full             Export           Largest difference
    =========  ===  ====  ===============  ===============  =============================
-   ADC lanes  in   24    1.25 to 5.79 ns  1.25 to 5.80 ns  -0.409 ns (adc_b_data[5] in)
-   ADC lanes  out  24    1.80 to 5.29 ns  1.63 to 5.29 ns  +0.316 ns (adc_a_data[1] out)
-   SDRAM      in   16    3.35 to 3.99 ns  3.47 to 4.14 ns  +0.373 ns (sdram_dq[3] in)
-   SDRAM      out  36    2.18 to 3.08 ns  2.19 to 3.08 ns  -0.303 ns (sdram_a[8] out)
-   bridge     in   24    1.72 to 2.93 ns  1.51 to 2.93 ns  -0.544 ns (ft_data[17] in)
-   bridge     out  40    1.51 to 6.66 ns  1.37 to 6.64 ns  -0.414 ns (ft_data[7] out)
+   ADC lanes  in   24    1.77 to 5.30 ns  1.79 to 5.17 ns  +0.429 ns (adc_a_data[3] in)
+   ADC lanes  out  24    3.36 to 4.34 ns  3.34 to 4.34 ns  -0.232 ns (adc_a_data[1] out)
+   SDRAM      in   16    2.14 to 2.74 ns  2.03 to 2.70 ns  -0.247 ns (sdram_dq[8] in)
+   SDRAM      out  36    3.04 to 5.17 ns  3.04 to 5.18 ns  -0.326 ns (sdram_dq[9] out)
+   bridge     in   24    1.50 to 2.97 ns  1.51 to 2.97 ns  +0.487 ns (ft_data[23] in)
+   bridge     out  40    1.43 to 6.74 ns  1.33 to 6.78 ns  +0.198 ns (ft_data[0] out)
    =========  ===  ====  ===============  ===============  =============================
 
 The resources used by each build are given in the following table.
@@ -655,9 +655,9 @@ The resources used by each build are given in the following table.
    =============  ============  ============  =========
    Resource       Full          Export        Available
    =============  ============  ============  =========
-   LUT4           62,659 (75%)  52,764 (63%)  83,640
-   flip-flops     54,329 (65%)  47,586 (57%)  83,640
-   EBR            197 (95%)     188 (90%)     208
+   LUT4           63,915 (76%)  54,039 (65%)  83,640
+   flip-flops     53,696 (64%)  47,077 (56%)  83,640
+   EBR            201 (97%)     192 (92%)     208
    MULT18         78 (50%)      78 (50%)      156
    I/O pads       124 (34%)     124 (34%)     365
    PLLs           4 (100%)      4 (100%)      4
@@ -726,8 +726,8 @@ The bitstream of each build and its SHA-256 are given in the following table.
    ======  =========  ================================================================  ==============
    Build   Bytes      SHA-256                                                           Second routing
    ======  =========  ================================================================  ==============
-   full    2,384,371  e13892cd1203efe91ab94649f4c31989667b7a64a312d0720873802a41bd3f3e  the same
-   export  2,363,509  e01962fc6bee45265dea4f391223926a014db744e0c1724e861a727aee15f9d3  the same
+   full    2,393,643  6557ba23e309dc6ebabed4aac51a4d4d2d6a668a81206a8133d6524418d648c1  the same
+   export  2,372,781  c3553551f56a5d4dd81e20a10574dcf88e9ce8c5bb350885e4ebc7e9add49cc7  the same
    ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the

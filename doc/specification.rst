@@ -49,12 +49,9 @@ build the trigger engine sits after l2cap. The CCM range of the register map is
 unmapped in the export build and the TRIG range in the full build.
 
 Every clk_core unit is timed alone out of context against 117 MHz, a third
-above its clock. The figures of make ooc (flow/ooc.py, seeds 1 and 2) on the
-RTL of commit 45b5a7b are given in the following table. At 92d376f ccm had
-fallen to 113.60 and 108.52 MHz and the follower to 112.71 and 110.57 MHz (48
-slots). Registered context and slot writes in ccm, a registered compare in
-the recovery engine and the registers added with the size fixes brought them
-back (run records ccm and follower, out of context).
+above its clock. The figures of make ooc (flow/ooc.py, seeds 1 and 2) on
+commit 61d9f83 are given in the following table (run record Out-of-context
+timing of the clk_core units).
 
 .. table:: Out-of-context Fmax
 
@@ -63,13 +60,13 @@ back (run records ccm and follower, out of context).
    ===================================  =============  ==================
    Channelizer                          160.69         168.35
    Demodulator with table copy          142.94         140.98
-   Diversity combiner                   133.85         125.96
-   Follower, 48 slots                   122.67         129.85
-   Follower, 96 slots                   120.58         129.15
-   AES-CCM engine and key store         124.21         129.47
+   Diversity combiner                   129.79         132.15
+   Follower, 48 slots                   128.35         117.91
+   Follower, 96 slots                   122.71         120.42
+   AES-CCM engine and key store         133.90         130.63
    L2CAP reassembly, 96 contexts        152.02         148.32
    L2CAP reassembly, 192 contexts       158.08         132.12
-   Match-and-trigger engine             128.55         135.65
+   Match-and-trigger engine             135.83         133.14
    ===================================  =============  ==================
 
 The shell's host side reaches 173.8 to 178.6 MHz in clk_sdram, 154.3 to
@@ -2356,14 +2353,16 @@ listed until its fix lands and a test covers it.
          1,222 of 1,243 events (98.31%) in the export build against the     export busy96 follows 1,232 of 1,243 events
          bar of 99%.                                                        (99.12%), with 11 misses printed, and busy48
                                                                             keeps 99.55% (export) and 100% (full).
-   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. Copies of the two resets for the record
-         of commit a2bdd7f misses clk_sdram (164.61 and 159.85 MHz against  path and no reset term on the ring's in_ready
-         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     (runs/patches/reset_copies.patch) meet every
-         limiting path starts at rst_sdram or rst_core, a register of the   target in the harness (clk_sdram 177.21 and
-         domain's clock that also drives the crossings' pointer logic,      173.64 MHz), but with the shell placed again
-         with 4.8 to 6.3 ns of routing on the reset net. In run 25 the      (run 26) the full build missed clk_core on the
-         same net limits every full seed (2.35 ns of logic, 8.25 ns of      committed seed (run 27, 83.26 MHz, in the
-         routing, full seed 1).                                             follower), so the patch is not applied.
+   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. On the RTL of 0ee1a7c the harness meets
+         of commit a2bdd7f missed clk_sdram (164.61 and 159.85 MHz against  every target (clk_sdram 167.39 and 173.31 MHz)
+         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     and no limiting path of run 29 starts at a
+         limiting path started at rst_sdram or rst_core, a register of the  domain reset, by placement and with no margin
+         domain's clock that also drives the crossings' pointer logic,      to spare on seed 1. Copies of the two resets
+         with 4.8 to 6.3 ns of routing on the reset net, and in run 25 the  for the record path
+         same net limited every full seed.                                  (runs/patches/reset_copies.patch) are not
+                                                                            applied, because with the shell placed again
+                                                                            for them (run 26) the full build missed
+                                                                            clk_core on the committed seed (run 27).
    K27   The export build cannot read the central's encrypted               Open. The full build reads the request after
          LL_PAUSE_ENC_REQ, so its direction stays labelled ENCRYPTED after  decryption.
          the pause and the link never returns to plaintext.

@@ -173,3 +173,11 @@ check, 258 in all, with the core reset released at 3.529 us as before.
     full: 129 passed, 0 failed
     export: 129 passed, 0 failed
     258 passed, 0 failed
+
+`make fourstate` was run on commit 0ee1a7c from a `git archive` copy, 05:50 to 06:01 UTC on 25
+December 2026, beside the shell placement and the coverage run. Both builds passed every check,
+258 in all, with the core reset released at 3.551 us and the host reset at 3.505 us.
+
+    full: 129 passed, 0 failed
+    export: 129 passed, 0 failed
+    258 passed, 0 failed

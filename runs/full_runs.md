@@ -637,6 +637,25 @@ of full busy96, each with the same label in the image and the model. The check c
 cause of these differences was not looked into. The full top-level list was not run on
 f95a7ff.
 
+## busy48 and busy96 on commit 0ee1a7c
+
+`make full-runs` ran from a `git archive` copy of commit 0ee1a7c (the combiner's pending copy per
+bin and side, the clk_host reset that keeps the record in progress) from 06:01 to 07:59 UTC on
+25 December 2026, beside the shell placement of run 28, run 29, the coverage and the
+out-of-context runs, at a load of 13 to 22. All four cases passed every check, and every share
+and every miss is that of f95a7ff.
+
+| Build  | Case   | Simulation and reference | Checks passed / failed | Optional window | Events followed | Share    | Bar |
+|--------|--------|--------------------------|------------------------|-----------------|-----------------|----------|-----|
+| full   | busy48 | 6,748 s                  | 5,150 / 0              | 1 of 4,625      | 731 of 731      | 100.00 % | met |
+| export | busy48 | 6,668 s                  | 4,309 / 0              | 1 of 4,197      | 671 of 674      | 99.55 %  | met |
+| full   | busy96 | 6,742 s                  | 5,712 / 0              | 0 of 4,764      | 717 of 718      | 99.86 %  | met |
+| export | busy96 | 6,646 s                  | 7,846 / 0              | 0 of 7,734      | 1,232 of 1,243  | 99.12 %  | met |
+
+Each case holds two checks more than on f95a7ff, whole_records_framing and
+host_link_reset_bounds, which every case now runs. The full top-level list was not run on
+0ee1a7c.
+
 ## Full top-level list on commit 7fcb3cc
 
 `make -C tb/top full JOBS=4` ran the whole list from a `git archive` copy of commit 7fcb3cc

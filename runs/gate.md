@@ -193,3 +193,15 @@ passed their 7 checks and the DP16KD model its 6, with the same control pins kno
    export: 7 passed, 0 failed
 20 passed, 0 failed
 ```
+
+`make gate` ran on the netlists of commit 0ee1a7c (both builds synthesized again for the
+combiner and the bridge) from a `git archive` copy, 06:02 to 07:37 UTC on 25 December 2026,
+beside the shell placement, the coverage and the full-length runs. Both builds passed their 7
+checks and the DP16KD model its 6, with the same control pins known at the end.
+
+```
+   PASS control_known    111110000000000000000011110100101010
+   full: 7 passed, 0 failed
+   export: 7 passed, 0 failed
+20 passed, 0 failed
+```

@@ -75,3 +75,18 @@ became a flip-flop (K20).
 | ccm  | 133.90 (121.37)  | 130.63 (123.62)  | 14,095 (14,101) | 9,358 (9,357)   | 25 (25)       |
 
 The other units were not run again, because their RTL is that of a2bdd7f.
+
+## Commit 61d9f83
+
+`nice make ooc JOBS=2` on a `git archive` copy of 61d9f83, 06:53 to 07:47 UTC on 25 December
+2026, beside run 29, the coverage and the full-length runs at a load of about 20. Every unit
+meets 117 MHz on both seeds. Only the combiner's RTL changed against f95a7ff (one pending copy
+per bin and side), and every other unit repeats the figures of a2bdd7f (ccm those of f95a7ff)
+exactly.
+
+| Unit     | Seed 1 (f95a7ff) | Seed 2 (f95a7ff) | LUT4 (f95a7ff) | FF (f95a7ff)  | EBR (f95a7ff) |
+|----------|------------------|------------------|----------------|---------------|---------------|
+| combiner | 129.79 (133.99)  | 132.15 (134.75)  | 4,811 (3,566)  | 2,939 (3,589) | 18 (14)       |
+
+The least margin is still follower48 on seed 2 (117.91 MHz). The combiner's steps are in
+front.md, Combiner with one pending copy per bin.

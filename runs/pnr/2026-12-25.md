@@ -134,3 +134,50 @@ left free (commit 61d9f83). Run 23 was extracted the same way.
 
 The free full build takes 63,915 LUT4 and 201 of 208 EBR, 1,256 LUT4 and 4 EBR more than run 25,
 the combiner's pending copies per bin.
+
+## Run 29, both builds with the shell placement of run 28
+
+`make pnr JOBS=10` ran on a `git archive` copy of 61d9f83 (RTL of 0ee1a7c, shell placement of
+run 28), with the synthesis of the same RTL reused by content, from 06:52 to 08:42 UTC on 25
+December 2026, beside the out-of-context, coverage, gate-level, full-length and rate runs at a
+load of 13 to 22. It exited 0: every clock, the hold bound, the SDRAM and bridge budgets, the
+routed crossings and the I/O cell check were met on all four seeds of both builds, and the
+second routing of seed 1 gave both bitstreams again.
+
+| Seed | Full clk_core | Full clk_sdram | Full clk_host | Export clk_core | Export clk_sdram | Export clk_host |
+|------|---------------|----------------|---------------|-----------------|------------------|-----------------|
+| 1    | 101.83 MHz    | 147.49 MHz     | 146.24 MHz    | 93.51 MHz       | 148.32 MHz       | 145.45 MHz      |
+| 2    | 96.36 MHz     | 144.55 MHz     | 144.91 MHz    | 95.86 MHz       | 144.43 MHz       | 145.45 MHz      |
+| 3    | 101.54 MHz    | 146.74 MHz     | 145.45 MHz    | 90.33 MHz       | 144.65 MHz       | 145.31 MHz      |
+| 4    | 94.00 MHz     | 144.20 MHz     | 145.79 MHz    | 97.43 MHz       | 147.71 MHz       | 142.03 MHz      |
+
+clk_ctrl lies between 109.43 and 111.40 MHz and clk_rxb between 178.35 and 178.57 MHz. The
+hold bound is +0.171 ns in every job but export seed 2 (+0.354 ns), at block RAM address
+inputs. Full seed 4 took 6,683 s, its routing oscillating between 2,000 and 7,600 overused
+wires for about 40 minutes before it converged.
+
+| Seed | Limiting clk_core path (source)               | Logic   | Routing |
+|------|-----------------------------------------------|---------|---------|
+| F1   | combiner peek_rec into act_action             | 2.59 ns | 7.23 ns |
+| F2   | combiner peek_rec into act_action             | 3.12 ns | 7.25 ns |
+| F3   | follower path into its buffer RAM input       | 2.19 ns | 7.65 ns |
+| E1   | demodulator B tag into its phase memory       | 2.36 ns | 8.34 ns |
+| E2   | l2cap release_count                           | 2.02 ns | 8.42 ns |
+| E3   | trigger rule control                          | 2.28 ns | 8.79 ns |
+| E4   | follower resume_candidate                     | 2.19 ns | 8.07 ns |
+
+No limiting path starts at a domain reset, so the reset net of K26 no longer sets the full
+build's clk_core, which rose from 94.35 MHz (run 25) to 101.83 MHz on the committed seed. The
+export build's committed seed fell from 95.96 to 93.51 MHz, on a demodulator path with 8.34 ns
+of routing. The combiner's compare, which met 129.79 MHz alone, limits full seeds 1 and 2 across
+7.2 ns of routing. The full build takes 63,915 LUT4 and 201 of 208 EBR, the export build
+54,039 and 192. doc/handoff.rst and doc/unit_sizes.rst are written from seed 1 with the second
+routing. The placement pictures are full_run29_seed1.png and export_run29_seed1.png.
+
+```
+== full seed 1: exit 0, 4936 s, timing met, bitstream True
+== export seed 1: exit 0, 2561 s, timing met, bitstream True
+== full seed 1 again: exit 0, 4968 s, bitstream the same
+== export seed 1 again: exit 0, 2585 s, bitstream the same
+Shell cells compared: 15997, on different bels: 0, in one build only: 0, left free in a build or the file: 35
+```
