@@ -108,10 +108,11 @@ table. The time of `make results` as a whole was not measured.
 Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made,
 because the per-connection statistics block, whose record and registers are already given in
 doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL of main is that
-of commit f95a7ff, and its shell placement that of commit 49c5533. Every figure of the first
-table comes from commit f95a7ff unless its row names another.
+of commit 0ee1a7c, and its shell placement that of commit 61d9f83 (run 28). Every figure of the
+first table comes from commit 61d9f83, whose RTL is that of 0ee1a7c, unless its row names
+another.
 
-The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
+The RTL of main mends the following faults of the earlier main (618d26d and fb7ffea):
 
 - Records made while clk_sdram is in reset wait in the crossing buffers, and those that do not
   fit are dropped whole, counted and announced by RING_DROP flag 1. They were released at once
@@ -123,9 +124,10 @@ The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
 - An undecided slot computes the remapped CSA #1 channel when the unmapped channel is unused,
   and a packet on a channel that both algorithms give decides nothing.
 - The peripheral's encrypted LL_PAUSE_ENC_RSP is decrypted.
-- The combiner takes A and B in turn and waits instead of passing a copy alone when its pending
-  list is full, so packets ending together are not recorded twice, and an aligned burst of 37
-  PDUs of 251 bytes is kept whole.
+- The combiner takes A and B in turn and keeps one pending copy per bin and side, so packets
+  that end a frame apart at the two receivers, any number of them each way, are combined once,
+  and an aligned burst of 37 PDUs of 251 bytes is kept whole. Its 4-entry lists recorded two of
+  40 packets twice when both filled.
 - A POST_TIME write during the post time moves its end.
 - The ADC register read works at CONTROL[15:8] = 0, COMMAND keeps only its listed bits, and the
   status synchronizers are fed by flip-flops.
@@ -134,28 +136,32 @@ The RTL of f95a7ff mends the following faults of the earlier main (618d26d):
   database, block RAM enables, I/O-cell registers and distributed RAM writes among them.
 - ccm's descriptor ready toward the follower is a flip-flop, which took the full build's
   limiting path of run 24 off the committed seed (K20 closed).
+- A clk_host reset neither cuts nor repeats a record. The bridge ends the access on its pins
+  before its own reset, keeps the record in progress, and the crossings into clk_host keep
+  every word that the chip has not taken. The rest of a cut record was dropped, and the host
+  misread every later record.
 
 | Target | Result | Run |
 |--------|--------|-----|
-| Both builds closed | `make pnr` exit 0: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds of both builds with the committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 25 on f95a7ff, runs/pnr/2026-12-24.md |
-| clk_core, 88 MHz | full 94.35 MHz (+7.2%) on the committed seed, 93.74 to 97.60 MHz on the four; export 95.96 MHz (+9.0%), 95.96 to 98.67 MHz. Every full seed is limited by rst_core into the record crossing's write commit (K26) | run 25 |
-| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 151.65 to 152.39 MHz, clk_host 144.74 to 148.41, clk_ctrl 94.68 to 96.26, clk_rxb 164.72 to 165.62 | run 25 |
-| Hold bound from the timing database | met in every job: full 115,025 endpoints, export 96,776, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 25, flow/hold.py |
-| Sizes against the estimates (K23) | full 62,659 LUT4 and 197 EBR (95% of the device) against 44,900 and 128; export 52,764 and 188 against 43,000 and 130. The combiner's input FIFOs in block RAM (+10 EBR) and the follower's second list read port (+2 / +3 EBR) added 12 and 13 EBR after the release | run 25, doc/unit_sizes.rst |
-| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 133.99 / 134.75 MHz with 14 EBR (4 before), follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | `make ooc` on a2bdd7f, ccm on f95a7ff, runs/ooc/summary.md |
-| Shell placed again | seed 3 of the free full build taken (every clock met, clk_sdram 151.70 MHz); seed 2 missed clk_sdram, seeds 1 and 4 stopped in routing | `make shell-place` on a2bdd7f (extract on seeds 2 and 3), run 23 |
-| Shell alone (K26) | clk_sdram 164.61 and 159.85 MHz against 166.5 on seeds 1 and 2, clk_core 116.14 MHz against 117 on seed 2; missed, from the domain reset registers' nets | `python3 flow/shell_alone.py --seeds 1 2` on a2bdd7f, runs/pnr/2026-12-24.md |
-| Unit testbenches | 704 checks, 0 failed, with new checks for every mended fault of the shell and trigger (each seen failing on 618d26d), and ccm's input FIFO rules checked every clock | units on f95a7ff |
-| Top-level testbench, CI list | 27 cases, 4,733 checks, 0 failed; seven new cases (sdram_hold, trim_traffic, combine_six, burst_a, burst_ab, first_window, csa1_remap) each failed on 618d26d | `make -C tb/top short` on f95a7ff |
-| Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on f95a7ff, runs/rate.md |
-| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched and every miss printed with its label, the same as the model's | `make full-runs` on f95a7ff, runs/full_runs.md |
+| Both builds closed | `make pnr` exit 0: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds of both builds with the committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 29 on 61d9f83, runs/pnr/2026-12-25.md |
+| clk_core, 88 MHz | full 101.83 MHz (+15.7%) on the committed seed, 94.00 to 101.83 MHz on the four; export 93.51 MHz (+6.3%), 90.33 to 97.43 MHz on the four. Full seed 1 ends in the combiner's compare into act_action, export seed 1 in demodulator B's phase memory write; no limiting path starts at a domain reset | run 29 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 144.20 to 148.32 MHz, clk_host 142.03 to 146.24, clk_ctrl 109.43 to 111.40, clk_rxb 178.35 to 178.57 | run 29 |
+| Hold bound from the timing database | met in every job: full 117,475 endpoints, export 99,550, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 29, flow/hold.py |
+| Sizes against the estimates (K23) | full 63,915 LUT4 and 201 EBR (97% of the device) against 44,900 and 128; export 54,039 and 192 against 43,000 and 130. The combiner's pending copies per bin added 1,256 LUT4 and 4 EBR to the full build and 1,275 and 4 to the export build | run 29, doc/unit_sizes.rst |
+| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz with 18 EBR (14 before), follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | `make ooc` on 61d9f83, runs/ooc/summary.md |
+| Shell placed again | seed 3 of the free full build taken (every clock met, clk_core 98.26, clk_sdram 146.07 MHz); seeds 1, 2 and 4 stopped in routing at about 2,800 s with 33,700 to 59,800 wires overused | `make shell-place` on the RTL of 0ee1a7c, run 28 |
+| Shell alone (K26) | every target met on seeds 1 and 2: clk_sdram 167.39 and 173.31 MHz against 166.5, clk_core 124.83 and 132.50 against 117, clk_host 141.78 and 139.61 against 133; no limiting path starts at a domain reset | `python3 flow/shell_alone.py --seeds 1 2` on the shell of 0ee1a7c, runs/pnr/2026-12-25.md |
+| Unit testbenches | 813 checks, 0 failed; the combiner's scenes from the specification (skewed bursts of 5, 20 and 44 bins, same bin again, expiry bounds, WINDOW writes, partner near expiry) and the clk_host reset at every phase of a bridge access, each seen failing on the RTL of fb7ffea | units on 0ee1a7c |
+| Top-level testbench, CI list | 29 cases, 5,434 checks, 0 failed, the SDRAM check 6; the upstream words of every case framed from the first word across every clk_host reset; combine_skew and host_clock_stop are new and failed on the RTL of fb7ffea (4 and 18 checks), as did reset_host with whole-record framing (37 checks) | `make -C tb/top short` on 0ee1a7c |
+| Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 0ee1a7c, runs/rate.md |
+| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,017 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 0ee1a7c, runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,596 checks, 0 failed | `make gap` on f95a7ff, runs/gap.md |
-| Four-state run | 258 checks, 0 failed | `make fourstate` on f95a7ff, runs/fourstate.md |
-| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on f95a7ff, runs/gate.md |
-| Line coverage | 93.69% of 7,072 lines against 90%, every case passed; record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on f95a7ff, runs/coverage.md |
-| Planted faults | 18 of 20 caught, 2 equivalent, no listed miss | CI of 3a9123f, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of c8b99e1 in 936 s with little else running, and of af22099 in 1,538 s at a load of 15 to 19 beside a shell placement, the full-length runs and a coverage run; the commit after c8b99e1 changes README lines on CI only | `.ci/run` |
-| Hand-off | doc/handoff.rst from the committed seed 1 of run 25: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full e13892cd…41bd3f3e, export e01962fc…ee15f9d3, both reproduced by a second routing) | `make handoff` on run 25 |
+| Four-state run | 258 checks, 0 failed | `make fourstate` on 0ee1a7c, runs/fourstate.md |
+| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 0ee1a7c, runs/gate.md |
+| Line coverage | 93.72% of 7,099 lines against 90%, every case passed; export enc_update hit the runner's 3,000 s limit under load, passed alone with the same binary (146 checks) and its data was merged with the other 37 cases' (`run_coverage.py --report-only`); record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on 0ee1a7c, runs/coverage.md |
+| Planted faults | 18 of 20 caught, 2 equivalent, no listed miss; unit shell_host's own planted faults 18 of 18 with FAULT_LINK_LATE | CI list on 0ee1a7c, runs/checks.md |
+| CI | passed with an empty HOME on a clean clone of 90b4dba in 1,109 s at a load of 8 to 16 beside the coverage and rate runs; the commits after it change documents and run records only | `.ci/run` |
+| Hand-off | doc/handoff.rst from the committed seed 1 of run 29: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 6557ba23…18d648c1, export c3553551…add49cc7, both reproduced by a second routing) | `make handoff` on run 29 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
@@ -163,11 +169,11 @@ gives each fault with its consequence.
 | Item | State |
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
-| Shell alone (K26) | the pin harness misses clk_sdram on both seeds run and clk_core on one, and the same reset net limits clk_core in every full job of run 25. Reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) meet every harness target, but with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27, 83.26 MHz, a follower path), so they are not in the RTL |
+| Reset copies (K26) | with the RTL of main the pin harness meets every target on both seeds run and no limiting path of run 29 starts at a domain reset, but the harness margin on seed 1 is 0.9 MHz and comes from placement. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
-| Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the gap and the rate runs ran on f95a7ff |
-| Unit sizes (K23) | full 62,659 LUT4 and 197 EBR, export 52,764 and 188 (run 25), above the estimates; doc/unit_sizes.rst from run 25 and the out-of-context runs of a2bdd7f with ccm of f95a7ff |
+| Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the coverage cases and the rate runs ran on 0ee1a7c, the gap runs on f95a7ff |
+| Unit sizes (K23) | full 63,915 LUT4 and 201 EBR, export 54,039 and 192 (run 29), above the estimates; doc/unit_sizes.rst from run 29 and the out-of-context runs of 61d9f83 |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 
@@ -175,7 +181,7 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 
 | Script | What it does | Commit |
 |--------|--------------|--------|
-| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
+| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | 0ee1a7c (seeds 1 and 2), a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
 | flow/size_causes.py | per-submodule sizes for the specification's Causes of the Unit Sizes | 45b5a7b |
 | runs/patches/reset_copies.patch | reset copies for the record path (K26), with its test; applied by `git apply`, then `make shell-place` and `make pnr` | f95a7ff (runs 26 and 27); applies to 644cc3c |
 
@@ -183,11 +189,10 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on both
-  seeds run since resets are asserted on their own clocks, and the clk_core reset's net into
-  the record crossing limits every full seed of run 25 (94.35 MHz on the committed seed)
-  (specification K26). The patch with reset copies meets the harness targets, but its layout
-  (runs 26 and 27) did not close the full build on the committed seed.
+- The shell in its pin harness meets clk_sdram's target of a third above 125 MHz by 0.9 MHz on
+  seed 1, and on earlier RTL the domain reset nets limited it (specification K26). The patch
+  with reset copies met the harness targets, but its layout (runs 26 and 27) did not close the
+  full build on the committed seed, so it is not applied.
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that
@@ -201,14 +206,23 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 - The hold check is a bound: nextpnr-ecp5 reports setup only, and the global clock skew of
   0.20 ns in flow/hold.py is assumed. The DELAYF controls, which the database gives no hold
   time, are counted and not bounded.
-- A domain reset requested while its clock is stopped takes effect when the clock returns, so a
-  bridge or SDRAM controller runs for about two cycles before its reset.
+- A domain reset requested while its clock is stopped takes effect when the clock returns, so
+  the SDRAM controller runs for about two cycles before its reset, and the bridge for up to
+  five more while it ends the access on its pins.
+- A clk_host reset that falls between the two words of a host write command drops the command
+  word with the parser's state, and the data word that the chip delivers after the reset is
+  parsed as a new command. A data word whose bits 31:30 read as a command is then executed.
+  The Interface Description does not say what the host must do here; the unit testbench sends
+  data words with bits 31:30 clear.
 - More than about five gaps during one long clk_sdram reset fill the 32-word gap-record
   crossing, and the gap control then waits to send, which delays the gap's end.
 - The combiner keeps an aligned burst of 37 long PDUs only while the follower takes a packet
-  at least every 195 to 231 clocks; its time per packet (about 134 clocks) was counted from its
+  at least every 192 to 229 clocks; its time per packet (about 134 clocks) was counted from its
   states, not measured. The combiner's 16-bit arrival clocks wrap after 65,536 clocks, so a
-  descriptor held longer behind a stopped follower can be taken for a young one.
+  descriptor held longer behind a stopped follower can be taken for a young one, and a pending
+  copy held more than 32,768 clocks past its window is found due again only after the wrap.
+- The combiner counts a pending copy that it passes on alone in SINGLES even when the admission
+  then drops it as stale (QUEUE_DROPS), so the two counters overlap for such copies.
 - The ADC serial read at CONTROL[15:8] = 0 leaves the ADC 40 ns from SCLK falling to data,
   assumed, not checked against a data sheet.
 - The SDRAM, bridge and ADC timing figures marked (a) in the specification are assumed from
@@ -223,7 +237,9 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   case covers it.
 - The follower grew by about 1,160 LUT4 with the new re-acquisition rule, twice its estimate.
 - CI took 31 min on the release RTL with P&R and simulations sharing the machine, 16 to 26 min
-  on the current RTL at loads of 10 to 19, and 15.6 min on c8b99e1 with little else running.
+  on later RTL at loads of 10 to 19, 15.6 min on c8b99e1 with little else running, and 18.5 min
+  on 90b4dba at a load of 8 to 16. The CI list gained combine_skew and host_clock_stop, about
+  two minutes of simulation.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.
 - The size fixes were compared with the RTL before them by traces of every output or table

@@ -229,3 +229,25 @@ The same cases were run on commit f95a7ff (ccm's registered descriptor ready) fr
 rate runs and the gate-level compile (5,893 s). Line coverage is 93.69 % (6,626 of 7,072 lines),
 every case passed, and the run passed its 76 checks. ccm.sv is at 95.7 % (580 of 606 lines),
 and the files under 90 % are those of section 9 with the same counts.
+
+## 11 Run on commit 0ee1a7c
+
+`make coverage` ran on commit 0ee1a7c (the combiner's pending copy per bin and side, the
+clk_host reset that keeps the record in progress) from a `git archive` copy, 05:50 to 07:40 UTC
+on 25 December 2026, three at a time beside the shell placement, P&R, the full-length and the
+out-of-context runs at a load of 13 to 22. The list holds combine_skew and host_clock_stop. Every
+case passed but export:enc_update, whose simulation was stopped by the runner's limit of 3,000
+s, so the run failed with 87.69 % and the case's data missing. The case was run again alone with
+the same coverage binary (`run_cases.py --binaries build/coverage --timeout 9000
+export:enc_update`, 146 checks passed in 2,576 s, 08:19 to 09:02 UTC), and the 38 data files
+were merged with `run_coverage.py --report-only`, which passed its 40 checks.
+
+```
+PASS  coverage data complete
+PASS  line coverage 93.72% against 90%
+40 passed, 0 failed
+Total line coverage 93.72% (6653 of 7099), target 90%
+```
+
+combiner.sv is at 95.7 % (289 of 302 lines) and host_bridge.sv at 98.8 % (82 of 83). The files
+under 90 % are those of section 9 with the same counts.

@@ -217,3 +217,20 @@ wall times were 1,134 s and 3,262 s.
     PASS SDRAM model: 0 errors in 854394137 checks
     PASS bridge model: 0 errors in 322351869 checks
     rate runs passed
+
+## 12. Run on commit 0ee1a7c
+
+`make rate-runs` was run from a `git archive` copy of commit 0ee1a7c, whose bridge resets
+through its own link reset and whose crossings into clk_host keep the words the chip has not
+taken, from 08:33 to 09:20 UTC on 25 December 2026, beside the coverage run's last case and
+CI. Both runs passed with the figures of section 10. The wall times were 846 s and 2,459 s.
+
+    FIGURE records offered              133607
+    FIGURE records received             133607
+    FIGURE offered rate                 98.902 Mb/s
+    FIGURE peak fill in stall          8035487 words, 95.8 % of the ring
+    FIGURE catch-up time               265.670 ms
+    PASS no record lost (0 lost, next index 131312)
+    PASS SDRAM model: 0 errors in 854394137 checks
+    PASS bridge model: 0 errors in 322351869 checks
+    rate runs passed
