@@ -155,12 +155,12 @@ The RTL of main mends the following faults of the earlier main (618d26d and fb7f
 | Top-level testbench, CI list | 29 cases, 5,434 checks, 0 failed, the SDRAM check 6; the upstream words of every case framed from the first word across every clk_host reset; combine_skew and host_clock_stop are new and failed on the RTL of fb7ffea (4 and 18 checks), as did reset_host with whole-record framing (37 checks) | `make -C tb/top short` on 0ee1a7c |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 0ee1a7c, runs/rate.md |
 | busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,017 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 0ee1a7c, runs/full_runs.md |
-| Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,596 checks, 0 failed | `make gap` on f95a7ff, runs/gap.md |
+| Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed | `make gap` on 0ee1a7c, runs/gap.md |
 | Four-state run | 258 checks, 0 failed | `make fourstate` on 0ee1a7c, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 0ee1a7c, runs/gate.md |
 | Line coverage | 93.72% of 7,099 lines against 90%, every case passed; export enc_update hit the runner's 3,000 s limit under load, passed alone with the same binary (146 checks) and its data was merged with the other 37 cases' (`run_coverage.py --report-only`); record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on 0ee1a7c, runs/coverage.md |
 | Planted faults | 18 of 20 caught, 2 equivalent, no listed miss; unit shell_host's own planted faults 18 of 18 with FAULT_LINK_LATE | CI list on 0ee1a7c, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of 90b4dba in 1,109 s at a load of 8 to 16 beside the coverage and rate runs; the commits after it change documents and run records only | `.ci/run` |
+| CI | passed with an empty HOME on a clean clone of 6f6d9c4 in 970 s beside the gap runs, and of 90b4dba in 1,109 s at a load of 8 to 16 beside the coverage and rate runs; the commit after 6f6d9c4 changes the README and a run record only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 29: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 6557ba23…18d648c1, export c3553551…add49cc7, both reproduced by a second routing) | `make handoff` on run 29 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
@@ -172,7 +172,7 @@ gives each fault with its consequence.
 | Reset copies (K26) | with the RTL of main the pin harness meets every target on both seeds run and no limiting path of run 29 starts at a domain reset, but the harness margin on seed 1 is 0.9 MHz and comes from placement. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
-| Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the coverage cases and the rate runs ran on 0ee1a7c, the gap runs on f95a7ff |
+| Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the coverage cases, the gap and the rate runs ran on 0ee1a7c |
 | Unit sizes (K23) | full 63,915 LUT4 and 201 EBR, export 54,039 and 192 (run 29), above the estimates; doc/unit_sizes.rst from run 29 and the out-of-context runs of 61d9f83 |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
@@ -237,8 +237,8 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   case covers it.
 - The follower grew by about 1,160 LUT4 with the new re-acquisition rule, twice its estimate.
 - CI took 31 min on the release RTL with P&R and simulations sharing the machine, 16 to 26 min
-  on later RTL at loads of 10 to 19, 15.6 min on c8b99e1 with little else running, and 18.5 min
-  on 90b4dba at a load of 8 to 16. The CI list gained combine_skew and host_clock_stop, about
+  on later RTL at loads of 10 to 19, 15.6 min on c8b99e1 with little else running, and 18.5 and
+  16.2 min on 90b4dba and 6f6d9c4 at loads of 8 to 16. The CI list gained combine_skew and host_clock_stop, about
   two minutes of simulation.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.

@@ -72,3 +72,22 @@ section 2 (136 and 127), and both builds gave the errors and bounds of section 2
 
 The connection was followed after every gap, every record matched and none was in the optional
 window.
+
+## 4. Both builds on commit 0ee1a7c
+
+`make gap` ran the twelve cases on commit 0ee1a7c from a `git archive` copy, 09:22 to 09:45 UTC
+on 25 December 2026, beside CI. Every case passed, 1,620 checks in all. Each case holds two
+checks more than in section 3 (whole_records_framing and host_link_reset_bounds), and both
+builds gave the errors and bounds of section 2.
+
+| Case              | Full checks   | Export checks | True error   | Word 5      |
+|-------------------|---------------|---------------|--------------|-------------|
+| gap_1ms_minus50   | 138, 0 failed | 138, 0 failed | 0 samples    | 35 samples  |
+| gap_1ms_plus50    | 138, 0 failed | 138, 0 failed | 10 samples   | 35 samples  |
+| gap_10ms_minus50  | 138, 0 failed | 138, 0 failed | -40 samples  | 76 samples  |
+| gap_10ms_plus50   | 138, 0 failed | 138, 0 failed | 50 samples   | 76 samples  |
+| gap_50ms_minus50  | 129, 0 failed | 129, 0 failed | -221 samples | 233 samples |
+| gap_50ms_plus50   | 129, 0 failed | 129, 0 failed | 219 samples  | 233 samples |
+
+The connection was followed after every gap, every record matched and none was in the optional
+window.
