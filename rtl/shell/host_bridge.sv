@@ -240,25 +240,35 @@ module host_bridge (
   // --------------------------------------------------------------------------
   // Command parser
   // --------------------------------------------------------------------------
-  logic        expect_data;
-  logic [23:0] pending;
+  // A write command read before a reset is kept through it, so that the
+  // next word read, the write's data word, completes it. No word is read
+  // while link_rst is high. Power-up values stand in for a reset.
+  /* verilator lint_off PROCASSINIT */
+  logic        expect_data = 1'b0;
+  logic [23:0] pending     = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (read_word) begin
+      if (expect_data) begin
+        expect_data <= 1'b0;
+      end else if (data_in_q[31:30] == HOST_WRITE) begin
+        expect_data <= 1'b1;
+        pending     <= data_in_q[23:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk or posedge link_rst) begin
     if (link_rst) begin
-      expect_data   <= 1'b0;
-      pending       <= '0;
       command_valid <= 1'b0;
       command_data  <= '0;
     end else begin
       command_valid <= 1'b0;
       if (read_word) begin
         if (expect_data) begin
-          expect_data   <= 1'b0;
           command_valid <= 1'b1;
           command_data  <= {1'b1, pending, data_in_q};
-        end else if (data_in_q[31:30] == HOST_WRITE) begin
-          expect_data <= 1'b1;
-          pending     <= data_in_q[23:0];
         end else if (data_in_q[31:30] == HOST_READ) begin
           command_valid <= 1'b1;
           command_data  <= {1'b0, data_in_q[23:0], 32'd0};
