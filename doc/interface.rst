@@ -133,18 +133,19 @@ repeats the rest of the initialization.
 Bridge
 ------
 
-The bridge is an FT601-class 245 synchronous FIFO on ft_clk. An upstream word
-moves at a clock edge where ft_wr_n and ft_txe_n are both low. The image
-drives ft_wr_n low for one cycle, samples ft_txe_n of that edge one cycle
-later and sends the same word again when it was refused, so one upstream
-word takes three cycles. A downstream word moves at an edge where ft_oe_n,
-ft_rd_n and ft_rxf_n are low. The image drives ft_oe_n low one cycle before
-ft_rd_n and high again one cycle after it, with a turnaround cycle before
-the next access, so one downstream word takes five cycles. The image drives
-ft_data and ft_be only while it writes, never while ft_oe_n is low. The
-image reads a downstream word only while the command buffer has two or more
-free entries, and a read then takes priority over a write whenever ft_rxf_n
-is low. ft_be is ignored on downstream words.
+The bridge is an FT601-class 245 synchronous FIFO on ft_clk. An upstream
+word moves at a clock edge where ft_wr_n and ft_txe_n are both low. The
+image drives ft_wr_n low for one cycle, samples ft_txe_n of that edge one
+cycle later and sends the same word again when it was refused, except that a
+response ready by then goes before a refused first word of a ring record.
+One upstream word takes three cycles. A downstream word moves at an edge
+where ft_oe_n, ft_rd_n and ft_rxf_n are low. The image drives ft_oe_n low
+one cycle before ft_rd_n and high again one cycle after it, with a
+turnaround cycle before the next access, so one downstream word takes five
+cycles. The image drives ft_data and ft_be only while it writes, never while
+ft_oe_n is low. The image reads a downstream word only while the command
+buffer has two or more free entries, and a read then takes priority over a
+write whenever ft_rxf_n is low. ft_be is ignored on downstream words.
 
 LEDs
 ----

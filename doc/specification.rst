@@ -1754,9 +1754,9 @@ one new page. The rules are:
    offset, and the rest of that SDU follows as L2CAP_FRAG records.
 5. A continuation without an open SDU gives an L2CAP_FRAG with reason 2 and
    offset 0xFFFF. A fragment that overruns L, or a lost PDU, breaks the SDU:
-   its stored bytes go out as L2CAP_FRAG with reason 2. The bytes of a
-   fragment that overruns L get no L2CAP record and stay in the fragment's
-   own PACKET record.
+   its stored bytes go out as L2CAP_FRAG with reason 2, also when none are
+   stored, as a record with no bytes. The bytes of a fragment that overruns
+   L get no L2CAP record and stay in the fragment's own PACKET record.
 
 The pages of a start fragment's broken SDU count as free for the start
 fragment itself. With the cap of 4 pages the longest L2CAP record is
