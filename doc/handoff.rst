@@ -336,11 +336,12 @@ kept are in the specification (Clocks and Resets, Resets).
                                                 power-up pause. Records in the crossing buffers are
                                                 kept, and the core drops whole records while its
                                                 crossing buffer is full.
-   clk_host    SYS RESET[2], clk_host not good  The bridge ends the access on its pins, then it and the
-                                                command parser restart. Records and responses not yet
-                                                sent are kept, and the record in progress goes on from
-                                                the word the chip refused, so the host receives whole
-                                                records only.
+   clk_host    SYS RESET[2], clk_host not good  The bridge ends the access on its pins, then restarts.
+                                                Records and responses not yet sent are kept, and the
+                                                record in progress goes on from the word the chip
+                                                refused, so the host receives whole records only. A
+                                                write command waiting for its data word is kept, and
+                                                the next word read completes it.
    ==========  ===============================  ======================================================
 
 A loss of receiver A's clock after its first lock is a gap, never a reset.

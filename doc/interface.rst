@@ -185,13 +185,14 @@ listed in the following table.
    11:0     offset      Byte offset inside the domain
    =======  ==========  ==============================================================
 
-The word after a write command is taken as its data whatever it holds, and
-the parser waits for it without a time limit. Every read and write command
-gets exactly one REG_RESPONSE. Commands are executed one at a time in the
-order received, and responses leave in the same order. A command starts only
-when its whole response fits in the response buffer (16 words). A host that
-reads no responses therefore has three commands executed, and six taken,
-before the bridge stops reading.
+The word after a write command is taken as its data whatever it holds, also
+when a clk_host reset comes between them, and the parser waits for it
+without a time limit. Every read and write command gets exactly one
+REG_RESPONSE. Commands are executed one at a time in the order received, and
+responses leave in the same order. A command starts only when its whole
+response fits in the response buffer (16 words). A host that reads no
+responses therefore has three commands executed, and six taken, before the
+bridge stops reading.
 
 A command ends with an error response and no effect in these cases:
 
@@ -1185,8 +1186,9 @@ order is correct and a testbench must accept both.
    field in one cycle                             cycle of the clearing write is lost.
    RESET write while a request is active          The new bits are added and the 32-cycle timer restarts for all of them.
    Two host commands and a clk_host reset         The command buffer keeps complete commands. A write command whose data word
-                                                  had not arrived is lost. Responses and records not yet sent are kept, and
-                                                  a record in progress goes on from the first word the chip refused.
+                                                  had not arrived is kept, and the first word read after the reset completes
+                                                  it. Responses and records not yet sent are kept, and a record in progress
+                                                  goes on from the first word the chip refused.
    Commands queued across a clk_ctrl reset        Kept and executed after the reset (the command buffer's read side has no
                                                   reset).
    Response and ring record ready together        The response is sent first at a record boundary, and a record in progress is

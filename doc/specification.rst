@@ -348,9 +348,10 @@ table.
                                                                        keeps filling the crossing buffer and drops
                                                                        records when it is full
    clk_host    bridge sequencer and pins once the access in progress   the ring and its read pointer, every word of the
-               has ended, command parser, read sides of the ring and   ring and response crossings that the chip has not
-               response crossings                                      taken, the record in progress, commands already in
-                                                                       the command buffer
+               has ended, the parser's command output, read sides of   ring and response crossings that the chip has not
+               the ring and response crossings                         taken, the record in progress, a write command
+                                                                       waiting for its data word, commands already in the
+                                                                       command buffer
    clk_ctrl    register bus master with SCRATCH and RESET, the CLOCKS  TICKS, clock monitors, gap control and its
                block but GAPS and LAST_GAP, ADC_A and ADC_B (a serial  records with CLOCKS GAPS and LAST_GAP, the
                transfer is cut and CONTROL returns to its reset        register bridges with their sequence numbers,
@@ -382,7 +383,9 @@ that give this are:
   request that ends no later than the access is held, and the bridge's
   reset then lasts two cycles. The bridge keeps the record in progress
   through the reset and goes on from the first word the chip refused, so the
-  host receives whole records only.
+  host receives whole records only. The parser keeps a write command whose
+  data word has not been read, and the first word read after the reset
+  completes it.
 - The register bus master forwards a request to clk_core or clk_sdram only
   while that domain is alive in clk_ctrl, which means that its clock is good,
   no reset is requested, its reset release has been seen through a
