@@ -701,6 +701,7 @@ module tb_shell_host;
   localparam int LONGEST_RECORD = 262;
 
   response_t   responses [int];
+  longint      responses_received = 0;
   longint      records_checked  = 0;
   longint      record_errors    = 0;
   longint      drop_records     = 0;
@@ -852,6 +853,7 @@ module tb_shell_host;
           r.data    = record[4];
           r.arrival = $realtime;
           responses[int'(record[3][23:16])] = r;
+          responses_received++;
         end
         8'h05: begin
           announcement_t a;
@@ -1690,45 +1692,52 @@ module tb_shell_host;
     // ------------------------------------------------------------------------
     // Each case queues a write, a read, a write and a read of SCRATCH and
     // resets the bridge on the read of word 0 (a write command), word 1 (its
-    // data) or word 2 (a read command). Data words have bits 31:30 clear,
-    // so one that follows the reset is parsed as a command and discarded.
+    // data) or word 2 (a read command). A data word holds an op in bits 31:30,
+    // a tag the host has not sent and the SCRATCH offset, so one parsed as a
+    // command gives a stray response, a wrong SCRATCH or a lost command.
     $display("[%0t] clk_host reset at each phase of a downstream read", $time);
     begin
       int          pulse_cycles [3] = '{1, 3, 40};
-      logic [31:0] scratch;
       longint      errors_before;
       int          unknown_before;
 
-      scratch = 32'h1357_9BDF;
-      expect_write(REG_SCRATCH, scratch, "scratch before the read-phase resets");
+      expect_write(REG_SCRATCH, 32'h1357_9BDF, "scratch before the read-phase resets");
       errors_before  = record_errors;
       unknown_before = unknown_records;
       generate_packets = 1;
       #(5_000);
 
       foreach (pulse_cycles[p]) begin
-        int broken;
-        int lost;
-        int missed;
-        broken = 0;
-        lost   = 0;
-        missed = 0;
+        int       broken;
+        int       missed;
+        int       split;
+        bit [3:0] split_ops;
+        broken    = 0;
+        missed    = 0;
+        split     = 0;
+        split_ops = '0;
         for (int phase = 0; phase < 6; phase++)
           for (int target = 0; target < 3; target++) begin
             logic [31:0] values      [2];
             int          tags        [4];
             int          first_words [4] = '{0, 2, 3, 5};
+            logic [7:0]  stray_tag;
             longint      base;
+            longint      received_before;
             realtime     start;
             int          faults;
-            int          lost_here;
+            int          present;
             bit          aimed;
             string       notes;
 
+            // The op of both data words is the count of split cases so far, so
+            // the data words that follow a reset take every op in turn.
             responses.delete();
-            base = bridge.words_down;
-            values[0] = {2'b00, 30'($urandom)};
-            values[1] = {2'b00, 30'($urandom)};
+            received_before = responses_received;
+            base      = bridge.words_down;
+            stray_tag = 8'(tag_next + 128);
+            values[0] = {2'(split), 6'($urandom), stray_tag,        REG_SCRATCH};
+            values[1] = {2'(split), 6'($urandom), stray_tag + 8'd1, REG_SCRATCH};
             queue_command(1, REG_SCRATCH, values[0], tags[0]);
             queue_command(0, REG_SCRATCH, 0, tags[1]);
             queue_command(1, REG_SCRATCH, values[1], tags[2]);
@@ -1739,50 +1748,59 @@ module tb_shell_host;
             while (!responses.exists(tags[3]) && $realtime - start < 40_000.0) #(20);
             #(1_000);
 
-            // A write is lost exactly when its command word left the chip
-            // before the bridge reset and its data word after it. Entries
-            // are read only where they exist, because a read of a missing
-            // one adds it.
-            faults    = 0;
-            lost_here = 0;
-            notes     = "";
+            // split cases
+            for (int write = 0; write < 2; write++)
+              if (link_words_down == base + first_words[2 * write] + 1) begin
+                split++;
+                split_ops[values[write][31:30]] = 1'b1;
+              end
+
+            // Entries are read only where they exist, because a read of a
+            // missing one adds it.
+            faults  = 0;
+            present = 0;
+            notes   = "";
             for (int command = 0; command < 4; command++) begin
-              response_t answer;
-              bit        answered;
-              answered = responses.exists(tags[command]);
-              answer   = '{default: '0};
-              if (answered) answer = responses[tags[command]];
+              string       name;
+              logic [31:0] value;
               if (command % 2 == 0) begin
-                bit split;
-                split = base + first_words[command] + 1 <= link_words_down &&
-                        base + first_words[command] + 2 > link_words_down;
-                if (split) lost_here++;
-                if (answered == split || answer.error) begin
-                  faults++;
-                  if (answered) notes = {notes, $sformatf(" write %0d executed", command / 2)};
-                  else          notes = {notes, $sformatf(" write %0d lost", command / 2)};
-                end
-                if (answered) scratch = values[command / 2];
-              end else if (!answered || answer.error || answer.data !== scratch) begin
+                name  = $sformatf("write %0d", command / 2);
+                value = 32'd0;
+              end else begin
+                name  = $sformatf("read %0d", command / 2);
+                value = values[command / 2];
+              end
+              if (!responses.exists(tags[command])) begin
                 faults++;
-                if (answered) notes = {notes, $sformatf(" read %0d %h", command / 2, answer.data)};
-                else          notes = {notes, $sformatf(" read %0d lost", command / 2)};
+                notes = {notes, " ", name, " lost"};
+              end else begin
+                response_t answer;
+                present++;
+                answer = responses[tags[command]];
+                if (answer.error || answer.address != REG_SCRATCH || answer.data !== value) begin
+                  faults++;
+                  notes = {notes, $sformatf(" %s err %0d %h", name, answer.error, answer.data)};
+                end
               end
             end
-            lost += lost_here;
-            if (responses.size() != 4 - lost_here) begin
+            if (responses_received - received_before != 4 || responses.size() != present) begin
               faults++;
-              notes = {notes, $sformatf(" %0d responses", responses.size())};
+              notes = {notes, $sformatf(" %0d responses, %0d stray tags",
+                                        responses_received - received_before,
+                                        responses.size() - present)};
             end
             if (faults > 0) begin
               broken++;
-              $display("[%0t] read phase %0d, word %0d, %0d-cycle reset:%s", $time, phase, target,
-                       pulse_cycles[p], notes);
+              $display("[%0t] read phase %0d, word %0d, %0d-cycle reset, data op %b:%s", $time,
+                       phase, target, pulse_cycles[p], values[0][31:30], notes);
             end
           end
-        check(broken == 0 && missed == 0 && lost > 0,
-              $sformatf("host commands across %0d-cycle clk_host resets at each read phase (18 cases, %0d broken, %0d not at the word aimed at, %0d writes lost with their data after the reset)",
-                        pulse_cycles[p], broken, missed, lost));
+        check(broken == 0,
+              $sformatf("host commands across %0d-cycle clk_host resets at each read phase, each answered once and in effect (18 cases, %0d broken)",
+                        pulse_cycles[p], broken));
+        check(missed == 0 && split > 0 && split_ops == 4'b1111,
+              $sformatf("%0d-cycle clk_host resets at the read phases aimed at (%0d missed, %0d between a write command and its data word, data ops %b seen there)",
+                        pulse_cycles[p], missed, split, split_ops));
       end
       stop_sources();
       wait_drained(400_000);
