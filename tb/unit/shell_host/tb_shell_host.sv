@@ -95,6 +95,7 @@ module tb_shell_host;
   logic clk_ctrl  = 0;
   bit   core_run  = 1;
   bit   sdram_run = 1;
+  bit   host_run  = 1;
 
   function automatic real drift(real nominal, real depth, real period_us, real phase);
     return nominal * (1.0 + depth * $sin(6.2831853 * ($realtime / (period_us * 1000.0)) + phase));
@@ -119,8 +120,12 @@ module tb_shell_host;
   end
 
   always begin
-    clk_host = 1; #(drift(10.0, 0.010, 29.0, 2.0) / 2.0);
-    clk_host = 0; #(drift(10.0, 0.010, 29.0, 2.0) / 2.0);
+    if (host_run) begin
+      clk_host = 1; #(drift(10.0, 0.010, 29.0, 2.0) / 2.0);
+      clk_host = 0; #(drift(10.0, 0.010, 29.0, 2.0) / 2.0);
+    end else begin
+      #1;
+    end
   end
 
   always begin
@@ -1808,6 +1813,98 @@ module tb_shell_host;
             expected[0].size() == 0,
             $sformatf("records and responses whole across the read-phase resets (%0d errors, %0d unknown)",
                       record_errors - errors_before, unknown_records - unknown_before));
+    end
+
+    // ------------------------------------------------------------------------
+    // clk_host reset between the two words of a write
+    // ------------------------------------------------------------------------
+    // The command word 0x805A_0008 of a SCRATCH write is read, the bridge is
+    // reset, and the data word 0x4077_0000 comes late. As a command it would
+    // read SYS ID with tag 0x77. The reset follows a RESET[2] write in the
+    // first pass and a 10 us stop of clk_host in the second.
+    $display("[%0t] clk_host reset between the two words of a write", $time);
+    begin
+      string       source_names [2] = '{"a RESET[2] write", "a 10 us clk_host stop"};
+      logic [31:0] before_values [2] = '{32'h2468_ACE0, 32'h3579_BDF1};
+      int          reset_tag;
+      longint      base;
+      longint      received_before;
+      int          words_read;
+      int          expected_responses;
+      realtime     offer_at;
+      bit          reached;
+
+      // Host tags start clear of 0x5A and 0x77, which the scene sends by hand
+      tag_next = 'h80;
+
+      foreach (source_names[source]) begin
+        expect_write(REG_SCRATCH, before_values[source],
+                     $sformatf("scratch before the write split by %s", source_names[source]));
+        responses.delete();
+        received_before = responses_received;
+        base = bridge.words_down;
+
+        if (source == 0) begin
+          // RESET write, then the SCRATCH command word right behind it
+          queue_command(1, REG_RESET, 32'h0000_0004, reset_tag);
+          bridge.downstream.push_back(32'h805A_0008);
+          words_read         = 3;
+          expected_responses = 3;
+          offer_at           = $realtime + 20_000.0;
+
+          // rst_host follows RESET[2] as reset_control drives it
+          while (!domain_reset_request[2]) @(negedge clk_ctrl);
+          @(posedge clk_ctrl);
+          repeat (3) @(posedge clk_host);
+          #0.1 rst_host = 1;
+          while (domain_reset_request[2]) @(negedge clk_ctrl);
+          @(posedge clk_ctrl);
+          repeat (5) @(posedge clk_host);
+          #0.1 rst_host = 0;
+        end else begin
+          bridge.downstream.push_back(32'h805A_0008);
+          words_read         = 1;
+          expected_responses = 2;
+          while (bridge.words_down == base) @(posedge clk_host);
+          repeat (4) @(posedge clk_host);
+
+          // The reset of a lost clock is asserted two edges after the clock
+          // returns and released after 64 clk_ctrl ticks of good clock.
+          host_run = 0;
+          #(10_000);
+          host_run = 1;
+          offer_at = $realtime + 3_000.0;
+          repeat (2) @(posedge clk_host);
+          #0.1 rst_host = 1;
+          repeat (64) @(posedge clk_ctrl);
+          @(posedge clk_host);
+          #0.1 rst_host = 0;
+        end
+        reached = link_words_down == base + words_read && bridge.words_down == base + words_read;
+
+        // late data word
+        while ($realtime < offer_at) #(20);
+        bridge.downstream.push_back(32'h4077_0000);
+        while (!responses.exists('h5A) && $realtime - offer_at < 20_000.0) #(20);
+        host_access(0, REG_SCRATCH, 0, error, data, latency);
+        #(1_000);
+
+        check(reached && (source != 0 || (responses.exists(reset_tag) && !responses[reset_tag].error)),
+              $sformatf("bridge reset by %s after the command word and before its data word (%0d words read of %0d)",
+                        source_names[source], link_words_down - base, words_read));
+        if (responses.exists('h5A))
+          check(!responses['h5A].error && responses['h5A].address == REG_SCRATCH && !error &&
+                data === 32'h4077_0000,
+                $sformatf("write split by %s completed by its data word (tag 5A err %0d, SCRATCH %h)",
+                          source_names[source], responses['h5A].error, data));
+        else
+          check(0, $sformatf("write split by %s completed by its data word (tag 5A not answered, SCRATCH %h)",
+                             source_names[source], data));
+        check(!responses.exists('h77) && responses_received - received_before == expected_responses,
+              $sformatf("data word of the write split by %s not taken as a command (%0d responses to tag 77, %0d responses for %0d)",
+                        source_names[source], responses.exists('h77),
+                        responses_received - received_before, expected_responses));
+      end
     end
 
     // ------------------------------------------------------------------------
