@@ -222,11 +222,19 @@ the bridge and the register bus are listed in the following table.
    * - clk_host reset first seen at each edge of an upstream write and of a
        downstream read, with the upstream word taken or refused, for 1, 3 and 40
        cycles: whole records with no word repeated or lost, responses in
-       flight kept, a write command lost exactly when its data word follows
-       the bridge reset
-     - Resets, Concurrent Requests
+       flight kept, and every host command answered once and in effect. For
+       each length the reset falls between a write command and its data word
+       in at least one case, and the data words there take every value of
+       bits 31:30, so a data word executed as a command is seen.
+     - Host Link, Resets, Concurrent Requests
      - tb/unit/shell_host clk_host reset at each phase of an upstream write,
        clk_host reset at each phase of a downstream read
+   * - Write command word read, then a clk_host reset from a RESET[2] write
+       or a 10 us stop of clk_host, and the data word 0x4077_0000 offered
+       20 us or 3 us later: one response to the write, SCRATCH takes the
+       data, and no response with tag 0x77
+     - Host Link, Concurrent Requests
+     - tb/unit/shell_host clk_host reset between the two words of a write
    * - Response to a RESET write with bit 2 set, waiting while the host stops
        reading, sent after the clk_host reset
      - SYS block
