@@ -140,6 +140,9 @@ The RTL of main mends the following faults of the earlier main (618d26d and fb7f
   before its own reset, keeps the record in progress, and the crossings into clk_host keep
   every word that the chip has not taken. The rest of a cut record was dropped, and the host
   misread every later record.
+- A write command whose data word had not been read when a clk_host reset came is kept, and the
+  first word read after the reset completes it. The parser dropped the command word, so the data
+  word was executed as a command.
 
 | Target | Result | Run |
 |--------|--------|-----|
@@ -209,11 +212,11 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 - A domain reset requested while its clock is stopped takes effect when the clock returns, so
   the SDRAM controller runs for about two cycles before its reset, and the bridge for up to
   five more while it ends the access on its pins.
-- A clk_host reset that falls between the two words of a host write command drops the command
-  word with the parser's state, and the data word that the chip delivers after the reset is
-  parsed as a new command. A data word whose bits 31:30 read as a command is then executed.
-  The Interface Description does not say what the host must do here; the unit testbench sends
-  data words with bits 31:30 clear.
+- The parser keeps a write command waiting for its data word through every reset but
+  reconfiguration. A host that loses its place in its own stream after a command word (a host
+  program restart, for example) has its next word taken as that write's data, and no word is
+  harmless there. The Interface Description gives the host no way to learn that a write is
+  waiting other than its tagged response.
 - More than about five gaps during one long clk_sdram reset fill the 32-word gap-record
   crossing, and the gap control then waits to send, which delays the gap's end.
 - The combiner keeps an aligned burst of 37 long PDUs only while the follower takes a packet
