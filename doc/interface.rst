@@ -187,7 +187,9 @@ listed in the following table.
 
 The word after a write command is taken as its data whatever it holds, also
 when a clk_host reset comes between them, and the parser waits for it
-without a time limit. Every read and write command gets exactly one
+without a time limit. Only reconfiguration clears a waiting write command,
+so a host that restarts between the two words must expect its first word to
+complete that write. Every read and write command gets exactly one
 REG_RESPONSE. Commands are executed one at a time in the order received, and
 responses leave in the same order. A command starts only when its whole
 response fits in the response buffer (16 words). A host that reads no
