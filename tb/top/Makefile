@@ -7,6 +7,7 @@ ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 OUT    := $(ROOT)/build/tb_top
 TB     := $(ROOT)/tb/top
 JOBS   ?= 4
+PYTHON ?= python3
 
 # ============================================================================
 # Sources
@@ -81,20 +82,20 @@ COVERAGE_CASES := full:counter_search full:key_paths full:link_short full:stale_
 short:
 	-$(MAKE) -j 2 build-full build-export
 	@status=0; $(MAKE) --no-print-directory sdram-check || status=1; \
-	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) $(MISSES) $(SHORT_CASES) || status=1; \
+	$(PYTHON) $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) $(MISSES) $(SHORT_CASES) || status=1; \
 	exit $$status
 
 full:
 	-$(MAKE) -j 2 build-full build-export
 	@status=0; $(MAKE) --no-print-directory sdram-check || status=1; \
-	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) \
+	$(PYTHON) $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) \
 	  $(FULL_CASES) || status=1; \
 	exit $$status
 
 # Gaps of 1, 10 and 50 ms with the oscillator 50 ppm off, both builds
 gap:
 	-$(MAKE) -j 2 build-full build-export
-	python3 $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) $(GAP_CASES)
+	$(PYTHON) $(TB)/run_cases.py --root $(ROOT) --jobs $(JOBS) --timeout 14400 $(MISSES) $(GAP_CASES)
 
 # ============================================================================
 # Full-length runs, outside CI
@@ -109,11 +110,11 @@ LONG_CASES := full:busy48 export:busy48 full:busy96 export:busy96
 full-runs:
 	-$(MAKE) -j 2 OUT=$(RUN_OUT) build-full build-export
 	@status=0; \
-	python3 $(TB)/run_cases.py --root $(ROOT) --binaries $(RUN_OUT) --jobs 4 --timeout 43200 \
+	$(PYTHON) $(TB)/run_cases.py --root $(ROOT) --binaries $(RUN_OUT) --jobs 4 --timeout 43200 \
 	  $(LONG_CASES) || status=1; \
 	for case in $(LONG_CASES); do \
 	  build=$${case%%:*}; out=$(RUN_OUT)/cases/$${build}_$${case#*:}; \
-	  python3 $(TB)/follow_events.py $$out --build $$build > $$out/events.txt || status=1; \
+	  $(PYTHON) $(TB)/follow_events.py $$out --build $$build > $$out/events.txt || status=1; \
 	  cat $$out/events.txt; \
 	done; \
 	exit $$status
