@@ -953,6 +953,8 @@ module tb_top #(
   string    op_field_first;
   int       length_errors;
   string    length_first;
+  int       stray_responses;
+  string    stray_first;
 
   initial begin
     answered = 0;
@@ -967,6 +969,8 @@ module tb_top #(
     op_field_first = "";
     length_errors = 0;
     length_first = "";
+    stray_responses = 0;
+    stray_first = "";
   end
 
   function automatic logic [31:0] command_word(logic [1:0] op, logic [15:0] address, logic [7:0] tag,
@@ -1040,6 +1044,22 @@ module tb_top #(
     logic [15:0] address;
     tag = words[3][23:16];
     address = words[3][15:0];
+
+    // No command of the host waits for it
+    begin
+      bit known;
+      known = 1'b0;
+      for (int k = answered; k < commands.size(); k++)
+        if (commands[k].tag == tag && commands[k].address == address) known = 1'b1;
+      if (!known) begin
+        stray_responses++;
+        if (stray_first == "")
+          stray_first = $sformatf("tag %02x address %04x error %0d data %08x at %0t ps", tag, address,
+                                  words[0][16], words[4], $time);
+        return;
+      end
+    end
+
     while (answered < commands.size()) begin
       if (commands[answered].tag == tag && commands[answered].address == address) begin
         if (words[3][31:24] != 0) begin
@@ -1067,8 +1087,6 @@ module tb_top #(
       end
       answered++;
     end
-    order_errors++;
-    if (order_first == "") order_first = $sformatf("response tag %0d with nothing pending", tag);
   endfunction
 
   function automatic string type_name(logic [7:0] kind);
@@ -2393,6 +2411,9 @@ module tb_top #(
           $sformatf("%0d %0d violations, first %s %s", u_serial_a.violations, u_serial_b.violations,
                     u_serial_a.first_violation, u_serial_b.first_violation));
     check("response_order", order_errors == 0, $sformatf("%0d, first %s", order_errors, order_first));
+    check("response_stray", stray_responses == 0,
+          $sformatf("%0d REG_RESPONSE records that no command of the host waits for, first %s",
+                    stray_responses, stray_first));
     check("response_word3_top_zero", op_field_errors == 0,
           $sformatf("%0d, first %s", op_field_errors, op_field_first));
     check("stream_framing", framing_errors == 0,
