@@ -205,6 +205,10 @@ module tb_top #(
   int     clock_stop_us;
   int     clock_stop_words;
   int     clock_stop_taken;
+  int     split_write_at;
+  int     split_hold_us;
+  int     split_stop_us;
+  int     split_return_us;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -242,6 +246,10 @@ module tb_top #(
     if (!$value$plusargs("clock_stop_us=%d", clock_stop_us)) clock_stop_us = 30;
     if (!$value$plusargs("clock_stop_words=%d", clock_stop_words)) clock_stop_words = 8;
     if (!$value$plusargs("clock_stop_taken=%d", clock_stop_taken)) clock_stop_taken = 4;
+    if (!$value$plusargs("split_write_at=%d", split_write_at)) split_write_at = -1;
+    if (!$value$plusargs("split_hold_us=%d", split_hold_us)) split_hold_us = 20;
+    if (!$value$plusargs("split_stop_us=%d", split_stop_us)) split_stop_us = 10;
+    if (!$value$plusargs("split_return_us=%d", split_return_us)) split_return_us = 3;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
@@ -953,6 +961,9 @@ module tb_top #(
   string    op_field_first;
   int       length_errors;
   string    length_first;
+  bit       tag_reserved [256];
+  int       tag_responses [256];
+  int       tag_errors [256];
   int       stray_responses;
   string    stray_first;
 
@@ -971,6 +982,11 @@ module tb_top #(
     length_first = "";
     stray_responses = 0;
     stray_first = "";
+    foreach (tag_reserved[k]) begin
+      tag_reserved[k] = 1'b0;
+      tag_responses[k] = 0;
+      tag_errors[k] = 0;
+    end
   end
 
   function automatic logic [31:0] command_word(logic [1:0] op, logic [15:0] address, logic [7:0] tag,
@@ -982,6 +998,7 @@ module tb_top #(
                        output int index, input logic [5:0] reserved = 6'b0,
                        input logic [3:0] byte_enables = 4'hF);
     command_t command;
+    while (tag_reserved[8'(next_tag)]) next_tag++;
     command.op = op;
     command.address = address;
     command.tag = 8'(next_tag);
@@ -995,6 +1012,32 @@ module tb_top #(
     index = commands.size() - 1;
     u_bridge.send(command_word(op, address, command.tag, reserved), byte_enables);
     if (op == 2'b10) u_bridge.send(data);
+  endtask
+
+  // Write command word alone with a chosen tag. The host holds its data
+  // word back and sends it later with u_bridge.send.
+  task automatic issue_held(logic [15:0] address, logic [7:0] tag, output int index);
+    command_t command;
+    command.op = 2'b10;
+    command.address = address;
+    command.tag = tag;
+    command.done = 1'b0;
+    command.error = 1'b0;
+    command.data = '0;
+    command.may_vanish = 1'b0;
+    command.sent = $time;
+    commands.push_back(command);
+    index = commands.size() - 1;
+    u_bridge.send(command_word(2'b10, address, tag));
+  endtask
+
+  // A command still unanswered after limit_us is let go, so that the
+  // responses after it are matched and its loss is left to the case checks
+  task automatic settle(int index, int limit_us);
+    longint deadline;
+    deadline = $time + longint'(limit_us) * 1_000_000;
+    while (!commands[index].done && $time < deadline) @(posedge ft_clk);
+    if (!commands[index].done) commands[index].may_vanish = 1'b1;
   endtask
 
   task automatic await(int index, int limit_us = 200);
@@ -1044,6 +1087,8 @@ module tb_top #(
     logic [15:0] address;
     tag = words[3][23:16];
     address = words[3][15:0];
+    tag_responses[tag]++;
+    if (words[0][16]) tag_errors[tag]++;
 
     // No command of the host waits for it
     begin
@@ -1986,6 +2031,156 @@ module tb_top #(
           $sformatf("%0d of %0d records waiting in the host crossing at the reset lost", lost, held));
   endtask
 
+  // ==========================================================================
+  // Write commands split by a clk_host reset
+  //   The host sends a write's command word and holds its data word back
+  //   until a clk_host reset has come and gone, first one requested through
+  //   SYS RESET right after the command word, then one caused by a stop of
+  //   ft_clk. The data word of each split write is a legal command of its
+  //   own (a read of ID, then a write of SCRATCH), whose tag no other
+  //   command of the case uses.
+  // ==========================================================================
+  localparam string       SPLIT_NAMES [2] = '{"reset", "stop"};
+  localparam logic [7:0]  SPLIT_TAGS [2]  = '{8'h5A, 8'hA5};
+  localparam logic [31:0] SPLIT_DATA [2]  = '{32'h4077_0000, 32'h8088_0008};
+
+  int split_index [2] = '{-1, -1};
+
+  initial begin
+    #1;
+    if (split_write_at >= 0)
+      for (int k = 0; k < 2; k++) begin
+        tag_reserved[SPLIT_TAGS[k]] = 1'b1;
+        tag_reserved[SPLIT_DATA[k][23:16]] = 1'b1;
+      end
+  end
+
+  // Rise and fall of the next clk_host reset, with the words read by then
+  longint split_rise;
+  longint split_fall;
+  int     split_taken_at_rise;
+
+  task automatic watch_host_reset();
+    split_rise = -1;
+    split_fall = -1;
+    split_taken_at_rise = -1;
+    fork
+      begin
+        wait (link_reset);
+        split_rise = $time;
+        split_taken_at_rise = u_bridge.taken;
+        wait (!link_reset);
+        split_fall = $time;
+      end
+    join_none
+  endtask
+
+  task automatic wait_taken(int count, int limit_ns);
+    longint start;
+    start = $time;
+    while (u_bridge.taken < count && $time - start < longint'(limit_ns) * 1000) @(posedge ft_clk);
+  endtask
+
+  function automatic string ns_after(longint moment, longint origin);
+    return moment < 0 ? "never" : $sformatf("%0d ns", (moment - origin) / 1000);
+  endfunction
+
+  task automatic split_writes();
+    int     taken;
+    int     reset_index;
+    int     read_index;
+    longint start;
+    longint stop_time;
+    longint restart;
+    longint data_read;
+
+    wait (air_index[0] >= file_start + split_write_at);
+
+    // RESET write with the SCRATCH command word right behind it
+    watch_host_reset();
+    taken = u_bridge.taken;
+    start = $time;
+    issue(2'b10, SYS_RESET, 32'h0000_0004, reset_index);
+    issue_held(SYS_SCRATCH, SPLIT_TAGS[0], split_index[0]);
+    wait_taken(taken + 3, 2_000);
+    check("split_reset_words_read", u_bridge.taken == taken + 3
+          && (split_taken_at_rise < 0 || split_taken_at_rise == taken + 3),
+          $sformatf("%0d of 3 words read in %0d ns, %s", u_bridge.taken - taken, ($time - start) / 1000,
+                    split_taken_at_rise < 0 ? "clk_host reset not yet begun"
+                    : $sformatf("%0d read when the clk_host reset began", split_taken_at_rise - taken)));
+    if (start + longint'(split_hold_us) * 1_000_000 > $time)
+      #(start + longint'(split_hold_us) * 1_000_000 - $time);
+
+    // Data word after the reset
+    u_bridge.send(SPLIT_DATA[0]);
+    wait_taken(taken + 4, 2_000);
+    data_read = u_bridge.taken == taken + 4 ? $time : -1;
+    check("split_reset_between", split_rise > start && split_fall > split_rise && data_read > split_fall,
+          $sformatf("clk_host reset from %s to %s, data word read at %s after the RESET write",
+                    ns_after(split_rise, start), ns_after(split_fall, start), ns_after(data_read, start)));
+    settle(split_index[0], 20);
+    settle(reset_index, 1);
+    check("split_reset_reset_answered", commands[reset_index].done && !commands[reset_index].error,
+          $sformatf("RESET write tag %02x done %0d error %0d", commands[reset_index].tag,
+                    commands[reset_index].done, commands[reset_index].error));
+    issue(2'b01, SYS_SCRATCH, 0, read_index);
+    settle(read_index, 20);
+    check("split_reset_scratch", commands[read_index].done && !commands[read_index].error
+          && commands[read_index].data == SPLIT_DATA[0],
+          $sformatf("SCRATCH read %08x done %0d error %0d, want %08x", commands[read_index].data,
+                    commands[read_index].done, commands[read_index].error, SPLIT_DATA[0]));
+
+    // SCRATCH command word, then ft_clk stopped before its data word
+    taken = u_bridge.taken;
+    start = $time;
+    issue_held(SYS_SCRATCH, SPLIT_TAGS[1], split_index[1]);
+    wait_taken(taken + 1, 2_000);
+    check("split_stop_word_read", u_bridge.taken == taken + 1,
+          $sformatf("%0d of 1 word read in %0d ns", u_bridge.taken - taken, ($time - start) / 1000));
+    // Stopped before the edge after the read, so the parser takes the
+    // command word only when the clock returns, just ahead of the reset
+    watch_host_reset();
+    @(negedge ft_clk);
+    ft_stopped = 1'b1;
+    stop_time = $time;
+    #(longint'(split_stop_us) * 1_000_000);
+    ft_stopped = 1'b0;
+    restart = $time;
+    #(longint'(split_return_us) * 1_000_000);
+
+    u_bridge.send(SPLIT_DATA[1]);
+    wait_taken(taken + 2, 20_000);
+    data_read = u_bridge.taken == taken + 2 ? $time : -1;
+    check("split_stop_between", split_rise > stop_time && split_fall > split_rise && data_read > split_fall,
+          $sformatf("ft_clk stopped %0d us, clk_host reset from %s to %s, data word read at %s after the return",
+                    split_stop_us, ns_after(split_rise, restart), ns_after(split_fall, restart),
+                    ns_after(data_read, restart)));
+    settle(split_index[1], 20);
+    issue(2'b01, SYS_SCRATCH, 0, read_index);
+    settle(read_index, 20);
+    check("split_stop_scratch", commands[read_index].done && !commands[read_index].error
+          && commands[read_index].data == SPLIT_DATA[1],
+          $sformatf("SCRATCH read %08x done %0d error %0d, want %08x", commands[read_index].data,
+                    commands[read_index].done, commands[read_index].error, SPLIT_DATA[1]));
+  endtask
+
+  // Responses counted over the whole case, by tag
+  task automatic check_split_writes();
+    if (split_write_at < 0) return;
+    for (int k = 0; k < 2; k++) begin
+      logic [7:0] data_tag;
+      data_tag = SPLIT_DATA[k][23:16];
+      check({"split_", SPLIT_NAMES[k], "_write_response"}, split_index[k] >= 0
+            && tag_responses[SPLIT_TAGS[k]] == 1 && tag_errors[SPLIT_TAGS[k]] == 0
+            && commands[split_index[k]].done,
+            $sformatf("%0d REG_RESPONSE records with tag %02x, %0d with the error flag, one without wanted",
+                      tag_responses[SPLIT_TAGS[k]], SPLIT_TAGS[k], tag_errors[SPLIT_TAGS[k]]));
+      check({"split_", SPLIT_NAMES[k], "_data_not_command"}, tag_responses[data_tag] == 0,
+            $sformatf("%0d REG_RESPONSE records with tag %02x, which only the data word %08x carries",
+                      tag_responses[data_tag], data_tag, SPLIT_DATA[k]));
+    end
+  endtask
+
   // Register commands of the scenario, timed from the start of the file
   task automatic play_host_file();
     int          handle;
@@ -2283,6 +2478,8 @@ module tb_top #(
 
       if (clock_stop_at >= 0) stop_host_clock();
 
+      if (split_write_at >= 0) split_writes();
+
       if (gap_at >= 0) begin
         longint ts_before;
         longint air_before;
@@ -2438,6 +2635,7 @@ module tb_top #(
           $sformatf("%0d sdram_clk rising edges while clk_sdram was in reset", sdram_clock_edges));
     check_reset_records();
     check_stop_records();
+    check_split_writes();
     check_shell_records();
     write_upstream();
     note($sformatf("TB %0d passed, %0d failed, %0d records received", passes, failures, record_count));
