@@ -969,6 +969,19 @@ table.
        Reset of one domain alone
      - tb/top case host_clock_stop (clock_stop_*, host_bursts,
        whole_records_framing)
+   * - Write command split by a clk_host reset, with the host reading every
+       upstream word at once. First a reset requested by a SYS RESET write
+       sent just ahead of the command word, with the data word sent 20 us
+       after the RESET write. Then ft_clk stopped for 10 us after the command
+       word was read, with the data word sent 3 us after the clock returns.
+       The RESET write is answered, each split write gets one REG_RESPONSE
+       without error and SCRATCH takes its data word, no data word is
+       executed as a command, and no response arrives that no host command
+       waits for
+     - Interface Description, Host Link and Concurrent Requests; Resets,
+       table Reset of one domain alone
+     - tb/top case host_split_write (split_*, response_stray,
+       whole_records_framing), in CI on the full build
    * - Gaps of 1, 10 and 50 ms with the 25 MHz oscillator exactly 50 ppm slow
        and fast against the sample clock, in a connection: GAP_END word 5 by
        its rule, the timestamp error after the gap within word 5, and the
