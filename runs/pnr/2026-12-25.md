@@ -181,3 +181,26 @@ routing. The placement pictures are full_run29_seed1.png and export_run29_seed1.
 == export seed 1 again: exit 0, 2585 s, bitstream the same
 Shell cells compared: 15997, on different bels: 0, in one build only: 0, left free in a build or the file: 35
 ```
+
+## Run 30, shell placement with the kept write command
+
+The parser's write command now has power-up values and no reset (commit 23ac0f1), which
+changes the shell netlist, so the committed placement no longer matched it. `make shell-place
+JOBS=4` ran on a `git archive` copy of 23ac0f1 from 22:00 UTC (synthesis) to 22:49 UTC,
+beside the four-state and gate-level runs at a load of 8 to 10. Seed 2 met every clock after
+2,545 s. Seeds 1, 3 and 4 were still routing at about 1,550 to 1,630 s with 108,758, 48,438
+and 82,700 arcs left and were stopped, because the extraction takes the lowest seed that
+meets every clock and seed 1 was the only lower one. flow/shell_place.py took seed 2 and wrote
+15,999 shell cells with 34 left free (commit d0b1de0).
+
+| Seed | clk_core  | clk_sdram  | clk_host   | clk_ctrl   | Time    | Result                          |
+|------|-----------|------------|------------|------------|---------|---------------------------------|
+| 1    | \-        | \-         | \-         | \-         | stopped | 108,758 arcs left at 1,545 s    |
+| 2    | 98.02 MHz | 163.43 MHz | 154.49 MHz | 104.50 MHz | 2,545 s | every clock met                 |
+| 3    | \-        | \-         | \-         | \-         | stopped | 48,438 arcs left at 1,629 s     |
+| 4    | \-        | \-         | \-         | \-         | stopped | 82,700 arcs left at 1,553 s     |
+
+On seed 2 clk_core ends at rst_core into the shell's payload valid decode (2.46 ns of logic,
+7.74 ns of routing), the net of K26, with the shell free. The hold bound was +0.171 ns, and
+the SDRAM and bridge budgets and the routed crossings were met. The free full build takes
+63,882 LUT4 and 201 of 208 EBR.
