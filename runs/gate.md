@@ -205,3 +205,15 @@ checks and the DP16KD model its 6, with the same control pins known at the end.
    export: 7 passed, 0 failed
 20 passed, 0 failed
 ```
+
+`make gate` ran on the netlists of commit 23ac0f1 (the parser's write command kept through a
+clk_host reset) from a `git archive` copy, 22:12 to 23:05 UTC on 25 December 2026, beside the
+shell placement and run 31. Both builds passed their 7 checks and the DP16KD model its 6, with
+the same control pins known at the end.
+
+```
+   PASS control_known    111110000000000000000011110100101010
+   full: 7 passed, 0 failed
+   export: 7 passed, 0 failed
+20 passed, 0 failed
+```
