@@ -185,7 +185,6 @@ December 2026, beside the shell placement and the coverage run. Both builds pass
 `make fourstate` was run on commit 23ac0f1 from a `git archive` copy, 22:00 to 22:04 UTC on 25
 December 2026, beside the synthesis of the shell placement. Both builds passed every check, 258
 in all, with the core reset released at 3.551 us and the host reset at 3.505 us, as on 0ee1a7c.
-The parser's write command has power-up values in place of a reset and is known from the start.
 
     full: 129 passed, 0 failed
     export: 129 passed, 0 failed
