@@ -24,7 +24,7 @@ were made in scratch copies outside the repository.
 | tb/top combine_skew (combined_once, combiner_matched, combiner_singles) | combiner of fb7ffea | 4 of 184 failed on both builds: two packets recorded twice, MATCHED 38, SINGLES 4 |
 | tb/unit/combiner scenes from the specification | combiner of fb7ffea through run_combiner.py --rtl | 39 of 120 failed; skew_5 gave MATCHED 24, SINGLES 12 for 30 pairs |
 | tb/top host_clock_stop and whole_records_framing | host bridge and shell_host of fb7ffea (link_rst tied to rst_host so the testbench builds) | host_clock_stop 18 of 367 failed, reset_host 37 of 194 failed (a 17-word record cut after 8 words) |
-| tb/top host_split_write (split_*, response_stray) | host bridge of 89c22e2 | export 7 of 144 failed, full 12 of 145: SYS ID read with tag 0x77, SCRATCH not written, both split writes unanswered |
+| tb/top host_split_write (split_*, response_stray) | host bridge of 89c22e2 | export 7 of 144 failed, full 12 of 145 (five from the lost word of K29): SYS ID read with tag 0x77, SCRATCH not written, both split writes unanswered |
 | tb/unit/shell_host read-phase resets and split-write scene | host bridge of 89c22e2 | 7 of 145 failed: 6 of 18 cases broken at each reset length, tag 0x77 answered, SCRATCH not written |
 
 ```
