@@ -32,6 +32,8 @@ module tb_bridge #(
   logic [35:0] downstream [$];      // {be, data}
   logic [31:0] upstream   [$];
   longint      upstream_time [$];
+  logic [31:0] taken_words [$];
+  longint      taken_at;
   int          taken;
   int          violations;
   string       first_violation;
@@ -70,6 +72,7 @@ module tb_bridge #(
     head = '0;
     rxf_state = 1'b1;
     taken = 0;
+    taken_at = -1;
     violations = 0;
     first_violation = "";
     reset_released = -1;
@@ -153,7 +156,10 @@ module tb_bridge #(
     if (!ft_rxf_n && !ft_oe_n && !ft_rd_n) begin
       if (downstream.size() == 0) violation("read with an empty FIFO");
       else begin
-        void'(downstream.pop_front());
+        logic [35:0] given;
+        given = downstream.pop_front();
+        taken_words.push_back(given[31:0]);
+        taken_at = $time;
         taken++;
       end
     end

@@ -209,6 +209,12 @@ module tb_top #(
   int     split_hold_us;
   int     split_stop_us;
   int     split_return_us;
+  int     prelock_at;
+  int     prelock_in_record;
+  int     prelock_stop_edges;
+  int     prelock_stop_us;
+  int     prelock_data_waiting;
+  int     prelock_return_us;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -250,6 +256,12 @@ module tb_top #(
     if (!$value$plusargs("split_hold_us=%d", split_hold_us)) split_hold_us = 20;
     if (!$value$plusargs("split_stop_us=%d", split_stop_us)) split_stop_us = 10;
     if (!$value$plusargs("split_return_us=%d", split_return_us)) split_return_us = 3;
+    if (!$value$plusargs("prelock_at=%d", prelock_at)) prelock_at = -1;
+    if (!$value$plusargs("prelock_in_record=%d", prelock_in_record)) prelock_in_record = 0;
+    if (!$value$plusargs("prelock_stop_edges=%d", prelock_stop_edges)) prelock_stop_edges = 0;
+    if (!$value$plusargs("prelock_stop_us=%d", prelock_stop_us)) prelock_stop_us = 10;
+    if (!$value$plusargs("prelock_data_waiting=%d", prelock_data_waiting)) prelock_data_waiting = 0;
+    if (!$value$plusargs("prelock_return_us=%d", prelock_return_us)) prelock_return_us = 3;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
@@ -840,7 +852,7 @@ module tb_top #(
 
   initial begin
     #1;
-    tracking = reset_alone inside {"core", "rxb", "sdram", "host"} || clock_stop_at >= 0;
+    tracking = reset_alone inside {"core", "rxb", "sdram", "host"} || clock_stop_at >= 0 || prelock_at >= 0;
   end
 
   function automatic string record_prefix(logic [31:0] words [$]);
@@ -2181,6 +2193,212 @@ module tb_top #(
     end
   endtask
 
+  // ==========================================================================
+  // Bridge clock stop after a downstream read
+  //   The host sends the command word of a SCRATCH write, with
+  //   prelock_in_record once a PACKET header is the newest upstream word,
+  //   and ft_clk stops prelock_stop_edges rising edges after the edge at
+  //   which the chip gave that word. With prelock_data_waiting the data word
+  //   reaches the chip during the stop, otherwise prelock_return_us after
+  //   the clock returns. The data word is a SCRATCH write of its own, with a
+  //   tag that no other command of the case uses.
+  // ==========================================================================
+  localparam logic [7:0]  PRELOCK_TAG  = 8'h3C;
+  localparam logic [31:0] PRELOCK_DATA = 32'h8099_0008;
+
+  int          prelock_index = -1;
+  int          prelock_first = -1;
+  int          prelock_last = -1;
+  int          prelock_record = -1;
+  logic [31:0] prelock_words [$];
+  logic [31:0] bridge_sent [$];
+  logic [31:0] bridge_read [$];
+
+  initial begin
+    #1;
+    if (prelock_at >= 0) begin
+      tag_reserved[PRELOCK_TAG] = 1'b1;
+      tag_reserved[PRELOCK_DATA[23:16]] = 1'b1;
+    end
+  end
+
+  // Words that the bridge counts as taken by the chip and as read from it
+  always @(posedge dut.u_shell.clk_host)
+    if (prelock_at >= 0) begin
+      if (dut.u_shell.u_shell_host.bridge.word_accepted)
+        bridge_sent.push_back(dut.u_shell.u_shell_host.bridge.word[31:0]);
+      if (dut.u_shell.u_shell_host.bridge.read_word)
+        bridge_read.push_back(dut.u_shell.u_shell_host.bridge.data_in_q);
+    end
+
+  task automatic prelock_stop();
+    int     start;
+    int     taken;
+    int     edges;
+    int     read_index;
+    longint began;
+    longint stopped;
+    longint restart;
+
+    wait (air_index[0] >= file_start + prelock_at);
+    prelock_first = commands.size();
+
+    // PACKET header the newest upstream word
+    start = 0;
+    began = $time;
+    if (prelock_in_record) begin
+      bit found;
+      found = 1'b0;
+      while (!found && $time - began < 64'd1_000_000_000) begin
+        int size;
+        @(posedge ft_clk);
+        #1;
+        size = u_bridge.upstream.size();
+        if (size == 0) continue;
+        while (start + header_words(u_bridge.upstream[start]) < size)
+          start += header_words(u_bridge.upstream[start]);
+        found = start == size - 1 && u_bridge.upstream[start][31:24] == 8'h01;
+      end
+    end
+
+    // Command word, then the stop
+    taken = u_bridge.taken;
+    began = $time;
+    issue_held(SYS_SCRATCH, PRELOCK_TAG, prelock_index);
+    while (u_bridge.taken == taken && $time - began < 64'd2_000_000) #1_000;
+    @(negedge ft_clk);
+    repeat (prelock_stop_edges) @(negedge ft_clk);
+    ft_stopped = 1'b1;
+    stopped = $time;
+    edges = u_bridge.taken == taken + 1 ? int'((stopped - u_bridge.taken_at) / 10_000) : -1;
+    check("prelock_command_read", u_bridge.taken == taken + 1 && edges == prelock_stop_edges,
+          $sformatf("%0d of 1 word read in %0d ns, ft_clk stopped %0d rising edges after the read, want %0d",
+                    u_bridge.taken - taken, (u_bridge.taken_at - began) / 1000, edges, prelock_stop_edges));
+
+    // Record in progress at the stop, and its place among the host
+    // crossing's records
+    if (prelock_in_record) begin
+      int size;
+      int position;
+      int records;
+      size = u_bridge.upstream.size();
+      position = 0;
+      records = 0;
+      while (position < size && prelock_record < 0) begin
+        if (position + header_words(u_bridge.upstream[position]) > size) begin
+          prelock_record = records;
+          prelock_words = u_bridge.upstream[position:$];
+        end else begin
+          if (u_bridge.upstream[position][31:24] != 8'hF0) records++;
+          position += header_words(u_bridge.upstream[position]);
+        end
+      end
+      check("prelock_record_in_progress", prelock_record >= 0 && prelock_words[0][31:24] == 8'h01,
+            prelock_record < 0 ? "no record in progress at the stop"
+            : $sformatf("%0d of the %0d words of record %08x taken at the stop, upstream word %0d",
+                        prelock_words.size(), prelock_words[0][15:0], prelock_words[0], position));
+    end
+
+    watch_host_reset();
+    if (prelock_data_waiting) begin
+      #(longint'(prelock_stop_us) * 500_000);
+      u_bridge.send(PRELOCK_DATA);
+      #(longint'(prelock_stop_us) * 500_000);
+    end else #(longint'(prelock_stop_us) * 1_000_000);
+    ft_stopped = 1'b0;
+    restart = $time;
+    if (prelock_data_waiting)
+      check("prelock_data_waiting", u_bridge.taken == taken + 1 && u_bridge.downstream.size() == 1,
+            $sformatf("%0d words read since the command word, %0d waiting in the chip when ft_clk returned",
+                      u_bridge.taken - taken - 1, u_bridge.downstream.size()));
+    else begin
+      #(longint'(prelock_return_us) * 1_000_000);
+      u_bridge.send(PRELOCK_DATA);
+    end
+
+    settle(prelock_index, 20);
+    check("prelock_host_reset", split_rise > restart && split_fall > split_rise,
+          $sformatf("ft_clk stopped %0d us, clk_host reset from %s to %s after the return", prelock_stop_us,
+                    ns_after(split_rise, restart), ns_after(split_fall, restart)));
+    issue(2'b01, SYS_SCRATCH, 0, read_index);
+    settle(read_index, 20);
+    check("prelock_scratch", commands[read_index].done && !commands[read_index].error
+          && commands[read_index].data == PRELOCK_DATA,
+          $sformatf("SCRATCH read tag %02x: %08x done %0d error %0d, want %08x", commands[read_index].tag,
+                    commands[read_index].data, commands[read_index].done, commands[read_index].error,
+                    PRELOCK_DATA));
+    prelock_last = commands.size() - 1;
+  endtask
+
+  function automatic string word_difference(logic [31:0] bridge [$], logic [31:0] chip [$]);
+    int common;
+    common = bridge.size() < chip.size() ? bridge.size() : chip.size();
+    for (int k = 0; k < common; k++)
+      if (bridge[k] != chip[k])
+        return $sformatf("first difference at word %0d: bridge %08x, chip %08x", k, bridge[k], chip[k]);
+    if (bridge.size() != chip.size()) return $sformatf("first difference at word %0d", common);
+    return "no difference";
+  endfunction
+
+  // Responses and words counted over the whole case
+  task automatic check_prelock();
+    logic [7:0] data_tag;
+    int         unanswered;
+    string      missing;
+    if (prelock_at < 0) return;
+
+    // The bridge counts an upstream word at the clk_host edge after the
+    // chip took it, so the case's last word is waited for
+    #100_000;
+
+    if (prelock_in_record) begin
+      string key;
+      string prefix;
+      int    count;
+      int    shown;
+      key = "";
+      prefix = "none";
+      count = 0;
+      shown = 8 * (prelock_words.size() < 3 ? prelock_words.size() : 3);
+      if (prelock_record >= 0 && prelock_record < host_commits.size() && shown > 0) begin
+        prefix = host_commits[prelock_record].prefix;
+        if (prefix.substr(0, shown - 1) == record_prefix(prelock_words).substr(0, shown - 1)) begin
+          key = host_commits[prelock_record].key;
+          count = received_keys.exists(key) ? received_keys[key] : 0;
+        end
+      end
+      check("prelock_record_whole", key != "" && count == 1,
+            $sformatf("record %s, in progress at the stop, received whole %0d times", prefix, count));
+    end
+
+    check("prelock_write_response", prelock_index >= 0 && commands[prelock_index].done
+          && !commands[prelock_index].error && tag_responses[PRELOCK_TAG] == 1,
+          $sformatf("%0d REG_RESPONSE records with tag %02x, %0d with the error flag, one without wanted",
+                    tag_responses[PRELOCK_TAG], PRELOCK_TAG, tag_errors[PRELOCK_TAG]));
+    data_tag = PRELOCK_DATA[23:16];
+    check("prelock_data_not_command", tag_responses[data_tag] == 0,
+          $sformatf("%0d REG_RESPONSE records with tag %02x, which only the data word %08x carries",
+                    tag_responses[data_tag], data_tag, PRELOCK_DATA));
+
+    unanswered = 0;
+    missing = "none";
+    for (int k = prelock_first; k <= prelock_last; k++)
+      if (!commands[k].done) begin
+        unanswered++;
+        if (missing == "none") missing = $sformatf("tag %02x address %04x", commands[k].tag, commands[k].address);
+      end
+    check("prelock_commands_answered", prelock_last >= prelock_first && unanswered == 0,
+          $sformatf("%0d of %0d host commands after the stop unanswered, first %s", unanswered,
+                    prelock_last - prelock_first + 1, missing));
+
+    check("prelock_upstream_words", bridge_sent == u_bridge.upstream,
+          $sformatf("the bridge counts %0d upstream words as taken, the chip took %0d, %s", bridge_sent.size(),
+                    u_bridge.upstream.size(), word_difference(bridge_sent, u_bridge.upstream)));
+    check("prelock_downstream_words", bridge_read == u_bridge.taken_words,
+          $sformatf("the bridge read %0d downstream words, the chip gave %0d, %s", bridge_read.size(),
+                    u_bridge.taken_words.size(), word_difference(bridge_read, u_bridge.taken_words)));
+  endtask
+
   // Register commands of the scenario, timed from the start of the file
   task automatic play_host_file();
     int          handle;
@@ -2480,6 +2698,8 @@ module tb_top #(
 
       if (split_write_at >= 0) split_writes();
 
+      if (prelock_at >= 0) prelock_stop();
+
       if (gap_at >= 0) begin
         longint ts_before;
         longint air_before;
@@ -2636,6 +2856,7 @@ module tb_top #(
     check_reset_records();
     check_stop_records();
     check_split_writes();
+    check_prelock();
     check_shell_records();
     write_upstream();
     note($sformatf("TB %0d passed, %0d failed, %0d records received", passes, failures, record_count));
