@@ -35,7 +35,8 @@ VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) --top-module tb_top \
 #   advertising case on the export build, one encrypted connection and one
 #   connection across a clock gap on both, longest first so four runners
 #   finish together. Full adds the longer link scenarios, the long gaps
-#   with the oscillator 50 ppm off and the cases of the review rows. Cases that fail for a unit not yet built are listed in
+#   with the oscillator 50 ppm off and the cases of the review rows. Cases
+#   that fail for a unit or rule not yet in the RTL are listed in
 #   known_misses.txt.
 #   The cases of single rules (first window, undecided CSA #1, combiner
 #   bursts, TRIM in traffic, clk_sdram held in reset) run on the full build
@@ -61,7 +62,9 @@ FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree e
                full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
                export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \
                export:gap_1ms_minus50 export:gap_1ms_plus50 export:reset_core export:reset_rxb \
-               export:reset_sdram export:reset_host export:host_clock_stop export:host_split_write
+               export:reset_sdram export:reset_host export:host_clock_stop export:host_split_write \
+               full:host_prelock_record full:host_prelock_write export:host_prelock_record \
+               export:host_prelock_write
 GAP_CASES   := full:gap_50ms_minus50 full:gap_50ms_plus50 full:gap_10ms_minus50 full:gap_10ms_plus50 \
                full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
                export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \
