@@ -982,6 +982,23 @@ table.
        table Reset of one domain alone
      - tb/top case host_split_write (split_*, response_stray,
        whole_records_framing), in CI on the full build
+   * - ft_clk stopped for 10 us after the chip gives the command word of a
+       SCRATCH write. In host_prelock_record the stop drops the next edge
+       while a PACKET record goes upstream, and the data word follows 3 us
+       after the clock returns. In host_prelock_write one more edge runs and
+       the data word waits in the chip when the clock returns. Every record
+       arrives whole, the bridge counts as taken only the upstream words
+       that the chip took and reads each downstream word once, the write is
+       answered once and SCRATCH takes its data word, no REG_RESPONSE carries
+       the data word's tag, and every command after the stop is answered.
+       Both cases are listed known misses. Until the PLL of clk_host locks
+       again, the bridge runs on two clk_host edges per ft_clk period, and
+       its strobes on the edges between ft_clk edges are not seen by the
+       chip. The first case loses the record's ts_hi word, and in the second
+       the data word is read twice and runs as a command
+     - Interface Description, Bridge, Host Link and Concurrent Requests
+     - tb/top cases host_prelock_record and host_prelock_write (prelock_*,
+       whole_records_framing, response_stray), both builds in the full list
    * - Gaps of 1, 10 and 50 ms with the 25 MHz oscillator exactly 50 ppm slow
        and fast against the sample clock, in a connection: GAP_END word 5 by
        its rule, the timestamp error after the gap within word 5, and the
