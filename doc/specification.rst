@@ -2372,11 +2372,11 @@ listed until its fix lands and a test covers it.
    K28   The recovery engine takes CSA #2 for a slot whose algorithm is     Open. A slot is undecided only until its first
          not yet decided.                                                   packet on a channel that one algorithm alone
                                                                             gives.
-   K29   clk_host is not gated before its PLL locks. After ft_clk stops     Open. The top-level case host_clock_prelock
-         and returns, the bridge runs on the VCO's early edges until        fails on it and is a listed known miss. The
-         rst_host and the bridge's own reset take effect, so a pin access   PLL's behaviour without a reference is that
-         in progress can lose an upstream word or read a downstream word    of the simulation model, not of a data
-         twice, which then runs as a command.                               sheet.
+   K29   clk_host is not gated before its PLL locks. After ft_clk stops     Open. The top-level cases host_prelock_record
+         and returns, the bridge runs on the VCO's early edges until        and host_prelock_write fail on it and are
+         rst_host and the bridge's own reset take effect, so a pin access   listed known misses. The PLL's behaviour
+         in progress can lose an upstream word or read a downstream word    without a reference is that of the simulation
+         twice, which then runs as a command.                               model, not of a data sheet.
    ====  =================================================================  ==============================================
 
 Pins and Banks
