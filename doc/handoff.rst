@@ -31,11 +31,11 @@ the place-and-route run given in the following table.
    ==============  ====================================================================
    Item            Value
    ==============  ====================================================================
-   Run             run 29: make pnr with the shell placement of 61d9f83, commit 61d9f83
+   Run             run 31: make pnr with the shell placement of d0b1de0, commit d0b1de0
    Builds          full, export
    Seed            1, the committed seed
-   Full build      nextpnr exit 0 in 4936 s, setup met, hold met
-   Export build    nextpnr exit 0 in 2561 s, setup met, hold met
+   Full build      nextpnr exit 0 in 1957 s, setup met, hold met
+   Export build    nextpnr exit 0 in 1239 s, setup met, hold met
    Second routing  compared in Rebuilding the Bitstreams
    ==============  ====================================================================
 
@@ -273,12 +273,12 @@ one period.
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
    Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   101.83 MHz  +15.7%, +1.54 ns    93.51 MHz    +6.3%, +0.67 ns
-   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   178.57 MHz  +102.9%, +5.76 ns   178.57 MHz   +102.9%, +5.76 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  147.49 MHz  +18.0%, +1.22 ns    148.32 MHz   +18.7%, +1.26 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  146.24 MHz  +46.2%, +3.16 ns    145.45 MHz   +45.5%, +3.12 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   109.72 MHz  +338.9%, +30.89 ns  110.07 MHz   +340.3%, +30.92 ns
-   adc_a_dco  pin adc_a_dco                                          88 MHz   662.69 MHz  +653.0%, +9.85 ns   662.69 MHz   +653.0%, +9.85 ns
+   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   95.97 MHz   +9.0%, +0.94 ns     98.15 MHz    +11.5%, +1.17 ns
+   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   192.83 MHz  +119.1%, +6.18 ns   192.83 MHz   +119.1%, +6.18 ns
+   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  163.45 MHz  +30.8%, +1.88 ns    163.45 MHz   +30.8%, +1.88 ns
+   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  154.68 MHz  +54.7%, +3.53 ns    151.10 MHz   +51.1%, +3.38 ns
+   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   104.55 MHz  +318.2%, +30.44 ns  104.74 MHz   +319.0%, +30.45 ns
+   adc_a_dco  pin adc_a_dco                                          88 MHz   644.33 MHz  +632.2%, +9.81 ns   644.33 MHz   +632.2%, +9.81 ns
    =========  =====================================================  =======  ==========  ==================  ===========  ==================
 
 .. handoff.py end clocks
@@ -294,8 +294,8 @@ run is given in the following table.
    ======  =========  ===========  ==========  ============  ===========  ======
    Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
    ======  =========  ===========  ==========  ============  ===========  ======
-   full    117475     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
-   export  99550      +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   full    117445     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   export  99520      +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
    ======  =========  ===========  ==========  ============  ===========  ======
 
 .. handoff.py end hold
@@ -365,46 +365,46 @@ either direction.
    ===  ======================  ======================  ========================================  =============  ==========  ============
    No.  From                    To                      Cell and rule                             Bound          Full worst  Export worst
    ===  ======================  ======================  ========================================  =============  ==========  ============
-   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          4.44 ns     4.44 ns
+   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          5.08 ns     5.08 ns
                                                         least 5 core cycles before it is read
-   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  4.44 ns     4.44 ns
+   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  5.08 ns     5.08 ns
         pointer)                                                                                  + delay
-   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           4.09 ns     4.03 ns
+   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           4.17 ns     4.36 ns
                                                         handshake, read pointer Gray
-   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.83 ns     3.78 ns
-   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          3.84 ns     3.84 ns
-   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          3.07 ns     3.12 ns
-   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          3.07 ns     3.12 ns
+   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.58 ns     3.60 ns
+   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          4.05 ns     4.16 ns
+   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          3.32 ns     3.32 ns
+   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          3.32 ns     3.32 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.51 ns     3.48 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.62 ns     3.59 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
-   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.83 ns     3.78 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.51 ns     3.48 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.51 ns     3.48 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.51 ns     3.48 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.51 ns     3.48 ns
+   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.58 ns     3.60 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.62 ns     3.59 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.62 ns     3.59 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.62 ns     3.59 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.62 ns     3.59 ns
                                                         stopped for 3 ticks
-   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.83 ns     3.78 ns
+   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.62 ns     3.60 ns
         adc_a_dco                                       cdc_sync
-   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             3.83 ns     3.78 ns
+   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             3.62 ns     3.60 ns
                                                         then the 3-stage release chain
-   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.83 ns     3.78 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.51 ns     3.48 ns
-   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          4.44 ns     4.44 ns
+   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.62 ns     3.60 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.62 ns     3.59 ns
+   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          5.08 ns     5.08 ns
                                                         DIRECTION settles 4 cycles before MOVE
-   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             4.44 ns     4.44 ns
+   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             5.08 ns     5.08 ns
    20   ADC SDIO pin            clk_ctrl                sampled where adc_x_sclk rises, a half    \-             no path     no path
                                                         period after the ADC drives it
-   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             3.83 ns     3.78 ns
+   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             3.62 ns     3.60 ns
         clk_host                                        cdc_sync
-   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             1.61 ns     1.61 ns
+   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.97 ns     0.97 ns
                                                         detector, cdc_sync
    23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path     no path
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
-   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             4.44 ns     4.44 ns
+   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             5.08 ns     5.08 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.51 ns     3.48 ns
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.62 ns     3.59 ns
    ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
@@ -432,13 +432,13 @@ committed seed of both builds.
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
    Pointer                           Row  Bits  From       To         Bound     Full spread  Full latest  Export spread  Export latest  Result
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
-   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.30 ns      1.17 ns      0.24 ns        1.11 ns        met
-   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.25 ns      0.96 ns      0.25 ns        0.96 ns        met
-   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.47 ns      1.32 ns      0.49 ns        1.33 ns        met
-   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.27 ns      0.97 ns      0.27 ns        0.97 ns        met
-   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.21 ns      0.92 ns      0.24 ns        0.96 ns        met
-   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.20 ns      0.92 ns      0.20 ns        0.92 ns        met
-   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.46 ns      1.36 ns      0.46 ns        1.36 ns        met
+   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.26 ns      0.97 ns      0.26 ns        0.97 ns        met
+   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.22 ns      0.92 ns      0.22 ns        0.92 ns        met
+   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.20 ns      1.17 ns      0.21 ns        1.18 ns        met
+   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.40 ns      1.11 ns      0.40 ns        1.11 ns        met
+   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.23 ns      0.94 ns      0.23 ns        0.94 ns        met
+   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.11 ns      0.96 ns      0.11 ns        0.96 ns        met
+   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.17 ns      1.02 ns      0.17 ns        1.02 ns        met
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
 
 .. handoff.py end gray
@@ -454,22 +454,22 @@ following table.
    =========  =========  ========  ===============================  ===========  =================  =============  =================
    From       To         Bound     Rows                             Full routed  Result             Export routed  Result
    =========  =========  ========  ===============================  ===========  =================  =============  =================
-   adc_a_dco  clk_core   \-        22                               1.61 ns      synchronizer only  1.61 ns        synchronizer only
-   adc_a_dco  clk_ctrl   \-        14 15 16                         0.92 ns      synchronizer only  0.92 ns        synchronizer only
-   clk_host   clk_sdram  10.00 ns  5                                0.97 ns      met                0.97 ns        met
-   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  1.18 ns      met                1.18 ns        met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.27 ns      met                1.27 ns        met
-   clk_rxb    clk_ctrl   \-        14 15 16                         1.11 ns      synchronizer only  0.97 ns        synchronizer only
-   clk_sdram  clk_host   10.00 ns  5                                3.84 ns      met                3.84 ns        met
-   clk_sdram  clk_core   8.00 ns   3                                0.96 ns      met                0.96 ns        met
-   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.83 ns      met                3.78 ns        met
-   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     4.44 ns      met                4.44 ns        met
-   clk_core   clk_sdram  8.00 ns   3                                4.09 ns      met                4.03 ns        met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.51 ns      met                3.48 ns        met
-   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  3.07 ns      met                3.12 ns        met
-   clk_ctrl   clk_rxb    \-        14 15 16                         0.92 ns      synchronizer only  0.92 ns        synchronizer only
-   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.31 ns      met                3.31 ns        met
-   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.64 ns      met                1.54 ns        met
+   adc_a_dco  clk_core   \-        22                               0.97 ns      synchronizer only  0.97 ns        synchronizer only
+   adc_a_dco  clk_ctrl   \-        14 15 16                         1.37 ns      synchronizer only  1.37 ns        synchronizer only
+   clk_host   clk_sdram  10.00 ns  5                                1.11 ns      met                1.11 ns        met
+   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  0.96 ns      met                0.96 ns        met
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.35 ns      met                1.35 ns        met
+   clk_rxb    clk_ctrl   \-        14 15 16                         1.26 ns      synchronizer only  1.26 ns        synchronizer only
+   clk_sdram  clk_host   10.00 ns  5                                4.05 ns      met                4.16 ns        met
+   clk_sdram  clk_core   8.00 ns   3                                0.94 ns      met                0.94 ns        met
+   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.58 ns      met                3.60 ns        met
+   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     5.08 ns      met                5.08 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                4.17 ns      met                4.36 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.62 ns      met                3.59 ns        met
+   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  3.32 ns      met                3.32 ns        met
+   clk_ctrl   clk_rxb    \-        14 15 16                         1.29 ns      synchronizer only  1.29 ns        synchronizer only
+   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.53 ns      met                3.59 ns        met
+   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.68 ns      met                1.79 ns        met
    =========  =========  ========  ===============================  ===========  =================  =============  =================
 
 .. handoff.py end pairs
@@ -601,12 +601,12 @@ following table.
 
 .. handoff.py begin floorplan
 
-.. table:: Shell placement file (shell.json 2e47c82555d9)
+.. table:: Shell placement file (shell.json 451dfeaee934)
 
    ===================================  =====
    Cells                                Count
    ===================================  =====
-   LUT and RAM write cells              8427
+   LUT and RAM write cells              8394
    flip-flops                           6696
    nextpnr carry cells of shell chains  638
    EBR                                  3
@@ -615,7 +615,7 @@ following table.
    PLLs                                 4
    clock buffers                        5
    left to the placer                   34
-   Total                                16032
+   Total                                15999
    ===================================  =====
 
 The compare of the committed seed of both builds gave the figures in the
@@ -626,7 +626,7 @@ following table.
    ==========================================  ======
    Item                                        Result
    ==========================================  ======
-   Shell cells on the same bel in both builds  15997
+   Shell cells on the same bel in both builds  15964
    Shell cells on different bels               0
    Shell cells in one build only               0
    Cells off their bel in the placement file   0
@@ -641,12 +641,12 @@ in the following table.
    =========  ===  ====  ===============  ===============  =============================
    Interface  Dir  Nets  Full             Export           Largest difference
    =========  ===  ====  ===============  ===============  =============================
-   ADC lanes  in   24    1.77 to 5.30 ns  1.79 to 5.17 ns  +0.429 ns (adc_a_data[3] in)
-   ADC lanes  out  24    3.36 to 4.34 ns  3.34 to 4.34 ns  -0.232 ns (adc_a_data[1] out)
-   SDRAM      in   16    2.14 to 2.74 ns  2.03 to 2.70 ns  -0.247 ns (sdram_dq[8] in)
-   SDRAM      out  36    3.04 to 5.17 ns  3.04 to 5.18 ns  -0.326 ns (sdram_dq[9] out)
-   bridge     in   24    1.50 to 2.97 ns  1.51 to 2.97 ns  +0.487 ns (ft_data[23] in)
-   bridge     out  40    1.43 to 6.74 ns  1.33 to 6.78 ns  +0.198 ns (ft_data[0] out)
+   ADC lanes  in   24    1.48 to 4.86 ns  1.48 to 4.86 ns  -0.471 ns (adc_a_data[7] in)
+   ADC lanes  out  24    2.80 to 4.98 ns  2.63 to 4.98 ns  -0.506 ns (adc_a_data[4] out)
+   SDRAM      in   16    2.17 to 2.93 ns  1.95 to 2.96 ns  -0.780 ns (sdram_dq[0] in)
+   SDRAM      out  36    2.08 to 3.92 ns  2.08 to 3.87 ns  -0.389 ns (sdram_dq[1] out)
+   bridge     in   24    1.18 to 3.12 ns  1.18 to 3.10 ns  +0.288 ns (ft_data[13] in)
+   bridge     out  40    1.12 to 6.36 ns  1.12 to 6.52 ns  +0.633 ns (ft_data[25] out)
    =========  ===  ====  ===============  ===============  =============================
 
 The resources used by each build are given in the following table.
@@ -656,7 +656,7 @@ The resources used by each build are given in the following table.
    =============  ============  ============  =========
    Resource       Full          Export        Available
    =============  ============  ============  =========
-   LUT4           63,915 (76%)  54,039 (65%)  83,640
+   LUT4           63,882 (76%)  54,006 (65%)  83,640
    flip-flops     53,696 (64%)  47,077 (56%)  83,640
    EBR            201 (97%)     192 (92%)     208
    MULT18         78 (50%)      78 (50%)      156
@@ -727,8 +727,8 @@ The bitstream of each build and its SHA-256 are given in the following table.
    ======  =========  ================================================================  ==============
    Build   Bytes      SHA-256                                                           Second routing
    ======  =========  ================================================================  ==============
-   full    2,393,643  6557ba23e309dc6ebabed4aac51a4d4d2d6a668a81206a8133d6524418d648c1  the same
-   export  2,372,781  c3553551f56a5d4dd81e20a10574dcf88e9ce8c5bb350885e4ebc7e9add49cc7  the same
+   full    2,393,643  1d86c5aeb328cfcba2f92976b7a9d27c5cb933839f411d74a326e21312c69f04  the same
+   export  2,372,781  5f21cab33c13669d459cb115154954d3675e653b041a6e0bec6db0ae6ad3fdc5  the same
    ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the

@@ -204,3 +204,48 @@ On seed 2 clk_core ends at rst_core into the shell's payload valid decode (2.46 
 7.74 ns of routing), the net of K26, with the shell free. The hold bound was +0.171 ns, and
 the SDRAM and bridge budgets and the routed crossings were met. The free full build takes
 63,882 LUT4 and 201 of 208 EBR.
+
+## Run 31, both builds with the shell placement of run 30
+
+`make pnr JOBS=10` ran on the same copy of 23ac0f1 with the shell placement of run 30 (the
+file of d0b1de0), from 22:49 to 23:30 UTC, beside the gate-level, coverage and CI runs at a
+load of 13 to 22. It exited 0: every clock, the hold bound, the SDRAM and bridge budgets, the
+routed crossings and the I/O cell check were met on all four seeds of both builds, and the
+second routing of seed 1 gave both bitstreams again. The 15,964 shell cells compared lie on
+the same bel in both builds.
+
+| Seed | Full clk_core | Full clk_sdram | Full clk_host | Export clk_core | Export clk_sdram | Export clk_host |
+|------|---------------|----------------|---------------|-----------------|------------------|-----------------|
+| 1    | 95.97 MHz     | 163.45 MHz     | 154.68 MHz    | 98.15 MHz       | 163.45 MHz       | 151.10 MHz      |
+| 2    | 99.88 MHz     | 164.72 MHz     | 153.26 MHz    | 97.58 MHz       | 165.21 MHz       | 153.37 MHz      |
+| 3    | 99.75 MHz     | 161.42 MHz     | 157.21 MHz    | 98.09 MHz       | 165.23 MHz       | 156.86 MHz      |
+| 4    | 97.89 MHz     | 165.21 MHz     | 153.96 MHz    | 101.34 MHz      | 161.42 MHz       | 155.67 MHz      |
+
+clk_ctrl lies between 101.45 and 104.74 MHz and clk_rxb between 192.27 and 193.05 MHz. The
+hold bound is +0.171 ns in every job but export seed 4 (+0.354 ns). The full seeds took 1,957
+to 2,417 s, against 4,936 to 6,683 s in run 29.
+
+| Seed | Limiting clk_core path (source)                      | Logic   | Routing |
+|------|------------------------------------------------------|---------|---------|
+| F1   | combiner peek_rec into act_action                    | 2.93 ns | 7.49 ns |
+| F2   | rst_core into core_buffer's write data               | 2.46 ns | 7.55 ns |
+| F3   | rst_core into core_buffer's write data               | 2.46 ns | 7.57 ns |
+| F4   | ccm search words_ready into work_short               | 2.19 ns | 8.02 ns |
+| E1-4 | rst_core into core_buffer's write data               | 2.46 ns | 7.41 to 7.79 ns |
+
+The new shell placement raised clk_sdram by about 16 MHz on every job (ring request carry,
+seed 1) and clk_host by about 8 MHz. The full build's committed seed fell from 101.83 to 95.97
+MHz, still on the combiner's compare, and the export build's rose from 93.51 to 98.15 MHz. The
+clk_core reset's net into the record crossing (K26) is again the limiting path of six of the
+eight jobs, with 7.4 to 7.8 ns of routing and 8 to 11% of margin; the reset copies of
+runs/patches/reset_copies.patch would take it off. The full build takes 63,882 LUT4 and 201 of
+208 EBR, the export build 54,006 and 192. doc/handoff.rst is written from seed 1 with the
+second routing. The placement pictures are full_run31_seed1.png and export_run31_seed1.png.
+
+```
+== full seed 1: exit 0, 1957 s, timing met, bitstream True
+== export seed 1: exit 0, 1239 s, timing met, bitstream True
+== full seed 1 again: exit 0, 1971 s, bitstream the same
+== export seed 1 again: exit 0, 1230 s, bitstream the same
+Shell cells compared: 15964, on different bels: 0, in one build only: 0, left free in a build or the file: 35
+```
