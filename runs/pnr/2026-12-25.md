@@ -237,8 +237,8 @@ The new shell placement raised clk_sdram by about 16 MHz on every job (ring requ
 seed 1) and clk_host by about 8 MHz. The full build's committed seed fell from 101.83 to 95.97
 MHz, still on the combiner's compare, and the export build's rose from 93.51 to 98.15 MHz. The
 clk_core reset's net into the record crossing (K26) is again the limiting path of six of the
-eight jobs, with 7.4 to 7.8 ns of routing and 8 to 11% of margin; the reset copies of
-runs/patches/reset_copies.patch would take it off. The full build takes 63,882 LUT4 and 201 of
+eight jobs, with 7.4 to 7.8 ns of routing and 11 to 15% of margin. In run 27 the reset
+copies of runs/patches/reset_copies.patch took this net off every limiting path. The full build takes 63,882 LUT4 and 201 of
 208 EBR, the export build 54,006 and 192. doc/handoff.rst is written from seed 1 with the
 second routing. The placement pictures are full_run31_seed1.png and export_run31_seed1.png.
 
