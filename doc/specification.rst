@@ -50,8 +50,9 @@ unmapped in the export build and the TRIG range in the full build.
 
 Every clk_core unit is timed alone out of context against 117 MHz, a third
 above its clock. The figures of make ooc (flow/ooc.py, seeds 1 and 2) on
-commit 61d9f83 are given in the following table (run record Out-of-context
-timing of the clk_core units).
+commit 61d9f83, which the run on 23ac0f1 gave again to the last digit, are
+given in the following table (run record Out-of-context timing of the clk_core
+units).
 
 .. table:: Out-of-context Fmax
 
