@@ -92,7 +92,7 @@ The least margin is still follower48 on seed 2 (117.91 MHz). The combiner's step
 front.md, Combiner with one pending copy per bin.
 
 `make ooc` ran again on a `git archive` copy of 23ac0f1 (the parser's write command kept
-through a clk_host reset, a shell change only) at 23:33 UTC on 25 December 2026, beside run 31's
-second routing. Every unit gave the Fmax, LUT4, FF, EBR and MULT18 counts of 61d9f83 to the last
-digit, since the core RTL is the same, and every unit met 117 MHz on both seeds. doc/unit_sizes.rst
-is written from this run and the device totals of run 31.
+through a clk_host reset, a shell change only) at 23:33 UTC on 25 December 2026, beside the
+coverage run. Every unit gave the Fmax, LUT4, FF, EBR and MULT18 counts of 61d9f83 to the last
+digit, since the core RTL is the same, and every unit met 117 MHz on both seeds.
+doc/unit_sizes.rst is written from this run and the device totals of run 31.
