@@ -249,3 +249,23 @@ second routing. The placement pictures are full_run31_seed1.png and export_run31
 == export seed 1 again: exit 0, 1230 s, bitstream the same
 Shell cells compared: 15964, on different bels: 0, in one build only: 0, left free in a build or the file: 35
 ```
+
+## Shell alone on the RTL with the kept write command
+
+`python3 flow/shell_alone.py --seeds 1 2 --jobs 2` ran at 23:40 UTC on the shell of 23ac0f1,
+beside the coverage run. It exited 1, because seed 1 missed clk_sdram's target.
+
+| Seed | clk_core (117) | clk_sdram (166.5)  | clk_host (133) | clk_ctrl (33.3) |
+|------|----------------|--------------------|----------------|-----------------|
+| 1    | 118.64         | 165.13, missed     | 148.65         | 109.76          |
+| 2    | 124.61         | 170.04             | 148.10         | 119.43          |
+
+```
+seed 1 clk_sdram: u_shell.rst_sdram_TRELLIS_FF_Q -> u_shell.u_shell_host.core_slice.spare_data_TRELLIS_FF_Q_30, 5 logic cells, logic 1.3 ns, routing 4.76 ns
+```
+
+The miss is the path of K26, rst_sdram into the record path, with the same 1.3 ns of logic
+and 4.76 ns of routing as seed 2 of the copies-only run above. The parser's change adds no
+logic to it, so the 0.9 MHz of margin that 0ee1a7c had on seed 1 came from placement, as that
+record says. The reset copies stay out of the RTL (K26), and the harness result is listed in
+the README.
