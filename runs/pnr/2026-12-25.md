@@ -264,8 +264,7 @@ beside the coverage run. It exited 1, because seed 1 missed clk_sdram's target.
 seed 1 clk_sdram: u_shell.rst_sdram_TRELLIS_FF_Q -> u_shell.u_shell_host.core_slice.spare_data_TRELLIS_FF_Q_30, 5 logic cells, logic 1.3 ns, routing 4.76 ns
 ```
 
-The miss is the path of K26, rst_sdram into the record path, with the same 1.3 ns of logic
-and 4.76 ns of routing as seed 2 of the copies-only run above. The parser's change adds no
-logic to it, so the 0.9 MHz of margin that 0ee1a7c had on seed 1 came from placement, as that
+The miss is a path of K26, rst_sdram into the core slice of the record path (5 cells, 1.3 ns
+of logic, 4.76 ns of routing). The parser lies in clk_host and adds no logic to it, so the 0.9 MHz of margin that 0ee1a7c had on seed 1 came from placement, as that
 record says. The reset copies stay out of the RTL (K26), and the harness result is listed in
 the README.
