@@ -108,11 +108,11 @@ table. The time of `make results` as a whole was not measured.
 Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made,
 because the per-connection statistics block, whose record and registers are already given in
 doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL of main is that
-of commit 0ee1a7c, and its shell placement that of commit 61d9f83 (run 28). Every figure of the
-first table comes from commit 61d9f83, whose RTL is that of 0ee1a7c, unless its row names
+of commit 23ac0f1, and its shell placement that of commit d0b1de0 (run 30). Every figure of the
+first table comes from commit d0b1de0, whose RTL is that of 23ac0f1, unless its row names
 another.
 
-The RTL of main mends the following faults of the earlier main (618d26d and fb7ffea):
+The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea and 89c22e2):
 
 - Records made while clk_sdram is in reset wait in the crossing buffers, and those that do not
   fit are dropped whole, counted and announced by RING_DROP flag 1. They were released at once
@@ -146,25 +146,25 @@ The RTL of main mends the following faults of the earlier main (618d26d and fb7f
 
 | Target | Result | Run |
 |--------|--------|-----|
-| Both builds closed | `make pnr` exit 0: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds of both builds with the committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 29 on 61d9f83, runs/pnr/2026-12-25.md |
-| clk_core, 88 MHz | full 101.83 MHz (+15.7%) on the committed seed, 94.00 to 101.83 MHz on the four; export 93.51 MHz (+6.3%), 90.33 to 97.43 MHz on the four. Full seed 1 ends in the combiner's compare into act_action, export seed 1 in demodulator B's phase memory write; no limiting path starts at a domain reset | run 29 |
-| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 144.20 to 148.32 MHz, clk_host 142.03 to 146.24, clk_ctrl 109.43 to 111.40, clk_rxb 178.35 to 178.57 | run 29 |
-| Hold bound from the timing database | met in every job: full 117,475 endpoints, export 99,550, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 29, flow/hold.py |
-| Sizes against the estimates (K23) | full 63,915 LUT4 and 201 EBR (97% of the device) against 44,900 and 128; export 54,039 and 192 against 43,000 and 130. The combiner's pending copies per bin added 1,256 LUT4 and 4 EBR to the full build and 1,275 and 4 to the export build | run 29, doc/unit_sizes.rst |
-| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz with 18 EBR (14 before), follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | `make ooc` on 61d9f83, runs/ooc/summary.md |
-| Shell placed again | seed 3 of the free full build taken (every clock met, clk_core 98.26, clk_sdram 146.07 MHz); seeds 1, 2 and 4 stopped in routing at about 2,800 s with 33,700 to 59,800 wires overused | `make shell-place` on the RTL of 0ee1a7c, run 28 |
-| Shell alone (K26) | every target met on seeds 1 and 2: clk_sdram 167.39 and 173.31 MHz against 166.5, clk_core 124.83 and 132.50 against 117, clk_host 141.78 and 139.61 against 133; no limiting path starts at a domain reset | `python3 flow/shell_alone.py --seeds 1 2` on the shell of 0ee1a7c, runs/pnr/2026-12-25.md |
-| Unit testbenches | 813 checks, 0 failed; the combiner's scenes from the specification (skewed bursts of 5, 20 and 44 bins, same bin again, expiry bounds, WINDOW writes, partner near expiry) and the clk_host reset at every phase of a bridge access, each seen failing on the RTL of fb7ffea | units on 0ee1a7c |
-| Top-level testbench, CI list | 29 cases, 5,434 checks, 0 failed, the SDRAM check 6; the upstream words of every case framed from the first word across every clk_host reset; combine_skew and host_clock_stop are new and failed on the RTL of fb7ffea (4 and 18 checks), as did reset_host with whole-record framing (37 checks) | `make -C tb/top short` on 0ee1a7c |
+| Both builds closed | `make pnr` exit 0: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds of both builds with the committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 31 on d0b1de0, runs/pnr/2026-12-25.md |
+| clk_core, 88 MHz | full 95.97 MHz (+9.1%) on the committed seed, 95.97 to 99.88 MHz on the four; export 98.15 MHz (+11.5%), 97.58 to 101.34 MHz on the four. Full seed 1 ends in the combiner's compare into act_action; rst_core into the record crossing (K26) limits full seeds 2 and 3 and every export seed | run 31 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 161.42 to 165.23 MHz, clk_host 151.10 to 157.21, clk_ctrl 101.45 to 104.74, clk_rxb 192.27 to 193.05 | run 31 |
+| Hold bound from the timing database | met in every job: full 117,445 endpoints, export 99,520, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 31, flow/hold.py |
+| Sizes against the estimates (K23) | full 63,882 LUT4 and 201 EBR (97% of the device) against 44,900 and 128; export 54,006 and 192 against 43,000 and 130 | run 31, doc/unit_sizes.rst |
+| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2, the figures of 61d9f83 to the last digit; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | `make ooc` on 23ac0f1, runs/ooc/summary.md |
+| Shell placed again | seed 2 of the free full build taken (every clock met, clk_core 98.02, clk_sdram 163.43 MHz); seeds 1, 3 and 4 stopped in routing at about 1,550 to 1,630 s with 48,400 to 108,800 arcs left | `make shell-place` on 23ac0f1, run 30 |
+| Shell alone (K26) | seed 1 misses clk_sdram's target (165.13 MHz against 166.5) on rst_sdram into the record path; seed 2 meets every target (clk_sdram 170.04); clk_core 118.64 and 124.61 against 117, clk_host 148.65 and 148.10 against 133 | `python3 flow/shell_alone.py --seeds 1 2` on the shell of 23ac0f1, runs/pnr/2026-12-25.md |
+| Unit testbenches | 824 checks, 0 failed; shell_host's clk_host reset at every phase of a read now checks every host command answered once and in effect, with data words of every op value, and a scene resets the bridge between a write's two words; 7 of its checks fail on the bridge of 89c22e2 | CI on c3f0cbc |
+| Top-level testbench, CI list | 30 cases, 5,607 checks, 0 failed, the SDRAM check 6; host_split_write is new (a write's data word after a clk_host reset from a RESET write and from ft_clk stopped) and failed on the bridge of 89c22e2 (export 7 checks, full 12), and every case now fails on a response that no host command waits for | CI on c3f0cbc |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 0ee1a7c, runs/rate.md |
 | busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,017 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 0ee1a7c, runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed | `make gap` on 0ee1a7c, runs/gap.md |
-| Four-state run | 258 checks, 0 failed | `make fourstate` on 0ee1a7c, runs/fourstate.md |
-| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 0ee1a7c, runs/gate.md |
+| Four-state run | 258 checks, 0 failed | `make fourstate` on 23ac0f1, runs/fourstate.md |
+| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 23ac0f1, runs/gate.md |
 | Line coverage | 93.72% of 7,099 lines against 90%, every case passed; export enc_update hit the runner's 3,000 s limit under load, passed alone with the same binary (146 checks) and its data was merged with the other 37 cases' (`run_coverage.py --report-only`); record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on 0ee1a7c, runs/coverage.md |
-| Planted faults | 18 of 20 caught, 2 equivalent, no listed miss; unit shell_host's own planted faults 18 of 18 with FAULT_LINK_LATE | CI list on 0ee1a7c, runs/checks.md |
+| Planted faults | 18 of 20 caught, 2 equivalent, no listed miss; unit shell_host's own planted faults 18 of 18 | CI on c3f0cbc; `run.sh --faults` on 6f14575, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of 6f6d9c4 in 970 s beside the gap runs, and of 90b4dba in 1,109 s at a load of 8 to 16 beside the coverage and rate runs; the commit after 6f6d9c4 changes the README and a run record only | `.ci/run` |
-| Hand-off | doc/handoff.rst from the committed seed 1 of run 29: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 6557ba23…18d648c1, export c3553551…add49cc7, both reproduced by a second routing) | `make handoff` on run 29 |
+| Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
@@ -172,11 +172,12 @@ gives each fault with its consequence.
 | Item | State |
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
-| Reset copies (K26) | with the RTL of main the pin harness meets every target on both seeds run and no limiting path of run 29 starts at a domain reset, but the harness margin on seed 1 is 0.9 MHz and comes from placement. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
+| Reset copies (K26) | with the RTL of main the pin harness misses clk_sdram's target on seed 1 (165.13 MHz against 166.5) on rst_sdram and meets it on seed 2, and rst_core into the record crossing limits six of the eight jobs of run 31, every one met by 11 to 15%. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
+| Bridge before the clk_host PLL locks (K29) | host_prelock_record and host_prelock_write fail (8 and 5 checks) and are listed known misses: after ft_clk returns, the bridge runs on the PLL's early edges until its reset, and can lose an upstream word or read a data word twice, the second time as a command |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
 | Full top-level list | last run on 7fcb3cc (runs/full_runs.md); the RTL has changed since and the list was not repeated as a whole. The CI list, busy48, busy96, the coverage cases, the gap and the rate runs ran on 0ee1a7c |
-| Unit sizes (K23) | full 63,915 LUT4 and 201 EBR, export 54,039 and 192 (run 29), above the estimates; doc/unit_sizes.rst from run 29 and the out-of-context runs of 61d9f83 |
+| Unit sizes (K23) | full 63,882 LUT4 and 201 EBR, export 54,006 and 192 (run 31), above the estimates; doc/unit_sizes.rst from run 31 and the out-of-context runs of 23ac0f1 |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 
@@ -184,7 +185,7 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 
 | Script | What it does | Commit |
 |--------|--------------|--------|
-| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | 0ee1a7c (seeds 1 and 2), a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
+| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | 23ac0f1 (seeds 1 and 2), 0ee1a7c (seeds 1 and 2), a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
 | flow/size_causes.py | per-submodule sizes for the specification's Causes of the Unit Sizes | 45b5a7b |
 | runs/patches/reset_copies.patch | reset copies for the record path (K26), with its test; applied by `git apply`, then `make shell-place` and `make pnr` | f95a7ff (runs 26 and 27); applies to 644cc3c |
 
@@ -192,8 +193,9 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The shell in its pin harness meets clk_sdram's target of a third above 125 MHz by 0.9 MHz on
-  seed 1, and on earlier RTL the domain reset nets limited it (specification K26). The patch
+- The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on seed 1
+  (165.13 MHz against 166.5) on the clk_sdram reset net, and meets it on seed 2 (specification
+  K26). The patch
   with reset copies met the harness targets, but its layout (runs 26 and 27) did not close the
   full build on the committed seed, so it is not applied.
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
@@ -217,6 +219,12 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   program restart, for example) has its next word taken as that write's data, and no word is
   harmless there. The Interface Description gives the host no way to learn that a write is
   waiting other than its tagged response.
+- clk_host is not gated before its PLL locks (specification K29). When ft_clk stops inside a
+  bridge access and returns, the bridge runs on the PLL's early edges, one extra per ft_clk
+  period in the model, until its reset takes effect. An upstream word can be counted as taken
+  that the chip never took, or a waiting data word read twice, the second time as a command.
+  The cases host_prelock_record and host_prelock_write show both and are listed known misses.
+  The PLL's behaviour without a reference is that of the simulation model.
 - More than about five gaps during one long clk_sdram reset fill the 32-word gap-record
   crossing, and the gap control then waits to send, which delays the gap's end.
 - The combiner keeps an aligned burst of 37 long PDUs only while the follower takes a packet
