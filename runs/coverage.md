@@ -252,9 +252,9 @@ Total line coverage 93.72% (6653 of 7099), target 90%
 combiner.sv is at 95.7 % (289 of 302 lines) and host_bridge.sv at 98.8 % (82 of 83). The files
 under 90 % are those of section 9 with the same counts.
 
-## 12 Run on commit 5d566d8
+## 12 Run on commit 754dcb0
 
-`make coverage` ran on a `git archive` copy of commit 5d566d8 (RTL of 23ac0f1, the parser's
+`make coverage` ran on a `git archive` copy of commit 754dcb0 (RTL of 23ac0f1, the parser's
 write command kept through a clk_host reset, with the new case host_split_write in the list)
 from 22:56 to 23:51 UTC on 25 December 2026, three at a time beside run 31, the gate-level run
 and CI at a load of 13 to 22. All 39 cases passed their own checks in one go, export:enc_update
