@@ -96,7 +96,7 @@ The following table gives each target of the product with its result.
 | Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | CI on 45b5a7b, runs/checks.md |
 | Four-state run | 258 checks, 0 failed, both builds from power-up | `make fourstate` on 45b5a7b, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed: the bridge, register bus and build code through both netlists, and the DP16KD model | `make gate` on the netlists of run 19, runs/gate.md |
-| Line coverage | 93.22% of 6,841 lines against 90%; every unit at 89.8% or more except the record builder and merge (79.0%, full-ring paths driven by tb/unit/shell_host) | `make coverage` on 45b5a7b, runs/coverage.md |
+| Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
 | Compare's slack | every compare prints the records in its optional window (1 record in each busy48 run, 0 in every other case of these runs); the window measured in hb_top lies inside the estimate | runs/release_race.md |
 | Hand-off | doc/handoff.rst from run 19: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full f59907db…3ec8f60, export 77eada62…62af8b95, both reproduced by a second routing) | `make handoff` |
 
