@@ -234,3 +234,20 @@ CI. Both runs passed with the figures of section 10. The wall times were 846 s a
     PASS SDRAM model: 0 errors in 854394137 checks
     PASS bridge model: 0 errors in 322351869 checks
     rate runs passed
+
+## 13. Run on commit 6f14575
+
+`make rate-runs` was run from a `git archive` copy of commit 6f14575 (RTL of 23ac0f1, the
+parser's write command kept through a clk_host reset), from 23:57 UTC on 25 December to 00:17
+UTC on 26 December 2026, beside the full top-level list and the full-length runs. Both runs
+passed with the figures of section 10. The wall times were 402 s and 1,185 s.
+
+    FIGURE records offered              133607
+    FIGURE records received             133607
+    FIGURE offered rate                 98.902 Mb/s
+    FIGURE peak fill in stall          8035487 words, 95.8 % of the ring
+    FIGURE catch-up time               265.670 ms
+    PASS no record lost (0 lost, next index 131312)
+    PASS SDRAM model: 0 errors in 854394137 checks
+    PASS bridge model: 0 errors in 322351869 checks
+    rate runs passed
