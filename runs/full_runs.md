@@ -676,3 +676,24 @@ ok   export link_short       192 passed    0 failed   1448 s  [optional 0 of 93]
 The shell of commit 0fe7ef2, which puts a register slice ahead of the merge and changes no
 record, was not run through the full list.
 
+
+## Full top-level list on commit 6f14575
+
+`make -C tb/top full JOBS=8` ran the whole list from a `git archive` copy of commit 6f14575
+(RTL of 23ac0f1) from 23:40 UTC on 25 December to 00:38 UTC on 26 December 2026, beside the
+coverage, rate and full-length runs. The list has 86 cases now. 82 passed and the four
+host_prelock cases failed exactly the checks listed for them (K29), so the runner counted
+them as known misses and exited 0. 15,963 checks passed and none failed outside the listed
+misses, and the SDRAM check passed its 6 checks. The long cases were link_features (full 780
+checks in 2,984 s, export 352 in 2,839 s), enc_update (full 158, export 147), l2cap_pool (full
+523, export 683) and link_short (full 205, export 197). Each case holds more checks than on
+7fcb3cc, whole_records_framing, host_link_reset_bounds and response_stray among them.
+
+```
+ok   full   link_features    780 passed    0 failed   2984 s  [optional 0 of 641]
+ok   export link_features    352 passed    0 failed   2839 s  [optional 0 of 239]
+ok   export host_split_write   144 passed    0 failed      7 s  [optional 0 of 30]
+known miss full:host_prelock_record: 8 checks failed (8 clk_host runs before its PLL locks after ft_clk returns, and the bridge counts an upstream word as taken that the chip never took)
+known miss full:host_prelock_write: 5 checks failed (5 clk_host runs before its PLL locks after ft_clk returns, and the bridge reads a write's data word that the chip keeps and reads it again as a command)
+15963 passed, 0 failed
+```
