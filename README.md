@@ -96,7 +96,7 @@ The following table gives each target of the product with its result.
 | Planted faults | 16 rows, one or more in every unit: 12 caught, 2 equivalent, 2 listed misses | CI on 45b5a7b, runs/checks.md |
 | Four-state run | 258 checks, 0 failed, both builds from power-up | `make fourstate` on 45b5a7b, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed: the bridge, register bus and build code through both netlists, and the DP16KD model | `make gate` on the netlists of run 19, runs/gate.md |
-| Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
+| Line coverage | 93.22% of 6,841 lines against 90%; every unit at 89.8% or more except the record builder and merge (79.0%, full-ring paths driven by tb/unit/shell_host) | `make coverage` on 45b5a7b, runs/coverage.md |
 | Compare's slack | every compare prints the records in its optional window (1 record in each busy48 run, 0 in every other case of these runs); the window measured in hb_top lies inside the estimate | runs/release_race.md |
 | Hand-off | doc/handoff.rst from run 19: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full f59907db…3ec8f60, export 77eada62…62af8b95, both reproduced by a second routing) | `make handoff` |
 
@@ -162,7 +162,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Top-level testbench, full list | 86 cases on both builds, 15,963 checks, 0 failed, the SDRAM check 6; 82 passed, and host_prelock_record and host_prelock_write failed on both builds exactly the checks listed for them (K29), counted as known misses | `make -C tb/top full` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Four-state run | 258 checks, 0 failed | `make fourstate` on 23ac0f1, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 23ac0f1, runs/gate.md |
-| Line coverage | 93.72% of 7,099 lines against 90%, every case passed; export enc_update hit the runner's 3,000 s limit under load, passed alone with the same binary (146 checks) and its data was merged with the other 37 cases' (`run_coverage.py --report-only`); record_merge 68.8% and ccm_search 71.9% the lowest files | `make coverage` on 0ee1a7c, runs/coverage.md |
+| Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
 | Planted faults | 18 of 20 caught, 2 equivalent, no listed miss; unit shell_host's own planted faults 18 of 18 | CI on c3f0cbc; `run.sh --faults` on 6f14575, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of ce88660 in 609 s beside the full top-level list and the full-length runs, and of c3f0cbc in 719 s beside run 31 and the coverage run; the commits after ce88660 change the README and run records only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
