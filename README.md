@@ -195,9 +195,8 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
 - The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on seed 1
   (165.13 MHz against 166.5) on the clk_sdram reset net, and meets it on seed 2 (specification
-  K26). The patch
-  with reset copies met the harness targets, but its layout (runs 26 and 27) did not close the
-  full build on the committed seed, so it is not applied.
+  K26). The patch with reset copies met the harness targets, but its layout (runs 26 and 27)
+  did not close the full build on the committed seed, so it is not applied.
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that
