@@ -157,7 +157,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Unit testbenches | 824 checks, 0 failed; shell_host's clk_host reset at every phase of a read now checks every host command answered once and in effect, with data words of every op value, and a scene resets the bridge between a write's two words; 7 of its checks fail on the bridge of 89c22e2 | CI on c3f0cbc |
 | Top-level testbench, CI list | 30 cases, 5,607 checks, 0 failed, the SDRAM check 6; host_split_write is new (a write's data word after a clk_host reset from a RESET write and from ft_clk stopped) and failed on the bridge of 89c22e2 (export 7 checks, full 12), and every case now fails on a response that no host command waits for | CI on c3f0cbc |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 6f14575 (RTL of 23ac0f1), runs/rate.md |
-| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,017 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 0ee1a7c, runs/full_runs.md |
+| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,021 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed on 0ee1a7c, and the same 12 cases passed in the full list on 6f14575 (1,632 checks, one more per case) | `make gap` on 0ee1a7c, runs/gap.md; full list on 6f14575 |
 | Top-level testbench, full list | 86 cases on both builds, 15,963 checks, 0 failed, the SDRAM check 6; 82 passed, and host_prelock_record and host_prelock_write failed on both builds exactly the checks listed for them (K29), counted as known misses | `make -C tb/top full` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Four-state run | 258 checks, 0 failed | `make fourstate` on 23ac0f1, runs/fourstate.md |

@@ -656,6 +656,23 @@ Each case holds two checks more than on f95a7ff, whole_records_framing and
 host_link_reset_bounds, which every case now runs. The full top-level list was not run on
 0ee1a7c.
 
+## busy48 and busy96 on commit 6f14575
+
+`make full-runs` ran from a `git archive` copy of commit 6f14575 (RTL of 23ac0f1, the parser's
+write command kept through a clk_host reset) from 23:43 UTC on 25 December to 00:31 UTC on 26
+December 2026, beside the full top-level list, the coverage and the rate runs. All four cases
+passed every check with the shares of 0ee1a7c, and every miss carries the model's own label.
+The miss lists were not compared line by line with those of 0ee1a7c.
+
+| Build  | Case   | Simulation and reference | Checks passed / failed | Optional window | Events followed | Share    | Bar |
+|--------|--------|--------------------------|------------------------|-----------------|-----------------|----------|-----|
+| full   | busy48 | 2,399 s                  | 5,151 / 0              | 1 of 4,625      | 731 of 731      | 100.00 % | met |
+| export | busy48 | 2,364 s                  | 4,310 / 0              | 1 of 4,197      | 671 of 674      | 99.55 %  | met |
+| full   | busy96 | 2,523 s                  | 5,713 / 0              | 0 of 4,764      | 717 of 718      | 99.86 %  | met |
+| export | busy96 | 2,402 s                  | 7,847 / 0              | 0 of 7,734      | 1,232 of 1,243  | 99.12 %  | met |
+
+Each case holds one check more than on 0ee1a7c, response_stray.
+
 ## Full top-level list on commit 7fcb3cc
 
 `make -C tb/top full JOBS=4` ran the whole list from a `git archive` copy of commit 7fcb3cc
