@@ -1018,6 +1018,19 @@ module tb_shell_host;
     do @(negedge clk_host); while (request_open || bridge_reset);
   endtask
 
+  // rst_host follows RESET[2] as reset_control drives it, through a
+  // register in clk_ctrl and the synchronizer in clk_host
+  task automatic follow_host_reset_request();
+    while (!domain_reset_request[2]) @(negedge clk_ctrl);
+    @(posedge clk_ctrl);
+    repeat (3) @(posedge clk_host);
+    #0.1 rst_host = 1;
+    while (domain_reset_request[2]) @(negedge clk_ctrl);
+    @(posedge clk_ctrl);
+    repeat (5) @(posedge clk_host);
+    #0.1 rst_host = 0;
+  endtask
+
   // Upstream write of a word at a place in its record (0 first, 1 middle,
   // 2 last), which the chip takes or refuses. Phase 0 is the edge that
   // registers the strobe, 1 the chip's edge, 2 the end of the check cycle
@@ -1852,15 +1865,7 @@ module tb_shell_host;
           expected_responses = 3;
           offer_at           = $realtime + 20_000.0;
 
-          // rst_host follows RESET[2] as reset_control drives it
-          while (!domain_reset_request[2]) @(negedge clk_ctrl);
-          @(posedge clk_ctrl);
-          repeat (3) @(posedge clk_host);
-          #0.1 rst_host = 1;
-          while (domain_reset_request[2]) @(negedge clk_ctrl);
-          @(posedge clk_ctrl);
-          repeat (5) @(posedge clk_host);
-          #0.1 rst_host = 0;
+          follow_host_reset_request();
         end else begin
           bridge.downstream.push_back(32'h805A_0008);
           words_read         = 1;
@@ -1926,14 +1931,7 @@ module tb_shell_host;
       generate_packets = 1;
       #(5_000);
       queue_command(1, REG_RESET, 32'h0000_0004, tag);
-      while (!domain_reset_request[2]) @(negedge clk_ctrl);
-      @(posedge clk_ctrl);
-      repeat (3) @(posedge clk_host);
-      #0.1 rst_host = 1;
-      while (domain_reset_request[2]) @(negedge clk_ctrl);
-      @(posedge clk_ctrl);
-      repeat (5) @(posedge clk_host);
-      #0.1 rst_host = 0;
+      follow_host_reset_request();
       released = $realtime;
       stop_sources();
       bridge.stall = 0;
