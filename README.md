@@ -164,7 +164,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 23ac0f1, runs/gate.md |
 | Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
 | Planted faults | 18 of 20 caught, 2 equivalent, no listed miss; unit shell_host's own planted faults 18 of 18 | CI on c3f0cbc; `run.sh --faults` on 6f14575, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of ce88660 in 609 s beside the full top-level list and the full-length runs, and of c3f0cbc in 719 s beside run 31 and the coverage run; the commits after ce88660 change the README and run records only | `.ci/run` |
+| CI | passed with an empty HOME on a clean clone of b209d80 in 691 s, of ce88660 in 609 s beside the full top-level list and the full-length runs, and of c3f0cbc in 719 s beside run 31 and the coverage run; the commit after b209d80 changes the README only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
@@ -248,8 +248,8 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 - The follower grew by about 1,160 LUT4 with the new re-acquisition rule, twice its estimate.
 - CI took 31 min on the release RTL with P&R and simulations sharing the machine, 16 to 26 min
   on later RTL at loads of 10 to 19, 15.6 min on c8b99e1 with little else running, and 18.5 and
-  16.2 min on 90b4dba and 6f6d9c4 at loads of 8 to 16, and 12.0 and 10.2 min on c3f0cbc and
-  ce88660 at loads of 4 to 22. host_split_write added about 10 s of simulation to the CI list.
+  16.2 min on 90b4dba and 6f6d9c4 at loads of 8 to 16, and 12.0, 10.2 and 11.5 min on c3f0cbc,
+  ce88660 and b209d80 at loads of 4 to 22. host_split_write added about 10 s of simulation to the CI list.
 - The read-during-write exceptions of ccm's cipher bank and held buffer (no_rw_check) are
   covered by testbench assertions on the unit's cases, not by a proof.
 - The size fixes were compared with the RTL before them by traces of every output or table
