@@ -1315,6 +1315,16 @@ module tb_top #(
     end
   endtask
 
+  // No measurement running and every error count zero, as after a clk_core
+  // reset and before any CONTROL start
+  task automatic expect_deskew_idle(string prefix);
+    for (int rx = 0; rx < 2; rx++)
+      expect_read($sformatf("%s_status_rx%0d", prefix, rx), DESKEW_STATUS + 16'(rx) * B_OFFSET,
+                  32'h0, 32'h1);
+    for (int w = 0; w < 3; w++)
+      expect_read($sformatf("%s_errors%0d", prefix, w), DESKEW_ERRORS + 16'(4 * w), 32'h0);
+  endtask
+
   task automatic train_deskew(output int trained [2][12]);
     int best_low [2][12];
     int best_high [2][12];
@@ -1640,6 +1650,7 @@ module tb_top #(
     expect_read("core_reset_pattern0_default", DESKEW_PATTERN0, 32'h0055_5555);
     expect_read("core_reset_pattern1_default", DESKEW_PATTERN1, 32'h00AA_AAAA);
     expect_read("core_reset_alternate_default", DESKEW_CONTROL, 32'h2, 32'h2);
+    expect_deskew_idle("core_reset_deskew_idle");
     expect_read("core_reset_follower_slots_freed", FOLLOW_STATUS, 32'h0, 32'hFF);
     expect_read("core_reset_follower_created_cleared", FOLLOW_CREATED, 32'h0);
     expect_read("core_reset_follower_released_cleared", FOLLOW_RELEASED, 32'h0);
@@ -2553,6 +2564,7 @@ module tb_top #(
     expect_read("ring_status", RING_STATUS, 32'h1);
     expect_read("align_latency", ALIGN_LATENCY, 32'h0000_0F03);
     expect_read("deskew_samples_default", DESKEW_SAMPLES, 32'd4096);
+    expect_deskew_idle("deskew_idle");
     expect_read("adc_control_default", ADC_CONTROL, 32'h0000_0100);
     begin
       logic [7:0] chip;
@@ -2681,6 +2693,7 @@ module tb_top #(
         for (int rx = 0; rx < 2; rx++)
           expect_read($sformatf("core_reset_kept_taps_rx%0d", rx), DESKEW_TAPS + 16'(rx) * B_OFFSET,
                       tap_word(trained_taps, rx, 0));
+        expect_deskew_idle("core_reset_deskew_idle");
         wait_samples(44_000);
         reset_domain(1, "sdram", RING_SIZE, RING_WORDS, 0);
         wait_samples(44_000);

@@ -370,6 +370,28 @@ module tb_shell_rf;
     end
   endtask
 
+  // No measurement running and every error count zero, as after a clk_core
+  // reset and before any CONTROL start: STATUS bit 0 of both windows and
+  // ERRORS0 to ERRORS2
+  task automatic check_deskew_idle(input string name);
+    logic [31:0] status [2];
+    logic [31:0] errors [3];
+    bit          answered;
+    answered = 1'b1;
+    core_read(BASE_DESKEW_A + 16'h04, status[0]);
+    answered = answered && access_result[33:32] == 2'b10;
+    core_read(BASE_DESKEW_B + 16'h04, status[1]);
+    answered = answered && access_result[33:32] == 2'b10;
+    for (int word = 0; word < 3; word++) begin
+      core_read(BASE_DESKEW_A + 16'h20 + 16'(word * 4), errors[word]);
+      answered = answered && access_result[33:32] == 2'b10;
+    end
+    check(answered && !status[0][0] && !status[1][0] && errors[0] == 0 && errors[1] == 0
+          && errors[2] == 0, name,
+          $sformatf("STATUS A %08h B %08h, ERRORS %08h %08h %08h", status[0], status[1],
+                    errors[0], errors[1], errors[2]));
+  endtask
+
   task automatic write_taps(input logic [15:0] deskew_base, input int taps [LANES]);
     logic [31:0] value;
     for (int word = 0; word < 3; word++)
@@ -573,6 +595,7 @@ module tb_shell_rf;
     check(b_present === 1'b1, "startup.b_present");
     adc_b.running = 1'b1;
     wait (b_present === 1'b1);
+    check_deskew_idle("startup.deskew_idle");
 
     // ------------------------------------------------------------------------
     // ADC serial port
@@ -944,6 +967,7 @@ module tb_shell_rf;
       check(access_result[33] && !access_result[32] && value[7:0] == 8'd3,
             "reset_core.first_access", $sformatf("read %08h", value));
       check(ts_now < ts_before, "reset_core.timestamp_restarts");
+      check_deskew_idle("reset_core.deskew_idle");
       core_read(BASE_DESKEW_A + 16'h14, taps);
       check(taps[6:0] == 7'(centre_a[0]), "reset_core.taps_kept");
       core_read(BASE_DESKEW_A + 16'h2C, taps);
