@@ -29,6 +29,7 @@ OPERATORS = {
     "plus-to-minus": ("rtl", re.compile(r"(?<=[\w\)\]]) \+ (?=[\w\(])"), " - "),
     "ge-to-lt":      ("rtl", re.compile(r"(?<=[\w\)\]]) >= (?=[\w\(])"), " < "),
     "const-plus-one": ("rtl", re.compile(r"(?<![\w'.])(\d+)'d(\d+)\b"), None),
+    "zero-to-one":   ("rtl", re.compile(r"(?<![\w'.])1'b0\b"), "1'b1"),
     "lpf-halve-frequency": ("lpf", re.compile(r"(FREQUENCY PORT \"[^\"]+\"\s+)([\d.]+)"), None),
     "lpf-cmos-for-lvds":   ("lpf", re.compile(r"IO_TYPE=LVDS"), "IO_TYPE=LVCMOS25"),
     "lpf-drop-drive":      ("lpf", re.compile(r" DRIVE=8"), ""),
