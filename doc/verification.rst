@@ -71,6 +71,15 @@ listed in the following table.
      - Capture and Deskew
      - tb/unit/shell_rf deskew.a_centre_lane; tb/top case adv_primary
        (train=1)
+   * - No deskew measurement running and every lane error count zero after
+       power-up and after a clk_core reset, before any CONTROL start
+     - Interface Description, DESKEW_A and DESKEW_B blocks (reset values
+       of STATUS bit 0 and ERRORS)
+     - tb/unit/shell_rf startup.deskew_idle, reset_core.deskew_idle;
+       tb/top deskew_idle_status_rx0, deskew_idle_status_rx1 and
+       deskew_idle_errors0 to deskew_idle_errors2 in every case, and the
+       same checks named core_reset_deskew_idle_* in cases reset_core and
+       resets
    * - Lane whose eye lies outside the DELAYF range
      - DR-21, DR-37, DR-38, K4
      - tb/unit/shell_rf deskew case with lanes skewed 0 to 5.6 ns
@@ -753,9 +762,27 @@ drain. An advertiser of the scenario can reach receiver B ``b_skew`` samples
 later than the case's B delay, and a list of values is taken burst by burst.
 
 tb/top/known_misses.txt lists the cases that fail for a unit or rule not yet
-in the RTL, each with its reason. A listed case still runs and its first
-mismatch is printed, and a listed case that passes fails the run until its
-line is removed.
+in the RTL, or for a stated limit of the testbench or its reference, each
+with its reason. A listed case still runs and its first mismatch is printed,
+and a listed case that passes fails the run until its line is removed.
+
+The reference is bit-exact only while its channelizers give the sign s of
+the image's (Design Specification, Filter bank). It starts each channelizer
+at the file's first frame with s = +1, while the image's channelizers start
+at start-up, about 690 frames earlier, and restart after a loss of their
+stream, which the reference does not follow for receiver B. When the number
+of frames between the two starts is odd, every bin-sample of the reference
+differs from the image's by its sign and by rounding, and the demodulator,
+which is not bit for bit indifferent to the sign, can then move a sync by
+one frame or an RSSI by one step. The deskew idle reads at start-up moved
+the file start by 405 samples (ts0 of combine_skew and reset_rxb from
+30,063 to 30,468), and combine_skew (both builds) and reset_rxb (full build)
+then failed on such differences; they are listed known misses. The image's
+bin-samples were dumped for combine_skew, bin 23 of receiver A over 796
+frames, and for reset_rxb, bin 27 of receiver B after the clk_rxb reset over
+1,045 frames. Both equal the reference's with the sign flipped, bit for bit.
+The other cases passed, so the difference seldom moves a decision, but the
+records are bit-exact only by the parity of the start-up's length.
 
 Connection events followed
 --------------------------
@@ -931,7 +958,8 @@ table.
    * - clk_core reset alone through SYS RESET with a committed record unread
        and a record in flight in the core crossing: committed records
        delivered, the record in flight dropped, timestamp restarted, DESKEW
-       measurement settings, counters and follower slots cleared without
+       measurement settings, the measurement flag and the lane error
+       counts, counters and follower slots cleared without
        CONN_RELEASE, TRIM and taps kept, a DEMOD access in the first cycle
        after the reset served
      - Resets, table Reset of one domain alone
@@ -1070,8 +1098,9 @@ Planted Faults
 flow/mutate.py plants each row of flow/mutations.tsv in a copy of the
 design and runs the check mapped to its file, after the same check has
 passed on an unmodified copy (``make mutants``, in CI). The rows and their
-results are listed in the following table, from the run recorded in the
-run record Flow checks seen to fail.
+results are listed in the following table, from the run of 26 December 2026
+recorded in the run record Flow checks seen to fail (19 caught, 2
+equivalent, no listed miss).
 
 .. list-table:: Planted faults
    :header-rows: 1
@@ -1105,13 +1134,15 @@ run record Flow checks seen to fail.
      - demodulator, demod.sv
      - search amplitude step subtracted
      - tb/unit/demod
-   * - 7, 16
+   * - 7, 16, 17
      - combiner, combiner.sv
-     - 7 is equivalent, 16 decrements the copy queue count on admit
-     - tb/unit/combiner (16)
-   * - 8
+     - 7 is equivalent, 16 decrements the copy queue count on admit, 17
+       takes the kept-copy choice with an OR for an AND
+     - tb/unit/combiner (16, 17)
+   * - 8, 18
      - follower recovery engine, follower_recover.sv
-     - engine index starts at 2
+     - 8 starts the engine index at 2, 18 takes the search decision with an
+       OR for an AND
      - tb/unit/follower
    * - 9
      - ccm, aes128.sv
@@ -1128,8 +1159,7 @@ run record Flow checks seen to fail.
    * - 12
      - record builder, record_builder.sv
      - padding of an ended source set to 1
-     - not caught. tb/unit/shell_host should end a source before its
-       record length
+     - tb/unit/shell_host (records that end before their header length)
    * - 13
      - host bridge, host_bridge.sv
      - command read without data or buffer room
@@ -1137,5 +1167,17 @@ run record Flow checks seen to fail.
    * - 14
      - register bus, regbus_master.sv
      - read data returned for a write or an error
-     - not caught. tb/unit/shell_host should answer a write or an error
-       with nonzero data
+     - tb/unit/shell_host (register stubs that return nonzero data with
+       write acknowledges and errors)
+   * - 19
+     - key store, key_store.sv
+     - LTK pair flag taken for IRK commands
+     - tb/unit/ccm
+   * - 20
+     - shell host side, shell_host.sv
+     - ctrl_ticks counted down
+     - tb/unit/shell_host (ctrl_ticks over 1,000 clk_ctrl cycles)
+   * - 21
+     - capture and deskew, deskew.sv
+     - measurement flag set by a clk_core reset (chosen, not drawn)
+     - tb/unit/shell_rf (startup.deskew_idle, reset_core.deskew_idle)

@@ -26,6 +26,7 @@ were made in scratch copies outside the repository.
 | tb/top host_clock_stop and whole_records_framing | host bridge and shell_host of fb7ffea (link_rst tied to rst_host so the testbench builds) | host_clock_stop 18 of 367 failed, reset_host 37 of 194 failed (a 17-word record cut after 8 words) |
 | tb/top host_split_write (split_*, response_stray) | host bridge of 89c22e2 | export 7 of 144 failed, full 12 of 145 (five from the lost word of K29): SYS ID read with tag 0x77, SCRATCH not written, both split writes unanswered |
 | tb/unit/shell_host read-phase resets and split-write scene | host bridge of 89c22e2 | 7 of 145 failed: 6 of 18 cases broken at each reset length, tag 0x77 answered, SCRATCH not written |
+| tb/unit/shell_rf startup.deskew_idle, reset_core.deskew_idle; tb/top deskew_idle_*, core_reset_deskew_idle_* | deskew.sv with the measurement flag reset to 1 (line 309), in a worktree of cf83079 | shell_rf 2 of 122 failed (STATUS A 00000005, ERRORS saturated in every lane); tb/top full adv_primary and gap 5 failed each, reset_core and resets 10 each, export adv_primary 5 and reset_core 10. The same fault passes shell_rf of 2eb2c17 (120/0) |
 
 ```
 pinplan: adc_a_data[0]: W1 is PIO B, not the true side of a pair
@@ -128,4 +129,17 @@ and 16 (combiner) were each caught by their unit testbench as before.
 mutate 3: caught by flow/run_units.py follower (eq-to-ne at rtl/follower/follower.sv:1152)
 mutate 16: caught by flow/run_units.py combiner (plus-to-minus at rtl/front/combiner.sv:505)
 mutants: 12 passed, 0 failed, 2 listed misses
+```
+
+Row 21 was chosen, not drawn: the reset value of the measurement flag in deskew.sv, which no
+check read before the deskew idle checks of commit cf83079. flow/mutate.py gained the operator
+zero-to-one for it. `python3 flow/mutate.py run --work-dir <scratch>` on a working tree of
+cf83079 with the new row (15:04 to 15:10 UTC on 26 December 2026, four checks side by side)
+caught 19 rows, with 2 equivalent and no listed miss. The verification plan's table of planted
+faults gives the rows as this run found them.
+
+```
+mutate 21: caught by flow/run_units.py shell_rf (zero-to-one at rtl/shell/deskew.sv:309)
+    unit shell_rf: 120 passed, 2 failed, 57 s
+mutants: 19 passed, 0 failed, 0 listed misses
 ```
