@@ -776,12 +776,20 @@ differs from the image's by its sign and by rounding, and the demodulator,
 which is not bit for bit indifferent to the sign, can then move a sync by
 one frame or an RSSI by one step. The deskew idle reads at start-up moved
 the file start by 405 samples (ts0 of combine_skew and reset_rxb from
-30,063 to 30,468), and combine_skew (both builds) and reset_rxb (full build)
-then failed on such differences; they are listed known misses. The image's
-bin-samples were dumped for combine_skew, bin 23 of receiver A over 796
-frames, and for reset_rxb, bin 27 of receiver B after the clk_rxb reset over
-1,045 frames. Both equal the reference's with the sign flipped, bit for bit.
-The other cases passed, so the difference seldom moves a decision, but the
+30,063 to 30,468), and eight cases of the full list then failed on such
+differences: combine_skew, reset_rxb and enc_update on both builds, and
+stale_key and link_features on the full build. They are listed known
+misses, and the CI list holds two of them, full combine_skew and full
+reset_rxb. The image's bin-samples were dumped for combine_skew, bin 23 of
+receiver A over 796 frames, and for reset_rxb, bin 27 of receiver B after
+the clk_rxb reset over 1,045 frames, and both equal the reference's with the
+sign flipped, bit for bit. With the reference's first sign flipped and
+nothing else changed, the records of combine_skew (both builds), reset_rxb
+(both builds) and stale_key compare without a mismatch; reset_rxb keeps one
+failed check, rxb_reset_mid_traffic, which reads B's stream at the edge of
+rst_rxb, after the stream has stopped in clk_core for this clock phase. Of
+the other 78 cases, 74 passed and the four host_prelock cases failed only
+their listed checks, so the difference seldom moves a decision, but the
 records are bit-exact only by the parity of the start-up's length.
 
 Connection events followed

@@ -714,3 +714,53 @@ known miss full:host_prelock_record: 8 checks failed (8 clk_host runs before its
 known miss full:host_prelock_write: 5 checks failed (5 clk_host runs before its PLL locks after ft_clk returns, and the bridge reads a write's data word that the chip keeps and reads it again as a command)
 15963 passed, 0 failed
 ```
+
+
+## Full top-level list with the deskew idle reads (testbench and RTL of cf83079)
+
+`make -C tb/top full JOBS=10` ran the whole list from the working tree that became commit
+cf83079 (RTL of 23ac0f1, the deskew idle reads added to tb_top.sv) from 15:12 to 16:10 UTC on
+26 December 2026, beside CI and the debug runs below. 16,361 checks passed and 24 failed, all
+in eight cases; the four host_prelock cases failed exactly their listed checks (K29), and the
+SDRAM check passed its 6 checks.
+
+```
+FAIL full   reset_rxb        189 passed    5 failed     41 s  PACKET ts 136136 missing, closest PACKET ts 136092
+FAIL full   combine_skew     189 passed    2 failed     30 s  PACKET ts 183700 missing, closest PACKET ts 183700
+FAIL export combine_skew     189 passed    2 failed     36 s  PACKET ts 183700 missing, closest PACKET ts 183700
+FAIL full   link_features    783 passed    2 failed   3455 s  counter/rssi expected a5b3000b got a5b2000b
+FAIL full   stale_key        239 passed    4 failed    523 s  PACKET ts 166144 missing, closest PACKET ts 166100
+FAIL full   enc_update       161 passed    2 failed   1194 s  PACKET ts 4298008 missing, closest PACKET ts 4298052
+FAIL export enc_update       150 passed    2 failed   1166 s  PACKET ts 4298008 missing, closest PACKET ts 4298052
+FAIL export reset_rxb        189 passed    5 failed     46 s  PACKET ts 136136 missing, closest PACKET ts 136092
+16361 passed, 24 failed
+```
+
+The reads add five register accesses to every case's start-up, 405 samples, so the file of
+combine_skew and reset_rxb starts at ts0 30,468 instead of 30,063. The same two cases passed on
+the testbench of 2eb2c17 in a worktree (185 and 187 checks). Each mismatch is one frame (44
+samples) in a sync timestamp or one step in an RSSI. The cause was found in three steps:
+
+- A debug copy of tb_top.sv printed both demodulators' descriptors. In combine_skew, receiver
+  A's copy of channel 19 in the third burst synced at 183,744, where the reference's
+  demodulator gives 183,700 with the same RSSI. In reset_rxb both mismatches are receiver B's
+  copies after the clk_rxb reset (channel 23 at 136,092 against 136,136, channel 9 at 167,112
+  against 167,068 with RSSI 167 against 166).
+- The debug copy dumped the channelizer outputs. Receiver A's bin 23 over 796 frames (ts
+  170,016 to 205,000) equals what model/channelizer.py gives with its first sign flipped, bit
+  for bit, and the reference's own output is its negation apart from rounding. Receiver B's
+  bin 27 after the reset (1,045 frames, ts 120,000 to 166,000) is the same.
+- The reference was run again with only the first sign flipped (a scratch wrapper around
+  model.reference, outside the repository), and `run_cases.py --recompare` compared the
+  records: combine_skew passed on both builds (190 checks), stale_key passed (241), and
+  reset_rxb passed every record on both builds and failed only rxb_reset_mid_traffic.
+
+The specification gives the sign s as +1 on the first frame after a start, alternating after
+it (Design Specification, Filter bank). The image's channelizers start at start-up and
+restart after their stream stops; the reference starts them at the file's first frame and
+does not restart receiver B's at a clk_rxb reset, so it is bit-exact only when the number of
+frames between the starts is even. rxb_reset_mid_traffic reads samples_b.valid at the rising
+edge of rst_rxb; a debug run printed valid low from the clk_core edge 7 ns before that edge,
+so the check reads a stream that has already stopped for this clock phase. The eight cases are
+listed in tb/top/known_misses.txt with their counts and causes. The reference and the check
+are unchanged.
