@@ -784,10 +784,11 @@ reset_rxb. The image's bin-samples were dumped for combine_skew, bin 23 of
 receiver A over 796 frames, and for reset_rxb, bin 27 of receiver B after
 the clk_rxb reset over 1,045 frames, and both equal the reference's with the
 sign flipped, bit for bit. With the reference's first sign flipped and
-nothing else changed, the records of combine_skew (both builds), reset_rxb
-(both builds) and stale_key compare without a mismatch; reset_rxb keeps one
-failed check, rxb_reset_mid_traffic, which reads B's stream at the edge of
-rst_rxb, after the stream has stopped in clk_core for this clock phase. Of
+nothing else changed, the records of combine_skew, reset_rxb and
+enc_update (each on both builds) and stale_key compare without a mismatch;
+reset_rxb keeps one failed check, rxb_reset_mid_traffic, which reads B's
+stream at the edge of rst_rxb, after the stream has stopped in clk_core for
+this clock phase. Of
 the other 78 cases, 74 passed and the four host_prelock cases failed only
 their listed checks, so the difference seldom moves a decision, but the
 records are bit-exact only by the parity of the start-up's length.

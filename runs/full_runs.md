@@ -752,8 +752,10 @@ samples) in a sync timestamp or one step in an RSSI. The cause was found in thre
   bin 27 after the reset (1,045 frames, ts 120,000 to 166,000) is the same.
 - The reference was run again with only the first sign flipped (a scratch wrapper around
   model.reference, outside the repository), and `run_cases.py --recompare` compared the
-  records: combine_skew passed on both builds (190 checks), stale_key passed (241), and
-  reset_rxb passed every record on both builds and failed only rxb_reset_mid_traffic.
+  records: combine_skew passed on both builds (190 checks), stale_key passed (241),
+  enc_update passed on both builds (162 and 151, simulated again for this from 16:50 to
+  17:15 UTC), and reset_rxb passed every record on both builds and failed only
+  rxb_reset_mid_traffic.
 
 The specification gives the sign s as +1 on the first frame after a start, alternating after
 it (Design Specification, Filter bank). The image's channelizers start at start-up and
