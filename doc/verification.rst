@@ -788,7 +788,9 @@ nothing else changed, the records of combine_skew, reset_rxb and
 enc_update (each on both builds) and stale_key compare without a mismatch;
 reset_rxb keeps one failed check, rxb_reset_mid_traffic, which reads B's
 stream at the edge of rst_rxb, after the stream has stopped in clk_core for
-this clock phase. Of
+this clock phase. In link_features only receiver A's first sign differs:
+with A's flipped the records compare whole, with both flipped another
+packet's B RSSI differs. Of
 the other 78 cases, 74 passed and the four host_prelock cases failed only
 their listed checks, so the difference seldom moves a decision, but the
 records are bit-exact only by the parity of the start-up's length.

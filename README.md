@@ -232,7 +232,8 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   eight cases of the full list (two in the CI list) are listed known misses for it. The
   image's bin-samples in combine_skew and reset_rxb equal the reference's with the other sign,
   bit for bit, and with the reference's first sign flipped the records of those cases, of
-  enc_update and of stale_key compare whole. reset_rxb's check rxb_reset_mid_traffic also reads B's stream at
+  enc_update and of stale_key compare whole, and those of link_features with receiver A's
+  alone flipped. reset_rxb's check rxb_reset_mid_traffic also reads B's stream at
   the edge of rst_rxb, after the stream has stopped for this clock phase.
 - More than about five gaps during one long clk_sdram reset fill the 32-word gap-record
   crossing, and the gap control then waits to send, which delays the gap's end.

@@ -755,7 +755,11 @@ samples) in a sync timestamp or one step in an RSSI. The cause was found in thre
   records: combine_skew passed on both builds (190 checks), stale_key passed (241),
   enc_update passed on both builds (162 and 151, simulated again for this from 16:50 to
   17:15 UTC), and reset_rxb passed every record on both builds and failed only
-  rxb_reset_mid_traffic.
+  rxb_reset_mid_traffic. full link_features (simulated again from 16:51 to 17:51 UTC) still
+  failed 2 checks with both first signs flipped, on another packet's B RSSI (b3 expected, b4
+  got); with receiver A's sign flipped alone it passed (784 checks), and with B's alone it
+  failed 4. In that case the image's A and B channelizers started an odd number of frames
+  apart.
 
 The specification gives the sign s as +1 on the first frame after a start, alternating after
 it (Design Specification, Filter bank). The image's channelizers start at start-up and
