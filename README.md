@@ -164,7 +164,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 23ac0f1, runs/gate.md |
 | Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
 | Planted faults | 19 of 21 caught, 2 equivalent, no listed miss; row 21 is the deskew measurement flag reset to 1, caught by unit shell_rf; unit shell_host's own planted faults 18 of 18 | CI on ed06d9c; `run.sh --faults` on 6f14575, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of b209d80 in 691 s, of ce88660 in 609 s beside the full top-level list and the full-length runs, and of c3f0cbc in 719 s beside run 31 and the coverage run; the commit after b209d80 changes the README only | `.ci/run` |
+| CI | passed with an empty HOME on a clean clone of 06e5f1f in 768 s and of ed06d9c in 634 s (the latter beside the full top-level list), both with the known misses full combine_skew and full reset_rxb counted; earlier of b209d80 in 691 s; the commit after 06e5f1f changes the README only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
