@@ -10,6 +10,8 @@ import os
 import sys
 import time
 
+import numpy as np
+
 from . import packet_path, records, regs
 from .follower import Follower
 from .link import ADV_AA, bin_to_channel, channel_to_bin
@@ -17,6 +19,11 @@ from .trigger import Trigger
 
 CHUNK = 44 * 1000
 FRAME = 44
+
+# Zero samples after the file: the longest packet on air, 2,120 bits, and
+# the part that the testbench always runs
+TAIL_LIMIT = 2_120 * 88
+TAIL_RUN = 2_000
 
 # Sync timestamps, in samples before and after the decision time of a slot's
 # releasing CLOSE, between which the RTL's table probe of a receiver's copy and
@@ -402,6 +409,27 @@ def run_bit_exact(directory, scenario, ts0_a, ts0_b, build, chunk=CHUNK, planned
             for kept in combiner.run(min(reached) - 2 * FRAME, b_present=use_b):
                 core.packet(to_packet(kept))
 
+    # Zero tail
+    #   The testbench feeds zero samples after the file, on which the image
+    #   completes a packet that the file cut short. The reference runs the
+    #   same tail until no bin is receiving.
+    file_end = pieces[0][-1][2] + total
+    for step in range(0, TAIL_LIMIT, chunk):
+        reached = []
+        for rx in (0, 1):
+            _, end, offset = pieces[rx][-1]
+            reached.append(offset + end + step + chunk)
+            if rx == 1 and not use_b:
+                continue
+            zeros = np.zeros(chunk, dtype=np.int32)
+            for frame_ts, bins_i, bins_q in chans[rx].process(zeros, zeros, offset + end + step):
+                for desc in demods[rx].process_frame(frame_ts, bins_i, bins_q):
+                    queue_in_order(combiner, rx, desc, desc.end_ts + 1)
+        for kept in combiner.run(min(reached) - 2 * FRAME, b_present=use_b):
+            core.packet(to_packet(kept))
+        if all(shared["state"] == front.SEARCH for demod in demods for shared in demod.shared):
+            break
+
     last = max([queue[-1][0] for queue in combiner.incoming if queue], default=combiner.cycle)
     for kept in combiner.run(max(combiner.cycle, last + 1) + 8 * combiner.window, b_present=use_b):
         core.packet(to_packet(kept))
@@ -410,7 +438,14 @@ def run_bit_exact(directory, scenario, ts0_a, ts0_b, build, chunk=CHUNK, planned
     stuck = [len(queue) for queue in getattr(combiner, "incoming", [])]
     if any(stuck):
         raise RuntimeError(f"combiner left descriptors unread: {stuck}")
-    return shell_effects(core.finish(pieces[0][-1][2] + total), scenario["host"], ts0_a)
+
+    # The testbench runs TAIL_RUN samples of the tail before its drain, whose
+    # length varies, so records of packets that end later are optional
+    stream = core.finish(max([file_end] + [record.emit for record in core.out]))
+    for record in stream:
+        if record.emit > file_end + TAIL_RUN:
+            optional(record)
+    return shell_effects(stream, scenario["host"], ts0_a)
 
 
 # ----------------------------------------------------------------------------
