@@ -147,6 +147,12 @@ ft_oe_n is low. The image reads a downstream word only while the command
 buffer has two or more free entries, and a read then takes priority over a
 write whenever ft_rxf_n is low. ft_be is ignored on downstream words.
 
+When ft_clk stops, the image holds ft_wr_n and ft_rd_n high from the moment
+its bridge PLL loses lock until clk_host has been good again for 64 clk_ctrl
+ticks (about 2.6 us after the PLL locks), so no word moves at the edges in
+between. The access that the stop interrupted is then completed or made
+again, so no word is lost or moved twice.
+
 LEDs
 ----
 

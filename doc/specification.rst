@@ -287,7 +287,11 @@ to the clock period). CLKOP only closes the loop, because a step on the
 feedback output would be undone by the loop. clk_core reaches the core
 through a DCCA whose CE is the gate of the gap control. It opens after
 receiver A's clock has been good for 64 clk_ctrl ticks, so the core never
-sees the VCO before lock. The control domain runs from the oscillator, which
+sees the VCO before lock. clk_host reaches the bridge through a DCCA too.
+Its CE is cleared as soon as the bridge PLL drops LOCK and set again through
+a three-stage chain in clk_ctrl once clk_host has been good for 64 ticks, so
+the bridge never runs on the VCO before lock either. The clk_host monitor
+watches the PLL output ahead of this gate. The control domain runs from the oscillator, which
 keeps the register bus and the host link up while the RF board has no
 clocks.
 
@@ -304,7 +308,10 @@ and every other register uses it as an asynchronous clear. A reset requested
 while the domain's clock is stopped takes effect when the clock returns, and
 each request is held until then. A clock-loss request is held while the
 clock is not good, and a returning clock is reported good only after 64
-clk_ctrl ticks. A SYS RESET[0] request is held until the core's reset is
+clk_ctrl ticks. A clock-loss request of clk_host is further held until
+rst_host is seen in clk_ctrl, because the bridge clock's gate opens only
+after clk_host is good and the request would otherwise end before the first
+edge. A SYS RESET[0] request is held until the core's reset is
 seen in clk_ctrl, because the core clock is gated during a gap. The host can
 also reset the register logic of clk_ctrl alone. The resets are requested as
 the following table shows.
@@ -318,7 +325,7 @@ the following table shows.
                clock has not yet been good once
    clk_rxb     SYS RESET[3] is set, or receiver B's clock is not good
    clk_sdram   SYS RESET[1] is set, or clk_sdram is not good
-   clk_host    SYS RESET[2] is set, or clk_host is not good
+   clk_host    SYS RESET[2] is set, or clk_host is not good and until rst_host is seen
    clk_ctrl    SYS RESET[4] was written, from the end of the 32-cycle request of that write
                for 32 clk_ctrl cycles
    ==========  ============================================================================
@@ -469,6 +476,10 @@ so the last column is empty.
    24   clk_core               clk_rxb                     SLIP bits of receiver B, held stable      \-            \-
                                                            while B is trained
    25   clk_core (fast loss)   clk_ctrl                    with the acknowledges of No. 12           \-            \-
+   26   clk_ctrl, LOCK of the  clk_host                    DCCA CE of the bridge clock gate, preset  \-            \-
+        clk_host PLL                                       of ft_wr_n, ft_rd_n and the bridge's
+                                                           held flag; the preset ends one clk_ctrl
+                                                           tick before the gate opens
    ===  =====================  ==========================  ========================================  ============  ========
 
 A dash in the bound column marks a single bit, or a bus held stable far
@@ -2236,7 +2247,19 @@ feedback aligns the global clock to the PLL input, so the pad delay of ft_clk,
 
 Because every transfer is followed by a check cycle and repeated when
 refused, the bridge needs no combinational path from ft_txe_n or ft_rxf_n to
-the strobes. The bridge's input, output and tristate registers are in the
+the strobes.
+
+While the bridge clock is gated, ft_wr_n and ft_rd_n are preset high, so the
+chip moves no word at the ft_clk edges before the PLL locks again. ft_oe_n
+keeps its level. A strobe that the sequencer set at the last edge before a
+stop therefore never reached the chip. Its check comes in the first cycle
+after the gate opens and counts as a refusal, so the access is made again.
+A check that was already under way at the stop belongs to an edge that the
+chip saw, and it completes at the first edge. The clk_host reset follows a
+few cycles after the gate opens. The bridge cannot tell the edges of a VCO
+that runs on after ft_clk stops from those of ft_clk, so the rule holds only
+for a PLL that stops its output with its reference or drops LOCK before its
+next edge, as the simulation model does. The bridge's input, output and tristate registers are in the
 I/O cells. The sequencer computes the value that each takes at the next
 edge, so the pin timing and cycle counts are those of the fabric registers
 that they replace.
@@ -2373,11 +2396,6 @@ listed until its fix lands and a test covers it.
    K28   The recovery engine takes CSA #2 for a slot whose algorithm is     Open. A slot is undecided only until its first
          not yet decided.                                                   packet on a channel that one algorithm alone
                                                                             gives.
-   K29   clk_host is not gated before its PLL locks. After ft_clk stops     Open. The top-level cases host_prelock_record
-         and returns, the bridge runs on the VCO's early edges until        and host_prelock_write fail on it and are
-         rst_host and the bridge's own reset take effect, so a pin access   listed known misses. The PLL's behaviour
-         in progress can lose an upstream word or read a downstream word    without a reference is that of the simulation
-         twice, which then runs as a command.                               model, not of a data sheet.
    ====  =================================================================  ==============================================
 
 Pins and Banks

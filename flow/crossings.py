@@ -29,9 +29,10 @@ import sys
 DOMAINS = ("clk_core", "clk_rxb", "clk_sdram", "clk_host", "clk_ctrl", "adc_a_dco")
 
 # Clock nets that nextpnr names differently from the domains. The free-running
-# PLL output of receiver A feeds only the clock monitor ahead of the clk_core
-# gate, so it counts as clk_core.
-ALIASES = {"clk_core_free": "clk_core", "adc_a_dco$TRELLIS_IO_IN": "adc_a_dco"}
+# PLL outputs ahead of the clk_core and clk_host gates count as their gated
+# domains.
+ALIASES = {"clk_core_free": "clk_core", "clk_host_free": "clk_host",
+           "adc_a_dco$TRELLIS_IO_IN": "adc_a_dco"}
 
 # Gray pointers: specification row, pointer register, its synchronizer, bits
 GRAY_POINTERS = [

@@ -11,6 +11,7 @@ module clock_gen (
   input  logic ft_clk,
 
   input  logic core_clock_enable,
+  input  logic host_clock_enable,
 
   // Dynamic phase of the receiver clocks, stepped by the deskew logic
   input  logic phase_direction,
@@ -22,6 +23,7 @@ module clock_gen (
   output logic clk_rxb,
   output logic clk_sdram,
   output logic clk_host,
+  output logic clk_host_free,
   output logic clk_ctrl,
 
   output logic lock_core,
@@ -130,23 +132,30 @@ module clock_gen (
     .CLKOP_FPHASE  (0),
     .FEEDBK_PATH   ("CLKOP")
   ) u_pll_host (
-    .CLKI (ft_clk), .CLKFB (clk_host),
+    .CLKI (ft_clk), .CLKFB (clk_host_free),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b1), .PHASESTEP (1'b1),
     .PHASELOADREG (1'b1), .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (clk_host), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
+    .CLKOP (clk_host_free), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
     .LOCK (lock_host), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
   // ==========================================================================
   // Global buffers
-  //   The core clock gate opens only after the A PLL has locked and settled,
-  //   so a VCO running fast before lock never reaches the core.
+  //   The core and bridge clock gates open only after their PLLs have locked
+  //   and settled, so a VCO running fast before lock never reaches the core
+  //   or the bridge.
   // ==========================================================================
   DCCA u_gate_core (
     .CLKI (clk_core_free),
     .CE   (core_clock_enable),
     .CLKO (clk_core)
+  );
+
+  DCCA u_gate_host (
+    .CLKI (clk_host_free),
+    .CE   (host_clock_enable),
+    .CLKO (clk_host)
   );
 
   DCCA u_buffer_ctrl (

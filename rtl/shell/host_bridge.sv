@@ -7,6 +7,7 @@ module host_bridge (
   input  logic        clk,
   input  logic        rst,
   output logic        link_rst,
+  input  logic        strobe_hold,
 
   // upstream record sources, whole records only
   input  logic        response_valid,
@@ -95,8 +96,27 @@ module host_bridge (
   assign in_record     = in_record_q;
   assign from_response = from_response_q;
 
-  assign word_accepted = state == WRITE_CHECK && !txe_q;
-  assign read_word     = state == READ_CHECK && !rxf_q;
+  // --------------------------------------------------------------------------
+  // Return of the clock
+  // --------------------------------------------------------------------------
+  // While the clock is gated the read and write strobes are held high, so a
+  // strobe that the sequencer set at the last edge before the stop never
+  // reached the chip. Its check, in the first cycle after the clock returns,
+  // is taken as a refusal and the access is made again. A check that was
+  // already under way at the stop belongs to an edge that the chip saw.
+  /* verilator lint_off PROCASSINIT */
+  logic held    = 1'b1;
+  logic resumed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or posedge strobe_hold)
+    if (strobe_hold) held <= 1'b1;
+    else             held <= 1'b0;
+
+  always_ff @(posedge clk) resumed <= held;
+
+  assign word_accepted = state == WRITE_CHECK && !txe_q && !resumed;
+  assign read_word     = state == READ_CHECK && !rxf_q && !resumed;
 
   // --------------------------------------------------------------------------
   // Start of an access

@@ -49,11 +49,15 @@ module reset_control (
   logic request_host;
   logic core_reset_pending;
   logic core_in_reset;
+  logic host_reset_pending;
+  logic host_in_reset;
 
   // A host reset of clk_core is held until the reset is seen, because the
   // core clock is gated during a gap and reset_sync takes the request only
-  // on a clock edge. The other domains' requests outlast any clock stop
-  // that their monitors do not report.
+  // on a clock edge. A clock-loss request of clk_host is held the same way,
+  // because the bridge clock's gate opens only after the clock is good
+  // again. The other domains' requests outlast any clock stop that their
+  // monitors do not report.
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       request_core       <= 1'b1;
@@ -61,11 +65,13 @@ module reset_control (
       request_sdram      <= 1'b1;
       request_host       <= 1'b1;
       core_reset_pending <= 1'b0;
+      host_reset_pending <= 1'b0;
     end else begin
       core_reset_pending <= domain_reset_request[0] || (core_reset_pending && !core_in_reset);
+      host_reset_pending <= !host_ok || (host_reset_pending && !host_in_reset);
       request_core  <= domain_reset_request[0] || !core_started || core_reset_pending;
       request_sdram <= domain_reset_request[1] || !sdram_ok;
-      request_host  <= domain_reset_request[2] || !host_ok;
+      request_host  <= domain_reset_request[2] || !host_ok || host_reset_pending;
       request_rxb   <= domain_reset_request[3] || !b_ok;
     end
   end
@@ -84,11 +90,11 @@ module reset_control (
   logic rxb_in_reset;
   logic sdram_in_reset;
 
-  cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b111)) u_sync_state (
+  cdc_sync #(.WIDTH(4), .RESET_VALUE(4'b1111)) u_sync_state (
     .clk (clk_ctrl),
     .rst (rst_ctrl),
-    .d   ({rst_sdram, rst_rxb, rst_core}),
-    .q   ({sdram_in_reset, rxb_in_reset, core_in_reset})
+    .d   ({rst_host, rst_sdram, rst_rxb, rst_core}),
+    .q   ({host_in_reset, sdram_in_reset, rxb_in_reset, core_in_reset})
   );
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin

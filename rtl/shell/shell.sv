@@ -81,12 +81,15 @@ module shell
   logic clk_rxb;
   logic clk_sdram;
   logic clk_host;
+  logic clk_host_free;
   logic clk_ctrl;
   logic lock_core;
   logic lock_rxb;
   logic lock_sdram;
   logic lock_host;
   logic core_clock_enable;
+  logic host_clock_enable;
+  logic host_strobe_hold;
 
   logic                phase_direction;
   logic                phase_step_a;
@@ -100,6 +103,7 @@ module shell
     .osc_25m           (osc_25m),
     .ft_clk            (ft_clk),
     .core_clock_enable (core_clock_enable),
+    .host_clock_enable (host_clock_enable),
     .phase_direction   (phase_direction),
     .phase_step_a      (phase_step_a),
     .phase_step_b      (phase_step_b),
@@ -108,6 +112,7 @@ module shell
     .clk_rxb           (clk_rxb),
     .clk_sdram         (clk_sdram),
     .clk_host          (clk_host),
+    .clk_host_free     (clk_host_free),
     .clk_ctrl          (clk_ctrl),
     .lock_core         (lock_core),
     .lock_rxb          (lock_rxb),
@@ -139,10 +144,30 @@ module shell
     .clk_ctrl (clk_ctrl), .rst_ctrl (rst_ctrl), .ok (clock_ok[2]), .lock_seen (lock_seen[2])
   );
 
+  // The bridge clock is watched before its gate, which opens on the result
   clock_monitor u_monitor_host (
-    .clk_watched (clk_host), .lock (lock_host),
+    .clk_watched (clk_host_free), .lock (lock_host),
     .clk_ctrl (clk_ctrl), .rst_ctrl (rst_ctrl), .ok (clock_ok[3]), .lock_seen (lock_seen[3])
   );
+
+  // --------------------------------------------------------------------------
+  // Bridge clock gate
+  // --------------------------------------------------------------------------
+  // The gate closes and the read and write strobes are held high as soon as
+  // the PLL drops LOCK, so the chip sees no strobe at the ft_clk edges
+  // before the PLL locks again and the bridge sees none of the VCO's early
+  // edges. Both open once the clock is good, the strobes one clk_ctrl tick
+  // ahead of the gate so that their preset has ended before the first edge.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] host_open = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_ctrl or negedge lock_host)
+    if (!lock_host) host_open <= '0;
+    else            host_open <= {host_open[1:0], clock_ok[3]};
+
+  assign host_strobe_hold  = !host_open[1];
+  assign host_clock_enable = host_open[2];
 
   // ==========================================================================
   // Resets
@@ -550,6 +575,7 @@ module shell
     .rst_sdram            (rst_sdram),
     .clk_host             (clk_host),
     .rst_host             (rst_host),
+    .host_strobe_hold     (host_strobe_hold),
     .clk_ctrl             (clk_ctrl),
     .rst_ctrl             (rst_ctrl),
     .rst_ctrl_regs        (rst_ctrl_regs),

@@ -28,6 +28,7 @@ module shell_host
   input  logic        rst_sdram,
   input  logic        clk_host,
   input  logic        rst_host,
+  input  logic        host_strobe_hold,
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
   output logic        rst_ctrl_regs,
@@ -500,6 +501,7 @@ module shell_host
     .clk            (clk_host),
     .rst            (rst_host),
     .link_rst       (link_rst),
+    .strobe_hold    (host_strobe_hold),
     .response_valid (response_word_waiting),
     .response_data  (response_word),
     .response_ready (response_word_ready),
@@ -520,14 +522,31 @@ module shell_host
     .oe_n_next        (ft_oe_n_next)
   );
 
+  // The strobes are preset while the bridge clock is gated, because the chip
+  // would act on a low strobe at every ft_clk edge before the PLL locks.
+  // ft_oe_n keeps its value, so a read resumes with the bus already driven.
+  logic strobe_preset;
+
+  assign strobe_preset = link_rst || host_strobe_hold;
+
   io_output #(
-    .WIDTH       (3),
-    .RESET_VALUE (3'b111)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b11)
   ) ft_strobe_pins (
     .clk (clk_host),
+    .rst (strobe_preset),
+    .d   ({ft_wr_n_next, ft_rd_n_next}),
+    .pad ({ft_wr_n, ft_rd_n})
+  );
+
+  io_output #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) ft_enable_pin (
+    .clk (clk_host),
     .rst (link_rst),
-    .d   ({ft_wr_n_next, ft_rd_n_next, ft_oe_n_next}),
-    .pad ({ft_wr_n, ft_rd_n, ft_oe_n})
+    .d   (ft_oe_n_next),
+    .pad (ft_oe_n)
   );
 
   // The flags follow their pins through a reset, so the bridge can act on

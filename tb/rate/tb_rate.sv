@@ -82,6 +82,7 @@ module tb_rate;
   logic rst_core  = 1;
   logic rst_sdram = 1;
   logic rst_host  = 1;
+  logic host_strobe_hold = 1'b0;
   logic rst_ctrl  = 1;
 
   // ==========================================================================

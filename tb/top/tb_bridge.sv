@@ -62,6 +62,11 @@ module tb_bridge #(
   longint      busy_count;
   int          refusals;
 
+  // Pin levels at the edge before, and edges since the last read strobe
+  logic        last_rd_n;
+  logic        last_oe_n;
+  longint      strobe_gap;
+
   assign ft_data = bus_drive ? head[31:0]  : 32'hzzzz_zzzz;
   assign ft_be   = bus_drive ? head[35:32] : 4'hz;
 
@@ -88,6 +93,9 @@ module tb_bridge #(
     burst_cycles = 0;
     busy_count = 0;
     refusals = 0;
+    last_rd_n = 1'b1;
+    last_oe_n = 1'b1;
+    strobe_gap = 1000;
     #1;
     burst_state = 32'h2545_F491 ^ burst_seed;
     if (burst_state == 0) burst_state = 32'h2545_F491;
@@ -164,6 +172,16 @@ module tb_bridge #(
       end
     end
     if (!ft_rd_n && ft_oe_n) violation("ft_rd_n low with ft_oe_n high");
+
+    // Read strobe framing: ft_oe_n low at the edges before and after every
+    // read strobe, and five cycles to a downstream word
+    if (!ft_rd_n && last_rd_n && last_oe_n) violation("ft_rd_n low after an edge with ft_oe_n high");
+    if (ft_rd_n && !last_rd_n && ft_oe_n) violation("ft_oe_n high at the edge after ft_rd_n low");
+    if (!ft_rd_n && strobe_gap < 5)
+      violation($sformatf("read strobes %0d ft_clk cycles apart", strobe_gap));
+    strobe_gap = ft_rd_n ? strobe_gap + 1 : 1;
+    last_rd_n = ft_rd_n;
+    last_oe_n = ft_oe_n;
 
     // Upstream word sent
     if (!ft_txe_n && !ft_wr_n) begin

@@ -215,6 +215,9 @@ module tb_top #(
   int     prelock_stop_us;
   int     prelock_data_waiting;
   int     prelock_return_us;
+  int     prelock_stops;
+  int     prelock_tag;
+  int     prelock_data;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -262,6 +265,9 @@ module tb_top #(
     if (!$value$plusargs("prelock_stop_us=%d", prelock_stop_us)) prelock_stop_us = 10;
     if (!$value$plusargs("prelock_data_waiting=%d", prelock_data_waiting)) prelock_data_waiting = 0;
     if (!$value$plusargs("prelock_return_us=%d", prelock_return_us)) prelock_return_us = 3;
+    if (!$value$plusargs("prelock_stops=%d", prelock_stops)) prelock_stops = 1;
+    if (!$value$plusargs("prelock_tag=%h", prelock_tag)) prelock_tag = 'h3C;
+    if (!$value$plusargs("prelock_data=%h", prelock_data)) prelock_data = 'h8099_0008;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
@@ -2169,6 +2175,9 @@ module tb_top #(
     #(longint'(split_stop_us) * 1_000_000);
     ft_stopped = 1'b0;
     restart = $time;
+    // The bridge clock returns only once clk_host is good again, and its
+    // reset follows a few cycles later, so the data word waits for the reset
+    while (split_fall < 0 && $time - restart < 64'd20_000_000) #1_000;
     #(longint'(split_return_us) * 1_000_000);
 
     u_bridge.send(SPLIT_DATA[1]);
@@ -2205,19 +2214,20 @@ module tb_top #(
   endtask
 
   // ==========================================================================
-  // Bridge clock stop after a downstream read
+  // Bridge clock stops after a downstream read
   //   The host sends the command word of a SCRATCH write, with
   //   prelock_in_record once a PACKET header is the newest upstream word,
   //   and ft_clk stops prelock_stop_edges rising edges after the edge at
   //   which the chip gave that word. With prelock_data_waiting the data word
   //   reaches the chip during the stop, otherwise prelock_return_us after
-  //   the clock returns. The data word is a SCRATCH write of its own, with a
-  //   tag that no other command of the case uses.
+  //   the clock returns. The data word reads as a command of its own, with a
+  //   tag that no other command of the case uses. With prelock_stops above
+  //   one, SCRATCH is written first each time and each stop comes one edge
+  //   later than the one before.
   // ==========================================================================
-  localparam logic [7:0]  PRELOCK_TAG  = 8'h3C;
-  localparam logic [31:0] PRELOCK_DATA = 32'h8099_0008;
+  localparam logic [31:0] PRELOCK_SCRATCH = 32'h3030_3031;
 
-  int          prelock_index = -1;
+  int          prelock_indices [$];
   int          prelock_first = -1;
   int          prelock_last = -1;
   int          prelock_record = -1;
@@ -2228,8 +2238,8 @@ module tb_top #(
   initial begin
     #1;
     if (prelock_at >= 0) begin
-      tag_reserved[PRELOCK_TAG] = 1'b1;
-      tag_reserved[PRELOCK_DATA[23:16]] = 1'b1;
+      tag_reserved[8'(prelock_tag)] = 1'b1;
+      tag_reserved[8'(prelock_data >> 16)] = 1'b1;
     end
   end
 
@@ -2242,11 +2252,17 @@ module tb_top #(
         bridge_read.push_back(dut.u_shell.u_shell_host.bridge.data_in_q);
     end
 
+  function automatic string prelock_name(string name, int stop);
+    return prelock_stops > 1 ? $sformatf("%s_%0d", name, stop) : name;
+  endfunction
+
   task automatic prelock_stop();
     int     start;
     int     taken;
     int     edges;
+    int     index;
     int     read_index;
+    logic   error;
     longint began;
     longint stopped;
     longint restart;
@@ -2254,90 +2270,98 @@ module tb_top #(
     wait (air_index[0] >= file_start + prelock_at);
     prelock_first = commands.size();
 
-    // PACKET header the newest upstream word
-    start = 0;
-    began = $time;
-    if (prelock_in_record) begin
-      bit found;
-      found = 1'b0;
-      while (!found && $time - began < 64'd1_000_000_000) begin
-        int size;
-        @(posedge ft_clk);
-        #1;
-        size = u_bridge.upstream.size();
-        if (size == 0) continue;
-        while (start + header_words(u_bridge.upstream[start]) < size)
-          start += header_words(u_bridge.upstream[start]);
-        found = start == size - 1 && u_bridge.upstream[start][31:24] == 8'h01;
-      end
-    end
+    for (int stop = 0; stop < prelock_stops; stop++) begin
+      if (prelock_stops > 1) write_register(SYS_SCRATCH, PRELOCK_SCRATCH, error);
 
-    // Command word, then the stop
-    taken = u_bridge.taken;
-    began = $time;
-    issue_held(SYS_SCRATCH, PRELOCK_TAG, prelock_index);
-    while (u_bridge.taken == taken && $time - began < 64'd2_000_000) #1_000;
-    @(negedge ft_clk);
-    repeat (prelock_stop_edges) @(negedge ft_clk);
-    ft_stopped = 1'b1;
-    stopped = $time;
-    edges = u_bridge.taken == taken + 1 ? int'((stopped - u_bridge.taken_at) / 10_000) : -1;
-    check("prelock_command_read", u_bridge.taken == taken + 1 && edges == prelock_stop_edges,
-          $sformatf("%0d of 1 word read in %0d ns, ft_clk stopped %0d rising edges after the read, want %0d",
-                    u_bridge.taken - taken, (u_bridge.taken_at - began) / 1000, edges, prelock_stop_edges));
-
-    // Record in progress at the stop, and its place among the host
-    // crossing's records
-    if (prelock_in_record) begin
-      int size;
-      int position;
-      int records;
-      size = u_bridge.upstream.size();
-      position = 0;
-      records = 0;
-      while (position < size && prelock_record < 0) begin
-        if (position + header_words(u_bridge.upstream[position]) > size) begin
-          prelock_record = records;
-          prelock_words = u_bridge.upstream[position:$];
-        end else begin
-          if (u_bridge.upstream[position][31:24] != 8'hF0) records++;
-          position += header_words(u_bridge.upstream[position]);
+      // PACKET header the newest upstream word
+      start = 0;
+      began = $time;
+      if (prelock_in_record) begin
+        bit found;
+        found = 1'b0;
+        while (!found && $time - began < 64'd1_000_000_000) begin
+          int size;
+          @(posedge ft_clk);
+          #1;
+          size = u_bridge.upstream.size();
+          if (size == 0) continue;
+          while (start + header_words(u_bridge.upstream[start]) < size)
+            start += header_words(u_bridge.upstream[start]);
+          found = start == size - 1 && u_bridge.upstream[start][31:24] == 8'h01;
         end
       end
-      check("prelock_record_in_progress", prelock_record >= 0 && prelock_words[0][31:24] == 8'h01,
-            prelock_record < 0 ? "no record in progress at the stop"
-            : $sformatf("%0d of the %0d words of record %08x taken at the stop, upstream word %0d",
-                        prelock_words.size(), prelock_words[0][15:0], prelock_words[0], position));
-    end
 
-    watch_host_reset();
-    if (prelock_data_waiting) begin
-      #(longint'(prelock_stop_us) * 500_000);
-      u_bridge.send(PRELOCK_DATA);
-      #(longint'(prelock_stop_us) * 500_000);
-    end else #(longint'(prelock_stop_us) * 1_000_000);
-    ft_stopped = 1'b0;
-    restart = $time;
-    if (prelock_data_waiting)
-      check("prelock_data_waiting", u_bridge.taken == taken + 1 && u_bridge.downstream.size() == 1,
-            $sformatf("%0d words read since the command word, %0d waiting in the chip when ft_clk returned",
-                      u_bridge.taken - taken - 1, u_bridge.downstream.size()));
-    else begin
-      #(longint'(prelock_return_us) * 1_000_000);
-      u_bridge.send(PRELOCK_DATA);
-    end
+      // Command word, then the stop
+      taken = u_bridge.taken;
+      began = $time;
+      issue_held(SYS_SCRATCH, 8'(prelock_tag), index);
+      prelock_indices.push_back(index);
+      while (u_bridge.taken == taken && $time - began < 64'd2_000_000) #1_000;
+      @(negedge ft_clk);
+      repeat (prelock_stop_edges + stop) @(negedge ft_clk);
+      ft_stopped = 1'b1;
+      stopped = $time;
+      edges = u_bridge.taken == taken + 1 ? int'((stopped - u_bridge.taken_at) / 10_000) : -1;
+      check(prelock_name("prelock_command_read", stop),
+            u_bridge.taken == taken + 1 && edges == prelock_stop_edges + stop,
+            $sformatf("%0d of 1 word read in %0d ns, ft_clk stopped %0d rising edges after the read, want %0d",
+                      u_bridge.taken - taken, (u_bridge.taken_at - began) / 1000, edges,
+                      prelock_stop_edges + stop));
 
-    settle(prelock_index, 20);
-    check("prelock_host_reset", split_rise > restart && split_fall > split_rise,
-          $sformatf("ft_clk stopped %0d us, clk_host reset from %s to %s after the return", prelock_stop_us,
-                    ns_after(split_rise, restart), ns_after(split_fall, restart)));
-    issue(2'b01, SYS_SCRATCH, 0, read_index);
-    settle(read_index, 20);
-    check("prelock_scratch", commands[read_index].done && !commands[read_index].error
-          && commands[read_index].data == PRELOCK_DATA,
-          $sformatf("SCRATCH read tag %02x: %08x done %0d error %0d, want %08x", commands[read_index].tag,
-                    commands[read_index].data, commands[read_index].done, commands[read_index].error,
-                    PRELOCK_DATA));
+      // Record in progress at the stop, and its place among the host
+      // crossing's records
+      if (prelock_in_record && stop == 0) begin
+        int size;
+        int position;
+        int records;
+        size = u_bridge.upstream.size();
+        position = 0;
+        records = 0;
+        while (position < size && prelock_record < 0) begin
+          if (position + header_words(u_bridge.upstream[position]) > size) begin
+            prelock_record = records;
+            prelock_words = u_bridge.upstream[position:$];
+          end else begin
+            if (u_bridge.upstream[position][31:24] != 8'hF0) records++;
+            position += header_words(u_bridge.upstream[position]);
+          end
+        end
+        check("prelock_record_in_progress", prelock_record >= 0 && prelock_words[0][31:24] == 8'h01,
+              prelock_record < 0 ? "no record in progress at the stop"
+              : $sformatf("%0d of the %0d words of record %08x taken at the stop, upstream word %0d",
+                          prelock_words.size(), prelock_words[0][15:0], prelock_words[0], position));
+      end
+
+      watch_host_reset();
+      if (prelock_data_waiting) begin
+        #(longint'(prelock_stop_us) * 500_000);
+        u_bridge.send(32'(prelock_data));
+        #(longint'(prelock_stop_us) * 500_000);
+      end else #(longint'(prelock_stop_us) * 1_000_000);
+      ft_stopped = 1'b0;
+      restart = $time;
+      if (prelock_data_waiting)
+        check(prelock_name("prelock_data_waiting", stop),
+              u_bridge.taken == taken + 1 && u_bridge.downstream.size() == 1,
+              $sformatf("%0d words read since the command word, %0d waiting in the chip when ft_clk returned",
+                        u_bridge.taken - taken - 1, u_bridge.downstream.size()));
+      else begin
+        #(longint'(prelock_return_us) * 1_000_000);
+        u_bridge.send(32'(prelock_data));
+      end
+
+      settle(index, 20);
+      check(prelock_name("prelock_host_reset", stop), split_rise > restart && split_fall > split_rise,
+            $sformatf("ft_clk stopped %0d us, clk_host reset from %s to %s after the return", prelock_stop_us,
+                      ns_after(split_rise, restart), ns_after(split_fall, restart)));
+      issue(2'b01, SYS_SCRATCH, 0, read_index);
+      settle(read_index, 20);
+      check(prelock_name("prelock_scratch", stop), commands[read_index].done && !commands[read_index].error
+            && commands[read_index].data == 32'(prelock_data),
+            $sformatf("SCRATCH read tag %02x: %08x done %0d error %0d, want %08x", commands[read_index].tag,
+                      commands[read_index].data, commands[read_index].done, commands[read_index].error,
+                      prelock_data));
+    end
     prelock_last = commands.size() - 1;
   endtask
 
@@ -2382,14 +2406,17 @@ module tb_top #(
             $sformatf("record %s, in progress at the stop, received whole %0d times", prefix, count));
     end
 
-    check("prelock_write_response", prelock_index >= 0 && commands[prelock_index].done
-          && !commands[prelock_index].error && tag_responses[PRELOCK_TAG] == 1,
-          $sformatf("%0d REG_RESPONSE records with tag %02x, %0d with the error flag, one without wanted",
-                    tag_responses[PRELOCK_TAG], PRELOCK_TAG, tag_errors[PRELOCK_TAG]));
-    data_tag = PRELOCK_DATA[23:16];
+    unanswered = 0;
+    foreach (prelock_indices[k])
+      if (!commands[prelock_indices[k]].done || commands[prelock_indices[k]].error) unanswered++;
+    check("prelock_write_response", prelock_indices.size() == prelock_stops && unanswered == 0
+          && tag_responses[8'(prelock_tag)] == prelock_stops,
+          $sformatf("%0d REG_RESPONSE records with tag %02x, %0d with the error flag, %0d without wanted",
+                    tag_responses[8'(prelock_tag)], 8'(prelock_tag), tag_errors[8'(prelock_tag)], prelock_stops));
+    data_tag = 8'(prelock_data >> 16);
     check("prelock_data_not_command", tag_responses[data_tag] == 0,
           $sformatf("%0d REG_RESPONSE records with tag %02x, which only the data word %08x carries",
-                    tag_responses[data_tag], data_tag, PRELOCK_DATA));
+                    tag_responses[data_tag], data_tag, prelock_data));
 
     unanswered = 0;
     missing = "none";

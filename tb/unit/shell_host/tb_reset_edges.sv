@@ -89,6 +89,7 @@ module tb_reset_edges;
   logic       rst_rxb;
   logic       rst_sdram;
   logic       rst_host;
+  logic       host_strobe_hold = 1'b0;
   logic [3:0] domain_reset_request;
   logic       core_alive;
   logic       sdram_alive;

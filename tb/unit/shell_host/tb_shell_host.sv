@@ -139,6 +139,7 @@ module tb_shell_host;
   logic rst_core  = 1;
   logic rst_sdram = 1;
   logic rst_host  = 1;
+  logic host_strobe_hold = 1'b0;
   logic rst_ctrl  = 1;
 
   // released just after an edge of the domain's own clock

@@ -14,6 +14,7 @@ module shell_host
   input  logic        rst_sdram,
   input  logic        clk_host,
   input  logic        rst_host,
+  input  logic        host_strobe_hold,
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
   output logic        rst_ctrl_regs,
@@ -179,7 +180,7 @@ module shell_host
   endtask
 
   logic unused;
-  assign unused = ^{rst_core, rst_sdram, clk_host, rst_host, core_alive, sdram_alive, ts_now,
+  assign unused = ^{rst_core, rst_sdram, clk_host, rst_host, host_strobe_hold, core_alive, sdram_alive, ts_now,
                     pkt_desc, pkt_desc_valid, pay_word, pay_valid, core_rec, core_rec_valid,
                     build_code, ft_txe_n, ft_rxf_n};
 
