@@ -27,6 +27,7 @@ were made in scratch copies outside the repository.
 | tb/top host_split_write (split_*, response_stray) | host bridge of 89c22e2 | export 7 of 144 failed, full 12 of 145 (five from the lost word of K29): SYS ID read with tag 0x77, SCRATCH not written, both split writes unanswered |
 | tb/unit/shell_host read-phase resets and split-write scene | host bridge of 89c22e2 | 7 of 145 failed: 6 of 18 cases broken at each reset length, tag 0x77 answered, SCRATCH not written |
 | tb/unit/shell_rf startup.deskew_idle, reset_core.deskew_idle; tb/top deskew_idle_*, core_reset_deskew_idle_* | deskew.sv with the measurement flag reset to 1 (line 309), in a worktree of cf83079 | shell_rf 2 of 122 failed (STATUS A 00000005, ERRORS saturated in every lane); tb/top full adv_primary and gap 5 failed each, reset_core and resets 10 each, export adv_primary 5 and reset_core 10. The same fault passes shell_rf of 2eb2c17 (120/0) |
+| tb/top host_stop_phases and the bridge model's read-strobe rules | clock_gen, shell and host_bridge of c7c73e4, testbench of abcb8af, in a worktree | full build 4 of 185 failed: bridge_protocol (2 violations, first ft_rd_n low after an edge with ft_oe_n high), response_stray and prelock_data_not_command (3 responses with tag 0x77), prelock_downstream_words (233 words read, 230 given) |
 
 ```
 pinplan: adc_a_data[0]: W1 is PIO B, not the true side of a pair
