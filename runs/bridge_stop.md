@@ -31,8 +31,8 @@ stop and the data word 0x40770000 reaching the chip 5 us into the 10 us stop.
 | host_stop_phases, export     | not run                            | 185 passed, 0 failed |
 | host_prelock_write, full     | 168 passed, 5 failed               | 173 passed, 0 failed |
 | host_prelock_record, full    | 168 passed, 8 failed               | 174 passed, 0 failed with the reference of e7944e2 |
-| host_split_write, both       | 148 passed, 0 failed (before the data word was moved) | 149 passed, 0 failed |
-| host_clock_stop, both        | 372 passed, 0 failed               | 372 passed, 0 failed |
+| host_split_write, both       | full build passed in the CI list   | 149 passed, 0 failed |
+| host_clock_stop, both        | full build passed in the CI list   | 372 passed, 0 failed |
 
 ```
 MISMATCH check bridge_protocol: 2 violations, first 620637216 ps: ft_rd_n low after an edge with ft_oe_n high
