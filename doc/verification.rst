@@ -325,6 +325,11 @@ The demodulator cases are listed in the following table.
    * - Noise only gives no packet
      - Alternation and offset
      - tb/unit/demod noise scene
+   * - Empty PDUs of four valid table addresses whose bits 24 to 28
+       alternate, at 88 phases of the symbol and 40 dB on every data
+       channel, each received once with a good CRC
+     - Alternation and offset
+     - tb/unit/demod address_phases scene
    * - One bit error on the advertising address, none on a table address
      - Sync words
      - tb/unit/demod address_error scene;

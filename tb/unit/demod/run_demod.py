@@ -23,6 +23,7 @@ SOURCES = ["rtl/pkg/hb_pkg.sv", "rtl/pkg/hb_regs_pkg.sv", "rtl/front/addr_table.
            "rtl/front/demod.sv", "tb/unit/demod/tb_demod.sv"]
 NOISE_SIGMA = 200.0
 DEMOD_BASE = 0x1100
+SAMPLES_PER_FRAME = 44
 
 
 # ----------------------------------------------------------------------------
@@ -40,6 +41,7 @@ class Burst:
     scale_from: int = -1         # copy of another burst, attenuated
     attenuation_db: float = 0.0
     corrupt: bool = False
+    sample_phase: int = -1       # start within the frame in ADC samples, random if negative
 
 
 @dataclass
@@ -80,9 +82,14 @@ def render(scene):
             if burst.corrupt:
                 bits[-5] ^= 1
             amplitude = scene.noise * math.sqrt(2) * 10 ** (burst.snr_db / 20)
-            wave = amplitude * front.gfsk_baseband(
-                bits, offset_hz=burst.offset_hz, phase0=float(rng.uniform(0, 2 * math.pi)),
-                delay=float(rng.uniform(0, 1)))
+            phase0 = float(rng.uniform(0, 2 * math.pi))
+            delay = float(rng.uniform(0, 1))
+            over = 16
+            if burst.sample_phase >= 0:
+                delay = burst.sample_phase / SAMPLES_PER_FRAME
+                over = SAMPLES_PER_FRAME
+            wave = amplitude * front.gfsk_baseband(bits, offset_hz=burst.offset_hz, phase0=phase0,
+                                                   delay=delay, over=over)
             waves.append(wave)
         end = min(scene.frames, burst.start + len(wave))
         signal[burst.start:end, burst.bin] += wave[:end - burst.start]
@@ -226,6 +233,32 @@ def sent_ok(checks, scene, model_pkts, expect):
                      len(hits) == 1, "bin %d" % burst.bin)
 
 
+def received(checks, scene, rtl_pkts):
+    """Every burst gives one descriptor with a good CRC and its own bytes from the RTL."""
+    lost = {}
+    for index, burst in enumerate(scene.bursts):
+        crc = front.crc24(burst.pdu, burst.crc_init).to_bytes(3, "little")
+        first = TS_BASE + SAMPLES_PER_FRAME * burst.start
+        last = first + SAMPLES_PER_FRAME * 2 * (len(burst.pdu) + 10) * 8
+        heard = [p for p in rtl_pkts if p.bin == burst.bin and first <= p.ts <= last]
+        good = [p for p in heard if p.aa == burst.aa and p.table_hit and p.crc_ok
+                and p.pdu == burst.pdu + crc]
+        phase = (burst.start & 1) * SAMPLES_PER_FRAME + burst.sample_phase
+        if len(good) != 1 or len(heard) != 1:
+            lost.setdefault(burst.aa, []).append(phase)
+        checks.check("%s: burst %d received" % (scene.name, index),
+                     len(good) == 1 and len(heard) == 1,
+                     "aa %08x channel %d phase %d: %s" % (
+                         burst.aa, front.bin_to_channel(burst.bin), phase,
+                         " ".join("crc_ok %d length %d ts +%d %s" % (
+                             p.crc_ok, p.length, p.ts - first, p.pdu.hex()) for p in heard)
+                         or "no descriptor"))
+    for aa in sorted({burst.aa for burst in scene.bursts}):
+        sent = sum(1 for burst in scene.bursts if burst.aa == aa)
+        print("%s: %08x lost %d of %d, phases %s" % (
+            scene.name, aa, len(lost.get(aa, [])), sent, sorted(lost.get(aa, []))))
+
+
 # ----------------------------------------------------------------------------
 # Scene list
 # ----------------------------------------------------------------------------
@@ -303,7 +336,39 @@ def scenes(bad=False):
         bursts[1].aa ^= 1 << 16
     out.append((Scene("address_error", frames=600, bursts=bursts, seed=16,
                       table=[(data_aa, 9, data_crc_init)]), []))
+
+    # empty PDUs of four table addresses at every phase of the symbol
+    out.append((address_phases(rng), []))
     return out
+
+
+# Connection addresses that meet the rules of Core Specification Vol 6 Part B
+# 2.1.2, with bits 24 to 28 alternating after a stretch of mostly equal bits
+PHASE_ADDRESSES = (0xB5F9CF4B, 0xB5F9BDE5, 0xB5F95BC8, 0xB5F9CB91)
+PHASE_COPIES = 3
+PHASE_SLOT_FRAMES = 200
+PHASE_STAGGER_FRAMES = 5
+DATA_CHANNELS = 37
+
+
+def address_phases(rng):
+    table = [(aa, 40 + k, int(rng.integers(0, 1 << 24))) for k, aa in enumerate(PHASE_ADDRESSES)]
+    phases = 2 * SAMPLES_PER_FRAME
+    bursts = []
+    for number in range(PHASE_COPIES * len(table) * phases):
+        aa, _, crc_init = table[number // phases % len(table)]
+        phase = number % phases
+        channel = number % DATA_CHANNELS
+        slot = number // DATA_CHANNELS
+        start = 40 + slot * PHASE_SLOT_FRAMES + channel * PHASE_STAGGER_FRAMES
+
+        # phases 44 to 87 start on an odd frame, the demodulator's other phase
+        start += (start ^ phase // SAMPLES_PER_FRAME) & 1
+        bursts.append(Burst(bin=front.channel_to_bin(channel), start=start, aa=aa,
+                            pdu=bytes([0x01, 0x00]), crc_init=crc_init, snr_db=40,
+                            sample_phase=phase % SAMPLES_PER_FRAME))
+    frames = max(b.start for b in bursts) + PHASE_SLOT_FRAMES
+    return Scene("address_phases", frames=frames, bursts=bursts, seed=17, noise=20.0, table=table)
 
 
 def main():
@@ -360,6 +425,8 @@ def main():
             checks.check("table_and_flush: unknown address ignored",
                          all(p.bin != 23 for p in rtl_pkts) and all(p.bin != 12 for p in rtl_pkts),
                          "bins %s" % [p.bin for p in rtl_pkts])
+        if scene.name == "address_phases":
+            received(checks, scene, rtl_pkts)
         if scene.name == "address_error":
             burst = scene.bursts[0]
             crc = front.crc24(burst.pdu, burst.crc_init).to_bytes(3, "little")
