@@ -752,10 +752,13 @@ A case file can add the items of the following table to the record compare.
                          SINGLES equal the packets heard by both and by one receiver
    followed_after_gap    Least number of PACKET records after the first GAP_END that carry
                          the slot of their connection's CONN_CREATE, in both streams
+   pdus_whole            Every connection PDU of the scenario gives one PACKET record with a
+                         good CRC and the sent bytes, seen by each receiver that hears it,
+                         and one descriptor with a good CRC from each such receiver
    planned               False to compare with the reference of the units built today
                          instead of the complete design (no case sets it)
    testbench             Plusargs of the testbench (timing, gaps, resets, stalls, lanes,
-                         host bursts, bridge clock stop)
+                         host bursts, bridge clock stop, descriptor file)
    ====================  ==================================================================
 
 The checks of expect_combined take the packets from the scenario, not from
@@ -765,6 +768,18 @@ packet on its channel, with its access address and length, whose sync lies
 nearest, within 100 us. The counters are read by the testbench after the
 drain. An advertiser of the scenario can reach receiver B ``b_skew`` samples
 later than the case's B delay, and a list of values is taken burst by burst.
+
+The checks of pdus_whole also take the packets from the scenario, because
+the reference demodulates as the RTL does, fault for fault. A PACKET record
+or a descriptor is counted for the packet on its channel, with its access
+address, whose sync lies nearest, within 100 us, so a copy with a wrong
+length is counted too. The descriptors are those that the testbench writes
+to descriptors.txt, one line per demodulator descriptor, when the case sets
+``descriptors``. They show a copy that the combiner discards, which the
+records do not. A connection's event can hold a fixed exchange
+(``exchanges`` in the scenario, by event counter), a count of PDUs sent by
+central and peripheral in turn with a spacing that may hold a fraction of a
+sample.
 
 tb/top/known_misses.txt lists the cases that fail for a unit or rule not yet
 in the RTL, or for a stated limit of the testbench or its reference, each
@@ -927,6 +942,12 @@ table.
        anchors the first event
      - Event timing
      - tb/top case first_window (in CI on the full build)
+   * - Empty PDUs of four connections whose access addresses alternate in
+       bits 24 to 28, 12 to an event at 12 phases of the bin-sample grid
+       and about 45 dB: each recorded whole with a good CRC, and each
+       receiver's descriptor good
+     - Alternation and offset
+     - tb/top case address_phases (full build, in neither list)
    * - Undecided slot of a CSA #1 link: decided by a remapped CSA #1
        channel, and not by a channel that both algorithms give
      - Channel selection

@@ -412,9 +412,10 @@ class Connection:
         elif opcode == link.LL_TERMINATE_IND:
             self.stopped_after_event = True
 
-    def _send(self, air, device, peer, other, start, channel, event):
+    def _send(self, air, device, peer, other, start, channel, event, md=None):
         pdu = peer.next_pdu(self.ccm)
-        md = 1 if peer.more() else 0
+        if md is None:
+            md = 1 if peer.more() else 0
         header = link.data_header(pdu["llid"], peer.nesn, peer.sn, md, len(pdu["body"]))
         meta = {"link": self.index, "dir": peer.direction, "event": event,
                 "retransmit": pdu["retransmit"], "encrypted": pdu["counter"] is not None}
@@ -434,6 +435,21 @@ class Connection:
             receiver.nesn ^= 1
             self._deliver(receiver, pdu)
         return True
+
+    def _exchange(self, air, channel, reply_channel, counter, t, plan):
+        """A fixed count of PDUs, central and peripheral in turn, with MD set
+        up to the last pair. The spacing may hold a fraction of a sample, so
+        that successive packets meet the bin-sample grid at other phases."""
+        count = plan["pdus"]
+        spacing = plan.get("ifs_us", T_IFS / US) * US
+        sides = [(self.central, self.central_peer, self.peripheral_peer, channel),
+                 (self.peripheral, self.peripheral_peer, self.central_peer, reply_channel)]
+        for k in range(count):
+            device, peer, other, side_channel = sides[k % 2]
+            end, pdu, _ = self._send(air, device, peer, other, t, side_channel, counter,
+                                     md=int(k < count - 2))
+            self._receive(other, peer, pdu)
+            t = end + spacing
 
     def plan_event(self, air):
         """Transmissions of one event, or None when the link is finished."""
@@ -469,23 +485,27 @@ class Connection:
         else:
             t = start
             self.stopped_after_event = False
-            for _ in range(MAX_PAIRS):
-                end, pdu, md_c = self._send(air, self.central, self.central_peer,
-                                            self.peripheral_peer, t, channel, counter)
-                if not self._receive(self.peripheral_peer, self.central_peer, pdu):
-                    break
-                t = end + T_IFS
-                end, pdu, md_p = self._send(air, self.peripheral, self.peripheral_peer,
-                                            self.central_peer, t, reply_channel, counter)
-                if not self._receive(self.central_peer, self.peripheral_peer, pdu):
-                    break
-                t = end + T_IFS
-                if not (md_c or md_p or self.central_peer.more() or self.peripheral_peer.more()):
-                    break
-                fragment = max(MAX_FRAGMENT, int(self.spec.get("fragment", MAX_FRAGMENT)))
-                longest = airtime_samples(fragment + 4) * 2 + 2 * T_IFS
-                if t + longest > budget or not air.free(channel, t, t + longest):
-                    break
+            exchange = self.spec.get("exchanges", {}).get(str(counter))
+            if exchange:
+                self._exchange(air, channel, reply_channel, counter, t, exchange)
+            else:
+                for _ in range(MAX_PAIRS):
+                    end, pdu, md_c = self._send(air, self.central, self.central_peer,
+                                                self.peripheral_peer, t, channel, counter)
+                    if not self._receive(self.peripheral_peer, self.central_peer, pdu):
+                        break
+                    t = end + T_IFS
+                    end, pdu, md_p = self._send(air, self.peripheral, self.peripheral_peer,
+                                                self.central_peer, t, reply_channel, counter)
+                    if not self._receive(self.central_peer, self.peripheral_peer, pdu):
+                        break
+                    t = end + T_IFS
+                    if not (md_c or md_p or self.central_peer.more() or self.peripheral_peer.more()):
+                        break
+                    fragment = max(MAX_FRAGMENT, int(self.spec.get("fragment", MAX_FRAGMENT)))
+                    longest = airtime_samples(fragment + 4) * 2 + 2 * T_IFS
+                    if t + longest > budget or not air.free(channel, t, t + longest):
+                        break
             if self.stopped_after_event:
                 self.stopped = True
         self.anchor += self.interval * UNIT_SAMPLES * (1 + self.ppm * 1e-6)

@@ -340,6 +340,100 @@ def combined_checks(out, stream, testbench):
 
 
 # ----------------------------------------------------------------------------
+# Whole PDUs
+#   Each connection PDU of the scenario gives one PACKET record with a good
+#   CRC and its own bytes, seen by every receiver that hears it, and each of
+#   those receivers one descriptor with a good CRC and the sent length. The
+#   reference shares the demodulator with the RTL bit for bit, so these
+#   checks take the scenario as the truth.
+# ----------------------------------------------------------------------------
+CRC_GOOD = 1 << 16
+DIRECTIONS = {1: "central", 2: "peripheral"}
+
+
+def read_descriptors(path):
+    """Receiver, timestamp, channel, access address, length and CRC flag of
+    every demodulator descriptor that the testbench wrote."""
+    descriptors = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 6:
+                descriptors.append((fields[0], int(fields[1]), int(fields[2]), int(fields[3], 16),
+                                    int(fields[4]), int(fields[5])))
+    return descriptors
+
+
+def pdu_checks(out, stream, testbench):
+    with open(os.path.join(out, "scenario.json")) as handle:
+        scene = json.load(handle)
+    ts0 = testbench["ts0"]
+    if ts0.get("TS0_A", -1) < 0 or ts0.get("TS0_B", -1) < 0 or testbench["segments"]:
+        return [(False, "pdu_whole", "the timestamp offsets are not constant over the file")]
+    sent = [t for t in scene["transmissions"] if t["aa"] != ADV_AA]
+    if not sent:
+        return [(False, "pdu_whole", "no connection PDU in the scenario")]
+
+    def owner(ts, offset, chan, aa):
+        near = [(abs(ts - offset - t["start"] - SYNC_SAMPLES), t["id"]) for t in sent
+                if t["channel"] == chan and t["aa"] == aa]
+        return min(near)[1] if near and min(near)[0] <= RECORD_SPAN else None
+
+    records = {t["id"]: [] for t in sent}
+    for record in compare.read_records(stream)[0]:
+        if record.kind == 0x01 and len(record.words) >= 7:
+            found = owner(record.ts, ts0["TS0_A"], record.words[3] & 0x3F, record.words[5])
+            if found is not None:
+                records[found].append(record)
+
+    copies = {t["id"]: {"A": [], "B": []} for t in sent}
+    unread = None
+    try:
+        descriptors = read_descriptors(os.path.join(out, "descriptors.txt"))
+    except (OSError, ValueError) as error:
+        descriptors = []
+        unread = f"descriptors not read ({error}), the case needs the testbench setting descriptors"
+    for rx, ts, chan, aa, length, crc_ok in descriptors:
+        found = owner(ts, ts0["TS0_" + rx], chan, aa)
+        if found is not None:
+            copies[found][rx].append((ts, length, crc_ok))
+
+    use_b = scene.get("receiver_b", True)
+    checks = []
+    for t in sent:
+        pdu = bytes.fromhex(t["pdu"])
+        hearing = ("A" if t["snr_a"] is not None else "") + ("B" if use_b and t["snr_b"] is not None else "")
+        where = (f"transmission {t['id']} (link {t['link']} {DIRECTIONS.get(t['dir'], 'unknown')}, "
+                 f"channel {t['channel']}, file sample {t['start']}, phase {t['start'] % 44})")
+
+        texts = []
+        whole = len(records[t["id"]]) == 1
+        for record in records[t["id"]]:
+            body = b"".join(word.to_bytes(4, "little") for word in record.words[6:])
+            seen = ("A" if record.words[3] >> 6 & 1 else "") + ("B" if record.words[3] >> 7 & 1 else "")
+            good = bool(record.words[0] & CRC_GOOD)
+            whole = whole and good and body[:len(pdu)] == pdu and seen == hearing
+            texts.append(f"{'good' if good else 'bad'} CRC, seen {seen or '-'}, "
+                         f"ts +{record.ts - ts0['TS0_A'] - t['start']}, {body[:body[1] + 5].hex()}")
+        checks.append((whole, "pdu_whole",
+                       f"{where}: {len(records[t['id']])} PACKET records ({'; '.join(texts) or 'none'}), "
+                       f"one with a good CRC and the sent bytes {pdu.hex()}, seen {hearing}, wanted"))
+
+        for rx in hearing:
+            if unread:
+                checks.append((False, f"pdu_copy_{rx}", f"{where}: {unread}"))
+                continue
+            got = copies[t["id"]][rx]
+            ok = len(got) == 1 and got[0][2] == 1 and got[0][1] == pdu[1]
+            texts = [f"length {length}, CRC {'good' if crc_ok else 'bad'}, "
+                     f"ts +{ts - ts0['TS0_' + rx] - t['start']}" for ts, length, crc_ok in got]
+            checks.append((ok, f"pdu_copy_{rx}",
+                           f"{where}: {len(got)} descriptors ({'; '.join(texts) or 'none'}), "
+                           f"one with a good CRC and length {pdu[1]} wanted"))
+    return checks
+
+
+# ----------------------------------------------------------------------------
 # Whole records
 #   The host finds each record from the length in the one before it,
 #   starting at the first word it received. The raw upstream words must
@@ -597,6 +691,8 @@ def compare_case(out, build, name, case, notes, addresses, began):
         checks += follow_check(out, build, case[f"follow_{build}"])
     if case.get("expect_combined"):
         checks += combined_checks(out, stream, compare.read_testbench(os.path.join(out, "tb_result.txt")))
+    if case.get("pdus_whole"):
+        checks += pdu_checks(out, stream, compare.read_testbench(os.path.join(out, "tb_result.txt")))
     checks += whole_record_checks(os.path.join(out, "upstream.txt"))
     with open(report, "w") as handle:
         passed, failures = compare.compare(expected, stream, os.path.join(out, "tb_result.txt"),

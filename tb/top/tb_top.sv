@@ -215,6 +215,7 @@ module tb_top #(
   int     prelock_stop_us;
   int     prelock_data_waiting;
   int     prelock_return_us;
+  int     descriptors;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -262,6 +263,7 @@ module tb_top #(
     if (!$value$plusargs("prelock_stop_us=%d", prelock_stop_us)) prelock_stop_us = 10;
     if (!$value$plusargs("prelock_data_waiting=%d", prelock_data_waiting)) prelock_data_waiting = 0;
     if (!$value$plusargs("prelock_return_us=%d", prelock_return_us)) prelock_return_us = 3;
+    if (!$value$plusargs("descriptors=%d", descriptors)) descriptors = 0;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
@@ -289,6 +291,7 @@ module tb_top #(
   int failures;
   int result_file;
   int stream_file;
+  int descriptor_file = 0;
 
   function automatic void check(string name, bit ok, string detail = "");
     if (ok) passes++;
@@ -739,6 +742,20 @@ module tb_top #(
                  "follower descriptor during its slot sweep");
     unit_reset_seen = {dut.u_core.rst_unit_follower, dut.u_core.rst_unit_demod_b, dut.u_core.rst_unit_demod_a,
                        dut.u_core.rst_unit_chan_b, dut.u_core.rst_unit_chan_a};
+  end
+
+  // ==========================================================================
+  // Demodulator descriptors
+  // ==========================================================================
+  // Each receiver's descriptors before the combiner, so that a case can check
+  // the copy that the combiner does not keep
+  always @(posedge dut.clk_core) begin
+    if (descriptor_file != 0 && dut.u_core.desc_a_valid)
+      $fdisplay(descriptor_file, "A %0d %0d %h %0d %0d", dut.u_core.desc_a.ts, dut.u_core.desc_a.chan,
+                dut.u_core.desc_a.aa, dut.u_core.desc_a.length, dut.u_core.desc_a.crc_ok);
+    if (descriptor_file != 0 && dut.u_core.desc_b_valid)
+      $fdisplay(descriptor_file, "B %0d %0d %h %0d %0d", dut.u_core.desc_b.ts, dut.u_core.desc_b.chan,
+                dut.u_core.desc_b.aa, dut.u_core.desc_b.length, dut.u_core.desc_b.crc_ok);
   end
 
   // The write pointer must still be zero after every edge taken in reset
@@ -2484,6 +2501,7 @@ module tb_top #(
     #1;
     result_file = $fopen({case_dir, "/tb_result.txt"}, "w");
     stream_file = $fopen({case_dir, "/stream.txt"}, "w");
+    if (descriptors) descriptor_file = $fopen({case_dir, "/descriptors.txt"}, "w");
     if (samples > 0) begin
       load_samples(0);
       load_samples(1);
@@ -2876,6 +2894,7 @@ module tb_top #(
     note("END");
     $fclose(result_file);
     $fclose(stream_file);
+    if (descriptor_file != 0) $fclose(descriptor_file);
     $finish;
   endtask
 
