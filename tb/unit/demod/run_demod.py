@@ -367,7 +367,10 @@ def address_phases(rng):
         bursts.append(Burst(bin=front.channel_to_bin(channel), start=start, aa=aa,
                             pdu=bytes([0x01, 0x00]), crc_init=crc_init, snr_db=40,
                             sample_phase=phase % SAMPLES_PER_FRAME))
-    frames = max(b.start for b in bursts) + PHASE_SLOT_FRAMES
+
+    # room for the longest packet after the last burst, so that a wrong length
+    # still ends in a descriptor
+    frames = max(b.start for b in bursts) + 2 * 8 * (255 + 10)
     return Scene("address_phases", frames=frames, bursts=bursts, seed=17, noise=20.0, table=table)
 
 
