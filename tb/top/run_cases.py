@@ -404,7 +404,8 @@ def pdu_checks(out, stream, testbench):
         pdu = bytes.fromhex(t["pdu"])
         hearing = ("A" if t["snr_a"] is not None else "") + ("B" if use_b and t["snr_b"] is not None else "")
         where = (f"transmission {t['id']} (link {t['link']} {DIRECTIONS.get(t['dir'], 'unknown')}, "
-                 f"channel {t['channel']}, file sample {t['start']}, phase {t['start'] % 44})")
+                 f"channel {t['channel']}, file sample {t['start']}, "
+                 f"grid phase {(t['start'] + ts0['TS0_A']) % 44})")
 
         texts = []
         whole = len(records[t["id"]]) == 1
