@@ -81,17 +81,36 @@ A run of 4 alternations loads the offset estimate from the running mean m on eve
 when the run lies inside the access address (Design Specification, Alternation and offset). In
 these addresses m still carries the mean of the mostly equal bits before bits 24 to 28, so the
 estimate loaded there is biased, and the sync keeps it for the packet. The mend of the model and
-the RTL is made separately, and both cases are expected to pass on it.
+the RTL is made on its own branch.
+
+## On the mended demodulator
+
+Both cases were run again in a scratch tree of commit ad5d695 with rtl/front/demod.sv and
+model/front.py of commit 98cfe27, whose offset mean restarts within each alternation run. The
+top-level simulation was built anew for it. The results on both demodulators are given in the
+following table.
+
+| Case                           | c7c73e4                | 98cfe27               |
+|--------------------------------|------------------------|-----------------------|
+| tb/unit/demod (whole unit)     | 3151 passed, 38 failed | 3241 passed, 0 failed |
+| address_phases bursts lost     | 38 of 1,056            | 0 of 1,056            |
+| tb/top full:address_phases     | 301 passed, 21 failed  | 316 passed, 0 failed  |
+| PDUs not recorded whole        | 6 of 48                | 0 of 48               |
+| Receiver copies bad or missing | 7 of 96                | 0 of 96               |
+| Record mismatches (reference)  | 8                      | 0                     |
+
+The unit passes 90 more checks: the 38 that failed, and two compare checks for each of the 26
+bursts that had no descriptor. The top-level case took 188 s on the mended RTL.
 
 ## Not checked
 
-- Neither case has been run on a mended demodulator.
 - The phases of the top-level case follow ts0, which the testbench start-up sets. With aligned
   lanes (ts0 30,468) the same scenario recorded all 48 PDUs whole and failed only two receiver
   copies on link 2 (B's of a peripheral PDU and A's of the next central one, both length 0 with
   a bad CRC), so the case uses the trained start-up. The 48 PDUs reach 30 of the 44 grid
   phases. The unit case covers all 88 phases of a symbol.
-- The channelizer-sign mismatches can remain after the mend wherever a decision sits close to
-  its threshold, and would then fail the case for a reason of the reference alone.
+- The channelizer-sign mismatches did not appear on the mended RTL, but a later change can
+  bring a decision close to its threshold again and fail the case for a reason of the
+  reference alone.
 - The unit scene renders the bursts straight into the bins, without the channelizer.
 - The case runs on the full build only and is in neither the short nor the full list.
