@@ -218,6 +218,7 @@ module tb_top #(
   int     prelock_stops;
   int     prelock_tag;
   int     prelock_data;
+  int     descriptors;
 
   int     skew_ps [2][12];
   int     tap_centre [2][12];
@@ -268,6 +269,7 @@ module tb_top #(
     if (!$value$plusargs("prelock_stops=%d", prelock_stops)) prelock_stops = 1;
     if (!$value$plusargs("prelock_tag=%h", prelock_tag)) prelock_tag = 'h3C;
     if (!$value$plusargs("prelock_data=%h", prelock_data)) prelock_data = 'h8099_0008;
+    if (!$value$plusargs("descriptors=%d", descriptors)) descriptors = 0;
     void'($urandom(seed));
 
     for (int k = 0; k < 12; k++) begin
@@ -295,6 +297,7 @@ module tb_top #(
   int failures;
   int result_file;
   int stream_file;
+  int descriptor_file = 0;
 
   function automatic void check(string name, bit ok, string detail = "");
     if (ok) passes++;
@@ -745,6 +748,20 @@ module tb_top #(
                  "follower descriptor during its slot sweep");
     unit_reset_seen = {dut.u_core.rst_unit_follower, dut.u_core.rst_unit_demod_b, dut.u_core.rst_unit_demod_a,
                        dut.u_core.rst_unit_chan_b, dut.u_core.rst_unit_chan_a};
+  end
+
+  // ==========================================================================
+  // Demodulator descriptors
+  // ==========================================================================
+  // Each receiver's descriptors before the combiner, so that a case can check
+  // the copy that the combiner does not keep
+  always @(posedge dut.clk_core) begin
+    if (descriptor_file != 0 && dut.u_core.desc_a_valid)
+      $fdisplay(descriptor_file, "A %0d %0d %h %0d %0d", dut.u_core.desc_a.ts, dut.u_core.desc_a.chan,
+                dut.u_core.desc_a.aa, dut.u_core.desc_a.length, dut.u_core.desc_a.crc_ok);
+    if (descriptor_file != 0 && dut.u_core.desc_b_valid)
+      $fdisplay(descriptor_file, "B %0d %0d %h %0d %0d", dut.u_core.desc_b.ts, dut.u_core.desc_b.chan,
+                dut.u_core.desc_b.aa, dut.u_core.desc_b.length, dut.u_core.desc_b.crc_ok);
   end
 
   // The write pointer must still be zero after every edge taken in reset
@@ -2511,6 +2528,7 @@ module tb_top #(
     #1;
     result_file = $fopen({case_dir, "/tb_result.txt"}, "w");
     stream_file = $fopen({case_dir, "/stream.txt"}, "w");
+    if (descriptors) descriptor_file = $fopen({case_dir, "/descriptors.txt"}, "w");
     if (samples > 0) begin
       load_samples(0);
       load_samples(1);
@@ -2903,6 +2921,7 @@ module tb_top #(
     note("END");
     $fclose(result_file);
     $fclose(stream_file);
+    if (descriptor_file != 0) $fclose(descriptor_file);
     $finish;
   endtask
 
