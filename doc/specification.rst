@@ -790,13 +790,19 @@ Alternation and offset
 
 While a phase searches, its difference d = g[n] - g_prev, where g_prev is
 the same phase's previous symbol step, counts as an alternation when ``|d|`` is
-at least 2 x ALT_THRESHOLD and its sign differs from the last one. A run of
-4 alternations (the preamble) loads the offset estimate from a running mean
-m of g[n] + g_prev (m += (g[n] + g_prev - m) / 4) and restarts the count of
-bits since the preamble. Outside a run the estimate tracks the decided bits,
-est += (e - 1800 sign(e)) / 16, until a sync word is matched, and the
-estimate is then held for the packet. The access
-address is matched only within 32 bits after the end of an alternation run.
+at least 2 x ALT_THRESHOLD and its sign differs from the last one. The offset
+estimate comes from a running mean m of g[n] + g_prev that covers one
+alternation run. The second alternation of a run sets m to g[n] + g_prev,
+and every other sample updates it as m += (g[n] + g_prev - m) / 4. Every
+sample of a run of 4 or more alternations (the preamble) loads the estimate
+with m as it stood before that sample and restarts the count of bits since
+the preamble. The first and the last step of a run straddle its edges, where
+a bit next to an equal bit has a wider step than an alternating one, so
+both are left out of the estimate. A run inside the access address reloads
+the estimate in the same way. Outside a run the estimate tracks the decided
+bits, est += (e - 1800 sign(e)) / 16, until a sync word is matched, and the
+estimate is then held for the packet. The access address is matched only
+within 32 bits after the end of an alternation run.
 
 Phase choice
 ------------

@@ -29,6 +29,7 @@ TS_LO_BITS = 20
 CLEAR_FRAMES = 2
 
 ALT_THRESHOLD_DEFAULT = 256       # angle units, 2 pi / 4096 per sample
+RUN_START = 2                     # alternation that restarts the mean
 RUN_LOCK = 4                      # alternations that load the offset estimate
 EYE_LEVEL = 1800                  # nominal |2g - est| of a bit
 EST_SHIFT = 4
@@ -450,14 +451,20 @@ class Demodulator:
         ph["run"] = run
 
         # offset estimate
+        # The first and last step of a run straddle its edges, so the mean
+        # restarts on the second step and the estimate is loaded from the
+        # mean before this step is added.
         error = 2 * g - ph["est"]
-        ph["m"] = ph["m"] + ((g + ph["prevg"] - ph["m"]) >> 2)
         if run >= RUN_LOCK:
             ph["est"] = ph["m"]
             ph["pre"] = 0
         else:
             ph["est"] += (error - (EYE_LEVEL if error >= 0 else -EYE_LEVEL)) >> EST_SHIFT
             ph["pre"] = min(ph["pre"] + 1, 63)
+        if run == RUN_START:
+            ph["m"] = g + ph["prevg"]
+        else:
+            ph["m"] = ph["m"] + ((g + ph["prevg"] - ph["m"]) >> 2)
 
         # eye opening
         magnitude = min(error if error >= 0 else ~error, AMP_MAX)

@@ -44,6 +44,7 @@ module demod
   localparam logic [7:0]  ALIAS_THRESHOLD_RESET = 8'd80;
 
   // offset estimate and eye
+  localparam logic [2:0]         RUN_START = 3'd2;
   localparam logic [2:0]         RUN_LOCK  = 3'd4;
   localparam logic signed [15:0] EYE_LEVEL = 16'sd1800;
   localparam int                 EST_SHIFT = 4;
@@ -422,6 +423,7 @@ module demod
   logic [CTX_W-1:0]   s18_phase;
   logic signed [12:0] s18_g;
   logic               s18_bit;
+  logic signed [13:0] s18_sum;
   logic signed [14:0] s18_mean_step;
   logic signed [15:0] s18_est_step;
   logic signed [12:0] s18_amp_step;
@@ -486,6 +488,7 @@ module demod
     s18_phase      <= s17_rx_bit ? CTX_W'(n18_receive) : CTX_W'(n18_search);
     s18_g          <= s17_g;
     s18_bit        <= decision;
+    s18_sum        <= s17_sum;
     s18_mean_step  <= 15'(s17_sum) - 15'(c17_search.m);
     s18_est_step   <= s17_error - (decision ? EYE_LEVEL : -EYE_LEVEL);
     s18_amp_step   <= $signed({1'b0, eye}) - $signed({1'b0, c17_search.amp});
@@ -520,7 +523,10 @@ module demod
 
   assign c18_search  = search_t'(s18_phase);
   assign c18_receive = receive_t'(s18_phase);
-  assign mean_next   = c18_search.m + 14'(s18_mean_step >>> 2);
+  // A run's first and last steps straddle its edges. The mean restarts on
+  // the second alternation, and the estimate takes the mean before this step.
+  assign mean_next   = c18_search.run == RUN_START ? s18_sum
+                                                   : c18_search.m + 14'(s18_mean_step >>> 2);
   assign end_bits    = {1'b0, c18_receive.length, 3'b000} + 12'd40;
 
   always_comb begin
@@ -528,7 +534,7 @@ module demod
     n19_search.m   = mean_next;
     n19_search.amp = c18_search.amp + 12'(s18_amp_step >>> AMP_SHIFT);
     if (c18_search.run >= RUN_LOCK) begin
-      n19_search.est = 15'(mean_next);
+      n19_search.est = 15'(c18_search.m);
       n19_search.pre = '0;
     end else begin
       n19_search.est = c18_search.est + 15'(s18_est_step >>> EST_SHIFT);
