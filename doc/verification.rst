@@ -325,6 +325,12 @@ The demodulator cases are listed in the following table.
    * - Noise only gives no packet
      - Alternation and offset
      - tb/unit/demod noise scene
+   * - Empty PDUs at 40 dB on every start phase of a symbol, for access
+       addresses whose bits 24 to 28 alternate, 32 random valid addresses and
+       the advertising address
+     - Alternation and offset
+     - model only, tests/test_demod_offset.py (slow but the advertising
+       address)
    * - One bit error on the advertising address, none on a table address
      - Sync words
      - tb/unit/demod address_error scene;
