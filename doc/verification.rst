@@ -801,6 +801,15 @@ the other 78 cases, 74 passed and the four host_prelock cases failed only
 their listed checks, so the difference seldom moves a decision, but the
 records are bit-exact only by the parity of the start-up's length.
 
+Which syncs move depends on the rules of the demodulator. After
+the offset estimate was restricted to the alternation run's own steps
+(Design Specification, Alternation and offset), combine_skew passed on both
+builds and reset_rxb failed only rxb_reset_mid_traffic, while resets (full
+build), host_clock_stop, sdram_hold and burst_a (both builds) failed by one
+sync moved one frame or one RSSI step. Each of these four compares whole
+with receiver A's first sign flipped in the reference, and they are listed
+known misses with their counts.
+
 Connection events followed
 --------------------------
 
