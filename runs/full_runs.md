@@ -804,3 +804,10 @@ syncs near a tie between the two sample phases than the old one. The export case
 list gave the same figures as the full build's. tb/top/known_misses.txt now lists the four
 cases on both builds (resets on the full build only), drops combine_skew, and gives reset_rxb
 one check, rxb_reset_mid_traffic. The CI list recompared with it gives 0 failed.
+
+Of the longer cases of the full list, gap_supervision and l2cap_longest passed on both builds,
+stale_key failed only its 4 listed checks, and link_short failed 2 checks on both builds, one
+RSSI 1 lower (af9d against af9e at ts 5,154,292). full link_short compares whole (210 checks)
+with A's sign flipped, and export link_short, with the same mismatch, was not run so. Both are
+listed. enc_update, link_features and l2cap_pool (both builds) had not finished when these
+lines were written.
