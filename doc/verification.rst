@@ -805,10 +805,11 @@ Which syncs move depends on the rules of the demodulator. After
 the offset estimate was restricted to the alternation run's own steps
 (Design Specification, Alternation and offset), combine_skew passed on both
 builds and reset_rxb failed only rxb_reset_mid_traffic, while resets (full
-build), host_clock_stop, sdram_hold and burst_a (both builds) failed by one
-sync moved one frame or one RSSI step. Each of these four compares whole
-with receiver A's first sign flipped in the reference, and they are listed
-known misses with their counts.
+build), host_clock_stop, sdram_hold, burst_a and link_short (both builds)
+failed by one sync moved one frame or one RSSI step. Each of these five
+compares whole with receiver A's first sign flipped in the reference (export
+link_short was not run so), and they are listed known misses with their
+counts.
 
 Connection events followed
 --------------------------
