@@ -330,6 +330,12 @@ The demodulator cases are listed in the following table.
        channel, each received once with a good CRC
      - Alternation and offset
      - tb/unit/demod address_phases scene
+   * - Empty PDUs at 40 dB on every start phase of a symbol, for access
+       addresses whose bits 24 to 28 alternate, 32 random valid addresses and
+       the advertising address
+     - Alternation and offset
+     - model only, tests/test_demod_offset.py (slow but the advertising
+       address)
    * - One bit error on the advertising address, none on a table address
      - Sync words
      - tb/unit/demod address_error scene;
@@ -814,6 +820,16 @@ packet's B RSSI differs. Of
 the other 78 cases, 74 passed and the four host_prelock cases failed only
 their listed checks, so the difference seldom moves a decision, but the
 records are bit-exact only by the parity of the start-up's length.
+
+Which syncs move depends on the rules of the demodulator. After
+the offset estimate was restricted to the alternation run's own steps
+(Design Specification, Alternation and offset), combine_skew passed on both
+builds and reset_rxb failed only rxb_reset_mid_traffic, while resets (full
+build), host_clock_stop, sdram_hold, burst_a and link_short (both builds)
+failed by one sync moved one frame or one RSSI step. Each of these five
+compares whole with receiver A's first sign flipped in the reference (export
+link_short was not run so), and they are listed known misses with their
+counts.
 
 Connection events followed
 --------------------------
