@@ -49,7 +49,8 @@ SHORT_CASES := full:conn_encrypted export:conn_encrypted full:conn_gap export:co
                full:gap full:gap_fast full:host_stall full:crc_errors full:ts_delays \
                full:reset_rxb full:reset_sdram full:reset_host full:host_clock_stop full:sdram_hold \
                full:trim_traffic full:combine_six full:combine_skew full:burst_a full:burst_ab \
-               full:first_window full:csa1_remap full:host_split_write full:host_stop_phases
+               full:first_window full:csa1_remap full:host_split_write full:host_stop_phases \
+               full:address_phases
 FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree export:sdram_hold \
                export:trim_traffic export:combine_six export:combine_skew export:burst_a \
                export:burst_ab export:first_window export:csa1_remap \
@@ -64,7 +65,7 @@ FULL_CASES  := $(SHORT_CASES) full:csa1_agree full:enc_pause export:csa1_agree e
                export:gap_1ms_minus50 export:gap_1ms_plus50 export:reset_core export:reset_rxb \
                export:reset_sdram export:reset_host export:host_clock_stop export:host_split_write \
                full:host_prelock_record full:host_prelock_write export:host_prelock_record \
-               export:host_prelock_write export:host_stop_phases
+               export:host_prelock_write export:host_stop_phases export:address_phases
 GAP_CASES   := full:gap_50ms_minus50 full:gap_50ms_plus50 full:gap_10ms_minus50 full:gap_10ms_plus50 \
                full:gap_1ms_minus50 full:gap_1ms_plus50 export:gap_50ms_minus50 \
                export:gap_50ms_plus50 export:gap_10ms_minus50 export:gap_10ms_plus50 \
