@@ -816,10 +816,10 @@ reset_rxb keeps one failed check, rxb_reset_mid_traffic, which reads B's
 stream at the edge of rst_rxb, after the stream has stopped in clk_core for
 this clock phase. In link_features only receiver A's first sign differs:
 with A's flipped the records compare whole, with both flipped another
-packet's B RSSI differs. Of
-the other 78 cases, 74 passed and the four host_prelock cases failed only
-their listed checks, so the difference seldom moves a decision, but the
-records are bit-exact only by the parity of the start-up's length.
+packet's B RSSI differs. No
+other case of that run failed on it, so the difference seldom moves a
+decision, but the records are bit-exact only by the parity of the
+start-up's length.
 
 Which syncs move depends on the rules of the demodulator. After
 the offset estimate was restricted to the alternation run's own steps
@@ -1054,7 +1054,8 @@ table.
        upstream word at once. First a reset requested by a SYS RESET write
        sent just ahead of the command word, with the data word sent 20 us
        after the RESET write. Then ft_clk stopped for 10 us after the command
-       word was read, with the data word sent 3 us after the clock returns.
+       word was read, with the data word sent 3 us after the clk_host reset
+       that follows the clock's return ends.
        The RESET write is answered, each split write gets one REG_RESPONSE
        without error and SCRATCH takes its data word, no data word is
        executed as a command, and no response arrives that no host command
@@ -1071,15 +1072,24 @@ table.
        arrives whole, the bridge counts as taken only the upstream words
        that the chip took and reads each downstream word once, the write is
        answered once and SCRATCH takes its data word, no REG_RESPONSE carries
-       the data word's tag, and every command after the stop is answered.
-       Both cases are listed known misses. Until the PLL of clk_host locks
-       again, the bridge runs on two clk_host edges per ft_clk period, and
-       its strobes on the edges between ft_clk edges are not seen by the
-       chip. The first case loses the record's ts_hi word, and in the second
-       the data word is read twice and runs as a command
+       the data word's tag, and every command after the stop is answered
      - Interface Description, Bridge, Host Link and Concurrent Requests
      - tb/top cases host_prelock_record and host_prelock_write (prelock_*,
        whole_records_framing, response_stray), both builds in the full list
+   * - ft_clk stopped for 10 us, 0, 1, 2 and 3 rising edges after the edge
+       at which the chip gives the command word 0x805A0008 (SCRATCH write),
+       with SCRATCH at 0x30303031 before each stop and the data word
+       0x40770000 reaching the chip 5 us into the stop. Each write is
+       answered once, SCRATCH reads 0x40770000 after each stop, no
+       REG_RESPONSE carries tag 0x77, the bridge counts and reads exactly
+       the words that the chip takes and gives, and the chip sees ft_oe_n
+       low at the edges before and after every read strobe and read strobes
+       at least five cycles apart
+     - Interface Description, Bridge and Host Link; Design Specification,
+       Bridge
+     - tb/top case host_stop_phases (prelock_*, bridge_protocol,
+       response_stray), in CI on the full build and in the full list on the
+       export build
    * - Gaps of 1, 10 and 50 ms with the 25 MHz oscillator exactly 50 ppm slow
        and fast against the sample clock, in a connection: GAP_END word 5 by
        its rule, the timestamp error after the gap within word 5, and the
