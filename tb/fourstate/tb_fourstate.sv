@@ -214,6 +214,19 @@ module tb_fourstate;
   fourstate_reset u_reset_core  (.rst (dut.u_shell.rst_core),  .armed (armed_core));
   fourstate_reset u_reset_rxb   (.rst (dut.u_shell.rst_rxb),   .armed (armed_rxb));
 
+  // led[3] is a clk_host flag passed through a clk_ctrl synchronizer and the
+  // LED register, so it is checked from four clk_ctrl ticks after the clk_host
+  // release. The flag's flip-flop is held by the bridge's reset from power-up,
+  // which the simulator applies only at the first clk_host edge, and that
+  // edge comes once the bridge clock's gate opens.
+  wire armed_host_status;
+  reg  host_status_rst = 1'b1;
+
+  always @(negedge dut.u_shell.rst_host)
+    if (host_status_rst) #(4 * OSC_PERIOD) host_status_rst = 1'b0;
+
+  fourstate_reset u_reset_host_status (.rst (host_status_rst), .armed (armed_host_status));
+
   // ==========================================================================
   // Watched outputs
   // ==========================================================================
@@ -245,7 +258,8 @@ module tb_fourstate;
   fourstate_watch #("adc_b_csb",   "ctrl",  1)  w_adc_b_csb   (adc_b_csb,   armed_ctrl);
   fourstate_watch #("adc_b_sdio",  "ctrl",  1)  w_adc_b_sdio  (adc_b_sdio,  armed_ctrl);
   fourstate_watch #("adc_b_reset", "ctrl",  1)  w_adc_b_reset (adc_b_reset, armed_ctrl);
-  fourstate_watch #("led",         "ctrl",  4)  w_led         (led,         armed_ctrl);
+  fourstate_watch #("led",         "ctrl",  3)  w_led         (led[2:0],    armed_ctrl);
+  fourstate_watch #("led[3]",      "host",  1)  w_led_host    (led[3],      armed_host_status);
 
   // ==========================================================================
   // Core handshakes
@@ -347,6 +361,7 @@ module tb_fourstate;
     w_adc_b_sdio.report(u_reset_ctrl.released, pins_passed, pins_failed);   tally;
     w_adc_b_reset.report(u_reset_ctrl.released, pins_passed, pins_failed);  tally;
     w_led.report(u_reset_ctrl.released, pins_passed, pins_failed);          tally;
+    w_led_host.report(u_reset_host_status.released, pins_passed, pins_failed); tally;
 
     w_desc_a_valid.report(u_reset_core.released, pins_passed, pins_failed);       tally;
     w_desc_b_valid.report(u_reset_core.released, pins_passed, pins_failed);       tally;
