@@ -143,6 +143,15 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 - A write command whose data word had not been read when a clk_host reset came is kept, and the
   first word read after the reset completes it. The parser dropped the command word, so the data
   word was executed as a command.
+- clk_host reaches the bridge through a clock gate that closes as soon as the bridge PLL drops
+  LOCK and opens once clk_host is good again, and ft_wr_n and ft_rd_n are held high while it is
+  closed (K29 closed). The bridge ran on the VCO's early edges after ft_clk returned, and read a
+  waiting data word a second time as a command.
+- The demodulator's offset estimate comes from its alternation run alone: the running mean
+  restarts on the run's second alternation and the estimate takes the mean before the current
+  step. A run of alternations inside an access address (0xB5F9CF4B, for example) loaded the
+  estimate from a mean that still held the equal bits before it, and up to 7 of 48 empty PDUs
+  were lost at 45 dB.
 
 | Target | Result | Run |
 |--------|--------|-----|
@@ -174,7 +183,6 @@ gives each fault with its consequence.
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
 | Reset copies (K26) | with the RTL of main the pin harness misses clk_sdram's target on seed 1 (165.13 MHz against 166.5) on rst_sdram and meets it on seed 2, and rst_core into the record crossing limits six of the eight jobs of run 31, every one met by 11 to 15%. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
-| Bridge before the clk_host PLL locks (K29) | host_prelock_record and host_prelock_write fail (8 and 5 checks) and are listed known misses: after ft_clk returns, the bridge runs on the PLL's early edges until its reset, and can lose an upstream word or read a data word twice, the second time as a command |
 | Reference channelizer sign | eight cases of the full list are listed known misses: combine_skew (2 checks), reset_rxb (5) and enc_update (2) on both builds, stale_key (4) and link_features (2) on the full build; two of them, full combine_skew and reset_rxb, are in the CI list. The top-level reference starts its channelizers at the file's first frame with the sign s of +1 and runs receiver B's through a clk_rxb reset, so with an odd number of frames between its start and the image's every bin-sample differs by its sign and by rounding, and a sync moves by one frame or an RSSI by one step. reset_rxb's rxb_reset_mid_traffic also reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
@@ -212,19 +220,18 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   0.20 ns in flow/hold.py is assumed. The DELAYF controls, which the database gives no hold
   time, are counted and not bounded.
 - A domain reset requested while its clock is stopped takes effect when the clock returns, so
-  the SDRAM controller runs for about two cycles before its reset, and the bridge for up to
+  the SDRAM controller runs for about two cycles before its reset. The bridge, whose clock
+  returns only once clk_host is good, runs for about three cycles before rst_host and up to
   five more while it ends the access on its pins.
 - The parser keeps a write command waiting for its data word through every reset but
   reconfiguration. A host that loses its place in its own stream after a command word (a host
   program restart, for example) has its next word taken as that write's data, and no word is
   harmless there. The Interface Description gives the host no way to learn that a write is
   waiting other than its tagged response.
-- clk_host is not gated before its PLL locks (specification K29). When ft_clk stops inside a
-  bridge access and returns, the bridge runs on the PLL's early edges, one extra per ft_clk
-  period in the model, until its reset takes effect. An upstream word can be counted as taken
-  that the chip never took, or a waiting data word read twice, the second time as a command.
-  The cases host_prelock_record and host_prelock_write show both and are listed known misses.
-  The PLL's behaviour without a reference is that of the simulation model.
+- The bridge cannot tell the edges of a VCO that runs on after ft_clk stops from those of
+  ft_clk. Its clock gate closes on LOCK, so the bridge moves no word twice only with a PLL that
+  stops its output with its reference or drops LOCK before its next edge, as the simulation
+  model does. The device's PLL without a reference was not measured.
 - The top-level reference starts its channelizers at the file's first frame with the sign s
   of +1, while the image's started at start-up and restart after a loss of their stream, which
   the reference does not follow for receiver B. Records are bit-exact only when the number of

@@ -17,6 +17,16 @@ without the registered take signals of shell_host, passed them from 16:32 to 16:
 commit f95a7ff (ccm's registered descriptor ready) passed the same 258 checks from 22:03 to
 22:07 UTC on 24 December 2026 (exit 0).
 
+On 26 December 2026 the RTL of commit bc91237, whose bridge clock passes a gate that opens only
+once clk_host is good, failed one check on each build: led[3] was X from 0.740 us and known
+from 3.660 us. led[3] shows a clk_host flag (the bridge's streaming flip-flop) through a
+clk_ctrl synchronizer, and that flip-flop is held by the bridge's reset from power-up, which
+Icarus applies only at the first clk_host edge, about 3.5 us after power-up with the gate. The
+testbench of commit 69595df watches led[3] from four clk_ctrl ticks after the clk_host release
+and led[2:0] from the clk_ctrl release. With it both builds passed 258 checks (129 each, exit 0)
+from 22:31 to 22:38 UTC, and a run with led[3] tied to X (`--plant 'led[3]'`, full build)
+failed that check, x at 3.745 us, still at the end (128 passed, 1 failed, exit 1).
+
 ## 1. Testbench
 
 The receivers' DCOs run at 88 MHz (B 3.1 ns behind A) with all lanes at zero, the oscillator at
