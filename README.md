@@ -160,16 +160,16 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 161.42 to 165.23 MHz, clk_host 151.10 to 157.21, clk_ctrl 101.45 to 104.74, clk_rxb 192.27 to 193.05 | run 31 |
 | Hold bound from the timing database | met in every job: full 117,445 endpoints, export 99,520, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 31, flow/hold.py |
 | Sizes against the estimates (K23) | full 63,882 LUT4 and 201 EBR (97% of the device) against 44,900 and 128; export 54,006 and 192 against 43,000 and 130 | run 31, doc/unit_sizes.rst |
-| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2, the figures of 61d9f83 to the last digit; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | `make ooc` on 23ac0f1, runs/ooc/summary.md |
+| Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; the demodulator with the mended offset estimate 135.63 / 135.59 MHz (142.94 / 140.98 before), 6,402 LUT4; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | demodulator on 98cfe27, the other units `make ooc` on 23ac0f1 (their RTL unchanged since), runs/ooc/summary.md, runs/model_per.md |
 | Shell placed again | seed 2 of the free full build taken (every clock met, clk_core 98.02, clk_sdram 163.43 MHz); seeds 1, 3 and 4 stopped in routing at about 1,550 to 1,630 s with 48,400 to 108,800 arcs left | `make shell-place` on 23ac0f1, run 30 |
-| Shell alone (K26) | seed 1 misses clk_sdram's target (165.13 MHz against 166.5) on rst_sdram into the record path; seed 2 meets every target (clk_sdram 170.04); clk_core 118.64 and 124.61 against 117, clk_host 148.65 and 148.10 against 133 | `python3 flow/shell_alone.py --seeds 1 2` on the shell of 23ac0f1, runs/pnr/2026-12-25.md |
-| Unit testbenches | 826 checks, 0 failed; shell_rf reads the deskew STATUS and ERRORS registers at start-up and after its clk_core reset (startup.deskew_idle, reset_core.deskew_idle), and both fail with the measurement flag reset to 1 | CI on ed06d9c |
-| Top-level testbench, CI list | 30 cases, 5,762 checks, 0 failed outside the listed misses, the SDRAM check 6; every case reads the deskew STATUS and ERRORS registers at start-up, reset_core and resets after the clk_core reset too; combine_skew (2 checks) and reset_rxb (5) fail on the reference's channelizer sign and are listed known misses | CI on ed06d9c |
+| Shell alone (K26) | every target met on all four seeds: clk_core 124.78 to 132.78 MHz against 117, clk_sdram 171.73 to 174.79 against 166.5, clk_host 145.90 to 152.70 against 133 | `python3 flow/shell_alone.py --seeds 1 2 3 4` on the shell of abcb8af, runs/pnr/2026-12-26.md |
+| Unit testbenches | 3,997 checks, 0 failed; the demodulator's address_phases scene sends empty PDUs of the four addresses whose bits 24 to 28 alternate at 88 phases over a symbol on every data channel, each checked for a good CRC (38 of its checks fail on the demodulator of c7c73e4) | `python3 flow/run_units.py` on bc91237 |
+| Top-level testbench, CI list | 38 cases, 6,258 checks, 0 failed outside the listed misses, the SDRAM check 6; resets, reset_rxb, host_clock_stop, sdram_hold and burst_a are listed known misses (see below); address_phases (48 empty PDUs of those four addresses at 12 grid phases, 316 checks) and host_stop_phases (ft_clk stopped 0 to 3 edges after a write's command word, 185 checks) pass and fail 21 and 4 checks on c7c73e4 | `make top-tb` on d279963 (RTL of bc91237) |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 6f14575 (RTL of 23ac0f1), runs/rate.md |
 | busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,021 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed on 0ee1a7c, and the same 12 cases passed in the full list on 6f14575 (1,632 checks, one more per case) | `make gap` on 0ee1a7c, runs/gap.md; full list on 6f14575 |
 | Top-level testbench, full list | 86 cases on both builds, 16,361 checks passed, 0 failed outside the listed misses, the SDRAM check 6; 74 passed, the four host_prelock cases failed their listed checks (K29), and eight cases failed 24 checks on the reference's channelizer sign after the deskew idle reads moved the file start, now listed known misses | `make -C tb/top full` on the testbench and RTL of cf83079, runs/full_runs.md |
-| Four-state run | 258 checks, 0 failed | `make fourstate` on 23ac0f1, runs/fourstate.md |
+| Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 23ac0f1, runs/gate.md |
 | Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
 | Planted faults | 19 of 21 caught, 2 equivalent, no listed miss; row 21 is the deskew measurement flag reset to 1, caught by unit shell_rf; unit shell_host's own planted faults 18 of 18 | CI on ed06d9c; `run.sh --faults` on 6f14575, runs/checks.md |

@@ -1,0 +1,62 @@
+# Place and Route, 26 December 2026
+
+## Shell alone with the bridge clock gate
+
+`python3 flow/shell_alone.py --seeds 1 2 3 4 --jobs 4` ran on the shell of abcb8af (bridge clock
+gate, strobe preset and the held clk_host reset request) at about 21:00 UTC. It exited 0: every seed
+met every target, including clk_sdram's on seed 1, which the shell of 23ac0f1 had missed
+(K26).
+
+```
+seed           clk_core            clk_rxb          clk_sdram           clk_host           clk_ctrl
+   1   127.31/117.00 ok   233.43/117.00 ok   171.82/166.50 ok   145.90/133.01 ok   108.81/ 33.30 ok
+   2   124.78/117.00 ok   291.72/117.00 ok   171.73/166.50 ok   146.91/133.01 ok   117.95/ 33.30 ok
+   3   124.89/117.00 ok   234.74/117.00 ok   173.46/166.50 ok   152.70/133.01 ok   118.58/ 33.30 ok
+   4   132.78/117.00 ok   311.62/117.00 ok   174.79/166.50 ok   146.82/133.01 ok   109.13/ 33.30 ok
+```
+
+## Run 32, shell placement with the bridge clock gate
+
+`make shell-place JOBS=4` ran from 21:07 UTC on the shell of abcb8af with the core of f18b567
+(before the demodulator mend, which changes no shell cell). Seed 3 routed first, in 3,218 s,
+with every clock met. Seeds 1, 2 and 4 were stopped in routing at about 2,100 to 2,200 s with
+37,000 to 54,000 arcs overused, and extract took seed 3 (commit f7acbb7, 16,054 shell cells,
+34 left free).
+
+```
+== full seed 3: exit 0, 3218 s, timing met, bitstream True
+$glbnet$u_shell.clk_sdram                                      125.00 MHz   125.60 MHz met
+clk_core                                                        88.00 MHz   104.13 MHz met
+u_shell.clk_host                                               100.00 MHz   132.00 MHz met
+```
+
+clk_sdram was met by 0.5% only, and clk_host by 32% against 51 to 57% in run 31.
+
+## Run 33, both builds with the shell placement of run 32, not closed
+
+`make pnr JOBS=10` ran from 22:17 UTC on f7acbb7 (RTL of bc91237, with the demodulator mend).
+The export build missed clk_sdram on seeds 3 and 4 and met it on seed 2 by 0.8%. The full
+seeds still had 33,000 to 103,000 arcs overused at 1,900 to 2,200 s, and the run was stopped
+at 23:13 UTC, because the shell, which every seed takes as it is, limited clk_sdram in all of
+them.
+
+| Export seed | clk_core   | clk_sdram         | clk_host   | clk_rxb    |
+|-------------|------------|-------------------|------------|------------|
+| 2           | 98.53 MHz  | 126.06 MHz        | 132.36 MHz | 165.02 MHz |
+| 3           | 105.21 MHz | 124.72 MHz, FAIL  | 132.28 MHz | 165.02 MHz |
+| 4           | 100.33 MHz | 124.70 MHz, FAIL  | 132.36 MHz | 165.02 MHz |
+
+The limiting clk_sdram path is the ring's stage control. The placement of run 32 put
+stage_fetch's LUT at X56/Y14, between its inputs and 47 loads at X96 to X113 and a second
+LUT of the same logic at X23, so the path has 6.39 ns of routing against 1.63 ns of logic:
+
+```
+Source u_shell.u_shell_host.ring.stage_waiting_next_..._TRELLIS_FF_DI.Q
+Net ...stage_waiting_next_..._Q[0] (107,12) -> (56,14)     2.67 ns
+Net u_shell.u_shell_host.ring.stage_fetch (56,14) -> (111,5) 2.99 ns
+1.63 ns logic, 6.39 ns routing
+```
+
+The limiting clk_host path runs from host_buffer's output register at (87,60) to the bridge's
+data multiplexer at (34,2), 5.09 ns of routing, so the new gate logic is not on it. The fault
+lies in the shell placement that the free seed chose, and make shell-place was run again.
