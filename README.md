@@ -170,7 +170,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed on 0ee1a7c, and the same 12 cases passed in the full list on 6f14575 (1,632 checks, one more per case) | `make gap` on 0ee1a7c, runs/gap.md; full list on 6f14575 |
 | Top-level testbench, full list | 86 cases on both builds, 16,361 checks passed, 0 failed outside the listed misses, the SDRAM check 6; 74 passed, the four host_prelock cases failed their listed checks (K29), and eight cases failed 24 checks on the reference's channelizer sign after the deskew idle reads moved the file start, now listed known misses | `make -C tb/top full` on the testbench and RTL of cf83079, runs/full_runs.md |
 | Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
-| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model | `make gate` on 23ac0f1, runs/gate.md |
+| Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model; the bridge model checks the read-strobe framing too | `make gate` on bc91237, runs/gate.md |
 | Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
 | Planted faults | 19 of 21 caught, 2 equivalent, no listed miss; row 21 is the deskew measurement flag reset to 1, caught by unit shell_rf; unit shell_host's own planted faults 18 of 18 | CI on ed06d9c; `run.sh --faults` on 6f14575, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of 06e5f1f in 768 s and of ed06d9c in 634 s (the latter beside the full top-level list), both with the known misses full combine_skew and full reset_rxb counted; earlier of b209d80 in 691 s; the commit after 06e5f1f changes the README only | `.ci/run` |

@@ -14,6 +14,13 @@ CORE_SOURCES) and contain ccm, l2cap, the trigger engine and the shell's I/O-cel
 
 Both builds passed their 7 checks and the RAM model its 6, and the script exited with status 0.
 
+On 26 December 2026 `make gate` ran from 22:20 to 23:38 UTC on the netlists synthesized from
+bc91237 (bridge clock gate and demodulator mend), beside place and route, coverage and the full
+top-level list. Both builds passed their 7 checks and the RAM model its 6 (20 passed, 0 failed,
+exit 0; full 4,301 s, export 3,664 s). The bridge model of this run also checks the read-strobe
+framing (ft_oe_n low at the edges before and after every read strobe, strobes five cycles
+apart) and reported no violation.
+
 ## 1. Testbench
 
 The testbench (tb/gate/tb_gate.sv) runs the clocks of the four-state run with idle receivers
