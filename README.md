@@ -171,7 +171,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Top-level testbench, full list | 86 cases on both builds, 16,361 checks passed, 0 failed outside the listed misses, the SDRAM check 6; 74 passed, the four host_prelock cases failed their listed checks (K29), and eight cases failed 24 checks on the reference's channelizer sign after the deskew idle reads moved the file start, now listed known misses | `make -C tb/top full` on the testbench and RTL of cf83079, runs/full_runs.md |
 | Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model; the bridge model checks the read-strobe framing too | `make gate` on bc91237, runs/gate.md |
-| Line coverage | 93.72% of 7,102 lines against 90%, all 39 cases passed in one run; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.8% | `make coverage` on 754dcb0 (RTL of 23ac0f1), runs/coverage.md |
+| Line coverage | 93.66% of 7,117 lines against 90%; 34 of 41 cases passed, the other seven failed exactly their listed checks; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.9%, demod 96.7% | `make coverage` on d279963 (RTL of bc91237), runs/coverage.md |
 | Planted faults | 19 of 21 caught, 2 equivalent, no listed miss; row 21 is the deskew measurement flag reset to 1, caught by unit shell_rf; unit shell_host's own planted faults 18 of 18 | CI on ed06d9c; `run.sh --faults` on 6f14575, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of 06e5f1f in 768 s and of ed06d9c in 634 s (the latter beside the full top-level list), both with the known misses full combine_skew and full reset_rxb counted; earlier of b209d80 in 691 s; the commit after 06e5f1f changes the README only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |

@@ -269,3 +269,24 @@ Total line coverage 93.72% (6656 of 7102), target 90%
 
 host_bridge.sv is at 98.8 % (85 of 86 lines). The files under 90 % are those of section 9 with
 the same counts.
+
+## 13 Run on commit d279963
+
+`make coverage` ran on the working tree of commit d279963 (RTL of bc91237: bridge clock gate
+and demodulator mend; host_stop_phases and address_phases added to the list) from 22:20 to
+23:48 UTC on 26 December 2026, three at a time beside place and route, the gate-level run and
+the full top-level list. The run passed its 86 checks. Of the 41 cases, 34 passed and seven
+failed exactly the checks that tb/top/known_misses.txt lists for them on the reference's
+channelizer sign or, in reset_rxb, for the testbench's reading of B's stream (link_short 2,
+stale_key 4, resets 2, reset_rxb 1, host_clock_stop 6, sdram_hold 4, burst_a 2); the coverage
+runner does not read that file and counts them failed, 7,731 checks passed and 21 failed.
+
+```
+PASS  coverage data complete
+PASS  line coverage 93.66% against 90%
+86 passed, 0 failed
+Total line coverage 93.66% (6666 of 7117), target 90%
+```
+
+host_bridge.sv is at 98.9 % (91 of 92 lines), demod.sv at 96.7 % and reset_control.sv at
+100 %. The files under 90 % are those of section 12 with the same counts.
