@@ -350,7 +350,17 @@ def sample_pieces(total, ts0, gaps):
     return pieces
 
 
-def run_bit_exact(directory, scenario, ts0_a, ts0_b, build, chunk=CHUNK, planned=False, gaps=()):
+def first_sign(chan, first_ts, starts):
+    """Begin a channelizer with the sign of the image's, whose last start
+    before first_ts came at a frame of the timestamp given in starts."""
+    first_frame = first_ts + (-first_ts) % FRAME
+    before = [ts for ts in starts if ts <= first_frame]
+    if before:
+        chan.frames_since_restart = (first_frame - max(before)) // FRAME % 2
+
+
+def run_bit_exact(directory, scenario, ts0_a, ts0_b, build, chunk=CHUNK, planned=False, gaps=(),
+                  chan_starts=((), ())):
     from . import render
     channelizer, front = dsp_modules()
     use_b = scenario.get("receiver_b", True)
@@ -367,6 +377,9 @@ def run_bit_exact(directory, scenario, ts0_a, ts0_b, build, chunk=CHUNK, planned
     gaps = sorted(gaps)
     pieces = [sample_pieces(total, ts0_a, [(hold, resume, a) for hold, resume, a, _ in gaps]),
               sample_pieces(total, ts0_b, [(hold, resume, b) for hold, resume, _, b in gaps])]
+    for rx in (0, 1):
+        begin, _, offset = pieces[rx][0]
+        first_sign(chans[rx], offset + begin, chan_starts[rx])
 
     for number in range(len(gaps) + 1):
         spans = [pieces[0][number], pieces[1][number]]
@@ -477,6 +490,9 @@ def main(argv=None):
     parser.add_argument("--gap", type=int, nargs=4, action="append", default=[],
                         metavar=("HOLD", "RESUME", "TS0_A", "TS0_B"),
                         help="clock gap: GAP_START and GAP_END timestamps and the offsets after it")
+    parser.add_argument("--chan-start-a", type=int, action="append", default=[], metavar="TS",
+                        help="timestamp of the first frame after a start of the image's channelizer A")
+    parser.add_argument("--chan-start-b", type=int, action="append", default=[], metavar="TS")
     args = parser.parse_args(argv)
     began = time.time()
     scenario = load_scenario(args.directory)
@@ -491,7 +507,8 @@ def main(argv=None):
         parser.error("--gap needs the bit-exact path")
     if path == "bit-exact":
         stream = run_bit_exact(args.directory, scenario, args.ts0_a, args.ts0_b, args.build,
-                               planned=args.planned, gaps=[tuple(gap) for gap in args.gap])
+                               planned=args.planned, gaps=[tuple(gap) for gap in args.gap],
+                               chan_starts=(args.chan_start_a, args.chan_start_b))
     else:
         stream = run_packet_level(scenario, args.ts0_a, args.ts0_b, args.build,
                                   planned=args.planned)

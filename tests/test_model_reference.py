@@ -391,3 +391,28 @@ def test_trim_write_makes_packets_in_the_air_optional():
     stream = [adv_record(TS0_A + 88 * us) for us in (900, 1100, 1500)]
     kept = reference.shell_effects(list(stream), host, TS0_A)
     assert [r.text.endswith("optional") for r in kept] == [False, True, False]
+
+
+# ----------------------------------------------------------------------------
+# Channelizer sign from the image's starts
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("start, first_ts, parity", [
+    (0, 30468, 1),          # first frame 30492, 693 frames after the start
+    (44, 30468, 0),         # 692 frames
+    (30492, 30468, 0),      # started on the first frame itself
+    (30536, 30468, 0),      # a later start is not the one before the file
+])
+def test_first_sign_follows_the_last_start(start, first_ts, parity):
+    class Chan:
+        frames_since_restart = 0
+    chan = Chan()
+    reference.first_sign(chan, first_ts, [start])
+    assert chan.frames_since_restart == parity
+
+
+def test_first_sign_without_a_start_keeps_plus_one():
+    class Chan:
+        frames_since_restart = 0
+    chan = Chan()
+    reference.first_sign(chan, 30468, [])
+    assert chan.frames_since_restart == 0

@@ -105,7 +105,7 @@ def read_records(path):
 
 def read_testbench(path):
     result = {"checks": [], "shell": {}, "excuse": [], "segments": [], "ts0": {}, "end": False,
-              "combiner": None, "problems": []}
+              "combiner": None, "chan_starts": {"A": [], "B": []}, "problems": []}
     try:
         handle = open(path)
     except OSError as error:
@@ -127,6 +127,8 @@ def read_testbench(path):
                 result["segments"].append((fields[1], int(fields[2]), int(fields[3])))
             elif key in ("TS0_A", "TS0_B") and len(fields) == 2:
                 result["ts0"][key] = int(fields[1])
+            elif key == "CHAN_START" and len(fields) == 3 and fields[1] in ("A", "B"):
+                result["chan_starts"][fields[1]].append(int(fields[2]))
             elif key == "COMBINER" and len(fields) == 1 + len(COMBINER_COUNTERS):
                 result["combiner"] = {name: None if value == "error" else int(value)
                                       for name, value in zip(COMBINER_COUNTERS, fields[1:])}

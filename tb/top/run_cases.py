@@ -657,9 +657,11 @@ def case_steps(root, build, name, timeout, binaries, recompare):
             offset_a, offset_b = reference["offsets"][0]
             path = expected if number == 0 else os.path.join(out, f"expected_{number}.txt")
             gap_args = [str(value) for gap in reference["gaps"] for value in ("--gap",) + gap]
+            start_args = [str(value) for rx in ("A", "B") for ts in testbench["chan_starts"][rx]
+                          for value in (f"--chan-start-{rx.lower()}", ts)]
             code = run([sys.executable, "-m", "model.reference", out, "--ts0-a", str(offset_a),
                         "--ts0-b", str(offset_b), "--build", build, "--out", path]
-                       + gap_args + (["--planned"] if planned else []),
+                       + gap_args + start_args + (["--planned"] if planned else []),
                        log, root, reference_timeout(scene))
             if code != 0 and number == 0:
                 return failed("model.reference failed")

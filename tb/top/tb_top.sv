@@ -2843,6 +2843,27 @@ module tb_top #(
   end
 
   // ==========================================================================
+  // Channelizer starts
+  //   The frame sign s is +1 on the first frame after a channelizer starts
+  //   or restarts. The timestamp of that frame is noted for each start, so
+  //   that the reference can begin its own channelizers with the image's
+  //   sign.
+  // ==========================================================================
+  longint chan_starts [2][$];
+
+  always @(negedge dut.u_core.u_chan_a.clk)
+    if (dut.u_core.u_chan_a.restart_q === 1'b1) chan_starts[0].push_back(longint'(dut.u_core.u_chan_a.ts_q));
+
+  always @(negedge dut.u_core.u_chan_b.clk)
+    if (dut.u_core.u_chan_b.restart_q === 1'b1) chan_starts[1].push_back(longint'(dut.u_core.u_chan_b.ts_q));
+
+  function automatic void note_chan_starts();
+    foreach (chan_starts[rx])
+      foreach (chan_starts[rx][k])
+        note($sformatf("CHAN_START %s %0d", rx ? "B" : "A", chan_starts[rx][k]));
+  endfunction
+
+  // ==========================================================================
   // End of case
   // ==========================================================================
   task automatic finish_case();
@@ -2871,6 +2892,7 @@ module tb_top #(
             $sformatf("ts0_a %0d ts0_b %0d", ts0[0], ts0[1]));
       note($sformatf("TS0_A %0d", ts0[0]));
       note($sformatf("TS0_B %0d", ts0[1]));
+      note_chan_starts();
     end
     check("sdram_timing", u_sdram.violations == 0,
           $sformatf("%0d violations, first %s", u_sdram.violations, u_sdram.first_violation));
