@@ -793,43 +793,21 @@ with its reason. A listed case still runs and its first mismatch is printed,
 and a listed case that passes fails the run until its line is removed.
 
 The reference is bit-exact only while its channelizers give the sign s of
-the image's (Design Specification, Filter bank). It starts each channelizer
-at the file's first frame with s = +1, while the image's channelizers start
-at start-up, about 690 frames earlier, and restart after a loss of their
-stream, which the reference does not follow for receiver B. When the number
-of frames between the two starts is odd, every bin-sample of the reference
-differs from the image's by its sign and by rounding, and the demodulator,
-which is not bit for bit indifferent to the sign, can then move a sync by
-one frame or an RSSI by one step. The deskew idle reads at start-up moved
-the file start by 405 samples (ts0 of combine_skew and reset_rxb from
-30,063 to 30,468), and eight cases of the full list then failed on such
-differences: combine_skew, reset_rxb and enc_update on both builds, and
-stale_key and link_features on the full build. They are listed known
-misses, and the CI list holds two of them, full combine_skew and full
-reset_rxb. The image's bin-samples were dumped for combine_skew, bin 23 of
-receiver A over 796 frames, and for reset_rxb, bin 27 of receiver B after
-the clk_rxb reset over 1,045 frames, and both equal the reference's with the
-sign flipped, bit for bit. With the reference's first sign flipped and
-nothing else changed, the records of combine_skew, reset_rxb and
-enc_update (each on both builds) and stale_key compare without a mismatch;
-reset_rxb keeps one failed check, rxb_reset_mid_traffic, which reads B's
-stream at the edge of rst_rxb, after the stream has stopped in clk_core for
-this clock phase. In link_features only receiver A's first sign differs:
-with A's flipped the records compare whole, with both flipped another
-packet's B RSSI differs. No
-other case of that run failed on it, so the difference seldom moves a
-decision, but the records are bit-exact only by the parity of the
-start-up's length.
-
-Which syncs move depends on the rules of the demodulator. After
-the offset estimate was restricted to the alternation run's own steps
-(Design Specification, Alternation and offset), combine_skew passed on both
-builds and reset_rxb failed only rxb_reset_mid_traffic, while resets (full
-build), host_clock_stop, sdram_hold, burst_a and link_short (both builds)
-failed by one sync moved one frame or one RSSI step. Each of these five
-compares whole with receiver A's first sign flipped in the reference (export
-link_short was not run so), and they are listed known misses with their
-counts.
+the image's (Design Specification, Filter bank). The image's channelizers
+start at start-up, about 690 frames before the file, and restart after a
+loss of their stream or a clk_core reset. The testbench notes the timestamp
+of the first frame after each start (CHAN_START in the testbench result),
+and the reference begins each of its channelizers with the sign that the
+image's last start before the file gives. A restart in the middle of the
+file is not followed. After it, when the number of frames between the two
+starts is odd, every bin-sample of the reference differs from the image's
+by its sign and by rounding, and the demodulator, which is not bit for bit
+indifferent to the sign, can move a sync by one frame or an RSSI by one
+step. resets, whose clk_core reset restarts both channelizers, is a listed
+known miss for it. In reset_rxb the clk_rxb reset restarts receiver B's
+channelizer and no sync moves, and the case fails one check,
+rxb_reset_mid_traffic, which reads B's stream at the edge of rst_rxb, after
+the stream has stopped in clk_core for this clock phase.
 
 Connection events followed
 --------------------------

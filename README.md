@@ -108,11 +108,12 @@ table. The time of `make results` as a whole was not measured.
 Main has moved on from release 1.0 with the changes below. Release 1.1 has not been made,
 because the per-connection statistics block, whose record and registers are already given in
 doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL of main is that
-of commit 23ac0f1, and its shell placement that of commit d0b1de0 (run 30). Every figure of the
-first table comes from commit d0b1de0, whose RTL is that of 23ac0f1, unless its row names
-another.
+of commit bc91237, and its shell placement that of commit 0667872 (run 34). Every figure of the
+first table comes from run 35 (`make pnr` on 0667872, whose RTL is that of bc91237), unless its
+row names another run or commit.
 
-The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea and 89c22e2):
+The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea, 89c22e2 and
+c7c73e4):
 
 - Records made while clk_sdram is in reset wait in the crossing buffers, and those that do not
   fit are dropped whole, counted and announced by RING_DROP flag 1. They were released at once
@@ -161,7 +162,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Hold bound from the timing database | met in every job: full 117,445 endpoints, export 99,520, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 31, flow/hold.py |
 | Sizes against the estimates (K23) | full 63,882 LUT4 and 201 EBR (97% of the device) against 44,900 and 128; export 54,006 and 192 against 43,000 and 130 | run 31, doc/unit_sizes.rst |
 | Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; the demodulator with the mended offset estimate 135.63 / 135.59 MHz (142.94 / 140.98 before), 6,402 LUT4; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | demodulator on 98cfe27, the other units `make ooc` on 23ac0f1 (their RTL unchanged since), runs/ooc/summary.md, runs/model_per.md |
-| Shell placed again | seed 2 of the free full build taken (every clock met, clk_core 98.02, clk_sdram 163.43 MHz); seeds 1, 3 and 4 stopped in routing at about 1,550 to 1,630 s with 48,400 to 108,800 arcs left | `make shell-place` on 23ac0f1, run 30 |
+| Shell placed again | seed 3 of the free full build taken (every clock met, clk_core 95.91, clk_sdram 135.17, clk_host 149.77 MHz); seeds 1, 2 and 4 stopped in routing with 17,700 to 45,700 arcs overused. The placement of run 32 before it, also seed 3, left clk_sdram 0.5% over its target and limited it on every seed of run 33 (export seeds 3 and 4 missed it at 124.72 and 124.70 MHz) | `make shell-place` on bc91237 (shell of abcb8af), runs 32 to 34, runs/pnr/2026-12-26.md |
 | Shell alone (K26) | every target met on all four seeds: clk_core 124.78 to 132.78 MHz against 117, clk_sdram 171.73 to 174.79 against 166.5, clk_host 145.90 to 152.70 against 133 | `python3 flow/shell_alone.py --seeds 1 2 3 4` on the shell of abcb8af, runs/pnr/2026-12-26.md |
 | Unit testbenches | 3,997 checks, 0 failed; the demodulator's address_phases scene sends empty PDUs of the four addresses whose bits 24 to 28 alternate at 88 phases over a symbol on every data channel, each checked for a good CRC (38 of its checks fail on the demodulator of c7c73e4) | `python3 flow/run_units.py` on bc91237 |
 | Top-level testbench, CI list | 38 cases, 6,258 checks, 0 failed outside the listed misses, the SDRAM check 6; resets, reset_rxb, host_clock_stop, sdram_hold and burst_a are listed known misses (see below); address_phases (48 empty PDUs of those four addresses at 12 grid phases, 316 checks) and host_stop_phases (ft_clk stopped 0 to 3 edges after a write's command word, 185 checks) pass and fail 21 and 4 checks on c7c73e4 | `make top-tb` on d279963 (RTL of bc91237) |
@@ -172,7 +173,7 @@ The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea
 | Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model; the bridge model checks the read-strobe framing too | `make gate` on bc91237, runs/gate.md |
 | Line coverage | 93.66% of 7,117 lines against 90%; 34 of 41 cases passed, the other seven failed exactly their listed checks; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.9%, demod 96.7% | `make coverage` on d279963 (RTL of bc91237), runs/coverage.md |
-| Planted faults | 19 of 21 caught, 2 equivalent, no listed miss; row 21 is the deskew measurement flag reset to 1, caught by unit shell_rf; unit shell_host's own planted faults 18 of 18 | CI on ed06d9c; `run.sh --faults` on 6f14575, runs/checks.md |
+| Planted faults | 19 of 21 caught, 2 equivalent, no listed miss, on the RTL with the bridge clock gate and the demodulator mend; unit shell_host's own planted faults 18 of 18 | `make mutants` on 7492d8c (RTL of bc91237); `run.sh --faults` on 6f14575, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of 06e5f1f in 768 s and of ed06d9c in 634 s (the latter beside the full top-level list), both with the known misses full combine_skew and full reset_rxb counted; earlier of b209d80 in 691 s; the commit after 06e5f1f changes the README only | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
 
@@ -183,7 +184,8 @@ gives each fault with its consequence.
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
 | Reset copies (K26) | with the RTL of main the pin harness misses clk_sdram's target on seed 1 (165.13 MHz against 166.5) on rst_sdram and meets it on seed 2, and rst_core into the record crossing limits six of the eight jobs of run 31, every one met by 11 to 15%. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
-| Reference channelizer sign | eight cases of the full list are listed known misses: combine_skew (2 checks), reset_rxb (5) and enc_update (2) on both builds, stale_key (4) and link_features (2) on the full build; two of them, full combine_skew and reset_rxb, are in the CI list. The top-level reference starts its channelizers at the file's first frame with the sign s of +1 and runs receiver B's through a clk_rxb reset, so with an odd number of frames between its start and the image's every bin-sample differs by its sign and by rounding, and a sync moves by one frame or an RSSI by one step. reset_rxb's rxb_reset_mid_traffic also reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
+| Reference channelizer sign | the top-level reference starts its channelizers at the file's first frame with the sign s of +1 and runs receiver B's through a clk_rxb reset, so with an odd number of frames between its start and the image's every bin-sample differs by its sign and by rounding, and a sync moves by one frame or an RSSI by one step. Listed known misses for it: resets (2 checks, full), host_clock_stop (6), sdram_hold (4), burst_a (2) and link_short (2) on both builds, enc_update (2) on both, stale_key (4) and link_features (2) on the full build; the first four on the full build are in the CI list. Each of the first five compares whole with receiver A's first sign flipped in the reference. reset_rxb (1 check, both builds) fails rxb_reset_mid_traffic, which reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
+| Packet-error rate at 15 dB | doc/per_table.rst reads 0.0025 at 15 dB (1 of 400 advertising PDUs, seed 1) after the offset-estimate mend, against the verification plan's PER of 0 at 15 dB; over seeds 1 to 12 at 15 dB the model loses 29 of 4,800 (0.6%), and 30 before the mend, so the earlier 0.0000 came from seed 1 alone. The connection-event target (99% above 15 dB) is a different measure and was met by busy48 and busy96 on the RTL of 23ac0f1 |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
 | Unit sizes (K23) | full 63,882 LUT4 and 201 EBR, export 54,006 and 192 (run 31), above the estimates; doc/unit_sizes.rst from run 31 and the out-of-context runs of 23ac0f1 |
@@ -236,12 +238,16 @@ The scripts and patches below are outside the build and CI. They ran at the comm
   of +1, while the image's started at start-up and restart after a loss of their stream, which
   the reference does not follow for receiver B. Records are bit-exact only when the number of
   frames between the starts is even. With the deskew idle reads at start-up it is odd, and
-  eight cases of the full list (two in the CI list) are listed known misses for it. The
-  image's bin-samples in combine_skew and reset_rxb equal the reference's with the other sign,
-  bit for bit, and with the reference's first sign flipped the records of those cases, of
-  enc_update and of stale_key compare whole, and those of link_features with receiver A's
-  alone flipped. reset_rxb's check rxb_reset_mid_traffic also reads B's stream at
-  the edge of rst_rxb, after the stream has stopped for this clock phase.
+  after the offset-estimate mend eight cases are listed known misses for it (resets,
+  host_clock_stop, sdram_hold, burst_a, link_short, enc_update, stale_key, link_features; four
+  of them in the CI list). Each moves a sync by one frame or an RSSI by one step, and those that
+  were rerun with the reference's first sign flipped compare whole. reset_rxb's check
+  rxb_reset_mid_traffic also reads B's stream at the edge of rst_rxb, after the stream has
+  stopped for this clock phase. The mend is for the testbench to note each channelizer's start
+  and restarts and for the reference to take its sign from them; it is not made.
+- The packet-error table reads 0.0025 at 15 dB (one advertising PDU of 400), above the
+  verification plan's PER of 0 there. Over twelve seeds the model loses about 0.6% at 15 dB
+  with the mended offset estimate and before it alike.
 - More than about five gaps during one long clk_sdram reset fill the 32-word gap-record
   crossing, and the gap control then waits to send, which delays the gap's end.
 - The combiner keeps an aligned burst of 37 long PDUs only while the follower takes a packet

@@ -60,3 +60,16 @@ Net u_shell.u_shell_host.ring.stage_fetch (56,14) -> (111,5) 2.99 ns
 The limiting clk_host path runs from host_buffer's output register at (87,60) to the bridge's
 data multiplexer at (34,2), 5.09 ns of routing, so the new gate logic is not on it. The fault
 lies in the shell placement that the free seed chose, and make shell-place was run again.
+
+## Run 34, shell placement from a fresh free run
+
+`make shell-place JOBS=4` ran again from 23:14 UTC on the RTL of bc91237 (the shell netlist is
+that of abcb8af, unchanged; the core has the demodulator mend). Seed 3 routed first, in
+2,998 s, with every clock met and clk_sdram 8% over its target. Seeds 1, 2 and 4 were stopped
+in routing at about 2,400 to 2,670 s with 17,700 to 45,700 arcs overused, and extract took
+seed 3 (commit 0667872, 16,054 shell cells, 34 left free).
+
+| Free full build, seed 3 | clk_core   | clk_sdram  | clk_host   | clk_rxb    |
+|-------------------------|------------|------------|------------|------------|
+| run 32                  | 104.13 MHz | 125.60 MHz | 132.00 MHz | 165.02 MHz |
+| run 34                  | 95.91 MHz  | 135.17 MHz | 149.77 MHz | 310.17 MHz |
