@@ -164,8 +164,8 @@ c7c73e4):
 | Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; the demodulator with the mended offset estimate 135.63 / 135.59 MHz (142.94 / 140.98 before), 6,402 LUT4; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | demodulator on 98cfe27, the other units `make ooc` on 23ac0f1 (their RTL unchanged since), runs/ooc/summary.md, runs/model_per.md |
 | Shell placed again | seed 3 of the free full build taken (every clock met, clk_core 95.91, clk_sdram 135.17, clk_host 149.77 MHz); seeds 1, 2 and 4 stopped in routing with 17,700 to 45,700 arcs overused. The placement of run 32 before it, also seed 3, left clk_sdram 0.5% over its target and limited it on every seed of run 33 (export seeds 3 and 4 missed it at 124.72 and 124.70 MHz) | `make shell-place` on bc91237 (shell of abcb8af), runs 32 to 34, runs/pnr/2026-12-26.md |
 | Shell alone (K26) | every target met on all four seeds: clk_core 124.78 to 132.78 MHz against 117, clk_sdram 171.73 to 174.79 against 166.5, clk_host 145.90 to 152.70 against 133 | `python3 flow/shell_alone.py --seeds 1 2 3 4` on the shell of abcb8af, runs/pnr/2026-12-26.md |
-| Unit testbenches | 3,997 checks, 0 failed; the demodulator's address_phases scene sends empty PDUs of the four addresses whose bits 24 to 28 alternate at 88 phases over a symbol on every data channel, each checked for a good CRC (38 of its checks fail on the demodulator of c7c73e4) | `python3 flow/run_units.py` on bc91237 |
-| Top-level testbench, CI list | 38 cases, 6,258 checks, 0 failed outside the listed misses, the SDRAM check 6; resets, reset_rxb, host_clock_stop, sdram_hold and burst_a are listed known misses (see below); address_phases (48 empty PDUs of those four addresses at 12 grid phases, 316 checks) and host_stop_phases (ft_clk stopped 0 to 3 edges after a write's command word, 185 checks) pass and fail 21 and 4 checks on c7c73e4 | `make top-tb` on d279963 (RTL of bc91237) |
+| Unit testbenches | 3,997 checks, 0 failed; the demodulator's address_phases scene sends empty PDUs of the four addresses whose bits 24 to 28 alternate at 88 phases over a symbol on every data channel, each checked for a good CRC (38 of its checks fail on the demodulator of c7c73e4) | CI on 9845db7 |
+| Top-level testbench, CI list | 38 cases, 6,264 checks, 0 failed outside the listed misses, the SDRAM check 6; resets (2 checks) and reset_rxb (1) are listed known misses (see below); address_phases (48 empty PDUs of those four addresses at 12 grid phases, 316 checks) and host_stop_phases (ft_clk stopped 0 to 3 edges after a write's command word, 185 checks) pass, and fail 21 and 4 checks on c7c73e4 | CI on 9845db7 (RTL of bc91237) |
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 6f14575 (RTL of 23ac0f1), runs/rate.md |
 | busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,021 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed on 0ee1a7c, and the same 12 cases passed in the full list on 6f14575 (1,632 checks, one more per case) | `make gap` on 0ee1a7c, runs/gap.md; full list on 6f14575 |
@@ -173,8 +173,8 @@ c7c73e4):
 | Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model; the bridge model checks the read-strobe framing too | `make gate` on bc91237, runs/gate.md |
 | Line coverage | 93.66% of 7,117 lines against 90%; 34 of 41 cases passed, the other seven failed exactly their listed checks; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.9%, demod 96.7% | `make coverage` on d279963 (RTL of bc91237), runs/coverage.md |
-| Planted faults | 19 of 21 caught, 2 equivalent, no listed miss, on the RTL with the bridge clock gate and the demodulator mend; unit shell_host's own planted faults 18 of 18 | `make mutants` on 7492d8c (RTL of bc91237); `run.sh --faults` on 6f14575, runs/checks.md |
-| CI | passed with an empty HOME on a clean clone of 06e5f1f in 768 s and of ed06d9c in 634 s (the latter beside the full top-level list), both with the known misses full combine_skew and full reset_rxb counted; earlier of b209d80 in 691 s; the commit after 06e5f1f changes the README only | `.ci/run` |
+| Planted faults | 19 of 21 caught, 2 equivalent, no listed miss, on the RTL with the bridge clock gate and the demodulator mend; unit shell_host's own planted faults 18 of 18 | CI on 9845db7 and `make mutants` on 7492d8c (RTL of bc91237); `run.sh --faults` on 6f14575, runs/checks.md |
+| CI | passed with an empty HOME on a clean clone of 9845db7 in 1,236 s (20 min 36 s), beside place and route and nine long top-level cases at a load of about 23; the commits after it change documents and the known-miss lines of cases outside the CI list | `.ci/run` |
 | Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
