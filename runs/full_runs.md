@@ -811,3 +811,43 @@ RSSI 1 lower (af9d against af9e at ts 5,154,292). full link_short compares whole
 with A's sign flipped, and export link_short, with the same mismatch, was not run so. Both are
 listed. enc_update, link_features and l2cap_pool (both builds) had not finished when these
 lines were written.
+
+## Full top-level list on the bridge clock gate and the offset-estimate mend (d279963)
+
+`make -C tb/top full` ran from 22:20 to 00:17 UTC on 26 and 27 December 2026 on the testbench
+and RTL of d279963 (RTL of bc91237), beside place and route, coverage and the gate-level run. Of
+90 cases, 71 passed, 13 failed exactly their listed checks, and six failed: 17,374 checks
+passed and 10 failed.
+
+```
+FAIL full   enc_update       162 passed    1 failed   listed as a known miss but passed
+FAIL export enc_update       151 passed    1 failed   listed as a known miss but passed
+FAIL full   l2cap_pool       527 passed    2 failed   PACKET ts 2391532 missing, closest PACKET ts 2391576
+FAIL export l2cap_pool       687 passed    2 failed   PACKET ts 2391532 missing, closest PACKET ts 2391576
+FAIL full   host_prelock_record   174 passed    2 failed   PACKET ts 57860 missing, closest PACKET ts 57904
+FAIL export host_prelock_record   174 passed    2 failed   PACKET ts 57860 missing, closest PACKET ts 57904
+```
+
+Every new mismatch was a sync one frame late, the reference's channelizer sign again. l2cap_pool
+compared whole on both builds with receiver A's first sign flipped in the reference (523 and
+685 checks). The testbench now notes the timestamp of the first frame after each start of the
+image's channelizers, and the reference begins with the image's sign (commit 9845db7). Rerun
+on that testbench, these cases pass on the builds named:
+
+| Case                | Builds       | Checks passed        |
+|---------------------|--------------|----------------------|
+| host_prelock_record | full, export | 175, 175             |
+| host_clock_stop     | full, export | 372, 372             |
+| sdram_hold          | full, export | 1,055, 1,055         |
+| burst_a             | full, export | 147, 147             |
+| l2cap_pool          | full, export | 528, 688             |
+| enc_update          | full, export | 162, 151             |
+| link_short          | full, export | 210, 202             |
+| stale_key           | full         | 241                  |
+| combine_skew, adv_primary, gap | full | 190, 233, 135   |
+
+resets still fails its two checks, because its clk_core reset restarts the image's
+channelizers in the middle of the file, which the reference does not follow, and reset_rxb its
+testbench check rxb_reset_mid_traffic. Both stay listed with those reasons. The known-miss
+lines of the other cases above were removed. link_features was still running when these
+lines were written, and its line stays until it has run.
