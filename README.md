@@ -169,7 +169,7 @@ c7c73e4):
 | Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 6f14575 (RTL of 23ac0f1), runs/rate.md |
 | busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,021 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed on 0ee1a7c, and the same 12 cases passed in the full list on 6f14575 (1,632 checks, one more per case) | `make gap` on 0ee1a7c, runs/gap.md; full list on 6f14575 |
-| Top-level testbench, full list | 90 cases on both builds: 17,374 checks passed, 10 failed; 71 passed, 13 failed exactly their listed checks, and host_prelock_record, l2cap_pool and enc_update (both builds) failed on the reference's channelizer sign. With the reference's sign taken from the image's channelizer starts (9845db7) those six and host_clock_stop, sdram_hold, burst_a, link_short and stale_key pass on rerun, and resets and reset_rxb fail only their listed checks; link_features was not rerun | `make -C tb/top full` on d279963 (RTL of bc91237), reruns on 9845db7, runs/full_runs.md |
+| Top-level testbench, full list | 90 cases on both builds: 17,374 checks passed, 10 failed; 71 passed, 13 failed exactly their listed checks, and host_prelock_record, l2cap_pool and enc_update (both builds) failed on the reference's channelizer sign. With the reference's sign taken from the image's channelizer starts (9845db7) those six and host_clock_stop, sdram_hold, burst_a, link_short, stale_key and link_features pass on rerun, and resets and reset_rxb fail only their listed checks | `make -C tb/top full` on d279963 (RTL of bc91237), reruns on 9845db7, runs/full_runs.md |
 | Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
 | Gate-level smoke test | 20 checks, 0 failed on both builds' netlists and the DP16KD model; the bridge model checks the read-strobe framing too | `make gate` on bc91237, runs/gate.md |
 | Line coverage | 93.66% of 7,117 lines against 90%; 34 of 41 cases passed, the other seven failed exactly their listed checks; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.9%, demod 96.7% | `make coverage` on d279963 (RTL of bc91237), runs/coverage.md |
@@ -184,7 +184,7 @@ gives each fault with its consequence.
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
 | Reset copies (K26) | with the RTL of main the pin harness misses clk_sdram's target on seed 1 (165.13 MHz against 166.5) on rst_sdram and meets it on seed 2, and rst_core into the record crossing limits six of the eight jobs of run 31, every one met by 11 to 15%. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
-| Reference channelizer sign | the reference begins each channelizer with the sign of the image's, from the starts that the testbench notes, but does not follow a restart in the middle of the file: resets (2 checks, full build), whose clk_core reset restarts both channelizers, is a listed known miss for it, and link_features (2, full) stays listed until it is rerun. reset_rxb (1 check, both builds) fails rxb_reset_mid_traffic, which reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
+| Reference channelizer sign | the reference begins each channelizer with the sign of the image's, from the starts that the testbench notes, but does not follow a restart in the middle of the file: resets (2 checks, full build), whose clk_core reset restarts both channelizers, is a listed known miss for it. reset_rxb (1 check, both builds) fails rxb_reset_mid_traffic, which reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
 | Packet-error rate at 15 dB | doc/per_table.rst reads 0.0025 at 15 dB (1 of 400 advertising PDUs, seed 1) after the offset-estimate mend, against the verification plan's PER of 0 at 15 dB; over seeds 1 to 12 at 15 dB the model loses 29 of 4,800 (0.6%), and 30 before the mend, so the earlier 0.0000 came from seed 1 alone. The connection-event target (99% above 15 dB) is a different measure and was met by busy48 and busy96 on the RTL of 23ac0f1 |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
@@ -237,8 +237,8 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 - The top-level reference begins each channelizer with the image's frame sign, taken from the
   channelizer starts that the testbench notes, but does not follow a restart in the middle of
   the file. After a clk_core reset (resets) every bin-sample of the reference can differ from
-  the image's by its sign and by rounding, and a sync then moves by one frame. resets and
-  link_features (not yet rerun with the new rule) are listed known misses. reset_rxb's check
+  the image's by its sign and by rounding, and a sync then moves by one frame. resets is a
+  listed known miss for it. reset_rxb's check
   rxb_reset_mid_traffic also reads B's stream at the edge of rst_rxb, after the stream has
   stopped for this clock phase.
 - The packet-error table reads 0.0025 at 15 dB (one advertising PDU of 400), above the
