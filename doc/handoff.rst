@@ -31,11 +31,11 @@ the place-and-route run given in the following table.
    ==============  ====================================================================
    Item            Value
    ==============  ====================================================================
-   Run             run 31: make pnr with the shell placement of d0b1de0, commit d0b1de0
+   Run             run 35: make pnr with the shell placement of 0667872, commit 0667872
    Builds          full, export
    Seed            1, the committed seed
-   Full build      nextpnr exit 0 in 1957 s, setup met, hold met
-   Export build    nextpnr exit 0 in 1239 s, setup met, hold met
+   Full build      nextpnr exit 0 in 5964 s, setup met, hold met
+   Export build    nextpnr exit 0 in 2309 s, setup met, hold met
    Second routing  compared in Rebuilding the Bitstreams
    ==============  ====================================================================
 
@@ -249,7 +249,7 @@ input pin and the site is that of the placed netlist.
    u_pll_rxb    EHXPLL_LR  adc_b_dco (W25)  88 MHz   1 / 1 / 6       528 MHz  CLKOP to feedback_b     6    2 / 0            88 MHz
    u_pll_rxb    EHXPLL_LR  adc_b_dco (W25)  88 MHz   1 / 1 / 6       528 MHz  CLKOS to clk_rxb        6    2 / 0, stepped   88 MHz
    u_pll_sdram  EHXPLL_UR  osc_25m (A24)    25 MHz   1 / 5 / 5       625 MHz  CLKOP to clk_sdram      5    2 / 0            125 MHz
-   u_pll_host   EHXPLL_UL  ft_clk (A2)      100 MHz  1 / 1 / 6       600 MHz  CLKOP to clk_host       6    2 / 0            100 MHz
+   u_pll_host   EHXPLL_UL  ft_clk (A2)      100 MHz  1 / 1 / 6       600 MHz  CLKOP to clk_host_free  6    2 / 0            100 MHz
    ===========  =========  ===============  =======  ==============  =======  ======================  ===  ===============  ============
 
 .. handoff.py end plls
@@ -270,16 +270,17 @@ one period.
 
 .. table:: Achieved clock frequencies
 
-   =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   Clock      Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
-   =========  =====================================================  =======  ==========  ==================  ===========  ==================
-   clk_core   DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   95.97 MHz   +9.0%, +0.94 ns     98.15 MHz    +11.5%, +1.17 ns
-   clk_rxb    u_pll_rxb CLKOS from adc_b_dco                         88 MHz   192.83 MHz  +119.1%, +6.18 ns   192.83 MHz   +119.1%, +6.18 ns
-   clk_sdram  u_pll_sdram CLKOP from osc_25m                         125 MHz  163.45 MHz  +30.8%, +1.88 ns    163.45 MHz   +30.8%, +1.88 ns
-   clk_host   u_pll_host CLKOP from ft_clk                           100 MHz  154.68 MHz  +54.7%, +3.53 ns    151.10 MHz   +51.1%, +3.38 ns
-   clk_ctrl   DCCA u_buffer_ctrl from osc_25m                        25 MHz   104.55 MHz  +318.2%, +30.44 ns  104.74 MHz   +319.0%, +30.45 ns
-   adc_a_dco  pin adc_a_dco                                          88 MHz   644.33 MHz  +632.2%, +9.81 ns   644.33 MHz   +632.2%, +9.81 ns
-   =========  =====================================================  =======  ==========  ==================  ===========  ==================
+   =============  =====================================================  =======  ==========  ==================  ===========  ==================
+   Clock          Source                                                 Nominal  Full Fmax   Margin              Export Fmax  Margin
+   =============  =====================================================  =======  ==========  ==================  ===========  ==================
+   clk_core       DCCA u_gate_core from u_pll_core CLKOS from adc_a_dco  88 MHz   91.66 MHz   +4.2%, +0.45 ns     95.17 MHz    +8.1%, +0.85 ns
+   clk_rxb        u_pll_rxb CLKOS from adc_b_dco                         88 MHz   298.95 MHz  +239.7%, +8.02 ns   310.46 MHz   +252.8%, +8.14 ns
+   clk_sdram      u_pll_sdram CLKOP from osc_25m                         125 MHz  135.17 MHz  +8.1%, +0.60 ns     138.10 MHz   +10.5%, +0.76 ns
+   clk_host       DCCA u_gate_host from u_pll_host CLKOP from ft_clk     100 MHz  151.98 MHz  +52.0%, +3.42 ns    148.54 MHz   +48.5%, +3.27 ns
+   clk_ctrl       DCCA u_buffer_ctrl from osc_25m                        25 MHz   103.71 MHz  +314.9%, +30.36 ns  102.28 MHz   +309.1%, +30.22 ns
+   adc_a_dco      pin adc_a_dco                                          88 MHz   702.25 MHz  +698.0%, +9.94 ns   702.25 MHz   +698.0%, +9.94 ns
+   clk_host_free  u_pll_host CLKOP from ft_clk                           100 MHz  557.41 MHz  +457.4%, +8.21 ns   471.03 MHz   +371.0%, +7.88 ns
+   =============  =====================================================  =======  ==========  ==================  ===========  ==================
 
 .. handoff.py end clocks
 
@@ -294,8 +295,8 @@ run is given in the following table.
    ======  =========  ===========  ==========  ============  ===========  ======
    Build   Endpoints  Worst bound  Clock-to-Q  Largest hold  Clock skew   Result
    ======  =========  ===========  ==========  ============  ===========  ======
-   full    117445     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
-   export  99520      +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   full    117496     +0.171 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
+   export  99571      +0.354 ns    0.281 ns    0.323 ns      0.20 ns (a)  met
    ======  =========  ===========  ==========  ============  ===========  ======
 
 .. handoff.py end hold
@@ -365,46 +366,50 @@ either direction.
    ===  ======================  ======================  ========================================  =============  ==========  ============
    No.  From                    To                      Cell and rule                             Bound          Full worst  Export worst
    ===  ======================  ======================  ========================================  =============  ==========  ============
-   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          5.08 ns     5.08 ns
+   1    clk_rxb (B samples)     clk_core                align_fifo RAM, each entry written at     57 ns          2.66 ns     2.66 ns
                                                         least 5 core cycles before it is read
-   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  5.08 ns     5.08 ns
+   2    clk_rxb (B FIFO write   clk_core                5-bit Gray pointer through cdc_sync       11.36 ns skew  2.66 ns     2.66 ns
         pointer)                                                                                  + delay
-   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           4.17 ns     4.36 ns
+   3    clk_core records        clk_sdram               cdc_fifo 512 x 33, COMMIT, pointer by     8 ns           3.82 ns     3.92 ns
                                                         handshake, read pointer Gray
-   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           3.58 ns     3.60 ns
-   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          4.05 ns     4.16 ns
-   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          3.32 ns     3.32 ns
-   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          3.32 ns     3.32 ns
+   4    clk_ctrl records        clk_sdram               cdc_fifo 32 x 33, COMMIT                  8 ns           4.22 ns     4.37 ns
+   5    clk_sdram ring          clk_host                cdc_fifo 512 x 33, COMMIT                 10 ns          4.57 ns     4.52 ns
+   6    clk_ctrl responses      clk_host                cdc_fifo 16 x 33, COMMIT                  10 ns          3.44 ns     3.40 ns
+   7    clk_host commands       clk_ctrl                cdc_fifo 4 x 57, Gray pointers, read      40 ns          3.44 ns     3.40 ns
                                                         side never reset
-   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.62 ns     3.59 ns
+   8    clk_ctrl and clk_core   clk_core and clk_ctrl   regbus_bridge: two cdc_handshake with     11.36 ns       3.75 ns     3.75 ns
                                                         held data and a 4-bit sequence number,
                                                         timeout 64 clk_ctrl cycles
-   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           3.58 ns     3.60 ns
-   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.62 ns     3.59 ns
-   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.62 ns     3.59 ns
-   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.62 ns     3.59 ns
-   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.62 ns     3.59 ns
+   9    clk_ctrl and clk_sdram  clk_sdram and clk_ctrl  regbus_bridge as No. 8                    8 ns           4.22 ns     4.37 ns
+   10   clk_ctrl                clk_core                b_ready, gap_hold, gap_apply, cdc_sync    \-             3.75 ns     3.75 ns
+   11   clk_ctrl (advance)      clk_core                held one tick before gap_apply rises      40 ns          3.75 ns     3.75 ns
+   12   clk_core                clk_ctrl                hold and apply acknowledges, cdc_sync     \-             3.75 ns     3.75 ns
+   13   clk_core (ts_now)       clk_ctrl                read only while the core is held or       120 ns         3.75 ns     3.75 ns
                                                         stopped for 3 ticks
-   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             3.62 ns     3.60 ns
+   14   every clock, for A      clk_ctrl                divide-by-16 toggle and PLL LOCK,         \-             4.22 ns     4.37 ns
         adc_a_dco                                       cdc_sync
-   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             3.62 ns     3.60 ns
+   15   clk_ctrl                each domain             reset request into reset_sync, 2 stages,  \-             4.22 ns     4.37 ns
                                                         then the 3-stage release chain
-   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             3.62 ns     3.60 ns
-   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.62 ns     3.59 ns
-   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          5.08 ns     5.08 ns
+   16   each domain             clk_ctrl                reset state back through cdc_sync         \-             4.22 ns     4.37 ns
+   17   clk_ctrl                clk_core                DCCA CE of the core clock gate            \-             3.75 ns     3.75 ns
+   18   clk_core                B I/O cells             DELAYF MOVE, LOADN and DIRECTION;         34 ns          2.66 ns     2.66 ns
                                                         DIRECTION settles 4 cycles before MOVE
-   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             5.08 ns     5.08 ns
+   19   B I/O cells             clk_core                DELAYF CFLAG, cdc_sync                    \-             2.66 ns     2.66 ns
    20   ADC SDIO pin            clk_ctrl                sampled where adc_x_sclk rises, a half    \-             no path     no path
                                                         period after the ADC drives it
-   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             3.62 ns     3.60 ns
+   21   clk_core, clk_sdram,    clk_ctrl                status flip-flops and build_code,         \-             4.22 ns     4.37 ns
         clk_host                                        cdc_sync
-   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.97 ns     0.97 ns
+   22   adc_a_dco               clk_core                divide-by-4 toggle of the fast loss       \-             0.78 ns     0.78 ns
                                                         detector, cdc_sync
    23   clk_core                PLL A and B phase       PHASEDIR settles 4 cycles before          \-             no path     no path
                                 inputs                  PHASESTEP falls, PHASESTEP low 4 cycles
-   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             5.08 ns     5.08 ns
+   24   clk_core                clk_rxb                 SLIP bits of receiver B, held stable      \-             2.66 ns     2.66 ns
                                                         while B is trained
-   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.62 ns     3.59 ns
+   25   clk_core (fast loss)    clk_ctrl                with the acknowledges of No. 12           \-             3.75 ns     3.75 ns
+   26   clk_ctrl, LOCK of the   clk_host                DCCA CE of the bridge clock gate, preset  \-             3.44 ns     3.40 ns
+        clk_host PLL                                    of ft_wr_n, ft_rd_n and the bridge's
+                                                        held flag; the preset ends one clk_ctrl
+                                                        tick before the gate opens
    ===  ======================  ======================  ========================================  =============  ==========  ============
 
 .. handoff.py end crossings
@@ -432,13 +437,13 @@ committed seed of both builds.
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
    Pointer                           Row  Bits  From       To         Bound     Full spread  Full latest  Export spread  Export latest  Result
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
-   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.26 ns      0.97 ns      0.26 ns        0.97 ns        met
-   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.22 ns      0.92 ns      0.22 ns        0.92 ns        met
-   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.20 ns      1.17 ns      0.21 ns        1.18 ns        met
-   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.40 ns      1.11 ns      0.40 ns        1.11 ns        met
-   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.23 ns      0.94 ns      0.23 ns        0.94 ns        met
-   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.11 ns      0.96 ns      0.11 ns        0.96 ns        met
-   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.17 ns      1.02 ns      0.17 ns        1.02 ns        met
+   u_fifo_b.write_gray               2    5     clk_rxb    clk_core   11.36 ns  0.33 ns      1.42 ns      0.38 ns        1.43 ns        met
+   core_buffer.read_gray             3    10    clk_sdram  clk_core   8.00 ns   0.43 ns      1.12 ns      0.30 ns        0.99 ns        met
+   ctrl_buffer.read_gray             4    6     clk_sdram  clk_ctrl   8.00 ns   0.48 ns      1.20 ns      0.46 ns        1.17 ns        met
+   host_buffer.read_gray             5    10    clk_host   clk_sdram  8.00 ns   0.24 ns      0.94 ns      0.24 ns        0.94 ns        met
+   response_buffer.read_gray         6    5     clk_host   clk_ctrl   10.00 ns  0.12 ns      0.97 ns      0.12 ns        0.97 ns        met
+   command_buffer.g_gray.write_gray  7    3     clk_host   clk_ctrl   10.00 ns  0.21 ns      0.91 ns      0.21 ns        0.91 ns        met
+   command_buffer.read_gray          7    3     clk_ctrl   clk_host   10.00 ns  0.42 ns      1.32 ns      0.28 ns        1.18 ns        met
    ================================  ===  ====  =========  =========  ========  ===========  ===========  =============  =============  ======
 
 .. handoff.py end gray
@@ -454,22 +459,22 @@ following table.
    =========  =========  ========  ===============================  ===========  =================  =============  =================
    From       To         Bound     Rows                             Full routed  Result             Export routed  Result
    =========  =========  ========  ===============================  ===========  =================  =============  =================
-   adc_a_dco  clk_core   \-        22                               0.97 ns      synchronizer only  0.97 ns        synchronizer only
-   adc_a_dco  clk_ctrl   \-        14 15 16                         1.37 ns      synchronizer only  1.37 ns        synchronizer only
-   clk_host   clk_sdram  10.00 ns  5                                1.11 ns      met                1.11 ns        met
-   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21                  0.96 ns      met                0.96 ns        met
-   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.35 ns      met                1.35 ns        met
-   clk_rxb    clk_ctrl   \-        14 15 16                         1.26 ns      synchronizer only  1.26 ns        synchronizer only
-   clk_sdram  clk_host   10.00 ns  5                                4.05 ns      met                4.16 ns        met
-   clk_sdram  clk_core   8.00 ns   3                                0.94 ns      met                0.94 ns        met
-   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  3.58 ns      met                3.60 ns        met
-   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     5.08 ns      met                5.08 ns        met
-   clk_core   clk_sdram  8.00 ns   3                                4.17 ns      met                4.36 ns        met
-   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.62 ns      met                3.59 ns        met
-   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21                  3.32 ns      met                3.32 ns        met
-   clk_ctrl   clk_rxb    \-        14 15 16                         1.29 ns      synchronizer only  1.29 ns        synchronizer only
-   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.53 ns      met                3.59 ns        met
-   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.68 ns      met                1.79 ns        met
+   adc_a_dco  clk_core   \-        22                               0.78 ns      synchronizer only  0.78 ns        synchronizer only
+   adc_a_dco  clk_ctrl   \-        14 15 16                         0.92 ns      synchronizer only  0.92 ns        synchronizer only
+   clk_rxb    clk_core   11.36 ns  1 2 18 19 24                     1.47 ns      met                1.47 ns        met
+   clk_rxb    clk_ctrl   \-        14 15 16                         1.16 ns      synchronizer only  1.16 ns        synchronizer only
+   clk_sdram  clk_core   8.00 ns   3                                1.12 ns      met                0.99 ns        met
+   clk_sdram  clk_ctrl   8.00 ns   4 9 14 15 16 21                  4.22 ns      met                4.37 ns        met
+   clk_sdram  clk_host   10.00 ns  5                                4.57 ns      met                4.52 ns        met
+   clk_core   clk_rxb    11.36 ns  1 2 18 19 24                     2.66 ns      met                2.66 ns        met
+   clk_core   clk_sdram  8.00 ns   3                                3.82 ns      met                3.92 ns        met
+   clk_core   clk_ctrl   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  3.75 ns      met                3.75 ns        met
+   clk_ctrl   clk_rxb    \-        14 15 16                         0.97 ns      synchronizer only  0.97 ns        synchronizer only
+   clk_ctrl   clk_sdram  8.00 ns   4 9 14 15 16 21                  3.06 ns      met                3.06 ns        met
+   clk_ctrl   clk_core   11.36 ns  8 10 11 12 13 14 15 16 17 21 25  1.74 ns      met                1.79 ns        met
+   clk_ctrl   clk_host   10.00 ns  6 7 14 15 16 21 26               3.44 ns      met                3.40 ns        met
+   clk_host   clk_sdram  10.00 ns  5                                1.14 ns      met                1.14 ns        met
+   clk_host   clk_ctrl   10.00 ns  6 7 14 15 16 21 26               0.91 ns      met                0.91 ns        met
    =========  =========  ========  ===============================  ===========  =================  =============  =================
 
 .. handoff.py end pairs
@@ -536,6 +541,13 @@ budget, because they are never read.
 
 .. handoff.py end bridge
 
+clk_host reaches the bridge through a clock gate that closes as soon as the
+bridge PLL drops LOCK and opens once clk_host has been good for 64 clk_ctrl
+ticks. While it is closed, ft_wr_n and ft_rd_n are held high, so after a stop
+of ft_clk the chip sees no strobe until about 2.6 us after the PLL locks
+again, and the access that the stop interrupted is then completed or made
+again.
+
 The figures of the bridge and the board used by the budget are listed in the
 following table.
 
@@ -601,21 +613,21 @@ following table.
 
 .. handoff.py begin floorplan
 
-.. table:: Shell placement file (shell.json 451dfeaee934)
+.. table:: Shell placement file (shell.json 3f379f09ab17)
 
    ===================================  =====
    Cells                                Count
    ===================================  =====
-   LUT and RAM write cells              8394
-   flip-flops                           6696
-   nextpnr carry cells of shell chains  638
+   LUT and RAM write cells              8437
+   flip-flops                           6704
+   nextpnr carry cells of shell chains  642
    EBR                                  3
    I/O logic                            101
    pads                                 124
    PLLs                                 4
    clock buffers                        5
    left to the placer                   34
-   Total                                15999
+   Total                                16054
    ===================================  =====
 
 The compare of the committed seed of both builds gave the figures in the
@@ -626,11 +638,11 @@ following table.
    ==========================================  ======
    Item                                        Result
    ==========================================  ======
-   Shell cells on the same bel in both builds  15964
+   Shell cells on the same bel in both builds  16020
    Shell cells on different bels               0
    Shell cells in one build only               0
    Cells off their bel in the placement file   0
-   Cells placed by each run                    35
+   Cells placed by each run                    34
    ==========================================  ======
 
 The routed delays of the pad nets, which each build routes itself, are given
@@ -641,12 +653,12 @@ in the following table.
    =========  ===  ====  ===============  ===============  =============================
    Interface  Dir  Nets  Full             Export           Largest difference
    =========  ===  ====  ===============  ===============  =============================
-   ADC lanes  in   24    1.48 to 4.86 ns  1.48 to 4.86 ns  -0.471 ns (adc_a_data[7] in)
-   ADC lanes  out  24    2.80 to 4.98 ns  2.63 to 4.98 ns  -0.506 ns (adc_a_data[4] out)
-   SDRAM      in   16    2.17 to 2.93 ns  1.95 to 2.96 ns  -0.780 ns (sdram_dq[0] in)
-   SDRAM      out  36    2.08 to 3.92 ns  2.08 to 3.87 ns  -0.389 ns (sdram_dq[1] out)
-   bridge     in   24    1.18 to 3.12 ns  1.18 to 3.10 ns  +0.288 ns (ft_data[13] in)
-   bridge     out  40    1.12 to 6.36 ns  1.12 to 6.52 ns  +0.633 ns (ft_data[25] out)
+   ADC lanes  in   24    1.27 to 4.74 ns  1.27 to 4.03 ns  -0.762 ns (adc_a_data[8] in)
+   ADC lanes  out  24    2.04 to 5.74 ns  2.09 to 5.48 ns  -0.516 ns (adc_a_data[3] out)
+   SDRAM      in   16    1.94 to 2.68 ns  2.13 to 2.54 ns  +0.350 ns (sdram_dq[7] in)
+   SDRAM      out  36    3.63 to 4.86 ns  3.65 to 5.11 ns  +0.337 ns (sdram_cs_n out)
+   bridge     in   24    1.39 to 2.89 ns  1.28 to 2.88 ns  -0.408 ns (ft_data[16] in)
+   bridge     out  40    2.20 to 6.48 ns  2.20 to 6.63 ns  +0.300 ns (ft_oe_n out)
    =========  ===  ====  ===============  ===============  =============================
 
 The resources used by each build are given in the following table.
@@ -656,8 +668,8 @@ The resources used by each build are given in the following table.
    =============  ============  ============  =========
    Resource       Full          Export        Available
    =============  ============  ============  =========
-   LUT4           63,882 (76%)  54,006 (65%)  83,640
-   flip-flops     53,696 (64%)  47,077 (56%)  83,640
+   LUT4           63,889 (76%)  54,099 (65%)  83,640
+   flip-flops     53,732 (64%)  47,113 (56%)  83,640
    EBR            201 (97%)     192 (92%)     208
    MULT18         78 (50%)      78 (50%)      156
    I/O pads       124 (34%)     124 (34%)     365
@@ -727,8 +739,8 @@ The bitstream of each build and its SHA-256 are given in the following table.
    ======  =========  ================================================================  ==============
    Build   Bytes      SHA-256                                                           Second routing
    ======  =========  ================================================================  ==============
-   full    2,393,643  1d86c5aeb328cfcba2f92976b7a9d27c5cb933839f411d74a326e21312c69f04  the same
-   export  2,372,781  5f21cab33c13669d459cb115154954d3675e653b041a6e0bec6db0ae6ad3fdc5  the same
+   full    2,393,643  da89dc1e0229f67456e0aa77fda52ba3961c42c9ffa77a302fb81ef66628c284  the same
+   export  2,372,781  ebde92614ffc5d84d6040b1b287643aad8c54d7b5e0a7ffd0b646e92e9b483a5  the same
    ======  =========  ================================================================  ==============
 
 The tools are given in the following table. The synthesis logs record the
