@@ -73,3 +73,39 @@ seed 3 (commit 0667872, 16,054 shell cells, 34 left free).
 |-------------------------|------------|------------|------------|------------|
 | run 32                  | 104.13 MHz | 125.60 MHz | 132.00 MHz | 165.02 MHz |
 | run 34                  | 95.91 MHz  | 135.17 MHz | 149.77 MHz | 310.17 MHz |
+
+## Run 35, both builds with the shell placement of run 34
+
+`make pnr JOBS=10` ran from 00:14 UTC on 0667872 (RTL of bc91237) with the shell placement of
+run 34, beside CI, the long top-level reruns and the end of the full list at a load of 19 to
+24. Six of the eight jobs and both second routings had finished at 02:00 UTC, every one with
+every clock, the hold bound, both budgets and the routed crossings met; full seeds 2 and 4 were
+still routing (38,600 and 228 arcs overused). The second routing of seed 1 gave both
+bitstreams again.
+
+| Seed | Full clk_core | Full clk_sdram | Full clk_host | Export clk_core | Export clk_sdram | Export clk_host |
+|------|---------------|----------------|---------------|-----------------|------------------|-----------------|
+| 1    | 91.66 MHz     | 135.17 MHz     | 151.98 MHz    | 95.17 MHz       | 138.10 MHz       | 148.54 MHz      |
+| 2    | routing       | routing        | routing       | 96.08 MHz       | 137.95 MHz       | 152.91 MHz      |
+| 3    | 93.72 MHz     | 136.22 MHz     | 155.23 MHz    | 96.68 MHz       | 136.56 MHz       | 152.32 MHz      |
+| 4    | routing       | routing        | routing       | 92.93 MHz       | 137.68 MHz       | 152.51 MHz      |
+
+clk_ctrl lies between 102.28 and 105.54 MHz and clk_rxb between 298.95 and 312.50 MHz. The hold
+bound is +0.171 ns in every finished job but export seed 1 (+0.354 ns). The full build takes
+63,889 LUT4 and 201 of 208 EBR, the export build 54,099 and 192. Full seed 1 took 5,964 s,
+three times run 31's 1,957 s, at twice its load.
+
+The committed seed's clk_core margin fell from 9.1% (run 31) to 4.2%. Its limiting path, on
+full seed 1 and on export seed 4 alike, runs from the core register bridge's far_req to the
+deskew's block_hit, both shell cells, with 2.02 ns of logic and 8.90 ns of routing: the shell
+placement of run 34 spreads that path further than run 30's did. clk_sdram keeps 8 to 10%,
+because the shell placement fixes its paths.
+
+```
+== full seed 1: exit 0, 5964 s, timing met, hold met, budgets met, crossings met
+== export seed 1: exit 0, 2309 s, timing met, hold met, budgets met, crossings met
+bitstreams of the second routing of seed 1: the same (full da89dc1e…628c284, export ebde9261…9b483a5)
+```
+
+doc/handoff.rst is written from seed 1 of this run with its second routing. The placement
+pictures are full_run35_seed1.png and export_run35_seed1.png.
