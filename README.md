@@ -156,11 +156,11 @@ c7c73e4):
 
 | Target | Result | Run |
 |--------|--------|-----|
-| Both builds closed | `make pnr` exit 0: every clock, the hold bound, both budgets, the routed crossings and the I/O cell check met on all four seeds of both builds with the committed shell placement; the second routing of seed 1 reproduced both bitstreams | run 31 on d0b1de0, runs/pnr/2026-12-25.md |
-| clk_core, 88 MHz | full 95.97 MHz (+9.1%) on the committed seed, 95.97 to 99.88 MHz on the four; export 98.15 MHz (+11.5%), 97.58 to 101.34 MHz on the four. Full seed 1 ends in the combiner's compare into act_action; rst_core into the record crossing (K26) limits full seeds 2 and 3 and every export seed | run 31 |
-| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every job: clk_sdram 161.42 to 165.23 MHz, clk_host 151.10 to 157.21, clk_ctrl 101.45 to 104.74, clk_rxb 192.27 to 193.05 | run 31 |
-| Hold bound from the timing database | met in every job: full 117,445 endpoints, export 99,520, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 31, flow/hold.py |
-| Sizes against the estimates (K23) | full 63,882 LUT4 and 201 EBR (97% of the device) against 44,900 and 128; export 54,006 and 192 against 43,000 and 130 | run 31, doc/unit_sizes.rst |
+| Both builds closed | six of the eight jobs of `make pnr` finished by 02:00 UTC, each with every clock, the hold bound, both budgets and the routed crossings met with the committed shell placement, and the second routing of seed 1 reproduced both bitstreams; full seeds 2 and 4 were still routing, so the run's exit status is not yet known | run 35 on 0667872, runs/pnr/2026-12-26.md |
+| clk_core, 88 MHz | full 91.66 MHz (+4.2%) on the committed seed, 93.72 MHz on seed 3; export 95.17 MHz (+8.1%), 92.93 to 96.68 MHz on the four. The limiting path of full seed 1 and export seed 4 runs from the core register bridge's far_req to the deskew's block_hit, both in the shell, with 8.90 ns of routing | run 35 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every finished job: clk_sdram 135.17 to 138.10 MHz, clk_host 148.54 to 155.23, clk_ctrl 102.28 to 105.54, clk_rxb 298.95 to 312.50 | run 35 |
+| Hold bound from the timing database | met in every finished job: full 117,496 endpoints, export 99,571, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 35, flow/hold.py |
+| Sizes against the estimates (K23) | full 63,889 LUT4 and 201 EBR against 44,900 and 128; export 54,099 and 192 against 43,000 and 130 | run 35; doc/unit_sizes.rst from run 31 |
 | Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; the demodulator with the mended offset estimate 135.63 / 135.59 MHz (142.94 / 140.98 before), 6,402 LUT4; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | demodulator on 98cfe27, the other units `make ooc` on 23ac0f1 (their RTL unchanged since), runs/ooc/summary.md, runs/model_per.md |
 | Shell placed again | seed 3 of the free full build taken (every clock met, clk_core 95.91, clk_sdram 135.17, clk_host 149.77 MHz); seeds 1, 2 and 4 stopped in routing with 17,700 to 45,700 arcs overused. The placement of run 32 before it, also seed 3, left clk_sdram 0.5% over its target and limited it on every seed of run 33 (export seeds 3 and 4 missed it at 124.72 and 124.70 MHz) | `make shell-place` on bc91237 (shell of abcb8af), runs 32 to 34, runs/pnr/2026-12-26.md |
 | Shell alone (K26) | every target met on all four seeds: clk_core 124.78 to 132.78 MHz against 117, clk_sdram 171.73 to 174.79 against 166.5, clk_host 145.90 to 152.70 against 133 | `python3 flow/shell_alone.py --seeds 1 2 3 4` on the shell of abcb8af, runs/pnr/2026-12-26.md |
@@ -175,7 +175,7 @@ c7c73e4):
 | Line coverage | 93.66% of 7,117 lines against 90%; 34 of 41 cases passed, the other seven failed exactly their listed checks; record_merge 68.8% and ccm_search 71.9% the lowest files, host_bridge 98.9%, demod 96.7% | `make coverage` on d279963 (RTL of bc91237), runs/coverage.md |
 | Planted faults | 19 of 21 caught, 2 equivalent, no listed miss, on the RTL with the bridge clock gate and the demodulator mend; unit shell_host's own planted faults 18 of 18 | CI on 9845db7 and `make mutants` on 7492d8c (RTL of bc91237); `run.sh --faults` on 6f14575, runs/checks.md |
 | CI | passed with an empty HOME on a clean clone of 9845db7 in 1,236 s (20 min 36 s), beside place and route and nine long top-level cases at a load of about 23; the commits after it change documents and the known-miss lines of cases outside the CI list | `.ci/run` |
-| Hand-off | doc/handoff.rst from the committed seed 1 of run 31: pins, clocks, resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full 1d86c5ae…12c69f04, export 5f21cab3…6ad3fdc5, both reproduced by a second routing) | `make handoff` on run 31 |
+| Hand-off | doc/handoff.rst from the committed seed 1 of run 35: pins, clocks (clk_host now through the DCCA u_gate_host), resets, crossings, budgets, floorplan and the bitstreams' SHA-256 (full da89dc1e…628c284, export ebde9261…9b483a5, both reproduced by a second routing) | `python3 flow/handoff.py` on run 35 |
 
 The following table lists what is open. The specification's "Known Faults and Gaps" section
 gives each fault with its consequence.
