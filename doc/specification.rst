@@ -2386,15 +2386,15 @@ listed until its fix lands and a test covers it.
          1,222 of 1,243 events (98.31%) in the export build against the     export busy96 follows 1,232 of 1,243 events
          bar of 99%.                                                        (99.12%), with 11 misses printed, and busy48
                                                                             keeps 99.55% (export) and 100% (full).
-   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. On the RTL of 23ac0f1 the harness misses
-         of commit a2bdd7f missed clk_sdram (164.61 and 159.85 MHz against  clk_sdram on seed 1 (165.13 MHz, rst_sdram
-         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     into the core slice) and meets every target on
-         limiting path started at rst_sdram or rst_core, a register of the  seed 2. In run 31 rst_core into the record
-         domain's clock that also drives the crossings' pointer logic,      crossing limits six of the eight jobs, all met
-         with 4.8 to 6.3 ns of routing on the reset net, and in run 25 the  by 11 to 15%. Copies of the two resets for the
-         same net limited every full seed.                                  record path (runs/patches/reset_copies.patch)
-                                                                            are not applied, because with the shell placed
-                                                                            again for them (run 26) the full build missed
+   K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. The shell of abcb8af meets every target
+         of commit a2bdd7f missed clk_sdram (164.61 and 159.85 MHz against  of the harness on all four seeds, that of
+         166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     23ac0f1 missed clk_sdram on seed 1 (165.13 MHz),
+         limiting path started at rst_sdram or rst_core, a register of the  so the margin depends on placement. In run 35
+         domain's clock that also drives the crossings' pointer logic,      no limiting path starts at a reset. Copies of
+         with 4.8 to 6.3 ns of routing on the reset net, and in run 25 the  the two resets for the record path
+         same net limited every full seed.                                  (runs/patches/reset_copies.patch) are not
+                                                                            applied, because with the shell placed again
+                                                                            for them (run 26) the full build missed
                                                                             clk_core on the committed seed (run 27).
    K27   The export build cannot read the central's encrypted               Open. The full build reads the request after
          LL_PAUSE_ENC_REQ, so its direction stays labelled ENCRYPTED after  decryption.

@@ -183,12 +183,12 @@ gives each fault with its consequence.
 | Item | State |
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
-| Reset copies (K26) | with the RTL of main the pin harness misses clk_sdram's target on seed 1 (165.13 MHz against 166.5) on rst_sdram and meets it on seed 2, and rst_core into the record crossing limits six of the eight jobs of run 31, every one met by 11 to 15%. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
+| Reset copies (K26) | the pin harness met every target on all four seeds with the shell of abcb8af (clk_sdram 171.73 to 174.79 MHz against 166.5), where the shell of 23ac0f1 missed clk_sdram on seed 1; in run 35 no limiting clk_core path starts at rst_core. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
 | Reference channelizer sign | the reference begins each channelizer with the sign of the image's, from the starts that the testbench notes, but does not follow a restart in the middle of the file: resets (2 checks, full build), whose clk_core reset restarts both channelizers, is a listed known miss for it. reset_rxb (1 check, both builds) fails rxb_reset_mid_traffic, which reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
 | Packet-error rate at 15 dB | doc/per_table.rst reads 0.0025 at 15 dB (1 of 400 advertising PDUs, seed 1) after the offset-estimate mend, against the verification plan's PER of 0 at 15 dB; over seeds 1 to 12 at 15 dB the model loses 29 of 4,800 (0.6%), and 30 before the mend, so the earlier 0.0000 came from seed 1 alone. The connection-event target (99% above 15 dB) is a different measure and was met by busy48 and busy96 on the RTL of 23ac0f1 |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
 | Recovery engine and CSA (K28) | the recovery engine takes CSA #2 for a slot whose algorithm is not yet decided |
-| Unit sizes (K23) | full 63,882 LUT4 and 201 EBR, export 54,006 and 192 (run 31), above the estimates; doc/unit_sizes.rst from run 31 and the out-of-context runs of 23ac0f1 |
+| Unit sizes (K23) | full 63,889 LUT4 and 201 EBR, export 54,099 and 192 (run 35), above the estimates; doc/unit_sizes.rst is from run 31 and the out-of-context runs of 23ac0f1 and was not made again |
 | Re-acquisition limits (K7) | a second update during a search (DR-51) is not recovered; a two-channel map (DR-45) and a late start (DR-50) only after an unread update |
 | Top-level reference and RESUME (K12) | the reference runs RESUME at each gap, but not the scan latency |
 
@@ -204,10 +204,11 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 
 - Only LE 1M is received. A PHY update to LE 2M or LE Coded is recorded (PHY_LEFT) and the slot
   released at its instant, because a critically sampled 2 MHz bin cannot carry 2 Msym/s.
-- The shell in its pin harness misses clk_sdram's target of a third above 125 MHz on seed 1
-  (165.13 MHz against 166.5) on the clk_sdram reset net, and meets it on seed 2 (specification
-  K26). The patch with reset copies met the harness targets, but its layout (runs 26 and 27)
-  did not close the full build on the committed seed, so it is not applied.
+- The shell of abcb8af met every target of its pin harness on all four seeds, but the shell of
+  23ac0f1 had missed clk_sdram's on seed 1 on the clk_sdram reset net (specification K26), so
+  the margin depends on placement. The patch with reset copies is not applied (runs 26 and 27).
+- The committed seed's clk_core margin is 4.2% in run 35 (9.1% in run 31). Its limiting path,
+  the core register bridge into the deskew, lies in the shell, whose placement run 34 fixed.
 - Re-acquisition does not recover a link that is updated twice during a search, and recovers a
   two-channel map or a ring with a late start only after an unread update (specification K7,
   DR-45, DR-50, DR-51). An update whose instant event lies outside the old window costs that
