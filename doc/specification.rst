@@ -2389,10 +2389,11 @@ listed until its fix lands and a test covers it.
    K26   In the pin harness (flow/shell_alone.py, seeds 1 and 2) the shell  Open. The shell of abcb8af meets every target
          of commit a2bdd7f missed clk_sdram (164.61 and 159.85 MHz against  of the harness on all four seeds, that of
          166.5) and, on seed 2, clk_core (116.14 MHz against 117). Each     23ac0f1 missed clk_sdram on seed 1 (165.13 MHz),
-         limiting path started at rst_sdram or rst_core, a register of the  so the margin depends on placement. In run 35
-         domain's clock that also drives the crossings' pointer logic,      no limiting path starts at a reset. Copies of
-         with 4.8 to 6.3 ns of routing on the reset net, and in run 25 the  the two resets for the record path
-         same net limited every full seed.                                  (runs/patches/reset_copies.patch) are not
+         limiting path started at rst_sdram or rst_core, a register of the  so the margin depends on placement. In the
+         domain's clock that also drives the crossings' pointer logic,      jobs of run 35 that finished, no limiting
+         with 4.8 to 6.3 ns of routing on the reset net, and in run 25 the  path starts at a reset. Copies of the two
+         same net limited every full seed.                                  resets for the record path
+                                                                            (runs/patches/reset_copies.patch) are not
                                                                             applied, because with the shell placed again
                                                                             for them (run 26) the full build missed
                                                                             clk_core on the committed seed (run 27).

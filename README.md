@@ -183,7 +183,7 @@ gives each fault with its consequence.
 | Item | State |
 |------|-------|
 | Per-connection statistics | interface fixed (CONN_STATS, five FOLLOWER registers); the block is designed but not in the repository's RTL. Its second version was 1,713 LUT4 over the follower at 48 slots against a bound of 1,300 and 1,898 at 96 against 1,360, the second of three attempts, and lost packets at 96 slots on two seeds when a connection's first packets followed its CREATE behind a backlog |
-| Reset copies (K26) | the pin harness met every target on all four seeds with the shell of abcb8af (clk_sdram 171.73 to 174.79 MHz against 166.5), where the shell of 23ac0f1 missed clk_sdram on seed 1; in run 35 no limiting clk_core path starts at rst_core. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
+| Reset copies (K26) | the pin harness met every target on all four seeds with the shell of abcb8af (clk_sdram 171.73 to 174.79 MHz against 166.5), where the shell of 23ac0f1 missed clk_sdram on seed 1; in the jobs of run 35 that finished no limiting path starts at a reset. The reset copies for the record path (runs/patches/reset_copies.patch, applies to 644cc3c) are not in the RTL, because with the shell placed again for them (run 26) the full build missed clk_core on the committed seed (run 27) |
 | Reference channelizer sign | the reference begins each channelizer with the sign of the image's, from the starts that the testbench notes, but does not follow a restart in the middle of the file: resets (2 checks, full build), whose clk_core reset restarts both channelizers, is a listed known miss for it. reset_rxb (1 check, both builds) fails rxb_reset_mid_traffic, which reads B's stream at the edge of rst_rxb, after the stream has stopped for this clock phase |
 | Packet-error rate at 15 dB | doc/per_table.rst reads 0.0025 at 15 dB (1 of 400 advertising PDUs, seed 1) after the offset-estimate mend, against the verification plan's PER of 0 at 15 dB; over seeds 1 to 12 at 15 dB the model loses 29 of 4,800 (0.6%), and 30 before the mend, so the earlier 0.0000 came from seed 1 alone. The connection-event target (99% above 15 dB) is a different measure and was met by busy48 and busy96 on the RTL of 23ac0f1 |
 | Export pause of encryption (K27) | the export build cannot read the central's encrypted LL_PAUSE_ENC_REQ, so the link stays labelled encrypted after a pause |
