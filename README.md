@@ -166,8 +166,8 @@ c7c73e4):
 | Shell alone (K26) | every target met on all four seeds: clk_core 124.78 to 132.78 MHz against 117, clk_sdram 171.73 to 174.79 against 166.5, clk_host 145.90 to 152.70 against 133 | `python3 flow/shell_alone.py --seeds 1 2 3 4` on the shell of abcb8af, runs/pnr/2026-12-26.md |
 | Unit testbenches | 3,997 checks, 0 failed; the demodulator's address_phases scene sends empty PDUs of the four addresses whose bits 24 to 28 alternate at 88 phases over a symbol on every data channel, each checked for a good CRC (38 of its checks fail on the demodulator of c7c73e4) | CI on 9845db7 |
 | Top-level testbench, CI list | 38 cases, 6,264 checks, 0 failed outside the listed misses, the SDRAM check 6; resets (2 checks) and reset_rxb (1) are listed known misses (see below); address_phases (48 empty PDUs of those four addresses at 12 grid phases, 316 checks) and host_stop_phases (ft_clk stopped 0 to 3 edges after a write's command word, 185 checks) pass, and fail 21 and 4 checks on c7c73e4 | CI on 9845db7 (RTL of bc91237) |
-| Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms | `make rate-runs` on 6f14575 (RTL of 23ac0f1), runs/rate.md |
-| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,021 checks) and every miss printed with its label, the same as the model's | `make full-runs` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
+| Record rate and host stall | 98.90 Mb/s through the full ring with no record lost; a 2.6 s host stall at 95.8% peak fill, caught up in 266 ms; not run again on the RTL of bc91237 | `make rate-runs` on 6f14575 (RTL of 23ac0f1), runs/rate.md |
+| busy48 and busy96, events at or above 15 dB followed | busy48 full 731 of 731 (100.00%), export 671 of 674 (99.55%); busy96 full 717 of 718 (99.86%) with 49 requests refused by TABLE_FULL as in the model, export 1,232 of 1,243 (99.12%), all against 99%; every record matched (23,021 checks) and every miss printed with its label, the same as the model's; not run again on the RTL of bc91237 | `make full-runs` on 6f14575 (RTL of 23ac0f1), runs/full_runs.md |
 | Gap handling | gaps of 1, 10 and 50 ms with the oscillator 50 ppm slow and fast on both builds: the true timestamp error (at most 221 samples) inside GAP_END word 5 (35, 76 and 233 samples), the connection followed after each gap; 1,620 checks, 0 failed on 0ee1a7c, and the same 12 cases passed in the full list on 6f14575 (1,632 checks, one more per case) | `make gap` on 0ee1a7c, runs/gap.md; full list on 6f14575 |
 | Top-level testbench, full list | 90 cases on both builds: 17,374 checks passed, 10 failed; 71 passed, 13 failed exactly their listed checks, and host_prelock_record, l2cap_pool and enc_update (both builds) failed on the reference's channelizer sign. With the reference's sign taken from the image's channelizer starts (9845db7) those six and host_clock_stop, sdram_hold, burst_a, link_short, stale_key and link_features pass on rerun, and resets and reset_rxb fail only their listed checks | `make -C tb/top full` on d279963 (RTL of bc91237), reruns on 9845db7, runs/full_runs.md |
 | Four-state run | 258 checks, 0 failed; led[3], a clk_host flag, is watched from the clk_host release, because the bridge clock's first edge now comes once clk_host is good | `make fourstate` on bc91237 with the testbench of 69595df, runs/fourstate.md |
@@ -196,7 +196,7 @@ The scripts and patches below are outside the build and CI. They ran at the comm
 
 | Script | What it does | Commit |
 |--------|--------------|--------|
-| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | 23ac0f1 (seeds 1 and 2), 0ee1a7c (seeds 1 and 2), a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
+| flow/shell_alone.py | the shell in its pin harness, each clock a third above its frequency | abcb8af (seeds 1 to 4), 23ac0f1 (seeds 1 and 2), 0ee1a7c (seeds 1 and 2), a2bdd7f (seeds 1 and 2), 0fe7ef2 (seeds 1 to 4) |
 | flow/size_causes.py | per-submodule sizes for the specification's Causes of the Unit Sizes | 45b5a7b |
 | runs/patches/reset_copies.patch | reset copies for the record path (K26), with its test; applied by `git apply`, then `make shell-place` and `make pnr` | f95a7ff (runs 26 and 27); applies to 644cc3c |
 
