@@ -110,7 +110,11 @@ because the per-connection statistics block, whose record and registers are alre
 doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL of main is that
 of commit bc91237, and its shell placement that of commit 0667872 (run 34). Every figure of the
 first table comes from run 35 (`make pnr` on 0667872, whose RTL is that of bc91237), unless its
-row names another run or commit.
+row names another run or commit. Run 35 had not finished when this was written: the committed
+seed 1 of both builds, its second routing and four more jobs closed every clock, the hold
+bound, both budgets and the routed crossings, while full seeds 2 and 4 were still routing. So
+the RTL of main is laid out on its committed seed but not yet by a whole `make pnr` run, and
+the last layout that finished as a whole is run 31 (RTL of 23ac0f1).
 
 The RTL of main mends the following faults of the earlier main (618d26d, fb7ffea, 89c22e2 and
 c7c73e4):
