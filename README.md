@@ -160,7 +160,7 @@ c7c73e4):
 
 | Target | Result | Run |
 |--------|--------|-----|
-| Both builds closed | six of the eight jobs of `make pnr` finished by 02:00 UTC, each with every clock, the hold bound, both budgets and the routed crossings met with the committed shell placement, and the second routing of seed 1 reproduced both bitstreams; full seeds 2 and 4 were still routing, so the run's exit status is not yet known | run 35 on 0667872, runs/pnr/2026-12-26.md |
+| Both builds closed | six of the eight jobs of `make pnr` finished by 02:10 UTC, each with every clock, the hold bound, both budgets and the routed crossings met with the committed shell placement, and the second routing of seed 1 reproduced both bitstreams; on seed 1 the I/O cell check passed on both builds (77 of 80 SDRAM and bridge port bits in IOLOGIC, 3 constant or never read) and 16,020 shell cells lie on the same bel in both builds (34 left free). Full seeds 2 and 4 were still routing, so the run's exit status is not known | run 35 on 0667872; io_check.py and shell_place.py compare run by hand on its seed 1, runs/pnr/2026-12-26.md |
 | clk_core, 88 MHz | full 91.66 MHz (+4.2%) on the committed seed, 93.72 MHz on seed 3; export 95.17 MHz (+8.1%), 92.93 to 96.68 MHz on the four. The limiting path of full seed 1 and export seed 4 runs from the core register bridge's far_req to the deskew's block_hit, both in the shell, with 8.90 ns of routing | run 35 |
 | clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every finished job: clk_sdram 135.17 to 138.10 MHz, clk_host 148.54 to 155.23, clk_ctrl 102.28 to 105.54, clk_rxb 298.95 to 312.50 | run 35 |
 | Hold bound from the timing database | met in every finished job: full 117,496 endpoints, export 99,571, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 35, flow/hold.py |

@@ -107,5 +107,10 @@ because the shell placement fixes its paths.
 bitstreams of the second routing of seed 1: the same (full da89dc1e…628c284, export ebde9261…9b483a5)
 ```
 
+flow/io_check.py and `flow/shell_place.py compare`, which make pnr runs after the last job,
+were run by hand on seed 1: 77 of 80 SDRAM and bridge port bits in IOLOGIC on both builds (3
+constant or never read, 0 errors), and 16,020 shell cells on the same bel in both builds, none
+moved, 34 left free.
+
 doc/handoff.rst is written from seed 1 of this run with its second routing. The placement
 pictures are full_run35_seed1.png and export_run35_seed1.png.
