@@ -111,8 +111,8 @@ doc/interface.rst (CONN_STATS, FOLLOWER block), is not in the RTL yet. The RTL o
 of commit bc91237, and its shell placement that of commit 0667872 (run 34). Every figure of the
 first table comes from run 35 (`make pnr` on 0667872, whose RTL is that of bc91237), unless its
 row names another run or commit. Run 35 had not finished when this was written: the committed
-seed 1 of both builds, its second routing and four more jobs closed every clock, the hold
-bound, both budgets and the routed crossings, while full seeds 2 and 4 were still routing. So
+seed 1 of both builds, its second routing and five more jobs closed every clock, the hold
+bound, both budgets and the routed crossings, while full seed 2 was still routing. So
 the RTL of main is laid out on its committed seed but not yet by a whole `make pnr` run, and
 the last layout that finished as a whole is run 31 (RTL of 23ac0f1).
 
@@ -160,9 +160,9 @@ c7c73e4):
 
 | Target | Result | Run |
 |--------|--------|-----|
-| Both builds closed | six of the eight jobs of `make pnr` finished by 02:10 UTC, each with every clock, the hold bound, both budgets and the routed crossings met with the committed shell placement, and the second routing of seed 1 reproduced both bitstreams; on seed 1 the I/O cell check passed on both builds (77 of 80 SDRAM and bridge port bits in IOLOGIC, 3 constant or never read) and 16,020 shell cells lie on the same bel in both builds (34 left free). Full seeds 2 and 4 were still routing, so the run's exit status is not known | run 35 on 0667872; io_check.py and shell_place.py compare run by hand on its seed 1, runs/pnr/2026-12-26.md |
-| clk_core, 88 MHz | full 91.66 MHz (+4.2%) on the committed seed, 93.72 MHz on seed 3; export 95.17 MHz (+8.1%), 92.93 to 96.68 MHz on the four. The limiting path of full seed 1 and export seed 4 runs from the core register bridge's far_req to the deskew's block_hit, both in the shell, with 8.90 ns of routing | run 35 |
-| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every finished job: clk_sdram 135.17 to 138.10 MHz, clk_host 148.54 to 155.23, clk_ctrl 102.28 to 105.54, clk_rxb 298.95 to 312.50 | run 35 |
+| Both builds closed | seven of the eight jobs of `make pnr` finished by 02:27 UTC, each with every clock, the hold bound, both budgets and the routed crossings met with the committed shell placement, and the second routing of seed 1 reproduced both bitstreams; on seed 1 the I/O cell check passed on both builds (77 of 80 SDRAM and bridge port bits in IOLOGIC, 3 constant or never read) and 16,020 shell cells lie on the same bel in both builds (34 left free). Full seed 2 was still routing, so the run's exit status is not known | run 35 on 0667872; io_check.py and shell_place.py compare run by hand on its seed 1, runs/pnr/2026-12-26.md |
+| clk_core, 88 MHz | full 91.66 MHz (+4.2%) on the committed seed, 93.72 and 96.16 MHz on seeds 3 and 4; export 95.17 MHz (+8.1%), 92.93 to 96.68 MHz on the four. The limiting path of full seed 1 and export seed 4 runs from the core register bridge's far_req to the deskew's block_hit, both in the shell, with 8.90 ns of routing | run 35 |
+| clk_sdram 125, clk_host 100, clk_ctrl 25, clk_rxb 88 MHz | met in every finished job: clk_sdram 135.17 to 138.10 MHz, clk_host 148.54 to 155.59, clk_ctrl 102.28 to 105.54, clk_rxb 298.95 to 312.50 | run 35 |
 | Hold bound from the timing database | met in every finished job: full 117,496 endpoints, export 99,571, worst +0.171 ns (block RAM address inputs); block RAM enables, I/O-cell TXDATA/TSDATA and distributed RAM writes included; the DELAYF controls counted and not bounded | run 35, flow/hold.py |
 | Sizes against the estimates (K23) | full 63,889 LUT4 and 201 EBR against 44,900 and 128; export 54,099 and 192 against 43,000 and 130 | run 35; doc/unit_sizes.rst from run 31 |
 | Units alone out of context | every clk_core unit at 117 MHz or better on seeds 1 and 2; the demodulator with the mended offset estimate 135.63 / 135.59 MHz (142.94 / 140.98 before), 6,402 LUT4; least margin follower 48 slots seed 2 at 117.91 MHz; combiner 129.79 / 132.15 MHz, follower 128.35 / 117.91 MHz (48 slots) and 122.71 / 120.42 MHz (96), ccm 133.90 / 130.63 MHz | demodulator on 98cfe27, the other units `make ooc` on 23ac0f1 (their RTL unchanged since), runs/ooc/summary.md, runs/model_per.md |

@@ -80,7 +80,9 @@ seed 3 (commit 0667872, 16,054 shell cells, 34 left free).
 run 34, beside CI, the long top-level reruns and the end of the full list at a load of 19 to
 24. Six of the eight jobs and both second routings had finished at 02:00 UTC, every one with
 every clock, the hold bound, both budgets and the routed crossings met; full seeds 2 and 4 were
-still routing (38,600 and 228 arcs overused). The second routing of seed 1 gave both
+still routing (38,600 and 228 arcs overused). Full seed 4 finished at 02:25 UTC in 7,927 s,
+with every clock, the hold bound (+0.354 ns), both budgets and the crossings met; full seed 2
+still had 19,300 arcs overused at 02:27 UTC. The second routing of seed 1 gave both
 bitstreams again.
 
 | Seed | Full clk_core | Full clk_sdram | Full clk_host | Export clk_core | Export clk_sdram | Export clk_host |
@@ -88,7 +90,7 @@ bitstreams again.
 | 1    | 91.66 MHz     | 135.17 MHz     | 151.98 MHz    | 95.17 MHz       | 138.10 MHz       | 148.54 MHz      |
 | 2    | routing       | routing        | routing       | 96.08 MHz       | 137.95 MHz       | 152.91 MHz      |
 | 3    | 93.72 MHz     | 136.22 MHz     | 155.23 MHz    | 96.68 MHz       | 136.56 MHz       | 152.32 MHz      |
-| 4    | routing       | routing        | routing       | 92.93 MHz       | 137.68 MHz       | 152.51 MHz      |
+| 4    | 96.16 MHz     | 136.22 MHz     | 155.59 MHz    | 92.93 MHz       | 137.68 MHz       | 152.51 MHz      |
 
 clk_ctrl lies between 102.28 and 105.54 MHz and clk_rxb between 298.95 and 312.50 MHz. The hold
 bound is +0.171 ns in every finished job but export seed 1 (+0.354 ns). The full build takes
